@@ -1,0 +1,194 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had no part in it
+and were given only the requirements and the plan. They worked concrete
+cases through it and reported only faults they could show with a failing
+case. A second round of cases on the plan came in later and is listed from
+R2-1 on. Each row gives the failing case, its severity, the fix now in the
+specification (or the reason for none) and the test or run that covers it.
+
+First round
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 26 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - One virtual channel at the input ceiling gets about 63% through. With
+       361-word lines back to back, only 151 of 512 words are free after line
+       1, and line 2 waits for 210 reads after the first commit, so a line
+       takes about 574 cycles.
+     - serious
+     - Words are admitted one by one against free space, the commit stays at
+       packet end, and the bank is read ahead of grants at one word per
+       cycle.
+     - ``test=workload`` one-channel phase; ``ingress_mbps`` is the lower of
+       the one-channel and four-channel phases
+   * - DR-2
+     - An untrusted word count hangs or corrupts the ingress. A two-bit error
+       turning WC 0x0B40 into 0xCB40 never fits a bank and holds
+       ``csi_ready`` low, a shrunken WC overwrites unread packets, and an
+       oversized legal line never fits.
+     - serious
+     - Packet end from ``csi_last`` and ``csi_keep``. Uncorrectable header,
+       WC above 4,088 or stream off: consumed to ``csi_last``, nothing
+       stored, counted. Length mismatch flagged. Input discarded after a
+       core reset until a ``csi_last``.
+     - ``test=header_errors``, ``test=core_reset``
+   * - DR-3
+     - A ``csi_ready`` decided combinationally from the header word misses the
+       west budget: 12.5 - 5.0 - 5.0 - 0.375 leaves about 2.1 ns for ECC
+       correction, map lookup and a free-space compare, which take 4 to 7 ns
+       at the slow corner.
+     - serious
+     - ``csi_ready`` is a register, and the header is decoded in a two-word
+       skid buffer.
+     - Placed and signed-off setup slack on the ``csi_*`` ports in ``func``
+   * - DR-4
+     - A frame header cannot give the offset of the first segment header
+       that starts in its frame, because that segment may be granted after
+       the header has left.
+     - serious
+     - The header gives the end of the segment that runs into the frame,
+       known when that segment was granted. Idle bytes use a code that no
+       segment header starts with.
+     - ``test=resync``
+   * - DR-5
+     - A 1.6 x 2.0 mm first cut leaves a 114 um strip east of the array for
+       about 0.21 mm2 of cells, over 84% local density.
+     - serious
+     - The outline is built as a budget from the first synthesis: channels
+       sized by wire count and filled with logic, the east column gets the
+       rest.
+     - Floorplan check script and the first global route's congestion map
+   * - DR-6
+     - At least 109 wires cross between two rows (32 read, 47 write, about
+       30 descriptor), and a 28 um channel has about 80 usable tracks.
+     - serious
+     - Channel height from the crossing count plus straps; descriptor queues
+       at each channel's east end.
+     - Global route overflow per channel at the first placement, recorded
+       in the runs
+   * - DR-7
+     - Counters in ``cfg_clk`` miss one-cycle core events, and a ``cfg_clk``
+       write strobe acts twice on the core side.
+     - serious
+     - Counters count in ``core_clk`` and are read synchronously; a write is
+       one event on the core side.
+     - ``test=header_errors`` (short packets in adjacent cycles),
+       ``test=registers`` (a write that must act once)
+   * - DR-8
+     - Resetting one side of the command FIFO replays or invents bridge
+       commands.
+     - serious
+     - The FIFO is emptied when either reset is asserted, and
+       ``tun_cmd_valid`` stays low for new commands until both domains are
+       out of reset.
+     - ``test=bc_reset``, ``test=core_reset``; the link message model
+   * - DR-9
+     - A weight of zero starves a stream until its bank is full, which then
+       stops all input; a zero reset weight sends nothing.
+     - serious
+     - Weight 0 switches the stream off at the ingress; reset weights are 4.
+     - ``test=stream_control``
+   * - DR-10
+     - ``cfg_rst_n`` alone reaches core logic unsynchronized and can file a
+       packet in a stream that neither setting names.
+     - serious
+     - The core uses its own copy of the configuration, reset only by
+       ``core_rst_n``.
+     - ``test=cfg_reset``
+   * - DR-11
+     - The locked ceiling of 66,000 cells lets synthesis reach 99,000 under
+       the 1.5 ratio.
+     - raised as serious
+     - None. The locked value is a ceiling at twice the estimate; the
+       planned size is met by choosing ``STREAMS`` from the first synthesis,
+       and the README reports the count against 33,000.
+     - First-synthesis cell counts for each stream count, in the runs
+   * - DR-12
+     - ECO 2 would land outside the reserved slack and density, and an ECO
+       flop on the nearest clock leaf can sit behind another gate or in
+       another domain's chain.
+     - minor
+     - Write pointer and commit in the ingress, slack and density reserved
+       at the ingress control register, and new flops on their siblings'
+       leaf and in a chain of their domain.
+     - ECO runs: frozen checks, displacement script, scan shift simulation
+       of the ECO netlist
+   * - DR-13
+     - 60 um row channels walk the SRAMs off the 6.9 um grid.
+     - minor
+     - Rows are pitched on a multiple of 6.9 um.
+     - Floorplan check script
+
+Second round
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 26 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R2-1
+     - One stream cannot drain at one word per cycle when bursts are booked
+       by grant: a segment that spans the frame header and parity leaves the
+       bank port idle at least once per frame, so at most 50 words leave for
+       51 that arrive, and the spare words are gone after about 21 lines.
+     - serious
+     - The bank is read into a 16-word read-ahead buffer ahead of grants,
+       and both lanes draw from it, so the port streams through frame gaps.
+     - ``test=workload`` one-channel phase over at least 40 lines
+   * - R2-2
+     - Switching a stream off while its next line is being received leaves
+       the line waiting for space that never frees, and ``csi_ready`` stays
+       low for every stream.
+     - serious
+     - A packet in progress is dropped when its stream goes off, and the
+       scheduler still drains the stream's committed packets.
+     - ``test=stream_control``
+   * - R2-3
+     - A packet whose ``csi_last`` comes long after its word count fills the
+       whole bank and can never commit, so the ingress hangs.
+     - serious
+     - Words beyond the word count abort the packet, release its words and
+       are counted. The case's arithmetic for the limit (513 words) does not
+       hold here, since header, payload and CRC are packed without gaps and
+       WC = 4,088 takes exactly 512 words.
+     - ``test=header_errors``
+   * - R2-4
+     - After ``core_rst_n`` alone the core copy returns to reset values while
+       the registers keep the programmed ones, and settings written while
+       ``core_rst_n`` is still low are lost.
+     - serious
+     - After a core reset the core reloads every copy from the registers
+       before ``csi_ready`` or any grant.
+     - ``test=registers``, ``test=core_reset``
+   * - R2-5
+     - An asynchronous reset of one domain corrupts logic in another: the
+       core side of the command FIFO sees a pointer change between edges,
+       and a ``cfg_rst_n`` during an update loads a mixture.
+     - serious
+     - ``bc_rst_n`` reaches the core side only through a synchronizer and
+       flushes there; the write pointer is reset only with the core; an
+       offered command is held; the ``cfg_clk`` registers reset
+       synchronously.
+     - ``test=bc_reset``, ``test=cfg_reset``; the link message model
+   * - R2-6
+     - A bridge that stalls for an I2C transfer lets the 8-entry command
+       FIFO overflow, with no flow control and no rule for a full FIFO.
+     - serious
+     - Free entries go to the far end in every frame header, and a full
+       FIFO drops whole commands, counted and reported.
+     - ``test=back_channel``

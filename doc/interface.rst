@@ -1,0 +1,363 @@
+Packetizer interface
+====================
+
+This page gives what is seen at the block's ports and registers, with reset
+values and the outcome wherever two requests meet on one register or
+resource. The formats on the lanes and the back channel are in
+:doc:`plan`.
+
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Edge
+     - Value in reset
+     - Function
+   * - ``core_clk``
+     - in
+     - 1
+     -
+     - east
+     -
+     - 80 MHz core clock
+   * - ``cfg_clk``
+     - in
+     - 1
+     -
+     - south
+     -
+     - 40 MHz register clock, ``core_clk`` divided by two
+   * - ``bc_clk``
+     - in
+     - 1
+     -
+     - east
+     -
+     - 46.875 MHz back-channel clock from the CDR
+   * - ``core_rst_n``, ``cfg_rst_n``, ``bc_rst_n``
+     - in
+     - 1
+     -
+     - south
+     -
+     - active-low resets of the three domains
+   * - ``scan_en``
+     - in
+     - 1
+     -
+     - south
+     -
+     - scan shift enable; low in ``func``
+   * - ``test_mode``
+     - in
+     - 1
+     -
+     - south
+     -
+     - reset bypass for scan; low in ``func``
+   * - ``scan_in``
+     - in
+     - 8
+     - all (shift)
+     - south
+     -
+     - scan chain inputs
+   * - ``scan_out``
+     - out
+     - 8
+     - all (shift)
+     - south
+     - 0 in ``func``
+     - scan chain outputs
+   * - ``csi_data``
+     - in
+     - 64
+     - core
+     - west
+     -
+     - packet bytes, byte *k* on bits 8k+7 to 8k
+   * - ``csi_keep``
+     - in
+     - 8
+     - core
+     - west
+     -
+     - valid bytes of the last word
+   * - ``csi_last``
+     - in
+     - 1
+     - core
+     - west
+     -
+     - last word of a packet
+   * - ``csi_valid``
+     - in
+     - 1
+     - core
+     - west
+     -
+     - word offered
+   * - ``csi_ready``
+     - out
+     - 1
+     - core
+     - west
+     - 0
+     - word accepted when high with ``csi_valid``
+   * - ``lane0_data``, ``lane1_data``
+     - out
+     - 40
+     - core
+     - east
+     - 0
+     - lane words, byte *k* on bits 8k+7 to 8k
+   * - ``bc_rx_data``
+     - in
+     - 4
+     - bc
+     - east
+     -
+     - back-channel nibble
+   * - ``bc_rx_valid``
+     - in
+     - 1
+     - bc
+     - east
+     -
+     - nibble valid
+   * - ``axi_awaddr``, ``axi_awvalid``, ``axi_awready``
+     - in, in, out
+     - 12, 1, 1
+     - cfg
+     - south
+     - ready 0
+     - write address channel
+   * - ``axi_wdata``, ``axi_wstrb``, ``axi_wvalid``, ``axi_wready``
+     - in, in, in, out
+     - 32, 4, 1, 1
+     - cfg
+     - south
+     - ready 0
+     - write data channel
+   * - ``axi_bresp``, ``axi_bvalid``, ``axi_bready``
+     - out, out, in
+     - 2, 1, 1
+     - cfg
+     - south
+     - valid 0
+     - write response channel
+   * - ``axi_araddr``, ``axi_arvalid``, ``axi_arready``
+     - in, in, out
+     - 12, 1, 1
+     - cfg
+     - south
+     - ready 0
+     - read address channel
+   * - ``axi_rdata``, ``axi_rresp``, ``axi_rvalid``, ``axi_rready``
+     - out, out, out, in
+     - 32, 2, 1, 1
+     - cfg
+     - south
+     - valid 0
+     - read data channel
+   * - ``tun_cmd_valid``, ``tun_cmd_data``, ``tun_cmd_ready``
+     - out, out, in
+     - 1, 32, 1
+     - core
+     - south
+     - valid 0
+     - commands to the bridge
+   * - ``tun_rsp_valid``, ``tun_rsp_data``, ``tun_rsp_ready``
+     - in, in, out
+     - 1, 32, 1
+     - core
+     - south
+     - ready 0
+     - responses from the bridge
+
+Every handshake is valid/ready: a transfer happens on a rising edge of the
+port's clock where both are high. An offered ``tun_cmd`` word, an
+``axi_bvalid`` response and an ``axi_rvalid`` response stay unchanged until
+they are taken. ``csi_ready``, ``tun_rsp_ready`` and the AXI ready outputs are
+low while the logic behind them is in reset, and the outputs named valid are
+low too, except for an offered ``tun_cmd`` word during a ``bc_rst_n`` reset
+alone.
+
+
+AXI4-Lite slave
+---------------
+
+The slave has 12-bit byte addresses and 32-bit data, with no ``PROT``
+signals. Only aligned 32-bit accesses are defined; address bits 1:0 are
+ignored. It takes one write and one read at a time. A write address and its
+data may arrive in either order or together, and the write happens on the
+edge where the second of them is taken. ``axi_bvalid`` follows on the next
+edge. A read returns ``axi_rvalid`` on the edge after its address is taken.
+A read and a write that are taken on the same edge are independent, and if
+they name the same register the read returns the value from before the
+write.
+
+``axi_wstrb`` selects the bytes written in configuration registers. A write
+with any strobe to a status counter clears it.
+
+An address that is not in the table below reads as zero with response
+SLVERR (2'b10), and a write to it changes nothing and is answered with
+SLVERR. Every other access is answered with OKAY (2'b00).
+
+
+Registers
+---------
+
+The table is for ``STREAMS`` = 4, the implemented value. Bits and counters of
+streams that are not built read zero, and their counter addresses are
+unmapped.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Bits
+   * - 0x000
+     - ``ID``
+     - RO
+     - 0x504B0001
+     - block identifier and revision
+   * - 0x004
+     - ``CONTROL``
+     - RW
+     - 0x0000130F
+     - 4:0 stream enable (one bit a stream), 9:8 lane enable, 12 scrambler
+       enable; other bits reserved (read 0)
+   * - 0x008
+     - ``VC_MAP``
+     - RW
+     - 0x00000688
+     - stream of virtual channel *v* in bits 3v+2 to 3v; 31:12 reserved
+   * - 0x00C
+     - ``WEIGHT_A``
+     - RW
+     - 0x04040404
+     - weight of stream *k* (0 to 3) in bits 8k+7 to 8k; 0 switches the
+       stream off
+   * - 0x010
+     - ``WEIGHT_B``
+     - RW
+     - 0x00000400
+     - 7:0 weight of stream 4 (when built), 15:8 weight of the control
+       tunnel; 31:16 reserved
+   * - 0x014
+     - ``INGRESS_CONTROL``
+     - RW
+     - 0x00000000
+     - 0 ``DROP_CRC``, reserved (reads 0, writes ignored);
+       1 ``DROP_CORRECTED``, drop packets whose header ECC was corrected;
+       31:2 reserved
+   * - 0x100 to 0x110
+     - ``STREAM0_PACKETS`` to ``STREAM4_PACKETS``
+     - RO, write clears
+     - 0
+     - packets committed to each stream
+   * - 0x120
+     - ``DROP_ECC``
+     - RO, write clears
+     - 0
+     - packets dropped for their header ECC
+   * - 0x124
+     - ``DROP_OVERSIZE``
+     - RO, write clears
+     - 0
+     - packets dropped for their size
+   * - 0x128
+     - ``DROP_STREAM_OFF``
+     - RO, write clears
+     - 0
+     - packets dropped because their stream is off
+   * - 0x12C
+     - ``CRC_ERRORS``
+     - RO, write clears
+     - 0
+     - packets stored with a failed CRC-16
+   * - 0x130
+     - ``ECC_CORRECTED``
+     - RO, write clears
+     - 0
+     - headers with a corrected ECC error
+   * - 0x134
+     - ``LENGTH_MISMATCH``
+     - RO, write clears
+     - 0
+     - packets whose length disagreed with their word count
+   * - 0x138
+     - ``BC_CRC_ERRORS``
+     - RO
+     - 0
+     - back-channel frames with a bad CRC
+   * - 0x13C
+     - ``BC_COMMAND_DROPS``
+     - RO
+     - 0
+     - back-channel commands dropped because the FIFO was full
+   * - 0x140
+     - ``TUNNEL_RESERVED_DROPS``
+     - RO, write clears
+     - 0
+     - commands of the reserved type
+   * - 0x144
+     - ``LANE0_SEGMENTS``
+     - RO, write clears
+     - 0
+     - segments granted on lane 0
+   * - 0x148
+     - ``LANE1_SEGMENTS``
+     - RO, write clears
+     - 0
+     - segments granted on lane 1
+
+The counters are 16 bits in bits 15:0 and read zero above. They wrap.
+``BC_CRC_ERRORS`` and ``BC_COMMAND_DROPS`` are cleared by ``core_rst_n`` only;
+writes to them are ignored with an OKAY response.
+
+Where requests meet
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Requests
+     - Outcome
+   * - AXI write clears a counter in the same ``core_clk`` cycle as an event
+     - the counter reads 1 afterwards: the clear acts first and the event is
+       counted
+   * - two events for one counter in the same cycle
+     - cannot happen; each counter has at most one event per cycle
+   * - AXI read and write of one register on the same edge
+     - the read returns the old value
+   * - AXI write to a configuration register
+     - its core copy changes once, one or two ``core_clk`` cycles after the
+       write's edge; traffic in flight continues, and the next decision
+       uses the new value
+   * - ``WEIGHT_A``, ``WEIGHT_B`` or ``CONTROL`` switches a stream off while its packet is
+       being received
+     - that packet is dropped and counted in ``DROP_STREAM_OFF``; committed
+       packets of the stream are still sent
+   * - ``VC_MAP`` changes while a packet is being received
+     - the packet stays in the stream chosen at its header
+   * - descriptor commit and scheduler read of the same queue in one cycle
+     - the scheduler sees the new descriptor in the next cycle
+   * - both lanes want the same stream in one cycle
+     - lane 0 is decided first; lane 1 may take the stream's next segment
+       if its data is there, else another source
+   * - command FIFO full when a good back-channel frame ends
+     - the command is dropped whole and counted
+   * - ``tun_rsp_valid`` while the response queue is full
+     - not taken; ``tun_rsp_ready`` is low

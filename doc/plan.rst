@@ -1,0 +1,646 @@
+Video link packetizer: specification
+=====================================
+
+The packetizer sits between the CSI-2 receiver controller and the link PHY of
+a camera-side serializer. It takes CSI-2 packets on a 64-bit stream, checks
+them, and keeps them per virtual channel in four SRAM banks. A scheduler
+hands out segment slots on two 40-bit lanes, and each lane is framed,
+scrambled and Reed-Solomon encoded on its way to the PHY. A back channel from
+the PHY carries I2C and GPIO commands for the chip's bridge, and the bridge's
+responses travel back inside the forward frames. Configuration and status
+registers sit behind an AXI4-Lite port.
+
+This page is the specification that the RTL, the reference model in
+``model/`` and the testbench are written from. Ports and registers are listed
+in :doc:`interface`. The review findings and the test that covers each are in
+:doc:`design_review`.
+
+The block is implemented flat as one level, ``packetizer``, in sky130hd. Its
+parameter ``STREAMS`` sets the number of video streams (3 to 5). The
+implementation uses 4, which gives eight SRAM macros.
+
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Frequency
+     - Source
+     - Use
+   * - ``core_clk``
+     - 80 MHz (12.5 ns)
+     - PHY PLL
+     - ingress, banks, scheduler, framers, encoders, tunnel, status counters
+   * - ``cfg_clk``
+     - 40 MHz (25 ns)
+     - ``core_clk`` divided by two outside the block
+     - AXI4-Lite slave and configuration registers
+   * - ``bc_clk``
+     - 46.875 MHz (21.333 ns)
+     - back-channel CDR
+     - back-channel receiver and the write side of the command FIFO
+
+Every rising edge of ``cfg_clk`` coincides with a rising edge of ``core_clk``
+at the block pins. Paths between the two domains are therefore timed as
+synchronous with a 12.5 ns budget and have no synchronizer. ``bc_clk`` is
+asynchronous to both, and everything that crosses to or from it goes through
+a two-stage synchronizer or a Gray-coded pointer.
+
+Each clock has an active-low reset port (``core_rst_n``, ``cfg_rst_n``,
+``bc_rst_n``). A reset is asserted asynchronously and released through a
+reset synchronizer on the second rising edge of its own clock. A reset must
+be held low for at least four cycles of its clock with the clock running.
+
+There are two modes. In ``func`` every clock runs at its rate and
+``scan_en`` and ``test_mode`` are low. In ``shift`` both are high and all
+three clocks run at 25 MHz (40 ns) to shift the eight scan chains.
+
+
+Ingress
+-------
+
+Input stream
+~~~~~~~~~~~~
+
+The receiver controller offers one 64-bit word per cycle on ``csi_data`` with
+``csi_valid``. A word is transferred on a ``core_clk`` edge where
+``csi_valid`` and ``csi_ready`` are both high. Byte *k* of a word is
+``csi_data[8k+7:8k]``, and byte 0 comes first in the packet's byte order.
+``csi_last`` marks the last word of a packet, and on that word ``csi_keep``
+gives the valid bytes (a run of ones from bit 0). On other words
+``csi_keep`` is ignored and all eight bytes are valid. The packet's length
+is taken from ``csi_last`` and ``csi_keep`` only, never from its header.
+
+``csi_ready`` comes straight from a register. It can fall in the middle of a
+packet when the stream's bank is really full, and the receiver then holds the
+word until ``csi_ready`` rises again.
+
+A packet is a CSI-2 packet as a byte stream, packed without gaps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bytes
+     - Content
+   * - 0
+     - data identifier, ``{VC[1:0], DT[5:0]}``
+   * - 1, 2
+     - word count (WC), low byte first
+   * - 3
+     - header ECC, bits 5:0 (bits 7:6 are zero)
+   * - 4 to WC + 3
+     - payload (long packets only)
+   * - WC + 4, WC + 5
+     - payload CRC-16, low byte first (long packets only)
+
+A data type below 0x10 is a short packet, whose word count field carries the
+short-packet data and which has no payload or CRC. Its length is four bytes,
+and only the first word is stored. Any further bytes are discarded and the
+packet is flagged as a length mismatch. Every other data type is a long
+packet of WC + 6 bytes.
+
+Header ECC
+~~~~~~~~~~
+
+The ECC is the CSI-2 header code (MIPI CSI-2 specification, section Error
+Correction Code) over the 24 header bits D[23:0], with D[7:0] the data
+identifier and D[23:8] the word count. Each data bit enters the parity bits
+given by its syndrome:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Syndromes
+   * - D0 to D7
+     - 0x07, 0x0B, 0x0D, 0x0E, 0x13, 0x15, 0x16, 0x19
+   * - D8 to D15
+     - 0x1A, 0x1C, 0x23, 0x25, 0x26, 0x29, 0x2A, 0x2C
+   * - D16 to D23
+     - 0x31, 0x32, 0x34, 0x38, 0x1F, 0x2F, 0x37, 0x3B
+
+The received syndrome is the computed parity XOR the received ECC bits 5:0.
+Zero means no error. A syndrome equal to one data bit's entry is corrected
+by flipping that bit, and a syndrome with a single bit set is an error in the
+ECC byte alone. Both count as corrected. Every other syndrome is
+uncorrectable. A stored header carries the corrected data identifier and word
+count and a recomputed ECC byte, so the far end always receives a consistent
+header.
+
+Payload CRC
+~~~~~~~~~~~
+
+The CRC is the CSI-2 payload checksum (MIPI CSI-2 specification, section
+Checksum Generation): polynomial x^16 + x^12 + x^5 + 1, register preset to
+0xFFFF, bytes taken least significant bit first, no final inversion. It
+covers the bytes from byte 4 up to the third-last byte of the packet as
+received, and the last two bytes are the received CRC. The specification's
+example payload FF 00 00 02 B9 DC F3 72 BB D4 B8 5A C8 75 C2 7C 81 F8 05 DF
+FF 00 00 01 gives 0x00F0, which the model's own test checks.
+
+Streams and what is dropped
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The virtual channel selects a stream through the ``VC_MAP`` register. A
+stream is on when its bit in ``CONTROL`` is set and its weight is not zero.
+The ingress decides at the header word and, for some cases, later in the
+packet:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Decided at
+     - Outcome
+     - Counter
+   * - header ECC uncorrectable
+     - header
+     - consumed up to ``csi_last``, nothing stored
+     - ``DROP_ECC``
+   * - header corrected while ``INGRESS_CONTROL.DROP_CORRECTED`` is set
+     - header
+     - consumed up to ``csi_last``, nothing stored
+     - ``DROP_ECC`` and ``ECC_CORRECTED``
+   * - stream off
+     - header
+     - consumed up to ``csi_last``, nothing stored
+     - ``DROP_STREAM_OFF``
+   * - WC above 4,088 (the packet would need more than 512 words)
+     - header
+     - consumed up to ``csi_last``, nothing stored
+     - ``DROP_OVERSIZE``
+   * - more words arrive than WC + 6 bytes need
+     - that word
+     - words stored so far released, rest consumed up to ``csi_last``
+     - ``DROP_OVERSIZE``
+   * - stream switched off while its packet is being received
+     - next word after the change
+     - words stored so far released, rest consumed up to ``csi_last``
+     - ``DROP_STREAM_OFF``
+   * - length from ``csi_last`` differs from WC + 6 (fewer bytes)
+     - ``csi_last``
+     - stored, mismatch flag set
+     - ``LENGTH_MISMATCH``
+   * - CRC-16 fails
+     - ``csi_last``
+     - stored, CRC flag set
+     - ``CRC_ERRORS``
+
+A corrected header that is kept is counted in ``ECC_CORRECTED`` and flagged.
+A packet that is stored is counted in ``STREAMn_PACKETS`` at its commit.
+
+Releasing stored words means that the write pointer returns to the packet's
+first word. Nothing past the last commit is ever read, so a released packet
+leaves no hole in the bank.
+
+After a core reset the ingress discards every word up to and including the
+first word with ``csi_last``, because it cannot know where the receiver was
+in its packet. The first packet offered after a core reset is therefore
+always lost, and it is not counted.
+
+Banks and admission
+~~~~~~~~~~~~~~~~~~~
+
+Each stream has a bank of two ``sram_512x32`` wrappers side by side (low 32
+bits in the west macro) that holds 512 words of 64 bits, used as a ring.
+Packets are stored as received, one packet after the other with no gap, each
+starting on a new word. A long packet of WC + 6 bytes takes
+ceil((WC + 6) / 8) words, so a 1,920-pixel RAW12 line (WC = 2,880) takes 361
+words, and the largest packet stored (WC = 4,088) takes exactly 512. A short
+packet takes one word.
+
+Words are admitted one at a time against the free space of their stream's
+bank. A word is free once the read side has copied it to its read-ahead
+buffer. When the bank has no free word, or the stream's descriptor queue has
+no free entry for a new packet, the ingress stops taking words and
+``csi_ready`` falls. It never drops a packet for lack of space.
+
+At ``csi_last`` the ingress commits the packet: it writes a descriptor (byte
+count, flags) into the stream's 16-entry descriptor queue and moves the
+stream's commit pointer past the packet. The scheduler sees a packet only
+after its commit. A descriptor committed in the same cycle in which the
+scheduler reads the queue is seen in the next cycle.
+
+The ingress must accept a word in every cycle while the banks have room, with
+one virtual channel or several, so that the input ceiling of 64 bits per
+cycle (5.12 Gb/s) never meets back pressure. The sustained workload measures
+this as ``ingress_mbps``.
+
+
+Lanes
+-----
+
+Lane frame
+~~~~~~~~~~
+
+Each lane sends one 5-byte lane word per ``core_clk`` cycle on
+``laneN_data``, byte *k* on bits 8k+7 to 8k, byte 0 first on the wire. A lane
+frame is 51 cycles, or 255 bytes, and is exactly one RS(255,239) codeword:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Frame bytes
+     - Frame cycles
+     - Content
+   * - 0 to 3
+     - 0
+     - frame header
+   * - 4 to 238
+     - 0 to 47
+     - payload, 235 bytes
+   * - 239 to 254
+     - 47 to 50
+     - RS parity, 16 bytes
+
+Frame cycle 47 therefore carries the last four payload bytes and the first
+parity byte. Both lanes run their frames in step, and frames follow each
+other with no gap. After a core reset both lanes send zero until the first
+frame, which starts within 20 cycles of the release of the reset. A lane
+whose bit in ``CONTROL.LANE_ENABLE`` is clear still sends frames, but its
+payload is all idle bytes.
+
+The frame header, before scrambling:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Byte
+     - Bits
+     - Field
+   * - 0
+     - 7:0
+     - frame number, counting from 0 after core reset, modulo 256
+   * - 1
+     - 7:0
+     - offset: the payload byte at which the segment that runs into this
+       frame ends, counted from payload byte 0; 0 when no segment runs in
+   * - 2
+     - 3:0
+     - free entries of the back-channel command FIFO (0 to 8)
+   * - 2
+     - 6:4
+     - back-channel commands dropped for lack of room, modulo 8
+   * - 2
+     - 7
+     - lane number
+   * - 3
+     - 7:0
+     - 0xA5
+
+Payload stream
+~~~~~~~~~~~~~~
+
+The payload bytes of successive frames on one lane form one continuous
+stream of segments and idle bytes. An idle byte is 0xFF. A segment is a
+4-byte segment header followed by 1 to 64 data bytes, all from one source.
+Once a segment has started, its bytes follow each other without idle bytes,
+across frame boundaries where it runs into the next frame. Idle bytes may
+stand only between segments.
+
+A receiver that has lost its place (after a lost codeword, or on joining
+mid-stream) takes the offset from the next frame header, skips that many
+payload bytes, then skips idle bytes. The next byte is a segment header.
+This works because no segment header starts with 0xFF.
+
+Segment header:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Byte
+     - Bits
+     - Field
+   * - 0
+     - 2:0
+     - source: 0 to ``STREAMS`` - 1 for the video streams, 7 for the control
+       tunnel
+   * - 0
+     - 3
+     - first segment of a packet
+   * - 0
+     - 4
+     - last segment of a packet
+   * - 0
+     - 7:5
+     - zero
+   * - 1
+     - 7:0
+     - sequence number of this source, from 0 after core reset, modulo 256
+   * - 2
+     - 5:0
+     - data bytes minus one
+   * - 2
+     - 7:6
+     - zero
+   * - 3
+     - 0
+     - the packet failed its CRC-16
+   * - 3
+     - 1
+     - the packet's header ECC was corrected
+   * - 3
+     - 2
+     - the packet's length disagreed with its word count
+   * - 3
+     - 7:3
+     - zero
+
+A video packet is carried as its stored bytes (corrected header, payload and
+received CRC), cut into segments of 64 data bytes and a last segment with the
+rest. Every segment of a packet carries the packet's flags. The segments of
+one packet go out in order, and consecutive segments may take different
+lanes. The far end merges the two lanes by source and sequence number.
+
+A tunnel segment carries 1 to 8 bridge responses of 4 bytes each (low byte
+first), and has both the first and the last flag set.
+
+Scrambler
+~~~~~~~~~
+
+The scrambler adds a keystream to frame bytes 0 to 238. The keystream comes
+from a 16-bit Fibonacci LFSR with polynomial x^16 + x^14 + x^13 + x^11 + 1,
+loaded with the lane's seed at byte 0 of every frame (0xACE1 on lane 0,
+0x1D0F on lane 1). Each step outputs state bit 0 and shifts the state right,
+with bit 15 taking the XOR of bits 0, 2, 3 and 5. Bit *i* of frame byte *j*
+is XORed with output *8j + i*. With ``CONTROL.SCRAMBLE`` clear the keystream
+is zero.
+
+Reed-Solomon encoder
+~~~~~~~~~~~~~~~~~~~~
+
+The code is RS(255,239) over GF(2^8) with field polynomial x^8 + x^4 + x^3 +
+x^2 + 1 (0x11D) and generator polynomial g(x) = (x - a^0)(x - a^1) ... (x -
+a^15), a = 0x02. It is systematic: frame byte 0 is the coefficient of x^254,
+and bytes 239 to 254 are the remainder of the message times x^16 divided by
+g(x), highest degree first. The parity covers the scrambled bytes.
+
+The encoder absorbs five symbols per cycle through one GF(2) matrix, so each
+remainder bit is a single XOR tree. Because 239 is not a multiple of 5, the
+encoder works on the message with one zero symbol in front of it, which does
+not change the remainder. It then absorbs 240 symbols in 48 cycles, one byte
+behind the lane word, and a one-byte register carries byte 4 of each lane
+word into the next cycle.
+
+Scheduler
+~~~~~~~~~
+
+Every cycle the scheduler may grant the next segment on each lane. Lane 0 is
+decided first and lane 1 in the same cycle, on the state that lane 0's grant
+left. A lane asks for a grant when its next segment header is due at the
+lane output within 11 cycles. A segment's header leaves the lane output at
+most 11 cycles after its grant, SRAM read and registered ports included.
+
+A source is eligible for a lane when it has committed bytes that are not yet
+granted, and the data of the segment will be there when the lane reaches it.
+For a video stream this means the segment's words are in its read-ahead
+buffer, or are being read at one word per cycle ahead of the lane. The
+tunnel is eligible when its response queue holds a response and no tunnel
+segment is in progress on the other lane.
+
+The grant is a deficit round robin over the sources (the streams and the
+tunnel) with a signed credit each and one rotating pointer:
+
+1. Among eligible sources whose credit is above zero, the first at or after
+   the pointer wins. The order is the streams from 0 upwards, then the
+   tunnel, then stream 0 again.
+2. If there is none but some source is eligible, every credit is refilled
+   first in the same cycle: a source that has data waiting gets its quantum
+   added, and any other source's credit is set to its quantum. Step 1 is
+   then taken on the refilled credits.
+3. The winner's credit drops by the segment's length (header and data), and
+   the pointer moves to the source after the winner.
+
+A quantum is 16 times the weight register, in bytes. Credits saturate at
++4,095. A stream that is switched off (weight 0 or its enable clear) is
+still drained of its committed packets, with a quantum of 16, so that no
+packet is left in a bank. A video segment is the smaller of 64 and the bytes
+left in the head packet. A tunnel segment takes up to 8 queued responses.
+
+Read path
+~~~~~~~~~
+
+Each stream's bank is read through SRAM port 1 into a read-ahead buffer of
+16 words. The read side copies committed words in order, one per cycle,
+whenever the buffer has room, without waiting for a grant. Both lanes draw
+words of granted segments from it, so the bank port keeps streaming through
+frame headers, parity and segment boundaries. One stream alone can then
+drain its bank at one word per cycle, which is its fill rate at the input
+ceiling (see the review's case on draining one stream).
+
+The SRAM gives read data after the falling edge of the clock, so the capture
+register stands next to the macro's top edge and the data is registered once
+more at the east end of the channel before it reaches the read-ahead buffer.
+
+Pipeline
+~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle after grant
+     - Stage
+   * - 0
+     - grant register
+   * - 1
+     - read-ahead buffer read and stream mux register
+   * - 2
+     - lane segment register and gearbox
+   * - 3
+     - scrambler
+   * - 4
+     - encoder data register
+   * - 5
+     - lane output register
+   * - 6 to 11
+     - margin for the lane's queued bytes and the wire-bound region
+
+The bank side runs ahead of the grants: read address register, SRAM read,
+capture register beside the macro, channel register at the east end of the
+row, and read-ahead buffer.
+
+
+Back channel and tunnel
+-----------------------
+
+The PHY delivers the back channel as one nibble per ``bc_clk`` cycle on
+``bc_rx_data`` while ``bc_rx_valid`` is high (187.5 Mb/s). A back-channel
+frame is twelve nibbles, sent with ``bc_rx_valid`` high, low nibble of each
+byte first:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Nibbles
+     - Content
+   * - 0, 1
+     - sync byte 0xD5 (nibble 0x5, then 0xD)
+   * - 2 to 9
+     - command word, bits 3:0 first
+   * - 10, 11
+     - CRC-8 of the command word's four bytes, low byte first in, polynomial
+       x^8 + x^2 + x + 1, preset 0, most significant bit first, no inversion
+
+The receiver hunts for the sync byte, takes the next ten nibbles, and checks
+the CRC. A frame with a good CRC writes its command word into the command
+FIFO. When the FIFO is full the whole command is dropped and counted in
+``BC_COMMAND_DROPS``, and the frame header's drop count moves on. A frame
+with a bad CRC is counted in ``BC_CRC_ERRORS``. Either way the receiver goes
+back to hunting. Nibbles with ``bc_rx_valid`` low are skipped.
+
+The far end is told the FIFO's free entries in every frame header and must
+send no more commands than that; the drop count shows when it did.
+
+The command FIFO holds 8 words, written in ``bc_clk`` and read in
+``core_clk``, with Gray-coded pointers passed through two-stage
+synchronizers. The tunnel reads it, checks the command type in bits 31:30
+(00 I2C write, 01 I2C read, 10 GPIO), and offers each valid command
+unchanged on ``tun_cmd_data`` with ``tun_cmd_valid``. Type 11 is reserved;
+such a command is dropped and counted in ``TUNNEL_RESERVED_DROPS``. An
+offered command stays on the port until ``tun_cmd_ready`` takes it.
+
+The bridge returns responses on ``tun_rsp_data`` with ``tun_rsp_valid``.
+``tun_rsp_ready`` is a register and is high while the 16-entry response queue
+has room. Queued responses go to the far end in tunnel segments.
+
+
+Configuration and status
+------------------------
+
+The registers are listed in :doc:`interface`. They live in ``cfg_clk`` and
+reset synchronously to ``cfg_clk`` from the synchronized ``cfg_rst_n``.
+
+The core uses a ``core_clk`` copy of each configuration register. A write
+to a register loads that register's copy exactly once, one or two
+``core_clk`` cycles after the write's ``cfg_clk`` edge. After a core reset
+the core reloads every copy from the registers once ``cfg_clk`` is out of
+reset, and until then ``csi_ready`` stays low and nothing is granted.
+
+Status counters are 16 bits wide, count in ``core_clk`` and wrap. The
+``cfg_clk`` side reads them directly, since the two clocks are synchronous,
+so an event in any ``core_clk`` cycle is counted. The two back-channel
+counters count in ``bc_clk`` in Gray code and are read through
+synchronizers.
+
+
+Resets of one domain alone
+--------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - What it clears
+     - What keeps running
+   * - ``core_rst_n``
+     - ingress state, banks (all packets lost), descriptor queues, scheduler
+       credits, sequence numbers, frame numbers, tunnel queues, core status
+       counters, the core configuration copy, both sides of the command FIFO
+       and the back-channel counters; ``csi_ready``, ``tun_cmd_valid`` and
+       ``tun_rsp_ready`` are low and the lanes send zero
+     - configuration registers and the AXI port
+   * - ``cfg_rst_n``
+     - configuration registers return to their reset values; AXI ready and
+       valid outputs are low
+     - all traffic, on the settings it had (the core copy is kept)
+   * - ``bc_rst_n``
+     - back-channel receiver; commands in the command FIFO are dropped
+     - a command already offered on ``tun_cmd`` stays until accepted;
+       everything else
+   
+No port accepts a transfer while the logic behind it is in reset.
+
+The command FIFO needs care because its two sides sit in different
+domains. Its write pointer is reset only through ``core_rst_n``, when the
+read side is in reset too. ``bc_rst_n`` reaches the read side only through a
+synchronizer in ``core_clk``. While it is seen, the read side sets its read
+pointer to the synchronized write pointer, which drops every command in the
+FIFO, and reads nothing. The receiver's data registers have no reset, so a
+reset that cuts a frame short can never leave a partial word to be written.
+A new command needs at least twelve ``bc_clk`` cycles after the receiver
+leaves reset, while the read side leaves its flush within four ``core_clk``
+cycles, so no command written after a ``bc_rst_n`` is lost.
+
+The ``cfg_clk`` registers and the update events use a synchronous reset.
+A ``cfg_rst_n`` pulse therefore changes them only on a ``cfg_clk`` edge, and
+the core never sees a register change between edges. The core ignores update
+events while the configuration side is in reset.
+
+
+Scan and clock gating
+---------------------
+
+Register groups that load together (descriptor queue entries, read-ahead
+buffer entries, response and command queue entries, configuration registers)
+are clocked through ``clock_gate`` wrappers around ``sky130_fd_sc_hd__sdlclkp``
+cells, whose test enable is ``scan_en``.
+
+Every flip-flop except the SRAMs' internal registers is a scan flop after the
+floorplan stage. Eight chains run from ``scan_in[n]`` to ``scan_out[n]``,
+balanced within 10% of each other. A chain stays in one clock domain or
+changes domain only through a lockup latch, and never ends on a
+synchronizer's first stage. With ``test_mode`` high each reset synchronizer
+passes its reset port straight through, so the tester controls resets.
+
+In the RTL ``scan_out`` is tied low and ``scan_in`` is unread. The chains are
+stitched after global placement.
+
+
+Floorplan
+---------
+
+The outline follows from a starting standard-cell utilization of 48%,
+defined as the standard-cell area of the scan-inserted netlist over the core
+area outside the macros and their halos, with an aspect ratio of at most
+1.4. The eight SRAMs (683.1 x 416.54 um each, 2.28 mm2 together) form two
+columns and four rows in the west part of the core, bank *k* in row *k*, low
+word in the west column, all at R0. The channels between rows carry the
+bank's write registers below each row and the read capture registers above
+it, the descriptor queues sit at the east end of each channel, and the
+register file and tunnel fill the south channel beside their pins. The east
+column holds the scheduler, stream mux, framers, encoders and back-channel
+receiver.
+
+Rows are pitched on a multiple of 6.9 um with each macro's top edge about
+0.8 um above a 6.9 um grid line. The outline and channel sizes are derived
+from the first synthesis in the section below, and frozen at RTL freeze.
+
+Floorplan figures
+~~~~~~~~~~~~~~~~~
+
+To be filled from the first synthesis.
+
+
+Power
+-----
+
+The block's grid uses met1 rails and met4 straps, and the met4 straps are the
+block's power pins. The chip's met5 mesh (taken as horizontal stripes 3.1 um
+wide at a 180 um pitch) taps them where it crosses, and the static IR drop
+is analysed with feed points at those crossings. Each SRAM's met4 rings join
+the block grid. Signals route on met1 to met4. The drop limit of 3% per rail
+is the block's whole share, because this block is placed flat in the chip
+and the chip's mesh above it is budgeted separately.
+
+
+ECO provisions
+--------------
+
+ECO 1 gives the control tunnel lane 0's next slot once it has waited four
+frames. ECO 2 drops packets that fail CRC-16 when ``INGRESS_CONTROL.DROP_CRC``
+(bit 0, reserved in the base) is set. Each ECO adds at most 150 cells and
+moves at most 200 cells, none by more than 10 um. The base keeps:
+
+- the reserved bit, its address and its read-back path;
+- the write pointer and commit logic inside the ingress;
+- at least 1.5 ns of setup slack in the scheduler's grant loop, the ingress
+  commit path and the ingress control register's paths;
+- local density of at most 60% within 30 um of the scheduler, the ingress
+  commit logic and the ingress control register.
+
+The ECO stage places new cells with a displacement-limited legalization. A
+new flip-flop is clocked from the leaf of the registers it sits beside and
+joins a scan chain of its own clock domain.
