@@ -1,0 +1,130 @@
+"""Reference model of the video link packetizer."""
+
+import os
+import sys
+from dataclasses import dataclass
+
+# The sibling modules are imported by name, so this folder must be on the path
+# when the model is loaded from a file path rather than run from here.
+_HERE = os.path.dirname(os.path.abspath(__file__))
+if _HERE not in sys.path:
+    sys.path.insert(0, _HERE)
+
+from back_channel import BackChannelReceiver, command_nibbles, crc8  # noqa: E402
+from csi2 import (CLEAN, CORRECTED, ECC_SYNDROMES, UNCORRECTABLE, check_header, crc16,  # noqa: E402
+                  header_bytes, header_ecc, long_packet, pack_words, short_packet, unpack_words)
+from lane import (FLAG_CRC, FLAG_ECC_CORRECTED, FLAG_MISMATCH, IDLE, TUNNEL_SOURCE,  # noqa: E402
+                  FrameHeader, LaneFramer, LaneReceiver, Segment, build_frame, frame_from_words,
+                  keystream, lane_words, open_frame, packet_segments, scramble, tunnel_segment)
+from rs import encode as rs_encode, is_codeword, parity as rs_parity, syndromes  # noqa: E402
+from scheduler import Scheduler, quanta_from_weights  # noqa: E402
+
+STREAMS = 4
+MAX_WORD_COUNT = 4088
+SHORT_PACKET_TYPES = 0x10
+
+
+@dataclass(frozen=True)
+class Config:
+    """Core copy of the configuration registers."""
+    control: int = 0x0000130F
+    vc_map: int = 0x00000688
+    weight_a: int = 0x04040404
+    weight_b: int = 0x00000400
+    ingress_control: int = 0
+    streams: int = STREAMS
+
+    def weight(self, stream):
+        return (self.weight_a >> 8 * stream if stream < 4 else self.weight_b) & 0xFF
+
+    def stream_on(self, stream):
+        return stream < self.streams and bool(self.control >> stream & 1) and self.weight(stream) != 0
+
+    def stream_of_vc(self, vc):
+        return self.vc_map >> 3 * vc & 7
+
+    @property
+    def tunnel_weight(self):
+        return self.weight_b >> 8 & 0xFF
+
+    @property
+    def drop_corrected(self):
+        return bool(self.ingress_control & 2)
+
+    @property
+    def scramble(self):
+        return bool(self.control >> 12 & 1)
+
+    def lane_enabled(self, lane):
+        return bool(self.control >> 8 + lane & 1)
+
+    def scheduler(self):
+        quanta = quanta_from_weights([self.weight(stream) for stream in range(self.streams)],
+                                     [self.control >> stream & 1 for stream in range(self.streams)],
+                                     self.tunnel_weight)
+        return Scheduler(quanta)
+
+
+@dataclass(frozen=True)
+class IngressResult:
+    stream: int | None
+    stored: bytes
+    flags: int
+    counters: tuple
+
+
+def ingress(received, config=Config()):
+    """Outcome of one received packet: stream (None when dropped), stored bytes, flags, counters."""
+    if len(received) < 4:
+        raise ValueError("a packet shorter than its header is not modelled")
+    header = received[0] | received[1] << 8 | received[2] << 16
+    ecc_class, header = check_header(header, received[3])
+
+    # header decisions
+    if ecc_class == UNCORRECTABLE:
+        return IngressResult(None, b"", 0, ("DROP_ECC",))
+    corrected = ecc_class == CORRECTED
+    if corrected and config.drop_corrected:
+        return IngressResult(None, b"", 0, ("DROP_ECC", "ECC_CORRECTED"))
+    stream = config.stream_of_vc(header >> 6 & 3)
+    if not config.stream_on(stream):
+        return IngressResult(None, b"", 0, ("DROP_STREAM_OFF",))
+    data_type, word_count = header & 0x3F, header >> 8
+    long = data_type >= SHORT_PACKET_TYPES
+    if long and word_count > MAX_WORD_COUNT:
+        return IngressResult(None, b"", 0, ("DROP_OVERSIZE",))
+    expected = word_count + 6 if long else 4
+    if long and -(-len(received) // 8) > -(-expected // 8):
+        return IngressResult(None, b"", 0, ("DROP_OVERSIZE",))
+
+    # stored packet and its flags
+    stored = header_bytes(header) + (bytes(received[4:]) if long else b"")
+    flags = FLAG_ECC_CORRECTED if corrected else 0
+    if len(received) != expected:
+        flags |= FLAG_MISMATCH
+    if long:
+        # A long packet too short to hold a CRC is flagged as failing it.
+        if len(received) < 6 or crc16(received[4:-2]) != received[-2] | received[-1] << 8:
+            flags |= FLAG_CRC
+    counters = []
+    if corrected:
+        counters.append("ECC_CORRECTED")
+    if flags & FLAG_MISMATCH:
+        counters.append("LENGTH_MISMATCH")
+    if flags & FLAG_CRC:
+        counters.append("CRC_ERRORS")
+    counters.append(f"STREAM{stream}_PACKETS")
+    return IngressResult(stream, stored, flags, tuple(counters))
+
+
+__all__ = [
+    "BackChannelReceiver", "command_nibbles", "crc8",
+    "CLEAN", "CORRECTED", "ECC_SYNDROMES", "UNCORRECTABLE", "check_header", "crc16", "header_bytes", "header_ecc",
+    "long_packet", "pack_words", "short_packet", "unpack_words",
+    "FLAG_CRC", "FLAG_ECC_CORRECTED", "FLAG_MISMATCH", "IDLE", "TUNNEL_SOURCE", "FrameHeader",
+    "LaneFramer", "LaneReceiver", "Segment", "build_frame", "frame_from_words", "keystream",
+    "lane_words", "open_frame", "packet_segments", "scramble", "tunnel_segment",
+    "rs_encode", "is_codeword", "rs_parity", "syndromes",
+    "Scheduler", "quanta_from_weights",
+    "Config", "IngressResult", "ingress", "STREAMS", "MAX_WORD_COUNT",
+]
