@@ -1,0 +1,213 @@
+"""Unit tests of the packetizer reference model."""
+
+import os
+import random
+import tempfile
+import unittest
+
+import gen_cases
+import packetizer_model as model
+from lane import PAYLOAD_BYTES
+
+CASES = os.path.join(os.path.dirname(os.path.abspath(__file__)), os.pardir, "tests", "cases")
+CSI2_EXAMPLE_1 = bytes.fromhex("FF 00 00 02 B9 DC F3 72 BB D4 B8 5A C8 75 C2 7C 81 F8 05 DF FF 00 00 01")
+CSI2_EXAMPLE_2 = bytes.fromhex("FF 00 00 00 1E F0 1E C7 4F 82 78 C5 82 E0 8C 70 D2 3C 78 E9 FF 00 00 01")
+RAW12_LINE = 0x2C | 2880 << 8
+
+
+class ReedSolomonTest(unittest.TestCase):
+    def setUp(self):
+        self.codeword = bytearray(model.rs_encode(random.Random(7).randbytes(239)))
+
+    def test_codeword_syndromes_zero(self):
+        self.assertEqual(model.syndromes(self.codeword), [0] * 16)
+        self.assertTrue(model.is_codeword(self.codeword))
+
+    def test_corrupted_codeword_syndromes_nonzero(self):
+        self.codeword[250] ^= 0x10
+        self.assertTrue(all(model.syndromes(self.codeword)))
+        self.assertFalse(model.is_codeword(self.codeword))
+
+
+class Crc16Test(unittest.TestCase):
+    def test_specification_examples(self):
+        self.assertEqual(model.crc16(CSI2_EXAMPLE_1), 0x00F0)
+        self.assertEqual(model.crc16(CSI2_EXAMPLE_2), 0xE569)
+
+
+class HeaderEccTest(unittest.TestCase):
+    headers = (RAW12_LINE, 0x37 | 0x01F0 << 8, 0x00 | 0x0001 << 8, 0xFFFFFF)
+
+    def test_every_single_bit_error_corrected(self):
+        for header in self.headers:
+            ecc = model.header_ecc(header)
+            self.assertEqual(model.check_header(header, ecc), (model.CLEAN, header))
+            for bit in range(24):
+                self.assertEqual(model.check_header(header ^ 1 << bit, ecc), (model.CORRECTED, header))
+            for bit in range(6):
+                self.assertEqual(model.check_header(header, ecc ^ 1 << bit), (model.CORRECTED, header))
+
+    def test_two_bit_error_flagged(self):
+        ecc = model.header_ecc(RAW12_LINE)
+        received = RAW12_LINE ^ 0xC00000
+        self.assertEqual(received >> 8, 0xCB40)
+        self.assertEqual(model.check_header(received, ecc), (model.UNCORRECTABLE, received))
+
+
+class ScramblerTest(unittest.TestCase):
+    def test_start_values(self):
+        self.assertEqual(model.keystream(0)[:2], bytes((0xE1, 0xAC)))
+        self.assertEqual(model.keystream(1)[:2], bytes((0x0F, 0x1D)))
+        self.assertEqual(len(model.keystream(0)), 239)
+
+    def test_maximal_length(self):
+        state, period = 0xACE1, 0
+        while True:
+            feedback = (state ^ state >> 2 ^ state >> 3 ^ state >> 5) & 1
+            state = state >> 1 | feedback << 15
+            period += 1
+            if state == 0xACE1:
+                break
+        self.assertEqual(period, 65535)
+
+
+class SchedulerTest(unittest.TestCase):
+    def test_hand_worked_grants(self):
+        # weights 1, 4, 4, 4 and tunnel 4 give quanta 16, 64, 64, 64 and 64
+        scheduler = model.Scheduler([16, 64, 64, 64, 64])
+        steps = [
+            ({0: 68, 1: 68}, {0: 68, 1: 68}, None, None, (0, 1), {0: -52, 1: -4, 2: 64, 3: 64, 7: 64}),
+            ({0: 68, 1: 68}, {0: 68, 1: 20}, None, None, (1, 1), {0: -20, 1: 36, 2: 64, 3: 64, 7: 64}),
+            ({0: 68, 7: 12}, None, {0, 1, 7}, None, (7, None), {0: -20, 1: 36, 2: 64, 3: 64, 7: 52}),
+            ({0: 68}, {0: 68}, None, None, (None, 0), {0: -56, 1: 64, 2: 64, 3: 64, 7: 64}),
+            ({0: 68, 1: 68}, {0: 68}, None, {0, 1}, (1, None), {0: -40, 1: 60, 2: 64, 3: 64, 7: 64}),
+        ]
+        for cycle, (lane0, lane1, waiting0, waiting1, grants, credits) in enumerate(steps, 1):
+            with self.subTest(cycle=cycle):
+                self.assertEqual(scheduler.cycle(lane0, lane1, waiting0, waiting1), grants)
+                self.assertEqual(scheduler.credits, credits)
+        self.assertEqual(scheduler.refills, 6)
+
+    def test_credit_saturates(self):
+        scheduler = model.Scheduler([16, 4080, 64, 64, 64])
+        self.assertEqual(scheduler.decide({0: 68}, {0, 1}), 0)
+        self.assertEqual(scheduler.decide({0: 68}, {0, 1}), None)
+        self.assertEqual(scheduler.credits[1], 4095)
+
+
+class FrameTest(unittest.TestCase):
+    def build(self):
+        framer = model.LaneFramer(0)
+        segments = []
+
+        def add(new):
+            for segment in new:
+                framer.add_segment(segment)
+                segments.append(segment)
+
+        # frame 0 payload bytes: idle 0-2, stream 0 at 3-164, idle 165-174, tunnel 175-186,
+        # stream 1 from 187 running 20 bytes into frame 1
+        framer.add_idle(3)
+        add(model.packet_segments(bytes(range(150)), 0, 0, model.FLAG_CRC))
+        framer.add_idle(10)
+        add([model.tunnel_segment([0x11223344, 0x55667788], 0)])
+        add(model.packet_segments(bytes(range(200)), 1, 250))
+
+        # frame 1 bytes 168-232 idle, then a segment whose header is cut after 2 bytes
+        framer.add_idle(65)
+        add(model.packet_segments(bytes(64), 2, 9))
+        add([model.tunnel_segment([0xCAFE], 1)])
+        frames = [framer.next_frame() for _ in range(4)]
+        return frames, segments
+
+    def test_round_trip_and_offset(self):
+        frames, segments = self.build()
+        self.assertEqual([len(segment.to_bytes()) for segment in segments],
+                         [68, 68, 26, 12, 68, 68, 68, 12, 68, 8])
+        self.assertEqual([frame[1] ^ model.keystream(0)[1] for frame in frames], [0, 20, 66, 0])
+
+        receiver = model.LaneReceiver(0)
+        received = [segment for frame in frames for segment in receiver.receive(frame)]
+        self.assertEqual(received, segments)
+        self.assertEqual(receiver.errors, [])
+        self.assertEqual([header.offset for header in receiver.headers], [0, 20, 66, 0])
+        self.assertEqual(segments[5].sequence, 251)
+        self.assertEqual(segments[7].sequence, 253)
+        self.assertEqual(model.frame_from_words(model.lane_words(frames[1])), frames[1])
+
+    def test_resynchronization(self):
+        frames, segments = self.build()
+
+        # join at frame 1
+        receiver = model.LaneReceiver(0)
+        received = [segment for frame in frames[1:] for segment in receiver.receive(frame)]
+        self.assertEqual(received, segments[5:])
+
+        # lose frame 1
+        lost = bytearray(frames[1])
+        lost[100] ^= 1
+        receiver = model.LaneReceiver(0)
+        received = [segment for frame in (frames[0], lost, *frames[2:]) for segment in receiver.receive(frame)]
+        self.assertEqual(received, segments[:4] + segments[9:])
+        self.assertEqual(receiver.errors, ["codeword check failed"])
+
+    def test_idle_frame(self):
+        frame = model.LaneFramer(1).next_frame(fifo_free=5, drops=3)
+        header, payload = model.open_frame(frame, 1)
+        self.assertEqual(header, model.FrameHeader(0, 0, 5, 3, 1))
+        self.assertEqual(payload, bytes([model.IDLE]) * PAYLOAD_BYTES)
+
+
+class IngressTest(unittest.TestCase):
+    def test_packing_and_corrected_header(self):
+        packet = model.long_packet(0x2C, random.Random(3).randbytes(2880))
+        words = model.pack_words(packet)
+        self.assertEqual(len(words), 361)
+        self.assertEqual(words[-1][1:], (0x3F, True))
+        self.assertEqual(model.unpack_words(words), packet)
+
+        damaged = bytearray(packet)
+        damaged[2] ^= 0x08
+        result = model.ingress(bytes(damaged))
+        self.assertEqual(result.stored, packet)
+        self.assertEqual(result.flags, model.FLAG_ECC_CORRECTED)
+        self.assertEqual(result.counters, ("ECC_CORRECTED", "STREAM0_PACKETS"))
+
+    def test_drops_and_flags(self):
+        self.assertEqual(model.ingress(model.long_packet(0x2C, bytes(4089))).counters, ("DROP_OVERSIZE",))
+        self.assertEqual(model.ingress(model.long_packet(0x2C, bytes(4088))).stream, 0)
+        short = model.ingress(model.short_packet(0x40, 7) + bytes(4))
+        self.assertEqual((short.stream, short.stored, short.flags), (1, model.short_packet(0x40, 7), model.FLAG_MISMATCH))
+        cut = model.ingress(model.long_packet(0xEC, bytes(100))[:-8])
+        self.assertEqual(cut.flags, model.FLAG_CRC | model.FLAG_MISMATCH)
+        off = model.Config(control=0x1307)
+        self.assertEqual(model.ingress(model.long_packet(0xEC, bytes(10)), off).counters, ("DROP_STREAM_OFF",))
+
+
+class BackChannelTest(unittest.TestCase):
+    def test_crc8_and_receiver(self):
+        self.assertEqual(model.crc8(b"123456789"), 0xF4)
+        receiver = model.BackChannelReceiver()
+        receiver.feed([0x5, 0x5, 0x0])
+        receiver.feed(model.command_nibbles(0x8000_00A1))
+        receiver.feed(model.command_nibbles(0x4000_0002, crc=0x00))
+        for command in range(9):
+            receiver.feed(model.command_nibbles(command))
+        self.assertEqual(list(receiver.fifo), [0x8000_00A1] + list(range(7)))
+        self.assertEqual((receiver.crc_errors, receiver.command_drops, receiver.free), (1, 2, 0))
+
+
+class GeneratedCasesTest(unittest.TestCase):
+    def test_committed_cases_match_fresh_run(self):
+        with tempfile.TemporaryDirectory() as directory:
+            names = gen_cases.generate(directory)
+            for name in names:
+                with self.subTest(name=name):
+                    with open(os.path.join(directory, name), "rb") as fresh, \
+                            open(os.path.join(CASES, name), "rb") as committed:
+                        self.assertEqual(committed.read(), fresh.read())
+        self.assertEqual(sorted(name for name in os.listdir(CASES) if name.endswith(".hex")), names)
+
+
+if __name__ == "__main__":
+    unittest.main()
