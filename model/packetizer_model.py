@@ -84,18 +84,24 @@ def ingress(received, config=Config()):
     if ecc_class == UNCORRECTABLE:
         return IngressResult(None, b"", 0, ("DROP_ECC",))
     corrected = ecc_class == CORRECTED
+    # A corrected header is counted even when its packet is dropped later for another reason.
+    counters = ["ECC_CORRECTED"] if corrected else []
+
+    def dropped(reason):
+        return IngressResult(None, b"", 0, tuple(counters + [reason]))
+
     if corrected and config.drop_corrected:
-        return IngressResult(None, b"", 0, ("DROP_ECC", "ECC_CORRECTED"))
+        return dropped("DROP_ECC")
     stream = config.stream_of_vc(header >> 6 & 3)
     if not config.stream_on(stream):
-        return IngressResult(None, b"", 0, ("DROP_STREAM_OFF",))
+        return dropped("DROP_STREAM_OFF")
     data_type, word_count = header & 0x3F, header >> 8
     long = data_type >= SHORT_PACKET_TYPES
     if long and word_count > MAX_WORD_COUNT:
-        return IngressResult(None, b"", 0, ("DROP_OVERSIZE",))
+        return dropped("DROP_OVERSIZE")
     expected = word_count + 6 if long else 4
     if long and -(-len(received) // 8) > -(-expected // 8):
-        return IngressResult(None, b"", 0, ("DROP_OVERSIZE",))
+        return dropped("DROP_OVERSIZE")
 
     # stored packet and its flags
     stored = header_bytes(header) + (bytes(received[4:]) if long else b"")
@@ -106,9 +112,6 @@ def ingress(received, config=Config()):
         # A long packet too short to hold a CRC is flagged as failing it.
         if len(received) < 6 or crc16(received[4:-2]) != received[-2] | received[-1] << 8:
             flags |= FLAG_CRC
-    counters = []
-    if corrected:
-        counters.append("ECC_CORRECTED")
     if flags & FLAG_MISMATCH:
         counters.append("LENGTH_MISMATCH")
     if flags & FLAG_CRC:

@@ -182,6 +182,9 @@ class IngressTest(unittest.TestCase):
         self.assertEqual(cut.flags, model.FLAG_CRC | model.FLAG_MISMATCH)
         off = model.Config(control=0x1307)
         self.assertEqual(model.ingress(model.long_packet(0xEC, bytes(10)), off).counters, ("DROP_STREAM_OFF",))
+        damaged = bytearray(model.long_packet(0xEC, bytes(10)))
+        damaged[0] ^= 1
+        self.assertEqual(model.ingress(bytes(damaged), off).counters, ("ECC_CORRECTED", "DROP_STREAM_OFF"))
 
 
 class BackChannelTest(unittest.TestCase):
