@@ -30,6 +30,12 @@ class BackChannelReceiver:
         self.previous = None
         self.frame = None
 
+    def bc_reset(self):
+        # the FIFO is flushed and a cut frame is lost, but the counters clear only with the core
+        self.fifo.clear()
+        self.previous = None
+        self.frame = None
+
     @property
     def free(self):
         return FIFO_ENTRIES - len(self.fifo)

@@ -199,6 +199,16 @@ class BackChannelTest(unittest.TestCase):
         self.assertEqual(list(receiver.fifo), [0x8000_00A1] + list(range(7)))
         self.assertEqual((receiver.crc_errors, receiver.command_drops, receiver.free), (1, 2, 0))
 
+    def test_reset_cuts_frame(self):
+        receiver = model.BackChannelReceiver()
+        receiver.feed(model.command_nibbles(0x0000_0001))
+        receiver.feed(model.command_nibbles(0x0000_0002)[:7])
+        receiver.bc_reset()
+        self.assertEqual(list(receiver.fifo), [])
+        receiver.feed(model.command_nibbles(0x0000_0002)[7:] + model.command_nibbles(0x0000_0003))
+        self.assertEqual(list(receiver.fifo), [0x0000_0003])
+        self.assertEqual(receiver.crc_errors, 0)
+
 
 class GeneratedCasesTest(unittest.TestCase):
     def test_committed_cases_match_fresh_run(self):
