@@ -123,7 +123,8 @@ given by its syndrome:
      - 0x31, 0x32, 0x34, 0x38, 0x1F, 0x2F, 0x37, 0x3B
 
 The received syndrome is the computed parity XOR the received ECC bits 5:0.
-Zero means no error. A syndrome equal to one data bit's entry is corrected
+Received ECC bits 7:6 are ignored. Zero means no error. A syndrome equal to
+one data bit's entry is corrected
 by flipping that bit, and a syndrome with a single bit set is an error in the
 ECC byte alone. Both count as corrected. Every other syndrome is
 uncorrectable. A stored header carries the corrected data identifier and word
@@ -137,7 +138,8 @@ The CRC is the CSI-2 payload checksum (MIPI CSI-2 specification, section
 Checksum Generation): polynomial x^16 + x^12 + x^5 + 1, register preset to
 0xFFFF, bytes taken least significant bit first, no final inversion. It
 covers the bytes from byte 4 up to the third-last byte of the packet as
-received, and the last two bytes are the received CRC. The specification's
+received, and the last two bytes are the received CRC. A long packet of
+fewer than six bytes fails the check. The specification's
 example payload FF 00 00 02 B9 DC F3 72 BB D4 B8 5A C8 75 C2 7C 81 F8 05 DF
 FF 00 00 01 gives 0x00F0, which the model's own test checks.
 
@@ -145,9 +147,12 @@ Streams and what is dropped
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The virtual channel selects a stream through the ``VC_MAP`` register. A
-stream is on when its bit in ``CONTROL`` is set and its weight is not zero.
-The ingress decides at the header word and, for some cases, later in the
-packet:
+stream is on when its bit in ``CONTROL`` is set and its weight is not zero,
+and a stream number that is not built counts as off. Bytes 0 to 3 of a
+packet's first word are always taken as its header, whatever ``csi_keep``
+says. The ingress decides at the header word and, for some cases, later in
+the packet. At the header the first case of the table that applies is
+taken:
 
 .. list-table::
    :header-rows: 1
@@ -180,7 +185,8 @@ packet:
      - next word after the change
      - words stored so far released, rest consumed up to ``csi_last``
      - ``DROP_STREAM_OFF``
-   * - length from ``csi_last`` differs from WC + 6 (fewer bytes)
+   * - length from ``csi_last`` differs from WC + 6 without needing more
+       words, or a short packet is not exactly four bytes
      - ``csi_last``
      - stored, mismatch flag set
      - ``LENGTH_MISMATCH``
@@ -189,7 +195,9 @@ packet:
      - stored, CRC flag set
      - ``CRC_ERRORS``
 
-A corrected header that is kept is counted in ``ECC_CORRECTED`` and flagged.
+Every corrected header is counted in ``ECC_CORRECTED``, also when its
+packet is then dropped, and a stored packet with a corrected header carries
+the flag.
 A packet that is stored is counted in ``STREAMn_PACKETS`` at its commit.
 
 Releasing stored words means that the write pointer returns to the packet's
@@ -276,8 +284,9 @@ The frame header, before scrambling:
      - frame number, counting from 0 after core reset, modulo 256
    * - 1
      - 7:0
-     - offset: the payload byte at which the segment that runs into this
-       frame ends, counted from payload byte 0; 0 when no segment runs in
+     - offset: the number of payload bytes that the segment running into
+       this frame takes in it, which is the index of the first payload byte
+       after that segment; 0 when no segment runs in
    * - 2
      - 3:0
      - free entries of the back-channel command FIFO (0 to 8)
@@ -408,14 +417,17 @@ tunnel) with a signed credit each and one rotating pointer:
    the pointer wins. The order is the streams from 0 upwards, then the
    tunnel, then stream 0 again.
 2. If there is none but some source is eligible, every credit is refilled
-   first in the same cycle: a source that has data waiting gets its quantum
-   added, and any other source's credit is set to its quantum. Step 1 is
-   then taken on the refilled credits.
+   first in the same cycle: a source that has committed bytes not yet
+   granted gets its quantum added, and any other source's credit is set to
+   its quantum. Step 1 is then taken on the refilled credits, and if no
+   eligible source has a credit above zero even then, that lane gets no
+   grant in this cycle.
 3. The winner's credit drops by the segment's length (header and data), and
    the pointer moves to the source after the winner.
 
-A quantum is 16 times the weight register, in bytes. Credits saturate at
-+4,095. A stream that is switched off (weight 0 or its enable clear) is
+A quantum is 16 times the weight register, in bytes, and 16 for a source
+whose weight is 0 (the tunnel included). Credits saturate at +4,095. After a
+core reset every credit is zero and the pointer is at stream 0. A stream that is switched off (weight 0 or its enable clear) is
 still drained of its committed packets, with a quantum of 16, so that no
 packet is left in a bank. A video segment is the smaller of 64 and the bytes
 left in the head packet. A tunnel segment takes up to 8 queued responses.
