@@ -23,6 +23,9 @@ module frame_scheduler
   input  logic [3:0]                    tunnel_slot,
   output logic [1:0]                    tunnel_grant,
 
+  // framers with room for another segment
+  input  logic [1:0]                    lane_room,
+
   // frame timing shared by both framers
   output logic [5:0]                    frame_cycle,
 
@@ -37,7 +40,7 @@ module frame_scheduler
   /* verilator lint_on UNUSEDSIGNAL */
 
   assign unused_inputs = ^{clk, rst_n, core_config, config_valid, stream_valid, stream_ready, stream_header,
-                           stream_slot, tunnel_valid, tunnel_ready, tunnel_header, tunnel_slot};
+                           stream_slot, tunnel_valid, tunnel_ready, tunnel_header, tunnel_slot, lane_room};
 
   assign stream_grant = '0;
   assign tunnel_grant = '0;

@@ -15,6 +15,7 @@ module framer
   input  logic        segment_granted,
   input  logic [31:0] granted_header,
   input  logic [3:0]  granted_slot,
+  output logic        segment_room,
 
   // word fetch through the stream mux
   output logic        fetch_read,
@@ -32,6 +33,7 @@ module framer
   assign unused_inputs = ^{core_config, command_free, command_drops, frame_cycle,
                            segment_granted, granted_header, granted_slot, fetch_word};
 
+  assign segment_room = 1'b0;
   assign fetch_read = 1'b0;
   assign fetch_source = 3'd0;
   assign fetch_slot = 4'd0;
