@@ -192,3 +192,125 @@ Second round
      - Free entries go to the far end in every frame header, and a full
        FIFO drops whole commands, counted and reported.
      - ``test=back_channel``
+
+Review of the specification
+---------------------------
+
+The specification changed the plan (read-ahead buffer, short packets stored
+in the bank, counts in the frame header), so it went through the same kind of
+review, by a reviewer given only the requirements and the specification.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 26 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S-1
+     - The command FIFO's write side left reset on a ``core_clk`` edge, so a
+       ``bc_clk`` edge 0.1 ns later sees a recovery violation and the pointer
+       bits leave reset apart.
+     - serious
+     - The write side and the back-channel counters take ``core_rst_n``
+       through a reset synchronizer clocked by ``bc_clk``.
+     - Sign-off crossings check; ``test=core_reset``
+   * - S-2
+     - A free-entry snapshot in the frame header cannot serve as a credit:
+       with six commands queued the header says 2 free for two frames in a
+       row, and the far end's four commands overflow the FIFO.
+     - serious
+     - The header carries the FIFO's read and write counts modulo 16, so the
+       far end keeps its own credit and sees every loss.
+     - ``test=back_channel``
+   * - S-3
+     - The sync hunt can lock onto a 0xD5 byte inside command data after a
+       reset or a sync error, swallow the next real sync, and lose frames in
+       a row.
+     - serious
+     - A twelve-nibble window slides one nibble at a time, and a frame
+       clears it. The residual chance of a false frame is stated.
+     - ``test=back_channel`` with 0xD5 in command data
+   * - S-4
+     - An offset that names the last byte of the run-in segment makes the
+       receiver land one byte short, and a segment ending at payload byte 0
+       gives the same offset as none.
+     - serious
+     - The offset is the number of payload bytes the run-in segment takes
+       in the frame.
+     - ``test=resync``; the reference model's round trip
+   * - S-5
+     - The whole 3% IR budget was given to the block, so a 1% drop in the
+       chip's mesh takes cells to 4%.
+     - serious
+     - The block takes 2% and leaves 1% to the chip's mesh. The locked
+       limit still reads 3%, so the block's own share is held by a project
+       script and listed as open until sign-off shows it.
+     - Static IR drop from sign-off, checked against 2%
+   * - S-6
+     - A registered ``csi_ready`` is set before the next word's stream is
+       known, so a header for a full stream has nowhere to go.
+     - minor
+     - The two-word skid buffer holds such a word; ``csi_ready`` falls when
+       a word cannot move on.
+     - ``test=stream_control``, ``test=header_errors``
+   * - S-7
+     - Back-to-back long packets with WC = 2 need 12 link bytes per input
+       word, so the input ceiling meets back pressure.
+     - minor
+     - The claim is limited to short packets and long packets of 32 stored
+       bytes or more, and the descriptor queue's burst is stated.
+     - ``test=workload`` (RAW12 lines)
+   * - S-8
+     - A tunnel weight of 0 gives a quantum of 0 and starves the tunnel.
+     - minor
+     - Any weight of 0 gives a quantum of 16.
+     - Reference model's scheduler test
+   * - S-9
+     - A ``VC_MAP`` field naming a stream that is not built has no outcome.
+     - minor
+     - It counts as stream off.
+     - ``test=stream_control``
+   * - S-10
+     - Several ingress inputs had no outcome: extra bytes inside the last
+       needed word, packets shorter than their header, the order of drop
+       reasons, a stream switched off and on during a pause.
+     - minor
+     - Each has a row or rule now, with one drop counter per packet taken in
+       table order.
+     - ``test=header_errors``
+   * - S-11
+     - A scrambler enable that changes inside a frame leaves half the frame
+       unscrambled, and the far end parses garbage.
+     - minor
+     - The setting takes effect at byte 0 of a frame.
+     - ``test=lanes``
+   * - S-12
+     - After a ``cfg_rst_n`` reset alone the registers read reset values
+       while the core runs on the old settings, and a later write to another
+       register does not reconcile them.
+     - minor
+     - When the reset ends the registers take back their core copies.
+     - ``test=cfg_reset``
+   * - S-13
+     - The core's view of the configuration side's reset was asserted
+       between edges and could load part of a copy.
+     - minor
+     - The core sees that reset only through a flag registered on
+       ``cfg_clk`` edges.
+     - ``test=cfg_reset``; sign-off timing of the flag
+   * - S-14
+     - Once the chains are stitched, ``scan_out`` follows a flip-flop in
+       ``func``, against the port table.
+     - minor
+     - The port table says ``scan_out`` has no meaning in ``func``, and the
+       equivalence check leaves those outputs out.
+     - Equivalence check settings
+   * - S-15
+     - The floorplan ignored the SRAM's pin sides: port 0's control pins
+       face the core's west edge and port 1's the gap between the columns.
+     - minor
+     - Channels on every side of the array, the ingress in the west channel.
+     - Floorplan check script; congestion map of the first global route

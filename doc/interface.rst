@@ -74,8 +74,8 @@ Ports
      - 8
      - all (shift)
      - south
-     - 0 in ``func``
-     - scan chain outputs
+     -
+     - scan chain outputs; no meaning in ``func``
    * - ``csi_data``
      - in
      - 64

@@ -74,8 +74,11 @@ gives the valid bytes (a run of ones from bit 0). On other words
 ``csi_keep`` is ignored and all eight bytes are valid. The packet's length
 is taken from ``csi_last`` and ``csi_keep`` only, never from its header.
 
-``csi_ready`` comes straight from a register. It can fall in the middle of a
-packet when the stream's bank is really full, and the receiver then holds the
+``csi_ready`` comes straight from a register. Words enter a two-word skid
+buffer, so a word taken while ``csi_ready`` was high always has a place,
+even when it turns out to belong to a stream whose bank is full.
+``csi_ready`` falls once the skid buffer holds a word that cannot move on,
+which can happen in the middle of a packet, and the receiver then holds its
 word until ``csi_ready`` rises again.
 
 A packet is a CSI-2 packet as a byte stream, packed without gaps:
@@ -173,7 +176,7 @@ taken:
      - header
      - consumed up to ``csi_last``, nothing stored
      - ``DROP_STREAM_OFF``
-   * - WC above 4,088 (the packet would need more than 512 words)
+   * - WC above 4,088 (the limit of the plan; 4,094 bytes fit in 512 words)
      - header
      - consumed up to ``csi_last``, nothing stored
      - ``DROP_OVERSIZE``
@@ -181,8 +184,8 @@ taken:
      - that word
      - words stored so far released, rest consumed up to ``csi_last``
      - ``DROP_OVERSIZE``
-   * - stream switched off while its packet is being received
-     - next word after the change
+   * - stream off when a later word of its packet is taken
+     - that word
      - words stored so far released, rest consumed up to ``csi_last``
      - ``DROP_STREAM_OFF``
    * - length from ``csi_last`` differs from WC + 6 without needing more
@@ -234,8 +237,15 @@ scheduler reads the queue is seen in the next cycle.
 
 The ingress must accept a word in every cycle while the banks have room, with
 one virtual channel or several, so that the input ceiling of 64 bits per
-cycle (5.12 Gb/s) never meets back pressure. The sustained workload measures
-this as ``ingress_mbps``.
+cycle (5.12 Gb/s) never meets back pressure. This holds for short packets
+and for long packets of at least 32 stored bytes (WC of 26 or more), whose
+segments fit the link's 9.2 payload bytes per cycle. Shorter long packets
+need more link bytes than input bytes (WC = 2 takes 12 link bytes for one
+input word), so a long run of them fills the descriptor queue and meets
+back pressure; the 16-entry queue absorbs a burst. Back-to-back packets of
+the full 512 words also lose a few cycles each, because the first free word
+of a full bank comes only after the read pipeline. The sustained workload
+measures the input rate as ``ingress_mbps``.
 
 
 Lanes
@@ -267,7 +277,9 @@ frame is 51 cycles, or 255 bytes, and is exactly one RS(255,239) codeword:
 Frame cycle 47 therefore carries the last four payload bytes and the first
 parity byte. Both lanes run their frames in step, and frames follow each
 other with no gap. After a core reset both lanes send zero until the first
-frame, which starts within 20 cycles of the release of the reset. A lane
+frame, which starts within 20 cycles of the release of the reset. The
+scrambler setting takes effect at byte 0 of a frame, never inside one. A
+lane
 whose bit in ``CONTROL.LANE_ENABLE`` is clear still sends frames, but its
 payload is all idle bytes.
 
@@ -289,16 +301,16 @@ The frame header, before scrambling:
        after that segment; 0 when no segment runs in
    * - 2
      - 3:0
-     - free entries of the back-channel command FIFO (0 to 8)
+     - back-channel commands read out of the command FIFO, modulo 16
    * - 2
-     - 6:4
-     - back-channel commands dropped for lack of room, modulo 8
-   * - 2
+     - 7:4
+     - back-channel commands written into the command FIFO, modulo 16
+   * - 3
+     - 6:0
+     - 0x25
+   * - 3
      - 7
      - lane number
-   * - 3
-     - 7:0
-     - 0xA5
 
 Payload stream
 ~~~~~~~~~~~~~~
@@ -375,8 +387,8 @@ from a 16-bit Fibonacci LFSR with polynomial x^16 + x^14 + x^13 + x^11 + 1,
 loaded with the lane's seed at byte 0 of every frame (0xACE1 on lane 0,
 0x1D0F on lane 1). Each step outputs state bit 0 and shifts the state right,
 with bit 15 taking the XOR of bits 0, 2, 3 and 5. Bit *i* of frame byte *j*
-is XORed with output *8j + i*. With ``CONTROL.SCRAMBLE`` clear the keystream
-is zero.
+is XORed with output *8j + i*. With ``CONTROL.SCRAMBLE`` clear at byte 0 of
+a frame, the keystream of that whole frame is zero.
 
 Reed-Solomon encoder
 ~~~~~~~~~~~~~~~~~~~~
@@ -496,15 +508,23 @@ byte first:
      - CRC-8 of the command word's four bytes, low byte first in, polynomial
        x^8 + x^2 + x + 1, preset 0, most significant bit first, no inversion
 
-The receiver hunts for the sync byte, takes the next ten nibbles, and checks
-the CRC. A frame with a good CRC writes its command word into the command
-FIFO. When the FIFO is full the whole command is dropped and counted in
-``BC_COMMAND_DROPS``, and the frame header's drop count moves on. A frame
-with a bad CRC is counted in ``BC_CRC_ERRORS``. Either way the receiver goes
-back to hunting. Nibbles with ``bc_rx_valid`` low are skipped.
+The receiver keeps the last twelve valid nibbles in a sliding window and
+checks it after every nibble. A window that starts with the sync byte and
+whose CRC matches is a frame: its command word is written into the command
+FIFO, and the window is cleared so that the next frame is made of new
+nibbles only. When the FIFO is full the whole command is dropped and counted
+in ``BC_COMMAND_DROPS``. A window that starts with the sync byte twelve
+nibbles after the last frame, but whose CRC fails, is counted in
+``BC_CRC_ERRORS``. Because the window slides one nibble at a time, a sync
+byte inside command data never hides the next real frame. Nibbles with
+``bc_rx_valid`` low are skipped.
 
-The far end is told the FIFO's free entries in every frame header and must
-send no more commands than that; the drop count shows when it did.
+A false frame needs a 0xD5 byte at a nibble offset inside received data and
+a matching CRC-8, about one window in 256 of those. The far end sees any
+frame that was lost, dropped or invented through the counts in the frame
+header: it keeps its own count of commands sent and holds no more than eight
+unread, using the header's read count, and compares its sent count with the
+header's written count.
 
 The command FIFO holds 8 words, written in ``bc_clk`` and read in
 ``core_clk``, with Gray-coded pointers passed through two-stage
@@ -566,8 +586,11 @@ Resets of one domain alone
 No port accepts a transfer while the logic behind it is in reset.
 
 The command FIFO needs care because its two sides sit in different
-domains. Its write pointer is reset only through ``core_rst_n``, when the
-read side is in reset too. ``bc_rst_n`` reaches the read side only through a
+domains. Its write pointer and the two back-channel counters are reset only
+by ``core_rst_n``, taken through a reset synchronizer clocked by ``bc_clk``,
+when the read side is in reset too. That side therefore stays in reset until
+``bc_clk`` runs. Commands flushed by a ``bc_rst_n`` count as read in the
+frame header. ``bc_rst_n`` reaches the read side only through a
 synchronizer in ``core_clk``. While it is seen, the read side sets its read
 pointer to the synchronized write pointer, which drops every command in the
 FIFO, and reads nothing. The receiver's data registers have no reset, so a
@@ -578,8 +601,13 @@ cycles, so no command written after a ``bc_rst_n`` is lost.
 
 The ``cfg_clk`` registers and the update events use a synchronous reset.
 A ``cfg_rst_n`` pulse therefore changes them only on a ``cfg_clk`` edge, and
-the core never sees a register change between edges. The core ignores update
-events while the configuration side is in reset.
+the core never sees a register change between edges. The core sees the
+configuration side's reset through a flag registered on ``cfg_clk`` edges,
+and ignores update events while it is set. When a ``cfg_rst_n`` reset alone
+ends, each configuration register takes back the value of its core copy, so
+that AXI reads back the settings in use. If the core copy is not loaded
+(the core is in reset, or has not reloaded since), the registers keep their
+reset values.
 
 
 Scan and clock gating
@@ -598,7 +626,8 @@ synchronizer's first stage. With ``test_mode`` high each reset synchronizer
 passes its reset port straight through, so the tester controls resets.
 
 In the RTL ``scan_out`` is tied low and ``scan_in`` is unread. The chains are
-stitched after global placement.
+stitched after global placement, and from then on ``scan_out`` follows the
+last flip-flop of its chain in ``func`` too, where it carries no meaning.
 
 
 Floorplan
@@ -616,8 +645,15 @@ register file and tunnel fill the south channel beside their pins. The east
 column holds the scheduler, stream mux, framers, encoders and back-channel
 receiver.
 
-Rows are pitched on a multiple of 6.9 um with each macro's top edge about
-0.8 um above a 6.9 um grid line. The outline and channel sizes are derived
+Every macro edge carries pins at R0: port 0's clock, select, write enable
+and address on the west edge and its data on the bottom, port 1's address
+and select on the east edge (two address bits on the bottom) and its data on
+the top. There are therefore channels between the rows, between the two
+columns, and between the array and the core's west, north and south edges.
+The west channel holds the ingress beside its pins. Rows are pitched on a
+multiple of 6.9 um with each macro's top edge about 0.8 um above a 6.9 um
+grid line, the offset at which the macro's pins get clean track access in
+this kit. The outline and channel sizes are derived
 from the first synthesis in the section below, and frozen at RTL freeze.
 
 Floorplan figures
@@ -633,9 +669,10 @@ The block's grid uses met1 rails and met4 straps, and the met4 straps are the
 block's power pins. The chip's met5 mesh (taken as horizontal stripes 3.1 um
 wide at a 180 um pitch) taps them where it crosses, and the static IR drop
 is analysed with feed points at those crossings. Each SRAM's met4 rings join
-the block grid. Signals route on met1 to met4. The drop limit of 3% per rail
-is the block's whole share, because this block is placed flat in the chip
-and the chip's mesh above it is budgeted separately.
+the block grid. Signals route on met1 to met4. The 3% drop limit per rail
+is shared between the levels, since their drops add: the block takes 2%
+(36 mV at 1.8 V) from the met5 crossings to its cells, and leaves 1% to the
+chip's mesh above it.
 
 
 ECO provisions
