@@ -4,6 +4,7 @@ from collections import deque
 
 SYNC = 0xD5
 FIFO_ENTRIES = 8
+FRAME_NIBBLES = 12
 
 
 def crc8(data, crc=0):
@@ -19,7 +20,7 @@ def command_nibbles(word, crc=None):
     if crc is None:
         crc = crc8(word.to_bytes(4, "little"))
     value = SYNC | word << 8 | crc << 40
-    return [value >> 4 * index & 0xF for index in range(12)]
+    return [value >> 4 * index & 0xF for index in range(FRAME_NIBBLES)]
 
 
 class BackChannelReceiver:
@@ -27,14 +28,15 @@ class BackChannelReceiver:
         self.fifo = deque()
         self.crc_errors = 0
         self.command_drops = 0
-        self.previous = None
-        self.frame = None
+        self.window = deque(maxlen=FRAME_NIBBLES)
+        # valid nibbles since the last frame, held once past a full window; None until the first frame
+        self.since_frame = None
 
     def bc_reset(self):
         # the FIFO is flushed and a cut frame is lost, but the counters clear only with the core
         self.fifo.clear()
-        self.previous = None
-        self.frame = None
+        self.window.clear()
+        self.since_frame = None
 
     @property
     def free(self):
@@ -43,25 +45,26 @@ class BackChannelReceiver:
     def nibble(self, value, valid=True):
         if not valid:
             return
+        self.window.append(value & 0xF)
+        if self.since_frame is not None:
+            self.since_frame = min(self.since_frame + 1, FRAME_NIBBLES + 1)
 
-        # sync hunt
-        if self.frame is None:
-            if self.previous == SYNC & 0xF and value == SYNC >> 4:
-                self.frame = []
-                self.previous = None
-            else:
-                self.previous = value
+        # window check
+        if len(self.window) < FRAME_NIBBLES or self.window[0] != SYNC & 0xF or self.window[1] != SYNC >> 4:
             return
-
-        self.frame.append(value)
-        if len(self.frame) < 10:
-            return
-        bits = sum(nibble << 4 * index for index, nibble in enumerate(self.frame))
-        self.frame = None
-        word, crc = bits & 0xFFFFFFFF, bits >> 32
+        bits = sum(nibble << 4 * index for index, nibble in enumerate(self.window))
+        word, crc = bits >> 8 & 0xFFFFFFFF, bits >> 40
         if crc8(word.to_bytes(4, "little")) != crc:
-            self.crc_errors = (self.crc_errors + 1) & 0xFFFF
-        elif len(self.fifo) == FIFO_ENTRIES:
+            # Only the first full window after a frame is counted, so nothing is counted before the
+            # first frame after a reset. A failed window is not cleared.
+            if self.since_frame == FRAME_NIBBLES:
+                self.crc_errors = (self.crc_errors + 1) & 0xFFFF
+            return
+
+        # frame found
+        self.window.clear()
+        self.since_frame = 0
+        if len(self.fifo) == FIFO_ENTRIES:
             self.command_drops = (self.command_drops + 1) & 0xFFFF
         else:
             self.fifo.append(word)

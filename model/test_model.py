@@ -199,6 +199,66 @@ class BackChannelTest(unittest.TestCase):
         self.assertEqual(list(receiver.fifo), [0x8000_00A1] + list(range(7)))
         self.assertEqual((receiver.crc_errors, receiver.command_drops, receiver.free), (1, 2, 0))
 
+    def test_sync_byte_in_command_data(self):
+        # 0xD5 on a byte boundary (nibbles 6, 7) and across one (nibbles 3, 4) of the command word
+        aligned, straddling = 0x12D5_3400, 0x0000_0D50
+        self.assertEqual(model.command_nibbles(aligned)[6:8], [0x5, 0xD])
+        self.assertEqual(model.command_nibbles(straddling)[3:5], [0x5, 0xD])
+
+        # join in the middle of a frame, right at a false sync byte
+        receiver = model.BackChannelReceiver()
+        receiver.feed(model.command_nibbles(straddling)[3:])
+        receiver.feed(model.command_nibbles(aligned))
+        receiver.feed(model.command_nibbles(straddling))
+        receiver.feed(model.command_nibbles(0x0000_0003))
+        self.assertEqual(list(receiver.fifo), [aligned, straddling, 0x0000_0003])
+        self.assertEqual(receiver.crc_errors, 0)
+
+        # a failed frame whose data holds a sync byte does not hide the next one
+        receiver = model.BackChannelReceiver()
+        receiver.feed(model.command_nibbles(0x0000_0001))
+        receiver.feed(model.command_nibbles(aligned, crc=0x00))
+        receiver.feed(model.command_nibbles(straddling, crc=0x00))
+        receiver.feed(model.command_nibbles(aligned))
+        self.assertEqual(list(receiver.fifo), [0x0000_0001, aligned])
+
+    def test_frame_clears_window(self):
+        # The last six nibbles of the first frame and the first six of the second make a third
+        # frame with a good CRC, which only the cleared window keeps out.
+        first = 0x11D5_0000
+        overlap = bytes((0x11, model.crc8(first.to_bytes(4, "little")), 0xD5, 0x22))
+        second = 0x4000_0022 | model.crc8(overlap) << 8
+        receiver = model.BackChannelReceiver()
+        receiver.feed(model.command_nibbles(first) + model.command_nibbles(second))
+        self.assertEqual(list(receiver.fifo), [first, second])
+
+    def test_crc_error_after_frame(self):
+        good, bad = model.command_nibbles(0x4000_0002), model.command_nibbles(0x4000_0002, crc=0x00)
+
+        # a failed window right after a frame is counted and the next frame still lands
+        receiver = model.BackChannelReceiver()
+        receiver.feed(good + bad + good)
+        self.assertEqual((list(receiver.fifo), receiver.crc_errors), ([0x4000_0002] * 2, 1))
+
+        # nibbles without valid in between are skipped
+        receiver = model.BackChannelReceiver()
+        receiver.feed(good)
+        for value in (0x5, 0xD, 0x0):
+            receiver.nibble(value, valid=False)
+        receiver.feed(bad + good)
+        self.assertEqual((list(receiver.fifo), receiver.crc_errors), ([0x4000_0002] * 2, 1))
+
+        # Only the first full window after a frame counts: a second failed frame in a row and a
+        # failed frame before any frame since the reset are not counted.
+        receiver = model.BackChannelReceiver()
+        receiver.feed(bad + good + bad + bad + good)
+        self.assertEqual((list(receiver.fifo), receiver.crc_errors), ([0x4000_0002] * 2, 1))
+
+        # a full FIFO drops the command but still clears the window
+        receiver = model.BackChannelReceiver()
+        receiver.feed(good * 9 + bad)
+        self.assertEqual((len(receiver.fifo), receiver.command_drops, receiver.crc_errors), (8, 1, 1))
+
     def test_reset_cuts_frame(self):
         receiver = model.BackChannelReceiver()
         receiver.feed(model.command_nibbles(0x0000_0001))
