@@ -5,6 +5,7 @@ from collections import deque
 SYNC = 0xD5
 FIFO_ENTRIES = 8
 FRAME_NIBBLES = 12
+COUNT_MODULO = 16
 
 
 def crc8(data, crc=0):
@@ -28,12 +29,17 @@ class BackChannelReceiver:
         self.fifo = deque()
         self.crc_errors = 0
         self.command_drops = 0
+        # commands written into and read out of the FIFO, as sent in the frame header
+        self.written = 0
+        self.read = 0
         self.window = deque(maxlen=FRAME_NIBBLES)
         # valid nibbles since the last frame, held once past a full window; None until the first frame
         self.since_frame = None
 
     def bc_reset(self):
-        # the FIFO is flushed and a cut frame is lost, but the counters clear only with the core
+        # The FIFO is flushed and a cut frame is lost, but the counters clear only with the core.
+        # Flushed commands count as read, so the far end's count of unread commands stays right.
+        self.read = (self.read + len(self.fifo)) % COUNT_MODULO
         self.fifo.clear()
         self.window.clear()
         self.since_frame = None
@@ -41,6 +47,10 @@ class BackChannelReceiver:
     @property
     def free(self):
         return FIFO_ENTRIES - len(self.fifo)
+
+    def read_command(self):
+        self.read = (self.read + 1) % COUNT_MODULO
+        return self.fifo.popleft()
 
     def nibble(self, value, valid=True):
         if not valid:
@@ -68,6 +78,7 @@ class BackChannelReceiver:
             self.command_drops = (self.command_drops + 1) & 0xFFFF
         else:
             self.fifo.append(word)
+            self.written = (self.written + 1) % COUNT_MODULO
 
     def feed(self, nibbles):
         for value in nibbles:

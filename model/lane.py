@@ -6,7 +6,7 @@ from dataclasses import dataclass
 import rs
 
 IDLE = 0xFF
-FRAME_MARKER = 0xA5
+FRAME_MARKER = 0x25
 TUNNEL_SOURCE = 7
 FRAME_BYTES = rs.CODEWORD_BYTES
 SCRAMBLED_BYTES = rs.MESSAGE_BYTES
@@ -49,18 +49,18 @@ def scramble(message, lane, enable=True):
 class FrameHeader:
     number: int
     offset: int
-    fifo_free: int
-    drops: int
+    written: int
+    read: int
     lane: int
     marker: int = FRAME_MARKER
 
     def to_bytes(self):
-        status = self.fifo_free & 0xF | (self.drops & 7) << 4 | (self.lane & 1) << 7
-        return bytes((self.number & 0xFF, self.offset, status, self.marker))
+        counts = (self.written & 0xF) << 4 | self.read & 0xF
+        return bytes((self.number & 0xFF, self.offset, counts, (self.lane & 1) << 7 | self.marker & 0x7F))
 
     @classmethod
     def from_bytes(cls, data):
-        return cls(data[0], data[1], data[2] & 0xF, data[2] >> 4 & 7, data[2] >> 7, data[3])
+        return cls(data[0], data[1], data[2] >> 4, data[2] & 0xF, data[3] >> 7, data[3] & 0x7F)
 
 
 # segment header
@@ -153,7 +153,8 @@ class LaneFramer:
         data = segment.to_bytes() if isinstance(segment, Segment) else bytes(segment)
         self.queue.extend((byte, len(data) - index, index == 0) for index, byte in enumerate(data))
 
-    def next_frame(self, fifo_free=8, drops=0):
+    def next_frame(self, written=0, read=0):
+        """Next frame; written and read are the command FIFO's counts for the header."""
         offset = 0
         if self.queue:
             _, left, opens = self.queue[0]
@@ -162,7 +163,7 @@ class LaneFramer:
         payload = bytearray()
         while len(payload) < PAYLOAD_BYTES:
             payload.append(self.queue.popleft()[0] if self.queue else IDLE)
-        header = FrameHeader(self.number, offset, fifo_free, drops, self.lane)
+        header = FrameHeader(self.number, offset, written, read, self.lane)
         self.number = (self.number + 1) & 0xFF
         return build_frame(header, payload, self.lane, self.scramble_enable)
 

@@ -152,10 +152,36 @@ class FrameTest(unittest.TestCase):
         self.assertEqual(receiver.errors, ["codeword check failed"])
 
     def test_idle_frame(self):
-        frame = model.LaneFramer(1).next_frame(fifo_free=5, drops=3)
+        frame = model.LaneFramer(1).next_frame(written=5, read=3)
         header, payload = model.open_frame(frame, 1)
         self.assertEqual(header, model.FrameHeader(0, 0, 5, 3, 1))
         self.assertEqual(payload, bytes([model.IDLE]) * PAYLOAD_BYTES)
+
+    def test_header_counts_and_lane_bit(self):
+        receiver = model.BackChannelReceiver()
+        for command in range(10):
+            receiver.feed(model.command_nibbles(command))
+        self.assertEqual([receiver.read_command() for _ in range(3)], [0, 1, 2])
+        receiver.bc_reset()
+        for command in range(10, 19):
+            receiver.feed(model.command_nibbles(command))
+        self.assertEqual((receiver.written, receiver.read, receiver.command_drops), (0, 8, 3))
+
+        # byte 2 holds the written count over the read count, byte 3 the lane over 0x25
+        for lane, marker in ((0, 0x25), (1, 0xA5)):
+            framer = model.LaneFramer(lane)
+            framer.next_frame()
+            frame = framer.next_frame(receiver.written, receiver.read)
+            message = model.scramble(frame[:4], lane)
+            self.assertEqual(message, bytes((1, 0, 0x08, marker)))
+            far_end = model.LaneReceiver(lane)
+            far_end.receive(frame)
+            self.assertEqual(far_end.headers, [model.FrameHeader(1, 0, 0, 8, lane)])
+            self.assertEqual(far_end.errors, [])
+
+        # the far end sent 19 commands and sees 16 written, so 3 were lost and 8 are unread
+        self.assertEqual((19 - receiver.written) % 16, receiver.command_drops)
+        self.assertEqual((receiver.written - receiver.read) % 16, len(receiver.fifo))
 
 
 class IngressTest(unittest.TestCase):
