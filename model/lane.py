@@ -145,6 +145,7 @@ class LaneFramer:
         self.number = 0
         # each queued byte with the bytes left in its segment (0 for idle) and whether it opens it
         self.queue = deque()
+        self.words = deque()
 
     def add_idle(self, count):
         self.queue.extend((IDLE, 0, False) for _ in range(count))
@@ -166,6 +167,12 @@ class LaneFramer:
         header = FrameHeader(self.number, offset, written, read, self.lane)
         self.number = (self.number + 1) & 0xFF
         return build_frame(header, payload, self.lane, self.scramble_enable)
+
+    def next_word(self, written=0, read=0):
+        """One lane word a cycle; the scrambler setting and the counts are taken at byte 0 of each frame."""
+        if not self.words:
+            self.words.extend(lane_words(self.next_frame(written, read)))
+        return self.words.popleft()
 
 
 class LaneReceiver:

@@ -157,6 +157,35 @@ class FrameTest(unittest.TestCase):
         self.assertEqual(header, model.FrameHeader(0, 0, 5, 3, 1))
         self.assertEqual(payload, bytes([model.IDLE]) * PAYLOAD_BYTES)
 
+    def test_scrambler_setting_at_frame_start(self):
+        # segments run from frame 0 into frame 1 and from frame 1 into frame 2
+        segments = model.packet_segments(bytes(range(100)), 0, 0) + [model.tunnel_segment([7] * 8, 0)]
+        framer = model.LaneFramer(0)
+        framer.add_idle(200)
+        framer.add_segment(segments[0])
+        framer.add_idle(190)
+        framer.add_segment(segments[1])
+        framer.add_idle(20)
+        framer.add_segment(segments[2])
+
+        # scrambler off in the middle of frame 0, back on in the middle of frame 1
+        words = []
+        for cycle in range(3 * 51):
+            if cycle in (20, 70):
+                framer.scramble_enable = cycle == 70
+            words.append(framer.next_word())
+        frames = [model.frame_from_words(words[start:start + 51]) for start in (0, 51, 102)]
+        self.assertTrue(all(model.is_codeword(frame) for frame in frames))
+
+        far_end = model.LaneReceiver(0)
+        received = []
+        for frame, scrambled in zip(frames, (True, False, True)):
+            far_end.scramble_enable = scrambled
+            received += far_end.receive(frame)
+        self.assertEqual(received, segments)
+        self.assertEqual(far_end.errors, [])
+        self.assertEqual([header.offset for header in far_end.headers], [0, 33, 28])
+
     def test_header_counts_and_lane_bit(self):
         receiver = model.BackChannelReceiver()
         for command in range(10):
