@@ -73,12 +73,21 @@ class IngressResult:
     counters: tuple
 
 
-def ingress(received, config=Config()):
-    """Outcome of one received packet: stream (None when dropped), stored bytes, flags, counters."""
+def ingress(received, config=Config(), later=()):
+    """Outcome of one received packet given as bytes; see ingress_words."""
     if len(received) < 4:
-        raise ValueError("a packet shorter than its header is not modelled")
-    header = received[0] | received[1] << 8 | received[2] << 16
-    ecc_class, header = check_header(header, received[3])
+        # The header is bytes 0 to 3 of the first word whatever csi_keep says, so such a packet needs its words.
+        raise ValueError("a packet shorter than its header must be given as words")
+    return ingress_words(pack_words(received), config, later)
+
+
+def ingress_words(words, config=Config(), later=()):
+    """Outcome of one packet of (csi_data, csi_keep, csi_last) words: stream (None when dropped),
+    stored bytes, flags, counters. config is the core copy at the header word, and later holds it
+    for each following word as that word is taken, the last entry standing for the rest."""
+    received = unpack_words(words)
+    first = words[0][0].to_bytes(8, "little")
+    ecc_class, header = check_header(first[0] | first[1] << 8 | first[2] << 16, first[3])
 
     # header decisions
     if ecc_class == UNCORRECTABLE:
@@ -100,8 +109,15 @@ def ingress(received, config=Config()):
     if long and word_count > MAX_WORD_COUNT:
         return dropped("DROP_OVERSIZE")
     expected = word_count + 6 if long else 4
-    if long and -(-len(received) // 8) > -(-expected // 8):
-        return dropped("DROP_OVERSIZE")
+
+    # later words, in table order at each word
+    needed = -(-expected // 8) if long else len(words)
+    for index in range(1, len(words)):
+        if index >= needed:
+            return dropped("DROP_OVERSIZE")
+        setting = later[min(index, len(later)) - 1] if later else config
+        if not setting.stream_on(stream):
+            return dropped("DROP_STREAM_OFF")
 
     # stored packet and its flags
     stored = header_bytes(header) + (bytes(received[4:]) if long else b"")
@@ -129,5 +145,5 @@ __all__ = [
     "lane_words", "open_frame", "packet_segments", "scramble", "tunnel_segment",
     "rs_encode", "is_codeword", "rs_parity", "syndromes",
     "Scheduler", "quanta_from_weights",
-    "Config", "IngressResult", "ingress", "STREAMS", "MAX_WORD_COUNT",
+    "Config", "IngressResult", "ingress", "ingress_words", "STREAMS", "MAX_WORD_COUNT",
 ]

@@ -241,6 +241,56 @@ class IngressTest(unittest.TestCase):
         damaged[0] ^= 1
         self.assertEqual(model.ingress(bytes(damaged), off).counters, ("ECC_CORRECTED", "DROP_STREAM_OFF"))
 
+    def test_header_from_first_word(self):
+        # bytes 0 to 3 of the first word are the header even where csi_keep says fewer bytes
+        filler = bytes.fromhex("A1A2A3A4")
+        short = model.short_packet(0x01, 0x1234)
+        result = model.ingress_words([(int.from_bytes(short + filler, "little"), 0x03, True)])
+        self.assertEqual((result.stream, result.stored, result.flags), (0, short, model.FLAG_MISMATCH))
+        self.assertEqual(result.counters, ("LENGTH_MISMATCH", "STREAM0_PACKETS"))
+
+        long = model.header_bytes(0x6C | 10 << 8)
+        result = model.ingress_words([(int.from_bytes(long + filler, "little"), 0x07, True)])
+        self.assertEqual((result.stream, result.stored), (1, long))
+        self.assertEqual(result.flags, model.FLAG_CRC | model.FLAG_MISMATCH)
+        with self.assertRaises(ValueError):
+            model.ingress(long[:3])
+
+    def test_stream_off_at_later_word(self):
+        packet = model.long_packet(0x2C, bytes(30))
+        self.assertEqual(len(model.pack_words(packet)), 5)
+        on, off = model.Config(), model.Config(control=0x130E)
+
+        # off when any later word is taken, the csi_last word included
+        for word in range(1, 5):
+            later = [off if index == word else on for index in range(1, 5)]
+            with self.subTest(word=word):
+                self.assertEqual(model.ingress(packet, on, later).counters, ("DROP_STREAM_OFF",))
+
+        # a shorter list of settings, its last entry standing for the rest
+        self.assertEqual(model.ingress(packet, on, [on, off]).counters, ("DROP_STREAM_OFF",))
+        self.assertEqual(model.ingress(packet, on, [on]).stored, packet)
+
+        # the stream chosen at the header stays, whatever VC_MAP says later
+        remapped = model.Config(vc_map=0x689, control=0x130D)
+        self.assertEqual(model.ingress(packet, on, [remapped]).stream, 0)
+
+        # a corrected header is counted too
+        damaged = bytearray(packet)
+        damaged[1] ^= 0x04
+        self.assertEqual(model.ingress(bytes(damaged), on, [on, off]).counters,
+                         ("ECC_CORRECTED", "DROP_STREAM_OFF"))
+
+        # At one word, a word past the need comes first in table order, and an earlier off comes first in time.
+        longer = packet + bytes(8)
+        self.assertEqual(model.ingress(longer, on, [on, on, on, on, off]).counters, ("DROP_OVERSIZE",))
+        self.assertEqual(model.ingress(longer, on, [on, on, off]).counters, ("DROP_STREAM_OFF",))
+
+        # a short packet's discarded words still see the stream go off
+        short = model.short_packet(0x00, 1) + bytes(8)
+        self.assertEqual(model.ingress(short, on, [off]).counters, ("DROP_STREAM_OFF",))
+        self.assertEqual(model.ingress(short, on, [on]).flags, model.FLAG_MISMATCH)
+
 
 class BackChannelTest(unittest.TestCase):
     def test_crc8_and_receiver(self):
