@@ -2,6 +2,7 @@
 
 import os
 import random
+import re
 import tempfile
 import unittest
 
@@ -9,7 +10,9 @@ import gen_cases
 import packetizer_model as model
 from lane import PAYLOAD_BYTES
 
-CASES = os.path.join(os.path.dirname(os.path.abspath(__file__)), os.pardir, "tests", "cases")
+ROOT = os.path.join(os.path.dirname(os.path.abspath(__file__)), os.pardir)
+CASES = os.path.join(ROOT, "tests", "cases")
+INTERFACE = os.path.join(ROOT, "doc", "interface.rst")
 CSI2_EXAMPLE_1 = bytes.fromhex("FF 00 00 02 B9 DC F3 72 BB D4 B8 5A C8 75 C2 7C 81 F8 05 DF FF 00 00 01")
 CSI2_EXAMPLE_2 = bytes.fromhex("FF 00 00 00 1E F0 1E C7 4F 82 78 C5 82 E0 8C 70 D2 3C 78 E9 FF 00 00 01")
 RAW12_LINE = 0x2C | 2880 << 8
@@ -88,11 +91,38 @@ class SchedulerTest(unittest.TestCase):
                 self.assertEqual(scheduler.credits, credits)
         self.assertEqual(scheduler.refills, 6)
 
+    def test_quanta_from_registers(self):
+        scheduler = model.Config().scheduler()
+        self.assertEqual(scheduler.quanta, {0: 64, 1: 64, 2: 64, 3: 64, 7: 64})
+        self.assertEqual((scheduler.pointer, set(scheduler.credits.values())), (0, {0}))
+
+        # weight 0, an enable bit clear and a tunnel weight of 0 all give 16
+        config = model.Config(control=0x130D, weight_a=0x04000304, weight_b=0)
+        self.assertEqual(config.scheduler().quanta, {0: 64, 1: 16, 2: 16, 3: 64, 7: 16})
+        self.assertEqual([config.stream_on(stream) for stream in range(5)], [True, False, False, True, False])
+
     def test_credit_saturates(self):
         scheduler = model.Scheduler([16, 4080, 64, 64, 64])
         self.assertEqual(scheduler.decide({0: 68}, {0, 1}), 0)
         self.assertEqual(scheduler.decide({0: 68}, {0, 1}), None)
         self.assertEqual(scheduler.credits[1], 4095)
+
+
+class RegisterResetTest(unittest.TestCase):
+    fields = {"CONTROL": "control", "VC_MAP": "vc_map", "WEIGHT_A": "weight_a", "WEIGHT_B": "weight_b",
+              "INGRESS_CONTROL": "ingress_control"}
+
+    def test_core_copy_matches_register_table(self):
+        with open(INTERFACE, encoding="utf-8") as handle:
+            rows = re.findall(r"^   \* - 0x[0-9A-F]+\n     - ``(\w+)``\n     - \w+\n     - (0x[0-9A-F]{8})$",
+                              handle.read(), re.MULTILINE)
+        resets = {name: int(value, 16) for name, value in rows}
+        config = model.Config()
+        for name, field in self.fields.items():
+            with self.subTest(register=name):
+                self.assertIn(name, resets)
+                self.assertEqual(getattr(config, field), resets[name])
+        self.assertEqual([config.stream_of_vc(vc) for vc in range(4)], [0, 1, 2, 3])
 
 
 class FrameTest(unittest.TestCase):
