@@ -271,6 +271,24 @@ class IngressTest(unittest.TestCase):
         damaged[0] ^= 1
         self.assertEqual(model.ingress(bytes(damaged), off).counters, ("ECC_CORRECTED", "DROP_STREAM_OFF"))
 
+    def test_header_decision_order(self):
+        oversize = model.long_packet(0x2C, bytes(4089))
+        damaged = bytearray(oversize)
+        damaged[0] ^= 0x01
+        strict = model.Config(ingress_control=2)
+        off = model.Config(control=0x130E)
+        self.assertEqual(model.ingress(bytes(damaged), strict).counters, ("ECC_CORRECTED", "DROP_ECC"))
+        self.assertEqual(model.ingress(bytes(damaged), model.Config(control=0x130E, ingress_control=2)).counters,
+                         ("ECC_CORRECTED", "DROP_ECC"))
+        self.assertEqual(model.ingress(bytes(damaged), off).counters, ("ECC_CORRECTED", "DROP_STREAM_OFF"))
+        self.assertEqual(model.ingress(oversize, off).counters, ("DROP_STREAM_OFF",))
+
+        # a stream that is not built counts as off, whatever its enable bit and weight say
+        packet = model.long_packet(0x2C, bytes(10))
+        for config in (model.Config(vc_map=0x68F), model.Config(control=0x131F, vc_map=0x68C, weight_b=0x404)):
+            with self.subTest(vc_map=config.vc_map):
+                self.assertEqual(model.ingress(packet, config).counters, ("DROP_STREAM_OFF",))
+
     def test_header_from_first_word(self):
         # bytes 0 to 3 of the first word are the header even where csi_keep says fewer bytes
         filler = bytes.fromhex("A1A2A3A4")
