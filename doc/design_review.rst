@@ -189,8 +189,9 @@ Second round
      - A bridge that stalls for an I2C transfer lets the 8-entry command
        FIFO overflow, with no flow control and no rule for a full FIFO.
      - serious
-     - Free entries go to the far end in every frame header, and a full
-       FIFO drops whole commands, counted and reported.
+     - A full FIFO drops whole commands and counts them, and the frame
+       header carries the FIFO's read and write counts (see S-2), so the far
+       end keeps its own credit and sees every loss.
      - ``test=back_channel``
 
 Review of the specification

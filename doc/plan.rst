@@ -154,8 +154,8 @@ stream is on when its bit in ``CONTROL`` is set and its weight is not zero,
 and a stream number that is not built counts as off. Bytes 0 to 3 of a
 packet's first word are always taken as its header, whatever ``csi_keep``
 says. The ingress decides at the header word and, for some cases, later in
-the packet. At the header the first case of the table that applies is
-taken:
+the packet. At the header, and again at every later word, the first case of the table
+that applies is taken:
 
 .. list-table::
    :header-rows: 1
@@ -513,9 +513,11 @@ checks it after every nibble. A window that starts with the sync byte and
 whose CRC matches is a frame: its command word is written into the command
 FIFO, and the window is cleared so that the next frame is made of new
 nibbles only. When the FIFO is full the whole command is dropped and counted
-in ``BC_COMMAND_DROPS``. A window that starts with the sync byte twelve
-nibbles after the last frame, but whose CRC fails, is counted in
-``BC_CRC_ERRORS``. Because the window slides one nibble at a time, a sync
+in ``BC_COMMAND_DROPS``. A window that starts with the sync byte and whose
+CRC fails is counted in ``BC_CRC_ERRORS`` only when it is made of exactly
+the twelve valid nibbles that follow the last frame. Before the first frame
+after a core or back-channel reset no window is counted, and a failed window
+is not cleared. Two failed frames in a row therefore count once. Because the window slides one nibble at a time, a sync
 byte inside command data never hides the next real frame. Nibbles with
 ``bc_rx_valid`` low are skipped.
 
@@ -593,8 +595,9 @@ when the read side is in reset too. That side therefore stays in reset until
 frame header. ``bc_rst_n`` reaches the read side only through a
 synchronizer in ``core_clk``. While it is seen, the read side sets its read
 pointer to the synchronized write pointer, which drops every command in the
-FIFO, and reads nothing. The receiver's data registers have no reset, so a
-reset that cuts a frame short can never leave a partial word to be written.
+FIFO, and reads nothing. The window's fill count is reset with the
+receiver, so a frame cut short by a reset is never completed with new
+nibbles, and the data registers need no reset.
 A new command needs at least twelve ``bc_clk`` cycles after the receiver
 leaves reset, while the read side leaves its flush within four ``core_clk``
 cycles, so no command written after a ``bc_rst_n`` is lost.
