@@ -1,4 +1,8 @@
-module stream_mux #(
+// Word selection for the two lanes: each framer's fetch reads one slot of
+// its segment's source, and the word is registered on its way to the framer.
+module stream_mux
+  import packetizer_pkg::*;
+#(
   parameter int STREAMS = 4
 ) (
   input  logic                          clk,
@@ -20,15 +24,37 @@ module stream_mux #(
   input  logic [1:0][63:0]              tunnel_word
 );
 
+  logic [1:0][63:0] selected;
+
+  assign read_slot = fetch_slot;
+
+  // read strobes
+  for (genvar lane = 0; lane < 2; lane++) begin : g_lane
+    for (genvar stream = 0; stream < STREAMS; stream++) begin : g_stream
+      assign stream_read[stream][lane] = fetch_read[lane] && (fetch_source[lane] == 3'(stream));
+    end
+    assign tunnel_read[lane] = fetch_read[lane] && (fetch_source[lane] == TUNNEL_SOURCE);
+
+    always_comb begin
+      selected[lane] = tunnel_word[lane];
+      for (int stream = 0; stream < STREAMS; stream++) begin
+        if (fetch_source[lane] == 3'(stream)) begin
+          selected[lane] = stream_word[stream][lane];
+        end
+      end
+    end
+  end
+
+  // The word is only used in the cycle after a fetch, so the register
+  // loads every cycle and needs no reset.
+  always_ff @(posedge clk) begin
+    fetch_word <= selected;
+  end
+
   /* verilator lint_off UNUSEDSIGNAL */
-  logic unused_inputs;
+  logic unused_reset;
   /* verilator lint_on UNUSEDSIGNAL */
 
-  assign unused_inputs = ^{clk, rst_n, fetch_read, fetch_source, stream_word, tunnel_word};
-
-  assign stream_read = '0;
-  assign read_slot = fetch_slot;
-  assign tunnel_read = '0;
-  assign fetch_word = '0;
+  assign unused_reset = rst_n;
 
 endmodule
