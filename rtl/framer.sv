@@ -15,8 +15,8 @@ module framer
   input  logic        scan_en,
 
   input  config_t     core_config,
-  input  logic [3:0]  command_free,
-  input  logic [2:0]  command_drops,
+  input  logic [3:0]  commands_read,
+  input  logic [3:0]  commands_written,
   input  logic [5:0]  frame_cycle,
 
   // grant register of this lane
@@ -337,7 +337,7 @@ module framer
   // frame header at frame cycle 0, payload elsewhere
   always_comb begin
     if (frame_cycle == 6'd0) begin
-      assembled_word = {payload[0], 8'ha5, LANE_BIT, command_drops, command_free, frame_offset, frame_number};
+      assembled_word = {payload[0], LANE_BIT, 7'h25, commands_written, commands_read, frame_offset, frame_number};
     end else if (frame_cycle <= 6'd47) begin
       assembled_word = {payload[4], payload[3], payload[2], payload[1], payload[0]};
     end else begin
