@@ -35,8 +35,9 @@ module framer
 );
 
   localparam int LIST_DEPTH = 4;
-  localparam int QUEUE_BYTES = 28;
-  localparam int FETCH_LIMIT = 16;
+  localparam int QUEUE_BYTES = 56;
+  localparam int FETCH_LIMIT = 44;
+  localparam int LEVEL_BITS = 6;
   localparam int ELEMENT_BYTES = 12;
   localparam logic [15:0] SEED = (LANE == 0) ? 16'hace1 : 16'h1d0f;
   localparam logic LANE_BIT = 1'(LANE);
@@ -103,6 +104,10 @@ module framer
   logic [3:0]  element_data_bytes;
   logic [4:0]  element_bytes;
   logic        fetch;
+  logic        fetch_room;
+  logic        next_fetch_room;
+  logic [2:0]  next_drain;
+  logic [2:0]  next_take;
 
   // element in flight beside the stream mux register
   logic        element_valid;
@@ -114,13 +119,13 @@ module framer
   // byte queue
   logic [QUEUE_BYTES-1:0][7:0] queue_byte;
   logic [QUEUE_BYTES-1:0]      queue_start;
-  logic [4:0]                  queue_level;
+  logic [LEVEL_BITS-1:0]       queue_level;
   logic [2:0]                  drain;
   logic [2:0]                  take;
-  logic [4:0]                  kept;
+  logic [LEVEL_BITS-1:0]       kept;
   logic [QUEUE_BYTES-1:0][7:0] next_queue_byte;
   logic [QUEUE_BYTES-1:0]      next_queue_start;
-  logic [5:0]                  next_queue_level;
+  logic [LEVEL_BITS-1:0]       next_queue_level;
   logic [4:0][7:0]             payload;
 
   // open segment tracking for the frame header offset
@@ -179,7 +184,14 @@ module framer
 
   // Fetch while the queue after this cycle's bytes and the element in flight
   // hold few enough bytes that one more element still fits when it lands.
-  assign fetch = (list_count != 3'd0) && ({1'b0, kept} + {1'b0, element_count} <= 6'(FETCH_LIMIT));
+  // The test is made a cycle ahead, on the next cycle's queue and drain, so
+  // the fetch leaves a register and the bank read behind it stays short.
+  assign fetch = (list_count != 3'd0) && fetch_room;
+
+  assign next_drain = payload_bytes((frame_cycle == 6'd50) ? 6'd0 : frame_cycle + 6'd1);
+  assign next_take = (LEVEL_BITS'(next_drain) < next_queue_level) ? next_drain : next_queue_level[2:0];
+  assign next_fetch_room = (next_queue_level - LEVEL_BITS'(next_take) + (fetch ? LEVEL_BITS'(element_bytes) : '0))
+                         <= LEVEL_BITS'(FETCH_LIMIT);
 
   assign fetch_read = fetch;
   assign fetch_source = head_header[2:0];
@@ -250,8 +262,8 @@ module framer
 
   // bytes leaving the queue this cycle
   assign drain = payload_bytes(frame_cycle);
-  assign take = ({2'd0, drain} < queue_level) ? drain : queue_level[2:0];
-  assign kept = queue_level - {2'd0, take};
+  assign take = (LEVEL_BITS'(drain) < queue_level) ? drain : queue_level[2:0];
+  assign kept = queue_level - LEVEL_BITS'(take);
 
   always_comb begin
     for (int index = 0; index < 5; index++) begin
@@ -279,14 +291,16 @@ module framer
     end
   end
 
-  assign next_queue_level = {1'b0, kept} + (element_valid ? {1'b0, element_count} : 6'd0);
+  assign next_queue_level = kept + (element_valid ? LEVEL_BITS'(element_count) : '0);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       queue_level <= '0;
       queue_start <= '0;
+      fetch_room <= 1'b1;
     end else begin
-      queue_level <= next_queue_level[4:0];
+      queue_level <= next_queue_level;
+      fetch_room <= next_fetch_room;
       queue_start <= next_queue_start;
     end
   end
@@ -320,7 +334,7 @@ module framer
     end
   end
 
-  assign frame_offset = (queue_start[0] && (queue_level != 5'd0)) ? 8'd0 : {1'b0, segment_left};
+  assign frame_offset = (queue_start[0] && (queue_level != '0)) ? 8'd0 : {1'b0, segment_left};
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -404,16 +418,16 @@ module framer
   logic unused_config;
   /* verilator lint_on UNUSEDSIGNAL */
 
-  assign unused_config = ^{core_config, next_queue_level[5]};
+  assign unused_config = ^core_config;
 
 `ifndef SYNTHESIS
   // queue bounds and no idle byte inside a segment
-  queue_overflow: assert property (@(posedge clk) next_queue_level <= 6'(QUEUE_BYTES));
+  queue_overflow: assert property (@(posedge clk) next_queue_level <= LEVEL_BITS'(QUEUE_BYTES));
   segment_underrun: assert property (@(posedge clk)
-    ({2'd0, drain} > queue_level) |-> (next_segment_left == 7'd0));
+    (LEVEL_BITS'(drain) > queue_level) |-> (next_segment_left == 7'd0));
   list_overflow: assert property (@(posedge clk) !(segment_granted && (list_count == 3'(LIST_DEPTH))));
   element_start: assert property (@(posedge clk)
-    element_has_header |-> (next_segment_left <= {2'd0, kept}));
+    element_has_header |-> (next_segment_left <= 7'(kept)));
 `endif
 
 endmodule
