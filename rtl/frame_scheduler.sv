@@ -1,10 +1,10 @@
 // Segment scheduler: a deficit round robin over the streams and the tunnel.
-// Each cycle lane 0 and then lane 1 may take the next segment of an eligible
-// source, lane 1 seeing the credits, pointer and segments that lane 0 left.
-// A lane asks while its booked bytes would let a new header leave the lane
-// within 11 cycles of the grant register. To keep the grant loop shallow every
-// credit, booking and request outcome is computed beside the arbitration from
-// registered values, and the winners only select among them.
+// Each cycle lane 0 and then lane 1 may take a segment, lane 1 seeing the
+// credits, pointer and segments that lane 0 left. A lane asks while its booked
+// bytes let a new header leave the lane within 11 cycles of the grant register.
+// Every credit, booking and request outcome is worked out beside the
+// arbitration from registered values and only picked by the winners, which
+// keeps the grant loop short.
 module frame_scheduler
   import packetizer_pkg::*;
 #(
@@ -108,7 +108,8 @@ module frame_scheduler
 
   // A credit never falls below -67 and every threshold used in the grant loop
   // lies below 128, so the comparison needs only the low byte of the credit.
-  function automatic logic credit_above(input logic [CREDIT_BITS-1:0] value, input logic signed [WIDE_BITS-1:0] threshold);
+  function automatic logic credit_above(input logic [CREDIT_BITS-1:0] value,
+                                        input logic signed [WIDE_BITS-1:0] threshold);
     logic far_below;
     logic value_large;
     far_below = (threshold < -15'sd128);
@@ -324,7 +325,8 @@ module frame_scheduler
     assign after_refill_win_positive[source] = credit_above(credit[source], -share_minus_head);
     assign double_refill_positive[source] = !waiting0 || credit_above(credit[source], -(share + share));
     assign win_second_refill_positive[source] = !waiting_after_win || credit_above(credit[source], -share_minus_head);
-    assign refill_win_second_refill_positive[source] = !waiting_after_win || credit_above(credit[source], head_cost - share - share);
+    assign refill_win_second_refill_positive[source] = !waiting_after_win
+                                                    || credit_above(credit[source], head_cost - share - share);
 
     assign won0 = winner0[source];
     assign won1 = winner1[source];

@@ -1,10 +1,10 @@
 // Lane framer: turns granted segments into 51-cycle lane frames.
 // Granted segments wait in a short list and are fetched one element a cycle
-// (the segment header with the first word, then one word) into a byte queue,
-// whenever the queue holds few enough bytes. Each cycle the queue gives the
-// frame's payload bytes, idle bytes when it is empty between segments, and the
-// frame header is put in front at frame cycle 0. The word is then scrambled and
-// passed to the encoder, whose output register drives the lane.
+// (the segment header with the first word, then a word) into a byte queue
+// while it holds few enough bytes. Each cycle the queue gives the frame's
+// payload bytes, or idle bytes between segments, behind the frame header at
+// frame cycle 0. The word is then scrambled and passed to the encoder, whose
+// output register drives the lane.
 module framer
   import packetizer_pkg::*;
 #(

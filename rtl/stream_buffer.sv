@@ -1,11 +1,10 @@
 // One stream's bank and its read side.
 // Committed words are read from the bank in order, one a cycle, into a
 // 16-word read-ahead buffer whenever it has a free slot, with no regard to
-// grants; slot k of the buffer holds the words whose address ends in k, and
-// a slot is freed once a lane has read it. The descriptor queue is cut into
-// 64-byte segments, and the head segment and the one after it are offered
-// to the scheduler, each marked ready once its words are sure to be in the
-// buffer by the time a lane reads them.
+// grants. Slot k holds the words whose address ends in k and is freed once a
+// lane has read it. The descriptor queue is cut into 64-byte segments, and the
+// head segment and the one after it are offered to the scheduler, each marked
+// ready once its words are sure to reach the buffer before a lane reads them.
 module stream_buffer
   import packetizer_pkg::*;
 (
@@ -72,21 +71,37 @@ module stream_buffer
   endfunction
 
 
+  // segment after the given one, in its packet or at the start of the next
+  /* verilator lint_off UNUSEDSIGNAL */
+  function automatic segment_t successor(input segment_t from, input descriptor_t following,
+                                         input logic [4:0] entry_end);
+    segment_t segment;
+    logic [4:0] entry;
+    entry = from.entry + 5'd1;
+    if (!from.last) begin
+      segment = cut(from.entry, from.remaining - 13'd64, 1'b0, from.flags, from.start + 10'd8, from.number + 8'd1);
+      segment.valid = from.valid;
+    end else begin
+      segment = cut(entry, following.bytes, 1'b1, {following.mismatch, following.ecc_corrected, following.crc_error},
+                    from.start + 10'(from.words), from.number + 8'd1);
+      segment.valid = from.valid && (entry != entry_end);
+    end
+    return segment;
+  endfunction
+
   // A segment of three words or more may be granted once its words are
   // issued to the bank, because a lane reads them no faster than they land.
   // A shorter one waits until its words have landed.
-  function automatic logic segment_covered(input logic valid, input logic [9:0] start, input logic [3:0] words,
-                                           input logic [9:0] issued, input logic [9:0] landed);
+  function automatic logic covered(input segment_t segment, input logic [9:0] issued, input logic [9:0] landed);
     logic [9:0] finish;
     logic [9:0] pointer;
-    /* verilator lint_off UNUSEDSIGNAL */
     logic [9:0] beyond;
-    /* verilator lint_on UNUSEDSIGNAL */
-    finish = start + 10'(words);
-    pointer = (words >= 4'd3) ? issued : landed;
+    finish = segment.start + 10'(segment.words);
+    pointer = (segment.words >= 4'd3) ? issued : landed;
     beyond = pointer - finish;
-    return valid && !beyond[9];
+    return segment.valid && !beyond[9];
   endfunction
+  /* verilator lint_on UNUSEDSIGNAL */
 
   // bank
   logic        read_enable;
@@ -145,7 +160,10 @@ module stream_buffer
   logic     covered_head;
   logic     covered_after_head;
   logic     covered_after_next;
-  logic [1:0] granted;
+  logic [9:0] issued_after;
+  descriptor_t refresh_descriptor;
+  descriptor_t head_following;
+  descriptor_t next_following;
 
   // bank: low word in the west macro
   sram_512x32 u_sram_low (
@@ -317,62 +335,36 @@ module stream_buffer
   assign next_entry_write = entry_write + {4'd0, commit};
 
   // segments one and two places on, and the head once its descriptor arrives
-  always_comb begin
-    descriptor_t refresh_descriptor;
-    descriptor_t head_descriptor;
-    descriptor_t next_descriptor;
-    logic [4:0]  head_entry;
-    logic [4:0]  next_entry;
+  assign refresh_descriptor = entry_descriptor[head.entry[3:0]];
+  assign head_following = entry_descriptor[head.entry[3:0] + 4'd1];
+  assign next_following = entry_descriptor[next.entry[3:0] + 4'd1];
 
-    refresh_descriptor = entry_descriptor[head.entry[3:0]];
-    head_refreshed = cut(head.entry, refresh_descriptor.bytes, 1'b1, {refresh_descriptor.mismatch, refresh_descriptor.ecc_corrected, refresh_descriptor.crc_error},
+  always_comb begin
+    head_refreshed = cut(head.entry, refresh_descriptor.bytes, 1'b1,
+                         {refresh_descriptor.mismatch, refresh_descriptor.ecc_corrected, refresh_descriptor.crc_error},
                          head.start, head.number);
     head_refreshed.valid = (head.entry != entry_write);
-
-    head_entry = head.entry + 5'd1;
-    head_descriptor = entry_descriptor[head_entry[3:0]];
-    if (!head.last) begin
-      after_head = cut(head.entry, head.remaining - 13'd64, 1'b0, head.flags, head.start + 10'd8, head.number + 8'd1);
-      after_head.valid = head.valid;
-    end else begin
-      after_head = cut(head_entry, head_descriptor.bytes, 1'b1, {head_descriptor.mismatch, head_descriptor.ecc_corrected, head_descriptor.crc_error},
-                       head.start + 10'(head.words), head.number + 8'd1);
-      after_head.valid = head.valid && (head_entry != entry_write);
-    end
-
-    next_entry = next.entry + 5'd1;
-    next_descriptor = entry_descriptor[next_entry[3:0]];
-    if (!next.last) begin
-      after_next = cut(next.entry, next.remaining - 13'd64, 1'b0, next.flags, next.start + 10'd8, next.number + 8'd1);
-      after_next.valid = next.valid;
-    end else begin
-      after_next = cut(next_entry, next_descriptor.bytes, 1'b1, {next_descriptor.mismatch, next_descriptor.ecc_corrected, next_descriptor.crc_error},
-                       next.start + 10'(next.words), next.number + 8'd1);
-      after_next.valid = next.valid && (next_entry != entry_write);
-    end
   end
+
+  assign after_head = successor(head, head_following, entry_write);
+  assign after_next = successor(next, next_following, entry_write);
 
   // Readiness of each candidate on the pointers of the next cycle, worked
   // out for both outcomes of this cycle's bank read and picked by it.
-  assign covered_refreshed = issue
-    ? segment_covered(head_refreshed.valid, head_refreshed.start, head_refreshed.words, issue_pointer + 10'd1, next_landed_pointer)
-    : segment_covered(head_refreshed.valid, head_refreshed.start, head_refreshed.words, issue_pointer, next_landed_pointer);
-  assign covered_head = issue
-    ? segment_covered(head.valid, head.start, head.words, issue_pointer + 10'd1, next_landed_pointer)
-    : segment_covered(head.valid, head.start, head.words, issue_pointer, next_landed_pointer);
-  assign covered_after_head = issue
-    ? segment_covered(after_head.valid, after_head.start, after_head.words, issue_pointer + 10'd1, next_landed_pointer)
-    : segment_covered(after_head.valid, after_head.start, after_head.words, issue_pointer, next_landed_pointer);
-  assign covered_after_next = issue
-    ? segment_covered(after_next.valid, after_next.start, after_next.words, issue_pointer + 10'd1, next_landed_pointer)
-    : segment_covered(after_next.valid, after_next.start, after_next.words, issue_pointer, next_landed_pointer);
+  assign issued_after = issue_pointer + 10'd1;
+  assign covered_refreshed = issue ? covered(head_refreshed, issued_after, next_landed_pointer)
+                                   : covered(head_refreshed, issue_pointer, next_landed_pointer);
+  assign covered_head = issue ? covered(head, issued_after, next_landed_pointer)
+                              : covered(head, issue_pointer, next_landed_pointer);
+  assign covered_after_head = issue ? covered(after_head, issued_after, next_landed_pointer)
+                                    : covered(after_head, issue_pointer, next_landed_pointer);
+  assign covered_after_next = issue ? covered(after_next, issued_after, next_landed_pointer)
+                                    : covered(after_next, issue_pointer, next_landed_pointer);
 
-  // Granted segments leave the head; after a double grant the one behind
+  // Granted segments leave the head. After a double grant the one behind
   // is worked out again in the next cycle.
-  assign granted = segment_grant;
-
   always_comb begin
-    case (granted)
+    case (segment_grant)
       2'b00: begin
         next_head = head.valid ? head : head_refreshed;
         next_next = after_head;
@@ -401,7 +393,7 @@ module stream_buffer
     end else begin
       head <= next_head;
       next <= next_next;
-      case (granted)
+      case (segment_grant)
         2'b00: begin
           head_ready <= head.valid ? covered_head : covered_refreshed;
           next_ready <= covered_after_head;
