@@ -114,7 +114,7 @@ module frame_scheduler
     logic value_large;
     far_below = (threshold < -15'sd128);
     value_large = !value[CREDIT_BITS-1] && (value[CREDIT_BITS-2:7] != '0);
-    return far_below || value_large || ($signed(value[7:0]) > $signed(threshold[7:0]));
+    return far_below || value_large || (signed'(value[7:0]) > signed'(threshold[7:0]));
   endfunction
 
   // lowest set bit at or after the pointer, else the lowest set bit
