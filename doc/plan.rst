@@ -412,15 +412,18 @@ Scheduler
 Every cycle the scheduler may grant the next segment on each lane. Lane 0 is
 decided first and lane 1 in the same cycle, on the state that lane 0's grant
 left. A lane asks for a grant when its next segment header is due at the
-lane output within 11 cycles. A segment's header leaves the lane output at
-most 11 cycles after its grant, SRAM read and registered ports included.
+lane output within 11 cycles. The first byte of a segment header leaves the
+lane output at most 11 cycles after the cycle in which the grant register
+holds its grant, SRAM read and registered ports included.
 
 A source is eligible for a lane when it has committed bytes that are not yet
 granted, and the data of the segment will be there when the lane reaches it.
-For a video stream this means the segment's words are in its read-ahead
-buffer, or are being read at one word per cycle ahead of the lane. The
-tunnel is eligible when its response queue holds a response and no tunnel
-segment is in progress on the other lane.
+For a video stream this means that every word of the segment has been
+issued to the bank, or, for a segment of one or two words, has reached the
+read-ahead buffer. The tunnel is eligible when its response queue holds a
+response and no tunnel segment granted to the other lane still has
+responses in the queue. When lane 0 has just granted the tunnel's segment,
+the tunnel counts as having no bytes waiting for lane 1's refill.
 
 The grant is a deficit round robin over the sources (the streams and the
 tunnel) with a signed credit each and one rotating pointer:
@@ -468,23 +471,34 @@ Pipeline
    * - Cycle after grant
      - Stage
    * - 0
-     - grant register
+     - grant register in the scheduler
    * - 1
-     - read-ahead buffer read and stream mux register
+     - the framer's list of granted segments
    * - 2
-     - lane segment register and gearbox
+     - fetch strobe to the read-ahead buffer, stream mux register
    * - 3
-     - scrambler
+     - the framer's byte queue
    * - 4
-     - encoder data register
+     - gearbox and frame header
    * - 5
+     - scrambler
+   * - 6
+     - encoder data register
+   * - 7
      - lane output register
-   * - 6 to 11
-     - margin for the lane's queued bytes and the wire-bound region
+   * - 8 to 11
+     - the lane's queued bytes ahead of the segment
+
+A lane asks for a grant while its booked bytes let a new header leave its
+byte queue within 10 cycles of the decision. The framer fetches one element
+a cycle (a segment header with its first word, then one word) while its
+byte queue holds 44 bytes or fewer, so a segment never waits for its data
+once it has started.
 
 The bank side runs ahead of the grants: read address register, SRAM read,
 capture register beside the macro, channel register at the east end of the
-row, and read-ahead buffer.
+row, and the 16-slot read-ahead buffer. Both lanes can take segments of one
+stream in the same cycle.
 
 
 Back channel and tunnel
