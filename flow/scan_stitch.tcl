@@ -372,19 +372,29 @@ close $out
 
 # Report
 set lengths {}
+set wire_total 0.0
 for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
   set domains {}
+  set wire 0
+  set previous ""
   foreach inst $chains($chain) {
     dict incr domains "$flop($inst,domain)/$flop($inst,edge)"
+    lassign [scan_center $inst] x y
+    if {$previous ne ""} {
+      set wire [expr {$wire + abs($x - [lindex $previous 0]) + abs($y - [lindex $previous 1])}]
+    }
+    set previous [list $x $y]
   }
+  set wire [expr {$wire / 1000.0 / [$block getDbUnitsPerMicron]}]
+  set wire_total [expr {$wire_total + $wire}]
   lappend lengths [llength $chains($chain)]
-  puts "scan_stitch: chain $chain  [llength $chains($chain)] flops  $domains"
+  puts [format "scan_stitch: chain %d  %d flops  %.1f mm  %s" $chain [llength $chains($chain)] $wire $domains]
 }
 set shortest [tcl::mathfunc::min {*}$lengths]
 set longest [tcl::mathfunc::max {*}$lengths]
 set spread [expr {100.0 * ($longest - $shortest) / $longest}]
-puts [format "scan_stitch: %d flops in %d chains of %d to %d (%.1f%%), %d lockup latches, %d synchronizer stages moved" \
-  $total $scan_chain_count $shortest $longest $spread $scan_lockups $scan_sync_moves]
+puts [format "scan_stitch: %d flops in %d chains of %d to %d (%.1f%%), %.1f mm between flops, %d lockup latches, %d synchronizer stages moved" \
+  $total $scan_chain_count $shortest $longest $spread $wire_total $scan_lockups $scan_sync_moves]
 puts "scan_stitch: scan_en drives $scan_en_buffers buffers in $level levels over [llength $sinks] pins; $scan_ties_removed tie cells removed"
 puts "scan_stitch: chain list in $chain_file"
 if {$spread > 10.0} {
