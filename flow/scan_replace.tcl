@@ -1,7 +1,11 @@
 # Scan flop swap: works on the loaded design, or reads $env(SCAN_DB_IN) and writes $env(SCAN_DB_OUT)
 
 # Design
+# Liberty comes first, so that the cells link to their timing views.
 if {[ord::get_db_block] eq "NULL"} {
+  foreach lib $::env(LIB_FILES) {
+    read_liberty $lib
+  }
   set scan_input $::env(SCAN_DB_IN)
   if {[file extension $scan_input] eq ".def"} {
     foreach lef [concat $::env(TECH_LEF) $::env(SC_LEF) [expr {[info exists ::env(ADDITIONAL_LEFS)] ? $::env(ADDITIONAL_LEFS) : ""}]] {
@@ -10,9 +14,6 @@ if {[ord::get_db_block] eq "NULL"} {
     read_def $scan_input
   } else {
     read_db $scan_input
-  }
-  foreach lib $::env(LIB_FILES) {
-    read_liberty $lib
   }
 }
 set db [ord::get_db]
