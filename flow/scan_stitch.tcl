@@ -1,4 +1,4 @@
-# Scan chain stitch: works on the loaded design, or reads $env(SCAN_DB_IN) and writes $env(SCAN_DB_OUT); chain list to $env(SCAN_CHAINS)
+# Scan chain stitch: works on the loaded design, or reads $env(SCAN_DB_IN) and writes $env(SCAN_DB_OUT); chain list to $env(SCAN_CHAINS), netlist to $env(SCAN_NETLIST) if set
 
 # Design
 # Liberty comes first, so that the cells link to their timing views.
@@ -402,6 +402,9 @@ if {$spread > 10.0} {
   error "scan: chains differ by more than 10%"
 }
 
+if {[info exists ::env(SCAN_NETLIST)] && $::env(SCAN_NETLIST) ne ""} {
+  write_verilog $::env(SCAN_NETLIST)
+}
 if {[info exists ::env(SCAN_DB_OUT)] && $::env(SCAN_DB_OUT) ne ""} {
   if {[file extension $::env(SCAN_DB_OUT)] eq ".def"} {
     write_def $::env(SCAN_DB_OUT)
