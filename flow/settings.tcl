@@ -1,0 +1,85 @@
+# Packetizer layout settings, by stage
+
+# Design
+set design_top packetizer
+set build_dir build/packetizer
+set sram_master sky130_sram_2kbyte_1rw1r_32x512_8
+
+# Views
+set kit $::env(PDK_ROOT)/sky130A/libs.ref
+set tech_lef $kit/sky130_fd_sc_hd/techlef/sky130_fd_sc_hd__nom.tlef
+set cell_lef $kit/sky130_fd_sc_hd/lef/sky130_fd_sc_hd.lef
+set slow_lib $kit/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
+set fast_lib $kit/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib
+set typical_lib $kit/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__tt_025C_1v80.lib
+set sram_lef $build_dir/views/$sram_master.lef
+set sram_lib $build_dir/views/${sram_master}_TT_1p8V_25C.lib
+set rc_file $::env(FLOW_HOME)/platforms/sky130hd/setRC.tcl
+set func_sdc constraints/packetizer_func.sdc
+
+# Cells
+# Scan flops come only from the scan swap, and the probe and low-power cells
+# need supplies or layers that this block does not have.
+set dont_use_cells {
+  sky130_fd_sc_hd__probe_p_* sky130_fd_sc_hd__probec_p_*
+  sky130_fd_sc_hd__lpflow_*
+  sky130_fd_sc_hd__sdf* sky130_fd_sc_hd__sedf*
+}
+set tap_cell sky130_fd_sc_hd__tapvpwrvgnd_1
+set tie_cell sky130_fd_sc_hd__conb_1
+set site unithd
+
+# Synthesis
+set clock_period 12.5
+set clock_gate_cell sky130_fd_sc_hd__sdlclkp_1
+
+# Floorplan
+# Sizes in um. The core starts one grid step inside the die, so the 6.9 um
+# grid counts alike from die and core.
+set target_utilization 0.48
+set max_aspect 1.4
+set grid_step 6.9
+set core_margin 6.9
+set top_edge_offset 0.8
+set row_pitch_steps 66
+set west_channel 60.0
+set middle_channel 40.48
+set south_channel 90.0
+set north_channel 40.0
+set halo 4.0
+set tap_distance 14.0
+set mouth_depth 40.0
+set mouth_density 40
+
+# Pins
+# Each group takes a stretch of its edge, as a share of the edge from its
+# lower or left end.
+set pin_groups {
+  west  {csi_*}                                   0.30 0.70
+  east  {lane0_data*}                             0.55 0.80
+  east  {lane1_data*}                             0.30 0.55
+  east  {core_clk}                                0.52 0.53
+  east  {bc_clk bc_rx_*}                          0.08 0.14
+  south {axi_*}                                   0.10 0.45
+  south {cfg_clk cfg_rst_n core_rst_n bc_rst_n}   0.46 0.50
+  south {scan_en test_mode scan_in* scan_out*}    0.50 0.56
+  south {tun_*}                                   0.58 0.92
+}
+set pin_layer(west) met3
+set pin_layer(east) met3
+set pin_layer(south) met2
+set pin_layer(north) met2
+
+# Power grid
+set rail_width 0.48
+set strap_layer met4
+set strap_width 1.6
+set strap_pitch 50.6
+set strap_offset 13.8
+set channel_strap_layer met3
+set channel_strap_width 1.2
+
+# Global placement
+set signal_layers met1-met4
+set place_density 0.60
+set routing_adjustment 0.2
