@@ -60,7 +60,7 @@ synth: $(BUILD)/synth/$(DESIGN).v
 # Layout stages: $(call layout_stage,STAGE,SCRIPT,INPUT_DB)
 define layout_stage
 	STAGE_DIR=$(BUILD)/$(1) STAGE_IN=$(3) NETLIST=$(BUILD)/synth/$(DESIGN).v \
-	  $(call layout,$(2),$(BUILD)/$(1)/$(1).log)
+	  $(call layout,$(2),$(BUILD)/$(1)/$(basename $(notdir $(2))).log)
 endef
 
 # Floorplan
@@ -111,16 +111,17 @@ $(BUILD)/place/$(DESIGN).def: $(BUILD)/place/inputs.sha
 place: $(BUILD)/place/$(DESIGN).def
 
 # Scan stitch, by location after global placement
-STITCH_ENV = SCAN_DB_IN=$(BUILD)/place/$(DESIGN).odb SCAN_DB_OUT=$(BUILD)/stitch/$(DESIGN).odb \
+STITCH_ENV = SCAN_DB_IN=$(BUILD)/place/$(DESIGN).odb SCAN_DB_OUT=$(BUILD)/stitch/stitched.odb \
   SCAN_CHAINS=$(BUILD)/stitch/scan_chains.txt LIB_FILES="$(SLOW_LIB) $(BUILD)/views/$(SRAM)_TT_1p8V_25C.lib"
 
 $(BUILD)/stitch/inputs.sha: FORCE | $(BUILD)/place/$(DESIGN).def
 	@test -n "$(SCAN_STITCH)" || { echo "stitch: flow/scan_stitch.tcl is missing" >&2; exit 1; }
-	@$(call stamp,$(SCAN_STITCH) $(BUILD)/place/$(DESIGN).def,$(TOOL_VERSIONS))
+	@$(call stamp,$(SCAN_STITCH) flow/legalize.tcl $(BUILD)/place/$(DESIGN).def,$(TOOL_VERSIONS))
 
 $(BUILD)/stitch/$(DESIGN).def: $(BUILD)/stitch/inputs.sha
 	$(STITCH_ENV) $(call layout,$(SCAN_STITCH),$(BUILD)/stitch/stitch.log)
-	STAGE_IN=$(BUILD)/stitch/$(DESIGN).odb OUT=$@ $(call layout,flow/write_def.tcl,$(BUILD)/stitch/write_def.log)
+	$(call layout_stage,stitch,flow/legalize.tcl,$(BUILD)/stitch/stitched.odb)
+	@grep -h '^scan_stitch: [0-9]* flops' $(BUILD)/stitch/stitch.log
 
 stitch: $(BUILD)/stitch/$(DESIGN).def
 
@@ -136,24 +137,28 @@ $(BUILD)/picture/$(DESIGN).png: $(BUILD)/picture/inputs.sha
 
 picture: $(BUILD)/picture/$(DESIGN).png
 
+# The checks below take the placed layout once its chains are stitched.
+CHECKED := $(if $(SCAN_STITCH),stitch,place)
+STITCHED := $(if $(SCAN_STITCH),1,0)
+
 # Equivalence of the placed netlist with the RTL
-$(BUILD)/equiv/inputs.sha: FORCE | $(BUILD)/place/$(DESIGN).def
-	@$(call stamp,tools/prove.sh $(RTL_FILES) $(BUILD)/place/$(DESIGN).v $(BUILD)/synth/$(DESIGN).v,$(TOOL_VERSIONS))
+$(BUILD)/equiv/inputs.sha: FORCE | $(BUILD)/$(CHECKED)/$(DESIGN).def
+	@$(call stamp,tools/prove.sh $(RTL_FILES) $(BUILD)/$(CHECKED)/$(DESIGN).v $(BUILD)/synth/$(DESIGN).v,$(TOOL_VERSIONS))
 
 $(BUILD)/equiv/passed: $(BUILD)/equiv/inputs.sha
 	rm -f $@
-	$(call prove,$(BUILD)/equiv/work,$(BUILD)/place/$(DESIGN).v,$(BUILD)/synth/stages,$(RTL_FILES))
+	$(call prove,$(BUILD)/equiv/work,$(BUILD)/$(CHECKED)/$(DESIGN).v,$(BUILD)/synth/stages,$(RTL_FILES))
 	touch $@
 
 equiv: $(BUILD)/equiv/passed
 
 # Constraints and taps on the placed layout
-early: $(BUILD)/place/$(DESIGN).def
+early: $(BUILD)/$(CHECKED)/$(DESIGN).def
 	$(SIGNOFF) run signoff/$(DESIGN).toml --early $<
 
 # Floorplan and scan targets
-check-floorplan: $(BUILD)/place/$(DESIGN).def
-	DEF=$< START_DEF=$(BUILD)/$(PLACE_FROM)/$(DESIGN).def $(OPENROAD) -no_splash -exit -log $(BUILD)/place/floorplan_check.log \
+check-floorplan: $(BUILD)/$(CHECKED)/$(DESIGN).def
+	DEF=$< SCAN_STITCHED=$(STITCHED) START_DEF=$(BUILD)/$(PLACE_FROM)/$(DESIGN).def $(OPENROAD) -no_splash -exit -log $(BUILD)/place/floorplan_check.log \
 	  checks/floorplan_check.tcl > /dev/null || { grep -A20 '^ok\|^FAIL' $(BUILD)/place/floorplan_check.log; exit 1; }
 	@grep -A20 '^ok\|^FAIL' $(BUILD)/place/floorplan_check.log
 
@@ -171,6 +176,7 @@ counts: | $(SRAM_VIEWS)
 
 ci: signoff-front
 	$(MAKE) place
+	$(MAKE) $(CHECKED)
 	$(MAKE) equiv
 	$(MAKE) early
 	$(MAKE) check-floorplan

@@ -115,12 +115,11 @@ tapcell -distance $tap_distance -tapcell_master $tap_cell -halo_width_x $halo -h
 
 # Channel mouths
 # The east end of each channel is where its buses turn into the east column.
-# A density cap there leaves room for the turns.
+# A soft blockage keeps global placement out of it, and leaves the turns room.
 set mouth_x [expr {$east_x + $sram_width}]
 for {set bank 0} {$bank < $banks - 1} {incr bank} {
   set bottom [expr {$first_y + $bank * $row_pitch + $sram_height}]
-  create_blockage -region [list $mouth_x $bottom [expr {$mouth_x + $mouth_depth}] [expr {$bottom + $inner_channel}]] \
-    -max_density $mouth_density
+  create_blockage -region [list $mouth_x $bottom [expr {$mouth_x + $mouth_depth}] [expr {$bottom + $inner_channel}]] -soft
 }
 
 # Pins

@@ -27,6 +27,10 @@ set_global_routing_layer_adjustment $signal_layers $routing_adjustment
 set_placement_padding -masters $tie_cell -left 1 -right 1
 global_placement -timing_driven -routability_driven -density $place_density
 
+# Legal places, so that taps, halos and the scan stitch see cells in rows
+detailed_placement
+check_placement
+
 # Supplies of the cells that placement added
 global_connect
 set block [ord::get_db_block]

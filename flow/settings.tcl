@@ -49,7 +49,6 @@ set north_channel 40.0
 set halo 4.0
 set tap_distance 14.0
 set mouth_depth 40.0
-set mouth_density 40
 
 # Pins
 # Each group takes a stretch of its edge, as a share of the edge from its

@@ -1,0 +1,17 @@
+# Legal places for cells that a step added, such as the scan stitch's buffers
+source flow/settings.tcl
+set out_dir $::env(STAGE_DIR)
+
+read_lef $tech_lef
+read_lef $cell_lef
+read_lef $sram_lef
+read_db $::env(STAGE_IN)
+
+set_placement_padding -masters $tie_cell -left 1 -right 1
+detailed_placement
+check_placement
+global_connect
+
+write_db $out_dir/$design_top.odb
+write_def $out_dir/$design_top.def
+write_verilog $out_dir/$design_top.v
