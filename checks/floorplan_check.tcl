@@ -193,36 +193,39 @@ foreach inst $cells {
 }
 verdict scan_flops [expr {[llength $plain] == 0 && $scan_flops > 0}] "$scan_flops scan flops, [llength $plain] plain[expr {[llength $plain] ? ", such as [lrange $plain 0 2]" : ""}]"
 
-proc chain_length {port} {
-  set net [[[ord::get_db_block] findBTerm $port] getNet]
+# Flops from scan_in[n] to scan_out[n], through SCD pins, buffers and lockup
+# latches; -1 where the chain does not arrive.
+proc chain_length {index} {
+  set block [ord::get_db_block]
+  set net [[$block findBTerm "scan_in\[$index\]"] getNet]
   set length 0
-  set seen {}
-  while {$net ne "NULL" && [incr guard] < 100000} {
-    set next "NULL"
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} continue
-      set inst [$iterm getInst]
-      if {[dict exists $seen [$inst getName]]} continue
-      set pin [[$iterm getMTerm] getName]
-      set master [$inst getMaster]
-      if {$pin eq "SCD"} {
-        incr length
-      } elseif {![regexp {buf|inv|dl} [$master getName]] && ![regexp {^(A|D|GATE)$} $pin]} {
-        continue
-      }
-      dict set seen [$inst getName] 1
-      foreach out [$inst getITerms] {
-        if {[$out isOutputSignal] && [$out getNet] ne "NULL"} { set next [$out getNet] }
-      }
-      break
+  for {set step 0} {$net ne "NULL" && $step < 1000000} {incr step} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getName] eq "scan_out\[$index\]"} { return $length }
     }
-    if {$next eq "NULL"} {
-      foreach bterm [$net getBTerms] { if {[$bterm getIoType] eq "OUTPUT"} { return [list $length [$bterm getName]] } }
-      return [list $length ""]
+    set next "NULL"
+    foreach kind {scan repeater latch} {
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set pin [[$iterm getMTerm] getName]
+        set master [[[$iterm getInst] getMaster] getName]
+        switch $kind {
+          scan { set follow [expr {$pin eq "SCD"}] }
+          repeater { set follow [regexp {__(buf|clkbuf|inv|clkinv)_} $master] }
+          latch { set follow [expr {[regexp {__dl} $master] && $pin eq "D"}] }
+        }
+        if {!$follow} continue
+        if {$kind eq "scan"} { incr length }
+        foreach out [[$iterm getInst] getITerms] {
+          if {[$out isOutputSignal] && [$out getNet] ne "NULL"} { set next [$out getNet] }
+        }
+        break
+      }
+      if {$next ne "NULL"} break
     }
     set net $next
   }
-  return [list $length ""]
+  return -1
 }
 
 set chains {}
@@ -232,10 +235,9 @@ foreach term [$block getBTerms] {
   if {![string match scan_in* $name]} continue
   set net [$term getNet]
   if {$net ne "NULL" && [llength [$net getITerms]]} { lappend driving $name }
-  if {$stitched} {
-    lassign [chain_length $name] length end
-    regexp {\[(\d+)\]} $name -> index
-    if {$end eq "scan_out\[$index\]" && $length > 0} { lappend chains $length }
+  if {$stitched && [regexp {\[(\d+)\]} $name -> index]} {
+    set length [chain_length $index]
+    if {$length > 0} { lappend chains $length }
   }
 }
 if {$stitched} {
