@@ -1,0 +1,190 @@
+# Packetizer clock trees, timing repair at both corners and detailed placement
+source flow/settings.tcl
+set out_dir $::env(STAGE_DIR)
+
+read_lef $tech_lef
+read_lef $cell_lef
+read_lef $sram_lef
+define_corners slow fast
+read_liberty -corner slow $slow_lib
+read_liberty -corner slow $sram_lib
+read_liberty -corner fast $fast_lib
+read_liberty -corner fast $sram_lib
+read_db $::env(STAGE_IN)
+set block [ord::get_db_block]
+
+# Constraints
+# scan_en is left free, unlike in the func mode of sign-off, so that the
+# chains' shift paths get hold repair too.
+proc constrain {} {
+  global func_sdc
+  read_sdc $func_sdc
+  unset_case_analysis [get_ports scan_en]
+}
+constrain
+source $rc_file
+set_dont_use $dont_use_cells
+set_routing_layers -signal $signal_layers -clock $signal_layers
+
+# Channel mouths
+# Their density caps served global placement. The placement checker takes the
+# fixed taps under a capped blockage as misplaced, and a soft blockage, which
+# only global placement heeds, passes.
+foreach blockage [$block getBlockages] {
+  if {[$blockage getMaxDensity] < 100.0} { $blockage setSoft }
+}
+
+# Legalization of the stitched placement
+# The stitch drops its latches and scan_en buffers on top of other cells.
+set_placement_padding -masters $tie_cell -left 1 -right 1
+estimate_parasitics -placement
+repair_design
+detailed_placement
+check_placement
+
+# SRAM clock pins
+# The tree builder would give the macros a tree of their own, balanced apart
+# from the registers. Their pins go back on the register tree afterwards.
+set sram_clock_pins {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $sram_master} continue
+  foreach name {clk0 clk1} {
+    set iterm [$inst findITerm $name]
+    lappend sram_clock_pins [list $iterm [[$iterm getNet] getName]]
+    $iterm disconnect
+  }
+}
+
+# Clock trees
+# The skew bound keeps the registers on port paths near the mean arrival,
+# which the port budgets count from.
+set clock_skew_limit [expr {0.02 * $clock_period}]
+clock_tree_synthesis -max_skew $clock_skew_limit
+
+# SRAM clock pins on the register tree
+# Each pin joins the leaf net of the nearest rising-edge register whose clock
+# comes from the pin's old net through buffers or an even number of inverters.
+proc clock_source {net} {
+  global clock_sources
+  set name [$net getName]
+  if {[info exists clock_sources($name)]} { return $clock_sources($name) }
+  set source [list $name 0]
+  set driver [$net getFirstOutput]
+  if {$driver ne "NULL"} {
+    set inst [$driver getInst]
+    set cell [get_lib_cells -quiet */[[$inst getMaster] getName]]
+    set inverter [expr {[llength $cell] && [get_property [lindex $cell 0] is_inverter]}]
+    set buffer [expr {[llength $cell] && [get_property [lindex $cell 0] is_buffer]}]
+    if {$inverter || $buffer} {
+      foreach input [$inst getITerms] {
+        if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+          lassign [clock_source [$input getNet]] root inversions
+          set source [list $root [expr {$inversions + $inverter}]]
+        }
+      }
+    }
+  }
+  set clock_sources($name) $source
+  return $source
+}
+
+set leaves {}
+foreach pin [all_registers -rise_clock core_clk -edge_triggered -clock_pins] {
+  set iterm [sta::sta_to_db_pin $pin]
+  set inst [$iterm getInst]
+  if {[[$inst getMaster] isBlock]} continue
+  set net [$iterm getNet]
+  lassign [clock_source $net] root inversions
+  if {$inversions % 2} continue
+  lassign [$iterm getAvgXY] found x y
+  lappend leaves [list $root $net $x $y]
+}
+set sram_clock_lines {}
+foreach pair $sram_clock_pins {
+  lassign $pair iterm root
+  lassign [$iterm getAvgXY] found x y
+  set best ""
+  set best_distance 0
+  foreach leaf $leaves {
+    lassign $leaf leaf_root net leaf_x leaf_y
+    if {$leaf_root ne $root} continue
+    set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $net
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} {
+    error "no register leaf of $root for [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  $iterm connect $best
+  lappend sram_clock_lines [format "%s/%s %s %.1f" [[$iterm getInst] getName] [[$iterm getMTerm] getName] \
+    [$best getName] [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
+}
+
+# Port budgets from the mean arrival
+set ::clock_tree_built 1
+constrain
+estimate_parasitics -placement
+
+# Timing repair
+# The hold margin covers the change of skew and wire from placement to
+# extracted routes at the fast corner.
+repair_design
+repair_timing -setup -setup_margin 0.0
+repair_timing -hold -hold_margin 0.1
+detailed_placement
+check_placement
+estimate_parasitics -placement
+
+# Reports
+report_clock_skew > $out_dir/skew.rpt
+report_clock_latency > $out_dir/latency.rpt
+report_checks -path_delay max -corner slow -group_path_count 5 -fields {slew cap fanout} -digits 3 > $out_dir/setup.rpt
+report_checks -path_delay min -corner fast -group_path_count 5 -digits 3 > $out_dir/hold.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $out_dir/electrical.rpt
+
+set figures [open $out_dir/timing.txt w]
+foreach corner {slow fast} {
+  puts $figures [format "%s setup_wns_ns %.3f setup_tns_ns %.3f hold_wns_ns %.3f hold_tns_ns %.3f" $corner \
+    [worst_slack -max -corner $corner] [total_negative_slack -max -corner $corner] \
+    [worst_slack -min -corner $corner] [total_negative_slack -min -corner $corner]]
+}
+close $figures
+
+# Registers on port paths against the mean arrival
+# Sign-off allows 3% of the period or 500 ps, whichever is more, in a block
+# with macros.
+set port_inputs [get_ports -filter "direction == input" {csi_* bc_rx_* axi_* tun_*}]
+set port_outputs [get_ports -filter "direction == output" {csi_* lane* axi_* tun_*}]
+set port_registers {}
+foreach cell [concat [get_fanout -from $port_inputs -endpoints_only -flat -only_cells] \
+                     [get_fanin -to $port_outputs -startpoints_only -flat -only_cells]] {
+  dict set port_registers [get_full_name $cell] 1
+}
+set spread [open $out_dir/clock.txt w]
+foreach clock {core_clk cfg_clk bc_clk} {
+  set period [get_property [get_clocks $clock] period]
+  set limit [expr {max(0.03 * $period, 0.5)}]
+  dict for {corner pins} [::clock_arrival::sinks $clock] {
+    set mean [expr {[tcl::mathop::+ {*}[dict values $pins]] / [dict size $pins]}]
+    set worst 0.0
+    set worst_name ""
+    dict for {pin time} $pins {
+      set name [get_full_name [$pin instance]]
+      if {![dict exists $port_registers $name]} continue
+      if {abs($time - $mean) > abs($worst)} {
+        set worst [expr {$time - $mean}]
+        set worst_name $name
+      }
+    }
+    puts $spread [format "%s %s mean_ns %.3f port_register_offset_ns %.3f limit_ns %.3f %s" \
+      $clock $corner $mean $worst $limit $worst_name]
+  }
+}
+foreach line $sram_clock_lines { puts $spread "sram_clock $line" }
+close $spread
+report_design_area
+
+write_db $out_dir/$design_top.odb
+write_def $out_dir/$design_top.def
