@@ -1,0 +1,119 @@
+# Packetizer global route, repair on global routes, antennas and detailed route
+source flow/settings.tcl
+set out_dir $::env(STAGE_DIR)
+
+read_lef $tech_lef
+read_lef $cell_lef
+read_lef $sram_lef
+define_corners slow fast
+read_liberty -corner slow $slow_lib
+read_liberty -corner slow $sram_lib
+read_liberty -corner fast $fast_lib
+read_liberty -corner fast $sram_lib
+read_db $::env(STAGE_IN)
+
+# Constraints, with the clock trees built
+# scan_en stays free so that shift paths keep their hold repair.
+set ::clock_tree_built 1
+read_sdc $func_sdc
+unset_case_analysis [get_ports scan_en]
+source $rc_file
+set_dont_use $dont_use_cells
+set_routing_layers -signal $signal_layers -clock $signal_layers
+set_placement_padding -masters $tie_cell -left 1 -right 1
+
+# Routing capacity
+# met1 loses most to the rails and pin access, and met2 to the pin escapes.
+# Taken off in global routing, the detailed router finds room there.
+set_global_routing_layer_adjustment met1 0.45
+set_global_routing_layer_adjustment met2 0.35
+set_global_routing_layer_adjustment met3 0.15
+set_global_routing_layer_adjustment met4 0.15
+
+# Overflow from a congestion report, in tracks
+proc overflow {report} {
+  set tracks 0
+  set file [open $report]
+  while {[gets $file line] >= 0} {
+    if {[regexp {capacity:(\d+) usage:(\d+)} $line -> capacity usage]} {
+      incr tracks [expr {$usage - $capacity}]
+    }
+  }
+  close $file
+  return $tracks
+}
+
+proc timing_figures {file label} {
+  set out [open $file a]
+  foreach corner {slow fast} {
+    puts $out [format "%s %s setup_wns_ns %.3f setup_tns_ns %.3f hold_wns_ns %.3f hold_tns_ns %.3f" $label $corner \
+      [worst_slack -max -corner $corner] [total_negative_slack -max -corner $corner] \
+      [worst_slack -min -corner $corner] [total_negative_slack -min -corner $corner]]
+  }
+  close $out
+}
+file delete $out_dir/timing.txt
+
+# Global route
+global_route -allow_congestion -congestion_report_file $out_dir/congestion.rpt
+set first_overflow [overflow $out_dir/congestion.rpt]
+estimate_parasitics -global_routing
+timing_figures $out_dir/timing.txt global_route
+
+# Repair on global routes
+# Each round of repair moves cells, and only their nets are routed again.
+global_route -start_incremental
+repair_design
+detailed_placement
+global_route -end_incremental -congestion_report_file $out_dir/congestion_repair.rpt
+estimate_parasitics -global_routing
+
+global_route -start_incremental
+repair_timing -setup -setup_margin 0.0
+repair_timing -hold -hold_margin 0.05
+detailed_placement
+global_route -end_incremental -congestion_report_file $out_dir/congestion_timing.rpt
+estimate_parasitics -global_routing
+timing_figures $out_dir/timing.txt repaired
+
+# Antennas
+# The SRAM views carry a gate area on each input, so nets into the macros
+# are judged too. The margin allows for the detailed routes.
+repair_antennas sky130_fd_sc_hd__diode_2 -ratio_margin 30
+check_placement
+set final_overflow [overflow $out_dir/congestion_timing.rpt]
+
+report_checks -path_delay max -corner slow -group_path_count 5 -fields {slew cap fanout} -digits 3 > $out_dir/setup_global.rpt
+report_checks -path_delay min -corner fast -group_path_count 5 -digits 3 > $out_dir/hold_global.rpt
+set figures [open $out_dir/global.txt w]
+puts $figures "overflow_first_tracks $first_overflow"
+puts $figures "overflow_tracks $final_overflow"
+close $figures
+write_db $out_dir/global.odb
+
+# Gate to detailed routing
+# Detailed routing takes most of the run. A layout with overflow, or one that
+# misses setup by more than the ECO stage can mend, goes back for a fix first.
+set least_setup_slack -0.25
+set setup_slack [worst_slack -max -corner slow]
+if {[info exists ::env(GLOBAL_ONLY)] && $::env(GLOBAL_ONLY)} {
+  puts "route: stopped after global route, as asked"
+  exit
+}
+if {$final_overflow > 0} {
+  error "route: $final_overflow tracks of overflow after repair; see $out_dir/congestion_timing.rpt"
+}
+if {$setup_slack < $least_setup_slack} {
+  error [format "route: setup slack %.3f ns at global route, below %.2f ns" $setup_slack $least_setup_slack]
+}
+
+# Detailed route
+detailed_route -bottom_routing_layer met1 -top_routing_layer met4 \
+  -output_drc $out_dir/drc.rpt -verbose 1
+set antennas [check_antennas -report_file $out_dir/antenna.rpt]
+
+set figures [open $out_dir/global.txt a]
+puts $figures "antenna_violations $antennas"
+close $figures
+write_db $out_dir/$design_top.odb
+write_def $out_dir/$design_top.def
