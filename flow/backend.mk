@@ -1,0 +1,106 @@
+# Packetizer back end: clock trees, routing, routed ECO, fill, GDS and hand-off views
+#
+# The Makefile includes this after tools/tools.mk. Each stage reads the
+# database of the stage before it and keeps a stamp of its inputs, as the
+# front stages do.
+
+backend_goal := $(.DEFAULT_GOAL)
+
+KLAYOUT_PYTHON := $(or $(PYTHON_EXE),python3)
+PLATFORM_DIR := $(FLOW_HOME)/platforms/sky130hd
+CELL_KIT := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd
+TECH_LEF := $(CELL_KIT)/techlef/sky130_fd_sc_hd__nom.tlef
+CELL_LEF := $(CELL_KIT)/lef/sky130_fd_sc_hd.lef
+CELL_GDS := $(CELL_KIT)/gds/sky130_fd_sc_hd.gds
+SRAM_GDS := $(SRAM_KIT)/gds/$(SRAM).gds
+VIEW_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+BACKEND_SCRATCH := build/backend_scratch
+
+.PHONY: cts route route-global eco final gds handoff backend signoff-layout signoff-block
+
+# A back-end stage: $(call backend_stage,STAGE,SCRIPT,INPUT_DB)
+backend_stage = STAGE_DIR=$(BUILD)/$(1) STAGE_IN=$(3) $(call layout,$(2),$(BUILD)/$(1)/$(1).log)
+
+# Clock trees, repair at both corners, detailed placement
+$(BUILD)/cts/inputs.sha: FORCE | $(BUILD)/stitch/$(DESIGN).def
+	@$(call stamp,flow/cts.tcl $(SETTINGS) $(FUNC_SDC) $(SRAM_VIEWS) $(BUILD)/stitch/$(DESIGN).def,$(TOOL_VERSIONS) threads=$(THREADS))
+
+$(BUILD)/cts/$(DESIGN).def: $(BUILD)/cts/inputs.sha
+	$(call backend_stage,cts,flow/cts.tcl,$(BUILD)/stitch/$(DESIGN).odb)
+	@cat $(BUILD)/cts/timing.txt $(BUILD)/cts/clock.txt
+
+cts: $(BUILD)/cts/$(DESIGN).def
+
+# Global route, repair, antennas and detailed route
+$(BUILD)/route/inputs.sha: FORCE | $(BUILD)/cts/$(DESIGN).def
+	@$(call stamp,flow/route.tcl $(SETTINGS) $(FUNC_SDC) $(BUILD)/cts/$(DESIGN).def,$(TOOL_VERSIONS) threads=$(THREADS))
+
+$(BUILD)/route/$(DESIGN).def: $(BUILD)/route/inputs.sha
+	$(call backend_stage,route,flow/route.tcl,$(BUILD)/cts/$(DESIGN).odb)
+	@cat $(BUILD)/route/timing.txt $(BUILD)/route/global.txt
+
+route: $(BUILD)/route/$(DESIGN).def
+
+# A trial that stops after global route and its repair, for judging a change
+route-global: $(BUILD)/cts/$(DESIGN).def
+	mkdir -p $(BACKEND_SCRATCH)/route_global
+	GLOBAL_ONLY=1 STAGE_DIR=$(BACKEND_SCRATCH)/route_global STAGE_IN=$(BUILD)/cts/$(DESIGN).odb \
+	  $(call layout,flow/route.tcl,$(BACKEND_SCRATCH)/route_global/route.log)
+	@cat $(BACKEND_SCRATCH)/route_global/timing.txt $(BACKEND_SCRATCH)/route_global/global.txt
+
+# Routed ECO
+$(BUILD)/eco/inputs.sha: FORCE | $(BUILD)/route/$(DESIGN).def
+	@$(call stamp,flow/route_eco.tcl $(SETTINGS) $(FUNC_SDC) $(BUILD)/route/$(DESIGN).def,$(TOOL_VERSIONS) threads=$(THREADS))
+
+$(BUILD)/eco/$(DESIGN).def: $(BUILD)/eco/inputs.sha
+	$(call backend_stage,eco,flow/route_eco.tcl,$(BUILD)/route/$(DESIGN).odb)
+	@cat $(BUILD)/eco/timing.txt $(BUILD)/eco/route.txt
+
+eco: $(BUILD)/eco/$(DESIGN).def
+
+# Fill, final database, DEF and netlist
+$(BUILD)/final/inputs.sha: FORCE | $(BUILD)/eco/$(DESIGN).def
+	@$(call stamp,flow/finish.tcl $(SETTINGS) $(BUILD)/eco/$(DESIGN).def,$(TOOL_VERSIONS))
+
+$(BUILD)/final/$(DESIGN).def: $(BUILD)/final/inputs.sha
+	$(call backend_stage,final,flow/finish.tcl,$(BUILD)/eco/$(DESIGN).odb)
+
+final: $(BUILD)/final/$(DESIGN).def
+
+# GDS, with a picture of the block
+$(BUILD)/final/$(DESIGN).gds: $(BUILD)/final/$(DESIGN).def flow/gds_merge.py $(SRAM_VIEWS)
+	$(KLAYOUT_PYTHON) flow/gds_merge.py --def $< --top $(DESIGN) --lyt $(PLATFORM_DIR)/sky130hd.lyt \
+	  --lef $(TECH_LEF) --lef $(CELL_LEF) --lef $(BUILD)/views/$(SRAM).lef --gds $(CELL_GDS) --gds $(SRAM_GDS) \
+	  --work $(BUILD)/final/klayout --out $@ --png $(BUILD)/final/$(DESIGN).png --lyp $(PLATFORM_DIR)/sky130hd.lyp
+
+gds: $(BUILD)/final/$(DESIGN).gds
+
+# Hand-off views
+# One session for each timing corner, one after the other, on the threads
+# of one layout run.
+HANDOFF := $(BUILD)/handoff
+HANDOFF_VIEWS := $(HANDOFF)/$(DESIGN).lef $(HANDOFF)/$(DESIGN).sdc $(HANDOFF)/$(DESIGN).v \
+  $(foreach corner,$(VIEW_CORNERS),$(HANDOFF)/$(DESIGN)_$(corner).lib $(HANDOFF)/$(DESIGN)_$(corner).spef)
+
+$(HANDOFF)/inputs.sha: FORCE | $(BUILD)/final/$(DESIGN).def
+	@$(call stamp,flow/views.tcl $(SETTINGS) $(FUNC_SDC) $(BUILD)/final/$(DESIGN).def,$(TOOL_VERSIONS))
+
+$(HANDOFF_VIEWS) &: $(HANDOFF)/inputs.sha
+	for corner in abstract $(VIEW_CORNERS); do \
+	  VIEW_CORNER=$$corner STAGE_DIR=$(HANDOFF) STAGE_IN=$(BUILD)/final/$(DESIGN).odb \
+	    $(call layout,flow/views.tcl,$(HANDOFF)/$$corner.log); \
+	done
+	cp $(BUILD)/final/$(DESIGN).v $(HANDOFF)/$(DESIGN).v
+
+handoff: $(HANDOFF_VIEWS)
+
+backend: $(BUILD)/final/$(DESIGN).gds handoff
+
+# Sign-off of the routed block: timing and limits alone, or every check
+signoff-layout: $(BUILD)/final/$(DESIGN).gds
+	$(SIGNOFF) run signoff/$(DESIGN).toml --only slack,electrical
+
+signoff-block: $(BUILD)/final/$(DESIGN).gds
+	$(SIGNOFF) run signoff/$(DESIGN).toml
+
+.DEFAULT_GOAL := $(backend_goal)
