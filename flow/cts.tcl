@@ -26,16 +26,8 @@ source $rc_file
 set_dont_use $dont_use_cells
 set_routing_layers -signal $signal_layers -clock $signal_layers
 
-# Channel mouths
-# Their density caps served global placement. The placement checker takes the
-# fixed taps under a capped blockage as misplaced, and a soft blockage, which
-# only global placement heeds, passes.
-foreach blockage [$block getBlockages] {
-  if {[$blockage getMaxDensity] < 100.0} { $blockage setSoft }
-}
-
-# Legalization of the stitched placement
-# The stitch drops its latches and scan_en buffers on top of other cells.
+# Limits on the stitched nets
+# The stitch puts the scan_en tree and the chain nets in after placement.
 set_placement_padding -masters $tie_cell -left 1 -right 1
 estimate_parasitics -placement
 repair_design
