@@ -185,3 +185,6 @@ clean:
 	rm -rf $(BUILD)
 
 FORCE:
+
+# Back end, from clock trees to the GDS
+-include flow/backend.mk
