@@ -86,6 +86,8 @@ foreach {inst twin} $scan_swaps {
 }
 
 # One tie cell holds SCD and SCE low until the chains are stitched
+# Repair in placement would otherwise buffer its thousands of loads, only for
+# the stitch to drop them again.
 set tie_master [$db findMaster sky130_fd_sc_hd__conb_1]
 set tie [odb::dbInst_create $block $tie_master scan_tie]
 set tie_net [odb::dbNet_create $block scan_tie_low]
@@ -128,6 +130,9 @@ foreach {inst twin} $scan_swaps {
 
 # Supplies of the new cells, by the global connection rules where there are any
 global_connect
+
+$tie setDoNotTouch 1
+$tie_net setDoNotTouch 1
 
 # Report
 set scan_latches [llength [all_registers -level_sensitive -cells]]

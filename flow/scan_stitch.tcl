@@ -207,13 +207,14 @@ proc scan_connect {iterm net} {
   $iterm connect $net
 }
 
-# Old tie nets, cleaned up once nothing reads them
+# Old tie nets, freed for rewiring and cleaned up once nothing reads them
 set released {}
 foreach inst $scan_flops {
   foreach pin {SCD SCE} {
     set net [[$inst findITerm $pin] getNet]
     if {$net ne "NULL"} {
-      dict set released [$net getName] $net
+      $net setDoNotTouch 0
+      dict set released [$net getName] 1
     }
   }
 }
@@ -260,7 +261,7 @@ for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
   set old [$scan_out getNet]
   if {$old ne "NULL"} {
     $scan_out disconnect
-    dict set released [$old getName] $old
+    dict set released [$old getName] 1
   }
   $scan_out connect $data
 }
@@ -323,31 +324,52 @@ foreach node $nodes {
   scan_connect [lindex $node 0] $scan_en_net
 }
 
-# Tie cells and nets that nothing reads any more
-set scan_ties_removed 0
-dict for {name net} $released {
-  set readers 0
+# Tie cells, and any buffers that repair hung on them, once nothing reads them
+proc scan_readers {net} {
+  set readers [llength [$net getBTerms]]
   foreach iterm [$net getITerms] {
     if {[$iterm isInputSignal]} {
       incr readers
     }
   }
-  if {$readers > 0 || [llength [$net getBTerms]] > 0} {
+  return $readers
+}
+
+set scan_removed 0
+set pending [dict keys $released]
+while {[llength $pending] > 0} {
+  set net [$block findNet [lindex $pending 0]]
+  set pending [lrange $pending 1 end]
+  if {$net eq "NULL" || [scan_readers $net] > 0} {
     continue
   }
   set driver [$net getFirstOutput]
-  if {$driver ne "NULL" && [[[$driver getInst] getMaster] getName] eq "sky130_fd_sc_hd__conb_1"} {
-    set tie [$driver getInst]
+  if {$driver ne "NULL"} {
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {$master ne "sky130_fd_sc_hd__conb_1" && ![dict exists $scan_repeaters $master]} {
+      continue
+    }
     set used 0
-    foreach iterm [$tie getITerms] {
-      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [$iterm getNet] ne $net} {
+    set inputs {}
+    foreach iterm [$inst getITerms] {
+      set other [$iterm getNet]
+      if {$other eq "NULL" || $other eq $net} {
+        continue
+      }
+      if {[$iterm isOutputSignal] && [scan_readers $other] > 0} {
         set used 1
+      } elseif {[$iterm isInputSignal]} {
+        lappend inputs [$other getName]
       }
     }
-    if {!$used} {
-      odb::dbInst_destroy $tie
-      incr scan_ties_removed
+    if {$used} {
+      continue
     }
+    $inst setDoNotTouch 0
+    odb::dbInst_destroy $inst
+    incr scan_removed
+    lappend pending {*}$inputs
   }
   odb::dbNet_destroy $net
 }
@@ -396,7 +418,7 @@ set longest [tcl::mathfunc::max {*}$lengths]
 set spread [expr {100.0 * ($longest - $shortest) / $longest}]
 puts [format "scan_stitch: %d flops in %d chains of %d to %d (%.1f%%), %.1f mm between flops, %d lockup latches, %d synchronizer stages moved" \
   $total $scan_chain_count $shortest $longest $spread $wire_total $scan_lockups $scan_sync_moves]
-puts "scan_stitch: scan_en drives $scan_en_buffers buffers in $level levels over [llength $sinks] pins; $scan_ties_removed tie cells removed"
+puts "scan_stitch: scan_en drives $scan_en_buffers buffers in $level levels over [llength $sinks] pins; $scan_removed tie cells and their buffers removed"
 puts "scan_stitch: chain list in $chain_file"
 if {$spread > 10.0} {
   error "scan: chains differ by more than 10%"
