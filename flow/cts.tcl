@@ -26,9 +26,11 @@ source $rc_file
 set_dont_use $dont_use_cells
 set_routing_layers -signal $signal_layers -clock $signal_layers
 
-# Limits on the stitched nets
-# The stitch puts the scan_en tree and the chain nets in after placement.
+# Port buffers and limits on the stitched nets
+# Sign-off wants a buffer between each switching port and the logic. The
+# stitch puts the scan_en tree and the chain nets in after placement.
 set_placement_padding -masters $tie_cell -left 1 -right 1
+buffer_ports
 estimate_parasitics -placement
 repair_design
 detailed_placement
