@@ -37,7 +37,7 @@ $(BUILD)/route/inputs.sha: FORCE | $(BUILD)/cts/$(DESIGN).def
 
 $(BUILD)/route/$(DESIGN).def: $(BUILD)/route/inputs.sha
 	$(call backend_stage,route,flow/route.tcl,$(BUILD)/cts/$(DESIGN).odb)
-	@cat $(BUILD)/route/timing.txt $(BUILD)/route/global.txt
+	@cat $(BUILD)/route/timing.txt $(BUILD)/route/route.txt
 
 route: $(BUILD)/route/$(DESIGN).def
 
@@ -46,7 +46,7 @@ route-global: $(BUILD)/cts/$(DESIGN).def
 	mkdir -p $(BACKEND_SCRATCH)/route_global
 	GLOBAL_ONLY=1 STAGE_DIR=$(BACKEND_SCRATCH)/route_global STAGE_IN=$(BUILD)/cts/$(DESIGN).odb \
 	  $(call layout,flow/route.tcl,$(BACKEND_SCRATCH)/route_global/route.log)
-	@cat $(BACKEND_SCRATCH)/route_global/timing.txt $(BACKEND_SCRATCH)/route_global/global.txt
+	@cat $(BACKEND_SCRATCH)/route_global/timing.txt $(BACKEND_SCRATCH)/route_global/route.txt
 
 # Routed ECO
 $(BUILD)/eco/inputs.sha: FORCE | $(BUILD)/route/$(DESIGN).def

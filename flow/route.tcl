@@ -85,7 +85,7 @@ set final_overflow [overflow $out_dir/congestion_timing.rpt]
 
 report_checks -path_delay max -corner slow -group_path_count 5 -fields {slew cap fanout} -digits 3 > $out_dir/setup_global.rpt
 report_checks -path_delay min -corner fast -group_path_count 5 -digits 3 > $out_dir/hold_global.rpt
-set figures [open $out_dir/global.txt w]
+set figures [open $out_dir/route.txt w]
 puts $figures "overflow_first_tracks $first_overflow"
 puts $figures "overflow_tracks $final_overflow"
 close $figures
@@ -111,8 +111,15 @@ if {$setup_slack < $least_setup_slack} {
 detailed_route -bottom_routing_layer met1 -top_routing_layer met4 \
   -output_drc $out_dir/drc.rpt -verbose 1
 set antennas [check_antennas -report_file $out_dir/antenna.rpt]
+set markers 0
+set report [open $out_dir/drc.rpt]
+while {[gets $report line] >= 0} {
+  if {[string match "violation type:*" $line]} { incr markers }
+}
+close $report
 
-set figures [open $out_dir/global.txt a]
+set figures [open $out_dir/route.txt a]
+puts $figures "router_markers $markers"
 puts $figures "antenna_violations $antennas"
 close $figures
 write_db $out_dir/$design_top.odb
