@@ -1,0 +1,249 @@
+// Back-channel receiver and the command FIFO from bc_clk to core_clk.
+// The receiver keeps the last twelve valid nibbles in a sliding window and checks it once
+// after every nibble. A window that starts with the sync byte and has a good CRC-8 is a
+// frame: its command is written into an 8-entry FIFO with Gray pointers, or dropped whole
+// when the FIFO is full, and the window starts again empty. A back-channel reset reaches the
+// read side only through a synchronizer, and while it is seen the read side takes the write
+// pointer, which drops every queued command and counts it as read.
+module back_channel (
+  input  logic        bc_clk,
+  input  logic        bc_rst_n,
+  input  logic        bc_fifo_rst_n,
+  input  logic        core_clk,
+  input  logic        core_rst_n,
+  input  logic        bc_rst_raw_n,
+  input  logic        scan_en,
+
+  // nibble stream, bc_clk
+  input  logic [3:0]  bc_rx_data,
+  input  logic        bc_rx_valid,
+
+  // command FIFO read side, core_clk
+  output logic        command_valid,
+  output logic [31:0] command_data,
+  input  logic        command_pop,
+
+  // counts for the frame header and the counters, core_clk
+  output logic [3:0]  commands_written,
+  output logic [3:0]  commands_read,
+  output logic [15:0] command_drops,
+  output logic [15:0] crc_errors
+);
+
+  localparam logic [7:0] SYNC    = 8'hD5;
+  localparam logic [3:0] WINDOW  = 4'd12;
+  localparam int         ENTRIES = 8;
+
+  function automatic logic [15:0] gray_to_binary(input logic [15:0] gray);
+    logic [15:0] binary;
+    binary[15] = gray[15];
+    for (int i = 14; i >= 0; i--) begin
+      binary[i] = binary[i + 1] ^ gray[i];
+    end
+    return binary;
+  endfunction
+
+  function automatic logic [15:0] gray_increment(input logic [15:0] gray);
+    logic [15:0] binary;
+    binary = gray_to_binary(gray) + 16'd1;
+    return binary ^ (binary >> 1);
+  endfunction
+
+  function automatic logic [3:0] pointer_to_binary(input logic [3:0] gray);
+    return {gray[3], gray[3] ^ gray[2], ^gray[3:1], ^gray[3:0]};
+  endfunction
+
+  function automatic logic [3:0] pointer_increment(input logic [3:0] gray);
+    logic [3:0] binary;
+    binary = pointer_to_binary(gray) + 4'd1;
+    return binary ^ (binary >> 1);
+  endfunction
+
+  // CRC-8 0x07 over the command bytes and the received CRC, most significant bit first.
+  // A good frame leaves a zero residue.
+  function automatic logic [7:0] crc_residue(input logic [39:0] bytes);
+    logic [7:0] crc;
+    crc = 8'h00;
+    for (int b = 0; b < 5; b++) begin
+      for (int i = 7; i >= 0; i--) begin
+        crc = {crc[6:0], 1'b0} ^ ((crc[7] ^ bytes[8*b + i]) ? 8'h07 : 8'h00);
+      end
+    end
+    return crc;
+  endfunction
+
+  // Receiver, bc_clk
+  logic        receiver_rst_n;
+  logic [47:0] window;
+  logic        window_clk;
+  logic [3:0]  fill;
+  logic        fresh;
+  logic        just_full;
+  logic        framed;
+  logic        sync_seen;
+  logic        frame;
+  logic        crc_failed;
+
+  // FIFO write side, bc_clk
+  logic [3:0]               write_gray;
+  logic [2:0]               write_address;
+  logic [3:0]               read_gray_bc;
+  logic                     full;
+  logic                     write;
+  logic [ENTRIES-1:0]       entry_clk;
+  logic [ENTRIES-1:0][31:0] entry;
+  logic [15:0]              crc_error_gray;
+  logic [15:0]              drop_gray;
+
+  // FIFO read side, core_clk
+  logic        bc_running;
+  logic [3:0]  write_gray_core;
+  logic [3:0]  read_gray;
+  logic [3:0]  read_binary;
+  logic [15:0] crc_error_gray_core;
+  logic [15:0] drop_gray_core;
+
+  // The receiver's control is cleared by either reset, so no frame runs across one.
+  assign receiver_rst_n = bc_rst_n & bc_fifo_rst_n;
+
+  // Window of the last twelve valid nibbles, oldest in bits 3:0. Its contents need no reset,
+  // because the fill count says how many of them belong to the window.
+  clock_gate u_window_gate (
+    .clk         (bc_clk),
+    .enable      (bc_rx_valid),
+    .test_enable (scan_en),
+    .gated_clk   (window_clk)
+  );
+
+  always_ff @(posedge window_clk) begin
+    window <= {bc_rx_data, window[47:4]};
+  end
+
+  // Window check, one cycle after each nibble. A failed window counts only when it holds
+  // exactly the twelve nibbles after a frame, so a run of failures counts once.
+  assign sync_seen  = fresh & (fill == WINDOW) & (window[7:0] == SYNC);
+  assign frame      = sync_seen & (crc_residue(window[47:8]) == 8'h00);
+  assign crc_failed = sync_seen & ~frame & just_full & framed;
+
+  // A frame empties the window, and a nibble taken in the same cycle starts the next one.
+  always_ff @(posedge bc_clk or negedge receiver_rst_n) begin
+    if (!receiver_rst_n) begin
+      fill      <= '0;
+      fresh     <= 1'b0;
+      just_full <= 1'b0;
+      framed    <= 1'b0;
+    end else begin
+      fresh <= bc_rx_valid;
+      if (frame) begin
+        fill      <= {3'd0, bc_rx_valid};
+        just_full <= 1'b0;
+        framed    <= 1'b1;
+      end else if (bc_rx_valid) begin
+        fill      <= (fill == WINDOW) ? fill : fill + 4'd1;
+        just_full <= (fill == WINDOW - 4'd1);
+      end
+    end
+  end
+
+  // FIFO write side, reset only by the core reset
+  assign write_address = pointer_to_binary(write_gray)[2:0];
+  assign full          = (write_gray == {~read_gray_bc[3:2], read_gray_bc[1:0]});
+  assign write         = frame & ~full;
+
+  synchronizer #(
+    .WIDTH (4)
+  ) u_read_pointer_sync (
+    .clk      (bc_clk),
+    .rst_n    (bc_fifo_rst_n),
+    .async_in (read_gray),
+    .sync_out (read_gray_bc)
+  );
+
+  always_ff @(posedge bc_clk or negedge bc_fifo_rst_n) begin
+    if (!bc_fifo_rst_n) begin
+      write_gray     <= '0;
+      crc_error_gray <= '0;
+      drop_gray      <= '0;
+    end else begin
+      if (write) write_gray <= pointer_increment(write_gray);
+      if (crc_failed) crc_error_gray <= gray_increment(crc_error_gray);
+      if (frame & full) drop_gray <= gray_increment(drop_gray);
+    end
+  end
+
+  for (genvar i = 0; i < ENTRIES; i++) begin : g_entry
+    logic [31:0] word;
+
+    clock_gate u_gate (
+      .clk         (bc_clk),
+      .enable      (write & (write_address == 3'(i))),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk[i])
+    );
+
+    always_ff @(posedge entry_clk[i]) begin
+      word <= window[39:8];
+    end
+
+    assign entry[i] = word;
+  end
+
+  // FIFO read side
+  synchronizer #(
+    .WIDTH (1)
+  ) u_bc_reset_sync (
+    .clk      (core_clk),
+    .rst_n    (core_rst_n),
+    .async_in (bc_rst_raw_n),
+    .sync_out (bc_running)
+  );
+
+  synchronizer #(
+    .WIDTH (4)
+  ) u_write_pointer_sync (
+    .clk      (core_clk),
+    .rst_n    (core_rst_n),
+    .async_in (write_gray),
+    .sync_out (write_gray_core)
+  );
+
+  assign read_binary      = pointer_to_binary(read_gray);
+  assign command_valid    = bc_running & (read_gray != write_gray_core);
+  assign command_data     = entry[read_binary[2:0]];
+  assign commands_written = pointer_to_binary(write_gray_core);
+  assign commands_read    = read_binary;
+
+  // While a back-channel reset is seen, every queued command is dropped.
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      read_gray <= '0;
+    end else if (!bc_running) begin
+      read_gray <= write_gray_core;
+    end else if (command_pop & command_valid) begin
+      read_gray <= pointer_increment(read_gray);
+    end
+  end
+
+  // Counters
+  synchronizer #(
+    .WIDTH (16)
+  ) u_crc_error_sync (
+    .clk      (core_clk),
+    .rst_n    (core_rst_n),
+    .async_in (crc_error_gray),
+    .sync_out (crc_error_gray_core)
+  );
+
+  synchronizer #(
+    .WIDTH (16)
+  ) u_drop_sync (
+    .clk      (core_clk),
+    .rst_n    (core_rst_n),
+    .async_in (drop_gray),
+    .sync_out (drop_gray_core)
+  );
+
+  assign crc_errors    = gray_to_binary(crc_error_gray_core);
+  assign command_drops = gray_to_binary(drop_gray_core);
+
+endmodule
