@@ -375,12 +375,12 @@ module ingress
         next_outcome = OUTCOME_STORE;
       end
     end else if (mode == MODE_LONG) begin
-      if (!enabled) begin
-        next_mode    = MODE_DISCARD;
-        next_outcome = OUTCOME_STREAM_OFF;
-      end else if (packet_full & (stage.count != 4'd0)) begin
+      if (packet_full & (stage.count != 4'd0)) begin
         next_mode    = MODE_DISCARD;
         next_outcome = OUTCOME_OVERSIZE;
+      end else if (!enabled) begin
+        next_mode    = MODE_DISCARD;
+        next_outcome = OUTCOME_STREAM_OFF;
       end
     end
   end
