@@ -154,6 +154,7 @@ module register_file
   logic [UPDATES-1:0]        update_event;
   logic [SLOTS-1:0]          clear_event;
   logic                      cfg_running;
+  logic                      restore;
 
   // Core side
   logic                      event_seen;
@@ -282,6 +283,9 @@ module register_file
   assign weight_b_written = merge(weight_b_value, axi_wdata, axi_wstrb);
   assign ingress_written  = merge(ingress_value, axi_wdata, axi_wstrb);
 
+  // When a cfg reset alone ends, the registers take back the settings in use from the core copy.
+  assign restore = cfg_rst_n & ~cfg_running & config_valid;
+
   // Configuration registers, one clock gate each; the gate opens in reset for the synchronous reset
   assign register_write[UPDATE_CONTROL]  = write_take & (write_word == ADDRESS_CONTROL);
   assign register_write[UPDATE_VC_MAP]   = write_take & (write_word == ADDRESS_VC_MAP);
@@ -292,7 +296,7 @@ module register_file
   for (genvar r = 0; r < UPDATES; r++) begin : g_register_gate
     clock_gate u_gate (
       .clk         (cfg_clk),
-      .enable      (register_write[r] | ~cfg_rst_n),
+      .enable      (register_write[r] | restore | ~cfg_rst_n),
       .test_enable (scan_en),
       .gated_clk   (register_clk[r])
     );
@@ -303,6 +307,10 @@ module register_file
       stream_enable <= CONTROL_RESET[STREAMS-1:0];
       lane_enable   <= CONTROL_RESET[9:8];
       scramble      <= CONTROL_RESET[12];
+    end else if (restore) begin
+      stream_enable <= copy_stream_on;
+      lane_enable   <= copy_lane_enable;
+      scramble      <= copy_scramble;
     end else begin
       stream_enable <= control_written[STREAMS-1:0];
       lane_enable   <= control_written[9:8];
@@ -313,6 +321,8 @@ module register_file
   always_ff @(posedge register_clk[UPDATE_VC_MAP]) begin
     if (!cfg_rst_n) begin
       vc_map <= VC_MAP_RESET[11:0];
+    end else if (restore) begin
+      vc_map <= copy_vc_map;
     end else begin
       vc_map <= vc_map_written[11:0];
     end
@@ -320,16 +330,34 @@ module register_file
 
   always_ff @(posedge register_clk[UPDATE_WEIGHT_A]) begin
     for (int s = 0; s < WEIGHTS_A; s++) begin
-      weight[s] <= cfg_rst_n ? weight_a_written[8*s +: 8] : WEIGHT_A_RESET[8*s +: 8];
+      if (!cfg_rst_n) begin
+        weight[s] <= WEIGHT_A_RESET[8*s +: 8];
+      end else if (restore) begin
+        weight[s] <= copy_weight[s];
+      end else begin
+        weight[s] <= weight_a_written[8*s +: 8];
+      end
     end
   end
 
   always_ff @(posedge register_clk[UPDATE_WEIGHT_B]) begin
-    tunnel_weight <= cfg_rst_n ? weight_b_written[15:8] : WEIGHT_B_RESET[15:8];
+    if (!cfg_rst_n) begin
+      tunnel_weight <= WEIGHT_B_RESET[15:8];
+    end else if (restore) begin
+      tunnel_weight <= copy_tunnel_weight;
+    end else begin
+      tunnel_weight <= weight_b_written[15:8];
+    end
   end
 
   always_ff @(posedge register_clk[UPDATE_INGRESS]) begin
-    drop_corrected <= cfg_rst_n & ingress_written[1];
+    if (!cfg_rst_n) begin
+      drop_corrected <= 1'b0;
+    end else if (restore) begin
+      drop_corrected <= copy_drop_corrected;
+    end else begin
+      drop_corrected <= ingress_written[1];
+    end
   end
 
   // Events towards the core side, high for one cfg_clk cycle
@@ -415,7 +443,13 @@ module register_file
     logic [7:0] copy_last_weight;
 
     always_ff @(posedge register_clk[UPDATE_WEIGHT_B]) begin
-      last_weight <= cfg_rst_n ? weight_b_written[7:0] : WEIGHT_B_RESET[7:0];
+      if (!cfg_rst_n) begin
+        last_weight <= WEIGHT_B_RESET[7:0];
+      end else if (restore) begin
+        last_weight <= copy_last_weight;
+      end else begin
+        last_weight <= weight_b_written[7:0];
+      end
     end
 
     always_ff @(posedge copy_clk[UPDATE_WEIGHT_B] or negedge core_rst_n) begin
