@@ -389,13 +389,16 @@ module register_file
   assign event_first = ~event_seen;
   assign reload      = ~config_valid & cfg_running;
 
-  // Core copy, reset only by the core reset
+  // Core copy, reset only by the core reset. It resets to the registers' reset values, because
+  // the framers take the scrambler setting at the first frame, which can come before the reload.
+  // The gates also open in reset, so that a simulation that starts with the reset already low
+  // still gives the copy its reset values.
   for (genvar r = 0; r < UPDATES; r++) begin : g_copy_gate
     assign copy_load[r] = (update_event[r] & event_first) | reload;
 
     clock_gate u_gate (
       .clk         (core_clk),
-      .enable      (copy_load[r]),
+      .enable      (copy_load[r] | ~core_rst_n),
       .test_enable (scan_en),
       .gated_clk   (copy_clk[r])
     );
@@ -403,9 +406,9 @@ module register_file
 
   always_ff @(posedge copy_clk[UPDATE_CONTROL] or negedge core_rst_n) begin
     if (!core_rst_n) begin
-      copy_stream_on   <= '0;
-      copy_lane_enable <= '0;
-      copy_scramble    <= 1'b0;
+      copy_stream_on   <= CONTROL_RESET[STREAMS-1:0];
+      copy_lane_enable <= CONTROL_RESET[9:8];
+      copy_scramble    <= CONTROL_RESET[12];
     end else begin
       copy_stream_on   <= stream_enable;
       copy_lane_enable <= lane_enable;
@@ -415,7 +418,7 @@ module register_file
 
   always_ff @(posedge copy_clk[UPDATE_VC_MAP] or negedge core_rst_n) begin
     if (!core_rst_n) begin
-      copy_vc_map <= '0;
+      copy_vc_map <= VC_MAP_RESET[11:0];
     end else begin
       copy_vc_map <= vc_map;
     end
@@ -423,7 +426,7 @@ module register_file
 
   always_ff @(posedge copy_clk[UPDATE_WEIGHT_A] or negedge core_rst_n) begin
     if (!core_rst_n) begin
-      copy_weight <= '0;
+      copy_weight <= WEIGHT_A_RESET[8*WEIGHTS_A-1:0];
     end else begin
       copy_weight <= weight;
     end
@@ -431,7 +434,7 @@ module register_file
 
   always_ff @(posedge copy_clk[UPDATE_WEIGHT_B] or negedge core_rst_n) begin
     if (!core_rst_n) begin
-      copy_tunnel_weight <= '0;
+      copy_tunnel_weight <= WEIGHT_B_RESET[15:8];
     end else begin
       copy_tunnel_weight <= tunnel_weight;
     end
@@ -454,7 +457,7 @@ module register_file
 
     always_ff @(posedge copy_clk[UPDATE_WEIGHT_B] or negedge core_rst_n) begin
       if (!core_rst_n) begin
-        copy_last_weight <= '0;
+        copy_last_weight <= WEIGHT_B_RESET[7:0];
       end else begin
         copy_last_weight <= last_weight;
       end
