@@ -1,0 +1,3304 @@
+`timescale 1ns/1ps
+
+// Top-level self-checking testbench of the video link packetizer
+module packetizer_tb;
+
+  localparam int STREAMS = 4;
+  localparam int RING = 1 << 20;
+  localparam int SEGMENT_LOG = 2048;
+
+  // clocks
+  real core_period = 12.5;
+  real bc_period = 21.333;
+  logic core_clk = 1'b0;
+  logic cfg_clk = 1'b0;
+  logic bc_clk = 1'b0;
+
+  // cfg_clk toggles on every core_clk rising edge in the same process, so
+  // both rising edges land in one time step before any flop updates.
+  initial begin : core_and_cfg_clocks
+    real requested;
+    if ($value$plusargs("period_ns=%f", requested)) begin
+      core_period = requested;
+      bc_period = 21.333 * requested / 12.5;
+    end
+    forever begin
+      #(core_period / 2.0);
+      core_clk = 1'b1;
+      cfg_clk = ~cfg_clk;
+      #(core_period / 2.0);
+      core_clk = 1'b0;
+    end
+  end
+
+  initial begin : back_channel_clock
+    #(7.1);
+    forever begin
+      bc_clk = 1'b1;
+      #(bc_period / 2.0);
+      bc_clk = 1'b0;
+      #(bc_period / 2.0);
+    end
+  end
+
+  // ports
+  logic        core_rst_n = 1'b0;
+  logic        cfg_rst_n = 1'b0;
+  logic        bc_rst_n = 1'b0;
+  logic [7:0]  scan_out;
+  logic [63:0] csi_data = '0;
+  logic [7:0]  csi_keep = '0;
+  logic        csi_last = 1'b0;
+  logic        csi_valid = 1'b0;
+  logic        csi_ready;
+  logic [39:0] lane0_data;
+  logic [39:0] lane1_data;
+  logic [3:0]  bc_rx_data = '0;
+  logic        bc_rx_valid = 1'b0;
+  logic [11:0] axi_awaddr = '0;
+  logic        axi_awvalid = 1'b0;
+  logic        axi_awready;
+  logic [31:0] axi_wdata = '0;
+  logic [3:0]  axi_wstrb = '0;
+  logic        axi_wvalid = 1'b0;
+  logic        axi_wready;
+  logic [1:0]  axi_bresp;
+  logic        axi_bvalid;
+  logic        axi_bready = 1'b0;
+  logic [11:0] axi_araddr = '0;
+  logic        axi_arvalid = 1'b0;
+  logic        axi_arready;
+  logic [31:0] axi_rdata;
+  logic [1:0]  axi_rresp;
+  logic        axi_rvalid;
+  logic        axi_rready = 1'b0;
+  logic        tun_cmd_valid;
+  logic [31:0] tun_cmd_data;
+  logic        tun_cmd_ready = 1'b0;
+  logic        tun_rsp_valid = 1'b0;
+  logic [31:0] tun_rsp_data = '0;
+  logic        tun_rsp_ready;
+
+  packetizer dut (
+    .core_clk      (core_clk),
+    .cfg_clk       (cfg_clk),
+    .bc_clk        (bc_clk),
+    .core_rst_n    (core_rst_n),
+    .cfg_rst_n     (cfg_rst_n),
+    .bc_rst_n      (bc_rst_n),
+    .scan_en       (1'b0),
+    .test_mode     (1'b0),
+    .scan_in       (8'h00),
+    .scan_out      (scan_out),
+    .csi_data      (csi_data),
+    .csi_keep      (csi_keep),
+    .csi_last      (csi_last),
+    .csi_valid     (csi_valid),
+    .csi_ready     (csi_ready),
+    .lane0_data    (lane0_data),
+    .lane1_data    (lane1_data),
+    .bc_rx_data    (bc_rx_data),
+    .bc_rx_valid   (bc_rx_valid),
+    .axi_awaddr    (axi_awaddr),
+    .axi_awvalid   (axi_awvalid),
+    .axi_awready   (axi_awready),
+    .axi_wdata     (axi_wdata),
+    .axi_wstrb     (axi_wstrb),
+    .axi_wvalid    (axi_wvalid),
+    .axi_wready    (axi_wready),
+    .axi_bresp     (axi_bresp),
+    .axi_bvalid    (axi_bvalid),
+    .axi_bready    (axi_bready),
+    .axi_araddr    (axi_araddr),
+    .axi_arvalid   (axi_arvalid),
+    .axi_arready   (axi_arready),
+    .axi_rdata     (axi_rdata),
+    .axi_rresp     (axi_rresp),
+    .axi_rvalid    (axi_rvalid),
+    .axi_rready    (axi_rready),
+    .tun_cmd_valid (tun_cmd_valid),
+    .tun_cmd_data  (tun_cmd_data),
+    .tun_cmd_ready (tun_cmd_ready),
+    .tun_rsp_valid (tun_rsp_valid),
+    .tun_rsp_data  (tun_rsp_data),
+    .tun_rsp_ready (tun_rsp_ready)
+  );
+
+  // results
+  int errors = 0;
+  string test_name = "workload";
+
+  function automatic void fail(input string message);
+    errors++;
+    if (errors <= 40) $display("ERROR at %0.1f ns: %s", $realtime, message);
+  endfunction
+
+  task automatic finish_run();
+    if (errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL: %0d mismatches in test=%s", errors, test_name);
+      $error("packetizer bench: %0d mismatches", errors);
+    end
+    $finish;
+  endtask
+
+  // random numbers of the bench's own, so a run repeats in any simulator
+  logic [31:0] rng_state = 32'h2545_F491;
+
+  function automatic logic [31:0] rnd();
+    logic [31:0] x;
+    x = rng_state;
+    x = x ^ (x << 13);
+    x = x ^ (x >> 17);
+    x = x ^ (x << 5);
+    rng_state = x;
+    return x;
+  endfunction
+
+  function automatic int range(input int low, input int high);
+    return low + int'(rnd() % (high - low + 1));
+  endfunction
+
+  function automatic bit chance(input int percent);
+    return int'(rnd() % 100) < percent;
+  endfunction
+
+  // ------------------------------------------------------------------
+  // Checker functions
+  // ------------------------------------------------------------------
+
+  // header ECC
+  localparam logic [5:0] ECC_SYNDROME [0:23] = '{
+    6'h07, 6'h0B, 6'h0D, 6'h0E, 6'h13, 6'h15, 6'h16, 6'h19,
+    6'h1A, 6'h1C, 6'h23, 6'h25, 6'h26, 6'h29, 6'h2A, 6'h2C,
+    6'h31, 6'h32, 6'h34, 6'h38, 6'h1F, 6'h2F, 6'h37, 6'h3B};
+
+  // parity of each header byte, and what each syndrome points at
+  // (a data bit, 24 for the ECC byte alone, -1 uncorrectable)
+  logic [5:0]  ecc_table [0:2][0:255];
+  int          syndrome_position [0:63];
+  logic [15:0] crc_table [0:255];
+
+  function automatic void code_tables_init();
+    logic [5:0] p;
+    logic [15:0] c;
+    for (int k = 0; k < 3; k++) begin
+      for (int v = 0; v < 256; v++) begin
+        p = '0;
+        for (int i = 0; i < 8; i++) if (v[i]) p = p ^ ECC_SYNDROME[8 * k + i];
+        ecc_table[k][v] = p;
+      end
+    end
+    for (int v = 0; v < 64; v++) syndrome_position[v] = ($countones(v) == 1) ? 24 : -1;
+    for (int i = 0; i < 24; i++) syndrome_position[ECC_SYNDROME[i]] = i;
+    for (int v = 0; v < 256; v++) begin
+      c = 16'(v);
+      for (int i = 0; i < 8; i++) c = c[0] ? (c >> 1) ^ 16'h8408 : c >> 1;
+      crc_table[v] = c;
+    end
+  endfunction
+
+  function automatic logic [5:0] ecc_parity(input logic [23:0] d);
+    return ecc_table[0][d[7:0]] ^ ecc_table[1][d[15:8]] ^ ecc_table[2][d[23:16]];
+  endfunction
+
+  // class 0 clean, 1 corrected, 2 uncorrectable
+  function automatic logic [1:0] ecc_decode(input logic [23:0] d, input logic [7:0] e,
+                                            output logic [23:0] fixed);
+    logic [5:0] s;
+    int position;
+    s = ecc_parity(d) ^ e[5:0];
+    fixed = d;
+    if (s == 6'd0) return 2'd0;
+    position = syndrome_position[s];
+    if (position < 0) return 2'd2;
+    if (position < 24) fixed[position] = ~fixed[position];
+    return 2'd1;
+  endfunction
+
+  // CSI-2 payload CRC, least significant bit first
+  function automatic logic [15:0] crc16_step(input logic [15:0] c, input logic [7:0] b);
+    return (c >> 8) ^ crc_table[c[7:0] ^ b];
+  endfunction
+
+  // back-channel CRC-8, most significant bit first
+  function automatic logic [7:0] crc8_step(input logic [7:0] c, input logic [7:0] b);
+    c = c ^ b;
+    for (int i = 0; i < 8; i++) begin
+      if (c[7]) c = (c << 1) ^ 8'h07;
+      else c = c << 1;
+    end
+    return c;
+  endfunction
+
+  function automatic logic [7:0] crc8_word(input logic [31:0] w);
+    logic [7:0] c;
+    c = 8'h00;
+    for (int k = 0; k < 4; k++) c = crc8_step(c, w[8*k +: 8]);
+    return c;
+  endfunction
+
+  // GF(2^8) and RS(255,239)
+  logic [7:0] gf_exp [0:509];
+  int         gf_log [0:255];
+  logic [7:0] rs_generator [0:16];
+  logic [7:0] codeword [0:254];
+
+  function automatic logic [7:0] gf_mul(input logic [7:0] a, input logic [7:0] b);
+    if (a == 8'd0 || b == 8'd0) return 8'd0;
+    return gf_exp[gf_log[a] + gf_log[b]];
+  endfunction
+
+  function automatic void gf_init();
+    logic [8:0] x;
+    x = 9'd1;
+    gf_log[0] = 0;
+    for (int i = 0; i < 255; i++) begin
+      gf_exp[i] = x[7:0];
+      gf_exp[i + 255] = x[7:0];
+      gf_log[x[7:0]] = i;
+      x = x << 1;
+      if (x[8]) x = x ^ 9'h11D;
+    end
+    for (int j = 0; j <= 16; j++) rs_generator[j] = 8'd0;
+    rs_generator[0] = 8'd1;
+    for (int i = 0; i < 16; i++) begin
+      for (int j = 16; j > 0; j--)
+        rs_generator[j] = rs_generator[j - 1] ^ gf_mul(rs_generator[j], gf_exp[i]);
+      rs_generator[0] = gf_mul(rs_generator[0], gf_exp[i]);
+    end
+  endfunction
+
+  // every syndrome of the codeword buffer is zero
+  function automatic bit rs_syndromes_zero();
+    logic [7:0] s;
+    for (int i = 0; i < 16; i++) begin
+      s = 8'd0;
+      for (int j = 0; j < 255; j++)
+        s = ((s == 8'd0) ? 8'd0 : gf_exp[gf_log[s] + i]) ^ codeword[j];
+      if (s != 8'd0) return 1'b0;
+    end
+    return 1'b1;
+  endfunction
+
+  // parity of codeword bytes 0 to 238 into bytes 239 to 254
+  function automatic void rs_encode();
+    logic [7:0] remainder [0:15];
+    logic [7:0] feedback;
+    for (int j = 0; j < 16; j++) remainder[j] = 8'd0;
+    for (int k = 0; k < 239; k++) begin
+      feedback = codeword[k] ^ remainder[15];
+      for (int j = 15; j > 0; j--) remainder[j] = remainder[j - 1] ^ gf_mul(feedback, rs_generator[j]);
+      remainder[0] = gf_mul(feedback, rs_generator[0]);
+    end
+    for (int j = 0; j < 16; j++) codeword[239 + j] = remainder[15 - j];
+  endfunction
+
+  // scrambler keystream, the same for every frame of a lane
+  logic [7:0] scramble_key [0:1][0:238];
+
+  function automatic void scrambler_init();
+    logic [15:0] state;
+    for (int lane = 0; lane < 2; lane++) begin
+      state = (lane == 0) ? 16'hACE1 : 16'h1D0F;
+      for (int j = 0; j < 239; j++) begin
+        for (int i = 0; i < 8; i++) begin
+          scramble_key[lane][j][i] = state[0];
+          state = {state[0] ^ state[2] ^ state[3] ^ state[5], state[15:1]};
+        end
+      end
+    end
+  endfunction
+
+  // ------------------------------------------------------------------
+  // Self-test of the checker functions against the reference vectors
+  // ------------------------------------------------------------------
+
+  logic [63:0] vector64 [0:8191];
+  logic [39:0] vector40 [0:16383];
+  localparam logic [63:0] UNLOADED64 = 64'hDEAD_BEEF_0BAD_F00D;
+  localparam logic [39:0] UNLOADED40 = 40'hDE_0BAD_F00D;
+
+  // header vectors kept for the header_errors run
+  logic [63:0] ecc_vectors [$];
+
+  function automatic bit file_present(input string name);
+    int fd;
+    fd = $fopen(name, "r");
+    if (fd == 0) begin
+      fail($sformatf("reference file %s is missing", name));
+      return 1'b0;
+    end
+    $fclose(fd);
+    return 1'b1;
+  endfunction
+
+  task automatic self_test();
+    logic [7:0] bytes [0:63];
+    logic [15:0] crc;
+    logic [23:0] fixed;
+    logic [1:0] class_found;
+    int index, length, cases;
+    int class_count [0:2];
+    string name;
+    logic [7:0] example [0:23];
+
+    gf_init();
+    scrambler_init();
+    code_tables_init();
+
+    // built-in checks
+    example = '{8'hFF, 8'h00, 8'h00, 8'h02, 8'hB9, 8'hDC, 8'hF3, 8'h72, 8'hBB, 8'hD4, 8'hB8, 8'h5A,
+                8'hC8, 8'h75, 8'hC2, 8'h7C, 8'h81, 8'hF8, 8'h05, 8'hDF, 8'hFF, 8'h00, 8'h00, 8'h01};
+    crc = 16'hFFFF;
+    for (int k = 0; k < 24; k++) crc = crc16_step(crc, example[k]);
+    if (crc != 16'h00F0) fail($sformatf("self-test: CRC-16 of the specification example is %04h", crc));
+    crc = 16'hFFFF;
+    for (int k = 0; k < 9; k++) crc = crc16_step(crc, 8'h31 + 8'(k));
+    if (crc != 16'h6F91) fail($sformatf("self-test: CRC-16 check value %04h", crc));
+    if (crc8_word(32'h34333231) != crc8_step(crc8_step(crc8_step(crc8_step(8'h00, 8'h31), 8'h32), 8'h33), 8'h34))
+      fail("self-test: CRC-8 byte order");
+    begin
+      logic [7:0] c8;
+      c8 = 8'h00;
+      for (int k = 0; k < 9; k++) c8 = crc8_step(c8, 8'h31 + 8'(k));
+      if (c8 != 8'hF4) fail($sformatf("self-test: CRC-8 check value %02h", c8));
+    end
+    for (int k = 0; k < 239; k++) codeword[k] = rnd();
+    rs_encode();
+    if (!rs_syndromes_zero()) fail("self-test: own RS encoding has nonzero syndromes");
+    codeword[100] = codeword[100] ^ 8'h40;
+    if (rs_syndromes_zero()) fail("self-test: RS syndromes miss a corrupted byte");
+    if (scramble_key[0][0] != 8'hE1 || scramble_key[0][1] != 8'hAC || scramble_key[1][0] != 8'h0F)
+      fail("self-test: scrambler seed bytes");
+
+    // header ECC cases
+    name = "tests/cases/ecc_headers.hex";
+    if (file_present(name)) begin
+      for (int i = 0; i < 8192; i++) vector64[i] = UNLOADED64;
+      $readmemh(name, vector64);
+      class_count = '{0, 0, 0};
+      index = 0;
+      while (index < 8192 && vector64[index] != '1 && vector64[index] != UNLOADED64) begin
+        class_found = ecc_decode(vector64[index][63:40], vector64[index][39:32], fixed);
+        if (vector64[index][31:24] > 8'd2)
+          fail($sformatf("self-test: %s word %0d has class %0d", name, index, vector64[index][31:24]));
+        else class_count[vector64[index][25:24]]++;
+        if (class_found != vector64[index][25:24] || fixed != vector64[index][23:0])
+          fail($sformatf("self-test: ECC of %06h/%02h gives class %0d %06h, file says %0d %06h",
+                         vector64[index][63:40], vector64[index][39:32], class_found, fixed,
+                         vector64[index][31:24], vector64[index][23:0]));
+        ecc_vectors.push_back(vector64[index]);
+        index++;
+      end
+      if (index >= 8192 || vector64[index] != '1) fail($sformatf("self-test: %s has no end marker", name));
+      if (class_count[0] == 0 || class_count[1] == 0 || class_count[2] == 0)
+        fail($sformatf("self-test: %s lacks a class (%0d clean, %0d corrected, %0d uncorrectable)",
+                       name, class_count[0], class_count[1], class_count[2]));
+    end
+
+    // CRC-16 cases
+    name = "tests/cases/crc_cases.hex";
+    if (file_present(name)) begin
+      for (int i = 0; i < 8192; i++) vector64[i] = UNLOADED64;
+      $readmemh(name, vector64);
+      index = 0;
+      cases = 0;
+      while (index < 8192 && vector64[index] != 64'd0 && vector64[index] != UNLOADED64) begin
+        length = int'(vector64[index][63:48]);
+        if (length < 1 || length > 64) begin
+          fail($sformatf("self-test: %s word %0d has length %0d", name, index, length));
+          break;
+        end
+        for (int k = 0; k < length; k++) bytes[k] = vector64[index + 1 + k / 8][8 * (k % 8) +: 8];
+        crc = 16'hFFFF;
+        for (int k = 0; k < length; k++) crc = crc16_step(crc, bytes[k]);
+        if (crc != vector64[index][15:0])
+          fail($sformatf("self-test: CRC-16 case at word %0d gives %04h, file says %04h", index, crc,
+                         vector64[index][15:0]));
+        index += 1 + (length + 7) / 8;
+        cases++;
+      end
+      if (index >= 8192 || vector64[index] != 64'd0) fail($sformatf("self-test: %s has no end marker", name));
+      if (cases < 2) fail($sformatf("self-test: %s holds only %0d cases", name, cases));
+    end
+
+    // RS codewords
+    name = "tests/cases/rs_frames.hex";
+    if (file_present(name)) begin
+      for (int i = 0; i < 16384; i++) vector40[i] = UNLOADED40;
+      $readmemh(name, vector40);
+      index = 0;
+      cases = 0;
+      while (index + 51 <= 16384 && vector40[index] != '1 && vector40[index] != UNLOADED40) begin
+        for (int k = 0; k < 255; k++) codeword[k] = vector40[index + k / 5][8 * (k % 5) +: 8];
+        if (!rs_syndromes_zero()) fail($sformatf("self-test: RS codeword %0d has nonzero syndromes", cases));
+        for (int k = 0; k < 255; k++) bytes[k % 64] = codeword[k];
+        begin
+          logic [7:0] parity [0:15];
+          for (int k = 0; k < 16; k++) parity[k] = codeword[239 + k];
+          rs_encode();
+          for (int k = 0; k < 16; k++)
+            if (codeword[239 + k] != parity[k])
+              fail($sformatf("self-test: RS parity byte %0d of codeword %0d differs", 239 + k, cases));
+          codeword[17] = codeword[17] ^ 8'h01;
+          if (rs_syndromes_zero()) fail("self-test: RS syndromes miss a corrupted byte");
+        end
+        index += 51;
+        cases++;
+      end
+      if (index + 51 > 16384 || vector40[index] != '1) fail($sformatf("self-test: %s has no end marker", name));
+      if (cases < 1) fail($sformatf("self-test: %s holds no codeword", name));
+    end
+
+    // scrambler keystream
+    for (int lane = 0; lane < 2; lane++) begin
+      name = $sformatf("tests/cases/scrambler_lane%0d.hex", lane);
+      if (file_present(name)) begin
+        for (int i = 0; i < 64; i++) vector40[i] = UNLOADED40;
+        $readmemh(name, vector40);
+        for (int k = 0; k < 240; k++) begin
+          logic [7:0] expected;
+          expected = (k < 239) ? scramble_key[lane][k] : 8'h00;
+          if (vector40[k / 5][8 * (k % 5) +: 8] != expected) begin
+            fail($sformatf("self-test: lane %0d keystream byte %0d is %02h, file says %02h", lane, k,
+                           expected, vector40[k / 5][8 * (k % 5) +: 8]));
+            break;
+          end
+        end
+      end
+    end
+  endtask
+
+  // ------------------------------------------------------------------
+  // Cycle counting and output sampling
+  // ------------------------------------------------------------------
+
+  // cyc counts core_clk rising edges; at a rising edge every process reads
+  // the index of that edge, at a falling edge the index of the edge before
+  int unsigned cyc = 0;
+  always @(posedge core_clk) cyc <= cyc + 1;
+
+  // Outputs are sampled at the falling edge, so zero-delay netlists, whose
+  // flops may update before the bench wakes at the rising edge, give the
+  // same values as the RTL.
+  logic        s_csi_ready;
+  logic [39:0] s_lane [0:1];
+  logic        s_awready, s_wready, s_bvalid, s_arready, s_rvalid;
+  logic [1:0]  s_bresp, s_rresp;
+  logic [31:0] s_rdata;
+  logic        s_tun_cmd_valid, s_tun_rsp_ready;
+  logic [31:0] s_tun_cmd_data;
+  logic [7:0]  s_scan_out;
+
+  // ------------------------------------------------------------------
+  // Bench-wide state used by several models
+  // ------------------------------------------------------------------
+
+  // reset bookkeeping
+  bit          booted = 1'b0;
+  bit          core_in_reset = 1'b1;
+  bit          cfg_in_reset = 1'b1;
+  bit          bc_in_reset = 1'b1;
+  int unsigned core_release_edge = 0;
+  bit          core_reload_seen = 1'b0;
+
+  // edges of the last AXI accesses
+  int unsigned last_write_cfg_edge = 0;
+  int unsigned last_write_core_edge = 0;
+  int unsigned last_read_cfg_edge = 0;
+
+  // scrambler and lane-enable expectations of the far end
+  int unsigned scramble_flexible_until = 0;
+  int unsigned lane_disable_after [0:1] = '{0, 0};
+
+  // background sources
+  bit traffic_on = 1'b0;
+  bit command_traffic = 1'b0;
+  bit fill_on = 1'b0;
+  bit random_traffic = 1'b0;
+
+  // data that has left the ingress but not yet reached the far end
+  longint committed_bytes [0:3];
+  longint received_bytes [0:3];
+
+  // ------------------------------------------------------------------
+  // Register shadow and expected counters
+  // ------------------------------------------------------------------
+
+  localparam logic [31:0] REGISTER_RESET [0:5] = '{32'h504B0001, 32'h0000130F, 32'h00000688,
+                                                   32'h04040404, 32'h00000400, 32'h00000000};
+  localparam logic [31:0] REGISTER_MASK [0:5] = '{32'h00000000, 32'h0000130F, 32'h00000FFF,
+                                                  32'hFFFFFFFF, 32'h0000FF00, 32'h00000002};
+  localparam int ADDRESS_CONTROL = 'h004;
+  localparam int ADDRESS_VC_MAP = 'h008;
+  localparam int ADDRESS_WEIGHT_A = 'h00C;
+  localparam int ADDRESS_WEIGHT_B = 'h010;
+  localparam int ADDRESS_INGRESS = 'h014;
+
+  // counters by (address - 0x100) / 4
+  localparam int C_DROP_ECC = 8;
+  localparam int C_DROP_OVERSIZE = 9;
+  localparam int C_DROP_OFF = 10;
+  localparam int C_CRC = 11;
+  localparam int C_ECC_CORRECTED = 12;
+  localparam int C_MISMATCH = 13;
+  localparam int C_BC_CRC = 14;
+  localparam int C_BC_DROPS = 15;
+  localparam int C_RESERVED = 16;
+  localparam int C_LANE0 = 17;
+  localparam int C_LANE1 = 18;
+
+  logic [31:0] register_value [0:5];
+  logic [31:0] core_copy [0:5];
+  int unsigned expected_count [0:18];
+  int unsigned lane_segments [0:1];
+
+  function automatic string counter_name(input int index);
+    case (index)
+      0, 1, 2, 3: return $sformatf("STREAM%0d_PACKETS", index);
+      8: return "DROP_ECC";
+      9: return "DROP_OVERSIZE";
+      10: return "DROP_STREAM_OFF";
+      11: return "CRC_ERRORS";
+      12: return "ECC_CORRECTED";
+      13: return "LENGTH_MISMATCH";
+      14: return "BC_CRC_ERRORS";
+      15: return "BC_COMMAND_DROPS";
+      16: return "TUNNEL_RESERVED_DROPS";
+      17: return "LANE0_SEGMENTS";
+      18: return "LANE1_SEGMENTS";
+      default: return "unmapped";
+    endcase
+  endfunction
+
+  function automatic bit address_mapped(input logic [11:0] address);
+    int word;
+    word = int'(address[11:2]);
+    if (word <= 5) return 1'b1;
+    if (word >= 'h40 && word <= 'h43) return 1'b1;
+    if (word >= 'h48 && word <= 'h52) return 1'b1;
+    return 1'b0;
+  endfunction
+
+  function automatic bit stream_on(input int stream);
+    if (stream >= STREAMS) return 1'b0;
+    return core_copy[1][stream] && core_copy[3][8 * stream +: 8] != 8'd0;
+  endfunction
+
+  function automatic int vc_stream(input logic [1:0] vc);
+    return int'(core_copy[2][3 * vc +: 3]);
+  endfunction
+
+  // far-end expectations after a CONTROL change
+  function automatic void note_control_change(input logic [31:0] old_control);
+    for (int l = 0; l < 2; l++) begin
+      if (old_control[8 + l] && !core_copy[1][8 + l]) lane_disable_after[l] = last_write_core_edge + 16;
+      if (core_copy[1][8 + l]) lane_disable_after[l] = 0;
+    end
+    if (old_control[12] != core_copy[1][12]) scramble_flexible_until = last_write_core_edge + 4;
+  endfunction
+
+  // apply an accepted write to the register shadow and the core copy
+  function automatic void shadow_write(input logic [11:0] address, input logic [31:0] data,
+                                       input logic [3:0] strobe, input bit core_takes);
+    int word;
+    logic [31:0] mask, old_control;
+    word = int'(address[11:2]);
+    if (word >= 1 && word <= 5) begin
+      mask = REGISTER_MASK[word];
+      for (int k = 0; k < 4; k++) if (!strobe[k]) mask[8 * k +: 8] = 8'd0;
+      register_value[word] = (register_value[word] & ~mask) | (data & mask);
+      if (core_takes) begin
+        old_control = core_copy[1];
+        core_copy[word] = register_value[word];
+        if (word == 1) note_control_change(old_control);
+      end
+    end else if (word >= 'h40 && word <= 'h52 && address_mapped(address) && strobe != 4'd0) begin
+      if (word != 'h4E && word != 'h4F) expected_count[word - 'h40] = 0;
+    end
+  endfunction
+
+  // ------------------------------------------------------------------
+  // Packet store and CSI-2 source
+  // ------------------------------------------------------------------
+
+  typedef struct packed {
+    int unsigned id;
+    int unsigned start;
+    int unsigned length;
+    int unsigned gap;
+  } transmit_t;
+
+  typedef struct packed {
+    int unsigned id;
+    int unsigned start;
+    int unsigned length;
+    logic [31:0] header;
+    logic [2:0]  flags;
+  } expect_t;
+
+  logic [7:0]  ring [0:RING-1];
+  int unsigned ring_head = 0;
+  int unsigned next_packet_id = 1;
+  transmit_t   transmit_queue [$];
+  expect_t     expect_queue [0:3][$];
+
+  function automatic logic [7:0] ring_get(input int unsigned index);
+    return ring[index & (RING - 1)];
+  endfunction
+
+  function automatic void ring_put(input int unsigned index, input logic [7:0] value);
+    ring[index & (RING - 1)] = value;
+  endfunction
+
+  // Packets are queued as a description and built into the store in one
+  // place, before the source runs at the next rising edge.
+  typedef struct packed {
+    int unsigned id;
+    logic [23:0] header;
+    logic [7:0]  ecc;
+    bit          long_layout;
+    int unsigned length;
+    bit          bad_crc;
+    int unsigned gap;
+  } packet_spec_t;
+
+  packet_spec_t spec_queue [$];
+
+  // Queue a packet with the given received header, ECC byte and wire
+  // length. A long layout ends with the CRC over bytes 4 to length - 3.
+  function automatic int unsigned queue_raw(input logic [23:0] header, input logic [7:0] ecc,
+                                            input bit long_layout, input int unsigned length,
+                                            input bit bad_crc, input int unsigned gap);
+    packet_spec_t p;
+    p.id = next_packet_id++;
+    p.header = header;
+    p.ecc = ecc;
+    p.long_layout = long_layout;
+    p.length = length;
+    p.bad_crc = bad_crc;
+    p.gap = gap;
+    spec_queue.push_back(p);
+    return p.id;
+  endfunction
+
+  function automatic void build_packets();
+    packet_spec_t p;
+    transmit_t t;
+    logic [15:0] crc;
+    while (spec_queue.size() > 0) begin
+      p = spec_queue.pop_front();
+      t.id = p.id;
+      t.start = ring_head;
+      t.length = p.length;
+      t.gap = p.gap;
+      ring_put(t.start + 0, p.header[7:0]);
+      ring_put(t.start + 1, p.header[15:8]);
+      ring_put(t.start + 2, p.header[23:16]);
+      ring_put(t.start + 3, p.ecc);
+      for (int unsigned k = 4; k < p.length; k++) ring_put(t.start + k, 8'(rnd()));
+      if (p.long_layout && p.length >= 6) begin
+        crc = 16'hFFFF;
+        for (int unsigned k = 4; k + 2 < p.length; k++) crc = crc16_step(crc, ring_get(t.start + k));
+        if (p.bad_crc) crc = crc ^ (16'd1 << range(0, 15));
+        ring_put(t.start + p.length - 2, crc[7:0]);
+        ring_put(t.start + p.length - 1, crc[15:8]);
+      end
+      ring_head = (ring_head + p.length + 7) & ~32'd7;
+      transmit_queue.push_back(t);
+    end
+  endfunction
+
+  function automatic int queued_packets();
+    return transmit_queue.size() + spec_queue.size();
+  endfunction
+
+  // long packet with flips in the header bits and the ECC bits
+  function automatic int unsigned queue_long(input logic [1:0] vc, input logic [5:0] data_type,
+                                             input logic [15:0] word_count, input int length = -1,
+                                             input bit bad_crc = 0, input logic [23:0] header_flip = 0,
+                                             input logic [7:0] ecc_flip = 0, input int unsigned gap = 0);
+    logic [23:0] d;
+    d = {word_count, vc, data_type};
+    if (length < 0) length = int'(word_count) + 6;
+    return queue_raw(d ^ header_flip, {2'b00, ecc_parity(d)} ^ ecc_flip, 1'b1, length, bad_crc, gap);
+  endfunction
+
+  function automatic int unsigned queue_short(input logic [1:0] vc, input logic [5:0] data_type,
+                                              input logic [15:0] value, input int length = 4,
+                                              input logic [23:0] header_flip = 0,
+                                              input logic [7:0] ecc_flip = 0, input int unsigned gap = 0);
+    logic [23:0] d;
+    d = {value, vc, data_type};
+    return queue_raw(d ^ header_flip, {2'b00, ecc_parity(d)} ^ ecc_flip, 1'b0, length, 1'b0, gap);
+  endfunction
+
+  // a random well-formed video packet of total length in [low, high]
+  function automatic int unsigned queue_video(input logic [1:0] vc, input int low, input int high,
+                                              input int unsigned gap = 0);
+    int length;
+    length = range(low, high);
+    if (length < 8) return queue_short(vc, 6'(range(0, 15)), rnd(), 4, 0, 0, gap);
+    return queue_long(vc, 6'(range(16, 63)), 16'(length - 6), -1, 0, 0, 0, gap);
+  endfunction
+
+  // source state
+  transmit_t   source_packet;
+  bit          source_busy = 1'b0;
+  int          source_word = 0;
+  int          source_words = 0;
+  int unsigned source_gap = 0;
+  bit          source_offering = 1'b0;
+  bit          hold_request = 1'b0;
+  bit          hold_midpacket = 1'b0;
+  bit          source_paused = 1'b0;
+  int          source_valid_percent = 100;
+
+  // ingress measurement
+  bit          measure_ingress = 1'b0;
+  longint      measured_offered = 0;
+  longint      measured_accepted = 0;
+  int unsigned ready_low_run = 0;
+
+  // expected ingress decisions
+  localparam int EM_IDLE = 0;
+  localparam int EM_ACCEPT = 1;
+  localparam int EM_DROP = 2;
+  int          em_state = EM_IDLE;
+  bit          em_discard = 1'b1;
+  int          em_stream;
+  bit          em_long;
+  bit          em_corrected;
+  logic [23:0] em_header;
+  int unsigned em_need;
+  int unsigned discarded_after_reset = 0;
+  int unsigned accepted_packets = 0;
+
+  function automatic void count_event(input int index);
+    expected_count[index] = expected_count[index] + 1;
+  endfunction
+
+  function automatic void ingress_header();
+    logic [23:0] received;
+    logic [1:0]  ecc_class;
+    int unsigned word_count;
+    received = {ring_get(source_packet.start + 2), ring_get(source_packet.start + 1),
+                ring_get(source_packet.start)};
+    ecc_class = ecc_decode(received, ring_get(source_packet.start + 3), em_header);
+    em_long = em_header[5:0] >= 6'h10;
+    em_corrected = ecc_class == 2'd1;
+    word_count = int'(em_header[23:8]);
+    em_state = EM_DROP;
+    if (em_corrected) count_event(C_ECC_CORRECTED);
+    if (ecc_class == 2'd2) begin
+      count_event(C_DROP_ECC);
+    end else if (em_corrected && core_copy[5][1]) begin
+      count_event(C_DROP_ECC);
+    end else begin
+      em_stream = vc_stream(em_header[7:6]);
+      if (!stream_on(em_stream)) begin
+        count_event(C_DROP_OFF);
+      end else if (em_long && word_count > 4088) begin
+        count_event(C_DROP_OVERSIZE);
+      end else begin
+        em_state = EM_ACCEPT;
+        em_need = em_long ? (word_count + 6 + 7) / 8 : 1;
+      end
+    end
+  endfunction
+
+  function automatic void ingress_commit();
+    expect_t e;
+    int unsigned length, word_count;
+    logic [15:0] crc;
+    bit crc_bad, mismatch;
+    length = source_packet.length;
+    word_count = int'(em_header[23:8]);
+    if (em_long) begin
+      mismatch = length != word_count + 6;
+      crc_bad = length < 6;
+      if (!crc_bad) begin
+        crc = 16'hFFFF;
+        for (int unsigned k = 4; k + 2 < length; k++) crc = crc16_step(crc, ring_get(source_packet.start + k));
+        crc_bad = crc != {ring_get(source_packet.start + length - 1), ring_get(source_packet.start + length - 2)};
+      end
+    end else begin
+      mismatch = length != 4;
+      crc_bad = 1'b0;
+      length = 4;
+    end
+    e.id = source_packet.id;
+    e.start = source_packet.start;
+    e.length = length;
+    e.header = {2'b00, ecc_parity(em_header), em_header};
+    e.flags = {mismatch, em_corrected, crc_bad};
+    expect_queue[em_stream].push_back(e);
+    count_event(em_stream);
+    if (crc_bad) count_event(C_CRC);
+    if (mismatch) count_event(C_MISMATCH);
+    committed_bytes[em_stream] += length;
+    accepted_packets++;
+  endfunction
+
+  // one transferred word of the current packet
+  function automatic void ingress_word(input int word, input bit last);
+    if (em_discard) begin
+      if (last) begin
+        em_discard = 1'b0;
+        discarded_after_reset++;
+      end
+      return;
+    end
+    if (word == 0) begin
+      ingress_header();
+    end else if (em_state == EM_ACCEPT) begin
+      if (em_long && word >= int'(em_need)) begin
+        em_state = EM_DROP;
+        count_event(C_DROP_OVERSIZE);
+      end else if (!stream_on(em_stream)) begin
+        em_state = EM_DROP;
+        count_event(C_DROP_OFF);
+      end
+    end
+    if (last) begin
+      if (em_state == EM_ACCEPT) ingress_commit();
+      em_state = EM_IDLE;
+    end
+  endfunction
+
+  task automatic drive_word(input int word);
+    logic [63:0] data;
+    int base, count;
+    bit last;
+    base = word * 8;
+    count = int'(source_packet.length) - base;
+    if (count > 8) count = 8;
+    last = word == source_words - 1;
+    // bytes 0 to 3 of the first word are the header whatever csi_keep says
+    for (int k = 0; k < 8; k++)
+      data[8 * k +: 8] = (k < count || (word == 0 && k < 4)) ? ring_get(source_packet.start + base + k) : 8'(rnd());
+    csi_data <= data;
+    csi_valid <= 1'b1;
+    csi_last <= last;
+    csi_keep <= last ? 8'((16'd1 << count) - 1) : rnd();
+  endtask
+
+  task automatic drive_idle();
+    csi_valid <= 1'b0;
+    csi_data <= {rnd(), rnd()};
+    csi_last <= rnd();
+    csi_keep <= rnd();
+  endtask
+
+  task automatic source_step();
+    bit transferred;
+    transferred = source_offering && s_csi_ready;
+    if (measure_ingress && source_offering) begin
+      measured_offered++;
+      if (transferred) measured_accepted++;
+    end
+    ready_low_run = s_csi_ready ? 0 : ready_low_run + 1;
+    if (transferred) begin
+      ingress_word(source_word, source_word == source_words - 1);
+      source_word++;
+      if (source_word == source_words) source_busy = 1'b0;
+    end
+    if (source_offering && !transferred) return;
+    source_offering = 1'b0;
+    source_paused = 1'b0;
+    if (source_busy) begin
+      if (hold_request && hold_midpacket) begin
+        source_paused = 1'b1;
+        drive_idle();
+      end else if (!chance(source_valid_percent)) begin
+        drive_idle();
+      end else begin
+        drive_word(source_word);
+        source_offering = 1'b1;
+      end
+      return;
+    end
+    if (hold_request) begin
+      source_paused = 1'b1;
+      drive_idle();
+      return;
+    end
+    if (source_gap > 0) begin
+      source_gap--;
+      drive_idle();
+      return;
+    end
+    if (transmit_queue.size() == 0) begin
+      drive_idle();
+      return;
+    end
+    if (transmit_queue[0].gap > 0) begin
+      source_gap = transmit_queue[0].gap - 1;
+      transmit_queue[0].gap = 0;
+      drive_idle();
+      return;
+    end
+    source_packet = transmit_queue.pop_front();
+    source_words = int'((source_packet.length + 7) / 8);
+    source_word = 0;
+    source_busy = 1'b1;
+    drive_word(0);
+    source_offering = 1'b1;
+  endtask
+
+  function automatic bit source_idle();
+    return !source_busy && queued_packets() == 0;
+  endfunction
+
+  // ------------------------------------------------------------------
+  // Merge, reassembly and scoreboards
+  // ------------------------------------------------------------------
+
+  bit          pending_valid [0:4][0:255];
+  logic [31:0] pending_header [0:4][0:255];
+  logic [7:0]  pending_data [0:4][0:255][0:63];
+  int          next_sequence [0:4];
+  bit          assembly_active [0:3];
+  int          assembly_length [0:3];
+  logic [2:0]  assembly_flags [0:3];
+  logic [7:0]  assembly [0:3][0:4095];
+  int unsigned packets_received = 0;
+  int          widest_tunnel_segment = 0;
+  int unsigned responses_received = 0;
+
+  typedef struct packed {
+    logic [31:0] data;
+    bit          must;
+  } word_expect_t;
+
+  word_expect_t response_expect [$];
+  word_expect_t command_expect [$];
+  int unsigned  commands_received = 0;
+  int unsigned  commands_lost = 0;
+
+  function automatic void merge_clear();
+    for (int s = 0; s < 5; s++) begin
+      next_sequence[s] = 0;
+      for (int q = 0; q < 256; q++) pending_valid[s][q] = 1'b0;
+    end
+    for (int s = 0; s < 4; s++) assembly_active[s] = 1'b0;
+  endfunction
+
+  function automatic void packet_complete(input int stream);
+    expect_t e;
+    int found;
+    bit same;
+    packets_received++;
+    found = -1;
+    for (int i = 0; i < expect_queue[stream].size() && found < 0; i++) begin
+      e = expect_queue[stream][i];
+      same = e.length == assembly_length[stream] && e.flags == assembly_flags[stream];
+      for (int k = 0; k < int'(e.length) && same; k++)
+        same = assembly[stream][k] == ((k < 4) ? e.header[8 * k +: 8] : ring_get(e.start + k));
+      if (same) found = i;
+    end
+    if (found < 0) begin
+      if (expect_queue[stream].size() == 0) begin
+        fail($sformatf("stream %0d: packet of %0d bytes (header %02h%02h%02h%02h, flags %03b) arrived, none expected",
+                       stream, assembly_length[stream], assembly[stream][3], assembly[stream][2],
+                       assembly[stream][1], assembly[stream][0], assembly_flags[stream]));
+      end else begin
+        e = expect_queue[stream][0];
+        fail($sformatf("stream %0d: packet of %0d bytes, flags %03b, header %02h%02h%02h%02h differs from expected packet %0d (%0d bytes, flags %03b, header %08h)",
+                       stream, assembly_length[stream], assembly_flags[stream], assembly[stream][3],
+                       assembly[stream][2], assembly[stream][1], assembly[stream][0], e.id, e.length,
+                       e.flags, e.header));
+      end
+      return;
+    end
+    for (int i = 0; i < found; i++) begin
+      fail($sformatf("stream %0d: packet %0d never arrived (packet %0d came after it)", stream,
+                     expect_queue[stream][0].id, expect_queue[stream][found - i].id));
+      void'(expect_queue[stream].pop_front());
+    end
+    void'(expect_queue[stream].pop_front());
+  endfunction
+
+  function automatic void response_arrived(input logic [31:0] data);
+    responses_received++;
+    while (response_expect.size() > 0 && response_expect[0].data != data) begin
+      if (response_expect[0].must) fail($sformatf("bridge response %08h never reached the far end", response_expect[0].data));
+      void'(response_expect.pop_front());
+    end
+    if (response_expect.size() == 0) fail($sformatf("far end received response %08h that the bridge never gave", data));
+    else void'(response_expect.pop_front());
+  endfunction
+
+  function automatic void consume_segment(input int source, input int seq_number);
+    logic [31:0] h;
+    int length;
+    bit first, last;
+    h = pending_header[source][seq_number];
+    length = int'(h[21:16]) + 1;
+    first = h[3];
+    last = h[4];
+    if (source == 4) begin
+      if (!first || !last || h[26:24] != 3'd0 || length % 4 != 0 || length > 32)
+        fail($sformatf("tunnel segment %0d has header %08h", seq_number, h));
+      if (length / 4 > widest_tunnel_segment) widest_tunnel_segment = length / 4;
+      for (int k = 0; k + 3 < length; k += 4)
+        response_arrived({pending_data[source][seq_number][k + 3], pending_data[source][seq_number][k + 2],
+                          pending_data[source][seq_number][k + 1], pending_data[source][seq_number][k]});
+      return;
+    end
+    if (first) begin
+      if (assembly_active[source]) fail($sformatf("stream %0d: segment %0d starts a packet inside another", source, seq_number));
+      assembly_active[source] = 1'b1;
+      assembly_length[source] = 0;
+      assembly_flags[source] = h[26:24];
+    end else if (!assembly_active[source]) begin
+      fail($sformatf("stream %0d: segment %0d continues no packet", source, seq_number));
+      return;
+    end
+    if (h[26:24] != assembly_flags[source])
+      fail($sformatf("stream %0d: segment %0d flags %03b differ from its packet's %03b", source, seq_number,
+                     h[26:24], assembly_flags[source]));
+    if (!last && length != 64) fail($sformatf("stream %0d: segment %0d is not last but carries %0d bytes", source, seq_number, length));
+    for (int k = 0; k < length; k++) begin
+      if (assembly_length[source] < 4096) assembly[source][assembly_length[source]] = pending_data[source][seq_number][k];
+      assembly_length[source]++;
+    end
+    received_bytes[source] += length;
+    if (assembly_length[source] > 4096) fail($sformatf("stream %0d: packet grows past 4,096 bytes", source));
+    if (last) begin
+      assembly_active[source] = 1'b0;
+      if (assembly_length[source] <= 4096) packet_complete(source);
+    end
+  endfunction
+
+  // a whole segment from a lane, merged by source and seq_number number
+  function automatic void merge_segment(input logic [31:0] header, input logic [7:0] data [0:63], input int lane);
+    int source, seq_number, distance;
+    source = (header[2:0] == 3'd7) ? 4 : int'(header[2:0]);
+    seq_number = int'(header[15:8]);
+    distance = (seq_number - next_sequence[source]) & 255;
+    if (distance >= 128) begin
+      fail($sformatf("lane %0d: source %0d sequence %0d arrived after %0d was due (repeat or late)", lane,
+                     header[2:0], seq_number, next_sequence[source]));
+      return;
+    end
+    if (pending_valid[source][seq_number]) begin
+      fail($sformatf("lane %0d: source %0d sequence %0d arrived twice", lane, header[2:0], seq_number));
+      return;
+    end
+    if (distance > 96) fail($sformatf("source %0d: sequence %0d is %0d ahead of the one awaited", header[2:0], seq_number, distance));
+    pending_valid[source][seq_number] = 1'b1;
+    pending_header[source][seq_number] = header;
+    for (int k = 0; k < 64; k++) pending_data[source][seq_number][k] = data[k];
+    while (pending_valid[source][next_sequence[source]]) begin
+      pending_valid[source][next_sequence[source]] = 1'b0;
+      consume_segment(source, next_sequence[source]);
+      next_sequence[source] = (next_sequence[source] + 1) & 255;
+    end
+  endfunction
+
+  function automatic int merge_holes();
+    int count;
+    count = 0;
+    for (int s = 0; s < 5; s++) for (int q = 0; q < 256; q++) if (pending_valid[s][q]) count++;
+    return count;
+  endfunction
+
+  // ------------------------------------------------------------------
+  // Far end of both lanes
+  // ------------------------------------------------------------------
+
+  localparam int FE_OFF = 0;
+  localparam int FE_WAIT = 1;
+  localparam int FE_FRAMED = 2;
+
+  int          fe_state = FE_OFF;
+  int unsigned fe_wait = 0;
+  int          fe_word = 0;
+  int unsigned fe_frame_start = 0;
+  int unsigned fe_frame_number = 0;
+  int unsigned fe_frames = 0;
+  logic [7:0]  fe_bytes [0:1][0:254];
+  int          fe_credit = 8;
+  int          fe_drop_field = 0;
+  bit          fe_header_good [0:1];
+
+  // lane parsers
+  int          ps_state [0:1];
+  int          ps_count [0:1];
+  logic [7:0]  ps_header [0:1][0:3];
+  int          ps_length [0:1];
+  logic [7:0]  ps_data [0:1][0:63];
+  int unsigned ps_position [0:1];
+  int unsigned payload_count [0:1];
+  bit          offset_pending [0:1];
+  int          offset_value [0:1];
+  int          offset_bytes [0:1];
+  int          nonidle [0:1];
+
+  // segment log of each lane, for the resync checker
+  int unsigned log_position [0:1][0:SEGMENT_LOG-1];
+  logic [31:0] log_header [0:1][0:SEGMENT_LOG-1];
+  logic [7:0]  log_data [0:1][0:SEGMENT_LOG-1][0:63];
+  int unsigned log_count [0:1];
+
+  // link payload figure
+  bit          figure_measure = 1'b0;
+  bit          figure_frame_ok = 1'b0;
+  longint      figure_bytes = 0;
+  int unsigned figure_frames = 0;
+  longint      waiting_threshold = 1536;
+
+  function automatic void parser_clear();
+    for (int l = 0; l < 2; l++) begin
+      ps_state[l] = 0;
+      offset_pending[l] = 1'b0;
+      payload_count[l] = 0;
+      log_count[l] = 0;
+      lane_segments[l] = 0;
+    end
+  endfunction
+
+  function automatic bit header_fields_ok(input logic [7:0] h [0:3], input int lane);
+    return h[3] == 8'hA5 && h[2][7] == lane[0] && h[2][3:0] <= 4'd8;
+  endfunction
+
+  function automatic void segment_header_done(input int lane);
+    logic [31:0] h;
+    int slot;
+    h = {ps_header[lane][3], ps_header[lane][2], ps_header[lane][1], ps_header[lane][0]};
+    if (h[7:5] != 3'd0 || (h[2:0] >= 3'(STREAMS) && h[2:0] != 3'd7) || h[23:22] != 2'd0 || h[31:27] != 5'd0)
+      fail($sformatf("lane %0d: malformed segment header %08h", lane, h));
+    ps_length[lane] = int'(h[21:16]) + 1;
+    ps_count[lane] = 0;
+    ps_state[lane] = 2;
+    lane_segments[lane]++;
+    slot = int'(log_count[lane] % SEGMENT_LOG);
+    log_position[lane][slot] = ps_position[lane];
+    log_header[lane][slot] = h;
+  endfunction
+
+  function automatic void segment_done(input int lane);
+    logic [31:0] h;
+    int slot;
+    h = {ps_header[lane][3], ps_header[lane][2], ps_header[lane][1], ps_header[lane][0]};
+    slot = int'(log_count[lane] % SEGMENT_LOG);
+    for (int k = 0; k < 64; k++) log_data[lane][slot][k] = ps_data[lane][k];
+    log_count[lane]++;
+    if (offset_pending[lane]) begin
+      if (offset_bytes[lane] != offset_value[lane])
+        fail($sformatf("lane %0d frame %0d: offset field %0d, but the segment running in takes %0d bytes",
+                       lane, fe_frame_number, offset_value[lane], offset_bytes[lane]));
+      offset_pending[lane] = 1'b0;
+    end
+    ps_state[lane] = 0;
+    if (h[2:0] < 3'(STREAMS) || h[2:0] == 3'd7) merge_segment(h, ps_data[lane], lane);
+  endfunction
+
+  function automatic void parse_byte(input int lane, input logic [7:0] b, input int unsigned when);
+    if (offset_pending[lane]) offset_bytes[lane]++;
+    case (ps_state[lane])
+      0: begin
+        if (b != 8'hFF) begin
+          if (lane_disable_after[lane] != 0 && when > lane_disable_after[lane])
+            fail($sformatf("lane %0d: segment starts at cycle %0d although the lane is disabled", lane, when));
+          ps_header[lane][0] = b;
+          ps_count[lane] = 1;
+          ps_position[lane] = payload_count[lane];
+          ps_state[lane] = 1;
+          nonidle[lane]++;
+        end
+      end
+      1: begin
+        ps_header[lane][ps_count[lane]] = b;
+        ps_count[lane]++;
+        nonidle[lane]++;
+        if (ps_count[lane] == 4) segment_header_done(lane);
+      end
+      default: begin
+        ps_data[lane][ps_count[lane]] = b;
+        ps_count[lane]++;
+        nonidle[lane]++;
+        if (ps_count[lane] == ps_length[lane]) segment_done(lane);
+      end
+    endcase
+    payload_count[lane]++;
+  endfunction
+
+  // the frame of one lane is complete in fe_bytes
+  function automatic void frame_done(input int lane);
+    logic [7:0] h [0:3];
+    logic [7:0] b, raw;
+    bit flexible, mode, idle_either;
+    for (int k = 0; k < 255; k++) codeword[k] = fe_bytes[lane][k];
+    if (!rs_syndromes_zero())
+      fail($sformatf("lane %0d frame %0d: codeword syndromes are not zero", lane, fe_frame_number));
+    flexible = fe_frame_start < scramble_flexible_until;
+    mode = core_copy[1][12];
+    for (int k = 0; k < 4; k++) h[k] = fe_bytes[lane][k] ^ (mode ? scramble_key[lane][k] : 8'h00);
+    if (!header_fields_ok(h, lane) && flexible) begin
+      mode = !mode;
+      for (int k = 0; k < 4; k++) h[k] = fe_bytes[lane][k] ^ (mode ? scramble_key[lane][k] : 8'h00);
+    end
+    fe_header_good[lane] = header_fields_ok(h, lane);
+    if (!fe_header_good[lane])
+      fail($sformatf("lane %0d frame %0d: header %02h %02h %02h %02h (scrambled %0d)", lane, fe_frame_number,
+                     h[0], h[1], h[2], h[3], mode));
+    if (h[0] != 8'(fe_frame_number))
+      fail($sformatf("lane %0d: frame number %0d where %0d is due", lane, h[0], fe_frame_number & 255));
+    if (lane == 0) begin
+      fe_credit = int'(h[2][3:0]);
+      fe_drop_field = int'(h[2][6:4]);
+    end
+    if (ps_state[lane] != 0) begin
+      offset_pending[lane] = 1'b1;
+      offset_value[lane] = int'(h[1]);
+      offset_bytes[lane] = 0;
+    end else if (h[1] != 8'd0) begin
+      fail($sformatf("lane %0d frame %0d: offset %0d but no segment runs in", lane, fe_frame_number, h[1]));
+    end
+    nonidle[lane] = 0;
+    for (int j = 4; j < 239; j++) begin
+      raw = fe_bytes[lane][j];
+      b = raw ^ (mode ? scramble_key[lane][j] : 8'h00);
+      idle_either = raw == 8'hFF || (raw ^ scramble_key[lane][j]) == 8'hFF;
+      if (flexible && ps_state[lane] == 0 && idle_either) b = 8'hFF;
+      parse_byte(lane, b, fe_frame_start + unsigned'(j / 5));
+    end
+    if (offset_pending[lane]) begin
+      fail($sformatf("lane %0d frame %0d: the segment running in does not end in this frame", lane, fe_frame_number));
+      offset_pending[lane] = 1'b0;
+    end
+  endfunction
+
+  // resync checker: a second parser that joins a lane on its own
+  localparam int SH_OFF = 0;
+  localparam int SH_HUNT = 1;
+  localparam int SH_FRAMED = 2;
+  int          sh_lane = 0;
+  int          sh_state = SH_OFF;
+  logic [39:0] sh_history [0:50];
+  int          sh_filled = 0;
+  int          sh_word = 0;
+  bit          sh_lose_next = 1'b0;
+  bit          sh_resync = 1'b0;
+  int          sh_parse = 0;
+  int          sh_count = 0;
+  int          sh_length = 0;
+  logic [7:0]  sh_header [0:3];
+  logic [7:0]  sh_data [0:63];
+  int unsigned sh_position = 0;
+  int unsigned sh_next_log = 0;
+  bit          sh_anchored = 1'b0;
+  int unsigned sh_frame_payload = 0;
+  int unsigned sh_resync_point = 0;
+  int unsigned sh_segments = 0;
+  int unsigned sh_resyncs = 0;
+  int unsigned cover_offset_nonzero = 0;
+  int unsigned cover_idle_after_offset = 0;
+  int unsigned cover_idle_at_start = 0;
+
+  function automatic void shadow_segment_done();
+    logic [31:0] h;
+    int slot;
+    bit same;
+    h = {sh_header[3], sh_header[2], sh_header[1], sh_header[0]};
+    sh_segments++;
+    if (!sh_anchored) begin
+      // the first segment after a resync: find the main parser's first
+      // segment that starts at or after the resync point
+      sh_next_log = log_count[sh_lane];
+      for (int i = 1; i <= 64 && i <= int'(log_count[sh_lane]); i++) begin
+        slot = int'((log_count[sh_lane] - i) % SEGMENT_LOG);
+        if (log_position[sh_lane][slot] >= sh_resync_point) sh_next_log = log_count[sh_lane] - i;
+      end
+      sh_anchored = 1'b1;
+    end
+    if (sh_next_log >= log_count[sh_lane]) begin
+      fail($sformatf("resync: lane %0d segment %08h at payload byte %0d is not in the main parser's log",
+                     sh_lane, h, sh_position));
+      return;
+    end
+    slot = int'(sh_next_log % SEGMENT_LOG);
+    same = log_position[sh_lane][slot] == sh_position && log_header[sh_lane][slot] == h;
+    for (int k = 0; k < sh_length && same; k++) same = log_data[sh_lane][slot][k] == sh_data[k];
+    if (!same)
+      fail($sformatf("resync: lane %0d found segment %08h at payload byte %0d, main parser has %08h at %0d",
+                     sh_lane, h, sh_position, log_header[sh_lane][slot], log_position[sh_lane][slot]));
+    sh_next_log++;
+  endfunction
+
+  function automatic void shadow_byte(input logic [7:0] b, input int unsigned position);
+    case (sh_parse)
+      0: if (b != 8'hFF) begin
+        sh_header[0] = b;
+        sh_count = 1;
+        sh_position = position;
+        sh_parse = 1;
+      end
+      1: begin
+        sh_header[sh_count] = b;
+        sh_count++;
+        if (sh_count == 4) begin
+          sh_length = int'(sh_header[2][5:0]) + 1;
+          sh_count = 0;
+          sh_parse = 2;
+        end
+      end
+      default: begin
+        sh_data[sh_count] = b;
+        sh_count++;
+        if (sh_count == sh_length) begin
+          shadow_segment_done();
+          sh_parse = 0;
+        end
+      end
+    endcase
+  endfunction
+
+  // parse one whole frame held in codeword, main parser already done with it
+  function automatic void shadow_frame();
+    logic [7:0] h [0:3];
+    logic [7:0] b;
+    int skip, idles;
+    bit mode;
+    mode = core_copy[1][12];
+    for (int k = 0; k < 4; k++) h[k] = codeword[k] ^ (mode ? scramble_key[sh_lane][k] : 8'h00);
+    sh_frame_payload = payload_count[sh_lane] - 235;
+    if (sh_lose_next) begin
+      sh_lose_next = 1'b0;
+      sh_resync = 1'b1;
+      sh_parse = 0;
+      return;
+    end
+    skip = 0;
+    if (sh_resync) begin
+      sh_resync = 1'b0;
+      sh_anchored = 1'b0;
+      sh_parse = 0;
+      skip = int'(h[1]);
+      sh_resyncs++;
+      idles = 0;
+      for (int j = 4 + skip; j < 239; j++) begin
+        if ((codeword[j] ^ (mode ? scramble_key[sh_lane][j] : 8'h00)) != 8'hFF) break;
+        idles++;
+      end
+      if (skip != 0) cover_offset_nonzero++;
+      if (skip != 0 && idles > 0) cover_idle_after_offset++;
+      if (skip == 0 && idles > 0) cover_idle_at_start++;
+      sh_resync_point = sh_frame_payload + unsigned'(skip);
+    end
+    for (int j = 4 + skip; j < 239; j++) begin
+      b = codeword[j] ^ (mode ? scramble_key[sh_lane][j] : 8'h00);
+      shadow_byte(b, payload_count[sh_lane] - 235 + unsigned'(j - 4));
+    end
+  endfunction
+
+  function automatic void shadow_step();
+    logic [7:0] h [0:3];
+    bit mode;
+    if (sh_state == SH_OFF) return;
+    for (int k = 0; k < 50; k++) sh_history[k] = sh_history[k + 1];
+    sh_history[50] = s_lane[sh_lane];
+    if (sh_filled < 51) sh_filled++;
+    if (sh_state == SH_HUNT) begin
+      if (sh_filled < 51) return;
+      mode = core_copy[1][12];
+      for (int k = 0; k < 4; k++) h[k] = sh_history[0][8 * k +: 8] ^ (mode ? scramble_key[sh_lane][k] : 8'h00);
+      if (!header_fields_ok(h, sh_lane)) return;
+      for (int k = 0; k < 255; k++) codeword[k] = sh_history[k / 5][8 * (k % 5) +: 8];
+      if (!rs_syndromes_zero()) return;
+      if (fe_state != FE_FRAMED || fe_word != 0) begin
+        fail($sformatf("resync: lane %0d locked to a frame that the main far end does not see", sh_lane));
+        sh_state = SH_OFF;
+        return;
+      end
+      sh_state = SH_FRAMED;
+      sh_word = 0;
+      sh_resync = 1'b1;
+      shadow_frame();
+      return;
+    end
+    sh_word++;
+    if (sh_word == 51) begin
+      sh_word = 0;
+      for (int k = 0; k < 255; k++) codeword[k] = sh_history[k / 5][8 * (k % 5) +: 8];
+      if (fe_word != 0) fail("resync: frame boundaries of the two parsers drifted apart");
+      shadow_frame();
+    end
+  endfunction
+
+  function automatic void shadow_join(input int lane);
+    sh_lane = lane;
+    sh_state = SH_HUNT;
+    sh_filled = 0;
+    sh_parse = 0;
+    sh_lose_next = 1'b0;
+  endfunction
+
+  // far end, at every falling edge
+  function automatic void far_end_step();
+    int unsigned launch;
+    bit all_waiting;
+    launch = cyc - 1;
+    if (fe_state == FE_OFF || !booted) return;
+    if (fe_state == FE_WAIT) begin
+      if (s_lane[0] == 40'd0 && s_lane[1] == 40'd0) begin
+        if (!core_in_reset) begin
+          fe_wait++;
+          if (fe_wait == 22) fail("no lane frame within 20 cycles of the core reset release");
+        end
+        return;
+      end
+      if (core_in_reset) begin
+        fail("lane data is not zero during core reset");
+        return;
+      end
+
+      fe_state = FE_FRAMED;
+      fe_word = 0;
+      fe_frame_number = 0;
+    end
+    if (fe_word == 0) begin
+      fe_frame_start = launch;
+      figure_frame_ok = 1'b1;
+    end
+    for (int l = 0; l < 2; l++)
+      for (int k = 0; k < 5; k++) fe_bytes[l][5 * fe_word + k] = s_lane[l][8 * k +: 8];
+    all_waiting = 1'b1;
+    for (int s = 0; s < STREAMS; s++)
+      if (committed_bytes[s] - received_bytes[s] < waiting_threshold) all_waiting = 1'b0;
+    if (!all_waiting) figure_frame_ok = 1'b0;
+    fe_word++;
+    if (fe_word == 51) begin
+      frame_done(0);
+      frame_done(1);
+      if (figure_measure && figure_frame_ok) begin
+        figure_bytes += nonidle[0] + nonidle[1];
+        figure_frames++;
+      end
+      fe_word = 0;
+      fe_frames++;
+      fe_frame_number = (fe_frame_number + 1) & 255;
+    end
+    shadow_step();
+  endfunction
+
+  // ------------------------------------------------------------------
+  // Back-channel source
+  // ------------------------------------------------------------------
+
+  typedef struct packed {
+    logic [31:0] command;
+    bit          bad_crc;
+    bit          may_lose;
+  } bc_frame_t;
+
+  bc_frame_t   bc_queue [$];
+  bc_frame_t   bc_current;
+  bit          bc_busy = 1'b0;
+  int          bc_nibble = 0;
+  logic [3:0]  bc_nibbles [0:11];
+  int          bc_gap_percent = 0;
+  int          bc_idle_percent = 30;
+  bit          bc_ignore_credit = 1'b0;
+  int unsigned bc_may_lose_until = 0;
+  int unsigned bc_frames_sent = 0;
+  int unsigned bc_sequence = 0;
+  int unsigned reserved_in_flight_until = 0;
+
+  // commands on their way to the bridge, a reserved one counted for a while
+  function automatic int commands_outstanding();
+    int count;
+    count = (cyc < reserved_in_flight_until) ? 1 : 0;
+    for (int i = 0; i < command_expect.size(); i++) if (command_expect[i].must) count++;
+    return count;
+  endfunction
+
+  // a command word with a unique low half
+  function automatic logic [31:0] new_command(input logic [1:0] kind);
+    bc_sequence++;
+    return {kind, 6'(rnd()), 8'(rnd()), 16'(bc_sequence)};
+  endfunction
+
+  function automatic void queue_command(input logic [1:0] kind, input bit bad_crc = 0);
+    bc_frame_t f;
+    f.command = new_command(kind);
+    f.bad_crc = bad_crc;
+    f.may_lose = 1'b0;
+    bc_queue.push_back(f);
+  endfunction
+
+  int bc_edges_out_of_reset = 0;
+  bit bc_pause = 1'b0;
+  bit bc_frame_early = 1'b0;
+
+  task automatic bc_step();
+    word_expect_t w;
+    logic [7:0] crc;
+    if (!bc_rst_n) begin
+      bc_rx_valid <= 1'b0;
+      bc_rx_data <= rnd();
+      bc_busy = 1'b0;
+      bc_edges_out_of_reset = 0;
+      return;
+    end
+    bc_edges_out_of_reset++;
+    if (bc_busy) begin
+      if (chance(bc_gap_percent)) begin
+        bc_rx_valid <= 1'b0;
+        bc_rx_data <= rnd();
+        return;
+      end
+      bc_rx_valid <= 1'b1;
+      bc_rx_data <= bc_nibbles[bc_nibble];
+      bc_nibble++;
+      if (bc_nibble == 12) begin
+        bc_busy = 1'b0;
+        bc_frames_sent++;
+        if (bc_current.bad_crc) begin
+          count_event(C_BC_CRC);
+        end else if (bc_current.command[31:30] == 2'b11) begin
+          count_event(C_RESERVED);
+          reserved_in_flight_until = cyc + 200;
+        end else begin
+          w.data = bc_current.command;
+          w.must = !bc_current.may_lose && !bc_frame_early && !(core_in_reset || cyc < bc_may_lose_until);
+          command_expect.push_back(w);
+        end
+      end
+      return;
+    end
+    if (bc_queue.size() > 0 && !bc_pause && (bc_ignore_credit || (commands_outstanding() < 4 && fe_credit >= 5))) begin
+      bc_current = bc_queue.pop_front();
+      // the first nibble driven here is taken at the next edge, the second
+      // after the release, while the receiver is still in reset
+      bc_frame_early = bc_edges_out_of_reset <= 1;
+      crc = crc8_word(bc_current.command);
+      if (bc_current.bad_crc) crc = crc ^ (8'd1 << range(0, 7));
+      bc_nibbles[0] = 4'h5;
+      bc_nibbles[1] = 4'hD;
+      for (int k = 0; k < 8; k++) bc_nibbles[2 + k] = bc_current.command[4 * k +: 4];
+      bc_nibbles[10] = crc[3:0];
+      bc_nibbles[11] = crc[7:4];
+      bc_busy = 1'b1;
+      bc_rx_valid <= 1'b1;
+      bc_rx_data <= bc_nibbles[0];
+      bc_nibble = 1;
+      return;
+    end
+    if (chance(bc_idle_percent)) begin
+      bc_rx_valid <= 1'b1;
+      bc_rx_data <= (rnd() % 2) ? 4'h0 : 4'hA;
+    end else begin
+      bc_rx_valid <= 1'b0;
+      bc_rx_data <= rnd();
+    end
+  endtask
+
+  always @(posedge bc_clk) bc_step();
+
+  // ------------------------------------------------------------------
+  // Bridge model
+  // ------------------------------------------------------------------
+
+  typedef struct packed {
+    logic [31:0] data;
+    int unsigned due;
+  } bridge_response_t;
+
+  bridge_response_t bridge_queue [$];
+  int          bridge_stall_percent = 0;
+  bit          bridge_hold = 1'b0;
+  int          bridge_delay_max = 12;
+  int          bridge_spontaneous_percent = 0;
+  bit          bridge_offering = 1'b0;
+  logic [31:0] bridge_offered;
+  int unsigned bridge_sequence = 0;
+  int unsigned responses_accepted = 0;
+  bit          command_waiting = 1'b0;
+  logic [31:0] command_waiting_data;
+
+  function automatic void command_arrived(input logic [31:0] data);
+    commands_received++;
+    while (command_expect.size() > 0 && command_expect[0].data != data) begin
+      if (command_expect[0].must) fail($sformatf("bridge never received command %08h", command_expect[0].data));
+      commands_lost++;
+      void'(command_expect.pop_front());
+    end
+    if (command_expect.size() == 0) fail($sformatf("bridge received command %08h that was not sent or must be dropped", data));
+    else void'(command_expect.pop_front());
+  endfunction
+
+  function automatic void bridge_respond(input logic [31:0] command);
+    bridge_response_t r;
+    bridge_sequence++;
+    r.data = {8'hB0 | 8'(command[31:30]), 8'(bridge_sequence >> 8), 8'(bridge_sequence), command[7:0]};
+    r.due = cyc + unsigned'(range(1, bridge_delay_max));
+    bridge_queue.push_back(r);
+  endfunction
+
+  task automatic bridge_step();
+    word_expect_t w;
+    bit taken;
+    // commands
+    taken = s_tun_cmd_valid && tun_cmd_ready;
+    if (booted && !core_in_reset && command_waiting && (!s_tun_cmd_valid || s_tun_cmd_data != command_waiting_data))
+      fail($sformatf("tun_cmd %08h was withdrawn or changed before it was taken", command_waiting_data));
+    if (core_in_reset && booted && s_tun_cmd_valid) fail("tun_cmd_valid is high during core reset");
+    if (taken) begin
+      command_arrived(s_tun_cmd_data);
+      bridge_respond(s_tun_cmd_data);
+    end
+    command_waiting = s_tun_cmd_valid && !taken && !core_in_reset;
+    command_waiting_data = s_tun_cmd_data;
+    tun_cmd_ready <= !bridge_hold && !chance(bridge_stall_percent);
+
+    // responses
+    if (bridge_offering && s_tun_rsp_ready) begin
+      w.data = bridge_offered;
+      w.must = 1'b1;
+      response_expect.push_back(w);
+      responses_accepted++;
+      void'(bridge_queue.pop_front());
+      bridge_offering = 1'b0;
+    end
+    if (core_in_reset && booted && s_tun_rsp_ready) fail("tun_rsp_ready is high during core reset");
+    if (chance(bridge_spontaneous_percent)) bridge_respond(32'h8000_0000 | rnd());
+    if (!bridge_offering && bridge_queue.size() > 0 && bridge_queue[0].due <= cyc) begin
+      bridge_offering = 1'b1;
+      bridge_offered = bridge_queue[0].data;
+    end
+    tun_rsp_valid <= bridge_offering;
+    tun_rsp_data <= bridge_offering ? bridge_offered : rnd();
+  endtask
+
+  // ------------------------------------------------------------------
+  // Per-cycle processes
+  // ------------------------------------------------------------------
+
+  always @(negedge core_clk) begin
+    s_csi_ready = csi_ready;
+    s_lane[0] = lane0_data;
+    s_lane[1] = lane1_data;
+    s_awready = axi_awready;
+    s_wready = axi_wready;
+    s_bvalid = axi_bvalid;
+    s_bresp = axi_bresp;
+    s_arready = axi_arready;
+    s_rvalid = axi_rvalid;
+    s_rresp = axi_rresp;
+    s_rdata = axi_rdata;
+    s_tun_cmd_valid = tun_cmd_valid;
+    s_tun_cmd_data = tun_cmd_data;
+    s_tun_rsp_ready = tun_rsp_ready;
+    s_scan_out = scan_out;
+    if (booted) begin
+      if (s_scan_out !== 8'h00) fail("scan_out is not zero in func mode");
+      if (core_in_reset && s_csi_ready) fail("csi_ready is high during core reset");
+      if (core_in_reset && (s_lane[0] != 40'd0 || s_lane[1] != 40'd0)) fail("lane data is not zero during core reset");
+    end
+    far_end_step();
+  end
+
+  always @(posedge core_clk) begin
+    if (booted && !core_in_reset && !core_reload_seen && s_csi_ready) begin
+      core_reload_seen = 1'b1;
+      scramble_flexible_until = cyc + 4;
+      for (int l = 0; l < 2; l++) if (!core_copy[1][8 + l]) lane_disable_after[l] = cyc + 16;
+    end
+    build_packets();
+    source_step();
+    bridge_step();
+    if (errors > 200) begin
+      $display("too many mismatches, stopping");
+      finish_run();
+    end
+  end
+
+  // AXI slave outputs in cfg reset, and held responses
+  int unsigned cfg_edge = 0;
+  bit          b_pending = 1'b0;
+  bit          r_pending = 1'b0;
+  logic [1:0]  b_held;
+  logic [1:0]  r_held;
+  logic [31:0] r_data_held;
+
+  int unsigned cfg_reset_edges = 0;
+
+  always @(posedge cfg_clk) begin
+    cfg_edge <= cfg_edge + 1;
+    cfg_reset_edges = cfg_in_reset ? cfg_reset_edges + 1 : 0;
+    if (booted && cfg_reset_edges > 2 && (s_awready || s_wready || s_arready || s_bvalid || s_rvalid))
+      fail("an AXI ready or valid output is high during cfg reset");
+    if (b_pending && !cfg_in_reset && (!s_bvalid || s_bresp != b_held)) fail("axi_bvalid or axi_bresp changed before it was taken");
+    if (r_pending && !cfg_in_reset && (!s_rvalid || s_rresp != r_held || s_rdata != r_data_held))
+      fail("axi_rvalid, axi_rresp or axi_rdata changed before it was taken");
+    b_pending = s_bvalid && !axi_bready && !cfg_in_reset;
+    b_held = s_bresp;
+    r_pending = s_rvalid && !axi_rready && !cfg_in_reset;
+    r_held = s_rresp;
+    r_data_held = s_rdata;
+  end
+
+  // ------------------------------------------------------------------
+  // AXI4-Lite master
+  // ------------------------------------------------------------------
+
+  bit          write_busy = 1'b0;
+  bit          read_busy = 1'b0;
+
+  // order 0 together, 1 address first, 2 data first; -1 random. With now
+  // set the channels are driven at once instead of after the next edge.
+  // Processes that wait on a clock edge run before the flops of that edge
+  // in Verilator, so a value they drive at the edge would be taken at the
+  // same edge. The master therefore drives a quarter period after the
+  // edge, and judges the edge from the outputs sampled before it.
+  task automatic cfg_step();
+    @(posedge cfg_clk);
+    #(core_period / 4.0);
+  endtask
+
+  task automatic axi_write_body(input logic [11:0] address, input logic [31:0] data, input logic [3:0] strobe,
+                                output logic [1:0] response, input int order, input bit core_takes, input bit now);
+    int address_delay, data_delay, step, response_delay;
+    bit address_on, data_on, address_done, data_done, seen;
+    if (order < 0) order = range(0, 2);
+    address_delay = (order == 2) ? range(1, 3) : 0;
+    data_delay = (order == 1) ? range(1, 3) : 0;
+    response_delay = chance(50) ? 0 : range(1, 3);
+    address_on = 1'b0;
+    data_on = 1'b0;
+    address_done = 1'b0;
+    data_done = 1'b0;
+    step = 0;
+    if (!now) cfg_step();
+    forever begin
+      if (address_on && s_awready) begin
+        address_on = 1'b0;
+        address_done = 1'b1;
+      end
+      if (data_on && s_wready) begin
+        data_on = 1'b0;
+        data_done = 1'b1;
+      end
+      if (address_done && data_done) break;
+      if (!address_done && !address_on && step >= address_delay) address_on = 1'b1;
+      if (!data_done && !data_on && step >= data_delay) data_on = 1'b1;
+      axi_awvalid <= address_on;
+      axi_awaddr <= address_on ? address : 12'(rnd());
+      axi_wvalid <= data_on;
+      axi_wdata <= data_on ? data : rnd();
+      axi_wstrb <= data_on ? strobe : 4'(rnd());
+      cfg_step();
+      step++;
+      if (step > 400) begin
+        fail($sformatf("AXI write to %03h was not taken", address));
+        break;
+      end
+    end
+    axi_awvalid <= 1'b0;
+    axi_wvalid <= 1'b0;
+    last_write_cfg_edge = cfg_edge;
+    last_write_core_edge = cyc;
+    if (address_mapped(address)) shadow_write(address, data, strobe, core_takes && !cfg_in_reset);
+    axi_bready <= response_delay == 0;
+    step = 0;
+    seen = 1'b0;
+    forever begin
+      cfg_step();
+      step++;
+      if (axi_bready && s_bvalid) break;
+      if (s_bvalid) seen = 1'b1;
+      if (!seen && step == 2) fail($sformatf("axi_bvalid did not follow the write to %03h on the next edge", address));
+      if (step >= response_delay) axi_bready <= 1'b1;
+      if (step > 400) begin
+        fail($sformatf("AXI write to %03h got no response", address));
+        break;
+      end
+    end
+    response = s_bresp;
+    axi_bready <= 1'b0;
+  endtask
+
+  task automatic axi_read_body(input logic [11:0] address, output logic [31:0] data, output logic [1:0] response,
+                               input int delay, input bit now);
+    int step, response_delay;
+    bit address_on, seen;
+    response_delay = chance(50) ? 0 : range(1, 3);
+    address_on = 1'b0;
+    step = 0;
+    if (!now) cfg_step();
+    forever begin
+      if (address_on && s_arready) break;
+      if (step >= delay) address_on = 1'b1;
+      axi_arvalid <= address_on;
+      axi_araddr <= address_on ? address : 12'(rnd());
+      cfg_step();
+      step++;
+      if (step > 400) begin
+        fail($sformatf("AXI read of %03h was not taken", address));
+        break;
+      end
+    end
+    axi_arvalid <= 1'b0;
+    last_read_cfg_edge = cfg_edge;
+    axi_rready <= response_delay == 0;
+    step = 0;
+    seen = 1'b0;
+    forever begin
+      cfg_step();
+      step++;
+      if (axi_rready && s_rvalid) break;
+      if (s_rvalid) seen = 1'b1;
+      if (!seen && step == 2) fail($sformatf("axi_rvalid did not follow the read of %03h on the next edge", address));
+      if (step >= response_delay) axi_rready <= 1'b1;
+      if (step > 400) begin
+        fail($sformatf("AXI read of %03h got no data", address));
+        break;
+      end
+    end
+    data = s_rdata;
+    response = s_rresp;
+    axi_rready <= 1'b0;
+  endtask
+
+  // Each channel has one process that runs the handshakes, and callers
+  // post a request to it. Verilator copies a task into every caller, so
+  // this keeps the generated code small.
+  bit          write_go = 1'b0;
+  logic [11:0] write_address;
+  logic [31:0] write_data;
+  logic [3:0]  write_strobe;
+  int          write_order;
+  bit          write_core_takes;
+  bit          write_now;
+  logic [1:0]  write_response;
+  bit          read_go = 1'b0;
+  logic [11:0] read_address;
+  logic [31:0] read_data;
+  int          read_delay;
+  bit          read_now;
+  logic [1:0]  read_response;
+
+  initial begin : axi_write_service
+    forever begin
+      wait (write_go);
+      axi_write_body(write_address, write_data, write_strobe, write_response, write_order, write_core_takes, write_now);
+      write_go = 1'b0;
+    end
+  end
+
+  initial begin : axi_read_service
+    forever begin
+      wait (read_go);
+      axi_read_body(read_address, read_data, read_response, read_delay, read_now);
+      read_go = 1'b0;
+    end
+  end
+
+  task automatic axi_write(input logic [11:0] address, input logic [31:0] data, input logic [3:0] strobe,
+                           output logic [1:0] response, input int order = -1, input bit core_takes = 1,
+                           input bit now = 0);
+    wait (!write_busy);
+    write_busy = 1'b1;
+    write_address = address;
+    write_data = data;
+    write_strobe = strobe;
+    write_order = order;
+    write_core_takes = core_takes;
+    write_now = now;
+    write_go = 1'b1;
+    wait (!write_go);
+    response = write_response;
+    write_busy = 1'b0;
+  endtask
+
+  task automatic axi_read(input logic [11:0] address, output logic [31:0] data, output logic [1:0] response,
+                          input int delay = 0, input bit now = 0);
+    wait (!read_busy);
+    read_busy = 1'b1;
+    read_address = address;
+    read_delay = delay;
+    read_now = now;
+    read_go = 1'b1;
+    wait (!read_go);
+    data = read_data;
+    response = read_response;
+    read_busy = 1'b0;
+  endtask
+
+  task automatic write_ok(input logic [11:0] address, input logic [31:0] data, input logic [3:0] strobe = 4'hF);
+    logic [1:0] response;
+    axi_write(address, data, strobe, response);
+    if (response != (address_mapped(address) ? 2'b00 : 2'b10))
+      fail($sformatf("write to %03h answered %02b", address, response));
+  endtask
+
+  function automatic logic [31:0] expected_register(input logic [11:0] address);
+    int word;
+    word = int'(address[11:2]);
+    if (word <= 5) return register_value[word];
+    if (!address_mapped(address)) return 32'd0;
+    return {16'd0, 16'(expected_count[word - 'h40])};
+  endfunction
+
+  task automatic read_check(input logic [11:0] address, input logic [31:0] expected, input string what = "");
+    logic [31:0] data;
+    logic [1:0] response;
+    axi_read(address, data, response);
+    if (response != (address_mapped(address) ? 2'b00 : 2'b10))
+      fail($sformatf("read of %03h answered %02b", address, response));
+    if (data != expected) fail($sformatf("read of %03h %s gives %08h, expected %08h", address, what, data, expected));
+  endtask
+
+  task automatic read_register(input logic [11:0] address, output logic [31:0] data);
+    logic [1:0] response;
+    axi_read(address, data, response);
+    if (response != (address_mapped(address) ? 2'b00 : 2'b10))
+      fail($sformatf("read of %03h answered %02b", address, response));
+  endtask
+
+  // ------------------------------------------------------------------
+  // Sequences
+  // ------------------------------------------------------------------
+
+  task automatic cycles(input int count);
+    repeat (count) @(posedge core_clk);
+  endtask
+
+  // a rising edge plus a quarter period, away from every core and cfg edge
+  task automatic off_edge();
+    @(posedge core_clk);
+    #(core_period / 4.0);
+  endtask
+
+  task automatic model_core_reset();
+    core_in_reset = 1'b1;
+    core_reload_seen = 1'b0;
+    fe_state = FE_WAIT;
+    fe_wait = 0;
+    sh_state = SH_OFF;
+    em_discard = 1'b1;
+    em_state = EM_IDLE;
+    for (int s = 0; s < 4; s++) begin
+      expect_queue[s].delete();
+      committed_bytes[s] = 0;
+      received_bytes[s] = 0;
+    end
+    merge_clear();
+    parser_clear();
+    for (int i = 0; i < 19; i++) expected_count[i] = 0;
+    for (int i = 0; i < response_expect.size(); i++) response_expect[i].must = 1'b0;
+    for (int i = 0; i < command_expect.size(); i++) command_expect[i].must = 1'b0;
+    for (int w = 1; w <= 5; w++) core_copy[w] = register_value[w];
+    scramble_flexible_until = 32'hFFFF_FFFF;
+    lane_disable_after = '{0, 0};
+  endtask
+
+  // No back-channel frame ends near a core reset: whether the receiver
+  // counts a frame that ends while its counters are cleared is not defined.
+  task automatic core_reset_pulse(input int hold = 8);
+    bc_pause = 1'b1;
+    wait (!bc_busy);
+    off_edge();
+    core_rst_n = 1'b0;
+    model_core_reset();
+    cycles(hold);
+    #(core_period / 4.0);
+    core_rst_n = 1'b1;
+    core_in_reset = 1'b0;
+    core_release_edge = cyc;
+    bc_may_lose_until = cyc + 40;
+    for (int w = 1; w <= 5; w++) core_copy[w] = register_value[w];
+    fork
+      begin
+        cycles(40);
+        bc_pause = 1'b0;
+      end
+    join_none
+  endtask
+
+  task automatic cfg_reset_pulse(input int hold = 6);
+    @(posedge cfg_clk);
+    #(core_period / 3.0);
+    cfg_rst_n = 1'b0;
+    cfg_in_reset = 1'b1;
+    for (int w = 0; w <= 5; w++) register_value[w] = REGISTER_RESET[w];
+    repeat (hold) @(posedge cfg_clk);
+    #(core_period / 3.0);
+    cfg_rst_n = 1'b1;
+    @(posedge cfg_clk);
+    cfg_in_reset = 1'b0;
+  endtask
+
+  task automatic boot();
+    for (int w = 0; w <= 5; w++) begin
+      register_value[w] = REGISTER_RESET[w];
+      core_copy[w] = REGISTER_RESET[w];
+    end
+    model_core_reset();
+    cycles(8);
+    booted = 1'b1;
+    off_edge();
+    cfg_rst_n = 1'b1;
+    bc_rst_n = 1'b1;
+    bc_in_reset = 1'b0;
+    @(posedge cfg_clk);
+    cfg_in_reset = 1'b0;
+    cycles(4);
+    off_edge();
+    core_rst_n = 1'b1;
+    core_in_reset = 1'b0;
+    core_release_edge = cyc;
+    for (int w = 1; w <= 5; w++) core_copy[w] = register_value[w];
+    cycles(60);
+    // the first packet after a core reset is always discarded
+    void'(queue_video(2'd0, 8, 40));
+    wait (!em_discard);
+    cycles(20);
+  endtask
+
+  // configuration write with the source held at a packet boundary, or
+  // between two words of a packet, so that no decision meets the change
+  task automatic do_config_write(input logic [11:0] address, input logic [31:0] data, input bit midpacket,
+                                 input logic [3:0] strobe);
+    hold_midpacket = midpacket;
+    hold_request = 1'b1;
+    wait (source_paused);
+    cycles(4);
+    write_ok(address, data, strobe);
+    cycles(4);
+    hold_request = 1'b0;
+    hold_midpacket = 1'b0;
+  endtask
+
+
+  // everything sent has arrived
+  function automatic bit all_delivered();
+    for (int s = 0; s < 4; s++) if (expect_queue[s].size() > 0) return 1'b0;
+    if (!source_idle()) return 1'b0;
+    if (bc_queue.size() > 0 || bc_busy) return 1'b0;
+    for (int i = 0; i < command_expect.size(); i++) if (command_expect[i].must) return 1'b0;
+    if (bridge_queue.size() > 0 || bridge_offering) return 1'b0;
+    for (int i = 0; i < response_expect.size(); i++) if (response_expect[i].must) return 1'b0;
+    return 1'b1;
+  endfunction
+
+  // background sources stop while the bench waits for everything to arrive
+  typedef struct packed {
+    bit traffic;
+    bit commands;
+    bit random;
+    bit fill;
+    int spontaneous;
+  } sources_t;
+
+  function automatic sources_t pause_sources();
+    sources_t saved;
+    saved.traffic = traffic_on;
+    saved.commands = command_traffic;
+    saved.random = random_traffic;
+    saved.fill = fill_on;
+    saved.spontaneous = bridge_spontaneous_percent;
+    traffic_on = 1'b0;
+    command_traffic = 1'b0;
+    random_traffic = 1'b0;
+    fill_on = 1'b0;
+    bridge_spontaneous_percent = 0;
+    return saved;
+  endfunction
+
+  function automatic void resume_sources(input sources_t saved);
+    traffic_on = saved.traffic;
+    command_traffic = saved.commands;
+    random_traffic = saved.random;
+    fill_on = saved.fill;
+    bridge_spontaneous_percent = saved.spontaneous;
+  endfunction
+
+  task automatic do_drain(input int limit, input string where);
+    int waited;
+    sources_t saved;
+    saved = pause_sources();
+    waited = 0;
+    while (!all_delivered() && waited < limit) begin
+      cycles(10);
+      waited += 10;
+    end
+    if (!all_delivered()) begin
+      for (int s = 0; s < 4; s++)
+        if (expect_queue[s].size() > 0)
+          fail($sformatf("%s: %0d packets of stream %0d never arrived, first id %0d", where,
+                         expect_queue[s].size(), s, expect_queue[s][0].id));
+      if (!source_idle()) fail($sformatf("%s: the source still has %0d packets (csi_ready low %0d cycles)", where,
+                                         queued_packets() + source_busy, ready_low_run));
+      for (int i = 0; i < command_expect.size(); i++)
+        if (command_expect[i].must) fail($sformatf("%s: command %08h never reached the bridge", where, command_expect[i].data));
+      for (int i = 0; i < response_expect.size(); i++)
+        if (response_expect[i].must) fail($sformatf("%s: response %08h never reached the far end", where, response_expect[i].data));
+      if (bridge_queue.size() > 0) fail($sformatf("%s: %0d responses never taken by tun_rsp", where, bridge_queue.size()));
+      if (bc_queue.size() > 0 || bc_busy) fail($sformatf("%s: back-channel frames not sent", where));
+    end
+    cycles(160);
+    if (merge_holes() != 0) fail($sformatf("%s: %0d segments wait for a lost sequence number", where, merge_holes()));
+    for (int s = 0; s < 4; s++) if (assembly_active[s]) fail($sformatf("%s: stream %0d packet left unfinished", where, s));
+    // commands and responses that could be lost are forgotten once the rest has arrived
+    for (int i = command_expect.size() - 1; i >= 0; i--) if (!command_expect[i].must) command_expect.delete(i);
+    for (int i = response_expect.size() - 1; i >= 0; i--) if (!response_expect[i].must) response_expect.delete(i);
+    resume_sources(saved);
+  endtask
+
+  // every counter against the expected count
+  task automatic do_check_counters(input string where);
+    logic [31:0] data;
+    sources_t saved;
+    saved = pause_sources();
+    do_drain(30000, where);
+    for (int i = 0; i < 19; i++) begin
+      if (!address_mapped(12'('h100 + 4 * i))) continue;
+      read_register(12'('h100 + 4 * i), data);
+      if (i == C_LANE0 || i == C_LANE1) begin
+        if (data != {16'd0, 16'(lane_segments[i - C_LANE0])})
+          fail($sformatf("%s: %s reads %0d, the far end saw %0d segments", where, counter_name(i), data,
+                         16'(lane_segments[i - C_LANE0])));
+      end else if (i == C_BC_DROPS) begin
+        if (data != {16'd0, 16'(expected_count[i])})
+          fail($sformatf("%s: BC_COMMAND_DROPS reads %0d, expected %0d", where, data, expected_count[i]));
+        if (fe_drop_field != int'(data[2:0]))
+          fail($sformatf("%s: frame header drop count %0d, BC_COMMAND_DROPS %0d", where, fe_drop_field, data));
+      end else if (data != {16'd0, 16'(expected_count[i])}) begin
+        fail($sformatf("%s: %s reads %0d, expected %0d", where, counter_name(i), data, 16'(expected_count[i])));
+      end
+    end
+    if (fe_credit != 8) fail($sformatf("%s: frame header shows %0d free command entries at rest", where, fe_credit));
+    resume_sources(saved);
+  endtask
+
+  task automatic do_clear_counters();
+    sources_t saved;
+    saved = pause_sources();
+    do_drain(30000, "counter clear");
+    for (int i = 0; i < 19; i++) begin
+      if (!address_mapped(12'('h100 + 4 * i)) || i == C_BC_CRC || i == C_BC_DROPS) continue;
+      write_ok(12'('h100 + 4 * i), 32'hFFFF_FFFF, 4'(range(1, 15)));
+      if (i == C_LANE0 || i == C_LANE1) lane_segments[i - C_LANE0] = 0;
+    end
+    resume_sources(saved);
+  endtask
+
+  task automatic do_check_registers(input string where);
+    for (int w = 0; w <= 5; w++) read_check(12'(4 * w), register_value[w], where);
+  endtask
+
+  // heavy procedures run in one process, for the same reason as the AXI channels
+  localparam int P_DRAIN = 1;
+  localparam int P_COUNTERS = 2;
+  localparam int P_REGISTERS = 3;
+  localparam int P_CLEAR = 4;
+  localparam int P_CONFIG = 5;
+  localparam int P_QUIET = 6;
+  bit          procedure_go = 1'b0;
+  int          procedure_code;
+  int          procedure_limit;
+  string       procedure_where;
+  logic [11:0] procedure_address;
+  logic [31:0] procedure_data;
+  bit          procedure_midpacket;
+  logic [3:0]  procedure_strobe;
+
+  initial begin : procedure_service
+    forever begin
+      wait (procedure_go);
+      case (procedure_code)
+        P_DRAIN: do_drain(procedure_limit, procedure_where);
+        P_COUNTERS: do_check_counters(procedure_where);
+        P_REGISTERS: do_check_registers(procedure_where);
+        P_CLEAR: do_clear_counters();
+        P_CONFIG: do_config_write(procedure_address, procedure_data, procedure_midpacket, procedure_strobe);
+        default: do_quiet_write(procedure_address, procedure_data, procedure_where);
+      endcase
+      procedure_go = 1'b0;
+    end
+  end
+
+  task automatic run_procedure(input int code);
+    procedure_code = code;
+    procedure_go = 1'b1;
+    wait (!procedure_go);
+  endtask
+
+  task automatic drain(input int limit = 20000, input string where = "");
+    procedure_limit = limit;
+    procedure_where = where;
+    run_procedure(P_DRAIN);
+  endtask
+
+  task automatic check_counters(input string where);
+    procedure_where = where;
+    run_procedure(P_COUNTERS);
+  endtask
+
+  task automatic check_registers(input string where);
+    procedure_where = where;
+    run_procedure(P_REGISTERS);
+  endtask
+
+  task automatic clear_counters();
+    run_procedure(P_CLEAR);
+  endtask
+
+  task automatic config_write(input logic [11:0] address, input logic [31:0] data, input bit midpacket = 0,
+                              input logic [3:0] strobe = 4'hF);
+    procedure_address = address;
+    procedure_data = data;
+    procedure_midpacket = midpacket;
+    procedure_strobe = strobe;
+    run_procedure(P_CONFIG);
+  endtask
+
+  task automatic quiet_write(input logic [11:0] address, input logic [31:0] data, input string where);
+    procedure_address = address;
+    procedure_data = data;
+    procedure_where = where;
+    run_procedure(P_QUIET);
+  endtask
+
+  // background video traffic
+  int traffic_low = 8;
+  int traffic_high = 700;
+  int traffic_gap = 3;
+  int traffic_depth = 3;
+
+  always @(posedge core_clk) begin
+    if (traffic_on && queued_packets() < traffic_depth)
+      void'(queue_video(2'(range(0, 3)), traffic_low, traffic_high, unsigned'(range(0, traffic_gap))));
+  end
+
+  // background commands
+  int command_percent = 2;
+
+  always @(posedge core_clk) begin
+    if (command_traffic && bc_queue.size() < 2 && chance(command_percent))
+      queue_command(2'(range(0, 2)));
+  end
+
+  // Loops in the sequences below end at a bound plus spin, which stays 0.
+  // A loop with a constant bound is unrolled by the simulator into one copy
+  // of its body for every pass, which made the C++ too large to compile.
+  int spin = 0;
+
+  // ------------------------------------------------------------------
+  // Traffic helpers
+  // ------------------------------------------------------------------
+
+  // bank fill with both lanes off, then both lanes on
+  int fill_vc = 0;
+
+  always @(posedge core_clk) begin
+    if (fill_on && queued_packets() < 2) begin
+      void'(queue_long(2'(fill_vc), 6'h2C, 16'd506));
+      fill_vc = (fill_vc + 1) % 4;
+    end
+  end
+
+  task automatic fill_banks_then_enable();
+    int waited;
+    config_write(ADDRESS_CONTROL, core_copy[1] & ~32'h300);
+    fill_vc = 0;
+    fill_on = 1'b1;
+    waited = 0;
+    while (ready_low_run < 100 && waited < 9000) begin
+      cycles(10);
+      waited += 10;
+    end
+    if (ready_low_run < 100) fail("banks did not fill while both lanes were off");
+    // the source is stalled on a full bank, so no ingress decision meets this write
+    write_ok(ADDRESS_CONTROL, core_copy[1] | 32'h300);
+  endtask
+
+  // a packet with a random fault, or none
+  function automatic void queue_random_packet(input logic [1:0] vc, input int error_percent,
+                                              input int unsigned gap);
+    int kind, wc;
+    wc = range(0, 700);
+    kind = chance(error_percent) ? range(1, 9) : 0;
+    case (kind)
+      0: void'(queue_video(vc, 4, 706, gap));
+      1: void'(queue_long(vc, 6'h2C, 16'(wc), -1, 0, 24'd1 << range(0, 23), 0, gap));
+      2: void'(queue_long(vc, 6'h2C, 16'(wc), -1, 0, 24'd0, 8'd1 << range(0, 5), gap));
+      3: void'(queue_long(vc, 6'h2C, 16'(wc), -1, 0, (24'd1 << range(0, 11)) | (24'd1 << range(12, 23)), 0, gap));
+      4: void'(queue_long(vc, 6'h24, 16'(wc), -1, 1, 0, 0, gap));
+      5: void'(queue_long(vc, 6'h2C, 16'(wc + 40), range(6, wc + 45), chance(50), 0, 0, gap));
+      6: void'(queue_long(vc, 6'h2C, 16'(range(4089, 65535)), range(4, 120), 0, 0, 0, gap));
+      7: void'(queue_long(vc, 6'h2C, 16'(wc), wc + 6 + 8 * range(1, 20), 0, 0, 0, gap));
+      8: void'(queue_short(vc, 6'(range(0, 15)), rnd(), range(1, 20), 0, 0, gap));
+      default: void'(queue_short(vc, 6'(range(0, 15)), rnd(), 4, 24'd1 << range(0, 23), 0, gap));
+    endcase
+  endfunction
+
+  task automatic wait_source_idle(input int limit = 40000);
+    int waited;
+    waited = 0;
+    while (!source_idle() && waited < limit) begin
+      cycles(10);
+      waited += 10;
+    end
+    if (!source_idle()) fail($sformatf("source still busy after %0d cycles (csi_ready low for %0d)", limit, ready_low_run));
+  endtask
+
+  // configuration change with the link idle, for the scrambler
+  task automatic do_quiet_write(input logic [11:0] address, input logic [31:0] data, input string where);
+    bit traffic;
+    traffic = traffic_on;
+    traffic_on = 1'b0;
+    do_drain(30000, where);
+    write_ok(address, data);
+    cycles(120);
+    traffic_on = traffic;
+  endtask
+
+  // ------------------------------------------------------------------
+  // workload
+  // ------------------------------------------------------------------
+
+  task automatic test_workload();
+    longint link_mbps, one_mbps, four_mbps;
+    int unsigned start_edge;
+    int stale;
+    command_traffic = 1'b1;
+    command_percent = 1;
+    bridge_stall_percent = 10;
+    bridge_spontaneous_percent = 0;
+
+    // link payload while every stream has data waiting
+    fill_banks_then_enable();
+    start_edge = cyc;
+    wait (fe_state == FE_FRAMED && fe_frame_start > start_edge + 30);
+    wait (fe_word == 1);
+    figure_bytes = 0;
+    figure_frames = 0;
+    figure_measure = 1'b1;
+    stale = 0;
+    repeat (80) begin
+      int unsigned prior;
+      prior = figure_frames;
+      cycles(51);
+      if (figure_frames == prior) stale++;
+      if (figure_frames >= 60 || stale >= 3) break;
+    end
+    figure_measure = 1'b0;
+    fill_on = 1'b0;
+    if (figure_frames < 20) fail($sformatf("only %0d frames had data waiting in every stream", figure_frames));
+    link_mbps = (figure_frames == 0) ? 0 : (figure_bytes * 640) / (longint'(figure_frames) * 51);
+    $display("link payload: %0d non-idle bytes in %0d frames of both lanes", figure_bytes, figure_frames);
+    drain(40000, "workload link phase");
+
+    // ingress, one virtual channel of back-to-back RAW12 lines
+    measured_offered = 0;
+    measured_accepted = 0;
+    for (int i = 0; i < 40 + spin; i++) void'(queue_long(2'd0, 6'h2C, 16'd2880));
+    measure_ingress = 1'b1;
+    wait_source_idle(40000);
+    measure_ingress = 1'b0;
+    one_mbps = (measured_offered == 0) ? 0 : (measured_accepted * 5120) / measured_offered;
+    $display("ingress, one channel: %0d words in %0d offered cycles", measured_accepted, measured_offered);
+    drain(40000, "workload one-channel phase");
+
+    // ingress, four virtual channels
+    measured_offered = 0;
+    measured_accepted = 0;
+    for (int i = 0; i < 40 + spin; i++) void'(queue_long(2'(i % 4), 6'h2C, 16'd2880));
+    measure_ingress = 1'b1;
+    wait_source_idle(40000);
+    measure_ingress = 1'b0;
+    four_mbps = (measured_offered == 0) ? 0 : (measured_accepted * 5120) / measured_offered;
+    $display("ingress, four channels: %0d words in %0d offered cycles", measured_accepted, measured_offered);
+    command_traffic = 1'b0;
+    drain(40000, "workload four-channel phase");
+    check_counters("workload");
+
+    $display("FIGURE link_payload_mbps %0d", link_mbps);
+    $display("FIGURE ingress_mbps %0d", (one_mbps < four_mbps) ? one_mbps : four_mbps);
+  endtask
+
+  // ------------------------------------------------------------------
+  // core_reset
+  // ------------------------------------------------------------------
+
+  task automatic test_core_reset();
+    logic [31:0] data;
+    int unsigned discarded;
+    traffic_on = 1'b1;
+    command_traffic = 1'b1;
+    command_percent = 3;
+    bridge_stall_percent = 20;
+    bridge_spontaneous_percent = 2;
+    queue_command(2'b01, 1'b1);
+    cycles(1500);
+
+    // reset in the middle of a packet, with segments and commands in flight
+    bc_pause = 1'b1;
+    wait (!bc_busy);
+    wait (source_busy && source_words > 20 && source_word > 3 && source_word < source_words - 10);
+    discarded = discarded_after_reset;
+    fork
+      core_reset_pulse(10);
+      begin
+        cycles(3);
+        read_check(ADDRESS_CONTROL, register_value[1], "during core reset");
+        read_check(12'h100, 32'd0, "during core reset");
+      end
+    join
+    // the bridge offers a response in the first cycle after the release
+    bridge_respond(32'h4000_0000);
+    bridge_queue[bridge_queue.size() - 1].due = cyc;
+    cycles(1500);
+    if (discarded_after_reset != discarded + 1) fail("the packet cut by the core reset was not discarded to its csi_last");
+    traffic_on = 1'b0;
+    drain(30000, "after the first core reset");
+    check_counters("after the first core reset");
+    check_registers("after the first core reset");
+
+    // programmed settings survive, and the first packet after the release is lost
+    config_write(ADDRESS_VC_MAP, 32'h0000_04C1);
+    config_write(ADDRESS_WEIGHT_A, 32'h0306_0205);
+    config_write(ADDRESS_CONTROL, 32'h0000_1307);
+    traffic_on = 1'b1;
+    cycles(1200);
+    traffic_on = 1'b0;
+    wait_source_idle();
+    cycles(range(0, 30));
+    discarded = discarded_after_reset;
+    core_reset_pulse(6);
+    void'(queue_video(2'd1, 8, 200));
+    traffic_on = 1'b1;
+    cycles(2000);
+    if (discarded_after_reset != discarded + 1) fail("the first packet after the core reset was not discarded");
+    traffic_on = 1'b0;
+    command_traffic = 1'b0;
+    drain(30000, "after the second core reset");
+    check_counters("after the second core reset");
+    check_registers("after the second core reset");
+  endtask
+
+  // ------------------------------------------------------------------
+  // cfg_reset
+  // ------------------------------------------------------------------
+
+  task automatic test_cfg_reset();
+    logic [31:0] data;
+    logic [1:0] response;
+    int unsigned edge_before;
+    // settings that differ from the reset values
+    quiet_write(ADDRESS_CONTROL, 32'h0000_030B, "cfg_reset setup");
+    config_write(ADDRESS_VC_MAP, 32'h0000_04C1);
+    config_write(ADDRESS_WEIGHT_A, 32'h0203_0405);
+    config_write(ADDRESS_WEIGHT_B, 32'h0000_0300);
+    traffic_on = 1'b1;
+    command_traffic = 1'b1;
+    cycles(1200);
+
+    // reset in mid-traffic; the core keeps its copy
+    cfg_reset_pulse(6);
+    cycles(800);
+    hold_request = 1'b1;
+    wait (source_paused);
+    cycles(4);
+    // a second pulse, with a read and a write presented in the first cycle after it ends
+    @(posedge cfg_clk);
+    #(core_period / 3.0);
+    cfg_rst_n = 1'b0;
+    cfg_in_reset = 1'b1;
+    for (int w = 0; w <= 5 + spin; w++) register_value[w] = REGISTER_RESET[w];
+    repeat (5) @(posedge cfg_clk);
+    #(core_period / 3.0);
+    cfg_rst_n = 1'b1;
+    fork
+      begin
+        @(posedge cfg_clk);
+        cfg_in_reset = 1'b0;
+      end
+      axi_read(ADDRESS_CONTROL, data, response, 0, 1);
+      axi_write(ADDRESS_VC_MAP, 32'h0000_0A2C, 4'hF, response, 0, 1, 1);
+    join
+    if (response != 2'b00) fail($sformatf("write right after cfg reset answered %02b", response));
+    cycles(4);
+    hold_request = 1'b0;
+    read_check(ADDRESS_CONTROL, REGISTER_RESET[1], "after cfg reset");
+    check_registers("after cfg reset");
+    cycles(2500);
+    traffic_on = 1'b0;
+    drain(30000, "after cfg reset");
+    check_counters("after cfg reset");
+
+    // writing CONTROL now hands its reset value to the core
+    quiet_write(ADDRESS_CONTROL, 32'h0000_130F, "cfg_reset CONTROL");
+    traffic_on = 1'b1;
+    cycles(1500);
+    traffic_on = 1'b0;
+    command_traffic = 1'b0;
+    drain(30000, "cfg_reset end");
+    check_counters("cfg_reset end");
+    check_registers("cfg_reset end");
+  endtask
+
+  // ------------------------------------------------------------------
+  // bc_reset
+  // ------------------------------------------------------------------
+
+  function automatic bit sync_free(input logic [31:0] command, input logic [7:0] crc);
+    logic [3:0] n [0:9];
+    for (int k = 0; k < 8; k++) n[k] = command[4 * k +: 4];
+    n[8] = crc[3:0];
+    n[9] = crc[7:4];
+    if (n[9] == 4'h5) return 1'b0;
+    for (int k = 0; k < 9; k++) if (n[k] == 4'h5 && n[k + 1] == 4'hD) return 1'b0;
+    return 1'b1;
+  endfunction
+
+  task automatic bc_reset_pulse(input int hold = 6);
+    @(posedge bc_clk);
+    #(3.0);
+    bc_rst_n = 1'b0;
+    bc_in_reset = 1'b1;
+    // commands still in the FIFO may be flushed; an offered one must stay
+    for (int i = 0; i < command_expect.size(); i++)
+      if (!(i == 0 && s_tun_cmd_valid && s_tun_cmd_data == command_expect[0].data)) command_expect[i].must = 1'b0;
+    repeat (hold) @(posedge bc_clk);
+    #(3.0);
+    bc_rst_n = 1'b1;
+    bc_in_reset = 1'b0;
+  endtask
+
+  task automatic test_bc_reset();
+    logic [31:0] offered;
+    bc_frame_t f;
+    traffic_on = 1'b1;
+    bridge_stall_percent = 10;
+    bc_gap_percent = 10;
+
+    // one bad frame, so that the back-channel counters hold a value
+    queue_command(2'b00, 1'b1);
+    for (int i = 0; i < 4 + spin; i++) queue_command(2'(range(0, 2)));
+    wait (bc_queue.size() == 0 && !bc_busy);
+    drain(20000, "bc_reset warm-up");
+
+    // stalled bridge: one command offered, others in the FIFO, one frame cut
+    bridge_hold = 1'b1;
+    bc_ignore_credit = 1'b1;
+    for (int i = 0; i < 5 + spin; i++) queue_command(2'(range(0, 2)));
+    wait (bc_queue.size() == 0 && !bc_busy);
+    cycles(150);
+    if (!s_tun_cmd_valid) fail("no command offered on tun_cmd while the bridge stalls");
+    offered = s_tun_cmd_data;
+    queue_command(2'b10);
+    wait (bc_busy && bc_nibble >= 6);
+    bc_reset_pulse(6);
+    // frames start in the first bc_clk cycle after the release; the
+    // first may fall in the synchronizer's cycles, so it carries no sync pattern
+    do begin
+      f.command = new_command(2'b00);
+    end while (!sync_free(f.command, crc8_word(f.command)));
+    f.bad_crc = 1'b0;
+    f.may_lose = 1'b1;
+    bc_queue.push_back(f);
+    for (int i = 0; i < 5 + spin; i++) queue_command(2'(range(0, 2)));
+    cycles(200);
+    if (!s_tun_cmd_valid || s_tun_cmd_data != offered) fail("the offered command did not stay through bc reset");
+    bridge_hold = 1'b0;
+    bc_ignore_credit = 1'b0;
+    cycles(400);
+    drain(20000, "after bc reset");
+    check_counters("after bc reset");
+
+    // a reset with the receiver idle, then commands under random stalls
+    bc_reset_pulse(8);
+    command_traffic = 1'b1;
+    command_percent = 4;
+    bridge_stall_percent = 40;
+    cycles(2000);
+    // reset while commands flow, at a random point
+    bc_reset_pulse(range(4, 12));
+    cycles(2000);
+    command_traffic = 1'b0;
+    traffic_on = 1'b0;
+    drain(30000, "bc_reset end");
+    check_counters("bc_reset end");
+  endtask
+
+  // ------------------------------------------------------------------
+  // header_errors
+  // ------------------------------------------------------------------
+
+  task automatic test_header_errors();
+    logic [23:0] d, fixed;
+    logic [7:0] e;
+    logic [1:0] klass;
+    int unsigned word_count;
+
+    // the reference headers, one packet each, in adjacent cycles
+    foreach (ecc_vectors[i]) begin
+      d = ecc_vectors[i][63:40];
+      e = ecc_vectors[i][39:32];
+      klass = ecc_decode(d, e, fixed);
+      word_count = int'(fixed[23:8]);
+      if (klass == 2'd2) void'(queue_raw(d, e, 1'b0, 8, 1'b0, 0));
+      else if (fixed[5:0] < 6'h10) void'(queue_raw(d, e, 1'b0, 4, 1'b0, 0));
+      else if (word_count > 4088) void'(queue_raw(d, e, 1'b1, 16, 1'b0, 0));
+      else if (word_count + 6 <= 64) void'(queue_raw(d, e, 1'b1, word_count + 6, 1'b0, 0));
+      else void'(queue_raw(d, e, 1'b1, 64, 1'b0, 0));
+    end
+    wait_source_idle();
+    drain(30000, "reference headers");
+    check_counters("reference headers");
+
+    // single-bit errors in every header bit and ECC bit, and ECC bits 7:6
+    for (int i = 0; i < 24 + spin; i++) void'(queue_long(2'(i % 4), 6'h2C, 16'(40 + i), -1, 0, 24'd1 << i, 0));
+    for (int i = 0; i < 8 + spin; i++) void'(queue_long(2'(i % 4), 6'h2B, 16'(20 + i), -1, 0, 0, 8'd1 << i));
+    // two-bit errors, among them WC 0x0B40 read as 0xCB40
+    void'(queue_long(2'd1, 6'h2C, 16'd2880, -1, 0, 24'hC0_0000, 0));
+    void'(queue_long(2'd2, 6'h2B, 16'd100, -1, 0, 24'h02_0008, 0));
+    void'(queue_long(2'd3, 6'h2C, 16'd60, -1, 0, 24'h00_0020, 8'h04));
+    void'(queue_long(2'd0, 6'h2C, 16'd33, -1, 0, 24'h00_0300, 0));
+    // CRC-16 failures are forwarded with the flag
+    void'(queue_long(2'd0, 6'h2C, 16'd200, -1, 1));
+    void'(queue_long(2'd1, 6'h24, 16'd3, -1, 1));
+    // oversized word counts; 4,088 fills a bank exactly
+    void'(queue_long(2'd2, 6'h2C, 16'd4089, 24));
+    void'(queue_long(2'd3, 6'h2C, 16'hFFFF, 40));
+    void'(queue_short(2'd0, 6'h01, 16'hFFFF));
+    void'(queue_long(2'd1, 6'h2C, 16'd4088));
+    // more words than the word count needs
+    void'(queue_long(2'd2, 6'h2C, 16'd10, 40));
+    void'(queue_long(2'd3, 6'h2C, 16'd300, 700));
+    // length differs without needing more words, and shorter packets
+    void'(queue_long(2'd0, 6'h2C, 16'd9, 16));
+    void'(queue_long(2'd1, 6'h2C, 16'd200, 100));
+    void'(queue_long(2'd2, 6'h2C, 16'd200, 100, 1));
+    void'(queue_long(2'd3, 6'h2C, 16'd20, 5));
+    // short packets in adjacent cycles, and short packets of other lengths
+    for (int i = 0; i < 48 + spin; i++) void'(queue_short(2'(i % 4), 6'(i % 16), rnd()));
+    void'(queue_short(2'd0, 6'h02, rnd(), 8));
+    void'(queue_short(2'd1, 6'h03, rnd(), 13));
+    void'(queue_short(2'd2, 6'h00, rnd(), 2));
+    for (int i = 0; i < 16 + spin; i++) void'(queue_short(2'd3, 6'h01, rnd(), 4, 24'd1 << (i + 8)));
+    wait_source_idle();
+    drain(30000, "header cases");
+    check_counters("header cases");
+
+    // corrected headers dropped on request, counted twice
+    config_write(ADDRESS_INGRESS, 32'h0000_0003);
+    read_check(ADDRESS_INGRESS, 32'h0000_0002, "DROP_CRC is reserved");
+    for (int i = 0; i < 12 + spin; i++) void'(queue_long(2'(i % 4), 6'h2C, 16'(30 + i), -1, 0, (i % 2) ? 24'd1 << (2 * i) : 24'd0, 0));
+    void'(queue_long(2'd0, 6'h2C, 16'd90, -1, 1));
+    void'(queue_short(2'd1, 6'h05, rnd(), 4, 24'd1 << 20));
+    wait_source_idle();
+    config_write(ADDRESS_INGRESS, 32'h0000_0000);
+    drain(30000, "DROP_CORRECTED");
+    check_counters("DROP_CORRECTED");
+  endtask
+
+  // ------------------------------------------------------------------
+  // stream_control
+  // ------------------------------------------------------------------
+
+  task automatic test_stream_control();
+    int unsigned line;
+    longint start_bytes [0:3];
+    longint share [0:3];
+    longint total;
+    int weight [0:3];
+    traffic_on = 1'b1;
+    traffic_high = 600;
+    cycles(800);
+
+    // weight 0 written while a line of stream 1 is being received
+    traffic_on = 1'b0;
+    wait_source_idle();
+    for (int i = 0; i < 6 + spin; i++) void'(queue_long(2'd1, 6'h2C, 16'd500));
+    line = queue_long(2'd1, 6'h2C, 16'd2880);
+    for (int i = 0; i < 30 + spin; i++) void'(queue_video(2'(i % 4), 8, 400));
+    wait (source_busy && source_packet.id == line && source_word >= 60);
+    write_ok(ADDRESS_WEIGHT_A, 32'h0404_0004);
+    if (!(source_busy && source_packet.id == line)) fail("bench: the line ended before the weight changed");
+    wait_source_idle();
+    traffic_on = 1'b1;
+    cycles(1500);
+    config_write(ADDRESS_WEIGHT_A, 32'h0404_0404);
+    cycles(800);
+
+    // enable bit cleared in the middle of a line of stream 2
+    traffic_on = 1'b0;
+    wait_source_idle();
+    for (int i = 0; i < 3 + spin; i++) void'(queue_long(2'd2, 6'h2C, 16'd700));
+    line = queue_long(2'd2, 6'h2C, 16'd2880);
+    for (int i = 0; i < 20 + spin; i++) void'(queue_video(2'(i % 4), 8, 400));
+    wait (source_busy && source_packet.id == line && source_word >= 100);
+    write_ok(ADDRESS_CONTROL, 32'h0000_130B);
+    wait_source_idle();
+    traffic_on = 1'b1;
+    cycles(1200);
+    // stream 3 off and on between packets, then a remap
+    config_write(ADDRESS_CONTROL, 32'h0000_1307);
+    cycles(1000);
+    config_write(ADDRESS_CONTROL, 32'h0000_130F);
+    config_write(ADDRESS_VC_MAP, 32'h0000_0053);
+    cycles(1500);
+    // a virtual channel mapped to a stream that is not built
+    config_write(ADDRESS_VC_MAP, 32'h0000_0A88);
+    cycles(1000);
+
+    // remap in the middle of a line: the line stays in its stream
+    traffic_on = 1'b0;
+    wait_source_idle();
+    line = queue_long(2'd2, 6'h2C, 16'd2880);
+    for (int i = 0; i < 20 + spin; i++) void'(queue_video(2'(i % 4), 8, 400));
+    wait (source_busy && source_packet.id == line && source_word >= 100);
+    write_ok(ADDRESS_VC_MAP, 32'h0000_02D1);
+    wait_source_idle();
+    traffic_on = 1'b1;
+    cycles(1000);
+    traffic_on = 1'b0;
+    drain(30000, "stream changes");
+    check_counters("stream changes");
+
+    // shares of the link with every bank full
+    config_write(ADDRESS_VC_MAP, 32'h0000_0688);
+    weight = '{2, 3, 4, 6};
+    config_write(ADDRESS_WEIGHT_A, {8'(weight[3]), 8'(weight[2]), 8'(weight[1]), 8'(weight[0])});
+    fill_banks_then_enable();
+    cycles(60);
+    for (int s = 0; s < 4 + spin; s++) start_bytes[s] = received_bytes[s];
+    cycles(51 * 12);
+    total = 0;
+    for (int s = 0; s < 4 + spin; s++) begin
+      share[s] = received_bytes[s] - start_bytes[s];
+      total += share[s];
+      if (committed_bytes[s] - received_bytes[s] < 1024) fail($sformatf("stream %0d ran dry during the share window", s));
+    end
+    fill_on = 1'b0;
+    for (int s = 0; s < 4 + spin; s++) begin
+      // expected share weight / 15, within a quarter of itself
+      if (share[s] * 15 * 4 < total * weight[s] * 3 || share[s] * 15 * 4 > total * weight[s] * 5)
+        fail($sformatf("stream %0d of weight %0d took %0d of %0d bytes", s, weight[s], share[s], total));
+    end
+    $display("link shares for weights 2, 3, 4, 6: %0d %0d %0d %0d of %0d bytes", share[0], share[1], share[2], share[3], total);
+    drain(40000, "shares");
+    config_write(ADDRESS_WEIGHT_A, 32'h0404_0404);
+    check_counters("stream_control end");
+  endtask
+
+  // ------------------------------------------------------------------
+  // back_channel
+  // ------------------------------------------------------------------
+
+  task automatic test_back_channel();
+    int unsigned received_before, sent;
+    logic [31:0] drops;
+    int dropped;
+    bc_frame_t f;
+    traffic_on = 1'b1;
+    bridge_stall_percent = 30;
+    bridge_delay_max = 30;
+    bc_gap_percent = 20;
+    bc_idle_percent = 50;
+
+    // commands of every type, reserved ones and bad CRC among them
+    for (int i = 0; i < 36 + spin; i++) begin
+      if (i % 9 == 4) queue_command(2'b11);
+      else if (i % 9 == 7) queue_command(2'(range(0, 2)), 1'b1);
+      else queue_command(2'(range(0, 2)));
+    end
+    wait (bc_queue.size() == 0 && !bc_busy);
+    drain(30000, "commands");
+    check_counters("commands");
+
+    // overflow while the bridge stalls
+    bridge_hold = 1'b1;
+    bc_ignore_credit = 1'b1;
+    bc_gap_percent = 0;
+    received_before = commands_received;
+    sent = 20;
+    for (int i = 0; i < sent; i++) begin
+      f.command = new_command(2'(i % 3));
+      f.bad_crc = 1'b0;
+      f.may_lose = 1'b1;
+      bc_queue.push_back(f);
+    end
+    wait (bc_queue.size() == 0 && !bc_busy);
+    cycles(200);
+    if (fe_credit != 0) fail($sformatf("frame header shows %0d free command entries with the FIFO full", fe_credit));
+    read_register(12'h13C, drops);
+    bridge_hold = 1'b0;
+    bc_ignore_credit = 1'b0;
+    cycles(600);
+    dropped = int'(sent) - int'(commands_received - received_before);
+    if (commands_received - received_before < 8) fail($sformatf("only %0d of %0d commands passed a full FIFO", commands_received - received_before, sent));
+    if (drops != 32'(expected_count[C_BC_DROPS] + dropped))
+      fail($sformatf("BC_COMMAND_DROPS reads %0d, %0d commands were lost", drops, dropped));
+    expected_count[C_BC_DROPS] += dropped;
+    drain(20000, "overflow");
+    check_counters("overflow");
+
+    // a burst of bridge responses fills the response queue
+    for (int i = 0; i < 40 + spin; i++) begin
+      bridge_respond(32'h9000_0000 | i);
+      bridge_queue[bridge_queue.size() - 1].due = cyc;
+    end
+    bridge_spontaneous_percent = 5;
+    command_traffic = 1'b1;
+    command_percent = 4;
+    cycles(3000);
+    bridge_spontaneous_percent = 0;
+    command_traffic = 1'b0;
+    traffic_on = 1'b0;
+    drain(30000, "responses");
+    if (widest_tunnel_segment < 2) fail("no tunnel segment carried more than one response");
+    check_counters("back_channel end");
+  endtask
+
+  // ------------------------------------------------------------------
+  // resync
+  // ------------------------------------------------------------------
+
+  task automatic test_resync();
+    int frames_seen;
+    traffic_on = 1'b1;
+    for (int round = 0; round < 12 + spin; round++) begin
+      // alternate busy and sparse traffic, so frames start inside segments and in idle bytes
+      traffic_gap = (round % 3 == 0) ? 0 : ((round % 3 == 1) ? 40 : 12);
+      traffic_low = (round % 3 == 1) ? 4 : 8;
+      traffic_high = (round % 3 == 1) ? 120 : 700;
+      cycles(range(20, 140));
+      shadow_join(round % 2);
+      frames_seen = 0;
+      while (sh_state != SH_FRAMED && frames_seen < 200) begin
+        cycles(1);
+        frames_seen++;
+      end
+      if (sh_state != SH_FRAMED) fail($sformatf("resync: lane %0d was not found within 200 cycles", round % 2));
+      cycles(51 * 2);
+      // lose every other codeword for a while
+      for (int loss = 0; loss < 4 + spin; loss++) begin
+        sh_lose_next = 1'b1;
+        cycles(51 * 2);
+      end
+      cycles(51);
+      sh_state = SH_OFF;
+    end
+    traffic_on = 1'b0;
+    drain(30000, "resync");
+    $display("resync: %0d joins and losses, %0d segments matched; offset > 0: %0d, idle after offset: %0d, idle at frame start: %0d",
+             sh_resyncs, sh_segments, cover_offset_nonzero, cover_idle_after_offset, cover_idle_at_start);
+    if (sh_resyncs < 60 || sh_segments < 100) fail("resync: too few resyncs or segments were checked");
+    if (cover_offset_nonzero == 0 || cover_idle_after_offset == 0 || cover_idle_at_start == 0)
+      fail("resync: a resync case was not reached");
+    check_counters("resync");
+  endtask
+
+  // ------------------------------------------------------------------
+  // registers
+  // ------------------------------------------------------------------
+
+  // a write and a read of one register presented on the same edge
+  task automatic same_edge(input logic [11:0] address, input logic [31:0] data, output logic [31:0] read_value,
+                           output bit aligned);
+    logic [1:0] write_response, read_response;
+    int unsigned write_edge, read_edge;
+    aligned = 1'b0;
+    for (int attempt = 0; attempt < 4 + spin && !aligned; attempt++) begin
+      fork
+        axi_write(address, data, 4'hF, write_response, 0);
+        axi_read(address, read_value, read_response, 0);
+      join
+      write_edge = last_write_cfg_edge;
+      read_edge = last_read_cfg_edge;
+      aligned = write_edge == read_edge;
+      if (write_response != 2'b00 || read_response != 2'b00) fail($sformatf("same-edge access to %03h answered %02b/%02b", address, write_response, read_response));
+    end
+    if (!aligned) fail($sformatf("a read and a write of %03h were never taken on the same edge", address));
+  endtask
+
+  task automatic test_registers();
+    logic [31:0] data, old, prior;
+    logic [1:0] response;
+    bit aligned;
+    logic [11:0] unmapped [0:9];
+
+    // boot order: cfg out of reset, registers written while core_rst_n is low
+    for (int w = 0; w <= 5 + spin; w++) begin
+      register_value[w] = REGISTER_RESET[w];
+      core_copy[w] = REGISTER_RESET[w];
+    end
+    model_core_reset();
+    cycles(8);
+    booted = 1'b1;
+    off_edge();
+    cfg_rst_n = 1'b1;
+    @(posedge cfg_clk);
+    cfg_in_reset = 1'b0;
+    cycles(4);
+    for (int w = 0; w <= 5 + spin; w++) read_check(12'(4 * w), REGISTER_RESET[w], "reset value");
+    for (int i = 0; i < 19 + spin; i++) if (address_mapped(12'('h100 + 4 * i))) read_check(12'('h100 + 4 * i), 0, "reset value");
+    write_ok(ADDRESS_CONTROL, 32'h0000_0307);
+    write_ok(ADDRESS_VC_MAP, 32'h0000_04C1);
+    write_ok(ADDRESS_WEIGHT_A, 32'h0204_0301);
+    write_ok(ADDRESS_WEIGHT_B, 32'h0000_0600);
+    write_ok(ADDRESS_INGRESS, 32'h0000_0002);
+    check_registers("written in core reset");
+    off_edge();
+    bc_rst_n = 1'b1;
+    bc_in_reset = 1'b0;
+    core_rst_n = 1'b1;
+    core_in_reset = 1'b0;
+    core_release_edge = cyc;
+    for (int w = 1; w <= 5 + spin; w++) core_copy[w] = register_value[w];
+    cycles(60);
+    void'(queue_video(2'd0, 8, 40));
+    wait (!em_discard);
+    traffic_on = 1'b1;
+    command_traffic = 1'b1;
+    for (int i = 0; i < 20 + spin; i++) void'(queue_long(2'(i % 4), 6'h2C, 16'(50 + i), -1, 0, (i % 3 == 0) ? 24'd1 << i : 24'd0, 0));
+    cycles(2000);
+    traffic_on = 1'b0;
+    command_traffic = 1'b0;
+    drain(30000, "settings from core reset");
+    check_counters("settings from core reset");
+
+    // reserved bits, byte strobes and the write orders
+    for (int w = 1; w <= 5 + spin; w++) begin
+      old = register_value[w];
+      quiet_write(12'(4 * w), 32'hFFFF_FFFF, "reserved bits");
+      read_check(12'(4 * w), REGISTER_MASK[w], "all ones written");
+      for (int k = 0; k < 4 + spin; k++) begin
+        logic [1:0] resp;
+        axi_write(12'(4 * w), 32'h0, 4'd1 << k, resp, k % 3);
+        if (resp != 2'b00) fail("strobe write answered an error");
+      end
+      read_check(12'(4 * w), 32'd0, "bytes cleared one by one");
+      axi_write(12'(4 * w), 32'hFFFF_FFFF, 4'h0, response, 2);
+      read_check(12'(4 * w), 32'd0, "write with no strobe");
+      quiet_write(12'(4 * w), old, "restore");
+    end
+    read_check(12'h005, register_value[1], "address bits 1:0");
+    read_check(12'h00B, register_value[2], "address bits 1:0");
+
+    // unmapped addresses and read-only registers
+    unmapped = '{12'h018, 12'h01C, 12'h0FC, 12'h110, 12'h114, 12'h118, 12'h11C, 12'h14C, 12'h200, 12'hFFC};
+    for (int i = 0; i < 10 + spin; i++) begin
+      read_check(unmapped[i], 32'd0, "unmapped");
+      write_ok(unmapped[i], 32'hFFFF_FFFF);
+    end
+    write_ok(12'h000, 32'h1234_5678);
+    queue_command(2'b00, 1'b1);
+    cycles(400);
+    write_ok(12'h138, 32'hFFFF_FFFF);
+    write_ok(12'h13C, 32'hFFFF_FFFF);
+    check_registers("after unmapped and read-only writes");
+    check_counters("after unmapped and read-only writes");
+
+    // a read and a write of one configuration register on the same edge
+    old = register_value[3];
+    same_edge(ADDRESS_WEIGHT_A, 32'h0505_0505, data, aligned);
+    if (aligned && data != old) fail($sformatf("same-edge read of WEIGHT_A gives %08h, the old value is %08h", data, old));
+    read_check(ADDRESS_WEIGHT_A, 32'h0505_0505, "after the same-edge write");
+    config_write(ADDRESS_WEIGHT_A, 32'h0404_0404);
+
+    // a counter cleared while short packets commit in adjacent cycles:
+    // no event may be lost or counted twice
+    config_write(ADDRESS_VC_MAP, 32'h0000_0688);
+    config_write(ADDRESS_INGRESS, 32'h0000_0000);
+    quiet_write(ADDRESS_CONTROL, 32'h0000_130F, "all streams on");
+    clear_counters();
+    prior = expected_count[0];
+    for (int i = 0; i < 64 + spin; i++) void'(queue_short(2'(i % 2 == 0 ? 1 : 1), 6'h02, rnd()));
+    wait (queued_packets() < 40);
+    same_edge(12'h104, 32'hFFFF_FFFF, data, aligned);
+    begin
+      int unsigned total;
+      total = 0;
+      wait_source_idle();
+      cycles(40);
+      read_register(12'h104, old);
+      if (aligned && data + old != 32'd64)
+        fail($sformatf("STREAM1_PACKETS read %0d at the clear and %0d after; 64 packets committed", data, old));
+      expected_count[1] = old;
+    end
+    drain(20000, "clear meets increment");
+
+    // the same for LANE0_SEGMENTS while video flows
+    traffic_on = 1'b1;
+    cycles(600);
+    same_edge(12'h144, 32'hFFFF_FFFF, data, aligned);
+    cycles(600);
+    traffic_on = 1'b0;
+    drain(20000, "segment counter clear");
+    read_register(12'h144, old);
+    if (aligned && data + old != lane_segments[0])
+      fail($sformatf("LANE0_SEGMENTS read %0d at the clear and %0d after; %0d segments were sent", data, old, lane_segments[0]));
+    lane_segments[0] = old;
+    check_counters("counter clears");
+
+    // core_rst_n alone after programming: the core reloads the registers
+    config_write(ADDRESS_VC_MAP, 32'h0000_00D3);
+    quiet_write(ADDRESS_CONTROL, 32'h0000_020D, "before core reset");
+    core_reset_pulse(8);
+    void'(queue_video(2'd0, 8, 40));
+    traffic_on = 1'b1;
+    cycles(2000);
+    traffic_on = 1'b0;
+    drain(30000, "core reset after programming");
+    check_registers("core reset after programming");
+    check_counters("core reset after programming");
+  endtask
+
+  // ------------------------------------------------------------------
+  // lanes
+  // ------------------------------------------------------------------
+
+  task automatic test_lanes();
+    int unsigned accepted_before;
+    traffic_on = 1'b1;
+    command_traffic = 1'b1;
+    bridge_spontaneous_percent = 1;
+    cycles(600);
+    config_write(ADDRESS_CONTROL, 32'h0000_120F);
+    cycles(2000);
+    config_write(ADDRESS_CONTROL, 32'h0000_110F);
+    cycles(2000);
+    config_write(ADDRESS_CONTROL, 32'h0000_130F);
+    cycles(500);
+
+    // both lanes off: the response queue and the banks fill, nothing is lost
+    traffic_on = 1'b0;
+    command_traffic = 1'b0;
+    bridge_spontaneous_percent = 0;
+    drain(30000, "before both lanes off");
+    config_write(ADDRESS_CONTROL, 32'h0000_100F);
+    cycles(100);
+    accepted_before = responses_accepted;
+    for (int i = 0; i < 20 + spin; i++) begin
+      bridge_respond(32'h7000_0000 | i);
+      bridge_queue[bridge_queue.size() - 1].due = cyc;
+    end
+    for (int i = 0; i < 60 + spin; i++) void'(queue_video(2'(i % 4), 200, 700));
+    cycles(300);
+    for (int i = 0; i < 80 + spin && ready_low_run < 100; i++) cycles(50);
+    if (responses_accepted - accepted_before != 16)
+      fail($sformatf("%0d responses taken with both lanes off; the queue holds 16", responses_accepted - accepted_before));
+    if (s_tun_rsp_ready) fail("tun_rsp_ready is high with the response queue full");
+    if (ready_low_run < 100) fail("csi_ready did not fall with every lane off and the banks full");
+    write_ok(ADDRESS_CONTROL, 32'h0000_130F);
+    drain(30000, "both lanes back on");
+    check_counters("lane enables");
+
+    // scrambler off and on again
+    quiet_write(ADDRESS_CONTROL, 32'h0000_030F, "scrambler off");
+    traffic_on = 1'b1;
+    cycles(2500);
+    quiet_write(ADDRESS_CONTROL, 32'h0000_130F, "scrambler on");
+    cycles(1500);
+    traffic_on = 1'b0;
+    drain(30000, "lanes end");
+    check_counters("lanes end");
+  endtask
+
+  // ------------------------------------------------------------------
+  // random
+  // ------------------------------------------------------------------
+
+  int random_error_percent = 10;
+
+  always @(posedge core_clk) begin
+    if (random_traffic && queued_packets() < 3)
+      queue_random_packet(2'(range(0, 3)), random_error_percent, unsigned'(chance(50) ? 0 : range(0, traffic_gap)));
+  end
+
+  task automatic test_random();
+    logic [31:0] value;
+    int reset_phase;
+    reset_phase = range(2, 8);
+    for (int phase = 0; phase < 10 + spin; phase++) begin
+      traffic_gap = range(0, 40);
+      source_valid_percent = chance(50) ? 100 : range(60, 100);
+      random_error_percent = range(0, 25);
+      bridge_stall_percent = range(0, 60);
+      bridge_spontaneous_percent = range(0, 3);
+      bc_gap_percent = range(0, 30);
+      command_traffic = chance(70);
+      command_percent = range(1, 5);
+      random_traffic = 1'b1;
+      for (int change = 0; change < 3 + spin; change++) begin
+        cycles(range(100, 500));
+        case (range(0, 5))
+          0: config_write(ADDRESS_WEIGHT_A, {8'(range(0, 8)), 8'(range(0, 8)), 8'(range(1, 8)), 8'(range(1, 8))});
+          1: config_write(ADDRESS_CONTROL, {19'd0, core_copy[1][12], 2'b00, 2'(range(1, 3)), 4'd0, 4'(rnd())});
+          2: config_write(ADDRESS_VC_MAP, {20'd0, 3'(range(0, 4)), 3'(range(0, 3)), 3'(range(0, 3)), 3'(range(0, 3))});
+          3: config_write(ADDRESS_INGRESS, {30'd0, chance(30), 1'b0});
+          4: config_write(ADDRESS_WEIGHT_B, {16'd0, 8'(range(1, 8)), 8'd0});
+          default: begin
+            for (int i = 0; i < 5 + spin; i++) queue_command(2'(range(0, 3)), chance(20));
+          end
+        endcase
+      end
+      if (phase == reset_phase) begin
+        core_reset_pulse(range(4, 12));
+        cycles(range(200, 800));
+      end
+      if (phase == reset_phase + 1) bc_reset_pulse(range(4, 10));
+      cycles(range(300, 900));
+      random_traffic = 1'b0;
+      command_traffic = 1'b0;
+      source_valid_percent = 100;
+      drain(40000, $sformatf("random phase %0d", phase));
+      check_counters($sformatf("random phase %0d", phase));
+      if (chance(40)) quiet_write(ADDRESS_CONTROL, core_copy[1] ^ 32'h1000, "scrambler toggle");
+      if (chance(30)) clear_counters();
+      if (phase % 3 == 2) begin
+        config_write(ADDRESS_CONTROL, 32'h0000_130F | (core_copy[1] & 32'h1000));
+        config_write(ADDRESS_WEIGHT_A, 32'h0404_0404);
+        config_write(ADDRESS_VC_MAP, 32'h0000_0688);
+      end
+    end
+    check_registers("random end");
+  endtask
+
+  // ------------------------------------------------------------------
+  // Main
+  // ------------------------------------------------------------------
+
+  initial begin : main
+    int seed;
+    real limit_us;
+    if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+    seed = 1;
+    void'($value$plusargs("seed=%d", seed));
+    rng_state = 32'h2545_F491 ^ (32'(seed) * 32'h9E37_79B9);
+    if (rng_state == 32'd0) rng_state = 32'h1;
+    for (int s = 0; s < 4 + spin; s++) begin
+      committed_bytes[s] = 0;
+      received_bytes[s] = 0;
+    end
+    for (int i = 0; i < 19 + spin; i++) expected_count[i] = 0;
+    merge_clear();
+    parser_clear();
+    for (int l = 0; l < 2 + spin; l++) fe_header_good[l] = 1'b1;
+
+    self_test();
+
+    limit_us = (test_name == "workload") ? 1500.0 : 800.0;
+    fork
+      begin
+        #(limit_us * 1000.0 * core_period / 12.5);
+        fail($sformatf("watchdog: test=%s still running after %0.0f us", test_name, limit_us));
+        finish_run();
+      end
+    join_none
+
+    if (test_name != "registers") boot();
+    test_go = 1'b1;
+    case (test_name)
+      "workload", "core_reset", "cfg_reset", "bc_reset", "header_errors", "stream_control",
+      "back_channel", "resync", "registers", "lanes", "random": ;
+      default: begin
+        fail($sformatf("unknown test %s", test_name));
+        finish_run();
+      end
+    endcase
+  end
+
+  // one process a test, so that each becomes a function of its own in C++
+  bit test_go = 1'b0;
+
+  initial begin : run_workload
+    wait (test_go);
+    if (test_name == "workload") begin
+      test_workload();
+      finish_run();
+    end
+  end
+
+  initial begin : run_core_reset
+    wait (test_go);
+    if (test_name == "core_reset") begin
+      test_core_reset();
+      finish_run();
+    end
+  end
+
+  initial begin : run_cfg_reset
+    wait (test_go);
+    if (test_name == "cfg_reset") begin
+      test_cfg_reset();
+      finish_run();
+    end
+  end
+
+  initial begin : run_bc_reset
+    wait (test_go);
+    if (test_name == "bc_reset") begin
+      test_bc_reset();
+      finish_run();
+    end
+  end
+
+  initial begin : run_header_errors
+    wait (test_go);
+    if (test_name == "header_errors") begin
+      test_header_errors();
+      finish_run();
+    end
+  end
+
+  initial begin : run_stream_control
+    wait (test_go);
+    if (test_name == "stream_control") begin
+      test_stream_control();
+      finish_run();
+    end
+  end
+
+  initial begin : run_back_channel
+    wait (test_go);
+    if (test_name == "back_channel") begin
+      test_back_channel();
+      finish_run();
+    end
+  end
+
+  initial begin : run_resync
+    wait (test_go);
+    if (test_name == "resync") begin
+      test_resync();
+      finish_run();
+    end
+  end
+
+  initial begin : run_registers
+    wait (test_go);
+    if (test_name == "registers") begin
+      test_registers();
+      finish_run();
+    end
+  end
+
+  initial begin : run_lanes
+    wait (test_go);
+    if (test_name == "lanes") begin
+      test_lanes();
+      finish_run();
+    end
+  end
+
+  initial begin : run_random
+    wait (test_go);
+    if (test_name == "random") begin
+      test_random();
+      finish_run();
+    end
+  end
+
+endmodule
