@@ -80,6 +80,7 @@ module reset_sim_tb;
   bit check_lanes = 1'b0;
   int checks = 0;
   int unknowns = 0;
+  int lane_words = 0;
   string phase = "power-on";
 
   task automatic report_unknown(string name, logic [39:0] value);
@@ -99,6 +100,7 @@ module reset_sim_tb;
       checks++;
       if ($isunknown(lane0_data)) report_unknown("lane0_data", lane0_data);
       if ($isunknown(lane1_data)) report_unknown("lane1_data", lane1_data);
+      if (lane0_data !== '0 && lane1_data !== '0) lane_words++;
     end
   end
 
@@ -226,8 +228,10 @@ module reset_sim_tb;
     #2.9 bc_rst_n = 1'b1;
     core_cycles(80);
 
-    $display("reset_sim: %0d checks, %0d unknown", checks, unknowns);
-    if (unknowns == 0) $display("reset_sim: PASS");
+    // Lanes that never leave zero would pass the lane check unseen.
+    if (lane_words == 0) $error("reset_sim: the lanes sent no frame");
+    $display("reset_sim: %0d checks, %0d unknown, %0d lane words", checks, unknowns, lane_words);
+    if (unknowns == 0 && lane_words > 0) $display("reset_sim: PASS");
     $finish;
   end
 
