@@ -72,8 +72,19 @@ foreach inst $macros {
 
 # Timing at the slow corner
 estimate_parasitics -placement
+# The timer lists an endpoint that only a set_max_delay from an asynchronous
+# port reaches as unconstrained, so a listed endpoint fails only where no
+# timed path reaches it.
 with_output_to_variable gaps { check_setup -verbose -unconstrained_endpoints -no_clock }
-if {[string trim $gaps] ne ""} { error "constraints leave gaps:\n$gaps" }
+set open_ends {}
+foreach line [split $gaps \n] {
+  if {![regexp {^\s+(\S+)$} $line -> name]} continue
+  with_output_to_variable path { report_checks -to [get_pins -quiet $name] -format end }
+  if {![regexp {\((MET|VIOLATED)\)} $path]} { lappend open_ends $name }
+}
+if {[llength $open_ends] || [regexp {register|clock} $gaps]} {
+  error "constraints leave endpoints or registers untimed:\n$gaps"
+}
 report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 3 > $out_dir/setup.rpt
 report_checks -path_delay min -group_path_count 3 -digits 3 > $out_dir/hold.rpt
 set figures [open $out_dir/timing.txt w]

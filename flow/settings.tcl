@@ -44,7 +44,7 @@ set top_edge_offset 0.8
 set row_pitch_steps 66
 set west_channel 60.0
 set middle_channel 40.48
-set south_channel 90.0
+set south_channel 69.0
 set north_channel 40.0
 set halo 4.0
 set tap_distance 14.0
