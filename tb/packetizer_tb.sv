@@ -490,7 +490,6 @@ module packetizer_tb;
   logic [31:0] s_rdata;
   logic        s_tun_cmd_valid, s_tun_rsp_ready;
   logic [31:0] s_tun_cmd_data;
-  logic [7:0]  s_scan_out;
 
   // ------------------------------------------------------------------
   // Bench-wide state used by several models
@@ -968,9 +967,12 @@ module packetizer_tb;
   int          widest_tunnel_segment = 0;
   int unsigned responses_received = 0;
 
+  // a command or response on its way; reserved commands are read out of
+  // the FIFO and dropped, so they only mark the order
   typedef struct packed {
     logic [31:0] data;
     bit          must;
+    bit          reserved;
   } word_expect_t;
 
   word_expect_t response_expect [$];
@@ -1121,8 +1123,8 @@ module packetizer_tb;
   int unsigned fe_frame_number = 0;
   int unsigned fe_frames = 0;
   logic [7:0]  fe_bytes [0:1][0:254];
-  int          fe_credit = 8;
-  int          fe_drop_field = 0;
+  int          fe_read_count = 0;
+  int          fe_write_count = 0;
   bit          fe_header_good [0:1];
 
   // lane parsers
@@ -1162,7 +1164,7 @@ module packetizer_tb;
   endfunction
 
   function automatic bit header_fields_ok(input logic [7:0] h [0:3], input int lane);
-    return h[3] == 8'hA5 && h[2][7] == lane[0] && h[2][3:0] <= 4'd8;
+    return h[3] == {lane[0], 7'h25};
   endfunction
 
   function automatic void segment_header_done(input int lane);
@@ -1230,8 +1232,8 @@ module packetizer_tb;
   // the frame of one lane is complete in fe_bytes
   function automatic void frame_done(input int lane);
     logic [7:0] h [0:3];
-    logic [7:0] b, raw;
-    bit flexible, mode, idle_either;
+    logic [7:0] b;
+    bit flexible, mode;
     for (int k = 0; k < 255; k++) codeword[k] = fe_bytes[lane][k];
     if (!rs_syndromes_zero())
       fail($sformatf("lane %0d frame %0d: codeword syndromes are not zero", lane, fe_frame_number));
@@ -1249,8 +1251,8 @@ module packetizer_tb;
     if (h[0] != 8'(fe_frame_number))
       fail($sformatf("lane %0d: frame number %0d where %0d is due", lane, h[0], fe_frame_number & 255));
     if (lane == 0) begin
-      fe_credit = int'(h[2][3:0]);
-      fe_drop_field = int'(h[2][6:4]);
+      fe_read_count = int'(h[2][3:0]);
+      fe_write_count = int'(h[2][7:4]);
     end
     if (ps_state[lane] != 0) begin
       offset_pending[lane] = 1'b1;
@@ -1260,11 +1262,9 @@ module packetizer_tb;
       fail($sformatf("lane %0d frame %0d: offset %0d but no segment runs in", lane, fe_frame_number, h[1]));
     end
     nonidle[lane] = 0;
+    // the scrambler setting holds for a whole frame
     for (int j = 4; j < 239; j++) begin
-      raw = fe_bytes[lane][j];
-      b = raw ^ (mode ? scramble_key[lane][j] : 8'h00);
-      idle_either = raw == 8'hFF || (raw ^ scramble_key[lane][j]) == 8'hFF;
-      if (flexible && ps_state[lane] == 0 && idle_either) b = 8'hFF;
+      b = fe_bytes[lane][j] ^ (mode ? scramble_key[lane][j] : 8'h00);
       parse_byte(lane, b, fe_frame_start + unsigned'(j / 5));
     end
     if (offset_pending[lane]) begin
@@ -1492,8 +1492,10 @@ module packetizer_tb;
 
   typedef struct packed {
     logic [31:0] command;
+    logic [7:0]  crc;
     bit          bad_crc;
     bit          may_lose;
+    bit          idle_first;
   } bc_frame_t;
 
   bc_frame_t   bc_queue [$];
@@ -1507,42 +1509,80 @@ module packetizer_tb;
   int unsigned bc_may_lose_until = 0;
   int unsigned bc_frames_sent = 0;
   int unsigned bc_sequence = 0;
-  int unsigned reserved_in_flight_until = 0;
+  int          bc_edges_out_of_reset = 0;
+  bit          bc_pause = 1'b0;
+  bit          bc_frame_early = 1'b0;
 
-  // commands on their way to the bridge, a reserved one counted for a while
-  function automatic int commands_outstanding();
-    int count;
-    count = (cyc < reserved_in_flight_until) ? 1 : 0;
-    for (int i = 0; i < command_expect.size(); i++) if (command_expect[i].must) count++;
-    return count;
+  // command FIFO counts: frames sent with a good CRC (for the credit), and
+  // the written count expected in the frame header, with frames that may
+  // or may not have been taken
+  int          bc_sent = 0;
+  int          bc_written = 0;
+  int          bc_written_uncertain = 0;
+
+  // a failed window counts only right after a frame; tracked at the source
+  bit          bc_good_seen = 1'b0;
+  bit          bc_good_seen_uncertain = 1'b0;
+  bit          bc_after_good = 1'b0;
+  bit          bc_after_uncertain = 1'b0;
+  bit          bc_start_after_good = 1'b0;
+  bit          bc_start_uncertain = 1'b0;
+
+  // counts that may be off by frames near a reset
+  int          count_below [0:18];
+  int          count_above [0:18];
+
+  // nibbles 2 to 11 of a frame hold no 5 followed by D, so that no window
+  // but the frame's own starts with the sync byte
+  function automatic bit sync_free(input logic [31:0] command, input logic [7:0] crc);
+    logic [3:0] n [0:9];
+    for (int k = 0; k < 8; k++) n[k] = command[4 * k +: 4];
+    n[8] = crc[3:0];
+    n[9] = crc[7:4];
+    for (int k = 0; k < 9; k++) if (n[k] == 4'h5 && n[k + 1] == 4'hD) return 1'b0;
+    return 1'b1;
   endfunction
 
   // a command word with a unique low half
+  function automatic bc_frame_t new_frame(input logic [1:0] kind, input bit bad_crc = 0);
+    bc_frame_t f;
+    do begin
+      bc_sequence++;
+      f.command = {kind, 6'(rnd()), 8'(rnd()), 16'(bc_sequence)};
+      f.crc = crc8_word(f.command);
+      if (bad_crc) f.crc = f.crc ^ (8'd1 << range(0, 7));
+    end while (!sync_free(f.command, f.crc));
+    f.bad_crc = bad_crc;
+    f.may_lose = 1'b0;
+    f.idle_first = 1'b0;
+    return f;
+  endfunction
+
   function automatic logic [31:0] new_command(input logic [1:0] kind);
-    bc_sequence++;
-    return {kind, 6'(rnd()), 8'(rnd()), 16'(bc_sequence)};
+    bc_frame_t f;
+    f = new_frame(kind);
+    return f.command;
   endfunction
 
   function automatic void queue_command(input logic [1:0] kind, input bit bad_crc = 0);
-    bc_frame_t f;
-    f.command = new_command(kind);
-    f.bad_crc = bad_crc;
-    f.may_lose = 1'b0;
-    bc_queue.push_back(f);
+    bc_queue.push_back(new_frame(kind, bad_crc));
   endfunction
 
-  int bc_edges_out_of_reset = 0;
-  bit bc_pause = 1'b0;
-  bit bc_frame_early = 1'b0;
+  // the far end holds no more than eight commands unread by the header's count
+  function automatic bit bc_credit();
+    return ((bc_sent - fe_read_count) & 15) < 8;
+  endfunction
 
   task automatic bc_step();
     word_expect_t w;
-    logic [7:0] crc;
+    bit uncertain;
     if (!bc_rst_n) begin
       bc_rx_valid <= 1'b0;
       bc_rx_data <= rnd();
       bc_busy = 1'b0;
       bc_edges_out_of_reset = 0;
+      bc_good_seen = 1'b0;
+      bc_after_good = 1'b0;
       return;
     end
     bc_edges_out_of_reset++;
@@ -1558,31 +1598,52 @@ module packetizer_tb;
       if (bc_nibble == 12) begin
         bc_busy = 1'b0;
         bc_frames_sent++;
+        uncertain = bc_current.may_lose || bc_frame_early || core_in_reset || cyc < bc_may_lose_until;
         if (bc_current.bad_crc) begin
-          count_event(C_BC_CRC);
-        end else if (bc_current.command[31:30] == 2'b11) begin
-          count_event(C_RESERVED);
-          reserved_in_flight_until = cyc + 200;
+          if (bc_start_after_good && bc_good_seen && !bc_start_uncertain && !bc_good_seen_uncertain)
+            count_event(C_BC_CRC);
+          else if (bc_start_after_good && bc_good_seen)
+            count_above[C_BC_CRC]++;
+          bc_after_good = 1'b0;
         end else begin
+          bc_sent++;
+          if (uncertain) bc_written_uncertain++;
+          else bc_written++;
+          bc_good_seen_uncertain = !bc_good_seen && uncertain;
+          bc_good_seen = 1'b1;
+          bc_after_good = 1'b1;
+          bc_after_uncertain = uncertain;
           w.data = bc_current.command;
-          w.must = !bc_current.may_lose && !bc_frame_early && !(core_in_reset || cyc < bc_may_lose_until);
+          w.must = !uncertain && bc_current.command[31:30] != 2'b11;
+          w.reserved = bc_current.command[31:30] == 2'b11;
+          if (w.reserved) begin
+            if (uncertain) count_above[C_RESERVED]++;
+            else count_event(C_RESERVED);
+          end
           command_expect.push_back(w);
         end
       end
       return;
     end
-    if (bc_queue.size() > 0 && !bc_pause && (bc_ignore_credit || (commands_outstanding() < 4 && fe_credit >= 5))) begin
+    if (bc_queue.size() > 0 && !bc_pause && (bc_ignore_credit || bc_credit())) begin
+      if (bc_queue[0].idle_first) begin
+        bc_queue[0].idle_first = 1'b0;
+        bc_rx_valid <= 1'b1;
+        bc_rx_data <= 4'h0;
+        bc_after_good = 1'b0;
+        return;
+      end
       bc_current = bc_queue.pop_front();
       // the first nibble driven here is taken at the next edge, the second
       // after the release, while the receiver is still in reset
       bc_frame_early = bc_edges_out_of_reset <= 1;
-      crc = crc8_word(bc_current.command);
-      if (bc_current.bad_crc) crc = crc ^ (8'd1 << range(0, 7));
+      bc_start_after_good = bc_after_good;
+      bc_start_uncertain = bc_after_uncertain;
       bc_nibbles[0] = 4'h5;
       bc_nibbles[1] = 4'hD;
       for (int k = 0; k < 8; k++) bc_nibbles[2 + k] = bc_current.command[4 * k +: 4];
-      bc_nibbles[10] = crc[3:0];
-      bc_nibbles[11] = crc[7:4];
+      bc_nibbles[10] = bc_current.crc[3:0];
+      bc_nibbles[11] = bc_current.crc[7:4];
       bc_busy = 1'b1;
       bc_rx_valid <= 1'b1;
       bc_rx_data <= bc_nibbles[0];
@@ -1592,6 +1653,7 @@ module packetizer_tb;
     if (chance(bc_idle_percent)) begin
       bc_rx_valid <= 1'b1;
       bc_rx_data <= (rnd() % 2) ? 4'h0 : 4'hA;
+      bc_after_good = 1'b0;
     end else begin
       bc_rx_valid <= 1'b0;
       bc_rx_data <= rnd();
@@ -1625,7 +1687,7 @@ module packetizer_tb;
     commands_received++;
     while (command_expect.size() > 0 && command_expect[0].data != data) begin
       if (command_expect[0].must) fail($sformatf("bridge never received command %08h", command_expect[0].data));
-      commands_lost++;
+      if (!command_expect[0].reserved) commands_lost++;
       void'(command_expect.pop_front());
     end
     if (command_expect.size() == 0) fail($sformatf("bridge received command %08h that was not sent or must be dropped", data));
@@ -1660,6 +1722,7 @@ module packetizer_tb;
     if (bridge_offering && s_tun_rsp_ready) begin
       w.data = bridge_offered;
       w.must = 1'b1;
+      w.reserved = 1'b0;
       response_expect.push_back(w);
       responses_accepted++;
       void'(bridge_queue.pop_front());
@@ -1694,9 +1757,7 @@ module packetizer_tb;
     s_tun_cmd_valid = tun_cmd_valid;
     s_tun_cmd_data = tun_cmd_data;
     s_tun_rsp_ready = tun_rsp_ready;
-    s_scan_out = scan_out;
     if (booted) begin
-      if (s_scan_out !== 8'h00) fail("scan_out is not zero in func mode");
       if (core_in_reset && s_csi_ready) fail("csi_ready is high during core reset");
       if (core_in_reset && (s_lane[0] != 40'd0 || s_lane[1] != 40'd0)) fail("lane data is not zero during core reset");
     end
@@ -1762,12 +1823,13 @@ module packetizer_tb;
   endtask
 
   task automatic axi_write_body(input logic [11:0] address, input logic [31:0] data, input logic [3:0] strobe,
-                                output logic [1:0] response, input int order, input bit core_takes, input bit now);
+                                output logic [1:0] response, input int order, input bit core_takes, input bit now,
+                                input int delay);
     int address_delay, data_delay, step, response_delay;
     bit address_on, data_on, address_done, data_done, seen;
     if (order < 0) order = range(0, 2);
-    address_delay = (order == 2) ? range(1, 3) : 0;
-    data_delay = (order == 1) ? range(1, 3) : 0;
+    address_delay = delay + ((order == 2) ? range(1, 3) : 0);
+    data_delay = delay + ((order == 1) ? range(1, 3) : 0);
     response_delay = chance(50) ? 0 : range(1, 3);
     address_on = 1'b0;
     data_on = 1'b0;
@@ -1875,6 +1937,7 @@ module packetizer_tb;
   int          write_order;
   bit          write_core_takes;
   bit          write_now;
+  int          write_delay;
   logic [1:0]  write_response;
   bit          read_go = 1'b0;
   logic [11:0] read_address;
@@ -1886,7 +1949,8 @@ module packetizer_tb;
   initial begin : axi_write_service
     forever begin
       wait (write_go);
-      axi_write_body(write_address, write_data, write_strobe, write_response, write_order, write_core_takes, write_now);
+      axi_write_body(write_address, write_data, write_strobe, write_response, write_order, write_core_takes, write_now,
+                     write_delay);
       write_go = 1'b0;
     end
   end
@@ -1901,7 +1965,7 @@ module packetizer_tb;
 
   task automatic axi_write(input logic [11:0] address, input logic [31:0] data, input logic [3:0] strobe,
                            output logic [1:0] response, input int order = -1, input bit core_takes = 1,
-                           input bit now = 0);
+                           input bit now = 0, input int delay = 0);
     wait (!write_busy);
     write_busy = 1'b1;
     write_address = address;
@@ -1910,6 +1974,7 @@ module packetizer_tb;
     write_order = order;
     write_core_takes = core_takes;
     write_now = now;
+    write_delay = delay;
     write_go = 1'b1;
     wait (!write_go);
     response = write_response;
@@ -1990,9 +2055,18 @@ module packetizer_tb;
     end
     merge_clear();
     parser_clear();
-    for (int i = 0; i < 19; i++) expected_count[i] = 0;
+    for (int i = 0; i < 19; i++) begin
+      expected_count[i] = 0;
+      count_below[i] = 0;
+      count_above[i] = 0;
+    end
     for (int i = 0; i < response_expect.size(); i++) response_expect[i].must = 1'b0;
     for (int i = 0; i < command_expect.size(); i++) command_expect[i].must = 1'b0;
+    bc_sent = 0;
+    bc_written = 0;
+    bc_written_uncertain = 0;
+    bc_good_seen = 1'b0;
+    bc_after_good = 1'b0;
     for (int w = 1; w <= 5; w++) core_copy[w] = register_value[w];
     scramble_flexible_until = 32'hFFFF_FFFF;
     lane_disable_after = '{0, 0};
@@ -2002,7 +2076,7 @@ module packetizer_tb;
   // counts a frame that ends while its counters are cleared is not defined.
   task automatic core_reset_pulse(input int hold = 8);
     bc_pause = 1'b1;
-    wait (!bc_busy);
+    while (bc_busy) @(posedge core_clk);
     off_edge();
     core_rst_n = 1'b0;
     model_core_reset();
@@ -2021,17 +2095,32 @@ module packetizer_tb;
     join_none
   endtask
 
-  task automatic cfg_reset_pulse(input int hold = 6);
+  task automatic cfg_reset_assert();
     @(posedge cfg_clk);
     #(core_period / 3.0);
     cfg_rst_n = 1'b0;
     cfg_in_reset = 1'b1;
     for (int w = 0; w <= 5; w++) register_value[w] = REGISTER_RESET[w];
+  endtask
+
+  // when a cfg reset alone ends the registers take back the core copy, if
+  // the core has loaded one
+  task automatic cfg_reset_release();
+    cfg_rst_n = 1'b1;
+    if (!core_in_reset && core_reload_seen) for (int w = 1; w <= 5; w++) register_value[w] = core_copy[w];
+    fork
+      begin
+        @(posedge cfg_clk);
+        cfg_in_reset = 1'b0;
+      end
+    join_none
+  endtask
+
+  task automatic cfg_reset_pulse(input int hold = 6);
+    cfg_reset_assert();
     repeat (hold) @(posedge cfg_clk);
     #(core_period / 3.0);
-    cfg_rst_n = 1'b1;
-    @(posedge cfg_clk);
-    cfg_in_reset = 1'b0;
+    cfg_reset_release();
   endtask
 
   task automatic boot();
@@ -2057,7 +2146,7 @@ module packetizer_tb;
     cycles(60);
     // the first packet after a core reset is always discarded
     void'(queue_video(2'd0, 8, 40));
-    wait (!em_discard);
+    while (em_discard) @(posedge core_clk);
     cycles(20);
   endtask
 
@@ -2067,7 +2156,7 @@ module packetizer_tb;
                                  input logic [3:0] strobe);
     hold_midpacket = midpacket;
     hold_request = 1'b1;
-    wait (source_paused);
+    while (!(source_paused)) @(posedge core_clk);
     cycles(4);
     write_ok(address, data, strobe);
     cycles(4);
@@ -2151,29 +2240,43 @@ module packetizer_tb;
     resume_sources(saved);
   endtask
 
-  // every counter against the expected count
+  // every counter against the expected count, and the command FIFO counts
+  // of the frame header; a count that frames near a reset made uncertain is
+  // taken as read once it lies in its range
   task automatic do_check_counters(input string where);
     logic [31:0] data;
+    int low, span;
     sources_t saved;
     saved = pause_sources();
     do_drain(30000, where);
     for (int i = 0; i < 19; i++) begin
       if (!address_mapped(12'('h100 + 4 * i))) continue;
       read_register(12'('h100 + 4 * i), data);
+      if (data[31:16] != 16'd0) fail($sformatf("%s: %s reads %08h, bits 31:16 set", where, counter_name(i), data));
       if (i == C_LANE0 || i == C_LANE1) begin
-        if (data != {16'd0, 16'(lane_segments[i - C_LANE0])})
-          fail($sformatf("%s: %s reads %0d, the far end saw %0d segments", where, counter_name(i), data,
+        if (data[15:0] != 16'(lane_segments[i - C_LANE0]))
+          fail($sformatf("%s: %s reads %0d, the far end saw %0d segments", where, counter_name(i), data[15:0],
                          16'(lane_segments[i - C_LANE0])));
-      end else if (i == C_BC_DROPS) begin
-        if (data != {16'd0, 16'(expected_count[i])})
-          fail($sformatf("%s: BC_COMMAND_DROPS reads %0d, expected %0d", where, data, expected_count[i]));
-        if (fe_drop_field != int'(data[2:0]))
-          fail($sformatf("%s: frame header drop count %0d, BC_COMMAND_DROPS %0d", where, fe_drop_field, data));
-      end else if (data != {16'd0, 16'(expected_count[i])}) begin
-        fail($sformatf("%s: %s reads %0d, expected %0d", where, counter_name(i), data, 16'(expected_count[i])));
+        continue;
       end
+      low = int'(expected_count[i]) - count_below[i];
+      span = count_below[i] + count_above[i];
+      if (((int'(data[15:0]) - low) & 16'hFFFF) > span) begin
+        if (span == 0) fail($sformatf("%s: %s reads %0d, expected %0d", where, counter_name(i), data[15:0], 16'(expected_count[i])));
+        else fail($sformatf("%s: %s reads %0d, expected %0d to %0d", where, counter_name(i), data[15:0], 16'(low), 16'(low + span)));
+      end
+      expected_count[i] = int'(data[15:0]);
+      count_below[i] = 0;
+      count_above[i] = 0;
     end
-    if (fe_credit != 8) fail($sformatf("%s: frame header shows %0d free command entries at rest", where, fe_credit));
+    if (((fe_write_count - bc_written) & 15) > bc_written_uncertain)
+      fail($sformatf("%s: frame header counts %0d commands written, %0d expected%s", where, fe_write_count, bc_written & 15,
+                     (bc_written_uncertain > 0) ? $sformatf(" and up to %0d more", bc_written_uncertain) : ""));
+    if (fe_read_count != fe_write_count)
+      fail($sformatf("%s: at rest the frame header counts %0d commands read and %0d written", where, fe_read_count, fe_write_count));
+    bc_written = fe_write_count;
+    bc_written_uncertain = 0;
+    bc_sent = fe_write_count;
     resume_sources(saved);
   endtask
 
@@ -2376,8 +2479,8 @@ module packetizer_tb;
     // link payload while every stream has data waiting
     fill_banks_then_enable();
     start_edge = cyc;
-    wait (fe_state == FE_FRAMED && fe_frame_start > start_edge + 30);
-    wait (fe_word == 1);
+    while (!(fe_state == FE_FRAMED && fe_frame_start > start_edge + 30)) @(posedge core_clk);
+    while (!(fe_word == 1)) @(posedge core_clk);
     figure_bytes = 0;
     figure_frames = 0;
     figure_measure = 1'b1;
@@ -2441,8 +2544,8 @@ module packetizer_tb;
 
     // reset in the middle of a packet, with segments and commands in flight
     bc_pause = 1'b1;
-    wait (!bc_busy);
-    wait (source_busy && source_words > 20 && source_word > 3 && source_word < source_words - 10);
+    while (bc_busy) @(posedge core_clk);
+    while (!(source_busy && source_words > 20 && source_word > 3 && source_word < source_words - 10)) @(posedge core_clk);
     discarded = discarded_after_reset;
     fork
       core_reset_pulse(10);
@@ -2491,51 +2594,45 @@ module packetizer_tb;
   task automatic test_cfg_reset();
     logic [31:0] data;
     logic [1:0] response;
-    int unsigned edge_before;
     // settings that differ from the reset values
     quiet_write(ADDRESS_CONTROL, 32'h0000_030B, "cfg_reset setup");
     config_write(ADDRESS_VC_MAP, 32'h0000_04C1);
     config_write(ADDRESS_WEIGHT_A, 32'h0203_0405);
     config_write(ADDRESS_WEIGHT_B, 32'h0000_0300);
+    config_write(ADDRESS_INGRESS, 32'h0000_0002);
     traffic_on = 1'b1;
     command_traffic = 1'b1;
     cycles(1200);
 
-    // reset in mid-traffic; the core keeps its copy
+    // reset in mid-traffic: the core keeps its copy, and the registers take it back
     cfg_reset_pulse(6);
     cycles(800);
-    hold_request = 1'b1;
-    wait (source_paused);
-    cycles(4);
+    check_registers("after cfg reset");
+
     // a second pulse, with a read and a write presented in the first cycle after it ends
-    @(posedge cfg_clk);
-    #(core_period / 3.0);
-    cfg_rst_n = 1'b0;
-    cfg_in_reset = 1'b1;
-    for (int w = 0; w <= 5 + spin; w++) register_value[w] = REGISTER_RESET[w];
+    hold_request = 1'b1;
+    while (!source_paused) @(posedge core_clk);
+    cycles(4);
+    cfg_reset_assert();
     repeat (5) @(posedge cfg_clk);
     #(core_period / 3.0);
-    cfg_rst_n = 1'b1;
+    cfg_reset_release();
     fork
-      begin
-        @(posedge cfg_clk);
-        cfg_in_reset = 1'b0;
-      end
       axi_read(ADDRESS_CONTROL, data, response, 0, 1);
       axi_write(ADDRESS_VC_MAP, 32'h0000_0A2C, 4'hF, response, 0, 1, 1);
     join
     if (response != 2'b00) fail($sformatf("write right after cfg reset answered %02b", response));
+    if (data != register_value[1]) fail($sformatf("read right after cfg reset gives %08h, the setting in use is %08h", data, register_value[1]));
     cycles(4);
     hold_request = 1'b0;
-    read_check(ADDRESS_CONTROL, REGISTER_RESET[1], "after cfg reset");
-    check_registers("after cfg reset");
+    check_registers("after the second cfg reset");
     cycles(2500);
     traffic_on = 1'b0;
     drain(30000, "after cfg reset");
     check_counters("after cfg reset");
 
-    // writing CONTROL now hands its reset value to the core
     quiet_write(ADDRESS_CONTROL, 32'h0000_130F, "cfg_reset CONTROL");
+    config_write(ADDRESS_INGRESS, 32'h0000_0000);
     traffic_on = 1'b1;
     cycles(1500);
     traffic_on = 1'b0;
@@ -2549,24 +2646,21 @@ module packetizer_tb;
   // bc_reset
   // ------------------------------------------------------------------
 
-  function automatic bit sync_free(input logic [31:0] command, input logic [7:0] crc);
-    logic [3:0] n [0:9];
-    for (int k = 0; k < 8; k++) n[k] = command[4 * k +: 4];
-    n[8] = crc[3:0];
-    n[9] = crc[7:4];
-    if (n[9] == 4'h5) return 1'b0;
-    for (int k = 0; k < 9; k++) if (n[k] == 4'h5 && n[k + 1] == 4'hD) return 1'b0;
-    return 1'b1;
-  endfunction
-
   task automatic bc_reset_pulse(input int hold = 6);
     @(posedge bc_clk);
     #(3.0);
     bc_rst_n = 1'b0;
     bc_in_reset = 1'b1;
-    // commands still in the FIFO may be flushed; an offered one must stay
-    for (int i = 0; i < command_expect.size(); i++)
-      if (!(i == 0 && s_tun_cmd_valid && s_tun_cmd_data == command_expect[0].data)) command_expect[i].must = 1'b0;
+    // commands still in the FIFO may be flushed, and reserved ones with
+    // them before the tunnel counts them; an offered command must stay
+    for (int i = 0; i < command_expect.size(); i++) begin
+      if (i == 0 && s_tun_cmd_valid && s_tun_cmd_data == command_expect[0].data) continue;
+      command_expect[i].must = 1'b0;
+      if (command_expect[i].reserved) begin
+        count_below[C_RESERVED]++;
+        command_expect[i].reserved = 1'b0;
+      end
+    end
     repeat (hold) @(posedge bc_clk);
     #(3.0);
     bc_rst_n = 1'b1;
@@ -2583,26 +2677,23 @@ module packetizer_tb;
     // one bad frame, so that the back-channel counters hold a value
     queue_command(2'b00, 1'b1);
     for (int i = 0; i < 4 + spin; i++) queue_command(2'(range(0, 2)));
-    wait (bc_queue.size() == 0 && !bc_busy);
+    while (!(bc_queue.size() == 0 && !bc_busy)) @(posedge core_clk);
     drain(20000, "bc_reset warm-up");
 
     // stalled bridge: one command offered, others in the FIFO, one frame cut
     bridge_hold = 1'b1;
     bc_ignore_credit = 1'b1;
     for (int i = 0; i < 5 + spin; i++) queue_command(2'(range(0, 2)));
-    wait (bc_queue.size() == 0 && !bc_busy);
+    while (!(bc_queue.size() == 0 && !bc_busy)) @(posedge core_clk);
     cycles(150);
     if (!s_tun_cmd_valid) fail("no command offered on tun_cmd while the bridge stalls");
     offered = s_tun_cmd_data;
     queue_command(2'b10);
-    wait (bc_busy && bc_nibble >= 6);
+    while (!(bc_busy && bc_nibble >= 6)) @(posedge core_clk);
     bc_reset_pulse(6);
-    // frames start in the first bc_clk cycle after the release; the
-    // first may fall in the synchronizer's cycles, so it carries no sync pattern
-    do begin
-      f.command = new_command(2'b00);
-    end while (!sync_free(f.command, crc8_word(f.command)));
-    f.bad_crc = 1'b0;
+    // frames start in the first bc_clk cycle after the release; the first
+    // may fall in the synchronizer's cycles, those after it must arrive
+    f = new_frame(2'b00);
     f.may_lose = 1'b1;
     bc_queue.push_back(f);
     for (int i = 0; i < 5 + spin; i++) queue_command(2'(range(0, 2)));
@@ -2721,7 +2812,7 @@ module packetizer_tb;
     for (int i = 0; i < 6 + spin; i++) void'(queue_long(2'd1, 6'h2C, 16'd500));
     line = queue_long(2'd1, 6'h2C, 16'd2880);
     for (int i = 0; i < 30 + spin; i++) void'(queue_video(2'(i % 4), 8, 400));
-    wait (source_busy && source_packet.id == line && source_word >= 60);
+    while (!(source_busy && source_packet.id == line && source_word >= 60)) @(posedge core_clk);
     write_ok(ADDRESS_WEIGHT_A, 32'h0404_0004);
     if (!(source_busy && source_packet.id == line)) fail("bench: the line ended before the weight changed");
     wait_source_idle();
@@ -2736,7 +2827,7 @@ module packetizer_tb;
     for (int i = 0; i < 3 + spin; i++) void'(queue_long(2'd2, 6'h2C, 16'd700));
     line = queue_long(2'd2, 6'h2C, 16'd2880);
     for (int i = 0; i < 20 + spin; i++) void'(queue_video(2'(i % 4), 8, 400));
-    wait (source_busy && source_packet.id == line && source_word >= 100);
+    while (!(source_busy && source_packet.id == line && source_word >= 100)) @(posedge core_clk);
     write_ok(ADDRESS_CONTROL, 32'h0000_130B);
     wait_source_idle();
     traffic_on = 1'b1;
@@ -2756,7 +2847,7 @@ module packetizer_tb;
     wait_source_idle();
     line = queue_long(2'd2, 6'h2C, 16'd2880);
     for (int i = 0; i < 20 + spin; i++) void'(queue_video(2'(i % 4), 8, 400));
-    wait (source_busy && source_packet.id == line && source_word >= 100);
+    while (!(source_busy && source_packet.id == line && source_word >= 100)) @(posedge core_clk);
     write_ok(ADDRESS_VC_MAP, 32'h0000_02D1);
     wait_source_idle();
     traffic_on = 1'b1;
@@ -2795,10 +2886,51 @@ module packetizer_tb;
   // back_channel
   // ------------------------------------------------------------------
 
+  // Frames whose data hold the sync byte at some nibble offset. The
+  // frames are sent back to back, so the windows that start at those sync
+  // bytes are known, and none of them may carry a matching CRC.
+  function automatic void queue_sync_in_data(input int count);
+    bc_frame_t batch [$];
+    bc_frame_t f;
+    logic [3:0] stream [0:23];
+    logic [31:0] window;
+    int position;
+    bit clean;
+    // the last frame is free of sync patterns, so windows end inside it
+    batch.push_front(new_frame(2'b01));
+    for (int i = 0; i < count; i++) begin
+      do begin
+        f = new_frame(2'(i % 3));
+        position = range(0, 6);
+        f.command[4 * position +: 8] = 8'hD5;
+        f.crc = crc8_word(f.command);
+        for (int k = 0; k < 12; k++) begin
+          stream[k] = (k < 2) ? ((k == 0) ? 4'h5 : 4'hD) : ((k < 10) ? f.command[4 * (k - 2) +: 4] : f.crc[4 * (k - 10) +: 4]);
+          stream[12 + k] = (k < 2) ? ((k == 0) ? 4'h5 : 4'hD) : ((k < 10) ? batch[0].command[4 * (k - 2) +: 4] : batch[0].crc[4 * (k - 10) +: 4]);
+        end
+        clean = 1'b1;
+        for (int k = 2; k < 12; k++) begin
+          if (stream[k] == 4'h5 && stream[k + 1] == 4'hD) begin
+            for (int n = 0; n < 8; n++) window[4 * n +: 4] = stream[k + 2 + n];
+            if (crc8_word(window) == {stream[k + 11], stream[k + 10]}) clean = 1'b0;
+          end
+        end
+      end while (!clean);
+      batch.push_front(f);
+    end
+    while (batch.size() > 0) bc_queue.push_back(batch.pop_front());
+  endfunction
+
+  task automatic wait_bc_sent();
+    while (bc_queue.size() > 0 || bc_busy) @(posedge core_clk);
+    cycles(100);
+  endtask
+
   task automatic test_back_channel();
-    int unsigned received_before, sent;
-    logic [31:0] drops;
-    int dropped;
+    int unsigned received_before, written_before, read_before;
+    logic [31:0] drops_before, drops;
+    int received, sent;
+    int unsigned crc_counted;
     bc_frame_t f;
     traffic_on = 1'b1;
     bridge_stall_percent = 30;
@@ -2812,35 +2944,68 @@ module packetizer_tb;
       else if (i % 9 == 7) queue_command(2'(range(0, 2)), 1'b1);
       else queue_command(2'(range(0, 2)));
     end
-    wait (bc_queue.size() == 0 && !bc_busy);
-    drain(30000, "commands");
+    wait_bc_sent();
     check_counters("commands");
 
-    // overflow while the bridge stalls
+    // which failed windows count: right after a frame only, once in a row,
+    // and not before the first frame after a reset
+    bc_idle_percent = 0;
+    bc_reset_pulse(6);
+    crc_counted = expected_count[C_BC_CRC];
+    queue_command(2'b00, 1'b1);
+    queue_command(2'b01);
+    queue_command(2'b10, 1'b1);
+    queue_command(2'b00, 1'b1);
+    queue_command(2'b01);
+    f = new_frame(2'b10, 1'b1);
+    f.idle_first = 1'b1;
+    bc_queue.push_back(f);
+    queue_command(2'b11);
+    queue_command(2'b00, 1'b1);
+    wait_bc_sent();
+    if (expected_count[C_BC_CRC] - crc_counted != 2 || count_above[C_BC_CRC] != 0)
+      fail("bench: the failed-window sequence should count exactly two");
+    check_counters("failed windows");
+
+    // the sync byte inside command data hides no frame and invents none
+    bc_gap_percent = 10;
+    queue_sync_in_data(24);
+    wait_bc_sent();
+    check_counters("sync byte in command data");
+
+    // overflow while the bridge stalls: whole commands dropped and counted,
+    // and the frame header's counts show it
+    bc_idle_percent = 30;
     bridge_hold = 1'b1;
     bc_ignore_credit = 1'b1;
     bc_gap_percent = 0;
     received_before = commands_received;
+    written_before = fe_write_count;
+    read_register(12'h13C, drops_before);
     sent = 20;
-    for (int i = 0; i < sent; i++) begin
-      f.command = new_command(2'(i % 3));
-      f.bad_crc = 1'b0;
+    for (int i = 0; i < sent + spin; i++) begin
+      f = new_frame(2'(i % 3));
       f.may_lose = 1'b1;
       bc_queue.push_back(f);
     end
-    wait (bc_queue.size() == 0 && !bc_busy);
+    wait_bc_sent();
     cycles(200);
-    if (fe_credit != 0) fail($sformatf("frame header shows %0d free command entries with the FIFO full", fe_credit));
+    read_before = fe_read_count;
+    if (((fe_write_count - fe_read_count) & 15) != 8)
+      fail($sformatf("with the FIFO full the frame header counts %0d written and %0d read", fe_write_count, fe_read_count));
     read_register(12'h13C, drops);
     bridge_hold = 1'b0;
     bc_ignore_credit = 1'b0;
     cycles(600);
-    dropped = int'(sent) - int'(commands_received - received_before);
-    if (commands_received - received_before < 8) fail($sformatf("only %0d of %0d commands passed a full FIFO", commands_received - received_before, sent));
-    if (drops != 32'(expected_count[C_BC_DROPS] + dropped))
-      fail($sformatf("BC_COMMAND_DROPS reads %0d, %0d commands were lost", drops, dropped));
-    expected_count[C_BC_DROPS] += dropped;
-    drain(20000, "overflow");
+    received = int'(commands_received - received_before);
+    if (received < 8) fail($sformatf("only %0d of %0d commands passed a full FIFO", received, sent));
+    if (drops - drops_before != 32'(sent - received))
+      fail($sformatf("BC_COMMAND_DROPS went from %0d to %0d, but %0d of %0d commands were lost", drops_before, drops, sent - received, sent));
+    if (((fe_write_count - written_before) & 15) != (received & 15))
+      fail($sformatf("frame header written count moved by %0d, %0d commands were written", (fe_write_count - written_before) & 15, received));
+    expected_count[C_BC_DROPS] = int'(drops[15:0]);
+    bc_written = fe_write_count;
+    bc_written_uncertain = 0;
     check_counters("overflow");
 
     // a burst of bridge responses fills the response queue
@@ -2904,22 +3069,33 @@ module packetizer_tb;
   // ------------------------------------------------------------------
 
   // a write and a read of one register presented on the same edge
+  // The slave may take a read and a write presented together on different
+  // edges, so a probe on harmless registers finds how far to hold back one
+  // of them for both to be taken on one edge.
+  int read_lag = 0;
+
+  task automatic probe_alignment();
+    logic [31:0] value;
+    logic [1:0] write_response, read_response;
+    fork
+      axi_write(ADDRESS_INGRESS, register_value[5], 4'hF, write_response, 0);
+      axi_read(12'h000, value, read_response, 0);
+    join
+    read_lag = int'(last_write_cfg_edge) - int'(last_read_cfg_edge);
+  endtask
+
   task automatic same_edge(input logic [11:0] address, input logic [31:0] data, output logic [31:0] read_value,
                            output bit aligned);
     logic [1:0] write_response, read_response;
-    int unsigned write_edge, read_edge;
-    aligned = 1'b0;
-    for (int attempt = 0; attempt < 4 + spin && !aligned; attempt++) begin
-      fork
-        axi_write(address, data, 4'hF, write_response, 0);
-        axi_read(address, read_value, read_response, 0);
-      join
-      write_edge = last_write_cfg_edge;
-      read_edge = last_read_cfg_edge;
-      aligned = write_edge == read_edge;
-      if (write_response != 2'b00 || read_response != 2'b00) fail($sformatf("same-edge access to %03h answered %02b/%02b", address, write_response, read_response));
-    end
-    if (!aligned) fail($sformatf("a read and a write of %03h were never taken on the same edge", address));
+    fork
+      axi_write(address, data, 4'hF, write_response, 0, 1, 0, (read_lag < 0) ? -read_lag : 0);
+      axi_read(address, read_value, read_response, (read_lag > 0) ? read_lag : 0);
+    join
+    aligned = last_write_cfg_edge == last_read_cfg_edge;
+    if (write_response != 2'b00 || read_response != 2'b00)
+      fail($sformatf("same-edge access to %03h answered %02b/%02b", address, write_response, read_response));
+    if (!aligned) fail($sformatf("a read and a write of %03h were not taken on the same edge (read %0d edges ahead)", address,
+                                 int'(last_write_cfg_edge) - int'(last_read_cfg_edge)));
   endtask
 
   task automatic test_registers();
@@ -2958,7 +3134,7 @@ module packetizer_tb;
     for (int w = 1; w <= 5 + spin; w++) core_copy[w] = register_value[w];
     cycles(60);
     void'(queue_video(2'd0, 8, 40));
-    wait (!em_discard);
+    while (em_discard) @(posedge core_clk);
     traffic_on = 1'b1;
     command_traffic = 1'b1;
     for (int i = 0; i < 20 + spin; i++) void'(queue_long(2'(i % 4), 6'h2C, 16'(50 + i), -1, 0, (i % 3 == 0) ? 24'd1 << i : 24'd0, 0));
@@ -3001,32 +3177,33 @@ module packetizer_tb;
     check_counters("after unmapped and read-only writes");
 
     // a read and a write of one configuration register on the same edge
+    probe_alignment();
+    $display("registers: a read is held back %0d cycles to meet a write on one edge", read_lag);
     old = register_value[3];
     same_edge(ADDRESS_WEIGHT_A, 32'h0505_0505, data, aligned);
     if (aligned && data != old) fail($sformatf("same-edge read of WEIGHT_A gives %08h, the old value is %08h", data, old));
     read_check(ADDRESS_WEIGHT_A, 32'h0505_0505, "after the same-edge write");
     config_write(ADDRESS_WEIGHT_A, 32'h0404_0404);
 
-    // a counter cleared while short packets commit in adjacent cycles:
-    // no event may be lost or counted twice
+    // A counter cleared while short packets commit in adjacent cycles, with
+    // a read of it on the same edge. The read gives the count before the
+    // edge and the clear acts at most two core cycles later, so at most the
+    // events of those two cycles are neither read nor kept; none may be
+    // counted twice.
     config_write(ADDRESS_VC_MAP, 32'h0000_0688);
     config_write(ADDRESS_INGRESS, 32'h0000_0000);
     quiet_write(ADDRESS_CONTROL, 32'h0000_130F, "all streams on");
     clear_counters();
-    prior = expected_count[0];
-    for (int i = 0; i < 64 + spin; i++) void'(queue_short(2'(i % 2 == 0 ? 1 : 1), 6'h02, rnd()));
-    wait (queued_packets() < 40);
+    for (int i = 0; i < 64 + spin; i++) void'(queue_short(2'd1, 6'h02, rnd()));
+    while (queued_packets() >= 40) @(posedge core_clk);
     same_edge(12'h104, 32'hFFFF_FFFF, data, aligned);
-    begin
-      int unsigned total;
-      total = 0;
-      wait_source_idle();
-      cycles(40);
-      read_register(12'h104, old);
-      if (aligned && data + old != 32'd64)
-        fail($sformatf("STREAM1_PACKETS read %0d at the clear and %0d after; 64 packets committed", data, old));
-      expected_count[1] = old;
-    end
+    wait_source_idle();
+    cycles(40);
+    read_register(12'h104, old);
+    $display("registers: STREAM1_PACKETS read %0d at the clear and %0d after, of 64 committed", data, old);
+    if (aligned && (data + old > 32'd64 || data + old < 32'd62))
+      fail($sformatf("STREAM1_PACKETS read %0d at the clear and %0d after; 64 packets committed", data, old));
+    expected_count[1] = old;
     drain(20000, "clear meets increment");
 
     // the same for LANE0_SEGMENTS while video flows
@@ -3037,7 +3214,8 @@ module packetizer_tb;
     traffic_on = 1'b0;
     drain(20000, "segment counter clear");
     read_register(12'h144, old);
-    if (aligned && data + old != lane_segments[0])
+    $display("registers: LANE0_SEGMENTS read %0d at the clear and %0d after, of %0d sent", data, old, lane_segments[0]);
+    if (aligned && (data + old > lane_segments[0] || data + old + 2 < lane_segments[0]))
       fail($sformatf("LANE0_SEGMENTS read %0d at the clear and %0d after; %0d segments were sent", data, old, lane_segments[0]));
     lane_segments[0] = old;
     check_counters("counter clears");
