@@ -81,6 +81,7 @@ module ingress
     logic        short_packet;
     logic        oversize;
     logic [12:0] wc;
+    logic [15:0] crc_term;
   } stage_t;
 
   typedef enum logic [1:0] {
@@ -106,6 +107,26 @@ module ingress
     end
     return value;
   endfunction
+
+  // The update is linear, so it is built as a matrix: bit i of the new register is the XOR
+  // of the state bits (15:0) and data bits (79:16) marked in row i. Each bit is then one
+  // balanced XOR tree, and the data part is worked out a stage ahead of the state part.
+  function automatic logic [15:0][79:0] crc_matrix();
+    logic [15:0][79:0] rows;
+    logic [79:0]       unit;
+    logic [15:0]       column;
+    rows = '0;
+    for (int j = 0; j < 80; j++) begin
+      unit   = 80'd1 << j;
+      column = crc_update(unit[15:0], unit[79:16]);
+      for (int i = 0; i < 16; i++) begin
+        rows[i][j] = column[i];
+      end
+    end
+    return rows;
+  endfunction
+
+  localparam logic [15:0][79:0] CRC_ROWS = crc_matrix();
 
   // Valid bytes of a last word
   function automatic logic [3:0] keep_count(input logic [7:0] keep);
@@ -138,6 +159,7 @@ module ingress
   logic [5:0]  syndrome;
   logic [23:0] flip;
   logic        data_error;
+  logic        syndrome_light;
   logic        ecc_error;
   logic        uncorrectable;
   logic [23:0] corrected_bits;
@@ -157,8 +179,9 @@ module ingress
   logic [STREAMS-1:0]                   stream_enabled;
   logic [STREAMS-1:0][POINTER_BITS-1:0] committed_pointer;
   logic                                 enabled;
-  logic [POINTER_BITS-1:0]              read_selected;
   logic [POINTER_BITS-1:0]              committed_selected;
+  logic [STREAMS-1:0]                   committed_full;
+  logic [STREAMS-1:0]                   running_full;
   logic                                 room_selected;
   logic                                 commit_selected;
   logic [STREAMS-1:0]                   stream_select;
@@ -169,7 +192,11 @@ module ingress
   logic                                 keeping;
   logic                                 write_word;
   logic                                 bypass;
-  logic [POINTER_BITS-1:0]              pointer;
+  logic                                 from_committed;
+  logic [8:0]                           address;
+  logic [POINTER_BITS-1:0]              pointer_next;
+  logic                                 full_committed;
+  logic                                 full_running;
   logic                                 bank_full;
   logic                                 descriptor_free;
   logic                                 take;
@@ -178,6 +205,7 @@ module ingress
   // Packet tracking
   logic        corrected;
   logic        corrected_now;
+  logic        short_now;
   logic [3:0]  header_count;
   logic [12:0] byte_count;
   logic [12:0] byte_total;
@@ -185,7 +213,10 @@ module ingress
   logic [12:0] expected_total;
   logic        packet_full;
   logic        mismatch_now;
+  logic        packet_clk;
   logic [15:0] crc;
+  logic [15:0] crc_state;
+  logic [15:0] crc_next;
   logic [63:0] crc_data;
 
   // Packet end record
@@ -278,8 +309,27 @@ module ingress
   assign corrected_bits = header_bits ^ flip;
   assign header_wc      = corrected_bits[23:8];
 
-  // After a data bit is corrected the received ECC fits the corrected bits.
-  assign stored_ecc = data_error ? header_ecc : parity;
+  // After a data bit is corrected the received ECC fits the corrected bits, and otherwise the
+  // computed parity does. A data bit's syndrome has three or five bits set, so a syndrome of at
+  // most one bit tells the cases apart sooner than the table compare (an uncorrectable header
+  // is dropped).
+  always_comb begin
+    syndrome_light = 1'b1;
+    for (int i = 0; i < 6; i++) begin
+      for (int j = i + 1; j < 6; j++) begin
+        if (syndrome[i] & syndrome[j]) syndrome_light = 1'b0;
+      end
+    end
+  end
+
+  assign stored_ecc = syndrome_light ? parity : header_ecc;
+
+  // CRC data term of the skid head: header bytes and bytes past csi_keep enter as zeros
+  always_comb begin
+    for (int b = 0; b < 8; b++) begin
+      crc_data[8*b +: 8] = ((4'(b) < skid0.count) & ~(header_next & (b < 4))) ? skid0.data[8*b +: 8] : 8'h00;
+    end
+  end
 
   // Stage word
   always_comb begin
@@ -293,6 +343,9 @@ module ingress
     decoded.short_packet  = (corrected_bits[5:4] == 2'b00);
     decoded.oversize      = (header_wc > {3'b000, LARGEST_WC});
     decoded.wc            = header_wc[12:0];
+    for (int i = 0; i < 16; i++) begin
+      decoded.crc_term[i] = ^(crc_data & CRC_ROWS[i][79:16]);
+    end
     if (header_next) begin
       decoded.data[31:0] = {2'b00, stored_ecc, corrected_bits};
       decoded.stream     = core_config.vc_map[corrected_bits[7:6]];
@@ -331,6 +384,15 @@ module ingress
     end
   end
 
+  // Full flags of every stream are compared in parallel, and only the flag is selected.
+  always_comb begin
+    for (int s = 0; s < STREAMS; s++) begin
+      committed_full[s] = (committed_pointer[s][8:0] == read_pointer[s][8:0])
+                        & (committed_pointer[s][9] != read_pointer[s][9]);
+      running_full[s]   = (write_pointer[8:0] == read_pointer[s][8:0]) & (write_pointer[9] != read_pointer[s][9]);
+    end
+  end
+
   // Stream selection
   always_comb begin
     for (int s = 0; s < STREAMS; s++) begin
@@ -341,15 +403,17 @@ module ingress
 
   always_comb begin
     enabled            = 1'b0;
-    read_selected      = '0;
     committed_selected = '0;
+    full_committed     = 1'b0;
+    full_running       = 1'b0;
     room_selected      = 1'b0;
     commit_selected    = 1'b0;
     for (int s = 0; s < STREAMS; s++) begin
       if (stream_select[s]) begin
         enabled            = stream_enabled[s];
-        read_selected      = read_pointer[s];
         committed_selected = committed_pointer[s];
+        full_committed     = committed_full[s];
+        full_running       = running_full[s];
         room_selected      = descriptor_room[s];
         commit_selected    = commit[s];
       end
@@ -388,11 +452,14 @@ module ingress
   assign keeping    = (next_mode == MODE_LONG) | (next_mode == MODE_SHORT);
   assign write_word = stage.first ? keeping : ((next_mode == MODE_LONG) & (stage.count != 4'd0));
 
-  // A packet of this stream committing now has not yet moved the stream's pointer.
-  assign bypass  = commit_now & (end_stream == stage.stream);
-  assign pointer = (stage.first & ~bypass) ? committed_selected : write_pointer;
-
-  assign bank_full = (pointer[8:0] == read_selected[8:0]) & (pointer[9] != read_selected[9]);
+  // A packet of this stream committing now has not yet moved the stream's pointer, so its
+  // successor starts from the running pointer. Both pointers and both full flags are ready
+  // before the choice, which keeps the commit out of the long paths.
+  assign bypass         = commit_now & (end_stream == stage.stream);
+  assign from_committed = stage.first & ~bypass;
+  assign address        = from_committed ? committed_selected[8:0] : write_pointer[8:0];
+  assign pointer_next   = from_committed ? committed_selected + 10'd1 : write_pointer + 10'd1;
+  assign bank_full      = from_committed ? full_committed : full_running;
 
   // Until the stream buffer has seen a commit, its room flag does not count it.
   assign descriptor_free = room_selected & ~bypass & ~commit_selected;
@@ -408,12 +475,12 @@ module ingress
       write_pointer <= '0;
     end else begin
       bank_write <= (take & write_word) ? stream_select : '0;
-      if (take & write_word) write_pointer <= pointer + 10'd1;
+      if (take & write_word) write_pointer <= pointer_next;
     end
   end
 
   always_ff @(posedge clk) begin
-    bank_write_address <= pointer[8:0];
+    bank_write_address <= address;
     bank_write_data    <= stage.data;
   end
 
@@ -422,16 +489,28 @@ module ingress
   assign byte_total     = stage.first ? 13'(header_count) : byte_count + 13'(stage.count);
   assign expected_total = stage.first ? stage.wc + 13'd6 : expected_bytes;
   assign corrected_now  = stage.first ? stage.corrected : corrected;
-  assign mismatch_now   = (next_mode == MODE_SHORT) ? (~stage.first | (stage.count != 4'd4))
-                                                    : (byte_total != expected_total);
+
+  // The flags matter only for a packet that is kept, so they do not wait for the drop decision.
+  assign short_now      = stage.first ? stage.short_packet : (mode == MODE_SHORT);
+  assign mismatch_now   = short_now ? (~stage.first | (stage.count != 4'd4)) : (byte_total != expected_total);
+
+  assign crc_state = stage.first ? CRC_START : crc;
 
   always_comb begin
-    for (int b = 0; b < 8; b++) begin
-      crc_data[8*b +: 8] = ((4'(b) < stage.count) & ~(stage.first & (b < 4))) ? stage.data[8*b +: 8] : 8'h00;
+    for (int i = 0; i < 16; i++) begin
+      crc_next[i] = ^(crc_state & CRC_ROWS[i][15:0]) ^ stage.crc_term[i];
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Packet state loads with each word taken; the gate also opens in reset.
+  clock_gate u_packet_gate (
+    .clk         (clk),
+    .enable      (take | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (packet_clk)
+  );
+
+  always_ff @(posedge packet_clk or negedge rst_n) begin
     if (!rst_n) begin
       mode           <= MODE_RESYNC;
       outcome        <= OUTCOME_STORE;
@@ -440,14 +519,14 @@ module ingress
       expected_bytes <= '0;
       packet_full    <= 1'b0;
       crc            <= '0;
-    end else if (take) begin
+    end else begin
       mode           <= next_mode;
       outcome        <= next_outcome;
       corrected      <= corrected_now;
       byte_count     <= byte_total;
       expected_bytes <= expected_total;
       packet_full    <= (byte_total >= expected_total);
-      crc            <= crc_update(stage.first ? CRC_START : crc, crc_data);
+      crc            <= crc_next;
     end
   end
 
@@ -464,10 +543,10 @@ module ingress
     end_stream    <= stage.stream;
     end_outcome   <= next_outcome;
     end_keep      <= keeping;
-    end_long      <= (next_mode == MODE_LONG);
+    end_long      <= ~short_now;
     end_corrected <= corrected_now;
     end_mismatch  <= mismatch_now;
-    end_bytes     <= (next_mode == MODE_SHORT) ? 13'd4 : byte_total;
+    end_bytes     <= short_now ? 13'd4 : byte_total;
   end
 
   // Commit
