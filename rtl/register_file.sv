@@ -76,14 +76,14 @@ module register_file
   localparam logic [9:0] ADDRESS_INGRESS  = 10'h005;
   localparam logic [9:0] ADDRESS_COUNTERS = 10'h040;
 
-  // Counter slots from 0x100, one word each
-  localparam int SLOTS          = 19;
+  // Counter slots from 0x100 to 0x17C, one word each, of which 0x100 to 0x148 are used
+  localparam int SLOTS          = 32;
   localparam int SLOT_DROP_ECC  = 8;
   localparam int SLOT_BC_CRC    = 14;
   localparam int SLOT_BC_DROPS  = 15;
 
-  localparam logic [SLOTS-1:0] SLOT_MAPPED   = 19'b111_1111_1111_0000_0000 | 19'((1 << STREAMS) - 1);
-  localparam logic [SLOTS-1:0] SLOT_COUNTING = SLOT_MAPPED & ~(19'(1) << SLOT_BC_CRC) & ~(19'(1) << SLOT_BC_DROPS);
+  localparam logic [SLOTS-1:0] SLOT_MAPPED   = 32'h0007_FF00 | 32'((1 << STREAMS) - 1);
+  localparam logic [SLOTS-1:0] SLOT_COUNTING = SLOT_MAPPED & ~(32'(1) << SLOT_BC_CRC) & ~(32'(1) << SLOT_BC_DROPS);
 
   // Configuration update events, one per writable register
   localparam int UPDATE_CONTROL  = 0;
@@ -102,14 +102,6 @@ module register_file
     return value;
   endfunction
 
-  function automatic logic [4:0] slot_of(input logic [9:0] word);
-    return 5'(word - ADDRESS_COUNTERS);
-  endfunction
-
-  function automatic logic is_slot(input logic [9:0] word);
-    return (word >= ADDRESS_COUNTERS) && (word < ADDRESS_COUNTERS + 10'(SLOTS));
-  endfunction
-
   // Write channel
   logic [9:0]  write_word;
   logic        write_ready;
@@ -117,7 +109,7 @@ module register_file
   logic        write_done;
   logic        write_mapped;
   logic        response_valid;
-  logic [1:0]  response;
+  logic        write_error;
 
   // Read channel
   logic [9:0]  read_word;
@@ -127,8 +119,9 @@ module register_file
   logic        read_valid;
   logic        read_mapped;
   logic [31:0] read_value;
+  logic [15:0] counter_read;
   logic [31:0] read_data;
-  logic [1:0]  read_response;
+  logic        read_error;
 
   // Configuration registers, cfg_clk
   logic [STREAMS-1:0]        stream_enable;
@@ -184,8 +177,8 @@ module register_file
     write_mapped = 1'b0;
     if (write_word <= ADDRESS_INGRESS) begin
       write_mapped = 1'b1;
-    end else if (is_slot(write_word)) begin
-      write_mapped = SLOT_MAPPED[slot_of(write_word)];
+    end else if (write_word[9:5] == ADDRESS_COUNTERS[9:5]) begin
+      write_mapped = SLOT_MAPPED[write_word[4:0]];
     end
   end
 
@@ -202,32 +195,31 @@ module register_file
   end
 
   always_ff @(posedge cfg_clk) begin
-    if (write_take) response <= write_mapped ? 2'b00 : 2'b10;
+    if (write_take) write_error <= ~write_mapped;
   end
 
   // AXI read: the value is sampled on the address edge, before any write on that edge
   assign read_word = axi_araddr[11:2];
   assign read_take = read_ready & axi_arvalid;
 
+  // Counters come through their own 32-way select, so they skip the register decode.
+  assign counter_read = counter_value[read_word[4:0]];
+
   always_comb begin
     read_value  = '0;
     read_mapped = 1'b1;
-    if (read_word == ADDRESS_ID) begin
-      read_value = ID_VALUE;
-    end else if (read_word == ADDRESS_CONTROL) begin
-      read_value = control_value;
-    end else if (read_word == ADDRESS_VC_MAP) begin
-      read_value = {20'd0, vc_map};
-    end else if (read_word == ADDRESS_WEIGHT_A) begin
-      read_value = weight_a_value;
-    end else if (read_word == ADDRESS_WEIGHT_B) begin
-      read_value = weight_b_value;
-    end else if (read_word == ADDRESS_INGRESS) begin
-      read_value = ingress_value;
-    end else if (is_slot(read_word) && SLOT_MAPPED[slot_of(read_word)]) begin
-      read_value = {16'd0, counter_value[slot_of(read_word)]};
-    end else begin
-      read_mapped = 1'b0;
+    case (read_word)
+      ADDRESS_ID:       read_value = ID_VALUE;
+      ADDRESS_CONTROL:  read_value = control_value;
+      ADDRESS_VC_MAP:   read_value = {20'd0, vc_map};
+      ADDRESS_WEIGHT_A: read_value = weight_a_value;
+      ADDRESS_WEIGHT_B: read_value = weight_b_value;
+      ADDRESS_INGRESS:  read_value = ingress_value;
+      default:          read_mapped = 1'b0;
+    endcase
+    if (read_word[9:5] == ADDRESS_COUNTERS[9:5]) begin
+      read_value  = {16'd0, counter_read};
+      read_mapped = SLOT_MAPPED[read_word[4:0]];
     end
   end
 
@@ -246,7 +238,7 @@ module register_file
   always_ff @(posedge cfg_clk) begin
     if (read_take) begin
       read_data     <= read_value;
-      read_response <= read_mapped ? 2'b00 : 2'b10;
+      read_error    <= ~read_mapped;
     end
   end
 
@@ -254,11 +246,11 @@ module register_file
   assign axi_awready = write_ready & cfg_rst_n;
   assign axi_wready  = write_ready & cfg_rst_n;
   assign axi_bvalid  = response_valid & cfg_rst_n;
-  assign axi_bresp   = response;
+  assign axi_bresp   = {write_error, 1'b0};
   assign axi_arready = read_ready & cfg_rst_n;
   assign axi_rvalid  = read_valid & cfg_rst_n;
   assign axi_rdata   = read_data;
-  assign axi_rresp   = read_response;
+  assign axi_rresp   = {read_error, 1'b0};
 
   // Register images
   always_comb begin
@@ -364,13 +356,9 @@ module register_file
   always_ff @(posedge cfg_clk) begin
     if (!cfg_rst_n) begin
       update_event <= '0;
-      clear_event  <= '0;
       cfg_running  <= 1'b0;
     end else begin
       update_event <= register_write;
-      for (int k = 0; k < SLOTS; k++) begin
-        clear_event[k] <= write_take & SLOT_COUNTING[k] & is_slot(write_word) & (slot_of(write_word) == 5'(k));
-      end
       cfg_running <= 1'b1;
     end
   end
@@ -507,11 +495,20 @@ module register_file
     count_event[SLOT_BC_DROPS + 3 -: 2] = segment_granted;
   end
 
+  // A counter's clear event is raised in cfg_clk like the update events.
   for (genvar k = 0; k < SLOTS; k++) begin : g_counter
     if (SLOT_COUNTING[k]) begin : g_count
-      logic       clear;
-      logic       counter_clk;
+      logic        clear;
+      logic        counter_clk;
       logic [15:0] count;
+
+      always_ff @(posedge cfg_clk) begin
+        if (!cfg_rst_n) begin
+          clear_event[k] <= 1'b0;
+        end else begin
+          clear_event[k] <= write_take & (write_word[9:5] == ADDRESS_COUNTERS[9:5]) & (write_word[4:0] == 5'(k));
+        end
+      end
 
       assign clear = clear_event[k] & event_first;
 
@@ -533,10 +530,13 @@ module register_file
 
       assign counter_value[k] = count;
     end else if (k == SLOT_BC_CRC) begin : g_bc_crc
+      assign clear_event[k]   = 1'b0;
       assign counter_value[k] = bc_crc_errors;
     end else if (k == SLOT_BC_DROPS) begin : g_bc_drops
+      assign clear_event[k]   = 1'b0;
       assign counter_value[k] = bc_command_drops;
     end else begin : g_unmapped
+      assign clear_event[k]   = 1'b0;
       assign counter_value[k] = '0;
     end
   end
