@@ -34,11 +34,11 @@ module back_channel (
   localparam logic [3:0] WINDOW  = 4'd12;
   localparam int         ENTRIES = 8;
 
+  // One XOR tree a bit, rather than a chain through the bits above
   function automatic logic [15:0] gray_to_binary(input logic [15:0] gray);
     logic [15:0] binary;
-    binary[15] = gray[15];
-    for (int i = 14; i >= 0; i--) begin
-      binary[i] = binary[i + 1] ^ gray[i];
+    for (int i = 0; i < 16; i++) begin
+      binary[i] = ^(gray >> i);
     end
     return binary;
   endfunction
@@ -73,7 +73,6 @@ module back_channel (
   endfunction
 
   // Receiver, bc_clk
-  logic        receiver_rst_n;
   logic [47:0] window;
   logic        window_clk;
   logic [3:0]  fill;
@@ -103,9 +102,6 @@ module back_channel (
   logic [15:0] crc_error_gray_core;
   logic [15:0] drop_gray_core;
 
-  // The receiver's control is cleared by either reset, so no frame runs across one.
-  assign receiver_rst_n = bc_rst_n & bc_fifo_rst_n;
-
   // Window of the last twelve valid nibbles, oldest in bits 3:0. Its contents need no reset,
   // because the fill count says how many of them belong to the window.
   clock_gate u_window_gate (
@@ -126,8 +122,8 @@ module back_channel (
   assign crc_failed = sync_seen & ~frame & just_full & framed;
 
   // A frame empties the window, and a nibble taken in the same cycle starts the next one.
-  always_ff @(posedge bc_clk or negedge receiver_rst_n) begin
-    if (!receiver_rst_n) begin
+  always_ff @(posedge bc_clk or negedge bc_rst_n) begin
+    if (!bc_rst_n) begin
       fill      <= '0;
       fresh     <= 1'b0;
       just_full <= 1'b0;
