@@ -71,6 +71,7 @@ module packetizer
   logic cfg_reset_n;
   logic bc_reset_n;
   logic bc_fifo_reset_n;
+  logic bc_receiver_rst_n;
 
   // Configuration
   config_t core_config;
@@ -136,7 +137,10 @@ module packetizer
   logic [3:0]  commands_written;
   logic [3:0]  commands_read;
 
-  // Reset synchronizers; the command FIFO's write side takes the core reset in bc_clk
+  // Reset synchronizers. The command FIFO's write side takes the core reset in bc_clk, and the
+  // back-channel receiver takes either reset, so that no frame runs across a core reset.
+  assign bc_receiver_rst_n = bc_rst_n & core_rst_n;
+
   reset_synchronizer u_core_reset (
     .clk         (core_clk),
     .async_rst_n (core_rst_n),
@@ -153,7 +157,7 @@ module packetizer
 
   reset_synchronizer u_bc_reset (
     .clk         (bc_clk),
-    .async_rst_n (bc_rst_n),
+    .async_rst_n (bc_receiver_rst_n),
     .test_mode   (test_mode),
     .sync_rst_n  (bc_reset_n)
   );
