@@ -353,7 +353,7 @@ module packetizer_tb;
                 8'hC8, 8'h75, 8'hC2, 8'h7C, 8'h81, 8'hF8, 8'h05, 8'hDF, 8'hFF, 8'h00, 8'h00, 8'h01};
     crc = 16'hFFFF;
     for (int k = 0; k < 24; k++) crc = crc16_step(crc, example[k]);
-    if (crc != 16'h00F0) fail($sformatf("self-test: CRC-16 of the specification example is %04h", crc));
+    if (crc != 16'h00F0) fail($sformatf("self-test: CRC-16 of the CSI-2 example is %04h", crc));
     crc = 16'hFFFF;
     for (int k = 0; k < 9; k++) crc = crc16_step(crc, 8'h31 + 8'(k));
     if (crc != 16'h6F91) fail($sformatf("self-test: CRC-16 check value %04h", crc));
@@ -3099,7 +3099,7 @@ module packetizer_tb;
   endtask
 
   task automatic test_registers();
-    logic [31:0] data, old, prior;
+    logic [31:0] data, old;
     logic [1:0] response;
     bit aligned;
     logic [11:0] unmapped [0:9];
