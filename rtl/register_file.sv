@@ -498,19 +498,21 @@ module register_file
   // A counter's clear event is raised in cfg_clk like the update events.
   for (genvar k = 0; k < SLOTS; k++) begin : g_counter
     if (SLOT_COUNTING[k]) begin : g_count
+      logic        clear_flag;
       logic        clear;
       logic        counter_clk;
       logic [15:0] count;
 
       always_ff @(posedge cfg_clk) begin
         if (!cfg_rst_n) begin
-          clear_event[k] <= 1'b0;
+          clear_flag <= 1'b0;
         end else begin
-          clear_event[k] <= write_take & (write_word[9:5] == ADDRESS_COUNTERS[9:5]) & (write_word[4:0] == 5'(k));
+          clear_flag <= write_take & (write_word[9:5] == ADDRESS_COUNTERS[9:5]) & (write_word[4:0] == 5'(k));
         end
       end
 
-      assign clear = clear_event[k] & event_first;
+      assign clear_event[k] = clear_flag;
+      assign clear          = clear_flag & event_first;
 
       clock_gate u_gate (
         .clk         (core_clk),
