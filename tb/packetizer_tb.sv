@@ -2796,6 +2796,16 @@ module packetizer_tb;
   // stream_control
   // ------------------------------------------------------------------
 
+  // the rest of a line whose stream went off is taken at the input rate
+  task automatic line_consumed(input int unsigned line, input string what);
+    int unsigned start, words_left;
+    start = cyc;
+    words_left = source_words - source_word;
+    while (source_busy && source_packet.id == line && cyc - start < 2000) @(posedge core_clk);
+    if (cyc - start > words_left + 40)
+      fail($sformatf("%s: the last %0d words of the line took %0d cycles", what, words_left, cyc - start));
+  endtask
+
   task automatic test_stream_control();
     int unsigned line;
     longint start_bytes [0:3];
@@ -2815,6 +2825,7 @@ module packetizer_tb;
     while (!(source_busy && source_packet.id == line && source_word >= 60)) @(posedge core_clk);
     write_ok(ADDRESS_WEIGHT_A, 32'h0404_0004);
     if (!(source_busy && source_packet.id == line)) fail("bench: the line ended before the weight changed");
+    line_consumed(line, "weight 0");
     wait_source_idle();
     traffic_on = 1'b1;
     cycles(1500);
@@ -2829,6 +2840,7 @@ module packetizer_tb;
     for (int i = 0; i < 20 + spin; i++) void'(queue_video(2'(i % 4), 8, 400));
     while (!(source_busy && source_packet.id == line && source_word >= 100)) @(posedge core_clk);
     write_ok(ADDRESS_CONTROL, 32'h0000_130B);
+    line_consumed(line, "enable bit cleared");
     wait_source_idle();
     traffic_on = 1'b1;
     cycles(1200);
