@@ -422,11 +422,11 @@ module framer
 
 `ifndef SYNTHESIS
   // queue bounds and no idle byte inside a segment
-  queue_overflow: assert property (@(posedge clk) next_queue_level <= LEVEL_BITS'(QUEUE_BYTES));
-  segment_underrun: assert property (@(posedge clk)
+  queue_overflow: assert property (@(posedge clk) disable iff (!rst_n) next_queue_level <= LEVEL_BITS'(QUEUE_BYTES));
+  segment_underrun: assert property (@(posedge clk) disable iff (!rst_n)
     (LEVEL_BITS'(drain) > queue_level) |-> (next_segment_left == 7'd0));
-  list_overflow: assert property (@(posedge clk) !(segment_granted && (list_count == 3'(LIST_DEPTH))));
-  element_start: assert property (@(posedge clk)
+  list_overflow: assert property (@(posedge clk) disable iff (!rst_n) !(segment_granted && (list_count == 3'(LIST_DEPTH))));
+  element_start: assert property (@(posedge clk) disable iff (!rst_n)
     element_has_header |-> (next_segment_left <= 7'(kept)));
 `endif
 

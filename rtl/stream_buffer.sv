@@ -422,16 +422,16 @@ module stream_buffer
 
 `ifndef SYNTHESIS
   // buffer bounds, and grants and reads only of what is there
-  read_ahead_bound: assert property (@(posedge clk) (issue_pointer - release_pointer) <= 10'(SLOTS));
-  landed_behind_issue: assert property (@(posedge clk) (issue_pointer - landed_pointer) <= 10'd5);
-  grant_ready: assert property (@(posedge clk)
+  read_ahead_bound: assert property (@(posedge clk) disable iff (!rst_n) (issue_pointer - release_pointer) <= 10'(SLOTS));
+  landed_behind_issue: assert property (@(posedge clk) disable iff (!rst_n) (issue_pointer - landed_pointer) <= 10'd5);
+  grant_ready: assert property (@(posedge clk) disable iff (!rst_n)
     (segment_grant[0] || segment_grant[1]) |-> head_ready);
-  double_grant_ready: assert property (@(posedge clk) (segment_grant == 2'b11) |-> next_ready);
+  double_grant_ready: assert property (@(posedge clk) disable iff (!rst_n) (segment_grant == 2'b11) |-> next_ready);
   for (genvar lane = 0; lane < 2; lane++) begin : g_check
-    read_landed: assert property (@(posedge clk)
+    read_landed: assert property (@(posedge clk) disable iff (!rst_n)
       lane_read[lane] |-> {6'd0, 4'(lane_slot[lane] - release_pointer[3:0])} < (landed_pointer - release_pointer));
   end
-  descriptor_bound: assert property (@(posedge clk) !(commit && !descriptor_room));
+  descriptor_bound: assert property (@(posedge clk) disable iff (!rst_n) !(commit && !descriptor_room));
 `endif
 
 endmodule
