@@ -1,25 +1,31 @@
-# Packetizer clock trees, timing repair at both corners and detailed placement
+# Packetizer clock trees, timing repair in both modes at both corners, detailed placement
 source flow/settings.tcl
 set out_dir $::env(STAGE_DIR)
 
 read_lef $tech_lef
 read_lef $cell_lef
 read_lef $sram_lef
-define_corners slow fast
-read_liberty -corner slow $slow_lib
-read_liberty -corner slow $sram_lib
-read_liberty -corner fast $fast_lib
-read_liberty -corner fast $sram_lib
+read_liberty $slow_lib
+read_liberty $fast_lib
+read_liberty $sram_lib
 read_db $::env(STAGE_IN)
 set block [ord::get_db_block]
 
-# Constraints
-# scan_en is left free, unlike in the func mode of sign-off, so that the
-# chains' shift paths get hold repair too.
+# Modes and corners
+# Both modes of sign-off at its slow and fast corners, so that the shift
+# paths of the chains get their hold repair too.
+set shift_sdc constraints/packetizer_shift.sdc
+set_mode func
+set_mode shift
+set scenes {func_slow func_fast shift_slow shift_fast}
+foreach scene $scenes {
+  lassign [split $scene _] mode corner
+  define_scene $scene -mode $mode -liberty [list [expr {$corner eq "slow" ? $slow_lib : $fast_lib}] $sram_lib]
+}
 proc constrain {} {
-  global func_sdc
-  read_sdc $func_sdc
-  unset_case_analysis [get_ports scan_en]
+  global func_sdc shift_sdc
+  read_sdc -mode func $func_sdc
+  read_sdc -mode shift $shift_sdc
 }
 constrain
 source $rc_file
@@ -132,23 +138,25 @@ check_placement
 estimate_parasitics -placement
 
 # Reports
-report_clock_skew > $out_dir/skew.rpt
-report_clock_latency > $out_dir/latency.rpt
-report_checks -path_delay max -corner slow -group_path_count 5 -fields {slew cap fanout} -digits 3 > $out_dir/setup.rpt
-report_checks -path_delay min -corner fast -group_path_count 5 -digits 3 > $out_dir/hold.rpt
+report_clock_skew -scenes func_slow > $out_dir/skew.rpt
+report_clock_latency -scenes func_slow > $out_dir/latency.rpt
+report_checks -path_delay max -scene func_slow -group_path_count 5 -fields {slew cap fanout} -digits 3 > $out_dir/setup.rpt
+report_checks -path_delay min -scene func_fast -group_path_count 5 -digits 3 > $out_dir/hold.rpt
+report_checks -path_delay min -scene shift_fast -group_path_count 5 -digits 3 > $out_dir/hold_shift.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $out_dir/electrical.rpt
 
 set figures [open $out_dir/timing.txt w]
-foreach corner {slow fast} {
-  puts $figures [format "%s setup_wns_ns %.3f setup_tns_ns %.3f hold_wns_ns %.3f hold_tns_ns %.3f" $corner \
-    [worst_slack -max -corner $corner] [total_negative_slack -max -corner $corner] \
-    [worst_slack -min -corner $corner] [total_negative_slack -min -corner $corner]]
+foreach scene $scenes {
+  puts $figures [format "%s setup_wns_ns %.3f setup_tns_ns %.3f hold_wns_ns %.3f hold_tns_ns %.3f" $scene \
+    [worst_slack -max -scene $scene] [total_negative_slack -max -scene $scene] \
+    [worst_slack -min -scene $scene] [total_negative_slack -min -scene $scene]]
 }
 close $figures
 
 # Registers on port paths against the mean arrival
 # Sign-off allows 3% of the period or 500 ps, whichever is more, in a block
 # with macros.
+set_mode func
 set port_inputs [get_ports -filter "direction == input" {csi_* bc_rx_* axi_* tun_*}]
 set port_outputs [get_ports -filter "direction == output" {csi_* lane* axi_* tun_*}]
 set port_registers {}
@@ -160,7 +168,8 @@ set spread [open $out_dir/clock.txt w]
 foreach clock {core_clk cfg_clk bc_clk} {
   set period [get_property [get_clocks $clock] period]
   set limit [expr {max(0.03 * $period, 0.5)}]
-  dict for {corner pins} [::clock_arrival::sinks $clock] {
+  dict for {scene pins} [::clock_arrival::sinks $clock] {
+    if {![string match func_* $scene]} continue
     set mean [expr {[tcl::mathop::+ {*}[dict values $pins]] / [dict size $pins]}]
     set worst 0.0
     set worst_name ""
@@ -173,7 +182,7 @@ foreach clock {core_clk cfg_clk bc_clk} {
       }
     }
     puts $spread [format "%s %s mean_ns %.3f port_register_offset_ns %.3f limit_ns %.3f %s" \
-      $clock $corner $mean $worst $limit $worst_name]
+      $clock $scene $mean $worst $limit $worst_name]
   }
 }
 foreach line $sram_clock_lines { puts $spread "sram_clock $line" }

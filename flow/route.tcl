@@ -5,18 +5,23 @@ set out_dir $::env(STAGE_DIR)
 read_lef $tech_lef
 read_lef $cell_lef
 read_lef $sram_lef
-define_corners slow fast
-read_liberty -corner slow $slow_lib
-read_liberty -corner slow $sram_lib
-read_liberty -corner fast $fast_lib
-read_liberty -corner fast $sram_lib
+read_liberty $slow_lib
+read_liberty $fast_lib
+read_liberty $sram_lib
 read_db $::env(STAGE_IN)
 
-# Constraints, with the clock trees built
-# scan_en stays free so that shift paths keep their hold repair.
+# Modes and corners, with the clock trees built
+set shift_sdc constraints/packetizer_shift.sdc
+set_mode func
+set_mode shift
+set scenes {func_slow func_fast shift_slow shift_fast}
+foreach scene $scenes {
+  lassign [split $scene _] mode corner
+  define_scene $scene -mode $mode -liberty [list [expr {$corner eq "slow" ? $slow_lib : $fast_lib}] $sram_lib]
+}
 set ::clock_tree_built 1
-read_sdc $func_sdc
-unset_case_analysis [get_ports scan_en]
+read_sdc -mode func $func_sdc
+read_sdc -mode shift $shift_sdc
 source $rc_file
 set_dont_use $dont_use_cells
 set_routing_layers -signal $signal_layers -clock $signal_layers
@@ -44,11 +49,12 @@ proc overflow {report} {
 }
 
 proc timing_figures {file label} {
+  global scenes
   set out [open $file a]
-  foreach corner {slow fast} {
-    puts $out [format "%s %s setup_wns_ns %.3f setup_tns_ns %.3f hold_wns_ns %.3f hold_tns_ns %.3f" $label $corner \
-      [worst_slack -max -corner $corner] [total_negative_slack -max -corner $corner] \
-      [worst_slack -min -corner $corner] [total_negative_slack -min -corner $corner]]
+  foreach scene $scenes {
+    puts $out [format "%s %s setup_wns_ns %.3f setup_tns_ns %.3f hold_wns_ns %.3f hold_tns_ns %.3f" $label $scene \
+      [worst_slack -max -scene $scene] [total_negative_slack -max -scene $scene] \
+      [worst_slack -min -scene $scene] [total_negative_slack -min -scene $scene]]
   }
   close $out
 }
@@ -83,8 +89,9 @@ repair_antennas sky130_fd_sc_hd__diode_2 -ratio_margin 30
 check_placement
 set final_overflow [overflow $out_dir/congestion_timing.rpt]
 
-report_checks -path_delay max -corner slow -group_path_count 5 -fields {slew cap fanout} -digits 3 > $out_dir/setup_global.rpt
-report_checks -path_delay min -corner fast -group_path_count 5 -digits 3 > $out_dir/hold_global.rpt
+report_checks -path_delay max -scene func_slow -group_path_count 5 -fields {slew cap fanout} -digits 3 > $out_dir/setup_global.rpt
+report_checks -path_delay min -scene func_fast -group_path_count 5 -digits 3 > $out_dir/hold_global.rpt
+report_checks -path_delay min -scene shift_fast -group_path_count 5 -digits 3 > $out_dir/hold_shift_global.rpt
 set figures [open $out_dir/route.txt w]
 puts $figures "overflow_first_tracks $first_overflow"
 puts $figures "overflow_tracks $final_overflow"
@@ -95,7 +102,7 @@ write_db $out_dir/global.odb
 # Detailed routing takes most of the run. A layout with overflow, or one that
 # misses setup by more than the ECO stage can mend, goes back for a fix first.
 set least_setup_slack -0.25
-set setup_slack [worst_slack -max -corner slow]
+set setup_slack [worst_slack -max -scene func_slow]
 if {[info exists ::env(GLOBAL_ONLY)] && $::env(GLOBAL_ONLY)} {
   puts "route: stopped after global route, as asked"
   exit
