@@ -183,7 +183,6 @@ module ingress
   logic [STREAMS-1:0]                   committed_full;
   logic [STREAMS-1:0]                   running_full;
   logic                                 room_selected;
-  logic                                 commit_selected;
   logic [STREAMS-1:0]                   stream_select;
   mode_t                                mode;
   mode_t                                next_mode;
@@ -407,7 +406,6 @@ module ingress
     full_committed     = 1'b0;
     full_running       = 1'b0;
     room_selected      = 1'b0;
-    commit_selected    = 1'b0;
     for (int s = 0; s < STREAMS; s++) begin
       if (stream_select[s]) begin
         enabled            = stream_enabled[s];
@@ -415,7 +413,6 @@ module ingress
         full_committed     = committed_full[s];
         full_running       = running_full[s];
         room_selected      = descriptor_room[s];
-        commit_selected    = commit[s];
       end
     end
   end
@@ -461,8 +458,8 @@ module ingress
   assign pointer_next   = from_committed ? committed_selected + 10'd1 : write_pointer + 10'd1;
   assign bank_full      = from_committed ? full_committed : full_running;
 
-  // Until the stream buffer has seen a commit, its room flag does not count it.
-  assign descriptor_free = room_selected & ~bypass & ~commit_selected;
+  // The stream buffer's room flag keeps two entries spare for commits still in flight.
+  assign descriptor_free = room_selected;
 
   assign take = stage_valid
               & ~(write_word & bank_full)

@@ -408,7 +408,9 @@ module stream_buffer
         end
       endcase
       entry_write <= next_entry_write;
-      descriptor_room <= (next_entry_write - head.entry) < 5'(ENTRIES);
+      // Room for three more packets: the ingress can have two commits in flight that
+      // this flag does not show yet, and short packets must not wait for it.
+      descriptor_room <= (next_entry_write - head.entry) < 5'(ENTRIES - 2);
     end
   end
 
@@ -431,7 +433,7 @@ module stream_buffer
     read_landed: assert property (@(posedge clk) disable iff (!rst_n)
       lane_read[lane] |-> {6'd0, 4'(lane_slot[lane] - release_pointer[3:0])} < (landed_pointer - release_pointer));
   end
-  descriptor_bound: assert property (@(posedge clk) disable iff (!rst_n) !(commit && !descriptor_room));
+  descriptor_bound: assert property (@(posedge clk) disable iff (!rst_n) !(commit && ((entry_write - head.entry) >= 5'(ENTRIES))));
 `endif
 
 endmodule

@@ -42,9 +42,18 @@ module packetizer_tb;
   end
 
   // ports
-  logic        core_rst_n = 1'b0;
-  logic        cfg_rst_n = 1'b0;
-  logic        bc_rst_n = 1'b0;
+  logic        core_rst_n = 1'b1;
+  logic        cfg_rst_n = 1'b1;
+  logic        bc_rst_n = 1'b1;
+
+  // The resets fall just after time 0, so that an asynchronous reset sees an edge even in a
+  // two-state simulation that starts from random register values.
+  initial begin
+    #0.001;
+    core_rst_n = 1'b0;
+    cfg_rst_n = 1'b0;
+    bc_rst_n = 1'b0;
+  end
   logic [7:0]  scan_out;
   logic [63:0] csi_data = '0;
   logic [7:0]  csi_keep = '0;
