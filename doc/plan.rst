@@ -586,8 +586,9 @@ Resets of one domain alone
    * - ``core_rst_n``
      - ingress state, banks (all packets lost), descriptor queues, scheduler
        credits, sequence numbers, frame numbers, tunnel queues, core status
-       counters, the core configuration copy, both sides of the command FIFO
-       and the back-channel counters; ``csi_ready``, ``tun_cmd_valid`` and
+       counters, both sides of the command FIFO, the back-channel receiver
+       and counters; the core configuration copy returns to the registers'
+       reset values until it reloads; ``csi_ready``, ``tun_cmd_valid`` and
        ``tun_rsp_ready`` are low and the lanes send zero
      - configuration registers and the AXI port
    * - ``cfg_rst_n``
