@@ -338,9 +338,9 @@ Where requests meet
    * - AXI write clears a counter
      - the clear acts on the first ``core_clk`` edge after the write's
        ``cfg_clk`` edge; an event in that same ``core_clk`` cycle is counted
-       after the clear (the counter reads 1), and an event in the cycle
-       between the write's edge and the clear is lost, so software that
-       reads a counter and then clears it can miss one event
+       after the clear (the counter reads 1); an event counted on the
+       write's own edge is cleared with the rest, so a read on that edge
+       followed by the clear can miss one event
    * - two events for one counter in the same cycle
      - cannot happen; each counter has at most one event per cycle
    * - AXI read and write of one register on the same edge
