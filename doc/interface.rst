@@ -215,9 +215,11 @@ SLVERR. Every other access is answered with OKAY (2'b00).
 Registers
 ---------
 
-The table is for ``STREAMS`` = 4, the implemented value. Bits and counters of
+The table is for ``STREAMS`` = 3, the implemented value. Bits and counters of
 streams that are not built read zero, and their counter addresses are
-unmapped.
+unmapped. The reset value of ``VC_MAP`` sends virtual channel 3 to stream 3,
+which is not built, so its packets are dropped as stream off until software
+maps it.
 
 .. list-table::
    :header-rows: 1
@@ -235,7 +237,7 @@ unmapped.
    * - 0x004
      - ``CONTROL``
      - RW
-     - 0x0000130F
+     - 0x00001307
      - 4:0 stream enable (one bit a stream), 9:8 lane enable, 12 scrambler
        enable; other bits reserved (read 0)
    * - 0x008
@@ -246,7 +248,7 @@ unmapped.
    * - 0x00C
      - ``WEIGHT_A``
      - RW
-     - 0x04040404
+     - 0x00040404
      - weight of stream *k* (0 to 3) in bits 8k+7 to 8k; 0 switches the
        stream off
    * - 0x010
@@ -263,7 +265,7 @@ unmapped.
        1 ``DROP_CORRECTED``, drop packets whose header ECC was corrected;
        31:2 reserved
    * - 0x100 to 0x110
-     - ``STREAM0_PACKETS`` to ``STREAM4_PACKETS``
+     - ``STREAM0_PACKETS`` to ``STREAM4_PACKETS`` (0x100 to 0x108 built)
      - RO, write clears
      - 0
      - packets committed to each stream

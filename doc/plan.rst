@@ -16,8 +16,11 @@ in :doc:`interface`. The review findings and the test that covers each are in
 :doc:`design_review`.
 
 The block is implemented flat as one level, ``packetizer``, in sky130hd. Its
-parameter ``STREAMS`` sets the number of video streams (3 to 5). The
-implementation uses 4, which gives eight SRAM macros.
+parameter ``STREAMS`` sets the number of video streams (3 to 5), and with it
+the number of SRAM macros (two a stream). It was set from the first
+synthesis to the count nearest the planned 33,000 cells: 41,129 cells with
+3 streams, 46,641 with 4 and 54,072 with 5, so the block is built with 3
+streams and six SRAM macros.
 
 
 Clocks, resets and modes
@@ -654,8 +657,8 @@ Floorplan
 The outline follows from a starting standard-cell utilization of 48%,
 defined as the standard-cell area of the scan-inserted netlist over the core
 area outside the macros and their halos, with an aspect ratio of at most
-1.4. The eight SRAMs (683.1 x 416.54 um each, 2.28 mm2 together) form two
-columns and four rows in the west part of the core, bank *k* in row *k*, low
+1.4. The six SRAMs (683.1 x 416.54 um each, 1.71 mm2 together) form two
+columns and three rows in the west part of the core, bank *k* in row *k*, low
 word in the west column, all at R0. The channels between rows carry the
 bank's write registers below each row and the read capture registers above
 it, the descriptor queues sit at the east end of each channel, and the

@@ -7,7 +7,7 @@
 module packetizer
   import packetizer_pkg::*;
 #(
-  parameter int STREAMS = 4
+  parameter int STREAMS = 3
 ) (
   // clocks and resets
   input  logic        core_clk,
