@@ -19,18 +19,22 @@ from lane import (FLAG_CRC, FLAG_ECC_CORRECTED, FLAG_MISMATCH, IDLE, TUNNEL_SOUR
 from rs import encode as rs_encode, is_codeword, parity as rs_parity, syndromes  # noqa: E402
 from scheduler import Scheduler, quanta_from_weights  # noqa: E402
 
-STREAMS = 4
+STREAMS = 3
 MAX_WORD_COUNT = 4088
 SHORT_PACKET_TYPES = 0x10
+
+# Register bits of streams that are not built read zero, so their reset values are zero too.
+STREAM_ENABLES = (1 << STREAMS) - 1
+DEFAULT_WEIGHTS = sum(4 << 8 * stream for stream in range(min(STREAMS, 4)))
 
 
 @dataclass(frozen=True)
 class Config:
     """Core copy of the configuration registers."""
-    control: int = 0x0000130F
+    control: int = 0x00001300 | STREAM_ENABLES
     vc_map: int = 0x00000688
-    weight_a: int = 0x04040404
-    weight_b: int = 0x00000400
+    weight_a: int = DEFAULT_WEIGHTS
+    weight_b: int = 0x00000400 | (4 if STREAMS > 4 else 0)
     ingress_control: int = 0
     streams: int = STREAMS
 

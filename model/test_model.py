@@ -93,13 +93,20 @@ class SchedulerTest(unittest.TestCase):
 
     def test_quanta_from_registers(self):
         scheduler = model.Config().scheduler()
-        self.assertEqual(scheduler.quanta, {0: 64, 1: 64, 2: 64, 3: 64, 7: 64})
+        self.assertEqual(scheduler.quanta, {**{stream: 64 for stream in range(model.STREAMS)}, 7: 64})
         self.assertEqual((scheduler.pointer, set(scheduler.credits.values())), (0, {0}))
 
         # weight 0, an enable bit clear and a tunnel weight of 0 all give 16
-        config = model.Config(control=0x130D, weight_a=0x04000304, weight_b=0)
+        config = model.Config(control=0x130D, weight_a=0x04000304, weight_b=0, streams=4)
         self.assertEqual(config.scheduler().quanta, {0: 64, 1: 16, 2: 16, 3: 64, 7: 16})
         self.assertEqual([config.stream_on(stream) for stream in range(5)], [True, False, False, True, False])
+
+        # built streams only; stream 3 is off while not built, whatever its bits say
+        config = model.Config(control=0x130D, weight_a=0x04000304, weight_b=0)
+        self.assertEqual(config.scheduler().quanta,
+                         {**{stream: (64 if stream in (0, 3) else 16) for stream in range(model.STREAMS)}, 7: 16})
+        self.assertEqual([config.stream_on(stream) for stream in range(5)],
+                         [stream < model.STREAMS and stream in (0, 3) for stream in range(5)])
 
     def test_credit_saturates(self):
         scheduler = model.Scheduler([16, 4080, 64, 64, 64])
@@ -114,15 +121,28 @@ class RegisterResetTest(unittest.TestCase):
 
     def test_core_copy_matches_register_table(self):
         with open(INTERFACE, encoding="utf-8") as handle:
-            rows = re.findall(r"^   \* - 0x[0-9A-F]+\n     - ``(\w+)``\n     - \w+\n     - (0x[0-9A-F]{8})$",
-                              handle.read(), re.MULTILINE)
+            text = handle.read()
+        rows = re.findall(r"^   \* - 0x[0-9A-F]+\n     - ``(\w+)``\n     - \w+\n     - (0x[0-9A-F]{8})$",
+                          text, re.MULTILINE)
         resets = {name: int(value, 16) for name, value in rows}
         config = model.Config()
         for name, field in self.fields.items():
             with self.subTest(register=name):
                 self.assertIn(name, resets)
                 self.assertEqual(getattr(config, field), resets[name])
+
+        # the table is written for the built stream count, and names the last built counter
+        built = re.search(r"The table is for ``STREAMS`` = (\d+)", text)
+        self.assertIsNotNone(built)
+        self.assertEqual(config.streams, int(built.group(1)))
+        last = re.search(r"``STREAM4_PACKETS`` \((0x100) to (0x[0-9A-F]+) built\)", text)
+        self.assertIsNotNone(last)
+        self.assertEqual(int(last.group(2), 16), 0x100 + 4 * (config.streams - 1))
+
+        # every channel goes to its own stream, and one past the built streams is dropped
         self.assertEqual([config.stream_of_vc(vc) for vc in range(4)], [0, 1, 2, 3])
+        self.assertEqual([config.stream_on(config.stream_of_vc(vc)) for vc in range(4)],
+                         [vc < config.streams for vc in range(4)])
 
 
 class FrameTest(unittest.TestCase):
@@ -263,13 +283,20 @@ class IngressTest(unittest.TestCase):
         self.assertEqual(model.ingress(model.long_packet(0x2C, bytes(4088))).stream, 0)
         short = model.ingress(model.short_packet(0x40, 7) + bytes(4))
         self.assertEqual((short.stream, short.stored, short.flags), (1, model.short_packet(0x40, 7), model.FLAG_MISMATCH))
-        cut = model.ingress(model.long_packet(0xEC, bytes(100))[:-8])
-        self.assertEqual(cut.flags, model.FLAG_CRC | model.FLAG_MISMATCH)
-        off = model.Config(control=0x1307)
-        self.assertEqual(model.ingress(model.long_packet(0xEC, bytes(10)), off).counters, ("DROP_STREAM_OFF",))
-        damaged = bytearray(model.long_packet(0xEC, bytes(10)))
+        cut = model.ingress(model.long_packet(0xAC, bytes(100))[:-8])
+        self.assertEqual((cut.stream, cut.flags), (2, model.FLAG_CRC | model.FLAG_MISMATCH))
+        off = model.Config(control=0x1303)
+        self.assertEqual(model.ingress(model.long_packet(0xAC, bytes(10)), off).counters, ("DROP_STREAM_OFF",))
+        damaged = bytearray(model.long_packet(0xAC, bytes(10)))
         damaged[0] ^= 1
         self.assertEqual(model.ingress(bytes(damaged), off).counters, ("ECC_CORRECTED", "DROP_STREAM_OFF"))
+
+        # virtual channel 3 reaches stream 3 at reset, which is not built
+        self.assertEqual(model.ingress(model.long_packet(0xEC, bytes(10))).counters, ("DROP_STREAM_OFF",))
+        damaged = bytearray(model.long_packet(0xEC, bytes(10)))
+        damaged[0] ^= 1
+        self.assertEqual(model.ingress(bytes(damaged)).counters, ("ECC_CORRECTED", "DROP_STREAM_OFF"))
+        self.assertEqual(model.ingress(model.long_packet(0xEC, bytes(10)), model.Config(vc_map=0x088)).stream, 0)
 
     def test_header_decision_order(self):
         oversize = model.long_packet(0x2C, bytes(4089))
@@ -285,7 +312,8 @@ class IngressTest(unittest.TestCase):
 
         # a stream that is not built counts as off, whatever its enable bit and weight say
         packet = model.long_packet(0x2C, bytes(10))
-        for config in (model.Config(vc_map=0x68F), model.Config(control=0x131F, vc_map=0x68C, weight_b=0x404)):
+        for config in (model.Config(vc_map=0x68F), model.Config(control=0x131F, vc_map=0x68C, weight_b=0x404),
+                       model.Config(control=0x131F, vc_map=0x68B, weight_a=0x04040404)):
             with self.subTest(vc_map=config.vc_map):
                 self.assertEqual(model.ingress(packet, config).counters, ("DROP_STREAM_OFF",))
 
