@@ -189,5 +189,7 @@ foreach line $sram_clock_lines { puts $spread "sram_clock $line" }
 close $spread
 report_design_area
 
+# Supplies of the tree and repair cells
+global_connect
 write_db $out_dir/$design_top.odb
 write_def $out_dir/$design_top.def

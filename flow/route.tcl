@@ -87,6 +87,7 @@ timing_figures $out_dir/timing.txt repaired
 # are judged too. The margin allows for the detailed routes.
 repair_antennas sky130_fd_sc_hd__diode_2 -ratio_margin 30
 check_placement
+global_connect
 set final_overflow [overflow $out_dir/congestion_timing.rpt]
 
 report_checks -path_delay max -scene func_slow -group_path_count 5 -fields {slew cap fanout} -digits 3 > $out_dir/setup_global.rpt

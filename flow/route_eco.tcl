@@ -5,16 +5,23 @@ set out_dir $::env(STAGE_DIR)
 read_lef $tech_lef
 read_lef $cell_lef
 read_lef $sram_lef
-define_corners slow fast
-read_liberty -corner slow $slow_lib
-read_liberty -corner slow $sram_lib
-read_liberty -corner fast $fast_lib
-read_liberty -corner fast $sram_lib
+read_liberty $slow_lib
+read_liberty $fast_lib
+read_liberty $sram_lib
 read_db $::env(STAGE_IN)
 
+# Modes and corners, with the clock trees built
+set shift_sdc constraints/packetizer_shift.sdc
+set_mode func
+set_mode shift
+set scenes {func_slow func_fast shift_slow shift_fast}
+foreach scene $scenes {
+  lassign [split $scene _] mode corner
+  define_scene $scene -mode $mode -liberty [list [expr {$corner eq "slow" ? $slow_lib : $fast_lib}] $sram_lib]
+}
 set ::clock_tree_built 1
-read_sdc $func_sdc
-unset_case_analysis [get_ports scan_en]
+read_sdc -mode func $func_sdc
+read_sdc -mode shift $shift_sdc
 source $rc_file
 set_dont_use $dont_use_cells
 set_routing_layers -signal $signal_layers -clock $signal_layers
@@ -26,13 +33,13 @@ set_placement_padding -masters $tie_cell -left 1 -right 1
 # are counted among its markers below.
 set rules $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A
 proc extract {} {
-  global rules out_dir
+  global rules out_dir scenes
   foreach corner {slow fast} rc {max min} {
     extract_parasitics -ext_model_file $rules.$rc.calibre -allow_connection_faults
     write_spef $out_dir/$corner.spef
   }
-  foreach corner {slow fast} {
-    read_spef -corner $corner $out_dir/$corner.spef
+  foreach scene $scenes {
+    read_spef -corner $scene $out_dir/[lindex [split $scene _] 1].spef
   }
 }
 
@@ -49,12 +56,12 @@ proc markers {file} {
 }
 
 proc figures {label} {
-  global out_dir
+  global out_dir scenes
   set out [open $out_dir/timing.txt a]
-  foreach corner {slow fast} {
-    puts $out [format "%s %s setup_wns_ns %.3f setup_tns_ns %.3f hold_wns_ns %.3f hold_tns_ns %.3f" $label $corner \
-      [worst_slack -max -corner $corner] [total_negative_slack -max -corner $corner] \
-      [worst_slack -min -corner $corner] [total_negative_slack -min -corner $corner]]
+  foreach scene $scenes {
+    puts $out [format "%s %s setup_wns_ns %.3f setup_tns_ns %.3f hold_wns_ns %.3f hold_tns_ns %.3f" $label $scene \
+      [worst_slack -max -scene $scene] [total_negative_slack -max -scene $scene] \
+      [worst_slack -min -scene $scene] [total_negative_slack -min -scene $scene]]
   }
   close $out
 }
@@ -62,45 +69,56 @@ file delete $out_dir/timing.txt
 
 extract
 figures routed
-set setup_slack [worst_slack -max -corner slow]
-set hold_slack [expr {min([worst_slack -min -corner slow], [worst_slack -min -corner fast])}]
-set routed_markers [markers $out_dir/drc_routed.rpt]
-set routed_antennas [check_antennas]
-report_checks -path_delay max -corner slow -group_path_count 5 -fields {slew cap fanout} -digits 3 > $out_dir/setup_routed.rpt
-report_checks -path_delay min -corner fast -group_path_count 5 -digits 3 > $out_dir/hold_routed.rpt
+proc worst {side} {
+  global scenes
+  return [tcl::mathfunc::min {*}[lmap scene $scenes { worst_slack $side -scene $scene }]]
+}
+set setup_slack [worst -max]
+set hold_slack [worst -min]
+set markers [markers $out_dir/drc_routed.rpt]
+set antennas [check_antennas]
+set out [open $out_dir/route.txt w]
+puts $out "routed router_markers $markers antenna_violations $antennas"
+close $out
+report_checks -path_delay max -scene func_slow -group_path_count 5 -fields {slew cap fanout} -digits 3 > $out_dir/setup_routed.rpt
+report_checks -path_delay min -scene func_fast -group_path_count 5 -digits 3 > $out_dir/hold_routed.rpt
+report_checks -path_delay min -scene shift_fast -group_path_count 5 -digits 3 > $out_dir/hold_shift_routed.rpt
 
-# ECO round
+# ECO rounds
 # Repair works on the extracted parasitics. Only nets whose cells were added,
-# resized or moved are routed again, from what is left of their wires.
-set changed 0
-if {$setup_slack < 0.0 || $hold_slack < 0.0 || $routed_markers > 0 || $routed_antennas > 0} {
+# resized or moved are routed again, from what is left of their wires. On
+# detailed routes the antenna repair bridges to a higher layer where it can,
+# and rerouted nets can need another round.
+set rounds 0
+while {$rounds < 3 && ($setup_slack < 0.0 || $hold_slack < 0.0 || $markers > 0 || $antennas > 0)} {
+  incr rounds
   global_route -start_incremental
   if {$setup_slack < 0.0} { repair_timing -setup -setup_margin 0.02 }
   if {$hold_slack < 0.0} { repair_timing -hold -hold_margin 0.02 }
   detailed_placement
   check_placement
   global_route -end_incremental
+  if {$antennas > 0} { repair_antennas sky130_fd_sc_hd__diode_2 -ratio_margin 30 }
   detailed_route -bottom_routing_layer met1 -top_routing_layer met4 \
     -output_drc $out_dir/drc.rpt -verbose 1
-  set changed 1
+  global_connect
   extract
-  figures eco
+  figures eco$rounds
+  set setup_slack [worst -max]
+  set hold_slack [worst -min]
+  set markers [markers $out_dir/drc_eco$rounds.rpt]
+  set antennas [check_antennas]
+  set out [open $out_dir/route.txt a]
+  puts $out "eco$rounds router_markers $markers antenna_violations $antennas"
+  close $out
 }
 
-set final_markers [markers $out_dir/drc_final.rpt]
-set final_antennas [check_antennas -report_file $out_dir/antenna.rpt]
-report_checks -path_delay max -corner slow -group_path_count 5 -fields {slew cap fanout} -digits 3 > $out_dir/setup.rpt
-report_checks -path_delay min -corner fast -group_path_count 5 -digits 3 > $out_dir/hold.rpt
+check_antennas -report_file $out_dir/antenna.rpt
+report_checks -path_delay max -scene func_slow -group_path_count 5 -fields {slew cap fanout} -digits 3 > $out_dir/setup.rpt
+report_checks -path_delay min -scene func_fast -group_path_count 5 -digits 3 > $out_dir/hold.rpt
+report_checks -path_delay min -scene shift_fast -group_path_count 5 -digits 3 > $out_dir/hold_shift.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $out_dir/electrical.rpt
 report_design_area
-
-set out [open $out_dir/route.txt w]
-puts $out "eco_round $changed"
-puts $out "router_markers_routed $routed_markers"
-puts $out "router_markers $final_markers"
-puts $out "antenna_violations_routed $routed_antennas"
-puts $out "antenna_violations $final_antennas"
-close $out
 
 write_db $out_dir/$design_top.odb
 write_def $out_dir/$design_top.def
