@@ -3,7 +3,8 @@
 // Top-level self-checking testbench of the video link packetizer
 module packetizer_tb;
 
-  localparam int STREAMS = 4;
+  localparam int STREAMS = 3;
+  localparam int TUNNEL = STREAMS;
   localparam int RING = 1 << 20;
   localparam int SEGMENT_LOG = 2048;
 
@@ -528,17 +529,30 @@ module packetizer_tb;
   bit random_traffic = 1'b0;
 
   // data that has left the ingress but not yet reached the far end
-  longint committed_bytes [0:3];
-  longint received_bytes [0:3];
+  longint committed_bytes [0:STREAMS-1];
+  longint received_bytes [0:STREAMS-1];
 
   // ------------------------------------------------------------------
   // Register shadow and expected counters
   // ------------------------------------------------------------------
 
-  localparam logic [31:0] REGISTER_RESET [0:5] = '{32'h504B0001, 32'h0000130F, 32'h00000688,
-                                                   32'h04040404, 32'h00000400, 32'h00000000};
-  localparam logic [31:0] REGISTER_MASK [0:5] = '{32'h00000000, 32'h0000130F, 32'h00000FFF,
-                                                  32'hFFFFFFFF, 32'h0000FF00, 32'h00000002};
+  // bits of streams that are not built read zero, and reset to zero
+  localparam logic [31:0] STREAM_BITS = (32'd1 << STREAMS) - 1;
+  localparam logic [31:0] CONTROL_ALL = 32'h0000_1300 | STREAM_BITS;
+  localparam logic [31:0] WEIGHT_A_MASK = (STREAMS >= 4) ? 32'hFFFF_FFFF : (32'd1 << (8 * STREAMS)) - 1;
+  localparam logic [31:0] WEIGHT_B_MASK = (STREAMS >= 5) ? 32'h0000_FFFF : 32'h0000_FF00;
+  localparam logic [31:0] REGISTER_RESET [0:5] = '{32'h504B0001, CONTROL_ALL, 32'h00000688,
+                                                   32'h04040404 & WEIGHT_A_MASK, 32'h04040404 & WEIGHT_B_MASK,
+                                                   32'h00000000};
+  localparam logic [31:0] REGISTER_MASK [0:5] = '{32'h00000000, CONTROL_ALL, 32'h00000FFF,
+                                                  WEIGHT_A_MASK, WEIGHT_B_MASK, 32'h00000002};
+
+  // channel v to stream v modulo STREAMS, so that every channel reaches a built stream
+  localparam logic [31:0] VC_MAP_BUILT = {20'd0, 3'(3 % STREAMS), 3'(2 % STREAMS), 3'(1 % STREAMS), 3'd0};
+
+  // channels 0 and 1 swapped, channel 2 on the last built stream
+  localparam logic [31:0] VC_MAP_SWAP = {20'd0, 3'(2 % (STREAMS - 1)), 3'(STREAMS - 1), 3'd0, 3'd1};
+  localparam logic [31:0] CONTROL_LAST_OFF = CONTROL_ALL & ~(32'd1 << (STREAMS - 1));
   localparam int ADDRESS_CONTROL = 'h004;
   localparam int ADDRESS_VC_MAP = 'h008;
   localparam int ADDRESS_WEIGHT_A = 'h00C;
@@ -565,7 +579,7 @@ module packetizer_tb;
 
   function automatic string counter_name(input int index);
     case (index)
-      0, 1, 2, 3: return $sformatf("STREAM%0d_PACKETS", index);
+      0, 1, 2, 3, 4: return $sformatf("STREAM%0d_PACKETS", index);
       8: return "DROP_ECC";
       9: return "DROP_OVERSIZE";
       10: return "DROP_STREAM_OFF";
@@ -585,14 +599,20 @@ module packetizer_tb;
     int word;
     word = int'(address[11:2]);
     if (word <= 5) return 1'b1;
-    if (word >= 'h40 && word <= 'h43) return 1'b1;
+    if (word >= 'h40 && word < 'h40 + STREAMS) return 1'b1;
     if (word >= 'h48 && word <= 'h52) return 1'b1;
     return 1'b0;
   endfunction
 
   function automatic bit stream_on(input int stream);
+    logic [7:0] weight;
     if (stream >= STREAMS) return 1'b0;
-    return core_copy[1][stream] && core_copy[3][8 * stream +: 8] != 8'd0;
+    weight = (stream < 4) ? core_copy[3][8 * stream +: 8] : core_copy[4][7:0];
+    return core_copy[1][stream] && weight != 8'd0;
+  endfunction
+
+  function automatic logic [31:0] vc_map_of(input int s0, input int s1, input int s2, input int s3);
+    return {20'd0, 3'(s3), 3'(s2), 3'(s1), 3'(s0)};
   endfunction
 
   function automatic int vc_stream(input logic [1:0] vc);
@@ -651,7 +671,9 @@ module packetizer_tb;
   int unsigned ring_head = 0;
   int unsigned next_packet_id = 1;
   transmit_t   transmit_queue [$];
-  expect_t     expect_queue [0:3][$];
+  // One queue for every 3-bit stream number: the simulator pushes into a
+  // copy when an array of queues has a size that is not a power of two.
+  expect_t     expect_queue [0:7][$];
 
   function automatic logic [7:0] ring_get(input int unsigned index);
     return ring[index & (RING - 1)];
@@ -964,14 +986,15 @@ module packetizer_tb;
   // Merge, reassembly and scoreboards
   // ------------------------------------------------------------------
 
-  bit          pending_valid [0:4][0:255];
-  logic [31:0] pending_header [0:4][0:255];
-  logic [7:0]  pending_data [0:4][0:255][0:63];
-  int          next_sequence [0:4];
-  bit          assembly_active [0:3];
-  int          assembly_length [0:3];
-  logic [2:0]  assembly_flags [0:3];
-  logic [7:0]  assembly [0:3][0:4095];
+  // merge state by source, the tunnel after the streams
+  bit          pending_valid [0:TUNNEL][0:255];
+  logic [31:0] pending_header [0:TUNNEL][0:255];
+  logic [7:0]  pending_data [0:TUNNEL][0:255][0:63];
+  int          next_sequence [0:TUNNEL];
+  bit          assembly_active [0:STREAMS-1];
+  int          assembly_length [0:STREAMS-1];
+  logic [2:0]  assembly_flags [0:STREAMS-1];
+  logic [7:0]  assembly [0:STREAMS-1][0:4095];
   int unsigned packets_received = 0;
   int          widest_tunnel_segment = 0;
   int unsigned responses_received = 0;
@@ -990,11 +1013,11 @@ module packetizer_tb;
   int unsigned  commands_lost = 0;
 
   function automatic void merge_clear();
-    for (int s = 0; s < 5; s++) begin
+    for (int s = 0; s <= TUNNEL; s++) begin
       next_sequence[s] = 0;
       for (int q = 0; q < 256; q++) pending_valid[s][q] = 1'b0;
     end
-    for (int s = 0; s < 4; s++) assembly_active[s] = 1'b0;
+    for (int s = 0; s < STREAMS; s++) assembly_active[s] = 1'b0;
   endfunction
 
   function automatic void packet_complete(input int stream);
@@ -1050,7 +1073,7 @@ module packetizer_tb;
     length = int'(h[21:16]) + 1;
     first = h[3];
     last = h[4];
-    if (source == 4) begin
+    if (source == TUNNEL) begin
       if (!first || !last || h[26:24] != 3'd0 || length % 4 != 0 || length > 32)
         fail($sformatf("tunnel segment %0d has header %08h", seq_number, h));
       if (length / 4 > widest_tunnel_segment) widest_tunnel_segment = length / 4;
@@ -1087,7 +1110,7 @@ module packetizer_tb;
   // a whole segment from a lane, merged by source and seq_number number
   function automatic void merge_segment(input logic [31:0] header, input logic [7:0] data [0:63], input int lane);
     int source, seq_number, distance;
-    source = (header[2:0] == 3'd7) ? 4 : int'(header[2:0]);
+    source = (header[2:0] == 3'd7) ? TUNNEL : int'(header[2:0]);
     seq_number = int'(header[15:8]);
     distance = (seq_number - next_sequence[source]) & 255;
     if (distance >= 128) begin
@@ -1113,7 +1136,7 @@ module packetizer_tb;
   function automatic int merge_holes();
     int count;
     count = 0;
-    for (int s = 0; s < 5; s++) for (int q = 0; q < 256; q++) if (pending_valid[s][q]) count++;
+    for (int s = 0; s <= TUNNEL; s++) for (int q = 0; q < 256; q++) if (pending_valid[s][q]) count++;
     return count;
   endfunction
 
@@ -2057,7 +2080,7 @@ module packetizer_tb;
     sh_state = SH_OFF;
     em_discard = 1'b1;
     em_state = EM_IDLE;
-    for (int s = 0; s < 4; s++) begin
+    for (int s = 0; s < STREAMS; s++) begin
       expect_queue[s].delete();
       committed_bytes[s] = 0;
       received_bytes[s] = 0;
@@ -2157,6 +2180,14 @@ module packetizer_tb;
     void'(queue_video(2'd0, 8, 40));
     while (em_discard) @(posedge core_clk);
     cycles(20);
+
+    // the reset map sends channel 3 to stream 3, dropped as off while not built
+    if (STREAMS < 4) begin
+      void'(queue_long(2'd3, 6'h2C, 16'd100));
+      void'(queue_short(2'd3, 6'h01, rnd()));
+      wait_source_idle();
+      config_write(ADDRESS_VC_MAP, VC_MAP_BUILT);
+    end
   endtask
 
   // configuration write with the source held at a packet boundary, or
@@ -2176,7 +2207,7 @@ module packetizer_tb;
 
   // everything sent has arrived
   function automatic bit all_delivered();
-    for (int s = 0; s < 4; s++) if (expect_queue[s].size() > 0) return 1'b0;
+    for (int s = 0; s < STREAMS; s++) if (expect_queue[s].size() > 0) return 1'b0;
     if (!source_idle()) return 1'b0;
     if (bc_queue.size() > 0 || bc_busy) return 1'b0;
     for (int i = 0; i < command_expect.size(); i++) if (command_expect[i].must) return 1'b0;
@@ -2227,7 +2258,7 @@ module packetizer_tb;
       waited += 10;
     end
     if (!all_delivered()) begin
-      for (int s = 0; s < 4; s++)
+      for (int s = 0; s < STREAMS; s++)
         if (expect_queue[s].size() > 0)
           fail($sformatf("%s: %0d packets of stream %0d never arrived, first id %0d", where,
                          expect_queue[s].size(), s, expect_queue[s][0].id));
@@ -2242,7 +2273,7 @@ module packetizer_tb;
     end
     cycles(160);
     if (merge_holes() != 0) fail($sformatf("%s: %0d segments wait for a lost sequence number", where, merge_holes()));
-    for (int s = 0; s < 4; s++) if (assembly_active[s]) fail($sformatf("%s: stream %0d packet left unfinished", where, s));
+    for (int s = 0; s < STREAMS; s++) if (assembly_active[s]) fail($sformatf("%s: stream %0d packet left unfinished", where, s));
     // commands and responses that could be lost are forgotten once the rest has arrived
     for (int i = command_expect.size() - 1; i >= 0; i--) if (!command_expect[i].must) command_expect.delete(i);
     for (int i = response_expect.size() - 1; i >= 0; i--) if (!response_expect[i].must) response_expect.delete(i);
@@ -2409,8 +2440,16 @@ module packetizer_tb;
   // bank fill with both lanes off, then both lanes on
   int fill_vc = 0;
 
+  // one channel for each stream that is on, so that every bank fills at the same rate
+  function automatic bit fill_channel(input int vc);
+    if (!stream_on(vc_stream(2'(vc)))) return 1'b0;
+    for (int lower = 0; lower < vc; lower++) if (vc_stream(2'(lower)) == vc_stream(2'(vc))) return 1'b0;
+    return 1'b1;
+  endfunction
+
   always @(posedge core_clk) begin
     if (fill_on && queued_packets() < 2) begin
+      for (int i = 0; i < 3 + spin && !fill_channel(fill_vc); i++) fill_vc = (fill_vc + 1) % 4;
       void'(queue_long(2'(fill_vc), 6'h2C, 16'd506));
       fill_vc = (fill_vc + 1) % 4;
     end
@@ -2477,7 +2516,7 @@ module packetizer_tb;
   // ------------------------------------------------------------------
 
   task automatic test_workload();
-    longint link_mbps, one_mbps, four_mbps;
+    longint link_mbps, one_mbps, four_mbps, short_mbps;
     int unsigned start_edge;
     int stale;
     command_traffic = 1'b1;
@@ -2485,7 +2524,7 @@ module packetizer_tb;
     bridge_stall_percent = 10;
     bridge_spontaneous_percent = 0;
 
-    // link payload while every stream has data waiting
+    // link payload while every built stream has data waiting
     fill_banks_then_enable();
     start_edge = cyc;
     while (!(fe_state == FE_FRAMED && fe_frame_start > start_edge + 30)) @(posedge core_clk);
@@ -2519,7 +2558,10 @@ module packetizer_tb;
     $display("ingress, one channel: %0d words in %0d offered cycles", measured_accepted, measured_offered);
     drain(40000, "workload one-channel phase");
 
-    // ingress, four virtual channels
+    // ingress, four virtual channels on the built streams, one stream taking two
+    config_write(ADDRESS_VC_MAP, VC_MAP_BUILT);
+    for (int v = 0; v < 4 + spin; v++)
+      if (!stream_on(vc_stream(2'(v)))) fail($sformatf("bench: channel %0d reaches no stream that is on", v));
     measured_offered = 0;
     measured_accepted = 0;
     for (int i = 0; i < 40 + spin; i++) void'(queue_long(2'(i % 4), 6'h2C, 16'd2880));
@@ -2527,9 +2569,25 @@ module packetizer_tb;
     wait_source_idle(40000);
     measure_ingress = 1'b0;
     four_mbps = (measured_offered == 0) ? 0 : (measured_accepted * 5120) / measured_offered;
-    $display("ingress, four channels: %0d words in %0d offered cycles", measured_accepted, measured_offered);
-    command_traffic = 1'b0;
+    $display("ingress, four channels on %0d streams: %0d words in %0d offered cycles", STREAMS, measured_accepted,
+             measured_offered);
     drain(40000, "workload four-channel phase");
+
+    // ingress, short packets back to back on one stream, one word each
+    measured_offered = 0;
+    measured_accepted = 0;
+    for (int i = 0; i < 1500 + spin; i++) void'(queue_short(2'd1, 6'(i % 16), rnd()));
+    measure_ingress = 1'b1;
+    wait_source_idle(20000);
+    measure_ingress = 1'b0;
+    short_mbps = (measured_offered == 0) ? 0 : (measured_accepted * 5120) / measured_offered;
+    $display("ingress, short packets on stream %0d: %0d words in %0d offered cycles, %0d Mb/s", vc_stream(2'd1),
+             measured_accepted, measured_offered, short_mbps);
+    if (measured_offered < 1500 || measured_accepted != measured_offered)
+      fail($sformatf("back-to-back short packets: %0d words taken in %0d offered cycles, one a cycle expected",
+                     measured_accepted, measured_offered));
+    command_traffic = 1'b0;
+    drain(40000, "workload short-packet phase");
     check_counters("workload");
 
     $display("FIGURE link_payload_mbps %0d", link_mbps);
@@ -2575,9 +2633,9 @@ module packetizer_tb;
     check_registers("after the first core reset");
 
     // programmed settings survive, and the first packet after the release is lost
-    config_write(ADDRESS_VC_MAP, 32'h0000_04C1);
+    config_write(ADDRESS_VC_MAP, VC_MAP_SWAP);
     config_write(ADDRESS_WEIGHT_A, 32'h0306_0205);
-    config_write(ADDRESS_CONTROL, 32'h0000_1307);
+    config_write(ADDRESS_CONTROL, CONTROL_LAST_OFF);
     traffic_on = 1'b1;
     cycles(1200);
     traffic_on = 1'b0;
@@ -2604,8 +2662,8 @@ module packetizer_tb;
     logic [31:0] data;
     logic [1:0] response;
     // settings that differ from the reset values
-    quiet_write(ADDRESS_CONTROL, 32'h0000_030B, "cfg_reset setup");
-    config_write(ADDRESS_VC_MAP, 32'h0000_04C1);
+    quiet_write(ADDRESS_CONTROL, CONTROL_ALL & ~32'h1004, "cfg_reset setup");
+    config_write(ADDRESS_VC_MAP, VC_MAP_SWAP);
     config_write(ADDRESS_WEIGHT_A, 32'h0203_0405);
     config_write(ADDRESS_WEIGHT_B, 32'h0000_0300);
     config_write(ADDRESS_INGRESS, 32'h0000_0002);
@@ -2640,7 +2698,7 @@ module packetizer_tb;
     drain(30000, "after cfg reset");
     check_counters("after cfg reset");
 
-    quiet_write(ADDRESS_CONTROL, 32'h0000_130F, "cfg_reset CONTROL");
+    quiet_write(ADDRESS_CONTROL, CONTROL_ALL, "cfg_reset CONTROL");
     config_write(ADDRESS_INGRESS, 32'h0000_0000);
     traffic_on = 1'b1;
     cycles(1500);
@@ -2815,12 +2873,17 @@ module packetizer_tb;
       fail($sformatf("%s: the last %0d words of the line took %0d cycles", what, words_left, cyc - start));
   endtask
 
+  localparam int SHARE_WEIGHT [0:4] = '{2, 3, 4, 6, 5};
+
   task automatic test_stream_control();
     int unsigned line;
-    longint start_bytes [0:3];
-    longint share [0:3];
+    longint start_bytes [0:STREAMS-1];
+    longint share [0:STREAMS-1];
     longint total;
-    int weight [0:3];
+    int weight [0:STREAMS-1];
+    int weight_sum;
+    logic [31:0] weights;
+    string shares;
     traffic_on = 1'b1;
     traffic_high = 600;
     cycles(800);
@@ -2848,16 +2911,16 @@ module packetizer_tb;
     line = queue_long(2'd2, 6'h2C, 16'd2880);
     for (int i = 0; i < 20 + spin; i++) void'(queue_video(2'(i % 4), 8, 400));
     while (!(source_busy && source_packet.id == line && source_word >= 100)) @(posedge core_clk);
-    write_ok(ADDRESS_CONTROL, 32'h0000_130B);
+    write_ok(ADDRESS_CONTROL, CONTROL_ALL & ~32'h4);
     line_consumed(line, "enable bit cleared");
     wait_source_idle();
     traffic_on = 1'b1;
     cycles(1200);
-    // stream 3 off and on between packets, then a remap
-    config_write(ADDRESS_CONTROL, 32'h0000_1307);
+    // the last built stream off and on between packets, then the channels reversed
+    config_write(ADDRESS_CONTROL, CONTROL_ALL & ~(32'd1 << (STREAMS - 1)));
     cycles(1000);
-    config_write(ADDRESS_CONTROL, 32'h0000_130F);
-    config_write(ADDRESS_VC_MAP, 32'h0000_0053);
+    config_write(ADDRESS_CONTROL, CONTROL_ALL);
+    config_write(ADDRESS_VC_MAP, vc_map_of(STREAMS - 1, STREAMS - 2, STREAMS - 3, (2 * STREAMS - 4) % STREAMS));
     cycles(1500);
     // a virtual channel mapped to a stream that is not built
     config_write(ADDRESS_VC_MAP, 32'h0000_0A88);
@@ -2869,7 +2932,7 @@ module packetizer_tb;
     line = queue_long(2'd2, 6'h2C, 16'd2880);
     for (int i = 0; i < 20 + spin; i++) void'(queue_video(2'(i % 4), 8, 400));
     while (!(source_busy && source_packet.id == line && source_word >= 100)) @(posedge core_clk);
-    write_ok(ADDRESS_VC_MAP, 32'h0000_02D1);
+    write_ok(ADDRESS_VC_MAP, vc_map_of(1, 2 % STREAMS, 3 % STREAMS, 4 % STREAMS));
     wait_source_idle();
     traffic_on = 1'b1;
     cycles(1000);
@@ -2878,26 +2941,35 @@ module packetizer_tb;
     check_counters("stream changes");
 
     // shares of the link with every bank full
-    config_write(ADDRESS_VC_MAP, 32'h0000_0688);
-    weight = '{2, 3, 4, 6};
-    config_write(ADDRESS_WEIGHT_A, {8'(weight[3]), 8'(weight[2]), 8'(weight[1]), 8'(weight[0])});
+    config_write(ADDRESS_VC_MAP, VC_MAP_BUILT);
+    weight_sum = 0;
+    weights = 32'd0;
+    for (int s = 0; s < STREAMS + spin; s++) begin
+      weight[s] = SHARE_WEIGHT[s];
+      weight_sum += weight[s];
+      if (s < 4) weights[8 * s +: 8] = 8'(weight[s]);
+    end
+    config_write(ADDRESS_WEIGHT_A, weights);
+    if (STREAMS > 4) config_write(ADDRESS_WEIGHT_B, {register_value[4][31:8], 8'(weight[STREAMS - 1])});
     fill_banks_then_enable();
     cycles(60);
-    for (int s = 0; s < 4 + spin; s++) start_bytes[s] = received_bytes[s];
+    for (int s = 0; s < STREAMS + spin; s++) start_bytes[s] = received_bytes[s];
     cycles(51 * 12);
     total = 0;
-    for (int s = 0; s < 4 + spin; s++) begin
+    for (int s = 0; s < STREAMS + spin; s++) begin
       share[s] = received_bytes[s] - start_bytes[s];
       total += share[s];
       if (committed_bytes[s] - received_bytes[s] < 1024) fail($sformatf("stream %0d ran dry during the share window", s));
     end
     fill_on = 1'b0;
-    for (int s = 0; s < 4 + spin; s++) begin
-      // expected share weight / 15, within a quarter of itself
-      if (share[s] * 15 * 4 < total * weight[s] * 3 || share[s] * 15 * 4 > total * weight[s] * 5)
+    shares = "";
+    for (int s = 0; s < STREAMS + spin; s++) begin
+      // expected share weight / weight_sum, within a quarter of itself
+      if (share[s] * weight_sum * 4 < total * weight[s] * 3 || share[s] * weight_sum * 4 > total * weight[s] * 5)
         fail($sformatf("stream %0d of weight %0d took %0d of %0d bytes", s, weight[s], share[s], total));
+      shares = {shares, $sformatf(" %0d/%0d", share[s], weight[s])};
     end
-    $display("link shares for weights 2, 3, 4, 6: %0d %0d %0d %0d of %0d bytes", share[0], share[1], share[2], share[3], total);
+    $display("link shares (bytes/weight):%s of %0d bytes", shares, total);
     drain(40000, "shares");
     config_write(ADDRESS_WEIGHT_A, 32'h0404_0404);
     check_counters("stream_control end");
@@ -3123,7 +3195,7 @@ module packetizer_tb;
     logic [31:0] data, old;
     logic [1:0] response;
     bit aligned;
-    logic [11:0] unmapped [0:9];
+    logic [11:0] unmapped [$];
 
     // boot order: cfg out of reset, registers written while core_rst_n is low
     for (int w = 0; w <= 5 + spin; w++) begin
@@ -3140,8 +3212,8 @@ module packetizer_tb;
     cycles(4);
     for (int w = 0; w <= 5 + spin; w++) read_check(12'(4 * w), REGISTER_RESET[w], "reset value");
     for (int i = 0; i < 19 + spin; i++) if (address_mapped(12'('h100 + 4 * i))) read_check(12'('h100 + 4 * i), 0, "reset value");
-    write_ok(ADDRESS_CONTROL, 32'h0000_0307);
-    write_ok(ADDRESS_VC_MAP, 32'h0000_04C1);
+    write_ok(ADDRESS_CONTROL, CONTROL_LAST_OFF & ~32'h1000);
+    write_ok(ADDRESS_VC_MAP, VC_MAP_SWAP);
     write_ok(ADDRESS_WEIGHT_A, 32'h0204_0301);
     write_ok(ADDRESS_WEIGHT_B, 32'h0000_0600);
     write_ok(ADDRESS_INGRESS, 32'h0000_0002);
@@ -3184,8 +3256,9 @@ module packetizer_tb;
     read_check(12'h00B, register_value[2], "address bits 1:0");
 
     // unmapped addresses and read-only registers
-    unmapped = '{12'h018, 12'h01C, 12'h0FC, 12'h110, 12'h114, 12'h118, 12'h11C, 12'h14C, 12'h200, 12'hFFC};
-    for (int i = 0; i < 10 + spin; i++) begin
+    unmapped = '{12'h018, 12'h01C, 12'h0FC, 12'h114, 12'h118, 12'h11C, 12'h14C, 12'h200, 12'hFFC};
+    for (int n = STREAMS; n < 5 + spin; n++) unmapped.push_back(12'('h100 + 4 * n));
+    for (int i = 0; i < unmapped.size() + spin; i++) begin
       read_check(unmapped[i], 32'd0, "unmapped");
       write_ok(unmapped[i], 32'hFFFF_FFFF);
     end
@@ -3203,7 +3276,7 @@ module packetizer_tb;
     old = register_value[3];
     same_edge(ADDRESS_WEIGHT_A, 32'h0505_0505, data, aligned);
     if (aligned && data != old) fail($sformatf("same-edge read of WEIGHT_A gives %08h, the old value is %08h", data, old));
-    read_check(ADDRESS_WEIGHT_A, 32'h0505_0505, "after the same-edge write");
+    read_check(ADDRESS_WEIGHT_A, 32'h0505_0505 & WEIGHT_A_MASK, "after the same-edge write");
     config_write(ADDRESS_WEIGHT_A, 32'h0404_0404);
 
     // A counter cleared while short packets commit in adjacent cycles, with
@@ -3211,9 +3284,9 @@ module packetizer_tb;
     // edge and the clear acts at most two core cycles later, so at most the
     // events of those two cycles are neither read nor kept; none may be
     // counted twice.
-    config_write(ADDRESS_VC_MAP, 32'h0000_0688);
+    config_write(ADDRESS_VC_MAP, VC_MAP_BUILT);
     config_write(ADDRESS_INGRESS, 32'h0000_0000);
-    quiet_write(ADDRESS_CONTROL, 32'h0000_130F, "all streams on");
+    quiet_write(ADDRESS_CONTROL, CONTROL_ALL, "all streams on");
     clear_counters();
     for (int i = 0; i < 64 + spin; i++) void'(queue_short(2'd1, 6'h02, rnd()));
     while (queued_packets() >= 40) @(posedge core_clk);
@@ -3242,8 +3315,8 @@ module packetizer_tb;
     check_counters("counter clears");
 
     // core_rst_n alone after programming: the core reloads the registers
-    config_write(ADDRESS_VC_MAP, 32'h0000_00D3);
-    quiet_write(ADDRESS_CONTROL, 32'h0000_020D, "before core reset");
+    config_write(ADDRESS_VC_MAP, vc_map_of(STREAMS - 1, STREAMS - 2, STREAMS - 1, 0));
+    quiet_write(ADDRESS_CONTROL, 32'h0000_0200 | (STREAM_BITS & ~32'h2), "before core reset");
     core_reset_pulse(8);
     void'(queue_video(2'd0, 8, 40));
     traffic_on = 1'b1;
@@ -3264,11 +3337,11 @@ module packetizer_tb;
     command_traffic = 1'b1;
     bridge_spontaneous_percent = 1;
     cycles(600);
-    config_write(ADDRESS_CONTROL, 32'h0000_120F);
+    config_write(ADDRESS_CONTROL, CONTROL_ALL & ~32'h100);
     cycles(2000);
-    config_write(ADDRESS_CONTROL, 32'h0000_110F);
+    config_write(ADDRESS_CONTROL, CONTROL_ALL & ~32'h200);
     cycles(2000);
-    config_write(ADDRESS_CONTROL, 32'h0000_130F);
+    config_write(ADDRESS_CONTROL, CONTROL_ALL);
     cycles(500);
 
     // both lanes off: the response queue and the banks fill, nothing is lost
@@ -3276,7 +3349,7 @@ module packetizer_tb;
     command_traffic = 1'b0;
     bridge_spontaneous_percent = 0;
     drain(30000, "before both lanes off");
-    config_write(ADDRESS_CONTROL, 32'h0000_100F);
+    config_write(ADDRESS_CONTROL, CONTROL_ALL & ~32'h300);
     cycles(100);
     accepted_before = responses_accepted;
     for (int i = 0; i < 20 + spin; i++) begin
@@ -3290,15 +3363,15 @@ module packetizer_tb;
       fail($sformatf("%0d responses taken with both lanes off; the queue holds 16", responses_accepted - accepted_before));
     if (s_tun_rsp_ready) fail("tun_rsp_ready is high with the response queue full");
     if (ready_low_run < 100) fail("csi_ready did not fall with every lane off and the banks full");
-    write_ok(ADDRESS_CONTROL, 32'h0000_130F);
+    write_ok(ADDRESS_CONTROL, CONTROL_ALL);
     drain(30000, "both lanes back on");
     check_counters("lane enables");
 
     // scrambler off and on again
-    quiet_write(ADDRESS_CONTROL, 32'h0000_030F, "scrambler off");
+    quiet_write(ADDRESS_CONTROL, CONTROL_ALL & ~32'h1000, "scrambler off");
     traffic_on = 1'b1;
     cycles(2500);
-    quiet_write(ADDRESS_CONTROL, 32'h0000_130F, "scrambler on");
+    quiet_write(ADDRESS_CONTROL, CONTROL_ALL, "scrambler on");
     cycles(1500);
     traffic_on = 1'b0;
     drain(30000, "lanes end");
@@ -3334,10 +3407,11 @@ module packetizer_tb;
         cycles(range(100, 500));
         case (range(0, 5))
           0: config_write(ADDRESS_WEIGHT_A, {8'(range(0, 8)), 8'(range(0, 8)), 8'(range(1, 8)), 8'(range(1, 8))});
-          1: config_write(ADDRESS_CONTROL, {19'd0, core_copy[1][12], 2'b00, 2'(range(1, 3)), 4'd0, 4'(rnd())});
-          2: config_write(ADDRESS_VC_MAP, {20'd0, 3'(range(0, 4)), 3'(range(0, 3)), 3'(range(0, 3)), 3'(range(0, 3))});
+          1: config_write(ADDRESS_CONTROL, {19'd0, core_copy[1][12], 2'b00, 2'(range(1, 3)), 3'd0, 5'(rnd())});
+          2: config_write(ADDRESS_VC_MAP, {20'd0, 3'(range(0, STREAMS)), 3'(range(0, STREAMS - 1)),
+                                           3'(range(0, STREAMS - 1)), 3'(range(0, STREAMS - 1))});
           3: config_write(ADDRESS_INGRESS, {30'd0, chance(30), 1'b0});
-          4: config_write(ADDRESS_WEIGHT_B, {16'd0, 8'(range(1, 8)), 8'd0});
+          4: config_write(ADDRESS_WEIGHT_B, {16'd0, 8'(range(1, 8)), 8'((STREAMS > 4) ? range(0, 8) : 0)});
           default: begin
             for (int i = 0; i < 5 + spin; i++) queue_command(2'(range(0, 3)), chance(20));
           end
@@ -3357,9 +3431,9 @@ module packetizer_tb;
       if (chance(40)) quiet_write(ADDRESS_CONTROL, core_copy[1] ^ 32'h1000, "scrambler toggle");
       if (chance(30)) clear_counters();
       if (phase % 3 == 2) begin
-        config_write(ADDRESS_CONTROL, 32'h0000_130F | (core_copy[1] & 32'h1000));
+        config_write(ADDRESS_CONTROL, CONTROL_ALL | (core_copy[1] & 32'h1000));
         config_write(ADDRESS_WEIGHT_A, 32'h0404_0404);
-        config_write(ADDRESS_VC_MAP, 32'h0000_0688);
+        config_write(ADDRESS_VC_MAP, VC_MAP_BUILT);
       end
     end
     check_registers("random end");
@@ -3377,7 +3451,7 @@ module packetizer_tb;
     void'($value$plusargs("seed=%d", seed));
     rng_state = 32'h2545_F491 ^ (32'(seed) * 32'h9E37_79B9);
     if (rng_state == 32'd0) rng_state = 32'h1;
-    for (int s = 0; s < 4 + spin; s++) begin
+    for (int s = 0; s < STREAMS + spin; s++) begin
       committed_bytes[s] = 0;
       received_bytes[s] = 0;
     end
