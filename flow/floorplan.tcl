@@ -122,6 +122,16 @@ for {set bank 0} {$bank < $banks - 1} {incr bank} {
   create_blockage -region [list $mouth_x $bottom [expr {$mouth_x + $mouth_depth}] [expr {$bottom + $inner_channel}]] -soft
 }
 
+# Channels
+# Global placement fills every free site to the same density, and the
+# channels' wires then have no room. A density cap over the array's channels
+# moves the logic that need not sit there into the east column. Global
+# placement alone reads it; the placement stage removes it before legalizing.
+if {$array_density > 0} {
+  create_blockage -region [list $core_margin $core_margin [expr {$east_x + $sram_width + $halo}] [expr {$core_margin + $core_height}]] \
+    -max_density $array_density
+}
+
 # Pins
 # Each group is spread over its stretch of the edge, on tracks of its layer.
 proc edge_slots {edge first last count layer} {

@@ -26,22 +26,16 @@ set_global_routing_layer_adjustment $signal_layers $routing_adjustment
 # each side.
 set_placement_padding -masters $tie_cell -left 1 -right 1
 global_placement -timing_driven -routability_driven -density $place_density
+set block [ord::get_db_block]
+
+# Density caps guide global placement only, so they go before legalizing.
+foreach blockage [$block getBlockages] {
+  if {[$blockage getMaxDensity] > 0} { odb::dbBlockage_destroy $blockage }
+}
 
 # Legal places, so that taps, halos and the scan stitch see cells in rows
 detailed_placement
 check_placement
-
-# Supplies of the cells that placement added
-global_connect
-set block [ord::get_db_block]
-set loose {}
-foreach inst [$block getInsts] {
-  foreach iterm [$inst getITerms] {
-    if {[[$iterm getMTerm] getSigType] ni {POWER GROUND}} continue
-    if {[$iterm getNet] eq "NULL"} { lappend loose [$inst getName]/[[$iterm getMTerm] getName] }
-  }
-}
-if {[llength $loose]} { error "[llength $loose] supply pins on no net, such as [lrange $loose 0 4]" }
 
 # Macros
 # Every SRAM stays where the floorplan put it: inside the core, at R0, on the
@@ -70,6 +64,28 @@ foreach inst $macros {
   }
 }
 
+# Setup repair at the slow corner
+# Sizing and buffering on the placed wires, with ideal clocks. The worst
+# slack of global placement alone is kept for comparison.
+estimate_parasitics -placement
+set placed_wns [worst_slack -max]
+set placed_tns [total_negative_slack -max]
+report_checks -path_delay max -group_path_count 20 -format end -slack_max 0 > $out_dir/placed_ends.rpt
+repair_timing -setup -setup_margin $setup_margin
+detailed_placement
+check_placement
+
+# Supplies of the cells that placement added
+global_connect
+set loose {}
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] ni {POWER GROUND}} continue
+    if {[$iterm getNet] eq "NULL"} { lappend loose [$inst getName]/[[$iterm getMTerm] getName] }
+  }
+}
+if {[llength $loose]} { error "[llength $loose] supply pins on no net, such as [lrange $loose 0 4]" }
+
 # Timing at the slow corner
 estimate_parasitics -placement
 # The timer lists an endpoint that only a set_max_delay from an asynchronous
@@ -88,16 +104,39 @@ if {[llength $open_ends] || [regexp {register|clock} $gaps]} {
 report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 3 > $out_dir/setup.rpt
 report_checks -path_delay min -group_path_count 3 -digits 3 > $out_dir/hold.rpt
 set figures [open $out_dir/timing.txt w]
+puts $figures [format "placed_wns_ns %.3f" $placed_wns]
+puts $figures [format "placed_tns_ns %.3f" $placed_tns]
 puts $figures [format "setup_wns_ns %.3f" [worst_slack -max]]
 puts $figures [format "setup_tns_ns %.3f" [total_negative_slack -max]]
 puts $figures [format "hold_wns_ns %.3f" [worst_slack -min]]
 puts $figures [format "hold_tns_ns %.3f" [total_negative_slack -min]]
+# Slack kept for the ECOs: the scheduler's grant loop, the ingress commit and
+# the ingress control register
+foreach {name from to} {
+  grant_loop "u_frame_scheduler.*" "u_frame_scheduler.*"
+  ingress_commit "u_ingress.*" "u_ingress.commit* u_ingress.committed_pointer* u_ingress.write_pointer*"
+  ingress_control "u_register_file.*drop_corrected*" "u_register_file.*drop_corrected* u_ingress.*"
+} {
+  set from_cells [get_cells -quiet $from]
+  set to_cells [get_cells -quiet $to]
+  if {![llength $from_cells] || ![llength $to_cells]} { error "$name: the design has no registers like $from or $to" }
+  with_output_to_variable path { report_checks -from $from_cells -to $to_cells -format end }
+  if {![regexp {(-?[\d.]+) \((MET|VIOLATED)\)} $path -> slack]} { set slack "none" }
+  puts $figures "eco_${name}_slack_ns $slack"
+}
+with_output_to_variable area_line { report_design_area }
+regexp {Design area ([\d.]+) um\^2 ([\d.]+)% utilization} $area_line -> design_area row_utilization
+puts $figures [format "design_area_um2 %.0f" $design_area]
+puts $figures [format "row_utilization_pct %.1f" $row_utilization]
 close $figures
-report_design_area
 
 # Congestion
+# The clock nets have no trees yet and the scan swap holds every SCD and SCE
+# on one tie until the stitch, so nets above the fanout limit stay out of
+# this route.
 with_output_to_variable route_messages {
-  global_route -allow_congestion -congestion_report_file $out_dir/congestion.rpt
+  global_route -allow_congestion -skip_large_fanout_nets $route_fanout_limit \
+    -congestion_report_file $out_dir/congestion.rpt
 }
 puts -nonewline $route_messages
 set overflow 0

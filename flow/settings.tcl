@@ -49,6 +49,7 @@ set north_channel 40.0
 set halo 4.0
 set tap_distance 14.0
 set mouth_depth 40.0
+set array_density 20
 
 # Pins
 # Each group takes a stretch of its edge, as a share of the edge from its
@@ -81,4 +82,6 @@ set channel_strap_width 1.2
 # Global placement
 set signal_layers met1-met4
 set place_density 0.60
+set setup_margin 0.0
 set routing_adjustment 0.2
+set route_fanout_limit 1000
