@@ -55,7 +55,13 @@ foreach inst [$block getInsts] {
 }
 set srams [lmap inst $macros { expr {[[$inst getMaster] getName] eq $sram_master ? $inst : [list]} }]
 set srams [concat {*}$srams]
-verdict srams [expr {[llength $srams] == 8 && [llength $macros] == 8}] "[llength $srams] SRAMs of [llength $macros] macros (8)"
+# Two SRAMs for each stream of the top's STREAMS parameter
+set top [open rtl/$design_top.sv]
+set streams [expr {[regexp {parameter\s+int\s+STREAMS\s*=\s*(\d+)} [read $top] -> count] ? $count : 0}]
+close $top
+set wanted [expr {2 * $streams}]
+verdict srams [expr {$wanted > 0 && [llength $srams] == $wanted && [llength $macros] == $wanted}] \
+  "[llength $srams] SRAMs of [llength $macros] macros ($wanted for STREAMS = $streams)"
 
 set turned [lmap inst $macros { expr {[$inst getOrient] eq "R0" ? [list] : [$inst getName]} }]
 verdict orientation [expr {[llength [concat {*}$turned]] == 0}] "all R0[expr {[llength [concat {*}$turned]] ? "; not: [concat {*}$turned]" : ""}]"
@@ -95,7 +101,7 @@ foreach lower [lrange [lsort -real -index 1 $bottoms] 0 end-1] upper [lrange [ls
 set east_x [lindex [lsort -real [lmap inst $srams { um [[$inst getBBox] xMax] }]] end]
 set west_half [expr {$east_x - [um [$die xMin]] - $core_margin < 0.9 * $core_width}]
 if {!$west_half} { lappend misplaced "the array leaves no east column" }
-verdict array [expr {[llength $misplaced] == 0}] [expr {[llength $misplaced] ? [join $misplaced "; "] : "2 columns, 4 rows, bank k in row k, low word west, pitch on the grid"}]
+verdict array [expr {[llength $misplaced] == 0 && [dict size $rows] == $streams}] [expr {[llength $misplaced] ? [join $misplaced "; "] : "2 columns, [dict size $rows] rows, bank k in row k, low word west, pitch on the grid"}]
 
 # Halos: no cell inside a macro's keep-out
 set intruders {}
