@@ -516,7 +516,7 @@ module register_file
 
       clock_gate u_gate (
         .clk         (core_clk),
-        .enable      (clear | count_event[k]),
+        .enable      (clear | count_event[k] | ~core_rst_n),
         .test_enable (scan_en),
         .gated_clk   (counter_clk)
       );
