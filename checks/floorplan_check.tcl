@@ -199,35 +199,55 @@ foreach inst $cells {
 }
 verdict scan_flops [expr {[llength $plain] == 0 && $scan_flops > 0}] "$scan_flops scan flops, [llength $plain] plain[expr {[llength $plain] ? ", such as [lrange $plain 0 2]" : ""}]"
 
-# Flops from scan_in[n] to scan_out[n], through SCD pins, buffers and lockup
-# latches; -1 where the chain does not arrive.
+# Flops from scan_in[n] to scan_out[n], through SCD pins, lockup latches and
+# the buffers between them; -1 where the chain does not arrive. From each net
+# the search runs through buffers and inverters only, since a flop's output
+# also feeds functional logic.
+proc chain_stops {net} {
+  set stops {}
+  set waiting [list $net]
+  set seen {}
+  while {[llength $waiting]} {
+    set waiting [lassign $waiting net]
+    if {[dict exists $seen [$net getId]]} continue
+    dict set seen [$net getId] 1
+    foreach bterm [$net getBTerms] { lappend stops [list port [$bterm getName] ""] }
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      set pin [[$iterm getMTerm] getName]
+      set master [[$inst getMaster] getName]
+      if {$pin eq "SCD"} {
+        lappend stops [list scan $inst ""]
+      } elseif {[regexp {__dl} $master] && $pin eq "D"} {
+        lappend stops [list latch $inst ""]
+      } elseif {[regexp {__(buf|clkbuf|inv|clkinv)_} $master]} {
+        foreach out [$inst getITerms] {
+          if {[$out isOutputSignal] && [$out getNet] ne "NULL"} { lappend waiting [$out getNet] }
+        }
+      }
+    }
+  }
+  return $stops
+}
+
 proc chain_length {index} {
   set block [ord::get_db_block]
   set net [[$block findBTerm "scan_in\[$index\]"] getNet]
   set length 0
   for {set step 0} {$net ne "NULL" && $step < 1000000} {incr step} {
-    foreach bterm [$net getBTerms] {
-      if {[$bterm getName] eq "scan_out\[$index\]"} { return $length }
-    }
+    set stops [chain_stops $net]
+    if {[lsearch -exact -index 1 $stops "scan_out\[$index\]"] >= 0} { return $length }
     set next "NULL"
-    foreach kind {scan repeater latch} {
-      foreach iterm [$net getITerms] {
-        if {![$iterm isInputSignal]} continue
-        set pin [[$iterm getMTerm] getName]
-        set master [[[$iterm getInst] getMaster] getName]
-        switch $kind {
-          scan { set follow [expr {$pin eq "SCD"}] }
-          repeater { set follow [regexp {__(buf|clkbuf|inv|clkinv)_} $master] }
-          latch { set follow [expr {[regexp {__dl} $master] && $pin eq "D"}] }
-        }
-        if {!$follow} continue
-        if {$kind eq "scan"} { incr length }
-        foreach out [[$iterm getInst] getITerms] {
-          if {[$out isOutputSignal] && [$out getNet] ne "NULL"} { set next [$out getNet] }
-        }
-        break
+    foreach kind {scan latch} {
+      set found [lsearch -inline -index 0 $stops $kind]
+      if {$found eq ""} continue
+      set inst [lindex $found 1]
+      if {$kind eq "scan"} { incr length }
+      foreach out [$inst getITerms] {
+        if {[$out isOutputSignal] && [$out getNet] ne "NULL"} { set next [$out getNet] }
       }
-      if {$next ne "NULL"} break
+      break
     }
     set net $next
   }
