@@ -33,6 +33,14 @@ if count != 1:
 open(sys.argv[2], "w").write(head + ";" + body)
 EOF
 
+# An x in the reference (a read past the end of an array) may take any value
+# that serves, as synthesis chose one.
+golden_x=free
+if grep -q '^x ' "$work/in/ref.found"; then
+  golden_x=dont_care
+fi
+
+# Registers pair only from a known state: every reset held for four edges.
 cat > "$work/job.yaml" <<EOF
 input_paths:
   - ['in/ref.v', 'in/ref.v.boxes']
@@ -41,9 +49,11 @@ verilog_design1_top: 'packetizer'
 verilog_design2_top: 'packetizer'
 liberty_files: ['$slow_lib', 'in/sram.lib']
 mode: replace
-golden_x: free
+golden_x: $golden_x
 coarse_cells: true
 clock: [core_clk, cfg_clk, bc_clk]
+reset: {core_rst_n: 0, cfg_rst_n: 0, bc_rst_n: 0}
+reset_cycles: 4
 constants: {scan_en: 0}
 control_rule: off
 hints: ['in/stages']
