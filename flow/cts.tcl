@@ -57,9 +57,11 @@ foreach inst [$block getInsts] {
 
 # Clock trees
 # The skew bound keeps the registers on port paths near the mean arrival,
-# which the port budgets count from.
+# which the port budgets count from. Sign-off holds clock pins to 150 ps at
+# the typical corner; the tree is built at the slow one, where 200 ps comes
+# to about 130 ps typical and leaves room for the routes.
 set clock_skew_limit [expr {0.02 * $clock_period}]
-clock_tree_synthesis -max_skew $clock_skew_limit
+clock_tree_synthesis -max_skew $clock_skew_limit -max_sink_slew 0.2
 
 # SRAM clock pins on the register tree
 # Each pin joins the leaf net of the nearest rising-edge register whose clock

@@ -68,8 +68,10 @@ timing_figures $out_dir/timing.txt global_route
 
 # Repair on global routes
 # Each round of repair moves cells, and only their nets are routed again.
+# Extracted routes came out slower than the global ones, so slew and load
+# keep a fifth of their limits in hand.
 global_route -start_incremental
-repair_design
+repair_design -slew_margin 20 -cap_margin 20
 detailed_placement
 global_route -end_incremental -congestion_report_file $out_dir/congestion_repair.rpt
 estimate_parasitics -global_routing

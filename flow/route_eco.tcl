@@ -73,26 +73,31 @@ proc worst {side} {
   global scenes
   return [tcl::mathfunc::min {*}[lmap scene $scenes { worst_slack $side -scene $scene }]]
 }
+proc limits {} {
+  expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] + [sta::max_fanout_violation_count]}
+}
 set setup_slack [worst -max]
 set hold_slack [worst -min]
+set over_limits [limits]
 set markers [markers $out_dir/drc_routed.rpt]
 set antennas [check_antennas]
 set out [open $out_dir/route.txt w]
-puts $out "routed router_markers $markers antenna_violations $antennas"
+puts $out "routed router_markers $markers antenna_violations $antennas limit_violations $over_limits"
 close $out
 report_checks -path_delay max -scene func_slow -group_path_count 5 -fields {slew cap fanout} -digits 3 > $out_dir/setup_routed.rpt
 report_checks -path_delay min -scene func_fast -group_path_count 5 -digits 3 > $out_dir/hold_routed.rpt
 report_checks -path_delay min -scene shift_fast -group_path_count 5 -digits 3 > $out_dir/hold_shift_routed.rpt
 
 # ECO rounds
-# Repair works on the extracted parasitics. Only nets whose cells were added,
+# Repair works on the extracted parasitics, slew and load included. Only nets whose cells were added,
 # resized or moved are routed again, from what is left of their wires. On
 # detailed routes the antenna repair bridges to a higher layer where it can,
 # and rerouted nets can need another round.
 set rounds 0
-while {$rounds < 3 && ($setup_slack < 0.0 || $hold_slack < 0.0 || $markers > 0 || $antennas > 0)} {
+while {$rounds < 3 && ($setup_slack < 0.0 || $hold_slack < 0.0 || $over_limits > 0 || $markers > 0 || $antennas > 0)} {
   incr rounds
   global_route -start_incremental
+  if {$over_limits > 0} { repair_design -slew_margin 10 -cap_margin 10 }
   if {$setup_slack < 0.0} { repair_timing -setup -setup_margin 0.02 }
   if {$hold_slack < 0.0} { repair_timing -hold -hold_margin 0.02 }
   detailed_placement
@@ -106,10 +111,11 @@ while {$rounds < 3 && ($setup_slack < 0.0 || $hold_slack < 0.0 || $markers > 0 |
   figures eco$rounds
   set setup_slack [worst -max]
   set hold_slack [worst -min]
+  set over_limits [limits]
   set markers [markers $out_dir/drc_eco$rounds.rpt]
   set antennas [check_antennas]
   set out [open $out_dir/route.txt a]
-  puts $out "eco$rounds router_markers $markers antenna_violations $antennas"
+  puts $out "eco$rounds router_markers $markers antenna_violations $antennas limit_violations $over_limits"
   close $out
 }
 
