@@ -174,12 +174,18 @@ counts: | $(SRAM_VIEWS)
 	  echo "STREAMS=$$streams $$(grep -h '^cells\|^area' $(BUILD)/counts/$$streams/synth.log | tr '\n' ' ')"; \
 	done
 
-ci: signoff-front
-	$(MAKE) place
-	$(MAKE) $(CHECKED)
-	$(MAKE) equiv
-	$(MAKE) early
-	$(MAKE) check-floorplan
+# Every step runs even after one fails, so one run shows all that fails.
+CI_STEPS := signoff-front place $(CHECKED) equiv early check-floorplan
+
+ci:
+	@passed=0; failed=0; missed=""; \
+	for step in $(CI_STEPS); do \
+	  echo "ci: $$step"; \
+	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
+	  else failed=$$((failed + 1)); missed="$$missed $$step"; fi; \
+	done; \
+	echo "ci: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0 || { echo "ci: failed:$$missed"; exit 1; }
 
 clean:
 	rm -rf $(BUILD)
