@@ -104,7 +104,8 @@ write_db $out_dir/global.odb
 # Gate to detailed routing
 # Detailed routing takes most of the run. A layout with overflow, or one that
 # misses setup by more than the ECO stage can mend, goes back for a fix first.
-set least_setup_slack -0.25
+# A run may lower the bound for a miss whose cause lies outside the layout.
+set least_setup_slack $::env(LEAST_SETUP_SLACK)
 set setup_slack [worst_slack -max -scene func_slow]
 if {[info exists ::env(GLOBAL_ONLY)] && $::env(GLOBAL_ONLY)} {
   puts "route: stopped after global route, as asked"
