@@ -32,6 +32,12 @@ if {[info exists ::env(STREAMS)]} { set parameters [list -parameter STREAMS=$::e
 read_rtl -top $design_top {*}$parameters {*}$rtl_files
 read_sdc -read_dir /opt/signoff $func_sdc
 
+# Scheduler
+# The ECOs need 1.5 ns of setup slack left in the scheduler's grant loop.
+# Synthesis keeps 3 ns there, since placement and repair took back about
+# half of a smaller margin.
+set_path_margin 3.0 -from [get_cells u_frame_scheduler.*] -to [get_cells u_frame_scheduler.*]
+
 # Clock gates
 # The RTL places its own gates, with the test enable on scan_en, and they stay
 # even where an enable is constant. No gate is inferred: an inferred one gets
