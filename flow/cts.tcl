@@ -64,8 +64,11 @@ set clock_skew_limit [expr {0.02 * $clock_period}]
 clock_tree_synthesis -max_skew $clock_skew_limit -max_sink_slew 0.2
 
 # SRAM clock pins on the register tree
-# Each pin joins the leaf net of the nearest rising-edge register whose clock
-# comes from the pin's old net through buffers or an even number of inverters.
+# Each pin gets a clock buffer of its own beside the macro edge, fed from the
+# leaf net of the nearest rising-edge register whose clock comes from the
+# pin's old net through buffers or an even number of inverters. Registers
+# behind clock gates are no such leaves, and the nearest free one can lie
+# some 300 um away, so no leaf drives that wire into a macro pin directly.
 proc clock_source {net} {
   global clock_sources
   set name [$net getName]
@@ -120,6 +123,21 @@ foreach pair $sram_clock_pins {
     error "no register leaf of $root for [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
   }
   $iterm connect $best
+  set macro [[$iterm getInst] getBBox]
+  set offset [expr {round(($halo + 2.0) * [$block getDbUnitsPerMicron])}]
+  if {$x <= [$macro xMin]} {
+    set x [expr {[$macro xMin] - $offset}]
+  } elseif {$x >= [$macro xMax]} {
+    set x [expr {[$macro xMax] + $offset}]
+  } elseif {$y >= [$macro yMax]} {
+    set y [expr {[$macro yMax] + $offset}]
+  } else {
+    set y [expr {[$macro yMin] - $offset}]
+  }
+  set index [llength $sram_clock_lines]
+  insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_4 -net [$best getName] \
+    -load_pins [sta::db_to_sta_pin $iterm] -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+    -buffer_name sram_clock_buffer_$index -net_name sram_clock_$index
   lappend sram_clock_lines [format "%s/%s %s %.1f" [[$iterm getInst] getName] [[$iterm getMTerm] getName] \
     [$best getName] [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
 }
