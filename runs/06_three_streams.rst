@@ -59,7 +59,7 @@ The router's global route of the placed layout, without the clock nets and
 the scan swap's tie net, overflows by 198 tracks in 157 gcells: at the east
 mouth of the channel between rows 0 and 1, in the middle channel beside
 row 1, and at the array's north-east and south-east corners, where the
-channels meet the east column (``06_three_streams_congestion.png``). An
+channels meet the east column. An
 earlier run of the same flow on RTL 1eef210 gave 1,758 tracks in 1,002
 gcells, most of them where the middle channel crosses that channel; a small
 change of the register file moved the placement that much.
@@ -67,12 +67,12 @@ change of the register file moved the placement that much.
 Pictures
 --------
 
-``06_three_streams_placed.png`` is the placed layout as ``make picture``
-draws it (``flow/picture.tcl``): the east column is full and the channels
-hold little beside the SRAM pins' drivers, as the density cap intends.
-``06_three_streams_congestion.png`` comes from ``flow/congestion_map.py`` on
-the router's report: macros grey, cells blue, overflowed gcells yellow to
-red.
+The pictures of this run were replaced by those of the run in record 08,
+which has the same floorplan. ``make picture`` draws the placed layout
+(``flow/picture.tcl``), where the east column is full and the channels hold
+little beside the SRAM pins' drivers, as the density cap intends, and
+``flow/congestion_map.py`` draws the router's report: macros grey, cells
+blue, overflowed gcells yellow to red.
 
 Checks
 ------

@@ -11,3 +11,6 @@ s4-cap30,7e6dd01+changes,place,46641,547171.0,1842.30x1893.12,-3.303,0.916,0.000
 s4-cap20,7e6dd01+changes,place,46641,547171.0,1842.30x1893.12,-3.111,0.826,0.000,0.201,1235,,"20% cap, kept (05)"
 s4-cap12,7e6dd01+changes,place,46641,547171.0,1842.30x1893.12,-4.974,0.328,0.000,0.268,454,,"12% cap (05)"
 s3-official,817432c,stitch,40597,473598.0,1909.46x1438.88,-0.641,0.594,0.000,0.203,198,,"RTL 31274e3, STREAMS=3, flow 817432c; equivalence passed, early sign-off PARTIAL with nothing failed, floorplan check clean (06)"
+s3-margin,54ae49b,stitch,41919,480682.3,1919.58x1438.88,-0.609,0.704,0.000,0.209,820,,"RTL 31274e3, STREAMS=3, flow 54ae49b: synthesis keeps 3 ns on the scheduler's paths; equivalence passed, early sign-off PARTIAL with nothing failed, floorplan check clean (08)"
+s3-pitch67,54ae49b+changes,place,41919,480682.3,1901.64x1452.48,-1.211,0.344,0.000,0.204,231,,"inner channels 45.76 um (row pitch 67 x 6.9) (08)"
+s3-pitch68,54ae49b+changes,place,41919,480682.3,1884.16x1466.08,-0.709,0.564,0.000,0.204,526,,"inner channels 52.66 um (row pitch 68 x 6.9) (08)"
