@@ -28,5 +28,6 @@ The third case was a fault of the check rather than of the constraints: the
 synchronizer's data pin is bounded by the set_max_delay on the reset ports,
 which the timer's list of unconstrained endpoints does not count. The check
 now fails only on a listed endpoint that no timed path reaches. Synthesis has
-its own test for constraints that name nothing (the log's SDC-002 warnings on
-an SDC file), which was tried on a scratch copy of the constraints only.
+its own test for constraints that name nothing, a search of its log for the
+warning on an SDC file. The search was tried on the log of a scratch
+synthesis with a bad constraint; the make rule around it was not run on one.
