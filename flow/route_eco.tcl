@@ -30,10 +30,32 @@ set_placement_padding -masters $tie_cell -left 1 -right 1
 # Extracted parasitics
 # The kit's rules at max for the slow corner and at min for the fast, as
 # sign-off extracts them. Shorts that the router left still give figures, and
-# are counted among its markers below.
+# are counted among its markers below. The estimates' set_layer_rc writes its
+# own values, in other units, over the layers' resistance in the database, and
+# extraction takes a via's resistance from there. The technology LEF's values
+# go back for extraction and into the database that this stage writes.
 set rules $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A
+proc lef_resistance {lef} {
+  set file [open $lef]
+  set found {}
+  set layer ""
+  while {[gets $file line] >= 0} {
+    if {[regexp {^\s*LAYER\s+(\S+)\s*$} $line -> name]} { set layer $name }
+    if {[regexp {^\s*END\s+(\S+)} $line -> name] && $name eq $layer} { set layer "" }
+    if {$layer ne "" && [regexp {^\s*RESISTANCE\s+(?:RPERSQ\s+)?([0-9.eE+-]+)} $line -> ohms]} {
+      dict set found $layer $ohms
+    }
+  }
+  close $file
+  return $found
+}
+set layer_resistance [lef_resistance $tech_lef]
+proc use_lef_resistance {} {
+  dict for {name ohms} $::layer_resistance { [[ord::get_db_tech] findLayer $name] setResistance $ohms }
+}
 proc extract {} {
-  global rules out_dir scenes
+  global rules out_dir scenes rc_file
+  use_lef_resistance
   foreach corner {slow fast} rc {max min} {
     extract_parasitics -ext_model_file $rules.$rc.calibre -allow_connection_faults
     write_spef $out_dir/$corner.spef
@@ -41,6 +63,7 @@ proc extract {} {
   foreach scene $scenes {
     read_spef -corner $scene $out_dir/[lindex [split $scene _] 1].spef
   }
+  source $rc_file
 }
 
 # Router markers, from its own checker
@@ -126,5 +149,6 @@ report_checks -path_delay min -scene shift_fast -group_path_count 5 -digits 3 > 
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $out_dir/electrical.rpt
 report_design_area
 
+use_lef_resistance
 write_db $out_dir/$design_top.odb
 write_def $out_dir/$design_top.def

@@ -42,6 +42,23 @@ close $model_sdc
 set ::clock_tree_built 1
 read_sdc $out_dir/model_$corner.sdc
 
+# Resistance of each layer and via as the technology LEF gives it, in place of
+# what the estimates of earlier stages wrote into the database
+proc lef_resistance {lef} {
+  set file [open $lef]
+  set found {}
+  set layer ""
+  while {[gets $file line] >= 0} {
+    if {[regexp {^\s*LAYER\s+(\S+)\s*$} $line -> name]} { set layer $name }
+    if {[regexp {^\s*END\s+(\S+)} $line -> name] && $name eq $layer} { set layer "" }
+    if {$layer ne "" && [regexp {^\s*RESISTANCE\s+(?:RPERSQ\s+)?([0-9.eE+-]+)} $line -> ohms]} {
+      dict set found $layer $ohms
+    }
+  }
+  close $file
+  return $found
+}
+dict for {name ohms} [lef_resistance $tech_lef] { [[ord::get_db_tech] findLayer $name] setResistance $ohms }
 extract_parasitics -ext_model_file $rules.$rc.calibre
 write_spef $out_dir/${design_top}_$corner.spef
 read_spef $out_dir/${design_top}_$corner.spef
