@@ -16,6 +16,7 @@ SRAM_GDS := $(SRAM_KIT)/gds/$(SRAM).gds
 VIEW_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 BACKEND_SCRATCH := build/backend_scratch
 LEAST_SETUP_SLACK := -0.25
+MOST_OVERFLOW := 0
 
 .PHONY: cts route route-global eco final gds handoff backend signoff-layout signoff-block
 
@@ -34,10 +35,10 @@ cts: $(BUILD)/cts/$(DESIGN).def
 
 # Global route, repair, antennas and detailed route
 $(BUILD)/route/inputs.sha: FORCE | $(BUILD)/cts/$(DESIGN).def
-	@$(call stamp,flow/route.tcl $(SETTINGS) $(FUNC_SDC) $(BUILD)/cts/$(DESIGN).def,$(TOOL_VERSIONS) threads=$(THREADS) least_setup_slack=$(LEAST_SETUP_SLACK))
+	@$(call stamp,flow/route.tcl $(SETTINGS) $(FUNC_SDC) $(BUILD)/cts/$(DESIGN).def,$(TOOL_VERSIONS) threads=$(THREADS) least_setup_slack=$(LEAST_SETUP_SLACK) most_overflow=$(MOST_OVERFLOW))
 
 $(BUILD)/route/$(DESIGN).def: $(BUILD)/route/inputs.sha
-	LEAST_SETUP_SLACK=$(LEAST_SETUP_SLACK) $(call backend_stage,route,flow/route.tcl,$(BUILD)/cts/$(DESIGN).odb)
+	LEAST_SETUP_SLACK=$(LEAST_SETUP_SLACK) MOST_OVERFLOW=$(MOST_OVERFLOW) $(call backend_stage,route,flow/route.tcl,$(BUILD)/cts/$(DESIGN).odb)
 	@cat $(BUILD)/route/timing.txt $(BUILD)/route/route.txt
 
 route: $(BUILD)/route/$(DESIGN).def
@@ -45,7 +46,7 @@ route: $(BUILD)/route/$(DESIGN).def
 # A trial that stops after global route and its repair, for judging a change
 route-global: $(BUILD)/cts/$(DESIGN).def
 	mkdir -p $(BACKEND_SCRATCH)/route_global
-	GLOBAL_ONLY=1 LEAST_SETUP_SLACK=$(LEAST_SETUP_SLACK) STAGE_DIR=$(BACKEND_SCRATCH)/route_global STAGE_IN=$(BUILD)/cts/$(DESIGN).odb \
+	GLOBAL_ONLY=1 LEAST_SETUP_SLACK=$(LEAST_SETUP_SLACK) MOST_OVERFLOW=$(MOST_OVERFLOW) STAGE_DIR=$(BACKEND_SCRATCH)/route_global STAGE_IN=$(BUILD)/cts/$(DESIGN).odb \
 	  $(call layout,flow/route.tcl,$(BACKEND_SCRATCH)/route_global/route.log)
 	@cat $(BACKEND_SCRATCH)/route_global/timing.txt $(BACKEND_SCRATCH)/route_global/route.txt
 

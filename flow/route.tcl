@@ -28,12 +28,10 @@ set_routing_layers -signal $signal_layers -clock $signal_layers
 set_placement_padding -masters $tie_cell -left 1 -right 1
 
 # Routing capacity
-# met1 loses most to the rails and pin access, and met2 to the pin escapes.
-# Taken off in global routing, the detailed router finds room there.
-set_global_routing_layer_adjustment met1 0.45
-set_global_routing_layer_adjustment met2 0.35
-set_global_routing_layer_adjustment met3 0.15
-set_global_routing_layer_adjustment met4 0.15
+# A fifth of each layer is kept for the detailed router, as in the placement
+# stage's estimate. Larger cuts on met1 and met2 took the horizontal tracks
+# that the channels between the SRAM rows need, and the detours cost timing.
+set_global_routing_layer_adjustment $signal_layers $routing_adjustment
 
 # Overflow from a congestion report, in tracks
 proc overflow {report} {
@@ -104,14 +102,16 @@ write_db $out_dir/global.odb
 # Gate to detailed routing
 # Detailed routing takes most of the run. A layout with overflow, or one that
 # misses setup by more than the ECO stage can mend, goes back for a fix first.
-# A run may lower the bound for a miss whose cause lies outside the layout.
+# A run may widen either bound for a miss whose cause lies outside the
+# layout, and its record says why.
 set least_setup_slack $::env(LEAST_SETUP_SLACK)
+set most_overflow $::env(MOST_OVERFLOW)
 set setup_slack [worst_slack -max -scene func_slow]
 if {[info exists ::env(GLOBAL_ONLY)] && $::env(GLOBAL_ONLY)} {
   puts "route: stopped after global route, as asked"
   exit
 }
-if {$final_overflow > 0} {
+if {$final_overflow > $most_overflow} {
   error "route: $final_overflow tracks of overflow after repair; see $out_dir/congestion_timing.rpt"
 }
 if {$setup_slack < $least_setup_slack} {
