@@ -6,13 +6,10 @@ never committed), to try the power grid stage before the RTL was complete.
 
 The first grid had met1 rails and met4 straps only. The straps stop short of
 each macro, and the kit's abstract lets the SRAM's met4 supply columns be
-reached from met5 alone, which this block must not use:
-
-.. code-block:: text
-
-   [WARNING PSM-9098] Cut off from the main part of net VPWR: 8 part(s) with 0 cell and 8 block pins.
-   [WARNING PSM-0039] Unconnected instance g_stream\[0\].u_stream_buffer.u_sram_low.u_macro/vccd1 ...
-   [ERROR PSM-0069] Check connectivity failed on VPWR.
+reached from met5 alone, which this block must not use. The grid check
+found each SRAM's supply pins cut off from the rest of VPWR and VGND, eight
+parts on each net, and failed the stage (the lines are in the tool layer's
+log excerpts, section "Record 01").
 
 The GDS shows no met4 between each supply column and the macro edge, only the
 abstract's obstructions. The views step (``flow/sram_views.py``) now writes a
@@ -33,11 +30,12 @@ inner channel, in the middle of a cell row, so it blocks no rail via.
      - 8
      - 8
    * - supply columns opened and bridged
-     - 0 (``All shapes on net VPWR are connected``)
+     - 0
      - 0
 
-A first try of the channel pair at the default spacing stopped pdngen with
-``PDN-0179 Unable to repair all channels``, since the straps lay over the rail
-vias; placing each strap in the middle of a row mended it. The sign-off
+A first try of the channel pair at the default spacing stopped the grid
+generator, which could not join the rails under the straps to the met4
+above, since the straps lay over the rail vias; placing each strap in the
+middle of a row mended it. The sign-off
 configuration names the layout's LEF copy under ``[[macro]]``. Not checked
 yet: the router's DRC next to the opened columns, and IR drop.

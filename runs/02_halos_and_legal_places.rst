@@ -18,14 +18,8 @@ stage legalizes after global placement, and the stitch stage legalizes the
 cells that the stitch adds (``flow/legalize.tcl``).
 
 The channel mouths first had partial blockages (40% density). The legalizer's
-check refused them:
-
-.. code-block:: text
-
-   [WARNING DPL-9532] 70 of them are fixed and lie under a placement blockage, first TAP_TAPCELL_ROW_187_2356.
-   [ERROR DPL-0033] detailed placement checks failed during check placement.
-
-They are soft blockages now, which keep global placement out of the mouths
+check refused them, because 70 fixed tap cells lay under them (log excerpts
+of the tool layer, section "Record 02"). They are soft blockages now, which keep global placement out of the mouths
 and let the taps stand.
 
 .. list-table::

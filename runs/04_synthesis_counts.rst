@@ -37,14 +37,11 @@ the clock is no longer met. The planned size is about 33,000 cells, so every
 value lies above it and STREAMS = 3 comes nearest; the specification builds 4,
 which is 41% over the plan and inside the locked ceiling of 66,000 cells.
 
-At STREAMS = 4 synthesis's own timing, with ideal clocks and wires by fan-out,
-shows its worst path in the scheduler's credit update:
-
-.. code-block:: text
-
-   Path from u_frame_scheduler.credit[0]$_DFFE_PP0P_/Q to u_frame_scheduler.credit_positive[0]$_DFFE_PP0P_/D:
-     starts at 0.000, arrives at 11.574, is needed at 11.808, slack 0.234
-     ... eight full adders in a row (fa_1, fa_2) ...
+At STREAMS = 4 synthesis's estimate of the layout puts its worst path in the
+scheduler's credit update, from ``u_frame_scheduler.credit[0]`` to
+``u_frame_scheduler.credit_positive[0]``, with 0.234 ns to spare through a
+row of eight full adders (log excerpts of the tool layer, section
+"Record 04").
 
 Scan will swap all 10,653 flops, which the floorplan counts as 66,720 um2 more
 from the Liberty areas of the scan twins, for 549,381 um2 in all.

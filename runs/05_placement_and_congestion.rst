@@ -17,12 +17,13 @@ Global placement with timing-driven placement and legalization only:
    tun_rsp_valid -> u_tunnel.segment_ready[0]                                   -0.771  (18 cells)
    g_stream[0].u_stream_buffer.head[47] -> g_stream[0].u_stream_buffer.head_ready -0.610 (36 cells)
    g_stream[3].u_stream_buffer.head[30] -> u_frame_scheduler.booked[8]           -0.547  (39 cells)
-   [WARNING GRT-9012] 24% of the die asks for more than detailed routing can fill, up to 382% near (786.6, 538.2) um.
 
 On these paths the wires' own RC delay is below 0.5 ns; the time is in 36 to
 52 cells, so the length of the logic sets the slack. The global route had
 38,939 tracks of overflow, most of it over the macros next to the middle
-channel, where the router had to cross the SRAMs.
+channel, where the router had to cross the SRAMs; the router put the worst
+demand at 382% of capacity, near (786.6, 538.2) um (log excerpts of the tool
+layer, section "Record 05").
 
 Causes of the congestion
 ------------------------

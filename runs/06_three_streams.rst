@@ -80,13 +80,14 @@ Checks
 .. code-block:: text
 
    scan_stitch: 8998 flops in 8 chains of 1124 to 1125 (0.1%), 190.7 mm between flops, 2 lockup latches
-   Verdict: EQUIVALENT (exit 0) ... assuming inputs held at constants: scan_en=0; the run starts from a reset
    SIGNOFF PARTIAL packetizer (not signed off): 4 passed; not applicable: lock
    0 checks failed   (floorplan check, stitched layout)
 
-The first equivalence job had no reset and ended undecided after 12 minutes
-(``INCONCLUSIVE (exit 2): ... name the reset``); with the three resets held
-for four edges, and the reference's x values free where its findings list
-them (reads past the end of arrays in the scheduler and the framer), it
-proved the stitched netlist in 39 s. The lock check was not applicable in the
+The equivalence checker proved the stitched netlist equal to the RTL, with
+scan_en held low and from a reset. Its first job had no reset and ended
+undecided after 12 minutes, asking for the reset to be named; with the three
+resets held for four edges, and the reference's x values free where its
+findings list them (reads past the end of arrays in the scheduler and the
+framer), the proof took 39 s. The checker's lines are in the tool layer's log
+excerpts, section "Record 06". The lock check was not applicable in the
 clone, which has no lock folder beside it.

@@ -3,7 +3,8 @@ The flow's own checks on bad input
 
 The placement stage must stop on a constraint that names nothing, an
 unconstrained endpoint, an illegal macro or a supply pin on no net. Each was
-seen to stop it, on the STREAMS = 3 layout of record 08 unless said.
+seen to stop it, on the STREAMS = 3 layout of record 08 unless said. The
+tools' lines are in the tool layer's log excerpts, section "Record 09".
 
 .. list-table::
    :header-rows: 1
@@ -13,16 +14,16 @@ seen to stop it, on the STREAMS = 3 layout of record 08 unless said.
      - Where the flow stopped
    * - a constraint that names nothing
      - a copy of the func SDC with ``bc_rx_enable`` added to the back-channel inputs
-     - ``place.tcl, 18 ... names objects that the design lacks: {[WARNING STA-0366] port 'bc_rx_enable' not found.}``
+     - ``place.tcl, 18 ... names objects that the design lacks``, quoting the timer's warning that port ``bc_rx_enable`` was not found
    * - an illegal macro
      - the east SRAM of bank 0 turned to MX in the scan stage's database
-     - ``[WARNING DPL-9521] Inside the die check failed (1).`` and ``[ERROR DPL-0033]``, before the macro check itself
+     - the legalizer's check, which found the turned macro outside the die, before the macro check itself
    * - an unconstrained endpoint
      - the RTL of commit 0042f64, where ``bc_rst_n`` feeds a core_clk synchronizer
      - ``constraints leave gaps: ... u_back_channel.u_bc_reset_sync.stage1$_DFF_PP0_/D``
    * - a supply pin cut off from the grid
      - the first power grid (record 01)
-     - ``[ERROR PSM-0069] Check connectivity failed on VPWR.``
+     - the grid's connectivity check on VPWR
 
 The third case was a fault of the check rather than of the constraints: the
 synchronizer's data pin is bounded by the set_max_delay on the reset ports,
