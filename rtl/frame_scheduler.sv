@@ -1,10 +1,11 @@
 // Segment scheduler: a deficit round robin over the streams and the tunnel.
 // Each cycle lane 0 and then lane 1 may take a segment, lane 1 seeing the
-// credits, pointer and segments that lane 0 left. A lane asks while its booked
-// bytes let a new header leave the lane within 11 cycles of the grant register.
-// Every credit, booking and request outcome is worked out beside the
-// arbitration from registered values and only picked by the winners, which
-// keeps the grant loop short.
+// credits, pointer and segments that lane 0 left, and a lane asks while its
+// booked bytes let a new header leave the lane within 11 cycles of the grant
+// register. The signs that steer the arbitration come from the registered
+// credits through comparisons of ten bits at most, and lane 1 is arbitrated
+// for every outcome of lane 0 at once. Every credit and booking outcome is
+// summed beside the arbitration and merely picked by the winners.
 module frame_scheduler
   import packetizer_pkg::*;
 #(
@@ -45,9 +46,10 @@ module frame_scheduler
   localparam int SOURCES = STREAMS + 1;
   localparam int TUNNEL = STREAMS;
   localparam int CREDIT_BITS = 13;
-  localparam int WIDE_BITS = 15;
-  localparam logic signed [WIDE_BITS-1:0] CREDIT_LIMIT = 15'sd4095;
+  localparam int SUM_BITS = 15;
+  localparam logic signed [SUM_BITS-1:0] CREDIT_LIMIT = 15'sd4095;
   localparam int FRAME_CYCLES = 51;
+  localparam int TABLE_ENTRIES = 64;
 
   // payload bytes leaving the framer queue in each frame cycle
   function automatic int payload_bytes(input int cycle);
@@ -73,48 +75,54 @@ module frame_scheduler
 
   // Per frame cycle: bytes drained, the booking limit of a request (a new
   // header must leave the queue within ten cycles of the decision) and the
-  // bytes that drain before a newly granted segment can reach the queue.
-  function automatic logic [FRAME_CYCLES-1:0][7:0] drain_table();
-    for (int cycle = 0; cycle < FRAME_CYCLES; cycle++) begin
-      drain_table[cycle] = 8'(payload_bytes(cycle));
+  // bytes that drain before a newly granted segment can reach the queue. A
+  // request is compared before the cycle's drain, so the limit of the
+  // following cycle is stored with this cycle's drain added. The tables
+  // have 64 entries, so a read by the six-bit cycle stays inside them.
+  function automatic logic [TABLE_ENTRIES-1:0][7:0] drain_table();
+    for (int entry = 0; entry < TABLE_ENTRIES; entry++) begin
+      drain_table[entry] = 8'(payload_bytes(entry % FRAME_CYCLES));
     end
   endfunction
 
-  // A request is compared before the cycle's drain, so the limit of the
-  // following cycle is stored with this cycle's drain added.
-  function automatic logic [FRAME_CYCLES-1:0][7:0] limit_table();
-    for (int cycle = 0; cycle < FRAME_CYCLES; cycle++) begin
-      limit_table[cycle] = 8'(payload_sum((cycle + 1) % FRAME_CYCLES, 10) - 1 + payload_bytes(cycle));
+  function automatic int limit_of(input int cycle);
+    return payload_sum((cycle + 1) % FRAME_CYCLES, 10) - 1 + payload_bytes(cycle);
+  endfunction
+
+  function automatic logic [TABLE_ENTRIES-1:0][7:0] limit_table();
+    for (int entry = 0; entry < TABLE_ENTRIES; entry++) begin
+      limit_table[entry] = 8'(limit_of(entry % FRAME_CYCLES));
     end
   endfunction
 
-  function automatic logic [FRAME_CYCLES-1:0][7:0] earliest_table();
-    for (int cycle = 0; cycle < FRAME_CYCLES; cycle++) begin
-      earliest_table[cycle] = 8'(payload_sum(cycle, 4));
+  function automatic logic [TABLE_ENTRIES-1:0][7:0] earliest_table();
+    for (int entry = 0; entry < TABLE_ENTRIES; entry++) begin
+      earliest_table[entry] = 8'(payload_sum(entry % FRAME_CYCLES, 4));
     end
   endfunction
 
-  localparam logic [FRAME_CYCLES-1:0][7:0] DRAIN = drain_table();
-  localparam logic [FRAME_CYCLES-1:0][7:0] LIMIT = limit_table();
-  localparam logic [FRAME_CYCLES-1:0][7:0] EARLIEST = earliest_table();
+  // A segment costs its data count plus five bytes, so the tables below hold
+  // the five and the drain, and a booking takes one adder per segment.
+  function automatic logic [TABLE_ENTRIES-1:0][7:0] early_booking_table();
+    for (int entry = 0; entry < TABLE_ENTRIES; entry++) begin
+      early_booking_table[entry] = 8'(payload_sum(entry % FRAME_CYCLES, 4) + 5 - payload_bytes(entry % FRAME_CYCLES));
+    end
+  endfunction
 
-  function automatic logic overflow(input logic signed [WIDE_BITS-1:0] value);
+  function automatic logic [TABLE_ENTRIES-1:0][5:0] early_room_table();
+    for (int entry = 0; entry < TABLE_ENTRIES; entry++) begin
+      early_room_table[entry] = 6'(limit_of(entry % FRAME_CYCLES) - 5 - payload_sum(entry % FRAME_CYCLES, 4));
+    end
+  endfunction
+
+  localparam logic [TABLE_ENTRIES-1:0][7:0] DRAIN = drain_table();
+  localparam logic [TABLE_ENTRIES-1:0][7:0] LIMIT = limit_table();
+  localparam logic [TABLE_ENTRIES-1:0][7:0] EARLIEST = earliest_table();
+  localparam logic [TABLE_ENTRIES-1:0][7:0] EARLY_BOOKING = early_booking_table();
+  localparam logic [TABLE_ENTRIES-1:0][5:0] EARLY_ROOM = early_room_table();
+
+  function automatic logic overflow(input logic signed [SUM_BITS-1:0] value);
     return (value > CREDIT_LIMIT);
-  endfunction
-
-  function automatic logic positive(input logic signed [WIDE_BITS-1:0] value);
-    return (value > 15'sd0);
-  endfunction
-
-  // A credit never falls below -67 and every threshold used in the grant loop
-  // lies below 128, so the comparison needs only the low byte of the credit.
-  function automatic logic credit_above(input logic [CREDIT_BITS-1:0] value,
-                                        input logic signed [WIDE_BITS-1:0] threshold);
-    logic far_below;
-    logic value_large;
-    far_below = (threshold < -15'sd128);
-    value_large = !value[CREDIT_BITS-1] && (value[CREDIT_BITS-2:7] != '0);
-    return far_below || value_large || (signed'(value[7:0]) > signed'(threshold[7:0]));
   endfunction
 
   // lowest set bit at or after the pointer, else the lowest set bit
@@ -146,6 +154,15 @@ module frame_scheduler
   logic [1:0][7:0]                            booked;
   logic [1:0]                                 request;
 
+  // frame cycle constants, registered with the cycle
+  logic [7:0]                                 drain;
+  logic [7:0]                                 limit;
+  logic [7:0]                                 earliest;
+  logic [7:0]                                 lead;
+  logic [7:0]                                 limit_less_five;
+  logic [7:0]                                 early_booking;
+  logic [5:0]                                 early_room;
+
   // per-source views of the segments
   logic [SOURCES-1:0]                         head_valid;
   logic [SOURCES-1:0]                         next_valid;
@@ -156,47 +173,59 @@ module frame_scheduler
   logic [SOURCES-1:0][31:0]                   next_header;
   logic [SOURCES-1:0][3:0]                    head_slot;
   logic [SOURCES-1:0][3:0]                    next_slot;
-  logic [SOURCES-1:0][6:0]                    head_length;
-  logic [SOURCES-1:0][6:0]                    next_length;
-  logic [SOURCES-1:0][12:0]                   quantum;
+  logic [SOURCES-1:0][5:0]                    head_data;
+  logic [SOURCES-1:0][5:0]                    next_data;
+  logic [SOURCES-1:0]                         weight_set;
+  logic [SOURCES-1:0][7:0]                    weight;
 
-  // outcomes computed beside the arbitration
+  // signs of the credit outcomes
   logic [SOURCES-1:0]                         refill_positive;
+  logic [SOURCES-1:0]                         double_refill_positive;
   logic [SOURCES-1:0]                         after_win_positive;
   logic [SOURCES-1:0]                         after_refill_win_positive;
   logic [SOURCES-1:0]                         win_second_refill_positive;
   logic [SOURCES-1:0]                         refill_win_second_refill_positive;
-  logic [SOURCES-1:0]                         double_refill_positive;
 
   // arbitration
   logic [1:0]                                 lane_asks;
   logic [SOURCES-1:0]                         eligible0;
   logic [SOURCES-1:0]                         eligible1;
-  logic [SOURCES-1:0]                         positive1;
-  logic [SOURCES-1:0]                         refilled_positive1;
   logic                                       any_positive0;
-  logic                                       any_positive1;
   logic                                       refill0;
   logic                                       refill1;
   logic [SOURCES-1:0]                         winner0;
   logic [SOURCES-1:0]                         winner1;
   logic                                       grant0;
   logic                                       grant1;
-  logic [SOURCES-1:0]                         pointer1;
+
+  // lane 1 for each outcome of lane 0
+  logic [SOURCES-1:0]                         lane1_eligible;
+  logic [SOURCES-1:0]                         lane1_positive;
+  logic [SOURCES-1:0]                         lane1_refilled;
+  logic [SOURCES-1:0]                         second_eligible;
+  logic [SOURCES-1:0]                         second_positive;
+  logic [SOURCES-1:0]                         second_refilled;
+  logic                                       lane1_any_positive;
+  logic [SOURCES:0][SOURCES-1:0]              option_eligible;
+  logic [SOURCES:0]                           option_refill;
+  logic [SOURCES:0][SOURCES-1:0]              option_winner;
 
   // next credits and bookings
   logic signed [SOURCES-1:0][CREDIT_BITS-1:0] next_credit;
   logic [SOURCES-1:0]                         next_credit_positive;
   logic [1:0][7:0]                            next_booked;
   logic [1:0]                                 next_request;
-  logic [SOURCES-1:0][7:0]                    booked0_total;
-  logic [SOURCES-1:0][7:0]                    booked1_head_total;
-  logic [SOURCES-1:0][7:0]                    booked1_next_total;
   logic [1:0][7:0]                            booked_idle;
-  logic [7:0]                                 drain;
-  logic [7:0]                                 earliest;
-  logic [7:0]                                 limit;
-  logic [1:0][7:0]                            booking_base;
+  logic [1:0]                                 booked_late;
+  logic [1:0]                                 request_idle;
+  logic [SOURCES-1:0][7:0]                    booked0_head;
+  logic [SOURCES-1:0][7:0]                    booked1_head;
+  logic [SOURCES-1:0][7:0]                    booked1_next;
+  logic [SOURCES-1:0]                         request0_head;
+  logic [SOURCES-1:0]                         request1_head;
+  logic [SOURCES-1:0]                         request1_next;
+  logic [SOURCES-1:0][7:0]                    booked1_offer;
+  logic [SOURCES-1:0]                         request1_offer;
 
   // frame cycle of the framers' queues
   assign next_cycle = (cycle == 6'(FRAME_CYCLES - 1)) ? 6'd0 : cycle + 6'd1;
@@ -213,8 +242,8 @@ module frame_scheduler
     assign next_header[source] = {stream_header[source][1][31:3], 3'(source)};
     assign head_slot[source] = stream_slot[source][0];
     assign next_slot[source] = stream_slot[source][1];
-    assign quantum[source] = (core_config.stream_on[source] && (core_config.weight[source] != 8'd0))
-                           ? {1'b0, core_config.weight[source], 4'd0} : 13'd16;
+    assign weight_set[source] = core_config.stream_on[source] && (core_config.weight[source] != 8'd0);
+    assign weight[source] = core_config.weight[source];
   end
 
   // The tunnel never takes both lanes in one cycle, so it has no next segment.
@@ -227,70 +256,150 @@ module frame_scheduler
   assign next_header[TUNNEL] = '0;
   assign head_slot[TUNNEL] = tunnel_slot;
   assign next_slot[TUNNEL] = '0;
-  assign quantum[TUNNEL] = (core_config.tunnel_weight != 8'd0) ? {1'b0, core_config.tunnel_weight, 4'd0} : 13'd16;
+  assign weight_set[TUNNEL] = (core_config.tunnel_weight != 8'd0);
+  assign weight[TUNNEL] = core_config.tunnel_weight;
 
-  // Credit outcomes, one source at a time. Each value is the credit plus one
-  // sum of the quantum and segment lengths, and a saturated refill is caught
-  // from the same sum, so no adder follows another on the credit.
+  // Credits, one source at a time. A quantum is 16 times the weight, and a
+  // segment costs its data count plus five.
   for (genvar source = 0; source < SOURCES; source++) begin : g_credit
-    logic signed [WIDE_BITS-1:0] base;
-    logic signed [WIDE_BITS-1:0] share;
-    logic signed [WIDE_BITS-1:0] head_cost;
-    logic signed [WIDE_BITS-1:0] both_cost;
-    logic signed [WIDE_BITS-1:0] plus_share;
-    logic signed [WIDE_BITS-1:0] minus_head;
-    logic signed [WIDE_BITS-1:0] minus_both;
-    logic signed [WIDE_BITS-1:0] plus_share_minus_head;
-    logic signed [WIDE_BITS-1:0] plus_share_minus_both;
-    logic signed [WIDE_BITS-1:0] plus_two_shares;
-    logic signed [WIDE_BITS-1:0] plus_two_shares_minus_head;
-    logic signed [WIDE_BITS-1:0] plus_two_shares_minus_both;
-    logic signed [WIDE_BITS-1:0] share_minus_head;
-    logic signed [WIDE_BITS-1:0] next_cost;
-    logic                        refill_overflow;
-    logic                        double_overflow;
-    logic                        win_refill_overflow;
-    logic                        second_refill_overflow;
-    logic signed [WIDE_BITS-1:0] after_win;
-    logic signed [WIDE_BITS-1:0] after_two_wins;
-    logic signed [WIDE_BITS-1:0] refilled;
-    logic signed [WIDE_BITS-1:0] refilled_win;
-    logic signed [WIDE_BITS-1:0] refilled_two_wins;
-    logic signed [WIDE_BITS-1:0] double_refilled;
-    logic signed [WIDE_BITS-1:0] double_refilled_win;
-    logic signed [WIDE_BITS-1:0] win_refilled;
-    logic signed [WIDE_BITS-1:0] win_refilled_win;
-    logic signed [WIDE_BITS-1:0] refilled_win_refilled;
-    logic signed [WIDE_BITS-1:0] refilled_win_refilled_win;
+    logic [7:0]                    quanta;
+    logic                          quanta_2;
+    logic                          quanta_3;
+    logic                          quanta_4;
+    logic                          quanta_5;
+    logic signed [SUM_BITS-1:0]    base;
+    logic signed [SUM_BITS-1:0]    share;
+    logic signed [SUM_BITS-1:0]    head_count;
+    logic signed [SUM_BITS-1:0]    next_count;
+    logic [4:1]                    above_step;
+    logic                          credit_huge;
     /* verilator lint_off UNUSEDSIGNAL */
-    logic signed [WIDE_BITS-1:0] chosen;
+    logic signed [9:0]             after_head;
+    logic signed [9:0]             after_both;
     /* verilator lint_on UNUSEDSIGNAL */
-    logic                        chosen_positive;
-    logic                        won0;
-    logic                        won1;
-    logic                        waiting0;
-    logic                        waiting_after_win;
+    logic                          share_positive;
+    logic                          shares_positive;
+    logic                          head_positive;
+    logic                          share_head_positive;
+    logic                          shares_head_positive;
+    logic                          both_positive;
+    logic                          share_both_positive;
+    logic                          shares_both_positive;
+    logic                          share_above_head;
 
-    assign head_length[source] = 7'(head_header[source][21:16]) + 7'd5;
-    assign next_length[source] = 7'(next_header[source][21:16]) + 7'd5;
-    assign base = WIDE_BITS'(signed'(credit[source]));
-    assign share = WIDE_BITS'(signed'({1'b0, quantum[source]}));
-    assign head_cost = WIDE_BITS'(signed'({1'b0, head_length[source]}));
-    assign next_cost = WIDE_BITS'(signed'({1'b0, next_length[source]}));
-    assign both_cost = head_cost + next_cost;
-    assign share_minus_head = share - head_cost;
+    logic signed [SUM_BITS-1:0]    minus_head;
+    logic signed [SUM_BITS-1:0]    minus_both;
+    logic signed [SUM_BITS-1:0]    plus_share;
+    logic signed [SUM_BITS-1:0]    plus_share_minus_head;
+    logic signed [SUM_BITS-1:0]    plus_share_minus_both;
+    logic signed [SUM_BITS-1:0]    plus_two_shares;
+    logic signed [SUM_BITS-1:0]    plus_two_shares_minus_head;
+    logic signed [SUM_BITS-1:0]    plus_two_shares_minus_both;
+    logic signed [SUM_BITS-1:0]    limit_minus_head;
+    logic signed [SUM_BITS-1:0]    limit_minus_next;
+    logic signed [SUM_BITS-1:0]    limit_minus_both;
+    logic signed [SUM_BITS-1:0]    limit_share_minus_head;
+    logic signed [SUM_BITS-1:0]    limit_share_minus_both;
+    logic                          refill_overflow;
+    logic                          double_overflow;
+    logic                          win_refill_overflow;
+    logic                          second_refill_overflow;
+
+    logic signed [SUM_BITS-1:0]    refilled;
+    logic signed [SUM_BITS-1:0]    refilled_win;
+    logic signed [SUM_BITS-1:0]    refilled_two_wins;
+    logic signed [SUM_BITS-1:0]    double_refilled;
+    logic signed [SUM_BITS-1:0]    double_refilled_win;
+    logic signed [SUM_BITS-1:0]    win_refilled;
+    logic signed [SUM_BITS-1:0]    win_refilled_win;
+    logic signed [SUM_BITS-1:0]    refilled_win_refilled;
+    logic signed [SUM_BITS-1:0]    refilled_win_refilled_win;
+    // outcomes of lane 0, by lane 1 keeping, taking or refilling
+    logic signed [SUM_BITS-1:0]    kept;
+    logic signed [SUM_BITS-1:0]    taken;
+    logic signed [SUM_BITS-1:0]    refreshed;
+    logic signed [SUM_BITS-1:0]    refreshed_taken;
+    logic                          kept_positive;
+    logic                          taken_positive;
+    logic                          refreshed_positive;
+    logic                          refreshed_taken_positive;
+    /* verilator lint_off UNUSEDSIGNAL */
+    logic signed [SUM_BITS-1:0]    chosen;
+    /* verilator lint_on UNUSEDSIGNAL */
+    logic                          chosen_positive;
+    logic                          won0;
+    logic                          won1;
+    logic                          waiting0;
+    logic                          waiting_after_win;
+
+    // weight in quanta of 16 bytes
+    assign quanta = weight_set[source] ? weight[source] : 8'd1;
+    assign quanta_2 = weight_set[source] && (weight[source] >= 8'd2);
+    assign quanta_3 = weight_set[source] && (weight[source] >= 8'd3);
+    assign quanta_4 = weight_set[source] && (weight[source] >= 8'd4);
+    assign quanta_5 = weight_set[source] && (weight[source] >= 8'd5);
+
+    assign head_data[source] = head_header[source][21:16];
+    assign next_data[source] = next_header[source][21:16];
+    assign base = SUM_BITS'(signed'(credit[source]));
+    assign share = SUM_BITS'(signed'({1'b0, quanta, 4'd0}));
+    assign head_count = SUM_BITS'(signed'({1'b0, head_data[source]}));
+    assign next_count = SUM_BITS'(signed'({1'b0, next_data[source]}));
     assign waiting0 = head_valid[source];
     assign waiting_after_win = next_valid[source];
 
-    // sums of the credit with one offset each
+    // Signs of the outcomes, kept apart from the sums so that the grant
+    // loop never waits for a carry across the whole credit. A credit never
+    // falls below -67, so a negative one is told apart from -16, -32, -48
+    // and -64 by its low seven bits, and five quanta always make it positive.
+    for (genvar step = 1; step <= 4; step++) begin : g_step
+      assign above_step[step] = !credit[source][CREDIT_BITS-1] || (credit[source][6:0] > 7'(128 - 16 * step));
+    end
+
+    assign share_positive = above_step[1]
+                         || (quanta_2 && above_step[2])
+                         || (quanta_3 && above_step[3])
+                         || (quanta_4 && above_step[4])
+                         || quanta_5;
+    assign shares_positive = above_step[2] || (quanta_2 && above_step[4]) || quanta_3;
+
+    // After a win, a credit of 256 or more stays positive, and below that
+    // its low bits less the segment costs, counted in steps of 16 bytes, are
+    // held against the weight.
+    assign credit_huge = !credit[source][CREDIT_BITS-1] && (credit[source][CREDIT_BITS-2:8] != '0);
+    assign after_head = 10'(signed'(credit[source][8:0])) - 10'(head_data[source]) - 10'sd6;
+    assign after_both = 10'(signed'(credit[source][8:0])) - 10'(head_data[source]) - 10'(next_data[source]) - 10'sd11;
+    assign head_positive = credit_huge || !after_head[9];
+    assign share_head_positive = head_positive || (quanta > {4'd0, ~after_head[7:4]});
+    assign shares_head_positive = head_positive || (quanta > {5'd0, ~after_head[7:5]});
+    assign both_positive = credit_huge || !after_both[9];
+    assign share_both_positive = both_positive || (quanta > {3'd0, ~after_both[8:4]});
+    assign shares_both_positive = both_positive || (quanta > {4'd0, ~after_both[8:5]});
+
+    assign refill_positive[source] = !waiting0 || share_positive;
+    assign double_refill_positive[source] = !waiting0 || shares_positive;
+    assign after_win_positive[source] = head_positive;
+    assign after_refill_win_positive[source] = share_head_positive;
+    assign win_second_refill_positive[source] = !waiting_after_win || share_head_positive;
+    assign refill_win_second_refill_positive[source] = !waiting_after_win || shares_head_positive;
+
+    // sums of the credit, one carry network each
+    assign minus_head = base - head_count - 15'sd5;
+    assign minus_both = base - head_count - next_count - 15'sd10;
     assign plus_share = base + share;
-    assign minus_head = base - head_cost;
-    assign minus_both = base - both_cost;
-    assign plus_share_minus_head = base + share_minus_head;
-    assign plus_share_minus_both = base + (share - both_cost);
-    assign plus_two_shares = base + (share + share);
-    assign plus_two_shares_minus_head = base + (share + share_minus_head);
-    assign plus_two_shares_minus_both = base + (share + share - both_cost);
+    assign plus_share_minus_head = base + share - head_count - 15'sd5;
+    assign plus_share_minus_both = base + share - head_count - next_count - 15'sd10;
+    assign plus_two_shares = base + share + share;
+    assign plus_two_shares_minus_head = base + share + share - head_count - 15'sd5;
+    assign plus_two_shares_minus_both = base + share + share - head_count - next_count - 15'sd10;
+
+    // outcomes after a saturated refill
+    assign limit_minus_head = CREDIT_LIMIT - head_count - 15'sd5;
+    assign limit_minus_next = CREDIT_LIMIT - next_count - 15'sd5;
+    assign limit_minus_both = CREDIT_LIMIT - head_count - next_count - 15'sd10;
+    assign limit_share_minus_head = CREDIT_LIMIT + share - head_count - 15'sd5;
+    assign limit_share_minus_both = CREDIT_LIMIT + share - head_count - next_count - 15'sd10;
+    assign share_above_head = (share > head_count + 15'sd5);
 
     assign refill_overflow = overflow(plus_share);
     assign double_overflow = overflow(plus_two_shares);
@@ -298,83 +407,91 @@ module frame_scheduler
     assign second_refill_overflow = overflow(plus_two_shares_minus_head);
 
     // every value the credit can take by the end of the cycle
-    assign after_win = minus_head;
-    assign after_two_wins = minus_both;
     assign refilled = refill_overflow ? CREDIT_LIMIT : plus_share;
-    assign refilled_win = refill_overflow ? CREDIT_LIMIT - head_cost : plus_share_minus_head;
-    assign refilled_two_wins = refill_overflow ? CREDIT_LIMIT - both_cost : plus_share_minus_both;
+    assign refilled_win = refill_overflow ? limit_minus_head : plus_share_minus_head;
+    assign refilled_two_wins = refill_overflow ? limit_minus_both : plus_share_minus_both;
     assign double_refilled = double_overflow ? CREDIT_LIMIT : plus_two_shares;
-    assign double_refilled_win = double_overflow ? CREDIT_LIMIT - head_cost : plus_two_shares_minus_head;
+    assign double_refilled_win = double_overflow ? limit_minus_head : plus_two_shares_minus_head;
     assign win_refilled = win_refill_overflow ? CREDIT_LIMIT : plus_share_minus_head;
-    assign win_refilled_win = win_refill_overflow ? CREDIT_LIMIT - next_cost : plus_share_minus_both;
+    assign win_refilled_win = win_refill_overflow ? limit_minus_next : plus_share_minus_both;
 
     always_comb begin
       if (refill_overflow) begin
-        refilled_win_refilled = positive(share_minus_head) ? CREDIT_LIMIT : CREDIT_LIMIT + share_minus_head;
-        refilled_win_refilled_win = positive(share_minus_head) ? CREDIT_LIMIT - next_cost
-                                                               : CREDIT_LIMIT + share_minus_head - next_cost;
+        refilled_win_refilled = share_above_head ? CREDIT_LIMIT : limit_share_minus_head;
+        refilled_win_refilled_win = share_above_head ? limit_minus_next : limit_share_minus_both;
       end else begin
         refilled_win_refilled = second_refill_overflow ? CREDIT_LIMIT : plus_two_shares_minus_head;
-        refilled_win_refilled_win = second_refill_overflow ? CREDIT_LIMIT - next_cost : plus_two_shares_minus_both;
+        refilled_win_refilled_win = second_refill_overflow ? limit_minus_next : plus_two_shares_minus_both;
       end
     end
-
-    // their signs inside the grant loop, as comparisons of the credit
-    assign refill_positive[source] = !waiting0 || credit_above(credit[source], -share);
-    assign after_win_positive[source] = credit_above(credit[source], head_cost);
-    assign after_refill_win_positive[source] = credit_above(credit[source], -share_minus_head);
-    assign double_refill_positive[source] = !waiting0 || credit_above(credit[source], -(share + share));
-    assign win_second_refill_positive[source] = !waiting_after_win || credit_above(credit[source], -share_minus_head);
-    assign refill_win_second_refill_positive[source] = !waiting_after_win
-                                                    || credit_above(credit[source], head_cost - share - share);
 
     assign won0 = winner0[source];
     assign won1 = winner1[source];
 
-    // selection by the two lanes' outcomes
+    // Selection by lane 0's outcome, then by lane 1's, which settles last.
+    // A saturated outcome stays above 3,900, so each has the sign of its
+    // unsaturated sum.
     always_comb begin
-      chosen = base;
-      case ({refill0, won0, refill1, won1})
-        4'b0000: chosen = base;
-        4'b0001: chosen = after_win;
-        4'b0010: chosen = waiting0 ? refilled : share;
-        4'b0011: chosen = refilled_win;
-        4'b0100: chosen = after_win;
-        4'b0101: chosen = after_two_wins;
-        4'b0110: chosen = waiting_after_win ? win_refilled : share;
-        4'b0111: chosen = win_refilled_win;
-        4'b1000: chosen = waiting0 ? refilled : share;
-        4'b1001: chosen = refilled_win;
-        4'b1010: chosen = waiting0 ? double_refilled : share;
-        4'b1011: chosen = double_refilled_win;
-        4'b1100: chosen = refilled_win;
-        4'b1101: chosen = refilled_two_wins;
-        4'b1110: chosen = waiting_after_win ? refilled_win_refilled : share;
-        4'b1111: chosen = refilled_win_refilled_win;
-        default: chosen = base;
+      case ({refill0, won0})
+        2'b00: begin
+          kept = base;
+          taken = minus_head;
+          refreshed = waiting0 ? refilled : share;
+          refreshed_taken = refilled_win;
+          kept_positive = credit_positive[source];
+          taken_positive = head_positive;
+          refreshed_positive = refill_positive[source];
+          refreshed_taken_positive = share_head_positive;
+        end
+        2'b01: begin
+          kept = minus_head;
+          taken = minus_both;
+          refreshed = waiting_after_win ? win_refilled : share;
+          refreshed_taken = win_refilled_win;
+          kept_positive = head_positive;
+          taken_positive = both_positive;
+          refreshed_positive = win_second_refill_positive[source];
+          refreshed_taken_positive = share_both_positive;
+        end
+        2'b10: begin
+          kept = waiting0 ? refilled : share;
+          taken = refilled_win;
+          refreshed = waiting0 ? double_refilled : share;
+          refreshed_taken = double_refilled_win;
+          kept_positive = refill_positive[source];
+          taken_positive = share_head_positive;
+          refreshed_positive = double_refill_positive[source];
+          refreshed_taken_positive = shares_head_positive;
+        end
+        default: begin
+          kept = refilled_win;
+          taken = refilled_two_wins;
+          refreshed = waiting_after_win ? refilled_win_refilled : share;
+          refreshed_taken = refilled_win_refilled_win;
+          kept_positive = share_head_positive;
+          taken_positive = share_both_positive;
+          refreshed_positive = refill_win_second_refill_positive[source];
+          refreshed_taken_positive = shares_both_positive;
+        end
       endcase
-    end
 
-    always_comb begin
-      chosen_positive = credit_positive[source];
-      case ({refill0, won0, refill1, won1})
-        4'b0000: chosen_positive = credit_positive[source];
-        4'b0001: chosen_positive = positive(after_win);
-        4'b0010: chosen_positive = refill_positive[source];
-        4'b0011: chosen_positive = positive(refilled_win);
-        4'b0100: chosen_positive = positive(after_win);
-        4'b0101: chosen_positive = positive(after_two_wins);
-        4'b0110: chosen_positive = win_second_refill_positive[source];
-        4'b0111: chosen_positive = positive(win_refilled_win);
-        4'b1000: chosen_positive = refill_positive[source];
-        4'b1001: chosen_positive = positive(refilled_win);
-        4'b1010: chosen_positive = double_refill_positive[source];
-        4'b1011: chosen_positive = positive(double_refilled_win);
-        4'b1100: chosen_positive = positive(refilled_win);
-        4'b1101: chosen_positive = positive(refilled_two_wins);
-        4'b1110: chosen_positive = refill_win_second_refill_positive[source];
-        4'b1111: chosen_positive = positive(refilled_win_refilled_win);
-        default: chosen_positive = credit_positive[source];
+      case ({refill1, won1})
+        2'b00: begin
+          chosen = kept;
+          chosen_positive = kept_positive;
+        end
+        2'b01: begin
+          chosen = taken;
+          chosen_positive = taken_positive;
+        end
+        2'b10: begin
+          chosen = refreshed;
+          chosen_positive = refreshed_positive;
+        end
+        default: begin
+          chosen = refreshed_taken;
+          chosen_positive = refreshed_taken_positive;
+        end
       endcase
     end
 
@@ -392,43 +509,59 @@ module frame_scheduler
   assign winner0 = any_positive0 ? round_robin(eligible0 & credit_positive, pointer)
                                  : round_robin(eligible0 & refill_positive, pointer);
   assign grant0 = (winner0 != '0);
-  assign pointer1 = grant0 ? above(winner0) : pointer;
 
-  // lane 1 on what lane 0 left
-  for (genvar source = 0; source < SOURCES; source++) begin : g_lane1
+  // Lane 1 offers, apart for the source that lane 0 took
+  for (genvar source = 0; source < SOURCES; source++) begin : g_lane1_offer
+    assign lane1_eligible[source] = lane_asks[1] && lane1_head_ready[source];
+    assign lane1_positive[source] = refill0 ? refill_positive[source] : credit_positive[source];
+    assign lane1_refilled[source] = refill0 ? double_refill_positive[source] : refill_positive[source];
+    assign second_eligible[source] = lane_asks[1] && next_ready[source];
+    assign second_positive[source] = refill0 ? after_refill_win_positive[source] : after_win_positive[source];
+    assign second_refilled[source] = refill0 ? refill_win_second_refill_positive[source]
+                                             : win_second_refill_positive[source];
+  end
+
+  // Lane 1 is arbitrated for each outcome of lane 0 at once, a grant to
+  // each source or none (the last), and lane 0's winner picks the result.
+  for (genvar source = 0; source < SOURCES; source++) begin : g_lane1_after
+    logic [SOURCES-1:0] eligible;
+    logic [SOURCES-1:0] positive;
+    logic [SOURCES-1:0] refilled;
+    logic               any_positive;
+
     always_comb begin
-      if (!lane_asks[1]) begin
-        eligible1[source] = 1'b0;
-      end else if (winner0[source]) begin
-        eligible1[source] = next_ready[source];
-      end else begin
-        eligible1[source] = lane1_head_ready[source];
-      end
-      case ({refill0, winner0[source]})
-        2'b00: begin
-          positive1[source] = credit_positive[source];
-          refilled_positive1[source] = refill_positive[source];
-        end
-        2'b01: begin
-          positive1[source] = after_win_positive[source];
-          refilled_positive1[source] = win_second_refill_positive[source];
-        end
-        2'b10: begin
-          positive1[source] = refill_positive[source];
-          refilled_positive1[source] = double_refill_positive[source];
-        end
-        default: begin
-          positive1[source] = after_refill_win_positive[source];
-          refilled_positive1[source] = refill_win_second_refill_positive[source];
-        end
-      endcase
+      eligible = lane1_eligible;
+      positive = lane1_eligible & lane1_positive;
+      refilled = lane1_eligible & lane1_refilled;
+      eligible[source] = second_eligible[source];
+      positive[source] = second_eligible[source] && second_positive[source];
+      refilled[source] = second_eligible[source] && second_refilled[source];
+    end
+
+    assign any_positive = |positive;
+    assign option_eligible[source] = eligible;
+    assign option_refill[source] = !any_positive && (eligible != '0);
+    assign option_winner[source] = any_positive ? round_robin(positive, above(SOURCES'(1) << source))
+                                               : round_robin(refilled, above(SOURCES'(1) << source));
+  end
+
+  assign lane1_any_positive = |(lane1_eligible & lane1_positive);
+  assign option_eligible[SOURCES] = lane1_eligible;
+  assign option_refill[SOURCES] = !lane1_any_positive && (lane1_eligible != '0);
+  assign option_winner[SOURCES] = lane1_any_positive ? round_robin(lane1_eligible & lane1_positive, pointer)
+                                                     : round_robin(lane1_eligible & lane1_refilled, pointer);
+
+  always_comb begin
+    eligible1 = grant0 ? '0 : option_eligible[SOURCES];
+    refill1 = !grant0 && option_refill[SOURCES];
+    winner1 = grant0 ? '0 : option_winner[SOURCES];
+    for (int source = 0; source < SOURCES; source++) begin
+      eligible1 = eligible1 | (winner0[source] ? option_eligible[source] : '0);
+      refill1 = refill1 || (winner0[source] && option_refill[source]);
+      winner1 = winner1 | (winner0[source] ? option_winner[source] : '0);
     end
   end
 
-  assign any_positive1 = |(eligible1 & positive1);
-  assign refill1 = !any_positive1 && (eligible1 != '0);
-  assign winner1 = any_positive1 ? round_robin(eligible1 & positive1, pointer1)
-                                 : round_robin(eligible1 & refilled_positive1, pointer1);
   assign grant1 = (winner1 != '0);
 
   // grants back to the sources
@@ -437,38 +570,55 @@ module frame_scheduler
   end
   assign tunnel_grant = {winner1[TUNNEL], winner0[TUNNEL]};
 
-  // Bookings: bytes queued ahead of a new header in each lane. A request
-  // for the next cycle compares the booking before this cycle's drain.
+  // Bookings: bytes queued ahead of a new header in each lane. A new header
+  // is booked behind the larger of the booking and the earliest byte it can
+  // reach. Both sums are formed for every segment and the comparison picks
+  // one, so a single adder stands between the registers and the winners.
   for (genvar lane = 0; lane < 2; lane++) begin : g_booking
-    assign booking_base[lane] = (booked[lane] > earliest) ? booked[lane] : earliest;
+    assign booked_late[lane] = (booked[lane] > earliest);
     assign booked_idle[lane] = (booked[lane] > drain) ? booked[lane] - drain : 8'd0;
+    assign request_idle[lane] = (booked[lane] <= limit);
   end
 
   for (genvar source = 0; source < SOURCES; source++) begin : g_booking_source
-    assign booked0_total[source] = booking_base[0] + 8'(head_length[source]);
-    assign booked1_head_total[source] = booking_base[1] + 8'(head_length[source]);
-    assign booked1_next_total[source] = booking_base[1] + 8'(next_length[source]);
+    logic [7:0] early_head;
+    logic [7:0] early_next;
+    logic       early_head_asks;
+    logic       early_next_asks;
+
+    assign early_head = early_booking + 8'(head_data[source]);
+    assign early_next = early_booking + 8'(next_data[source]);
+    assign early_head_asks = (head_data[source] <= early_room);
+    assign early_next_asks = (next_data[source] <= early_room);
+
+    assign booked0_head[source] = booked_late[0] ? booked[0] + 8'(head_data[source]) + lead : early_head;
+    assign booked1_head[source] = booked_late[1] ? booked[1] + 8'(head_data[source]) + lead : early_head;
+    assign booked1_next[source] = booked_late[1] ? booked[1] + 8'(next_data[source]) + lead : early_next;
+    assign request0_head[source] = booked_late[0] ? ({1'b0, booked[0]} + 9'(head_data[source]) <= {1'b0, limit_less_five})
+                                                  : early_head_asks;
+    assign request1_head[source] = booked_late[1] ? ({1'b0, booked[1]} + 9'(head_data[source]) <= {1'b0, limit_less_five})
+                                                  : early_head_asks;
+    assign request1_next[source] = booked_late[1] ? ({1'b0, booked[1]} + 9'(next_data[source]) <= {1'b0, limit_less_five})
+                                                  : early_next_asks;
   end
 
+  // lane 1 books the source's next segment where lane 0 took its head
+  for (genvar source = 0; source < SOURCES; source++) begin : g_booking_lane1
+    assign booked1_offer[source] = winner0[source] ? booked1_next[source] : booked1_head[source];
+    assign request1_offer[source] = winner0[source] ? request1_next[source] : request1_head[source];
+  end
+
+  // picked by the one-hot winners
   always_comb begin
-    next_booked[0] = booked_idle[0];
-    next_request[0] = (booked[0] <= limit);
+    next_booked[0] = grant0 ? 8'd0 : booked_idle[0];
+    next_request[0] = !grant0 && request_idle[0];
+    next_booked[1] = grant1 ? 8'd0 : booked_idle[1];
+    next_request[1] = !grant1 && request_idle[1];
     for (int source = 0; source < SOURCES; source++) begin
-      if (winner0[source]) begin
-        next_booked[0] = booked0_total[source] - drain;
-        next_request[0] = (booked0_total[source] <= limit);
-      end
-    end
-    next_booked[1] = booked_idle[1];
-    next_request[1] = (booked[1] <= limit);
-    for (int source = 0; source < SOURCES; source++) begin
-      if (winner1[source] && winner0[source]) begin
-        next_booked[1] = booked1_next_total[source] - drain;
-        next_request[1] = (booked1_next_total[source] <= limit);
-      end else if (winner1[source]) begin
-        next_booked[1] = booked1_head_total[source] - drain;
-        next_request[1] = (booked1_head_total[source] <= limit);
-      end
+      next_booked[0] = next_booked[0] | (winner0[source] ? booked0_head[source] : 8'd0);
+      next_request[0] = next_request[0] || (winner0[source] && request0_head[source]);
+      next_booked[1] = next_booked[1] | (winner1[source] ? booked1_offer[source] : 8'd0);
+      next_request[1] = next_request[1] || (winner1[source] && request1_offer[source]);
     end
   end
 
@@ -477,8 +627,12 @@ module frame_scheduler
     if (!rst_n) begin
       cycle <= '0;
       drain <= DRAIN[0];
-      earliest <= EARLIEST[0];
       limit <= LIMIT[0];
+      earliest <= EARLIEST[0];
+      lead <= 8'd5 - DRAIN[0];
+      limit_less_five <= LIMIT[0] - 8'd5;
+      early_booking <= EARLY_BOOKING[0];
+      early_room <= EARLY_ROOM[0];
       pointer <= '1;
       credit <= '0;
       credit_positive <= '0;
@@ -487,8 +641,12 @@ module frame_scheduler
     end else begin
       cycle <= next_cycle;
       drain <= DRAIN[next_cycle];
-      earliest <= EARLIEST[next_cycle];
       limit <= LIMIT[next_cycle];
+      earliest <= EARLIEST[next_cycle];
+      lead <= 8'd5 - DRAIN[next_cycle];
+      limit_less_five <= LIMIT[next_cycle] - 8'd5;
+      early_booking <= EARLY_BOOKING[next_cycle];
+      early_room <= EARLY_ROOM[next_cycle];
       if (grant1) begin
         pointer <= above(winner1);
       end else if (grant0) begin
@@ -538,6 +696,8 @@ module frame_scheduler
     ((winner0 & ~eligible0) == '0) && ((winner1 & ~eligible1) == '0));
   for (genvar source = 0; source < SOURCES; source++) begin : g_check
     credit_sign: assert property (@(posedge clk) disable iff (!rst_n) credit_positive[source] == (signed'(credit[source]) > 0));
+    credit_range: assert property (@(posedge clk) disable iff (!rst_n)
+      (signed'(credit[source]) >= -67) && (signed'(credit[source]) <= 4095));
   end
 `endif
 
