@@ -45,7 +45,7 @@ type
   offset_t: 0..PAYLOAD_CHUNKS - 1;
   wire_count_t: 0..WIRE_DEPTH;
   hold_count_t: 0..HOLD_DEPTH;
-  age_t: -WIRE_DEPTH..LOSS_AGE;
+  age_t: -WIRE_DEPTH..WIRE_DEPTH + LOSS_AGE;
 
   chunk_kind_t: enum {FRAME_HEADER, SEGMENT_HEADER, SEGMENT_DATA, IDLE};
 
