@@ -34,9 +34,9 @@ read_sdc -read_dir /opt/signoff $func_sdc
 
 # Scheduler
 # The ECOs need 1.5 ns of setup slack left in the scheduler's grant loop.
-# Synthesis keeps 3 ns there, since placement and repair took back about
-# half of a smaller margin.
-set_path_margin 3.0 -from [get_cells u_frame_scheduler.*] -to [get_cells u_frame_scheduler.*]
+# Synthesis keeps 4.5 ns there, since placement and repair take back more
+# than half of it.
+set_path_margin 4.5 -from [get_cells u_frame_scheduler.*] -to [get_cells u_frame_scheduler.*]
 
 # Clock gates
 # The RTL places its own gates, with the test enable on scan_en, and they stay
