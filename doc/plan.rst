@@ -377,7 +377,12 @@ A video packet is carried as its stored bytes (corrected header, payload and
 received CRC), cut into segments of 64 data bytes and a last segment with the
 rest. Every segment of a packet carries the packet's flags. The segments of
 one packet go out in order, and consecutive segments may take different
-lanes. The far end merges the two lanes by source and sequence number.
+lanes. The far end merges the two lanes by source and sequence number. A
+missing segment may be taken as lost only when a later segment of that
+source has arrived, no header of the missing one is held or being received,
+and the other lane has been received 11 cycles past that later segment's
+header. The far end therefore buffers segments for the lane skew plus 11
+cycles.
 
 A tunnel segment carries 1 to 8 bridge responses of 4 bytes each (low byte
 first), and has both the first and the last flag set.
@@ -415,7 +420,9 @@ Scheduler
 Every cycle the scheduler may grant the next segment on each lane. Lane 0 is
 decided first and lane 1 in the same cycle, on the state that lane 0's grant
 left. A lane asks for a grant when its next segment header is due at the
-lane output within 11 cycles. The first byte of a segment header leaves the
+lane output within 11 cycles, counting the bytes queued ahead of it, the
+segments still in the grant and stream mux registers, and the frame header
+and parity cycles. The first byte of a segment header leaves the
 lane output at most 11 cycles after the cycle in which the grant register
 holds its grant, SRAM read and registered ports included.
 
@@ -599,15 +606,17 @@ Resets of one domain alone
        valid outputs are low
      - all traffic, on the settings it had (the core copy is kept)
    * - ``bc_rst_n``
-     - back-channel receiver; commands in the command FIFO are dropped
+     - back-channel receiver; commands still in the command FIFO when the
+       read side sees the reset are dropped, and one read during the
+       synchronizer's delay is offered as usual
      - a command already offered on ``tun_cmd`` stays until accepted;
        everything else
    
 No port accepts a transfer while the logic behind it is in reset.
 
 The command FIFO needs care because its two sides sit in different
-domains. Its write pointer and the two back-channel counters are reset only
-by ``core_rst_n``, taken through a reset synchronizer clocked by ``bc_clk``,
+domains. Its write pointer, the write side's copy of the read pointer and
+the two back-channel counters are reset only by ``core_rst_n``, taken through a reset synchronizer clocked by ``bc_clk``,
 when the read side is in reset too. That side therefore stays in reset until
 ``bc_clk`` runs. Commands flushed by a ``bc_rst_n`` count as read in the
 frame header. ``bc_rst_n`` reaches the read side only through a
@@ -629,6 +638,12 @@ ends, each configuration register takes back the value of its core copy, so
 that AXI reads back the settings in use. If the core copy is not loaded
 (the core is in reset, or has not reloaded since), the registers keep their
 reset values.
+
+
+The ordering rules of the link (segments of one source over two lanes, the
+far end's merge and resynchronization, and the command FIFO under each reset
+alone) and the grant pipeline are model-checked; see
+:doc:`protocol_models`.
 
 
 Scan and clock gating
