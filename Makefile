@@ -24,7 +24,7 @@ include tools/tools.mk
 
 export PDK_ROOT FLOW_HOME THREADS
 
-.PHONY: all ci views synth floorplan pdn scan place stitch picture equiv early check-floorplan \
+.PHONY: model all ci views synth floorplan pdn scan place stitch picture equiv early check-floorplan \
         signoff-front counts clean FORCE
 .DELETE_ON_ERROR:
 
@@ -194,3 +194,8 @@ FORCE:
 
 # Back end, from clock trees to the GDS
 -include flow/backend.mk
+
+# Protocol models, outside CI (about ten minutes with the fault variants)
+model:
+	bash model/murphi/run_models.sh
+	bash model/murphi/run_models.sh --faults
