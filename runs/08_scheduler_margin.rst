@@ -42,8 +42,15 @@ Synthesis now keeps a margin on the scheduler's own paths
      - +0.704
      - 1.34
      - 820
+   * - 4.5 ns
+     - 42,946
+     - -0.191
+     - +0.939
+     - 1.89
+     - 566
 
-The flow keeps 3.0 ns. Its full run passed the equivalence check, the early
+The flow first kept 3.0 ns, and then 4.5 ns, the first margin to leave the
+grant loop its 1.5 ns. The full run at 3.0 ns passed the equivalence check, the early
 sign-off (PARTIAL, nothing failed) and the floorplan check:
 
 .. code-block:: text
@@ -53,8 +60,8 @@ sign-off (PARTIAL, nothing failed) and the floorplan check:
    u_tunnel.segment_ready[0]$_DFF_PP0_/D                  -0.61 (VIOLATED, before repair)
    g_stream[2].u_stream_buffer.head_ready$_DFF_PP0_/D      -0.56 (VIOLATED, before repair)
 
-The grant loop stays short of 1.5 ns, and the tunnel's response path is the
-worst before repair in every run; both are reported for the RTL.
+At 3.0 ns the grant loop stays short of 1.5 ns, and the tunnel's response
+path is the worst before repair in every run; both were reported for the RTL.
 
 The same netlist with wider inner channels (the row pitch one or two steps of
 6.9 um longer) gave no clear gain, as placement moves by more than the change:
@@ -82,5 +89,4 @@ The same netlist with wider inner channels (the row pitch one or two steps of
 The channels stay at 38.86 um. The overflow of this run (820 tracks in 448
 gcells) sits in the channel between rows 0 and 1 under the east SRAM, where
 bank 0's read data and bank 1's write data meet, and at the array's corners
-(``08_congestion.png``; the placed layout is ``08_placed.png``, from
-``make picture``).
+(the pictures of the final run are with record 10).
