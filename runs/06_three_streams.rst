@@ -67,7 +67,7 @@ change of the register file moved the placement that much.
 Pictures
 --------
 
-The pictures of this run were replaced by those of the run in record 08,
+The pictures of this run were replaced by those of the run in record 10,
 which has the same floorplan. ``make picture`` draws the placed layout
 (``flow/picture.tcl``), where the east column is full and the channels hold
 little beside the SRAM pins' drivers, as the density cap intends, and
