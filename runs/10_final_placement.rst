@@ -49,7 +49,9 @@ After repair the worst core_clk paths, with their cell counts:
 
 The slack kept for the ECOs is 1.82 ns in the grant loop, 2.59 ns on the
 ingress commit and 9.52 ns on the ingress control register. The global route
-overflows by 443 tracks in 274 gcells. After placement and repair the east
+overflows by 443 tracks in 274 gcells, most of them in the middle channel
+just above its crossing with the channel between rows 0 and 1, and the rest
+at that channel's east mouth and along the middle channel. After placement and repair the east
 column holds cells on 76.8% of its area (taps included) and the channels of
 the array on 18.2%.
 
