@@ -695,7 +695,53 @@ from the first synthesis in the section below, and frozen at RTL freeze.
 Floorplan figures
 ~~~~~~~~~~~~~~~~~
 
-To be filled from the first synthesis.
+The figures come from synthesis of the RTL at its freeze (commit bb4f111 of
+the flow, run record 10). Synthesis gives 42,772 cells with 428,302 um2 of
+standard cells. Swapping all 9,028 flip-flops for their scan twins adds
+56,577 um2 by the Liberty areas, for 484,879 um2. At 48% the placeable core
+outside the six SRAMs and their 4 um halos must then be 1,010,252 um2.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Figure
+   * - row pitch
+     - 455.4 um (66 x 6.9 um); SRAM top edges at 490.7, 946.1 and 1,401.5 um,
+       each 0.8 um above a grid line
+   * - channels between rows
+     - 38.86 um
+   * - channel between the columns
+     - 40.48 um
+   * - west channel
+     - 60 um (ingress and ``csi_*`` pins)
+   * - south channel
+     - 67.26 um (register file and tunnel)
+   * - north channel
+     - 44.28 um (core height rounded up to 529 rows)
+   * - east column
+     - 458.88 um, the rest of the placeable area
+   * - core
+     - 1,925.56 x 1,438.88 um, aspect 1.338
+   * - die
+     - 1,939.36 x 1,452.68 um (6.9 um margin)
+
+Every row left beside a macro is at least 30 um wide, so taps fit at their
+14 um spacing.
+
+A channel between rows carries, at its busiest cut, the bank's 64 read-data
+bits towards its east end, about 36 write bits of the bank above, about 12
+read-address and select bits and about 20 descriptor bits: about 130 wires.
+38.86 um gives about 90 horizontal tracks (met3 less the strap pair, plus
+about a third of met1), so the channels hold only the drivers of the SRAM
+pins. A density cap of 20% over the array steers global placement there and
+is removed before legalization. After placement and repair the cells cover
+76.8% of the east column and 18.2% of the array's channels.
+
+The power grid has met1 rails 0.48 um wide and met4 straps 1.6 um wide at a
+50.6 um pitch, which are the block's power pins. A met3 pair (1.2 um) runs
+in each channel between rows, and each SRAM supply column gets a met4 strap
+bridged over the macro.
 
 
 Power
