@@ -105,6 +105,13 @@ set_false_path -hold -from [get_clocks bc_clk] -to [get_clocks core_clk]
 set_max_delay 12.5 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks bc_clk]
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks bc_clk]
 
+# cfg_clk has no functional path into bc_clk. The one path between them runs
+# from a scan chain's lockup latch into the first bc_clk flop of the chain's
+# next stretch, which only shift mode uses, so it gets the bound of the other
+# bc_clk crossings.
+set_max_delay 12.5 -ignore_clock_latency -from [get_clocks cfg_clk] -to [get_clocks bc_clk]
+set_false_path -hold -from [get_clocks cfg_clk] -to [get_clocks bc_clk]
+
 # Scan ports
 # In func the scan inputs reach only scan muxes that scan_en holds on their
 # functional input, and the scan outputs carry nothing. Their paths are only
