@@ -43,6 +43,7 @@ module packetizer_tb;
   end
 
   // ports
+  logic        test_mode = 1'b0;
   logic        core_rst_n = 1'b1;
   logic        cfg_rst_n = 1'b1;
   logic        bc_rst_n = 1'b1;
@@ -97,7 +98,7 @@ module packetizer_tb;
     .cfg_rst_n     (cfg_rst_n),
     .bc_rst_n      (bc_rst_n),
     .scan_en       (1'b0),
-    .test_mode     (1'b0),
+    .test_mode     (test_mode),
     .scan_in       (8'h00),
     .scan_out      (scan_out),
     .csi_data      (csi_data),
@@ -532,6 +533,15 @@ module packetizer_tb;
   longint committed_bytes [0:STREAMS-1];
   longint received_bytes [0:STREAMS-1];
 
+  // words committed to each bank since the core reset, for its write pointer
+  longint written_words [0:STREAMS-1];
+
+  // committed packets as the grant model sees them, recorded from the core reset on
+  bit          drr_track = 1'b0;
+  int          drr_packet_length [0:7][$];
+  logic [2:0]  drr_packet_flags [0:7][$];
+  int unsigned drr_packet_commit [0:7][$];
+
   // ------------------------------------------------------------------
   // Register shadow and expected counters
   // ------------------------------------------------------------------
@@ -869,6 +879,12 @@ module packetizer_tb;
     if (crc_bad) count_event(C_CRC);
     if (mismatch) count_event(C_MISMATCH);
     committed_bytes[em_stream] += length;
+    written_words[em_stream] += em_long ? (source_packet.length + 7) / 8 : 1;
+    if (drr_track) begin
+      drr_packet_length[em_stream].push_back(int'(length));
+      drr_packet_flags[em_stream].push_back(e.flags);
+      drr_packet_commit[em_stream].push_back(cyc);
+    end
     accepted_packets++;
   endfunction
 
@@ -1141,6 +1157,282 @@ module packetizer_tb;
   endfunction
 
   // ------------------------------------------------------------------
+  // Grant order
+  // ------------------------------------------------------------------
+
+  // The deficit round robin is replayed from the far end's segments while
+  // no bridge response is queued (so the tunnel is never eligible) and
+  // every built stream has committed bytes that are not yet granted at
+  // every decision, which is checked below from the commit cycles. Each
+  // decision then has the same outcome whichever lane asks, and lane 1 in
+  // the cycle of lane 0 simply decides next, so every decision must be the
+  // next segment of one of the enabled lanes.
+  //
+  // A stream is also eligible only once the words of its segment are
+  // issued to its bank or, for one or two words, have reached the 16-word
+  // read-ahead buffer. With both lanes on, a stream may therefore be passed
+  // over while its recent segments can still sit unfetched in that buffer.
+  // A decision is matched with the stream taken as ready first, and with
+  // such streams left out only when it fits no lane otherwise.
+  localparam int CREDIT_LIMIT = 4095;
+
+  typedef struct packed {
+    logic [31:0] header;
+    int unsigned start;
+    int unsigned finish;
+  } seen_t;
+
+  bit          drr_check = 1'b0;
+  int          drr_lanes = 0;
+  bit          drr_both = 1'b0;
+  int          drr_credit [0:TUNNEL];
+  int          drr_pointer = 0;
+  int          drr_done [0:STREAMS-1];
+  int          drr_sequence [0:STREAMS-1];
+  seen_t       drr_seen [0:1][$];
+  int unsigned drr_granted = 0;
+  int unsigned drr_refills = 0;
+  int unsigned drr_lane_grants [0:1];
+  int unsigned drr_not_ready = 0;
+  int          drr_lowest_credit = 0;
+  int          drr_highest_credit = 0;
+
+  // per stream, the latest cycle by which each of its last 16 granted
+  // words was fetched from the read-ahead buffer, and by which the last
+  // of them was issued to the bank
+  int          drr_fetched [0:7][$];
+  int          drr_issued [0:STREAMS-1];
+
+  function automatic void drr_clear();
+    for (int s = 0; s <= TUNNEL; s++) drr_credit[s] = 0;
+    for (int s = 0; s < STREAMS; s++) begin
+      drr_packet_length[s].delete();
+      drr_packet_flags[s].delete();
+      drr_packet_commit[s].delete();
+      drr_done[s] = 0;
+      drr_sequence[s] = 0;
+      written_words[s] = 0;
+    end
+    drr_seen[0].delete();
+    drr_seen[1].delete();
+    for (int st = 0; st < STREAMS; st++) begin
+      drr_fetched[st].delete();
+      drr_issued[st] = 0;
+    end
+    drr_pointer = 0;
+  endfunction
+
+  function automatic int drr_quantum(input int source);
+    logic [7:0] weight;
+    if (source == TUNNEL) weight = core_copy[4][15:8];
+    else if (stream_on(source)) weight = (source < 4) ? core_copy[3][8 * source +: 8] : core_copy[4][7:0];
+    else weight = 8'd0;
+    return (weight == 8'd0) ? 16 : 16 * int'(weight);
+  endfunction
+
+  // committed bytes of a stream that are not yet granted
+  function automatic int drr_waiting(input int stream);
+    int total;
+    total = -drr_done[stream];
+    foreach (drr_packet_length[stream][i]) total += drr_packet_length[stream][i];
+    return total;
+  endfunction
+
+  // the same, counting only packets that the scheduler surely saw by the given cycle
+  function automatic int drr_waiting_by(input int stream, input int unsigned when);
+    int total;
+    total = -drr_done[stream];
+    foreach (drr_packet_length[stream][i])
+      if (drr_packet_commit[stream][i] + 16 <= when) total += drr_packet_length[stream][i];
+    return total;
+  endfunction
+
+  function automatic int drr_next_length(input int stream);
+    int length;
+    length = drr_packet_length[stream][0] - drr_done[stream];
+    return (length > 64) ? 64 : length;
+  endfunction
+
+  // Latest cycle by which the next segment of a stream is ready. The
+  // read side issues one word a cycle into a slot of the 16-word buffer,
+  // which frees when the word 16 places earlier is fetched, and a word is
+  // fetched at least five cycles before its last byte leaves the lane. A
+  // word is also issued only after its packet's commit, taken here as at
+  // most eight cycles after the last word was offered. Segments of one or
+  // two words must have reached the buffer as well, four stages on.
+  function automatic int drr_ready_by(input int stream);
+    int words, issued, slot;
+    words = (drr_next_length(stream) + 7) / 8;
+    issued = drr_issued[stream];
+    for (int k = 0; k < words; k++) begin
+      issued = issued + 1;
+      slot = drr_fetched[stream].size() - 16 + k;
+      if (slot >= 0 && drr_fetched[stream][slot] + 2 > issued) issued = drr_fetched[stream][slot] + 2;
+      if (int'(drr_packet_commit[stream][0]) + 8 > issued) issued = int'(drr_packet_commit[stream][0]) + 8;
+    end
+    return (words <= 2) ? issued + 4 : issued;
+  endfunction
+
+  // the granted segment's words, fetched by five cycles before its last byte left
+  function automatic void drr_read_ahead(input int stream, input int unsigned finish);
+    int words, issued, slot;
+    words = (drr_next_length(stream) + 7) / 8;
+    for (int k = 0; k < words; k++) begin
+      issued = drr_issued[stream] + 1;
+      slot = drr_fetched[stream].size() - 16;
+      if (slot >= 0 && drr_fetched[stream][slot] + 2 > issued) issued = drr_fetched[stream][slot] + 2;
+      if (int'(drr_packet_commit[stream][0]) + 8 > issued) issued = int'(drr_packet_commit[stream][0]) + 8;
+      drr_issued[stream] = issued;
+      drr_fetched[stream].push_back(int'(finish) - 3);
+      if (drr_fetched[stream].size() > 16) void'(drr_fetched[stream].pop_front());
+    end
+  endfunction
+
+  // trial decision on a copy of the credits, with some streams taken as not ready
+  int drr_trial [0:TUNNEL];
+  int drr_trial_refills;
+
+  function automatic int drr_pick(input logic [7:0] excluded);
+    int source;
+    for (int i = 0; i <= TUNNEL; i++) begin
+      source = (drr_pointer + i) % (TUNNEL + 1);
+      if (source < STREAMS && !excluded[source] && drr_waiting(source) > 0 && drr_trial[source] > 0) return source;
+    end
+    return -1;
+  endfunction
+
+  function automatic void drr_refill();
+    int credit;
+    drr_trial_refills++;
+    for (int s = 0; s <= TUNNEL; s++) begin
+      if (s < STREAMS && drr_waiting(s) > 0) begin
+        credit = drr_trial[s] + drr_quantum(s);
+        drr_trial[s] = (credit > CREDIT_LIMIT) ? CREDIT_LIMIT : credit;
+      end else begin
+        drr_trial[s] = drr_quantum(s);
+      end
+    end
+  endfunction
+
+  // refills repeat on later cycles until an eligible source is positive
+  function automatic int drr_try(input logic [7:0] excluded);
+    int winner, rounds;
+    for (int s = 0; s <= TUNNEL; s++) drr_trial[s] = drr_credit[s];
+    drr_trial_refills = 0;
+    winner = drr_pick(excluded);
+    rounds = 0;
+    while (winner < 0 && rounds < 400) begin
+      drr_refill();
+      winner = drr_pick(excluded);
+      rounds++;
+    end
+    return winner;
+  endfunction
+
+  function automatic logic [31:0] drr_header(input int stream);
+    int length;
+    length = drr_next_length(stream);
+    return {5'd0, drr_packet_flags[stream][0], 2'd0, 6'(length - 1), 8'(drr_sequence[stream]), 3'd0,
+            drr_done[stream] + length == drr_packet_length[stream][0], drr_done[stream] == 0, 3'(stream)};
+  endfunction
+
+  function automatic void drr_stop(input string message);
+    fail(message);
+    for (int l = 0; l < 2; l++) begin
+      string text;
+      text = "";
+      foreach (drr_seen[l][i]) if (i < 12) text = {text, $sformatf(" %08h@%0d", drr_seen[l][i].header, drr_seen[l][i].start)};
+      $display("  lane %0d segments waiting:%s", l, text);
+    end
+    for (int s = 0; s < STREAMS; s++)
+      $display("  stream %0d: next segment %0d bytes, %0d bytes waiting, ready by cycle %0d", s, drr_next_length(s),
+               drr_waiting(s), drr_ready_by(s));
+    drr_check = 1'b0;
+  endfunction
+
+  // decide as many grants as the segments seen so far allow
+  function automatic void drr_advance();
+    int winner, length, cost, lane;
+    int unsigned decision;
+    logic [31:0] expected, strict;
+    logic [7:0] risky;
+    while (drr_check) begin
+      // a lane that is enabled and has nothing queued may still hold the next grant
+      for (int l = 0; l < 2; l++) if (drr_lanes[l] && drr_seen[l].size() == 0) return;
+      if (drr_seen[0].size() == 0 && drr_seen[1].size() == 0) return;
+      decision = 32'hFFFF_FFFF;
+      for (int l = 0; l < 2; l++)
+        if (drr_seen[l].size() > 0 && drr_seen[l][0].start - 13 < decision) decision = drr_seen[l][0].start - 13;
+      for (int s = 0; s < STREAMS; s++) begin
+        if (drr_waiting_by(s, decision) <= 0) begin
+          drr_stop($sformatf("bench: stream %0d had no committed bytes left at grant %0d of the grant order check", s,
+                             drr_granted));
+          return;
+        end
+      end
+
+      risky = 8'd0;
+      if (drr_both) for (int s = 0; s < STREAMS; s++) if (drr_ready_by(s) > int'(decision)) risky[s] = 1'b1;
+      lane = -1;
+      for (int excluded = 0; excluded < (1 << STREAMS) && lane < 0; excluded++) begin
+        if ((8'(excluded) & ~risky) != 8'd0) continue;
+        winner = drr_try(8'(excluded));
+        if (winner < 0) continue;
+        expected = drr_header(winner);
+        if (excluded == 0) strict = expected;
+        for (int l = 1; l >= 0; l--) if (drr_seen[l].size() > 0 && drr_seen[l][0].header == expected) lane = l;
+        if (lane >= 0 && excluded != 0) drr_not_ready++;
+      end
+      if (lane < 0) begin
+        drr_stop($sformatf("grant order: grant %0d is %08h by the round robin, but lane 0 has %08h next and lane 1 %08h (credits %0d %0d %0d, tunnel %0d, pointer %0d)",
+                           drr_granted, strict, (drr_seen[0].size() > 0) ? drr_seen[0][0].header : 32'd0,
+                           (drr_seen[1].size() > 0) ? drr_seen[1][0].header : 32'd0, drr_credit[0],
+                           drr_credit[STREAMS > 1 ? 1 : 0], drr_credit[STREAMS > 2 ? 2 : 0], drr_credit[TUNNEL],
+                           drr_pointer));
+        return;
+      end
+
+      // the grant
+      drr_refills += drr_trial_refills;
+      for (int s = 0; s <= TUNNEL; s++) drr_credit[s] = drr_trial[s];
+      length = drr_next_length(winner);
+      cost = 4 + length;
+      if (drr_credit[winner] > drr_highest_credit) drr_highest_credit = drr_credit[winner];
+      drr_credit[winner] -= cost;
+      if (drr_credit[winner] < drr_lowest_credit) drr_lowest_credit = drr_credit[winner];
+      drr_pointer = (winner + 1) % (TUNNEL + 1);
+      drr_read_ahead(winner, drr_seen[lane][0].finish);
+      drr_sequence[winner] = (drr_sequence[winner] + 1) & 255;
+      drr_done[winner] += length;
+      if (drr_done[winner] == drr_packet_length[winner][0]) begin
+        void'(drr_packet_length[winner].pop_front());
+        void'(drr_packet_flags[winner].pop_front());
+        void'(drr_packet_commit[winner].pop_front());
+        drr_done[winner] = 0;
+      end
+      void'(drr_seen[lane].pop_front());
+      drr_lane_grants[lane]++;
+      drr_granted++;
+    end
+  endfunction
+
+  // one whole segment seen at the far end, with the cycles of its first and last byte
+  function automatic void drr_segment_seen(input int lane, input logic [31:0] header, input int unsigned start,
+                                           input int unsigned finish);
+    seen_t entry;
+    if (!drr_check) return;
+    if (!drr_lanes[lane]) begin
+      drr_stop($sformatf("grant order: segment %08h on lane %0d, which is not enabled", header, lane));
+      return;
+    end
+    entry.header = header;
+    entry.start = start;
+    entry.finish = finish;
+    drr_seen[lane].push_back(entry);
+    drr_advance();
+  endfunction
+
+  // ------------------------------------------------------------------
   // Far end of both lanes
   // ------------------------------------------------------------------
 
@@ -1166,6 +1458,8 @@ module packetizer_tb;
   int          ps_length [0:1];
   logic [7:0]  ps_data [0:1][0:63];
   int unsigned ps_position [0:1];
+  int unsigned ps_start [0:1];
+  int unsigned ps_when [0:1];
   int unsigned payload_count [0:1];
   bit          offset_pending [0:1];
   int          offset_value [0:1];
@@ -1228,10 +1522,12 @@ module packetizer_tb;
       offset_pending[lane] = 1'b0;
     end
     ps_state[lane] = 0;
+    drr_segment_seen(lane, h, ps_start[lane], ps_when[lane]);
     if (h[2:0] < 3'(STREAMS) || h[2:0] == 3'd7) merge_segment(h, ps_data[lane], lane);
   endfunction
 
   function automatic void parse_byte(input int lane, input logic [7:0] b, input int unsigned when);
+    ps_when[lane] = when;
     if (offset_pending[lane]) offset_bytes[lane]++;
     case (ps_state[lane])
       0: begin
@@ -1241,6 +1537,7 @@ module packetizer_tb;
           ps_header[lane][0] = b;
           ps_count[lane] = 1;
           ps_position[lane] = payload_count[lane];
+          ps_start[lane] = when;
           ps_state[lane] = 1;
           nonidle[lane]++;
         end
@@ -1527,6 +1824,7 @@ module packetizer_tb;
     logic [7:0]  crc;
     bit          bad_crc;
     bit          may_lose;
+    bit          may_drop;
     bit          idle_first;
   } bc_frame_t;
 
@@ -1586,6 +1884,7 @@ module packetizer_tb;
     end while (!sync_free(f.command, f.crc));
     f.bad_crc = bad_crc;
     f.may_lose = 1'b0;
+    f.may_drop = 1'b0;
     f.idle_first = 1'b0;
     return f;
   endfunction
@@ -1638,18 +1937,19 @@ module packetizer_tb;
             count_above[C_BC_CRC]++;
           bc_after_good = 1'b0;
         end else begin
+          // a frame that a full FIFO may drop is still a frame for the window
           bc_sent++;
-          if (uncertain) bc_written_uncertain++;
+          if (uncertain || bc_current.may_drop) bc_written_uncertain++;
           else bc_written++;
           bc_good_seen_uncertain = !bc_good_seen && uncertain;
           bc_good_seen = 1'b1;
           bc_after_good = 1'b1;
           bc_after_uncertain = uncertain;
           w.data = bc_current.command;
-          w.must = !uncertain && bc_current.command[31:30] != 2'b11;
+          w.must = !uncertain && !bc_current.may_drop && bc_current.command[31:30] != 2'b11;
           w.reserved = bc_current.command[31:30] == 2'b11;
           if (w.reserved) begin
-            if (uncertain) count_above[C_RESERVED]++;
+            if (uncertain || bc_current.may_drop) count_above[C_RESERVED]++;
             else count_event(C_RESERVED);
           end
           command_expect.push_back(w);
@@ -1667,8 +1967,9 @@ module packetizer_tb;
       end
       bc_current = bc_queue.pop_front();
       // the first nibble driven here is taken at the next edge, the second
-      // after the release, while the receiver is still in reset
-      bc_frame_early = bc_edges_out_of_reset <= 1;
+      // after the release, while the receiver is still in reset unless
+      // test_mode passes the reset port straight through
+      bc_frame_early = !test_mode && bc_edges_out_of_reset <= 1;
       bc_start_after_good = bc_after_good;
       bc_start_uncertain = bc_after_uncertain;
       bc_nibbles[0] = 4'h5;
@@ -1834,6 +2135,69 @@ module packetizer_tb;
     r_pending = s_rvalid && !axi_rready && !cfg_in_reset;
     r_held = s_rresp;
     r_data_held = s_rdata;
+  end
+
+  // AXI channels: one write and one read at a time, each response on the
+  // edge after the transfer that completes its access, held until taken
+  bit          axi_write_address = 1'b0;
+  bit          axi_write_data = 1'b0;
+  bit          axi_write_answer = 1'b0;
+  int unsigned axi_write_edge = 0;
+  bit          axi_read_answer = 1'b0;
+  int unsigned axi_read_edge = 0;
+  int unsigned axi_write_count = 0;
+  int unsigned axi_read_count = 0;
+
+  always @(posedge cfg_clk) begin
+    bit address_taken, data_taken, read_taken;
+    address_taken = axi_awvalid && s_awready;
+    data_taken = axi_wvalid && s_wready;
+    read_taken = axi_arvalid && s_arready;
+    if (!booted || cfg_in_reset) begin
+      axi_write_address = 1'b0;
+      axi_write_data = 1'b0;
+      axi_write_answer = 1'b0;
+      axi_read_answer = 1'b0;
+    end else begin
+      // write response
+      if (axi_write_answer) begin
+        if (cfg_edge == axi_write_edge + 1 && s_bvalid) fail("axi_bvalid rose on the edge of its write");
+        if (cfg_edge >= axi_write_edge + 2 && !s_bvalid) fail("axi_bvalid did not rise on the edge after its write");
+        if (s_bvalid && axi_bready) begin
+          axi_write_address = 1'b0;
+          axi_write_data = 1'b0;
+          axi_write_answer = 1'b0;
+        end
+      end else if (s_bvalid) begin
+        fail("axi_bvalid is high with no write to answer");
+      end
+
+      // a second write is taken only once the response of the first is
+      if (address_taken && axi_write_address) fail("AXI took a write address while another write was in progress");
+      if (data_taken && axi_write_data) fail("AXI took write data while another write was in progress");
+      if (address_taken) axi_write_address = 1'b1;
+      if (data_taken) axi_write_data = 1'b1;
+      if (axi_write_address && axi_write_data && !axi_write_answer) begin
+        axi_write_answer = 1'b1;
+        axi_write_edge = cfg_edge;
+        axi_write_count++;
+      end
+
+      // read response
+      if (axi_read_answer) begin
+        if (cfg_edge == axi_read_edge + 1 && s_rvalid) fail("axi_rvalid rose on the edge of its address");
+        if (cfg_edge >= axi_read_edge + 2 && !s_rvalid) fail("axi_rvalid did not rise on the edge after its address");
+        if (s_rvalid && axi_rready) axi_read_answer = 1'b0;
+        else if (read_taken) fail("AXI took a read address while another read was in progress");
+      end else if (s_rvalid) begin
+        fail("axi_rvalid is high with no read to answer");
+      end
+      if (read_taken) begin
+        axi_read_answer = 1'b1;
+        axi_read_edge = cfg_edge;
+        axi_read_count++;
+      end
+    end
   end
 
   // ------------------------------------------------------------------
@@ -2087,6 +2451,7 @@ module packetizer_tb;
     end
     merge_clear();
     parser_clear();
+    drr_clear();
     for (int i = 0; i < 19; i++) begin
       expected_count[i] = 0;
       count_below[i] = 0;
@@ -2470,6 +2835,84 @@ module packetizer_tb;
     write_ok(ADDRESS_CONTROL, core_copy[1] | 32'h300);
   endtask
 
+  // Backlog for the grant order check. The stream with the least data
+  // outstanding gets the next packet, and no stream is offered more than
+  // its bank and descriptor queue are known to hold, so a full bank never
+  // stalls the source for the others. Packets take an odd number of words.
+  bit backlog_feed = 1'b0;
+  int backlog_streams = 0;
+  int backlog_words = 400;
+  int backlog_small = 0;
+
+  function automatic int channel_of(input int stream);
+    for (int vc = 0; vc < 4; vc++) if (vc_stream(2'(vc)) == stream) return vc;
+    return -1;
+  endfunction
+
+  // words and packets committed or on their way that the far end has not yet received
+  function automatic bit source_on_stream(input int stream);
+    logic [7:0] identifier;
+    identifier = ring_get(source_packet.start);
+    return source_busy && vc_stream(identifier[7:6]) == stream;
+  endfunction
+
+  function automatic int outstanding_words(input int stream);
+    int words;
+    words = source_on_stream(stream) ? source_words : 0;
+    foreach (expect_queue[stream][i]) words += int'((expect_queue[stream][i].length + 7) / 8);
+    return words;
+  endfunction
+
+  function automatic int outstanding_packets(input int stream);
+    return expect_queue[stream].size() + int'(source_on_stream(stream));
+  endfunction
+
+  function automatic int backlog_choice();
+    int best, best_words, words;
+    best = -1;
+    best_words = 0;
+    for (int s = 0; s < STREAMS; s++) begin
+      words = outstanding_words(s);
+      if (backlog_streams[s] && stream_on(s) && channel_of(s) >= 0 && words < backlog_words
+          && outstanding_packets(s) < 12 && (best < 0 || words < best_words)) begin
+        best = s;
+        best_words = words;
+      end
+    end
+    return best;
+  endfunction
+
+  always @(posedge core_clk) begin
+    int best, words, length;
+    if (backlog_feed && queued_packets() == 0) begin
+      best = backlog_choice();
+      if (best >= 0) begin
+        words = chance(backlog_small) ? 2 * range(1, 2) + 1 : 2 * range(6, 43) + 1;
+        length = 8 * (words - 1) + range(1, 8);
+        if (chance(8) || length < 8) void'(queue_short(2'(channel_of(best)), 6'(range(0, 15)), rnd()));
+        else void'(queue_long(2'(channel_of(best)), 6'(range(16, 63)), 16'(length - 6), -1, chance(5)));
+      end
+    end
+  end
+
+  task automatic wait_backlog(input int words, input string what);
+    int waited;
+    bit short;
+    waited = 0;
+    do begin
+      cycles(20);
+      waited += 20;
+      short = 1'b0;
+      for (int s = 0; s < STREAMS; s++)
+        if (backlog_streams[s] && outstanding_words(s) < words && outstanding_packets(s) < 12) short = 1'b1;
+    end while (short && waited < 8000);
+    if (short) begin
+      fail($sformatf("%s: the banks did not fill to %0d words", what, words));
+      for (int s = 0; s < STREAMS; s++)
+        $display("  stream %0d: %0d words, %0d packets outstanding", s, outstanding_words(s), outstanding_packets(s));
+    end
+  endtask
+
   // a packet with a random fault, or none
   function automatic void queue_random_packet(input logic [1:0] vc, input int error_percent,
                                               input int unsigned gap);
@@ -2707,6 +3150,113 @@ module packetizer_tb;
     drain(30000, "cfg_reset end");
     check_counters("cfg_reset end");
     check_registers("cfg_reset end");
+    test_mode_resets();
+  endtask
+
+  // core reset released a quarter cycle after a cfg edge, with the core
+  // cycles from the release to the first lane frame and to csi_ready
+  task automatic timed_core_reset(output int frame_cycles, output int ready_cycles);
+    int unsigned release_edge;
+    bc_pause = 1'b1;
+    while (bc_busy) @(posedge core_clk);
+    @(posedge cfg_clk);
+    #(core_period / 4.0);
+    core_rst_n = 1'b0;
+    model_core_reset();
+    cycles(8);
+    #(core_period / 4.0);
+    core_rst_n = 1'b1;
+    core_in_reset = 1'b0;
+    core_release_edge = cyc;
+    release_edge = cyc;
+    for (int w = 1; w <= 5; w++) core_copy[w] = register_value[w];
+    frame_cycles = -1;
+    ready_cycles = -1;
+    for (int i = 0; i < 200 + spin && (frame_cycles < 0 || ready_cycles < 0); i++) begin
+      @(negedge core_clk);
+      #(core_period / 8.0);
+      if (frame_cycles < 0 && (s_lane[0] != 40'd0 || s_lane[1] != 40'd0)) frame_cycles = int'(cyc - release_edge);
+      if (ready_cycles < 0 && s_csi_ready) ready_cycles = int'(cyc - release_edge);
+    end
+    bc_pause = 1'b0;
+    // the first packet after a core reset is lost
+    void'(queue_video(2'd0, 8, 40));
+    while (em_discard) @(posedge core_clk);
+  endtask
+
+  // cfg reset released a third of a cycle after a cfg edge, with the cfg
+  // edges from the release to a read offered at once being taken
+  task automatic timed_cfg_reset(output int read_edges);
+    logic [31:0] data;
+    logic [1:0] response;
+    int unsigned release_edge;
+    cfg_reset_assert();
+    repeat (6) @(posedge cfg_clk);
+    #(core_period / 3.0);
+    cfg_reset_release();
+    release_edge = cfg_edge;
+    axi_read(ADDRESS_CONTROL, data, response, 0, 1);
+    read_edges = int'(last_read_cfg_edge - release_edge);
+    if (response != 2'b00 || data != register_value[1])
+      fail($sformatf("read of CONTROL right after a cfg reset gives %08h/%02b, the setting in use is %08h", data, response,
+                     register_value[1]));
+  endtask
+
+  // With test_mode high and scan_en low, each reset port acts on its
+  // domain without the synchronizer: held while low, running from the first
+  // edge after it rises, two edges before the same release in func mode.
+  task automatic test_mode_resets();
+    int frame_cycles [0:1];
+    int ready_cycles [0:1];
+    int read_edges [0:1];
+    for (int mode = 0; mode < 2 + spin; mode++) begin
+      test_mode = mode[0];
+      cycles(10);
+      timed_core_reset(frame_cycles[mode], ready_cycles[mode]);
+      timed_cfg_reset(read_edges[mode]);
+    end
+    $display("test_mode: first frame %0d and %0d cycles, csi_ready %0d and %0d cycles, read %0d and %0d cfg edges after the release (func, test)",
+             frame_cycles[0], frame_cycles[1], ready_cycles[0], ready_cycles[1], read_edges[0], read_edges[1]);
+    if (frame_cycles[1] < 0 || frame_cycles[1] != frame_cycles[0] - 2)
+      fail($sformatf("test_mode: first lane frame %0d cycles after the core reset port rose, %0d in func mode", frame_cycles[1],
+                     frame_cycles[0]));
+    if (ready_cycles[1] < 0 || ready_cycles[1] != ready_cycles[0] - 2)
+      fail($sformatf("test_mode: csi_ready rose %0d cycles after the core reset port, %0d in func mode", ready_cycles[1],
+                     ready_cycles[0]));
+    if (read_edges[1] != read_edges[0] - 2)
+      fail($sformatf("test_mode: a read was taken %0d cfg edges after the cfg reset port rose, %0d in func mode", read_edges[1],
+                     read_edges[0]));
+
+    // back channel: a frame whose first nibble comes on the first edge after the release arrives
+    bc_idle_percent = 0;
+    bc_gap_percent = 0;
+    bc_pause = 1'b1;
+    while (bc_busy) @(posedge core_clk);
+    @(posedge bc_clk);
+    #(3.0);
+    bc_rst_n = 1'b0;
+    bc_in_reset = 1'b1;
+    queue_command(2'b01);
+    bc_pause = 1'b0;
+    repeat (5) @(posedge bc_clk);
+    #(3.0);
+    bc_rst_n = 1'b1;
+    bc_in_reset = 1'b0;
+    for (int i = 0; i < 6 + spin; i++) queue_command(2'(i % 3));
+    traffic_on = 1'b1;
+    command_traffic = 1'b1;
+    cycles(1500);
+    traffic_on = 1'b0;
+    command_traffic = 1'b0;
+    drain(30000, "test_mode");
+    check_counters("test_mode");
+    test_mode = 1'b0;
+    cycles(20);
+    traffic_on = 1'b1;
+    cycles(500);
+    traffic_on = 1'b0;
+    drain(30000, "func after test_mode");
+    check_counters("func after test_mode");
   endtask
 
   // ------------------------------------------------------------------
@@ -3060,6 +3610,7 @@ module packetizer_tb;
       fail("bench: the failed-window sequence should count exactly two");
     check_counters("failed windows");
 
+
     // the sync byte inside command data hides no frame and invents none
     bc_gap_percent = 10;
     queue_sync_in_data(24);
@@ -3100,6 +3651,45 @@ module packetizer_tb;
     bc_written = fe_write_count;
     bc_written_uncertain = 0;
     check_counters("overflow");
+
+    // Thousands of frames while the bridge stalls: every good command meets
+    // a full FIFO and is dropped, and every failed frame comes right after
+    // a good one and is counted, so that both counters pass 4,096 and go
+    // through the upper bits of their Gray code
+    traffic_on = 1'b0;
+    bc_idle_percent = 0;
+    bridge_hold = 1'b1;
+    bc_ignore_credit = 1'b1;
+    cycles(200);
+    received_before = commands_received;
+    read_register(12'h13C, drops_before);
+    crc_counted = expected_count[C_BC_CRC];
+    sent = 4100;
+    for (int i = 0; i < sent + spin; i++) begin
+      f = new_frame(2'(i % 3));
+      f.may_drop = 1'b1;
+      bc_queue.push_back(f);
+      queue_command(2'(i % 3), 1'b1);
+    end
+    wait_bc_sent();
+    read_register(12'h13C, drops);
+    bridge_hold = 1'b0;
+    bc_ignore_credit = 1'b0;
+    cycles(600);
+    received = int'(commands_received - received_before);
+    $display("back channel: %0d failed frames counted, %0d of %0d commands dropped with the FIFO full",
+             expected_count[C_BC_CRC] - crc_counted, 16'(drops - drops_before), sent);
+    if (expected_count[C_BC_CRC] - crc_counted != sent || count_above[C_BC_CRC] != 0)
+      fail($sformatf("bench: %0d of %0d failed frames counted", expected_count[C_BC_CRC] - crc_counted, sent));
+    if (received > 9 || 16'(drops - drops_before) != 16'(sent - received))
+      fail($sformatf("BC_COMMAND_DROPS went from %0d to %0d, but %0d of %0d commands were lost", drops_before, drops,
+                     sent - received, sent));
+    expected_count[C_BC_DROPS] = int'(drops[15:0]);
+    bc_written = fe_write_count;
+    bc_written_uncertain = 0;
+    check_counters("thousands of frames");
+    bc_idle_percent = 30;
+    traffic_on = 1'b1;
 
     // a burst of bridge responses fills the response queue
     for (int i = 0; i < 40 + spin; i++) begin
@@ -3191,6 +3781,102 @@ module packetizer_tb;
                                  int'(last_write_cfg_edge) - int'(last_read_cfg_edge)));
   endtask
 
+  // Two writes offered back to back: each channel presents its second
+  // item as soon as its first is taken, and the first response is held
+  // for some edges. Order 0 offers address and data together, 1 the
+  // address first, 2 the data first. The channel monitor fails any item
+  // taken before the first response is.
+  task automatic write_pair(input logic [11:0] address0, input logic [31:0] data0, input logic [11:0] address1,
+                            input logic [31:0] data1, input int order, input int hold);
+    int next_address, next_data, answers, held, address_lag, data_lag;
+    bit address_on, data_on;
+    logic [1:0] response [0:1];
+    wait (!write_busy);
+    write_busy = 1'b1;
+    next_address = 0;
+    next_data = 0;
+    answers = 0;
+    held = 0;
+    address_on = 1'b0;
+    data_on = 1'b0;
+    address_lag = (order == 2) ? 3 : 0;
+    data_lag = (order == 1) ? 3 : 0;
+    axi_bready <= 1'b0;
+    cfg_step();
+    for (int step = 0; step < 80 + spin && answers < 2; step++) begin
+      if (address_on && s_awready) next_address++;
+      if (data_on && s_wready) next_data++;
+      if (axi_bready && s_bvalid) begin
+        response[answers] = s_bresp;
+        answers++;
+      end
+      if (s_bvalid && answers == 0) held++;
+      address_on = next_address < 2 && step >= address_lag;
+      data_on = next_data < 2 && step >= data_lag;
+      axi_awvalid <= address_on;
+      axi_awaddr <= !address_on ? 12'(rnd()) : (next_address == 0) ? address0 : address1;
+      axi_wvalid <= data_on;
+      axi_wdata <= !data_on ? rnd() : (next_data == 0) ? data0 : data1;
+      axi_wstrb <= data_on ? 4'hF : 4'(rnd());
+      axi_bready <= answers > 0 || held >= hold;
+      cfg_step();
+    end
+    axi_awvalid <= 1'b0;
+    axi_wvalid <= 1'b0;
+    axi_bready <= 1'b0;
+    write_busy = 1'b0;
+    if (answers < 2) begin
+      fail($sformatf("back-to-back writes to %03h and %03h (order %0d): %0d responses", address0, address1, order, answers));
+      return;
+    end
+    if (response[0] != (address_mapped(address0) ? 2'b00 : 2'b10) || response[1] != (address_mapped(address1) ? 2'b00 : 2'b10))
+      fail($sformatf("back-to-back writes to %03h and %03h (order %0d) answered %02b and %02b", address0, address1, order,
+                     response[0], response[1]));
+    if (address_mapped(address0)) shadow_write(address0, data0, 4'hF, 1'b1);
+    if (address_mapped(address1)) shadow_write(address1, data1, 4'hF, 1'b1);
+  endtask
+
+  // two reads offered back to back, the first response held for some edges
+  task automatic read_pair(input logic [11:0] address0, input logic [11:0] address1, input int hold);
+    int next_address, answers, held;
+    bit address_on;
+    logic [31:0] data [0:1];
+    logic [1:0] response [0:1];
+    wait (!read_busy);
+    read_busy = 1'b1;
+    next_address = 0;
+    answers = 0;
+    held = 0;
+    address_on = 1'b0;
+    axi_rready <= 1'b0;
+    cfg_step();
+    for (int step = 0; step < 80 + spin && answers < 2; step++) begin
+      if (address_on && s_arready) next_address++;
+      if (axi_rready && s_rvalid) begin
+        data[answers] = s_rdata;
+        response[answers] = s_rresp;
+        answers++;
+      end
+      if (s_rvalid && answers == 0) held++;
+      address_on = next_address < 2;
+      axi_arvalid <= address_on;
+      axi_araddr <= !address_on ? 12'(rnd()) : (next_address == 0) ? address0 : address1;
+      axi_rready <= answers > 0 || held >= hold;
+      cfg_step();
+    end
+    axi_arvalid <= 1'b0;
+    axi_rready <= 1'b0;
+    read_busy = 1'b0;
+    if (answers < 2) begin
+      fail($sformatf("back-to-back reads of %03h and %03h: %0d responses", address0, address1, answers));
+      return;
+    end
+    if (data[0] != expected_register(address0) || data[1] != expected_register(address1)
+        || response[0] != (address_mapped(address0) ? 2'b00 : 2'b10) || response[1] != (address_mapped(address1) ? 2'b00 : 2'b10))
+      fail($sformatf("back-to-back reads of %03h and %03h gave %08h/%02b and %08h/%02b", address0, address1, data[0],
+                     response[0], data[1], response[1]));
+  endtask
+
   task automatic test_registers();
     logic [31:0] data, old;
     logic [1:0] response;
@@ -3269,6 +3955,20 @@ module packetizer_tb;
     write_ok(12'h13C, 32'hFFFF_FFFF);
     check_registers("after unmapped and read-only writes");
     check_counters("after unmapped and read-only writes");
+
+    // writes and reads offered back to back, responses held
+    old = register_value[4];
+    write_pair(12'h018, 32'hFFFF_FFFF, ADDRESS_WEIGHT_B, 32'h0000_0500, 0, 3);
+    read_check(ADDRESS_WEIGHT_B, 32'h0000_0500, "second of two writes");
+    write_pair(ADDRESS_WEIGHT_B, 32'h0000_0600, 12'h01C, 32'h0000_0700, 1, 2);
+    read_check(ADDRESS_WEIGHT_B, 32'h0000_0600, "first of two writes, address first");
+    write_pair(ADDRESS_WEIGHT_B, 32'h0000_0300, 12'h200, 32'h0000_0800, 2, 4);
+    read_check(ADDRESS_WEIGHT_B, 32'h0000_0300, "first of two writes, data first");
+    write_pair(ADDRESS_WEIGHT_B, 32'h0000_0900, ADDRESS_WEIGHT_B, old, 0, 0);
+    read_pair(ADDRESS_WEIGHT_B, 12'h000, 3);
+    read_pair(12'h0FC, ADDRESS_CONTROL, 0);
+    check_registers("after back-to-back accesses");
+    $display("registers: %0d writes and %0d reads seen on the channels", axi_write_count, axi_read_count);
 
     // a read and a write of one configuration register on the same edge
     probe_alignment();
@@ -3367,6 +4067,18 @@ module packetizer_tb;
     drain(30000, "both lanes back on");
     check_counters("lane enables");
 
+    // short packets for one stream with both lanes off: its descriptor
+    // queue fills, and the source waits rather than losing a packet
+    for (int s = 0; s < STREAMS + spin; s++) begin
+      config_write(ADDRESS_CONTROL, CONTROL_ALL & ~32'h300);
+      for (int i = 0; i < 40 + spin; i++) void'(queue_short(2'(channel_of(s)), 6'(i % 16), rnd()));
+      for (int i = 0; i < 40 + spin && ready_low_run < 60; i++) cycles(10);
+      if (ready_low_run < 60) fail($sformatf("csi_ready did not fall with 40 short packets for stream %0d and both lanes off", s));
+      write_ok(ADDRESS_CONTROL, CONTROL_ALL);
+      drain(30000, "descriptor queue full");
+    end
+    check_counters("descriptor queues");
+
     // scrambler off and on again
     quiet_write(ADDRESS_CONTROL, CONTROL_ALL & ~32'h1000, "scrambler off");
     traffic_on = 1'b1;
@@ -3376,6 +4088,112 @@ module packetizer_tb;
     traffic_on = 1'b0;
     drain(30000, "lanes end");
     check_counters("lanes end");
+    lanes_grant_order();
+  endtask
+
+  // lanes off, and every grant made so far matched once it has reached the far end
+  task automatic grant_order_pause();
+    write_ok(ADDRESS_CONTROL, CONTROL_ALL & ~32'h300);
+    cycles(200);
+    drr_lanes = 0;
+    drr_advance();
+    for (int l = 0; l < 2 + spin; l++)
+      if (drr_check && drr_seen[l].size() > 0)
+        drr_stop($sformatf("grant order: %0d segments of lane %0d fit no grant", drr_seen[l].size(), l));
+  endtask
+
+  // Every grant against the round robin, with the lanes of the mask
+  // enabled. When the lanes outrun the source, they pause while the banks
+  // fill again, which leaves the scheduler's state as it was.
+  bit drr_failed = 1'b0;
+
+  task automatic grant_order_phase(input int lanes, input int grants);
+    int waited;
+    bit low;
+    waited = 0;
+    drr_both = lanes == 3;
+    while (!drr_failed && drr_granted < grants && waited < 40000) begin
+      drr_lanes = lanes;
+      drr_check = 1'b1;
+      write_ok(ADDRESS_CONTROL, CONTROL_ALL & ~32'h300 | 32'(lanes << 8));
+      do begin
+        cycles(20);
+        waited += 20;
+        low = 1'b0;
+        for (int s = 0; s < STREAMS; s++) if (backlog_streams[s] && outstanding_words(s) < 200) low = 1'b1;
+      end while (drr_check && drr_granted < grants && waited < 40000 && !low);
+      grant_order_pause();
+      if (!drr_check) drr_failed = 1'b1;
+      if (low && !drr_failed && drr_granted < grants) wait_backlog(380, "grant order pause");
+    end
+    if (!drr_failed && drr_granted < grants)
+      fail($sformatf("grant order: only %0d of %0d grants seen with lanes %0d", drr_granted, grants, lanes));
+  endtask
+
+  task automatic lanes_grant_order();
+    bit moved;
+    config_write(ADDRESS_VC_MAP, VC_MAP_BUILT);
+    config_write(ADDRESS_CONTROL, CONTROL_ALL & ~32'h300);
+    config_write(ADDRESS_WEIGHT_A, 32'h0011_01FF & WEIGHT_A_MASK);
+    backlog_streams = (1 << STREAMS) - 1;
+    backlog_feed = 1'b1;
+    wait_backlog(380, "before the reset");
+
+    // Core reset with a packet in flight and every write pointer on an odd
+    // word, so that each stream starts again from word 0 only by the reset.
+    backlog_feed = 1'b0;
+    wait_source_idle();
+    for (int s = 0; s < STREAMS + spin; s++)
+      if (written_words[s] % 2 == 0) void'(queue_short(2'(channel_of(s)), 6'h02, rnd()));
+    wait_source_idle();
+    moved = 1'b1;
+    for (int s = 0; s < STREAMS + spin; s++) if (written_words[s] % 2 == 0) moved = 1'b0;
+    if (!moved) fail("bench: a write pointer is on an even word before the reset");
+    void'(queue_long(2'(channel_of(0)), 6'h2C, 16'd500));
+    while (!(source_busy && source_word >= 3)) @(posedge core_clk);
+    drr_track = 1'b1;
+    core_reset_pulse(8);
+
+    // banks refilled from word 0 with both lanes off, then each lane alone
+    backlog_feed = 1'b1;
+    wait_backlog(380, "after the reset");
+    drr_granted = 0;
+    drr_refills = 0;
+    drr_lane_grants = '{0, 0};
+    grant_order_phase(1, 320);
+    config_write(ADDRESS_WEIGHT_A, 32'h0025_FF00 & WEIGHT_A_MASK);
+    config_write(ADDRESS_WEIGHT_B, 32'h0000_0000);
+    backlog_streams = ((1 << STREAMS) - 1) & ~1;
+    wait_backlog(380, "before lane 1");
+    grant_order_phase(2, 640);
+
+    // both lanes, with small quanta and short segments, so that a stream
+    // often takes both lanes in one cycle and is still ready for the next
+    config_write(ADDRESS_WEIGHT_A, 32'h0007_0503 & WEIGHT_A_MASK);
+    config_write(ADDRESS_WEIGHT_B, 32'h0000_0200);
+    backlog_streams = (1 << STREAMS) - 1;
+    backlog_small = 50;
+    wait_backlog(380, "before both lanes");
+    grant_order_phase(3, 1400);
+
+    // both lanes with one heavy stream, which outruns its bank's reads
+    config_write(ADDRESS_WEIGHT_A, 32'h0001_FF01 & WEIGHT_A_MASK);
+    backlog_small = 0;
+    wait_backlog(380, "before the heavy stream");
+    grant_order_phase(3, 1900);
+    $display("grant order: %0d grants (%0d on lane 0, %0d on lane 1), %0d refills, %0d with a stream not ready, credits from %0d to %0d",
+             drr_granted, drr_lane_grants[0], drr_lane_grants[1], drr_refills, drr_not_ready, drr_lowest_credit,
+             drr_highest_credit);
+    drr_check = 1'b0;
+    drr_track = 1'b0;
+    backlog_feed = 1'b0;
+
+    // everything left in the banks, the slow stream included, must arrive
+    config_write(ADDRESS_WEIGHT_A, 32'h0404_0404 & WEIGHT_A_MASK);
+    config_write(ADDRESS_WEIGHT_B, 32'h0000_0400);
+    write_ok(ADDRESS_CONTROL, CONTROL_ALL);
+    drain(40000, "grant order");
+    check_counters("grant order");
   endtask
 
   // ------------------------------------------------------------------
@@ -3462,7 +4280,7 @@ module packetizer_tb;
 
     self_test();
 
-    limit_us = (test_name == "workload") ? 1500.0 : 800.0;
+    limit_us = (test_name == "workload") ? 1500.0 : (test_name == "back_channel") ? 3500.0 : 800.0;
     fork
       begin
         #(limit_us * 1000.0 * core_period / 12.5);
