@@ -65,10 +65,12 @@ clock_tree_synthesis -max_skew $clock_skew_limit -max_sink_slew 0.2
 
 # SRAM clock pins on the register tree
 # Each pin gets a clock buffer of its own beside the macro edge, fed from the
-# leaf net of the nearest rising-edge register whose clock comes from the
-# pin's old net through buffers or an even number of inverters. Registers
-# behind clock gates are no such leaves, and the nearest free one can lie
-# some 300 um away, so no leaf drives that wire into a macro pin directly.
+# tree net of the nearest rising-edge register or clock gate whose clock comes
+# from the pin's old net through buffers or an even number of inverters. Most
+# registers beside the macros sit behind clock gates, whose own clock pins are
+# therefore the near ones. Hung on the nearest free register instead, a buffer
+# lay 590 um from its leaf, whose registers then saw 300 ps of clock slew at
+# the typical corner.
 proc clock_source {net} {
   global clock_sources
   set name [$net getName]
@@ -93,9 +95,16 @@ proc clock_source {net} {
   return $source
 }
 
-set leaves {}
+set clock_pins {}
 foreach pin [all_registers -rise_clock core_clk -edge_triggered -clock_pins] {
-  set iterm [sta::sta_to_db_pin $pin]
+  lappend clock_pins [sta::sta_to_db_pin $pin]
+}
+set clock_gates [regsub {_[0-9]+$} $clock_gate_cell {_*}]
+foreach inst [$block getInsts] {
+  if {[string match $clock_gates [[$inst getMaster] getName]]} { lappend clock_pins [$inst findITerm CLK] }
+}
+set leaves {}
+foreach iterm $clock_pins {
   set inst [$iterm getInst]
   if {[[$inst getMaster] isBlock]} continue
   set net [$iterm getNet]
@@ -125,14 +134,13 @@ foreach pair $sram_clock_pins {
   $iterm connect $best
   set macro [[$iterm getInst] getBBox]
   set offset [expr {round(($halo + 2.0) * [$block getDbUnitsPerMicron])}]
-  if {$x <= [$macro xMin]} {
-    set x [expr {[$macro xMin] - $offset}]
-  } elseif {$x >= [$macro xMax]} {
-    set x [expr {[$macro xMax] + $offset}]
-  } elseif {$y >= [$macro yMax]} {
-    set y [expr {[$macro yMax] + $offset}]
-  } else {
-    set y [expr {[$macro yMin] - $offset}]
+  set edges [list [list west [expr {$x - [$macro xMin]}]] [list east [expr {[$macro xMax] - $x}]] \
+    [list south [expr {$y - [$macro yMin]}]] [list north [expr {[$macro yMax] - $y}]]]
+  switch [lindex [lsort -integer -index 1 $edges] 0 0] {
+    west { set x [expr {[$macro xMin] - $offset}] }
+    east { set x [expr {[$macro xMax] + $offset}] }
+    south { set y [expr {[$macro yMin] - $offset}] }
+    north { set y [expr {[$macro yMax] + $offset}] }
   }
   set index [llength $sram_clock_lines]
   insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_4 -net [$best getName] \

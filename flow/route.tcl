@@ -84,8 +84,10 @@ timing_figures $out_dir/timing.txt repaired
 
 # Antennas
 # The SRAM views carry a gate area on each input, so nets into the macros
-# are judged too. The margin allows for the detailed routes.
-repair_antennas sky130_fd_sc_hd__diode_2 -ratio_margin 30
+# are judged too. The router's own check reads side ratios 3.7 times lower
+# than sign-off's on cell inputs (8 times on SRAM pins), so repair starts at a
+# quarter of the limit as it reads it.
+repair_antennas sky130_fd_sc_hd__diode_2 -ratio_margin 75
 check_placement
 global_connect
 set final_overflow [overflow $out_dir/congestion_timing.rpt]

@@ -126,7 +126,7 @@ while {$rounds < 3 && ($setup_slack < 0.0 || $hold_slack < 0.0 || $over_limits >
   detailed_placement
   check_placement
   global_route -end_incremental
-  if {$antennas > 0} { repair_antennas sky130_fd_sc_hd__diode_2 -ratio_margin 30 }
+  if {$antennas > 0} { repair_antennas sky130_fd_sc_hd__diode_2 -ratio_margin 75 }
   detailed_route -bottom_routing_layer met1 -top_routing_layer met4 \
     -output_drc $out_dir/drc.rpt -verbose 1
   global_connect
