@@ -1350,6 +1350,14 @@ module packetizer_tb;
     drr_check = 1'b0;
   endfunction
 
+  // A decision comes 8 to 12 cycles before its segment header leaves the
+  // lane (grant register, pipeline to the lane output, and the 11-cycle
+  // bound), so a head that leaves more than four cycles after the other
+  // lane's head was decided after it. A cycle of slack is allowed.
+  function automatic bit drr_later(input int lane);
+    return drr_seen[1 - lane].size() > 0 && drr_seen[lane][0].start > drr_seen[1 - lane][0].start + 5;
+  endfunction
+
   // decide as many grants as the segments seen so far allow
   function automatic void drr_advance();
     int winner, length, cost, lane;
@@ -1380,7 +1388,8 @@ module packetizer_tb;
         if (winner < 0) continue;
         expected = drr_header(winner);
         if (excluded == 0) strict = expected;
-        for (int l = 1; l >= 0; l--) if (drr_seen[l].size() > 0 && drr_seen[l][0].header == expected) lane = l;
+        for (int l = 1; l >= 0; l--)
+          if (drr_seen[l].size() > 0 && drr_seen[l][0].header == expected && !drr_later(l)) lane = l;
         if (lane >= 0 && excluded != 0) drr_not_ready++;
       end
       if (lane < 0) begin
@@ -2860,6 +2869,7 @@ module packetizer_tb;
     int words;
     words = source_on_stream(stream) ? source_words : 0;
     foreach (expect_queue[stream][i]) words += int'((expect_queue[stream][i].length + 7) / 8);
+    if (assembly_active[stream]) words -= assembly_length[stream] / 8;
     return words;
   endfunction
 
@@ -4107,7 +4117,7 @@ module packetizer_tb;
   // fill again, which leaves the scheduler's state as it was.
   bit drr_failed = 1'b0;
 
-  task automatic grant_order_phase(input int lanes, input int grants);
+  task automatic grant_order_phase(input int lanes, input int grants, input int low_bytes);
     int waited;
     bit low;
     waited = 0;
@@ -4120,7 +4130,7 @@ module packetizer_tb;
         cycles(20);
         waited += 20;
         low = 1'b0;
-        for (int s = 0; s < STREAMS; s++) if (backlog_streams[s] && outstanding_words(s) < 200) low = 1'b1;
+        for (int s = 0; s < STREAMS; s++) if (backlog_streams[s] && drr_waiting(s) < low_bytes) low = 1'b1;
       end while (drr_check && drr_granted < grants && waited < 40000 && !low);
       grant_order_pause();
       if (!drr_check) drr_failed = 1'b1;
@@ -4154,33 +4164,37 @@ module packetizer_tb;
     drr_track = 1'b1;
     core_reset_pulse(8);
 
-    // banks refilled from word 0 with both lanes off, then each lane alone
+    // every bank is empty again and takes a packet of its full 512 words
+    for (int s = 0; s < STREAMS + spin; s++) void'(queue_long(2'(channel_of(s)), 6'h2C, 16'd4088));
+    wait_source_idle(6000);
+
+    // banks refilled with both lanes off, then each lane alone
     backlog_feed = 1'b1;
     wait_backlog(380, "after the reset");
     drr_granted = 0;
     drr_refills = 0;
     drr_lane_grants = '{0, 0};
-    grant_order_phase(1, 320);
+    grant_order_phase(1, 320, 800);
     config_write(ADDRESS_WEIGHT_A, 32'h0025_FF00 & WEIGHT_A_MASK);
     config_write(ADDRESS_WEIGHT_B, 32'h0000_0000);
     backlog_streams = ((1 << STREAMS) - 1) & ~1;
     wait_backlog(380, "before lane 1");
-    grant_order_phase(2, 640);
+    grant_order_phase(2, 640, 800);
 
     // both lanes, with small quanta and short segments, so that a stream
     // often takes both lanes in one cycle and is still ready for the next
     config_write(ADDRESS_WEIGHT_A, 32'h0007_0503 & WEIGHT_A_MASK);
     config_write(ADDRESS_WEIGHT_B, 32'h0000_0200);
     backlog_streams = (1 << STREAMS) - 1;
-    backlog_small = 50;
+    backlog_small = 30;
     wait_backlog(380, "before both lanes");
-    grant_order_phase(3, 1400);
+    grant_order_phase(3, 1400, 600);
 
     // both lanes with one heavy stream, which outruns its bank's reads
     config_write(ADDRESS_WEIGHT_A, 32'h0001_FF01 & WEIGHT_A_MASK);
     backlog_small = 0;
     wait_backlog(380, "before the heavy stream");
-    grant_order_phase(3, 1900);
+    grant_order_phase(3, 1900, 1200);
     $display("grant order: %0d grants (%0d on lane 0, %0d on lane 1), %0d refills, %0d with a stream not ready, credits from %0d to %0d",
              drr_granted, drr_lane_grants[0], drr_lane_grants[1], drr_refills, drr_not_ready, drr_lowest_credit,
              drr_highest_credit);
