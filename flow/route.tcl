@@ -64,12 +64,27 @@ set first_overflow [overflow $out_dir/congestion.rpt]
 estimate_parasitics -global_routing
 timing_figures $out_dir/timing.txt global_route
 
+# Slew and load repair, with scan_en and test_mode free
+# Both modes hold these two ports constant, so the timer leaves their nets out
+# of the slew and load checks, while sign-off still judges them. The case
+# analysis is lifted for the repair and the constraints are read again after.
+proc repair_limits {margin} {
+  global func_sdc shift_sdc
+  foreach mode {func shift} {
+    set_mode $mode
+    unset_case_analysis [get_ports {scan_en test_mode}]
+  }
+  repair_design -slew_margin $margin -cap_margin $margin
+  read_sdc -mode func $func_sdc
+  read_sdc -mode shift $shift_sdc
+}
+
 # Repair on global routes
 # Each round of repair moves cells, and only their nets are routed again.
 # Extracted routes came out slower than the global ones, so slew and load
 # keep a fifth of their limits in hand.
 global_route -start_incremental
-repair_design -slew_margin 20 -cap_margin 20
+repair_limits 20
 detailed_placement
 global_route -end_incremental -congestion_report_file $out_dir/congestion_repair.rpt
 estimate_parasitics -global_routing
@@ -84,10 +99,11 @@ timing_figures $out_dir/timing.txt repaired
 
 # Antennas
 # The SRAM views carry a gate area on each input, so nets into the macros
-# are judged too. The router's own check reads side ratios 3.7 times lower
-# than sign-off's on cell inputs (8 times on SRAM pins), so repair starts at a
-# quarter of the limit as it reads it.
-repair_antennas sky130_fd_sc_hd__diode_2 -ratio_margin 75
+# are judged too. The margin allows for the detailed routes. The router's own
+# check reads side ratios 3.7 times lower than sign-off's on cell inputs (8
+# times on SRAM pins), but a margin of 75 left more violations after the
+# routed ECO, not fewer.
+repair_antennas sky130_fd_sc_hd__diode_2 -ratio_margin 30
 check_placement
 global_connect
 set final_overflow [overflow $out_dir/congestion_timing.rpt]

@@ -96,8 +96,31 @@ proc worst {side} {
   global scenes
   return [tcl::mathfunc::min {*}[lmap scene $scenes { worst_slack $side -scene $scene }]]
 }
+# Slew and load repair, with scan_en and test_mode free
+# Both modes hold these two ports constant, so the timer leaves their nets out
+# of the slew and load checks, while sign-off still judges them. The case
+# analysis is lifted for the repair and the constraints are read again after.
+proc repair_limits {margin} {
+  global func_sdc shift_sdc
+  foreach mode {func shift} {
+    set_mode $mode
+    unset_case_analysis [get_ports {scan_en test_mode}]
+  }
+  repair_design -slew_margin $margin -cap_margin $margin
+  read_sdc -mode func $func_sdc
+  read_sdc -mode shift $shift_sdc
+}
+
 proc limits {} {
-  expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] + [sta::max_fanout_violation_count]}
+  global func_sdc shift_sdc
+  foreach mode {func shift} {
+    set_mode $mode
+    unset_case_analysis [get_ports {scan_en test_mode}]
+  }
+  set count [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] + [sta::max_fanout_violation_count]}]
+  read_sdc -mode func $func_sdc
+  read_sdc -mode shift $shift_sdc
+  return $count
 }
 set setup_slack [worst -max]
 set hold_slack [worst -min]
@@ -120,13 +143,13 @@ set rounds 0
 while {$rounds < 3 && ($setup_slack < 0.0 || $hold_slack < 0.0 || $over_limits > 0 || $markers > 0 || $antennas > 0)} {
   incr rounds
   global_route -start_incremental
-  if {$over_limits > 0} { repair_design -slew_margin 10 -cap_margin 10 }
+  if {$over_limits > 0} { repair_limits 10 }
   if {$setup_slack < 0.0} { repair_timing -setup -setup_margin 0.02 }
   if {$hold_slack < 0.0} { repair_timing -hold -hold_margin 0.02 }
   detailed_placement
   check_placement
   global_route -end_incremental
-  if {$antennas > 0} { repair_antennas sky130_fd_sc_hd__diode_2 -ratio_margin 75 }
+  if {$antennas > 0} { repair_antennas sky130_fd_sc_hd__diode_2 -ratio_margin 30 }
   detailed_route -bottom_routing_layer met1 -top_routing_layer met4 \
     -output_drc $out_dir/drc.rpt -verbose 1
   global_connect
