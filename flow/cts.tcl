@@ -156,10 +156,11 @@ constrain
 estimate_parasitics -placement
 
 # Timing repair
-# The hold margin covers the change of skew and wire from placement to
-# extracted routes at the fast corner.
+# The margins cover the change of skew and wire from placement to extracted
+# routes. The three-stream layout lost 0.6 ns of setup slack on its worst
+# path from here to global route, and 0.17 ns more to the detailed routes.
 repair_design
-repair_timing -setup -setup_margin 0.0
+repair_timing -setup -setup_margin 0.3
 repair_timing -hold -hold_margin 0.1
 detailed_placement
 check_placement
