@@ -163,8 +163,11 @@ check-floorplan: $(BUILD)/$(CHECKED)/$(DESIGN).def
 	@grep -A20 '^ok\|^FAIL' $(BUILD)/place/floorplan_check.log
 
 # Sign-off groups that need no layout
+# The front checks get a folder of their own, so that they never empty a
+# whole sign-off run's folder.
 signoff-front:
-	$(SIGNOFF) run signoff/$(DESIGN).toml --only lock,design,bench
+	$(SIGNOFF) run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants -j $(THREADS) \
+	  --out build/signoff/$(DESIGN)-front
 
 # Cell counts at STREAMS = 3, 4 and 5
 counts: | $(SRAM_VIEWS)
