@@ -10,6 +10,8 @@ import sys
 SHARE_PCT = 2.0
 PERCENT = re.compile(r"^ir_drop(_\w+)?_pct$")
 MILLIVOLTS = re.compile(r"^ir_drop(_\w+)?_mv$")
+NET_ITEM = re.compile(r"^drop/(\S+)$")
+LEADING = re.compile(r"^\s*([-+]?\d+(?:\.\d*)?(?:[eE][-+]?\d+)?)\s*%")
 
 
 def section(data, *keys):
@@ -23,6 +25,18 @@ def figures(report, pattern):
     found = {}
     for place in (section(report, "figures"), section(report, "checks", "ir", "figures")):
         found.update({name: value for name, value in place.items() if pattern.match(name)})
+    return found
+
+
+def net_drops(report):
+    """Drop of each supply net, from the leading figure of the ir check's drop/NET items."""
+    items = section(report, "checks", "ir").get("items")
+    found = {}
+    for item in items if isinstance(items, list) else []:
+        name = NET_ITEM.match(str(item.get("name", ""))) if isinstance(item, dict) else None
+        if name:
+            number = LEADING.match(str(item.get("text", "")))
+            found[f"drop/{name.group(1)}"] = float(number.group(1)) if number else item.get("text")
     return found
 
 
@@ -49,7 +63,7 @@ def main():
         return 1
 
     failures = 0
-    for name, value in sorted(drops.items()):
+    for name, value in sorted(drops.items()) + sorted(net_drops(report).items()):
         # JSON true and false load as bool, which Python counts as int.
         if isinstance(value, bool) or not isinstance(value, (int, float)) or not math.isfinite(value):
             print(f"FAIL {name:<20} {value!r} is not a number")
