@@ -1015,6 +1015,33 @@ module packetizer_tb;
   int          widest_tunnel_segment = 0;
   int unsigned responses_received = 0;
 
+  // Loss handling of the far end. A held segment records the cycle of its
+  // header's first byte. The bench's own parser sees every codeword, so it
+  // knows which segments a lost codeword took (hidden) and their headers.
+  localparam int LOSS_WAIT = 11;
+  int unsigned pending_start [0:TUNNEL][0:255];
+  int          pending_lane [0:TUNNEL][0:255];
+  int          held_count [0:TUNNEL];
+  int          held_total = 0;
+  bit          known_lost [0:TUNNEL][0:255];
+  bit          hidden [0:TUNNEL][0:255];
+  logic [31:0] truth_header [0:TUNNEL][0:255];
+  int unsigned truth_start [0:TUNNEL][0:255];
+  int          truth_lane [0:TUNNEL][0:255];
+  bit          discarding [0:STREAMS-1];
+  bit          assembly_reordered [0:STREAMS-1];
+  int unsigned segments_cut = 0;
+  int unsigned segments_declared_lost = 0;
+  int unsigned packets_discarded = 0;
+  int unsigned discarded_id [0:STREAMS-1];
+
+  // an earlier segment of a packet delivered after a later one that had
+  // arrived first on the other lane, its header at least HELD_LEAD cycles ahead
+  localparam int HELD_LEAD = 3;
+  int unsigned cover_held_ahead = 0;
+  int unsigned cover_held_intact = 0;
+  int          widest_held_lead = 0;
+
   // a command or response on its way; reserved commands are read out of
   // the FIFO and dropped, so they only mark the order
   typedef struct packed {
@@ -1031,9 +1058,19 @@ module packetizer_tb;
   function automatic void merge_clear();
     for (int s = 0; s <= TUNNEL; s++) begin
       next_sequence[s] = 0;
-      for (int q = 0; q < 256; q++) pending_valid[s][q] = 1'b0;
+      held_count[s] = 0;
+      for (int q = 0; q < 256; q++) begin
+        pending_valid[s][q] = 1'b0;
+        known_lost[s][q] = 1'b0;
+        hidden[s][q] = 1'b0;
+      end
     end
-    for (int s = 0; s < STREAMS; s++) assembly_active[s] = 1'b0;
+    held_total = 0;
+    for (int s = 0; s < STREAMS; s++) begin
+      assembly_active[s] = 1'b0;
+      discarding[s] = 1'b0;
+      assembly_reordered[s] = 1'b0;
+    end
   endfunction
 
   function automatic void packet_complete(input int stream);
@@ -1069,6 +1106,21 @@ module packetizer_tb;
       void'(expect_queue[stream].pop_front());
     end
     void'(expect_queue[stream].pop_front());
+    if (found == 0 && assembly_reordered[stream]) cover_held_intact++;
+  endfunction
+
+  // The packet that a lost segment belonged to ends with the segment whose
+  // last flag is set, lost or not, and is then given up as a whole.
+  function automatic void discard_end(input int stream);
+    discarding[stream] = 1'b0;
+    packets_discarded++;
+    if (expect_queue[stream].size() == 0) begin
+      fail($sformatf("stream %0d: far end gave up a packet that was never sent", stream));
+      return;
+    end
+    discarded_id[stream] = expect_queue[stream][0].id;
+    committed_bytes[stream] -= expect_queue[stream][0].length;
+    void'(expect_queue[stream].pop_front());
   endfunction
 
   function automatic void response_arrived(input logic [31:0] data);
@@ -1098,11 +1150,17 @@ module packetizer_tb;
                           pending_data[source][seq_number][k + 1], pending_data[source][seq_number][k]});
       return;
     end
+    if (discarding[source]) begin
+      if (first) fail($sformatf("stream %0d: segment %0d starts a packet before the lost one ended", source, seq_number));
+      if (last) discard_end(source);
+      return;
+    end
     if (first) begin
       if (assembly_active[source]) fail($sformatf("stream %0d: segment %0d starts a packet inside another", source, seq_number));
       assembly_active[source] = 1'b1;
       assembly_length[source] = 0;
       assembly_flags[source] = h[26:24];
+      assembly_reordered[source] = 1'b0;
     end else if (!assembly_active[source]) begin
       fail($sformatf("stream %0d: segment %0d continues no packet", source, seq_number));
       return;
@@ -1123,8 +1181,56 @@ module packetizer_tb;
     end
   endfunction
 
+  // a segment given up: its packet is discarded up to the segment with the last flag
+  function automatic void resolve_lost(input int source, input int seq_number);
+    logic [31:0] h;
+    h = truth_header[source][seq_number];
+    known_lost[source][seq_number] = 1'b0;
+    hidden[source][seq_number] = 1'b0;
+    if (source == TUNNEL) return;
+    if (h[3] && (assembly_active[source] || discarding[source]))
+      fail($sformatf("stream %0d: lost segment %0d starts a packet inside another", source, seq_number));
+    if (!h[3] && !assembly_active[source] && !discarding[source])
+      fail($sformatf("stream %0d: lost segment %0d continues no packet", source, seq_number));
+    if (assembly_active[source]) received_bytes[source] -= assembly_length[source];
+    assembly_active[source] = 1'b0;
+    discarding[source] = 1'b1;
+    if (h[4]) discard_end(source);
+  endfunction
+
+  // deliver or give up segments in sequence order as far as they are resolved
+  function automatic void merge_advance(input int source);
+    int q, ahead;
+    bit reordered;
+    forever begin
+      q = next_sequence[source];
+      if (pending_valid[source][q]) begin
+        pending_valid[source][q] = 1'b0;
+        held_count[source]--;
+        held_total--;
+        ahead = (q + 1) & 255;
+        reordered = source < STREAMS && pending_valid[source][ahead] && !pending_header[source][q][4]
+                    && pending_lane[source][ahead] != pending_lane[source][q]
+                    && pending_start[source][ahead] + HELD_LEAD <= pending_start[source][q];
+        if (reordered) begin
+          cover_held_ahead++;
+          if (int'(pending_start[source][q] - pending_start[source][ahead]) > widest_held_lead)
+            widest_held_lead = int'(pending_start[source][q] - pending_start[source][ahead]);
+        end
+        consume_segment(source, q);
+        if (reordered && assembly_active[source]) assembly_reordered[source] = 1'b1;
+      end else if (known_lost[source][q]) begin
+        resolve_lost(source, q);
+      end else begin
+        return;
+      end
+      next_sequence[source] = (q + 1) & 255;
+    end
+  endfunction
+
   // a whole segment from a lane, merged by source and seq_number number
-  function automatic void merge_segment(input logic [31:0] header, input logic [7:0] data [0:63], input int lane);
+  function automatic void merge_segment(input logic [31:0] header, input logic [7:0] data [0:63], input int lane,
+                                       input int unsigned start);
     int source, seq_number, distance;
     source = (header[2:0] == 3'd7) ? TUNNEL : int'(header[2:0]);
     seq_number = int'(header[15:8]);
@@ -1141,12 +1247,12 @@ module packetizer_tb;
     if (distance > 96) fail($sformatf("source %0d: sequence %0d is %0d ahead of the one awaited", header[2:0], seq_number, distance));
     pending_valid[source][seq_number] = 1'b1;
     pending_header[source][seq_number] = header;
+    pending_start[source][seq_number] = start;
+    pending_lane[source][seq_number] = lane;
+    held_count[source]++;
+    held_total++;
     for (int k = 0; k < 64; k++) pending_data[source][seq_number][k] = data[k];
-    while (pending_valid[source][next_sequence[source]]) begin
-      pending_valid[source][next_sequence[source]] = 1'b0;
-      consume_segment(source, next_sequence[source]);
-      next_sequence[source] = (next_sequence[source] + 1) & 255;
-    end
+    merge_advance(source);
   endfunction
 
   function automatic int merge_holes();
@@ -1474,6 +1580,33 @@ module packetizer_tb;
   int          offset_value [0:1];
   int          offset_bytes [0:1];
   int          nonidle [0:1];
+  bit          fe_mode [0:1];
+  // loop bounds kept variable, so that the simulator does not unroll the loops
+  int          fe_lanes = 2;
+  int          fe_cycles = 51;
+
+  // What the receiver takes of each lane: the codeword it lost, the hunt
+  // for the next header in the frames after it, and whether a byte of the
+  // segment in progress lay in a lost codeword.
+  bit          rx_lost [0:1];
+  bit          rx_lost_before [0:1];
+  bit          rx_hunting [0:1];
+  int          rx_skip [0:1];
+  bit          segment_touched [0:1];
+  int unsigned rx_codewords_lost = 0;
+  int unsigned rx_resyncs = 0;
+
+  // The merge scenario of the resync run: while armed, lane 0's codeword is
+  // lost when it holds the header of a packet's first segment (n) of
+  // loss_stream whose next segment came ahead on lane 1.
+  bit          loss_armed = 1'b0;
+  bit          loss_waiting = 1'b0;
+  int          loss_stream = 0;
+  int          loss_sequence = 0;
+  int unsigned loss_behind_start = 0;
+  int unsigned loss_ahead_start = 0;
+  int unsigned loss_declared_at = 0;
+  int          scene_sequence = -1;
 
   // segment log of each lane, for the resync checker
   int unsigned log_position [0:1][0:SEGMENT_LOG-1];
@@ -1495,6 +1628,62 @@ module packetizer_tb;
       payload_count[l] = 0;
       log_count[l] = 0;
       lane_segments[l] = 0;
+      rx_lost[l] = 1'b0;
+      rx_lost_before[l] = 1'b0;
+      rx_hunting[l] = 1'b0;
+      segment_touched[l] = 1'b0;
+    end
+    loss_waiting = 1'b0;
+  endfunction
+
+  // The loss rule: the awaited segment of a source is lost once a later one
+  // is held, no header of the awaited one is held or being received, and
+  // both lanes have been received LOSS_WAIT cycles past that later header.
+  function automatic bit being_received(input int source, input int seq_number);
+    logic [31:0] h;
+    for (int l = 0; l < 2; l++) begin
+      if (rx_lost[l] || rx_hunting[l] || segment_touched[l] || ps_state[l] == 0) continue;
+      h = {ps_header[l][3], ps_header[l][2], ps_header[l][1], ps_header[l][0]};
+      if (((h[2:0] == 3'd7) ? TUNNEL : int'(h[2:0])) != source) continue;
+      if (ps_state[l] == 1 && ps_count[l] < 2) return 1'b1;
+      if (int'(h[15:8]) == seq_number) return 1'b1;
+    end
+    return 1'b0;
+  endfunction
+
+  function automatic void loss_rule(input int unsigned through);
+    int q, later, seen;
+    int unsigned earliest;
+    bit found;
+    if (held_total == 0) return;
+    for (int s = 0; s <= TUNNEL; s++) begin
+      while (held_count[s] > 0) begin
+        q = next_sequence[s];
+        if (being_received(s, q)) break;
+        found = 1'b0;
+        earliest = 0;
+        seen = 0;
+        for (int d = 1; d < 128 && seen < held_count[s]; d++) begin
+          later = (q + d) & 255;
+          if (pending_valid[s][later]) begin
+            seen++;
+            if (!found || pending_start[s][later] < earliest) earliest = pending_start[s][later];
+            found = 1'b1;
+          end
+        end
+        if (!found || through < earliest + LOSS_WAIT) break;
+        segments_declared_lost++;
+        if (s == loss_stream && q == loss_sequence && loss_waiting) begin
+          loss_waiting = 1'b0;
+          loss_declared_at = through;
+        end
+        if (!hidden[s][q])
+          fail($sformatf("far end: source %0d segment %0d taken as lost at cycle %0d, %0d cycles after a later header, but no lost codeword held it",
+                         (s == TUNNEL) ? 7 : s, q, through, through - earliest));
+        resolve_lost(s, q);
+        next_sequence[s] = (q + 1) & 255;
+        merge_advance(s);
+      end
     end
   endfunction
 
@@ -1504,10 +1693,18 @@ module packetizer_tb;
 
   function automatic void segment_header_done(input int lane);
     logic [31:0] h;
-    int slot;
+    int slot, source;
     h = {ps_header[lane][3], ps_header[lane][2], ps_header[lane][1], ps_header[lane][0]};
     if (h[7:5] != 3'd0 || (h[2:0] >= 3'(STREAMS) && h[2:0] != 3'd7) || h[23:22] != 2'd0 || h[31:27] != 5'd0)
       fail($sformatf("lane %0d: malformed segment header %08h", lane, h));
+    if (h[2:0] < 3'(STREAMS) || h[2:0] == 3'd7) begin
+      source = (h[2:0] == 3'd7) ? TUNNEL : int'(h[2:0]);
+      truth_header[source][h[15:8]] = h;
+      truth_start[source][h[15:8]] = ps_start[lane];
+      truth_lane[source][h[15:8]] = lane;
+      hidden[source][h[15:8]] = segment_touched[lane];
+      if (source == loss_stream && h[3] && !h[4]) scene_sequence = int'(h[15:8]);
+    end
     ps_length[lane] = int'(h[21:16]) + 1;
     ps_count[lane] = 0;
     ps_state[lane] = 2;
@@ -1532,15 +1729,35 @@ module packetizer_tb;
     end
     ps_state[lane] = 0;
     drr_segment_seen(lane, h, ps_start[lane], ps_when[lane]);
-    if (h[2:0] < 3'(STREAMS) || h[2:0] == 3'd7) merge_segment(h, ps_data[lane], lane);
+    if (h[2:0] < 3'(STREAMS) || h[2:0] == 3'd7) begin
+      if (!segment_touched[lane]) merge_segment(h, ps_data[lane], lane, ps_start[lane]);
+      else if (h[2:0] == 3'd7) tunnel_segment_lost(lane, int'(h[21:16]) + 1);
+    end
+  endfunction
+
+  // responses of a tunnel segment that a lost codeword touched may never arrive
+  function automatic void tunnel_segment_lost(input int lane, input int length);
+    logic [31:0] word;
+    bit done;
+    for (int k = 0; k + 3 < length; k += 4) begin
+      word = {ps_data[lane][k + 3], ps_data[lane][k + 2], ps_data[lane][k + 1], ps_data[lane][k]};
+      done = 1'b0;
+      for (int i = 0; i < response_expect.size() && !done; i++)
+        if (response_expect[i].must && response_expect[i].data == word) begin
+          response_expect[i].must = 1'b0;
+          done = 1'b1;
+        end
+    end
   endfunction
 
   function automatic void parse_byte(input int lane, input logic [7:0] b, input int unsigned when);
     ps_when[lane] = when;
     if (offset_pending[lane]) offset_bytes[lane]++;
+    if (rx_lost[lane]) segment_touched[lane] = 1'b1;
     case (ps_state[lane])
       0: begin
         if (b != 8'hFF) begin
+          segment_touched[lane] = rx_lost[lane] || rx_hunting[lane];
           if (lane_disable_after[lane] != 0 && when > lane_disable_after[lane])
             fail($sformatf("lane %0d: segment starts at cycle %0d although the lane is disabled", lane, when));
           ps_header[lane][0] = b;
@@ -1567,10 +1784,9 @@ module packetizer_tb;
     payload_count[lane]++;
   endfunction
 
-  // the frame of one lane is complete in fe_bytes
-  function automatic void frame_done(input int lane);
+  // the frame of one lane is complete in fe_bytes: codeword, header and offset
+  function automatic void frame_open(input int lane);
     logic [7:0] h [0:3];
-    logic [7:0] b;
     bit flexible, mode;
     for (int k = 0; k < 255; k++) codeword[k] = fe_bytes[lane][k];
     if (!rs_syndromes_zero())
@@ -1582,6 +1798,7 @@ module packetizer_tb;
       mode = !mode;
       for (int k = 0; k < 4; k++) h[k] = fe_bytes[lane][k] ^ (mode ? scramble_key[lane][k] : 8'h00);
     end
+    fe_mode[lane] = mode;
     fe_header_good[lane] = header_fields_ok(h, lane);
     if (!fe_header_good[lane])
       fail($sformatf("lane %0d frame %0d: header %02h %02h %02h %02h (scrambled %0d)", lane, fe_frame_number,
@@ -1600,15 +1817,138 @@ module packetizer_tb;
       fail($sformatf("lane %0d frame %0d: offset %0d but no segment runs in", lane, fe_frame_number, h[1]));
     end
     nonidle[lane] = 0;
-    // the scrambler setting holds for a whole frame
-    for (int j = 4; j < 239; j++) begin
-      b = fe_bytes[lane][j] ^ (mode ? scramble_key[lane][j] : 8'h00);
-      parse_byte(lane, b, fe_frame_start + unsigned'(j / 5));
+    rx_skip[lane] = int'(h[1]);
+  endfunction
+
+  // The receiver's side: a segment whose whole header came before a lost
+  // codeword is known lost at once, and after a lost codeword the receiver
+  // skips the offset and idle bytes to the next header.
+  function automatic void receiver_open(input int lane);
+    if (rx_lost[lane]) begin
+      rx_codewords_lost++;
+      rx_hunting[lane] = 1'b0;
+      if (ps_state[lane] == 2 && !segment_touched[lane] && (ps_header[lane][0][2:0] < 3'(STREAMS) || ps_header[lane][0][2:0] == 3'd7)) begin
+        segments_cut++;
+        known_lost[(ps_header[lane][0][2:0] == 3'd7) ? TUNNEL : int'(ps_header[lane][0][2:0])][ps_header[lane][1]] = 1'b1;
+        merge_advance((ps_header[lane][0][2:0] == 3'd7) ? TUNNEL : int'(ps_header[lane][0][2:0]));
+      end
+      if (ps_state[lane] != 0) segment_touched[lane] = 1'b1;
+    end else if (rx_lost_before[lane] || rx_hunting[lane]) begin
+      rx_hunting[lane] = 1'b1;
     end
+  endfunction
+
+  // one payload byte, frame byte j, as the receiver and the bench's parser take it
+  function automatic void frame_byte(input int lane, input int j);
+    logic [7:0] b;
+    b = fe_bytes[lane][j] ^ (fe_mode[lane] ? scramble_key[lane][j] : 8'h00);
+    if (rx_hunting[lane] && j - 4 >= rx_skip[lane] && b != 8'hFF) begin
+      rx_hunting[lane] = 1'b0;
+      rx_resyncs++;
+      if (ps_state[lane] != 0)
+        fail($sformatf("lane %0d frame %0d: after a lost codeword the offset %0d and idle bytes lead to payload byte %0d, inside a segment",
+                       lane, fe_frame_number, rx_skip[lane], j - 4));
+    end
+    parse_byte(lane, b, fe_frame_start + unsigned'(j / 5));
+  endfunction
+
+  function automatic void frame_close(input int lane);
     if (offset_pending[lane]) begin
       fail($sformatf("lane %0d frame %0d: the segment running in does not end in this frame", lane, fe_frame_number));
       offset_pending[lane] = 1'b0;
     end
+    rx_lost_before[lane] = rx_lost[lane];
+    rx_lost[lane] = 1'b0;
+  endfunction
+
+  // Both lanes' payload in the order of the cycles it left the lanes, so
+  // that the merge sees segments as a receiver would. The scrambler
+  // setting holds for a whole frame.
+  function automatic void frame_done();
+    for (int l = 0; l < fe_lanes; l++) frame_open(l);
+    if (loss_armed) rx_lost[0] = loss_target();
+    for (int l = 0; l < fe_lanes; l++) receiver_open(l);
+    for (int w = 0; w < fe_cycles; w++) begin
+      for (int l = 0; l < fe_lanes; l++)
+        for (int j = (w == 0) ? 4 : 5 * w; j < 5 * w + 5 && j < 239; j++) frame_byte(l, j);
+      loss_rule(fe_frame_start + unsigned'(w));
+    end
+    for (int l = 0; l < fe_lanes; l++) frame_close(l);
+  endfunction
+
+  // Does lane 0's frame hold the header of a first segment n of loss_stream
+  // whose segment n + 1 started at least HELD_LEAD cycles earlier on lane
+  // 1? A dry parse of both lanes from the parsers' present state.
+  function automatic bit loss_target();
+    int state, count, length, seq_number, l;
+    int unsigned start;
+    logic [7:0] hb [0:3];
+    logic [7:0] b;
+    logic [31:0] h;
+    bit ahead_seen [0:255];
+    int unsigned ahead_start [0:255];
+    int behind [$];
+    int unsigned behind_start [$];
+    for (int q = 0; q < 256; q++) begin
+      ahead_seen[q] = pending_valid[loss_stream][q] && pending_lane[loss_stream][q] == 1;
+      ahead_start[q] = pending_start[loss_stream][q];
+    end
+    for (int i = 0; i < fe_lanes; i++) begin
+      l = 1 - i;
+      state = ps_state[l];
+      count = ps_count[l];
+      length = ps_length[l];
+      start = ps_start[l];
+      for (int k = 0; k < 4; k++) hb[k] = ps_header[l][k];
+      if (l == 1 && state == 2 && int'(hb[0][2:0]) == loss_stream) begin
+        ahead_seen[hb[1]] = 1'b1;
+        ahead_start[hb[1]] = start;
+      end
+      for (int j = 4; j < 239; j++) begin
+        b = fe_bytes[l][j] ^ (fe_mode[l] ? scramble_key[l][j] : 8'h00);
+        if (state == 0) begin
+          if (b != 8'hFF) begin
+            hb[0] = b;
+            count = 1;
+            state = 1;
+            start = fe_frame_start + unsigned'(j / 5);
+          end
+        end else if (state == 1) begin
+          hb[count] = b;
+          count++;
+          if (count == 4) begin
+            h = {hb[3], hb[2], hb[1], hb[0]};
+            length = int'(h[21:16]) + 1;
+            count = 0;
+            state = 2;
+            if (int'(h[2:0]) == loss_stream) begin
+              if (l == 1) begin
+                ahead_seen[h[15:8]] = 1'b1;
+                ahead_start[h[15:8]] = start;
+              end else if (h[3] && !h[4]) begin
+                behind.push_back(int'(h[15:8]));
+                behind_start.push_back(start);
+              end
+            end
+          end
+        end else begin
+          count++;
+          if (count == length) state = 0;
+        end
+      end
+    end
+    foreach (behind[i]) begin
+      seq_number = (behind[i] + 1) & 255;
+      if (ahead_seen[seq_number] && ahead_start[seq_number] + HELD_LEAD <= behind_start[i]) begin
+        loss_armed = 1'b0;
+        loss_waiting = 1'b1;
+        loss_sequence = behind[i];
+        loss_behind_start = behind_start[i];
+        loss_ahead_start = ahead_start[seq_number];
+        return 1'b1;
+      end
+    end
+    return 1'b0;
   endfunction
 
   // resync checker: a second parser that joins a lane on its own
@@ -1811,8 +2151,7 @@ module packetizer_tb;
     if (!all_waiting) figure_frame_ok = 1'b0;
     fe_word++;
     if (fe_word == 51) begin
-      frame_done(0);
-      frame_done(1);
+      frame_done();
       if (figure_measure && figure_frame_ok) begin
         figure_bytes += nonidle[0] + nonidle[1];
         figure_frames++;
@@ -3722,6 +4061,86 @@ module packetizer_tb;
   // resync
   // ------------------------------------------------------------------
 
+  // Far-end merge. Stream 0's packet has segments n (64 bytes) and n + 1
+  // (17 to 24 bytes), and streams 1 and 2 a packet of one 64-byte segment
+  // each.
+  // They wait in their banks with both lanes off. Lane 0 is switched on
+  // and takes the segments of streams 1 and 2 and then n, which leaves
+  // behind them, and lane 1 is switched on in the cycle that lane 0 takes
+  // n, so that n + 1 leaves first on the idle lane. That cycle is found by
+  // moving the second write until n + 1 leads. Short packets on every
+  // stream follow, stream 0 last, so that the next try starts again with
+  // stream 1, and so that the far end holds a later segment of each
+  // stream after a loss.
+  task automatic write_together(input logic [11:0] address, input logic [31:0] data);
+    logic [1:0] response;
+    axi_write(address, data, 4'hF, response, 0);
+    if (response != 2'b00) fail($sformatf("write to %03h answered %02b", address, response));
+  endtask
+
+  task automatic merge_scenario();
+    int gap, latency, lossless, lost, tries, n, ahead, lead, held_before, intact_before;
+    int unsigned first_edge, called, packet, lost_before;
+    loss_stream = 0;
+    gap = 22;
+    latency = 6;
+    lossless = 0;
+    lost = 0;
+    for (tries = 0; tries < 60 + spin && (lossless < 2 || lost < 1); tries++) begin
+      write_together(ADDRESS_CONTROL, CONTROL_ALL & ~32'h300);
+      cycles(20);
+      packet = queue_long(2'(channel_of(0)), 6'h2C, 16'(range(75, 82)));
+      void'(queue_long(2'(channel_of(1)), 6'h2C, 16'd58));
+      void'(queue_long(2'(channel_of(2)), 6'h2C, 16'd58));
+      wait_source_idle();
+      cycles(30);
+      held_before = cover_held_ahead;
+      intact_before = cover_held_intact;
+      loss_armed = lossless >= 2;
+      lost_before = rx_codewords_lost;
+      write_together(ADDRESS_CONTROL, CONTROL_ALL & ~32'h200);
+      first_edge = last_write_core_edge;
+      while (cyc + unsigned'(latency) < first_edge + unsigned'(gap)) @(posedge core_clk);
+      called = cyc;
+      write_together(ADDRESS_CONTROL, CONTROL_ALL);
+      latency = int'(last_write_core_edge - called);
+      cycles(150);
+      for (int s = 1; s <= STREAMS + spin; s++) begin
+        void'(queue_short(2'(channel_of(s % STREAMS)), 6'h01, rnd()));
+        cycles(60);
+      end
+      drain(4000, "far-end merge");
+      loss_armed = 1'b0;
+
+      // where n and n + 1 went
+      n = scene_sequence;
+      ahead = (n + 1) & 255;
+      lead = int'(truth_start[0][n]) - int'(truth_start[0][ahead]);
+      if (truth_lane[0][n] == 1) gap++;
+      else if (truth_lane[0][ahead] == 0 || lead < HELD_LEAD + 1) gap--;
+      if (gap < 2) gap = 2;
+      if (truth_lane[0][n] != 0 || truth_lane[0][ahead] != 1 || lead < HELD_LEAD) continue;
+      if (loss_waiting) fail($sformatf("far end: stream 0 segment %0d was lost with lane 0's codeword and never given up", n));
+      if (loss_sequence == n && !loss_waiting && rx_codewords_lost > lost_before) begin
+        // n's header went with lane 0's codeword
+        lost++;
+        if (loss_declared_at < loss_ahead_start + 11)
+          fail($sformatf("far end: stream 0 segment %0d given up at cycle %0d, before lane 0 was received 11 cycles past the header of %0d at cycle %0d",
+                         n, loss_declared_at, ahead, loss_ahead_start));
+        if (discarded_id[0] != packet) fail($sformatf("far end: packet %0d of segments %0d and %0d was not the one discarded", packet, n, ahead));
+        $display("far end: stream 0 segment %0d lost (header at cycle %0d), %0d cycles behind segment %0d on lane 1, given up %0d cycles after that header",
+                 n, loss_behind_start, lead, ahead, loss_declared_at - loss_ahead_start);
+      end else begin
+        lossless++;
+        if (cover_held_ahead == held_before) fail($sformatf("far end: stream 0 segment %0d was not held for segment %0d", ahead, n));
+        if (cover_held_intact == intact_before) fail($sformatf("far end: packet %0d did not arrive whole after its segments were merged", packet));
+      end
+    end
+    $display("far-end merge: %0d tries, %0d with n + 1 held (widest lead %0d cycles), %0d with n lost; %0d codewords lost, %0d segments cut, %0d lost by the rule, %0d packets discarded",
+             tries, lossless, widest_held_lead, lost, rx_codewords_lost, segments_cut, segments_declared_lost, packets_discarded);
+    if (lossless < 2 || lost < 1) fail("far-end merge: the case of a later segment leading on the other lane was not reached");
+  endtask
+
   task automatic test_resync();
     int frames_seen;
     traffic_on = 1'b1;
@@ -3755,6 +4174,9 @@ module packetizer_tb;
     if (cover_offset_nonzero == 0 || cover_idle_after_offset == 0 || cover_idle_at_start == 0)
       fail("resync: a resync case was not reached");
     check_counters("resync");
+
+    merge_scenario();
+    check_counters("far-end merge");
   endtask
 
   // ------------------------------------------------------------------
