@@ -1978,6 +1978,12 @@ module packetizer_tb;
   int unsigned cover_idle_after_offset = 0;
   int unsigned cover_idle_at_start = 0;
 
+  // With sh_short_run_in set, the shadow loses a codeword whenever the
+  // segment in progress at its end runs 1 to 3 bytes into the next frame.
+  bit          sh_short_run_in = 1'b0;
+  int          sh_expected_offset = -1;
+  int unsigned cover_run_in [1:3] = '{0, 0, 0};
+
   function automatic void shadow_segment_done();
     logic [31:0] h;
     int slot;
@@ -2045,6 +2051,11 @@ module packetizer_tb;
     mode = core_copy[1][12];
     for (int k = 0; k < 4; k++) h[k] = codeword[k] ^ (mode ? scramble_key[sh_lane][k] : 8'h00);
     sh_frame_payload = payload_count[sh_lane] - 235;
+    if (sh_short_run_in && !sh_resync && !sh_lose_next && ps_state[sh_lane] == 2
+        && ps_length[sh_lane] - ps_count[sh_lane] <= 3) begin
+      sh_lose_next = 1'b1;
+      sh_expected_offset = ps_length[sh_lane] - ps_count[sh_lane];
+    end
     if (sh_lose_next) begin
       sh_lose_next = 1'b0;
       sh_resync = 1'b1;
@@ -2062,6 +2073,13 @@ module packetizer_tb;
       for (int j = 4 + skip; j < 239; j++) begin
         if ((codeword[j] ^ (mode ? scramble_key[sh_lane][j] : 8'h00)) != 8'hFF) break;
         idles++;
+      end
+      if (sh_expected_offset >= 0) begin
+        if (skip != sh_expected_offset)
+          fail($sformatf("resync: lane %0d frame %0d has offset %0d, but the segment running in takes %0d bytes of it",
+                         sh_lane, fe_frame_number, skip, sh_expected_offset));
+        else if (skip >= 1 && skip <= 3) cover_run_in[skip]++;
+        sh_expected_offset = -1;
       end
       if (skip != 0) cover_offset_nonzero++;
       if (skip != 0 && idles > 0) cover_idle_after_offset++;
@@ -4174,6 +4192,35 @@ module packetizer_tb;
     if (cover_offset_nonzero == 0 || cover_idle_after_offset == 0 || cover_idle_at_start == 0)
       fail("resync: a resync case was not reached");
     check_counters("resync");
+
+    // segments that run 1 to 3 bytes into the next frame, with the
+    // codeword of their header lost, under short packets back to back
+    traffic_gap = 0;
+    traffic_low = 8;
+    traffic_high = 20;
+    traffic_on = 1'b1;
+    sh_short_run_in = 1'b1;
+    for (int round = 0; round < 8 + spin && (cover_run_in[1] == 0 || cover_run_in[2] == 0 || cover_run_in[3] == 0); round++) begin
+      shadow_join(round % 2);
+      frames_seen = 0;
+      while (sh_state != SH_FRAMED && frames_seen < 200) begin
+        cycles(1);
+        frames_seen++;
+      end
+      if (sh_state != SH_FRAMED) fail($sformatf("resync: lane %0d was not found within 200 cycles", round % 2));
+      for (int frame = 0; frame < 40 + spin && (cover_run_in[1] == 0 || cover_run_in[2] == 0 || cover_run_in[3] == 0); frame++)
+        cycles(51);
+      cycles(51 * 2);
+      sh_state = SH_OFF;
+    end
+    sh_short_run_in = 1'b0;
+    traffic_on = 1'b0;
+    drain(30000, "resync of short run-ins");
+    $display("resync: offsets of 1, 2 and 3 bytes after a lost codeword: %0d, %0d, %0d; %0d joins and losses, %0d segments matched in all",
+             cover_run_in[1], cover_run_in[2], cover_run_in[3], sh_resyncs, sh_segments);
+    if (cover_run_in[1] == 0 || cover_run_in[2] == 0 || cover_run_in[3] == 0)
+      fail("resync: a segment running 1, 2 or 3 bytes into the frame after a lost codeword was not reached");
+    check_counters("resync of short run-ins");
 
     merge_scenario();
     check_counters("far-end merge");
