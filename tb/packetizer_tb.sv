@@ -2204,6 +2204,9 @@ module packetizer_tb;
   bit          bc_ignore_credit = 1'b0;
   int unsigned bc_may_lose_until = 0;
   int unsigned bc_frames_sent = 0;
+  int unsigned bc_edge = 0;
+  int unsigned bc_frame_end_edge = 0;
+  int unsigned bc_reset_edge = 0;
   int unsigned bc_sequence = 0;
   int          bc_edges_out_of_reset = 0;
   bit          bc_pause = 1'b0;
@@ -2295,6 +2298,7 @@ module packetizer_tb;
       if (bc_nibble == 12) begin
         bc_busy = 1'b0;
         bc_frames_sent++;
+        bc_frame_end_edge = bc_edge + 1;
         uncertain = bc_current.may_lose || bc_frame_early || core_in_reset || cyc < bc_may_lose_until;
         if (bc_current.bad_crc) begin
           if (bc_start_after_good && bc_good_seen && !bc_start_uncertain && !bc_good_seen_uncertain)
@@ -2359,7 +2363,10 @@ module packetizer_tb;
     end
   endtask
 
-  always @(posedge bc_clk) bc_step();
+  always @(posedge bc_clk) begin
+    bc_edge++;
+    bc_step();
+  end
 
   // ------------------------------------------------------------------
   // Bridge model
@@ -3645,6 +3652,7 @@ module packetizer_tb;
         command_expect[i].reserved = 1'b0;
       end
     end
+    bc_reset_edge = bc_edge;
     repeat (hold) @(posedge bc_clk);
     #(3.0);
     bc_rst_n = 1'b1;
@@ -3702,6 +3710,102 @@ module packetizer_tb;
     traffic_on = 1'b0;
     drain(30000, "bc_reset end");
     check_counters("bc_reset end");
+
+    lone_command_resets();
+    check_counters("bc_reset of a lone command");
+  endtask
+
+  // A command alone in the FIFO, offered with tun_cmd_ready low, and
+  // bc_rst_n asserted one or two bc_clk edges after the offer is seen and
+  // held four cycles. The bridge takes it during the reset or after it.
+  // Exactly that command must arrive, nothing after it until a new command
+  // is sent, and the new one must arrive too. In two tries the bridge waits
+  // well past the release, and the offer must stay unchanged. In the last
+  // two the reset comes one or two edges after the write, before the
+  // offer, when the flush may drop the command, so at most one arrives.
+  task automatic lone_command_resets();
+    int lone, kept, raced, after, received, arrived;
+    int unsigned written, offer_edge, asserted, sent;
+    logic [31:0] command;
+    bit taken_in_reset, late_take, before_offer;
+    string note;
+    lone = 0;
+    kept = 0;
+    raced = 0;
+    bridge_stall_percent = 0;
+    bc_gap_percent = 0;
+    for (int trial = 0; trial < 8 + spin; trial++) begin
+      taken_in_reset = trial < 2 || trial == 6;
+      late_take = trial == 4 || trial == 5;
+      before_offer = trial >= 6;
+      bridge_hold = 1'b1;
+      received = commands_received;
+      sent = bc_frames_sent;
+      queue_command(2'(trial % 3));
+      while (bc_frames_sent == sent) @(posedge core_clk);
+      written = bc_frame_end_edge;
+      command = bc_current.command;
+      if (before_offer) begin
+        while (bc_edge < written + unsigned'(trial % 2)) begin
+          @(posedge bc_clk);
+          #(1.0);
+        end
+      end else begin
+        while (!s_tun_cmd_valid) @(posedge core_clk);
+        if (s_tun_cmd_data != command) fail($sformatf("tun_cmd offers %08h where %08h was sent", s_tun_cmd_data, command));
+        offer_edge = bc_edge;
+        if (trial % 2 == 1) @(posedge bc_clk);
+      end
+
+      // the pulse asserts bc_rst_n just after the next bc_clk edge
+      fork
+        bc_reset_pulse(4);
+        begin
+          wait (bc_in_reset);
+          if (taken_in_reset) begin
+            repeat (2) @(posedge bc_clk);
+            bridge_hold = 1'b0;
+          end
+        end
+      join
+      asserted = bc_reset_edge;
+      if (late_take) begin
+        cycles(100);
+        if (!s_tun_cmd_valid || s_tun_cmd_data != command)
+          fail($sformatf("tun_cmd %08h did not stay offered through a bc_rst_n held four cycles", command));
+        else kept++;
+      end
+      bridge_hold = 1'b0;
+      cycles(200);
+      arrived = commands_received - received;
+      if (before_offer ? arrived > 1 : arrived != 1)
+        fail($sformatf("bc_rst_n %0d bc_clk edges after the write of a lone command: %0d commands reached the bridge, %s expected",
+                       asserted - written, arrived, before_offer ? "at most 1" : "1"));
+
+      // a new command, after the receiver's twelve cycles out of reset
+      repeat (20) @(posedge bc_clk);
+      queue_command(2'b10);
+      after = 0;
+      while (commands_received < received + arrived + 1 && after < 400) begin
+        cycles(10);
+        after += 10;
+      end
+      if (commands_received != received + arrived + 1)
+        fail($sformatf("after a bc_rst_n on a lone command: %0d commands reached the bridge, %0d expected",
+                       commands_received - received, arrived + 1));
+      else if (before_offer) raced++;
+      else if (asserted - offer_edge <= 2) lone++;
+      if (before_offer) note = "before the offer";
+      else note = $sformatf("offered at edge %0d", offer_edge);
+      if (taken_in_reset) note = {note, ", taken in reset"};
+      if (late_take) note = {note, ", taken 100 cycles after the release"};
+      $display("bc_reset: lone command %08h written at bc_clk edge %0d, bc_rst_n after edge %0d %s, %0d arrived", command,
+               written, asserted, note, arrived);
+      drain(4000, "lone command");
+    end
+    $display("bc_reset: %0d offered lone commands arrived once through a bc_rst_n within two bc_clk edges of the offer, %0d offers kept through a four-cycle reset, %0d resets before the offer",
+             lone, kept, raced);
+    if (lone == 0 || kept == 0 || raced == 0) fail("bc_reset: a lone command under bc_rst_n was not reached");
   endtask
 
   // ------------------------------------------------------------------
