@@ -21,10 +21,12 @@ def section(data, *keys):
 
 
 def figures(report, pattern):
-    """Matching figures of the report and of its ir check."""
+    """Matching figures of the report, else of its ir check, which wraps each value in a record."""
     found = {}
-    for place in (section(report, "figures"), section(report, "checks", "ir", "figures")):
-        found.update({name: value for name, value in place.items() if pattern.match(name)})
+    for place in (section(report, "checks", "ir", "figures"), section(report, "figures")):
+        for name, value in place.items():
+            if pattern.match(name):
+                found[name] = value.get("value") if isinstance(value, dict) else value
     return found
 
 
@@ -73,7 +75,7 @@ def main():
         print(f"{'PASS' if passed else 'FAIL'} {name:<20} {value:.3f}% of the supply (at most {SHARE_PCT}%)")
         failures += not passed
     for name, value in sorted(figures(report, MILLIVOLTS).items()):
-        print(f"     {name:<20} {value} mV")
+        print(f"     {name:<20} {value:.1f} mV" if isinstance(value, float) else f"     {name:<20} {value!r}")
 
     print(f"ir_share: {failures} FAIL" if failures else "ir_share: all PASS")
     return 1 if failures else 0
