@@ -703,9 +703,13 @@ module packetizer_tb;
     int unsigned length;
     bit          bad_crc;
     int unsigned gap;
+    bit          idle_free;
   } packet_spec_t;
 
   packet_spec_t spec_queue [$];
+
+  // packets queued while this is set hold no 0xFF byte after their header
+  bit          idle_free_packets = 1'b0;
 
   // Queue a packet with the given received header, ECC byte and wire
   // length. A long layout ends with the CRC over bytes 4 to length - 3.
@@ -720,6 +724,7 @@ module packetizer_tb;
     p.length = length;
     p.bad_crc = bad_crc;
     p.gap = gap;
+    p.idle_free = idle_free_packets;
     spec_queue.push_back(p);
     return p.id;
   endfunction
@@ -739,9 +744,17 @@ module packetizer_tb;
       ring_put(t.start + 2, p.header[23:16]);
       ring_put(t.start + 3, p.ecc);
       for (int unsigned k = 4; k < p.length; k++) ring_put(t.start + k, 8'(rnd()));
+      if (p.idle_free)
+        for (int unsigned k = 4; k < p.length; k++) if (ring_get(t.start + k) == 8'hFF) ring_put(t.start + k, 8'h00);
       if (p.long_layout && p.length >= 6) begin
         crc = 16'hFFFF;
         for (int unsigned k = 4; k + 2 < p.length; k++) crc = crc16_step(crc, ring_get(t.start + k));
+        // a CRC byte of 0xFF is avoided by stepping the first payload byte
+        while (p.idle_free && (crc[7:0] == 8'hFF || crc[15:8] == 8'hFF)) begin
+          ring_put(t.start + 4, (ring_get(t.start + 4) == 8'hFE) ? 8'h00 : ring_get(t.start + 4) + 8'd1);
+          crc = 16'hFFFF;
+          for (int unsigned k = 4; k + 2 < p.length; k++) crc = crc16_step(crc, ring_get(t.start + k));
+        end
         if (p.bad_crc) crc = crc ^ (16'd1 << range(0, 15));
         ring_put(t.start + p.length - 2, crc[7:0]);
         ring_put(t.start + p.length - 1, crc[15:8]);
@@ -1608,6 +1621,12 @@ module packetizer_tb;
   int unsigned loss_declared_at = 0;
   int          scene_sequence = -1;
 
+  // both lanes on one stream, in the lanes run
+  int          idle_check_stream = -1;
+  int unsigned one_stream_segments [0:1] = '{0, 0};
+  int unsigned one_stream_finish [0:1] = '{0, 0};
+  int unsigned one_stream_overlaps = 0;
+
   // segment log of each lane, for the resync checker
   int unsigned log_position [0:1][0:SEGMENT_LOG-1];
   logic [31:0] log_header [0:1][0:SEGMENT_LOG-1];
@@ -1728,11 +1747,26 @@ module packetizer_tb;
       offset_pending[lane] = 1'b0;
     end
     ps_state[lane] = 0;
+    if (idle_check_stream >= 0 && int'(h[2:0]) == idle_check_stream) one_stream_segment(lane, h);
     drr_segment_seen(lane, h, ps_start[lane], ps_when[lane]);
     if (h[2:0] < 3'(STREAMS) || h[2:0] == 3'd7) begin
       if (!segment_touched[lane]) merge_segment(h, ps_data[lane], lane, ps_start[lane]);
       else if (h[2:0] == 3'd7) tunnel_segment_lost(lane, int'(h[21:16]) + 1);
     end
+  endfunction
+
+  // Both lanes on one stream: with idle_check_stream set, every data byte
+  // of that stream's segments is from an idle-free packet, so a 0xFF byte
+  // is an idle byte inside a segment. A segment that starts while the other
+  // lane's last segment of the stream has not ended counts as both lanes
+  // carrying the stream at once.
+  function automatic void one_stream_segment(input int lane, input logic [31:0] h);
+    for (int k = 0; k < ps_length[lane]; k++)
+      if (ps_data[lane][k] == 8'hFF)
+        fail($sformatf("lane %0d: idle byte at data byte %0d of stream %0d segment %0d", lane, k, idle_check_stream, h[15:8]));
+    one_stream_segments[lane]++;
+    if (one_stream_finish[1 - lane] >= ps_start[lane] && one_stream_finish[1 - lane] != 0) one_stream_overlaps++;
+    one_stream_finish[lane] = ps_when[lane];
   endfunction
 
   // responses of a tunnel segment that a lost codeword touched may never arrive
@@ -4672,6 +4706,38 @@ module packetizer_tb;
     drain(30000, "lanes end");
     check_counters("lanes end");
     lanes_grant_order();
+    one_stream_after_quiet();
+  endtask
+
+  // Both lanes on one stream after a quiet period: two long idle-free
+  // packets committed back to back on one stream with both lanes idle.
+  // The far end checks for idle bytes inside segments and the packets
+  // byte for byte, and counts segments that overlap on the two lanes.
+  task automatic one_stream_after_quiet();
+    int intact, earlier, lengths [0:1];
+    intact = 0;
+    for (int trial = 0; trial < 6 + spin; trial++) begin
+      drain(30000, "before one stream on both lanes");
+      cycles(range(60, 110));
+      idle_check_stream = trial % STREAMS;
+      one_stream_finish = '{0, 0};
+      earlier = packets_received;
+      idle_free_packets = 1'b1;
+      for (int i = 0; i < 2 + spin; i++) begin
+        // word counts whose bytes are not 0xFF
+        do lengths[i] = range(600, 1800); while (lengths[i] % 256 == 255);
+        void'(queue_long(2'(channel_of(idle_check_stream)), 6'h2C, 16'(lengths[i])));
+      end
+      idle_free_packets = 1'b0;
+      drain(30000, "one stream on both lanes");
+      if (packets_received == earlier + 2 && expect_queue[idle_check_stream].size() == 0) intact++;
+      idle_check_stream = -1;
+    end
+    $display("lanes: %0d of 6 pairs of long packets on one stream arrived whole after a quiet period, %0d segments on lane 0 and %0d on lane 1, %0d overlapping the other lane",
+             intact, one_stream_segments[0], one_stream_segments[1], one_stream_overlaps);
+    if (intact == 0 || one_stream_segments[0] == 0 || one_stream_segments[1] == 0 || one_stream_overlaps == 0)
+      fail("lanes: one stream on both lanes after a quiet period was not reached");
+    check_counters("one stream on both lanes");
   endtask
 
   // lanes off, and every grant made so far matched once it has reached the far end
