@@ -24,7 +24,7 @@ include tools/tools.mk
 
 export PDK_ROOT FLOW_HOME THREADS
 
-.PHONY: model all ci views synth floorplan pdn scan place stitch picture equiv early check-floorplan \
+.PHONY: model signoff check-scan-shift check-reset check-eco-room check-ir-share all ci views synth floorplan pdn scan place stitch picture equiv early check-floorplan \
         signoff-front counts clean FORCE
 .DELETE_ON_ERROR:
 
@@ -202,3 +202,34 @@ FORCE:
 model:
 	bash model/murphi/run_models.sh
 	bash model/murphi/run_models.sh --faults
+
+# The project's own checks of the routed block, for targets that sign-off
+# does not measure
+check-scan-shift: $(BUILD)/final/$(DESIGN).gds
+	$(PYTHON) checks/scan_shift $(BUILD)/final/$(DESIGN).v $(BUILD)/stitch/scan_chains.txt \
+	  --build $(BUILD)/checks/scan_shift
+
+check-reset:
+	$(PYTHON) checks/reset_sim --build $(BUILD)/checks/reset_sim
+
+# ECO room of the routed block, timed with the hand-off's slow-corner SPEF
+check-eco-room: $(BUILD)/final/$(DESIGN).def $(BUILD)/handoff/$(DESIGN)_ss_100C_1v60.spef
+	mkdir -p $(BUILD)/checks
+	DEF=$< SPEF=$(word 2,$^) $(OPENROAD) -no_splash -exit -log $(BUILD)/checks/eco_room.log checks/eco_room.tcl
+
+# Block's share of the IR-drop budget, from the last whole sign-off report
+check-ir-share:
+	$(PYTHON) checks/ir_share.py build/signoff/$(DESIGN)/report.json
+
+OWN_CHECKS := check-floorplan check-scan-shift check-reset check-eco-room check-ir-share
+
+# Every stage from the RTL to the GDS and the hand-off views, then the whole
+# sign-off run and the project's own checks. Every step runs even after one
+# fails, and the target fails if any did.
+signoff: $(BUILD)/final/$(DESIGN).gds handoff
+	@failed=""; \
+	$(SIGNOFF) run signoff/$(DESIGN).toml -j $(THREADS) || failed="$$failed sign-off"; \
+	for step in $(OWN_CHECKS); do \
+	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
+	done; \
+	test -z "$$failed" || { echo "signoff: failed:$$failed"; exit 1; }
