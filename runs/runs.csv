@@ -16,4 +16,4 @@ s3-pitch67,54ae49b+changes,place,41919,480682.3,1901.64x1452.48,-1.211,0.344,0.0
 s3-pitch68,54ae49b+changes,place,41919,480682.3,1884.16x1466.08,-0.709,0.564,0.000,0.204,526,,"inner channels 52.66 um (row pitch 68 x 6.9) (08)"
 s3-margin45,54ae49b+changes,place,42946,483299.8,1923.26x1438.88,-0.191,0.939,0.000,0.204,566,,"RTL 31274e3, synthesis margin 4.5 ns on the scheduler (08)"
 s3-final,bb4f111,stitch,42772,484878.8,1925.56x1438.88,-0.940,0.807,0.000,0.205,443,,"flow and RTL at bb4f111 (scheduler rework 5954291), synthesis margin 4.5 ns; equivalence passed, early sign-off PARTIAL with nothing failed, floorplan check clean (10)"
-s3-signoff1,caebdd2,signoff,59644,598202.5,1925.56x1436.16,,-0.101,,0.070,3965,52,"whole sign-off run, SIGNOFF FAIL with 21 passed; routed with the gate widened (MOST_OVERFLOW=10000 LEAST_SETUP_SLACK=-5); DRC m4.2 19 and npc.2 6 (11)"
+s3-signoff1,caebdd2,signoff,59644,598202.5,1925.56x1436.16,,-0.101,,0.070,3965,25,"whole sign-off run, SIGNOFF FAIL with 21 passed; routed with the gate widened (MOST_OVERFLOW=10000 LEAST_SETUP_SLACK=-5); DRC deck m4.2 19 and npc.2 6, router markers 52 (11)"
