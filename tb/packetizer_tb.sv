@@ -3812,9 +3812,12 @@ module packetizer_tb;
       bridge_hold = 1'b0;
       cycles(200);
       arrived = commands_received - received;
-      if (before_offer ? arrived > 1 : arrived != 1)
-        fail($sformatf("bc_rst_n %0d bc_clk edges after the write of a lone command: %0d commands reached the bridge, %s expected",
-                       asserted - written, arrived, before_offer ? "at most 1" : "1"));
+      if (before_offer && arrived > 1)
+        fail($sformatf("bc_rst_n %0d bc_clk edges after the write of a lone command: %0d commands reached the bridge, at most 1 expected",
+                       asserted - written, arrived));
+      if (!before_offer && arrived != 1)
+        fail($sformatf("bc_rst_n %0d bc_clk edges after the write of a lone command: %0d commands reached the bridge, 1 expected",
+                       asserted - written, arrived));
 
       // a new command, after the receiver's twelve cycles out of reset
       repeat (20) @(posedge bc_clk);
