@@ -8,16 +8,6 @@ read_lef $sram_lef
 read_db $::env(STAGE_IN)
 set block [ord::get_db_block]
 
-# Routing blockages
-# The met3 bands along the SRAM edges guided the router and are no part of
-# the layout.
-foreach obstruction [$block getObstructions] {
-  set box [$obstruction getBBox]
-  if {[[$box getTechLayer] getName] eq "met3" && [$box getDY] <= round(0.62 * [$block getDbUnitsPerMicron])} {
-    odb::dbObstruction_destroy $obstruction
-  }
-}
-
 # Fill
 # Plain fill cells only: decap cells bring li1 that can clash with the
 # routed wires beside them.

@@ -27,22 +27,6 @@ set_dont_use $dont_use_cells
 set_routing_layers -signal $signal_layers -clock $signal_layers
 set_placement_padding -masters $tie_cell -left 1 -right 1
 
-# SRAM edges
-# All pins on the macros' top and bottom edges are on met4, and the macros
-# keep a met3 obstruction strip 0.62 um inside those edges. A via onto such a
-# pin that lands its met3 between the strip and the edge breaks the spacing
-# to the strip, which the router left at 17 to 39 places. A met3 blockage over
-# that band keeps the vias out; the finish stage takes it away again.
-set block [ord::get_db_block]
-set edge_band 0.62
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ne $sram_master} continue
-  set box [$inst getBBox]
-  lassign [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] { ord::dbu_to_microns $value }] x0 y0 x1 y1
-  create_obstruction -region [list $x0 [expr {$y1 - $edge_band}] $x1 $y1] -layer met3
-  create_obstruction -region [list $x0 $y0 $x1 [expr {$y0 + $edge_band}]] -layer met3
-}
-
 # Routing capacity
 # A fifth of each layer is kept for the detailed router, as in the placement
 # stage's estimate. Larger cuts on met1 and met2 took the horizontal tracks
