@@ -24,7 +24,7 @@ include tools/tools.mk
 
 export PDK_ROOT FLOW_HOME THREADS
 
-.PHONY: model signoff check-scan-shift check-reset check-eco-room check-ir-share all ci views synth floorplan pdn scan place stitch picture equiv early check-floorplan \
+.PHONY: model signoff check-power-sources check-scan-shift check-reset check-eco-room check-ir-share all ci views synth floorplan pdn scan place stitch picture equiv early check-floorplan \
         signoff-front counts clean FORCE
 .DELETE_ON_ERROR:
 
@@ -221,7 +221,7 @@ check-eco-room: $(BUILD)/final/$(DESIGN).def $(BUILD)/handoff/$(DESIGN)_ss_100C_
 check-ir-share:
 	$(PYTHON) checks/ir_share.py build/signoff/$(DESIGN)/report.json
 
-OWN_CHECKS := check-floorplan check-scan-shift check-reset check-eco-room check-ir-share
+OWN_CHECKS := check-power-sources check-floorplan check-scan-shift check-reset check-eco-room check-ir-share
 
 # Every stage from the RTL to the GDS and the hand-off views, then the whole
 # sign-off run and the project's own checks. Every step runs even after one
@@ -233,3 +233,8 @@ signoff: $(BUILD)/final/$(DESIGN).gds handoff
 	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
 	done; \
 	test -z "$$failed" || { echo "signoff: failed:$$failed"; exit 1; }
+
+# The committed feed points must match the power grid that the flow builds.
+check-power-sources: $(BUILD)/pdn/$(DESIGN).def
+	$(PYTHON) flow/power_sources.py $< $(BUILD)/pdn/power_sources.toml
+	cmp signoff/power_sources.toml $(BUILD)/pdn/power_sources.toml

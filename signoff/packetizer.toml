@@ -1,4 +1,4 @@
-include = "signoff/packetizer.limits.toml"
+include = ["signoff/packetizer.limits.toml", "signoff/power_sources.toml"]
 design = "design.json"
 
 # cfg_clk is core_clk divided by two outside the block, with its rising edges
