@@ -26,7 +26,7 @@ is open is listed below and in `signoff/pending`.
 | outline a rectangle, aspect at most 1.4 | 1,939.36 x 1,452.68 um die, core aspect 1.338 | floorplan check, run 10, bb4f111 |
 | starting utilization 48% | 48.00% | floorplan check, run 10 |
 | signals on met1 to met4, no met5 | met (no met5 wire) | sign-off routing, run 11 |
-| static IR drop within 3% per rail (block's share 2%) | 0.766% (13.8 mV) | sign-off ir, run 11 |
+| static IR drop within 3% per rail (block's share 2%), fed at the chip's met5 crossings, 4 mW per SRAM | 0.145% (2.6 mV) | sign-off power and ir on run 11's layout, commit of the feed points |
 | about 33,000 cells | 42,766 synthesized (three streams, the count nearest 33,000) | run 04 and sign-off size, run 11 |
 | SRAM macros (6 to 10 accepted) | 6 | design |
 | link payload 470 bytes per 51 cycles (5,898 Mb/s) | 5,898 Mb/s | bench, `test=workload` |
