@@ -17,3 +17,9 @@ s3-pitch68,54ae49b+changes,place,41919,480682.3,1884.16x1466.08,-0.709,0.564,0.0
 s3-margin45,54ae49b+changes,place,42946,483299.8,1923.26x1438.88,-0.191,0.939,0.000,0.204,566,,"RTL 31274e3, synthesis margin 4.5 ns on the scheduler (08)"
 s3-final,bb4f111,stitch,42772,484878.8,1925.56x1438.88,-0.940,0.807,0.000,0.205,443,,"flow and RTL at bb4f111 (scheduler rework 5954291), synthesis margin 4.5 ns; equivalence passed, early sign-off PARTIAL with nothing failed, floorplan check clean (10)"
 s3-signoff1,caebdd2,signoff,59644,598202.5,1925.56x1436.16,,-0.101,,0.070,3965,25,"whole sign-off run, SIGNOFF FAIL with 21 passed; routed with the gate widened (MOST_OVERFLOW=10000 LEAST_SETUP_SLACK=-5); DRC deck m4.2 19 and npc.2 6, router markers 52 (11)"
+s4-trial-kit-abstract,1a3a936+trial,global_route,46641,547171.0,1842.30x1893.12,,0.086,0.000,0.081,82242,,"four-stream trial placement of record 05, func SDC with a trial bound from cfg_clk to bc_clk, SRAM abstract as the kit's; flow figures at global route (backend 01)"
+s4-trial-open-abstract,1a3a936+trial,route,46641,547171.0,1842.30x1893.12,,0.171,0.000,0.106,1995,47,"same with the SRAM's met3 and met4 obstructions taken from its GDS and met3/met4 cut 0.1; markers at the copied obstructions (backend 01)"
+s4-trial-margins,b12aac8+trial,final,46641,547171.0,1842.30x1893.12,,0.194,0.000,0.097,3216,50,"clock sink slew and repair margins; sign-off setup +0.414 and hold +0.087 ns, clocks passed, 18 slew and 15 antenna misses (backend 01)"
+s3-backend1,a587e6d,final,40597,473598.0,1909.46x1438.88,-0.641,-2.268,-2.268,0.088,2957,61,"clean clone; the lockup path was not yet bounded; sign-off clock slew 302.6 ps at 53 pins and one supply short (backend 02)"
+s3-backend2,caebdd2,final,42772,484878.8,1925.56x1438.88,-0.940,-0.312,-1.735,0.064,3965,61,"clean clone of the flow that s3-signoff1 signed off; flow figures after the routed ECO (backend 02)"
+s3-backend3,5628c90,final,42772,484878.8,1925.56x1438.88,-0.940,-0.147,-0.322,0.089,4436,106,"setup margins 0.3 and 0.15 ns and the met3 band along the SRAM edges; detailed route stopped at 222 markers after 23 rounds, hand-off extraction refused 12 shorts (backend 02)"
