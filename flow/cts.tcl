@@ -156,11 +156,12 @@ constrain
 estimate_parasitics -placement
 
 # Timing repair
-# The margins cover the change of skew and wire from placement to extracted
-# routes. The three-stream layout lost 0.6 ns of setup slack on its worst
-# path from here to global route, and 0.17 ns more to the detailed routes.
+# The hold margin covers the change of skew and wire from placement to
+# extracted routes at the fast corner. A setup margin here and at global
+# route (0.3 and 0.15 ns) added cells to crowded channels, and the routed
+# slack came out no better.
 repair_design
-repair_timing -setup -setup_margin 0.3
+repair_timing -setup -setup_margin 0.0
 repair_timing -hold -hold_margin 0.1
 detailed_placement
 check_placement

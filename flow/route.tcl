@@ -90,7 +90,7 @@ global_route -end_incremental -congestion_report_file $out_dir/congestion_repair
 estimate_parasitics -global_routing
 
 global_route -start_incremental
-repair_timing -setup -setup_margin 0.15
+repair_timing -setup -setup_margin 0.0
 repair_timing -hold -hold_margin 0.05
 detailed_placement
 global_route -end_incremental -congestion_report_file $out_dir/congestion_timing.rpt
