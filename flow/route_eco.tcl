@@ -135,13 +135,18 @@ report_checks -path_delay min -scene func_fast -group_path_count 5 -digits 3 > $
 report_checks -path_delay min -scene shift_fast -group_path_count 5 -digits 3 > $out_dir/hold_shift_routed.rpt
 
 # ECO rounds
-# Repair works on the extracted parasitics, slew and load included. Only nets whose cells were added,
-# resized or moved are routed again, from what is left of their wires. On
-# detailed routes the antenna repair bridges to a higher layer where it can,
-# and rerouted nets can need another round.
+# Repair works on the extracted parasitics, slew and load included. Only nets
+# whose cells were added, resized or moved are routed again, from what is left
+# of their wires. On detailed routes the antenna repair bridges to a higher
+# layer where it can, and rerouted nets can need another round. A round that
+# leaves more router markers than it found is the last: on the crowded
+# three-stream layout each further round added some (63, 66, 79, 80).
 set rounds 0
-while {$rounds < 3 && ($setup_slack < 0.0 || $hold_slack < 0.0 || $over_limits > 0 || $markers > 0 || $antennas > 0)} {
+set previous_markers $markers
+while {$rounds < 3 && $markers <= $previous_markers
+       && ($setup_slack < 0.0 || $hold_slack < 0.0 || $over_limits > 0 || $markers > 0 || $antennas > 0)} {
   incr rounds
+  set previous_markers $markers
   global_route -start_incremental
   if {$over_limits > 0} { repair_limits 10 }
   if {$setup_slack < 0.0} { repair_timing -setup -setup_margin 0.02 }
