@@ -1,11 +1,14 @@
 Back end on the three-stream layout
 ===================================
 
+.. image:: backend_02_routed.png
+
+
 These runs took the three-stream design from synthesis to GDS and hand-off
 views with ``make backend``, each in a clean clone of the repository at the
 commit named, so that work in progress in the shared tree stayed out. The
 clone's sign-off ran ``--only slack,electrical,clocks,antenna,routing``.
-Run 1 built the RTL of commit 31274e3; runs 2 and 3 took the reworked
+Run 1 built the RTL of commit 31274e3; runs 2 to 4 took the reworked
 scheduler and the constraints that bound the cfg_clk to bc_clk lockup path.
 
 Run 1 (flow a587e6d)
@@ -138,11 +141,81 @@ sign-off of this layout was started and stopped after its first checks, to
 leave the machine to run 4; record 11 has the whole run of the same flow at
 commit caebdd2.
 
+Run 4 (flow 4be889a)
+--------------------
+
+The same clock tree as run 3, routed without the band blockage. The gate
+stopped the route stage first at -1.530 ns: the antenna repair after the
+timing repair had rerouted the enable of the ingress stage gate, a net of
+0.647 pF from the register file, which then took 0.946 ns of wire alone. The
+run went on with ``LEAST_SETUP_SLACK=-2 MOST_OVERFLOW=5000``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run 2
+     - Run 3
+     - Run 4
+   * - overflow after repair at global route (tracks)
+     - 3,965
+     - 4,436
+     - 3,808
+   * - router markers after detailed route
+     - 61
+     - 222
+     - 63
+   * - func_slow setup WNS after detailed route (ns, flow)
+     - -0.341
+     - -0.195
+     - -0.541
+   * - router markers after the ECO rounds
+     - 61
+     - 106
+     - 80 (63, 66, 79, 80)
+   * - func_slow setup WNS after the ECO rounds (ns, flow)
+     - -0.312
+     - -0.147
+     - -0.555
+   * - antenna nets after the ECO rounds (flow)
+     - 35
+     - 25
+     - 22
+
+Sign-off of run 4:
+
+.. code-block:: text
+
+   PASS  clocks       19 of 19 items passed
+   OPEN  slack        setup/func/ss_100C_1v60: -0.18988 ns, g_lane[1].u_framer.list_read[0]$_DFFE_PP0P_/Q to g_stream[2].u_stream_buffer.head_ready$_DFF_PP0_/D; 6 of 18588 endpoints miss
+   OPEN  electrical   slew/func/ss_100C_1v60: 1 pins over; worst load_slew53632/A 2.34 ns (at most 0.75)
+   OPEN  antenna      27 nets break an antenna rule
+   OPEN  routing      Metal_Spacing met3 11, met4 44; Short met1 1, met2 9, met3 7, met4 3; shorts: 15
+
+The scan_en tree now meets its slew limit (96 pins over in run 2, none
+here). The shorts lie at the south-east corner of the array (x 1,459 to
+1,488 um, y 21 to 74 um), where the south channel meets the east column and
+global routing had its worst gcells. Sign-off read the setup slack 0.37 ns
+better than the flow's extraction (-0.190 against -0.555 ns); in run 2 the
+gap was 0.21 ns.
+
+The setup margins brought no steady gain in routed slack and added cells to
+the channels, so they are gone (commit 94c3387). Each ECO round on run 4
+added router markers, so a round that raises the count is now the last
+(commit 3000d19). Between runs of nearly the same flow the routed slack moved
+by 0.4 ns and the markers by a factor of three: the channels and the east
+column are at the edge of what the router can close, and the long wires that
+cross them (0.5 to 0.65 pF on clock-gate enables and on the scan_en tree)
+decide the slack. The floorplan and the cell density of the east column are
+the lever, not further settings of the back end.
+
 Findings for the power grid
 ---------------------------
 
 Two kinds of marker come from the grid, not from routing, and stay until
-the grid changes:
+the grid changes. The LVS short of record 11 at the diode ANTENNA_1 is most
+likely the first of these: with VPWR and VGND joined anywhere, the extractor
+names some device on the merged net.
 
 * The core grid's met4 VGND strap at x = 71.3 um (offset 13.8 um plus one
   pitch of 50.6 um from the core's edge) runs in each channel to 0.6 um from

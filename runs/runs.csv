@@ -23,3 +23,4 @@ s4-trial-margins,b12aac8+trial,final,46641,547171.0,1842.30x1893.12,,0.194,0.000
 s3-backend1,a587e6d,final,40597,473598.0,1909.46x1438.88,-0.641,-2.268,-2.268,0.088,2957,61,"clean clone; the lockup path was not yet bounded; sign-off clock slew 302.6 ps at 53 pins and one supply short (backend 02)"
 s3-backend2,caebdd2,final,42772,484878.8,1925.56x1438.88,-0.940,-0.312,-1.735,0.064,3965,61,"clean clone of the flow that s3-signoff1 signed off; flow figures after the routed ECO (backend 02)"
 s3-backend3,5628c90,final,42772,484878.8,1925.56x1438.88,-0.940,-0.147,-0.322,0.089,4436,106,"setup margins 0.3 and 0.15 ns and the met3 band along the SRAM edges; detailed route stopped at 222 markers after 23 rounds, hand-off extraction refused 12 shorts (backend 02)"
+s3-backend4,4be889a,final,42772,484878.8,1925.56x1438.88,-0.940,-0.555,-4.145,0.075,3808,80,"run 3's clock tree without the met3 band; sign-off setup -0.190 ns at 6 endpoints, hold +0.074, clocks passed, 1 slew, 27 antenna and 15 short misses (backend 02)"
