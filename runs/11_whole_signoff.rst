@@ -41,11 +41,14 @@ Causes and what followed:
   and ECO stages now repair with the test inputs freed (commit 6216470).
 - the met3 and met4 spacing faults and the m4.2 markers lie along the SRAMs'
   top and bottom edges, where vias onto the met4 pins came too close to the
-  macros' obstruction strips; the route stage now blocks met3 over that band
-  (commit 5628c90).
+  macros' obstruction strips, and where the core grid's VGND straps run up to
+  the pin columns. A met3 blockage over that band (commit 5628c90) made the
+  router short into it and was taken out again (commit 4be889a); these
+  markers are open, and their cause lies in the power grid.
 - the setup miss is the framer's list read into the stream mux, the path the
-  placement records flagged; the clock tree and global route now keep 0.3 ns
-  and 0.15 ns of setup margin (commit 9d3fe64).
+  placement records flagged. Setup margins of 0.3 and 0.15 ns in the clock
+  tree and global-route repair (commit 9d3fe64) raised overflow and router
+  markers and were taken out again (commit 94c3387); the path is open.
 - the power short and the LVS short come from the same place near the core
   corner and an antenna diode on the north edge; they are open.
 - ``record`` needs a run with ``--record``, which we make only on a layout
