@@ -36,7 +36,33 @@ set_routing_layers -signal $signal_layers -clock $signal_layers
 # Sign-off wants a buffer between each switching port and the logic. The
 # stitch puts the scan_en tree and the chain nets in after placement.
 set_placement_padding -masters $tie_cell -left 1 -right 1
+source flow/eco_room.tcl
+pad_eco_room $eco_room_padding
 buffer_ports
+
+# Input buffers at their pins
+# An input port's net has no diffusion of its own, so the wire between the
+# pin and its buffer counts fully against the antenna rule. Each input
+# buffer goes next to its pin, and the net is kept out of later repair,
+# which would otherwise buffer it again wherever timing prefers.
+set core [$block getCoreArea]
+foreach bterm [$block getBTerms] {
+  if {[$bterm getIoType] ne "INPUT"} continue
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+  set loads [$net getITerms]
+  if {[llength $loads] != 1} continue
+  set buffer [[lindex $loads 0] getInst]
+  if {![string match *buf* [[$buffer getMaster] getName]]} continue
+  set pin [$bterm getBBox]
+  set width [[$buffer getMaster] getWidth]
+  set height [[$buffer getMaster] getHeight]
+  set x [expr {min(max(([$pin xMin] + [$pin xMax]) / 2, [$core xMin]), [$core xMax] - $width)}]
+  set y [expr {min(max(([$pin yMin] + [$pin yMax]) / 2, [$core yMin]), [$core yMax] - $height)}]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  $net setDoNotTouch 1
+}
 estimate_parasitics -placement
 repair_design
 detailed_placement

@@ -57,24 +57,18 @@ set array_width [expr {2 * $sram_width + $middle_channel}]
 set array_height [expr {($banks - 1) * $row_pitch + $sram_height}]
 
 # Outline
-# The core is the SRAM array, its channels and an east column that takes the
-# rest of the placeable area at the target utilization.
-set placeable [expr {$scan_cell_area / $target_utilization}]
+# The die was frozen at RTL freeze, at 48% starting utilization. The array
+# sits in its west part, with the channel heights split evenly between the
+# four horizontal channels, and the east column takes the width left over.
 set kept_out [expr {2 * $banks * ($sram_width + 2 * $halo) * ($sram_height + 2 * $halo)}]
-set core_height [expr {$south_channel + $array_height + $north_channel}]
-set site_width 0.46
-set row_height 2.72
-set core_height [expr {ceil($core_height / $row_height) * $row_height}]
-set east_column [expr {($placeable + $kept_out) / $core_height - $west_channel - $array_width}]
-set core_width [expr {$west_channel + $array_width + $east_column}]
-set core_width [expr {ceil($core_width / $site_width) * $site_width}]
+set core_width [expr {$die_width - 2 * $core_margin}]
+set core_height [expr {$die_height - 2 * $core_margin}]
 set east_column [expr {$core_width - $west_channel - $array_width}]
+set placeable [expr {$core_width * $core_height - $kept_out}]
 set aspect [expr {max($core_width, $core_height) / min($core_width, $core_height)}]
-if {$east_column < 0} { error "the cells need no east column: shrink the channels" }
+if {$east_column < $min_east_column} { error [format "east column %.2f um is narrower than %.1f" $east_column $min_east_column] }
 if {$aspect > $max_aspect} { error [format "aspect %.3f exceeds %.1f" $aspect $max_aspect] }
 
-set die_width [expr {$core_width + 2 * $core_margin}]
-set die_height [expr {$core_height + 2 * $core_margin}]
 initialize_floorplan -site $site \
   -die_area [list 0 0 $die_width $die_height] \
   -core_area [list $core_margin $core_margin [expr {$core_margin + $core_width}] [expr {$core_margin + $core_height}]]
@@ -88,18 +82,75 @@ make_tracks met5 -x_offset 1.70 -x_pitch 3.40 -y_offset 1.70 -y_pitch 3.40
 
 # SRAM placement
 # Bank k takes row k from the south, low word in the west column. Each top edge
-# stands just above a line of the 6.9 um grid.
+# stands just above a line of the 6.9 um grid, and the array is centred
+# vertically to that grid, so the south and north channels match the inner ones.
 set west_x [expr {$core_margin + $west_channel}]
 set east_x [expr {$west_x + $sram_width + $middle_channel}]
-set first_top [expr {$core_margin + $south_channel + $sram_height}]
+set spare [expr {$core_height - $array_height}]
+set first_top [expr {$core_margin + $spare / 2 + $sram_height}]
 set first_top [expr {floor(($first_top - $top_edge_offset) / $grid_step) * $grid_step + $top_edge_offset}]
 set first_y [expr {$first_top - $sram_height}]
+set south_channel [expr {$first_y - $core_margin}]
+set north_channel [expr {$core_margin + $core_height - ($first_y + $array_height)}]
 foreach sram $srams {
   lassign $sram bank word inst
   set x [expr {$word eq "low" ? $west_x : $east_x}]
   set y [expr {$first_y + $bank * $row_pitch}]
   place_macro -macro_name [$inst getName] -location [list $x $y] -orientation R0 -exact
   $inst setPlacementStatus FIRM
+}
+
+# Wire channels
+# The channels above, between and below the rows carry the banks' read and
+# write buses to the west channel, the middle channel and the east column,
+# about 80 wires at the busiest cut. They hold no rows, so met1 is free of
+# rails and cell pins there, and no cell can take their tracks.
+proc clear_channel_rows {x0 y0 x1 y1} {
+  set block [ord::get_db_block]
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box yMin] >= $y1 || [$box yMax] <= $y0 || [$box xMin] >= $x1 || [$box xMax] <= $x0} continue
+    set site [$row getSite]
+    set site_width [$site getWidth]
+    set name [$row getName]
+    lassign [$row getOrigin] origin_x origin_y
+    set orient [$row getOrient]
+    set row_end [$box xMax]
+    odb::dbRow_destroy $row
+    set left_sites [expr {($x0 - $origin_x) / $site_width}]
+    if {$left_sites > 0} {
+      odb::dbRow_create $block ${name}_west $site $origin_x $origin_y $orient HORIZONTAL $left_sites $site_width
+    }
+    set right_x [expr {$origin_x + (($x1 - $origin_x + $site_width - 1) / $site_width) * $site_width}]
+    set right_sites [expr {($row_end - $right_x) / $site_width}]
+    if {$right_sites > 0} {
+      odb::dbRow_create $block ${name}_east $site $right_x $origin_y $orient HORIZONTAL $right_sites $site_width
+    }
+  }
+}
+set array_x0 [dbu [expr {$west_x - $halo}]]
+set array_x1 [dbu [expr {$east_x + $sram_width + $halo}]]
+set channel_edges [list $core_margin]
+for {set bank 0} {$bank < $banks} {incr bank} {
+  set bottom [expr {$first_y + $bank * $row_pitch}]
+  lappend channel_edges $bottom [expr {$bottom + $sram_height}]
+}
+lappend channel_edges [expr {$core_margin + $core_height}]
+foreach {y0 y1} $channel_edges {
+  clear_channel_rows $array_x0 [dbu $y0] $array_x1 [dbu $y1]
+}
+
+# Channel mouths and crossings
+# Where a channel meets the east column, or crosses the west or middle
+# channel, its buses turn. A soft blockage keeps global placement out of
+# these corners and leaves the turns their tracks.
+set mouth_x [expr {$east_x + $sram_width}]
+foreach {y0 y1} $channel_edges {
+  set y0 [expr {max($y0 - $mouth_reach, $core_margin)}]
+  set y1 [expr {min($y1 + $mouth_reach, $core_margin + $core_height)}]
+  create_blockage -region [list $mouth_x $y0 [expr {$mouth_x + $mouth_depth}] $y1] -soft
+  create_blockage -region [list $core_margin $y0 [expr {$west_x - $halo}] $y1] -soft
+  create_blockage -region [list [expr {$west_x + $sram_width + $halo}] $y0 [expr {$east_x - $halo}] $y1] -soft
 }
 
 # Rows beside the macros
@@ -113,23 +164,17 @@ foreach sram $srams {
 }
 tapcell -distance $tap_distance -tapcell_master $tap_cell -halo_width_x $halo -halo_width_y $halo
 
-# Channel mouths
-# The east end of each channel is where its buses turn into the east column.
-# A soft blockage keeps global placement out of it, and leaves the turns room.
-set mouth_x [expr {$east_x + $sram_width}]
-for {set bank 0} {$bank < $banks - 1} {incr bank} {
-  set bottom [expr {$first_y + $bank * $row_pitch + $sram_height}]
-  create_blockage -region [list $mouth_x $bottom [expr {$mouth_x + $mouth_depth}] [expr {$bottom + $inner_channel}]] -soft
-}
-
-# Channels
-# Global placement fills every free site to the same density, and the
-# channels' wires then have no room. A density cap over the array's channels
-# moves the logic that need not sit there into the east column. Global
-# placement alone reads it; the placement stage removes it before legalizing.
-if {$array_density > 0} {
-  create_blockage -region [list $core_margin $core_margin [expr {$east_x + $sram_width + $halo}] [expr {$core_margin + $core_height}]] \
-    -max_density $array_density
+# West and middle channels
+# The west channel carries the low words' write bus up the array beside the
+# ingress, and the channel between the columns the high words'. A density cap
+# over both keeps their rows for the ingress and the drivers of the SRAM pins
+# during global placement, and sends the rest east. The placement stage
+# removes the caps before legalizing.
+if {$channel_density > 0} {
+  create_blockage -region [list $core_margin $core_margin $west_x [expr {$core_margin + $core_height}]] \
+    -max_density $channel_density
+  create_blockage -region [list [expr {$west_x + $sram_width}] $core_margin $east_x [expr {$core_margin + $core_height}]] \
+    -max_density $channel_density
 }
 
 # Pins
@@ -178,13 +223,16 @@ puts $figures [format "cell_area_um2 %.1f" $cell_area]
 puts $figures [format "scan_flops %d" $flops]
 puts $figures [format "scan_change_um2 %.1f" $scan_change]
 puts $figures [format "scan_cell_area_um2 %.1f" $scan_cell_area]
-puts $figures [format "placeable_um2 %.1f" [expr {$core_width * $core_height - $kept_out}]]
-puts $figures [format "utilization %.4f" [expr {$scan_cell_area / ($core_width * $core_height - $kept_out)}]]
+puts $figures [format "placeable_um2 %.1f" $placeable]
+puts $figures [format "utilization %.4f" [expr {$scan_cell_area / $placeable}]]
 puts $figures [format "core_um %.2f %.2f" $core_width $core_height]
 puts $figures [format "die_um %.2f %.2f" $die_width $die_height]
 puts $figures [format "aspect %.3f" $aspect]
 puts $figures [format "east_column_um %.2f" $east_column]
 puts $figures [format "inner_channel_um %.2f" $inner_channel]
+puts $figures [format "south_channel_um %.2f" $south_channel]
+puts $figures [format "north_channel_um %.2f" $north_channel]
+puts $figures [format "middle_channel_um %.2f" $middle_channel]
 puts $figures [format "row_pitch_um %.2f" $row_pitch]
 puts $figures [format "macro_area_um2 %.1f" $macro_area]
 close $figures

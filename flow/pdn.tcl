@@ -23,17 +23,10 @@ add_global_connection -net VGND -pin_pattern {^vssd1$}
 global_connect
 set_voltage_domain -name CORE -power VPWR -ground VGND
 
-# Core grid
-define_pdn_grid -name core -voltage_domains CORE -pins $strap_layer
-add_pdn_stripe -grid core -layer met1 -width $rail_width -followpins
-add_pdn_stripe -grid core -layer $strap_layer -width $strap_width -pitch $strap_pitch -offset $strap_offset
-add_pdn_connect -grid core -layers [list met1 $strap_layer]
-
 # SRAM supply columns
 # The views copy runs each SRAM's met4 supply columns out to the macro edges.
 # One strap over each column joins the SRAMs of that column to the grid in
 # every channel.
-set block [ord::get_db_block]
 set core_x [um [[$block getCoreArea] xMin]]
 set core_width [um [[$block getCoreArea] dx]]
 set columns {}
@@ -52,6 +45,47 @@ foreach inst [$block getInsts] {
     }
   }
 }
+if {![dict size $columns]} { error "no SRAM supply column found on $strap_layer" }
+
+# Core strap offset
+# The core straps cross the channels, where the straps over the SRAM supply
+# columns also run. The offset is the one on the met4 track grid that keeps
+# every core strap furthest from every column, so no strap of one net can
+# land on a column of the other.
+set strap_spacing [expr {$strap_pitch / 2 - $strap_width}]
+set track [[[ord::get_db_tech] findLayer $strap_layer] getPitch]
+set track [um $track]
+set best_offset ""
+set best_clearance -1.0
+for {set offset $track} {$offset < $strap_pitch} {set offset [expr {$offset + $track}]} {
+  set clearance 1e9
+  for {set x [expr {$core_x + $offset}]} {$x < $core_x + $core_width} {set x [expr {$x + $strap_pitch}]} {
+    foreach strap_left [list $x [expr {$x + $strap_width + $strap_spacing}]] {
+      set strap_right [expr {$strap_left + $strap_width}]
+      dict for {left column} $columns {
+        set right [expr {$left + [lindex $column 1]}]
+        set gap [expr {max($left - $strap_right, $strap_left - $right)}]
+        set clearance [expr {min($clearance, $gap)}]
+      }
+    }
+  }
+  if {$clearance > $best_clearance} {
+    set best_clearance $clearance
+    set best_offset $offset
+  }
+}
+if {$best_clearance < $min_column_clearance} {
+  error [format "no core strap offset clears the SRAM supply columns by %.1f um (best %.2f)" $min_column_clearance $best_clearance]
+}
+puts [format "pdn: core strap offset %.2f um, %.2f um clear of the SRAM supply columns" $best_offset $best_clearance]
+
+# Core grid
+define_pdn_grid -name core -voltage_domains CORE -pins $strap_layer
+add_pdn_stripe -grid core -layer met1 -width $rail_width -followpins
+add_pdn_stripe -grid core -layer $strap_layer -width $strap_width -pitch $strap_pitch -offset $best_offset \
+  -spacing $strap_spacing
+add_pdn_connect -grid core -layers [list met1 $strap_layer]
+
 dict for {left column} $columns {
   lassign $column net width
   add_pdn_stripe -grid core -layer $strap_layer -width $width -pitch $core_width \

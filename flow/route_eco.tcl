@@ -26,6 +26,8 @@ source $rc_file
 set_dont_use $dont_use_cells
 set_routing_layers -signal $signal_layers -clock $signal_layers
 set_placement_padding -masters $tie_cell -left 1 -right 1
+source flow/eco_room.tcl
+pad_eco_room $eco_room_padding
 
 # Extracted parasitics
 # The kit's rules at max for the slow corner and at min for the fast, as

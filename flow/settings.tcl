@@ -35,21 +35,24 @@ set clock_gate_cell sky130_fd_sc_hd__sdlclkp_1
 
 # Floorplan
 # Sizes in um. The core starts one grid step inside the die, so the 6.9 um
-# grid counts alike from die and core.
+# grid counts alike from die and core. The die is the outline frozen at RTL
+# freeze.
+set die_width 1939.36
+set die_height 1452.68
 set target_utilization 0.48
 set max_aspect 1.4
 set grid_step 6.9
 set core_margin 6.9
 set top_edge_offset 0.8
-set row_pitch_steps 66
+set row_pitch_steps 67
 set west_channel 60.0
-set middle_channel 40.48
-set south_channel 69.0
-set north_channel 40.0
+set middle_channel 50.0
+set min_east_column 400.0
 set halo 4.0
 set tap_distance 14.0
+set channel_density 25
 set mouth_depth 40.0
-set array_density 20
+set mouth_reach 10.0
 
 # Pins
 # Each group takes a stretch of its edge, as a share of the edge from its
@@ -60,10 +63,10 @@ set pin_groups {
   east  {lane1_data*}                             0.30 0.55
   east  {core_clk}                                0.52 0.53
   east  {bc_clk bc_rx_*}                          0.08 0.14
-  south {axi_*}                                   0.10 0.45
-  south {cfg_clk cfg_rst_n core_rst_n bc_rst_n}   0.46 0.50
-  south {scan_en test_mode scan_in* scan_out*}    0.50 0.56
-  south {tun_*}                                   0.58 0.92
+  south {axi_*}                                   0.775 0.875
+  south {cfg_clk cfg_rst_n core_rst_n bc_rst_n}   0.875 0.885
+  south {scan_en test_mode scan_in* scan_out*}    0.885 0.905
+  south {tun_*}                                   0.905 0.985
 }
 set pin_layer(west) met3
 set pin_layer(east) met3
@@ -75,13 +78,14 @@ set rail_width 0.48
 set strap_layer met4
 set strap_width 1.6
 set strap_pitch 50.6
-set strap_offset 13.8
+set min_column_clearance 3.0
 set channel_strap_layer met3
 set channel_strap_width 1.2
 
 # Global placement
 set signal_layers met1-met4
 set place_density 0.60
+set eco_room_padding 0
 set setup_margin 0.0
 set routing_adjustment 0.2
 set route_fanout_limit 1000
