@@ -246,9 +246,10 @@ review, by a reviewer given only the requirements and the specification.
      - The whole 3% IR budget was given to the block, so a 1% drop in the
        chip's mesh takes cells to 4%.
      - serious
-     - The block takes 2% and leaves 1% to the chip's mesh. The locked
-       limit still reads 3%, so the block's own share is held by a project
-       script and listed as open until sign-off shows it.
+     - The block is built as one level, so the specification's 3% per rail
+       is its own budget, as the locked limit states. The project keeps a
+       stricter margin of 2% as a setting of its own script, which leaves
+       room for the chip's mesh.
      - Static IR drop from sign-off, checked against 2%
    * - S-6
      - A registered ``csi_ready`` is set before the next word's stream is

@@ -3,7 +3,8 @@ Video link packetizer: specification
 
 The packetizer sits between the CSI-2 receiver controller and the link PHY of
 a camera-side serializer. It takes CSI-2 packets on a 64-bit stream, checks
-them, and keeps them per virtual channel in four SRAM banks. A scheduler
+them, and keeps them per virtual channel in one SRAM bank for each video
+stream (three banks of two macros in this block). A scheduler
 hands out segment slots on two 40-bit lanes, and each lane is framed,
 scrambled and Reed-Solomon encoded on its way to the PHY. A back channel from
 the PHY carries I2C and GPIO commands for the chip's bridge, and the bridge's
@@ -669,37 +670,49 @@ last flip-flop of its chain in ``func`` too, where it carries no meaning.
 Floorplan
 ---------
 
-The outline follows from a starting standard-cell utilization of 48%,
-defined as the standard-cell area of the scan-inserted netlist over the core
-area outside the macros and their halos, with an aspect ratio of at most
-1.4. The six SRAMs (683.1 x 416.54 um each, 1.71 mm2 together) form two
-columns and three rows in the west part of the core, bank *k* in row *k*, low
-word in the west column, all at R0. The channels between rows carry the
-bank's write registers below each row and the read capture registers above
-it, the descriptor queues sit at the east end of each channel, and the
-register file and tunnel fill the south channel beside their pins. The east
-column holds the scheduler, stream mux, framers, encoders and back-channel
-receiver.
+The six SRAMs (683.1 x 416.54 um each, 1.71 mm2 together) form two columns
+and three rows in the west part of the core, bank *k* in row *k*, low word in
+the west column, all at R0. Every macro edge carries pins at R0: port 0's
+clock, select, write enable and address on the west edge and its data and
+mask on the bottom, port 1's address and select on the east edge (two address
+bits on the bottom, two on the top) and its data and clock on the top. The
+write side of every macro therefore faces west or south, and the read side
+east or north.
 
-Every macro edge carries pins at R0: port 0's clock, select, write enable
-and address on the west edge and its data on the bottom, port 1's address
-and select on the east edge (two address bits on the bottom) and its data on
-the top. There are therefore channels between the rows, between the two
-columns, and between the array and the core's west, north and south edges.
-The west channel holds the ingress beside its pins. Rows are pitched on a
-multiple of 6.9 um with each macro's top edge about 0.8 um above a 6.9 um
-grid line, the offset at which the macro's pins get clean track access in
-this kit. The outline and channel sizes are derived
-from the first synthesis in the section below, and frozen at RTL freeze.
+The east column holds the logic that the read buses converge on: the
+read-ahead buffers, stream mux, scheduler, framers, encoders, register file,
+tunnel and back channel. The west channel holds the ingress beside the
+``csi_*`` pins and carries the low words' write bus up the array, and the
+channel between the columns carries the high words' write bus and the west
+macros' read addresses. The four horizontal channels (south of row 0,
+between the rows and north of row 2) carry buses only, and hold no rows.
 
-Floorplan figures
-~~~~~~~~~~~~~~~~~
+We measured the wires that cross each channel on the trial placement of
+run record 12 (nets with a macro pin on the channel, plus nets between the
+middle channel and the east column). The busiest cut is at the east end of
+a channel between rows: about 43 nets to the macro pins on that channel and
+about 37 nets from the middle channel to the east column, 80 in all. A
+channel of 45.76 um with no rows has about 134 met1 and 67 met3 tracks, less
+five for the strap pair, so about 158 after the router's 20% reserve. With
+rows at a low density cap (the plan up to run 11), a 38.86 um channel gave
+about 80 tracks to signals, and global routing overflowed there.
 
-The figures come from synthesis of the RTL at its freeze (commit bb4f111 of
-the flow, run record 10). Synthesis gives 42,772 cells with 428,302 um2 of
-standard cells. Swapping all 9,028 flip-flops for their scan twins adds
-56,577 um2 by the Liberty areas, for 484,879 um2. At 48% the placeable core
-outside the six SRAMs and their 4 um halos must then be 1,010,252 um2.
+The total placeable area is fixed by the outline. Taking the rows out of the
+horizontal channels leaves the cells about 672,000 um2 of rows, so the
+east column runs at about 82% row utilization after placement. The channels
+hold about 12% of the cell area in the old plan, and routing, not density,
+limited it there.
+
+Sizes
+~~~~~
+
+The die is the outline frozen at RTL freeze (1,939.36 x 1,452.68 um, at 48%
+starting utilization: the scan-inserted cell area of 484,879 um2 over the
+1,010,252 um2 of core outside the macros and their 4 um halos). The channel
+heights split the core height left by the three rows evenly between the
+four horizontal channels, on a row pitch of 67 x 6.9 um, so each macro's top
+edge stands 0.8 um above a 6.9 um grid line, the offset at which its pins get
+clean track access in this kit.
 
 .. list-table::
    :header-rows: 1
@@ -707,41 +720,43 @@ outside the six SRAMs and their 4 um halos must then be 1,010,252 um2.
    * - Item
      - Figure
    * - row pitch
-     - 455.4 um (66 x 6.9 um); SRAM top edges at 490.7, 946.1 and 1,401.5 um,
-       each 0.8 um above a grid line
-   * - channels between rows
-     - 38.86 um
-   * - channel between the columns
-     - 40.48 um
-   * - west channel
-     - 60 um (ingress and ``csi_*`` pins)
+     - 462.3 um (67 x 6.9 um); SRAM top edges at 470.0, 932.3 and 1,394.6 um
    * - south channel
-     - 67.26 um (register file and tunnel)
+     - 46.56 um, no rows (row 0's write buses)
+   * - channels between rows
+     - 45.76 um, no rows (read buses of the row below, write buses of the
+       row above)
    * - north channel
-     - 44.28 um (core height rounded up to 529 rows)
+     - 51.18 um, no rows (row 2's read buses)
+   * - channel between the columns
+     - 50.0 um, rows capped at 25% density in global placement
+   * - west channel
+     - 60.0 um, rows capped at 25% (ingress and ``csi_*`` pins)
    * - east column
-     - 458.88 um, the rest of the placeable area
+     - 449.36 um
    * - core
      - 1,925.56 x 1,438.88 um, aspect 1.338
    * - die
      - 1,939.36 x 1,452.68 um (6.9 um margin)
 
-Every row left beside a macro is at least 30 um wide, so taps fit at their
-14 um spacing.
+The south pins (AXI4-Lite, tunnel, scan, configuration clock and resets) lie
+on the east column's stretch of the south edge, from 77.5% to 98.5% of its
+width, so their wires reach the register file and tunnel without crossing
+the array. Each input port's buffer is placed beside its pin.
 
-A channel between rows carries, at its busiest cut, the bank's 64 read-data
-bits towards its east end, about 36 write bits of the bank above, about 12
-read-address and select bits and about 20 descriptor bits: about 130 wires.
-38.86 um gives about 90 horizontal tracks (met3 less the strap pair, plus
-about a third of met1), so the channels hold only the drivers of the SRAM
-pins. A density cap of 20% over the array steers global placement there and
-is removed before legalization. After placement and repair the cells cover
-76.8% of the east column and 18.2% of the array's channels.
+Power grid
+~~~~~~~~~~
 
 The power grid has met1 rails 0.48 um wide and met4 straps 1.6 um wide at a
-50.6 um pitch, which are the block's power pins. A met3 pair (1.2 um) runs
-in each channel between rows, and each SRAM supply column gets a met4 strap
-bridged over the macro.
+50.6 um pitch, VPWR and VGND evenly interleaved, which are the block's power
+pins. Each SRAM supply column gets a met4 strap of its own net over the
+column, joined to the macro and to the straps in the channels, and a met3
+pair (1.2 um) runs along each channel between rows. The offset of the core
+straps is found from the macros' own supply columns: the flow reads the
+columns' positions from the macro views and takes the offset on the met4
+track grid that keeps every core strap furthest from them (4.84 um at
+least on this floorplan, against 3 um required), so that no core strap can
+overlap a column of the other net.
 
 
 Power
@@ -751,10 +766,12 @@ The block's grid uses met1 rails and met4 straps, and the met4 straps are the
 block's power pins. The chip's met5 mesh (taken as horizontal stripes 3.1 um
 wide at a 180 um pitch) taps them where it crosses, and the static IR drop
 is analysed with feed points at those crossings. Each SRAM's met4 rings join
-the block grid. Signals route on met1 to met4. The 3% drop limit per rail
-is shared between the levels, since their drops add: the block takes 2%
-(36 mV at 1.8 V) from the met5 crossings to its cells, and leaves 1% to the
-chip's mesh above it.
+the block grid. Signals route on met1 to met4. The block is
+implemented as one level, so the specification's limit of 3% per rail is
+this block's own budget, from the met5 crossings to its cells. The project
+keeps a margin of its own and holds the block to 2% (36 mV at 1.8 V) with
+``checks/ir_share.py``, so that some of the budget stays for the chip's
+mesh above it.
 
 
 ECO provisions
