@@ -96,11 +96,15 @@ module framer
 
   // head segment and its next element
   logic [31:0] head_header;
+  logic [31:0] following_header;
+  logic [3:0]  following_slot;
+  logic [2:0]  head_source;
   logic [3:0]  head_slot;
-  logic [2:0]  head_last_word;
   logic [3:0]  head_last_bytes;
   logic        head_tunnel;
   logic        head_final;
+  logic        advance;
+  logic        head_from_grant;
   logic [3:0]  element_data_bytes;
   logic [4:0]  element_bytes;
   logic        fetch;
@@ -174,11 +178,8 @@ module framer
 
   // head element
   assign head_header = entry_header[list_read];
-  assign head_tunnel = (head_header[2:0] == TUNNEL_SOURCE);
-  assign head_last_word = head_header[21:19];
+  assign head_tunnel = (head_source == TUNNEL_SOURCE);
   assign head_last_bytes = {1'b0, head_header[18:16]} + 4'd1;
-  assign head_final = (head_fetched == head_last_word);
-  assign head_slot = entry_slot[list_read] + (head_tunnel ? {head_fetched, 1'b0} : {1'b0, head_fetched});
   assign element_data_bytes = head_final ? head_last_bytes : 4'd8;
   assign element_bytes = {1'b0, element_data_bytes} + ((head_fetched == 3'd0) ? 5'd4 : 5'd0);
 
@@ -194,11 +195,39 @@ module framer
                          <= LEVEL_BITS'(FETCH_LIMIT);
 
   assign fetch_read = fetch;
-  assign fetch_source = head_header[2:0];
+  assign fetch_source = head_source;
   assign fetch_slot = head_slot;
 
+  // Source, slot and last-element flag of the next fetch are registered, so
+  // the fetch select leaves flops and skips the list read mux. They come from
+  // the grant register when the list is empty after this cycle's fetch, else
+  // from the entry behind the head once the head is done.
+  assign advance = fetch && head_final;
+  assign head_from_grant = (list_count == {2'd0, advance});
+  assign following_header = entry_header[list_read + 2'd1];
+  assign following_slot = entry_slot[list_read + 2'd1];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      head_source <= '0;
+      head_slot <= '0;
+      head_final <= 1'b0;
+    end else if (head_from_grant) begin
+      head_source <= granted_header[2:0];
+      head_slot <= granted_slot;
+      head_final <= (granted_header[21:19] == 3'd0);
+    end else if (advance) begin
+      head_source <= following_header[2:0];
+      head_slot <= following_slot;
+      head_final <= (following_header[21:19] == 3'd0);
+    end else if (fetch) begin
+      head_slot <= head_slot + (head_tunnel ? 4'd2 : 4'd1);
+      head_final <= ((head_fetched + 3'd1) == head_header[21:19]);
+    end
+  end
+
   // list pointers
-  assign next_list_count = list_count + {2'd0, segment_granted} - {2'd0, fetch && head_final};
+  assign next_list_count = list_count + {2'd0, segment_granted} - {2'd0, advance};
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -211,7 +240,7 @@ module framer
       if (segment_granted) begin
         list_write <= list_write + 2'd1;
       end
-      if (fetch && head_final) begin
+      if (advance) begin
         list_read <= list_read + 2'd1;
         head_fetched <= '0;
       end else if (fetch) begin
@@ -236,10 +265,10 @@ module framer
     end
   end
 
+  // The header is used only after a fetch, so it loads every cycle and keeps
+  // its load off the fetch strobe.
   always_ff @(posedge clk) begin
-    if (fetch) begin
-      element_header <= head_header;
-    end
+    element_header <= head_header;
   end
 
   always_comb begin
@@ -428,6 +457,12 @@ module framer
   list_overflow: assert property (@(posedge clk) disable iff (!rst_n) !(segment_granted && (list_count == 3'(LIST_DEPTH))));
   element_start: assert property (@(posedge clk) disable iff (!rst_n)
     element_has_header |-> (next_segment_left <= 7'(kept)));
+
+  // registered fetch select against the head entry
+  head_registers: assert property (@(posedge clk) disable iff (!rst_n) (list_count != 3'd0) |->
+    (head_source == head_header[2:0]) && (head_final == (head_fetched == head_header[21:19]))
+    && (head_slot == entry_slot[list_read] + ((head_header[2:0] == TUNNEL_SOURCE) ? {head_fetched, 1'b0}
+                                                                               : {1'b0, head_fetched})));
 `endif
 
 endmodule

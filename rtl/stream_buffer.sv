@@ -129,6 +129,7 @@ module stream_buffer
   logic [SLOTS-1:0] read_now;
   logic [SLOTS-1:0] read_done;
   logic [9:0]  next_release_pointer;
+  logic        read_ahead_full;
   logic        release_first;
   logic        release_second;
   logic [9:0]  next_issue_pointer;
@@ -188,8 +189,11 @@ module stream_buffer
 
   // Read one committed word a cycle while the read-ahead buffer has a slot.
   // A slot read by a lane in this cycle may take the next word at once,
-  // because that word lands five cycles later.
-  assign issue = (issue_pointer != commit_address) && ((issue_pointer - next_release_pointer) < 10'(SLOTS));
+  // because that word lands five cycles later. The buffer never holds more
+  // than its slots, so a full buffer has room again exactly when its oldest
+  // slot is released, and the release count stays out of this test.
+  assign read_ahead_full = ((issue_pointer - release_pointer) == 10'(SLOTS));
+  assign issue = (issue_pointer != commit_address) && (!read_ahead_full || release_first);
   assign next_issue_pointer = issue_pointer + {9'd0, issue};
   assign next_landed_pointer = landed_pointer + {9'd0, channel_valid};
 
@@ -287,8 +291,12 @@ module stream_buffer
     end
   end
 
+  // The oldest slot's release compares the lanes' slots with the pointer
+  // directly, since the bank read waits for it.
   assign read_done = consumed | read_now;
-  assign release_first = read_done[release_pointer[3:0]];
+  assign release_first = consumed[release_pointer[3:0]]
+                      || (lane_read[0] && (lane_slot[0] == release_pointer[3:0]))
+                      || (lane_read[1] && (lane_slot[1] == release_pointer[3:0]));
   assign release_second = release_first && read_done[release_pointer[3:0] + 4'd1];
   assign next_release_pointer = release_pointer + {8'd0, release_second, release_first && !release_second};
 
