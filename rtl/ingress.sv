@@ -177,6 +177,7 @@ module ingress
 
   // Admission
   logic [STREAMS-1:0]                   stream_enabled;
+  logic                                 drop_corrected;
   logic [STREAMS-1:0][POINTER_BITS-1:0] committed_pointer;
   logic                                 enabled;
   logic [POINTER_BITS-1:0]              committed_selected;
@@ -392,11 +393,26 @@ module ingress
     end
   end
 
+  // Settings of the drop decision
+  // They are registered here, beside the stage gate whose enable they steer,
+  // because the register file's copy sits far from the ingress. The ingress
+  // therefore acts on a write to these fields one cycle after the rest of the core.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stream_enabled <= '0;
+      drop_corrected <= 1'b0;
+    end else begin
+      for (int s = 0; s < STREAMS; s++) begin
+        stream_enabled[s] <= core_config.stream_on[s] & (core_config.weight[s] != 8'd0);
+      end
+      drop_corrected <= core_config.drop_corrected;
+    end
+  end
+
   // Stream selection
   always_comb begin
     for (int s = 0; s < STREAMS; s++) begin
-      stream_enabled[s] = core_config.stream_on[s] & (core_config.weight[s] != 8'd0);
-      stream_select[s]  = (stage.stream == 3'(s));
+      stream_select[s] = (stage.stream == 3'(s));
     end
   end
 
@@ -422,7 +438,7 @@ module ingress
     next_mode    = mode;
     next_outcome = outcome;
     if (stage.first) begin
-      if (stage.uncorrectable | (stage.corrected & core_config.drop_corrected)) begin
+      if (stage.uncorrectable | (stage.corrected & drop_corrected)) begin
         next_mode    = MODE_DISCARD;
         next_outcome = OUTCOME_ECC;
       end else if (!enabled) begin
