@@ -315,3 +315,46 @@ review, by a reviewer given only the requirements and the specification.
      - minor
      - Channels on every side of the array, the ingress in the west channel.
      - Floorplan check script; congestion map of the first global route
+
+Timing fixes after RTL freeze
+-----------------------------
+
+These came from the sign-off of run 11 and the back-end runs of record
+backend 02, not from a review of the plan. They change no port behaviour
+apart from the one cycle noted for T-2.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 26 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - T-1
+     - Setup at the slow corner missed by 0.101 ns from the framer's list
+       read pointer to the stream mux register (run 11), and by 0.190 ns at
+       six endpoints in back-end run 4, the worst from the same pointer to
+       a stream's ``head_ready``. The fetch select went through the list's
+       read mux and a slot adder before the read-ahead and stream mux
+       selects, and the bank read test waited for the release sum.
+     - serious
+     - The next fetch's source, slot and last-element flag are registered
+       a cycle ahead, loaded from the grant register when the list is
+       empty, and a full read-ahead buffer issues on its oldest slot's
+       release. No cycle is added.
+     - All twelve testbench runs, with lane words identical to the frozen
+       RTL and at most 11 cycles from grant to lane; synthesis paths in run
+       record 12
+   * - T-2
+     - The ingress stage gate's enable came as a 0.647 pF net from the
+       register file and took 0.946 ns of wire (back-end run 4); its
+       ``GATE`` pin was the worst endpoint at global route.
+     - serious
+     - The stream on states and ``DROP_CORRECTED`` are registered inside
+       the ingress, so the long wire has a whole cycle. The ingress acts
+       on a write to them one cycle later.
+     - ``test=header_errors`` (corrected headers dropped on request),
+       ``test=stream_control``, ``test=random``; synthesis paths in run
+       record 12. No run checks the cycle at which such a write acts.

@@ -350,7 +350,9 @@ Where requests meet
    * - AXI write to a configuration register
      - its core copy changes once, one or two ``core_clk`` cycles after the
        write's edge; traffic in flight continues, and the next decision
-       uses the new value
+       uses the new value. The ingress takes a stream's on state (enable
+       bit and weight) and ``DROP_CORRECTED`` one cycle later again, two
+       or three cycles after the write's edge
    * - ``WEIGHT_A``, ``WEIGHT_B`` or ``CONTROL`` switches a stream off while its packet is
        being received
      - that packet is dropped and counted in ``DROP_STREAM_OFF``; committed

@@ -483,7 +483,8 @@ Pipeline
    * - 0
      - grant register in the scheduler
    * - 1
-     - the framer's list of granted segments
+     - the framer's list of granted segments, and the registered source,
+       slot and last-element flag of its next fetch
    * - 2
      - fetch strobe to the read-ahead buffer, stream mux register
    * - 3
@@ -504,6 +505,20 @@ byte queue within 10 cycles of the decision. The framer fetches one element
 a cycle (a segment header with its first word, then one word) while its
 byte queue holds 44 bytes or fewer, so a segment never waits for its data
 once it has started.
+
+The fetch select is held in registers: the source, the read-ahead slot and
+whether the element is the segment's last. The framer works them out a cycle
+ahead from its list, and a grant that finds the list empty loads them
+straight from the grant register, so the fetch can still follow in the next
+cycle. The read-ahead and stream mux selects therefore start at flops
+instead of behind the list's read mux and a slot adder. On the read side a
+full read-ahead buffer issues its next bank read in the cycle in which its
+oldest slot is released, found by comparing each lane's slot with the
+release pointer. Neither adds a cycle to the table above. With a probe bound
+into the framers (not a committed test), the twelve testbench runs at
+commits 3aeb39e and 6f1bf45 gave lane words identical cycle for cycle to
+those of the frozen RTL, and 11 cycles as the longest of 22,166 grants to
+lane output.
 
 The bank side runs ahead of the grants: read address register, SRAM read,
 capture register beside the macro, channel register at the east end of the
@@ -573,7 +588,13 @@ reset synchronously to ``cfg_clk`` from the synchronized ``cfg_rst_n``.
 
 The core uses a ``core_clk`` copy of each configuration register. A write
 to a register loads that register's copy exactly once, one or two
-``core_clk`` cycles after the write's ``cfg_clk`` edge. After a core reset
+``core_clk`` cycles after the write's ``cfg_clk`` edge. The ingress
+registers the settings that steer its drop decision once more, beside its
+stage gate, because the copy sits at the register file in the south
+channel: each stream's on state (its enable bit and a weight that is not
+zero) and ``INGRESS_CONTROL.DROP_CORRECTED``. The ingress acts on a write to
+these fields one cycle later than the rest of the core, two or three
+``core_clk`` cycles after the write's edge. After a core reset
 the core reloads every copy from the registers once ``cfg_clk`` is out of
 reset, and until then ``csi_ready`` stays low and nothing is granted.
 
