@@ -24,3 +24,4 @@ s3-backend1,a587e6d,final,40597,473598.0,1909.46x1438.88,-0.641,-2.268,-2.268,0.
 s3-backend2,caebdd2,final,42772,484878.8,1925.56x1438.88,-0.940,-0.312,-1.735,0.064,3965,61,"clean clone of the flow that s3-signoff1 signed off; flow figures after the routed ECO (backend 02)"
 s3-backend3,5628c90,final,42772,484878.8,1925.56x1438.88,-0.940,-0.147,-0.322,0.089,4436,106,"setup margins 0.3 and 0.15 ns and the met3 band along the SRAM edges; detailed route stopped at 222 markers after 23 rounds, hand-off extraction refused 12 shorts (backend 02)"
 s3-backend4,4be889a,final,42772,484878.8,1925.56x1438.88,-0.940,-0.555,-4.145,0.075,3808,80,"run 3's clock tree without the met3 band; sign-off setup -0.190 ns at 6 endpoints, hold +0.074, clocks passed, 1 slew, 27 antenna and 15 short misses (backend 02)"
+s3-fetch-select,7fb3fd0,stitch,42195,479005.7,1917.28x1438.88,-0.973,0.627,0.000,0.211,219,,"RTL 6f1bf45: registered fetch select and ingress drop settings; synthesis and placement only, core 1,917.28 um wide from the smaller netlist (12)"
