@@ -380,6 +380,134 @@ module packetizer
     .crc_errors       (bc_crc_errors)
   );
 
+`ifndef SYNTHESIS
+  // Grant to lane output. For every grant, the cycle in which its segment
+  // header's first byte leaves the lane is found by parsing the lane's own
+  // output (frame phase from the first frame after reset, descrambled where
+  // the frame header shows it scrambled), and must come at most
+  // GRANT_TO_LANE_LIMIT cycles after the cycle in which the grant register
+  // holds the grant. A new largest value is printed as it is seen.
+  localparam int GRANT_TO_LANE_LIMIT = 11;
+  localparam int GRANTS_KEPT = 8;
+
+  int grant_to_lane_largest = 0;
+
+  for (genvar l = 0; l < 2; l++) begin : g_grant_to_lane
+    localparam logic [15:0] SEED = (l == 0) ? 16'hace1 : 16'h1d0f;
+
+    int          cycle;
+    int          grant_cycle [GRANTS_KEPT];
+    logic [31:0] grant_header [GRANTS_KEPT];
+    int          grants;
+    bit          framed;
+    int          position;
+    bit          scrambled;
+    logic [15:0] keystream_state;
+    int          header_bytes;
+    int          header_cycle;
+    logic [31:0] header;
+    int          data_left;
+
+    always @(posedge core_clk or negedge core_reset_n) begin
+      logic [39:0] keystream;
+      logic [39:0] word;
+      logic [7:0]  value;
+      int          latency;
+      int          first;
+      int          last;
+
+      if (!core_reset_n) begin
+        cycle = 0;
+        grants = 0;
+        framed = 1'b0;
+        position = 0;
+        header_bytes = 0;
+        data_left = 0;
+      end else begin
+        cycle++;
+
+        // grants of this cycle
+        if (segment_granted[l]) begin
+          if (grants == GRANTS_KEPT) begin
+            $error("grant to lane %0d: more than %0d grants wait for their headers", l, GRANTS_KEPT);
+          end else begin
+            grant_cycle[grants] = cycle;
+            grant_header[grants] = granted_header[l];
+            grants++;
+          end
+        end
+
+        // frame phase from the first frame after reset
+        if (!framed && lane_data[l] != '0) begin
+          framed = 1'b1;
+          position = 0;
+        end
+
+        if (framed) begin
+          if (position == 0) begin
+            keystream_state = SEED;
+            scrambled = (lane_data[l][31:24] != {1'(l), 7'h25});
+          end
+          for (int bit_index = 0; bit_index < 40; bit_index++) begin
+            keystream[bit_index] = scrambled && keystream_state[0];
+            keystream_state = {keystream_state[0] ^ keystream_state[2] ^ keystream_state[3] ^ keystream_state[5],
+                               keystream_state[15:1]};
+          end
+          word = lane_data[l] ^ keystream;
+
+          if (position == 0 && word[31:24] != {1'(l), 7'h25}) begin
+            $error("grant to lane %0d: no frame header where one is due", l);
+          end
+
+          // payload bytes of this lane word
+          first = (position == 0) ? 4 : 0;
+          last = (position <= 46) ? 4 : ((position == 47) ? 3 : -1);
+          for (int index = first; index <= last; index++) begin
+            value = word[8*index +: 8];
+            if (data_left > 0) begin
+              data_left--;
+            end else if (header_bytes > 0 || value != 8'hff) begin
+              if (header_bytes == 0) header_cycle = cycle;
+              header[8*header_bytes +: 8] = value;
+              header_bytes++;
+              if (header_bytes == 4) begin
+                header_bytes = 0;
+                data_left = int'(header[21:16]) + 1;
+                if (grants == 0 || header != grant_header[0]) begin
+                  $error("grant to lane %0d: segment header %08h leaves with no such grant waiting", l, header);
+                end else begin
+                  latency = header_cycle - grant_cycle[0];
+                  grant_to_lane: assert (latency <= GRANT_TO_LANE_LIMIT)
+                    else $error("grant to lane %0d: header %08h left %0d cycles after its grant, above %0d", l,
+                                header, latency, GRANT_TO_LANE_LIMIT);
+                  if (latency > grant_to_lane_largest) begin
+                    grant_to_lane_largest = latency;
+                    $display("grant to lane: %0d cycles on lane %0d, cycle %0d after reset, the largest so far", latency, l, cycle);
+                  end
+                  for (int k = 1; k < grants; k++) begin
+                    grant_cycle[k-1] = grant_cycle[k];
+                    grant_header[k-1] = grant_header[k];
+                  end
+                  grants--;
+                end
+              end
+            end
+          end
+
+          position = (position == 50) ? 0 : position + 1;
+        end
+
+        // a grant whose header has not started in time
+        if (grants > 0 && header_bytes == 0 && cycle - grant_cycle[0] > GRANT_TO_LANE_LIMIT) begin
+          $error("grant to lane %0d: header %08h not out %0d cycles after its grant", l, grant_header[0],
+                 cycle - grant_cycle[0]);
+          grants = 0;
+        end
+      end
+    end
+  end
+`endif
+
   // Scan chains are stitched after placement, so scan_in is unread here.
   /* verilator lint_off UNUSEDSIGNAL */
   logic [7:0] scan_unused;
