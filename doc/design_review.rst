@@ -315,3 +315,56 @@ review, by a reviewer given only the requirements and the specification.
      - minor
      - Channels on every side of the array, the ingress in the west channel.
      - Floorplan check script; congestion map of the first global route
+
+Verification findings
+---------------------
+
+These cases came from the testbench and its runs after the RTL freeze, and
+were handled without changing the design.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 26 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - V-1
+     - The bound of 11 cycles from a grant to the lane output was checked only
+       by the reduced pipeline model, so a pipeline change in the framer, the
+       stream mux or the read path could break it with every run passing.
+     - serious
+     - An assertion-only block in the top module parses each lane's output,
+       matches every segment header with its grant and fails above 11
+       cycles. Synthesis leaves the netlist unchanged. The largest value in
+       the twelve runs is 11 cycles. With the bound set to 10 in a scratch
+       copy, ``test=header_errors`` fails in the team's simulator.
+     - Every bench run, in Verilator and in the team's simulator
+   * - V-2
+     - Verilator and the team's simulator take different paths through ten
+       of the twelve runs from 1,818.75 ns on, so printed counts differ
+       between them. The sequences wait on ``core_clk`` while the bench's
+       own per-cycle processes on the same edge write the flags they wait
+       for and draw from the shared generator, and the two simulators resume
+       them in different orders. The outputs were the same cycle by cycle up
+       to that point, so no crossing of the design is involved.
+     - minor
+     - A race in the bench. Running the per-cycle processes as one and
+       waiting on its step count made seven runs repeat exactly, but
+       ``test=lanes`` then failed in the team's simulator with a grant-order
+       mismatch that is not explained yet. The bench is unchanged and the
+       race is open.
+     - Both simulators pass every run on their own paths
+   * - V-3
+     - Four mutants of the first draw survive. The never-reset core copy of
+       the weights cannot be seen at any output, because nothing reads it
+       before the reload that raises ``config_valid``. The early-room table
+       read at frame cycles 32 to 39, the credit saturation after a second
+       refill and the tunnel's end markers after two freed responses change
+       outputs that no run checks.
+     - minor
+     - The first is explained in the testbench's notes. The other three
+       need tests inside the existing runs, which are not written yet.
+     - Sign-off mutant check, 26 of 30 and 18 of 20 caught

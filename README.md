@@ -31,7 +31,7 @@ is open is listed below and in `signoff/pending`.
 | SRAM macros (6 to 10 accepted) | 6 | design |
 | link payload 470 bytes per 51 cycles (5,898 Mb/s) | 5,898 Mb/s | bench, `test=workload` |
 | ingress at the input ceiling (5,120 Mb/s) | 5,120 Mb/s | bench, `test=workload` |
-| grant to lane output at most 11 cycles | checked only by the reduced pipeline model; no committed test measures it at the top level | `doc/protocol_models.rst` |
+| grant to lane output at most 11 cycles | 11 cycles at most, reached in all twelve bench runs | assertion in the top module, every bench run (testbench notes, section Grant to lane output) |
 | full scan, eight chains within 10% | 8 chains of 1,124 to 1,125 flops | scan stitch, 817432c |
 | ECO room: 1.5 ns setup slack, 60% density near scheduler and ingress | missed: 0.025 ns and 99.8% | `checks/eco_room.tcl`, run 11 |
 | DRC and LVS clean | missed: 25 DRC markers, one LVS short | sign-off, run 11 |
