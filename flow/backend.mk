@@ -18,7 +18,7 @@ BACKEND_SCRATCH := build/backend_scratch
 LEAST_SETUP_SLACK := -0.25
 MOST_OVERFLOW := 0
 
-.PHONY: cts route route-global eco final gds handoff backend signoff-layout signoff-block
+.PHONY: cts route route-global eco final gds handoff handoff-eco check-same-outline backend signoff-layout signoff-block
 
 # A back-end stage: $(call backend_stage,STAGE,SCRIPT,INPUT_DB)
 backend_stage = STAGE_DIR=$(BUILD)/$(1) STAGE_IN=$(3) $(call layout,$(2),$(BUILD)/$(1)/$(1).log)
@@ -78,23 +78,51 @@ $(BUILD)/final/$(DESIGN).gds: $(BUILD)/final/$(DESIGN).def flow/gds_merge.py $(S
 gds: $(BUILD)/final/$(DESIGN).gds
 
 # Hand-off views
-# One session for each timing corner, one after the other, on the threads
-# of one layout run.
-HANDOFF := $(BUILD)/handoff
-HANDOFF_VIEWS := $(HANDOFF)/$(DESIGN).lef $(HANDOFF)/$(DESIGN).sdc $(HANDOFF)/$(DESIGN).v \
+# REVISION names the build folder that holds the final database: the base by
+# default, or the ECO revision (make handoff REVISION=packetizer_eco2, or
+# make handoff-eco), whose views go into its own folder. A revision without
+# a final database and no rule for one stops here. One session for each view,
+# one after the other, on the threads of one layout run.
+REVISION := $(DESIGN)
+ECO_REVISION := $(DESIGN)_eco2
+REVISION_FINAL := build/$(REVISION)/final
+REVISION_DB := $(REVISION_FINAL)/$(DESIGN).odb
+REVISION_DEF := $(REVISION_FINAL)/$(DESIGN).def
+REVISION_NETLIST := $(REVISION_FINAL)/$(DESIGN).v
+REVISION_GDS := $(REVISION_FINAL)/$(DESIGN).gds
+HANDOFF := build/$(REVISION)/handoff
+HANDOFF_MODES := func shift
+HANDOFF_VIEWS := $(HANDOFF)/$(DESIGN).gds $(HANDOFF)/$(DESIGN).lef $(HANDOFF)/$(DESIGN).v \
+  $(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/$(DESIGN)_$(mode).sdc) \
   $(foreach corner,$(VIEW_CORNERS),$(HANDOFF)/$(DESIGN)_$(corner).lib $(HANDOFF)/$(DESIGN)_$(corner).spef)
 
-$(HANDOFF)/inputs.sha: FORCE | $(BUILD)/final/$(DESIGN).def
-	@$(call stamp,flow/views.tcl $(SETTINGS) $(FUNC_SDC) $(BUILD)/final/$(DESIGN).def,$(TOOL_VERSIONS))
+$(HANDOFF)/inputs.sha: FORCE | $(REVISION_DEF) $(REVISION_GDS) $(SRAM_VIEWS)
+	@$(call stamp,flow/views.tcl $(SETTINGS) $(FUNC_SDC) $(SHIFT_SDC) $(SRAM_VIEWS) $(REVISION_DB) $(REVISION_DEF) $(REVISION_NETLIST) $(REVISION_GDS),$(TOOL_VERSIONS))
 
 $(HANDOFF_VIEWS) &: $(HANDOFF)/inputs.sha
-	for corner in abstract $(VIEW_CORNERS); do \
-	  VIEW_CORNER=$$corner STAGE_DIR=$(HANDOFF) STAGE_IN=$(BUILD)/final/$(DESIGN).odb \
-	    $(call layout,flow/views.tcl,$(HANDOFF)/$$corner.log); \
+	@for view in abstract $(HANDOFF_MODES) $(VIEW_CORNERS); do \
+	  start=$$(date +%s); \
+	  VIEW=$$view STAGE_DIR=$(HANDOFF) STAGE_IN=$(REVISION_DB) \
+	    $(call layout,flow/views.tcl,$(HANDOFF)/$$view.log); \
+	  echo "handoff: $$view view in $$(( $$(date +%s) - start )) s"; \
 	done
-	cp $(BUILD)/final/$(DESIGN).v $(HANDOFF)/$(DESIGN).v
+	@grep -h '^views: ' $(HANDOFF)/abstract.log
+	@for corner in $(VIEW_CORNERS); do \
+	  echo "handoff: $$corner extraction, $$(grep -c 'RCX-0572' $(HANDOFF)/$$corner.log) nets touch another net's metal"; \
+	done
+	cp $(REVISION_NETLIST) $(HANDOFF)/$(DESIGN).v
+	cp $(REVISION_GDS) $(HANDOFF)/$(DESIGN).gds
 
+# The views are kept when their check fails, so that its faults can be read.
 handoff: $(HANDOFF_VIEWS)
+	$(PYTHON) checks/handoff_views.py --handoff $(HANDOFF) --def $(REVISION_DEF) --allow signoff/$(DESIGN).toml
+
+handoff-eco:
+	$(MAKE) --no-print-directory handoff REVISION=$(ECO_REVISION)
+
+# Outline and pins of the two revisions
+check-same-outline:
+	$(PYTHON) checks/same_outline.py build/$(DESIGN)/final/$(DESIGN).def build/$(ECO_REVISION)/final/$(DESIGN).def
 
 backend: $(BUILD)/final/$(DESIGN).gds handoff
 

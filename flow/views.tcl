@@ -1,23 +1,66 @@
-# Packetizer hand-off views: LEF abstract and SDC, or Liberty and SPEF of one corner
+# Packetizer hand-off views: LEF abstract, SDC of a mode, or Liberty and SPEF of one corner
 source flow/settings.tcl
 set out_dir $::env(STAGE_DIR)
-set corner $::env(VIEW_CORNER)
+set view $::env(VIEW)
 
 read_lef $tech_lef
 read_lef $cell_lef
 read_lef $sram_lef
 
-# LEF abstract and constraints
-# The SDC is written with the tree built, so its port budgets name the
-# register at the mean clock arrival.
-if {$corner eq "abstract"} {
+# LEF abstract
+if {$view eq "abstract"} {
+  read_db $::env(STAGE_IN)
+
+  # The straps bridged over the SRAMs were drawn after the grid was built, so
+  # they are no pins in the database. The chip's met5 stripes tap them as they
+  # tap the others (the IR analysis feeds them too), so they join the pins here.
+  set block [ord::get_db_block]
+  set level [[ord::get_db_tech] findLayer $strap_layer]
+  foreach name {VPWR VGND} {
+    set bterm [$block findBTerm $name]
+    if {$bterm eq "NULL"} { error "no supply pin $name" }
+    set pinned {}
+    foreach bpin [$bterm getBPins] {
+      foreach box [$bpin getBoxes] {
+        lappend pinned [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+    set added 0
+    foreach swire [[$block findNet $name] getSWires] {
+      foreach sbox [$swire getWires] {
+        if {[$sbox isVia] || [[$sbox getTechLayer] getName] ne $strap_layer} continue
+        set covered 0
+        foreach box $pinned {
+          lassign $box x1 y1 x2 y2
+          if {$x1 <= [$sbox xMin] && $y1 <= [$sbox yMin] && [$sbox xMax] <= $x2 && [$sbox yMax] <= $y2} {
+            set covered 1
+            break
+          }
+        }
+        if {$covered} continue
+        set bpin [odb::dbBPin_create $bterm]
+        odb::dbBox_create $bpin $level [$sbox xMin] [$sbox yMin] [$sbox xMax] [$sbox yMax]
+        $bpin setPlacementStatus FIRM
+        incr added
+      }
+    }
+    puts "views: $added $strap_layer straps of $name made pins"
+  }
+
+  write_abstract_lef -bloat_occupied_layers $out_dir/$design_top.lef
+  exit
+}
+
+# Constraints of one mode
+# They are written with the tree built, so that each port budget names the
+# register at the mean clock arrival and the file stands alone.
+if {$view in {func shift}} {
   read_liberty $slow_lib
   read_liberty $sram_lib
   read_db $::env(STAGE_IN)
   set ::clock_tree_built 1
-  read_sdc $func_sdc
-  write_abstract_lef -bloat_occupied_layers $out_dir/$design_top.lef
-  write_sdc -no_timestamp $out_dir/$design_top.sdc
+  read_sdc constraints/${design_top}_$view.sdc
+  write_sdc -no_timestamp $out_dir/${design_top}_$view.sdc
   exit
 }
 
@@ -25,6 +68,7 @@ if {$corner eq "abstract"} {
 # Each corner has a session of its own, since a session with several mixes
 # their clock-to-output delays. The SDC loses its set_driving_cell lines,
 # which would count the clock port's driver into every arc.
+set corner $view
 set rules $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A
 set rc [dict get {ss_100C_1v60 max tt_025C_1v80 nom ff_n40C_1v95 min} $corner]
 read_liberty $kit/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__$corner.lib
@@ -59,7 +103,9 @@ proc lef_resistance {lef} {
   return $found
 }
 dict for {name ohms} [lef_resistance $tech_lef] { [[ord::get_db_tech] findLayer $name] setResistance $ohms }
-extract_parasitics -ext_model_file $rules.$rc.calibre
+# The extractor refuses a layout with shorts. A layout with open router faults
+# still gets its views, and the make rule counts the nets that warn.
+extract_parasitics -ext_model_file $rules.$rc.calibre -allow_connection_faults
 write_spef $out_dir/${design_top}_$corner.spef
 read_spef $out_dir/${design_top}_$corner.spef
 write_timing_model -library_name ${design_top}_$corner $out_dir/${design_top}_$corner.lib
