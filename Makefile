@@ -221,12 +221,12 @@ check-eco-room: $(BUILD)/final/$(DESIGN).def $(BUILD)/handoff/$(DESIGN)_ss_100C_
 check-ir-share:
 	$(PYTHON) checks/ir_share.py build/signoff/$(DESIGN)/report.json
 
-OWN_CHECKS := check-power-sources check-floorplan check-scan-shift check-reset check-eco-room check-ir-share
+OWN_CHECKS := check-power-sources check-floorplan check-scan-shift check-reset check-eco-room check-ir-share check-handoff
 
 # Every stage from the RTL to the GDS and the hand-off views, then the whole
 # sign-off run and the project's own checks. Every step runs even after one
 # fails, and the target fails if any did.
-signoff: $(BUILD)/final/$(DESIGN).gds handoff
+signoff: $(BUILD)/final/$(DESIGN).gds $(HANDOFF_VIEWS)
 	@failed=""; \
 	$(SIGNOFF) run signoff/$(DESIGN).toml -j $(THREADS) || failed="$$failed sign-off"; \
 	for step in $(OWN_CHECKS); do \

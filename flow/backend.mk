@@ -18,7 +18,7 @@ BACKEND_SCRATCH := build/backend_scratch
 LEAST_SETUP_SLACK := -0.25
 MOST_OVERFLOW := 0
 
-.PHONY: cts route route-global eco final gds handoff handoff-eco check-same-outline backend signoff-layout signoff-block
+.PHONY: cts route route-global eco final gds handoff handoff-eco check-handoff check-same-outline backend signoff-layout signoff-block
 
 # A back-end stage: $(call backend_stage,STAGE,SCRIPT,INPUT_DB)
 backend_stage = STAGE_DIR=$(BUILD)/$(1) STAGE_IN=$(3) $(call layout,$(2),$(BUILD)/$(1)/$(1).log)
@@ -114,8 +114,10 @@ $(HANDOFF_VIEWS) &: $(HANDOFF)/inputs.sha
 	cp $(REVISION_GDS) $(HANDOFF)/$(DESIGN).gds
 
 # The views are kept when their check fails, so that its faults can be read.
-handoff: $(HANDOFF_VIEWS)
+check-handoff: $(HANDOFF_VIEWS)
 	$(PYTHON) checks/handoff_views.py --handoff $(HANDOFF) --def $(REVISION_DEF) --allow signoff/$(DESIGN).toml
+
+handoff: check-handoff
 
 handoff-eco:
 	$(MAKE) --no-print-directory handoff REVISION=$(ECO_REVISION)
