@@ -1,0 +1,201 @@
+Hand-off views
+==============
+
+We built the hand-off views with ``make handoff THREADS=4`` from a copy of
+the base's final database, the layout of run 3 in the record "Back end on the
+three-stream layout" (flow 5628c90, routed ECO at -0.147 ns with 106 router
+markers). That layout is not the one to deliver, so this record is about the
+views and their checks, not about the figures in them. The final DEF and GDS
+were kept out of make's rebuilding with ``-o``.
+
+Extraction refused the layout
+-----------------------------
+
+The first corner session stopped, as it had at the end of run 3:
+
+.. code-block:: text
+
+   [WARNING RCX-0572] Net net22218 touches metal of another net.
+   [ERROR RCX-0577] 12 faults of the layout; no parasitics are kept.
+
+The twelve nets are router shorts that stay open in that layout. The
+extraction now keeps its result despite connection faults, and the make rule
+prints how many nets warned (12 at each corner here), so that a layout with
+open shorts still gets its views and the count is seen.
+
+Power pins of the LEF
+---------------------
+
+The first abstract carried 131 met4 shapes for each supply. The view check
+compared them with the met4 stripes of the DEF's special nets and found 24
+stripes that were no pins:
+
+.. code-block:: text
+
+   lef: met4 strap of VPWR at x 71.660, y 72.160 to 492.700 um is not a pin
+   lef: met4 strap of VGND at x 68.260, y 72.160 to 492.700 um is not a pin
+
+They are the straps that the power grid stage draws over each SRAM supply
+column after the grid is built, four for each net in each of the three rows.
+The sign-off IR analysis feeds them at the met5 crossings, so a chip mesh
+that did not tap them would lose feed points over the whole array. The
+abstract session now adds them to the supply pins before it writes the LEF
+(143 shapes for each net). With them in, the check found the grid's known
+short in six places, not one:
+
+.. code-block:: text
+
+   lef: VPWR and VGND pins overlap at x 71.660 to 72.100, y 72.160 to 73.560 um
+   lef: VPWR and VGND pins overlap at x 71.660 to 72.100, y 491.300 to 492.700 um
+   (and at y = 527.56, 946.7, 982.96 and 1,402.1 um)
+
+Each is an end of a ``VPWR`` bridge over the west column, which runs 2 um
+into the channel and meets the core's ``VGND`` strap at x = 71.3 um. The
+router's check had reported the first. This is the only fault that the view
+check finds on these views, so ``make handoff`` fails on it.
+
+Test controls in the timing views
+---------------------------------
+
+The Liberty views come from the ``func`` constraints, which hold
+``scan_en`` and ``test_mode`` at 0, so those two inputs had no arc. We tried
+the slow corner with the case analysis lifted and compared every arc of the
+other ports with the view that keeps it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case analysis lifted
+     - Arcs of other ports changed
+     - Largest change
+     - New arcs
+   * - ``scan_en`` and ``test_mode``
+     - 16 of 525
+     - 10.14 ns (``core_rst_n`` setup to ``core_clk``)
+     - setup and hold of both inputs, and combinational arcs from
+       ``cfg_rst_n`` and ``test_mode`` to the AXI ready and valid outputs
+   * - ``scan_en`` alone
+     - 7 of 525
+     - 32 ps (``axi_wstrb[1]`` hold, smaller than in ``func``)
+     - setup and hold of ``scan_en``
+
+With ``test_mode`` free the reset bypass reaches every flop, which moves the
+reset arcs far from what ``func`` has. With ``scan_en`` free a few hold
+requirements became smaller than the signed-off mode's, so the view would be
+optimistic. Both modes of the block hold the two inputs constant, and we
+kept the ``func`` views unchanged. The check accepts no arc on a port that
+the ``func`` SDC holds by case analysis, and on the unread inputs and
+constant outputs that the sign-off configuration lists, and prints them.
+
+Results
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Session (s)
+     - What the check found
+   * - LEF abstract
+     - 1
+     - 358 signal pins equal to the DEF's in layer, shape and direction;
+       143 met4 shapes for each supply cover every strap; met5 free; the six
+       overlaps above
+   * - SDC, func and shift
+     - 2 and 2
+     - three clocks each (12.5, 25.0 and 21.333 ns; 40 ns in shift),
+       ``scan_en`` held at 0 and 1, no sourced file
+   * - Liberty and SPEF, ss_100C_1v60
+     - 16
+     - every port present with its direction, 687 timing groups, every port
+       with an arc but ``scan_en``, ``test_mode`` and the 15 listed unread
+       or constant ports; 59,750 nets, 788.3 pF
+   * - Liberty and SPEF, tt_025C_1v80
+     - 16
+     - the same, 708.2 pF
+   * - Liberty and SPEF, ff_n40C_1v95
+     - 18
+     - the same, 619.9 pF
+   * - netlist and GDS
+     - copies
+     - 358 port bits as in the DEF; one top cell, inside the die, a label
+       for each of the 360 pins
+
+The corner sessions took 15 to 19 s in repeated runs on a loaded machine.
+The whole target took 84 s, of which the copies and the check took about
+30 s, and 33 s when only the check reran. A second revision folder made of
+links to the same database (``make handoff REVISION=packetizer_trial``)
+gave byte-equal LEF, SDC, Liberty and SPEF files in its own folder.
+``make handoff-eco`` stops at once, since no ECO database exists:
+
+.. code-block:: text
+
+   make[1]: *** No rule to make target 'build/packetizer_eco2/final/packetizer.def', needed by 'build/packetizer_eco2/handoff/inputs.sha'.  Stop.
+
+Checks on bad inputs
+--------------------
+
+``checks/same_outline.py`` passed the base DEF against itself (360 pins:
+west 75, east 87, south 196, and the two supplies inside) and failed on each
+altered copy:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bad input
+     - Made by
+     - Result
+   * - one pin moved along its edge
+     - ``csi_data[3]`` placed at y = 466.140 in place of 463.420 um
+     - exit 1, ``pin csi_data[3]: shapes met3(0.000, 463.270, 0.800, 463.570) against met3(0.000, 465.990, 0.800, 466.290)``
+   * - one pin moved to another edge
+     - ``lane0_data[0]`` placed at (1,000.000, 1,452.530) um
+     - exit 1, ``edge east against north`` and its shapes
+   * - a DEF cut inside its PINS section
+     - the first 140,000 lines of the DEF
+     - exit 2, ``PINS section without its END``
+
+``checks/handoff_views.py`` failed on a copy of the views in which the LEF
+had lost ``csi_valid``, the typical Liberty had lost the two timing groups
+of ``csi_last``, and the fast SPEF was the slow one:
+
+.. code-block:: text
+
+   handoff_views: lef: pin csi_valid of the DEF is missing
+   handoff_views: liberty tt_025C_1v80: port csi_last has no timing arc
+   handoff_views: spef: total capacitance does not rise from the fast to the slow corner's rules: max 788.3 pF, nom 708.2 pF, min 788.3 pF
+   handoff_views: FAIL, 9 faults in build/bad/handoff
+
+SRAM paths
+----------
+
+For the integration notes we timed the paths through the macros with the
+flow's timer on the final database, the ``func`` SDC and each corner's
+hand-off SPEF (``report_checks`` from the macros' ``dout`` pins and to their
+address, data, mask, select and write-enable pins). The SRAM view is typical
+only and derated by 10%, so these are estimates:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - ss_100C_1v60 (ns)
+     - ff_n40C_1v95 (ns)
+   * - read data to capture registers, setup
+     - +3.07
+     - +4.57
+   * - into the macros, setup
+     - +6.36
+     - +10.13
+   * - into the macros, hold
+     - +0.53
+     - +0.17
+
+Not done
+--------
+
+The ECO revision's views and the outline comparison of the two revisions
+wait for its final database. The Liberty views were not compared with flat
+timing of the netlist and SPEF. The GDS was read for its top cell, extent
+and labels only, with no DRC or LVS of the copy. The abstract's antenna
+figures were not reviewed.
