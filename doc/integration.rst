@@ -1,82 +1,551 @@
 Integration notes
 =================
 
-The packetizer is delivered as a hard block for flat placement in the chip,
-with its CSI-2 pins on the west edge, its lane and back-channel pins on the
-east edge, and its register, bridge, reset and test pins on the south edge.
-The north edge has no pins. Ports, registers and formats are in
-:doc:`interface` and :doc:`plan`.
+The packetizer is delivered as a hard block in sky130hd, 1,939.36 x
+1,452.68 um, for the chip's floorplan between the CSI-2 receiver controller
+on its west side, the link PHY on its east side and the bridge and
+interconnect on its south side. It routes signals on met1 to met4 and leaves
+met5 to the chip, whose power mesh taps the block's met4 straps. Two
+revisions are delivered in the same outline and pins: the base revision
+``packetizer`` and the ECO revision, which carries both functional ECOs.
+Ports, registers and formats are in :doc:`interface` and :doc:`plan`. The
+block is not signed off yet, and the README lists what is open.
+
+Figures below name the run that produced them. The views of the base were
+built from the layout of run 3 in the run record "Back end on the
+three-stream layout" (flow 5628c90), which is not the final layout, so every
+figure from a layout will change when the base is laid out again.
 
 Views
 -----
 
-``make views`` builds the hand-off views from a clean checkout, and
-``make signoff`` builds them and runs the whole sign-off.
+``make handoff`` builds the views of the base from its final database into
+``build/packetizer/handoff/``. ``make handoff REVISION=packetizer_eco2``
+(or ``make handoff-eco``) builds the same views of the ECO revision from
+``build/packetizer_eco2/final/`` into ``build/packetizer_eco2/handoff/``.
+``make signoff`` builds the base views on its way to the whole sign-off run.
 
 .. list-table::
    :header-rows: 1
 
-   * - View
+   * - File
      - Content
-   * - GDS
-     - the block with its cells and SRAM macros merged, pins on the kit's
-       pin datatype and on the drawing datatype
-   * - LEF
-     - the block's abstract, with its met4 power straps as pins
-   * - Liberty
-     - one timing view for each corner (ss_100C_1v60, tt_025C_1v80,
-       ff_n40C_1v95), each written in a session of its own
-   * - Verilog
-     - the final netlist with scan
-   * - SPEF
-     - extracted parasitics for each corner
-   * - SDC
-     - the constraints of both modes, ``func`` and ``shift``
+   * - ``packetizer.gds``
+     - the block with its cells and SRAM macros merged, pin shapes on the
+       kit's pin datatype and on the drawing datatype, a label on each pin
+   * - ``packetizer.lef``
+     - abstract with every signal pin of the layout and the met4 straps as
+       pins of ``VPWR`` and ``VGND``, li1 to met4 obstructed over the whole
+       block and met5 free
+   * - ``packetizer_<corner>.lib``
+     - one timing view for each corner (``ss_100C_1v60``,
+       ``tt_025C_1v80``, ``ff_n40C_1v95``), with port checks, arcs, clock
+       tree delays and pin loads
+   * - ``packetizer.v``
+     - the final netlist, with scan
+   * - ``packetizer_<corner>.spef``
+     - parasitics extracted with the kit's maximum, nominal and minimum
+       rules for the slow, typical and fast corner
+   * - ``packetizer_func.sdc``, ``packetizer_shift.sdc``
+     - the constraints of both modes as the timer read them, with every
+       port budget resolved to its reference register
 
-Timing through the SRAMs rests on the kit's typical view, derated by 10% at
-every corner, so every figure that depends on it is an estimate.
+Each view is written in a session of its own. The timing views come from
+the ``func`` constraints without their ``set_driving_cell`` lines, which
+would add the input driver's delay to every arc. ``func`` holds ``scan_en``
+and ``test_mode`` at 0, and ``shift`` holds them at 1, so neither input has
+an arc in the Liberty views and the block's sign-off never times a change
+of either. The chip must let them settle before the first clock edge that
+follows a change, since no view gives a figure for it.
 
-Clocks
-------
+At the end, ``make handoff`` checks every view against the revision's final
+DEF (``checks/handoff_views.py``): the LEF's size, signal pins and supply
+pins, every port with arcs in each Liberty view, the three SPEF files rising
+in capacitance from the fast to the slow rules, both SDC files, the
+netlist's ports, and the GDS's top cell and pin labels. On the base views it
+reports six places where ``VPWR`` and ``VGND`` pins overlap (see Power
+below), so ``make handoff`` fails there. The run record "Hand-off views"
+has the figures, the time of each view and the checks on bad inputs.
 
-``cfg_clk`` must be ``core_clk`` divided by two, with its rising edges on
-every second rising edge of ``core_clk`` at the block's pins. The block times
-paths between the two as synchronous with a 12.5 ns budget, so the chip must
-balance the two clocks at the pins within the uncertainty of the block's
-constraints. ``bc_clk`` comes from the back-channel CDR together with its
-data and is asynchronous to both. Its inputs are timed from the ``bc_clk``
-pin, not from the block's tree.
+Outline and pins
+----------------
 
-Resets
-------
+The die is 1,939.36 x 1,452.68 um with its origin at the lower left. The
+rows span x = 6.9 to 1,932.46 um and start at y = 8.16 um. Signal pins sit
+on the die edge, met2 pins on the south edge (0.14 um wide, 0.49 um deep)
+and met3 pins on the west and east edges (0.30 um wide, 0.80 um deep). The
+north edge has no pins. Bit 0 of every bus is at the lower end of its span.
+Positions are pin centres in um along the edge, from the lower left corner.
 
-Each reset must be held low for at least four cycles of its clock with the
-clock running. The three resets may be applied and released in any order:
-the block waits for the configuration side before it loads its core settings
-and accepts traffic. A reset of one domain alone leaves the others running
-as the specification states.
+West edge (met3):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Bits
+     - Dir
+     - From
+     - To
+   * - ``csi_data``
+     - 64
+     - in
+     - 440.30
+     - 927.86
+   * - ``csi_keep``
+     - 8
+     - in
+     - 936.02
+     - 990.42
+   * - ``csi_last``
+     - 1
+     - in
+     - 997.90
+     -
+   * - ``csi_ready``
+     - 1
+     - out
+     - 1,005.38
+     -
+   * - ``csi_valid``
+     - 1
+     - in
+     - 1,013.54
+     -
+
+East edge (met3):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Bits
+     - Dir
+     - From
+     - To
+   * - ``bc_clk``
+     - 1
+     - in
+     - 124.10
+     -
+   * - ``bc_rx_data``
+     - 4
+     - in
+     - 138.38
+     - 181.90
+   * - ``bc_rx_valid``
+     - 1
+     - in
+     - 196.18
+     -
+   * - ``lane1_data``
+     - 40
+     - out
+     - 440.98
+     - 794.58
+   * - ``core_clk``
+     - 1
+     - in
+     - 763.30
+     -
+   * - ``lane0_data``
+     - 40
+     - out
+     - 804.10
+     - 1,157.70
+
+South edge (met2):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Bits
+     - Dir
+     - From
+     - To
+   * - ``axi_araddr``, ``axi_arready``, ``axi_arvalid``
+     - 12, 1, 1
+     - in, out, in
+     - 197.57
+     - 280.83
+   * - ``axi_awaddr``, ``axi_awready``, ``axi_awvalid``
+     - 12, 1, 1
+     - in, out, in
+     - 286.81
+     - 370.07
+   * - ``axi_bready``, ``axi_bresp``, ``axi_bvalid``
+     - 1, 2, 1
+     - in, out, out
+     - 376.51
+     - 395.83
+   * - ``axi_rdata``, ``axi_rready``, ``axi_rresp``, ``axi_rvalid``
+     - 32, 1, 2, 1
+     - out, in, out, out
+     - 402.27
+     - 626.29
+   * - ``axi_wdata``, ``axi_wready``, ``axi_wstrb``, ``axi_wvalid``
+     - 32, 1, 4, 1
+     - in, out, in, in
+     - 632.73
+     - 869.63
+   * - ``bc_rst_n``
+     - 1
+     - in
+     - 901.83
+     -
+   * - ``cfg_clk``
+     - 1
+     - in
+     - 921.61
+     -
+   * - ``cfg_rst_n``
+     - 1
+     - in
+     - 940.93
+     -
+   * - ``core_rst_n``
+     - 1
+     - in
+     - 960.25
+     -
+   * - ``scan_en``
+     - 1
+     - in
+     - 973.13
+     -
+   * - ``scan_in``
+     - 8
+     - in
+     - 979.57
+     - 1,024.65
+   * - ``scan_out``
+     - 8
+     - out
+     - 1,031.55
+     - 1,076.63
+   * - ``test_mode``
+     - 1
+     - in
+     - 1,083.07
+     -
+   * - ``tun_cmd_data``, ``tun_cmd_ready``, ``tun_cmd_valid``
+     - 32, 1, 1
+     - out, in, out
+     - 1,129.99
+     - 1,449.69
+   * - ``tun_rsp_data``, ``tun_rsp_ready``, ``tun_rsp_valid``
+     - 32, 1, 1
+     - in, out, in
+     - 1,459.81
+     - 1,779.51
+
+Within a group the ports follow in the order listed. The exact shapes are
+in the LEF. The floorplan stage places the pins, and the outline and pins
+are frozen for both revisions. ``make check-same-outline`` compares the
+two final DEFs (``checks/same_outline.py``): die box, rows, and every pin's
+name, direction, layer, shapes and edge. It has been run on the base
+against itself and against altered copies only, since the ECO revision's
+database does not exist yet.
 
 Power
 -----
 
-The block's power pins are its met4 straps (``VPWR`` and ``VGND``). The chip's
-met5 mesh must cross them and drop its vias on them. The block's share of the
-static IR-drop budget is 2% of the supply, from the met5 crossings to its
-cells, so the chip's mesh above it must stay within the other 1%. The
-analysis takes 4 mW for each SRAM macro.
+The block has one supply pair, ``VPWR`` and ``VGND`` at 1.8 V, on met1 rails
+and met4 straps. The straps are the block's power pins. They are 1.6 um wide
+and each net repeats every 50.6 um, ``VGND`` at x = 20.7 um plus multiples
+of 50.6 um and ``VPWR`` 25.3 um to the right of each. East of the SRAM
+array (x above about 1,488 um) and at the west edge the straps run the
+core's full height, from y = 7.92 to 1,444.56 um. Over the array they stop
+at each macro and run only in the channels between the rows. Over each SRAM
+supply column a strap 1.74 um wide bridges the macro, for ``VGND`` at
+x = 69.13, 747.77, 792.71 and 1,471.35 um and for ``VPWR`` at x = 72.53,
+744.37, 796.11 and 1,467.95 um. These bridges are
+no pins in the layout database, and the hand-off step adds them to the
+LEF's supply pins, since the chip's mesh must tap them as well.
 
-Test
+The chip's met5 mesh is assumed to run horizontally over the block, each
+stripe 3.1 um wide and each net every 180 um, with ``VPWR`` centred at
+y = 45 um plus multiples of 180 um and ``VGND`` at y = 135 um plus multiples
+of 180 um, in the block's coordinates. The mesh must drop a via stack onto
+every met4 strap it crosses. That gives 146 feed points for each net, which
+``flow/power_sources.py`` derives from the power grid's DEF into
+``signoff/power_sources.toml``, where the sign-off IR analysis feeds the
+block. A mesh with another pitch, width or offset needs the constants of
+that script changed and the analysis run again.
+
+The static IR-drop limit of 3% per rail is shared between the levels,
+because their drops add. The block takes 2% (36 mV at 1.8 V) from the met5
+crossings to its cells, and leaves 1% to the chip's mesh above it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+     - Run
+   * - block power, workload at 80 MHz, typical corner, 4 mW for each SRAM
+     - 102.3 mW
+     - sign-off power, run 11
+   * - static drop, fed over every strap (the default)
+     - 0.766% (13.8 mV)
+     - sign-off ir, run 11
+   * - static drop, fed at the 146 met5 crossings of each net
+     - 0.145% (2.6 mV)
+     - sign-off ir on run 11's layout, commit 8168d71
+
+Note that the drop fell when the feed points became fewer. We have not
+explained this, and every layout so far joins ``VPWR`` to ``VGND`` on met4
+(below), so the figures must be confirmed on a layout without that short.
+The drop was not measured on the layout of the base views or on the ECO
+revision, and current density is not judged.
+
+In every layout so far the core's ``VGND`` strap at x = 71.3 um (70.5 to
+72.1 um) overlaps the ``VPWR`` bridge over the west column (71.66 to
+73.40 um) where the bridge runs 2 um past the macro edges into the
+channels. The hand-off check finds six such overlaps on the base views, at
+both ends of each row's bridge (y = 72.16, 491.3, 527.56, 946.7, 982.96 and
+1,402.1 um). Sign-off's routing check has reported the first of them. It is
+an open item of the power grid, and the LEF carries the overlap as it is.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Pin
+     - func
+     - shift
+     - Tree delay ss (ns)
+     - Tree delay tt (ns)
+     - Tree delay ff (ns)
+   * - ``core_clk``
+     - east
+     - 80 MHz
+     - 25 MHz
+     - 3.47 to 4.71
+     - 1.91 to 2.60
+     - 1.24 to 1.71
+   * - ``cfg_clk``
+     - south
+     - 40 MHz
+     - 25 MHz
+     - 1.99 to 2.21
+     - 1.10 to 1.21
+     - 0.72 to 0.79
+   * - ``bc_clk``
+     - east
+     - 46.875 MHz
+     - 25 MHz
+     - 1.98 to 2.15
+     - 1.09 to 1.17
+     - 0.71 to 0.76
+
+The tree delays are the Liberty views' shortest and longest clock tree paths
+at zero input slew, from the base views (layout of run 3, record "Back end
+on the three-stream layout").
+
+``cfg_clk`` is ``core_clk`` divided by two outside the block. Its rising
+edges must coincide with every second rising edge of ``core_clk`` at the
+block's pins, because the block times paths between the two domains as
+synchronous with a 12.5 ns budget and has no synchronizer between them. The
+block balances its own trees from the pins, so the chip aligns the two
+clocks at the pins, not at any register. Skew between the two pins comes
+straight off the internal paths between the domains, and the block keeps no
+margin for it beyond its clock uncertainty (50 ps for hold). The chip should
+therefore derive both clocks from one source and time the pair as
+synchronous at the block's pins.
+
+``bc_clk`` comes from the back-channel CDR together with ``bc_rx_data`` and
+``bc_rx_valid``, and is asynchronous to both other clocks. Its inputs are
+timed from the ``bc_clk`` pin, not from the block's tree, so the chip must
+route the clock and its data as a matched group.
+
+The slow-corner Liberty view gives ``core_clk`` a minimum period of
+12.647 ns, in line with the setup miss that is still open on this layout.
+
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Domain
+     - Released
+   * - ``core_rst_n``
+     - ``core_clk``, and the write side of the command FIFO in ``bc_clk``
+     - on the second rising edge of ``core_clk``, and of ``bc_clk`` for the
+       FIFO's write side
+   * - ``cfg_rst_n``
+     - ``cfg_clk``
+     - on the second rising edge of ``cfg_clk``
+   * - ``bc_rst_n``
+     - ``bc_clk``, and the flush of the command FIFO's read side
+     - on the second rising edge of ``bc_clk``
+
+Each reset is active low, asserted asynchronously and released through a
+reset synchronizer of its own clock, so the chip need not time the release.
+A reset must be held low for at least four cycles of its clock with the
+clock running. The resets may be applied and released in any order. After a
+core reset the core reloads its copy of the configuration once ``cfg_clk``
+is out of reset, and until then ``csi_ready`` stays low and no segment is
+granted. The FIFO's write side leaves reset only once ``bc_clk`` runs. A
+convenient order at power-up is all three clocks running, ``cfg_rst_n``
+released, then ``core_rst_n`` and ``bc_rst_n``. What a reset of one domain
+alone does is specified in :doc:`plan`, section "Resets of one domain
+alone". With ``test_mode`` high the synchronizers pass their reset ports
+straight through.
+
+Scan
 ----
 
-In ``shift`` mode ``scan_en`` and ``test_mode`` are high and all three clocks
-run at 25 MHz. Eight chains run from ``scan_in[n]`` to ``scan_out[n]``. With
-``test_mode`` high the reset synchronizers pass their reset ports straight
-through. In ``func`` both test inputs must be low, and ``scan_out`` carries no
-meaning.
+Every flip-flop outside the SRAMs is a scan flop. In ``shift`` mode
+``scan_en`` and ``test_mode`` are high, the three resets are held released
+and the tester runs all three clocks from one 25 MHz source. In ``func``
+both test inputs must be low, and ``scan_out`` then follows the last flop of
+its chain but carries no meaning. The clock gates (``sky130_fd_sc_hd__sdlclkp``)
+take ``scan_en`` as their test enable, so every gated clock runs while the
+chains shift.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain
+     - Flops
+     - Clocks, in shift order
+   * - 0
+     - 1,128
+     - ``cfg_clk`` (111), lockup latch ``scan_lockup_0_0``, ``bc_clk``
+       (359), lockup latch ``scan_lockup_0_1``, ``core_clk`` (658)
+   * - 1 to 7
+     - 1,128 or 1,129
+     - ``core_clk``
+
+Chains run from ``scan_in[n]`` to ``scan_out[n]`` and every flop captures on
+the rising edge. The two lockup latches (``sky130_fd_sc_hd__dlxtn_1``) are
+clocked by the domain they leave. No chain ends on a synchronizer's first
+stage. The figures are those of the scan stitch of the base views' layout
+(9,028 flops), whose order is in the stitch stage's ``scan_chains.txt``. The
+ECO revision's new flops join existing chains, so its chain lengths and
+order differ. ``make check-scan-shift`` simulates a shift through every
+chain of a final netlist, but it was not run for these notes. Capture with
+``test_mode`` high is not a constrained mode of the block, and no test
+patterns exist yet.
+
+Port budgets
+------------
+
+The constraints give each port's external delay, the part of the cycle that
+the chip may spend outside the block. Budgets count from the mean clock
+arrival at the block's registers, which the hand-off SDC names as the
+reference pin of each delay. Every minimum delay is 0 ns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Ports
+     - Clock
+     - Input (ns)
+     - Output (ns)
+     - Load (pF)
+   * - west
+     - ``csi_*``
+     - ``core_clk``
+     - 5.0
+     - 5.0
+     - 0.010
+   * - east
+     - ``lane0_data``, ``lane1_data``
+     - ``core_clk``
+     -
+     - 6.25
+     - 0.020
+   * - east
+     - ``bc_rx_*``
+     - ``bc_clk``, from its pin
+     - 9.6
+     -
+     - 0.020
+   * - south
+     - ``axi_*``
+     - ``cfg_clk``
+     - 13.75
+     - 13.75
+     - 0.030
+   * - south
+     - ``tun_*``
+     - ``core_clk``
+     - 6.8
+     - 6.8
+     - 0.030
+
+Every input is driven by ``sky130_fd_sc_hd__buf_4`` in the constraints. The
+resets are bounded to 12.5 ns from their ports inside the block and have no
+hold check. In ``func`` the scan ports are only bounded (12.5 ns). In
+``shift`` ``scan_in`` and ``scan_out`` get 16.0 ns of the 40 ns cycle and a
+load of 0.030 pF, and the functional ports are bounded to 40 ns.
+
+SRAM timing
+-----------
+
+The SRAM macros have a typical view only (``TT_1p8V_25C``), which the block
+uses at every corner with its cell delays derated by 10% both ways. Every
+figure through an SRAM is therefore an estimate. In the typical view the
+read data is valid 0.383 to 0.529 ns after the falling clock edge, and
+address setup is 0.103 ns. On the layout of the base views, timed with the
+flow's timer and the hand-off SPEF, the paths through the macros had this
+slack:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - ss_100C_1v60 (ns)
+     - ff_n40C_1v95 (ns)
+   * - read data to the capture registers, setup
+     - +3.07
+     - +4.57
+   * - registers to SRAM inputs, setup
+     - +6.36
+     - +10.13
+   * - registers to SRAM inputs, hold
+     - +0.53
+     - +0.17
+
+No slow or fast view of the macros is available, so these margins rest on
+the 10% derate alone. The hold margin into the macros at the fast corner is
+the smallest.
+
+Revisions
+---------
+
+Both revisions have the same outline, pins, macros, power grid and clock
+tree. They differ in function only:
+
+* ECO 1 changes the scheduler so that the control tunnel, once it has waited
+  four frames, takes lane 0's next slot regardless of video credit.
+* ECO 2 adds an enable bit in the ingress control register that drops
+  packets failing CRC-16 instead of forwarding them flagged.
+
+The exact behaviour is specified in :doc:`plan`, sections "Scheduler",
+"Streams and what is dropped" and "ECO provisions", and the register in
+:doc:`interface`, section "Registers". Neither ECO adds or changes a port.
+Each revision has its own views, which the chip must not mix: the ECO
+revision's netlist, parasitics and Liberty views differ in the cells that
+the ECOs added and moved.
+
+Nothing of the ECO revision has been measured here. Its views, the outline
+and pin comparison, its timing, IR drop and sign-off wait for its final
+database.
 
 The far end
 -----------
 
-The link partner must merge the two lanes by source and sequence number, and
-keep its own credit for back-channel commands from the read and write counts
-in every frame header (at most eight commands sent and not yet read).
+The link partner must merge the two lanes by source and sequence number,
+and keep its own credit for back-channel commands from the read and write
+counts in every frame header (at most eight commands sent and not yet
+read).
