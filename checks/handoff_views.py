@@ -16,6 +16,8 @@ SUPPLIES = {"VPWR": "POWER", "VGND": "GROUND"}
 CORNER_RC = {"ss_100C_1v60": "max", "tt_025C_1v80": "nom", "ff_n40C_1v95": "min"}
 CORNER_CONDITIONS = {"ss_100C_1v60": (100.0, 1.60), "tt_025C_1v80": (25.0, 1.80), "ff_n40C_1v95": (-40.0, 1.95)}
 MODE_CASE = {"func": "0", "shift": "1"}
+GDS_LAYERS = {"met1": 68, "met2": 69, "met3": 70, "met4": 71}
+PIN_DATATYPE, DRAWING_DATATYPE = 16, 20
 
 
 class Failures(list):
@@ -379,6 +381,19 @@ def check_gds(path, design, layout, failures):
             labels.add(shape.text.string)
     for name in sorted(set(layout["pins"]) - labels):
         failures.add("gds", f"no label {name}")
+
+    # A pin drawn only on the pin datatype can leave the chip's wires short of it.
+    regions = {}
+    for name, pin in sorted(layout["pins"].items()):
+        for layer, x1, y1, x2, y2 in pin["shapes"]:
+            box = db.DBox(x1 / 1000, y1 / 1000, x2 / 1000, y2 / 1000).to_itype(gds.dbu)
+            for datatype in (PIN_DATATYPE, DRAWING_DATATYPE):
+                key = (GDS_LAYERS[layer], datatype)
+                if key not in regions:
+                    index = gds.find_layer(*key)
+                    regions[key] = db.Region() if index is None else db.Region(top.shapes(index))
+                if (regions[key] & db.Region(box)).area() != box.area():
+                    failures.add("gds", f"pin {name} is not covered on {layer} datatype {datatype}")
     return len(labels)
 
 

@@ -62,7 +62,8 @@ At the end, ``make handoff`` checks every view against the revision's final
 DEF (``checks/handoff_views.py``): the LEF's size, signal pins and supply
 pins, every port with arcs in each Liberty view, the three SPEF files rising
 in capacitance from the fast to the slow rules, both SDC files, the
-netlist's ports, and the GDS's top cell and pin labels. On the base views it
+netlist's ports, and the GDS's top cell, pin labels and pin shapes on both
+datatypes. On the base views it
 reports six places where ``VPWR`` and ``VGND`` pins overlap (see Power
 below), so ``make handoff`` fails there. The run record "Hand-off views"
 has the figures, the time of each view and the checks on bad inputs.

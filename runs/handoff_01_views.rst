@@ -119,11 +119,13 @@ Results
    * - netlist and GDS
      - copies
      - 358 port bits as in the DEF; one top cell, inside the die, a label
-       for each of the 360 pins
+       for each of the 360 pins, every pin shape of the DEF covered on the
+       pin datatype and on the drawing datatype
 
 The corner sessions took 15 to 19 s in repeated runs on a loaded machine.
 The whole target took 84 s, of which the copies and the check took about
-30 s, and 33 s when only the check reran. A second revision folder made of
+30 s. The check alone takes about 40 s since it also reads the GDS's pin
+shapes. A second revision folder made of
 links to the same database (``make handoff REVISION=packetizer_trial``)
 gave byte-equal LEF, SDC, Liberty and SPEF files in its own folder.
 ``make handoff-eco`` stops at once, since no ECO database exists:
@@ -157,14 +159,16 @@ altered copy:
 
 ``checks/handoff_views.py`` failed on a copy of the views in which the LEF
 had lost ``csi_valid``, the typical Liberty had lost the two timing groups
-of ``csi_last``, and the fast SPEF was the slow one:
+of ``csi_last``, the fast SPEF was the slow one, and the GDS had lost the
+met3 drawing shapes at ``csi_data[3]``:
 
 .. code-block:: text
 
    handoff_views: lef: pin csi_valid of the DEF is missing
    handoff_views: liberty tt_025C_1v80: port csi_last has no timing arc
    handoff_views: spef: total capacitance does not rise from the fast to the slow corner's rules: max 788.3 pF, nom 708.2 pF, min 788.3 pF
-   handoff_views: FAIL, 9 faults in build/bad/handoff
+   handoff_views: gds: pin csi_data[3] is not covered on met3 datatype 20
+   handoff_views: FAIL, 10 faults in build/bad/handoff
 
 SRAM paths
 ----------
