@@ -18,7 +18,7 @@ BACKEND_SCRATCH := build/backend_scratch
 LEAST_SETUP_SLACK := -0.25
 MOST_OVERFLOW := 0
 
-.PHONY: cts route route-global eco final gds handoff handoff-eco check-handoff check-same-outline backend signoff-layout signoff-block
+.PHONY: cts route route-global eco final gds handoff handoff-eco check-handoff check-liberty check-same-outline backend signoff-layout signoff-block
 
 # A back-end stage: $(call backend_stage,STAGE,SCRIPT,INPUT_DB)
 backend_stage = STAGE_DIR=$(BUILD)/$(1) STAGE_IN=$(3) $(call layout,$(2),$(BUILD)/$(1)/$(1).log)
@@ -113,11 +113,42 @@ $(HANDOFF_VIEWS) &: $(HANDOFF)/inputs.sha
 	cp $(REVISION_NETLIST) $(HANDOFF)/$(DESIGN).v
 	cp $(REVISION_GDS) $(HANDOFF)/$(DESIGN).gds
 
-# The views are kept when their check fails, so that its faults can be read.
-check-handoff: $(HANDOFF_VIEWS)
-	$(PYTHON) checks/handoff_views.py --handoff $(HANDOFF) --def $(REVISION_DEF) --allow signoff/$(DESIGN).toml
+# Checks of the views against the revision's DEF, and of the Liberty views
+# against flat timing of the netlist and SPEF in a wrapper whose clocks are
+# ideal at the block's pins. The views are kept when a check fails, so that
+# its faults can be read.
+FLAT_CHECK := $(HANDOFF)/flat_check
 
-handoff: check-handoff
+define views_check
+$(PYTHON) checks/handoff_views.py --handoff $(HANDOFF) --def $(REVISION_DEF) --allow signoff/$(DESIGN).toml
+endef
+
+define liberty_check
+$(PYTHON) checks/liberty_vs_flat.py prepare --handoff $(HANDOFF) --design $(DESIGN) --work $(FLAT_CHECK) \
+  && failed=0 \
+  && for corner in $(VIEW_CORNERS); do \
+    for timing in model flat; do \
+      TIMING=$$timing VIEW_CORNER=$$corner HANDOFF_DIR=$(HANDOFF) WORK_DIR=$(FLAT_CHECK) \
+        $(call layout,checks/liberty_vs_flat.tcl,$(FLAT_CHECK)/$${timing}_$$corner.log); \
+    done; \
+    $(PYTHON) checks/liberty_vs_flat.py compare --corner $$corner \
+      --model $(FLAT_CHECK)/model_$$corner.txt --flat $(FLAT_CHECK)/flat_$$corner.txt || failed=1; \
+  done \
+  && test $$failed -eq 0
+endef
+
+check-handoff: $(HANDOFF_VIEWS)
+	$(views_check)
+
+check-liberty: $(HANDOFF_VIEWS)
+	@$(liberty_check)
+
+# Both checks run even when the first fails.
+handoff: $(HANDOFF_VIEWS)
+	@failed=""; \
+	$(views_check) || failed="$$failed views"; \
+	( $(liberty_check) ) || failed="$$failed liberty"; \
+	test -z "$$failed" || { echo "handoff: failed checks:$$failed"; exit 1; }
 
 handoff-eco:
 	$(MAKE) --no-print-directory handoff REVISION=$(ECO_REVISION)
