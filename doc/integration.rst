@@ -58,14 +58,24 @@ an arc in the Liberty views and the block's sign-off never times a change
 of either. The chip must let them settle before the first clock edge that
 follows a change, since no view gives a figure for it.
 
+The delay arcs of the Liberty views carry no on-chip variation, while their
+setup and hold checks hold the block's own. The chip must therefore derate
+the block's delay arcs as it derates its own cells (cell delay 0.95 early
+and 1.05 late, and no check derate). Timed so in a wrapper, the views agree
+with flat timing of the netlist and SPEF at every port within 25 ps. Without
+the derate the clock-to-output arcs come out up to 0.33 ns early for setup
+and 0.30 ns late for hold at the slow corner (run record "Hand-off views").
+
 At the end, ``make handoff`` checks every view against the revision's final
 DEF (``checks/handoff_views.py``): the LEF's size, signal pins and supply
 pins, every port with arcs in each Liberty view, the three SPEF files rising
 in capacitance from the fast to the slow rules, both SDC files, the
 netlist's ports, and the GDS's top cell, pin labels and pin shapes on both
-datatypes. On the base views it
-reports six places where ``VPWR`` and ``VGND`` pins overlap (see Power
-below), so ``make handoff`` fails there. The run record "Hand-off views"
+datatypes. It then times every port of each Liberty view against flat
+timing in a wrapper (``checks/liberty_vs_flat.py``), with a tolerance of
+30 ps. On the base views the first check reports six places where ``VPWR``
+and ``VGND`` pins overlap (see Power below), so ``make handoff`` fails
+there, and the second passes at every corner. The run record "Hand-off views"
 has the figures, the time of each view and the checks on bad inputs.
 
 Outline and pins
@@ -346,7 +356,10 @@ Clocks
 
 The tree delays are the Liberty views' shortest and longest clock tree paths
 at zero input slew, from the base views (layout of run 3, record "Back end
-on the three-stream layout").
+on the three-stream layout"). The chip's tree must reach each clock pin of
+the block early by about the block's own tree delay, as it does for any
+macro whose view gives clock tree paths, because the port budgets count from
+the block's registers (see Port budgets).
 
 ``cfg_clk`` is ``core_clk`` divided by two outside the block. Its rising
 edges must coincide with every second rising edge of ``core_clk`` at the
@@ -483,6 +496,12 @@ reference pin of each delay. Every minimum delay is 0 ns.
      - 6.8
      - 6.8
      - 0.030
+
+A budget that counts from the block's pin instead misses by about the
+tree delay. In the wrapper of the Liberty check, with the clocks ideal at
+the block's pins, the slow corner shows -0.59 ns of setup slack on
+``lane0_data`` and -3.67 ns of hold slack on ``csi_data``, which a chip
+tree balanced to the block's registers removes.
 
 Every input is driven by ``sky130_fd_sc_hd__buf_4`` in the constraints. The
 resets are bounded to 12.5 ns from their ports inside the block and have no

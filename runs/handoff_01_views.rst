@@ -134,6 +134,50 @@ gave byte-equal LEF, SDC, Liberty and SPEF files in its own folder.
 
    make[1]: *** No rule to make target 'build/packetizer_eco2/final/packetizer.def', needed by 'build/packetizer_eco2/handoff/inputs.sha'.  Stop.
 
+Liberty views against flat timing
+---------------------------------
+
+``make check-liberty`` puts the block into a wrapper with the same ports,
+takes the clocks, loads, case analysis and port delays of the hand-off
+``func`` SDC with each delay counted from the clock pin, and times every
+data port twice at each corner: once with the block's Liberty view, once
+flat with the block's netlist and SPEF and the block's own derates. The
+first try gave the view no derate and showed its clock-to-output arcs to be
+un-derated, although its checks were not:
+
+.. code-block:: text
+
+   lane0_data[0], ss_100C_1v60    model       flat
+   arrival, late                  5.923 ns    6.212 ns  (5.916 ns without the 1.05 derate)
+   arrival, early                 5.902 ns    5.607 ns  (5.902 ns without the 0.95 derate)
+
+With a cell-delay derate of 0.95 and 1.05 on the view, as the chip sets on
+its own cells, the two agree:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Largest model minus flat, no derate on the view (ns)
+     - Largest model minus flat, derated view (ns)
+   * - ss_100C_1v60
+     - +0.329 (``tun_cmd_data`` setup), +0.317 (``tun_rsp_ready`` hold)
+     - -0.025 (``axi_wstrb[2]`` setup), +0.022 (its hold)
+   * - tt_025C_1v80
+     - not run
+     - -0.017, +0.015
+   * - ff_n40C_1v95
+     - +0.116 (``tun_cmd_data`` setup)
+     - -0.011, +0.010
+
+The check times the derated view and passes within 30 ps at all three
+corners (668 port slacks each, 15 s in all). The remaining 22 ps of hold
+optimism on ``axi_wstrb[2]`` lies inside the 50 ps hold uncertainty. With
+the clocks ideal at the block's pins the wrapper's slacks also show what a
+chip tree that does not lead the block's pins would lose, such as -0.59 ns
+of setup on ``lane0_data`` and -3.67 ns of hold on ``csi_data`` at the slow
+corner.
+
 Checks on bad inputs
 --------------------
 
@@ -170,6 +214,19 @@ met3 drawing shapes at ``csi_data[3]``:
    handoff_views: gds: pin csi_data[3] is not covered on met3 datatype 20
    handoff_views: FAIL, 10 faults in build/bad/handoff
 
+The same copy of the views, timed by the sessions of ``make
+check-liberty``, failed at the typical corner on ``csi_last`` and
+``csi_valid`` (no path in the view, whose LEF had lost ``csi_valid``) and at
+the fast corner on 577 port slacks, by up to 0.24 ns, since the flat timing
+read the slow SPEF:
+
+.. code-block:: text
+
+   liberty_vs_flat: tt_025C_1v80 csi_last max: model None, flat 8.246225
+   liberty_vs_flat: FAIL, 4 port slacks differ by more than 0.03 ns or have no path on one side
+   liberty_vs_flat: ff_n40C_1v95 axi_awaddr[2] max: model +9.101, flat +8.930 ns
+   liberty_vs_flat: FAIL, 577 port slacks differ by more than 0.03 ns or have no path on one side
+
 SRAM paths
 ----------
 
@@ -199,7 +256,8 @@ Not done
 --------
 
 The ECO revision's views and the outline comparison of the two revisions
-wait for its final database. The Liberty views were not compared with flat
-timing of the netlist and SPEF. The GDS was read for its top cell, extent
+wait for its final database. The Liberty views were compared with flat
+timing only at their ports, not for the clock tree paths that a chip tree
+builder reads. The GDS was read for its top cell, extent
 and labels only, with no DRC or LVS of the copy. The abstract's antenna
 figures were not reviewed.
