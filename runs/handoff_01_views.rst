@@ -11,14 +11,10 @@ were kept out of make's rebuilding with ``-o``.
 Extraction refused the layout
 -----------------------------
 
-The first corner session stopped, as it had at the end of run 3:
-
-.. code-block:: text
-
-   [WARNING RCX-0572] Net net22218 touches metal of another net.
-   [ERROR RCX-0577] 12 faults of the layout; no parasitics are kept.
-
-The twelve nets are router shorts that stay open in that layout. The
+The first corner session stopped, as it had at the end of run 3, because
+twelve nets touch the metal of another net and the extractor then keeps no
+parasitics. The tool's lines are in the tool layer's log excerpts, section
+"Record hand-off views". The twelve nets are router shorts that stay open in that layout. The
 extraction now keeps its result despite connection faults, and the make rule
 prints how many nets warned (12 at each corner here), so that a layout with
 open shorts still gets its views and the count is seen.
