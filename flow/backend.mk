@@ -108,7 +108,7 @@ $(HANDOFF_VIEWS) &: $(HANDOFF)/inputs.sha
 	done
 	@grep -h '^views: ' $(HANDOFF)/abstract.log
 	@for corner in $(VIEW_CORNERS); do \
-	  echo "handoff: $$corner extraction, $$(grep -c 'RCX-0572' $(HANDOFF)/$$corner.log) nets touch another net's metal"; \
+	  echo "handoff: $$corner extraction, $$(grep -c '$(EXTRACTION_FAULT)' $(HANDOFF)/$$corner.log) nets touch another net's metal"; \
 	done
 	cp $(REVISION_NETLIST) $(HANDOFF)/$(DESIGN).v
 	cp $(REVISION_GDS) $(HANDOFF)/$(DESIGN).gds
