@@ -221,7 +221,7 @@ check-eco-room: $(BUILD)/final/$(DESIGN).def $(BUILD)/handoff/$(DESIGN)_ss_100C_
 check-ir-share:
 	$(PYTHON) checks/ir_share.py build/signoff/$(DESIGN)/report.json
 
-OWN_CHECKS := check-power-sources check-floorplan check-scan-shift check-reset check-eco-room check-ir-share check-handoff check-liberty
+OWN_CHECKS := check-power-sources check-floorplan check-scan-shift check-reset check-eco-room check-ir-share check-handoff check-mesh-taps check-liberty
 
 # Every stage from the RTL to the GDS and the hand-off views, then the whole
 # sign-off run and the project's own checks. Every step runs even after one

@@ -18,7 +18,7 @@ BACKEND_SCRATCH := build/backend_scratch
 LEAST_SETUP_SLACK := -0.25
 MOST_OVERFLOW := 0
 
-.PHONY: cts route route-global eco final gds handoff handoff-eco check-handoff check-liberty check-same-outline backend signoff-layout signoff-block
+.PHONY: cts route route-global eco final gds handoff handoff-eco check-handoff check-mesh-taps check-liberty check-same-outline backend signoff-layout signoff-block
 
 # A back-end stage: $(call backend_stage,STAGE,SCRIPT,INPUT_DB)
 backend_stage = STAGE_DIR=$(BUILD)/$(1) STAGE_IN=$(3) $(call layout,$(2),$(BUILD)/$(1)/$(1).log)
@@ -137,16 +137,27 @@ $(PYTHON) checks/liberty_vs_flat.py prepare --handoff $(HANDOFF) --design $(DESI
   && test $$failed -eq 0
 endef
 
+# The assumed chip mesh built over the LEF must tap every feed point of the
+# IR analysis.
+define mesh_check
+HANDOFF_DIR=$(HANDOFF) WORK_DIR=$(HANDOFF)/mesh_check $(call layout,checks/mesh_taps.tcl,$(HANDOFF)/mesh_check.log) \
+  && grep -h '^mesh_taps: ' $(HANDOFF)/mesh_check.log
+endef
+
 check-handoff: $(HANDOFF_VIEWS)
 	$(views_check)
+
+check-mesh-taps: $(HANDOFF_VIEWS)
+	@$(mesh_check)
 
 check-liberty: $(HANDOFF_VIEWS)
 	@$(liberty_check)
 
-# Both checks run even when the first fails.
+# Every check runs even when one before it fails.
 handoff: $(HANDOFF_VIEWS)
 	@failed=""; \
 	$(views_check) || failed="$$failed views"; \
+	( $(mesh_check) ) || failed="$$failed mesh"; \
 	( $(liberty_check) ) || failed="$$failed liberty"; \
 	test -z "$$failed" || { echo "handoff: failed checks:$$failed"; exit 1; }
 
