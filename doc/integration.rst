@@ -71,11 +71,13 @@ DEF (``checks/handoff_views.py``): the LEF's size, signal pins and supply
 pins, every port with arcs in each Liberty view, the three SPEF files rising
 in capacitance from the fast to the slow rules, both SDC files, the
 netlist's ports, and the GDS's top cell, pin labels and pin shapes on both
-datatypes. It then times every port of each Liberty view against flat
-timing in a wrapper (``checks/liberty_vs_flat.py``), with a tolerance of
-30 ps. On the base views the first check reports six places where ``VPWR``
-and ``VGND`` pins overlap (see Power below), so ``make handoff`` fails
-there, and the second passes at every corner. The run record "Hand-off views"
+datatypes. It builds the assumed chip mesh over the LEF and requires a via
+on every feed point of the IR analysis (``checks/mesh_taps.tcl``). It then
+times every port of each Liberty view against flat timing in a wrapper
+(``checks/liberty_vs_flat.py``), with a tolerance of 30 ps. On the base
+views the first check reports six places where ``VPWR`` and ``VGND`` pins
+overlap (see Power below), so ``make handoff`` fails there, and the other
+two pass. The run record "Hand-off views"
 has the figures, the time of each view and the checks on bad inputs.
 
 Outline and pins
@@ -282,7 +284,9 @@ of 180 um, in the block's coordinates. The mesh must drop a via stack onto
 every met4 strap it crosses. That gives 146 feed points for each net, which
 ``flow/power_sources.py`` derives from the power grid's DEF into
 ``signoff/power_sources.toml``, where the sign-off IR analysis feeds the
-block. A mesh with another pitch, width or offset needs the constants of
+block. A macro grid that only joins met5 to met4 over the block, built on
+the base LEF, puts exactly one via on each of them (``make
+check-mesh-taps``). A mesh with another pitch, width or offset needs the constants of
 that script changed and the analysis run again.
 
 The static IR-drop limit of 3% per rail is shared between the levels,

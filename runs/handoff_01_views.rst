@@ -50,6 +50,30 @@ into the channel and meets the core's ``VGND`` strap at x = 71.3 um. The
 router's check had reported the first. This is the only fault that the view
 check finds on these views, so ``make handoff`` fails on it.
 
+``checks/mesh_taps.tcl`` (``make check-mesh-taps``) then builds the assumed
+chip mesh over the abstract: a test chip with the block placed 50 um in
+from its corner, met5 stripes of the pitch, width and offsets of
+``flow/power_sources.py``, and a macro grid that joins met5 to the block's
+met4 pins. Every via onto the block must sit on a feed point of
+``signoff/power_sources.toml`` and every feed point must get one:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Abstract
+     - Vias onto the block, each net
+     - Feed points without a via, each net
+   * - first abstract, pins as in the database
+     - 118
+     - 28, all on the SRAM bridges, such as ``VPWR`` at (72.53, 225.0) um
+   * - with the bridges as pins
+     - 146
+     - 0
+
+So a chip built on the first abstract would have fed the block at 118 of
+the 146 points that the IR figure assumes, with none over the SRAM array
+between the channels.
+
 Test controls in the timing views
 ---------------------------------
 
@@ -119,9 +143,10 @@ Results
        pin datatype and on the drawing datatype
 
 The corner sessions took 15 to 19 s in repeated runs on a loaded machine.
-The whole target took 84 s, of which the copies and the check took about
-30 s. The check alone takes about 40 s since it also reads the GDS's pin
-shapes. A second revision folder made of
+The whole target took 84 s, of which the copies and the first check took
+about 30 s. With the views in place, ``make handoff`` runs its three checks
+in 48 s: about 35 s for the views against the DEF (it reads the GDS's pin
+shapes), 1 s for the mesh and 15 s for the Liberty views. A second revision folder made of
 links to the same database (``make handoff REVISION=packetizer_trial``)
 gave byte-equal LEF, SDC, Liberty and SPEF files in its own folder.
 ``make handoff-eco`` stops at once, since no ECO database exists:
@@ -210,7 +235,9 @@ met3 drawing shapes at ``csi_data[3]``:
    handoff_views: gds: pin csi_data[3] is not covered on met3 datatype 20
    handoff_views: FAIL, 10 faults in build/bad/handoff
 
-The same copy of the views, timed by the sessions of ``make
+The mesh check failed on the first abstract, as the table above shows
+(``mesh_taps: FAIL, the mesh does not tap the block where the IR analysis
+feeds it``). The same copy of the views, timed by the sessions of ``make
 check-liberty``, failed at the typical corner on ``csi_last`` and
 ``csi_valid`` (no path in the view, whose LEF had lost ``csi_valid``) and at
 the fast corner on 577 port slacks, by up to 0.24 ns, since the flat timing
