@@ -267,27 +267,27 @@ Power
 The block has one supply pair, ``VPWR`` and ``VGND`` at 1.8 V, on met1 rails
 and met4 straps. The straps are the block's power pins. They are 1.6 um wide
 and each net repeats every 50.6 um, ``VGND`` at x = 20.7 um plus multiples
-of 50.6 um and ``VPWR`` 25.3 um to the right of each. East of the SRAM
-array (x above about 1,488 um) and at the west edge the straps run the
-core's full height, from y = 7.92 to 1,444.56 um. Over the array they stop
-at each macro and run only in the channels between the rows. Over each SRAM
-supply column a strap 1.74 um wide bridges the macro, for ``VGND`` at
-x = 69.13, 747.77, 792.71 and 1,471.35 um and for ``VPWR`` at x = 72.53,
-744.37, 796.11 and 1,467.95 um. These bridges are
-no pins in the layout database, and the hand-off step adds them to the
-LEF's supply pins, since the chip's mesh must tap them as well.
+of 50.6 um and ``VPWR`` 25.3 um to the right of each. East of the SRAM array
+(x above about 1,488 um) and at the west edge the straps run the core's full
+height, from y = 7.92 to 1,444.56 um. Over the array they stop at each macro
+and run only in the channels between the rows. Over each SRAM supply column
+a strap 1.74 um wide bridges the macro, for ``VGND`` at x = 69.13, 747.77,
+792.71 and 1,471.35 um and for ``VPWR`` at x = 72.53, 744.37, 796.11 and
+1,467.95 um. These bridges are no pins in the layout database, and the
+hand-off step adds them to the LEF's supply pins, since the chip's mesh must
+tap them as well.
 
 The chip's met5 mesh is assumed to run horizontally over the block, each
-stripe 3.1 um wide and each net every 180 um, with ``VPWR`` centred at
-y = 45 um plus multiples of 180 um and ``VGND`` at y = 135 um plus multiples
-of 180 um, in the block's coordinates. The mesh must drop a via stack onto
+stripe 3.1 um wide and each net every 180 um, with ``VPWR`` centred at y =
+45 um plus multiples of 180 um and ``VGND`` at y = 135 um plus multiples of
+180 um, in the block's coordinates. The mesh must drop a via stack onto
 every met4 strap it crosses. That gives 146 feed points for each net, which
 ``flow/power_sources.py`` derives from the power grid's DEF into
 ``signoff/power_sources.toml``, where the sign-off IR analysis feeds the
 block. A macro grid that only joins met5 to met4 over the block, built on
 the base LEF, puts exactly one via on each of them (``make
-check-mesh-taps``). A mesh with another pitch, width or offset needs the constants of
-that script changed and the analysis run again.
+check-mesh-taps``). A mesh with another pitch, width or offset needs the
+constants of that script changed and the analysis run again.
 
 The static IR-drop limit of 3% per rail is shared between the levels,
 because their drops add. The block takes 2% (36 mV at 1.8 V) from the met5
