@@ -18,7 +18,7 @@ BACKEND_SCRATCH := build/backend_scratch
 LEAST_SETUP_SLACK := -0.25
 MOST_OVERFLOW := 0
 
-.PHONY: cts route route-global eco final gds handoff backend signoff-layout signoff-block
+.PHONY: cts route route-global eco final gds handoff handoff-eco check-handoff check-mesh-taps check-liberty check-same-outline backend signoff-layout signoff-block
 
 # A back-end stage: $(call backend_stage,STAGE,SCRIPT,INPUT_DB)
 backend_stage = STAGE_DIR=$(BUILD)/$(1) STAGE_IN=$(3) $(call layout,$(2),$(BUILD)/$(1)/$(1).log)
@@ -78,23 +78,95 @@ $(BUILD)/final/$(DESIGN).gds: $(BUILD)/final/$(DESIGN).def flow/gds_merge.py $(S
 gds: $(BUILD)/final/$(DESIGN).gds
 
 # Hand-off views
-# One session for each timing corner, one after the other, on the threads
-# of one layout run.
-HANDOFF := $(BUILD)/handoff
-HANDOFF_VIEWS := $(HANDOFF)/$(DESIGN).lef $(HANDOFF)/$(DESIGN).sdc $(HANDOFF)/$(DESIGN).v \
+# REVISION names the build folder that holds the final database: the base by
+# default, or the ECO revision (make handoff REVISION=packetizer_eco2, or
+# make handoff-eco), whose views go into its own folder. A revision without
+# a final database and no rule for one stops here. One session for each view,
+# one after the other, on the threads of one layout run.
+REVISION := $(DESIGN)
+ECO_REVISION := $(DESIGN)_eco2
+REVISION_FINAL := build/$(REVISION)/final
+REVISION_DB := $(REVISION_FINAL)/$(DESIGN).odb
+REVISION_DEF := $(REVISION_FINAL)/$(DESIGN).def
+REVISION_NETLIST := $(REVISION_FINAL)/$(DESIGN).v
+REVISION_GDS := $(REVISION_FINAL)/$(DESIGN).gds
+HANDOFF := build/$(REVISION)/handoff
+HANDOFF_MODES := func shift
+HANDOFF_VIEWS := $(HANDOFF)/$(DESIGN).gds $(HANDOFF)/$(DESIGN).lef $(HANDOFF)/$(DESIGN).v \
+  $(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/$(DESIGN)_$(mode).sdc) \
   $(foreach corner,$(VIEW_CORNERS),$(HANDOFF)/$(DESIGN)_$(corner).lib $(HANDOFF)/$(DESIGN)_$(corner).spef)
 
-$(HANDOFF)/inputs.sha: FORCE | $(BUILD)/final/$(DESIGN).def
-	@$(call stamp,flow/views.tcl $(SETTINGS) $(FUNC_SDC) $(BUILD)/final/$(DESIGN).def,$(TOOL_VERSIONS))
+$(HANDOFF)/inputs.sha: FORCE | $(REVISION_DEF) $(REVISION_GDS) $(SRAM_VIEWS)
+	@$(call stamp,flow/views.tcl $(SETTINGS) $(FUNC_SDC) $(SHIFT_SDC) $(SRAM_VIEWS) $(REVISION_DB) $(REVISION_DEF) $(REVISION_NETLIST) $(REVISION_GDS),$(TOOL_VERSIONS))
 
 $(HANDOFF_VIEWS) &: $(HANDOFF)/inputs.sha
-	for corner in abstract $(VIEW_CORNERS); do \
-	  VIEW_CORNER=$$corner STAGE_DIR=$(HANDOFF) STAGE_IN=$(BUILD)/final/$(DESIGN).odb \
-	    $(call layout,flow/views.tcl,$(HANDOFF)/$$corner.log); \
+	@for view in abstract $(HANDOFF_MODES) $(VIEW_CORNERS); do \
+	  start=$$(date +%s); \
+	  VIEW=$$view STAGE_DIR=$(HANDOFF) STAGE_IN=$(REVISION_DB) \
+	    $(call layout,flow/views.tcl,$(HANDOFF)/$$view.log); \
+	  echo "handoff: $$view view in $$(( $$(date +%s) - start )) s"; \
 	done
-	cp $(BUILD)/final/$(DESIGN).v $(HANDOFF)/$(DESIGN).v
+	@grep -h '^views: ' $(HANDOFF)/abstract.log
+	@for corner in $(VIEW_CORNERS); do \
+	  echo "handoff: $$corner extraction, $$(grep -c '$(EXTRACTION_FAULT)' $(HANDOFF)/$$corner.log) nets touch another net's metal"; \
+	done
+	cp $(REVISION_NETLIST) $(HANDOFF)/$(DESIGN).v
+	cp $(REVISION_GDS) $(HANDOFF)/$(DESIGN).gds
 
+# Checks of the views against the revision's DEF, and of the Liberty views
+# against flat timing of the netlist and SPEF in a wrapper whose clocks are
+# ideal at the block's pins. The views are kept when a check fails, so that
+# its faults can be read.
+FLAT_CHECK := $(HANDOFF)/flat_check
+
+define views_check
+$(PYTHON) checks/handoff_views.py --handoff $(HANDOFF) --def $(REVISION_DEF) --allow signoff/$(DESIGN).toml
+endef
+
+define liberty_check
+$(PYTHON) checks/liberty_vs_flat.py prepare --handoff $(HANDOFF) --design $(DESIGN) --work $(FLAT_CHECK) \
+  && failed=0 \
+  && for corner in $(VIEW_CORNERS); do \
+    for timing in model flat; do \
+      TIMING=$$timing VIEW_CORNER=$$corner HANDOFF_DIR=$(HANDOFF) WORK_DIR=$(FLAT_CHECK) \
+        $(call layout,checks/liberty_vs_flat.tcl,$(FLAT_CHECK)/$${timing}_$$corner.log); \
+    done; \
+    $(PYTHON) checks/liberty_vs_flat.py compare --corner $$corner \
+      --model $(FLAT_CHECK)/model_$$corner.txt --flat $(FLAT_CHECK)/flat_$$corner.txt || failed=1; \
+  done \
+  && test $$failed -eq 0
+endef
+
+# The assumed chip mesh built over the LEF must tap every feed point of the
+# IR analysis.
+define mesh_check
+HANDOFF_DIR=$(HANDOFF) WORK_DIR=$(HANDOFF)/mesh_check $(call layout,checks/mesh_taps.tcl,$(HANDOFF)/mesh_check.log) \
+  && grep -h '^mesh_taps: ' $(HANDOFF)/mesh_check.log
+endef
+
+check-handoff: $(HANDOFF_VIEWS)
+	$(views_check)
+
+check-mesh-taps: $(HANDOFF_VIEWS)
+	@$(mesh_check)
+
+check-liberty: $(HANDOFF_VIEWS)
+	@$(liberty_check)
+
+# Every check runs even when one before it fails.
 handoff: $(HANDOFF_VIEWS)
+	@failed=""; \
+	$(views_check) || failed="$$failed views"; \
+	( $(mesh_check) ) || failed="$$failed mesh"; \
+	( $(liberty_check) ) || failed="$$failed liberty"; \
+	test -z "$$failed" || { echo "handoff: failed checks:$$failed"; exit 1; }
+
+handoff-eco:
+	$(MAKE) --no-print-directory handoff REVISION=$(ECO_REVISION)
+
+# Outline and pins of the two revisions
+check-same-outline:
+	$(PYTHON) checks/same_outline.py build/$(DESIGN)/final/$(DESIGN).def build/$(ECO_REVISION)/final/$(DESIGN).def
 
 backend: $(BUILD)/final/$(DESIGN).gds handoff
 
