@@ -30,13 +30,15 @@ DEFAULT_WEIGHTS = sum(4 << 8 * stream for stream in range(min(STREAMS, 4)))
 
 @dataclass(frozen=True)
 class Config:
-    """Core copy of the configuration registers."""
+    """Core copy of the configuration registers, and the revision of the block: 0 for the base,
+    1 for packetizer_eco1 (ECO 1) and 2 for packetizer_eco2 (ECO 1 and ECO 2)."""
     control: int = 0x00001300 | STREAM_ENABLES
     vc_map: int = 0x00000688
     weight_a: int = DEFAULT_WEIGHTS
     weight_b: int = 0x00000400 | (4 if STREAMS > 4 else 0)
     ingress_control: int = 0
     streams: int = STREAMS
+    revision: int = 0
 
     def weight(self, stream):
         return (self.weight_a >> 8 * stream if stream < 4 else self.weight_b) & 0xFF
@@ -56,6 +58,15 @@ class Config:
         return bool(self.ingress_control & 2)
 
     @property
+    def drop_crc(self):
+        # Bit 0 is reserved before ECO 2, so a write of it never reaches the core copy.
+        return self.revision >= 2 and bool(self.ingress_control & 1)
+
+    @property
+    def tunnel_wait_limit(self):
+        return self.revision >= 1
+
+    @property
     def scramble(self):
         return bool(self.control >> 12 & 1)
 
@@ -66,7 +77,7 @@ class Config:
         quanta = quanta_from_weights([self.weight(stream) for stream in range(self.streams)],
                                      [self.control >> stream & 1 for stream in range(self.streams)],
                                      self.tunnel_weight)
-        return Scheduler(quanta)
+        return Scheduler(quanta, self.tunnel_wait_limit)
 
 
 @dataclass(frozen=True)
@@ -88,7 +99,8 @@ def ingress(received, config=Config(), later=()):
 def ingress_words(words, config=Config(), later=()):
     """Outcome of one packet of (csi_data, csi_keep, csi_last) words: stream (None when dropped),
     stored bytes, flags, counters. config is the core copy at the header word, and later holds it
-    for each following word as that word is taken, the last entry standing for the rest."""
+    for each following word as that word is taken, the last entry standing for the rest. The
+    commit, one cycle after the last word, counts as one more step."""
     received = unpack_words(words)
     first = words[0][0].to_bytes(8, "little")
     ecc_class, header = check_header(first[0] | first[1] << 8 | first[2] << 16, first[3])
@@ -136,6 +148,11 @@ def ingress_words(words, config=Config(), later=()):
         counters.append("LENGTH_MISMATCH")
     if flags & FLAG_CRC:
         counters.append("CRC_ERRORS")
+
+    # ECO 2 drops at the commit, with the setting of that cycle, and counts as for a stored packet
+    commit = later[min(len(words), len(later)) - 1] if later else config
+    if flags & FLAG_CRC and commit.drop_crc:
+        return IngressResult(None, b"", 0, tuple(counters))
     counters.append(f"STREAM{stream}_PACKETS")
     return IngressResult(stream, stored, flags, tuple(counters))
 

@@ -451,6 +451,184 @@ class BackChannelTest(unittest.TestCase):
         self.assertEqual(receiver.crc_errors, 0)
 
 
+class TunnelWaitLimitTest(unittest.TestCase):
+    """ECO 1: a tunnel that has waited four frames takes lane 0's next grant."""
+
+    # three streams at weight 4 and the tunnel at weight 1
+    quanta = [64, 64, 64, 16]
+
+    def due(self, credits, pointer=0):
+        scheduler = model.Scheduler(self.quanta, tunnel_wait_limit=True)
+        scheduler.credits.update(credits)
+        scheduler.pointer = pointer
+        scheduler.wait = 4
+        return scheduler
+
+    def test_revision_option(self):
+        self.assertFalse(model.Config().scheduler().tunnel_wait_limit)
+        self.assertTrue(model.Config(revision=1).scheduler().tunnel_wait_limit)
+        self.assertTrue(model.Config(revision=2).scheduler().tunnel_wait_limit)
+
+    def test_wait_counts_frame_ends(self):
+        scheduler = model.Scheduler(self.quanta, tunnel_wait_limit=True)
+        waits = []
+        for frame_end in (False, True, False, True, True, True, True, False):
+            scheduler.cycle(waiting0={7}, frame_end=frame_end)
+            waits.append(scheduler.wait)
+        self.assertEqual(waits, [0, 1, 1, 2, 3, 4, 4, 4])
+
+        # a grant on lane 1 by credit ends the wait, and nothing was forced
+        self.assertEqual(scheduler.cycle(lane1={7: 9}, waiting0={7}, frame_end=True), (None, 7))
+        self.assertEqual((scheduler.wait, scheduler.forced), (0, 0))
+
+        # an idle tunnel does not wait
+        scheduler.cycle(lane0={0: 69}, frame_end=True)
+        self.assertEqual(scheduler.wait, 0)
+
+    def test_due_after_154_to_204_cycles(self):
+        # the tunnel starts to wait in the cycle after its first response is taken
+        delays = []
+        for phase in range(51):
+            scheduler = model.Scheduler(self.quanta, tunnel_wait_limit=True)
+            for cycle in range(5 * 51):
+                if scheduler.tunnel_due:
+                    delays.append(cycle)
+                    break
+                scheduler.cycle(waiting0={7}, frame_end=(phase + cycle) % 51 == 50)
+        self.assertEqual(len(delays), 51)
+        self.assertEqual((min(delays), max(delays)), (154, 204))
+        self.assertEqual(delays[50], 154)
+        self.assertEqual(delays[0], 204)
+
+    def test_forced_grant_charges_nothing(self):
+        credits = {0: 50, 1: 30, 2: -10, 7: -20}
+        lanes = ({1: 69, 7: 13}, {0: 69, 7: 13})
+
+        # the base grants stream 1 by credit and leaves the tunnel to wait
+        base = model.Scheduler(self.quanta)
+        base.credits.update(credits)
+        base.pointer = 1
+        self.assertEqual(base.cycle(*lanes, waiting0={0, 1, 7}), (1, 0))
+
+        # Stream 1 keeps its credit, and lane 1 searches from stream 0 without the tunnel.
+        scheduler = self.due(credits, pointer=1)
+        self.assertEqual(scheduler.cycle(*lanes, waiting0={0, 1, 7}), (7, 0))
+        self.assertEqual(scheduler.credits, {0: -19, 1: 30, 2: -10, 7: -20})
+        self.assertEqual((scheduler.pointer, scheduler.wait, scheduler.forced, scheduler.refills), (1, 0, 1, 0))
+
+    def test_forced_grant_even_with_tunnel_credit(self):
+        # lane 1 cannot take the tunnel as well, and the pointer moves past the tunnel
+        scheduler = self.due({0: 50, 7: 40}, pointer=2)
+        self.assertEqual(scheduler.cycle({0: 69, 7: 13}, {7: 13}, {0, 7}), (7, None))
+        self.assertEqual((scheduler.credits[7], scheduler.credits[0], scheduler.pointer), (40, 50, 0))
+
+    def test_lane1_searches_from_stream0(self):
+        scheduler = self.due({0: 50, 1: 30, 7: -20}, pointer=1)
+        self.assertEqual(scheduler.cycle({1: 69, 7: 13}, {0: 69, 1: 69}, {0, 1, 7}), (7, 0))
+        self.assertEqual(scheduler.credits, {0: -19, 1: 30, 2: 0, 7: -20})
+
+    def test_lane1_refill_after_forced_grant(self):
+        # the tunnel still counts as waiting in lane 1's refill
+        scheduler = self.due({0: -5, 1: -5, 2: 0, 7: -20})
+        grants = scheduler.cycle({0: 69, 7: 13}, {1: 69}, {0, 1, 7}, {0, 1})
+        self.assertEqual(grants, (7, 1))
+        self.assertEqual(scheduler.credits, {0: 59, 1: -10, 2: 64, 7: -4})
+        self.assertEqual((scheduler.refills, scheduler.pointer), (1, 2))
+
+    def test_due_without_lane0_slot(self):
+        scheduler = self.due({0: 50, 7: -20})
+
+        # lane 0 does not ask, and lane 1 decides by credit alone
+        self.assertEqual(scheduler.cycle(None, {0: 69, 7: 13}, {0, 7}, frame_end=True), (None, 0))
+        self.assertEqual(scheduler.wait, 4)
+
+        # the tunnel is not eligible for lane 0
+        self.assertEqual(scheduler.cycle({2: 69}, None, {2, 7}), (2, None))
+        self.assertEqual((scheduler.wait, scheduler.forced), (4, 0))
+
+        # lane 0's next slot
+        self.assertEqual(scheduler.cycle({0: 69, 7: 13}, None, {0, 7}), (7, None))
+        self.assertEqual((scheduler.wait, scheduler.forced), (0, 1))
+
+    def test_zero_weights(self):
+        # stream 0 at weight 0 is drained with a quantum of 16, and the tunnel at weight 0 has 16
+        config = model.Config(weight_a=0x00040400, weight_b=0, revision=1)
+        scheduler = config.scheduler()
+        self.assertEqual(scheduler.quanta, {0: 16, 1: 64, 2: 64, 7: 16})
+        scheduler.credits.update({0: 16, 7: -30})
+        scheduler.wait = 4
+        self.assertEqual(scheduler.cycle({0: 20, 7: 13}, None, {0, 7}), (7, None))
+        self.assertEqual((scheduler.credits[0], scheduler.credits[7]), (16, -30))
+
+    def test_idle_tunnel_matches_base(self):
+        rng = random.Random(11)
+        base = model.Scheduler(self.quanta)
+        eco = model.Scheduler(self.quanta, tunnel_wait_limit=True)
+        for cycle in range(2000):
+            lanes = [{stream: rng.randrange(6, 70) for stream in range(3) if rng.random() < 0.5} for _ in range(2)]
+            waiting = set(lanes[0]) | set(lanes[1])
+            frame_end = cycle % 51 == 50
+            self.assertEqual(eco.cycle(*lanes, waiting, waiting, frame_end), base.cycle(*lanes, waiting, waiting))
+            self.assertEqual(eco.credits, base.credits)
+        self.assertEqual((eco.wait, eco.forced), (0, 0))
+
+
+class DropCrcTest(unittest.TestCase):
+    """ECO 2: INGRESS_CONTROL.DROP_CRC drops packets that fail CRC-16."""
+
+    def setUp(self):
+        packet = bytearray(model.long_packet(0x6C, bytes(range(30))))
+        packet[-1] ^= 0x40
+        self.bad = bytes(packet)
+        self.drop = model.Config(ingress_control=1, revision=2)
+        self.keep = model.Config(revision=2)
+
+    def test_bit_reserved_before_eco2(self):
+        for config in (model.Config(ingress_control=1), model.Config(ingress_control=1, revision=1), self.keep):
+            with self.subTest(revision=config.revision, ingress_control=config.ingress_control):
+                result = model.ingress(self.bad, config)
+                self.assertEqual((result.stream, result.flags), (1, model.FLAG_CRC))
+                self.assertEqual(result.counters, ("CRC_ERRORS", "STREAM1_PACKETS"))
+
+    def test_failed_packet_dropped(self):
+        self.assertEqual(model.ingress(self.bad, self.drop), model.IngressResult(None, b"", 0, ("CRC_ERRORS",)))
+        good = model.long_packet(0x6C, bytes(range(30)))
+        self.assertEqual(model.ingress(good, self.drop).counters, ("STREAM1_PACKETS",))
+
+    def test_other_counters_as_if_stored(self):
+        damaged = bytearray(model.long_packet(0xAC, bytes(100))[:-8])
+        damaged[1] ^= 0x02
+        result = model.ingress(bytes(damaged), self.drop)
+        self.assertEqual((result.stream, result.counters), (None, ("ECC_CORRECTED", "LENGTH_MISMATCH", "CRC_ERRORS")))
+
+        # a long packet with no room for a CRC fails it
+        header = model.header_bytes(0x6C | 10 << 8)
+        result = model.ingress_words([(int.from_bytes(header, "little"), 0x0F, True)], self.drop)
+        self.assertEqual(result.counters, ("LENGTH_MISMATCH", "CRC_ERRORS"))
+
+    def test_short_packets_kept(self):
+        short = model.ingress(model.short_packet(0x40, 7) + bytes(4), self.drop)
+        self.assertEqual((short.stream, short.flags), (1, model.FLAG_MISMATCH))
+
+    def test_header_drop_first(self):
+        damaged = bytearray(self.bad)
+        damaged[0] ^= 0x01
+        both = model.Config(ingress_control=3, revision=2)
+        self.assertEqual(model.ingress(bytes(damaged), both).counters, ("ECC_CORRECTED", "DROP_ECC"))
+        self.assertEqual(model.ingress(bytes(damaged), self.drop).counters, ("ECC_CORRECTED", "CRC_ERRORS"))
+
+    def test_setting_at_commit(self):
+        self.assertEqual(len(model.pack_words(self.bad)), 5)
+
+        # one entry per later word, then the commit
+        self.assertIsNone(model.ingress(self.bad, self.keep, [self.keep] * 4 + [self.drop]).stream)
+        self.assertEqual(model.ingress(self.bad, self.drop, [self.drop] * 4 + [self.keep]).stream, 1)
+
+        # the last entry stands for the commit too
+        self.assertIsNone(model.ingress(self.bad, self.keep, [self.drop]).stream)
+        self.assertEqual(model.ingress(self.bad, self.drop, [self.keep]).stream, 1)
+
+
 class GeneratedCasesTest(unittest.TestCase):
     def test_committed_cases_match_fresh_run(self):
         with tempfile.TemporaryDirectory() as directory:
