@@ -261,7 +261,9 @@ maps it.
      - ``INGRESS_CONTROL``
      - RW
      - 0x00000000
-     - 0 ``DROP_CRC``, reserved (reads 0, writes ignored);
+     - 0 ``DROP_CRC``, reserved in the base and ECO 1 revisions (reads 0,
+       writes ignored), and in the ECO 2 revision drop packets that fail
+       CRC-16 (see `Revisions`_);
        1 ``DROP_CORRECTED``, drop packets whose header ECC was corrected;
        31:2 reserved
    * - 0x100 to 0x110
@@ -288,7 +290,8 @@ maps it.
      - ``CRC_ERRORS``
      - RO, write clears
      - 0
-     - packets stored with a failed CRC-16
+     - packets stored with a failed CRC-16, and in the ECO 2 revision also
+       those dropped under ``DROP_CRC``
    * - 0x130
      - ``ECC_CORRECTED``
      - RO, write clears
@@ -357,6 +360,11 @@ Where requests meet
        packets of the stream are still sent
    * - ``VC_MAP`` changes while a packet is being received
      - the packet stays in the stream chosen at its header
+   * - ``DROP_CRC`` changes while a packet is being received (ECO 2
+       revision)
+     - the packet is dropped or stored by the value at its commit, one cycle
+       after its last word is taken. A packet whose last word is transferred
+       on the write's edge or later sees the new value.
    * - descriptor commit and scheduler read of the same queue in one cycle
      - the scheduler sees the new descriptor in the next cycle
    * - both lanes want the same stream in one cycle
@@ -366,3 +374,39 @@ Where requests meet
      - the command is dropped whole and counted
    * - ``tun_rsp_valid`` while the response queue is full
      - not taken; ``tun_rsp_ready`` is low
+
+
+Revisions
+---------
+
+The block is delivered in three revisions with the same ports, pins and
+register map, and ``ID`` reads 0x504B0001 in all of them. What the ECO
+revisions change is specified in :doc:`plan`, section "ECO revisions".
+
+.. list-table::
+   :header-rows: 1
+
+   * - Revision
+     - ECOs
+     - Seen at the ports and registers
+   * - ``packetizer``
+     - none
+     - as this page says for the base
+   * - ``packetizer_eco1``
+     - ECO 1
+     - a tunnel that has waited four frames takes lane 0's next grant
+       whatever the credits say, so its segment header can come earlier on
+       ``lane0_data`` than in the base. No register changes.
+   * - ``packetizer_eco2``
+     - ECO 1 and ECO 2
+     - as ``packetizer_eco1``, and ``INGRESS_CONTROL.DROP_CRC`` (bit 0) is
+       a read-write bit
+
+In ``packetizer_eco2``, ``INGRESS_CONTROL.DROP_CRC`` resets to 0, and a
+write with strobe 0 set loads it. While it is set, a long packet that fails
+CRC-16 is dropped at its commit in place of being stored with the CRC flag.
+It is received as a stored packet up to its last word (``csi_ready``
+behaves the same), it never reaches a lane, and it is counted in
+``CRC_ERRORS``, in ``LENGTH_MISMATCH`` and ``ECC_CORRECTED`` where its flags
+say so, and not in ``STREAMn_PACKETS``. Software can tell this revision
+from the others by writing 1 to the bit and reading it back.

@@ -201,6 +201,9 @@ that applies is taken:
      - stored, CRC flag set
      - ``CRC_ERRORS``
 
+In the ECO 2 revision, ``INGRESS_CONTROL.DROP_CRC`` turns the last row into a
+drop (see `ECO 2: dropping packets that fail CRC-16`_ below).
+
 Every corrected header is counted in ``ECC_CORRECTED``, also when its
 packet is then dropped, and a stored packet with a corrected header carries
 the flag.
@@ -456,6 +459,9 @@ core reset every credit is zero and the pointer is at stream 0. A stream that is
 still drained of its committed packets, with a quantum of 16, so that no
 packet is left in a bank. A video segment is the smaller of 64 and the bytes
 left in the head packet. A tunnel segment takes up to 8 queued responses.
+The ECO revisions add one exception to this order, a forced grant on lane 0
+for a tunnel that has waited four frames (see `ECO 1: tunnel wait limit`_
+below).
 
 Read path
 ~~~~~~~~~
@@ -774,4 +780,215 @@ moves at most 200 cells, none by more than 10 um. The base keeps:
 
 The ECO stage places new cells with a displacement-limited legalization. A
 new flip-flop is clocked from the leaf of the registers it sits beside and
-joins a scan chain of its own clock domain.
+joins a scan chain of its own clock domain. What each ECO does, and the RTL
+change it needs, is given in `ECO revisions`_ below.
+
+
+ECO revisions
+-------------
+
+Two functional changes come after netlist freeze, and each is built on the
+frozen layout as a revision of its own. ``packetizer_eco1`` has ECO 1, and
+``packetizer_eco2`` has ECO 1 and ECO 2. The base revision ``packetizer``
+has neither and behaves as the sections above say. This section applies to
+the ECO revisions only. Neither ECO changes a port, and ``ID`` reads the same
+in every revision.
+
+ECO 1: tunnel wait limit
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+In the base revision the tunnel is served on its credit alone, so with high
+video weights and a low tunnel weight a bridge response can wait many frames
+for its turn. ECO 1 bounds that wait. Once the tunnel has waited four frames,
+lane 0 grants the tunnel's segment in the next cycle in which lane 0 asks for
+a grant, whatever the credits say.
+
+The tunnel waits while it offers a segment, which means that its response
+queue holds at least one response that is not yet granted. A three-bit wait
+count in the scheduler counts frame ends while the tunnel waits, and the
+tunnel is due while the count is 4. The count is 0 after a core reset, and at
+the end of each cycle it changes as follows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - In the cycle
+     - Wait count
+   * - the tunnel is granted on either lane
+     - returns to 0
+   * - the tunnel waits, is not granted, and the scheduler is in frame
+       cycle 50
+     - steps by one, and stays at 4 once there
+   * - otherwise
+     - unchanged
+
+A frame end is thus counted on the edge that ends the scheduler's frame
+cycle 50. That edge comes three ``core_clk`` edges before the edge that puts
+the next frame's first word (frame bytes 0 to 4) on ``lane0_data``. The
+lanes run their frames in step, so these are lane 0's frames and lane 1's
+alike. A grant ends the wait even when responses stay queued after it, and
+their wait starts from 0 in the next cycle. A response taken into an empty
+queue starts the wait in the cycle after the edge that takes it, so the tunnel
+is due 154 to 204 cycles later (3 x 51 + 1 to 4 x 51), depending on the
+frame cycle.
+
+In a cycle where the tunnel is due, lane 0 asks for a grant and the tunnel is
+eligible for lane 0, lane 0 makes a forced grant to the tunnel:
+
+- Lane 0 does not arbitrate, so no credit is charged or refilled by lane 0.
+  The stream that would have won keeps its credit, and so does the tunnel.
+- The segment is the tunnel's usual one (up to 8 queued responses). The
+  framer, the bank side and the far end cannot tell it from a tunnel
+  segment won on credit.
+- The pointer moves to stream 0, as after any tunnel grant.
+- Lane 1 decides in the same cycle as it would after lane 0 won the tunnel.
+  The tunnel is not eligible for it, its search starts at stream 0, and the
+  credits are those at the start of the cycle. If lane 1 refills, the tunnel
+  counts as a source with bytes waiting, so its quantum is added to its
+  credit.
+- The wait count returns to 0.
+
+The grant is forced even when the tunnel would have won on credit, and its
+credit is then not charged either. We keep the tunnel's credit as it is
+because charging a credit that is already at or below zero could take it
+below -67, and the grant loop's sign logic relies on that floor. The tunnel
+can therefore win its next turn on credit as well. This costs little link
+time. At most one forced segment of 36 link bytes comes every 154 cycles,
+or 0.23 bytes a cycle, while the link carries 9.2 payload bytes a cycle
+against 8.5 needed for the input ceiling in 64-byte segments. The forced
+grant ignores every weight, so a stream at weight 0 (drained with a quantum
+of 16) is passed over like any other, and a tunnel weight of 0 changes
+nothing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - tunnel idle
+     - the count stays 0, and the revision behaves exactly as the base
+   * - tunnel granted on credit on either lane before it is due
+     - the count returns to 0 and nothing is forced
+   * - tunnel due, lane 0 does not ask (booking or segment list full,
+       ``CONTROL.LANE_ENABLE`` bit 0 clear, configuration not loaded)
+     - nothing is forced, the count stays at 4, and lane 1 decides on credit
+       as in the base, which can grant the tunnel and end the wait
+   * - tunnel due but not eligible for lane 0
+     - nothing is forced on lane 0. A grant on lane 1 restarts the wait, so a
+       due tunnel has had no grant for at least 154 cycles, and this case
+       does not arise in practice.
+   * - tunnel due with its credit above zero
+     - forced grant, credit not charged
+
+For a check at the ports, with lane 0 enabled, take one response into an
+empty tunnel queue at edge *P*, and let *D* be the fourth counted frame-end
+edge after *P*, so that the tunnel is due from the cycle that starts at *D*.
+A grant decided before *D* starts its segment header on the lane by cycle
+*D* + 11 at the latest. The first segment header that starts on
+``lane0_data`` in cycle *D* + 12 or later is therefore the tunnel's, unless
+the tunnel's segment went to lane 1. The reference model's scheduler has the rule as an option
+(``Config.revision`` 1 or 2), and its unit tests work the cases above.
+
+The RTL change is confined to ``frame_scheduler``. The tunnel's segment
+offer and its lane 0 eligibility are inputs there already, and so are the
+frame cycle and both lanes' winners. While a forced grant is made, lane 0's
+eligible mask keeps only the tunnel, and the tunnel's credit counts as
+positive in lane 0's arbitration alone. The round robin then picks the
+tunnel and no refill is made. The tunnel's own credit takes lane 0's win
+only when it is not forced, so it is not charged. The lane 1 options, the
+pointer, the bookings and the grant registers follow lane 0's winner as
+before and need no change, and the wait count is cleared from the tunnel's
+grant bits of both lanes. The estimate, before synthesis, is:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Cells
+   * - wait count, on the scheduler's ``core_clk`` leaf and in a chain of its
+       neighbours
+     - 3 flip-flops
+   * - count step, hold at 4 and clear on a tunnel grant
+     - about 9
+   * - frame cycle 50 decode, where synthesis has not kept one
+     - up to 2
+   * - forced grant term, the streams' mask in lane 0, the tunnel's sign in
+       lane 0 and the tunnel's credit win
+     - 4
+   * - total
+     - about 18, against the specification's 150
+
+The forced term comes from registers (the wait count, the lane's request and
+the tunnel's ready flag). It enters the grant loop ahead of the round robin,
+beside the credit sign registers, and at the tunnel's own credit select,
+which settles before lane 1's. No gate is added after lane 0's winner. The
+base reserves 1.5 ns of setup slack in the grant loop (see
+`ECO provisions`_), but the ECO room check on run 11 measured 0.025 ns
+there, so the ECO run must show the loop's slack.
+
+ECO 2: dropping packets that fail CRC-16
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In ``packetizer_eco2``, bit 0 of ``INGRESS_CONTROL``, which is reserved in
+the other revisions, is ``DROP_CRC``. It resets to 0, and with it clear the
+ingress forwards packets that fail CRC-16 with the CRC flag, as the base
+does. With ``DROP_CRC`` set, a packet that would be stored with the CRC flag
+is dropped instead. Short packets carry no CRC and are never dropped for it,
+while a long packet too short to hold a CRC fails the check and is dropped.
+
+The drop is decided at the commit, in the cycle after the packet's last word
+is taken, using the core copy of ``DROP_CRC`` in that cycle. A write to the
+bit therefore acts like any configuration write, and the next commit
+decision uses the new value, also for a packet that began before the write.
+A packet whose last word is transferred on ``csi_*`` on the write's
+``cfg_clk`` edge or later sees the new value. A packet whose last word came
+earlier can still be held in the skid buffer by back pressure, so the
+testbench changes the bit with no packet in flight, or accepts either
+outcome for packets that end before the write.
+
+Up to its last word, a packet that will be dropped is received exactly as a
+stored one. Its words take bank space, and its last word waits for a free
+descriptor entry, with ``csi_ready`` as for a stored packet. At the commit,
+nothing is committed. The stream's write position returns to the packet's
+first word as for the other drops, so the next packet of the stream reuses
+the space. The packet gets no descriptor, no segment and no sequence number,
+and it never reaches a lane. The counters count it as they would count the
+stored packet, except ``STREAMn_PACKETS``: ``CRC_ERRORS`` always, and
+``LENGTH_MISMATCH`` and ``ECC_CORRECTED`` where its flags say so. The header
+decisions of the ingress table come first, so a corrected header dropped
+under ``DROP_CORRECTED`` counts in ``DROP_ECC`` and ``ECC_CORRECTED`` only.
+The reference model's ingress has the drop as an option (``Config.revision``
+2), and its unit tests work these cases.
+
+The RTL change adds the register bit and its core copy to the
+``register_file`` blocks of ``DROP_CORRECTED``, on the same two gated clocks,
+with the same reset to 0 and the same restore after a ``cfg_rst_n`` reset
+alone. In the ingress, the packet end record's keep decision still drives
+``CRC_ERRORS`` and ``LENGTH_MISMATCH``, while the commit, the commit pointer
+and the bypass for the stream's next packet take it with the drop term
+cleared. The estimate, before synthesis, is:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Cells
+   * - ``DROP_CRC`` register bit (``cfg_clk``) and its core copy
+       (``core_clk``), each on its sibling's gated clock and in a chain of
+       its own domain
+     - 2 flip-flops
+   * - reset and restore select of the register bit
+     - about 2
+   * - read-back of bit 0 at 0x014
+     - about 2
+   * - drop term in the commit
+     - 1 or 2
+   * - total
+     - about 8, against the specification's 150
+
+The drop term puts the CRC register's zero test in front of the commit
+signal, which steers the next packet's first bank address and the ingress's
+take decision. That lengthens the ingress commit path, where the base
+reserves 1.5 ns of setup slack and the ECO room check on run 11 measured
+0.489 ns. If the slack is not there, the zero test can move into the packet
+end record for one more flip-flop.
