@@ -500,6 +500,22 @@ class TunnelWaitLimitTest(unittest.TestCase):
         self.assertEqual(delays[50], 154)
         self.assertEqual(delays[0], 204)
 
+    def test_queued_responses_wait_again(self):
+        # Nine responses taken at once: the forced grant carries eight, and the ninth starts a new
+        # wait from 0, so it is due up to two waits after it was taken.
+        scheduler = model.Scheduler(self.quanta, tunnel_wait_limit=True)
+        scheduler.credits.update({0: 4000, 7: -20})
+        forced = []
+        for cycle in range(3 * 204):
+            lane0 = {0: 5, 7: 36}
+            grants = scheduler.cycle(lane0, None, {0, 7}, frame_end=cycle % 51 == 50)
+            if grants[0] == 7:
+                forced.append(cycle)
+            if len(forced) == 2:
+                break
+        self.assertEqual(forced, [204, 204 + 204])
+        self.assertEqual(scheduler.forced, 2)
+
     def test_forced_grant_charges_nothing(self):
         credits = {0: 50, 1: 30, 2: -10, 7: -20}
         lanes = ({1: 69, 7: 13}, {0: 69, 7: 13})
