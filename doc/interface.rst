@@ -233,7 +233,9 @@ maps it.
      - ``ID``
      - RO
      - 0x504B0001
-     - block identifier and revision
+     - 31:8 block identifier 0x504B00, 7:0 revision (0x01 ``packetizer``,
+       0x02 ``packetizer_eco1``, 0x03 ``packetizer_eco2``). The reset
+       column gives the base revision's value.
    * - 0x004
      - ``CONTROL``
      - RW
@@ -370,6 +372,11 @@ Where requests meet
    * - both lanes want the same stream in one cycle
      - lane 0 is decided first; lane 1 may take the stream's next segment
        if its data is there, else another source
+   * - the tunnel is due (ECO revisions) while video sources want lane 0
+     - lane 0 takes the tunnel's segment whatever the credits say, and lane
+       1 decides in the same cycle without the tunnel, searching from
+       stream 0; with lane 0 not asking, lane 1 decides on credit and may
+       take the tunnel
    * - command FIFO full when a good back-channel frame ends
      - the command is dropped whole and counted
    * - ``tun_rsp_valid`` while the response queue is full
@@ -380,7 +387,7 @@ Revisions
 ---------
 
 The block is delivered in three revisions with the same ports, pins and
-register map, and ``ID`` reads 0x504B0001 in all of them. What the ECO
+register map, told apart by the low byte of ``ID``. What the ECO
 revisions change is specified in :doc:`plan`, section "ECO revisions".
 
 .. list-table::
@@ -396,11 +403,12 @@ revisions change is specified in :doc:`plan`, section "ECO revisions".
      - ECO 1
      - a tunnel that has waited four frames takes lane 0's next grant
        whatever the credits say, so its segment header can come earlier on
-       ``lane0_data`` than in the base. No register changes.
+       ``lane0_data`` than in the base. ``ID`` reads 0x504B0002, and no
+       other register changes.
    * - ``packetizer_eco2``
      - ECO 1 and ECO 2
-     - as ``packetizer_eco1``, and ``INGRESS_CONTROL.DROP_CRC`` (bit 0) is
-       a read-write bit
+     - as ``packetizer_eco1``, ``ID`` reads 0x504B0003, and
+       ``INGRESS_CONTROL.DROP_CRC`` (bit 0) is a read-write bit
 
 In ``packetizer_eco2``, ``INGRESS_CONTROL.DROP_CRC`` resets to 0, and a
 write with strobe 0 set loads it. While it is set, a long packet that fails
@@ -408,5 +416,4 @@ CRC-16 is dropped at its commit in place of being stored with the CRC flag.
 It is received as a stored packet up to its last word (``csi_ready``
 behaves the same), it never reaches a lane, and it is counted in
 ``CRC_ERRORS``, in ``LENGTH_MISMATCH`` and ``ECC_CORRECTED`` where its flags
-say so, and not in ``STREAMn_PACKETS``. Software can tell this revision
-from the others by writing 1 to the bit and reading it back.
+say so, and not in ``STREAMn_PACKETS``.

@@ -157,8 +157,10 @@ stream is on when its bit in ``CONTROL`` is set and its weight is not zero,
 and a stream number that is not built counts as off. Bytes 0 to 3 of a
 packet's first word are always taken as its header, whatever ``csi_keep``
 says. The ingress decides at the header word and, for some cases, later in
-the packet. At the header, and again at every later word, the first case of the table
-that applies is taken:
+the packet. At the header, and again at every later word, the first drop
+case of the table that applies is taken. The last two rows are flags of a
+stored packet rather than outcomes, and a packet that has both gets both
+flags and both counts:
 
 .. list-table::
    :header-rows: 1
@@ -791,8 +793,9 @@ Two functional changes come after netlist freeze, and each is built on the
 frozen layout as a revision of its own. ``packetizer_eco1`` has ECO 1, and
 ``packetizer_eco2`` has ECO 1 and ECO 2. The base revision ``packetizer``
 has neither and behaves as the sections above say. This section applies to
-the ECO revisions only. Neither ECO changes a port, and ``ID`` reads the same
-in every revision.
+the ECO revisions only. Neither ECO changes a port. ``ID`` tells the
+revisions apart in its low byte (see :doc:`interface`), which costs each ECO
+a change of two constant bits in the read-back of address 0x000.
 
 ECO 1: tunnel wait limit
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -827,10 +830,10 @@ cycle 50. That edge comes three ``core_clk`` edges before the edge that puts
 the next frame's first word (frame bytes 0 to 4) on ``lane0_data``. The
 lanes run their frames in step, so these are lane 0's frames and lane 1's
 alike. A grant ends the wait even when responses stay queued after it, and
-their wait starts from 0 in the next cycle. A response taken into an empty
-queue starts the wait in the cycle after the edge that takes it, so the tunnel
-is due 154 to 204 cycles later (3 x 51 + 1 to 4 x 51), depending on the
-frame cycle.
+their wait starts from 0 in the next cycle. A response taken while no other
+response waits for a grant starts the wait in the cycle after the edge that
+takes it, so the tunnel is due 154 to 204 cycles later (3 x 51 + 1 to
+4 x 51), depending on the frame cycle.
 
 In a cycle where the tunnel is due, lane 0 asks for a grant and the tunnel is
 eligible for lane 0, lane 0 makes a forced grant to the tunnel:
@@ -880,16 +883,38 @@ nothing.
    * - tunnel due with its credit above zero
      - forced grant, credit not charged
 
-For a check at the ports, with lane 0 enabled, take one response into an
-empty tunnel queue at edge *P*, and let *D* be the fourth counted frame-end
-edge after *P*, so that the tunnel is due from the cycle that starts at *D*.
-A grant decided before *D* starts its segment header on the lane by cycle
-*D* + 11 at the latest. The first segment header that starts on
-``lane0_data`` in cycle *D* + 12 or later is therefore the tunnel's, unless
-the tunnel's segment went to lane 1. The reference model's scheduler has the rule as an option
-(``Config.revision`` 1 or 2), and its unit tests work the cases above.
+The bridge response latency is the figure that changes from the base. Once
+the tunnel is due, lane 0 grants it the next time it asks. Lane 0 asks
+again once the bytes booked ahead of it fit in its next 10 cycles, which
+after a 68-byte segment takes about 14 cycles of payload plus up to 5 frame
+header and parity cycles, so about 19 cycles. The
+segment header then leaves within 12 cycles of the grant. A response taken
+while no other response waits therefore starts its segment on
+``lane0_data`` at most about 204 + 19 + 12 = 235 cycles (2.94 us) after it
+is taken. A segment carries at most eight responses, so a response that
+finds eight waiting ahead of it goes in the following segment, whose wait
+starts only after the first forced grant. It can take about
+204 + 19 + 1 + 235 = 459 cycles (5.74 us). The queue's 16 entries never
+put a response behind more than one full segment. These bounds are derived
+from the booking rule, hold only with lane 0 enabled, and are measured by
+the testbench.
 
-The RTL change is confined to ``frame_scheduler``. The tunnel's segment
+For a check at the ports, with lane 0 enabled, take one response into an
+empty tunnel queue at edge *P*, let the tunnel win nothing on credit, and
+let *D* be the fourth counted frame-end edge after *P*, so that the tunnel
+is due from the cycle that starts at *D*. A grant decided before *D* starts
+its segment header on the lane by cycle *D* + 11 at the latest, and a grant
+decided in cycle *D* or later starts its header in cycle *D* + 8 or later.
+The tunnel's header can therefore come on ``lane0_data`` as early as
+*D* + 8, and segments granted after it follow it. The check is that the
+tunnel's segment header starts on ``lane0_data`` no later than the first
+segment header that starts in cycle *D* + 12 or later, unless the tunnel's
+segment went to lane 1 first. The reference model's scheduler has the
+rule as an option (``Config.revision`` 1 or 2), and its unit tests work the
+cases above.
+
+Apart from the ``ID`` value, the RTL change is confined to
+``frame_scheduler``. The tunnel's segment
 offer and its lane 0 eligibility are inputs there already, and so are the
 frame cycle and both lanes' winners. While a forced grant is made, lane 0's
 eligible mask keeps only the tunnel, and the tunnel's credit counts as
@@ -915,8 +940,10 @@ grant bits of both lanes. The estimate, before synthesis, is:
    * - forced grant term, the streams' mask in lane 0, the tunnel's sign in
        lane 0 and the tunnel's credit win
      - 4
+   * - ``ID`` value 0x504B0002 in place of 0x504B0001 (``register_file``)
+     - up to 2
    * - total
-     - about 18, against the specification's 150
+     - about 20, against the specification's 150
 
 The forced term comes from registers (the wait count, the lane's request and
 the tunnel's ready flag). It enters the grant loop ahead of the round robin,
@@ -983,8 +1010,10 @@ cleared. The estimate, before synthesis, is:
      - about 2
    * - drop term in the commit
      - 1 or 2
+   * - ``ID`` value 0x504B0003 in place of 0x504B0002
+     - up to 2
    * - total
-     - about 8, against the specification's 150
+     - about 10, against the specification's 150
 
 The drop term puts the CRC register's zero test in front of the commit
 signal, which steers the next packet's first bank address and the ingress's
