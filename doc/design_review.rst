@@ -315,3 +315,173 @@ review, by a reviewer given only the requirements and the specification.
      - minor
      - Channels on every side of the array, the ingress in the west channel.
      - Floorplan check script; congestion map of the first global route
+
+ECO revisions
+-------------
+
+The specification of the two ECO revisions was reviewed in the same way,
+against the requirements, the base specification, the reference model's
+options and the frozen RTL of the scheduler, tunnel, framer, ingress and
+register file. The cases below were worked by hand and, where the model
+holds the rule, with its unit tests. No RTL was simulated for this review,
+since the ECO patches do not exist yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 26 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E-1
+     - The bridge response latency, which is what the customer approves,
+       was given only as the due time of a response taken into an idle
+       queue (154 to 204 cycles). With the streams busy and the tunnel at
+       weight 1, nine responses taken in one frame go out as a forced
+       segment of eight at about 204 cycles, and the ninth starts a new
+       wait from 0, so it is due about 408 cycles after it was taken. The
+       end-to-end figure and this second wait were not stated.
+     - serious
+     - The specification gives the latency to the segment header on
+       ``lane0_data``: about 235 cycles (2.94 us) for a response with none
+       waiting ahead, about 459 cycles (5.74 us) behind a full segment, with
+       lane 0 enabled. The figures are derived and must be measured.
+     - Model test ``test_queued_responses_wait_again``;
+       ``test=tunnel_wait`` one response and a burst of nine
+   * - E-2
+     - The port check said that the first segment header starting on
+       ``lane0_data`` in cycle *D* + 12 or later is the tunnel's. A grant
+       decided in cycle *D* can start its header from *D* + 8. With stream
+       0 sending CSI-2 short packets (8-byte segments), lane 0 asks again
+       in cycle *D*, the forced tunnel header starts near *D* + 10, and
+       stream 0's next segment, granted in *D* + 1, is the first header at
+       *D* + 12 or later, so a correct revision fails the check.
+     - serious
+     - The check is that the tunnel's header starts no later than the first
+       header that starts in cycle *D* + 12 or later, unless lane 1 took
+       the tunnel first, and it applies only while the tunnel wins nothing
+       on credit.
+     - ``test=tunnel_wait`` with short packets on stream 0
+   * - E-3
+     - The ingress table took the first case that applies. A long packet
+       of WC = 100 that ends 8 bytes early and fails CRC-16 then takes the
+       length row, so under ``DROP_CRC`` it is stored with only
+       ``LENGTH_MISMATCH``, while the ECO 2 section and the model drop it
+       and count both. In the base the same rule would set one flag where
+       the RTL and the model set two.
+     - serious
+     - The first-case rule covers the drop rows only. The length and CRC
+       rows are flags of a stored packet, taken together.
+     - Model test ``test_other_counters_as_if_stored``; ``test=drop_crc``
+       mismatch with a failed CRC; ``test=header_errors`` both flags on the
+       lane in the base
+   * - E-4
+     - Software cannot tell the revisions apart. ``ID`` read the same in
+       all three and ECO 1 changes no register, so a driver cannot pick
+       its I2C response time-out for the base or ``packetizer_eco1``, and
+       the stated test for ``packetizer_eco2`` (write 1 to ``DROP_CRC``
+       and read it back) turns dropping on as it probes.
+     - minor
+     - The low byte of ``ID`` gives the revision (0x01, 0x02, 0x03), up to
+       two cells in each ECO's read-back of address 0x000.
+     - ``test=registers`` on each revision
+   * - E-5
+     - The interface page had no outcome for the tunnel due while video
+       sources want lane 0, a meeting of requests on one resource, so
+       lane 1's choice in that cycle could not be checked from it.
+     - minor
+     - A row in "Where requests meet" gives lane 0's forced grant, lane 1
+       without the tunnel from stream 0, and lane 1 on credit when lane 0
+       does not ask.
+     - ``test=tunnel_wait`` with both lanes asking in the forced cycle
+
+The following cases were worked and held. ECO 1: a wait count of 3 in frame
+cycle 50 with a tunnel grant in that cycle returns to 0, and without it the
+tunnel is due from frame cycle 0; the counted edge is three edges before
+frame byte 0 reaches ``lane0_data`` (payload, encoder and lane output
+registers of the framer). Lane 1 cannot take the tunnel in the cycle of a
+forced grant, because the tunnel has no next segment, and with lane 0 not
+asking lane 1 may take it on credit and clear the count. An idle tunnel
+never counts, and 2,000 random cycles match the base in the model. A
+stream at weight 0 is passed over with its credit kept, the tunnel is not
+charged so its -67 floor holds, and a lane 1 refill adds the tunnel's
+quantum. The pointer moves to stream 0, which the RTL's empty mask after
+the tunnel already gives. The forced grant is made only when lane 0 asks,
+with the tunnel's usual booking, so the 11-cycle bound holds. A due tunnel
+is not eligible for lane 0 only while a lane 1 tunnel segment is being
+read, and that grant has cleared the count. ECO 2: a packet whose last word
+is taken on the write's edge or later commits two or more edges later, when
+the core copy is new; earlier packets may see either value, as stated. A
+value changed in mid-packet is taken at the commit. A corrected header with
+a failed CRC is dropped and counts in ``ECC_CORRECTED`` and ``CRC_ERRORS``,
+and with ``DROP_CORRECTED`` set in ``DROP_ECC`` and ``ECC_CORRECTED``. With
+the commit suppressed the stream's committed pointer and the bypass stay
+off, so the next packet of the stream starts at the dropped one's first
+word, while the dropped packet's last word still waits for a descriptor
+entry. ``CRC_ERRORS`` keeps the base counter's timing, so it wraps from
+0xFFFF to 0 and a clear in the cycle of a drop reads 1. The bit resets to
+0, is restored after a ``cfg_rst_n`` reset alone and reloaded after a core
+reset, and the base revision reads 0 and ignores writes. A 5-byte long
+packet cannot pass the RTL's residue check (no byte brings 0xFFFF to 0), so
+packets too short for a CRC are dropped in the RTL as in the model.
+
+Bench cases that the ECO patches must carry:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Case
+   * - ``test=tunnel_wait``
+     - one response into an idle queue with three streams busy at weight 4
+       and the tunnel at 1, taken so that the next cycle is frame cycle 50
+       and again frame cycle 0 (due after 154 and 204 cycles); the tunnel's
+       header comes no later than the first header from *D* + 12, and the
+       latency is recorded against 235 cycles
+   * - ``test=tunnel_wait``
+     - the same with CSI-2 short packets on stream 0, so that the tunnel's
+       header starts before *D* + 12 (E-2)
+   * - ``test=tunnel_wait``
+     - nine responses in one frame; the ninth goes in a second forced
+       segment, recorded against 459 cycles (E-1)
+   * - ``test=tunnel_wait``
+     - the tunnel granted on credit on lane 1 in frame cycle 50 with three
+       frame ends counted; no forced grant follows within 154 cycles
+   * - ``test=tunnel_wait``
+     - both lanes asking in the forced cycle: lane 1 carries a stream
+       segment chosen from stream 0, never the tunnel
+   * - ``test=tunnel_wait``
+     - tunnel due with ``CONTROL.LANE_ENABLE`` bit 0 clear: nothing forced,
+       lane 1 carries the tunnel on credit
+   * - ``test=tunnel_wait``
+     - a stream at weight 0 still draining when the tunnel is forced
+   * - ``test=workload``
+     - with no bridge responses the ECO revisions give the base's lane words
+   * - ``test=drop_crc``
+     - ``DROP_CRC`` set: a failed packet gives no segment, ``CRC_ERRORS``
+       rises and ``STREAMn_PACKETS`` does not, and the stream's next packet
+       arrives intact with the next sequence number
+   * - ``test=drop_crc``
+     - a failed packet just before the bit is set, with nothing in flight
+       at the write, is stored flagged; the bit set while a failed packet is
+       being received drops it
+   * - ``test=drop_crc``
+     - a failed CRC with a length mismatch, with a corrected header, and with
+       a corrected header under ``DROP_CORRECTED`` (E-3)
+   * - ``test=drop_crc``
+     - a dropped packet of 512 words against a full bank and a full
+       descriptor queue: ``csi_ready`` as for a stored packet, no hang
+   * - ``test=drop_crc``
+     - a 4-byte long packet is dropped, short packets are kept
+   * - ``test=drop_crc``
+     - ``CRC_ERRORS`` at 0xFFFF wraps to 0 on a drop, and a clear in the
+       cycle of a drop reads 1
+   * - ``test=cfg_reset``, ``test=core_reset``
+     - ``DROP_CRC`` reads 0 after each reset; set before a ``cfg_rst_n``
+       reset alone it keeps dropping and reads back 1
+   * - ``test=registers``
+     - ``ID`` reads 0x504B0001, 0x504B0002 and 0x504B0003 by revision, and
+       bit 0 of ``INGRESS_CONTROL`` reads 0 and ignores writes in the base
+       and ``packetizer_eco1`` (E-4)
