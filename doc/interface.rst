@@ -233,7 +233,9 @@ maps it.
      - ``ID``
      - RO
      - 0x504B0001
-     - block identifier and revision
+     - 31:8 block identifier 0x504B00, 7:0 revision (0x01 ``packetizer``,
+       0x02 ``packetizer_eco1``, 0x03 ``packetizer_eco2``). The reset
+       column gives the base revision's value.
    * - 0x004
      - ``CONTROL``
      - RW
@@ -261,7 +263,9 @@ maps it.
      - ``INGRESS_CONTROL``
      - RW
      - 0x00000000
-     - 0 ``DROP_CRC``, reserved (reads 0, writes ignored);
+     - 0 ``DROP_CRC``, reserved in the base and ECO 1 revisions (reads 0,
+       writes ignored), and in the ECO 2 revision drop packets that fail
+       CRC-16 (see `Revisions`_);
        1 ``DROP_CORRECTED``, drop packets whose header ECC was corrected;
        31:2 reserved
    * - 0x100 to 0x110
@@ -288,7 +292,8 @@ maps it.
      - ``CRC_ERRORS``
      - RO, write clears
      - 0
-     - packets stored with a failed CRC-16
+     - packets stored with a failed CRC-16, and in the ECO 2 revision also
+       those dropped under ``DROP_CRC``
    * - 0x130
      - ``ECC_CORRECTED``
      - RO, write clears
@@ -359,12 +364,58 @@ Where requests meet
        packets of the stream are still sent
    * - ``VC_MAP`` changes while a packet is being received
      - the packet stays in the stream chosen at its header
+   * - ``DROP_CRC`` changes while a packet is being received (ECO 2
+       revision)
+     - the packet is dropped or stored by the value at its commit, one cycle
+       after its last word is taken. A packet whose last word is transferred
+       on the write's edge or later sees the new value.
    * - descriptor commit and scheduler read of the same queue in one cycle
      - the scheduler sees the new descriptor in the next cycle
    * - both lanes want the same stream in one cycle
      - lane 0 is decided first; lane 1 may take the stream's next segment
        if its data is there, else another source
+   * - the tunnel is due (ECO revisions) while video sources want lane 0
+     - lane 0 takes the tunnel's segment whatever the credits say, and lane
+       1 decides in the same cycle without the tunnel, searching from
+       stream 0; with lane 0 not asking, lane 1 decides on credit and may
+       take the tunnel
    * - command FIFO full when a good back-channel frame ends
      - the command is dropped whole and counted
    * - ``tun_rsp_valid`` while the response queue is full
      - not taken; ``tun_rsp_ready`` is low
+
+
+Revisions
+---------
+
+The block is delivered in three revisions with the same ports, pins and
+register map, told apart by the low byte of ``ID``. What the ECO
+revisions change is specified in :doc:`plan`, section "ECO revisions".
+
+.. list-table::
+   :header-rows: 1
+
+   * - Revision
+     - ECOs
+     - Seen at the ports and registers
+   * - ``packetizer``
+     - none
+     - as this page says for the base
+   * - ``packetizer_eco1``
+     - ECO 1
+     - a tunnel that has waited four frames takes lane 0's next grant
+       whatever the credits say, so its segment header can come earlier on
+       ``lane0_data`` than in the base. ``ID`` reads 0x504B0002, and no
+       other register changes.
+   * - ``packetizer_eco2``
+     - ECO 1 and ECO 2
+     - as ``packetizer_eco1``, ``ID`` reads 0x504B0003, and
+       ``INGRESS_CONTROL.DROP_CRC`` (bit 0) is a read-write bit
+
+In ``packetizer_eco2``, ``INGRESS_CONTROL.DROP_CRC`` resets to 0, and a
+write with strobe 0 set loads it. While it is set, a long packet that fails
+CRC-16 is dropped at its commit in place of being stored with the CRC flag.
+It is received as a stored packet up to its last word (``csi_ready``
+behaves the same), it never reaches a lane, and it is counted in
+``CRC_ERRORS``, in ``LENGTH_MISMATCH`` and ``ECC_CORRECTED`` where its flags
+say so, and not in ``STREAMn_PACKETS``.
