@@ -143,8 +143,13 @@ foreach inst $macros {
   set kept_out [expr {$kept_out + ([um [$box getDX]] + 2 * $halo) * ([um [$box getDY]] + 2 * $halo)}]
 }
 set utilization [expr {$cell_area / ($core_width * $core_height - $kept_out)}]
-verdict utilization [expr {$target_utilization == 0.48 && abs($utilization - 0.48) <= 0.005}] \
-  [format "%.2f%% of the placeable core at the start of placement (48%% within 0.5)" [expr {100 * $utilization}]]
+# The outline was sized at 48% for the netlist at RTL freeze and is frozen
+# since, so the die must be exactly that outline. Later RTL changes move the
+# starting utilization, which may only stay at or below 48%, within a point.
+set die_ok [expr {abs([um [$die dx]] - $die_width) < 0.005 && abs([um [$die dy]] - $die_height) < 0.005}]
+verdict outline $die_ok [format "die %.2f x %.2f um (frozen %.2f x %.2f)" [um [$die dx]] [um [$die dy]] $die_width $die_height]
+verdict utilization [expr {$target_utilization == 0.48 && $utilization <= 0.4805 && $utilization >= 0.47}] \
+  [format "%.2f%% of the placeable core at the start of placement (47%% to 48%%)" [expr {100 * $utilization}]]
 
 # Pins by edge
 set wrong {}

@@ -25,3 +25,8 @@ s3-backend2,caebdd2,final,42772,484878.8,1925.56x1438.88,-0.940,-0.312,-1.735,0.
 s3-backend3,5628c90,final,42772,484878.8,1925.56x1438.88,-0.940,-0.147,-0.322,0.089,4436,106,"setup margins 0.3 and 0.15 ns and the met3 band along the SRAM edges; detailed route stopped at 222 markers after 23 rounds, hand-off extraction refused 12 shorts (backend 02)"
 s3-backend4,4be889a,final,42772,484878.8,1925.56x1438.88,-0.940,-0.555,-4.145,0.075,3808,80,"run 3's clock tree without the met3 band; sign-off setup -0.190 ns at 6 endpoints, hold +0.074, clocks passed, 1 slew, 27 antenna and 15 short misses (backend 02)"
 s3-fetch-select,7fb3fd0,stitch,42195,479005.7,1917.28x1438.88,-0.973,0.627,0.000,0.211,219,,"RTL 6f1bf45: registered fetch select and ingress drop settings; synthesis and placement only, core 1,917.28 um wide from the smaller netlist (12)"
+fp-trial1,c06099c+changes,place,42772,484878.8,1925.56x1438.88,-6.710,0.708,0.000,0.248,803,,"RTL 5954291; horizontal channels without rows, south pins east, fixed die (13)"
+fp-trial2,c06099c+changes,place,42772,484878.8,1925.56x1438.88,-0.496,0.830,0.000,0.203,71,,"as fp-trial1 with a 25% cap over the west and middle channels (13)"
+fp-trial3,c06099c+changes,global_route,42772,484878.8,1925.56x1438.88,-0.730,-3.789,-175.456,0.138,71000,,"ECO logic padded by 3 sites; clock tree stage setup -3.79 ns, first global route about 71,000 tracks, stopped (13)"
+fp-trial4,c06099c+changes,global_route,42772,484878.8,1925.56x1438.88,-0.496,-1.053,-4.802,0.240,1952,,"no padding; first global route 183 tracks, 1,952 after repair (13)"
+fp-trial5,b01441d,global_route,42772,484878.8,1925.56x1438.88,-0.748,-0.272,-1.229,0.511,158,,"soft blockages at the channel mouths and crossings; first global route 124 tracks, 158 after repair (13)"
