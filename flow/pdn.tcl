@@ -47,43 +47,60 @@ foreach inst [$block getInsts] {
 }
 if {![dict size $columns]} { error "no SRAM supply column found on $strap_layer" }
 
-# Core strap offset
+# Core straps
 # The core straps cross the channels, where the straps over the SRAM supply
 # columns also run. The offset is the one on the met4 track grid that keeps
-# every core strap furthest from every column, so no strap of one net can
-# land on a column of the other.
+# the core straps furthest from the columns, and any core strap still
+# closer to a column than the clearance is left out, since the column's own
+# strap serves the channel there. So no strap of one net can land on a
+# column of the other, whatever the floorplan.
 set strap_spacing [expr {$strap_pitch / 2 - $strap_width}]
-set track [[[ord::get_db_tech] findLayer $strap_layer] getPitch]
-set track [um $track]
+set track [um [[[ord::get_db_tech] findLayer $strap_layer] getPitch]]
+proc column_gap {strap_left} {
+  global columns strap_width
+  set gap 1e9
+  dict for {left column} $columns {
+    set right [expr {$left + [lindex $column 1]}]
+    set gap [expr {min($gap, max($left - ($strap_left + $strap_width), $strap_left - $right))}]
+  }
+  return $gap
+}
 set best_offset ""
-set best_clearance -1.0
+set best_count -1
 for {set offset $track} {$offset < $strap_pitch} {set offset [expr {$offset + $track}]} {
-  set clearance 1e9
+  set count 0
   for {set x [expr {$core_x + $offset}]} {$x < $core_x + $core_width} {set x [expr {$x + $strap_pitch}]} {
-    foreach strap_left [list $x [expr {$x + $strap_width + $strap_spacing}]] {
-      set strap_right [expr {$strap_left + $strap_width}]
-      dict for {left column} $columns {
-        set right [expr {$left + [lindex $column 1]}]
-        set gap [expr {max($left - $strap_right, $strap_left - $right)}]
-        set clearance [expr {min($clearance, $gap)}]
-      }
+    foreach left [list $x [expr {$x + $strap_width + $strap_spacing}]] {
+      if {[column_gap $left] >= $min_column_clearance} { incr count }
     }
   }
-  if {$clearance > $best_clearance} {
-    set best_clearance $clearance
+  if {$count > $best_count} {
+    set best_count $count
     set best_offset $offset
   }
 }
-if {$best_clearance < $min_column_clearance} {
-  error [format "no core strap offset clears the SRAM supply columns by %.1f um (best %.2f)" $min_column_clearance $best_clearance]
+set core_straps {}
+set dropped 0
+for {set x [expr {$core_x + $best_offset}]} {$x + $strap_width <= $core_x + $core_width} {set x [expr {$x + $strap_pitch}]} {
+  foreach left [list $x [expr {$x + $strap_width + $strap_spacing}]] net {VPWR VGND} {
+    if {$left + $strap_width > $core_x + $core_width} continue
+    if {[column_gap $left] < $min_column_clearance} {
+      incr dropped
+      continue
+    }
+    lappend core_straps [list $left $net]
+  }
 }
-puts [format "pdn: core strap offset %.2f um, %.2f um clear of the SRAM supply columns" $best_offset $best_clearance]
+puts [format "pdn: core strap offset %.2f um, %d straps, %d left out beside SRAM supply columns" $best_offset [llength $core_straps] $dropped]
 
 # Core grid
 define_pdn_grid -name core -voltage_domains CORE -pins $strap_layer
 add_pdn_stripe -grid core -layer met1 -width $rail_width -followpins
-add_pdn_stripe -grid core -layer $strap_layer -width $strap_width -pitch $strap_pitch -offset $best_offset \
-  -spacing $strap_spacing
+foreach strap $core_straps {
+  lassign $strap left net
+  add_pdn_stripe -grid core -layer $strap_layer -width $strap_width -pitch $core_width \
+    -offset [expr {$left + $strap_width / 2 - $core_x}] -nets $net -number_of_straps 1
+}
 add_pdn_connect -grid core -layers [list met1 $strap_layer]
 
 dict for {left column} $columns {

@@ -46,13 +46,13 @@ set core_margin 6.9
 set top_edge_offset 0.8
 set row_pitch_steps 67
 set west_channel 60.0
-set middle_channel 50.0
+set middle_channel 58.0
 set min_east_column 400.0
 set halo 4.0
 set tap_distance 14.0
 set channel_density 25
 set mouth_depth 40.0
-set mouth_reach 10.0
+set mouth_reach 15.0
 
 # Pins
 # Each group takes a stretch of its edge, as a share of the edge from its
