@@ -30,3 +30,6 @@ fp-trial2,c06099c+changes,place,42772,484878.8,1925.56x1438.88,-0.496,0.830,0.00
 fp-trial3,c06099c+changes,global_route,42772,484878.8,1925.56x1438.88,-0.730,-3.789,-175.456,0.138,71000,,"ECO logic padded by 3 sites; clock tree stage setup -3.79 ns, first global route about 71,000 tracks, stopped (13)"
 fp-trial4,c06099c+changes,global_route,42772,484878.8,1925.56x1438.88,-0.496,-1.053,-4.802,0.240,1952,,"no padding; first global route 183 tracks, 1,952 after repair (13)"
 fp-trial5,b01441d,global_route,42772,484878.8,1925.56x1438.88,-0.748,-0.272,-1.229,0.511,158,,"soft blockages at the channel mouths and crossings; first global route 124 tracks, 158 after repair (13)"
+base-A,32f1197,global_route,42195,479005.7,1925.56x1438.88,-1.290,-0.272,-1.165,0.455,260,,"RTL with run record 12's fixes; middle channel 58 um with rows at 25%; first global route 144 tracks, gate failed on overflow (14)"
+base-B,32f1197+changes,global_route,42195,479005.7,1925.56x1438.88,-1.217,-0.584,-3.264,0.355,1725,,"middle channel without rows; first global route no overflow, repair grew it to 1,725 (14)"
+base-C,32f1197+changes,global_route,42195,479005.7,1925.56x1438.88,-0.945,-0.688,-2.251,0.300,6455,,"middle rows at 15%, clock tree repair margin 0.5 ns; repair added 2,250 buffers (14)"
