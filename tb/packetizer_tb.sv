@@ -15,33 +15,6 @@ module packetizer_tb;
   logic cfg_clk = 1'b0;
   logic bc_clk = 1'b0;
 
-  // cfg_clk toggles on every core_clk rising edge in the same process, so
-  // both rising edges land in one time step before any flop updates.
-  initial begin : core_and_cfg_clocks
-    real requested;
-    if ($value$plusargs("period_ns=%f", requested)) begin
-      core_period = requested;
-      bc_period = 21.333 * requested / 12.5;
-    end
-    forever begin
-      #(core_period / 2.0);
-      core_clk = 1'b1;
-      cfg_clk = ~cfg_clk;
-      #(core_period / 2.0);
-      core_clk = 1'b0;
-    end
-  end
-
-  initial begin : back_channel_clock
-    #(7.1);
-    forever begin
-      bc_clk = 1'b1;
-      #(bc_period / 2.0);
-      bc_clk = 1'b0;
-      #(bc_period / 2.0);
-    end
-  end
-
   // ports
   logic        test_mode = 1'b0;
   logic        core_rst_n = 1'b1;
@@ -145,6 +118,7 @@ module packetizer_tb;
   endfunction
 
   task automatic finish_run();
+    rng_summary();
     if (errors == 0) begin
       $display("BENCH PASS");
     end else begin
@@ -154,25 +128,62 @@ module packetizer_tb;
     $finish;
   endtask
 
-  // random numbers of the bench's own, so a run repeats in any simulator
-  logic [31:0] rng_state = 32'h2545_F491;
+  // Random numbers of the bench's own, one generator for each process that
+  // draws. A process picks its generator through rng_use while it runs, so
+  // the order in which a simulator resumes processes woken together moves
+  // no draw, and a run repeats in any simulator. An expression draws at
+  // most once, because a simulator may evaluate the operands of a
+  // concatenation or the arguments of a call in any order.
+  localparam int RNG_SEQUENCE = 0;
+  localparam int RNG_SOURCE = 1;
+  localparam int RNG_BRIDGE = 2;
+  localparam int RNG_FEEDERS = 3;
+  localparam int RNG_BACK_CHANNEL = 4;
+  localparam int RNG_AXI_WRITE = 5;
+  localparam int RNG_AXI_READ = 6;
+  localparam int RNG_COUNT = 7;
 
-  function automatic logic [31:0] rnd();
+  logic [31:0]     rng_state [0:RNG_COUNT-1];
+  longint unsigned rng_draws [0:RNG_COUNT-1];
+  int              rng_use = RNG_SEQUENCE;
+
+  function automatic void rng_seed(input int seed);
+    for (int g = 0; g < RNG_COUNT; g++) begin
+      rng_state[g] = 32'h2545_F491 ^ (32'(seed) * 32'h9E37_79B9) ^ (32'(g) * 32'h85EB_CA6B);
+      if (rng_state[g] == 32'd0) rng_state[g] = 32'h1;
+      rng_draws[g] = 0;
+    end
+  endfunction
+
+  function automatic logic [31:0] rnd_of(input int generator);
     logic [31:0] x;
-    x = rng_state;
+    x = rng_state[generator];
     x = x ^ (x << 13);
     x = x ^ (x >> 17);
     x = x ^ (x << 5);
-    rng_state = x;
+    rng_state[generator] = x;
+    rng_draws[generator]++;
     return x;
   endfunction
 
-  function automatic int range(input int low, input int high);
-    return low + int'(rnd() % (high - low + 1));
+  function automatic logic [31:0] rnd();
+    return rnd_of(rng_use);
   endfunction
 
-  function automatic bit chance(input int percent);
-    return int'(rnd() % 100) < percent;
+  function automatic int range(input int low, input int high, input int generator = -1);
+    return low + int'(rnd_of((generator < 0) ? rng_use : generator) % (high - low + 1));
+  endfunction
+
+  function automatic bit chance(input int percent, input int generator = -1);
+    return int'(rnd_of((generator < 0) ? rng_use : generator) % 100) < percent;
+  endfunction
+
+  // draw counts and final states, for comparing the runs of two simulators
+  function automatic void rng_summary();
+    string text;
+    text = "";
+    for (int g = 0; g < RNG_COUNT; g++) text = {text, $sformatf(" %0d/%08h", rng_draws[g], rng_state[g])};
+    $display("random draws by generator (count/state):%s", text);
   endfunction
 
   // ------------------------------------------------------------------
@@ -486,10 +497,36 @@ module packetizer_tb;
   // Cycle counting and output sampling
   // ------------------------------------------------------------------
 
-  // cyc counts core_clk rising edges; at a rising edge every process reads
-  // the index of that edge, at a falling edge the index of the edge before
+  // cyc counts core_clk rising edges. The steps of an edge read the count
+  // before it, and everything that runs after them (the sequences and the
+  // falling edge) the count after it.
   int unsigned cyc = 0;
-  always @(posedge core_clk) cyc <= cyc + 1;
+
+  // The bench's own steps of every clock edge run in one process, in a
+  // fixed order, and the sequences wait for the count of steps to move
+  // rather than for the edge. A simulator may resume the processes woken
+  // by one edge in any order, and may resume a waiting sequence before or
+  // after the edge's nonblocking updates, so the steps keep their counts
+  // with blocking assignments and a sequence only ever sees the state
+  // after the steps.
+  int unsigned core_steps = 0;
+  int unsigned bc_steps = 0;
+
+  task automatic next_core_edge();
+    int unsigned seen;
+    seen = core_steps;
+    wait (core_steps != seen);
+  endtask
+
+  task automatic cfg_edge_wait();
+    do next_core_edge(); while (!cfg_clk);
+  endtask
+
+  task automatic next_bc_edge();
+    int unsigned seen;
+    seen = bc_steps;
+    wait (bc_steps != seen);
+  endtask
 
   // Outputs are sampled at the falling edge, so zero-delay netlists, whose
   // flops may update before the bench wakes at the rising edge, give the
@@ -792,8 +829,14 @@ module packetizer_tb;
   function automatic int unsigned queue_video(input logic [1:0] vc, input int low, input int high,
                                               input int unsigned gap = 0);
     int length;
+    logic [5:0] data_type;
+    logic [15:0] word_count;
     length = range(low, high);
-    if (length < 8) return queue_short(vc, 6'(range(0, 15)), rnd(), 4, 0, 0, gap);
+    if (length < 8) begin
+      data_type = 6'(range(0, 15));
+      word_count = 16'(rnd());
+      return queue_short(vc, data_type, word_count, 4, 0, 0, gap);
+    end
     return queue_long(vc, 6'(range(16, 63)), 16'(length - 6), -1, 0, 0, 0, gap);
   endfunction
 
@@ -945,8 +988,11 @@ module packetizer_tb;
   endtask
 
   task automatic drive_idle();
+    logic [63:0] data;
     csi_valid <= 1'b0;
-    csi_data <= {rnd(), rnd()};
+    data[31:0] = rnd();
+    data[63:32] = rnd();
+    csi_data <= data;
     csi_last <= rnd();
     csi_keep <= rnd();
   endtask
@@ -1322,6 +1368,44 @@ module packetizer_tb;
   int          drr_fetched [0:7][$];
   int          drr_issued [0:STREAMS-1];
 
+  // Two heads that leave within the slack of drr_later may come from
+  // grants in either order, and a stream that was not ready can send the
+  // scheduler to a refill first, so the outcome of a wrong order can show
+  // several grants later (in the lanes run as a pointer one source apart).
+  // Such a grant is taken the first way that fits and the state before it
+  // is kept. When a later grant fits no lane, the model returns to the
+  // latest kept grant and takes the other lane's head there. The check
+  // fails only when no way is left.
+  class drr_branch;
+    int              credit [0:TUNNEL];
+    int              pointer;
+    int              done [0:STREAMS-1];
+    int              sequence_number [0:STREAMS-1];
+    int              issued [0:STREAMS-1];
+    int              fetched [0:STREAMS-1][$];
+    seen_t           seen [0:1][$];
+    int              packet_length [0:STREAMS-1][$];
+    logic [2:0]      packet_flags [0:STREAMS-1][$];
+    int unsigned     packet_commit [0:STREAMS-1][$];
+    longint unsigned seen_popped [0:1];
+    longint unsigned packets_popped [0:STREAMS-1];
+    int unsigned     granted;
+    int unsigned     refills;
+    int unsigned     not_ready;
+    int unsigned     lane_grants [0:1];
+    int              lowest_credit;
+    int              highest_credit;
+    int              lane_taken;
+  endclass
+
+  localparam int DRR_BRANCHES = 8;
+
+  drr_branch       drr_branches [$];
+  longint unsigned drr_seen_popped [0:1];
+  longint unsigned drr_packets_popped [0:STREAMS-1];
+  int              drr_avoid_lane = -1;
+  int unsigned     drr_returns = 0;
+
   function automatic void drr_clear();
     for (int s = 0; s <= TUNNEL; s++) drr_credit[s] = 0;
     for (int s = 0; s < STREAMS; s++) begin
@@ -1339,6 +1423,8 @@ module packetizer_tb;
       drr_issued[st] = 0;
     end
     drr_pointer = 0;
+    drr_branches.delete();
+    drr_avoid_lane = -1;
   endfunction
 
   function automatic int drr_quantum(input int source);
@@ -1477,9 +1563,86 @@ module packetizer_tb;
     return drr_seen[1 - lane].size() > 0 && drr_seen[lane][0].start > drr_seen[1 - lane][0].start + 5;
   endfunction
 
+  function automatic void drr_keep(input int lane);
+    drr_branch b;
+    b = new();
+    for (int s = 0; s <= TUNNEL; s++) b.credit[s] = drr_credit[s];
+    b.pointer = drr_pointer;
+    for (int s = 0; s < STREAMS; s++) begin
+      b.done[s] = drr_done[s];
+      b.sequence_number[s] = drr_sequence[s];
+      b.issued[s] = drr_issued[s];
+      b.fetched[s] = drr_fetched[s];
+      b.packet_length[s] = drr_packet_length[s];
+      b.packet_flags[s] = drr_packet_flags[s];
+      b.packet_commit[s] = drr_packet_commit[s];
+      b.packets_popped[s] = drr_packets_popped[s];
+    end
+    for (int l = 0; l < 2; l++) begin
+      b.seen[l] = drr_seen[l];
+      b.seen_popped[l] = drr_seen_popped[l];
+      b.lane_grants[l] = drr_lane_grants[l];
+    end
+    b.granted = drr_granted;
+    b.refills = drr_refills;
+    b.not_ready = drr_not_ready;
+    b.lowest_credit = drr_lowest_credit;
+    b.highest_credit = drr_highest_credit;
+    b.lane_taken = lane;
+    drr_branches.push_back(b);
+    if (drr_branches.size() > DRR_BRANCHES) void'(drr_branches.pop_front());
+  endfunction
+
+  // Back to the latest kept grant. Entries popped since then are put back
+  // in front of what arrived since.
+  function automatic bit drr_return();
+    drr_branch b;
+    if (drr_branches.size() == 0) return 1'b0;
+    b = drr_branches.pop_back();
+    for (int s = 0; s <= TUNNEL; s++) drr_credit[s] = b.credit[s];
+    drr_pointer = b.pointer;
+    for (int s = 0; s < STREAMS; s++) begin
+      drr_done[s] = b.done[s];
+      drr_sequence[s] = b.sequence_number[s];
+      drr_issued[s] = b.issued[s];
+      drr_fetched[s] = b.fetched[s];
+      for (int i = int'(drr_packets_popped[s] - b.packets_popped[s]) - 1; i >= 0; i--) begin
+        drr_packet_length[s].push_front(b.packet_length[s][i]);
+        drr_packet_flags[s].push_front(b.packet_flags[s][i]);
+        drr_packet_commit[s].push_front(b.packet_commit[s][i]);
+      end
+      drr_packets_popped[s] = b.packets_popped[s];
+    end
+    for (int l = 0; l < 2; l++) begin
+      for (int i = int'(drr_seen_popped[l] - b.seen_popped[l]) - 1; i >= 0; i--) drr_seen[l].push_front(b.seen[l][i]);
+      drr_seen_popped[l] = b.seen_popped[l];
+      drr_lane_grants[l] = b.lane_grants[l];
+    end
+    drr_granted = b.granted;
+    drr_refills = b.refills;
+    drr_not_ready = b.not_ready;
+    drr_lowest_credit = b.lowest_credit;
+    drr_highest_credit = b.highest_credit;
+    drr_avoid_lane = b.lane_taken;
+    drr_returns++;
+    return 1'b1;
+  endfunction
+
+  // does the head of a lane fit this grant with some not-ready streams left out
+  function automatic bit drr_fits(input int lane, input logic [7:0] risky);
+    int winner;
+    if (drr_seen[lane].size() == 0 || drr_later(lane)) return 1'b0;
+    for (int excluded = 0; excluded < (1 << STREAMS); excluded++) begin
+      if ((8'(excluded) & ~risky) != 8'd0) continue;
+      winner = drr_try(8'(excluded));
+      if (winner >= 0 && drr_header(winner) == drr_seen[lane][0].header) return 1'b1;
+    end
+    return 1'b0;
+  endfunction
+
   // decide as many grants as the segments seen so far allow
   function automatic void drr_advance();
-    int winner, length, cost, lane;
+    int winner, length, cost, lane, chosen;
     int unsigned decision;
     logic [31:0] expected, strict;
     logic [7:0] risky;
@@ -1501,6 +1664,7 @@ module packetizer_tb;
       risky = 8'd0;
       if (drr_both) for (int s = 0; s < STREAMS; s++) if (drr_ready_by(s) > int'(decision)) risky[s] = 1'b1;
       lane = -1;
+      chosen = 0;
       for (int excluded = 0; excluded < (1 << STREAMS) && lane < 0; excluded++) begin
         if ((8'(excluded) & ~risky) != 8'd0) continue;
         winner = drr_try(8'(excluded));
@@ -1508,10 +1672,11 @@ module packetizer_tb;
         expected = drr_header(winner);
         if (excluded == 0) strict = expected;
         for (int l = 1; l >= 0; l--)
-          if (drr_seen[l].size() > 0 && drr_seen[l][0].header == expected && !drr_later(l)) lane = l;
-        if (lane >= 0 && excluded != 0) drr_not_ready++;
+          if (l != drr_avoid_lane && drr_seen[l].size() > 0 && drr_seen[l][0].header == expected && !drr_later(l)) lane = l;
+        chosen = excluded;
       end
       if (lane < 0) begin
+        if (drr_return()) continue;
         drr_stop($sformatf("grant order: grant %0d is %08h by the round robin, but lane 0 has %08h next and lane 1 %08h (credits %0d %0d %0d, tunnel %0d, pointer %0d)",
                            drr_granted, strict, (drr_seen[0].size() > 0) ? drr_seen[0][0].header : 32'd0,
                            (drr_seen[1].size() > 0) ? drr_seen[1][0].header : 32'd0, drr_credit[0],
@@ -1519,6 +1684,14 @@ module packetizer_tb;
                            drr_pointer));
         return;
       end
+
+      // the other lane's head may fit as well; the trial is then redone
+      if (drr_avoid_lane < 0) begin
+        if (drr_fits(1 - lane, risky)) drr_keep(lane);
+        winner = drr_try(8'(chosen));
+      end
+      drr_avoid_lane = -1;
+      if (chosen != 0) drr_not_ready++;
 
       // the grant
       drr_refills += drr_trial_refills;
@@ -1536,9 +1709,11 @@ module packetizer_tb;
         void'(drr_packet_length[winner].pop_front());
         void'(drr_packet_flags[winner].pop_front());
         void'(drr_packet_commit[winner].pop_front());
+        drr_packets_popped[winner]++;
         drr_done[winner] = 0;
       end
       void'(drr_seen[lane].pop_front());
+      drr_seen_popped[lane]++;
       drr_lane_grants[lane]++;
       drr_granted++;
     end
@@ -2281,7 +2456,9 @@ module packetizer_tb;
     bc_frame_t f;
     do begin
       bc_sequence++;
-      f.command = {kind, 6'(rnd()), 8'(rnd()), 16'(bc_sequence)};
+      f.command = {kind, 24'(bc_sequence)};
+      f.command[29:24] = 6'(rnd());
+      f.command[23:16] = 8'(rnd());
       f.crc = crc8_word(f.command);
       if (bad_crc) f.crc = f.crc ^ (8'd1 << range(0, 7));
     end while (!sync_free(f.command, f.crc));
@@ -2397,10 +2574,10 @@ module packetizer_tb;
     end
   endtask
 
-  always @(posedge bc_clk) begin
+  task automatic bc_edge_steps();
     bc_edge++;
     bc_step();
-  end
+  endtask
 
   // ------------------------------------------------------------------
   // Bridge model
@@ -2482,7 +2659,7 @@ module packetizer_tb;
   // Per-cycle processes
   // ------------------------------------------------------------------
 
-  always @(negedge core_clk) begin
+  function automatic void falling_edge_step();
     s_csi_ready = csi_ready;
     s_lane[0] = lane0_data;
     s_lane[1] = lane1_data;
@@ -2502,22 +2679,25 @@ module packetizer_tb;
       if (core_in_reset && (s_lane[0] != 40'd0 || s_lane[1] != 40'd0)) fail("lane data is not zero during core reset");
     end
     far_end_step();
-  end
+  endfunction
 
-  always @(posedge core_clk) begin
+  task automatic core_step();
     if (booted && !core_in_reset && !core_reload_seen && s_csi_ready) begin
       core_reload_seen = 1'b1;
       scramble_flexible_until = cyc + 4;
       for (int l = 0; l < 2; l++) if (!core_copy[1][8 + l]) lane_disable_after[l] = cyc + 16;
     end
+    rng_use = RNG_SOURCE;
     build_packets();
     source_step();
+    rng_use = RNG_BRIDGE;
     bridge_step();
+    rng_use = RNG_SEQUENCE;
     if (errors > 200) begin
       $display("too many mismatches, stopping");
       finish_run();
     end
-  end
+  endtask
 
   // AXI slave outputs in cfg reset, and held responses
   int unsigned cfg_edge = 0;
@@ -2529,8 +2709,7 @@ module packetizer_tb;
 
   int unsigned cfg_reset_edges = 0;
 
-  always @(posedge cfg_clk) begin
-    cfg_edge <= cfg_edge + 1;
+  function automatic void cfg_slave_step();
     cfg_reset_edges = cfg_in_reset ? cfg_reset_edges + 1 : 0;
     if (booted && cfg_reset_edges > 2 && (s_awready || s_wready || s_arready || s_bvalid || s_rvalid))
       fail("an AXI ready or valid output is high during cfg reset");
@@ -2542,7 +2721,7 @@ module packetizer_tb;
     r_pending = s_rvalid && !axi_rready && !cfg_in_reset;
     r_held = s_rresp;
     r_data_held = s_rdata;
-  end
+  endfunction
 
   // AXI channels: one write and one read at a time, each response on the
   // edge after the transfer that completes its access, held until taken
@@ -2555,7 +2734,7 @@ module packetizer_tb;
   int unsigned axi_write_count = 0;
   int unsigned axi_read_count = 0;
 
-  always @(posedge cfg_clk) begin
+  function automatic void cfg_channel_step();
     bit address_taken, data_taken, read_taken;
     address_taken = axi_awvalid && s_awready;
     data_taken = axi_wvalid && s_wready;
@@ -2605,6 +2784,68 @@ module packetizer_tb;
         axi_read_count++;
       end
     end
+  endfunction
+
+  // All three clocks come from one process, so that edges of different
+  // clocks in the same picosecond (a bc_clk edge on a core_clk edge every
+  // few thousand cycles) are applied together. cfg_clk toggles on every
+  // core_clk rising edge, so both rising edges land in one time step
+  // before any flop updates. Times are kept in picoseconds, the bench's
+  // precision.
+  initial begin : clocks
+    real requested;
+    longint core_half, bc_half, now, next_core, next_bc, next_edge;
+    if ($value$plusargs("period_ns=%f", requested)) begin
+      core_period = requested;
+      bc_period = 21.333 * requested / 12.5;
+    end
+    core_half = longint'($rtoi(core_period * 500.0 + 0.5));
+    bc_half = longint'($rtoi(bc_period * 500.0 + 0.5));
+    now = 0;
+    next_core = core_half;
+    next_bc = 7100;
+    forever begin
+      next_edge = (next_core < next_bc) ? next_core : next_bc;
+      #(real'(next_edge - now) / 1000.0);
+      now = next_edge;
+      if (next_core == now) begin
+        core_clk = ~core_clk;
+        if (core_clk) cfg_clk = ~cfg_clk;
+        next_core += core_half;
+      end
+      if (next_bc == now) begin
+        bc_clk = ~bc_clk;
+        next_bc += bc_half;
+      end
+    end
+  end
+
+  // The bench's steps, in a fixed order when edges meet: falling core_clk,
+  // rising core_clk with cfg_clk, rising bc_clk.
+  logic core_seen = 1'b0;
+  logic bc_seen = 1'b0;
+
+  always @(core_clk or bc_clk) begin
+    bit core_rose, core_fell, bc_rose;
+    core_rose = core_clk && !core_seen;
+    core_fell = !core_clk && core_seen;
+    bc_rose = bc_clk && !bc_seen;
+    core_seen = core_clk;
+    bc_seen = bc_clk;
+
+    if (core_fell) falling_edge_step();
+    if (core_rose) begin
+      core_edge_steps();
+      if (cfg_clk) cfg_edge_steps();
+      cyc++;
+      core_steps++;
+    end
+    if (bc_rose) begin
+      rng_use = RNG_BACK_CHANNEL;
+      bc_edge_steps();
+      rng_use = RNG_SEQUENCE;
+      bc_steps++;
+    end
   end
 
   // ------------------------------------------------------------------
@@ -2621,7 +2862,7 @@ module packetizer_tb;
   // same edge. The master therefore drives a quarter period after the
   // edge, and judges the edge from the outputs sampled before it.
   task automatic cfg_step();
-    @(posedge cfg_clk);
+    cfg_edge_wait();
     #(core_period / 4.0);
   endtask
 
@@ -2630,10 +2871,10 @@ module packetizer_tb;
                                 input int delay);
     int address_delay, data_delay, step, response_delay;
     bit address_on, data_on, address_done, data_done, seen;
-    if (order < 0) order = range(0, 2);
-    address_delay = delay + ((order == 2) ? range(1, 3) : 0);
-    data_delay = delay + ((order == 1) ? range(1, 3) : 0);
-    response_delay = chance(50) ? 0 : range(1, 3);
+    if (order < 0) order = range(0, 2, RNG_AXI_WRITE);
+    address_delay = delay + ((order == 2) ? range(1, 3, RNG_AXI_WRITE) : 0);
+    data_delay = delay + ((order == 1) ? range(1, 3, RNG_AXI_WRITE) : 0);
+    response_delay = chance(50, RNG_AXI_WRITE) ? 0 : range(1, 3, RNG_AXI_WRITE);
     address_on = 1'b0;
     data_on = 1'b0;
     address_done = 1'b0;
@@ -2653,10 +2894,10 @@ module packetizer_tb;
       if (!address_done && !address_on && step >= address_delay) address_on = 1'b1;
       if (!data_done && !data_on && step >= data_delay) data_on = 1'b1;
       axi_awvalid <= address_on;
-      axi_awaddr <= address_on ? address : 12'(rnd());
+      axi_awaddr <= address_on ? address : 12'(rnd_of(RNG_AXI_WRITE));
       axi_wvalid <= data_on;
-      axi_wdata <= data_on ? data : rnd();
-      axi_wstrb <= data_on ? strobe : 4'(rnd());
+      axi_wdata <= data_on ? data : rnd_of(RNG_AXI_WRITE);
+      axi_wstrb <= data_on ? strobe : 4'(rnd_of(RNG_AXI_WRITE));
       cfg_step();
       step++;
       if (step > 400) begin
@@ -2692,7 +2933,7 @@ module packetizer_tb;
                                input int delay, input bit now);
     int step, response_delay;
     bit address_on, seen;
-    response_delay = chance(50) ? 0 : range(1, 3);
+    response_delay = chance(50, RNG_AXI_READ) ? 0 : range(1, 3, RNG_AXI_READ);
     address_on = 1'b0;
     step = 0;
     if (!now) cfg_step();
@@ -2700,7 +2941,7 @@ module packetizer_tb;
       if (address_on && s_arready) break;
       if (step >= delay) address_on = 1'b1;
       axi_arvalid <= address_on;
-      axi_araddr <= address_on ? address : 12'(rnd());
+      axi_araddr <= address_on ? address : 12'(rnd_of(RNG_AXI_READ));
       cfg_step();
       step++;
       if (step > 400) begin
@@ -2834,12 +3075,12 @@ module packetizer_tb;
   // ------------------------------------------------------------------
 
   task automatic cycles(input int count);
-    repeat (count) @(posedge core_clk);
+    repeat (count) next_core_edge();
   endtask
 
   // a rising edge plus a quarter period, away from every core and cfg edge
   task automatic off_edge();
-    @(posedge core_clk);
+    next_core_edge();
     #(core_period / 4.0);
   endtask
 
@@ -2880,7 +3121,7 @@ module packetizer_tb;
   // counts a frame that ends while its counters are cleared is not defined.
   task automatic core_reset_pulse(input int hold = 8);
     bc_pause = 1'b1;
-    while (bc_busy) @(posedge core_clk);
+    while (bc_busy) next_core_edge();
     off_edge();
     core_rst_n = 1'b0;
     model_core_reset();
@@ -2900,7 +3141,7 @@ module packetizer_tb;
   endtask
 
   task automatic cfg_reset_assert();
-    @(posedge cfg_clk);
+    cfg_edge_wait();
     #(core_period / 3.0);
     cfg_rst_n = 1'b0;
     cfg_in_reset = 1'b1;
@@ -2914,7 +3155,7 @@ module packetizer_tb;
     if (!core_in_reset && core_reload_seen) for (int w = 1; w <= 5; w++) register_value[w] = core_copy[w];
     fork
       begin
-        @(posedge cfg_clk);
+        cfg_edge_wait();
         cfg_in_reset = 1'b0;
       end
     join_none
@@ -2922,7 +3163,7 @@ module packetizer_tb;
 
   task automatic cfg_reset_pulse(input int hold = 6);
     cfg_reset_assert();
-    repeat (hold) @(posedge cfg_clk);
+    repeat (hold) cfg_edge_wait();
     #(core_period / 3.0);
     cfg_reset_release();
   endtask
@@ -2939,7 +3180,7 @@ module packetizer_tb;
     cfg_rst_n = 1'b1;
     bc_rst_n = 1'b1;
     bc_in_reset = 1'b0;
-    @(posedge cfg_clk);
+    cfg_edge_wait();
     cfg_in_reset = 1'b0;
     cycles(4);
     off_edge();
@@ -2950,7 +3191,7 @@ module packetizer_tb;
     cycles(60);
     // the first packet after a core reset is always discarded
     void'(queue_video(2'd0, 8, 40));
-    while (em_discard) @(posedge core_clk);
+    while (em_discard) next_core_edge();
     cycles(20);
 
     // the reset map sends channel 3 to stream 3, dropped as off while not built
@@ -2968,7 +3209,7 @@ module packetizer_tb;
                                  input logic [3:0] strobe);
     hold_midpacket = midpacket;
     hold_request = 1'b1;
-    while (!(source_paused)) @(posedge core_clk);
+    while (!(source_paused)) next_core_edge();
     cycles(4);
     write_ok(address, data, strobe);
     cycles(4);
@@ -3187,18 +3428,22 @@ module packetizer_tb;
   int traffic_gap = 3;
   int traffic_depth = 3;
 
-  always @(posedge core_clk) begin
-    if (traffic_on && queued_packets() < traffic_depth)
-      void'(queue_video(2'(range(0, 3)), traffic_low, traffic_high, unsigned'(range(0, traffic_gap))));
-  end
+  function automatic void traffic_step();
+    int channel, gap;
+    if (traffic_on && queued_packets() < traffic_depth) begin
+      channel = range(0, 3);
+      gap = range(0, traffic_gap);
+      void'(queue_video(2'(channel), traffic_low, traffic_high, unsigned'(gap)));
+    end
+  endfunction
 
   // background commands
   int command_percent = 2;
 
-  always @(posedge core_clk) begin
+  function automatic void command_step();
     if (command_traffic && bc_queue.size() < 2 && chance(command_percent))
       queue_command(2'(range(0, 2)));
-  end
+  endfunction
 
   // Loops in the sequences below end at a bound plus spin, which stays 0.
   // A loop with a constant bound is unrolled by the simulator into one copy
@@ -3219,13 +3464,13 @@ module packetizer_tb;
     return 1'b1;
   endfunction
 
-  always @(posedge core_clk) begin
+  function automatic void fill_step();
     if (fill_on && queued_packets() < 2) begin
       for (int i = 0; i < 3 + spin && !fill_channel(fill_vc); i++) fill_vc = (fill_vc + 1) % 4;
       void'(queue_long(2'(fill_vc), 6'h2C, 16'd506));
       fill_vc = (fill_vc + 1) % 4;
     end
-  end
+  endfunction
 
   task automatic fill_banks_then_enable();
     int waited;
@@ -3290,18 +3535,25 @@ module packetizer_tb;
     return best;
   endfunction
 
-  always @(posedge core_clk) begin
-    int best, words, length;
+  function automatic void backlog_step();
+    int best, words, length, data_type;
+    logic [15:0] word_count;
     if (backlog_feed && queued_packets() == 0) begin
       best = backlog_choice();
       if (best >= 0) begin
         words = chance(backlog_small) ? 2 * range(1, 2) + 1 : 2 * range(6, 43) + 1;
         length = 8 * (words - 1) + range(1, 8);
-        if (chance(8) || length < 8) void'(queue_short(2'(channel_of(best)), 6'(range(0, 15)), rnd()));
-        else void'(queue_long(2'(channel_of(best)), 6'(range(16, 63)), 16'(length - 6), -1, chance(5)));
+        if (chance(8) || length < 8) begin
+          data_type = range(0, 15);
+          word_count = 16'(rnd());
+          void'(queue_short(2'(channel_of(best)), 6'(data_type), word_count));
+        end else begin
+          data_type = range(16, 63);
+          void'(queue_long(2'(channel_of(best)), 6'(data_type), 16'(length - 6), -1, chance(5)));
+        end
       end
     end
-  end
+  endfunction
 
   task automatic wait_backlog(input int words, input string what);
     int waited;
@@ -3324,20 +3576,38 @@ module packetizer_tb;
   // a packet with a random fault, or none
   function automatic void queue_random_packet(input logic [1:0] vc, input int error_percent,
                                               input int unsigned gap);
-    int kind, wc;
+    int kind, wc, first, second, third;
+    logic [15:0] word_count;
     wc = range(0, 700);
     kind = chance(error_percent) ? range(1, 9) : 0;
+    // draws in the order of the arguments, which a simulator may evaluate in any order
+    case (kind)
+      3: begin
+        first = range(0, 11);
+        second = range(12, 23);
+      end
+      5, 6: begin
+        first = (kind == 5) ? range(6, wc + 45) : range(4089, 65535);
+        second = (kind == 5) ? int'(chance(50)) : range(4, 120);
+      end
+      8, 9: begin
+        first = range(0, 15);
+        word_count = 16'(rnd());
+        second = (kind == 8) ? range(1, 20) : range(0, 23);
+      end
+      default: ;
+    endcase
     case (kind)
       0: void'(queue_video(vc, 4, 706, gap));
       1: void'(queue_long(vc, 6'h2C, 16'(wc), -1, 0, 24'd1 << range(0, 23), 0, gap));
       2: void'(queue_long(vc, 6'h2C, 16'(wc), -1, 0, 24'd0, 8'd1 << range(0, 5), gap));
-      3: void'(queue_long(vc, 6'h2C, 16'(wc), -1, 0, (24'd1 << range(0, 11)) | (24'd1 << range(12, 23)), 0, gap));
+      3: void'(queue_long(vc, 6'h2C, 16'(wc), -1, 0, (24'd1 << first) | (24'd1 << second), 0, gap));
       4: void'(queue_long(vc, 6'h24, 16'(wc), -1, 1, 0, 0, gap));
-      5: void'(queue_long(vc, 6'h2C, 16'(wc + 40), range(6, wc + 45), chance(50), 0, 0, gap));
-      6: void'(queue_long(vc, 6'h2C, 16'(range(4089, 65535)), range(4, 120), 0, 0, 0, gap));
+      5: void'(queue_long(vc, 6'h2C, 16'(wc + 40), first, second[0], 0, 0, gap));
+      6: void'(queue_long(vc, 6'h2C, 16'(first), second, 0, 0, 0, gap));
       7: void'(queue_long(vc, 6'h2C, 16'(wc), wc + 6 + 8 * range(1, 20), 0, 0, 0, gap));
-      8: void'(queue_short(vc, 6'(range(0, 15)), rnd(), range(1, 20), 0, 0, gap));
-      default: void'(queue_short(vc, 6'(range(0, 15)), rnd(), 4, 24'd1 << range(0, 23), 0, gap));
+      8: void'(queue_short(vc, 6'(first), word_count, second, 0, 0, gap));
+      default: void'(queue_short(vc, 6'(first), word_count, 4, 24'd1 << second, 0, gap));
     endcase
   endfunction
 
@@ -3366,6 +3636,24 @@ module packetizer_tb;
   // workload
   // ------------------------------------------------------------------
 
+  // steps of one edge, in a fixed order
+  task automatic core_edge_steps();
+    core_step();
+    rng_use = RNG_FEEDERS;
+    traffic_step();
+    command_step();
+    fill_step();
+    backlog_step();
+    random_step();
+    rng_use = RNG_SEQUENCE;
+  endtask
+
+  function automatic void cfg_edge_steps();
+    cfg_slave_step();
+    cfg_channel_step();
+    cfg_edge++;
+  endfunction
+
   task automatic test_workload();
     longint link_mbps, one_mbps, four_mbps, short_mbps;
     int unsigned start_edge;
@@ -3378,8 +3666,8 @@ module packetizer_tb;
     // link payload while every built stream has data waiting
     fill_banks_then_enable();
     start_edge = cyc;
-    while (!(fe_state == FE_FRAMED && fe_frame_start > start_edge + 30)) @(posedge core_clk);
-    while (!(fe_word == 1)) @(posedge core_clk);
+    while (!(fe_state == FE_FRAMED && fe_frame_start > start_edge + 30)) next_core_edge();
+    while (!(fe_word == 1)) next_core_edge();
     figure_bytes = 0;
     figure_frames = 0;
     figure_measure = 1'b1;
@@ -3462,8 +3750,8 @@ module packetizer_tb;
 
     // reset in the middle of a packet, with segments and commands in flight
     bc_pause = 1'b1;
-    while (bc_busy) @(posedge core_clk);
-    while (!(source_busy && source_words > 20 && source_word > 3 && source_word < source_words - 10)) @(posedge core_clk);
+    while (bc_busy) next_core_edge();
+    while (!(source_busy && source_words > 20 && source_word > 3 && source_word < source_words - 10)) next_core_edge();
     discarded = discarded_after_reset;
     fork
       core_reset_pulse(10);
@@ -3529,10 +3817,10 @@ module packetizer_tb;
 
     // a second pulse, with a read and a write presented in the first cycle after it ends
     hold_request = 1'b1;
-    while (!source_paused) @(posedge core_clk);
+    while (!source_paused) next_core_edge();
     cycles(4);
     cfg_reset_assert();
-    repeat (5) @(posedge cfg_clk);
+    repeat (5) cfg_edge_wait();
     #(core_period / 3.0);
     cfg_reset_release();
     fork
@@ -3566,8 +3854,8 @@ module packetizer_tb;
   task automatic timed_core_reset(output int frame_cycles, output int ready_cycles);
     int unsigned release_edge;
     bc_pause = 1'b1;
-    while (bc_busy) @(posedge core_clk);
-    @(posedge cfg_clk);
+    while (bc_busy) next_core_edge();
+    cfg_edge_wait();
     #(core_period / 4.0);
     core_rst_n = 1'b0;
     model_core_reset();
@@ -3589,7 +3877,7 @@ module packetizer_tb;
     bc_pause = 1'b0;
     // the first packet after a core reset is lost
     void'(queue_video(2'd0, 8, 40));
-    while (em_discard) @(posedge core_clk);
+    while (em_discard) next_core_edge();
   endtask
 
   // cfg reset released a third of a cycle after a cfg edge, with the cfg
@@ -3599,7 +3887,7 @@ module packetizer_tb;
     logic [1:0] response;
     int unsigned release_edge;
     cfg_reset_assert();
-    repeat (6) @(posedge cfg_clk);
+    repeat (6) cfg_edge_wait();
     #(core_period / 3.0);
     cfg_reset_release();
     release_edge = cfg_edge;
@@ -3639,14 +3927,14 @@ module packetizer_tb;
     bc_idle_percent = 0;
     bc_gap_percent = 0;
     bc_pause = 1'b1;
-    while (bc_busy) @(posedge core_clk);
-    @(posedge bc_clk);
+    while (bc_busy) next_core_edge();
+    next_bc_edge();
     #(3.0);
     bc_rst_n = 1'b0;
     bc_in_reset = 1'b1;
     queue_command(2'b01);
     bc_pause = 1'b0;
-    repeat (5) @(posedge bc_clk);
+    repeat (5) next_bc_edge();
     #(3.0);
     bc_rst_n = 1'b1;
     bc_in_reset = 1'b0;
@@ -3672,7 +3960,7 @@ module packetizer_tb;
   // ------------------------------------------------------------------
 
   task automatic bc_reset_pulse(input int hold = 6);
-    @(posedge bc_clk);
+    next_bc_edge();
     #(3.0);
     bc_rst_n = 1'b0;
     bc_in_reset = 1'b1;
@@ -3687,7 +3975,7 @@ module packetizer_tb;
       end
     end
     bc_reset_edge = bc_edge;
-    repeat (hold) @(posedge bc_clk);
+    repeat (hold) next_bc_edge();
     #(3.0);
     bc_rst_n = 1'b1;
     bc_in_reset = 1'b0;
@@ -3703,19 +3991,19 @@ module packetizer_tb;
     // one bad frame, so that the back-channel counters hold a value
     queue_command(2'b00, 1'b1);
     for (int i = 0; i < 4 + spin; i++) queue_command(2'(range(0, 2)));
-    while (!(bc_queue.size() == 0 && !bc_busy)) @(posedge core_clk);
+    while (!(bc_queue.size() == 0 && !bc_busy)) next_core_edge();
     drain(20000, "bc_reset warm-up");
 
     // stalled bridge: one command offered, others in the FIFO, one frame cut
     bridge_hold = 1'b1;
     bc_ignore_credit = 1'b1;
     for (int i = 0; i < 5 + spin; i++) queue_command(2'(range(0, 2)));
-    while (!(bc_queue.size() == 0 && !bc_busy)) @(posedge core_clk);
+    while (!(bc_queue.size() == 0 && !bc_busy)) next_core_edge();
     cycles(150);
     if (!s_tun_cmd_valid) fail("no command offered on tun_cmd while the bridge stalls");
     offered = s_tun_cmd_data;
     queue_command(2'b10);
-    while (!(bc_busy && bc_nibble >= 6)) @(posedge core_clk);
+    while (!(bc_busy && bc_nibble >= 6)) next_core_edge();
     bc_reset_pulse(6);
     // frames start in the first bc_clk cycle after the release; the first
     // may fall in the synchronizer's cycles, those after it must arrive
@@ -3776,19 +4064,19 @@ module packetizer_tb;
       received = commands_received;
       sent = bc_frames_sent;
       queue_command(2'(trial % 3));
-      while (bc_frames_sent == sent) @(posedge core_clk);
+      while (bc_frames_sent == sent) next_core_edge();
       written = bc_frame_end_edge;
       command = bc_current.command;
       if (before_offer) begin
         while (bc_edge < written + unsigned'(trial % 2)) begin
-          @(posedge bc_clk);
+          next_bc_edge();
           #(1.0);
         end
       end else begin
-        while (!s_tun_cmd_valid) @(posedge core_clk);
+        while (!s_tun_cmd_valid) next_core_edge();
         if (s_tun_cmd_data != command) fail($sformatf("tun_cmd offers %08h where %08h was sent", s_tun_cmd_data, command));
         offer_edge = bc_edge;
-        if (trial % 2 == 1) @(posedge bc_clk);
+        if (trial % 2 == 1) next_bc_edge();
       end
 
       // the pulse asserts bc_rst_n just after the next bc_clk edge
@@ -3797,7 +4085,7 @@ module packetizer_tb;
         begin
           wait (bc_in_reset);
           if (taken_in_reset) begin
-            repeat (2) @(posedge bc_clk);
+            repeat (2) next_bc_edge();
             bridge_hold = 1'b0;
           end
         end
@@ -3820,7 +4108,7 @@ module packetizer_tb;
                        asserted - written, arrived));
 
       // a new command, after the receiver's twelve cycles out of reset
-      repeat (20) @(posedge bc_clk);
+      repeat (20) next_bc_edge();
       queue_command(2'b10);
       after = 0;
       while (commands_received < received + arrived + 1 && after < 400) begin
@@ -3926,7 +4214,7 @@ module packetizer_tb;
     int unsigned start, words_left;
     start = cyc;
     words_left = source_words - source_word;
-    while (source_busy && source_packet.id == line && cyc - start < 2000) @(posedge core_clk);
+    while (source_busy && source_packet.id == line && cyc - start < 2000) next_core_edge();
     if (cyc - start > words_left + 40)
       fail($sformatf("%s: the last %0d words of the line took %0d cycles", what, words_left, cyc - start));
   endtask
@@ -3952,7 +4240,7 @@ module packetizer_tb;
     for (int i = 0; i < 6 + spin; i++) void'(queue_long(2'd1, 6'h2C, 16'd500));
     line = queue_long(2'd1, 6'h2C, 16'd2880);
     for (int i = 0; i < 30 + spin; i++) void'(queue_video(2'(i % 4), 8, 400));
-    while (!(source_busy && source_packet.id == line && source_word >= 60)) @(posedge core_clk);
+    while (!(source_busy && source_packet.id == line && source_word >= 60)) next_core_edge();
     write_ok(ADDRESS_WEIGHT_A, 32'h0404_0004);
     if (!(source_busy && source_packet.id == line)) fail("bench: the line ended before the weight changed");
     line_consumed(line, "weight 0");
@@ -3968,7 +4256,7 @@ module packetizer_tb;
     for (int i = 0; i < 3 + spin; i++) void'(queue_long(2'd2, 6'h2C, 16'd700));
     line = queue_long(2'd2, 6'h2C, 16'd2880);
     for (int i = 0; i < 20 + spin; i++) void'(queue_video(2'(i % 4), 8, 400));
-    while (!(source_busy && source_packet.id == line && source_word >= 100)) @(posedge core_clk);
+    while (!(source_busy && source_packet.id == line && source_word >= 100)) next_core_edge();
     write_ok(ADDRESS_CONTROL, CONTROL_ALL & ~32'h4);
     line_consumed(line, "enable bit cleared");
     wait_source_idle();
@@ -3989,7 +4277,7 @@ module packetizer_tb;
     wait_source_idle();
     line = queue_long(2'd2, 6'h2C, 16'd2880);
     for (int i = 0; i < 20 + spin; i++) void'(queue_video(2'(i % 4), 8, 400));
-    while (!(source_busy && source_packet.id == line && source_word >= 100)) @(posedge core_clk);
+    while (!(source_busy && source_packet.id == line && source_word >= 100)) next_core_edge();
     write_ok(ADDRESS_VC_MAP, vc_map_of(1, 2 % STREAMS, 3 % STREAMS, 4 % STREAMS));
     wait_source_idle();
     traffic_on = 1'b1;
@@ -4073,7 +4361,7 @@ module packetizer_tb;
   endfunction
 
   task automatic wait_bc_sent();
-    while (bc_queue.size() > 0 || bc_busy) @(posedge core_clk);
+    while (bc_queue.size() > 0 || bc_busy) next_core_edge();
     cycles(100);
   endtask
 
@@ -4259,7 +4547,7 @@ module packetizer_tb;
       lost_before = rx_codewords_lost;
       write_together(ADDRESS_CONTROL, CONTROL_ALL & ~32'h200);
       first_edge = last_write_core_edge;
-      while (cyc + unsigned'(latency) < first_edge + unsigned'(gap)) @(posedge core_clk);
+      while (cyc + unsigned'(latency) < first_edge + unsigned'(gap)) next_core_edge();
       called = cyc;
       write_together(ADDRESS_CONTROL, CONTROL_ALL);
       latency = int'(last_write_core_edge - called);
@@ -4434,10 +4722,10 @@ module packetizer_tb;
       address_on = next_address < 2 && step >= address_lag;
       data_on = next_data < 2 && step >= data_lag;
       axi_awvalid <= address_on;
-      axi_awaddr <= !address_on ? 12'(rnd()) : (next_address == 0) ? address0 : address1;
+      axi_awaddr <= !address_on ? 12'(rnd_of(RNG_AXI_WRITE)) : (next_address == 0) ? address0 : address1;
       axi_wvalid <= data_on;
-      axi_wdata <= !data_on ? rnd() : (next_data == 0) ? data0 : data1;
-      axi_wstrb <= data_on ? 4'hF : 4'(rnd());
+      axi_wdata <= !data_on ? rnd_of(RNG_AXI_WRITE) : (next_data == 0) ? data0 : data1;
+      axi_wstrb <= data_on ? 4'hF : 4'(rnd_of(RNG_AXI_WRITE));
       axi_bready <= answers > 0 || held >= hold;
       cfg_step();
     end
@@ -4480,7 +4768,7 @@ module packetizer_tb;
       if (s_rvalid && answers == 0) held++;
       address_on = next_address < 2;
       axi_arvalid <= address_on;
-      axi_araddr <= !address_on ? 12'(rnd()) : (next_address == 0) ? address0 : address1;
+      axi_araddr <= !address_on ? 12'(rnd_of(RNG_AXI_READ)) : (next_address == 0) ? address0 : address1;
       axi_rready <= answers > 0 || held >= hold;
       cfg_step();
     end
@@ -4513,7 +4801,7 @@ module packetizer_tb;
     booted = 1'b1;
     off_edge();
     cfg_rst_n = 1'b1;
-    @(posedge cfg_clk);
+    cfg_edge_wait();
     cfg_in_reset = 1'b0;
     cycles(4);
     for (int w = 0; w <= 5 + spin; w++) read_check(12'(4 * w), REGISTER_RESET[w], "reset value");
@@ -4533,7 +4821,7 @@ module packetizer_tb;
     for (int w = 1; w <= 5 + spin; w++) core_copy[w] = register_value[w];
     cycles(60);
     void'(queue_video(2'd0, 8, 40));
-    while (em_discard) @(posedge core_clk);
+    while (em_discard) next_core_edge();
     traffic_on = 1'b1;
     command_traffic = 1'b1;
     for (int i = 0; i < 20 + spin; i++) void'(queue_long(2'(i % 4), 6'h2C, 16'(50 + i), -1, 0, (i % 3 == 0) ? 24'd1 << i : 24'd0, 0));
@@ -4609,7 +4897,7 @@ module packetizer_tb;
     quiet_write(ADDRESS_CONTROL, CONTROL_ALL, "all streams on");
     clear_counters();
     for (int i = 0; i < 64 + spin; i++) void'(queue_short(2'd1, 6'h02, rnd()));
-    while (queued_packets() >= 40) @(posedge core_clk);
+    while (queued_packets() >= 40) next_core_edge();
     same_edge(12'h104, 32'hFFFF_FFFF, data, aligned);
     wait_source_idle();
     cycles(40);
@@ -4802,7 +5090,7 @@ module packetizer_tb;
     for (int s = 0; s < STREAMS + spin; s++) if (written_words[s] % 2 == 0) moved = 1'b0;
     if (!moved) fail("bench: a write pointer is on an even word before the reset");
     void'(queue_long(2'(channel_of(0)), 6'h2C, 16'd500));
-    while (!(source_busy && source_word >= 3)) @(posedge core_clk);
+    while (!(source_busy && source_word >= 3)) next_core_edge();
     drr_track = 1'b1;
     core_reset_pulse(8);
 
@@ -4837,9 +5125,9 @@ module packetizer_tb;
     backlog_small = 0;
     wait_backlog(380, "before the heavy stream");
     grant_order_phase(3, 1900, 1200);
-    $display("grant order: %0d grants (%0d on lane 0, %0d on lane 1), %0d refills, %0d with a stream not ready, credits from %0d to %0d",
+    $display("grant order: %0d grants (%0d on lane 0, %0d on lane 1), %0d refills, %0d with a stream not ready, credits from %0d to %0d, %0d returns to an earlier grant",
              drr_granted, drr_lane_grants[0], drr_lane_grants[1], drr_refills, drr_not_ready, drr_lowest_credit,
-             drr_highest_credit);
+             drr_highest_credit, drr_returns);
     drr_check = 1'b0;
     drr_track = 1'b0;
     backlog_feed = 1'b0;
@@ -4858,14 +5146,18 @@ module packetizer_tb;
 
   int random_error_percent = 10;
 
-  always @(posedge core_clk) begin
-    if (random_traffic && queued_packets() < 3)
-      queue_random_packet(2'(range(0, 3)), random_error_percent, unsigned'(chance(50) ? 0 : range(0, traffic_gap)));
-  end
+  function automatic void random_step();
+    int channel, gap;
+    if (random_traffic && queued_packets() < 3) begin
+      channel = range(0, 3);
+      gap = chance(50) ? 0 : range(0, traffic_gap);
+      queue_random_packet(2'(channel), random_error_percent, unsigned'(gap));
+    end
+  endfunction
 
   task automatic test_random();
     logic [31:0] value;
-    int reset_phase;
+    int reset_phase, command_kind;
     reset_phase = range(2, 8);
     for (int phase = 0; phase < 10 + spin; phase++) begin
       traffic_gap = range(0, 40);
@@ -4879,15 +5171,42 @@ module packetizer_tb;
       random_traffic = 1'b1;
       for (int change = 0; change < 3 + spin; change++) begin
         cycles(range(100, 500));
+        // each field drawn in its own statement, lowest first
         case (range(0, 5))
-          0: config_write(ADDRESS_WEIGHT_A, {8'(range(0, 8)), 8'(range(0, 8)), 8'(range(1, 8)), 8'(range(1, 8))});
-          1: config_write(ADDRESS_CONTROL, {19'd0, core_copy[1][12], 2'b00, 2'(range(1, 3)), 3'd0, 5'(rnd())});
-          2: config_write(ADDRESS_VC_MAP, {20'd0, 3'(range(0, STREAMS)), 3'(range(0, STREAMS - 1)),
-                                           3'(range(0, STREAMS - 1)), 3'(range(0, STREAMS - 1))});
+          0: begin
+            value = 32'd0;
+            value[7:0] = 8'(range(1, 8));
+            value[15:8] = 8'(range(1, 8));
+            value[23:16] = 8'(range(0, 8));
+            value[31:24] = 8'(range(0, 8));
+            config_write(ADDRESS_WEIGHT_A, value);
+          end
+          1: begin
+            value = {19'd0, core_copy[1][12], 12'd0};
+            value[4:0] = 5'(rnd());
+            value[9:8] = 2'(range(1, 3));
+            config_write(ADDRESS_CONTROL, value);
+          end
+          2: begin
+            value = 32'd0;
+            value[2:0] = 3'(range(0, STREAMS - 1));
+            value[5:3] = 3'(range(0, STREAMS - 1));
+            value[8:6] = 3'(range(0, STREAMS - 1));
+            value[11:9] = 3'(range(0, STREAMS));
+            config_write(ADDRESS_VC_MAP, value);
+          end
           3: config_write(ADDRESS_INGRESS, {30'd0, chance(30), 1'b0});
-          4: config_write(ADDRESS_WEIGHT_B, {16'd0, 8'(range(1, 8)), 8'((STREAMS > 4) ? range(0, 8) : 0)});
+          4: begin
+            value = 32'd0;
+            value[7:0] = 8'((STREAMS > 4) ? range(0, 8) : 0);
+            value[15:8] = 8'(range(1, 8));
+            config_write(ADDRESS_WEIGHT_B, value);
+          end
           default: begin
-            for (int i = 0; i < 5 + spin; i++) queue_command(2'(range(0, 3)), chance(20));
+            for (int i = 0; i < 5 + spin; i++) begin
+              command_kind = range(0, 3);
+              queue_command(2'(command_kind), chance(20));
+            end
           end
         endcase
       end
@@ -4923,8 +5242,7 @@ module packetizer_tb;
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
     seed = 1;
     void'($value$plusargs("seed=%d", seed));
-    rng_state = 32'h2545_F491 ^ (32'(seed) * 32'h9E37_79B9);
-    if (rng_state == 32'd0) rng_state = 32'h1;
+    rng_seed(seed);
     for (int s = 0; s < STREAMS + spin; s++) begin
       committed_bytes[s] = 0;
       received_bytes[s] = 0;
