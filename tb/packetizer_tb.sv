@@ -4501,6 +4501,7 @@ module packetizer_tb;
     traffic_on = 1'b0;
     drain(30000, "responses");
     if (widest_tunnel_segment < 2) fail("no tunnel segment carried more than one response");
+    response_queue_full("after thousands of responses");
     check_counters("back_channel end");
   endtask
 
@@ -4938,6 +4939,28 @@ module packetizer_tb;
   // ------------------------------------------------------------------
   // lanes
   // ------------------------------------------------------------------
+
+  // With both lanes off and the tunnel drained, the response queue must
+  // take exactly its 16 entries. A lane read that frees the wrong count, or
+  // an end marker left behind by one, leaves entries that never free and
+  // shows here as a smaller queue.
+  task automatic response_queue_full(input string where);
+    int unsigned accepted_before;
+    config_write(ADDRESS_CONTROL, CONTROL_ALL & ~32'h300);
+    cycles(100);
+    accepted_before = responses_accepted;
+    for (int i = 0; i < 20 + spin; i++) begin
+      bridge_respond(32'h7000_0000 | i);
+      bridge_queue[bridge_queue.size() - 1].due = cyc;
+    end
+    cycles(300);
+    if (responses_accepted - accepted_before != 16)
+      fail($sformatf("%s: %0d responses taken with both lanes off; the queue holds 16", where,
+                     responses_accepted - accepted_before));
+    if (s_tun_rsp_ready) fail($sformatf("%s: tun_rsp_ready is high with the response queue full", where));
+    write_ok(ADDRESS_CONTROL, CONTROL_ALL);
+    drain(30000, where);
+  endtask
 
   task automatic test_lanes();
     int unsigned accepted_before;
