@@ -503,19 +503,17 @@ module packetizer_tb;
   int unsigned cyc = 0;
 
   // The bench's own steps of every clock edge run in one process, in a
-  // fixed order, and the sequences wait for the count of steps to move
+  // fixed order, and the sequences wait for its event after the steps
   // rather than for the edge. A simulator may resume the processes woken
   // by one edge in any order, and may resume a waiting sequence before or
   // after the edge's nonblocking updates, so the steps keep their counts
   // with blocking assignments and a sequence only ever sees the state
   // after the steps.
-  int unsigned core_steps = 0;
-  int unsigned bc_steps = 0;
+  event core_stepped;
+  event bc_stepped;
 
   task automatic next_core_edge();
-    int unsigned seen;
-    seen = core_steps;
-    wait (core_steps != seen);
+    @(core_stepped);
   endtask
 
   task automatic cfg_edge_wait();
@@ -523,9 +521,7 @@ module packetizer_tb;
   endtask
 
   task automatic next_bc_edge();
-    int unsigned seen;
-    seen = bc_steps;
-    wait (bc_steps != seen);
+    @(bc_stepped);
   endtask
 
   // Outputs are sampled at the falling edge, so zero-delay netlists, whose
@@ -2838,13 +2834,13 @@ module packetizer_tb;
       core_edge_steps();
       if (cfg_clk) cfg_edge_steps();
       cyc++;
-      core_steps++;
+      -> core_stepped;
     end
     if (bc_rose) begin
       rng_use = RNG_BACK_CHANNEL;
       bc_edge_steps();
       rng_use = RNG_SEQUENCE;
-      bc_steps++;
+      -> bc_stepped;
     end
   end
 
@@ -5148,6 +5144,12 @@ module packetizer_tb;
     backlog_small = 0;
     wait_backlog(380, "before the heavy stream");
     grant_order_phase(3, 1900, 1200);
+
+    // The heavy stream's credit is still near 4,095 when its quantum drops
+    // to 64 bytes, no more than a long segment costs, which takes the
+    // saturated outcomes of a refill that cannot pay for the segment.
+    config_write(ADDRESS_WEIGHT_A, 32'h0001_0401 & WEIGHT_A_MASK);
+    grant_order_phase(3, 2100, 1200);
     $display("grant order: %0d grants (%0d on lane 0, %0d on lane 1), %0d refills, %0d with a stream not ready, credits from %0d to %0d, %0d returns to an earlier grant",
              drr_granted, drr_lane_grants[0], drr_lane_grants[1], drr_refills, drr_not_ready, drr_lowest_credit,
              drr_highest_credit, drr_returns);
