@@ -384,31 +384,48 @@ were handled without changing the design.
        matches every segment header with its grant and fails above 11
        cycles. Synthesis leaves the netlist unchanged. The largest value in
        the twelve runs is 11 cycles. With the bound set to 10 in a scratch
-       copy, ``test=header_errors`` fails in the team's simulator.
+       copy, ``test=header_errors`` fails in Verilator and in the team's
+       simulator.
      - Every bench run, in Verilator and in the team's simulator
    * - V-2
-     - Verilator and the team's simulator take different paths through ten
-       of the twelve runs from 1,818.75 ns on, so printed counts differ
-       between them. The sequences wait on ``core_clk`` while the bench's
-       own per-cycle processes on the same edge write the flags they wait
-       for and draw from the shared generator, and the two simulators resume
-       them in different orders. The outputs were the same cycle by cycle up
-       to that point, so no crossing of the design is involved.
+     - Verilator and the team's simulator took different paths through ten
+       of the twelve runs from about 1.8 us on, so printed counts differed
+       between them. There were three causes in the bench. Sequences woke
+       on ``core_clk`` beside the per-cycle processes that wrote their flags
+       and drew from one shared generator. Calls drew several random
+       arguments, which the two simulators evaluate in different orders.
+       ``bc_clk`` edges that fall on ``core_clk`` edges ran their process in
+       either order. A first fix of the first cause alone made
+       ``test=lanes`` fail in the team's simulator with a grant-order
+       mismatch at 477,387.5 ns. That was a fault of the bench's model of
+       the grant order, which took two heads leaving 3 cycles apart in the
+       wrong order, and not of the design.
      - minor
-     - A race in the bench. Running the per-cycle processes as one and
-       waiting on its step count made seven runs repeat exactly, but
-       ``test=lanes`` then failed in the team's simulator with a grant-order
-       mismatch that is not explained yet. The bench is unchanged and the
-       race is open.
-     - Both simulators pass every run on their own paths
+     - One process makes the clocks and one runs every edge's steps in a
+       fixed order, sequences wait on its event, each process draws from a
+       generator of its own and no expression draws twice (commits 4c44828
+       and f51db8a). The grant-order model keeps the state before a grant
+       that either lane's head fits and returns there when a later grant
+       fits neither lane. All twelve runs now print the same lines in both
+       simulators and pass in both.
+     - Every bench run, in Verilator and in the team's simulator (testbench
+       notes, section Running in the team's simulator)
    * - V-3
-     - Four mutants of the first draw survive. The never-reset core copy of
-       the weights cannot be seen at any output, because nothing reads it
-       before the reload that raises ``config_valid``. The early-room table
-       read at frame cycles 32 to 39, the credit saturation after a second
-       refill and the tunnel's end markers after two freed responses change
-       outputs that no run checks.
+     - Four mutants of the draw on the present RTL survived (21, 23, 27 and
+       28, numbered 22, 24, 28 and 29 in an earlier draw). The never-reset
+       core copy of the weights cannot be seen at any output, because
+       nothing acts on it before the reload that raises ``config_valid``.
+       The saturation compare of a second refill with bit 6 of its sum
+       stuck at 0 gives the same result for every sum. The early-room table
+       read at frame cycles 32 to 39 only moves a segment to the other lane.
+       The tunnel's stale end marker after a two-response read leaks an
+       entry of the response queue, which no run checked.
      - minor
-     - The first is explained in the testbench's notes. The other three
-       need tests inside the existing runs, which are not written yet.
-     - Sign-off mutant check, 26 of 30 and 18 of 20 caught
+     - The response queue's capacity of 16 is now checked after the
+       back-channel run's responses as well, which catches mutant 28.
+       Mutant 23 was shown equivalent by evaluating the compare for all
+       32,768 sums. Mutant 21 is argued from the RTL in the testbench's
+       notes. Mutant 27 still has no test, because the bench has no cycle
+       model of which lane asks in a cycle.
+     - Sign-off mutant check, 27 of 30 (2 more proved equivalent) and 18 of
+       20 caught, at commit f51db8a
