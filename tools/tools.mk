@@ -22,3 +22,6 @@ layout = $(PNR_TOOL) -exit -no_splash -threads $(THREADS) -log $(2) $(1) > /dev/
 
 # Equivalence of a layout netlist with the RTL: $(call prove,WORK_DIR,NETLIST,STAGES_DIR,RTL_FILES)
 prove = tools/prove.sh $(1) $(2) $(3) $(THREADS) $(4)
+
+# Points that differ between two synthesized netlists: $(call eco_points,WORK_DIR,START_NETLIST,NEW_NETLIST)
+eco_points = tools/eco_points.sh $(1) $(2) $(3) $(THREADS)
