@@ -198,6 +198,9 @@ FORCE:
 # Back end, from clock trees to the GDS
 -include flow/backend.mk
 
+# Functional ECOs on the routed block
+-include flow/eco.mk
+
 # Protocol models, outside CI (about ten minutes with the fault variants)
 model:
 	bash model/murphi/run_models.sh
