@@ -217,9 +217,10 @@ proc neighbours {inst} {
   return $found
 }
 proc place_new_cells {} {
-  foreach inst $::added { set placed([$inst getName]) 0 }
+  foreach inst $::added { set placed([$inst getName]) [info exists ::anchored([$inst getName])] }
   for {set round 0} {$round < 8} {incr round} {
     foreach inst $::added {
+      if {[info exists ::anchored([$inst getName])]} continue
       set xs {}
       set ys {}
       foreach neighbour [neighbours $inst] {
@@ -326,20 +327,10 @@ foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} { lappend macros $inst }
 }
 
+# New flops sit beside their sibling, a register on the same clock source
+# (behind the same gate) nearest to where their logic pulls them, so that the
+# sibling's clock leaf reaches them with a short wire.
 place_new_cells
-set branch_moves [take_near_branches]
-place_new_cells
-incr branch_moves [take_near_branches]
-foreach inst $added {
-  clear_of_macros $inst
-  set target([$inst getName]) [$inst getLocation]
-}
-
-# Clock and scan of new flops
-# Each takes the clock leaf and the scan enable of its nearest sibling (a
-# register on the same clock source, behind the same gate) and follows it in
-# its scan chain.
-set scan_lines {}
 foreach entry $registers {
   lassign $entry inst siblings
   set here [center $inst]
@@ -353,7 +344,28 @@ foreach entry $registers {
       set best_distance $gap
     }
   }
-  if {$sibling eq ""} { error "eco: no scan flop beside [$inst getName] shares its clock" }
+  if {$sibling eq ""} { error "eco: no scan flop shares the clock of [$inst getName]" }
+  set sibling_of([$inst getName]) $sibling
+  $inst setLocation {*}[$sibling getLocation]
+  set anchored([$inst getName]) 1
+}
+place_new_cells
+set branch_moves [take_near_branches]
+place_new_cells
+incr branch_moves [take_near_branches]
+foreach inst $added {
+  clear_of_macros $inst
+  set target([$inst getName]) [$inst getLocation]
+}
+
+# Clock and scan of new flops
+# Each takes its sibling's clock leaf and scan enable, and follows it in its
+# scan chain.
+set scan_lines {}
+foreach entry $registers {
+  set inst [lindex $entry 0]
+  set sibling $sibling_of([$inst getName])
+  set best_distance [distance [center $inst] [center $sibling]]
   set clock [[$sibling findITerm CLK] getNet]
   [$inst findITerm CLK] connect $clock
   touch $clock
