@@ -2,7 +2,8 @@
 #
 # tclsh checks/eco_displacement.tcl START.def FINAL.def [LIMIT_UM] [MOST_MOVED]
 #
-# Seen to fail on bad input (see runs/eco_checks.rst): a copy of the final DEF
+# Seen to fail on bad input (run record "ECO machinery on a scratch change",
+# section "Checks on bad input"): a copy of the final DEF
 # with one cell shifted by 12 um, a missing DEF, and a DEF cut off inside its
 # COMPONENTS section.
 source [file join [file dirname [info script]] eco_def.tcl]

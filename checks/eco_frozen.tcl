@@ -2,7 +2,8 @@
 #
 # tclsh checks/eco_frozen.tcl START.def FINAL.def
 #
-# Seen to fail on bad input (see runs/eco_checks.rst): a copy of the final DEF
+# Seen to fail on bad input (run record "ECO machinery on a scratch change",
+# section "Checks on bad input"): a copy of the final DEF
 # with one SRAM moved by one database unit, one with a VPWR strap removed, and
 # a missing DEF.
 source [file join [file dirname [info script]] eco_def.tcl]

@@ -6,7 +6,8 @@
 # chain next to a flop of its own clock source and edge, every scan flop is in
 # exactly one chain, and the chains are within 10% of each other in length.
 #
-# Seen to fail on bad input (see runs/eco_checks.rst): a copy of the ECO
+# Seen to fail on bad input (run record "ECO machinery on a scratch change",
+# section "Checks on bad input"): a copy of the ECO
 # database with the new flop on the cfg_clk port net, one with the new flop
 # taken out of its chain, and a missing database.
 source flow/settings.tcl
