@@ -1,0 +1,166 @@
+ECO machinery on a scratch change
+=================================
+
+The two functional ECOs edit a routed database in place, so that placement,
+clock tree and routing stay as they were wherever the function does not
+change. Their RTL patches were not written yet, so the stage was built and
+run on a scratch change of our own: bit 2 of the INGRESS register
+(``ingress_scratch``), written through AXI like bit 1 and read back at bit 2,
+behind the same clock gate. The change lived in a patch in the build folder
+and was never committed. For ECO 2 a second scratch patch added bit 3
+(``ingress_spare``) on top of the first.
+
+The start was the base revision's routed database as built on this machine
+(its routed ECO stage ended at 106 router markers, as s3-backend3 did), copied
+into the build folder with its synthesized netlist. The stage ran as
+``make eco1 ECO1_PATCH=<scratch patch>`` and then ``make eco2`` with both
+scratch patches, with 4 threads, on the flow of commit 4ec181c. The sections
+below name what earlier runs of the stage showed.
+
+How the stage works
+-------------------
+
+1. The patched copy of the sources is synthesized with the base script.
+2. The equivalence checker compares the start and patched netlists with the
+   registers paired by name, and lists every point that differs, each with a
+   witness.
+3. ``flow/eco_diff.py`` simulates the start database's netlist and the
+   patched netlist on 8,192 patterns, the witnesses among them, and copies
+   the cone of each changed register from the patched netlist. A net whose
+   simulated value the database already has is taken from there.
+4. ``flow/eco_apply.tcl`` makes the cells, reconnects the changed pins,
+   removes the logic that nothing reads any more, and places the new cells.
+   Start cells are LOCKED around each ``detailed_placement``. New flops sit
+   beside a sibling on the same clock gate, take its clock leaf and scan
+   enable, and follow it in its scan chain.
+5. Repair is held to the new cells and nets, on placement estimates. The
+   wires of every changed net are removed, and the incremental global route
+   and the detailed router draw them again. The antenna repair is held to the
+   changed nets, then fill and the supply connections follow.
+6. The routed netlist is proved equal to the patched RTL (``tools/prove.sh``).
+
+Results
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ECO 1 (bit 2)
+     - ECO 2 (bit 3, on ECO 1)
+   * - points that differ
+     - 3 (``ingress_scratch`` data and clock, ``read_data[2]`` data)
+     - 3 (``ingress_spare`` data and clock, ``read_data[3]`` data)
+   * - cells added, of which copied logic
+     - 33, 32
+     - 67: 21 copied, the new flop, 44 repair buffers and 1 antenna diode
+   * - cells removed (dead logic of the old read-back cone)
+     - 18
+     - 16
+   * - start cells moved, largest displacement
+     - 0, 0.00 um
+     - 1, 0.46 um (``rebuffer18529``, beside a new cell)
+   * - new cells, largest distance from their first place
+     - 6.88 um
+     - 29.79 um
+   * - setup slack through the new cells, placement estimates
+     - -0.931 ns before repair, +0.739 ns after (new cells resized)
+     - -3.214 ns before repair, +0.169 ns after (44 buffers)
+   * - hold slack through the new cells
+     - +0.310 ns
+     - +0.276 ns
+   * - nets rerouted
+     - 56
+     - 39
+   * - router markers (start 106)
+     - 81 (58 spacing, 23 shorts)
+     - 71 (59 spacing, 12 shorts), against ECO 1's 81
+   * - antenna violations on changed nets
+     - one round of repair, 0 diodes, 0 left
+     - two rounds, 1 diode, 0 left
+   * - new flop's clock and chain
+     - leaf ``_00545_`` of the INGRESS gate (cfg_clk), chain 0 after ``drop_corrected``; chains 1,128 to 1,129 flops
+     - the same leaf, chain 0 after ``ingress_scratch``; chains 1,128 to 1,130 flops
+   * - equivalence with the patched RTL
+     - EQUIVALENT
+     - EQUIVALENT
+   * - ``checks/eco_displacement.tcl``, ``eco_frozen.tcl``, ``eco_scan_clock.tcl``
+     - ok, ok, ok
+     - ok, ok, ok
+   * - wall time of ``make eco1`` / ``make eco2``
+     - 9 min 14 s, synthesis done before; two detailed routes 199 s and 205 s
+     - 11 min 4 s with synthesis, of which three detailed routes 224 s, 134 s and 133 s
+
+Cause and fix during development
+--------------------------------
+
+**Structural comparison.** The first version compared the two netlists by a
+structural hash of each register's cone. Synthesis restructured the whole
+netlist for the one-bit change (43,090 cells against 42,772), and the hash
+flagged 3,425 register pins and 32,662 cells to copy. The equivalence
+checker's list of differing points replaced it: 21,250 points compared in
+6 s, 3 differ.
+
+**Rare differences.** Random simulation alone found no difference at
+``read_data[2]``'s data pin, because the new bit shows only at one word
+address of 1,024. The checker's witnesses now take the first patterns, and
+the pin is reconnected.
+
+**Targets over an SRAM.** A copied read-mux cell reads a counter in the east
+column and a decode in the middle channel, and its first place fell on the
+SRAM between them. The legalizer then moved four cells 196 um, to the
+macro's top edge. First places now move beside the macro, outside its halo:
+6.88 um at most.
+
+**Clock leaf far away.** The new flop first stood where its logic pulled it,
+106 um from the flops of its gated leaf. New flops now start beside their
+sibling on the same gate, and the logic is placed around them.
+
+Checks on bad input
+-------------------
+
+Each check was run on bad input and failed, as listed. The bad copies were
+made in the build folder and were not kept.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Bad input
+     - Result
+   * - ``eco_displacement.tcl``
+     - base DEF against a copy with cell ``_37519_`` shifted by 12 um
+     - ``FAIL ... cells_moved 1 largest_displacement_um 12.00``
+   * - ``eco_displacement.tcl``
+     - a copy cut off after 50,000 lines, inside COMPONENTS
+     - ``FAIL ... no COMPONENTS section``
+   * - ``eco_displacement.tcl``, ``eco_frozen.tcl``
+     - a missing DEF
+     - ``FAIL ... cannot read``
+   * - ``eco_frozen.tcl``
+     - a copy with the SRAM ``g_stream[1]...u_sram_high`` moved by 1 database unit
+     - ``FAIL ... 1 differences``, naming the macro
+   * - ``eco_frozen.tcl``
+     - a copy without one VPWR met4 strap
+     - ``FAIL ... special net VPWR lost 1 and gained 0 wires or vias``
+   * - ``eco_scan_clock.tcl``
+     - ECO 1's database with the new flop on the cfg_clk port net
+     - ``FAIL ... clocked straight from a port`` and ``clocks no start flop``
+   * - ``eco_scan_clock.tcl``
+     - ECO 1's database with the new flop taken out of its chain
+     - ``FAIL ... chain 0 branches or stops after 51 flops``
+   * - ``eco_scan_clock.tcl``
+     - a missing database
+     - ``FAIL ... cannot read FINAL``
+
+Not run, and open
+-----------------
+
+- The sign-off command was not run in full on the ECO databases; the
+  configurations passed ``lock`` and ``design``.
+- Slack after routing was not extracted in the stage. The figures above are
+  placement estimates through the new cells.
+- Copied cones are not minimal: the one-bit read-back took 32 cells, since
+  the patched synthesis built the counter read mux in another shape.
+- A register whose type changes, a new clock gate, a new port and a new
+  register with no sibling on its clock are refused, not patched.

@@ -59,9 +59,13 @@ Other targets:
 | `make handoff` | the hand-off views: GDS, LEF, Liberty per corner, netlist, SPEF per corner, SDC |
 | `make signoff` | everything above from a clean checkout, the whole sign-off run and the project's own checks |
 | `make model` | the Murphi protocol models and their fault variants (outside CI) |
+| `make eco1`, `make eco2` | a functional ECO on the routed database before it: patch `eco/ecoN.patch` applied to a copy of the sources, synthesis of the copy, the patch laid into the database, GDS, and the proof against the patched RTL |
+| `make check-eco1`, `make check-eco2` | the ECO's own checks: start cells moved at most 10 um and at most 200 of them, macros and power grid unchanged, new flops on start clock leaves and in scan chains |
+| `make signoff-eco1`, `make signoff-eco2` | the sign-off run of an ECO (`signoff/packetizer_ecoN.toml`) and its checks |
 
 Each stage keeps its database under `build/packetizer/<stage>/` and reruns
-only when the content of its inputs changes. `build/` may be a link to a
+only when the content of its inputs changes. The ECOs keep theirs under
+`build/packetizer_eco1/` and `build/packetizer_eco2/`. `build/` may be a link to a
 cache folder.
 
 ## Tools
