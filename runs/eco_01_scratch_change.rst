@@ -153,14 +153,37 @@ made in the build folder and were not kept.
      - a missing database
      - ``FAIL ... cannot read FINAL``
 
+Sign-off
+--------
+
+``signoff run --only frozen,goals`` ran on ECO 1 with a scratch copy of
+``signoff/packetizer_eco1.toml`` that names ``ingress_scratch`` under
+``except``. Frozen passed (ports, pins, pin order, outline and clock tree,
+with the one new sink allowed) and gave cells_added 33, cells_removed 18,
+cells_resized 0, cells_moved 0 and nets_rerouted 731. The two ECO goals
+passed; the other three goals failed only because that run measured no bench
+or die figures. The router also redrew wires of neighbouring nets, so the
+sign-off's count of rerouted nets is far above the stage's 56.
+
+As a check of the proof itself, the base revision's routed netlist was run
+against ECO 1's patched RTL with ``tools/prove.sh``. It did not pass: the
+checker gave no answer after 17 minutes (exit 2), which the script counts as
+a failure.
+
 Not run, and open
 -----------------
 
 - The sign-off command was not run in full on the ECO databases; the
-  configurations passed ``lock`` and ``design``.
+  configurations passed ``lock`` and ``design``, and ECO 1 passed
+  ``frozen`` and its two ECO goals as above.
 - Slack after routing was not extracted in the stage. The figures above are
   placement estimates through the new cells.
 - Copied cones are not minimal: the one-bit read-back took 32 cells, since
   the patched synthesis built the counter read mux in another shape.
 - A register whose type changes, a new clock gate, a new port and a new
   register with no sibling on its clock are refused, not patched.
+- ECO 2's copied read-back logic spans the INGRESS register, the counters in
+  the east column and the decode in the middle channel. Before repair it
+  missed by 3.214 ns on estimates, and 44 buffers mended it.
+- The committed ECO configurations list no new flop under ``except`` yet:
+  the names come with the patches, from ``build/packetizer_ecoN/final/added.txt``.
