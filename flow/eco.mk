@@ -16,16 +16,16 @@ TCLSH := tclsh
 .PHONY: eco1 eco2 eco1-synth eco2-synth signoff-eco1 signoff-eco2 check-eco1 check-eco2
 
 # Rules of one ECO: $(call eco_rules,NAME,START_BUILD,START_SOURCES,START_NETLIST,START_STAMP,VARIABLE_PREFIX)
-# START_STAMP is a file that the start revision's sources stand behind.
+# START_STAMP is a file that exists once the start revision's sources do.
 define eco_rules
 $(1)_DIR := build/$(DESIGN)_$(1)
 
 # Patched sources
 $$($(1)_DIR)/src/inputs.sha: FORCE | $(5)
+	@test -f $$($(6)_PATCH) || { echo "$(1): $$($(6)_PATCH) is missing" >&2; exit 1; }
 	@$$(call stamp,$$($(6)_PATCH) flow/eco_design.py $$(shell find $$(addprefix $(3)/,$$(ECO_COPIED)) -type f 2>/dev/null | sort),sources)
 
 $$($(1)_DIR)/src/design.json: $$($(1)_DIR)/src/inputs.sha
-	@test -f $$($(6)_PATCH) || { echo "$(1): $$($(6)_PATCH) is missing" >&2; exit 1; }
 	rm -rf $$($(1)_DIR)/src/copy $$@
 	mkdir -p $$($(1)_DIR)/src/copy
 	cp -r $$(addprefix $(3)/,$$(ECO_COPIED)) $$($(1)_DIR)/src/copy/
@@ -88,7 +88,7 @@ signoff-$(1): $$($(1)_DIR)/final/$(DESIGN).gds $$($(1)_DIR)/equiv/passed
 	test -z "$$$$failed" || { echo "signoff-$(1): failed:$$$$failed"; exit 1; }
 endef
 
-$(eval $(call eco_rules,eco1,$(BUILD),.,$(BUILD)/synth/$(DESIGN).v,$(BUILD)/synth/$(DESIGN).v,ECO1))
+$(eval $(call eco_rules,eco1,$(BUILD),.,$(BUILD)/synth/$(DESIGN).v,design.json,ECO1))
 $(eval $(call eco_rules,eco2,build/$(DESIGN)_eco1,build/$(DESIGN)_eco1/src/copy,build/$(DESIGN)_eco1/synth/$(DESIGN).v,build/$(DESIGN)_eco1/src/design.json,ECO2))
 
 # Sign-off levels for `make signoff`: the base block, then each ECO
