@@ -1,16 +1,17 @@
-# ECO legalizer displacement: every start cell moves at most LIMIT_UM, and at most MOST_MOVED move
+# ECO legalizer displacement: every start cell moves at most LIMIT_UM, at most MOST_MOVED move, at most MOST_ADDED are new
 #
-# tclsh checks/eco_displacement.tcl START.def FINAL.def [LIMIT_UM] [MOST_MOVED]
+# tclsh checks/eco_displacement.tcl START.def FINAL.def [LIMIT_UM] [MOST_MOVED] [MOST_ADDED]
 #
 # Seen to fail on bad input (run record "ECO machinery on a scratch change",
 # section "Checks on bad input"): a copy of the final DEF
-# with one cell shifted by 12 um, a missing DEF, and a DEF cut off inside its
-# COMPONENTS section.
+# with one cell shifted by 12 um, a missing DEF, a DEF cut off inside its
+# COMPONENTS section, and ECO 1's DEF held to 10 new cells.
 source [file join [file dirname [info script]] eco_def.tcl]
 
-lassign $argv start_def final_def limit most
+lassign $argv start_def final_def limit most most_added
 if {$limit eq ""} { set limit 10.0 }
 if {$most eq ""} { set most 200 }
+if {$most_added eq ""} { set most_added 150 }
 
 if {[catch {
   set start [def_components $start_def]
@@ -50,9 +51,9 @@ set moved [lsort -real -decreasing -index 1 $moved]
 foreach entry [lrange $moved 0 4] {
   puts [format "eco displacement: %-60s %.2f um" [lindex $entry 0] [lindex $entry 1]]
 }
-set summary [format "cells_added %d cells_removed %d cells_resized %d cells_moved %d largest_displacement_um %.2f (limits %s um, %s cells)" \
-  $added $removed $resized [llength $moved] $largest $limit $most]
-if {$largest > $limit || [llength $moved] > $most} {
+set summary [format "cells_added %d cells_removed %d cells_resized %d cells_moved %d largest_displacement_um %.2f (limits %s um, %s moved, %s added)" \
+  $added $removed $resized [llength $moved] $largest $limit $most $most_added]
+if {$largest > $limit || [llength $moved] > $most || $added > $most_added} {
   puts "FAIL: eco displacement: $summary"
   exit 1
 }

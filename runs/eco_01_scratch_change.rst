@@ -134,6 +134,9 @@ made in the build folder and were not kept.
    * - ``eco_displacement.tcl``
      - a copy cut off after 50,000 lines, inside COMPONENTS
      - ``FAIL ... no COMPONENTS section``
+   * - ``eco_displacement.tcl``
+     - ECO 1's DEF with the limit on new cells lowered to 10
+     - ``FAIL ... cells_added 33 ... (limits 10 um, 200 moved, 10 added)``
    * - ``eco_displacement.tcl``, ``eco_frozen.tcl``
      - a missing DEF
      - ``FAIL ... cannot read``
