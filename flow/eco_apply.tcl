@@ -46,7 +46,7 @@ set edits $out_dir/edits.tcl
 exec $::env(PYTHON) flow/eco_diff.py edits {*}[concat {*}[lmap lef $lefs {list --lef $lef}]] \
   --start $::env(ECO_START_NETLIST) --new $::env(ECO_NETLIST) --layout [file rootname $::env(ECO_START)].v \
   --points $out_dir/points/points.txt --witnesses $out_dir/points/witnesses.json --liberty $slow_lib \
-  --hold scan_en --prefix $eco --edits $edits > $out_dir/diff.txt
+  --hold scan_en --inserted scan_out* --prefix $eco --edits $edits > $out_dir/diff.txt
 
 global_route -start_incremental -allow_congestion
 
@@ -126,6 +126,28 @@ proc eco_endpoint {name pin ref} {
   touch $old
   set net [net_of $ref]
   $iterm connect $net
+  touch $net
+}
+
+# The start's readers of a net move to the net's new value; the new cells
+# that read the old value keep it.
+proc eco_rewire {from ref} {
+  set old [net_of $from]
+  set net [net_of $ref]
+  set readers {}
+  foreach iterm [$old getITerms] {
+    if {[$iterm isInputSignal] && [lsearch -exact $::added [$iterm getInst]] < 0} { lappend readers $iterm }
+  }
+  foreach iterm $readers {
+    $iterm disconnect
+    $iterm connect $net
+  }
+  foreach bterm [$old getBTerms] {
+    $bterm disconnect
+    $bterm connect $net
+  }
+  lappend ::released $old
+  touch $old
   touch $net
 }
 
@@ -464,11 +486,34 @@ proc movable {inst} {
   }
   return 1
 }
+# A round that moves any start cell past the limit, or more start cells than
+# an ECO may move, is taken back whole.
+proc start_moves {} {
+  set count 0
+  set largest 0.0
+  foreach inst [$::block getInsts] {
+    set name [$inst getName]
+    if {![info exists ::start($name)]} continue
+    lassign $::start($name) x y
+    lassign [$inst getLocation] now_x now_y
+    set gap [expr {hypot($now_x - $x, $now_y - $y) / double($::dbu)}]
+    if {$gap > 0.0} {
+      incr count
+      set largest [expr {max($largest, $gap)}]
+    }
+  }
+  return [list $count $largest]
+}
+set most_moved 200
 set room_rounds 0
 foreach window {8 16 24} {
   set far [far_cells]
   if {![llength $far]} break
   incr room_rounds
+  set saved {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} { lappend saved [list $inst {*}[$inst getLocation]] }
+  }
   hold_start_cells
   set reach [expr {$window * $dbu}]
   foreach inst $far {
@@ -485,6 +530,15 @@ foreach window {8 16 24} {
   }
   detailed_placement -max_displacement $max_displacement
   free_start_cells
+  lassign [start_moves] count largest_move
+  if {$count > $most_moved || $largest_move > $max_displacement} {
+    puts [format "eco: room round %d moved %d start cells, up to %.2f um, so it is taken back" $room_rounds $count $largest_move]
+    foreach entry $saved {
+      lassign $entry inst x y
+      $inst setLocation $x $y
+    }
+    break
+  }
   check_placement
 }
 

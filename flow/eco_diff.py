@@ -3,11 +3,13 @@
 
 compare: copies of the start and new netlists in which registers pair by name,
 for the equivalence checker's list of points that differ.
-edits: the cones of the points that differ, copied from the new netlist, with
+edits: nets of the start database whose readers move to a new value, and the
+cones of the other registers that differ, copied from the new netlist, with
 every net that the start database already computes taken from there.
 """
 
 import argparse
+import fnmatch
 import json
 import random
 import re
@@ -403,6 +405,24 @@ def edits(arguments, masters):
             changed_outputs.add(name)
         else:
             problems.append('point %s names no register or output' % point)
+    # The checker can stop after the first few differences on a large design,
+    # so every register whose simulated next state differs joins them.
+    listed = len(changed)
+    for base, name in new_registers.items():
+        if base in added or base in changed or base not in layout_registers:
+            continue
+        master, pins = new.cells[name]
+        layout_pins = layout.cells[layout_registers[base]][1]
+        for pin, net in pins.items():
+            if masters[master][1][pin] == 'INPUT' and pin in layout_pins \
+                    and new_values.of(net) != layout_values.of(layout_pins[pin]):
+                changed.add(base)
+                break
+    for port, direction in new.ports.items():
+        if direction == 'output' and port not in changed_outputs and port in layout.ports \
+                and not any(fnmatch.fnmatchcase(port, pattern) for pattern in arguments.inserted) \
+                and new_values.of(port) != layout_values.of(port):
+            changed_outputs.add(port)
     for base in sorted(changed):
         if base not in layout_registers:
             problems.append('%s is not in the start database' % base)
@@ -450,16 +470,22 @@ def edits(arguments, masters):
             return reference[net]
         value = new_values.of(net)
         name, pin = new.drivers.get(net, (None, None))
-        if net.startswith("1'b") or value in (0, MASK):
+        if name == 'port':
+            result = ('port', pin)
+        elif net.startswith("1'b") or (name is not None and cell_function(new.cells[name][0]) == 'conb'):
             result = ('constant', '1' if value else '0')
-        elif name is not None and name != 'port' and new.sequential(name) and register_base(name) in added:
-            result = ('new', register_net[(register_base(name), pin)])
-        elif value in known:
+        elif name is not None and new.sequential(name):
+            base = register_base(name)
+            if base in added:
+                result = ('new', register_net[(base, pin)])
+            elif base in layout_registers:
+                result = ('db', layout_registers[base], pin)
+            else:
+                sys.exit('eco_diff: %s of %s is not in the database' % (pin, base))
+        elif value in known and net_of_ref(known[value]) not in forbidden:
             result = known[value]
-        elif name is None or name == 'port':
-            sys.exit('eco_diff: net %s of the new netlist has no driver in the database' % net)
-        elif new.sequential(name):
-            sys.exit('eco_diff: %s of %s is not in the database' % (pin, register_base(name)))
+        elif name is None:
+            sys.exit('eco_diff: net %s of the new netlist has no driver' % net)
         else:
             master, pins = new.cells[name]
             directions = masters[master][1]
@@ -480,11 +506,151 @@ def edits(arguments, masters):
     def word(ref):
         return '{%s}' % ' '.join(tcl(part) for part in ref)
 
+    def net_of_ref(ref):
+        if ref[0] == 'port':
+            return ref[1]
+        if ref[0] == 'db':
+            return layout.cells[ref[1]][1][ref[2]]
+        return None
+
     for base in added:
         master, pins = new.cells[new_registers[base]]
         for pin in pins:
             if masters[master][1][pin] == 'OUTPUT':
                 register_net[(base, pin)] = new_name('net')
+    # Substitutions
+    # Where the change enters the logic at a few nets, the start's loads of each
+    # such net move to a copy of its new value, and the registers behind it keep
+    # their own logic. A net qualifies when it equals a net of the new netlist
+    # on every pattern that shows no difference, and moving its loads mends
+    # registers that differ while every other register and output stays.
+    overlay = {}
+
+    def current(net):
+        return overlay[net] if net in overlay else layout_values.of(net)
+
+    def expected(cell, pin):
+        if cell == 'port':
+            return new_values.of(pin) if new.ports.get(pin) == 'output' else current(pin)
+        base = register_base(cell)
+        if layout.sequential(cell) and base in new_registers and pin in new.cells[new_registers[base]][1] \
+                and base not in added:
+            return new_values.of(new.cells[new_registers[base]][1][pin])
+        return current(layout.cells[cell][1][pin])
+
+    def resimulate(substitutions):
+        affected = set()
+        reached = set()
+        queue = list(substitutions)
+        while queue:
+            net = queue.pop()
+            if layout.ports.get(net) == 'output':
+                reached.add(('port', net))
+            for cell, pin in layout.readers.get(net, ()):
+                master = layout.cells[cell][0]
+                if masters[master][0]:
+                    reached.add((cell, pin))
+                    continue
+                for other, other_net in layout.cells[cell][1].items():
+                    if masters[master][1][other] == 'OUTPUT' and other_net not in affected:
+                        affected.add(other_net)
+                        queue.append(other_net)
+            if len(affected) > 40000:
+                return None, None, None
+        values = dict(substitutions)
+
+        def value(net):
+            if net in values:
+                return values[net]
+            if net not in affected:
+                return current(net)
+            cell, pin = layout.drivers[net]
+            master, pins = layout.cells[cell]
+            inputs = {other: value(other_net) for other, other_net in pins.items()
+                      if masters[master][1][other] != 'OUTPUT'}
+            values[net] = eval(functions[master][pin], {}, inputs) & MASK
+            return values[net]
+
+        for net in affected:
+            value(net)
+        return values, affected, reached
+
+    targets = []
+    for base in sorted(changed):
+        layout_name = layout_registers[base]
+        master, pins = new.cells[new_registers[base]]
+        for pin, net in sorted(pins.items()):
+            if masters[master][1][pin] == 'INPUT':
+                targets.append(((layout_name, pin), layout.cells[layout_name][1].get(pin), net))
+    for port in sorted(changed_outputs):
+        targets.append((('port', port), port, port))
+
+    def missing():
+        return [target for target in targets
+                if target[1] is None or current(target[1]) != new_values.of(target[2])]
+
+    substitutions = []
+    forbidden = set()
+    for _ in range(16):
+        wrong = missing()
+        if not wrong or len(substitutions) >= 16:
+            break
+        delta = 0
+        for key, layout_net, new_net in wrong:
+            if layout_net is not None:
+                delta |= current(layout_net) ^ new_values.of(new_net)
+        keep = MASK & ~delta
+        by_masked = defaultdict(list)
+        for net, (name, pin) in layout.drivers.items():
+            if name == 'port' or net in forbidden or masters[layout.cells[name][0]][0]:
+                continue
+            if cell_function(layout.cells[name][0]) in REPEATERS | {'conb'}:
+                continue
+            if len(by_masked[current(net) & keep]) < 4:
+                by_masked[current(net) & keep].append(net)
+        unknown = []
+        seen = set()
+        queue = [new_net for key, layout_net, new_net in wrong]
+        while queue:
+            net = queue.pop()
+            if net in seen:
+                continue
+            seen.add(net)
+            driver = new.drivers.get(net)
+            if driver is None or driver[0] == 'port' or new.sequential(driver[0]):
+                continue
+            unknown.append(net)
+            for other, other_net in new.cells[driver[0]][1].items():
+                if masters[new.cells[driver[0]][0]][1][other] != 'OUTPUT':
+                    queue.append(other_net)
+        best = None
+        tried = 0
+        for new_net in unknown:
+            value = new_values.of(new_net)
+            for layout_net in by_masked.get(value & keep, ()):
+                if current(layout_net) == value or tried >= 2000:
+                    continue
+                tried += 1
+                values, affected, reached = resimulate({layout_net: value})
+                if values is None:
+                    continue
+                broken = 0
+                for cell, pin in reached:
+                    net = pin if cell == 'port' else layout.cells[cell][1][pin]
+                    now = values.get(net, current(net))
+                    if now != expected(cell, pin) and current(net) == expected(cell, pin):
+                        broken += 1
+                fixed = sum(1 for key, net, target in wrong
+                            if net is not None and values.get(net, current(net)) == new_values.of(target))
+                if broken == 0 and fixed and (best is None or fixed > best[0]):
+                    best = (fixed, layout_net, new_net, values, affected)
+        if best is None:
+            break
+        fixed, layout_net, new_net, values, affected = best
+        overlay.update(values)
+        forbidden |= affected
+        substitutions.append((layout_net, new_net))
+
     registers = []
     for base in added:
         name = new_registers[base]
@@ -518,18 +684,14 @@ def edits(arguments, masters):
                 connections.append((pin, build(net)))
         registers.append((name, twin, connections, source, siblings))
     endpoints = []
-    for base in sorted(changed):
-        layout_name = layout_registers[base]
-        master, pins = new.cells[new_registers[base]]
-        layout_pins = layout.cells[layout_name][1]
-        for pin, net in sorted(pins.items()):
-            if masters[master][1][pin] != 'INPUT':
-                continue
-            if layout_values.of(layout_pins.get(pin, "1'b0")) == new_values.of(net):
-                continue
-            endpoints.append('eco_endpoint %s %s %s' % (tcl(layout_name), tcl(pin), word(build(net))))
-    for port in sorted(changed_outputs):
-        endpoints.append('eco_output %s %s' % (tcl(port), word(build(port))))
+    for layout_net, new_net in substitutions:
+        cell, pin = layout.drivers[layout_net]
+        endpoints.append('eco_rewire %s %s' % (word(('db', cell, pin)), word(build(new_net))))
+    for (cell, pin), layout_net, new_net in missing():
+        if cell == 'port':
+            endpoints.append('eco_output %s %s' % (tcl(pin), word(build(new_net))))
+        else:
+            endpoints.append('eco_endpoint %s %s %s' % (tcl(cell), tcl(pin), word(build(new_net))))
 
     # Edits, in the order they are applied
     lines = ['# Generated by flow/eco_diff.py from %s, %s and %s' % (arguments.layout, arguments.new, arguments.points)]
@@ -549,10 +711,10 @@ def edits(arguments, masters):
     with open(arguments.edits, 'w') as out:
         out.write('\n'.join(lines) + '\n')
 
-    print('eco_diff: %d points differ; %d registers added, %d removed, %d changed, %d outputs changed'
-          % (len(points), len(added), len(removed), len(changed), len(changed_outputs)))
-    print('eco_diff: %d cells copied from the new netlist, %d register pins and outputs reconnected'
-          % (len(cells), len(endpoints)))
+    print('eco_diff: %d points differ; %d registers added, %d removed, %d changed (%d of them by simulation alone), %d outputs changed'
+          % (len(points), len(added), len(removed), len(changed), len(changed) - listed, len(changed_outputs)))
+    print('eco_diff: %d cells copied from the new netlist, %d nets substituted, %d register pins and outputs reconnected'
+          % (len(cells), len(substitutions), len(endpoints) - len(substitutions)))
     for base in added:
         print('eco_diff: added %s' % new_registers[base])
     for base in sorted(changed):
@@ -578,6 +740,7 @@ def main():
     parser.add_argument('--points', help='edits: points that differ, one a line')
     parser.add_argument('--witnesses', help='edits: values that show each difference')
     parser.add_argument('--hold', action='append', default=[], help='edits: input held at 0')
+    parser.add_argument('--inserted', action='append', default=[], help='edits: outputs that the layout added, as patterns')
     parser.add_argument('--prefix', default='eco')
     parser.add_argument('--edits', help='edits: Tcl file to write')
     arguments = parser.parse_args()

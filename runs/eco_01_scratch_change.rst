@@ -14,20 +14,27 @@ The start was the base revision's routed database as built on this machine
 (its routed ECO stage ended at 106 router markers, as s3-backend3 did), copied
 into the build folder with its synthesized netlist. The stage ran as
 ``make eco1 ECO1_PATCH=<scratch patch>`` and then ``make eco2`` with both
-scratch patches, with 4 threads, on the flow of commit 4ec181c. The sections
-below name what earlier runs of the stage showed.
+scratch patches, with 4 threads. ECO 1's figures below came out the same on
+the flow of commit 4ec181c and on the final one with substitutions (where the
+read-back's register pin stays and the net before it is substituted). The
+sections below name what earlier runs of the stage showed.
 
 How the stage works
 -------------------
 
 1. The patched copy of the sources is synthesized with the base script.
 2. The equivalence checker compares the start and patched netlists with the
-   registers paired by name, and lists every point that differs, each with a
+   registers paired by name, and lists points that differ, each with a
    witness.
 3. ``flow/eco_diff.py`` simulates the start database's netlist and the
-   patched netlist on 8,192 patterns, the witnesses among them, and copies
-   the cone of each changed register from the patched netlist. A net whose
-   simulated value the database already has is taken from there.
+   patched netlist on 8,192 patterns, the witnesses among them. Every
+   register whose simulated next state differs joins the listed points.
+   Where moving the start's readers of one net to a new value mends changed
+   registers and leaves every other register and output as the patched
+   netlist has it, that net is substituted. The rest of the changed
+   registers get the cones of their pins, copied from the patched netlist.
+   A net whose simulated value the database already has is taken from there,
+   unless a substitution feeds it.
 4. ``flow/eco_apply.tcl`` makes the cells, reconnects the changed pins,
    removes the logic that nothing reads any more, and places the new cells.
    Start cells are LOCKED around each ``detailed_placement``. New flops sit
@@ -116,6 +123,42 @@ macro's top edge. First places now move beside the macro, outside its halo:
 106 um from the flops of its gated leaf. New flops now start beside their
 sibling on the same gate, and the logic is placed around them.
 
+A change in the scheduler's grant
+---------------------------------
+
+A third scratch change tried the kind of logic that ECO 1 will touch: a
+two-bit count of cycles in which the tunnel asks on lane 0 and loses, and a
+grant to the tunnel once the count reaches 3. It changes ``winner0``, which
+feeds the credits, the pointer, the bookings and the stream buffers' heads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Version of the stage
+     - Registers changed
+     - Cells copied
+   * - points from the checker, cones copied (first version)
+     - 157 listed
+     - 1,204
+   * - the same, with substitutions
+     - 157 listed
+     - 439, with 7 nets substituted and 29 pins reconnected
+   * - second checker run, with substitutions
+     - 1 listed
+     - 174, with 1 net substituted (an incomplete patch)
+   * - with the registers that simulation finds
+     - 1 listed, 402 more by simulation
+     - 2,599, with 16 nets substituted and 107 pins reconnected
+
+No version comes near the 150 cells of an ECO. The substitution search takes
+one net at a time, and a grant change needs several one-hot bits changed
+together, so it stops early. The third version was laid out: 180 cells were
+added, and the rounds that make room beside far new cells moved 1,056 start
+cells by up to 62.62 um, since the legalizer exceeds its limit where legality
+needs it. A round that moves a start cell past 10 um, or more than 200 start
+cells, is now taken back whole. The proof of that layout was stopped after
+60 s, since the patch was known to be incomplete.
+
 Checks on bad input
 -------------------
 
@@ -137,6 +180,9 @@ made in the build folder and were not kept.
    * - ``eco_displacement.tcl``
      - ECO 1's DEF with the limit on new cells lowered to 10
      - ``FAIL ... cells_added 33 ... (limits 10 um, 200 moved, 10 added)``
+   * - ``eco_displacement.tcl``
+     - the scheduler change's layout (previous section)
+     - ``FAIL ... cells_added 180 ... cells_moved 1056 largest_displacement_um 62.62``
    * - ``eco_displacement.tcl``, ``eco_frozen.tcl``
      - a missing DEF
      - ``FAIL ... cannot read``
@@ -183,6 +229,11 @@ Not run, and open
   placement estimates through the new cells.
 - Copied cones are not minimal: the one-bit read-back took 32 cells, since
   the patched synthesis built the counter read mux in another shape.
+- A change in the scheduler's grant loop is far beyond 150 cells with this
+  stage (see above). ECO 1 needs either a patch that the stage can take at a
+  few nets, or a search for several substitutions at once, which was not
+  written. The scheduler's region is also nearly full (the ECO room check
+  reads 99.8% density there), so new cells land far from their logic.
 - A register whose type changes, a new clock gate, a new port and a new
   register with no sibling on its clock are refused, not patched.
 - ECO 2's copied read-back logic spans the INGRESS register, the counters in
