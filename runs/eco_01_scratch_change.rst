@@ -14,10 +14,12 @@ The start was the base revision's routed database as built on this machine
 (its routed ECO stage ended at 106 router markers, as s3-backend3 did), copied
 into the build folder with its synthesized netlist. The stage ran as
 ``make eco1 ECO1_PATCH=<scratch patch>`` and then ``make eco2`` with both
-scratch patches, with 4 threads. ECO 1's figures below came out the same on
-the flow of commit 4ec181c and on the final one with substitutions (where the
-read-back's register pin stays and the net before it is substituted). The
-sections below name what earlier runs of the stage showed.
+scratch patches, with 4 threads, on the flow of commit 36ee1f1. ECO 1's
+figures came out the same on commit 4ec181c, before substitutions; there the
+read-back's register pin was reconnected, here the net before it is
+substituted. ECO 2 on 4ec181c added 67 cells and left 71 router markers; the
+router's count moves by some ten markers from run to run. The sections below
+name what earlier runs of the stage showed.
 
 How the stage works
 -------------------
@@ -60,31 +62,31 @@ Results
      - 3 (``ingress_spare`` data and clock, ``read_data[3]`` data)
    * - cells added, of which copied logic
      - 33, 32
-     - 67: 21 copied, the new flop, 44 repair buffers and 1 antenna diode
+     - 66: 21 copied, the new flop, 42 repair buffers and 2 antenna diodes
    * - cells removed (dead logic of the old read-back cone)
      - 18
-     - 16
+     - 14
    * - start cells moved, largest displacement
      - 0, 0.00 um
      - 1, 0.46 um (``rebuffer18529``, beside a new cell)
    * - new cells, largest distance from their first place
      - 6.88 um
-     - 29.79 um
+     - 29.80 um
    * - setup slack through the new cells, placement estimates
      - -0.931 ns before repair, +0.739 ns after (new cells resized)
-     - -3.214 ns before repair, +0.169 ns after (44 buffers)
+     - -2.664 ns before repair, +0.163 ns after (42 buffers)
    * - hold slack through the new cells
      - +0.310 ns
-     - +0.276 ns
+     - +0.289 ns
    * - nets rerouted
      - 56
      - 39
    * - router markers (start 106)
      - 81 (58 spacing, 23 shorts)
-     - 71 (59 spacing, 12 shorts), against ECO 1's 81
+     - 90 (64 spacing, 26 shorts), against ECO 1's 81
    * - antenna violations on changed nets
      - one round of repair, 0 diodes, 0 left
-     - two rounds, 1 diode, 0 left
+     - two rounds, 2 diodes, 0 left
    * - new flop's clock and chain
      - leaf ``_00545_`` of the INGRESS gate (cfg_clk), chain 0 after ``drop_corrected``; chains 1,128 to 1,129 flops
      - the same leaf, chain 0 after ``ingress_scratch``; chains 1,128 to 1,130 flops
@@ -96,7 +98,7 @@ Results
      - ok, ok, ok
    * - wall time of ``make eco1`` / ``make eco2``
      - 9 min 14 s, synthesis done before; two detailed routes 199 s and 205 s
-     - 11 min 4 s with synthesis, of which three detailed routes 224 s, 134 s and 133 s
+     - 13 min 44 s with synthesis, of which three detailed routes 309 s, 201 s and 162 s
 
 Cause and fix during development
 --------------------------------
@@ -238,6 +240,11 @@ Not run, and open
   register with no sibling on its clock are refused, not patched.
 - ECO 2's copied read-back logic spans the INGRESS register, the counters in
   the east column and the decode in the middle channel. Before repair it
-  missed by 3.214 ns on estimates, and 44 buffers mended it.
+  missed by 2.664 ns on estimates, and 42 buffers mended it.
+- The room-making rounds and their take-back did not run on either scratch
+  change (no new cell landed over 10 um from its first place); the take-back
+  was written after the scheduler change's layout and has not run yet.
+- A removed register (scan bypass and removal) and a changed output port
+  have not been exercised.
 - The committed ECO configurations list no new flop under ``except`` yet:
   the names come with the patches, from ``build/packetizer_ecoN/final/added.txt``.

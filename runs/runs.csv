@@ -24,5 +24,5 @@ s3-backend1,a587e6d,final,40597,473598.0,1909.46x1438.88,-0.641,-2.268,-2.268,0.
 s3-backend2,caebdd2,final,42772,484878.8,1925.56x1438.88,-0.940,-0.312,-1.735,0.064,3965,61,"clean clone of the flow that s3-signoff1 signed off; flow figures after the routed ECO (backend 02)"
 s3-backend3,5628c90,final,42772,484878.8,1925.56x1438.88,-0.940,-0.147,-0.322,0.089,4436,106,"setup margins 0.3 and 0.15 ns and the met3 band along the SRAM edges; detailed route stopped at 222 markers after 23 rounds, hand-off extraction refused 12 shorts (backend 02)"
 s3-backend4,4be889a,final,42772,484878.8,1925.56x1438.88,-0.940,-0.555,-4.145,0.075,3808,80,"run 3's clock tree without the met3 band; sign-off setup -0.190 ns at 6 endpoints, hold +0.074, clocks passed, 1 slew, 27 antenna and 15 short misses (backend 02)"
-eco-scratch1,4ec181c,eco,59372,,1925.56x1438.88,,0.739,,0.310,,81,"scratch RTL change (INGRESS bit 2) laid into the base routed database: 33 cells added, 18 removed, no start cell moved; slack through the new cells on placement estimates; proved equal to the patched RTL (eco 01)"
-eco-scratch2,4ec181c,eco,59423,,1925.56x1438.88,,0.169,,0.276,,71,"second scratch change (INGRESS bit 3) on eco-scratch1's database: 67 cells added (44 repair buffers, 1 diode), 16 removed, 1 start cell moved 0.46 um; proved equal to the patched RTL (eco 01)"
+eco-scratch1,36ee1f1,eco,59372,,1925.56x1438.88,,0.739,,0.310,,81,"scratch RTL change (INGRESS bit 2) laid into the base routed database: 33 cells added, 18 removed, no start cell moved; slack through the new cells on placement estimates; proved equal to the patched RTL (eco 01)"
+eco-scratch2,36ee1f1,eco,59424,,1925.56x1438.88,,0.163,,0.289,,90,"second scratch change (INGRESS bit 3) on eco-scratch1's database: 66 cells added (42 repair buffers, 2 diodes), 14 removed, 1 start cell moved 0.46 um; proved equal to the patched RTL (eco 01)"
