@@ -241,9 +241,10 @@ Not run, and open
 - ECO 2's copied read-back logic spans the INGRESS register, the counters in
   the east column and the decode in the middle channel. Before repair it
   missed by 2.664 ns on estimates, and 42 buffers mended it.
-- The room-making rounds and their take-back did not run on either scratch
-  change (no new cell landed over 10 um from its first place); the take-back
-  was written after the scheduler change's layout and has not run yet.
+- In the final runs of both scratch changes no new cell landed over 10 um
+  from its first place, so the room-making rounds did not run. The take-back
+  of a round was written after the scheduler change's layout and has not run
+  yet.
 - A removed register (scan bypass and removal) and a changed output port
   have not been exercised.
 - The committed ECO configurations list no new flop under ``except`` yet:
