@@ -33,3 +33,5 @@ fp-trial5,b01441d,global_route,42772,484878.8,1925.56x1438.88,-0.748,-0.272,-1.2
 base-A,32f1197,global_route,42195,479005.7,1925.56x1438.88,-1.290,-0.272,-1.165,0.455,260,,"RTL with run record 12's fixes; middle channel 58 um with rows at 25%; first global route 144 tracks, gate failed on overflow (14)"
 base-B,32f1197+changes,global_route,42195,479005.7,1925.56x1438.88,-1.217,-0.584,-3.264,0.355,1725,,"middle channel without rows; first global route no overflow, repair grew it to 1,725 (14)"
 base-C,32f1197+changes,global_route,42195,479005.7,1925.56x1438.88,-0.945,-0.688,-2.251,0.300,6455,,"middle rows at 15%, clock tree repair margin 0.5 ns; repair added 2,250 buffers (14)"
+eco-scratch1,36ee1f1,eco,59372,,1925.56x1438.88,,0.739,,0.310,,81,"scratch RTL change (INGRESS bit 2) laid into the base routed database: 33 cells added, 18 removed, no start cell moved; slack through the new cells on placement estimates; proved equal to the patched RTL (eco 01)"
+eco-scratch2,36ee1f1,eco,59424,,1925.56x1438.88,,0.163,,0.289,,90,"second scratch change (INGRESS bit 3) on eco-scratch1's database: 66 cells added (42 repair buffers, 2 diodes), 14 removed, 1 start cell moved 0.46 um; proved equal to the patched RTL (eco 01)"
