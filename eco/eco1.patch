@@ -143,7 +143,7 @@
        void'(bridge_queue.pop_front());
        bridge_offering = 1'b0;
      end
-@@ -3918,6 +3933,194 @@
+@@ -3918,6 +3933,199 @@
    endtask
  
    // ------------------------------------------------------------------
@@ -223,14 +223,14 @@
 +  // With early set, a try counts only when the forced header starts before
 +  // D + 12, and no such try is reported but not failed (see the tries below).
 +  task automatic tunnel_wait_case(input int unsigned offset, input int responses, input bit early, input int tries,
-+                                  input string what);
++                                  input bit prime, input string what);
 +    int unsigned taken, due, latency, target;
 +    int first, second, waited;
 +    bit forced;
 +    string how;
 +    forced = 1'b0;
 +    for (int attempt = 0; attempt < tries + spin && !forced; attempt++) begin
-+      prime_tunnel(what);
++      if (prime) prime_tunnel(what);
 +      wait_log_clear();
 +      wait_log_on = 1'b1;
 +      // the bridge offers from the due edge on, and the response is taken on the next one
@@ -283,30 +283,32 @@
 +    fill_banks_then_enable();
 +    cycles(100);
 +
-+    tunnel_wait_case(1, 1, 0, 4, "tunnel wait, frame cycle 50");
-+    tunnel_wait_case(0, 1, 0, 4, "tunnel wait, frame cycle 0");
-+    tunnel_wait_case(10, 9, 0, 4, "tunnel wait, nine responses");
++    tunnel_wait_case(1, 1, 0, 4, 1, "tunnel wait, frame cycle 50");
++    tunnel_wait_case(0, 1, 0, 4, 1, "tunnel wait, frame cycle 0");
++    tunnel_wait_case(10, 9, 0, 4, 1, "tunnel wait, nine responses");
 +
 +    // A lane with 64-byte segments booked asks when a new header can just
 +    // leave within 11 cycles, so a forced header starts at D + 12 or later.
 +    // An earlier one needs lane 0 asking with little booked while the video
 +    // sources stay positive, which these tries look for but seldom find.
-+    tunnel_wait_case(1, 1, 1, 6, "tunnel wait, header before D + 12");
++    tunnel_wait_case(1, 1, 1, 6, 1, "tunnel wait, header before D + 12");
 +
 +    // stream 0 at weight 0 still draining its bank while the tunnel is forced
 +    config_write(ADDRESS_WEIGHT_A, 32'h00FF_FF00 & WEIGHT_A_MASK);
-+    tunnel_wait_case(0, 1, 0, 4, "tunnel wait, stream 0 at weight 0");
++    tunnel_wait_case(0, 1, 0, 4, 1, "tunnel wait, stream 0 at weight 0");
 +    config_write(ADDRESS_WEIGHT_A, 32'h00FF_FFFF & WEIGHT_A_MASK);
 +
 +    // Lane 0 off: nothing is forced, and lane 1 carries the tunnel on credit
-+    // once a refill lifts it, which takes the tunnel past its due edge.
++    // once a refill lifts it, which takes the tunnel past its due edge. The
++    // eight responses of that segment leave the tunnel's credit at or below
++    // zero, so a response taken next can only leave when it is due again.
 +    config_write(ADDRESS_CONTROL, core_copy[1] & ~32'h100);
 +    due_passed = 1'b0;
 +    for (int attempt = 0; attempt < 4 + spin && !due_passed; attempt++) begin
 +      prime_tunnel("tunnel wait, lane 0 off");
 +      wait_log_clear();
 +      wait_log_on = 1'b1;
-+      inject_responses(1, cyc);
++      inject_responses(8, cyc);
 +      waited = 0;
 +      while (tunnel_header_after(0, 0) < 0 && waited < 12000) begin
 +        cycles(10);
@@ -327,6 +329,9 @@
 +    if (!due_passed) fail("tunnel wait, lane 0 off: the tunnel was never due in four tries");
 +    config_write(ADDRESS_CONTROL, core_copy[1] | 32'h100);
 +
++    // lane 1's grant of a due tunnel ends its wait
++    tunnel_wait_case(1, 1, 0, 1, 0, "tunnel wait, after the lane 1 grant");
++
 +    fill_on = 1'b0;
 +    drain(40000, "tunnel wait");
 +    config_write(ADDRESS_WEIGHT_A, 32'h0404_0404 & WEIGHT_A_MASK);
@@ -338,7 +343,7 @@
    // stream_control
    // ------------------------------------------------------------------
  
-@@ -4031,6 +4234,7 @@
+@@ -4031,6 +4239,7 @@
      drain(40000, "shares");
      config_write(ADDRESS_WEIGHT_A, 32'h0404_0404);
      check_counters("stream_control end");

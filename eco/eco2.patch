@@ -298,7 +298,7 @@
    endtask
  
    // ------------------------------------------------------------------
-@@ -5088,7 +5187,7 @@
+@@ -5093,7 +5192,7 @@
            1: config_write(ADDRESS_CONTROL, {19'd0, core_copy[1][12], 2'b00, 2'(range(1, 3)), 3'd0, 5'(rnd())});
            2: config_write(ADDRESS_VC_MAP, {20'd0, 3'(range(0, STREAMS)), 3'(range(0, STREAMS - 1)),
                                             3'(range(0, STREAMS - 1)), 3'(range(0, STREAMS - 1))});
