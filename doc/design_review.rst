@@ -445,8 +445,10 @@ since the ECO patches do not exist yet.
        ``lane0_data``: about 235 cycles (2.94 us) for a response with none
        waiting ahead, about 459 cycles (5.74 us) behind a full segment, with
        lane 0 enabled. The figures are derived and must be measured.
-     - Model test ``test_queued_responses_wait_again``;
-       ``test=tunnel_wait`` one response and a burst of nine
+     - Model test ``test_queued_responses_wait_again``; tunnel wait cases
+       in ``test=stream_control`` of both ECO revisions: one response due
+       after 154 and after 204 cycles, its header 178 and 223 cycles after it
+       was taken, and nine responses, the ninth 375 cycles after it was taken
    * - E-2
      - The port check said that the first segment header starting on
        ``lane0_data`` in cycle *D* + 12 or later is the tunnel's. A grant
@@ -460,7 +462,10 @@ since the ECO patches do not exist yet.
        header that starts in cycle *D* + 12 or later, unless lane 1 took
        the tunnel first, and it applies only while the tunnel wins nothing
        on credit.
-     - ``test=tunnel_wait`` with short packets on stream 0
+     - Every forced header in ``test=stream_control`` of both ECO revisions
+       is held to the corrected check (headers seen at *D* + 17 to *D* + 24).
+       A header before *D* + 12 was not reached (see below), so the case of
+       the finding is open.
    * - E-3
      - The ingress table took the first case that applies. A long packet
        of WC = 100 that ends 8 bytes early and fails CRC-16 then takes the
@@ -471,9 +476,11 @@ since the ECO patches do not exist yet.
      - serious
      - The first-case rule covers the drop rows only. The length and CRC
        rows are flags of a stored packet, taken together.
-     - Model test ``test_other_counters_as_if_stored``; ``test=drop_crc``
-       mismatch with a failed CRC; ``test=header_errors`` both flags on the
-       lane in the base
+     - Model test ``test_other_counters_as_if_stored``;
+       ``test=header_errors`` of ``packetizer_eco2``, a packet of WC = 100
+       with 98 bytes and a failed CRC-16 dropped and counted in
+       ``CRC_ERRORS`` and ``LENGTH_MISMATCH``; ``test=header_errors`` of the
+       base, both flags on the lane
    * - E-4
      - Software cannot tell the revisions apart. ``ID`` read the same in
        all three and ECO 1 changes no register, so a driver cannot pick
@@ -483,7 +490,10 @@ since the ECO patches do not exist yet.
      - minor
      - The low byte of ``ID`` gives the revision (0x01, 0x02, 0x03), up to
        two cells in each ECO's read-back of address 0x000.
-     - ``test=registers`` on each revision
+     - ``ID`` read in ``test=registers``, ``test=core_reset`` and
+       ``test=random``, expected by the testbench's revision;
+       ``INGRESS_CONTROL`` bit 0 written and read in ``test=header_errors``
+       and ``test=registers`` of each revision
    * - E-5
      - The interface page had no outcome for the tunnel due while video
        sources want lane 0, a meeting of requests on one resource, so
@@ -492,7 +502,8 @@ since the ECO patches do not exist yet.
      - A row in "Where requests meet" gives lane 0's forced grant, lane 1
        without the tunnel from stream 0, and lane 1 on credit when lane 0
        does not ask.
-     - ``test=tunnel_wait`` with both lanes asking in the forced cycle
+     - Model test ``test_lane1_searches_from_stream0``. Not checked at the
+       ports (see below).
 
 The following cases were worked and held. ECO 1: a wait count of 3 in frame
 cycle 50 with a tunnel grant in that cycle returns to 0, and without it the
@@ -582,3 +593,37 @@ Bench cases that the ECO patches must carry:
      - ``ID`` reads 0x504B0001, 0x504B0002 and 0x504B0003 by revision, and
        bit 0 of ``INGRESS_CONTROL`` reads 0 and ignores writes in the base
        and ``packetizer_eco1`` (E-4)
+
+The sign-off bench keeps its twelve runs, so the patches carry the
+``test=tunnel_wait`` cases at the end of ``test=stream_control`` and the
+``test=drop_crc`` cases at the end of ``test=header_errors``. Results and
+the runs that gave them are in the notes of the ECO patches. The cases
+differ from the list above as follows:
+
+- At stream weights of 4 no forced grant can arise. A refill comes about
+  every three segments (some 25 cycles) and adds 16 to a waiting tunnel's
+  credit, so even a credit of -67 is positive after five refills, long
+  before 154 cycles. The cases therefore run with the streams at weight 255
+  and the tunnel's credit first taken to zero or below by a segment of eight
+  responses.
+- The forced header before *D* + 12 (E-2) was not reached. A lane asks once
+  a new header can just leave within 11 cycles of the grant, so behind
+  64-byte segments a forced header starts at *D* + 12 or later, and in six
+  tries it started at *D* + 17 to *D* + 22. With short packets alone on
+  stream 0 the tunnel is often the only source ready, the refill that
+  follows lifts its credit, and it wins on credit before it is due.
+- A due tunnel granted on credit on lane 1 (lane 0 off) is followed by a
+  response that must wait its own four frames, which checks that lane 1's
+  grant ends the wait. The review's case of that grant in frame cycle 50
+  with three frame ends counted, and lane 1's choice in the cycle of a
+  forced grant (E-5), are not checked. The ports show when a header leaves
+  but not the cycle in which its grant was decided, so these rest on the
+  model's unit tests.
+- The comparison of lane words with the base is not a bench check, because
+  ``test=workload`` has bridge responses and the two simulators take
+  different paths through it. With an idle tunnel, the grant order check of
+  ``test=lanes``, which replays the base's deficit round robin for every
+  grant, passes on both ECO revisions, and ``test=workload`` gives the
+  base's figures.
+- The wrap of ``CRC_ERRORS`` on a drop and a clear in the cycle of a drop
+  are not carried. The counter and its clear are the base's.
