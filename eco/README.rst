@@ -1,0 +1,212 @@
+ECO patches
+===========
+
+The two functional ECOs are kept as patches against the frozen sources, so
+the base revision's RTL and testbench stay as they are. Each patch holds the
+RTL change and the testbench change of its revision. What the ECOs do is
+specified in the specification, section "ECO revisions", and in the interface
+page, section "Revisions".
+
+.. list-table::
+   :header-rows: 1
+
+   * - Patch
+     - Applies to
+     - Revision
+     - RTL
+     - Testbench
+   * - ``eco1.patch``
+     - the repository's sources
+     - ``packetizer_eco1``, ``ID`` 0x504B0002
+     - ``frame_scheduler``: a three-bit wait count (``tunnel_wait``), the
+       forced term in lane 0's eligible mask and credit signs, and the
+       tunnel's credit left alone on a forced grant. ``register_file``: the
+       ``ID`` value.
+     - ``REVISION`` = 1, the expected ``ID``, and the tunnel wait cases at
+       the end of ``test=stream_control``
+   * - ``eco2.patch``
+     - the sources with ``eco1.patch`` applied
+     - ``packetizer_eco2``, ``ID`` 0x504B0003
+     - ``register_file``: ``DROP_CRC`` and its core copy beside
+       ``DROP_CORRECTED``, on the same gated clocks. ``ingress``: no commit,
+       committed pointer or bypass for a failed packet while ``DROP_CRC`` is
+       set. The ``ID`` value.
+     - ``REVISION`` = 2, the drop in the testbench's ingress model, the
+       ``DROP_CRC`` cases at the end of ``test=header_errors``, and the bit
+       set across the resets of ``test=cfg_reset`` and ``test=core_reset``
+       and among the settings that ``test=random`` draws
+
+The make rules copy ``design.json``, ``rtl/``, ``tb/``, ``tests/`` and
+``model/`` of the revision an ECO starts from into the build folder and apply
+the patch there with ``patch -p1``: ``eco1.patch`` on the repository's copy,
+and ``eco2.patch`` on the ECO 1 copy. The copy is then synthesized and
+placed as an ECO on the routed database of the revision before it. By hand,
+from an unpacked copy of the repository::
+
+    patch -p1 < eco/eco1.patch
+    patch -p1 < eco/eco2.patch
+
+Tunnel wait cases
+-----------------
+
+The testbench works these cases through the ports only. The video streams
+run at weight 255 with full banks and the tunnel at weight 1, and before
+each case a segment of eight responses takes the tunnel's credit to zero or
+below. At the default weights of 4 a refill comes about every three
+segments and adds the tunnel's quantum, so the tunnel would win on credit
+long before it is due. A refill while the tunnel is idle resets its credit
+to its quantum, so a case is tried again (up to four times) when its
+response leaves on credit.
+
+The frame phase is found from the lane frames, since a frame end is counted
+three edges before the next frame's first word leaves on ``lane0_data``. One
+response is taken so that the next cycle is frame cycle 50 or 0, and *D*
+follows from the edge that took it. A forced header starts at *D* + 8 or
+later, no lane 0 header that starts at *D* + 12 or later may come before it,
+and the latency from that edge to the header must stay within 235 cycles
+(459 for the ninth of nine responses).
+
+Results
+-------
+
+Both revisions were checked on copies of the repository with the patches
+applied, with the sign-off command's front checks (``--only
+lock,design,bench,coverage,mutants``, three threads) and with synthesis by
+the Makefile's rule (``THREADS=3``). Figures are from the patches of commit
+eac0d8f. The patches leave the base's RTL and testbench untouched, so the
+base's own runs stand, and they were not repeated here.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - ``packetizer_eco1``
+     - ``packetizer_eco2``
+   * - bench, twelve runs
+     - pass, 20.0 s
+     - pass, 22.1 s
+   * - link payload and ingress figures
+     - 5,898 and 5,120 Mb/s
+     - 5,898 and 5,120 Mb/s
+   * - grant to lane output, largest
+     - 11 cycles in every run
+     - 11 cycles in every run
+   * - line and branch coverage
+     - 100% and 99.3% (425 of 428)
+     - 100% and 99.3% (425 of 428)
+   * - mutants, all and control
+     - 26 of 30 and 18 of 20
+     - 26 of 30 and 18 of 20
+   * - synthesis, cells with SRAMs (base 42,195)
+     - 41,935 (-260)
+     - 42,085 (-110)
+   * - registers (base 9,048)
+     - 9,051
+     - 9,053
+
+Synthesis rebuilds the whole netlist, so the cell counts move by more than
+the ECO logic, and only the registers are added one for one. The added
+registers are ``u_frame_scheduler.tunnel_wait[2:0]`` (ECO 1, enabled
+flip-flops on the scheduler's own clock) and ``u_register_file.drop_crc``
+and ``u_register_file.copy_drop_crc`` (ECO 2, behind the same clock gates
+as ``drop_corrected`` and ``copy_drop_corrected``). What the ECO adds to the
+routed block is measured by the ECO layout stage.
+
+The survivors are the four of the base's first draw, the base's framer
+frame number survivor, and one control mutant that the scheduler's edit moved
+into the draw: ``winner1[0]`` stuck at 1 in the grant register's lane 1
+select. It changes ``granted_header[1]`` only in cycles without a lane 1
+grant, and the framer loads that value only into an empty list's fetch
+select, which a grant overwrites before any fetch. This was read from the
+RTL, not proved.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case (``test=stream_control``)
+     - Due after
+     - Tunnel header
+     - Latency (cycles)
+   * - response into an idle queue, next cycle frame cycle 50
+     - 154
+     - lane 0 at *D* + 24, forced
+     - 178
+   * - the same, next cycle frame cycle 0
+     - 204
+     - lane 0 at *D* + 19, forced
+     - 223
+   * - nine responses, the first segment of eight
+     - 162
+     - lane 0 at *D* + 21, forced
+     - 183
+   * - nine responses, the ninth
+     -
+     - lane 0, second forced segment
+     - 375
+   * - stream 0 at weight 0 while the tunnel is forced
+     - 204
+     - lane 0 at *D* + 17, forced
+     - 221
+   * - ``CONTROL.LANE_ENABLE`` bit 0 clear
+     - 196
+     - lane 1, on credit after a refill
+     - 7,944
+   * - response after that lane 1 grant
+     - 154
+     - lane 0 at *D* + 18, forced
+     - 172
+
+A forced header before *D* + 12 was looked for in six tries and not found
+(*D* + 17 to *D* + 22, one try on credit). The review's list of bench cases
+in the design review says what else is not carried.
+
+Each check was seen to fail on a faulty copy. The ECO 1 testbench on the
+base scheduler fails with ``the tunnel's responses did not arrive``. The
+ECO 2 testbench on the ECO 1 ingress fails ``test=header_errors`` with 19
+mismatches, among them ``stream 0: packet of 96 bytes (header 23005a2c,
+flags 001) arrived, none expected``, and ``test=cfg_reset`` and
+``test=core_reset``. Hand-made faults in the ECO logic, each simulated in
+the runs named:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fault
+     - Runs
+     - Result
+   * - wait count cleared by lane 0's tunnel grant only
+     - ``stream_control``
+     - caught (``no forced grant``, after the lane 1 grant)
+   * - forced grant charged to the tunnel's credit
+     - ``stream_control``
+     - caught by the scheduler's credit floor assertion only
+   * - streams left in lane 0's eligible mask
+     - ``stream_control``
+     - caught (a lane 0 header at *D* + 24 ahead of the tunnel's)
+   * - frame end counted in frame cycle 49
+     - ``stream_control``
+     - caught
+   * - tunnel due at a count of 3
+     - ``stream_control``
+     - caught
+   * - frames counted while the tunnel is idle
+     - ``stream_control``
+     - caught (``no forced grant``)
+   * - bypass on a dropped packet
+     - ``header_errors``, ``cfg_reset``, ``core_reset``
+     - caught in ``header_errors``
+   * - committed pointer moved by a dropped packet
+     - the same
+     - caught in ``header_errors`` and ``core_reset``
+   * - ``DROP_CRC`` not restored after a ``cfg_rst_n`` reset alone
+     - the same
+     - caught in ``cfg_reset``
+   * - ``CRC_ERRORS`` not counting dropped packets
+     - the same
+     - caught in all three
+   * - ``LENGTH_MISMATCH`` not counting dropped packets
+     - the same
+     - caught in ``header_errors``
+   * - ``DROP_CRC`` reading 0
+     - the same
+     - caught in all three
