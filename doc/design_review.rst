@@ -624,6 +624,13 @@ differ from the list above as follows:
   different paths through it. With an idle tunnel, the grant order check of
   ``test=lanes``, which replays the base's deficit round robin for every
   grant, passes on both ECO revisions, and ``test=workload`` gives the
-  base's figures.
+  base's figures. Outside the bench, the base testbench was run on the base
+  RTL and on both ECO revisions in Verilator with a checksum of every lane
+  word. The words were the same in ``test=bc_reset``, ``header_errors``,
+  ``stream_control``, ``back_channel`` and ``resync``, and differed in
+  ``test=workload`` and ``test=lanes``. Both of these let bridge responses
+  wait while the lanes are off, so the tunnel is likely due when the lanes
+  return, which was not traced. The five runs that read ``ID`` stop on its
+  new value and gave no checksum.
 - The wrap of ``CRC_ERRORS`` on a drop and a clear in the cycle of a drop
   are not carried. The counter and its clear are the base's.
