@@ -232,7 +232,7 @@ OWN_CHECKS := check-power-sources check-floorplan check-scan-shift check-reset c
 signoff: $(BUILD)/final/$(DESIGN).gds $(HANDOFF_VIEWS)
 	@failed=""; \
 	$(SIGNOFF) run signoff/$(DESIGN).toml -j $(THREADS) || failed="$$failed sign-off"; \
-	for step in $(OWN_CHECKS); do \
+	for step in $(OWN_CHECKS) $(ECO_SIGNOFF_TARGETS); do \
 	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
 	done; \
 	test -z "$$failed" || { echo "signoff: failed:$$failed"; exit 1; }

@@ -53,6 +53,13 @@ synchronous with a 12.5 ns budget and have no synchronizer. ``bc_clk`` is
 asynchronous to both, and everything that crosses to or from it goes through
 a two-stage synchronizer or a Gray-coded pointer.
 
+Inside the block each clock has a tree of its own, built at the slow corner
+with 2% of the period as the skew bound. The ``cfg_clk`` tree drives about
+110 registers and the ``core_clk`` tree about 8,600, so the ``cfg_clk`` tree
+is delayed at its root by clock buffers until the two trees' mean arrivals
+agree within a buffer's delay. The paths between the two domains then get
+their 12.5 ns less only the skew within each tree.
+
 Each clock has an active-low reset port (``core_rst_n``, ``cfg_rst_n``,
 ``bc_rst_n``). A reset is asserted asynchronously and released through a
 reset synchronizer on the second rising edge of its own clock. A reset must
@@ -711,26 +718,39 @@ east or north.
 The east column holds the logic that the read buses converge on: the
 read-ahead buffers, stream mux, scheduler, framers, encoders, register file,
 tunnel and back channel. The west channel holds the ingress beside the
-``csi_*`` pins and carries the low words' write bus up the array, and the
-channel between the columns carries the high words' write bus and the west
-macros' read addresses. The four horizontal channels (south of row 0,
-between the rows and north of row 2) carry buses only, and hold no rows.
+``csi_*`` pins and carries the low words' write bus up the array. The channel
+between the columns carries the high words' write bus and the west macros'
+read addresses. The four horizontal channels (south of row 0, between the
+rows and north of row 2) carry buses only, and hold no rows.
 
-We measured the wires that cross each channel on the trial placement of
-run record 12 (nets with a macro pin on the channel, plus nets between the
-middle channel and the east column). The busiest cut is at the east end of
-a channel between rows: about 43 nets to the macro pins on that channel and
-about 37 nets from the middle channel to the east column, 80 in all. A
+We measured the wires that cross each channel on a trial placement (run
+record 13): nets with a macro pin on the channel, plus nets between the
+middle channel and the east column. The busiest cut is at the east end of a
+channel between rows, with about 43 nets to the macro pins on that channel
+and about 37 nets from the middle channel to the east column, 80 in all. A
 channel of 45.76 um with no rows has about 134 met1 and 67 met3 tracks, less
 five for the strap pair, so about 158 after the router's 20% reserve. With
-rows at a low density cap (the plan up to run 11), a 38.86 um channel gave
-about 80 tracks to signals, and global routing overflowed there.
+rows in the channels, even at a 20% density cap, the channels between rows
+overflowed by 2,767 tracks over the east column of macros (run record 15),
+and up to run 11 a 38.86 um channel with rows gave the signals about 80
+tracks and overflowed too.
 
-The total placeable area is fixed by the outline. Taking the rows out of the
-horizontal channels leaves the cells about 672,000 um2 of rows, so the
-east column runs at about 82% row utilization after placement. The channels
-hold about 12% of the cell area in the old plan, and routing, not density,
-limited it there.
+The total placeable area is fixed by the outline, so with no rows in the
+horizontal channels the east column runs at about 82% row utilization after
+placement. The west and middle channels keep rows, capped in global
+placement at 35% and 25%. They take the ingress, the drivers of the SRAM
+pins and about 650 repair buffers of the long write and address nets. With
+the middle channel's rows taken out, or its cap lowered to 15%, those cells
+moved into the east column and its repair overflowed by 1,725 to 7,657
+tracks (run records 14 and 15). Each crossing of the west or middle channel
+with a horizontal channel is where about 150 nets turn, so a soft blockage
+keeps global placement out of the rows within 25 um of it, and a soft
+blockage 60 um deep keeps the east column's first rows clear where each
+horizontal channel opens into it.
+
+Global routing keeps a fifth of met1 for the detailed router and a tenth
+of met2, met3 and met4. The crossings of the middle channel, which hold no
+cells, were the last gcells to overflow at the larger reserve.
 
 Sizes
 ~~~~~
@@ -758,11 +778,11 @@ clean track access in this kit.
    * - north channel
      - 51.18 um, no rows (row 2's read buses)
    * - channel between the columns
-     - 50.0 um, rows capped at 25% density in global placement
+     - 58.0 um, rows capped at 25% density in global placement
    * - west channel
-     - 60.0 um, rows capped at 25% (ingress and ``csi_*`` pins)
+     - 60.0 um, rows capped at 35% (ingress and ``csi_*`` pins)
    * - east column
-     - 449.36 um
+     - 441.36 um
    * - core
      - 1,925.56 x 1,438.88 um, aspect 1.338
    * - die

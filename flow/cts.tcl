@@ -181,6 +181,45 @@ set ::clock_tree_built 1
 constrain
 estimate_parasitics -placement
 
+# cfg_clk balanced to core_clk
+# The two clocks come in phase, cfg_clk at half the rate, and paths cross
+# between them both ways. The tree builder sizes each tree alone, so the
+# small cfg_clk tree reached its registers about 2 ns before the core_clk
+# tree, which took that much from the register file's read of core-side
+# counters (-1.0 ns at global route, run record 15). Clock buffers at the
+# cfg_clk root delay it until the mean arrivals at the slow corner agree
+# within a buffer's delay.
+proc mean_latency {clock} {
+  set sum 0.0
+  set count 0
+  foreach pin [get_pins -of_objects [all_registers -clock $clock -edge_triggered] -filter "is_clock"] {
+    set arrival [get_property $pin arrival_max_rise]
+    if {$arrival eq "" || $arrival eq "INF"} continue
+    set sum [expr {$sum + $arrival}]
+    incr count
+  }
+  if {!$count} { error "no register of $clock has a clock arrival" }
+  return [expr {$sum / $count}]
+}
+set_mode func
+set root_net [get_nets -of_objects [get_ports cfg_clk]]
+set root_load [lindex [get_pins -of_objects $root_net -filter "direction == input"] 0]
+set added 0
+while {1} {
+  set difference [expr {[mean_latency core_clk] - [mean_latency cfg_clk]}]
+  if {$difference < $clock_balance_step || $added >= 16} break
+  set load_inst [sta::sta_to_db_inst [lindex [get_cells -of_objects $root_load] 0]]
+  lassign [$load_inst getLocation] x y
+  insert_buffer -buffer_cell $clock_balance_cell -net [get_full_name $root_net] -load_pins $root_load \
+    -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+    -buffer_name cfg_clk_delay_$added -net_name cfg_clk_delay_$added
+  set root_load [lindex [get_pins -of_objects $root_net -filter "direction == input"] 0]
+  incr added
+  estimate_parasitics -placement
+}
+puts [format "cts: %d buffers at the cfg_clk root, mean arrivals %.3f ns apart" $added $difference]
+detailed_placement
+
 # Timing repair
 # The hold margin covers the change of skew and wire from placement to
 # extracted routes at the fast corner. A setup margin here and at global

@@ -172,7 +172,7 @@ tapcell -distance $tap_distance -tapcell_master $tap_cell -halo_width_x $halo -h
 # removes the caps before legalizing.
 if {$channel_density > 0} {
   create_blockage -region [list $core_margin $core_margin $west_x [expr {$core_margin + $core_height}]] \
-    -max_density $channel_density
+    -max_density $west_density
   create_blockage -region [list [expr {$west_x + $sram_width}] $core_margin $east_x [expr {$core_margin + $core_height}]] \
     -max_density $channel_density
 }

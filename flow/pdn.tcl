@@ -83,7 +83,7 @@ set core_straps {}
 set dropped 0
 for {set x [expr {$core_x + $best_offset}]} {$x + $strap_width <= $core_x + $core_width} {set x [expr {$x + $strap_pitch}]} {
   foreach left [list $x [expr {$x + $strap_width + $strap_spacing}]] net {VPWR VGND} {
-    if {$left + $strap_width > $core_x + $core_width} continue
+    if {$left + 2 * $strap_width > $core_x + $core_width} continue
     if {[column_gap $left] < $min_column_clearance} {
       incr dropped
       continue

@@ -34,6 +34,7 @@ pad_eco_room $eco_room_padding
 # stage's estimate. Larger cuts on met1 and met2 took the horizontal tracks
 # that the channels between the SRAM rows need, and the detours cost timing.
 set_global_routing_layer_adjustment $signal_layers $routing_adjustment
+set_global_routing_layer_adjustment met2-met4 $upper_routing_adjustment
 
 # Overflow from a congestion report, in tracks
 proc overflow {report} {

@@ -51,8 +51,9 @@ set min_east_column 400.0
 set halo 4.0
 set tap_distance 14.0
 set channel_density 25
-set mouth_depth 40.0
-set mouth_reach 15.0
+set west_density 35
+set mouth_depth 60.0
+set mouth_reach 25.0
 
 # Pins
 # Each group takes a stretch of its edge, as a share of the edge from its
@@ -87,5 +88,8 @@ set signal_layers met1-met4
 set place_density 0.60
 set eco_room_padding 0
 set setup_margin 0.0
+set clock_balance_cell sky130_fd_sc_hd__clkbuf_2
+set clock_balance_step 0.15
 set routing_adjustment 0.2
+set upper_routing_adjustment 0.0
 set route_fanout_limit 1000
