@@ -203,17 +203,17 @@ proc mean_latency {clock} {
 }
 set_mode func
 set root_net [get_nets -of_objects [get_ports cfg_clk]]
-set root_load [lindex [get_pins -of_objects $root_net -filter "direction == input"] 0]
+set root_loads [get_pins -of_objects $root_net -filter "direction == input"]
 set added 0
 while {1} {
   set difference [expr {[mean_latency core_clk] - [mean_latency cfg_clk]}]
   if {$difference < $clock_balance_step || $added >= 16} break
-  set load_inst [sta::sta_to_db_inst [lindex [get_cells -of_objects $root_load] 0]]
+  set load_inst [sta::sta_to_db_inst [lindex [get_cells -of_objects [lindex $root_loads 0]] 0]]
   lassign [$load_inst getLocation] x y
-  insert_buffer -buffer_cell $clock_balance_cell -net [get_full_name $root_net] -load_pins $root_load \
+  insert_buffer -buffer_cell $clock_balance_cell -net [get_full_name $root_net] -load_pins $root_loads \
     -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
     -buffer_name cfg_clk_delay_$added -net_name cfg_clk_delay_$added
-  set root_load [lindex [get_pins -of_objects $root_net -filter "direction == input"] 0]
+  set root_loads [get_pins -of_objects $root_net -filter "direction == input"]
   incr added
   estimate_parasitics -placement
 }

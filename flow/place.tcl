@@ -31,6 +31,31 @@ pad_eco_room $eco_room_padding
 global_placement -timing_driven -routability_driven -density $place_density
 set block [ord::get_db_block]
 
+# Read capture registers
+# The SRAMs' read data is captured once near the macro and once more at the
+# east end of its row. Global placement put up to a third of a bank's two
+# register groups in the middle channel, so its read data crossed the
+# middle channel's crossings twice, on the way in and out (run record 15).
+# Any that land west of the east column move to its west edge, level with
+# their bank's top edge, and legalization finds their rows.
+set array_east 0
+set bank_top {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  set array_east [expr {max($array_east, [$box xMax])}]
+  if {[regexp {(\d+)\D*\.u_sram_} [$inst getName] -> bank]} { dict set bank_top $bank [$box yMax] }
+}
+set target_x [expr {$array_east + round(($halo + $mouth_depth) * [$block getDbUnitsPerMicron])}]
+set moved 0
+foreach inst [$block getInsts] {
+  if {![regexp {(\d+)\D*\.u_stream_buffer\.(capture|channel)_data} [$inst getName] -> bank]} continue
+  if {[lindex [$inst getLocation] 0] >= $array_east} continue
+  $inst setLocation $target_x [dict get $bank_top $bank]
+  incr moved
+}
+puts "place: $moved read capture registers moved to the east column"
+
 # Density caps guide global placement only, so they go before legalizing.
 foreach blockage [$block getBlockages] {
   if {[$blockage getMaxDensity] > 0} { odb::dbBlockage_destroy $blockage }

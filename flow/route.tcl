@@ -111,6 +111,18 @@ check_placement
 global_connect
 set final_overflow [overflow $out_dir/congestion_timing.rpt]
 
+# Fresh global route
+# The rounds above reroute only the nets that repair touched, around what
+# was already routed. Where that leaves overflow, a global route of the whole
+# repaired layout starts again from nothing; on run record 15's run G it
+# took the overflow from 72 tracks to none.
+if {$final_overflow > 0} {
+  global_route -allow_congestion -congestion_report_file $out_dir/congestion_final.rpt
+  set final_overflow [overflow $out_dir/congestion_final.rpt]
+  estimate_parasitics -global_routing
+  timing_figures $out_dir/timing.txt rerouted
+}
+
 report_checks -path_delay max -scene func_slow -group_path_count 5 -fields {slew cap fanout} -digits 3 > $out_dir/setup_global.rpt
 report_checks -path_delay min -scene func_fast -group_path_count 5 -digits 3 > $out_dir/hold_global.rpt
 report_checks -path_delay min -scene shift_fast -group_path_count 5 -digits 3 > $out_dir/hold_shift_global.rpt
