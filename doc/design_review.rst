@@ -74,8 +74,10 @@ First round
      - serious
      - Channel height from the crossing count plus straps; descriptor queues
        at each channel's east end.
-     - Global route overflow per channel at the first placement, recorded
-       in the runs
+     - Run record 15, run K: a global route of the whole repaired layout
+       had no overflow and passed the gate to detailed routing at its
+       defaults. The overflow left in runs F to G0 lay at the middle
+       channel's crossings, not along the channels between rows.
    * - DR-7
      - Counters in ``cfg_clk`` miss one-cycle core events, and a ``cfg_clk``
        write strobe acts twice on the core side.
@@ -359,6 +361,185 @@ apart from the one cycle noted for T-2.
      - ``test=header_errors`` (corrected headers dropped on request),
        ``test=stream_control``, ``test=random``; synthesis paths in run
        record 12. No run checks the cycle at which such a write acts.
+
+Floorplan of the routed base
+----------------------------
+
+This review was made after the runs of run records 13 to 15 and before the
+sign-off of that layout, from the documents and run records only. It covers
+the floorplan that replaced the one of run 11: horizontal channels without
+rows, rows in the west and middle channels, read capture registers in the
+east column, the ``cfg_clk`` tree delayed to meet ``core_clk``, the south
+pins on the east column's stretch and the core straps beside the SRAM
+supply columns. Nothing was run for it. The figures were worked out
+from the records, the flow's settings and scripts, and the kit's SRAM views
+(LEF and the typical Liberty view).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 26 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F-1
+     - The channels above and below the SRAM rows hold no rows, so no cell
+       can stand within 148 um of a read data pin (``dout1``), and the
+       nearest row is 246 um away on average. The Liberty view limits these
+       pins to 27.56 fF, about 160 um of met1 in the flow's wire model, so
+       all but 6 of the 192 read data nets exceed it before their first
+       buffer. Since run I the west macros' read data run 898 to 1,285 um
+       to their capture registers in the east column (155 to 221 fF of
+       met1). Beyond 27.56 fF the pin's delay is extrapolated from a
+       typical-only table, 0.94 ns at 100 fF against 0.53 ns at the table's
+       end. The specification's Read path section still places the capture
+       register beside the macro's top edge, where no row exists.
+     - serious
+     - Not made yet. One or two rows along each macro's read data pins
+       (143.7 to 530.6 um from its west edge), kept for the capture
+       registers and their buffers, would bring every pin within a few um
+       of a cell. They take 8 to 16 of the channel's 134 met1 tracks and
+       leave about 1.8 times the busiest cut. The Read path section must
+       then say where the capture registers stand.
+     - Open. The sign-off capacitance check will show it, and no record
+       gives the load on the SRAM pins.
+   * - F-2
+     - 24 of run K's 31 router markers are 6 macros times 2 ``vccd1``
+       columns times 2 edges. These columns end 4.76 um short of the macro's
+       top and bottom edges, and the views copy runs them out to the edges
+       by clearing the met4 obstruction 0.30 um on each side. The
+       obstruction left beside each extension is 3.54 um wide (0.62 to 4.16
+       um and 412.38 to 415.92 um above the bottom edge), and met4 needs
+       0.4 um from a shape 3 um wide or more. The ``vssd1`` columns, which
+       reach within 1.36 um of the edges, gave none. The other 7 markers, on
+       met3 and met4 beside the east SRAMs' top-edge pins, where the west
+       macros' read data pass over them, were not diagnosed.
+     - serious
+     - The views copy clears 0.4 um around each extension, and its GDS
+       check looks at that width. The 7 markers need a diagnosis on the
+       next detailed route.
+     - Open: a detailed route without markers, then sign-off DRC and LVS
+   * - F-3
+     - The specification's ECO provisions keep local density at most 60%
+       within 30 um of the scheduler, the ingress commit logic and the
+       ingress control register, and 1.5 ns of setup slack on the grant
+       loop. The scheduler and the register file stand in the east column,
+       at about 82% row utilization (83.2% in trial 5 of run record 13).
+       At 76.8% in run 11 the ECO room check already read 99.8% within
+       30 um of the scheduler. Padding those units (trial 3) pushed cells
+       into the middle channel and took setup to -3.79 ns. The grant loop
+       read -0.52 ns at global route in run C (run record 14) and has not
+       been reported since. The starting utilization of 47.41% does not
+       show this, because it counts about 238,000 um2 of channel without
+       rows, so the cells take about 62% of the row area.
+     - serious
+     - None yet. The outline is frozen and the channels cannot take cells
+       (run D), so the room must come from inside the east column. A
+       density cap over the scheduler and the register file that holds
+       through legalization has not been tried. Until the ECO room check
+       passes, the ECO limits (150 cells added, 200 moved, 10 um) rest on
+       trial.
+     - Open. The ECO room check on the routed base, whose miss from run 11
+       stands in the pending list.
+   * - F-4
+     - The integration notes (Outline and pins) place the south pins from
+       197.57 to 1,779.51 um. The floorplan now puts them from 77.5% to
+       98.5% of the 1,939.36 um edge, 1,503.0 to 1,910.3 um, so all 196
+       south ports (106 ``axi_*``, 68 ``tun_*``, 18 scan, 4 clock and
+       reset) have moved, ``axi_araddr`` by about 1.3 mm. A chip planned
+       from the notes routes the bridge and interconnect to the wrong
+       places.
+     - serious
+     - The south table is written again from the floorplan's pins and
+       compared with the hand-off LEF.
+     - Open
+   * - F-5
+     - The ``cfg_clk`` tree now reaches its registers at about 3.3 ns at
+       the slow corner, with ``core_clk`` (runs F and J), while the
+       integration notes still give 1.99 to 2.21 ns from run 3's views. The
+       notes ask the chip to bring each clock pin early by the block's tree
+       delay, because the AXI budgets count from the mean arrival, so a
+       chip that follows the table loses about 1.1 ns of each ``axi_*``
+       port's 13.75 ns. The typical and fast figures (1.10 to 1.21 and
+       0.72 to 0.79 ns) are short in the same way. The balance is set at
+       the slow corner only, the chain gave -1.85 ns of hold in run I, and
+       no hold figure at the fast corner is given for runs J and K.
+     - minor
+     - The tree delays in the integration notes are taken again from the
+       next hand-off views, and each run record gives the hold slack at
+       the fast corner on the paths between the two clocks.
+     - Sign-off hold at the fast corner, open until then
+   * - F-6
+     - The specification's Floorplan section says that global routing
+       keeps a tenth of met2 to met4. The flow keeps none since run G0
+       (commit 12fa0a1), and run K's route without overflow rests on that.
+       With a tenth kept, run G left 54 to 72 tracks at the middle
+       channel's crossings. The Power grid section says that every core
+       strap stays at least 4.84 um from the SRAM supply columns. The
+       script's rule, worked through with the kit's columns, gives an
+       offset of 1.84 um, the nearest kept strap 3.84 um from a column of
+       its own net, and one VGND strap (x = 742.4 um) left out, because it
+       would overlap the west macros' ``vccd1`` column (743.50 to
+       745.24 um).
+     - minor
+     - The specification gives the flow's reserve and takes the strap
+       figures from the power grid stage's report. The strap left out
+       costs nothing, since the column's own strap carries VGND through
+       the channels there.
+     - Run record 15 (run K's routes); the power grid stage's count of
+       straps left out, which no record quotes
+
+The following cases were worked and held.
+
+- Busiest cut. At the east mouth of a channel between rows about 80 nets
+  cross: the read data of both macros of the row below (64), their read
+  address bits and selects, and two SRAM clocks. A 45.76 um channel without
+  rows has 134 met1 tracks (0.34 um pitch) and 67 met3 tracks (0.68 um),
+  less 5 for the met3 strap pair, so 196 tracks, or 157 with a fifth kept.
+  That is the specification's figure of about 158, twice the cut. Run K
+  has no overflow there.
+- Middle channel crossings. The 58 um channel is 8 gcells of 6.9 um, each
+  with 15 met2 and 7.5 met4 tracks (about 22), so 176 vertical tracks, less
+  about 5 for the channel's two met4 straps. Run G's 181 nets at the upper
+  crossing were more than that. Moving the capture registers took out 34
+  and left about 147 (86%), and run K routed them with no overflow and no
+  router marker there.
+- Outline. The core is 1,925.56 x 1,438.88 um (aspect 1.338), and the east
+  column is 1,925.56 - 60 - 2 x 683.1 - 58 = 441.36 um wide. The row
+  pitch of 462.3 um leaves 45.76 um between rows, and with the top edges
+  at 470.0, 932.3 and 1,394.6 um the south and north channels are 46.56
+  and 51.18 um. The starting utilization of 47.41% (about 479,000 um2 over
+  1,010,252 um2) lies in the floorplan check's band of 47% to 48%, below
+  the specification's 48%.
+- South pins. The stretch from 1,503.0 to 1,910.3 um lies inside the east
+  column (1,491.1 to 1,932.46 um). The 106 AXI pins get 1.83 um each, the
+  68 tunnel pins 2.28 um, the scan pins 2.15 um and the clock and reset
+  pins 4.85 um, all above twice the met2 pitch. The south channel's east
+  mouth carries only the read address bits on the bottom edge of row 0, so
+  the pins' nets meet no bus there.
+- Read path timing. Read data leaves the SRAM after the falling edge, so a
+  capture register in the east column has 6.25 - 0.375 = 5.875 ns for the
+  output delay, up to 1.3 mm of wire and its setup. With the extrapolated
+  0.94 ns and the macros' own 10% derate, about 1.5 ns of buffered wire and
+  0.3 ns of setup, about 3 ns is left. Hold is 6.25 ns clear, since data
+  is launched at the falling edge. These are estimates on a typical-only
+  SRAM model.
+- Paths between ``cfg_clk`` and ``core_clk`` have 12.5 ns less the skew
+  within each tree, with the mean arrivals 0.078 and 0.082 ns apart (runs
+  G and J), and the register file's read of core-side counts that lost
+  2 ns in run F is gone. The two trees share no clock path, so the 5%
+  derates take about 0.33 ns from each such check. The AXI budgets count
+  from the mean arrival, so inside the block an output keeps
+  25 - 13.75 - 0.75 = 10.5 ns from its register's clock, beside its pin.
+- Core straps beside the SRAM supply columns. With the one VGND strap left
+  out, the west channel keeps straps at 8.7 um (VPWR), 34.0 um (VGND) and
+  59.3 um (VPWR), the middle channel at 767.7 um (VPWR) and 793.0 um
+  (VGND), and the east column 17 straps at the 25.3 um half pitch, so no
+  row loses a supply. The VGND strap at x = 71.3 um that overlapped the
+  west macros' ``vccd1`` column in every earlier layout (pending list) is
+  gone, and the nearest VGND strap now stands at 84.6 um.
 
 Verification findings
 ---------------------
