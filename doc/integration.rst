@@ -180,78 +180,78 @@ South edge (met2):
    * - ``axi_araddr``, ``axi_arready``, ``axi_arvalid``
      - 12, 1, 1
      - in, out, in
-     - 197.57
-     - 280.83
+     - 1,503.97
+     - 1,527.89
    * - ``axi_awaddr``, ``axi_awready``, ``axi_awvalid``
      - 12, 1, 1
      - in, out, in
-     - 286.81
-     - 370.07
+     - 1,529.73
+     - 1,553.65
    * - ``axi_bready``, ``axi_bresp``, ``axi_bvalid``
      - 1, 2, 1
      - in, out, out
-     - 376.51
-     - 395.83
+     - 1,555.49
+     - 1,561.01
    * - ``axi_rdata``, ``axi_rready``, ``axi_rresp``, ``axi_rvalid``
      - 32, 1, 2, 1
      - out, in, out, out
-     - 402.27
-     - 626.29
+     - 1,562.85
+     - 1,626.79
    * - ``axi_wdata``, ``axi_wready``, ``axi_wstrb``, ``axi_wvalid``
      - 32, 1, 4, 1
      - in, out, in, in
-     - 632.73
-     - 869.63
+     - 1,628.63
+     - 1,696.25
    * - ``bc_rst_n``
      - 1
      - in
-     - 901.83
+     - 1,699.47
      -
    * - ``cfg_clk``
      - 1
      - in
-     - 921.61
+     - 1,704.53
      -
    * - ``cfg_rst_n``
      - 1
      - in
-     - 940.93
+     - 1,709.13
      -
    * - ``core_rst_n``
      - 1
      - in
-     - 960.25
+     - 1,714.19
      -
    * - ``scan_en``
      - 1
      - in
-     - 973.13
+     - 1,717.87
      -
    * - ``scan_in``
      - 8
      - in
-     - 979.57
-     - 1,024.65
+     - 1,719.71
+     - 1,734.89
    * - ``scan_out``
      - 8
      - out
-     - 1,031.55
-     - 1,076.63
+     - 1,737.19
+     - 1,751.91
    * - ``test_mode``
      - 1
      - in
-     - 1,083.07
+     - 1,754.21
      -
    * - ``tun_cmd_data``, ``tun_cmd_ready``, ``tun_cmd_valid``
      - 32, 1, 1
      - out, in, out
-     - 1,129.99
-     - 1,449.69
+     - 1,756.51
+     - 1,831.95
    * - ``tun_rsp_data``, ``tun_rsp_ready``, ``tun_rsp_valid``
      - 32, 1, 1
      - in, out, in
-     - 1,459.81
-     - 1,779.51
+     - 1,834.25
+     - 1,909.23
 
 Within a group the ports follow in the order listed. The exact shapes are
 in the LEF. The floorplan stage places the pins, and the outline and pins
@@ -340,27 +340,26 @@ Clocks
      - east
      - 80 MHz
      - 25 MHz
-     - 3.47 to 4.71
-     - 1.91 to 2.60
-     - 1.24 to 1.71
+     - 1.82 to 3.50
+     - 1.02 to 1.88
+     - 0.68 to 1.23
    * - ``cfg_clk``
      - south
      - 40 MHz
      - 25 MHz
-     - 1.99 to 2.21
-     - 1.10 to 1.21
-     - 0.72 to 0.79
+     - 3.08 to 3.14
+     - 1.63 to 1.67
+     - 1.05 to 1.10
    * - ``bc_clk``
      - east
      - 46.875 MHz
      - 25 MHz
-     - 1.98 to 2.15
-     - 1.09 to 1.17
-     - 0.71 to 0.76
+     - 1.01 to 1.25
+     - 0.54 to 0.67
+     - 0.36 to 0.43
 
 The tree delays are the Liberty views' shortest and longest clock tree paths
-at zero input slew, from the base views (layout of run 3, record "Back end
-on the three-stream layout"). The chip's tree must reach each clock pin of
+at zero input slew, from the base views of the layout signed off in run record 16. The chip's tree must reach each clock pin of
 the block early by about the block's own tree delay, as it does for any
 macro whose view gives clock tree paths, because the port budgets count from
 the block's registers (see Port budgets).
@@ -573,3 +572,4 @@ The link partner must merge the two lanes by source and sequence number,
 and keep its own credit for back-channel commands from the read and write
 counts in every frame header (at most eight commands sent and not yet
 read).
+

@@ -484,9 +484,12 @@ frame headers, parity and segment boundaries. One stream alone can then
 drain its bank at one word per cycle, which is its fill rate at the input
 ceiling (see the review's case on draining one stream).
 
-The SRAM gives read data after the falling edge of the clock, so the capture
-register stands next to the macro's top edge and the data is registered once
-more at the east end of the channel before it reaches the read-ahead buffer.
+The SRAM gives read data after the falling edge of the clock, so the data
+is captured in a register and registered once more before it reaches the
+read-ahead buffer. The channels between the rows hold no cells, so both
+registers stand at the east column's west edge, level with their bank, and
+the read data runs the channel unbuffered. That load is above the SRAM
+pins' limit (see the review's finding F-1).
 
 Pipeline
 ~~~~~~~~
@@ -748,9 +751,12 @@ keeps global placement out of the rows within 25 um of it, and a soft
 blockage 60 um deep keeps the east column's first rows clear where each
 horizontal channel opens into it.
 
-Global routing keeps a fifth of met1 for the detailed router and a tenth
-of met2, met3 and met4. The crossings of the middle channel, which hold no
-cells, were the last gcells to overflow at the larger reserve.
+Global routing keeps a fifth of met1 for the detailed router, which
+reaches the cells' pins there, and nothing of met2, met3 and met4. The
+crossings of the middle channel, which hold no cells, were the last gcells
+to overflow with a tenth kept back (run record 15). Where the rounds of
+repair after global route leave overflow, the whole repaired layout is
+routed again from nothing.
 
 Sizes
 ~~~~~
@@ -803,9 +809,10 @@ column, joined to the macro and to the straps in the channels, and a met3
 pair (1.2 um) runs along each channel between rows. The offset of the core
 straps is found from the macros' own supply columns: the flow reads the
 columns' positions from the macro views and takes the offset on the met4
-track grid that keeps every core strap furthest from them (4.84 um at
-least on this floorplan, against 3 um required), so that no core strap can
-overlap a column of the other net.
+track grid that keeps the most core straps at least 3 um from every column,
+and leaves out any strap still closer (one on this floorplan, whose
+channel the column's own strap serves), so that no core strap can overlap
+a column of the other net.
 
 
 Power
