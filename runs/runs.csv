@@ -35,3 +35,5 @@ base-B,32f1197+changes,global_route,42195,479005.7,1925.56x1438.88,-1.217,-0.584
 base-C,32f1197+changes,global_route,42195,479005.7,1925.56x1438.88,-0.945,-0.688,-2.251,0.300,6455,,"middle rows at 15%, clock tree repair margin 0.5 ns; repair added 2,250 buffers (14)"
 eco-scratch1,36ee1f1,eco,59372,,1925.56x1438.88,,0.739,,0.310,,81,"scratch RTL change (INGRESS bit 2) laid into the base routed database: 33 cells added, 18 removed, no start cell moved; slack through the new cells on placement estimates; proved equal to the patched RTL (eco 01)"
 eco-scratch2,36ee1f1,eco,59424,,1925.56x1438.88,,0.163,,0.289,,90,"second scratch change (INGRESS bit 3) on eco-scratch1's database: 66 cells added (42 repair buffers, 2 diodes), 14 removed, 1 start cell moved 0.46 um; proved equal to the patched RTL (eco 01)"
+base-K-signoff,4c6c43c,signoff,42189,577720,1925.56x1438.88,-1.911,-0.366,-0.495,0.085,0,31,"first routed layout through the gate at its defaults; SIGNOFF FAIL with 22 passed (stale open rows for lvs, record and the grid short; new clock slew at 3 pins); DRC m4.2 2 and npc.2 16, router markers 31 (16)"
+eco1-attempt,4c6c43c,eco,41935,,1925.56x1438.88,,,,,,,"ECO 1 on run 16's layout: 161 points and 487 registers differ after resynthesis, about 3,569 cells to copy against 150; the stage stopped on a dont_touch port net (17)"
