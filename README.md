@@ -9,36 +9,51 @@ chip's bridge, and the responses return inside the forward frames. It is
 built in sky130hd at 80 MHz, flat, with three streams (six SRAM macros), full
 scan and clock gating.
 
-![Routed block, run 11](runs/11_routed.png)
+![Routed base, run 16](runs/16_routed.png)
 
-The block is **not signed off**. The last whole sign-off run (run 11,
-layout from commit caebdd2) ended in SIGNOFF FAIL with 21 checks passed; what
-is open is listed below and in `signoff/pending`.
+The block is **not signed off**. Release 1.0 is this repository at the commit
+that adds this README; its layout figures come from run 16 (flow and RTL at
+commit 4c6c43c), whose whole sign-off run ended in SIGNOFF FAIL with 22
+checks passed. The ECO revision (both functional ECOs) has its RTL patches,
+specification and bench runs, but no layout: ECO 1 laid into the routed base
+needs about 3,569 cells against the limit of 150 (run 17). What is open is
+listed below and in `signoff/pending`. `signoff run --release` was not run,
+since its bars allow nothing open.
 
 ## Targets and results
 
-| Target (specification) | Result | Run, commit |
-|---|---|---|
-| core_clk 80 MHz, setup at ss 1.60 V 100 C with 3% uncertainty and 5% OCV | -0.101 ns, one endpoint (framer list to stream mux) | sign-off, run 11, caebdd2 |
-| hold, 50 ps uncertainty, every corner | +0.070 ns | sign-off, run 11 |
-| cfg_clk 40 MHz, bc_clk 46.875 MHz | met (inside the setup figure above) | sign-off, run 11 |
-| port budgets (west 5.0 ns, east 6.25 and 9.6 ns, south 13.75 and 6.8 ns) | constraints pass the sign-off `sdc` and `constrained` checks | sign-off, run 11 |
-| outline a rectangle, aspect at most 1.4 | 1,939.36 x 1,452.68 um die, core aspect 1.338 | floorplan check, run 10, bb4f111 |
-| starting utilization 48% | 48.00% | floorplan check, run 10 |
-| signals on met1 to met4, no met5 | met (no met5 wire) | sign-off routing, run 11 |
-| static IR drop within 3% per rail (block's share 2%), fed at the chip's met5 crossings, 4 mW per SRAM | 0.145% (2.6 mV) | sign-off power and ir on run 11's layout, commit of the feed points |
-| about 33,000 cells | 42,766 synthesized (three streams, the count nearest 33,000) | run 04 and sign-off size, run 11 |
-| SRAM macros (6 to 10 accepted) | 6 | design |
-| link payload 470 bytes per 51 cycles (5,898 Mb/s) | 5,898 Mb/s | bench, `test=workload` |
-| ingress at the input ceiling (5,120 Mb/s) | 5,120 Mb/s | bench, `test=workload` |
-| grant to lane output at most 11 cycles | 11 cycles at most, reached in all twelve bench runs | assertion in the top module, every bench run (testbench notes, section Grant to lane output) |
-| full scan, eight chains within 10% | 8 chains of 1,124 to 1,125 flops | scan stitch, 817432c |
-| ECO room: 1.5 ns setup slack, 60% density near scheduler and ingress | missed: 0.025 ns and 99.8% | `checks/eco_room.tcl`, run 11 |
-| DRC and LVS clean | missed: 25 DRC markers, one LVS short | sign-off, run 11 |
+| Target (specification) | Base revision | ECO revision | Run, commit |
+|---|---|---|---|
+| core_clk 80 MHz, setup at ss 1.60 V 100 C, 3% uncertainty, 5% OCV | -0.366 ns at 2 of 18,565 endpoints (read-ahead slot to stream mux) | not built | sign-off, run 16, 4c6c43c |
+| hold, 50 ps uncertainty, every corner | +0.085 ns | not built | sign-off, run 16 |
+| cfg_clk 40 MHz, bc_clk 46.875 MHz, shift 25 MHz | met (inside the figures above) | not built | sign-off, run 16 |
+| port budgets (west 5.0 ns, east 6.25 and 9.6 ns, south 13.75 and 6.8 ns) | sign-off `sdc`, `constrained` and `slack` port items pass | not built | sign-off, run 16 |
+| slew, load and fanout limits | missed: 190 SRAM read-data pins over their load limit, 93 pins over 0.75 ns | not built | sign-off, run 16 |
+| outline a rectangle, aspect at most 1.4 | 1,939.36 x 1,452.68 um die (2,817,270 um2, the frozen outline), core aspect 1.338 | same outline by construction; not compared (no database) | floorplan check, run 16 |
+| starting utilization 48% | 48.00% at RTL freeze; 47.41% for the timing-fixed RTL in the frozen outline | | floorplan check, run 16 |
+| signals on met1 to met4, no met5 | met | not built | sign-off routing, run 16 |
+| static IR drop within 3% per rail, 4 mW per SRAM | 0.146% (2.62 mV), fed at the assumed met5 crossings (the project keeps 2%) | not built | sign-off, run 16 |
+| about 33,000 cells | 42,189 synthesized (three streams, the count nearest 33,000) | 41,935 (ECO 1, whole resynthesis) | sign-off size, run 16; run 17 |
+| SRAM macros (6 to 10 accepted) | 6 | 6 | design |
+| link payload 470 bytes per 51 cycles (5,898 Mb/s) | 5,898 Mb/s | 5,898 Mb/s (ECO 1 and ECO 1+2 benches) | bench `test=workload`; eco/README.rst |
+| ingress at the input ceiling (5,120 Mb/s) | 5,120 Mb/s | 5,120 Mb/s | bench `test=workload`; eco/README.rst |
+| grant to lane output at most 11 cycles | 11 cycles at most in all twelve runs | 11 cycles at most with ECO 1 | assertion in the top module, every bench run |
+| full scan, eight chains within 10% | 8 chains of 1,131 flops | not built | floorplan check, run 16 |
+| DRC and LVS clean | LVS clean; DRC m4.2 2 and npc.2 16, router markers 11 | not built | sign-off, run 16 |
+| antenna rule | missed: 110 nets on met1 | not built | sign-off, run 16 |
+| ECO: at most 150 cells added, 200 moved, 10 um | | missed: ECO 1 needs about 3,569 cells; ECO 2 not run | run 17 |
+| ECO room (project provision): 1.5 ns and 60% density near the ECO logic | missed: grant loop -0.120 ns, density up to 100%; ingress paths 1.956 and 5.419 ns pass | | `checks/eco_room.tcl`, run 16 |
+
+Closed since run 11: the global route of the base has no overflow at the
+gate's defaults (it had about 4,000 tracks), the power grid's met4 short is
+gone and LVS is clean, the scan_en tree's slew is met, and the IR limit is
+read as the block's own budget. The design review's findings on the new
+floorplan (F-1 to F-6 in `doc/design_review.rst`) and the run records 13 to
+17 say what each open item comes from.
 
 The RTL was frozen at commit 5954291. From then on an RTL change needs a
 reason from a report, a review finding or a failing test, named in its
-commit.
+commit; two such changes are in (run record 12).
 
 ## Using the repository
 
