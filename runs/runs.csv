@@ -37,3 +37,6 @@ eco-scratch1,36ee1f1,eco,59372,,1925.56x1438.88,,0.739,,0.310,,81,"scratch RTL c
 eco-scratch2,36ee1f1,eco,59424,,1925.56x1438.88,,0.163,,0.289,,90,"second scratch change (INGRESS bit 3) on eco-scratch1's database: 66 cells added (42 repair buffers, 2 diodes), 14 removed, 1 start cell moved 0.46 um; proved equal to the patched RTL (eco 01)"
 base-K-signoff,4c6c43c,signoff,42189,577720,1925.56x1438.88,-1.911,-0.366,-0.495,0.085,0,31,"first routed layout through the gate at its defaults; SIGNOFF FAIL with 22 passed (stale open rows for lvs, record and the grid short; new clock slew at 3 pins); DRC m4.2 2 and npc.2 16, router markers 31 (16)"
 eco1-attempt,4c6c43c,eco,41935,,1925.56x1438.88,,,,,,,"ECO 1 on run 16's layout: 161 points and 487 registers differ after resynthesis, about 3,569 cells to copy against 150; the stage stopped on a dont_touch port net (17)"
+strip-S1,d4c0948+changes,global_route,42189,,1925.56x1438.88,-0.814,-0.211,-0.408,0.400,88,,"3 rows along each SRAM row's read edge, 40% cap; overflow at the north channel's mouth (18)"
+strip-S2,d4c0948+changes,global_route,42189,,1925.56x1438.88,,-0.021,-0.021,0.456,2,,"2 rows along each read edge (18)"
+strip-S3,d4c0948+changes,global_route,42189,,1925.56x1438.88,,-0.585,-12.327,0.393,1,,"2 rows along rows 0 and 1 only (18)"
