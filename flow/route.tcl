@@ -30,9 +30,9 @@ source flow/eco_room.tcl
 pad_eco_room $eco_room_padding
 
 # Routing capacity
-# A fifth of each layer is kept for the detailed router, as in the placement
-# stage's estimate. Larger cuts on met1 and met2 took the horizontal tracks
-# that the channels between the SRAM rows need, and the detours cost timing.
+# A fifth of met1 is kept for the detailed router, which reaches the cells'
+# pins there. met2 to met4 keep nothing back: the last overflow sat in the
+# crossings of the middle channel, where no cell stands (run record 15).
 set_global_routing_layer_adjustment $signal_layers $routing_adjustment
 set_global_routing_layer_adjustment met2-met4 $upper_routing_adjustment
 
@@ -114,8 +114,8 @@ set final_overflow [overflow $out_dir/congestion_timing.rpt]
 # Fresh global route
 # The rounds above reroute only the nets that repair touched, around what
 # was already routed. Where that leaves overflow, a global route of the whole
-# repaired layout starts again from nothing; on run record 15's run G it
-# took the overflow from 72 tracks to none.
+# repaired layout starts again from nothing; in run record 15's run K it
+# took the overflow from 1 track to none.
 if {$final_overflow > 0} {
   global_route -allow_congestion -congestion_report_file $out_dir/congestion_final.rpt
   set final_overflow [overflow $out_dir/congestion_final.rpt]

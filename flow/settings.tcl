@@ -88,8 +88,12 @@ set signal_layers met1-met4
 set place_density 0.60
 set eco_room_padding 0
 set setup_margin 0.0
-set clock_balance_cell sky130_fd_sc_hd__clkbuf_2
-set clock_balance_step 0.15
 set routing_adjustment 0.2
 set upper_routing_adjustment 0.0
 set route_fanout_limit 1000
+
+# Clock trees
+# cfg_clk is delayed at its root by these buffers until its mean arrival is
+# within one step of core_clk's.
+set clock_balance_cell sky130_fd_sc_hd__clkbuf_2
+set clock_balance_step 0.15
