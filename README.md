@@ -11,10 +11,11 @@ scan and clock gating.
 
 ![Routed base, run 16](runs/16_routed.png)
 
-The block is **not signed off**. Release 1.0 is this repository at the commit
-that adds this README; its layout figures come from run 16 (flow and RTL at
-commit 4c6c43c), whose whole sign-off run ended in SIGNOFF FAIL with 22
-checks passed. The ECO revision (both functional ECOs) has its RTL patches,
+The block is **not signed off**. Release 1.0 is the main line at commit
+42f4e7c, with this README; its layout figures come from run 16 (flow and RTL
+at commit 4c6c43c, which differs from 42f4e7c in comments, stamps and
+records only), whose whole sign-off run ended in SIGNOFF FAIL with 22 checks
+passed. `make ci` passes at 42f4e7c in a fresh clone (6 passed, 752 s). The ECO revision (both functional ECOs) has its RTL patches,
 specification and bench runs, but no layout: ECO 1 laid into the routed base
 needs about 3,569 cells against the limit of 150 (run 17). What is open is
 listed below and in `signoff/pending`. `signoff run --release` was not run,
