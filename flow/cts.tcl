@@ -36,6 +36,7 @@ set_routing_layers -signal $signal_layers -clock $signal_layers
 # Sign-off wants a buffer between each switching port and the logic. The
 # stitch puts the scan_en tree and the chain nets in after placement.
 set_placement_padding -masters $tie_cell -left 1 -right 1
+set_placement_padding -masters $left_padded_cells -left 1
 source flow/eco_room.tcl
 pad_eco_room $eco_room_padding
 buffer_ports

@@ -31,6 +31,7 @@ set_dont_use $dont_use_cells
 set_routing_layers -signal $signal_layers -clock $signal_layers
 set_global_routing_layer_adjustment $signal_layers $routing_adjustment
 set_placement_padding -masters $tie_cell -left 1 -right 1
+set_placement_padding -masters $left_padded_cells -left 1
 
 # Start state
 # Places, masters and flags of the start's cells, fill aside, for the

@@ -26,6 +26,7 @@ source $rc_file
 set_dont_use $dont_use_cells
 set_routing_layers -signal $signal_layers -clock $signal_layers
 set_placement_padding -masters $tie_cell -left 1 -right 1
+set_placement_padding -masters $left_padded_cells -left 1
 source flow/eco_room.tcl
 pad_eco_room $eco_room_padding
 
@@ -102,11 +103,11 @@ timing_figures $out_dir/timing.txt repaired
 
 # Antennas
 # The SRAM views carry a gate area on each input, so nets into the macros
-# are judged too. The margin allows for the detailed routes. The router's own
-# check reads side ratios 3.7 times lower than sign-off's on cell inputs (8
-# times on SRAM pins), but a margin of 75 left more violations after the
-# routed ECO, not fewer.
-repair_antennas sky130_fd_sc_hd__diode_2 -ratio_margin 30
+# are judged too. On global routes the check leaves out what metal bridges
+# could cure, and the detailed router builds none, so run 16's layout read 1
+# violation here and 521 after detailed routing. Diodes alone are counted in
+# full: 849 violations and 559 diodes on run 16's global routes.
+repair_antennas sky130_fd_sc_hd__diode_2 -diode_only -ratio_margin 30
 check_placement
 global_connect
 set final_overflow [overflow $out_dir/congestion_timing.rpt]

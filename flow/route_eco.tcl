@@ -26,6 +26,7 @@ source $rc_file
 set_dont_use $dont_use_cells
 set_routing_layers -signal $signal_layers -clock $signal_layers
 set_placement_padding -masters $tie_cell -left 1 -right 1
+set_placement_padding -masters $left_padded_cells -left 1
 source flow/eco_room.tcl
 pad_eco_room $eco_room_padding
 
@@ -139,8 +140,9 @@ report_checks -path_delay min -scene shift_fast -group_path_count 5 -digits 3 > 
 # ECO rounds
 # Repair works on the extracted parasitics, slew and load included. Only nets
 # whose cells were added, resized or moved are routed again, from what is left
-# of their wires. On detailed routes the antenna repair bridges to a higher
-# layer where it can, and rerouted nets can need another round. A round that
+# of their wires. The antenna repair adds diodes only: its bridges and
+# repeaters rerouted a thousand nets a round on run 16's layout, and setup
+# fell from -0.154 to -0.799 ns over three rounds. A round that
 # leaves more router markers than it found is the last: on the crowded
 # three-stream layout each further round added some (63, 66, 79, 80).
 set rounds 0
@@ -156,7 +158,7 @@ while {$rounds < 3 && $markers <= $previous_markers
   detailed_placement
   check_placement
   global_route -end_incremental
-  if {$antennas > 0} { repair_antennas sky130_fd_sc_hd__diode_2 -ratio_margin 30 }
+  if {$antennas > 0} { repair_antennas sky130_fd_sc_hd__diode_2 -diode_only -ratio_margin 30 }
   detailed_route -bottom_routing_layer met1 -top_routing_layer met4 \
     -output_drc $out_dir/drc.rpt -verbose 1
   global_connect

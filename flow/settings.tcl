@@ -27,6 +27,9 @@ set dont_use_cells {
 }
 set tap_cell sky130_fd_sc_hd__tapvpwrvgnd_1
 set tie_cell sky130_fd_sc_hd__conb_1
+# and2_0 keeps a free site on its left: abutting o21ai, buf_1 or clkbuf_1
+# there, its nitride poly cut broke npc.2 at 16 places (run record 16).
+set left_padded_cells sky130_fd_sc_hd__and2_0
 set site unithd
 
 # Synthesis
