@@ -83,10 +83,12 @@ def main():
     worst = {}
     with open(report_path) as handle:
         text = handle.read()
-    pattern = r"capacity:(\d+) usage:(\d+)[^\n]*\n\s*bbox = \(([\d.]+), ([\d.]+)\) - \(([\d.]+), ([\d.]+)\)"
-    for capacity, usage, *box in re.findall(pattern, text):
+    pattern = r"capacity:(\d+) usage:\d+ congestion:(\d+)[^\n]*\n\s*bbox = \(([\d.]+), ([\d.]+)\) - \(([\d.]+), ([\d.]+)\)"
+    for capacity, congestion, *box in re.findall(pattern, text):
+        if int(congestion) == 0:
+            continue
         key = tuple(round(float(value) * units) for value in box)
-        short = (int(usage) - int(capacity)) / max(int(capacity), 1)
+        short = int(congestion) / max(int(capacity), 1)
         worst[key] = max(worst.get(key, 0.0), short)
     for box, short in worst.items():
         heat = min(1.0, short / 0.25)

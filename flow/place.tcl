@@ -172,8 +172,8 @@ set overflow 0
 set crowded 0
 set report [open $out_dir/congestion.rpt]
 while {[gets $report line] >= 0} {
-  if {[regexp {capacity:(\d+) usage:(\d+)} $line -> capacity usage]} {
-    incr overflow [expr {$usage - $capacity}]
+  if {[regexp {capacity:\d+ usage:\d+ congestion:(\d+)} $line -> congestion]} {
+    incr overflow $congestion
     incr crowded
   }
 }

@@ -38,12 +38,17 @@ set_global_routing_layer_adjustment $signal_layers $routing_adjustment
 set_global_routing_layer_adjustment met2-met4 $upper_routing_adjustment
 
 # Overflow from a congestion report, in tracks
+# Overflow in tracks
+# Each item's congestion is its usage over the capacity that the layer
+# adjustments leave. Usage less full capacity, which this once summed, is
+# negative on many listed edges and hid the rest (10 tracks on run 16's
+# layout were counted as none).
 proc overflow {report} {
   set tracks 0
   set file [open $report]
   while {[gets $file line] >= 0} {
-    if {[regexp {capacity:(\d+) usage:(\d+)} $line -> capacity usage]} {
-      incr tracks [expr {$usage - $capacity}]
+    if {[regexp {capacity:\d+ usage:\d+ congestion:(\d+)} $line -> congestion]} {
+      incr tracks $congestion
     }
   }
   close $file
