@@ -375,6 +375,22 @@ supply columns. Nothing was run for it. The figures were worked out
 from the records, the flow's settings and scripts, and the kit's SRAM views
 (LEF and the typical Liberty view).
 
+Rows F-7 to F-13 come from a later review of one change to that floorplan,
+a strip of standard-cell rows along the read (top) edge of every SRAM row,
+just outside the halo and across the array, capped at 40% density in global
+placement. It was laid out as trial 19B, the flow at commit e310ee0 with the
+change in the floorplan script and settings, run in a scratch copy up to
+detailed routing, and it is compared with run 19A, the same commit without
+the strips. Neither has a run record yet. The figures were read from the two
+build trees (floorplan DEF, placed and routed databases, congestion,
+antenna and router reports). The read paths were timed again on each
+layout's global routes in ``func`` at the slow corner with the typical SRAM
+view, so those figures are estimates. That timing put the worst setup slack
+of the whole design at -0.10 ns (19B) and -1.16 ns (19A), where the flow's
+own figures are +0.095 and -0.199 ns, so it compares the two layouts and
+does not replace the flow's figures. No sign-off check was run on either
+layout, and the floorplan check was run on both placed layouts.
+
 .. list-table::
    :header-rows: 1
    :widths: 6 40 8 26 20
@@ -490,6 +506,143 @@ from the records, the flow's settings and scripts, and the kit's SRAM views
        the channels there.
      - Run record 15 (run K's routes); the power grid stage's count of
        straps left out, which no record quotes
+   * - F-7
+     - The strip holds one row, not two. Rows lie on multiples of 2.72 um
+       from the die's origin, and the SRAM top edges at 470.0, 932.3 and
+       1,394.6 um are off that grid. The script keeps rows up to the top
+       edge plus 9.44 um (479.44, 941.74 and 1,404.04 um). The row just
+       above the macro (473.28 to 476.0 um over row 0) reaches into the
+       halo and is cut around the macros, and the row that crosses the
+       upper line (478.72 to 481.44 um) is removed whole. Trial 19B's
+       floorplan DEF has only ``ROW_172``, ``ROW_342`` and ``ROW_512`` (at
+       476.0, 938.4 and 1,400.8 um) across the array, so each strip is
+       2.72 um of rows in a 9.44 um band. By the same arithmetic the
+       trials of run record 18 had one row fewer than its table says, S1
+       two rows and S2 one. The north channel that S1 overflowed by 72
+       tracks at its east mouth therefore had two rows, and trial 19B does
+       not test two.
+     - serious
+     - None in the change. The strip's upper line must be set on the row
+       grid, counted from the first whole row above the halo. Two rows
+       take 11.44 um above row 0, 11.54 um above row 1 and 11.64 um above
+       row 2, and 2.0 to 2.2 um above each halo hold no row either way.
+       The north mouth must then be routed again with two real rows,
+       since S1 did not pass there.
+     - None yet. The floorplan check counts no rows in the strips (F-13).
+   * - F-8
+     - The strips hold no capture register. The placement stage still moves
+       every capture and channel register that lands west of the east
+       column to one point per bank, 64 um east of the array at the
+       bank's top edge (run record 15). In trial 19B it moved 189 of them,
+       against 75 in run 19A, and all 384 ended between x = 1,495 and
+       1,638 um. Every one
+       of the 192 read-data nets has its only load in a strip, a median
+       4 um from its pin (at most 94 um), 38 of them drive-1 cells. Each
+       read bit then passes 1 to 5 buffers or inverters in its strip and
+       runs unbuffered from the last one to its capture register. 192
+       nets driven from the strips are longer than 500 um (half-perimeter,
+       at most 2,508 um). The registers piled at one point per bank are
+       where trial 19B's congestion is left: the placement's crowded
+       gcells at x = 1,490 to 1,600 um and y = 924.6 to 931.5 um, and the
+       fresh global route's one edge over capacity at (1,524.9, 910.8) um.
+     - serious
+     - None in the change. Either the move leaves alone the capture
+       registers that land in a strip, which is where the specification's
+       Read path section puts them (beside the macro), or the
+       specification and run record 18 say that the strip holds drivers
+       only and the channel run starts from a buffer.
+     - None yet
+   * - F-9
+     - The 40% cap holds in global placement only. The placement stage
+       removes every density cap before legalizing, and no later repair
+       knows it. Cell width over the strip's 1,432.2 um inside the array,
+       in trial 19B above rows 0, 1 and 2, is 68.3, 45.1 and 33.6% after
+       placement, 80.0, 46.7 and 36.3% after the clock trees and 87.3,
+       48.4 and 36.6% after routing. The strip above row 0 then holds 519
+       cells: 103 taps, 154 cells of the read chains, 12 diodes, 8 tie
+       cells and 242 others, which are repair buffers of other nets, 29
+       logic gates and 8 flip-flops (of the ingress and bank 1 among
+       them). A later repair or an
+       ECO on row 0's read data finds that strip nearly full.
+     - serious
+     - None in the change. The cap must hold through legalization and
+       repair (a blockage kept to the end, or a region for the read
+       chains), and a run record must give each strip's final density.
+     - None yet
+   * - F-10
+     - The route stage read no overflow after trial 19B's fresh global
+       route, while the router's own summary of that route says that 5
+       gcell edges exceed the adjusted capacity by 7 tracks. The stage
+       adds usage less capacity over every item of the congestion report,
+       whose capacity figure leaves the adjustment out (an edge of 27
+       tracks with 27 in use is listed as 2 over), so an edge with room
+       cancels one that is over. Trial 19B's report lists four edges at
+       the south pins (27 of 27 tracks in use three times, 26 of 27 once)
+       and one in the east column at (1,524.9, 910.8) um with 17 of 16,
+       which sum to 0. Run 19A's fresh route read 0 for one
+       edge over by one track. The placement stage counts alike (run 19A
+       66 tracks, 73 in the router's summary). Trial 19B passed the gate
+       to detailed routing on that count, while run record 18's S2, with
+       the same one-row strip, stopped there at 2 tracks.
+     - serious
+     - The stages take the overflow from the router's summary, or add
+       only each item's excess over the adjusted capacity. The overflow
+       figures of run records 15 to 18 are read again.
+     - None yet. The count has not been seen to fail on a report whose
+       items cancel.
+   * - F-11
+     - The strips clear the load on the SRAM pins and move the long-wire
+       faults one stage on. On the global routes no read-data pin is over
+       27.56 fF in trial 19B, against all 192 in run 19A (up to 0.37 pF).
+       After detailed routing the router's own antenna check lists 309
+       nets (336 in run 19A), 3 of them read-data nets (72), and 64 driven
+       from strip cells. Most are on met3 (222 of 348 violations). The
+       limit count is 159 after routing and 94 after the first ECO round
+       (317 and 262 in run 19A). What is left sits on the spans from the
+       last strip stage to the east column, and antenna repair places
+       diodes only.
+     - minor
+     - None for the change, since both counts fall. The spans left need
+       repeaters in the strips along the channel or diodes, and the
+       sign-off antenna and electrical items decide.
+     - Sign-off antenna and electrical checks on a routed layout with
+       strips, not run yet
+   * - F-12
+     - The strip's cells bring nets of their own into the channel between
+       rows 0 and 1. The specification sums about 158 tracks for a
+       45.76 um channel against a busiest cut of about 80 nets. The strip
+       row and its rails take met1 from 475.76 to 478.96 um (about 9 of
+       134 tracks), and the same sum then gives about 150. In trial 19B,
+       138 nets cross that channel at x = 1,200 um and at its east mouth
+       (x = 1,493 um), against 94 and 100 in run 19A, and 79 of those at
+       x = 1,200 um are driven from strip cells. Above the strip the
+       routes there use 70 met1 and 39 met3 tracks of about 107 and 48.
+       The channels between rows 1 and 2 and north of row 2 carry fewer
+       nets than in run 19A (79 to 93 and 63 to 71, against 99 to 110 and
+       72 to 81).
+     - minor
+     - The specification's cut count and track sum are redone for the
+       strips. A strip kept for the read chains (F-9) would take most of
+       these nets out again.
+     - Trial 19B's detailed route, with no router marker in any channel
+       (no run record yet)
+   * - F-13
+     - The specification still says that the four horizontal channels
+       hold no rows (Floorplan section and its Sizes table), and its Read
+       path section that the read data runs the channel unbuffered from
+       registers at the east column's west edge. The floorplan script's
+       channel comment says the same, and its figures give the channel
+       heights with or without strips (45.76 and 51.18 um), so no record
+       can show the strip. The floorplan check has no item on rows in the
+       channels. It passed the placed layouts of runs 19A and 19B alike
+       (11 items each) and would pass a strip of no rows, of three, or
+       rows across the whole channel.
+     - minor
+     - With the change the specification gives the strip's rows, density
+       and contents, and the check holds the rows of each strip to the
+       setting and the rest of each horizontal channel free of rows.
+     - None yet. The new items must be seen to fail once, for instance on
+       trial 19B's floorplan, whose strips hold one row (F-7).
 
 The following cases were worked and held.
 
@@ -540,6 +693,38 @@ The following cases were worked and held.
   row loses a supply. The VGND strap at x = 71.3 um that overlapped the
   west macros' ``vccd1`` column in every earlier layout (pending list) is
   gone, and the nearest VGND strap now stands at 84.6 um.
+
+For the strips of trial 19B the following cases were worked and held.
+
+- Taps. Each strip row has 103 taps inside the array, 13.8 um apart, since
+  the taps are placed after the rows are cut and a lone row gets them at
+  the edge-row spacing. No point of the row is more than 6.9 um from a
+  tap.
+- Rails. Each strip row has its VGND (lower) and VPWR (upper) met1 rail
+  across the whole core width, with a via stack to met4 at every strap of
+  its own net that crosses it (41 and 42 stacks on each strip, at most
+  50.6 um apart over the macros). The static IR drop of the strips was not analysed.
+- North channel. The strip leaves 41.74 um without rows north of row 2
+  (39.02 um in S1, 51.18 um without a strip). At the east mouth 71 nets
+  cross (81 in run 19A). Above the strip they use 19 met1 and 27 met3
+  tracks of about 122 and 61, since no met3 strap pair runs there. No
+  congestion item lies north of row 2 in the placement report or in any
+  of the four route reports. With one row, S1's overflow there does not
+  return (F-7 says why this does not cover two rows).
+- Router markers. Trial 19B's 31 markers stand at the same places as run
+  19A's 31: 24 at the ``vccd1`` columns (F-2) and 7 beside the top-edge
+  pins of the east SRAMs of rows 0 and 1. None lies in a strip.
+- Read path timing. From ``dout1`` through the strip chain to the capture
+  register the worst setup slack is +2.442 ns (+1.538 ns in run 19A). The
+  pin's own delay is 0.452 ns at about 7 fF, against 2.618 ns at 0.355 pF
+  in run 19A, extrapolated beyond the view's table. One drive-1 first
+  stage at 41 fF gives 0.758 ns of slew, just over the 0.75 ns limit, one
+  of the 182 slew and load misses of this timing (377 in run 19A). Hold
+  stays clear by half a period, since the data is launched on the
+  falling edge. These are estimates on the typical-only SRAM view.
+- Floorplan check. The starting utilization counts the core outside the
+  macros and their halos, so it reads 47.41% with or without strips,
+  which add 3 x 1,432.2 x 2.72 = 11,687 um2 of rows.
 
 Verification findings
 ---------------------
