@@ -378,7 +378,7 @@ from the records, the flow's settings and scripts, and the kit's SRAM views
 Rows F-7 to F-13 come from a later review of one change to that floorplan,
 a strip of standard-cell rows along the read (top) edge of every SRAM row,
 just outside the halo and across the array, capped at 40% density in global
-placement. It was laid out as trial 19B, the flow at commit e310ee0 with the
+placement. It was laid out as trial 19B, the flow at commit 351a70e with the
 change in the floorplan script and settings, run in a scratch copy up to
 detailed routing, and it is compared with run 19A, the same commit without
 the strips. Neither has a run record yet. The figures were read from the two
