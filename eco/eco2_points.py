@@ -271,6 +271,9 @@ class Edit:
         return f'{PREFIX}{what}_{self.counter}'
 
     def cell(self, master, name, pins, near):
+        # an instance named like a net breaks some simulators' netlist readers
+        if name.startswith(PREFIX):
+            name = PREFIX + 'u_' + name[len(PREFIX):]
         self.added.append(name)
         self.steps.append(('cell', master, name, pins, near))
 
