@@ -102,7 +102,7 @@ scan: $(BUILD)/scan/$(DESIGN).def
 PLACE_FROM := $(if $(SCAN_REPLACE),scan,pdn)
 
 $(BUILD)/place/inputs.sha: FORCE | $(BUILD)/$(PLACE_FROM)/$(DESIGN).def
-	@$(call stamp,flow/place.tcl flow/eco_room.tcl $(SETTINGS) $(FUNC_SDC) $(BUILD)/$(PLACE_FROM)/$(DESIGN).def,$(TOOL_VERSIONS) threads=$(THREADS))
+	@$(call stamp,flow/place.tcl flow/eco_room.tcl flow/padding.tcl $(SETTINGS) $(FUNC_SDC) $(BUILD)/$(PLACE_FROM)/$(DESIGN).def,$(TOOL_VERSIONS) threads=$(THREADS))
 
 $(BUILD)/place/$(DESIGN).def: $(BUILD)/place/inputs.sha
 	$(call layout_stage,place,flow/place.tcl,$(BUILD)/$(PLACE_FROM)/$(DESIGN).odb)
@@ -116,7 +116,7 @@ STITCH_ENV = SCAN_DB_IN=$(BUILD)/place/$(DESIGN).odb SCAN_DB_OUT=$(BUILD)/stitch
 
 $(BUILD)/stitch/inputs.sha: FORCE | $(BUILD)/place/$(DESIGN).def
 	@test -n "$(SCAN_STITCH)" || { echo "stitch: flow/scan_stitch.tcl is missing" >&2; exit 1; }
-	@$(call stamp,$(SCAN_STITCH) flow/legalize.tcl flow/eco_room.tcl $(BUILD)/place/$(DESIGN).def,$(TOOL_VERSIONS))
+	@$(call stamp,$(SCAN_STITCH) flow/legalize.tcl flow/eco_room.tcl flow/padding.tcl $(BUILD)/place/$(DESIGN).def,$(TOOL_VERSIONS))
 
 $(BUILD)/stitch/$(DESIGN).def: $(BUILD)/stitch/inputs.sha
 	$(STITCH_ENV) $(call layout,$(SCAN_STITCH),$(BUILD)/stitch/stitch.log)

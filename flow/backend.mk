@@ -25,7 +25,7 @@ backend_stage = STAGE_DIR=$(BUILD)/$(1) STAGE_IN=$(3) $(call layout,$(2),$(BUILD
 
 # Clock trees, repair at both corners, detailed placement
 $(BUILD)/cts/inputs.sha: FORCE | $(BUILD)/stitch/$(DESIGN).def
-	@$(call stamp,flow/cts.tcl flow/eco_room.tcl $(SETTINGS) $(FUNC_SDC) $(SRAM_VIEWS) $(BUILD)/stitch/$(DESIGN).def,$(TOOL_VERSIONS) threads=$(THREADS))
+	@$(call stamp,flow/cts.tcl flow/eco_room.tcl flow/padding.tcl $(SETTINGS) $(FUNC_SDC) $(SRAM_VIEWS) $(BUILD)/stitch/$(DESIGN).def,$(TOOL_VERSIONS) threads=$(THREADS))
 
 $(BUILD)/cts/$(DESIGN).def: $(BUILD)/cts/inputs.sha
 	$(call backend_stage,cts,flow/cts.tcl,$(BUILD)/stitch/$(DESIGN).odb)
@@ -35,7 +35,7 @@ cts: $(BUILD)/cts/$(DESIGN).def
 
 # Global route, repair, antennas and detailed route
 $(BUILD)/route/inputs.sha: FORCE | $(BUILD)/cts/$(DESIGN).def
-	@$(call stamp,flow/route.tcl flow/eco_room.tcl $(SETTINGS) $(FUNC_SDC) $(BUILD)/cts/$(DESIGN).def,$(TOOL_VERSIONS) threads=$(THREADS) least_setup_slack=$(LEAST_SETUP_SLACK) most_overflow=$(MOST_OVERFLOW))
+	@$(call stamp,flow/route.tcl flow/eco_room.tcl flow/padding.tcl $(SETTINGS) $(FUNC_SDC) $(BUILD)/cts/$(DESIGN).def,$(TOOL_VERSIONS) threads=$(THREADS) least_setup_slack=$(LEAST_SETUP_SLACK) most_overflow=$(MOST_OVERFLOW))
 
 $(BUILD)/route/$(DESIGN).def: $(BUILD)/route/inputs.sha
 	LEAST_SETUP_SLACK=$(LEAST_SETUP_SLACK) MOST_OVERFLOW=$(MOST_OVERFLOW) $(call backend_stage,route,flow/route.tcl,$(BUILD)/cts/$(DESIGN).odb)
@@ -52,7 +52,7 @@ route-global: $(BUILD)/cts/$(DESIGN).def
 
 # Routed ECO
 $(BUILD)/eco/inputs.sha: FORCE | $(BUILD)/route/$(DESIGN).def
-	@$(call stamp,flow/route_eco.tcl flow/eco_room.tcl $(SETTINGS) $(FUNC_SDC) $(BUILD)/route/$(DESIGN).def,$(TOOL_VERSIONS) threads=$(THREADS))
+	@$(call stamp,flow/route_eco.tcl flow/eco_room.tcl flow/padding.tcl $(SETTINGS) $(FUNC_SDC) $(BUILD)/route/$(DESIGN).def,$(TOOL_VERSIONS) threads=$(THREADS))
 
 $(BUILD)/eco/$(DESIGN).def: $(BUILD)/eco/inputs.sha
 	$(call backend_stage,eco,flow/route_eco.tcl,$(BUILD)/route/$(DESIGN).odb)

@@ -35,8 +35,7 @@ set_routing_layers -signal $signal_layers -clock $signal_layers
 # Port buffers and limits on the stitched nets
 # Sign-off wants a buffer between each switching port and the logic. The
 # stitch puts the scan_en tree and the chain nets in after placement.
-set_placement_padding -masters $tie_cell -left 1 -right 1
-set_placement_padding -masters $left_padded_cells -left 1
+source flow/padding.tcl
 source flow/eco_room.tcl
 pad_eco_room $eco_room_padding
 buffer_ports
@@ -86,9 +85,12 @@ foreach inst [$block getInsts] {
 # The skew bound keeps the registers on port paths near the mean arrival,
 # which the port budgets count from. Sign-off holds clock pins to 150 ps at
 # the typical corner; the tree is built at the slow one, where 200 ps comes
-# to about 130 ps typical and leaves room for the routes.
+# to about 130 ps typical and leaves room for the routes. The tree's nets
+# get no wider spacing: the last tracks of global-route overflow in run 19C
+# sat on east-column edges crossed by such clock nets, and sign-off asks
+# nothing of their spacing.
 set clock_skew_limit [expr {0.02 * $clock_period}]
-clock_tree_synthesis -max_skew $clock_skew_limit -max_sink_slew 0.2
+clock_tree_synthesis -max_skew $clock_skew_limit -max_sink_slew 0.2 -apply_ndr none
 
 # SRAM clock pins on the register tree
 # Each pin gets a clock buffer of its own beside the macro edge, fed from the
@@ -219,6 +221,33 @@ while {1} {
   estimate_parasitics -placement
 }
 puts [format "cts: %d buffers at the cfg_clk root, mean arrivals %.3f ns apart" $added $difference]
+
+# Slow clock edges
+# A leaf that also feeds a far SRAM clock buffer, or that the tree left small
+# where rows lacked room, reached 0.40 ns at the slow corner (run 19A), and
+# run 16 signed off three pins at 171 ps against 150 at the typical corner.
+# Each such leaf driver goes to the strongest cell of its kind.
+proc slow_clock_drivers {aim} {
+  set drivers {}
+  foreach pin [get_pins -of_objects [all_registers -edge_triggered] -filter "is_clock"] {
+    if {[get_property $pin slew_max] <= $aim} continue
+    set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+    if {[llength $driver]} { dict set drivers [get_full_name [get_cells -of_objects $driver]] 1 }
+  }
+  return [dict keys $drivers]
+}
+set upsized 0
+foreach name [slow_clock_drivers $clock_slew_aim] {
+  set cell [get_cells $name]
+  set strongest [regsub {_[0-9]+$} [get_property $cell ref_name] {_16}]
+  if {$strongest ne [get_property $cell ref_name] && [llength [get_lib_cells -quiet */$strongest]]} {
+    replace_cell $cell [lindex [get_lib_cells */$strongest] 0]
+    incr upsized
+  }
+}
+estimate_parasitics -placement
+puts [format "cts: %d clock drivers upsized, %d still drive pins over %.2f ns" $upsized \
+  [llength [slow_clock_drivers $clock_slew_aim]] $clock_slew_aim]
 detailed_placement
 
 # Timing repair

@@ -7,8 +7,7 @@ read_lef $cell_lef
 read_lef $sram_lef
 read_db $::env(STAGE_IN)
 
-set_placement_padding -masters $tie_cell -left 1 -right 1
-set_placement_padding -masters $left_padded_cells -left 1
+source flow/padding.tcl
 source flow/eco_room.tcl
 pad_eco_room $eco_room_padding
 detailed_placement

@@ -22,10 +22,7 @@ set_routing_layers -signal $signal_layers -clock $signal_layers
 set_global_routing_layer_adjustment $signal_layers $routing_adjustment
 
 # Global placement
-# conb_1 beside some cells breaks a poly rule, so it keeps a site free on
-# each side.
-set_placement_padding -masters $tie_cell -left 1 -right 1
-set_placement_padding -masters $left_padded_cells -left 1
+source flow/padding.tcl
 source flow/eco_room.tcl
 mark_eco_room
 pad_eco_room $eco_room_padding

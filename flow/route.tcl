@@ -25,8 +25,7 @@ read_sdc -mode shift $shift_sdc
 source $rc_file
 set_dont_use $dont_use_cells
 set_routing_layers -signal $signal_layers -clock $signal_layers
-set_placement_padding -masters $tie_cell -left 1 -right 1
-set_placement_padding -masters $left_padded_cells -left 1
+source flow/padding.tcl
 source flow/eco_room.tcl
 pad_eco_room $eco_room_padding
 
@@ -111,8 +110,10 @@ timing_figures $out_dir/timing.txt repaired
 # are judged too. On global routes the check leaves out what metal bridges
 # could cure, and the detailed router builds none, so run 16's layout read 1
 # violation here and 521 after detailed routing. Diodes alone are counted in
-# full: 849 violations and 559 diodes on run 16's global routes.
-repair_antennas sky130_fd_sc_hd__diode_2 -diode_only -ratio_margin 30
+# full. Detailed routes still came out above these estimates, by a median of
+# 1.37 and a quartile of 1.71 times the limit on run 19B's layout, so the
+# margin keeps half of each limit in hand.
+repair_antennas sky130_fd_sc_hd__diode_2 -diode_only -ratio_margin 50
 check_placement
 global_connect
 set final_overflow [overflow $out_dir/congestion_timing.rpt]

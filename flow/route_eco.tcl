@@ -25,8 +25,7 @@ read_sdc -mode shift $shift_sdc
 source $rc_file
 set_dont_use $dont_use_cells
 set_routing_layers -signal $signal_layers -clock $signal_layers
-set_placement_padding -masters $tie_cell -left 1 -right 1
-set_placement_padding -masters $left_padded_cells -left 1
+source flow/padding.tcl
 source flow/eco_room.tcl
 pad_eco_room $eco_room_padding
 

@@ -27,9 +27,9 @@ set dont_use_cells {
 }
 set tap_cell sky130_fd_sc_hd__tapvpwrvgnd_1
 set tie_cell sky130_fd_sc_hd__conb_1
-# and2_0 keeps a free site on its left: abutting o21ai, buf_1 or clkbuf_1
-# there, its nitride poly cut broke npc.2 at 16 places (run record 16).
 set left_padded_cells sky130_fd_sc_hd__and2_0
+set read_ahead_marker u_stream_buffer.g_slot
+set read_ahead_padding 1
 set site unithd
 
 # Synthesis
@@ -100,3 +100,5 @@ set route_fanout_limit 1000
 # within one step of core_clk's.
 set clock_balance_cell sky130_fd_sc_hd__clkbuf_2
 set clock_balance_step 0.15
+# Slew aim at register clock pins, slow corner; about 130 ps at the typical
+set clock_slew_aim 0.2
