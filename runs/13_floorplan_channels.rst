@@ -1,6 +1,10 @@
 Floorplan from wire counts
 ==========================
 
+Correction (run record 19): overflow figures in this record were counted as
+the sum of usage less capacity over the congestion report, where items under
+capacity cancelled the rest. They are lower bounds of the router's own count.
+
 Every routed layout up to run 11 was detailed-routed over 3,965 to 4,436
 tracks of global-route overflow. This record follows the floorplan that
 replaced it. The trials below ran on the netlist synthesized from the RTL

@@ -1,6 +1,10 @@
 Global route of the new floorplan with the timing-fixed netlist
 ==============================================================
 
+Correction (run record 19): overflow figures in this record were counted as
+the sum of usage less capacity over the congestion report, where items under
+capacity cancelled the rest. They are lower bounds of the router's own count.
+
 These runs take the RTL with the fixes of run record 12 (42,195 cells,
 47.41% starting utilization in the frozen outline) through the flow of
 run record 13 to global route and its repair, in build/packetizer on 8

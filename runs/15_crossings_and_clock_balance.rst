@@ -1,6 +1,10 @@
 Crossings, clock balance and the read capture registers
 =======================================================
 
+Correction (run record 19): overflow figures in this record were counted as
+the sum of usage less capacity over the congestion report, where items under
+capacity cancelled the rest. They are lower bounds of the router's own count.
+
 These runs follow run record 14 on the same netlist (RTL with run record
 12's fixes, 42,195 cells), each from synthesis to global route and its
 repair in build/packetizer on 8 threads, except run H (a scratch copy with

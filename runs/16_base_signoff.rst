@@ -6,6 +6,15 @@ commit 4c6c43c, RTL with the fixes of run record 12, 8 threads. It is the
 first routed layout whose gate to detailed routing passed at the defaults
 (no global-route overflow, setup at least -0.25 ns at global route).
 
+Correction (run record 19): the route stage then counted overflow as the sum
+of usage less capacity over the congestion report, in which items under
+capacity cancelled the rest. Counted as the router does, the fresh global
+route of this layout had 10 tracks of overflow on 9 edges (three in the
+gcell row along the south edge under the AXI and tunnel pins, the rest in
+the east column), so the gate at its defaults should have stopped it. The
+figures below stand as measured, on a layout that was routed past that
+gate.
+
 Flow figures
 ------------
 
@@ -31,7 +40,7 @@ Flow figures
    * - fresh global route
      - -0.100
      - 
-     - no overflow; the gate passed
+     - recorded as no overflow; 10 tracks by the corrected count
    * - detailed route
      - -0.154 (the flow's extraction)
      - +0.087
@@ -75,7 +84,8 @@ What changed against run 11
 The met4 short between VGND and VPWR at the west SRAMs' vccd1 columns is
 gone: the grid now keeps its core straps 3 um from every supply column, and
 the hand-off views' check found no overlap of the two nets' pins. LVS is
-clean. The channels no longer overflow.
+clean. The channels no longer overflow; the 10 tracks left are in the east
+column and along the south edge.
 
 Causes of what is left
 ----------------------

@@ -1,6 +1,13 @@
 Rows along the SRAMs' read edges (trials)
 ========================================
 
+Correction (run record 19): overflow figures in this record were counted as
+the sum of usage less capacity over the congestion report, where items under
+capacity cancelled the rest. They are lower bounds of the router's own count.
+Review finding F-7 showed that each strip held one row fewer than its
+setting named, since the row grid does not line up with the SRAM top edges:
+S1 had two rows, S2 and S3 one.
+
 Run 16's sign-off failed the load limit at 190 SRAM read-data pins (up to
 114 fF against 27.56 fF) and the slew limit at 93 pins, because the
 horizontal channels hold no rows and the read data runs unbuffered to the

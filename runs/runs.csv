@@ -35,8 +35,15 @@ base-B,32f1197+changes,global_route,42195,479005.7,1925.56x1438.88,-1.217,-0.584
 base-C,32f1197+changes,global_route,42195,479005.7,1925.56x1438.88,-0.945,-0.688,-2.251,0.300,6455,,"middle rows at 15%, clock tree repair margin 0.5 ns; repair added 2,250 buffers (14)"
 eco-scratch1,36ee1f1,eco,59372,,1925.56x1438.88,,0.739,,0.310,,81,"scratch RTL change (INGRESS bit 2) laid into the base routed database: 33 cells added, 18 removed, no start cell moved; slack through the new cells on placement estimates; proved equal to the patched RTL (eco 01)"
 eco-scratch2,36ee1f1,eco,59424,,1925.56x1438.88,,0.163,,0.289,,90,"second scratch change (INGRESS bit 3) on eco-scratch1's database: 66 cells added (42 repair buffers, 2 diodes), 14 removed, 1 start cell moved 0.46 um; proved equal to the patched RTL (eco 01)"
-base-K-signoff,4c6c43c,signoff,42189,577720,1925.56x1438.88,-1.911,-0.366,-0.495,0.085,0,31,"first routed layout through the gate at its defaults; SIGNOFF FAIL with 22 passed (stale open rows for lvs, record and the grid short; new clock slew at 3 pins); DRC m4.2 2 and npc.2 16, router markers 31 (16)"
+base-K-signoff,4c6c43c,signoff,42189,577720,1925.56x1438.88,-1.911,-0.366,-0.495,0.085,10,31,"routed past the gate, which counted its 10 tracks of overflow as none (corrected in 19); SIGNOFF FAIL with 22 passed (stale open rows for lvs, record and the grid short; new clock slew at 3 pins); DRC m4.2 2 and npc.2 16, router markers 31 (16)"
 eco1-attempt,4c6c43c,eco,41935,,1925.56x1438.88,,,,,,,"ECO 1 on run 16's layout: 161 points and 487 registers differ after resynthesis, about 3,569 cells to copy against 150; the stage stopped on a dont_touch port net (17)"
 strip-S1,d4c0948+changes,global_route,42189,,1925.56x1438.88,-0.814,-0.211,-0.408,0.400,88,,"3 rows along each SRAM row's read edge, 40% cap; overflow at the north channel's mouth (18)"
 strip-S2,d4c0948+changes,global_route,42189,,1925.56x1438.88,,-0.021,-0.021,0.456,2,,"2 rows along each read edge (18)"
 strip-S3,d4c0948+changes,global_route,42189,,1925.56x1438.88,,-0.585,-12.327,0.393,1,,"2 rows along rows 0 and 1 only (18)"
+trial-19A,351a70e,final,42189,,1925.56x1438.88,,-0.528,-2.461,0.510,1,31,"npc.2 padding, diode-only antenna repair; routed past a gate that read 0 by the old count; flow figures after the routed ECO rounds, 138 antenna nets (19)"
+trial-19B,351a70e+strips,final,42189,,1925.56x1438.88,,-0.271,-0.463,0.417,7,52,"as 19A with one row along each SRAM read edge; routed past the gate; partial sign-off: setup met, 1 load and 32 slew pins, 179 antenna nets (19)"
+trial-19C,621696b+clock,global_route,42189,,1925.56x1438.88,,-0.252,-0.677,0.455,2,,"corrected overflow count, clock leaf drivers upsized; gate stopped (19)"
+trial-19D,621696b+clock+strips,global_route,42189,,1925.56x1438.88,,-0.891,-4.935,0.421,6,,"as 19C with strips; gate stopped (19)"
+trial-19E,3d7599f-padding,global_route,42189,,1925.56x1438.88,,-0.146,-0.272,0.442,1,,"no clock NDR, antenna margin 50; gate stopped (19)"
+trial-19F,3d7599f-padding+strips,global_route,42189,,1925.56x1438.88,,-1.945,-6.420,0.434,10,,"as 19E with strips; gate stopped (19)"
+trial-19G,3d7599f,global_route,42189,,1925.56x1438.88,,0.021,0.000,0.503,8,,"read-ahead registers padded; +0.022 ns and 1 track after repair, 8 after the fresh route; gate stopped (19)"
