@@ -76,7 +76,6 @@ SIGNOFF FAIL, 22 checks passed, failed: routing, lvs, clocks, record; open: ante
    PASS  grid, ir, lvs, equiv, rtl, gatesim, bench, coverage, mutants, crossings,
          structure, placement, power, corners, macros, sdc, constrained, exceptions
    FAIL  drc          m4.2 2 at (1,400.30, 932.87) and (1,300.53, 470.48) um; npc.2 16
-                      beside tie cells
 
 What changed against run 11
 ---------------------------
@@ -89,6 +88,10 @@ column and along the south edge.
 
 Causes of what is left
 ----------------------
+
+- npc.2: each of the 16 markers sits at the left edge of an ``and2_0``
+  that abuts an ``o21ai``, ``buf_1`` or ``clkbuf_1`` (found in run record
+  19; this record first put them beside tie cells).
 
 - Capacitance and slew: the horizontal channels hold no rows, so each SRAM
   read-data net runs from the macro's top edge to the capture register at
