@@ -1,0 +1,330 @@
+#!/usr/bin/env python3
+"""ECO 1 edit of the routed base: writes eco/eco1_edit.tcl.
+
+Lane 0 is made to ask for nothing while the tunnel is forced, so the base
+logic decides lane 1, the credits and the streams as if lane 0 had taken the
+tunnel. The registers and tunnel pins that see lane 0's winner then take the
+tunnel's grant from new cells. Anonymous nets are named with the driver that
+they had in the routed base of run 16, and the edit stops if one differs.
+"""
+import argparse
+
+PREFIX = "eco1_"
+
+# Nets of the start netlist, with their driver (instance/pin), by function
+POINTS = {
+    "lane_room0": ("net540", None),
+    "config_ready": ("net2002", None),
+    "tunnel_header18": ("net2138", None),
+    "tunnel_header19": ("net3431", None),
+    "tunnel_header20": ("net3428", None),
+    "tunnel_header21": ("_05830_", None),
+    "booked_late0": ("_30369_", None),
+    "late_sum": ["_19336_", "_30409_", "_30435_", "_30443_", "_30448_", "_30478_"],
+    "late_sum6_low": ("_30498_", None),
+    "late_carry6": ("_30477_", None),
+    "late_sum7_n": ("_30516_", None),
+    "early_sum": ["_19745_", "_30410_", "_19777_", "_19779_", "_19781_", "_19783_", "_19782_"],
+    "late_asks": ("_32646_", None),
+    "early_asks": ("_32648_", None),
+    "tunnel_won0": ("net21237", None),
+    "tunnel_won1": ("_02437_", None),
+    "frame_cycle50_n": ("_16239_", None),
+    "tunnel_idle": ("_01764_", None),
+    "read_id": ("_02789_", None),
+}
+
+# Grant nets that the tunnel reads: net, polarity (1 the grant, 0 its complement)
+# and the tunnel's reader pins, which lead to the tunnel's registers alone
+TUNNEL_GRANT_NETS = [
+    ("_19699_", 1, "_55393_/A _55394_/A2 _55396_/A _55397_/A1 _55400_/A2 _55409_/B remap14199/A2 remap24437/B"),
+    ("_19652_", 0, "_54972_/B _54973_/A1 remap15274/B"),
+    ("net21033", 0, "_55400_/B2 _62948_/C remap14199/B2 remap24441/A"),
+    ("net9092", 0, "_52836_/B _52838_/B _52844_/B _52849_/A_N remap14131/B"),
+]
+
+SIBLING = "u_frame_scheduler.booked[0]"
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--netlist", required=True, help="the start's routed netlist")
+    parser.add_argument("--out", required=True)
+    args = parser.parse_args()
+    text = open(args.netlist).read()
+    drivers = find_drivers(text)
+    lines = [
+        "# ECO 1 edit of the routed base, written by eco/eco1_edit.py from the routed",
+        "# netlist of run 16 (python3 eco/eco1_edit.py --netlist build/packetizer/final/packetizer.v",
+        "# --out eco/eco1_edit.tcl). Do not edit by hand.",
+        "",
+    ]
+    lines += HELPERS.splitlines()
+    lines.append("")
+
+    # Points
+    lines.append("# Points of the start")
+    for key, value in POINTS.items():
+        if isinstance(value, list):
+            for index, net in enumerate(value):
+                lines.append("set point(%s%d) [start_net %s %s]" % (key, index, tcl(net), tcl(driver_of(drivers, net))))
+        else:
+            net, expected = value
+            lines.append("set point(%s) [start_net %s %s]" % (key, tcl(net), tcl(expected or driver_of(drivers, net))))
+    lines.append("")
+
+    body = EDIT.replace("@SIBLING@", tcl(SIBLING))
+    lines += body.splitlines()
+
+    lines.append("")
+    lines.append("# Tunnel's readers of its grant")
+    for index, (net, polarity, readers) in enumerate(TUNNEL_GRANT_NETS):
+        driver = driver_of(drivers, net)
+        master = "or2_1" if polarity else "and2b_1"
+        pins = "A %s B $forced" % "$grant_net" if polarity else "A_N $forced B $grant_net"
+        lines.append("set grant_net [start_net %s %s]" % (tcl(net), tcl(driver)))
+        lines.append("set tunnel_grant [new_cell %stunnel_grant%d %s [list %s] X]" % (PREFIX, index, master, pins))
+        for reader in readers.split():
+            inst, pin = reader.split("/")
+            lines.append("tunnel_pin %s %s $grant_net $tunnel_grant" % (tcl(inst), pin))
+    lines.append("")
+    lines.append("place_new_cells")
+    open(args.out, "w").write("\n".join(lines) + "\n")
+
+
+def find_drivers(text):
+    import re
+    drivers = {}
+    outputs = ("X", "Y", "Q", "Q_N", "COUT", "SUM", "HI", "LO")
+    for match in re.finditer(r"^\s*sky130_\w+\s+(\\\S+|\S+)\s*\((.*?)\);", text, re.S | re.M):
+        name = match.group(1).lstrip("\\")
+        for pin in re.finditer(r"\.(\w+)\(\s*(\\\S+\s|[^(){}\s]+)\s*\)", match.group(2)):
+            if pin.group(1) in outputs:
+                drivers[pin.group(2).strip().lstrip("\\")] = "%s/%s" % (name, pin.group(1))
+    return drivers
+
+
+def driver_of(drivers, net):
+    if net not in drivers:
+        raise SystemExit("eco1_edit: net %s has no driver in the netlist" % net)
+    return drivers[net]
+
+
+def tcl(word):
+    return "{%s}" % word
+
+
+HELPERS = r"""
+# Helpers
+proc start_net {name driver} {
+  set net [$::block findNet $name]
+  if {$net eq "NULL"} { error "eco1 edit: net $name is gone" }
+  set output [$net getFirstOutput]
+  if {$output eq "NULL" || "[[$output getInst] getName]/[[$output getMTerm] getName]" ne $driver} {
+    error "eco1 edit: net $name is no longer driven by $driver"
+  }
+  return $net
+}
+proc start_inst {name} {
+  set inst [$::block findInst $name]
+  if {$inst eq "NULL"} { error "eco1 edit: instance $name is gone" }
+  return $inst
+}
+proc start_pin {inst pin} {
+  set iterm [[start_inst $inst] findITerm $pin]
+  if {$iterm eq "NULL"} { error "eco1 edit: $inst has no pin $pin" }
+  return $iterm
+}
+proc register_q {name} { [start_pin $name Q] getNet }
+proc new_cell {name master pins output} {
+  set cell [$::db findMaster sky130_fd_sc_hd__$master]
+  if {$cell eq "NULL"} { error "eco1 edit: no master $master" }
+  set inst [odb::dbInst_create $::block $cell $name]
+  foreach {pin net} $pins {
+    set iterm [$inst findITerm $pin]
+    if {$iterm eq "NULL" || $net eq "NULL" || $net eq ""} { error "eco1 edit: $name pin $pin has no net" }
+    $iterm connect $net
+  }
+  lappend ::eco_cells $inst
+  if {$output eq ""} { return $inst }
+  set net [odb::dbNet_create $::block $name]
+  [$inst findITerm $output] connect $net
+  return $net
+}
+proc move_pin {iterm net} {
+  $iterm disconnect
+  $iterm connect $net
+}
+# Readers of a net apart from scan data and the new cells
+proc functional_readers {net} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] eq "SCD"} continue
+    if {[lsearch -exact $::eco_cells [$iterm getInst]] >= 0} continue
+    lappend found $iterm
+  }
+  return $found
+}
+proc substitute {net new {keep {}}} {
+  foreach iterm [functional_readers $net] {
+    if {[[$iterm getInst] getName] in $keep} continue
+    move_pin $iterm $new
+  }
+}
+proc at_d {register name master pins} {
+  set d [start_pin $register D]
+  set old [$d getNet]
+  set new [new_cell $name $master [string map [list @D $old] $pins] X]
+  move_pin $d $new
+}
+proc tunnel_pin {inst pin old new} {
+  set iterm [start_pin $inst $pin]
+  if {[$iterm getNet] ne $old} { error "eco1 edit: $inst/$pin no longer reads [$old getName]" }
+  move_pin $iterm $new
+}
+proc place_new_cells {} {
+  for {set round 0} {$round < 4} {incr round} {
+    foreach inst $::eco_cells {
+      set xs {}
+      set ys {}
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
+        foreach other [$net getITerms] {
+          set neighbour [$other getInst]
+          if {$neighbour eq $inst || ([lsearch -exact $::eco_cells $neighbour] >= 0 && [$neighbour getPlacementStatus] eq "NONE")} continue
+          lassign [$neighbour getLocation] x y
+          lappend xs $x
+          lappend ys $y
+        }
+      }
+      if {[llength $xs]} {
+        $inst setLocation [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+        $inst setPlacementStatus PLACED
+      }
+    }
+  }
+  foreach inst $::eco_cells {
+    if {[$inst getPlacementStatus] eq "NONE"} { error "eco1 edit: [$inst getName] meets no placed cell" }
+  }
+}
+# Registers by their RTL name, the part of the flop's name before the $
+proc start_inst_like {register} {
+  if {![info exists ::registers($register)]} { error "eco1 edit: no flop of register $register" }
+  return $::registers($register)
+}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[string first "\$" $name] > 0 && [string match *df* [[$inst getMaster] getName]]} {
+    set registers([string map {\\ ""} [string range $name 0 [expr {[string first "\$" $name] - 1}]]]) $inst
+  }
+}
+set db [ord::get_db]
+set eco_cells {}
+"""
+
+EDIT = r"""
+# Wait count
+set sibling [start_inst_like @SIBLING@]
+set clock [[$sibling findITerm CLK] getNet]
+set scan_enable [[$sibling findITerm SCE] getNet]
+set reset [[$sibling findITerm RESET_B] getNet]
+set wait {}
+# New names escape their brackets as the start's names do.
+set bracket [expr {[string first "\\\[" [[[$sibling findITerm Q] getNet] getName]] >= 0 ? "\\" : ""}]
+foreach bit {0 1 2} {
+  lappend wait [odb::dbNet_create $block "u_frame_scheduler.tunnel_wait${bracket}\[$bit${bracket}\]"]
+}
+
+# Forced term, from registers
+set request0 [register_q [[start_inst_like {u_frame_scheduler.request[0]}] getName]]
+set tunnel_ready0 [register_q [[start_inst_like {u_tunnel.segment_ready[0]}] getName]]
+set tunnel_ready1 [register_q [[start_inst_like {u_tunnel.segment_ready[1]}] getName]]
+set lane_enable0 [register_q [[start_inst_like {u_register_file.copy_lane_enable[0]}] getName]]
+set due_ready [new_cell eco1_due_ready and2_1 [list A [lindex $wait 2] B $tunnel_ready0] X]
+set asks_n [new_cell eco1_lane0_asks_n nand4_1 [list A $request0 B $point(lane_room0) C $lane_enable0 D $point(config_ready)] Y]
+set forced [new_cell eco1_forced nor2b_1 [list A $asks_n B_N $due_ready] Y]
+
+# Lane 0 asks for nothing while forced
+set request0_kept [new_cell eco1_request0_kept and2b_1 [list A_N $due_ready B $request0] X]
+substitute $request0 $request0_kept
+
+# Lane 1 decides as after lane 0's tunnel grant: no tunnel, search from stream 0
+set tunnel_ready1_kept [new_cell eco1_tunnel_ready1 and2b_1 [list A_N $forced B $tunnel_ready1] X]
+substitute $tunnel_ready1 $tunnel_ready1_kept
+foreach bit {0 1 2 3} {
+  set pointer [register_q [[start_inst_like "u_frame_scheduler.pointer\[$bit\]"] getName]]
+  set pointer_kept [new_cell eco1_pointer$bit and2b_1 [list A_N $forced B $pointer] X]
+  substitute $pointer $pointer_kept
+}
+
+# Lane 0's grant registers take the tunnel's segment
+at_d [[start_inst_like {u_frame_scheduler.segment_granted[0]}] getName] eco1_granted0 or2_1 [list A @D B $forced]
+set header_ones {0 1 2 3 4 16 17}
+for {set bit 0} {$bit < 32} {incr bit} {
+  set register "u_frame_scheduler.granted_header\[$bit\]"
+  set register [[start_inst_like $register] getName]
+  if {$bit in $header_ones} {
+    at_d $register eco1_header$bit or2_1 [list A @D B $forced]
+  } elseif {$bit >= 8 && $bit <= 15} {
+    set number [register_q [[start_inst_like "u_tunnel.number\[[expr {$bit - 8}]\]"] getName]]
+    at_d $register eco1_header$bit mux2_1 [list A0 @D A1 $number S $forced]
+  } elseif {$bit >= 18 && $bit <= 21} {
+    at_d $register eco1_header$bit mux2_1 [list A0 @D A1 $point(tunnel_header$bit) S $forced]
+  } else {
+    at_d $register eco1_header$bit and2b_1 [list A_N $forced B @D]
+  }
+}
+for {set bit 0} {$bit < 4} {incr bit} {
+  set slot [register_q [[start_inst_like "u_tunnel.grant_pointer\[$bit\]"] getName]]
+  at_d [[start_inst_like "u_frame_scheduler.granted_slot\[$bit\]"] getName] eco1_slot$bit mux2_1 [list A0 @D A1 $slot S $forced]
+}
+
+# Lane 0's booking behind the tunnel's segment
+set late_sum6 [new_cell eco1_late_sum6 xor2_1 [list A $point(late_sum6_low) B $point(late_carry6)] X]
+for {set bit 0} {$bit < 8} {incr bit} {
+  if {$bit < 6} {
+    set booked [new_cell eco1_booked_tunnel$bit mux2_1 [list A0 $point(early_sum$bit) A1 $point(late_sum$bit) S $point(booked_late0)] X]
+  } elseif {$bit == 6} {
+    set booked [new_cell eco1_booked_tunnel6 mux2_1 [list A0 $point(early_sum6) A1 $late_sum6 S $point(booked_late0)] X]
+  } else {
+    set booked [new_cell eco1_booked_tunnel7 nor2b_1 [list A $point(late_sum7_n) B_N $point(booked_late0)] Y]
+  }
+  at_d [[start_inst_like "u_frame_scheduler.booked\[$bit\]"] getName] eco1_booked$bit mux2_1 [list A0 @D A1 $booked S $forced]
+}
+set asks [new_cell eco1_request_tunnel mux2_1 [list A0 $point(early_asks) A1 $point(late_asks) S $point(booked_late0)] X]
+at_d [[start_inst_like {u_frame_scheduler.request[0]}] getName] eco1_request0 mux2_1 [list A0 @D A1 $asks S $forced]
+
+# Wait count: cleared by a tunnel grant, steps at frame cycle 50 while the tunnel waits
+set clear [new_cell eco1_clear or3_1 [list A $forced B $point(tunnel_won0) C $point(tunnel_won1)] X]
+set step [new_cell eco1_step nor3_1 [list A $point(frame_cycle50_n) B [lindex $wait 2] C $point(tunnel_idle)] Y]
+set sum0 [new_cell eco1_wait0_sum xor2_1 [list A [lindex $wait 0] B $step] X]
+set next0 [new_cell eco1_wait0_next nor2b_1 [list A $clear B_N $sum0] Y]
+set carry1 [new_cell eco1_wait1_carry and2_1 [list A [lindex $wait 0] B $step] X]
+set sum1 [new_cell eco1_wait1_sum xor2_1 [list A [lindex $wait 1] B $carry1] X]
+set next1 [new_cell eco1_wait1_next nor2b_1 [list A $clear B_N $sum1] Y]
+set sum2 [new_cell eco1_wait2_sum a31o_1 [list A1 $carry1 A2 [lindex $wait 1] A3 $step B1 [lindex $wait 2]] X]
+set next2 [new_cell eco1_wait2_next nor2b_1 [list A $clear B_N $sum2] Y]
+
+# Wait count flops on the sibling's clock leaf, after it in its scan chain
+set scan_from [[$sibling findITerm Q] getNet]
+set successor ""
+foreach iterm [$scan_from getITerms] {
+  if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "SCD"} { set successor $iterm }
+}
+if {$successor eq ""} { error "eco1 edit: no scan successor of [$sibling getName]" }
+foreach bit {0 1 2} next [list $next0 $next1 $next2] {
+  set flop [new_cell "u_frame_scheduler.tunnel_wait${bracket}\[$bit${bracket}\]\$eco" sdfrtp_1 \
+    [list CLK $clock D $next SCD $scan_from SCE $scan_enable RESET_B $reset] ""]
+  [$flop findITerm Q] connect [lindex $wait $bit]
+  set scan_from [lindex $wait $bit]
+}
+move_pin $successor $scan_from
+
+# ID low byte 0x02
+at_d [[start_inst_like {u_register_file.read_data[0]}] getName] eco1_id0 and2b_1 [list A_N $point(read_id) B @D]
+at_d [[start_inst_like {u_register_file.read_data[1]}] getName] eco1_id1 or2_1 [list A @D B $point(read_id)]
+"""
+
+if __name__ == "__main__":
+    main()

@@ -1,0 +1,277 @@
+# ECO 1 edit of the routed base, written by eco/eco1_edit.py from the routed
+# netlist of run 16 (python3 eco/eco1_edit.py --netlist build/packetizer/final/packetizer.v
+# --out eco/eco1_edit.tcl). Do not edit by hand.
+
+
+# Helpers
+proc start_net {name driver} {
+  set net [$::block findNet $name]
+  if {$net eq "NULL"} { error "eco1 edit: net $name is gone" }
+  set output [$net getFirstOutput]
+  if {$output eq "NULL" || "[[$output getInst] getName]/[[$output getMTerm] getName]" ne $driver} {
+    error "eco1 edit: net $name is no longer driven by $driver"
+  }
+  return $net
+}
+proc start_inst {name} {
+  set inst [$::block findInst $name]
+  if {$inst eq "NULL"} { error "eco1 edit: instance $name is gone" }
+  return $inst
+}
+proc start_pin {inst pin} {
+  set iterm [[start_inst $inst] findITerm $pin]
+  if {$iterm eq "NULL"} { error "eco1 edit: $inst has no pin $pin" }
+  return $iterm
+}
+proc register_q {name} { [start_pin $name Q] getNet }
+proc new_cell {name master pins output} {
+  set cell [$::db findMaster sky130_fd_sc_hd__$master]
+  if {$cell eq "NULL"} { error "eco1 edit: no master $master" }
+  set inst [odb::dbInst_create $::block $cell $name]
+  foreach {pin net} $pins {
+    set iterm [$inst findITerm $pin]
+    if {$iterm eq "NULL" || $net eq "NULL" || $net eq ""} { error "eco1 edit: $name pin $pin has no net" }
+    $iterm connect $net
+  }
+  lappend ::eco_cells $inst
+  if {$output eq ""} { return $inst }
+  set net [odb::dbNet_create $::block $name]
+  [$inst findITerm $output] connect $net
+  return $net
+}
+proc move_pin {iterm net} {
+  $iterm disconnect
+  $iterm connect $net
+}
+# Readers of a net apart from scan data and the new cells
+proc functional_readers {net} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] eq "SCD"} continue
+    if {[lsearch -exact $::eco_cells [$iterm getInst]] >= 0} continue
+    lappend found $iterm
+  }
+  return $found
+}
+proc substitute {net new {keep {}}} {
+  foreach iterm [functional_readers $net] {
+    if {[[$iterm getInst] getName] in $keep} continue
+    move_pin $iterm $new
+  }
+}
+proc at_d {register name master pins} {
+  set d [start_pin $register D]
+  set old [$d getNet]
+  set new [new_cell $name $master [string map [list @D $old] $pins] X]
+  move_pin $d $new
+}
+proc tunnel_pin {inst pin old new} {
+  set iterm [start_pin $inst $pin]
+  if {[$iterm getNet] ne $old} { error "eco1 edit: $inst/$pin no longer reads [$old getName]" }
+  move_pin $iterm $new
+}
+proc place_new_cells {} {
+  for {set round 0} {$round < 4} {incr round} {
+    foreach inst $::eco_cells {
+      set xs {}
+      set ys {}
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
+        foreach other [$net getITerms] {
+          set neighbour [$other getInst]
+          if {$neighbour eq $inst || ([lsearch -exact $::eco_cells $neighbour] >= 0 && [$neighbour getPlacementStatus] eq "NONE")} continue
+          lassign [$neighbour getLocation] x y
+          lappend xs $x
+          lappend ys $y
+        }
+      }
+      if {[llength $xs]} {
+        $inst setLocation [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+        $inst setPlacementStatus PLACED
+      }
+    }
+  }
+  foreach inst $::eco_cells {
+    if {[$inst getPlacementStatus] eq "NONE"} { error "eco1 edit: [$inst getName] meets no placed cell" }
+  }
+}
+# Registers by their RTL name, the part of the flop's name before the $
+proc start_inst_like {register} {
+  if {![info exists ::registers($register)]} { error "eco1 edit: no flop of register $register" }
+  return $::registers($register)
+}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[string first "\$" $name] > 0 && [string match *df* [[$inst getMaster] getName]]} {
+    set registers([string map {\\ ""} [string range $name 0 [expr {[string first "\$" $name] - 1}]]]) $inst
+  }
+}
+set db [ord::get_db]
+set eco_cells {}
+
+# Points of the start
+set point(lane_room0) [start_net {net540} {rebuffer540/X}]
+set point(config_ready) [start_net {net2002} {rebuffer2002/X}]
+set point(tunnel_header18) [start_net {net2138} {rebuffer2138/Y}]
+set point(tunnel_header19) [start_net {net3431} {rebuffer3431/Y}]
+set point(tunnel_header20) [start_net {net3428} {rebuffer3428/Y}]
+set point(tunnel_header21) [start_net {_05830_} {_39026_/Y}]
+set point(booked_late0) [start_net {_30369_} {_63390_/Y}]
+set point(late_sum0) [start_net {_19336_} {_52472_/Y}]
+set point(late_sum1) [start_net {_30409_} {_63427_/Y}]
+set point(late_sum2) [start_net {_30435_} {_63447_/SUM}]
+set point(late_sum3) [start_net {_30443_} {_63453_/SUM}]
+set point(late_sum4) [start_net {_30448_} {_63457_/SUM}]
+set point(late_sum5) [start_net {_30478_} {_63479_/SUM}]
+set point(late_sum6_low) [start_net {_30498_} {_63497_/SUM}]
+set point(late_carry6) [start_net {_30477_} {_63479_/COUT}]
+set point(late_sum7_n) [start_net {_30516_} {_63515_/Y}]
+set point(early_sum0) [start_net {_19745_} {_52870_/Y}]
+set point(early_sum1) [start_net {_30410_} {_63428_/Y}]
+set point(early_sum2) [start_net {_19777_} {_52891_/SUM}]
+set point(early_sum3) [start_net {_19779_} {_52892_/SUM}]
+set point(early_sum4) [start_net {_19781_} {_52893_/SUM}]
+set point(early_sum5) [start_net {_19783_} {_52894_/SUM}]
+set point(early_sum6) [start_net {_19782_} {_52894_/COUT}]
+set point(late_asks) [start_net {_32646_} {_65621_/Y}]
+set point(early_asks) [start_net {_32648_} {_65623_/X}]
+set point(tunnel_won0) [start_net {net21237} {remap24348/Y}]
+set point(tunnel_won1) [start_net {_02437_} {_35660_/Y}]
+set point(frame_cycle50_n) [start_net {_16239_} {remap12745/Y}]
+set point(tunnel_idle) [start_net {_01764_} {_34987_/Y}]
+set point(read_id) [start_net {_02789_} {_36012_/X}]
+
+
+# Wait count
+set sibling [start_inst_like {u_frame_scheduler.booked[0]}]
+set clock [[$sibling findITerm CLK] getNet]
+set scan_enable [[$sibling findITerm SCE] getNet]
+set reset [[$sibling findITerm RESET_B] getNet]
+set wait {}
+# New names escape their brackets as the start's names do.
+set bracket [expr {[string first "\\\[" [[[$sibling findITerm Q] getNet] getName]] >= 0 ? "\\" : ""}]
+foreach bit {0 1 2} {
+  lappend wait [odb::dbNet_create $block "u_frame_scheduler.tunnel_wait${bracket}\[$bit${bracket}\]"]
+}
+
+# Forced term, from registers
+set request0 [register_q [[start_inst_like {u_frame_scheduler.request[0]}] getName]]
+set tunnel_ready0 [register_q [[start_inst_like {u_tunnel.segment_ready[0]}] getName]]
+set tunnel_ready1 [register_q [[start_inst_like {u_tunnel.segment_ready[1]}] getName]]
+set lane_enable0 [register_q [[start_inst_like {u_register_file.copy_lane_enable[0]}] getName]]
+set due_ready [new_cell eco1_due_ready and2_1 [list A [lindex $wait 2] B $tunnel_ready0] X]
+set asks_n [new_cell eco1_lane0_asks_n nand4_1 [list A $request0 B $point(lane_room0) C $lane_enable0 D $point(config_ready)] Y]
+set forced [new_cell eco1_forced nor2b_1 [list A $asks_n B_N $due_ready] Y]
+
+# Lane 0 asks for nothing while forced
+set request0_kept [new_cell eco1_request0_kept and2b_1 [list A_N $due_ready B $request0] X]
+substitute $request0 $request0_kept
+
+# Lane 1 decides as after lane 0's tunnel grant: no tunnel, search from stream 0
+set tunnel_ready1_kept [new_cell eco1_tunnel_ready1 and2b_1 [list A_N $forced B $tunnel_ready1] X]
+substitute $tunnel_ready1 $tunnel_ready1_kept
+foreach bit {0 1 2 3} {
+  set pointer [register_q [[start_inst_like "u_frame_scheduler.pointer\[$bit\]"] getName]]
+  set pointer_kept [new_cell eco1_pointer$bit and2b_1 [list A_N $forced B $pointer] X]
+  substitute $pointer $pointer_kept
+}
+
+# Lane 0's grant registers take the tunnel's segment
+at_d [[start_inst_like {u_frame_scheduler.segment_granted[0]}] getName] eco1_granted0 or2_1 [list A @D B $forced]
+set header_ones {0 1 2 3 4 16 17}
+for {set bit 0} {$bit < 32} {incr bit} {
+  set register "u_frame_scheduler.granted_header\[$bit\]"
+  set register [[start_inst_like $register] getName]
+  if {$bit in $header_ones} {
+    at_d $register eco1_header$bit or2_1 [list A @D B $forced]
+  } elseif {$bit >= 8 && $bit <= 15} {
+    set number [register_q [[start_inst_like "u_tunnel.number\[[expr {$bit - 8}]\]"] getName]]
+    at_d $register eco1_header$bit mux2_1 [list A0 @D A1 $number S $forced]
+  } elseif {$bit >= 18 && $bit <= 21} {
+    at_d $register eco1_header$bit mux2_1 [list A0 @D A1 $point(tunnel_header$bit) S $forced]
+  } else {
+    at_d $register eco1_header$bit and2b_1 [list A_N $forced B @D]
+  }
+}
+for {set bit 0} {$bit < 4} {incr bit} {
+  set slot [register_q [[start_inst_like "u_tunnel.grant_pointer\[$bit\]"] getName]]
+  at_d [[start_inst_like "u_frame_scheduler.granted_slot\[$bit\]"] getName] eco1_slot$bit mux2_1 [list A0 @D A1 $slot S $forced]
+}
+
+# Lane 0's booking behind the tunnel's segment
+set late_sum6 [new_cell eco1_late_sum6 xor2_1 [list A $point(late_sum6_low) B $point(late_carry6)] X]
+for {set bit 0} {$bit < 8} {incr bit} {
+  if {$bit < 6} {
+    set booked [new_cell eco1_booked_tunnel$bit mux2_1 [list A0 $point(early_sum$bit) A1 $point(late_sum$bit) S $point(booked_late0)] X]
+  } elseif {$bit == 6} {
+    set booked [new_cell eco1_booked_tunnel6 mux2_1 [list A0 $point(early_sum6) A1 $late_sum6 S $point(booked_late0)] X]
+  } else {
+    set booked [new_cell eco1_booked_tunnel7 nor2b_1 [list A $point(late_sum7_n) B_N $point(booked_late0)] Y]
+  }
+  at_d [[start_inst_like "u_frame_scheduler.booked\[$bit\]"] getName] eco1_booked$bit mux2_1 [list A0 @D A1 $booked S $forced]
+}
+set asks [new_cell eco1_request_tunnel mux2_1 [list A0 $point(early_asks) A1 $point(late_asks) S $point(booked_late0)] X]
+at_d [[start_inst_like {u_frame_scheduler.request[0]}] getName] eco1_request0 mux2_1 [list A0 @D A1 $asks S $forced]
+
+# Wait count: cleared by a tunnel grant, steps at frame cycle 50 while the tunnel waits
+set clear [new_cell eco1_clear or3_1 [list A $forced B $point(tunnel_won0) C $point(tunnel_won1)] X]
+set step [new_cell eco1_step nor3_1 [list A $point(frame_cycle50_n) B [lindex $wait 2] C $point(tunnel_idle)] Y]
+set sum0 [new_cell eco1_wait0_sum xor2_1 [list A [lindex $wait 0] B $step] X]
+set next0 [new_cell eco1_wait0_next nor2b_1 [list A $clear B_N $sum0] Y]
+set carry1 [new_cell eco1_wait1_carry and2_1 [list A [lindex $wait 0] B $step] X]
+set sum1 [new_cell eco1_wait1_sum xor2_1 [list A [lindex $wait 1] B $carry1] X]
+set next1 [new_cell eco1_wait1_next nor2b_1 [list A $clear B_N $sum1] Y]
+set sum2 [new_cell eco1_wait2_sum a31o_1 [list A1 $carry1 A2 [lindex $wait 1] A3 $step B1 [lindex $wait 2]] X]
+set next2 [new_cell eco1_wait2_next nor2b_1 [list A $clear B_N $sum2] Y]
+
+# Wait count flops on the sibling's clock leaf, after it in its scan chain
+set scan_from [[$sibling findITerm Q] getNet]
+set successor ""
+foreach iterm [$scan_from getITerms] {
+  if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "SCD"} { set successor $iterm }
+}
+if {$successor eq ""} { error "eco1 edit: no scan successor of [$sibling getName]" }
+foreach bit {0 1 2} next [list $next0 $next1 $next2] {
+  set flop [new_cell "u_frame_scheduler.tunnel_wait${bracket}\[$bit${bracket}\]\$eco" sdfrtp_1 \
+    [list CLK $clock D $next SCD $scan_from SCE $scan_enable RESET_B $reset] ""]
+  [$flop findITerm Q] connect [lindex $wait $bit]
+  set scan_from [lindex $wait $bit]
+}
+move_pin $successor $scan_from
+
+# ID low byte 0x02
+at_d [[start_inst_like {u_register_file.read_data[0]}] getName] eco1_id0 and2b_1 [list A_N $point(read_id) B @D]
+at_d [[start_inst_like {u_register_file.read_data[1]}] getName] eco1_id1 or2_1 [list A @D B $point(read_id)]
+
+# Tunnel's readers of its grant
+set grant_net [start_net {_19699_} {_52828_/Y}]
+set tunnel_grant [new_cell eco1_tunnel_grant0 or2_1 [list A $grant_net B $forced] X]
+tunnel_pin {_55393_} A $grant_net $tunnel_grant
+tunnel_pin {_55394_} A2 $grant_net $tunnel_grant
+tunnel_pin {_55396_} A $grant_net $tunnel_grant
+tunnel_pin {_55397_} A1 $grant_net $tunnel_grant
+tunnel_pin {_55400_} A2 $grant_net $tunnel_grant
+tunnel_pin {_55409_} B $grant_net $tunnel_grant
+tunnel_pin {remap14199} A2 $grant_net $tunnel_grant
+tunnel_pin {remap24437} B $grant_net $tunnel_grant
+set grant_net [start_net {_19652_} {remap14132/Y}]
+set tunnel_grant [new_cell eco1_tunnel_grant1 and2b_1 [list A_N $forced B $grant_net] X]
+tunnel_pin {_54972_} B $grant_net $tunnel_grant
+tunnel_pin {_54973_} A1 $grant_net $tunnel_grant
+tunnel_pin {remap15274} B $grant_net $tunnel_grant
+set grant_net [start_net {net21033} {rebuffer23941/X}]
+set tunnel_grant [new_cell eco1_tunnel_grant2 and2b_1 [list A_N $forced B $grant_net] X]
+tunnel_pin {_55400_} B2 $grant_net $tunnel_grant
+tunnel_pin {_62948_} C $grant_net $tunnel_grant
+tunnel_pin {remap14199} B2 $grant_net $tunnel_grant
+tunnel_pin {remap24441} A $grant_net $tunnel_grant
+set grant_net [start_net {net9092} {remap24349/Y}]
+set tunnel_grant [new_cell eco1_tunnel_grant3 and2b_1 [list A_N $forced B $grant_net] X]
+tunnel_pin {_52836_} B $grant_net $tunnel_grant
+tunnel_pin {_52838_} B $grant_net $tunnel_grant
+tunnel_pin {_52844_} B $grant_net $tunnel_grant
+tunnel_pin {_52849_} A_N $grant_net $tunnel_grant
+tunnel_pin {remap14131} B $grant_net $tunnel_grant
+
+place_new_cells
