@@ -109,9 +109,9 @@ base synthesis hints and three threads, in 4 min 56 s:
    Verdict: EQUIVALENT (exit 0) ... mode replace ... scan_en=0 ... control_rule: off
 
 That netlist was written by the simulation model of the edit. The netlist
-that OpenROAD wrote after sourcing ``eco/eco1_edit.tcl`` matched it in the
-simulation above; its own proof is listed with the commit that adds this
-record.
+that OpenROAD wrote after reading the start's DEF and sourcing
+``eco/eco1_edit.tcl`` was proved the same way afterwards (EQUIVALENT, exit 0,
+5 min 3 s). Neither proof covers placement, repair or routing of the edit.
 
 Not run
 -------
