@@ -26,6 +26,3 @@ prove = tools/prove.sh $(1) $(2) $(3) $(THREADS) $(4)
 # Message of the layout tool's extraction for a net that touches another
 # net's metal; the hand-off rule counts it.
 EXTRACTION_FAULT := RCX-0572
-
-# Points that differ between two synthesized netlists: $(call eco_points,WORK_DIR,START_NETLIST,NEW_NETLIST)
-eco_points = tools/eco_points.sh $(1) $(2) $(3) $(THREADS)
