@@ -39,9 +39,11 @@ page, section "Revisions".
 The make rules copy ``design.json``, ``rtl/``, ``tb/``, ``tests/`` and
 ``model/`` of the revision an ECO starts from into the build folder and apply
 the patch there with ``patch -p1``: ``eco1.patch`` on the repository's copy,
-and ``eco2.patch`` on the ECO 1 copy. The copy is then synthesized and
-placed as an ECO on the routed database of the revision before it. By hand,
-from an unpacked copy of the repository::
+and ``eco2.patch`` on the ECO 1 copy. The patched copy is the reference for
+the equivalence proof, and its synthesis is the netlist that the sign-off
+compares with. The layout change itself is the edit script
+``ecoN_edit.tcl``, which the ECO stage sources on the routed database of the
+revision before it. By hand, from an unpacked copy of the repository::
 
     patch -p1 < eco/eco1.patch
     patch -p1 < eco/eco2.patch

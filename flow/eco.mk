@@ -1,22 +1,30 @@
 # Functional ECOs on the routed block
 #
-# Each ECO patches a copy of the sources that it starts from, synthesizes the
-# copy, and edits the routed database of the revision before it. ECO 1 starts
-# from the base revision, ECO 2 from ECO 1. The Makefile includes this after
-# flow/backend.mk.
+# Each ECO is a netlist edit, eco/ecoN_edit.tcl, laid into the routed
+# database of the revision before it: ECO 1 starts from the base revision,
+# ECO 2 from ECO 1. The patched copy of the sources is the reference of the
+# equivalence proof, and its synthesis the netlist that sign-off compares
+# with. The Makefile includes this after flow/backend.mk.
 
 eco_goal := $(.DEFAULT_GOAL)
 
 ECO1_PATCH := eco/eco1.patch
 ECO2_PATCH := eco/eco2.patch
 ECO_COPIED := design.json rtl tb tests model
-ECO_LEFS := --lef $(TECH_LEF) --lef $(CELL_LEF) --lef $(BUILD)/views/$(SRAM).lef
 TCLSH := tclsh
 
-.PHONY: eco1 eco2 eco1-synth eco2-synth signoff-eco1 signoff-eco2 check-eco1 check-eco2
+# The proofs take fewer threads than the layout steps, and the thread count
+# is not in their stamps.
+ECO_PROOF_THREADS := 3
 
-# Rules of one ECO: $(call eco_rules,NAME,START_BUILD,START_SOURCES,START_NETLIST,START_STAMP,VARIABLE_PREFIX)
+.PHONY: eco1 eco2 eco1-synth eco2-synth eco1-picture eco2-picture signoff-eco1 signoff-eco2 check-eco1 check-eco2
+
+# Rules of one ECO: $(call eco_rules,NAME,START_FINAL,START_SOURCES,START_TARGET,START_STAMP,VARIABLE_PREFIX)
+# START_FINAL is the folder of the start's routed database and DEF.
 # START_STAMP is a file that exists once the start revision's sources do.
+# START_TARGET is what make builds before the edit. It is empty for ECO 1,
+# because the base revision is frozen: its routed database is taken as it
+# stands and never rebuilt from here (make final builds it).
 define eco_rules
 $(1)_DIR := build/$(DESIGN)_$(1)
 
@@ -32,7 +40,8 @@ $$($(1)_DIR)/src/design.json: $$($(1)_DIR)/src/inputs.sha
 	patch -p1 --no-backup-if-mismatch -d $$($(1)_DIR)/src/copy < $$($(6)_PATCH)
 	$(PYTHON) flow/eco_design.py $$($(1)_DIR)/src/copy/design.json --root $$($(1)_DIR)/src/copy --out $$@
 
-# Synthesis of the patched copy, with the base revision's script
+# Synthesis of the patched copy, with the base revision's script, for the
+# sign-off's comparison
 $$($(1)_DIR)/synth/inputs.sha: FORCE | $$($(1)_DIR)/src/design.json $(SRAM_VIEWS)
 	@$$(call stamp,$$($(1)_DIR)/src/inputs.sha tools/synth.tcl tools/tools.mk $(SETTINGS) $(FUNC_SDC) $(SRAM_VIEWS),$(TOOL_VERSIONS) threads=$(THREADS))
 
@@ -43,18 +52,15 @@ $$($(1)_DIR)/synth/$(DESIGN).v: $$($(1)_DIR)/synth/inputs.sha
 
 $(1)-synth: $$($(1)_DIR)/synth/$(DESIGN).v
 
-# Routed database with the patch
-$$($(1)_DIR)/final/inputs.sha: FORCE | $(2)/final/$(DESIGN).def $$($(1)_DIR)/synth/$(DESIGN).v
-	@$$(call stamp,flow/eco_apply.tcl flow/eco_diff.py $(SETTINGS) $(FUNC_SDC) $(SRAM_VIEWS) $(2)/final/$(DESIGN).def $(4) $$($(1)_DIR)/synth/$(DESIGN).v,$(TOOL_VERSIONS) threads=$(THREADS))
+# Routed database with the edit
+$$($(1)_DIR)/final/inputs.sha: FORCE | $(4)
+	@test -f $(2)/$(DESIGN).odb || { echo "$(1): the start database $(2)/$(DESIGN).odb is missing" >&2; exit 1; }
+	@test -f eco/$(1)_edit.tcl || { echo "$(1): eco/$(1)_edit.tcl is missing" >&2; exit 1; }
+	@$$(call stamp,flow/eco_apply.tcl eco/$(1)_edit.tcl $(SETTINGS) $(FUNC_SDC) $(SHIFT_SDC) $(SRAM_VIEWS) $(2)/$(DESIGN).odb,$(TOOL_VERSIONS) threads=$(THREADS))
 
 $$($(1)_DIR)/final/$(DESIGN).def: $$($(1)_DIR)/final/inputs.sha
-	rm -rf $$($(1)_DIR)/final/compare $$($(1)_DIR)/final/points
-	mkdir -p $$($(1)_DIR)/final/compare
-	$(PYTHON) flow/eco_diff.py compare $(ECO_LEFS) --start $(4) --new $$($(1)_DIR)/synth/$(DESIGN).v \
-	  --start-copy $$($(1)_DIR)/final/compare/start.v --new-copy $$($(1)_DIR)/final/compare/new.v
-	$$(call eco_points,$$($(1)_DIR)/final/points,$$($(1)_DIR)/final/compare/start.v,$$($(1)_DIR)/final/compare/new.v)
-	ECO_NAME=$(1) ECO_START=$(2)/final/$(DESIGN).odb ECO_START_NETLIST=$(4) ECO_NETLIST=$$($(1)_DIR)/synth/$(DESIGN).v \
-	  PYTHON=$(PYTHON) STAGE_DIR=$$($(1)_DIR)/final $$(call layout,flow/eco_apply.tcl,$$($(1)_DIR)/final/eco.log)
+	ECO_NAME=$(1) ECO_START=$(2)/$(DESIGN).odb ECO_EDIT=eco/$(1)_edit.tcl STAGE_DIR=$$($(1)_DIR)/final \
+	  $$(call layout,flow/eco_apply.tcl,$$($(1)_DIR)/final/eco.log)
 	@cat $$($(1)_DIR)/final/eco.txt
 
 $$($(1)_DIR)/final/$(DESIGN).gds: $$($(1)_DIR)/final/$(DESIGN).def flow/gds_merge.py $(SRAM_VIEWS)
@@ -62,34 +68,44 @@ $$($(1)_DIR)/final/$(DESIGN).gds: $$($(1)_DIR)/final/$(DESIGN).def flow/gds_merg
 	  --lef $(TECH_LEF) --lef $(CELL_LEF) --lef $(BUILD)/views/$(SRAM).lef --gds $(CELL_GDS) --gds $(SRAM_GDS) \
 	  --work $$($(1)_DIR)/final/klayout --out $$@ --png $$($(1)_DIR)/final/$(DESIGN).png --lyp $(PLATFORM_DIR)/sky130hd.lyp
 
-# Equivalence of the patched layout's netlist with the patched RTL
-$$($(1)_DIR)/equiv/passed: $$($(1)_DIR)/final/$(DESIGN).def
+# Picture of the changed region
+$$($(1)_DIR)/final/changed.png: $$($(1)_DIR)/final/$(DESIGN).def flow/eco_picture.tcl
+	DEF=$$< ADDED=$$($(1)_DIR)/final/added.txt IMAGE=$$@ QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD) -no_splash -exit -log $$($(1)_DIR)/final/picture.log flow/eco_picture.tcl > /dev/null
+
+$(1)-picture: $$($(1)_DIR)/final/changed.png
+
+# Equivalence of the edited layout's netlist with the patched RTL. The base
+# synthesis gives the hints, since the edited netlist is the base netlist
+# with a few cells added.
+$$($(1)_DIR)/equiv/passed: override THREADS = $(ECO_PROOF_THREADS)
+$$($(1)_DIR)/equiv/passed: $$($(1)_DIR)/final/$(DESIGN).def $$($(1)_DIR)/src/design.json
 	rm -f $$@
 	files=$$$$($(PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $$($(1)_DIR)/src/design.json) && \
-	  $$(call prove,$$($(1)_DIR)/equiv/work,$$($(1)_DIR)/final/$(DESIGN).v,$$($(1)_DIR)/synth/stages,$$$$files)
+	  $$(call prove,$$($(1)_DIR)/equiv/work,$$($(1)_DIR)/final/$(DESIGN).v,$(BUILD)/synth/stages,$$$$files)
 	touch $$@
 
-$(1): $$($(1)_DIR)/final/$(DESIGN).gds $$($(1)_DIR)/equiv/passed
+$(1): $$($(1)_DIR)/final/$(DESIGN).gds $$($(1)_DIR)/final/changed.png $$($(1)_DIR)/equiv/passed
 
 # The project's checks of the ECO against its start
 check-$(1): $$($(1)_DIR)/final/$(DESIGN).def
 	@failed=""; \
-	$(TCLSH) checks/eco_displacement.tcl $(2)/final/$(DESIGN).def $$< || failed="$$$$failed displacement"; \
-	$(TCLSH) checks/eco_frozen.tcl $(2)/final/$(DESIGN).def $$< || failed="$$$$failed frozen"; \
-	FINAL=$$($(1)_DIR)/final/$(DESIGN).odb START_DEF=$(2)/final/$(DESIGN).def ADDED=$$($(1)_DIR)/final/added.txt \
+	$(TCLSH) checks/eco_displacement.tcl $(2)/$(DESIGN).def $$< || failed="$$$$failed displacement"; \
+	$(TCLSH) checks/eco_frozen.tcl $(2)/$(DESIGN).def $$< || failed="$$$$failed frozen"; \
+	FINAL=$$($(1)_DIR)/final/$(DESIGN).odb START_DEF=$(2)/$(DESIGN).def ADDED=$$($(1)_DIR)/final/added.txt \
 	  $$(call layout,checks/eco_scan_clock.tcl,$$($(1)_DIR)/final/eco_scan_clock.log) || failed="$$$$failed scan-clock"; \
 	grep -h '^ok\|^FAIL\|^eco scan' $$($(1)_DIR)/final/eco_scan_clock.log; \
 	test -z "$$$$failed" || { echo "check-$(1): failed:$$$$failed"; exit 1; }
 
-signoff-$(1): $$($(1)_DIR)/final/$(DESIGN).gds $$($(1)_DIR)/equiv/passed
+signoff-$(1): $(1) $(1)-synth
 	@failed=""; \
 	$(SIGNOFF) run signoff/$(DESIGN)_$(1).toml -j $(THREADS) || failed="$$$$failed sign-off"; \
 	$(MAKE) --no-print-directory check-$(1) || failed="$$$$failed check-$(1)"; \
 	test -z "$$$$failed" || { echo "signoff-$(1): failed:$$$$failed"; exit 1; }
 endef
 
-$(eval $(call eco_rules,eco1,$(BUILD),.,$(BUILD)/synth/$(DESIGN).v,design.json,ECO1))
-$(eval $(call eco_rules,eco2,build/$(DESIGN)_eco1,build/$(DESIGN)_eco1/src/copy,build/$(DESIGN)_eco1/synth/$(DESIGN).v,build/$(DESIGN)_eco1/src/design.json,ECO2))
+$(eval $(call eco_rules,eco1,$(BUILD)/final,.,,design.json,ECO1))
+$(eval $(call eco_rules,eco2,build/$(DESIGN)_eco1/final,build/$(DESIGN)_eco1/src/copy,build/$(DESIGN)_eco1/final/$(DESIGN).def,build/$(DESIGN)_eco1/src/design.json,ECO2))
 
 # Sign-off levels for `make signoff`: the base block, then each ECO
 SIGNOFF_LEVELS := $(DESIGN) $(DESIGN)_eco1 $(DESIGN)_eco2

@@ -1,7 +1,8 @@
-# Packetizer functional ECO on a routed database
+# Packetizer functional ECO: a netlist edit laid into a routed database
 source flow/settings.tcl
 set out_dir $::env(STAGE_DIR)
 set eco $::env(ECO_NAME)
+set edit_script $::env(ECO_EDIT)
 
 read_lef $tech_lef
 read_lef $cell_lef
@@ -30,455 +31,135 @@ source $rc_file
 set_dont_use $dont_use_cells
 set_routing_layers -signal $signal_layers -clock $signal_layers
 set_global_routing_layer_adjustment $signal_layers $routing_adjustment
-set_placement_padding -masters $tie_cell -left 1 -right 1
+set_global_routing_layer_adjustment met2-met4 $upper_routing_adjustment
 
-# Start state
-# Places, masters and flags of the start's cells, fill aside, for the
-# displacement report and to put the flags back after the repair.
-remove_fillers
-foreach inst [$block getInsts] {
-  set start([$inst getName]) [list {*}[$inst getLocation] [[$inst getMaster] getName] [$inst getPlacementStatus] [$inst isDoNotTouch]]
+# Extracted parasitics
+# As in the routed repair stage: the kit's rules at max for the slow corner
+# and at min for the fast one, with the technology LEF's layer resistance put
+# back first, since the estimates' set_layer_rc writes over it.
+set rules $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A
+set layer_resistance {}
+set file [open $tech_lef]
+set layer ""
+while {[gets $file line] >= 0} {
+  if {[regexp {^\s*LAYER\s+(\S+)\s*$} $line -> name]} { set layer $name }
+  if {[regexp {^\s*END\s+(\S+)} $line -> name] && $name eq $layer} { set layer "" }
+  if {$layer ne "" && [regexp {^\s*RESISTANCE\s+(?:RPERSQ\s+)?([0-9.eE+-]+)} $line -> ohms]} {
+    dict set layer_resistance $layer $ohms
+  }
+}
+close $file
+proc use_lef_resistance {} {
+  dict for {name ohms} $::layer_resistance { [[ord::get_db_tech] findLayer $name] setResistance $ohms }
+}
+proc extract {} {
+  global rules out_dir scenes rc_file
+  use_lef_resistance
+  foreach corner {slow fast} rc {max min} {
+    extract_parasitics -ext_model_file $rules.$rc.calibre -allow_connection_faults
+    write_spef $out_dir/$corner.spef
+  }
+  foreach scene $scenes {
+    read_spef -corner $scene $out_dir/[lindex [split $scene _] 1].spef
+  }
+  source $rc_file
 }
 
-# Patch from the two netlists
-set lefs [list $tech_lef $cell_lef $sram_lef]
-set edits $out_dir/edits.tcl
-exec $::env(PYTHON) flow/eco_diff.py edits {*}[concat {*}[lmap lef $lefs {list --lef $lef}]] \
-  --start $::env(ECO_START_NETLIST) --new $::env(ECO_NETLIST) --layout [file rootname $::env(ECO_START)].v \
-  --points $out_dir/points/points.txt --witnesses $out_dir/points/witnesses.json --liberty $slow_lib \
-  --hold scan_en --inserted scan_out* --prefix $eco --edits $edits > $out_dir/diff.txt
+# Worst setup and hold over every scene, of the whole block or through some nets
+proc worst {side {nets {}}} {
+  set worst inf
+  foreach scene $::scenes {
+    if {![llength $nets]} {
+      set worst [expr {min($worst, [worst_slack -$side -scene $scene])}]
+      continue
+    }
+    foreach path [find_timing_paths -path_delay $side -through $nets -scene $scene -group_path_count 1] {
+      set worst [expr {min($worst, [get_property $path slack])}]
+    }
+  }
+  return $worst
+}
+
+# Start figures
+extract
+set setup_start [worst max]
+set hold_start [worst min]
+report_checks -path_delay max -scene func_slow -group_path_count 5 -digits 3 > $out_dir/setup_start.rpt
+
+# Start state
+# Places, masters, placement status and pin nets of every start cell, fill
+# aside. The nets of a pin that the edit moves are rerouted.
+remove_fillers
+proc pin_nets {inst} {
+  set found {}
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} continue
+    set net [$iterm getNet]
+    lappend found [[$iterm getMTerm] getName] [expr {$net eq "NULL" ? "" : [$net getName]}]
+  }
+  return $found
+}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set start_place($name) [list {*}[$inst getLocation] [[$inst getMaster] getName] [$inst getPlacementStatus]]
+  set start_pins($name) [pin_nets $inst]
+}
 
 global_route -start_incremental -allow_congestion
 
-# Edit commands
+# Edit
+# The edit script runs at global level with $block set, and leaves each new
+# cell placed near its loads.
+source $edit_script
+
 set added {}
-set registers {}
-set released {}
-set touched {}
-set constants 0
-set open_pins 0
-set database_pins {}
-
-proc touch {net} {
-  if {$net ne "NULL"} { dict set ::touched [$net getName] 1 }
-}
-
-proc net_of {ref} {
-  global block eco constants
-  lassign $ref kind name pin
-  switch $kind {
-    new { set net [$block findNet $name] }
-    db {
-      set iterm [[$block findInst $name] findITerm $pin]
-      set net [$iterm getNet]
-      if {$net eq "NULL"} {
-        set net [odb::dbNet_create $block ${eco}_open[incr ::open_pins]]
-        $iterm connect $net
-      }
-    }
-    port { set net [[$block findBTerm $name] getNet] }
-    constant {
-      # Ties are not shared, so each stays beside its reader.
-      set tie [odb::dbInst_create $block [$::db findMaster $::tie_cell] ${eco}_tie$constants]
-      set net [odb::dbNet_create $block ${eco}_tie${constants}_net]
-      [$tie findITerm [expr {$name ? "HI" : "LO"}]] connect $net
-      lappend ::added $tie
-      incr constants
-    }
-  }
-  if {$net eq "NULL"} { error "eco: $ref names no net" }
-  return $net
-}
-
-proc hook {inst connections} {
-  foreach {pin ref} $connections {
-    set iterm [$inst findITerm $pin]
-    if {$iterm eq "NULL"} { error "eco: [$inst getName] has no pin $pin" }
-    set net [net_of $ref]
-    $iterm connect $net
-    touch $net
-    if {[lindex $ref 0] in {db port}} { lappend ::database_pins $iterm }
-  }
-}
-
-proc eco_net {name} {
-  odb::dbNet_create $::block $name
-}
-
-proc eco_cell {name master connections} {
-  set inst [odb::dbInst_create $::block [$::db findMaster $master] $name]
-  hook $inst $connections
-  lappend ::added $inst
-}
-
-proc eco_register {name master connections source siblings} {
-  set inst [odb::dbInst_create $::block [$::db findMaster $master] $name]
-  hook $inst $connections
-  lappend ::added $inst
-  lappend ::registers [list $inst [lmap sibling $siblings { $::block findInst $sibling }]]
-}
-
-proc eco_endpoint {name pin ref} {
-  set iterm [[$::block findInst $name] findITerm $pin]
-  set old [$iterm getNet]
-  $iterm disconnect
-  lappend ::released $old
-  touch $old
-  set net [net_of $ref]
-  $iterm connect $net
-  touch $net
-}
-
-# The start's readers of a net move to the net's new value; the new cells
-# that read the old value keep it.
-proc eco_rewire {from ref} {
-  set old [net_of $from]
-  set net [net_of $ref]
-  set readers {}
-  foreach iterm [$old getITerms] {
-    if {[$iterm isInputSignal] && [lsearch -exact $::added [$iterm getInst]] < 0} { lappend readers $iterm }
-  }
-  foreach iterm $readers {
-    $iterm disconnect
-    $iterm connect $net
-  }
-  foreach bterm [$old getBTerms] {
-    $bterm disconnect
-    $bterm connect $net
-  }
-  lappend ::released $old
-  touch $old
-  touch $net
-}
-
-# An output port keeps its port buffer, whose input takes the new value.
-proc eco_output {port ref} {
-  set net [[$::block findBTerm $port] getNet]
-  set driver [$net getFirstOutput]
-  if {$driver eq "NULL" || ![string match *buf* [[[$driver getInst] getMaster] getName]]} {
-    error "eco: output $port has no port buffer"
-  }
-  eco_endpoint [[$driver getInst] getName] A $ref
-}
-
-# Scan successor: the chain pin that the flop's output reaches through buffers
-proc scan_next {inst} {
-  set nets [list [[$inst findITerm Q] getNet]]
-  while {[llength $nets]} {
-    set net [lindex $nets 0]
-    set nets [lrange $nets 1 end]
-    foreach bterm [$net getBTerms] {
-      if {[string match scan_out* [$bterm getName]]} { return $bterm }
-    }
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} continue
-      set reader [$iterm getInst]
-      set pin [[$iterm getMTerm] getName]
-      if {$pin eq "SCD" || ($pin eq "D" && [string match scan_lockup_* [$reader getName]])} { return $iterm }
-      if {[regexp {__(buf|bufbuf|clkbuf|inv|clkinv|bufinv|clkdlybuf4s\d+|dlygate4sd\d|dlymetal6s\d+s)_} [[$reader getMaster] getName]]} {
-        foreach output [$reader getITerms] {
-          if {[$output isOutputSignal]} { lappend nets [$output getNet] }
-        }
-      }
-    }
-  }
-  error "eco: no scan successor for [$inst getName]"
-}
-
-proc reconnect {pin net} {
-  set old [$pin getNet]
-  $pin disconnect
-  $pin connect $net
-  touch $old
-  touch $net
-  return $old
-}
-
-proc eco_remove {name} {
-  set inst [$::block findInst $name]
-  set next [scan_next $inst]
-  reconnect $next [[$inst findITerm SCD] getNet]
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [[$iterm getMTerm] getSigType] in {POWER GROUND}} continue
-    $iterm disconnect
-    lappend ::released $net
-    touch $net
-  }
-  $inst setDoNotTouch 0
-  odb::dbInst_destroy $inst
-  incr ::removed_registers
-}
-set removed_registers 0
-
-source $edits
-set added_names [lmap inst $added {$inst getName}]
-
-# First places
-# Each new cell goes to the middle of the cells it talks to: the driver of each
-# net that it reads, and the readers of each net that it drives. Cells that
-# only meet other new cells follow them over a few rounds.
-proc center {inst} {
-  set box [$inst getBBox]
-  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-}
-proc neighbours {inst} {
-  set found {}
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
-    if {[$iterm isOutputSignal]} {
-      foreach other [$net getITerms] {
-        if {[$other getInst] ne $inst} { lappend found [$other getInst] }
-      }
-    } else {
-      set driver [$net getFirstOutput]
-      if {$driver ne "NULL"} { lappend found [$driver getInst] }
-    }
-  }
-  return $found
-}
-proc place_new_cells {} {
-  foreach inst $::added { set placed([$inst getName]) [info exists ::anchored([$inst getName])] }
-  for {set round 0} {$round < 8} {incr round} {
-    foreach inst $::added {
-      if {[info exists ::anchored([$inst getName])]} continue
-      set xs {}
-      set ys {}
-      foreach neighbour [neighbours $inst] {
-        if {[info exists placed([$neighbour getName])] && !$placed([$neighbour getName])} continue
-        lassign [center $neighbour] x y
-        lappend xs $x
-        lappend ys $y
-      }
-      if {[llength $xs]} {
-        set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
-        set y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
-        set master [$inst getMaster]
-        $inst setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
-        $inst setPlacementStatus PLACED
-        set placed([$inst getName]) 1
-      }
-    }
-  }
-  foreach inst $::added {
-    if {!$placed([$inst getName])} { error "eco: [$inst getName] meets no placed cell" }
-  }
-}
-
-# Nearest copy of a buffered net
-# A net that repair split into a buffer tree is the same signal on every
-# branch, and a new reader takes the branch whose driver is nearest.
-proc tree_root {net} {
-  for {set depth 0} {$depth < 32} {incr depth} {
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL" || ![regexp {__(buf|clkbuf|bufbuf)_} [[[$driver getInst] getMaster] getName]]} { return $net }
-    set net [[[$driver getInst] findITerm A] getNet]
-  }
-  return $net
-}
-proc tree_nets {root} {
-  set found [list $root]
-  set queue [list $root]
-  while {[llength $queue] && [llength $found] < 2000} {
-    set net [lindex $queue 0]
-    set queue [lrange $queue 1 end]
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} continue
-      set inst [$iterm getInst]
-      if {![regexp {__(buf|clkbuf|bufbuf)_} [[$inst getMaster] getName]] || [$inst getName] in $::added_names} continue
-      set output [[$inst findITerm X] getNet]
-      if {$output ne "NULL"} {
-        lappend found $output
-        lappend queue $output
-      }
-    }
-  }
-  return $found
-}
-proc distance {a b} {
-  expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}
-}
-proc take_near_branches {} {
-  set moves 0
-  foreach iterm $::database_pins {
-    set net [$iterm getNet]
-    if {[$net getSigType] eq "CLOCK"} continue
-    set root [tree_root $net]
-    set best $net
-    set here [center [$iterm getInst]]
-    set best_distance inf
-    foreach candidate [tree_nets $root] {
-      set driver [$candidate getFirstOutput]
-      if {$driver eq "NULL"} continue
-      set gap [distance $here [center [$driver getInst]]]
-      if {$gap < $best_distance} {
-        set best $candidate
-        set best_distance $gap
-      }
-    }
-    if {$best ne $net} {
-      reconnect $iterm $best
-      incr moves
-    }
-  }
-  return $moves
-}
-
-# A place over an SRAM moves to the nearest point beside it, outside its halo,
-# since the legalizer would otherwise search far along the macro's edge.
-proc clear_of_macros {inst} {
-  set reach [expr {round($::halo * $::dbu)}]
-  set master [$inst getMaster]
-  foreach macro $::macros {
-    set box [$macro getBBox]
-    lassign [$inst getLocation] x y
-    set x_low [expr {[$box xMin] - $reach - [$master getWidth]}]
-    set x_high [expr {[$box xMax] + $reach}]
-    set y_low [expr {[$box yMin] - $reach - [$master getHeight]}]
-    set y_high [expr {[$box yMax] + $reach}]
-    if {$x <= $x_low || $x >= $x_high || $y <= $y_low || $y >= $y_high} continue
-    set moves [list [list [expr {$x - $x_low}] $x_low $y] [list [expr {$x_high - $x}] $x_high $y] \
-      [list [expr {$y - $y_low}] $x $y_low] [list [expr {$y_high - $y}] $x $y_high]]
-    lassign [lindex [lsort -integer -index 0 $moves] 0] gap x y
-    $inst setLocation $x $y
-  }
-}
-set macros {}
+set changed {}
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} { lappend macros $inst }
-}
-
-# New flops sit beside their sibling, a register on the same clock source
-# (behind the same gate) nearest to where their logic pulls them, so that the
-# sibling's clock leaf reaches them with a short wire.
-place_new_cells
-foreach entry $registers {
-  lassign $entry inst siblings
-  set here [center $inst]
-  set sibling ""
-  set best_distance inf
-  foreach candidate $siblings {
-    if {$candidate eq "NULL" || [$candidate findITerm SCD] eq "NULL"} continue
-    set gap [distance $here [center $candidate]]
-    if {$gap < $best_distance} {
-      set sibling $candidate
-      set best_distance $gap
+  set name [$inst getName]
+  if {![info exists start_place($name)]} {
+    lappend added $inst
+    foreach {pin net} [pin_nets $inst] {
+      if {$net ne ""} { dict set changed $net 1 }
+    }
+    continue
+  }
+  set pins [pin_nets $inst]
+  if {$pins eq $start_pins($name)} continue
+  foreach {pin net} $pins {old_pin old} $start_pins($name) {
+    if {$net ne $old} {
+      if {$net ne ""} { dict set changed $net 1 }
+      if {$old ne ""} { dict set changed $old 1 }
     }
   }
-  if {$sibling eq ""} { error "eco: no scan flop shares the clock of [$inst getName]" }
-  set sibling_of([$inst getName]) $sibling
-  $inst setLocation {*}[$sibling getLocation]
-  set anchored([$inst getName]) 1
 }
-place_new_cells
-set branch_moves [take_near_branches]
-place_new_cells
-incr branch_moves [take_near_branches]
+set removed 0
+foreach name [array names start_place] {
+  if {[$block findInst $name] eq "NULL"} { incr removed }
+}
 foreach inst $added {
-  clear_of_macros $inst
+  if {[$inst getPlacementStatus] eq "NONE"} { error "$eco: the edit left [$inst getName] unplaced" }
   set target([$inst getName]) [$inst getLocation]
 }
+if {![llength $added]} { error "$eco: the edit added no cell" }
+puts "$eco: [llength $added] cells added, $removed removed, [dict size $changed] nets changed"
 
-# Clock and scan of new flops
-# Each takes its sibling's clock leaf and scan enable, and follows it in its
-# scan chain.
-set scan_lines {}
-foreach entry $registers {
-  set inst [lindex $entry 0]
-  set sibling $sibling_of([$inst getName])
-  set best_distance [distance [center $inst] [center $sibling]]
-  set clock [[$sibling findITerm CLK] getNet]
-  [$inst findITerm CLK] connect $clock
-  touch $clock
-  set enable [[$sibling findITerm SCE] getNet]
-  [$inst findITerm SCE] connect $enable
-  touch $enable
-  set next [scan_next $sibling]
-  set data [reconnect $next [[$inst findITerm Q] getNet]]
-  [$inst findITerm SCD] connect $data
-  lappend scan_lines "[$inst getName] clock [$clock getName] after [$sibling getName] ([format %.1f [expr {$best_distance / double($dbu)}]] um)"
-}
-
-# Dead logic
-# Cells whose outputs nobody reads any more go, and so do the cells that fed
-# only them. Registers, clock cells and dont_touch cells stay.
-proc readers {net} {
-  set count [llength [$net getBTerms]]
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal]} { incr count }
-  }
-  return $count
-}
-set removed_cells {}
-set pending [lmap net $released {$net getName}]
-while {[llength $pending]} {
-  set net [$block findNet [lindex $pending 0]]
-  set pending [lrange $pending 1 end]
-  if {$net eq "NULL" || [readers $net] > 0 || [$net getSigType] in {POWER GROUND CLOCK}} continue
-  set driver [$net getFirstOutput]
-  if {$driver ne "NULL"} {
-    set inst [$driver getInst]
-    set master [$inst getMaster]
-    if {[$inst isDoNotTouch] || [$master isBlock] || [regexp {__(s?e?df|s?dlclkp|dlx|clkbuf|clkinv)} [$master getName]]} continue
-    set used 0
-    set inputs {}
-    foreach iterm [$inst getITerms] {
-      set other [$iterm getNet]
-      if {$other eq "NULL" || [[$iterm getMTerm] getSigType] in {POWER GROUND}} continue
-      if {[$iterm isOutputSignal] && $other ne $net && [readers $other] > 0} { set used 1 }
-      if {[$iterm isInputSignal]} { lappend inputs [$other getName] }
-    }
-    if {$used} continue
-    lappend removed_cells [$inst getName]
-    odb::dbInst_destroy $inst
-    lappend pending {*}$inputs
-    foreach name $inputs { dict set touched $name 1 }
-  }
-  dict unset touched [$net getName]
-  odb::dbNet_destroy $net
-}
-
-# Legal places, with every start cell held
-proc hold_start_cells {} {
-  foreach inst [$::block getInsts] {
-    set name [$inst getName]
-    if {[info exists ::start($name)] && [$inst getPlacementStatus] eq "PLACED"
-        && [[$inst getMaster] getName] eq [lindex $::start($name) 2]} {
-      $inst setPlacementStatus LOCKED
-    }
-  }
-}
-proc free_start_cells {} {
-  foreach inst [$::block getInsts] {
-    set name [$inst getName]
-    if {[info exists ::start($name)] && [$inst getPlacementStatus] eq "LOCKED" && [lindex $::start($name) 3] ne "LOCKED"} {
-      $inst setPlacementStatus [lindex $::start($name) 3]
-    }
-  }
-}
-set max_displacement 10
-hold_start_cells
-detailed_placement -max_displacement $max_displacement
-free_start_cells
-check_placement
-
-# Room near the targets
-# A new cell that found no place within the limit goes back to its target,
-# and the logic cells around it may then give way by up to the limit. Flops
-# and clock cells stay, since the clock tree is frozen.
-proc far_cells {} {
-  set far {}
-  foreach inst $::added {
-    if {![info exists ::target([$inst getName])]} continue
-    lassign $::target([$inst getName]) x y
-    lassign [$inst getLocation] now_x now_y
-    if {hypot($now_x - $x, $now_y - $y) > $::max_displacement * $::dbu} { lappend far $inst }
-  }
-  return $far
-}
+# Room in the rows
+# The rows around the scheduler are close to full, and the legalizer alone
+# either sends the new cells hundreds of microns away (start cells locked) or
+# moves several hundred start cells (start cells free near the targets). Each
+# new cell therefore takes a gap in a row near its first place, widened where
+# needed by sliding its neighbours in that row into the gaps beside them.
+# A slide moves only logic cells, keeps every start cell within the limit of
+# its start place, and the choice weighs the distance from the first place
+# against the start cells that move.
+set most_moved 200
+set max_displacement 10.0
+set reach 150.0
+set move_cost 2.0
+set slid {}
 proc movable {inst} {
   set master [$inst getMaster]
+  if {![info exists ::start_place([$inst getName])]} { return 0 }
   if {[$inst getPlacementStatus] ne "PLACED" || [$inst isDoNotTouch] || [$master isBlock]} { return 0 }
   if {[regexp {__(s?e?df|s?dlclkp|dlx|clkbuf|clkinv|tap|fill|decap|diode)} [$master getName]]} { return 0 }
   foreach iterm [$inst getITerms] {
@@ -486,140 +167,264 @@ proc movable {inst} {
   }
   return 1
 }
-# A round that moves any start cell past the limit, or more start cells than
-# an ECO may move, is taken back whole.
-proc start_moves {} {
-  set count 0
+
+# Rows near the new cells, each a sorted list of {x_min x_max instance}
+proc load_rows {cells} {
+  global block dbu reach rows row_bounds rows_at
+  set x_low inf
+  set x_high -inf
+  set y_low inf
+  set y_high -inf
+  foreach inst $cells {
+    lassign [$inst getLocation] x y
+    set x_low [expr {min($x_low, $x)}]
+    set x_high [expr {max($x_high, $x)}]
+    set y_low [expr {min($y_low, $y)}]
+    set y_high [expr {max($y_high, $y)}]
+  }
+  set margin [expr {round(2 * $reach * $dbu)}]
+  set x_low [expr {$x_low - $margin}]
+  set x_high [expr {$x_high + $margin}]
+  set y_low [expr {$y_low - $margin}]
+  set y_high [expr {$y_high + $margin}]
+  array unset rows
+  array unset row_bounds
+  array unset rows_at
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box yMin] < $y_low || [$box yMin] > $y_high || [$box xMax] < $x_low || [$box xMin] > $x_high} continue
+    set key "[$box yMin] [$box xMin]"
+    set row_bounds($key) [list [$box yMin] [$box xMin] [$box xMax] [$row getOrient] [$row getSpacing]]
+    set rows($key) {}
+    lappend rows_at([$box yMin]) $key
+  }
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "NONE" || [lsearch -exact $cells $inst] >= 0} continue
+    set box [$inst getBBox]
+    if {[$box yMax] < $y_low || [$box yMin] > $y_high || [$box xMax] < $x_low || [$box xMin] > $x_high} continue
+    if {![info exists rows_at([$box yMin])]} continue
+    foreach key $rows_at([$box yMin]) {
+      lassign $row_bounds($key) y x0 x1
+      if {[$box xMax] > $x0 && [$box xMin] < $x1} { lappend rows($key) [list [$box xMin] [$box xMax] $inst] }
+    }
+  }
+  foreach key [array names rows] { set rows($key) [lsort -integer -index 0 $rows($key)] }
+}
+
+# Cells that slide for a gap of WIDTH at gap index GAP of a row, with LEFT
+# taken from the left: a list of {index shift}, or "" where a cell cannot go.
+proc slides {cells x0 x1 gap left right} {
+  global dbu max_displacement start_place
+  set found {}
+  set limit [expr {$max_displacement * $dbu}]
+  set need $left
+  for {set index [expr {$gap - 1}]} {$index >= 0 && $need > 0} {incr index -1} {
+    lassign [lindex $cells $index] low high inst
+    if {![movable $inst]} { return "" }
+    set start_x [lindex $start_place([$inst getName]) 0]
+    if {abs($low - $need - $start_x) > $limit} { return "" }
+    lappend found [list $index -$need]
+    set before [expr {$index > 0 ? [lindex $cells [expr {$index - 1}] 1] : $x0}]
+    set need [expr {$need - ($low - $before)}]
+  }
+  if {$need > 0} { return "" }
+  set need $right
+  for {set index $gap} {$index < [llength $cells] && $need > 0} {incr index} {
+    lassign [lindex $cells $index] low high inst
+    if {![movable $inst]} { return "" }
+    set start_x [lindex $start_place([$inst getName]) 0]
+    if {abs($low + $need - $start_x) > $limit} { return "" }
+    lappend found [list $index $need]
+    set after [expr {$index + 1 < [llength $cells] ? [lindex $cells [expr {$index + 1}] 0] : $x1}]
+    set need [expr {$need - ($after - $high)}]
+  }
+  if {$need > 0} { return "" }
+  return $found
+}
+
+proc insert_cells {cells} {
+  global rows row_bounds dbu reach move_cost most_moved start_place
+  load_rows $cells
+  # Widest first, so the flops find their gaps before the gates fill them
+  set order [lsort -integer -decreasing -index 0 [lmap inst $cells { list [[$inst getMaster] getWidth] $inst }]]
+  foreach entry $order {
+    set inst [lindex $entry 1]
+    set width [lindex $entry 0]
+    lassign [$inst getLocation] target_x target_y
+    set best ""
+    set best_cost inf
+    set moved_now [dict size $::slid]
+    foreach key [array names rows] {
+      lassign $row_bounds($key) y x0 x1 orient site
+      set row_gap [expr {abs($y - $target_y) / double($dbu)}]
+      if {$row_gap > $reach} continue
+      set row_cells $rows($key)
+      set count [llength $row_cells]
+      for {set gap 0} {$gap <= $count} {incr gap} {
+        set low [expr {$gap > 0 ? [lindex $row_cells [expr {$gap - 1}] 1] : $x0}]
+        set high [expr {$gap < $count ? [lindex $row_cells $gap 0] : $x1}]
+        if {abs(($low + $high) / 2.0 - $target_x) / $dbu > $reach} continue
+        set short [expr {$width - ($high - $low)}]
+        for {set left 0} {$left <= max($short, 0)} {incr left $site} {
+          set right [expr {max($short - $left, 0)}]
+          set moves [slides $row_cells $x0 $x1 $gap $left $right]
+          if {$moves eq "" && ($left > 0 || $right > 0)} continue
+          set x [expr {$short > 0 ? $low - $left : min(max($target_x, $low), $high - $width)}]
+          set x [expr {$x0 + (($x - $x0) / $site) * $site}]
+          if {$x < $low - $left} { incr x $site }
+          if {$x + $width > $high + $right} continue
+          set fresh 0
+          foreach move $moves {
+            set other [lindex [lindex $row_cells [lindex $move 0]] 2]
+            lassign [$other getLocation] other_x
+            if {$other_x == [lindex $start_place([$other getName]) 0]} { incr fresh }
+          }
+          if {$moved_now + $fresh > $most_moved} continue
+          set cost [expr {hypot($x - $target_x, $y - $target_y) / $dbu + $move_cost * $fresh}]
+          if {$cost < $best_cost} {
+            set best_cost $cost
+            set best [list $key $gap $x $moves]
+          }
+          if {$short <= 0} break
+        }
+      }
+    }
+    if {$best eq ""} { error "eco: no row near [$inst getName] has room for it" }
+    lassign $best key gap x moves
+    lassign $row_bounds($key) y x0 x1 orient
+    set row_cells $rows($key)
+    foreach move $moves {
+      lassign $move index shift
+      lassign [lindex $row_cells $index] low high other
+      lassign [$other getLocation] other_x other_y
+      $other setLocation [expr {$other_x + $shift}] $other_y
+      dict set ::slid [$other getName] 1
+      lset row_cells $index [list [expr {$low + $shift}] [expr {$high + $shift}] $other]
+    }
+    $inst setOrient $orient
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    set rows($key) [lsort -integer -index 0 [linsert $row_cells 0 [list $x [expr {$x + $width}] $inst]]]
+  }
+}
+
+# Start cells moved or resized
+proc start_changes {} {
+  set moved {}
+  set resized {}
   set largest 0.0
   foreach inst [$::block getInsts] {
     set name [$inst getName]
-    if {![info exists ::start($name)]} continue
-    lassign $::start($name) x y
+    if {![info exists ::start_place($name)]} continue
+    lassign $::start_place($name) x y master
+    if {[[$inst getMaster] getName] ne $master} { lappend resized $name }
     lassign [$inst getLocation] now_x now_y
     set gap [expr {hypot($now_x - $x, $now_y - $y) / double($::dbu)}]
     if {$gap > 0.0} {
-      incr count
+      lappend moved $name
       set largest [expr {max($largest, $gap)}]
     }
   }
-  return [list $count $largest]
-}
-set most_moved 200
-set room_rounds 0
-foreach window {8 16 24} {
-  set far [far_cells]
-  if {![llength $far]} break
-  incr room_rounds
-  set saved {}
-  foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED"} { lappend saved [list $inst {*}[$inst getLocation]] }
-  }
-  hold_start_cells
-  set reach [expr {$window * $dbu}]
-  foreach inst $far {
-    lassign $target([$inst getName]) x y
-    $inst setLocation $x $y
-    foreach other [$block getInsts] {
-      if {[$other getPlacementStatus] ne "LOCKED" || ![info exists start([$other getName])]} continue
-      set box [$other getBBox]
-      if {[$box xMax] < [expr {$x - $reach}] || [$box xMin] > [expr {$x + $reach}] \
-          || [$box yMax] < [expr {$y - $reach}] || [$box yMin] > [expr {$y + $reach}]} continue
-      $other setPlacementStatus PLACED
-      if {![movable $other]} { $other setPlacementStatus LOCKED }
-    }
-  }
-  detailed_placement -max_displacement $max_displacement
-  free_start_cells
-  lassign [start_moves] count largest_move
-  if {$count > $most_moved || $largest_move > $max_displacement} {
-    puts [format "eco: room round %d moved %d start cells, up to %.2f um, so it is taken back" $room_rounds $count $largest_move]
-    foreach entry $saved {
-      lassign $entry inst x y
-      $inst setLocation $x $y
-    }
-    break
-  }
-  check_placement
+  return [list $moved $resized $largest]
 }
 
-# Timing through the patch
-# Repair may size and buffer only the new cells and their nets, so every
-# start cell and net is held for it.
-estimate_parasitics -placement
-set eco_net_names {}
-foreach inst $added {
-  foreach iterm [$inst getITerms] {
-    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} { lappend eco_net_names [[$iterm getNet] getName] }
-  }
-}
-set eco_nets [get_nets $eco_net_names]
-proc eco_slack {side} {
-  global scenes eco_nets
-  set worst inf
-  foreach scene $scenes {
-    foreach path [find_timing_paths -path_delay $side -through $eco_nets -scene $scene -group_path_count 1] {
-      set worst [expr {min($worst, [get_property $path slack])}]
+# Legal places
+# The legalizer then checks the result with every start cell locked; a new
+# cell that it finds illegal is the only one that can move.
+proc lock_start_cells {} {
+  foreach inst [$::block getInsts] {
+    if {[info exists ::start_place([$inst getName])] && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
     }
   }
-  return $worst
 }
-set setup_before [eco_slack max]
-set hold_before [eco_slack min]
+proc free_start_cells {} {
+  foreach inst [$::block getInsts] {
+    set name [$inst getName]
+    if {[info exists ::start_place($name)] && [$inst getPlacementStatus] eq "LOCKED" && [lindex $::start_place($name) 3] eq "PLACED"} {
+      $inst setPlacementStatus PLACED
+    }
+  }
+}
+proc legalize {cells} {
+  insert_cells $cells
+  lock_start_cells
+  detailed_placement -max_displacement [expr {int($::max_displacement)}]
+  free_start_cells
+  check_placement
+}
+legalize $added
+
+# Timing through the edit
+# Paths through the outputs of the new cells, on placement estimates, decide
+# whether the new cells need repair. Start cells and nets are held for it.
+proc eco_nets {} {
+  set nets {}
+  foreach inst $::added {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {[$iterm isOutputSignal] && $net ne "NULL"} { lappend nets [sta::db_net_to_sta $net] }
+    }
+  }
+  return $nets
+}
+estimate_parasitics -placement
+set setup_placed [worst max [eco_nets]]
+set hold_placed [worst min [eco_nets]]
+# Repair of the new cells alone: start cells and nets are held, and the
+# cells that repair adds or resizes take gaps in the rows as above. The new
+# nets reach up to 100 um, and the gates that the edit put on them are the
+# smallest of their kind.
 set repaired 0
-if {$setup_before < 0.0 || $hold_before < 0.0} {
-  set new_nets [dict create]
+set repair_note ok
+if {$setup_placed < 0.0 || $hold_placed < 0.0} {
+  set own_nets {}
   foreach inst $added {
     foreach iterm [$inst getITerms] {
-      if {[$iterm getNet] ne "NULL"} { dict set new_nets [[$iterm getNet] getName] 1 }
+      if {[$iterm getNet] ne "NULL"} { dict set own_nets [[$iterm getNet] getName] 1 }
     }
   }
   foreach inst [$block getInsts] {
-    if {[info exists start([$inst getName])]} { $inst setDoNotTouch 1 }
+    if {[info exists start_place([$inst getName])]} { $inst setDoNotTouch 1 }
   }
   foreach net [$block getNets] {
-    if {![dict exists $new_nets [$net getName]]} { $net setDoNotTouch 1 }
+    if {![dict exists $own_nets [$net getName]]} { $net setDoNotTouch 1 }
   }
-  set cells_before [llength [$block getInsts]]
-  if {$setup_before < 0.0} { repair_timing -setup -skip_cell_moves -skip_placing_again -skip_last_gasp }
-  if {[eco_slack min] < 0.0} { repair_timing -hold -skip_cell_moves -skip_placing_again -hold_margin 0.02 }
+  set masters {}
+  foreach inst $added { dict set masters [$inst getName] [[$inst getMaster] getName] }
+  if {$setup_placed < 0.0 && [catch {
+    repair_timing -setup -skip_cell_moves -skip_placing_again -skip_last_gasp -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
+  } message]} { set repair_note "setup repair stopped: $message" }
+  if {[worst min [eco_nets]] < 0.0 && [catch {
+    repair_timing -hold -skip_cell_moves -skip_placing_again -hold_margin 0.02
+  } message]} { set repair_note "hold repair stopped: $message" }
   foreach net [$block getNets] { $net setDoNotTouch 0 }
   foreach inst [$block getInsts] {
+    if {[info exists start_place([$inst getName])]} { $inst setDoNotTouch 0 }
+  }
+  set shifted {}
+  foreach inst [$block getInsts] {
     set name [$inst getName]
-    $inst setDoNotTouch [expr {[info exists start($name)] ? [lindex $start($name) 4] : 0}]
-    if {![info exists start($name)] && $name ni $added_names} { lappend added $inst }
+    if {[info exists start_place($name)]} continue
+    if {![dict exists $masters $name]} {
+      incr repaired
+      lappend added $inst
+    } elseif {[dict get $masters $name] eq [[$inst getMaster] getName]} {
+      continue
+    }
+    lappend shifted $inst
+    foreach {pin net} [pin_nets $inst] {
+      if {$net ne ""} { dict set changed $net 1 }
+    }
   }
-  set repaired [expr {[llength [$block getInsts]] - $cells_before}]
-  set added_names [lmap inst $added {$inst getName}]
-  foreach inst $added {
-    foreach iterm [$inst getITerms] { touch [$iterm getNet] }
-  }
-  hold_start_cells
-  detailed_placement -max_displacement $max_displacement
-  free_start_cells
-  check_placement
+  if {[llength $shifted]} { legalize $shifted }
 }
-set setup_after [eco_slack max]
-set hold_after [eco_slack min]
 
-# Displacement of the start cells
-set moved {}
-set largest 0.0
-set resized {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![info exists start($name)]} continue
-  lassign $start($name) x y master
-  if {[[$inst getMaster] getName] ne $master} { lappend resized $name }
-  lassign [$inst getLocation] now_x now_y
-  set gap [expr {hypot($now_x - $x, $now_y - $y) / double($dbu)}]
-  if {$gap > 0.0} {
-    lappend moved $name
-    set largest [expr {max($largest, $gap)}]
-    foreach iterm [$inst getITerms] { touch [$iterm getNet] }
+lassign [start_changes] moved resized largest
+foreach name [concat $moved $resized] {
+  foreach {pin net} [pin_nets [$block findInst $name]] {
+    if {$net ne ""} { dict set changed $net 1 }
   }
-}
-foreach name $resized {
-  foreach iterm [[$block findInst $name] getITerms] { touch [$iterm getNet] }
 }
 set new_largest 0.0
 foreach inst $added {
@@ -630,57 +435,66 @@ foreach inst $added {
 }
 
 # Routes of the changed nets
-# Wires of every net whose pins changed or moved go, and the router draws
-# them again from the guides of the incremental global route.
-set rerouted 0
-foreach name [dict keys $touched] {
-  set net [$block findNet $name]
-  if {$net eq "NULL" || [$net isSpecial]} continue
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-    incr rerouted
+# Their wires go, and the router draws them again from the guides of the
+# incremental global route.
+proc drop_wires {} {
+  set count 0
+  foreach name [dict keys $::changed] {
+    set net [$::block findNet $name]
+    if {$net eq "NULL" || [$net isSpecial]} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr count
+    }
   }
+  return $count
 }
+set rerouted [drop_wires]
 global_route -end_incremental
 detailed_route -bottom_routing_layer met1 -top_routing_layer met4 -output_drc $out_dir/drc.rpt -verbose 1
 
 # Antennas of the changed nets
-# Start nets are held, so that the repair adds diodes only where the patch
-# made a violation.
+# Diodes only, and only on the changed nets: every other net is held, so the
+# start's own antenna misses are left as they were.
 proc eco_antennas {} {
   set count 0
-  foreach name [dict keys $::touched] {
+  foreach name [dict keys $::changed] {
     set net [$::block findNet $name]
     if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} { incr count [check_antennas -net $name] }
   }
   return $count
 }
-set antennas [eco_antennas]
+set antennas_routed [eco_antennas]
+set antennas $antennas_routed
 set diodes 0
 set antenna_rounds 0
 while {$antennas > 0 && $antenna_rounds < 3} {
   incr antenna_rounds
   foreach net [$block getNets] {
-    if {![dict exists $touched [$net getName]]} { $net setDoNotTouch 1 }
+    if {![dict exists $changed [$net getName]]} { $net setDoNotTouch 1 }
   }
-  set cells_before [llength [$block getInsts]]
-  repair_antennas sky130_fd_sc_hd__diode_2 -ratio_margin 30
+  lock_start_cells
+  repair_antennas sky130_fd_sc_hd__diode_2 -diode_only -ratio_margin 30
   foreach net [$block getNets] { $net setDoNotTouch 0 }
+  free_start_cells
+  set new_diodes {}
   foreach inst [$block getInsts] {
-    if {![info exists start([$inst getName])] && [$inst getName] ni $added_names} {
+    if {![info exists start_place([$inst getName])] && [lsearch -exact $added $inst] < 0} {
+      lappend new_diodes $inst
       lappend added $inst
-      lappend added_names [$inst getName]
-      incr diodes
-      foreach iterm [$inst getITerms] { touch [$iterm getNet] }
+      foreach {pin net} [pin_nets $inst] {
+        if {$net ne ""} { dict set changed $net 1 }
+      }
     }
   }
-  hold_start_cells
-  detailed_placement -max_displacement $max_displacement
-  free_start_cells
+  incr diodes [llength $new_diodes]
+  if {[llength $new_diodes]} { legalize $new_diodes }
+  drop_wires
   detailed_route -bottom_routing_layer met1 -top_routing_layer met4 -output_drc $out_dir/drc.rpt -verbose 1
   set antennas [eco_antennas]
 }
+lassign [start_changes] moved resized largest
 
 # Router markers
 set markers 0
@@ -696,39 +510,42 @@ filler_placement $fill_cells
 global_connect
 check_placement
 
+# Figures after the edit
+extract
+set setup_eco [worst max]
+set hold_eco [worst min]
+set setup_through [worst max [eco_nets]]
+set hold_through [worst min [eco_nets]]
+set antennas_all [check_antennas -report_file $out_dir/antenna.rpt]
+report_checks -path_delay max -scene func_slow -group_path_count 5 -digits 3 > $out_dir/setup.rpt
+report_checks -path_delay min -scene func_fast -group_path_count 5 -digits 3 > $out_dir/hold.rpt
+report_checks -path_delay max -through [eco_nets] -scene func_slow -group_path_count 5 -digits 3 > $out_dir/setup_eco.rpt
+report_checks -path_delay min -through [eco_nets] -scene func_fast -group_path_count 5 -digits 3 > $out_dir/hold_eco.rpt
+
 # Report
-set added_count [llength $added]
+proc plain {name} { string map {\\ ""} $name }
 set out [open $out_dir/eco.txt w]
-puts $out "$eco cells_added $added_count cells_removed [expr {[llength $removed_cells] + $removed_registers}] cells_resized [llength $resized] cells_moved [llength $moved]"
-puts $out [format "%s largest_displacement_um %.2f new_cell_largest_displacement_um %.2f branch_moves %d repair_cells %d diodes %d" \
-  $eco $largest $new_largest $branch_moves $repaired $diodes]
-puts $out [format "%s eco_setup_slack_ns %.3f (before repair %.3f) eco_hold_slack_ns %.3f (before repair %.3f), placement estimates" \
-  $eco $setup_after $setup_before $hold_after $hold_before]
-puts $out "$eco nets_rerouted $rerouted router_markers $markers eco_antenna_violations $antennas antenna_rounds $antenna_rounds"
-foreach line $scan_lines { puts $out "$eco new flop $line" }
+puts $out "$eco cells_added [llength $added] cells_removed $removed cells_resized [llength $resized] cells_moved [llength $moved] repair_cells $repaired diodes $diodes"
+puts $out "$eco repair $repair_note"
+puts $out [format "%s largest_displacement_um %.2f new_cell_largest_displacement_um %.2f" $eco $largest $new_largest]
+puts $out [format "%s setup_ns start %.3f eco %.3f through_edit %.3f (placed estimate %.3f)" $eco $setup_start $setup_eco $setup_through $setup_placed]
+puts $out [format "%s hold_ns start %.3f eco %.3f through_edit %.3f (placed estimate %.3f)" $eco $hold_start $hold_eco $hold_through $hold_placed]
+puts $out "$eco nets_rerouted $rerouted router_markers $markers edit_antenna_violations $antennas_routed after_repair $antennas antenna_rounds $antenna_rounds block_antenna_violations $antennas_all"
+foreach inst $added {
+  set clock [$inst findITerm CLK]
+  if {$clock eq "NULL"} continue
+  set scan [$inst findITerm SCD]
+  puts $out "$eco new flop [plain [$inst getName]] clock [plain [[$clock getNet] getName]] scan_in [expr {$scan eq "NULL" ? "none" : [plain [[$scan getNet] getName]]}]"
+}
 close $out
 set out [open $out_dir/added.txt w]
-foreach inst $added { puts $out [string map {\\ ""} [$inst getName]] }
+foreach inst $added { puts $out [plain [$inst getName]] }
 close $out
 set out [open $out_dir/moved.txt w]
-foreach name $moved { puts $out [string map {\\ ""} $name] }
+foreach name $moved { puts $out [plain $name] }
 close $out
 
 # Views
-# The estimates' set_layer_rc wrote its own values over the layers'
-# resistance, so the technology LEF's values go back before the database is
-# written.
-set file [open $tech_lef]
-set layer ""
-while {[gets $file line] >= 0} {
-  if {[regexp {^\s*LAYER\s+(\S+)\s*$} $line -> name]} { set layer $name }
-  if {[regexp {^\s*END\s+(\S+)} $line -> name] && $name eq $layer} { set layer "" }
-  if {$layer ne "" && [regexp {^\s*RESISTANCE\s+(?:RPERSQ\s+)?([0-9.eE+-]+)} $line -> ohms]} {
-    [[ord::get_db_tech] findLayer $layer] setResistance $ohms
-  }
-}
-close $file
-
 set physical {}
 foreach lib [$db getLibs] {
   foreach master [$lib getMasters] {
@@ -739,6 +556,7 @@ foreach lib [$db getLibs] {
     if {!$signals} { lappend physical [$master getName] }
   }
 }
+use_lef_resistance
 write_db $out_dir/$design_top.odb
 write_def $out_dir/$design_top.def
 write_verilog -remove_cells $physical $out_dir/$design_top.v

@@ -76,7 +76,7 @@ Other targets:
 | `make check-same-outline` | outline and pins of the ECO revision against the base |
 | `make signoff` | everything above from a clean checkout, the whole sign-off run and the project's own checks |
 | `make model` | the Murphi protocol models and their fault variants (outside CI) |
-| `make eco1`, `make eco2` | a functional ECO on the routed database before it: patch `eco/ecoN.patch` applied to a copy of the sources, synthesis of the copy, the patch laid into the database, GDS, and the proof against the patched RTL |
+| `make eco1`, `make eco2` | a functional ECO on the routed database before it: the edit `eco/ecoN_edit.tcl` laid into that database and routed, GDS, a picture of the changed region, and the proof against the patched RTL (`eco/ecoN.patch` applied to a copy of the sources) |
 | `make check-eco1`, `make check-eco2` | the ECO's own checks: start cells moved at most 10 um and at most 200 of them, macros and power grid unchanged, new flops on start clock leaves and in scan chains |
 | `make signoff-eco1`, `make signoff-eco2` | the sign-off run of an ECO (`signoff/packetizer_ecoN.toml`) and its checks |
 
