@@ -17,8 +17,8 @@ gds = "build/packetizer_eco1/final/packetizer.gds"
 [frozen]
 start = "build/packetizer/final/packetizer.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree"]
-except = []
-reason = "new flops of the ECO, each a new sink on an existing clock leaf of its domain"
+except = ["u_frame_scheduler.tunnel_wait[0]$eco", "u_frame_scheduler.tunnel_wait[1]$eco", "u_frame_scheduler.tunnel_wait[2]$eco"]
+reason = "the tunnel wait count's three flops, new sinks on the clock leaf of u_frame_scheduler.booked[0] (core_clk, behind the same gate) and after it in scan chain 1"
 
 # Limits of an ECO
 [[goal]]
