@@ -527,8 +527,11 @@ layout, and the floorplan check was run on both placed layouts.
        take 11.44 um above row 0, 11.54 um above row 1 and 11.64 um above
        row 2, and 2.0 to 2.2 um above each halo hold no row either way.
        The north mouth must then be routed again with two real rows,
-       since S1 did not pass there.
-     - None yet. The floorplan check counts no rows in the strips (F-13).
+       since S1 did not pass there. Trials 19D and 19F then kept one row
+       on purpose, set on the row grid, and the strips were not adopted
+       (run record 19).
+     - Run record 19 (trials 19D, 19F). The floorplan check counts no rows
+       in the strips (F-13).
    * - F-8
      - The strips hold no capture register. The placement stage still moves
        every capture and channel register that lands west of the east
@@ -550,7 +553,8 @@ layout, and the floorplan check was run on both placed layouts.
        registers that land in a strip, which is where the specification's
        Read path section puts them (beside the macro), or the
        specification and run record 18 say that the strip holds drivers
-       only and the channel run starts from a buffer.
+       only and the channel run starts from a buffer. Not made: the strips
+       were not adopted (run record 19).
      - None yet
    * - F-9
      - The 40% cap holds in global placement only. The placement stage
@@ -568,6 +572,7 @@ layout, and the floorplan check was run on both placed layouts.
      - None in the change. The cap must hold through legalization and
        repair (a blockage kept to the end, or a region for the read
        chains), and a run record must give each strip's final density.
+       Not made: the strips were not adopted (run record 19).
      - None yet
    * - F-10
      - The route stage read no overflow after trial 19B's fresh global
@@ -585,11 +590,14 @@ layout, and the floorplan check was run on both placed layouts.
        to detailed routing on that count, while run record 18's S2, with
        the same one-row strip, stopped there at 2 tracks.
      - serious
-     - The stages take the overflow from the router's summary, or add
-       only each item's excess over the adjusted capacity. The overflow
-       figures of run records 15 to 18 are read again.
-     - None yet. The count has not been seen to fail on a report whose
-       items cancel.
+     - Made in commit 621696b: the route and placement stages and the
+       congestion map add each item's congestion, its usage over the
+       adjusted capacity, which matches the router's summary. Run records
+       13 to 18 say that their figures are lower bounds, and run record 16
+       gives its layout's 10 tracks.
+     - Run record 19: on run 16's report the new count reads 10 tracks
+       where the old one read 0, and it stopped trials 19C to 19G at the
+       gate.
    * - F-11
      - The strips clear the load on the SRAM pins and move the long-wire
        faults one stage on. On the global routes no read-data pin is over
@@ -605,8 +613,9 @@ layout, and the floorplan check was run on both placed layouts.
      - None for the change, since both counts fall. The spans left need
        repeaters in the strips along the channel or diodes, and the
        sign-off antenna and electrical items decide.
-     - Sign-off antenna and electrical checks on a routed layout with
-       strips, not run yet
+     - Run record 19: a partial sign-off of trial 19B (routed past the
+       gate) found 1 pin over its load limit, 32 over the slew limit and
+       179 antenna nets
    * - F-12
      - The strip's cells bring nets of their own into the channel between
        rows 0 and 1. The specification sums about 158 tracks for a
@@ -625,7 +634,7 @@ layout, and the floorplan check was run on both placed layouts.
        strips. A strip kept for the read chains (F-9) would take most of
        these nets out again.
      - Trial 19B's detailed route, with no router marker in any channel
-       (no run record yet)
+       (run record 19)
    * - F-13
      - The specification still says that the four horizontal channels
        hold no rows (Floorplan section and its Sizes table), and its Read
@@ -640,7 +649,9 @@ layout, and the floorplan check was run on both placed layouts.
      - minor
      - With the change the specification gives the strip's rows, density
        and contents, and the check holds the rows of each strip to the
-       setting and the rest of each horizontal channel free of rows.
+       setting and the rest of each horizontal channel free of rows. The
+       strips were not adopted (run record 19), so the specification and
+       the check stand.
      - None yet. The new items must be seen to fail once, for instance on
        trial 19B's floorplan, whose strips hold one row (F-7).
 
