@@ -113,22 +113,20 @@ timing_figures $out_dir/timing.txt repaired
 # full. Detailed routes still came out above these estimates, by a median of
 # 1.37 and a quartile of 1.71 times the limit on run 19B's layout, so the
 # margin keeps half of each limit in hand.
+global_route -start_incremental
 repair_antennas sky130_fd_sc_hd__diode_2 -diode_only -ratio_margin 50
 check_placement
+global_route -end_incremental -congestion_report_file $out_dir/congestion_antenna.rpt
 global_connect
-set final_overflow [overflow $out_dir/congestion_timing.rpt]
+set final_overflow [overflow $out_dir/congestion_antenna.rpt]
+estimate_parasitics -global_routing
+timing_figures $out_dir/timing.txt antennas
 
-# Fresh global route
-# The rounds above reroute only the nets that repair touched, around what
-# was already routed. Where that leaves overflow, a global route of the whole
-# repaired layout starts again from nothing; in run record 15's run K it
-# took the overflow from 1 track to none.
-if {$final_overflow > 0} {
-  global_route -allow_congestion -congestion_report_file $out_dir/congestion_final.rpt
-  set final_overflow [overflow $out_dir/congestion_final.rpt]
-  estimate_parasitics -global_routing
-  timing_figures $out_dir/timing.txt rerouted
-}
+# No fresh global route
+# A whole global route of the repaired layout gave trials 19C to 19H as much
+# overflow as the incremental routes or more (1 to 10 tracks against 1 to 6,
+# mostly along the south edge), so the gate reads the incremental one
+# (run record 19).
 
 report_checks -path_delay max -scene func_slow -group_path_count 5 -fields {slew cap fanout} -digits 3 > $out_dir/setup_global.rpt
 report_checks -path_delay min -scene func_fast -group_path_count 5 -digits 3 > $out_dir/hold_global.rpt

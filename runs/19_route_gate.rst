@@ -104,6 +104,12 @@ route that the stage runs when repair leaves any.
      - 1
      - +0.021, 8
      - gate
+   * - 19H
+     - 3d7599f, channel straps cut, diodes routed
+     - +0.025
+     - 4
+     - +0.020, 9
+     - gate
 
 19A and 19B ran before the count was corrected, so their gate read 0 and
 they were routed and taken to GDS. Their figures below come from layouts
@@ -154,14 +160,25 @@ where the router reports free tracks beyond the met1 reserve:
 
 On 19C's global routes, 150 rounds of rip-up in place of 50 left the same
 track, and three rounds of padding the cells of the overflowed gcell and
-legalizing again did too. Not tried: a smaller met1 reserve, which would
-only count the same routes against more capacity.
+legalizing again did too. 19G's last track before its fresh route sat on a
+gcell whose met3 the channel straps take, so 19H ended the channel straps
+one strap pitch past the east macros, where the column's met4 straps run
+unbroken, and routed the antenna diodes in an incremental session of their
+own. It left 4 tracks after repair, 4 after the diodes and 9 after the
+fresh route, on other edges of the same region, so the strap change was
+taken out again. Not tried: a smaller met1 reserve, which would only count
+the same routes against more capacity.
+
+The fresh global route never lowered the corrected count (19C 2 to 2, 19D
+4 to 6, 19E 1 to 1, 19F 6 to 10, 19G 1 to 8, 19H 4 to 9), so the stage now
+routes the diodes incrementally and gates on that route.
 
 What stands
 -----------
 
-The committed flow (3d7599f) stops at the route gate with 1 to 8 tracks of
-overflow, so ``make`` from a clean checkout does not reach detailed routing.
+The committed flow stops at the route gate with 1 to 4 tracks of overflow
+after repair, so ``make`` from a clean checkout does not reach detailed
+routing.
 The released layout stays run 16's, with its corrected figure of 10 tracks
 recorded in run record 16. The strips gave the best electrical figures but
 more overflow at the channel crossings, and were not committed.
