@@ -43,12 +43,34 @@ proc move_pin {iterm net} {
   $iterm disconnect
   $iterm connect $net
 }
-# Readers of a net apart from scan data and the new cells
+# Readers of a net apart from scan inputs and the new cells. A buffer that
+# also feeds a scan input stays on its net, and its functional readers are
+# returned in its place, so the chains never pass a new gate.
+proc feeds_scan {inst} {
+  set master [[$inst getMaster] getName]
+  if {![regexp {__(buf|bufbuf|clkbuf|inv|clkinv|bufinv|clkdlybuf4s\d+|dlygate4sd\d|dlymetal6s\d+s)_} $master]} { return 0 }
+  foreach output [$inst getITerms] {
+    if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
+    foreach iterm [[$output getNet] getITerms] {
+      if {![$iterm isInputSignal]} continue
+      if {[[$iterm getMTerm] getName] in {SCD SCE} || [feeds_scan [$iterm getInst]]} { return 1 }
+    }
+  }
+  return 0
+}
 proc functional_readers {net} {
   set found {}
   foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] eq "SCD"} continue
-    if {[lsearch -exact $::eco_cells [$iterm getInst]] >= 0} continue
+    if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] in {SCD SCE}} continue
+    set inst [$iterm getInst]
+    if {[lsearch -exact $::eco_cells $inst] >= 0} continue
+    if {[feeds_scan $inst]} {
+      if {![regexp {__(buf|bufbuf|clkbuf|clkdlybuf4s\d+|dlygate4sd\d|dlymetal6s\d+s)_} [[$inst getMaster] getName]]} {
+        error "eco1 edit: [$inst getName] inverts [$net getName] into a scan path"
+      }
+      lappend found {*}[functional_readers [[$inst findITerm X] getNet]]
+      continue
+    }
     lappend found $iterm
   }
   return $found
@@ -70,24 +92,36 @@ proc tunnel_pin {inst pin old new} {
   if {[$iterm getNet] ne $old} { error "eco1 edit: $inst/$pin no longer reads [$old getName]" }
   move_pin $iterm $new
 }
+# First places: a new cell sits near the readers of its output, pulled a
+# little toward its inputs, so a gate at a D pin lands beside its flop.
 proc place_new_cells {} {
   for {set round 0} {$round < 4} {incr round} {
     foreach inst $::eco_cells {
-      set xs {}
-      set ys {}
+      set sums {output {0 0 0} input {0 0 0}}
       foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
         if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
+        set side [expr {[$iterm isOutputSignal] ? "output" : "input"}]
         foreach other [$net getITerms] {
           set neighbour [$other getInst]
           if {$neighbour eq $inst || ([lsearch -exact $::eco_cells $neighbour] >= 0 && [$neighbour getPlacementStatus] eq "NONE")} continue
           lassign [$neighbour getLocation] x y
-          lappend xs $x
-          lappend ys $y
+          lassign [dict get $sums $side] sx sy count
+          dict set sums $side [list [expr {$sx + $x}] [expr {$sy + $y}] [expr {$count + 1}]]
         }
       }
-      if {[llength $xs]} {
-        $inst setLocation [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+      set total_x 0.0
+      set total_y 0.0
+      set weight 0.0
+      foreach side {output input} share {4.0 1.0} {
+        lassign [dict get $sums $side] sx sy count
+        if {!$count} continue
+        set total_x [expr {$total_x + $share * $sx / $count}]
+        set total_y [expr {$total_y + $share * $sy / $count}]
+        set weight [expr {$weight + $share}]
+      }
+      if {$weight > 0} {
+        $inst setLocation [expr {round($total_x / $weight)}] [expr {round($total_y / $weight)}]
         $inst setPlacementStatus PLACED
       }
     }
@@ -96,6 +130,94 @@ proc place_new_cells {} {
     if {[$inst getPlacementStatus] eq "NONE"} { error "eco1 edit: [$inst getName] meets no placed cell" }
   }
 }
+
+# Buffers for the readers of NET at D pins, one per 150 um square of their
+# places, behind a copy of the net's driver. The readers that feed logic stay
+# on the driver itself, whose load is then a few pins.
+proc buffer_d_readers {net name} {
+  set dbu [$::block getDbUnitsPerMicron]
+  set size [expr {150 * $dbu}]
+  set groups {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    set output ""
+    foreach other [$inst getITerms] {
+      if {[$other isOutputSignal]} { set output [$other getNet] }
+    }
+    if {$output eq "" || $output eq "NULL"} continue
+    set at_d 1
+    foreach reader [$output getITerms] {
+      if {[$reader isInputSignal] && [[$reader getMTerm] getName] ne "D"} { set at_d 0 }
+    }
+    if {!$at_d} continue
+    lassign [$inst getLocation] x y
+    dict lappend groups "[expr {$x / $size}] [expr {$y / $size}]" $iterm
+  }
+  if {![dict size $groups]} { error "eco1 edit: [$net getName] has no readers at D pins" }
+  set driver [$net getFirstOutput]
+  set pins {}
+  foreach iterm [[$driver getInst] getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] ni {POWER GROUND}} {
+      lappend pins [[$iterm getMTerm] getName] [$iterm getNet]
+    }
+  }
+  set master [string map {sky130_fd_sc_hd__ {}} [[[$driver getInst] getMaster] getName]]
+  set copy [new_cell ${name}_d $master $pins [[$driver getMTerm] getName]]
+  set index 0
+  foreach key [lsort [dict keys $groups]] {
+    set buffer [new_cell ${name}_buffer$index buf_2 [list A $copy] X]
+    foreach iterm [dict get $groups $key] { move_pin $iterm $buffer }
+    incr index
+  }
+}
+
+# Drive strength by load: reader pins and the span of the wire to them
+proc size_new_cells {} {
+  set dbu [$::block getDbUnitsPerMicron]
+  # Twice, since a reader's size sets its driver's load
+  for {set round 0} {$round < 2} {incr round} {
+    foreach inst $::eco_cells {
+      set master [[$inst getMaster] getName]
+      if {![regexp {^(sky130_fd_sc_hd__[a-z0-9]+)_(\d+)$} $master -> family strength]} continue
+      if {[string match *df* $family]} continue
+      set output ""
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal]} { set output [$iterm getNet] }
+      }
+      if {$output eq "" || $output eq "NULL"} continue
+      lassign [$inst getLocation] x_low y_low
+      set x_high $x_low
+      set y_high $y_low
+      set load 0.0
+      foreach iterm [$output getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set reader [$iterm getInst]
+        set reader_strength 1
+        regexp {_(\d+)$} [[$reader getMaster] getName] -> reader_strength
+        set load [expr {$load + 2.0 + 1.5 * max($reader_strength, 1)}]
+        lassign [$reader getLocation] x y
+        set x_low [expr {min($x_low, $x)}]
+        set x_high [expr {max($x_high, $x)}]
+        set y_low [expr {min($y_low, $y)}]
+        set y_high [expr {max($y_high, $y)}]
+      }
+      # About 0.2 fF a micron of wire
+      set load [expr {$load + 0.2 * (($x_high - $x_low) + ($y_high - $y_low)) / $dbu}]
+      set wanted [expr {$load <= 10 ? 1 : ($load <= 25 ? 2 : ($load <= 60 ? 4 : 8))}]
+      if {[string match *buf* $family]} { set wanted [expr {max(2, $wanted)}] }
+      set cell NULL
+      foreach choice {8 4 2 1} {
+        if {$choice > $wanted} continue
+        set cell [$::db findMaster ${family}_$choice]
+        if {$cell ne "NULL"} break
+      }
+      if {$cell eq "NULL"} { error "eco1 edit: no size of $family" }
+      if {[$cell getName] ne $master} { $inst swapMaster $cell }
+    }
+  }
+}
+
 # Registers by their RTL name, the part of the flop's name before the $
 proc start_inst_like {register} {
   if {![info exists ::registers($register)]} { error "eco1 edit: no flop of register $register" }
@@ -160,12 +282,12 @@ set request0 [register_q [[start_inst_like {u_frame_scheduler.request[0]}] getNa
 set tunnel_ready0 [register_q [[start_inst_like {u_tunnel.segment_ready[0]}] getName]]
 set tunnel_ready1 [register_q [[start_inst_like {u_tunnel.segment_ready[1]}] getName]]
 set lane_enable0 [register_q [[start_inst_like {u_register_file.copy_lane_enable[0]}] getName]]
-set due_ready [new_cell eco1_due_ready and2_1 [list A [lindex $wait 2] B $tunnel_ready0] X]
+set due_ready_n [new_cell eco1_due_ready_n nand2_1 [list A [lindex $wait 2] B $tunnel_ready0] Y]
 set asks_n [new_cell eco1_lane0_asks_n nand4_1 [list A $request0 B $point(lane_room0) C $lane_enable0 D $point(config_ready)] Y]
-set forced [new_cell eco1_forced nor2b_1 [list A $asks_n B_N $due_ready] Y]
+set forced [new_cell eco1_forced nor2_1 [list A $asks_n B $due_ready_n] Y]
 
 # Lane 0 asks for nothing while forced
-set request0_kept [new_cell eco1_request0_kept and2b_1 [list A_N $due_ready B $request0] X]
+set request0_kept [new_cell eco1_request0_kept and2_1 [list A $due_ready_n B $request0] X]
 substitute $request0 $request0_kept
 
 # Lane 1 decides as after lane 0's tunnel grant: no tunnel, search from stream 0
@@ -275,3 +397,6 @@ tunnel_pin {_52849_} A_N $grant_net $tunnel_grant
 tunnel_pin {remap14131} B $grant_net $tunnel_grant
 
 place_new_cells
+buffer_d_readers $forced eco1_forced
+place_new_cells
+size_new_cells
