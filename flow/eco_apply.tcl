@@ -33,7 +33,9 @@ set_routing_layers -signal $signal_layers -clock $signal_layers
 set_global_routing_layer_adjustment $signal_layers $routing_adjustment
 set_global_routing_layer_adjustment met2-met4 $upper_routing_adjustment
 set_placement_padding -masters $tie_cell -left 1 -right 1
-set_placement_padding -masters $left_padded_cells -left 1
+# Run 16 was placed before and2_0 got its left site, and with that padding
+# the legality check fails on start cells (184 padding faults). The row
+# search below keeps the site free for new and slid cells instead.
 
 # Extracted parasitics
 # As in the routed repair stage: the kit's rules at max for the slow corner
@@ -156,6 +158,7 @@ puts "$eco: [llength $added] cells added, $removed removed, [dict size $changed]
 # against the start cells that move.
 set most_moved 200
 set max_displacement 10.0
+set most_added 150
 set reach 150.0
 set move_cost 2.0
 set slid {}
@@ -205,9 +208,13 @@ proc load_rows {cells} {
     set box [$inst getBBox]
     if {[$box yMax] < $y_low || [$box yMin] > $y_high || [$box xMax] < $x_low || [$box xMin] > $x_high} continue
     if {![info exists rows_at([$box yMin])]} continue
+    # Padded cells keep their free sites beside them.
+    set master [[$inst getMaster] getName]
     foreach key $rows_at([$box yMin]) {
-      lassign $row_bounds($key) y x0 x1
-      if {[$box xMax] > $x0 && [$box xMin] < $x1} { lappend rows($key) [list [$box xMin] [$box xMax] $inst] }
+      lassign $row_bounds($key) y x0 x1 orient site
+      set low [expr {[$box xMin] - ($master in [concat $::left_padded_cells $::tie_cell] ? $site : 0)}]
+      set high [expr {[$box xMax] + ($master eq $::tie_cell ? $site : 0)}]
+      if {[$box xMax] > $x0 && [$box xMin] < $x1} { lappend rows($key) [list $low $high $inst] }
     }
   }
   foreach key [array names rows] { set rows($key) [lsort -integer -index 0 $rows($key)] }
@@ -224,7 +231,7 @@ proc slides {cells x0 x1 gap left right} {
     lassign [lindex $cells $index] low high inst
     if {![movable $inst]} { return "" }
     set start_x [lindex $start_place([$inst getName]) 0]
-    if {abs($low - $need - $start_x) > $limit} { return "" }
+    if {abs([lindex [$inst getLocation] 0] - $need - $start_x) > $limit} { return "" }
     lappend found [list $index -$need]
     set before [expr {$index > 0 ? [lindex $cells [expr {$index - 1}] 1] : $x0}]
     set need [expr {$need - ($low - $before)}]
@@ -235,7 +242,7 @@ proc slides {cells x0 x1 gap left right} {
     lassign [lindex $cells $index] low high inst
     if {![movable $inst]} { return "" }
     set start_x [lindex $start_place([$inst getName]) 0]
-    if {abs($low + $need - $start_x) > $limit} { return "" }
+    if {abs([lindex [$inst getLocation] 0] + $need - $start_x) > $limit} { return "" }
     lappend found [list $index $need]
     set after [expr {$index + 1 < [llength $cells] ? [lindex $cells [expr {$index + 1}] 0] : $x1}]
     set need [expr {$need - ($after - $high)}]
@@ -374,11 +381,25 @@ estimate_parasitics -placement
 set setup_placed [worst max [eco_nets]]
 set hold_placed [worst min [eco_nets]]
 # Repair of the new cells alone: start cells and nets are held, and the
-# cells that repair adds or resizes take gaps in the rows as above. The new
-# nets reach up to 100 um, and the gates that the edit put on them are the
-# smallest of their kind.
+# cells that repair adds or resizes take gaps in the rows as above. Sizing
+# comes first, since it adds nothing. Buffers follow only while the count of
+# new cells, with a few kept for diodes, stays under the limit, and any that
+# go over it are taken back.
+set diode_reserve 10
 set repaired 0
+set taken_back 0
 set repair_note ok
+proc take_back_buffer {inst} {
+  set input [[$inst findITerm A] getNet]
+  set output [[$inst findITerm X] getNet]
+  foreach iterm [$output getITerms] {
+    if {[$iterm getInst] eq $inst} continue
+    $iterm disconnect
+    $iterm connect $input
+  }
+  odb::dbInst_destroy $inst
+  if {[llength [$output getITerms]] == 0 && [llength [$output getBTerms]] == 0} { odb::dbNet_destroy $output }
+}
 if {$setup_placed < 0.0 || $hold_placed < 0.0} {
   set own_nets {}
   foreach inst $added {
@@ -395,6 +416,10 @@ if {$setup_placed < 0.0 || $hold_placed < 0.0} {
   set masters {}
   foreach inst $added { dict set masters [$inst getName] [[$inst getMaster] getName] }
   if {$setup_placed < 0.0 && [catch {
+    repair_timing -setup -sequence size -skip_last_gasp
+  } message]} { set repair_note "setup sizing stopped: $message" }
+  set room [expr {$most_added - $diode_reserve - [llength $added]}]
+  if {[worst max [eco_nets]] < 0.0 && $room > 0 && [catch {
     repair_timing -setup -skip_cell_moves -skip_placing_again -skip_last_gasp -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
   } message]} { set repair_note "setup repair stopped: $message" }
   if {[worst min [eco_nets]] < 0.0 && [catch {
@@ -404,6 +429,25 @@ if {$setup_placed < 0.0 || $hold_placed < 0.0} {
   foreach inst [$block getInsts] {
     if {[info exists start_place([$inst getName])]} { $inst setDoNotTouch 0 }
   }
+
+  # Buffers over the limit go, last added first
+  set extra {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![info exists start_place($name)] && ![dict exists $masters $name]} { lappend extra $inst }
+  }
+  set extra [lsort -command {apply {{a b} {expr {[$a getId] - [$b getId]}}}} $extra]
+  while {[llength $added] + [llength $extra] > $most_added - $diode_reserve && [llength $extra]} {
+    set inst [lindex $extra end]
+    set extra [lrange $extra 0 end-1]
+    if {![regexp {__(buf|clkbuf)_} [[$inst getMaster] getName]]} {
+      error "$eco: repair added [[$inst getMaster] getName] [$inst getName], which cannot be taken back, past the limit of $most_added cells"
+    }
+    take_back_buffer $inst
+    incr taken_back
+  }
+  if {$taken_back} { set repair_note "$taken_back repair buffers taken back to keep within $most_added cells" }
+
   set shifted {}
   foreach inst [$block getInsts] {
     set name [$inst getName]
@@ -422,6 +466,9 @@ if {$setup_placed < 0.0 || $hold_placed < 0.0} {
   if {[llength $shifted]} { legalize $shifted }
 }
 
+# Nets whose pins changed; the nets of start cells that only slid are
+# rerouted too, but take no diodes.
+set edited $changed
 lassign [start_changes] moved resized largest
 foreach name [concat $moved $resized] {
   foreach {pin net} [pin_nets [$block findInst $name]] {
@@ -456,25 +503,28 @@ set rerouted [drop_wires]
 global_route -end_incremental
 detailed_route -bottom_routing_layer met1 -top_routing_layer met4 -output_drc $out_dir/drc.rpt -verbose 1
 
-# Antennas of the changed nets
-# Diodes only, and only on the changed nets: every other net is held, so the
-# start's own antenna misses are left as they were.
-proc eco_antennas {} {
+# Antennas of the edited nets
+# Diodes only, and only on nets whose pins the edit or repair changed: every
+# other net is held, so the start's own antenna misses are left as they were.
+# A round whose diodes would take the count past the limit is taken back.
+proc count_antennas {nets} {
   set count 0
-  foreach name [dict keys $::changed] {
+  foreach name [dict keys $nets] {
     set net [$::block findNet $name]
     if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} { incr count [check_antennas -net $name] }
   }
   return $count
 }
-set antennas_routed [eco_antennas]
+set antennas_routed [count_antennas $edited]
+set antennas_rerouted [count_antennas $changed]
 set antennas $antennas_routed
 set diodes 0
 set antenna_rounds 0
+set antenna_note ok
 while {$antennas > 0 && $antenna_rounds < 3} {
   incr antenna_rounds
   foreach net [$block getNets] {
-    if {![dict exists $changed [$net getName]]} { $net setDoNotTouch 1 }
+    if {![dict exists $edited [$net getName]]} { $net setDoNotTouch 1 }
   }
   lock_start_cells
   repair_antennas sky130_fd_sc_hd__diode_2 -diode_only -ratio_margin 30
@@ -482,20 +532,29 @@ while {$antennas > 0 && $antenna_rounds < 3} {
   free_start_cells
   set new_diodes {}
   foreach inst [$block getInsts] {
-    if {![info exists start_place([$inst getName])] && [lsearch -exact $added $inst] < 0} {
-      lappend new_diodes $inst
-      lappend added $inst
-      foreach {pin net} [pin_nets $inst] {
-        if {$net ne ""} { dict set changed $net 1 }
+    if {![info exists start_place([$inst getName])] && [lsearch -exact $added $inst] < 0} { lappend new_diodes $inst }
+  }
+  foreach inst $new_diodes {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && ![dict exists $edited [$net getName]]} {
+        error "$eco: a diode went on [$net getName], which the edit did not change"
       }
     }
   }
+  if {[llength $added] + [llength $new_diodes] > $most_added} {
+    foreach inst $new_diodes { odb::dbInst_destroy $inst }
+    set antenna_note "[llength $new_diodes] diodes of round $antenna_rounds taken back to keep within $most_added cells"
+    break
+  }
+  foreach inst $new_diodes { lappend added $inst }
   incr diodes [llength $new_diodes]
   if {[llength $new_diodes]} { legalize $new_diodes }
   drop_wires
   detailed_route -bottom_routing_layer met1 -top_routing_layer met4 -output_drc $out_dir/drc.rpt -verbose 1
-  set antennas [eco_antennas]
+  set antennas [count_antennas $edited]
 }
+set antennas_after [count_antennas $changed]
 lassign [start_changes] moved resized largest
 
 # Router markers
@@ -528,11 +587,12 @@ report_checks -path_delay min -through [eco_nets] -scene func_fast -group_path_c
 proc plain {name} { string map {\\ ""} $name }
 set out [open $out_dir/eco.txt w]
 puts $out "$eco cells_added [llength $added] cells_removed $removed cells_resized [llength $resized] cells_moved [llength $moved] repair_cells $repaired diodes $diodes"
-puts $out "$eco repair $repair_note"
+puts $out "$eco repair $repair_note, antennas $antenna_note, limit $most_added cells"
 puts $out [format "%s largest_displacement_um %.2f new_cell_largest_displacement_um %.2f" $eco $largest $new_largest]
 puts $out [format "%s setup_ns start %.3f eco %.3f through_edit %.3f (placed estimate %.3f)" $eco $setup_start $setup_eco $setup_through $setup_placed]
 puts $out [format "%s hold_ns start %.3f eco %.3f through_edit %.3f (placed estimate %.3f)" $eco $hold_start $hold_eco $hold_through $hold_placed]
 puts $out "$eco nets_rerouted $rerouted router_markers $markers edit_antenna_violations $antennas_routed after_repair $antennas antenna_rounds $antenna_rounds block_antenna_violations $antennas_all"
+puts $out "$eco rerouted_net_antenna_violations routed $antennas_rerouted final $antennas_after"
 foreach inst $added {
   set clock [$inst findITerm CLK]
   if {$clock eq "NULL"} continue
