@@ -27,7 +27,9 @@ proc register_q {name} { [start_pin $name Q] getNet }
 proc new_cell {name master pins output} {
   set cell [$::db findMaster sky130_fd_sc_hd__$master]
   if {$cell eq "NULL"} { error "eco1 edit: no master $master" }
-  set inst [odb::dbInst_create $::block $cell $name]
+  # Cells are named apart from their nets (eco1_u_ against eco1_), since a
+  # cell named like a net stops the netlist readers of sign-off.
+  set inst [odb::dbInst_create $::block $cell [regsub {^eco1_} $name eco1_u_]]
   foreach {pin net} $pins {
     set iterm [$inst findITerm $pin]
     if {$iterm eq "NULL" || $net eq "NULL" || $net eq ""} { error "eco1 edit: $name pin $pin has no net" }
