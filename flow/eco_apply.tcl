@@ -389,16 +389,45 @@ set diode_reserve 10
 set repaired 0
 set taken_back 0
 set repair_note ok
-proc take_back_buffer {inst} {
+# A repair buffer, or a pair of inverters, goes and its readers return to
+# the net before it. Returns the cells taken out, or nothing where INST is
+# neither.
+proc take_back {inst} {
+  set master [[$inst getMaster] getName]
   set input [[$inst findITerm A] getNet]
-  set output [[$inst findITerm X] getNet]
+  set output [$inst findITerm [expr {[regexp {__(clk)?inv_} $master] ? "Y" : "X"}]]
+  if {$output eq "NULL" || $input eq "NULL"} { return {} }
+  set output [$output getNet]
+  set cells [list $inst]
+  if {[regexp {__(clk)?inv_} $master]} {
+    set readers {}
+    foreach iterm [$output getITerms] {
+      if {[$iterm isInputSignal]} { lappend readers $iterm }
+    }
+    if {[llength $readers] != 1 || [llength [$output getBTerms]]} { return {} }
+    set second [[lindex $readers 0] getInst]
+    if {![regexp {__(clk)?inv_} [[$second getMaster] getName]] || [info exists ::start_place([$second getName])]} { return {} }
+    lappend cells $second
+    set output [[$second findITerm Y] getNet]
+  } elseif {![regexp {__(clk)?buf_} $master]} {
+    return {}
+  }
   foreach iterm [$output getITerms] {
-    if {[$iterm getInst] eq $inst} continue
+    if {[$iterm isOutputSignal]} continue
     $iterm disconnect
     $iterm connect $input
   }
-  odb::dbInst_destroy $inst
-  if {[llength [$output getITerms]] == 0 && [llength [$output getBTerms]] == 0} { odb::dbNet_destroy $output }
+  set names {}
+  set nets {}
+  foreach cell $cells {
+    lappend nets [[$cell findITerm [expr {[$cell findITerm X] ne "NULL" ? "X" : "Y"}]] getNet]
+    lappend names [$cell getName]
+    odb::dbInst_destroy $cell
+  }
+  foreach net $nets {
+    if {[llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} { odb::dbNet_destroy $net }
+  }
+  return $names
 }
 if {$setup_placed < 0.0 || $hold_placed < 0.0} {
   set own_nets {}
@@ -430,21 +459,23 @@ if {$setup_placed < 0.0 || $hold_placed < 0.0} {
     if {[info exists start_place([$inst getName])]} { $inst setDoNotTouch 0 }
   }
 
-  # Buffers over the limit go, last added first
+  # Buffers and inverter pairs over the limit go, last added first
   set extra {}
   foreach inst [$block getInsts] {
     set name [$inst getName]
     if {![info exists start_place($name)] && ![dict exists $masters $name]} { lappend extra $inst }
   }
-  set extra [lsort -command {apply {{a b} {expr {[$a getId] - [$b getId]}}}} $extra]
-  while {[llength $added] + [llength $extra] > $most_added - $diode_reserve && [llength $extra]} {
-    set inst [lindex $extra end]
-    set extra [lrange $extra 0 end-1]
-    if {![regexp {__(buf|clkbuf)_} [[$inst getMaster] getName]]} {
-      error "$eco: repair added [[$inst getMaster] getName] [$inst getName], which cannot be taken back, past the limit of $most_added cells"
-    }
-    take_back_buffer $inst
-    incr taken_back
+  set extra [lmap inst [lsort -command {apply {{a b} {expr {[$a getId] - [$b getId]}}}} $extra] { $inst getName }]
+  set count [llength $extra]
+  for {set index [expr {$count - 1}]} {$index >= 0 && [llength $added] + $count > $most_added - $diode_reserve} {incr index -1} {
+    set inst [$block findInst [lindex $extra $index]]
+    if {$inst eq "NULL"} continue
+    set gone [take_back $inst]
+    incr count -[llength $gone]
+    incr taken_back [llength $gone]
+  }
+  if {[llength $added] + $count > $most_added - $diode_reserve} {
+    error "$eco: repair added $count cells, and no more can be taken back within the limit of $most_added"
   }
   if {$taken_back} { set repair_note "$taken_back repair buffers taken back to keep within $most_added cells" }
 
