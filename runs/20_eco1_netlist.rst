@@ -213,15 +213,214 @@ cannot see this. The edit must keep a branch of ``request[0]`` for the
 scan input (the same holds wherever it substitutes a net that a buffer
 shares with a chain).
 
+Run C
+-----
+
+Run C mends the three faults of run B in the edit itself and caps what the
+stage may add. Figures are from ``make eco1`` at four threads with the edit
+of commit 0fd03ed and the stage of commit d3109d5.
+
+The scan fault came from moving ``load_slew20779`` with the other readers
+of ``request[0]``. The edit now leaves scan inputs, and any buffer that also
+feeds one, on the original net, and moves that buffer's functional readers
+(four pins) to ``eco1_request0_kept`` instead. The new gate takes the
+buffer's place in the logic, so the path loses a stage as well.
+
+Most of run A's 13 ns was ``eco1_forced``, a ``nor2b_1`` that drove about
+56 pins, from the pointer gates near y = 100 um up to the header flops at
+930 um. It now drives only the ten gates that feed logic (pointers,
+``tunnel_ready[1]``, the tunnel's grant pins and the wait count's clear).
+A second copy of the gate drives one buffer for each 150 um square of the
+D-pin gates (five buffers). The ``due_ready`` term became a ``nand2``, so
+``forced`` and the request kill are a single stage each. Every new cell is
+placed near the readers of its output with a smaller pull toward its
+inputs, so a D-pin gate lands beside its flop, and takes a drive strength
+for its pin count and the span of its wire. The edit has 89 cells.
+
+In the stage, repair first only sizes the new cells. Buffers follow while
+the edit, repair and a reserve of ten diodes stay within 150 cells, and
+buffers past that are taken back. Diodes go only on nets whose pins the edit
+or repair changed, so a start cell that only slid no longer gets one, and a
+round of diodes that would pass 150 cells is taken back. With the site
+kept left of each ``and2_0`` set as padding, the legality check failed with
+184 padding faults even where no cell had moved, since run 16 predates that
+padding. The stage therefore no longer sets it, and its own row search
+keeps those sites free for new and slid cells.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Start (run 16)
+     - Run B
+     - Run C
+   * - cells added (edit, repair, diodes)
+     -
+     - 210 (83, 94, 33)
+     - 137 (89, 41, 7)
+   * - start cells moved, largest move
+     -
+     - 196, 7.82 um
+     - 138, 7.36 um
+   * - new cells, farthest from first place
+     -
+     - 106.8 um
+     - 79.1 um
+   * - worst setup through the edit, placement estimate
+     -
+     - -8.477 ns
+     - -0.697 ns
+   * - worst setup, four scenes, extracted
+     - -0.799 ns
+     - -1.556 ns (through the edit)
+     - -0.799 ns (the start's path)
+   * - worst setup through the edit, extracted
+     -
+     - -1.556 ns
+     - -0.702 ns
+   * - worst hold, four scenes, extracted (through the edit)
+     - +0.087 ns
+     - +0.087 ns (+0.322 ns)
+     - +0.087 ns (+0.286 ns)
+   * - nets rerouted, router markers
+     - 31 markers
+     - 620, 31
+     - 497, 31
+   * - antenna misses on edited nets, routed and after three diode rounds
+     -
+     - 12, 4
+     - 1, 1
+   * - antenna misses in the block
+     - 110 nets at sign-off
+     - 119
+     - 111
+   * - scan chains
+     - 8 of 1,130 to 1,133 flops
+     - chain 0 broken at 937 flops
+     - 8 of 1,131 to 1,134 flops (0.3%)
+
+The paths through the edit that still miss are start paths with one new
+gate in them. The worst runs from ``config_valid`` through the forced term,
+``eco1_pointer3`` and ``eco1_tunnel_grant3`` into
+``u_tunnel.segment_ready[1]`` (-0.702 ns). Others end at ``number[7]``
+(-0.451 ns), ``request[1]`` and ``booked[15]`` (about -0.42 ns), and the
+``ID`` gates at ``read_data[0]`` and ``read_data[1]`` (-0.520 and
+-0.625 ns, also in run A). Repair of the new cells alone cannot close them,
+and its 41 cells (28 buffers and 13 inverters) did not move the worst
+figure past -0.70 ns.
+
+.. code-block:: text
+
+   eco1 cells_added 137 cells_removed 0 cells_resized 0 cells_moved 138 repair_cells 41 diodes 7
+   eco1 repair ok, antennas ok, limit 150 cells
+   eco1 setup_ns start -0.799 eco -0.799 through_edit -0.702 (placed estimate -0.697)
+   eco1 nets_rerouted 497 router_markers 31 edit_antenna_violations 1 after_repair 1 antenna_rounds 3 block_antenna_violations 111
+
+``make check-eco1`` on run C:
+
+.. code-block:: text
+
+   ok: eco displacement: cells_added 137 cells_removed 0 cells_resized 0 cells_moved 138 largest_displacement_um 7.36 (limits 10.0 um, 200 moved, 150 added)
+   ok: eco frozen: 6 macros, 2 special nets with 30600 wires and vias unchanged
+   ok: eco scan and clock: 3 new flops, 8 chains of 1131 to 1134 flops (0.3%), 9051 scan flops
+
+The routed netlist of run C was proved equal to the patched RTL by
+``make eco1``, with the base synthesis hints and three threads, in 5 min
+42 s:
+
+.. code-block:: text
+
+   Verdict: EQUIVALENT (exit 0) ... mode replace ... scan_en=0 ... control_rule: off
+
+The cap was run once with the limit set to 110 cells in a copy of the
+stage (not committed). Repair again added 41 buffers, 31 of them were taken
+back, and the ECO ended at 107 cells (89, 10, 8) with -2.971 ns through the
+edit, so the cap holds the count and the timing then falls back.
+
+.. image:: 20_eco1_cells.png
+   :alt: New cells (red) among the start cells: scheduler, tunnel, far header flops
+
+The picture shows run C's new cells, from left to right around the
+scheduler's pointer, booking and wait count (1,690 to 1,900 um by 90 to
+300 um), the tunnel and header bits 8 to 15 (1,630 to 1,750 um by 370 to
+520 um) and the far header bits (1,660 to 1,730 um by 860 to 940 um). It
+was drawn by ``runs/eco_cells.py`` from run C's DEF.
+
+Sign-off of run C
+-----------------
+
+``signoff run signoff/packetizer_eco1.toml -j 4 --only
+slack,electrical,equiv,logic,goals`` on run C (12 min 23 s, with the
+patched copy synthesized by ``make eco1-synth``) failed equiv, rtl, slack,
+electrical and goals, and passed size, structure, crossings and frozen.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Run 16 (base sign-off)
+     - Run C
+   * - setup, func, slow corner
+     - -0.366 ns, 2 of 18,565 ends miss (0.495 ns in all)
+     - -0.383 ns, 10 of 18,571 ends miss (1.666 ns in all)
+   * - hold
+     - +0.085 ns
+     - +0.085 ns
+   * - slew, func, slow corner
+     - 93 pins over
+     - 104 pins over
+   * - capacitance, each corner
+     - 190, 190 and 187 pins over
+     - unchanged
+   * - equiv, rtl
+     - pass
+     - ``booked[6]`` and ``booked[7]`` differ
+   * - goals ``cells_added``, ``cells_moved``
+     -
+     - 130 and 138, within 150 and 200
+
+The worst new misses, as the report lists them, are all through the edit: ``segment_ready[1]``
+(-0.383 ns, from ``copy_lane_enable[0]`` through the forced term,
+``eco1_u_pointer3`` and ``eco1_u_tunnel_grant3``), ``read_data[1]`` and
+``read_data[0]`` (-0.354 and -0.236 ns, the ``ID`` gates), ``number[7]``
+(-0.056 ns) and ``request[1]`` (-0.045 ns). An earlier sign-off run on the
+same edit, before its cells were renamed, gave -0.365 ns and five misses,
+so the routing of the renamed cells moved these paths by up to 0.3 ns.
+
+The eleven new slew misses are the three wait count flops' ``SCE`` pins,
+which joined the scan enable tree that already misses in run 16, and eight
+pins on nets of repair buffers and their readers (``rebuffer30651``,
+``rebuffer30665``, ``rebuffer30673``, ``_63427_`` to ``_63429_`` and
+``_63604_``). The stage repairs setup and hold only, and no slew repair of
+the new nets is run.
+
+Both equiv and rtl find that the next states of ``booked[6]`` and
+``booked[7]`` differ, from the synthesized patched netlist and from the
+patched RTL. These compare each register's next state from any register
+values, while the equivalence checker proves the netlist equal from reset.
+The booking cut of run B (unchanged here) takes bit 7 of the early sum as
+0 and rebuilds bit 6 of the late sum with an XOR, which holds only in
+states reached from reset. This was not seen before, since sign-off had not
+been run on the edit. It must be mended in the edit, by taking both bits
+from nets that equal the RTL's in every state.
+
+The goals check measured ``cells_added`` 130, against the stage's 137,
+since it does not count the seven diodes. The bench and die area goals
+have no figure in a run limited to these checks. The frozen check passed
+all six items, among them "0 frozen.except names that match no change", so
+the three ``[frozen]`` exceptions are the names that sign-off sees change.
+
 Not run
 -------
 
-The sign-off run of ECO 1 (``--only slack,electrical,equiv,logic``) and
-the synthesis of the patched copy that it compares with were not run, so
-the ``[frozen]`` exceptions in ``signoff/packetizer_eco1.toml`` are not yet
-seen to match the names that sign-off prints. No check script was changed,
-so none was run on a bad input here. The picture of the changed region
-(``changed.png``) spans all new cells, repair buffers and diodes, and is
-too tall to show the edit. The net search that found the anonymous nets is
-still outside the repository, and the tunnel's reader pins are listed by
-name rather than found when the edit runs.
+After run C, the sign-off checks outside the five groups above (bench,
+gate-level simulation, placement, routing, antenna, DRC, LVS, power and
+the rest) were not run on ECO 1. The diode rule that stops the stage when
+a diode lands on a net that the edit did not change, and the edit's stop on
+an inverter that carries a scan path, were not seen to fire, since no input
+was made to trigger them. The cap was seen to work once, with the limit at
+110 cells. The net search that found the anonymous nets is still outside
+the repository, and the tunnel's reader pins are listed by name rather than
+found when the edit runs. Setup through the edit still misses at sign-off,
+and ``booked[6]`` and ``booked[7]`` fail the register comparison, as
+described above.
