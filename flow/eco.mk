@@ -1,10 +1,10 @@
 # Functional ECOs on the routed block
 #
-# Each ECO is a netlist edit, eco/ecoN_edit.tcl, laid into the routed
-# database of the revision before it: ECO 1 starts from the base revision,
-# ECO 2 from ECO 1. The patched copy of the sources is the reference of the
-# equivalence proof, and its synthesis the netlist that sign-off compares
-# with. The Makefile includes this after flow/backend.mk.
+# Each ECO is a netlist edit laid into the routed database of the revision
+# before it: ECO 1 starts from the base revision, ECO 2 from ECO 1. The patched
+# copy of the sources is the reference of the equivalence proof, and its
+# synthesis the netlist that sign-off compares with. The Makefile includes
+# this after flow/backend.mk.
 
 eco_goal := $(.DEFAULT_GOAL)
 
@@ -13,18 +13,22 @@ ECO2_PATCH := eco/eco2.patch
 ECO_COPIED := design.json rtl tb tests model
 TCLSH := tclsh
 
+# The stage's script, which a trial may replace on the command line
+ECO_APPLY := flow/eco_apply.tcl
+
 # The proofs take fewer threads than the layout steps, and the thread count
 # is not in their stamps.
 ECO_PROOF_THREADS := 3
 
-.PHONY: eco1 eco2 eco1-synth eco2-synth eco1-picture eco2-picture signoff-eco1 signoff-eco2 check-eco1 check-eco2
+.PHONY: eco1 eco2 eco2-edit eco1-synth eco2-synth eco1-picture eco2-picture signoff-eco1 signoff-eco2 check-eco1 check-eco2
 
-# Rules of one ECO: $(call eco_rules,NAME,START_FINAL,START_SOURCES,START_TARGET,START_STAMP,VARIABLE_PREFIX)
+# Rules of one ECO: $(call eco_rules,NAME,START_FINAL,START_SOURCES,START_TARGET,START_STAMP,VARIABLE_PREFIX,EDIT)
 # START_FINAL is the folder of the start's routed database and DEF.
 # START_STAMP is a file that exists once the start revision's sources do.
 # START_TARGET is what make builds before the edit. It is empty for ECO 1,
 # because the base revision is frozen: its routed database is taken as it
 # stands and never rebuilt from here (make final builds it).
+# EDIT is the edit script that the stage sources.
 define eco_rules
 $(1)_DIR := build/$(DESIGN)_$(1)
 
@@ -53,14 +57,14 @@ $$($(1)_DIR)/synth/$(DESIGN).v: $$($(1)_DIR)/synth/inputs.sha
 $(1)-synth: $$($(1)_DIR)/synth/$(DESIGN).v
 
 # Routed database with the edit
-$$($(1)_DIR)/final/inputs.sha: FORCE | $(4)
+$$($(1)_DIR)/final/inputs.sha: FORCE | $(4) $(7)
 	@test -f $(2)/$(DESIGN).odb || { echo "$(1): the start database $(2)/$(DESIGN).odb is missing" >&2; exit 1; }
-	@test -f eco/$(1)_edit.tcl || { echo "$(1): eco/$(1)_edit.tcl is missing" >&2; exit 1; }
-	@$$(call stamp,flow/eco_apply.tcl eco/$(1)_edit.tcl $(SETTINGS) $(FUNC_SDC) $(SHIFT_SDC) $(SRAM_VIEWS) $(2)/$(DESIGN).odb,$(TOOL_VERSIONS) threads=$(THREADS))
+	@test -f $(7) || { echo "$(1): $(7) is missing" >&2; exit 1; }
+	@$$(call stamp,$(ECO_APPLY) $(7) $(SETTINGS) $(FUNC_SDC) $(SHIFT_SDC) $(SRAM_VIEWS) $(2)/$(DESIGN).odb,$(TOOL_VERSIONS) threads=$(THREADS))
 
 $$($(1)_DIR)/final/$(DESIGN).def: $$($(1)_DIR)/final/inputs.sha
-	ECO_NAME=$(1) ECO_START=$(2)/$(DESIGN).odb ECO_EDIT=eco/$(1)_edit.tcl STAGE_DIR=$$($(1)_DIR)/final \
-	  $$(call layout,flow/eco_apply.tcl,$$($(1)_DIR)/final/eco.log)
+	ECO_NAME=$(1) ECO_START=$(2)/$(DESIGN).odb ECO_EDIT=$(7) STAGE_DIR=$$($(1)_DIR)/final \
+	  $$(call layout,$(ECO_APPLY),$$($(1)_DIR)/final/eco.log)
 	@cat $$($(1)_DIR)/final/eco.txt
 
 $$($(1)_DIR)/final/$(DESIGN).gds: $$($(1)_DIR)/final/$(DESIGN).def flow/gds_merge.py $(SRAM_VIEWS)
@@ -104,8 +108,27 @@ signoff-$(1): $(1) $(1)-synth
 	test -z "$$$$failed" || { echo "signoff-$(1): failed:$$$$failed"; exit 1; }
 endef
 
-$(eval $(call eco_rules,eco1,$(BUILD)/final,.,,design.json,ECO1))
-$(eval $(call eco_rules,eco2,build/$(DESIGN)_eco1/final,build/$(DESIGN)_eco1/src/copy,build/$(DESIGN)_eco1/final/$(DESIGN).def,build/$(DESIGN)_eco1/src/design.json,ECO2))
+$(eval $(call eco_rules,eco1,$(BUILD)/final,.,,design.json,ECO1,eco/eco1_edit.tcl))
+
+# ECO 2 starts from ECO 1's routed database as it stands, and make builds
+# ECO 1 first only when that database is missing. ECO 1's stage reruns on
+# make eco1 alone, because every layout run of it gives a different start.
+ECO2_START := build/$(DESIGN)_eco1/final
+ECO2_EDIT := build/$(DESIGN)_eco2/edit/eco2_edit.tcl
+$(eval $(call eco_rules,eco2,$(ECO2_START),build/$(DESIGN)_eco1/src/copy,$(if $(wildcard $(ECO2_START)/$(DESIGN).odb),,eco1),build/$(DESIGN)_eco1/src/design.json,ECO2,$(ECO2_EDIT)))
+
+# ECO 2's edit, found afresh in ECO 1's routed netlist. Pins are moved only
+# from the nets they were found on, so an edit from another start fails.
+$(dir $(ECO2_EDIT))inputs.sha: FORCE | $(if $(wildcard $(ECO2_START)/$(DESIGN).odb),,eco1)
+	@test -f $(ECO2_START)/$(DESIGN).v || { echo "eco2: the start netlist $(ECO2_START)/$(DESIGN).v is missing" >&2; exit 1; }
+	@$(call stamp,eco/eco2_points.py $(SLOW_LIB) $(ECO2_START)/$(DESIGN).v $(ECO2_START)/$(DESIGN).def,points)
+
+$(ECO2_EDIT): $(dir $(ECO2_EDIT))inputs.sha
+	$(PYTHON) eco/eco2_points.py --netlist $(ECO2_START)/$(DESIGN).v --def $(ECO2_START)/$(DESIGN).def \
+	  --liberty $(SLOW_LIB) --out $@ > $(dir $@)points.log || { cat $(dir $@)points.log; exit 1; }
+	@cat $(dir $@)points.log
+
+eco2-edit: $(ECO2_EDIT)
 
 # Sign-off levels for `make signoff`: the base block, then each ECO
 SIGNOFF_LEVELS := $(DESIGN) $(DESIGN)_eco1 $(DESIGN)_eco2
