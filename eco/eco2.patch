@@ -125,7 +125,7 @@
    localparam int TUNNEL = STREAMS;
    localparam int RING = 1 << 20;
    localparam int SEGMENT_LOG = 2048;
-@@ -557,7 +557,8 @@
+@@ -590,7 +590,8 @@
                                                     32'h04040404 & WEIGHT_A_MASK, 32'h04040404 & WEIGHT_B_MASK,
                                                     32'h00000000};
    localparam logic [31:0] REGISTER_MASK [0:5] = '{32'h00000000, CONTROL_ALL, 32'h00000FFF,
@@ -135,7 +135,7 @@
  
    // channel v to stream v modulo STREAMS, so that every channel reaches a built stream
    localparam logic [31:0] VC_MAP_BUILT = {20'd0, 3'(3 % STREAMS), 3'(2 % STREAMS), 3'(1 % STREAMS), 3'd0};
-@@ -830,6 +831,7 @@
+@@ -869,6 +870,7 @@
    int unsigned em_need;
    int unsigned discarded_after_reset = 0;
    int unsigned accepted_packets = 0;
@@ -143,7 +143,7 @@
  
    function automatic void count_event(input int index);
      expected_count[index] = expected_count[index] + 1;
-@@ -884,6 +886,13 @@
+@@ -923,6 +925,13 @@
        crc_bad = 1'b0;
        length = 4;
      end
@@ -157,7 +157,7 @@
      e.id = source_packet.id;
      e.start = source_packet.start;
      e.length = length;
-@@ -3502,6 +3511,7 @@
+@@ -3786,6 +3795,7 @@
      config_write(ADDRESS_VC_MAP, VC_MAP_SWAP);
      config_write(ADDRESS_WEIGHT_A, 32'h0306_0205);
      config_write(ADDRESS_CONTROL, CONTROL_LAST_OFF);
@@ -165,7 +165,7 @@
      traffic_on = 1'b1;
      cycles(1200);
      traffic_on = 1'b0;
-@@ -3510,6 +3520,7 @@
+@@ -3794,6 +3804,7 @@
      discarded = discarded_after_reset;
      core_reset_pulse(6);
      void'(queue_video(2'd1, 8, 200));
@@ -173,7 +173,7 @@
      traffic_on = 1'b1;
      cycles(2000);
      if (discarded_after_reset != discarded + 1) fail("the first packet after the core reset was not discarded");
-@@ -3527,12 +3538,13 @@
+@@ -3811,12 +3822,13 @@
    task automatic test_cfg_reset();
      logic [31:0] data;
      logic [1:0] response;
@@ -188,7 +188,7 @@
      traffic_on = 1'b1;
      command_traffic = 1'b1;
      cycles(1200);
-@@ -3541,6 +3553,15 @@
+@@ -3825,6 +3837,15 @@
      cfg_reset_pulse(6);
      cycles(800);
      check_registers("after cfg reset");
@@ -204,7 +204,7 @@
  
      // a second pulse, with a read and a write presented in the first cycle after it ends
      hold_request = 1'b1;
-@@ -3922,7 +3943,7 @@
+@@ -4206,7 +4227,7 @@
  
      // corrected headers dropped on request, counted twice
      config_write(ADDRESS_INGRESS, 32'h0000_0003);
@@ -213,7 +213,7 @@
      for (int i = 0; i < 12 + spin; i++) void'(queue_long(2'(i % 4), 6'h2C, 16'(30 + i), -1, 0, (i % 2) ? 24'd1 << (2 * i) : 24'd0, 0));
      void'(queue_long(2'd0, 6'h2C, 16'd90, -1, 1));
      void'(queue_short(2'd1, 6'h05, rnd(), 4, 24'd1 << 20));
-@@ -3930,6 +3951,84 @@
+@@ -4214,6 +4235,84 @@
      config_write(ADDRESS_INGRESS, 32'h0000_0000);
      drain(30000, "DROP_CORRECTED");
      check_counters("DROP_CORRECTED");
@@ -298,12 +298,12 @@
    endtask
  
    // ------------------------------------------------------------------
-@@ -5093,7 +5192,7 @@
-           1: config_write(ADDRESS_CONTROL, {19'd0, core_copy[1][12], 2'b00, 2'(range(1, 3)), 3'd0, 5'(rnd())});
-           2: config_write(ADDRESS_VC_MAP, {20'd0, 3'(range(0, STREAMS)), 3'(range(0, STREAMS - 1)),
-                                            3'(range(0, STREAMS - 1)), 3'(range(0, STREAMS - 1))});
+@@ -5429,7 +5528,7 @@
+             value[11:9] = 3'(range(0, STREAMS));
+             config_write(ADDRESS_VC_MAP, value);
+           end
 -          3: config_write(ADDRESS_INGRESS, {30'd0, chance(30), 1'b0});
 +          3: config_write(ADDRESS_INGRESS, {30'd0, chance(30), REVISION >= 2 && chance(30)});
-           4: config_write(ADDRESS_WEIGHT_B, {16'd0, 8'(range(1, 8)), 8'((STREAMS > 4) ? range(0, 8) : 0)});
-           default: begin
-             for (int i = 0; i < 5 + spin; i++) queue_command(2'(range(0, 3)), chance(20));
+           4: begin
+             value = 32'd0;
+             value[7:0] = 8'((STREAMS > 4) ? range(0, 8) : 0);
