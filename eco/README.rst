@@ -41,9 +41,15 @@ The make rules copy ``design.json``, ``rtl/``, ``tb/``, ``tests/`` and
 the patch there with ``patch -p1``: ``eco1.patch`` on the repository's copy,
 and ``eco2.patch`` on the ECO 1 copy. The patched copy is the reference for
 the equivalence proof, and its synthesis is the netlist that the sign-off
-compares with. The layout change itself is the edit script
-``ecoN_edit.tcl``, which the ECO stage sources on the routed database of the
-revision before it. By hand, from an unpacked copy of the repository::
+compares with. The layout change itself is an edit script, which the ECO
+stage sources on the routed database of the revision before it. ECO 1 uses
+the committed ``eco1_edit.tcl``. For ECO 2 the stage writes the edit afresh
+with ``eco2_points.py`` from ECO 1's routed netlist and DEF, because some
+of the nets it acts on come from ECO 1's own edit (the ``ID`` low byte, for
+one, is read from ECO 1's gate) and change when ECO 1 is redone. The committed
+``eco2_edit.tcl`` was generated from the base revision's routed netlist for
+the trial in the run record "ECO 2 as a netlist edit" and is kept as that
+record. By hand, from an unpacked copy of the repository::
 
     patch -p1 < eco/eco1.patch
     patch -p1 < eco/eco2.patch
