@@ -478,19 +478,27 @@ def main():
         register = netlist.register(READ_DATA.format(bit))
         data = netlist.pin(register, 'D')
         current = data
+        set_bit = (ID_TARGET >> bit) & 1
+        if set_bit != (id_low >> bit) & 1:
+            select = signatures.value(id_select)
+            wanted = signatures.value(data) | select if set_bit else signatures.value(data) & ~select & MASK
+            # An earlier revision's ID gate on this bit may have the value wanted at its input: take that
+            # net and leave the gate without loads, rather than put a second gate in series on this path.
+            earlier = earlier_input(netlist, signatures, data, wanted)
+            if earlier:
+                current = earlier
+            else:
+                net = edit.name(f'read_id_{bit}')
+                edit.net(net)
+                if set_bit:
+                    edit.cell('sky130_fd_sc_hd__or2_1', net, [('A', current), ('B', id_select), ('X', net)], [register])
+                else:
+                    edit.cell('sky130_fd_sc_hd__and2b_1', net, [('A_N', id_select), ('B', current), ('X', net)], [register])
+                current = net
         if bit == 0:
             net = edit.name('read_drop_crc')
             edit.net(net)
             edit.cell('sky130_fd_sc_hd__a21o_1', net, [('A1', ingress_select), ('A2', DROP_CRC), ('B1', current), ('X', net)], [register])
-            current = net
-        set_bit = (ID_TARGET >> bit) & 1
-        if set_bit != (id_low >> bit) & 1:
-            net = edit.name(f'read_id_{bit}')
-            edit.net(net)
-            if set_bit:
-                edit.cell('sky130_fd_sc_hd__or2_1', net, [('A', current), ('B', id_select), ('X', net)], [register])
-            else:
-                edit.cell('sky130_fd_sc_hd__and2b_1', net, [('A_N', id_select), ('B', current), ('X', net)], [register])
             current = net
         if current != data:
             edit.move(register, 'D', data, current)
@@ -539,6 +547,18 @@ def main():
     print(f'eco2 points: crc_failed {", ".join(chosen)}, readers moved {sum(map(len, moves.values()))}: '
           + ', '.join(f'{load}/{pin}' for group in moves.values() for load, pin in group))
     print(f'eco2 points: {len(edit.added)} cells added, written to {arguments.out}')
+
+
+def earlier_input(netlist, signatures, net, wanted):
+    """An input net of the gate that drives net, whose value is wanted, or None"""
+    source = netlist.driver.get(net)
+    if not source or not netlist.combinational(source[0]):
+        return None
+    master, pins = netlist.instances[source[0]]
+    for pin, other in sorted(pins.items()):
+        if netlist.direction(master, pin) == 'input' and signatures.value(other) == wanted:
+            return other
+    return None
 
 
 def read_places(path):
