@@ -195,9 +195,191 @@ The register file has no free sites within 10 um of the siblings, so the
 stage's legalization must let start cells there give way. It then routes
 the new nets and the 19 start nets, and repairs.
 
-Not run: routing and the router's figures, extraction, the sign-off run,
-``check-eco2``, hold at the fast corner, and the bench, since the RTL patch
+Not run in the trial: routing and the router's figures, extraction, the
+sign-off run, ``check-eco2``, hold at the fast corner, and the bench, since the RTL patch
 was not rewritten.
+
+The stage on ECO 1's database
+-----------------------------
+
+``make eco2`` now writes the edit into ECO 2's build folder with
+``eco/eco2_points.py`` from ECO 1's routed netlist and DEF and the slow
+Liberty, and the stage sources that file. ECO 2 takes ECO 1's routed
+database as it stands, so a new ECO 1 layout reruns the generator and the
+stage but never ECO 1 itself. The start was ECO 1's database from the stage
+run B of the run record "ECO 1 as a netlist edit" (netlist sha256
+e7963c4968fcc30f), with run 16's build tree under it. All runs used four
+threads, three for the proofs.
+
+The committed stage stopped before legalization. Its check of the start
+placement applies the and2_0 and tie cell padding of the current flow to
+every cell, and neither run 16 nor ECO 1 was placed with it (184 and 185
+cells fail, all of them start cells). We therefore ran a copy of the stage,
+kept in the build folder, that applies the padding to the new cells only
+(``ECO_APPLY=`` on the make line). The committed stage was not changed. The
+tool lines are in the tool layer's log excerpts, section "Record 21, ECO 2
+stage on ECO 1's database".
+
+Run 1 used the generator of the trial (commit c8e28c0). On ECO 1's netlist
+it found the same points as on run 16's except for the ``ID``. ECO 1 reads
+0x02 through its own gate ``eco1_id0`` (an and2b that clears bit 0 on an
+``ID`` read), so bit 0 got the read-back gate and then an OR with the
+``ID`` decode, three gates in series on ``read_data[0]``. At sign-off that
+path missed by 1.108 ns, against 0.147 ns in ECO 1, and became the block's
+worst.
+
+For run 2 (commit c0ef770) the generator first looks at the inputs of the gate that drives
+the bit, and takes an input that already carries the wanted value. Here
+that is ``_02921_``, the value before ECO 1's gate, which reads 1 on an
+``ID`` read. The edit then has 8 cells, ``read_data[0]`` sees only the
+read-back gate, and ``eco1_id0`` is left in place without loads. On run
+16's netlist the generator writes the same edit as before.
+
+.. code-block:: text
+
+   eco2 cells_added 8 cells_removed 0 cells_resized 0 cells_moved 5 repair_cells 0 diodes 0
+   eco2 largest_displacement_um 9.66 new_cell_largest_displacement_um 91.77
+   eco2 setup_ns start -1.556 eco -1.556 through_edit -0.738 (placed estimate 0.248)
+   eco2 hold_ns start 0.087 eco 0.087 through_edit 0.225 (placed estimate 0.220)
+   eco2 nets_rerouted 33 router_markers 31 edit_antenna_violations 0 after_repair 0 antenna_rounds 0 block_antenna_violations 119
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ECO 1 (start)
+     - Run 1
+     - Run 2
+   * - cells added (edit, repair, diodes)
+     -
+     - 17 (9, 6, 2)
+     - 8 (8, 0, 0)
+   * - start cells moved, largest move
+     -
+     - 10, 9.66 um
+     - 5, 9.66 um
+   * - new cells, farthest from first place
+     -
+     - 91.8 um
+     - 91.8 um
+   * - setup, four scenes, stage's extraction
+     - -1.556 ns
+     - -1.556 ns
+     - -1.556 ns
+   * - setup at ``read_data[0]``, ``func`` slow, stage's extraction
+     - -0.545 ns
+     - -1.529 ns
+     - -0.738 ns
+   * - ingress take path (``u_skid1_gate``)
+     - not reported
+     - +0.276 ns
+     - +0.032 ns
+   * - hold, four scenes (through the edit)
+     - +0.087 ns
+     - +0.087 ns (+0.246 ns)
+     - +0.087 ns (+0.225 ns)
+   * - nets rerouted, router markers
+     - 31 markers
+     - 41, 31
+     - 33, 31
+   * - antenna misses on changed nets, in the block
+     - 119 in the block
+     - 2 (0 after 2 diodes), 120
+     - 0, 119
+   * - sign-off setup, ``func`` at ss_100C_1v60
+     - -0.643 ns (``head[27]``)
+     - -1.108 ns (``read_data[0]``)
+     - -0.643 ns (``head[27]``)
+   * - sign-off ``read_data[0]``, ``read_data[1]``
+     - -0.147 ns, -0.334 ns
+     - -1.108 ns, -0.344 ns
+     - -0.482 ns, -0.341 ns
+   * - sign-off hold
+     - +0.085 ns
+     - +0.085 ns
+     - +0.085 ns
+
+The stage repairs only when the placement estimate through the new cells
+is negative. In run 1 it was (-0.399 ns), and two of the 6 buffers went
+beside the store gates, where the ingress take path kept 0.276 ns. In run 2 the estimate was +0.248 ns, so
+nothing was repaired, and after routing the take path kept 0.032 ns and
+``read_data[0]`` lost 0.19 ns to the read-back gate. The largest move in
+both runs is ECO 1's ``eco1_id1``, slid 9.66 um to make room beside
+``read_data``. The 31 router markers are ECO 1's, at the same places (met3
+and met4 spacing at the SRAM supply columns). The new flip-flops are on
+``_00545_`` (``cfg_clk``, position 79 of chain 0) and ``_00546_``
+(``core_clk``, position 589), the gate outputs that clock their siblings.
+The generator takes 16 s and the stage about 2 min 30 s.
+
+The proof of each run's routed netlist against the RTL with both patches
+ended equivalent (exit 0): run 1 in 5 min 54 s, and again in 6 min 17 s
+after a rerun of the stage wrote the same netlist (same sha256), and run 2
+in 5 min 24 s.
+
+``make check-eco2`` on run 2:
+
+.. code-block:: text
+
+   ok: eco displacement: cells_added 8 cells_removed 0 cells_resized 0 cells_moved 5 largest_displacement_um 9.66 (limits 10.0 um, 200 moved, 150 added)
+   ok: eco frozen: 6 macros, 2 special nets with 30600 wires and vias unchanged
+   eco scan and clock: u_register_file.drop_crc$_DFFE_PP_ clock _00545_ (cfg_clk/rise), chain 0 position 79
+   eco scan and clock: u_register_file.copy_drop_crc$_DFF_PP0_ clock _00546_ (core_clk/rise), chain 0 position 589
+   eco scan and clock: chain 0 branches or stops after 939 flops (0 scan pins on u_frame_scheduler.request[0])
+   FAIL: eco scan and clock: 199 faults; 2 new flops, 8 chains of 937 to 1134 flops (17.4%), 9053 scan flops
+
+The scan fault is ECO 1's broken chain 0 at ``request[0]``'s shared
+buffer, with the same 199 faults as ``check-eco1``. Chain 0 is two flops
+longer than in ECO 1, and both new flops lie before the break. Run 1 gave
+the same check results, with 17 cells added and 10 moved.
+
+The sign-off run (``--only slack,electrical,equiv,logic,goals``, four
+threads, 6 min 41 s for run 2) ended ``SIGNOFF FAIL``. ECO 1's own figures
+in the table come from ``--only slack`` on its sign-off file. Run 2 leaves
+the worst setup at ECO 1's -0.643 ns, with 112 endpoints missing against
+111, and the same hold.
+
+.. code-block:: text
+
+   FAIL  slack        41 of 42 items passed, 391 s
+           fail setup/func/ss_100C_1v60: -0.64267 ns (at least 0), u_tunnel.segment_ready[0]$_DFF_PP0_/Q to g_stream[2].u_stream_buffer.head[27]$_DFFE_PP0P_/D; 112 of 18575 endpoints miss, by 22.59 ns in all
+   FAIL  electrical   7 of 19 items passed, 389 s
+           fail slew/func/ss_100C_1v60: 136 pins over; worst eco2_u_store_n_5/A2 3.422 ns (at most 0.75), eco2_u_store_n_6/A2 3.398 ns (at most 0.75)
+           fail capacitance/func/ss_100C_1v60: 191 pins over; worst u_register_file.copy_drop_crc$_DFF_PP0_/Q 263.8 fF (at most 115.4), ...
+   ERROR rtl          0 of 1 items passed, 27 s
+           error run: yosys exited with 1: .../layout/final.v:182649: ERROR: Cannot add cell `\eco1_booked0' because a signal with the same name was already created at ...
+
+The electrical misses are new in run 2. The core copy of ``DROP_CRC`` is a
+sdfrtp_1 in the register file that drives both store gates, 1,149 um and
+374 um away in x plus y (264 fF against 115 fF, 3.4 ns of slew). Run 1's repair
+had buffered that net. Both runs also leave slew between 0.9 and 1.3 ns at
+pins that the edit added far out on start nets (``eco2_u_next_2``, the
+read-back gate), and the stage has no repair for slew or capacitance.
+The other slew and capacitance misses (123 pins in run 1, led by
+``load_slew29508`` and the SRAM read outputs) come with the start.
+ECO 1's electrical figures were not measured.
+
+The ``equiv``, ``rtl``, ``structure``, ``crossings`` and ``frozen`` checks
+could not read the netlists. ECO 1's edit names cells like their output
+nets (``eco1_booked0`` and others), which the sign-off's netlist reader
+refuses, in ECO 2's netlist and in ECO 1's as the frozen start alike. So
+the ``[frozen]`` exceptions for the two new flip-flops are not yet seen to
+match what sign-off prints, and ``goals`` measured no ``cells_added`` or
+``cells_moved``. ``size`` passed.
+
+
+.. image:: 21_eco2_stage.png
+   :alt: New cells (red) of stage run 2: register file, read data, stream enables, bypass
+
+The picture shows run 2's placement in four panels, from left to right the
+register file (1,515 to 1,565 um by 10 to 85 um), the read data gate, the
+stream enable group and the bypass group. It was drawn by
+``runs/eco_cells.py`` from the stage's DEF. The stage's own picture of the
+changed region spans all four groups and shows mostly an SRAM.
+
+Not run: the committed stage to the end (it stops as above), the scan
+shift check on the stage's netlist, the bench on the rewritten patch (its
+changed lines are the same), and the sign-off groups other than those
+named.
 
 Weaknesses
 ----------
@@ -216,3 +398,21 @@ Weaknesses
   generator.
 - A missing bypass move ended undecided rather than refuted, so the gate
   catches such a fault only because an undecided proof fails.
+- The ingress take path keeps 0.032 ns after routing in run 2 (0.276 ns
+  in run 1, with repair buffers), far short of the 1.5 ns that the
+  specification's ECO provisions reserve.
+- The stage repairs the new cells only on placement estimates. In run 2
+  these were positive, and the routed ``read_data[0]`` and take paths were
+  not repaired.
+- ECO 1's ``eco1_id0`` stays in the layout without loads. Removing it would
+  need a removal step in the edit and stage, which neither has.
+- The stage's padding check does not hold a new cell away from the left
+  edge of a start and2_0, so a new cell there can bring back an npc.2
+  marker. None of this run's new cells is an and2_0 or a tie cell.
+- ECO 2 carries ECO 1's faults: chain 0 broken at ``request[0]``, setup
+  at -0.643 ns at sign-off, and cells named like nets, which stop five of
+  sign-off's logic checks.
+- The core copy of ``DROP_CRC`` drives both store gates from the register
+  file on a single sdfrtp_1. The stage must buffer that net (or the edit
+  must give the copy a driver near the ingress) before the electrical
+  check can pass.

@@ -47,3 +47,4 @@ trial-19D,621696b+clock+strips,global_route,42189,,1925.56x1438.88,,-0.891,-4.93
 trial-19E,3d7599f-padding,global_route,42189,,1925.56x1438.88,,-0.146,-0.272,0.442,1,,"no clock NDR, antenna margin 50; gate stopped (19)"
 trial-19F,3d7599f-padding+strips,global_route,42189,,1925.56x1438.88,,-1.945,-6.420,0.434,10,,"as 19E with strips; gate stopped (19)"
 trial-19G,3d7599f,global_route,42189,,1925.56x1438.88,,0.021,0.000,0.503,8,,"read-ahead registers padded; +0.022 ns and 1 track after repair, 8 after the fresh route; gate stopped (19)"
+eco2-stage,c0ef770+padding,eco,,,1925.56x1438.88,,-0.643,-22.590,0.085,,31,"ECO 2 on ECO 1's stage run B: 8 cells added, 5 start cells moved up to 9.66 um, no repair; stage run with new-cell padding; proved equal to the RTL with both patches; sign-off slack and hold as ECO 1, new slew and capacitance misses on the DROP_CRC copy (21)"
