@@ -429,73 +429,79 @@ proc take_back {inst} {
   }
   return $names
 }
-if {$setup_placed < 0.0 || $hold_placed < 0.0} {
-  set own_nets {}
-  foreach inst $added {
-    foreach iterm [$inst getITerms] {
-      if {[$iterm getNet] ne "NULL"} { dict set own_nets [[$iterm getNet] getName] 1 }
-    }
-  }
-  foreach inst [$block getInsts] {
-    if {[info exists start_place([$inst getName])]} { $inst setDoNotTouch 1 }
-  }
-  foreach net [$block getNets] {
-    if {![dict exists $own_nets [$net getName]]} { $net setDoNotTouch 1 }
-  }
-  set masters {}
-  foreach inst $added { dict set masters [$inst getName] [[$inst getMaster] getName] }
-  if {$setup_placed < 0.0 && [catch {
-    repair_timing -setup -sequence size -skip_last_gasp
-  } message]} { set repair_note "setup sizing stopped: $message" }
-  set room [expr {$most_added - $diode_reserve - [llength $added]}]
-  if {[worst max [eco_nets]] < 0.0 && $room > 0 && [catch {
-    repair_timing -setup -skip_cell_moves -skip_placing_again -skip_last_gasp -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
-  } message]} { set repair_note "setup repair stopped: $message" }
-  if {[worst min [eco_nets]] < 0.0 && [catch {
-    repair_timing -hold -skip_cell_moves -skip_placing_again -hold_margin 0.02
-  } message]} { set repair_note "hold repair stopped: $message" }
-  foreach net [$block getNets] { $net setDoNotTouch 0 }
-  foreach inst [$block getInsts] {
-    if {[info exists start_place([$inst getName])]} { $inst setDoNotTouch 0 }
-  }
 
-  # Buffers and inverter pairs over the limit go, last added first
-  set extra {}
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {![info exists start_place($name)] && ![dict exists $masters $name]} { lappend extra $inst }
+# Repair of the new cells and nets only
+# Start cells and nets are held. Slew and load come first, since a new
+# register can drive start gates far apart (ECO 2's DROP_CRC copy drove
+# 264 fF against 115 with no repair, run record 21).
+set own_nets {}
+foreach inst $added {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] ne "NULL"} { dict set own_nets [[$iterm getNet] getName] 1 }
   }
-  set extra [lmap inst [lsort -command {apply {{a b} {expr {[$a getId] - [$b getId]}}}} $extra] { $inst getName }]
-  set count [llength $extra]
-  for {set index [expr {$count - 1}]} {$index >= 0 && [llength $added] + $count > $most_added - $diode_reserve} {incr index -1} {
-    set inst [$block findInst [lindex $extra $index]]
-    if {$inst eq "NULL"} continue
-    set gone [take_back $inst]
-    incr count -[llength $gone]
-    incr taken_back [llength $gone]
-  }
-  if {[llength $added] + $count > $most_added - $diode_reserve} {
-    error "$eco: repair added $count cells, and no more can be taken back within the limit of $most_added"
-  }
-  if {$taken_back} { set repair_note "$taken_back repair buffers taken back to keep within $most_added cells" }
-
-  set shifted {}
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[info exists start_place($name)]} continue
-    if {![dict exists $masters $name]} {
-      incr repaired
-      lappend added $inst
-    } elseif {[dict get $masters $name] eq [[$inst getMaster] getName]} {
-      continue
-    }
-    lappend shifted $inst
-    foreach {pin net} [pin_nets $inst] {
-      if {$net ne ""} { dict set changed $net 1 }
-    }
-  }
-  if {[llength $shifted]} { legalize $shifted }
 }
+foreach inst [$block getInsts] {
+  if {[info exists start_place([$inst getName])]} { $inst setDoNotTouch 1 }
+}
+foreach net [$block getNets] {
+  if {![dict exists $own_nets [$net getName]]} { $net setDoNotTouch 1 }
+}
+set masters {}
+foreach inst $added { dict set masters [$inst getName] [[$inst getMaster] getName] }
+if {[catch { repair_design -slew_margin 10 -cap_margin 10 } message]} {
+  set repair_note "limit repair stopped: $message"
+}
+if {$setup_placed < 0.0 && [catch {
+  repair_timing -setup -sequence size -skip_last_gasp
+} message]} { set repair_note "setup sizing stopped: $message" }
+set room [expr {$most_added - $diode_reserve - [llength $added]}]
+if {[worst max [eco_nets]] < 0.0 && $room > 0 && [catch {
+  repair_timing -setup -skip_cell_moves -skip_placing_again -skip_last_gasp -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
+} message]} { set repair_note "setup repair stopped: $message" }
+if {[worst min [eco_nets]] < 0.0 && [catch {
+  repair_timing -hold -skip_cell_moves -skip_placing_again -hold_margin 0.02
+} message]} { set repair_note "hold repair stopped: $message" }
+foreach net [$block getNets] { $net setDoNotTouch 0 }
+foreach inst [$block getInsts] {
+  if {[info exists start_place([$inst getName])]} { $inst setDoNotTouch 0 }
+}
+
+# Buffers and inverter pairs over the limit go, last added first
+set extra {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![info exists start_place($name)] && ![dict exists $masters $name]} { lappend extra $inst }
+}
+set extra [lmap inst [lsort -command {apply {{a b} {expr {[$a getId] - [$b getId]}}}} $extra] { $inst getName }]
+set count [llength $extra]
+for {set index [expr {$count - 1}]} {$index >= 0 && [llength $added] + $count > $most_added - $diode_reserve} {incr index -1} {
+  set inst [$block findInst [lindex $extra $index]]
+  if {$inst eq "NULL"} continue
+  set gone [take_back $inst]
+  incr count -[llength $gone]
+  incr taken_back [llength $gone]
+}
+if {[llength $added] + $count > $most_added - $diode_reserve} {
+  error "$eco: repair added $count cells, and no more can be taken back within the limit of $most_added"
+}
+if {$taken_back} { set repair_note "$taken_back repair buffers taken back to keep within $most_added cells" }
+
+set shifted {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[info exists start_place($name)]} continue
+  if {![dict exists $masters $name]} {
+    incr repaired
+    lappend added $inst
+  } elseif {[dict get $masters $name] eq [[$inst getMaster] getName]} {
+    continue
+  }
+  lappend shifted $inst
+  foreach {pin net} [pin_nets $inst] {
+    if {$net ne ""} { dict set changed $net 1 }
+  }
+}
+if {[llength $shifted]} { legalize $shifted }
 
 # Nets whose pins changed; the nets of start cells that only slid are
 # rerouted too, but take no diodes.
