@@ -122,3 +122,18 @@ Figures written by ``--record`` to runs/signoff.csv: setup -0.366 ns, hold
 +0.085 ns, 577,720 um2 of cells, 42,189 synthesized cells, 102.43 mW,
 3.35 m of wire, die 2,817,300 um2 (the frozen outline). The run took
 30 minutes on 8 threads.
+
+Second sign-off run
+-------------------
+
+The same layout was signed off again at commit 6495d08, whose flow and open
+list differ from 4c6c43c's but whose RTL, netlist, DEF and GDS are run 16's
+(``signoff run signoff/packetizer.toml -j 4``, 44 minutes, not recorded with
+``--record``). With the stale rows gone it read:
+
+.. code-block:: text
+
+   SIGNOFF OPEN packetizer (not signed off): 24 passed; open: routing, antenna,
+   drc, slack, clocks, electrical; not applicable: frozen, rebuilt, levels, faults
+   figures: setup_slack_ns=-0.36647 hold_slack_ns=0.084681 synth_cells=42189
+   cell_area_um2=5.7772e+05 wire_length_um=3.3523e+06 power_mw=102.43
