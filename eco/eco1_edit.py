@@ -24,7 +24,9 @@ POINTS = {
     "late_sum6_low": ("_30498_", None),
     "late_carry6": ("_30477_", None),
     "late_sum7_n": ("_30516_", None),
-    "early_sum": ["_19745_", "_30410_", "_19777_", "_19779_", "_19781_", "_19783_", "_19782_"],
+    "early_sum": ["_19745_", "_30410_", "_19777_", "_19779_", "_19781_", "_19783_"],
+    "early_sum6_n": ("_30495_", None),
+    "early_sum7_n": ("_30527_", None),
     "late_asks": ("_32646_", None),
     "early_asks": ("_32648_", None),
     "tunnel_won0": ("net21237", None),
@@ -408,14 +410,16 @@ for {set bit 0} {$bit < 4} {incr bit} {
 }
 
 # Lane 0's booking behind the tunnel's segment
-set late_sum6 [new_cell eco1_late_sum6 xor2_1 [list A $point(late_sum6_low) B $point(late_carry6)] X]
+# Bits 6 and 7 come from the start's inverted sum nets, so they hold for any
+# early_booking value and not only for the table's, which keep bits 6 and 7 low.
+set late_sum6_n [new_cell eco1_late_sum6_n xnor2_1 [list A $point(late_sum6_low) B $point(late_carry6)] Y]
 for {set bit 0} {$bit < 8} {incr bit} {
   if {$bit < 6} {
     set booked [new_cell eco1_booked_tunnel$bit mux2_1 [list A0 $point(early_sum$bit) A1 $point(late_sum$bit) S $point(booked_late0)] X]
   } elseif {$bit == 6} {
-    set booked [new_cell eco1_booked_tunnel6 mux2_1 [list A0 $point(early_sum6) A1 $late_sum6 S $point(booked_late0)] X]
+    set booked [new_cell eco1_booked_tunnel6 mux2i_1 [list A0 $point(early_sum6_n) A1 $late_sum6_n S $point(booked_late0)] Y]
   } else {
-    set booked [new_cell eco1_booked_tunnel7 nor2b_1 [list A $point(late_sum7_n) B_N $point(booked_late0)] Y]
+    set booked [new_cell eco1_booked_tunnel7 mux2i_1 [list A0 $point(early_sum7_n) A1 $point(late_sum7_n) S $point(booked_late0)] Y]
   }
   at_d [[start_inst_like "u_frame_scheduler.booked\[$bit\]"] getName] eco1_booked$bit mux2_1 [list A0 @D A1 $booked S $forced]
 }

@@ -257,7 +257,8 @@ set point(early_sum2) [start_net {_19777_} {_52891_/SUM}]
 set point(early_sum3) [start_net {_19779_} {_52892_/SUM}]
 set point(early_sum4) [start_net {_19781_} {_52893_/SUM}]
 set point(early_sum5) [start_net {_19783_} {_52894_/SUM}]
-set point(early_sum6) [start_net {_19782_} {_52894_/COUT}]
+set point(early_sum6_n) [start_net {_30495_} {_63495_/Y}]
+set point(early_sum7_n) [start_net {_30527_} {_63526_/X}]
 set point(late_asks) [start_net {_32646_} {_65621_/Y}]
 set point(early_asks) [start_net {_32648_} {_65623_/X}]
 set point(tunnel_won0) [start_net {net21237} {remap24348/Y}]
@@ -324,14 +325,16 @@ for {set bit 0} {$bit < 4} {incr bit} {
 }
 
 # Lane 0's booking behind the tunnel's segment
-set late_sum6 [new_cell eco1_late_sum6 xor2_1 [list A $point(late_sum6_low) B $point(late_carry6)] X]
+# Bits 6 and 7 come from the start's inverted sum nets, so they hold for any
+# early_booking value and not only for the table's, which keep bits 6 and 7 low.
+set late_sum6_n [new_cell eco1_late_sum6_n xnor2_1 [list A $point(late_sum6_low) B $point(late_carry6)] Y]
 for {set bit 0} {$bit < 8} {incr bit} {
   if {$bit < 6} {
     set booked [new_cell eco1_booked_tunnel$bit mux2_1 [list A0 $point(early_sum$bit) A1 $point(late_sum$bit) S $point(booked_late0)] X]
   } elseif {$bit == 6} {
-    set booked [new_cell eco1_booked_tunnel6 mux2_1 [list A0 $point(early_sum6) A1 $late_sum6 S $point(booked_late0)] X]
+    set booked [new_cell eco1_booked_tunnel6 mux2i_1 [list A0 $point(early_sum6_n) A1 $late_sum6_n S $point(booked_late0)] Y]
   } else {
-    set booked [new_cell eco1_booked_tunnel7 nor2b_1 [list A $point(late_sum7_n) B_N $point(booked_late0)] Y]
+    set booked [new_cell eco1_booked_tunnel7 mux2i_1 [list A0 $point(early_sum7_n) A1 $point(late_sum7_n) S $point(booked_late0)] Y]
   }
   at_d [[start_inst_like "u_frame_scheduler.booked\[$bit\]"] getName] eco1_booked$bit mux2_1 [list A0 @D A1 $booked S $forced]
 }
