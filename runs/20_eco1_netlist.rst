@@ -410,6 +410,200 @@ have no figure in a run limited to these checks. The frozen check passed
 all six items, among them "0 frozen.except names that match no change", so
 the three ``[frozen]`` exceptions are the names that sign-off sees change.
 
+Run D
+-----
+
+Run D mends the booking fault that sign-off found in run C. The early sum
+of the tunnel's booking is ``early_booking`` plus the header length. The
+edit took bit 6 of it from ``_19782_``, which is the carry into bit 6, and
+bit 7 as 0. Both hold only while ``early_booking[7:6]`` is 0, as it is in
+every frame cycle reached from reset, so the proof passed and the register
+comparison did not. The XOR that rebuilds bit 6 of the late sum was found
+right in every state.
+
+We simulated the start netlist from random register, input and memory values
+and compared every net with the two sums formed in Python from the
+``booked``, ``lead``, ``early_booking``, ``earliest`` and tunnel ``count``
+registers. The complete early bits exist as inverted nets (``_30495_`` for
+bit 6 and ``_30527_`` for bit 7), and bit 7 of the late sum as ``_30516_``,
+which the edit already used. Bits 6 and 7 of the tunnel's booking are now
+``mux2i`` cells on those nets, and the late bit 6 is an ``xnor2``, so the
+edit keeps its 89 cells.
+
+``checks/eco1_booking.py`` makes that comparison for the edit. It simulates
+the start and the edited netlist from the same random values and requires
+``booked[0]`` to ``booked[7]`` to take the tunnel's booking while the edit's
+forced term is high and the start's next state otherwise. On the edit of
+run C it failed, and on run D's edit and on run D's routed netlist it
+passed:
+
+.. code-block:: text
+
+   eco1_booking: seed 11 u_frame_scheduler.booked[6] differs in 24 of 8192 states
+   FAIL: eco1 booking: 160 register states differ (24576 states, 354 forced)
+
+   ok: eco1 booking: booked[0] to booked[7] match in 24576 states, 354 forced
+
+The check covers these eight registers only, and only 354 of its states
+have the forced term high. The other registers were left to sign-off.
+
+Figures are from ``make eco1`` at four threads with the edit of commit
+ba8a38a and the stage of commit d3109d5 (7 min for the stage).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run C
+     - Run D
+   * - cells added (edit, repair, diodes)
+     - 137 (89, 41, 7)
+     - 141 (89, 43, 9)
+   * - start cells moved, largest move
+     - 138, 7.36 um
+     - 138, 7.36 um
+   * - new cells, farthest from first place
+     - 79.1 um
+     - 79.1 um
+   * - worst setup through the edit, stage's extraction
+     - -0.702 ns
+     - -0.645 ns
+   * - worst hold through the edit, stage's extraction
+     - +0.286 ns
+     - +0.285 ns
+   * - nets rerouted, router markers
+     - 497, 31
+     - 494, 31
+   * - antenna misses on edited nets, routed and after three diode rounds
+     - 1, 1
+     - 3, 1
+   * - antenna misses in the block
+     - 111
+     - 111
+   * - scan chains
+     - 8 of 1,131 to 1,134 flops
+     - 8 of 1,131 to 1,134 flops
+
+.. code-block:: text
+
+   eco1 cells_added 141 cells_removed 0 cells_resized 0 cells_moved 138 repair_cells 43 diodes 9
+   eco1 setup_ns start -0.799 eco -0.799 through_edit -0.645 (placed estimate -0.697)
+   eco1 hold_ns start 0.087 eco 0.087 through_edit 0.285 (placed estimate 0.270)
+   eco1 nets_rerouted 494 router_markers 31 edit_antenna_violations 3 after_repair 1 antenna_rounds 3 block_antenna_violations 111
+
+The routed netlist was proved equal to the patched RTL by ``make eco1``,
+with the base synthesis hints and three threads, in 4 min 25 s:
+
+.. code-block:: text
+
+   Verdict: EQUIVALENT (exit 0) ... mode replace ... scan_en=0 ... control_rule: off
+
+``make check-eco1`` on run D:
+
+.. code-block:: text
+
+   ok: eco displacement: cells_added 141 cells_removed 0 cells_resized 0 cells_moved 138 largest_displacement_um 7.36 (limits 10.0 um, 200 moved, 150 added)
+   ok: eco frozen: 6 macros, 2 special nets with 30600 wires and vias unchanged
+   ok: eco scan and clock: 3 new flops, 8 chains of 1131 to 1134 flops (0.3%), 9051 scan flops
+
+.. image:: 20_eco1_cells_d.png
+   :alt: Run D's new cells (red) among the start cells
+
+The picture was drawn by ``runs/eco_cells.py`` from run D's DEF, with the
+three areas of run C's picture.
+
+Sign-off of run D
+-----------------
+
+``signoff run signoff/packetizer_eco1.toml -j 4 --only
+equiv,rtl,slack,goals`` on run D (17 min 13 s), with the patched copy's
+synthesis of run C, whose sources are unchanged:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Run C
+     - Run D
+   * - equiv
+     - ``booked[6]`` and ``booked[7]`` differ
+     - pass, 6 of 6 items
+   * - rtl
+     - ``booked[6]`` and ``booked[7]`` differ
+     - pass, 7 of 7 items (244 of 27,663 points, all in the lane 0 encoder's
+       ``lane_word``, rest on 20,000 random cycles)
+   * - setup, func, slow corner
+     - -0.383 ns, 10 of 18,571 ends miss (1.666 ns in all)
+     - -0.365 ns, 11 of 18,571 ends miss (1.856 ns in all)
+   * - hold
+     - +0.085 ns
+     - +0.085 ns
+   * - goals
+     - ``cells_added`` 130, ``cells_moved`` 138, bench and die area not measured
+     - error on all five, since none of the checks run measures them
+
+.. code-block:: text
+
+   PASS  equiv        6 of 6 items passed, 282 s
+   FAIL  slack        41 of 42 items passed, 366 s
+   PASS  rtl          7 of 7 items passed, 1023 s
+   ERROR goals        0 of 5 items passed, 0 s
+           error cells_added: this run measured no figure cells_added; ...
+
+Setup misses at 11 of 18,571 ends, by 1.856 ns in all (run C: 10 ends,
+1.666 ns). The worst, ``fetch_word[63]`` (-0.365 ns), passes no new cell
+and is run 16's worst path. ``fetch_word[30]`` (-0.137 ns, -0.138 ns in run
+C) and ``tun_rsp_ready`` (-0.001 ns from the input ``tun_rsp_valid``, met in
+run C) were not traced. The other ends are paths of the start with one to
+four new gates in them:
+
+.. list-table::
+   :header-rows: 1
+
+   * - End
+     - Run C
+     - Run D
+     - New cells on the path
+   * - ``read_data[1]``
+     - -0.354 ns
+     - -0.353 ns
+     - ``eco1_u_id1`` (or2_4, 0.55 ns)
+   * - ``segment_ready[1]``
+     - -0.383 ns
+     - -0.336 ns
+     - ``lane0_asks_n``, ``forced``, ``pointer3``, ``tunnel_grant3``
+   * - ``read_data[0]``
+     - -0.236 ns
+     - -0.241 ns
+     - ``eco1_u_id0`` (and2b_1, 0.56 ns)
+   * - ``number[7]``, ``number[6]``
+     - -0.056 ns, -0.013 ns
+     - -0.141 ns, -0.093 ns
+     - ``due_ready_n``, ``request0_kept``, ``tunnel_grant1``
+   * - ``head[27]`` of stream 2, ``head[21]`` of stream 1
+     - -0.042 ns, met
+     - -0.109 ns, -0.051 ns
+     - ``due_ready_n``, ``request0_kept`` (``head[27]``, from the report)
+   * - ``outstanding[4]``
+     - -0.035 ns
+     - met
+     -
+   * - ``request[1]``
+     - -0.045 ns
+     - -0.030 ns
+     - not traced
+
+The ``read_data`` misses cross from ``core_clk`` to ``cfg_clk`` through the
+back channel's CRC count, and the ``ID`` gate sits after the last start gate
+(``_36144_``, a31oi, for bit 0, and ``_36167_``, a21boi, with two repair
+inverters for bit 1). The decode of ``read_word == 0`` comes from the
+address inputs and is early. Bit 0 could take the decode at the start gate
+itself, as an ``a311oi`` with the decode at C1 in place of the a31oi and
+``eco1_u_id0``. Bit 1 could become an ``a21o`` of the late input, a
+``nand2`` of the gate's other two inputs and the decode. Both would remove
+one stage of about 0.5 ns from these paths. They were not made in this
+run, and the forced term's path was not changed either.
+
 Not run
 -------
 
@@ -421,6 +615,11 @@ an inverter that carries a scan path, were not seen to fire, since no input
 was made to trigger them. The cap was seen to work once, with the limit at
 110 cells. The net search that found the anonymous nets is still outside
 the repository, and the tunnel's reader pins are listed by name rather than
-found when the edit runs. Setup through the edit still misses at sign-off,
-and ``booked[6]`` and ``booked[7]`` fail the register comparison, as
-described above.
+found when the edit runs. Setup through the edit still misses at sign-off.
+
+On run D, only equiv, rtl, slack and goals were run. Electrical, size,
+structure, crossings and frozen were not rerun after run C, so the goals
+check had no ``cells_added`` or ``cells_moved`` figure, and the stage's 141
+cells and 138 moves stand only on the stage and ``make check-eco1``. The
+cheaper ``ID`` gates and a faster forced term were not tried. The booking
+check covers eight registers, and its forced states are few (354 of 24,576).
