@@ -136,9 +136,14 @@ foreach inst [$block getInsts] {
     }
   }
 }
+# A cell the edit removed leaves its nets with one pin fewer, so they are rerouted too.
 set removed 0
 foreach name [array names start_place] {
-  if {[$block findInst $name] eq "NULL"} { incr removed }
+  if {[$block findInst $name] ne "NULL"} continue
+  incr removed
+  foreach {pin net} $start_pins($name) {
+    if {$net ne "" && [$block findNet $net] ne "NULL"} { dict set changed $net 1 }
+  }
 }
 foreach inst $added {
   if {[$inst getPlacementStatus] eq "NONE"} { error "$eco: the edit left [$inst getName] unplaced" }
@@ -440,9 +445,14 @@ foreach inst $added {
     if {[$iterm getNet] ne "NULL"} { dict set own_nets [[$iterm getNet] getName] 1 }
   }
 }
+# Start cells are also locked, because the repair's own legalization slides
+# cells that are only held (run record 21, run 3: three register file cells ended
+# 12.42 um from their start, 9.66 um from the row search and the rest from
+# repair_design).
 foreach inst [$block getInsts] {
   if {[info exists start_place([$inst getName])]} { $inst setDoNotTouch 1 }
 }
+lock_start_cells
 foreach net [$block getNets] {
   if {![dict exists $own_nets [$net getName]]} { $net setDoNotTouch 1 }
 }
@@ -465,6 +475,7 @@ foreach net [$block getNets] { $net setDoNotTouch 0 }
 foreach inst [$block getInsts] {
   if {[info exists start_place([$inst getName])]} { $inst setDoNotTouch 0 }
 }
+free_start_cells
 
 # Buffers and inverter pairs over the limit go, last added first
 set extra {}
