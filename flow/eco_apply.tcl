@@ -238,7 +238,8 @@ proc slides {cells x0 x1 gap left right} {
     set start_x [lindex $start_place([$inst getName]) 0]
     if {abs([lindex [$inst getLocation] 0] - $need - $start_x) > $limit} { return "" }
     lappend found [list $index -$need]
-    set before [expr {$index > 0 ? [lindex $cells [expr {$index - 1}] 1] : $x0}]
+    set before $x0
+    foreach entry [lrange $cells 0 [expr {$index - 1}]] { set before [expr {max($before, [lindex $entry 1])}] }
     set need [expr {$need - ($low - $before)}]
   }
   if {$need > 0} { return "" }
@@ -274,8 +275,18 @@ proc insert_cells {cells} {
       if {$row_gap > $reach} continue
       set row_cells $rows($key)
       set count [llength $row_cells]
+      # A gap starts at the rightmost edge so far, not at the previous cell's.
+      # A padded start cell can reach under the cell before it (run 16 was
+      # placed without the padding), and a gap taken from the tap cell beside
+      # it put ECO 2's eco2_u_next_2 on top of an and2_0.
+      set edges {}
+      set edge $x0
+      foreach entry $row_cells {
+        set edge [expr {max($edge, [lindex $entry 1])}]
+        lappend edges $edge
+      }
       for {set gap 0} {$gap <= $count} {incr gap} {
-        set low [expr {$gap > 0 ? [lindex $row_cells [expr {$gap - 1}] 1] : $x0}]
+        set low [expr {$gap > 0 ? [lindex $edges [expr {$gap - 1}]] : $x0}]
         set high [expr {$gap < $count ? [lindex $row_cells $gap 0] : $x1}]
         if {abs(($low + $high) / 2.0 - $target_x) / $dbu > $reach} continue
         set short [expr {$width - ($high - $low)}]
@@ -445,10 +456,12 @@ foreach inst $added {
     if {[$iterm getNet] ne "NULL"} { dict set own_nets [[$iterm getNet] getName] 1 }
   }
 }
-# Start cells are also locked, because the repair's own legalization slides
-# cells that are only held (run record 21, run 3: three register file cells ended
-# 12.42 um from their start, 9.66 um from the row search and the rest from
-# repair_design).
+# Start cells are also locked for the slew and load repair, because its own
+# legalization slides cells that are only held (run record 21, run 3: three
+# register file cells ended 12.42 um from their start, 9.66 um from the row
+# search and the rest from repair_design). The setup repair keeps them
+# unlocked, since ECO 1's setup repair, with them locked, was taken back and
+# left the block at -1.223 ns against -0.798.
 foreach inst [$block getInsts] {
   if {[info exists start_place([$inst getName])]} { $inst setDoNotTouch 1 }
 }
@@ -461,6 +474,7 @@ foreach inst $added { dict set masters [$inst getName] [[$inst getMaster] getNam
 if {[catch { repair_design -slew_margin 10 -cap_margin 10 } message]} {
   set repair_note "limit repair stopped: $message"
 }
+free_start_cells
 if {$setup_placed < 0.0 && [catch {
   repair_timing -setup -sequence size -skip_last_gasp
 } message]} { set repair_note "setup sizing stopped: $message" }
@@ -475,7 +489,6 @@ foreach net [$block getNets] { $net setDoNotTouch 0 }
 foreach inst [$block getInsts] {
   if {[info exists start_place([$inst getName])]} { $inst setDoNotTouch 0 }
 }
-free_start_cells
 
 # Buffers and inverter pairs over the limit go, last added first
 set extra {}
