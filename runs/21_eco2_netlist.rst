@@ -381,6 +381,182 @@ shift check on the stage's netlist, the bench on the rewritten patch (its
 changed lines are the same), and the sign-off groups other than those
 named.
 
+The stage with repair
+---------------------
+
+Run 3 is ``make eco2`` on main after the stage began to repair the new
+nets every time, starting with ``repair_design``. It added 27 cells (8 edit,
+18 repair, 1 diode) and missed twice. Three register file cells (``_33859_``,
+``_33865_``, ``_56437_``) ended 12.42 um from their start, and setup through
+the edit fell to -1.848 ns at ``read_data[0]``. A copy of the stage that
+printed the start cells' moves after each step showed the cause of the first.
+The row search slid the three cells by 9.66 um, and ``repair_design`` then
+slid them by another 2.76 um while legalizing its buffers, although every
+start cell was held with dont_touch. The second came from the read-back
+gate. It found no free site near ``read_data[0]`` and landed 127 um away, so
+the start net ``_02921_`` grew long, and the limit repair put four buffers
+on it, one of them 70 um the other way.
+
+.. code-block:: text
+
+   PROBE after first legalize: 9.66 _33859_ _33865_ _35381_ ... _56437_ hold25162
+   PROBE after repair_design: 12.42 _33859_ _33865_ _35381_ ... _56437_ hold25162
+
+We changed three things. The stage now locks the start cells while
+``repair_design`` runs, so its legalization can only place new buffers, and
+the row search and legalizer then find them a place. Locking them for the
+setup repair as well was tried on ECO 1 and made it worse (the repair was
+taken back and the block ended at -1.223 ns against -0.798), so the setup
+repair keeps them unlocked. The row search now starts a gap at the rightmost
+cell edge so far. A padded and2_0 of the start reaches one site under the
+tap cell before it, and the gap taken from the tap's edge had put
+``eco2_u_next_2`` on top of that and2_0 (the 91 um and 133 um legalizer moves
+of runs 3 and 4). In the edit, the read-back gate takes the place of ECO 1's
+``eco1_u_id0``, which run 2 had left without loads. The generator removes that
+gate once the move has left it without readers, and the stage reroutes the
+nets of a removed cell. The edit thus adds 8 cells and removes 1.
+
+Run 4 had the edit and the lock over the whole repair, and run 5 is the
+committed stage (commit dea9277) with the committed generator (commit
+f174916). Both started from the ECO 1 database that run 3 started from
+(141 cells added), with four threads and three for the proofs.
+
+.. code-block:: text
+
+   eco2 cells_added 14 cells_removed 1 cells_resized 0 cells_moved 5 repair_cells 6 diodes 0
+   eco2 largest_displacement_um 9.66 new_cell_largest_displacement_um 92.85
+   eco2 setup_ns start -0.798 eco -0.798 through_edit -0.445 (placed estimate 0.248)
+   eco2 hold_ns start 0.087 eco 0.087 through_edit 0.262 (placed estimate 0.239)
+   eco2 nets_rerouted 29 router_markers 31 edit_antenna_violations 0 after_repair 0 antenna_rounds 0 block_antenna_violations 114
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run 3
+     - Run 4
+     - Run 5
+   * - cells added (edit, repair, diodes), removed
+     - 27 (8, 18, 1), 0
+     - 14 (8, 6, 0), 1
+     - 14 (8, 6, 0), 1
+   * - start cells moved, largest move
+     - 11, 12.42 um
+     - 5, 9.66 um
+     - 5, 9.66 um
+   * - new cells, farthest from first place
+     - 99.8 um
+     - 92.9 um
+     - 92.9 um
+   * - ``eco2_u_next_2``, legalizer move
+     - 91.0 um
+     - 133.5 um
+     - none (beside ``eco2_u_next_1``)
+   * - setup, four scenes, stage's extraction
+     - -1.848 ns
+     - -0.798 ns
+     - -0.798 ns
+   * - setup through the edit (``read_data[0]``)
+     - -1.848 ns
+     - -0.445 ns
+     - -0.445 ns
+   * - hold, four scenes (through the edit)
+     - +0.087 ns (+0.260 ns)
+     - +0.087 ns (+0.262 ns)
+     - +0.087 ns (+0.262 ns)
+   * - nets rerouted, router markers
+     - 47, 31
+     - 29, 31
+     - 29, 31
+   * - antenna misses on changed nets, in the block
+     - 1 (0 after 1 diode), 114
+     - 0, 114
+     - 0, 114
+
+The largest move is ECO 1's ``eco1_u_id1`` and its row neighbours, slid by
+the row search as in run 2. The 31 router markers are ECO 1's. Runs 4 and 5
+gave the same figures, and differ only in the place of ``eco2_u_next_2``,
+which is off the worst paths. ``make check-eco2`` on run 5 (run 4 gave the same lines):
+
+.. code-block:: text
+
+   ok: eco displacement: cells_added 14 cells_removed 1 cells_resized 0 cells_moved 5 largest_displacement_um 9.66 (limits 10.0 um, 200 moved, 150 added)
+   ok: eco frozen: 6 macros, 2 special nets with 30600 wires and vias unchanged
+   ok: eco scan and clock: 2 new flops, 8 chains of 1131 to 1134 flops (0.3%), 9053 scan flops
+
+The proof of run 5's routed netlist against the RTL with both patches
+ended equivalent (exit 0) in about 5 min 20 s, as did run 4's. Both runs
+wrote the same netlist (sha256 b0e418d5bae3ecbd).
+
+The sign-off run on run 5 (``--only slack,electrical,equiv,rtl,goals``,
+four threads) passed ``equiv`` (6 of 6 items). ``slack`` and ``electrical``
+failed on start paths and pins alone. No slew or capacitance miss is on a
+new cell or net, against 191 capacitance misses led by the ``DROP_CRC``
+core copy in run 2.
+
+.. code-block:: text
+
+   PASS  equiv        6 of 6 items passed, 258 s
+   FAIL  electrical   7 of 19 items passed, 371 s
+           fail slew/func/ss_100C_1v60: 95 pins over; worst load_slew29508/A 1.746 ns (at most 0.75), load_slew27858/A 1.592 ns (at most 0.75)
+   FAIL  slack        41 of 42 items passed, 372 s
+           fail setup/func/ss_100C_1v60: -0.36436 ns (at least 0), g_stream[1].u_stream_buffer.g_slot[8].word_stored[63]$_DFF_P_/Q to u_stream_mux.fetch_word[63]$_DFF_P_/D; 10 of 18575 endpoints miss, by 1.842 ns in all
+
+The ``rtl`` and ``goals`` groups of the same run had not finished when this
+record was written (the ``rtl`` group was still in its solver after 16
+minutes), so they give no result here, and neither counts as a pass.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Sign-off setup, ``func`` at ss_100C_1v60
+     - ECO 1 (run record 20)
+     - Run 2
+     - Run 5
+   * - ``read_data[0]``
+     - -0.147 ns
+     - -0.482 ns
+     - -0.162 ns
+   * - ``read_data[1]`` (a start path)
+     - -0.334 ns
+     - -0.341 ns
+     - -0.342 ns
+
+The committed stage was also run on ECO 1, from run 16's database copied
+with its stamps. We ran the stage command of ``make eco1`` by hand into a
+scratch folder, because ECO 2's start is the ECO 1 database in the build
+tree and a new ECO 1 would have changed it under the ECO 2 runs. Its netlist
+was proved against the RTL with ECO 1's patch (exit 0, about 4 min), and the
+displacement and frozen checks passed. The scan and clock check was not run
+on it.
+
+.. code-block:: text
+
+   eco1 cells_added 137 cells_removed 0 cells_resized 0 cells_moved 137 repair_cells 42 diodes 6
+   eco1 largest_displacement_um 7.36 new_cell_largest_displacement_um 103.96
+   eco1 setup_ns start -0.799 eco -0.798 through_edit -0.678 (placed estimate -0.697)
+   eco1 nets_rerouted 492 router_markers 31 edit_antenna_violations 5 after_repair 4 antenna_rounds 3 block_antenna_violations 115
+
+Against the ECO 1 database in use (141 cells, 135 moved, through the edit
+-0.612 ns, 1 antenna miss left on edited nets) this is 4 cells fewer, the
+same worst setup and largest move, 0.066 ns less through the edit and 4
+antenna misses left on edited nets. With the start cells locked for the
+setup repair too, ECO 1 ended at -1.223 ns, which is why that lock was
+dropped.
+
+Not run: the bench on the patches (unchanged), the sign-off groups other
+than those named, hold at the fast corner outside the stage's figures,
+``check-eco1`` on the new ECO 1 stage run, and ECO 2 on that new ECO 1
+database.
+
+.. image:: 21_eco2_stage.png
+   :alt: New cells (red) of stage run 5: register file and read data, stream enables, bypass
+
+The picture shows run 5's new cells in three panels, from left to right the
+register file with the read-back gate (1,515 to 1,650 um by 45 to 95 um),
+the stream enable group and the bypass group. It was drawn by
+``runs/eco_cells.py`` from the stage's DEF.
+
 Weaknesses
 ----------
 
@@ -404,8 +580,14 @@ Weaknesses
 - The stage repairs the new cells only on placement estimates. In run 2
   these were positive, and the routed ``read_data[0]`` and take paths were
   not repaired.
-- ECO 1's ``eco1_id0`` stays in the layout without loads. Removing it would
-  need a removal step in the edit and stage, which neither has.
+- Since run 4 the edit removes ECO 1's ``eco1_u_id0``. The removal is
+  checked only for loads on its output net, and the stage finds the nets of
+  a removed cell from the start's pin list.
+- The setup repair runs with the start cells unlocked, so its own
+  legalization can still slide them. Nothing in the stage stops at a move
+  over 10 um; only the displacement check reports it.
+- With the committed stage, ECO 1 keeps 4 antenna misses on edited nets
+  after three diode rounds, against 1 in the database in use.
 - The stage's padding check does not hold a new cell away from the left
   edge of a start and2_0, so a new cell there can bring back an npc.2
   marker. None of this run's new cells is an and2_0 or a tie cell.
@@ -413,6 +595,5 @@ Weaknesses
   at -0.643 ns at sign-off, and cells named like nets, which stop five of
   sign-off's logic checks.
 - The core copy of ``DROP_CRC`` drives both store gates from the register
-  file on a single sdfrtp_1. The stage must buffer that net (or the edit
-  must give the copy a driver near the ingress) before the electrical
-  check can pass.
+  file on a single sdfrtp_1, and relies on the stage's limit repair for
+  its buffers (six in run 5).
