@@ -502,9 +502,12 @@ core copy in run 2.
    FAIL  slack        41 of 42 items passed, 372 s
            fail setup/func/ss_100C_1v60: -0.36436 ns (at least 0), g_stream[1].u_stream_buffer.g_slot[8].word_stored[63]$_DFF_P_/Q to u_stream_mux.fetch_word[63]$_DFF_P_/D; 10 of 18575 endpoints miss, by 1.842 ns in all
 
-The ``rtl`` and ``goals`` groups of the same run had not finished when this
-record was written (the ``rtl`` group was still in its solver after 16
-minutes), so they give no result here, and neither counts as a pass.
+``rtl`` passed (7 of 7 items, 1,040 s), but it is not a full proof there,
+since 246 of 27,669 compare points (framer lane words) rest on 20,000 random
+cycles. ``goals`` ended in an error with 0 of 5 items, because this
+selection of groups measures none of its figures (``cells_added``,
+``cells_moved``, ``die_area_um2`` and the two bench rates). The run ended
+``SIGNOFF FAIL``.
 
 .. list-table::
    :header-rows: 1
