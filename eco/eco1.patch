@@ -143,7 +143,7 @@
        void'(bridge_queue.pop_front());
        bridge_offering = 1'b0;
      end
-@@ -3918,6 +3933,199 @@
+@@ -3918,6 +3933,202 @@
    endtask
  
    // ------------------------------------------------------------------
@@ -302,10 +302,13 @@
 +    // once a refill lifts it, which takes the tunnel past its due edge. The
 +    // eight responses of that segment leave the tunnel's credit at or below
 +    // zero, so a response taken next can only leave when it is due again.
-+    config_write(ADDRESS_CONTROL, core_copy[1] & ~32'h100);
++    // Each try primes the tunnel with lane 0 still on, because with it off
++    // the priming segment would also wait for a refill, which can take
++    // longer than the priming allows.
 +    due_passed = 1'b0;
 +    for (int attempt = 0; attempt < 4 + spin && !due_passed; attempt++) begin
 +      prime_tunnel("tunnel wait, lane 0 off");
++      config_write(ADDRESS_CONTROL, core_copy[1] & ~32'h100);
 +      wait_log_clear();
 +      wait_log_on = 1'b1;
 +      inject_responses(8, cyc);
@@ -315,6 +318,7 @@
 +        waited += 10;
 +      end
 +      wait_log_on = 1'b0;
++      config_write(ADDRESS_CONTROL, core_copy[1] | 32'h100);
 +      first = tunnel_header_after(0, 0);
 +      if (first < 0) begin
 +        fail("tunnel wait, lane 0 off: the response never left");
@@ -327,7 +331,6 @@
 +      if (wait_log_lane[first] != 1) fail("tunnel wait, lane 0 off: the tunnel segment left on lane 0");
 +    end
 +    if (!due_passed) fail("tunnel wait, lane 0 off: the tunnel was never due in four tries");
-+    config_write(ADDRESS_CONTROL, core_copy[1] | 32'h100);
 +
 +    // lane 1's grant of a due tunnel ends its wait
 +    tunnel_wait_case(1, 1, 0, 1, 0, "tunnel wait, after the lane 1 grant");
@@ -343,7 +346,7 @@
    // stream_control
    // ------------------------------------------------------------------
  
-@@ -4031,6 +4239,7 @@
+@@ -4031,6 +4242,7 @@
      drain(40000, "shares");
      config_write(ADDRESS_WEIGHT_A, 32'h0404_0404);
      check_counters("stream_control end");
