@@ -80,9 +80,54 @@ Results
 Both revisions were checked on copies of the repository with the patches
 applied, with the sign-off command's front checks (``--only
 lock,design,bench,coverage,mutants``, three threads) and with synthesis by
-the Makefile's rule (``THREADS=3``). Figures are from the patches of commit
-eac0d8f. The patches leave the base's RTL and testbench untouched, so the
-base's own runs stand, and they were not repeated here.
+the Makefile's rule (``THREADS=3``). That check used the patches of commit
+eac0d8f on the testbench of the time, and its figures follow the next table.
+The patches leave the base's
+RTL and testbench untouched, so the base's own runs stand, and they were not
+repeated here.
+
+The testbench was reworked after eac0d8f (one process for every edge's steps,
+its own generator for each process, and sequences that wait on an event after
+the steps), which changed the draws and moved the stream credits against the
+tunnel cases. The lane 0 off case then failed in ``test=stream_control``,
+because it primed the tunnel with lane 0 already off. The priming segment
+could then leave only on lane 1 after a refill, which took longer than the
+priming's 3,000 cycles (``the eight priming responses did not arrive``), and
+its late segment spoiled the case after it. The RTL was not at fault, and the
+same failure was seen on the testbench just before the event change. Commit
+ef4c504 primes with lane 0 on and clears the lane only for the case's own
+eight responses. The patches of ef4c504 were checked again on the current
+testbench with ``--only bench,coverage,mutants`` (four threads for ECO 1 and
+three for ECO 2). Synthesis was not repeated, since the RTL hunks did not
+change. With the fault of a wait count cleared by lane 0's tunnel grant only,
+put into a scratch copy of the ECO 1 scheduler, ``test=stream_control`` still
+fails with ``no forced grant`` after the lane 1 grant. The ECO 2 patch was not
+changed. Its testbench hunks still apply on top of the new ECO 1 copy, the
+last one three lines lower.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check (commit ef4c504)
+     - ``packetizer_eco1``
+     - ``packetizer_eco2``
+   * - bench, twelve runs
+     - pass
+     - pass
+   * - link payload and ingress figures
+     - 5,898 and 5,120 Mb/s
+     - 5,898 and 5,120 Mb/s
+   * - grant to lane output, largest
+     - 11 cycles in every run
+     - 11 cycles in every run
+   * - line and branch coverage
+     - 100% and 99.3% (425 of 428)
+     - 100% and 99.3% (425 of 428)
+   * - mutants, all and control
+     - 27 of 30 and 18 of 20
+     - 27 of 30 and 18 of 20
+
+The figures of eac0d8f follow.
 
 .. list-table::
    :header-rows: 1
@@ -128,44 +173,60 @@ grant, and the framer loads that value only into an empty list's fetch
 select, which a grant overwrites before any fetch. This was read from the
 RTL, not proved.
 
+At ef4c504 the current testbench catches 27 of 30 for both ECOs, one more than
+at eac0d8f, as the testbench notes give for the base at f51db8a. The survivors
+of the draw over all modules are ``copy_weight`` never reset (21), a stuck bit
+in the second refill's overflow compare of stream 1 (23) and ``next_cycle[3]``
+stuck at 1 in the early room lookup (27). The control survivors are the two
+named above (99 and 108).
+
 .. list-table::
    :header-rows: 1
 
    * - Case (``test=stream_control``)
      - Due after
      - Tunnel header
-     - Latency (cycles)
+     - Latency, eac0d8f
+     - Latency, ef4c504
    * - response into an idle queue, next cycle frame cycle 50
      - 154
-     - lane 0 at *D* + 24, forced
-     - 178
+     - lane 0, forced
+     - 178 (*D* + 24)
+     - 179 (*D* + 25)
    * - the same, next cycle frame cycle 0
      - 204
-     - lane 0 at *D* + 19, forced
-     - 223
+     - lane 0, forced
+     - 223 (*D* + 19)
+     - 224 (*D* + 20)
    * - nine responses, the first segment of eight
      - 162
-     - lane 0 at *D* + 21, forced
-     - 183
+     - lane 0, forced
+     - 183 (*D* + 21)
+     - 183 (*D* + 21)
    * - nine responses, the ninth
      -
      - lane 0, second forced segment
      - 375
+     - 375
    * - stream 0 at weight 0 while the tunnel is forced
      - 204
-     - lane 0 at *D* + 17, forced
-     - 221
+     - lane 0, forced
+     - 221 (*D* + 17)
+     - 222 (*D* + 18)
    * - ``CONTROL.LANE_ENABLE`` bit 0 clear
-     - 196
+     - 196 and 156
      - lane 1, on credit after a refill
      - 7,944
+     - 3,404
    * - response after that lane 1 grant
      - 154
-     - lane 0 at *D* + 18, forced
-     - 172
+     - lane 0, forced
+     - 172 (*D* + 18)
+     - 174 (*D* + 20)
 
-A forced header before *D* + 12 was looked for in six tries and not found
-(*D* + 17 to *D* + 22, one try on credit). The review's list of bench cases
+A forced header before *D* + 12 was looked for in six tries and not found.
+At eac0d8f the tries gave *D* + 17 to *D* + 22 with one on credit, and at
+ef4c504 *D* + 14 to *D* + 21 with none on credit. The review's list of bench cases
 in the design review says what else is not carried.
 
 Each check was seen to fail on a faulty copy. The ECO 1 testbench on the
