@@ -257,9 +257,8 @@ Within a group the ports follow in the order listed. The exact shapes are
 in the LEF. The floorplan stage places the pins, and the outline and pins
 are frozen for both revisions. ``make check-same-outline`` compares the
 two final DEFs (``checks/same_outline.py``): die box, rows, and every pin's
-name, direction, layer, shapes and edge. It has been run on the base
-against itself and against altered copies only, since the ECO revision's
-database does not exist yet.
+name, direction, layer, shapes and edge. Its result on the two revisions is
+given under Revisions below.
 
 Power
 -----
@@ -561,9 +560,19 @@ Each revision has its own views, which the chip must not mix: the ECO
 revision's netlist, parasitics and Liberty views differ in the cells that
 the ECOs added and moved.
 
-Nothing of the ECO revision has been measured here. Its views, the outline
-and pin comparison, its timing, IR drop and sign-off wait for its final
-database.
+Both ECOs were laid into run 16's routed database as netlist edits
+(run records 20 and 21): ECO 1 adds 137 cells (89 of the edit, 42 repair buffers and 6 diodes), ECO 2 adds 16 cells and removes one of ECO 1's on top
+of it, and no start cell moves more than 10 um. The new flops sit on the
+clock leaves of their siblings (``u_frame_scheduler.booked[0]``'s leaf for
+the tunnel wait count, the ``DROP_CORRECTED`` gates' outputs for
+``DROP_CRC`` and its core copy) and follow them in their scan chains, so
+chain 1 grows by three flops and chain 0 by two. ``make
+check-same-outline`` found the same outline and the same 360 pins in the
+two final DEFs. The ECO revision's views (``make handoff-eco``) passed the
+same checks as the base's: the views against the DEF, the assumed met5 mesh
+over the LEF (143 VPWR and 146 VGND feed points tapped), and the Liberty
+views within 0.03 ns of flat timing at 668 port slacks in each corner. Its
+sign-off figures are in the README.
 
 The far end
 -----------

@@ -623,3 +623,61 @@ check had no ``cells_added`` or ``cells_moved`` figure, and the stage's 141
 cells and 138 moves stand only on the stage and ``make check-eco1``. The
 cheaper ``ID`` gates and a faster forced term were not tried. The booking
 check covers eight registers, and its forced states are few (354 of 24,576).
+
+Run E, on the main line
+-----------------------
+
+``make eco1 THREADS=8`` at commit 1e36f6d, whose stage always repairs the
+new nets and starts with slew and load, on run 16's database, with run D's
+edit:
+
+.. code-block:: text
+
+   eco1 cells_added 141 cells_removed 0 cells_resized 0 cells_moved 135 repair_cells 42 diodes 10
+   eco1 largest_displacement_um 7.36 new_cell_largest_displacement_um 79.11
+   eco1 setup_ns start -0.799 eco -0.798 through_edit -0.612 (placed estimate -0.697)
+   eco1 hold_ns start 0.087 eco 0.087 through_edit 0.284 (placed estimate 0.270)
+   eco1 nets_rerouted 484 router_markers 31 edit_antenna_violations 6 after_repair 1 antenna_rounds 3 block_antenna_violations 113
+
+The proof passed (exit 0), and ``make check-eco1`` passed all three checks
+(135 moved, 7.36 um, chains of 1,131 to 1,134 flops). The whole sign-off run
+(``signoff run signoff/packetizer_eco1.toml -j 8``, 33 minutes, not
+recorded with ``--record``) read:
+
+.. code-block:: text
+
+   SIGNOFF FAIL packetizer-eco1 (not signed off): 20 passed; failed: bench, coverage,
+   mutants, gatesim, routing, antenna, drc, slack, clocks, electrical, record
+   fail setup/func/ss_100C_1v60: -0.36434 ns, g_stream[1].u_stream_buffer.g_slot[8]
+        .word_stored[63] to u_stream_mux.fetch_word[63]; 10 of 18571 endpoints miss
+   fail run/test=stream_control: tunnel wait, lane 0 off: the eight priming responses
+        did not arrive
+   fail slew/func/tt_025C_1v80 (clocks): 170.89 ps, u_ingress.stage_valid; 13 of 9053 pins
+   PASS equiv, rtl, frozen, goals (cells_added and cells_moved), lvs, ir, grid, crossings
+
+Routing, antenna, DRC, electrical and the worst setup path are run 16's. The
+bench, coverage, mutants and gatesim items fail on one of the ECO's own
+bench cases, which broke when the testbench's sequencing changed after the
+patches were last run (commit f51db8a); the RTL behind them is the one the
+proof covers. Clock slew is over at 13 pins against 3 in run 16. The record
+item fails because runs/signoff.csv has no row for this level.
+
+Run F, the released ECO 1
+-------------------------
+
+``make eco1 THREADS=8`` at commit b6ba84f, whose stage locks the start
+cells for the slew and load repair and starts each row gap at the rightmost
+cell edge (run record 21, runs 3 to 5), with run D's edit:
+
+.. code-block:: text
+
+   eco1 cells_added 137 cells_removed 0 cells_resized 0 cells_moved 137 repair_cells 42 diodes 6
+   eco1 largest_displacement_um 7.36 new_cell_largest_displacement_um 103.96
+   eco1 setup_ns start -0.799 eco -0.798 through_edit -0.678 (placed estimate -0.697)
+   eco1 hold_ns start 0.087 eco 0.087 through_edit 0.288 (placed estimate 0.270)
+
+The proof passed (exit 0), and ``make check-eco1`` passed: 137 moved by at
+most 7.36 um, the three new flops on ``clknet_leaf_406_core_clk`` at chain 1
+positions 104 to 106, chains of 1,131 to 1,134 flops. Its sign-off, with
+the testbench hunk of ``eco1.patch`` fixed (eco/README.rst), is in the
+README and the open list. ECO 2 starts from this database.

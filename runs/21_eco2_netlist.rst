@@ -594,9 +594,30 @@ Weaknesses
 - The stage's padding check does not hold a new cell away from the left
   edge of a start and2_0, so a new cell there can bring back an npc.2
   marker. None of this run's new cells is an and2_0 or a tie cell.
-- ECO 2 carries ECO 1's faults: chain 0 broken at ``request[0]``, setup
-  at -0.643 ns at sign-off, and cells named like nets, which stop five of
-  sign-off's logic checks.
+- Runs 1 and 2 carried the faults of ECO 1's run B: chain 0 broken at
+  ``request[0]``, setup at -0.643 ns at sign-off, and cells named like
+  nets, which stopped five of sign-off's logic checks. ECO 1's runs D to F
+  have none of them (run record 20).
 - The core copy of ``DROP_CRC`` drives both store gates from the register
   file on a single sdfrtp_1, and relies on the stage's limit repair for
   its buffers (six in run 5).
+
+Run 6, the released ECO 2
+-------------------------
+
+``make eco2 THREADS=8`` at commit b6ba84f, on ECO 1's run F (137 cells),
+with the edit generated afresh from that database:
+
+.. code-block:: text
+
+   eco2 cells_added 16 cells_removed 1 cells_resized 0 cells_moved 2 repair_cells 6 diodes 2
+   eco2 largest_displacement_um 9.66 new_cell_largest_displacement_um 92.85
+   eco2 setup_ns start -0.798 eco -0.798 through_edit -0.434 (placed estimate 0.248)
+
+The proof against the RTL with both patches passed (exit 0), and ``make
+check-eco2`` passed: 2 start cells moved by at most 9.66 um, ``DROP_CRC`` on
+``_00545_`` at chain 0 position 79 and its core copy on ``_00546_`` at
+position 589, chains of 1,131 to 1,134 flops. ``make check-same-outline``
+on the base's and this revision's final DEFs printed ``ok, same outline and
+pins`` (360 pins, 502 shapes). Its sign-off is in the README and the open
+list.
