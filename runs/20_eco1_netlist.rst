@@ -681,3 +681,20 @@ most 7.36 um, the three new flops on ``clknet_leaf_406_core_clk`` at chain 1
 positions 104 to 106, chains of 1,131 to 1,134 flops. Its sign-off, with
 the testbench hunk of ``eco1.patch`` fixed (eco/README.rst), is in the
 README and the open list. ECO 2 starts from this database.
+
+Run F's whole sign-off (``signoff run signoff/packetizer_eco1.toml -j 6
+--record``, 36 minutes) read:
+
+.. code-block:: text
+
+   SIGNOFF FAIL packetizer-eco1 (not signed off): 24 passed; failed: routing, antenna,
+   drc, slack, clocks, electrical
+   fail setup/func/ss_100C_1v60: -0.40661 ns, u_back_channel.u_drop_sync.stage2[15]
+        to u_register_file.read_data[1]; 7 of 18571 endpoints miss
+   fail slew/func/tt_025C_1v80 (clocks): 170.89 ps, u_ingress.stage_valid; 13 of 9053 pins
+   fail nets (antenna): 118 nets
+   PASS bench, coverage, mutants, gatesim, equiv, rtl, frozen, goals, lvs, ir
+
+The six failed checks are run 16's open items and the edit's timing and
+clock slew; the open list names them under ``packetizer*eco*``, added while
+the run went.

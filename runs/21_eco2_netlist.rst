@@ -621,3 +621,19 @@ position 589, chains of 1,131 to 1,134 flops. ``make check-same-outline``
 on the base's and this revision's final DEFs printed ``ok, same outline and
 pins`` (360 pins, 502 shapes). Its sign-off is in the README and the open
 list.
+
+Run 6's whole sign-off (``signoff run signoff/packetizer_eco2.toml -j 6
+--record``, 35 minutes) read:
+
+.. code-block:: text
+
+   SIGNOFF FAIL packetizer-eco2 (not signed off): 24 passed; failed: routing, antenna,
+   drc, slack, clocks, electrical
+   fail setup/func/ss_100C_1v60: -0.39964 ns, u_back_channel.u_drop_sync.stage2[15]
+        to u_register_file.read_data[1]; 7 of 18575 endpoints miss
+   fail slew/func/tt_025C_1v80 (clocks): 227.13 ps, u_register_file.copy_drop_crc; 17 of 9055 pins
+   fail nets (antenna): 120 nets
+   PASS bench, coverage, mutants, gatesim, equiv, rtl, frozen, goals, lvs, ir
+
+The new flop ``copy_drop_crc`` hangs on its sibling's gate output from
+about 90 um away, which gives the worst clock slew of this level.
