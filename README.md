@@ -12,7 +12,7 @@ scan and clock gating.
 ![Routed base, run 16](runs/16_routed.png)
 
 The block is **not signed off**. Release 1.0 is the main line at commit
-RELEASE_COMMIT, with this README. The base revision's layout is run 16's
+7afe792, with this README. The base revision's layout is run 16's
 (flow and RTL at commit 4c6c43c). That layout reached detailed routing
 through a gate whose overflow count was wrong: counted as the router does,
 its global route had 10 tracks of overflow, and the gate at its defaults
