@@ -637,3 +637,7 @@ Run 6's whole sign-off (``signoff run signoff/packetizer_eco2.toml -j 6
 
 The new flop ``copy_drop_crc`` hangs on its sibling's gate output from
 about 90 um away, which gives the worst clock slew of this level.
+
+With the open list in place, ``signoff run signoff/packetizer_eco2.toml
+--only antenna`` on the same layout read ``OPEN antenna`` (SIGNOFF PARTIAL),
+so its ``packetizer*eco*`` rows cover this level.
