@@ -102,7 +102,7 @@ scan: $(BUILD)/scan/$(DESIGN).def
 PLACE_FROM := $(if $(SCAN_REPLACE),scan,pdn)
 
 $(BUILD)/place/inputs.sha: FORCE | $(BUILD)/$(PLACE_FROM)/$(DESIGN).def
-	@$(call stamp,flow/place.tcl flow/eco_room.tcl flow/padding.tcl $(SETTINGS) $(FUNC_SDC) $(BUILD)/$(PLACE_FROM)/$(DESIGN).def,$(TOOL_VERSIONS) threads=$(THREADS))
+	@$(call stamp,flow/place.tcl flow/congestion.tcl flow/eco_room.tcl flow/padding.tcl $(SETTINGS) $(FUNC_SDC) $(BUILD)/$(PLACE_FROM)/$(DESIGN).def,$(TOOL_VERSIONS) threads=$(THREADS))
 
 $(BUILD)/place/$(DESIGN).def: $(BUILD)/place/inputs.sha
 	$(call layout_stage,place,flow/place.tcl,$(BUILD)/$(PLACE_FROM)/$(DESIGN).odb)

@@ -35,7 +35,7 @@ cts: $(BUILD)/cts/$(DESIGN).def
 
 # Global route, repair, antennas and detailed route
 $(BUILD)/route/inputs.sha: FORCE | $(BUILD)/cts/$(DESIGN).def
-	@$(call stamp,flow/route.tcl flow/eco_room.tcl flow/padding.tcl $(SETTINGS) $(FUNC_SDC) $(BUILD)/cts/$(DESIGN).def,$(TOOL_VERSIONS) threads=$(THREADS) least_setup_slack=$(LEAST_SETUP_SLACK) most_overflow=$(MOST_OVERFLOW))
+	@$(call stamp,flow/route.tcl flow/congestion.tcl flow/eco_room.tcl flow/padding.tcl $(SETTINGS) $(FUNC_SDC) $(BUILD)/cts/$(DESIGN).def,$(TOOL_VERSIONS) threads=$(THREADS) least_setup_slack=$(LEAST_SETUP_SLACK) most_overflow=$(MOST_OVERFLOW))
 
 $(BUILD)/route/$(DESIGN).def: $(BUILD)/route/inputs.sha
 	LEAST_SETUP_SLACK=$(LEAST_SETUP_SLACK) MOST_OVERFLOW=$(MOST_OVERFLOW) $(call backend_stage,route,flow/route.tcl,$(BUILD)/cts/$(DESIGN).odb)

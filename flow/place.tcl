@@ -160,25 +160,17 @@ close $figures
 # The clock nets have no trees yet and the scan swap holds every SCD and SCE
 # on one tie until the stitch, so nets above the fanout limit stay out of
 # this route.
-with_output_to_variable route_messages {
-  global_route -allow_congestion -skip_large_fanout_nets $route_fanout_limit \
-    -congestion_report_file $out_dir/congestion.rpt
-}
-puts -nonewline $route_messages
-set overflow 0
+source flow/congestion.tcl
+set overflow [routed_overflow $out_dir/congestion.rpt -allow_congestion -skip_large_fanout_nets $route_fanout_limit]
 set crowded 0
-set report [open $out_dir/congestion.rpt]
-while {[gets $report line] >= 0} {
-  if {[regexp {capacity:\d+ usage:\d+ congestion:(\d+)} $line -> congestion]} {
-    incr overflow $congestion
-    incr crowded
-  }
+if {[file exists $out_dir/congestion.rpt]} {
+  set crowded [regexp -all {capacity:\d+ usage:\d+ congestion:} [read [set report [open $out_dir/congestion.rpt]]]]
+  close $report
 }
-close $report
 set congestion [open $out_dir/congestion.txt w]
 puts $congestion "overflow_tracks $overflow"
 puts $congestion "crowded_gcells $crowded"
-puts -nonewline $congestion $route_messages
+puts -nonewline $congestion $::route_messages
 close $congestion
 
 write_db $out_dir/$design_top.odb

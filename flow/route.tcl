@@ -36,23 +36,7 @@ pad_eco_room $eco_room_padding
 set_global_routing_layer_adjustment $signal_layers $routing_adjustment
 set_global_routing_layer_adjustment met2-met4 $upper_routing_adjustment
 
-# Overflow from a congestion report, in tracks
-# Overflow in tracks
-# Each item's congestion is its usage over the capacity that the layer
-# adjustments leave. Usage less full capacity, which this once summed, is
-# negative on many listed edges and hid the rest (10 tracks on run 16's
-# layout were counted as none).
-proc overflow {report} {
-  set tracks 0
-  set file [open $report]
-  while {[gets $file line] >= 0} {
-    if {[regexp {capacity:\d+ usage:\d+ congestion:(\d+)} $line -> congestion]} {
-      incr tracks $congestion
-    }
-  }
-  close $file
-  return $tracks
-}
+source flow/congestion.tcl
 
 proc timing_figures {file label} {
   global scenes
@@ -67,8 +51,7 @@ proc timing_figures {file label} {
 file delete $out_dir/timing.txt
 
 # Global route
-global_route -allow_congestion -congestion_report_file $out_dir/congestion.rpt
-set first_overflow [overflow $out_dir/congestion.rpt]
+set first_overflow [routed_overflow $out_dir/congestion.rpt -allow_congestion]
 estimate_parasitics -global_routing
 timing_figures $out_dir/timing.txt global_route
 
@@ -94,14 +77,14 @@ proc repair_limits {margin} {
 global_route -start_incremental
 repair_limits 20
 detailed_placement
-global_route -end_incremental -congestion_report_file $out_dir/congestion_repair.rpt
+set repair_overflow [routed_overflow $out_dir/congestion_repair.rpt -end_incremental]
 estimate_parasitics -global_routing
 
 global_route -start_incremental
 repair_timing -setup -setup_margin 0.0
 repair_timing -hold -hold_margin 0.05
 detailed_placement
-global_route -end_incremental -congestion_report_file $out_dir/congestion_timing.rpt
+set timing_overflow [routed_overflow $out_dir/congestion_timing.rpt -end_incremental]
 estimate_parasitics -global_routing
 timing_figures $out_dir/timing.txt repaired
 
@@ -116,9 +99,8 @@ timing_figures $out_dir/timing.txt repaired
 global_route -start_incremental
 repair_antennas sky130_fd_sc_hd__diode_2 -diode_only -ratio_margin 50
 check_placement
-global_route -end_incremental -congestion_report_file $out_dir/congestion_antenna.rpt
+set final_overflow [routed_overflow $out_dir/congestion_antenna.rpt -end_incremental]
 global_connect
-set final_overflow [overflow $out_dir/congestion_antenna.rpt]
 estimate_parasitics -global_routing
 timing_figures $out_dir/timing.txt antennas
 
@@ -133,6 +115,8 @@ report_checks -path_delay min -scene func_fast -group_path_count 5 -digits 3 > $
 report_checks -path_delay min -scene shift_fast -group_path_count 5 -digits 3 > $out_dir/hold_shift_global.rpt
 set figures [open $out_dir/route.txt w]
 puts $figures "overflow_first_tracks $first_overflow"
+puts $figures "overflow_repair_tracks $repair_overflow"
+puts $figures "overflow_timing_tracks $timing_overflow"
 puts $figures "overflow_tracks $final_overflow"
 close $figures
 write_db $out_dir/global.odb
@@ -150,7 +134,7 @@ if {[info exists ::env(GLOBAL_ONLY)] && $::env(GLOBAL_ONLY)} {
   exit
 }
 if {$final_overflow > $most_overflow} {
-  error "route: $final_overflow tracks of overflow after repair; see $out_dir/congestion_timing.rpt"
+  error "route: $final_overflow tracks of overflow after repair; see $out_dir/congestion_antenna.rpt"
 }
 if {$setup_slack < $least_setup_slack} {
   error [format "route: setup slack %.3f ns at global route, below %.2f ns" $setup_slack $least_setup_slack]
