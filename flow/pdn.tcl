@@ -79,9 +79,19 @@ for {set offset $track} {$offset < $strap_pitch} {set offset [expr {$offset + $t
     set best_offset $offset
   }
 }
+set array_right 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq $sram_master} { set array_right [expr {max($array_right, [um [[$inst getBBox] xMax]])}] }
+}
 set core_straps {}
 set dropped 0
+set east_pairs 0
 for {set x [expr {$core_x + $best_offset}]} {$x + $strap_width <= $core_x + $core_width} {set x [expr {$x + $strap_pitch}]} {
+  # East column
+  # Each strap's vias down to the rails take met3 tracks from the column's
+  # horizontal buses, where the last overflow sat, while the grid dropped only
+  # 0.146% of the supply (run 16), so east of the array every other pair stays.
+  if {$x > $array_right + $halo && [incr east_pairs] % $east_strap_step} continue
   foreach left [list $x [expr {$x + $strap_width + $strap_spacing}]] net {VPWR VGND} {
     if {$left + 2 * $strap_width > $core_x + $core_width} continue
     if {[column_gap $left] < $min_column_clearance} {
@@ -133,6 +143,93 @@ foreach lower [lrange $bottoms 0 end-1] upper [lrange $bottoms 1 end] {
 add_pdn_connect -grid core -layers [list $channel_strap_layer $strap_layer]
 
 pdngen
+
+# Channel straps end in the east column
+# There the met4 straps and the rails carry the supply, and each met3 pair
+# took four or five of the ten met3 tracks from its gcell row across the
+# whole column (run record 22). Each pair ends just past the first strap of
+# either net east of the array.
+set strap_end 0
+foreach net {VPWR VGND} {
+  set first ""
+  foreach strap $core_straps {
+    lassign $strap left strap_net
+    if {$strap_net ne $net || $left < $array_right + $halo} continue
+    if {$first eq "" || $left < $first} { set first $left }
+  }
+  set strap_end [expr {max($strap_end, [dbu [expr {$first + $strap_width}]])}]
+}
+set strap_rows {}
+set trimmed 0
+foreach net_name {VPWR VGND} {
+  foreach swire [[$block findNet $net_name] getSWires] {
+    foreach sbox [$swire getWires] {
+      if {[$sbox isVia] || [[$sbox getTechLayer] getName] ne $channel_strap_layer} continue
+      if {[$sbox getDY] != [dbu $channel_strap_width] || [$sbox xMax] <= $strap_end} continue
+      lappend strap_rows [list [$sbox yMin] [$sbox yMax]]
+      if {[$sbox xMin] < $strap_end} {
+        odb::dbSBox_create $swire [$sbox getTechLayer] [$sbox xMin] [$sbox yMin] $strap_end [$sbox yMax] STRIPE
+      }
+      odb::dbSBox_destroy $sbox
+      incr trimmed
+    }
+  }
+}
+set vias 0
+foreach net_name {VPWR VGND} {
+  foreach swire [[$block findNet $net_name] getSWires] {
+    foreach sbox [$swire getWires] {
+      if {![$sbox isVia] || [$sbox xMin] < $strap_end} continue
+      set middle [expr {([$sbox yMin] + [$sbox yMax]) / 2}]
+      foreach span $strap_rows {
+        if {$middle > [lindex $span 0] && $middle < [lindex $span 1]} {
+          odb::dbSBox_destroy $sbox
+          incr vias
+          break
+        }
+      }
+    }
+  }
+}
+puts "pdn: $trimmed channel straps end at [format %.2f [um $strap_end]] um, $vias vias beyond removed"
+
+# East column rail vias
+# A via stack from a strap down to a rail blocks about two met3 tracks across
+# the strap. Each strap in the east column joins every other rail of its net
+# and the next strap of that net the rails between, so a rail is fed at least
+# every two pitches of its net. Every eighth rail keeps all its vias, which
+# ties the two sets of straps together. A rail carries well under a milliamp,
+# so the longer feed adds well under a millivolt.
+set row_pitch [[[lindex [$block getRows] 0] getSite] getHeight]
+set core_bottom [[$block getCoreArea] yMin]
+set thinned 0
+foreach net_name {VPWR VGND} {
+  set lefts {}
+  foreach strap $core_straps {
+    lassign $strap left net
+    if {$net eq $net_name && $left > $array_right + $halo} { lappend lefts [dbu $left] }
+  }
+  set lefts [lsort -integer $lefts]
+  foreach swire [[$block findNet $net_name] getSWires] {
+    foreach sbox [$swire getWires] {
+      if {[$sbox getDY] > [dbu 1.0]} continue
+      set strap_index [lsearch -exact -integer $lefts [$sbox xMin]]
+      set index 0
+      foreach left $lefts {
+        if {[$sbox xMin] >= $left && [$sbox xMax] <= $left + [dbu $strap_width]} { set strap_index $index }
+        incr index
+      }
+      if {$strap_index < 0} continue
+      set middle [expr {([$sbox yMin] + [$sbox yMax]) / 2 - $core_bottom}]
+      set rail [expr {round(double($middle) / $row_pitch)}]
+      if {abs($middle - $rail * $row_pitch) > [dbu 0.3]} continue
+      if {($rail / 2) % $rail_tie_step == 0 || (($rail / 2) + $strap_index) % 2 == 0} continue
+      odb::dbSBox_destroy $sbox
+      incr thinned
+    }
+  }
+}
+puts "pdn: $thinned via and pad shapes left out on the east column's straps"
 
 # The grid stops short of each macro. A strap over each supply column, from
 # channel to channel, joins the SRAM to the pieces above and below it.

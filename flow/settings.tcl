@@ -82,6 +82,8 @@ set rail_width 0.48
 set strap_layer met4
 set strap_width 1.6
 set strap_pitch 50.6
+set east_strap_step 2
+set rail_tie_step 8
 set min_column_clearance 3.0
 set channel_strap_layer met3
 set channel_strap_width 1.2
