@@ -136,7 +136,19 @@ for {set bank 0} {$bank < $banks} {incr bank} {
   lappend channel_edges $bottom [expr {$bottom + $sram_height}]
 }
 lappend channel_edges [expr {$core_margin + $core_height}]
+# Read strips
+# Each SRAM row's read data leaves its top edge, and up to 1.3 mm of
+# unbuffered wire from there to the east column broke the pins' load limit
+# at 190 pins (run 16). A band above the halo of each SRAM row keeps its
+# rows, capped in global placement, for the read buses' buffers. The row
+# grid is off the SRAM top edges, so the band holds one whole row.
+set strip [expr {$halo + $read_strip_band}]
+set strips {}
 foreach {y0 y1} $channel_edges {
+  if {$y0 > $core_margin} {
+    lappend strips [list $y0 [expr {$y0 + $strip}]]
+    set y0 [expr {$y0 + $strip}]
+  }
   clear_channel_rows $array_x0 [dbu $y0] $array_x1 [dbu $y1]
 }
 
@@ -163,6 +175,10 @@ foreach sram $srams {
     [expr {[um [$box xMax]] + $halo}] [expr {[um [$box yMax]] + $halo}]]
 }
 tapcell -distance $tap_distance -tapcell_master $tap_cell -halo_width_x $halo -halo_width_y $halo
+foreach strip_box $strips {
+  lassign $strip_box y0 y1
+  create_blockage -region [list [um $array_x0] $y0 [um $array_x1] $y1] -max_density $strip_density
+}
 
 # West and middle channels
 # The west channel carries the low words' write bus up the array beside the

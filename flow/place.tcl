@@ -29,13 +29,14 @@ pad_eco_room $eco_room_padding
 global_placement -timing_driven -routability_driven -density $place_density
 set block [ord::get_db_block]
 
-# Read capture registers
+# Read channel registers
 # The SRAMs' read data is captured once near the macro and once more at the
-# east end of its row. Global placement put up to a third of a bank's two
-# register groups in the middle channel, so its read data crossed the
-# middle channel's crossings twice, on the way in and out (run record 15).
-# Any that land west of the east column move to its west edge, level with
-# their bank's top edge, and legalization finds their rows.
+# east end of its row. Global placement put up to a third of a bank's
+# channel registers in the middle channel, so its read data crossed the
+# middle channel's crossings twice (run record 15). Any that land west of
+# the east column move to its west edge, level with their bank's top edge,
+# and legalization finds their rows. The capture registers stay near their
+# macro, where the read strips buffer the data (review finding F-8).
 set array_east 0
 set bank_top {}
 foreach inst [$block getInsts] {
@@ -47,12 +48,12 @@ foreach inst [$block getInsts] {
 set target_x [expr {$array_east + round(($halo + $mouth_depth) * [$block getDbUnitsPerMicron])}]
 set moved 0
 foreach inst [$block getInsts] {
-  if {![regexp {(\d+)\D*\.u_stream_buffer\.(capture|channel)_data} [$inst getName] -> bank]} continue
+  if {![regexp {(\d+)\D*\.u_stream_buffer\.channel_data} [$inst getName] -> bank]} continue
   if {[lindex [$inst getLocation] 0] >= $array_east} continue
   $inst setLocation $target_x [dict get $bank_top $bank]
   incr moved
 }
-puts "place: $moved read capture registers moved to the east column"
+puts "place: $moved read channel registers moved to the east column"
 
 # Density caps guide global placement only, so they go before legalizing.
 foreach blockage [$block getBlockages] {

@@ -57,6 +57,8 @@ set channel_density 25
 set west_density 35
 set mouth_depth 60.0
 set mouth_reach 25.0
+set read_strip_band 5.44
+set strip_density 40
 
 # Pins
 # Each group takes a stretch of its edge, as a share of the edge from its
