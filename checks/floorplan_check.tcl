@@ -121,6 +121,50 @@ foreach inst $macros {
 }
 verdict halos [expr {[llength $intruders] == 0}] "[llength $intruders] cells within $halo um of a macro[expr {[llength $intruders] ? ", such as [lrange $intruders 0 2]" : ""}]"
 
+# Horizontal channels: rows over the SRAM columns only in the read strip
+# above each SRAM row, as many as fit whole in the band of the settings
+set row_height [um [[[lindex [$block getRows] 0] getSite] getHeight]]
+set core_bottom [expr {[um [$die yMin]] + $core_margin}]
+set core_top [expr {[um [$die yMax]] - $core_margin}]
+set array_x0 [expr {[lindex [lsort -real [lmap inst $srams { um [[$inst getBBox] xMin] }]] 0] - $halo}]
+set array_x1 [expr {$east_x + $halo}]
+set edges [list $core_bottom]
+foreach pair [lsort -real -index 1 $bottoms] {
+  set bottom [lindex $pair 1]
+  set top [dict get $rows [lindex $pair 0] low]
+  lappend edges $bottom [lindex $top 2]
+}
+lappend edges $core_top
+set channel_faults {}
+set strip_rows {}
+foreach {y0 y1} $edges {
+  set strip_low [expr {$y0 + $halo}]
+  set strip_high [expr {$y0 > $core_bottom ? $strip_low + $read_strip_band : $strip_low}]
+  set fit 0
+  for {set y [expr {$core_bottom + ceil(($strip_low - $core_bottom) / $row_height - 1e-6) * $row_height}]} {$y + $row_height <= $strip_high + 1e-6} {set y [expr {$y + $row_height}]} { incr fit }
+  set found 0
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    set row_y0 [um [$box yMin]]
+    set row_y1 [um [$box yMax]]
+    if {$row_y1 <= $y0 + 1e-6 || $row_y0 >= $y1 - 1e-6} continue
+    set over 0
+    foreach inst $srams {
+      set macro [$inst getBBox]
+      if {[$box xMax] > [$macro xMin] && [$box xMin] < [$macro xMax]} { set over 1 }
+    }
+    if {!$over} continue
+    if {$row_y0 >= $strip_low - 1e-6 && $row_y1 <= $strip_high + 1e-6 && [um [$box xMin]] <= $array_x0 && [um [$box xMax]] >= $array_x1} {
+      incr found
+    } else {
+      lappend channel_faults [format "row %s at %.2f um in the channel from %.2f um" [$row getName] $row_y0 $y0]
+    }
+  }
+  if {$found != $fit} { lappend channel_faults [format "%d rows in the strip from %.2f um, %d fit" $found $strip_low $fit] }
+  if {$y0 > $core_bottom} { lappend strip_rows $found }
+}
+verdict channels [expr {[llength $channel_faults] == 0}] [expr {[llength $channel_faults] ? [join [lrange $channel_faults 0 3] "; "] : "rows across the array only in the read strips ([join $strip_rows ", "] rows)"}]
+
 # Starting utilization: cell area of the scan-inserted netlist, as placement
 # got it, over the core outside the macros and halos
 if {[info exists ::env(START_DEF)]} {
