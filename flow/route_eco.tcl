@@ -143,13 +143,20 @@ report_checks -path_delay min -scene shift_fast -group_path_count 5 -digits 3 > 
 # repeaters rerouted a thousand nets a round on run 16's layout, and setup
 # fell from -0.154 to -0.799 ns over three rounds. A round that
 # leaves more router markers than it found is the last: on the crowded
-# three-stream layout each further round added some (63, 66, 79, 80).
+# three-stream layout each further round added some (63, 66, 79, 80). A
+# round that leaves setup worse, or neither fewer antennas nor fewer limit
+# misses, is the last too: trial 22G's second and third rounds took setup
+# from -0.386 to -1.612 ns for 4 limit misses and 4 antenna nets.
 set rounds 0
+set gaining 1
 set previous_markers $markers
-while {$rounds < 3 && $markers <= $previous_markers
+while {$rounds < 3 && $gaining && $markers <= $previous_markers
        && ($setup_slack < 0.0 || $hold_slack < 0.0 || $over_limits > 0 || $markers > 0 || $antennas > 0)} {
   incr rounds
   set previous_markers $markers
+  set previous_setup $setup_slack
+  set previous_antennas $antennas
+  set previous_limits $over_limits
   global_route -start_incremental
   if {$over_limits > 0} { repair_limits 10 }
   if {$setup_slack < 0.0} { repair_timing -setup -setup_margin 0.02 }
@@ -171,6 +178,10 @@ while {$rounds < 3 && $markers <= $previous_markers
   set out [open $out_dir/route.txt a]
   puts $out "eco$rounds router_markers $markers antenna_violations $antennas limit_violations $over_limits"
   close $out
+  if {($setup_slack < 0.0 && $setup_slack < $previous_setup)
+      || ($antennas >= $previous_antennas && $over_limits >= $previous_limits)} {
+    set gaining 0
+  }
 }
 
 check_antennas -report_file $out_dir/antenna.rpt
