@@ -12,7 +12,7 @@ OPENROAD := openroad
 SIGNOFF := signoff
 SRAM := sky130_sram_2kbyte_1rw1r_32x512_8
 SRAM_KIT := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
-SRAM_VIEWS := $(BUILD)/views/$(SRAM).lef $(BUILD)/views/$(SRAM)_TT_1p8V_25C.lib
+SRAM_VIEWS := $(BUILD)/views/$(SRAM).lef $(BUILD)/views/$(SRAM)_TT_1p8V_25C.lib $(BUILD)/views/sky130_fd_sc_hd.lef
 RTL_FILES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 SETTINGS := flow/settings.tcl
 FUNC_SDC := constraints/$(DESIGN)_func.sdc
@@ -35,13 +35,14 @@ all: place
 stamp = mkdir -p $(@D) && { sha256sum $(1) && echo '$(2)'; } > $@.new \
   && if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
-# SRAM views
+# Run-time views of the SRAMs and the cells
 $(BUILD)/views/inputs.sha: FORCE
-	@$(call stamp,flow/sram_views.py $(SRAM_KIT)/lef/$(SRAM).lef $(SRAM_KIT)/lib/$(SRAM)_TT_1p8V_25C.lib $(SRAM_KIT)/gds/$(SRAM).gds,views)
+	@$(call stamp,flow/sram_views.py flow/cell_views.py $(SRAM_KIT)/lef/$(SRAM).lef $(SRAM_KIT)/lib/$(SRAM)_TT_1p8V_25C.lib $(SRAM_KIT)/gds/$(SRAM).gds $(CELL_LEF),views)
 
 $(SRAM_VIEWS) &: $(BUILD)/views/inputs.sha
 	$(PYTHON) flow/sram_views.py --lef $(SRAM_KIT)/lef/$(SRAM).lef --lib $(SRAM_KIT)/lib/$(SRAM)_TT_1p8V_25C.lib \
 	  --gds $(SRAM_KIT)/gds/$(SRAM).gds --out $(BUILD)/views
+	$(PYTHON) flow/cell_views.py $(CELL_LEF) $(BUILD)/views/sky130_fd_sc_hd.lef
 
 views: $(SRAM_VIEWS)
 
