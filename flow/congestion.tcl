@@ -24,8 +24,14 @@ proc routed_overflow {report args} {
   } elseif {[$block findMarkerCategory "Global route"] ne "NULL"} {
     error "global route left congestion markers but no report $report"
   }
-  if {$tracks != $summary} {
+  # Where some edge has no free track left, the router gives no count
+  # (GRT-9012, GRT-0115), and the report must then show overflow.
+  set congested [regexp {GRT-0115\]} $messages]
+  if {($summary > 0 || !$congested) && $tracks != $summary} {
     error "global route: $tracks tracks of overflow in $report, $summary in the router's summary"
+  }
+  if {$congested && $tracks == 0} {
+    error "global route: the router ended with congestion, and $report shows none"
   }
   set ::route_messages $messages
   return $tracks
