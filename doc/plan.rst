@@ -814,6 +814,26 @@ and leaves out any strap still closer (one on this floorplan, whose
 channel the column's own strap serves), so that no core strap can overlap
 a column of the other net.
 
+The east column's grid is thinner, because its horizontal tracks are the
+block's scarcest routing resource and the supply needs little of them. A via
+stack from a met4 strap down to a rail takes about two met3 tracks across
+the strap, at every rail of the strap's net, and each met3 channel pair took
+four or five of a gcell row's ten met3 tracks. With the full grid, the last
+tracks of global-route overflow sat on those strap columns and on the gcell
+rows of the channel pairs (run record 22). So east of the array:
+
+- only every other strap pair stays (a pair every 101.2 um);
+- the channel pairs end just past the first strap of each net;
+- each strap joins every other rail of its net, and the next strap of that
+  net joins the rails between, so a rail is fed at two or more straps at
+  most 202.4 um apart. Every eighth rail keeps all its vias, which ties the
+  two sets of straps together.
+
+A rail in the east column carries at most about 0.18 mA, so the longer feed
+adds a few millivolts. The static analysis of review finding G-5 puts the
+worst east-column cell at 4.0 mV (1.0 mV with the full grid), well inside
+the budget of the Power section below.
+
 
 Power
 -----

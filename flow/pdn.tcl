@@ -198,8 +198,8 @@ puts "pdn: $trimmed channel straps end at [format %.2f [um $strap_end]] um, $via
 # the strap. Each strap in the east column joins every other rail of its net
 # and the next strap of that net the rails between, so a rail is fed at least
 # every two pitches of its net. Every eighth rail keeps all its vias, which
-# ties the two sets of straps together. A rail carries well under a milliamp,
-# so the longer feed adds well under a millivolt.
+# ties the two sets of straps together. A rail carries at most about 0.18 mA,
+# so the longer feed adds a few millivolts (review finding G-5).
 set row_pitch [[[lindex [$block getRows] 0] getSite] getHeight]
 set core_bottom [[$block getCoreArea] yMin]
 set thinned 0
