@@ -35,8 +35,10 @@ set block [ord::get_db_block]
 # channel registers in the middle channel, so its read data crossed the
 # middle channel's crossings twice (run record 15). Any that land west of
 # the east column move to its west edge, level with their bank's top edge,
-# and legalization finds their rows. The capture registers stay near their
-# macro, where the read strips buffer the data (review finding F-8).
+# and legalization finds their rows. The capture registers stay where global
+# placement puts them, and the read strips buffer the read data to them.
+# Placed in the strips above their pins, they left the route stage with 8
+# tracks of overflow, and fenced there with 6 (trials 22I and 22J).
 set array_east 0
 set bank_top {}
 foreach inst [$block getInsts] {
