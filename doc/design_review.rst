@@ -529,7 +529,9 @@ layout, and the floorplan check was run on both placed layouts.
        The north mouth must then be routed again with two real rows,
        since S1 did not pass there. Trials 19D and 19F then kept one row
        on purpose, set on the row grid, and the strips were not adopted
-       (run record 19).
+       (run record 19). Adopted in commit 825212b with one row on purpose:
+       the setting gives the band (5.44 um above the halo) in which one
+       whole row fits.
      - Run record 19 (trials 19D, 19F). The floorplan check counts no rows
        in the strips (F-13).
    * - F-8
@@ -553,9 +555,13 @@ layout, and the floorplan check was run on both placed layouts.
        registers that land in a strip, which is where the specification's
        Read path section puts them (beside the macro), or the
        specification and run record 18 say that the strip holds drivers
-       only and the channel run starts from a buffer. Not made: the strips
-       were not adopted (run record 19).
-     - None yet
+       only and the channel run starts from a buffer. Made with the strips
+       in run 22 by the second way: the capture registers stay where global
+       placement puts them, and the placement script and the specification
+       say so (G-1). Placed in the strips above their pins, they
+       overflowed the route stage (trials 22I and 22J, run record 22).
+     - Run 22's sign-off: no read-data pin over its load limit, and setup
+       met at every corner
    * - F-9
      - The 40% cap holds in global placement only. The placement stage
        removes every density cap before legalizing, and no later repair
@@ -572,7 +578,8 @@ layout, and the floorplan check was run on both placed layouts.
      - None in the change. The cap must hold through legalization and
        repair (a blockage kept to the end, or a region for the read
        chains), and a run record must give each strip's final density.
-       Not made: the strips were not adopted (run record 19).
+       Not made. With the strips adopted in run 22 the cap still holds in
+       global placement only, and G-2 gives the densities.
      - None yet
    * - F-10
      - The route stage read no overflow after trial 19B's fresh global
@@ -650,10 +657,14 @@ layout, and the floorplan check was run on both placed layouts.
      - With the change the specification gives the strip's rows, density
        and contents, and the check holds the rows of each strip to the
        setting and the rest of each horizontal channel free of rows. The
-       strips were not adopted (run record 19), so the specification and
-       the check stand.
-     - None yet. The new items must be seen to fail once, for instance on
-       trial 19B's floorplan, whose strips hold one row (F-7).
+       strips were adopted in run 22: the specification gives the strips
+       (Floorplan and Read path sections), and the floorplan check's
+       ``channels`` item holds each strip to the rows that fit in its band
+       and the rest of each horizontal channel over the SRAMs to none.
+     - The floorplan check's ``channels`` item (commit a93911e) fails
+       trial 22F's floorplan (no strip rows) and trial 22C's (rows through
+       the south and north channels), and passes run 22's (one row in each
+       strip).
 
 The following cases were worked and held.
 
@@ -736,6 +747,197 @@ For the strips of trial 19B the following cases were worked and held.
 - Floorplan check. The starting utilization counts the core outside the
   macros and their halos, so it reads 47.41% with or without strips,
   which add 3 x 1,432.2 x 2.72 = 11,687 um2 of rows.
+
+Rows G-1 to G-5 come from a review of the change that took the layout
+through the route gate (run record 22): the overflow count of the route
+stage, the thinner power grid of the east column, and the read strips. It
+was made after trial 22G and run 22 and before run 23, on trial 22G's build
+tree against run 16's and the figures of the same flow without strips, by
+reading the commits, DEFs and reports with scripts and by timing, power
+grid, IR and global route runs in the layout tool on copies of the
+databases.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 26 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G-1
+     - The capture registers do not stay near their macro, as commit
+       825212b and the placement script's comment say. In trial 22G's
+       routed DEF only 49 of the 192 stand in a strip (20 of bank 1's high
+       word, 15 of bank 2's high word and 12 of its low word). All 64 of
+       bank 0 went to the east column (x = 1,495 to 1,693 um, y = 525 to
+       1,235 um), up to 765 um above their macro's top edge, so the strip
+       above row 0 holds none. 66 stand in the middle channel (all 32 of
+       bank 1's low word at x = 754 to 772 um, y = 732 to 1,189 um) and 2
+       in the west channel (x = 26 um). The move that run record 15 made to
+       keep the read data out of the middle channel's crossings now skips
+       every capture register, not only those that land in a strip. Net
+       routed length from the last strip stage to the capture register is
+       236 um median and up to 1,093 um (48 nets over 500 um). The read
+       path itself held (see the cases that held), so the fault is the
+       stated placement, on which the Read path section and finding F-8
+       would be closed.
+     - serious
+     - Either keep the capture registers in their strip (a region or a
+       move into the strip above their own bank, done before legalization,
+       with the strip row counted for their width), or say in the commit,
+       the script's comment and the Read path section that the strips hold
+       drivers only and global placement takes the capture registers where
+       it likes. F-8 stays open until one of them is done. Made the second
+       way in commit 2a1478b after trials 22I and 22J (run record 22): in
+       the strips above their pins the capture registers overflowed the
+       route stage by 8 and 6 tracks.
+     - A placement check that gives, for each bank, how many capture
+       registers stand in its strip, run on the placed and routed DEFs of
+       the next run and quoted in its record
+   * - G-2
+     - The 40% cap again holds in global placement only (F-9). Cell width
+       in the strip row inside the array (62.9 to 1,495.1 um) in trial 22G
+       is 54.8, 54.3 and 49.0% after placement, 67.6, 59.1 and 56.2% after
+       the clock trees, 71.8, 61.6 and 58.3% after routing and 72.5, 63.1
+       and 58.6% after the ECO stage, for the strips above rows 0, 1 and 2.
+       After the ECO stage the strip above row 0 holds 456 cells: 103
+       taps, 294 buffers and inverters, 26 diodes, 26 logic gates and 7
+       flip-flops of the ingress (``byte_count[0]`` to ``[3]`` and
+       ``commit_descriptor[7]``, ``[8]`` and ``[11]``, at x = 283 to
+       1,375 um), and no capture register. A later repair or ECO on
+       bank 0's read data finds that strip about three quarters full, in
+       a single row with no other row within 100 um of those registers.
+     - minor
+     - Hold the cap through legalization and repair (a blockage kept to
+       the end, or a region for the read chains and capture registers
+       only), and give each strip's final density in the run record, as
+       F-9 asked.
+     - The next run's record, with each strip's density after placement,
+       routing and the ECO stage
+   * - G-3
+     - The timing gain that commit 825212b gives (+0.108 ns against
+       -0.202 ns) is the estimate on global routes. After detailed routing
+       trial 22G reads -0.257 ns in ``func_slow`` against -0.278 ns
+       without strips, and after the first ECO round (where the commit
+       quotes its 16 limit misses) -0.386 ns against -0.279 ns. The second
+       and third rounds take it to -1.574 and -1.612 ns (eco/timing.txt),
+       against -0.264 and -0.260 ns without strips. Run 22 on the main
+       line gives the same -0.257 and -0.386 ns. The worst path after the
+       third round runs from ``g_stream[0].u_stream_buffer.head[47]`` to
+       ``next_ready`` of the same stream buffer (-1.612 ns, by a timing
+       run on the ECO database with the stage's slow SPEF). So the strips
+       trade about 0.1 ns of routed setup for fewer limit misses, and the
+       commit shows only the side that improved.
+     - serious
+     - The run record gives the routed and per-round figures with and
+       without strips, and the choice of round is made on both setup and
+       limits. Commit c0c6713, made after this change, stops the rounds
+       when setup gets worse, which bounds the loss but leaves the routed
+       -0.257 ns with 80 limit misses, or -0.386 ns with 16.
+       Why stream 0's buffer paths got worse was not traced here.
+     - Sign-off slack and electrical checks on the next run's routed
+       layout, with and without strips
+   * - G-4
+     - The strips put part of ECO 2's ingress commit logic where ECO room
+       is hardest to find. In run 16 all 59 ``u_ingress.commit*``
+       registers stood in the east column. In trial 22G 47 do, 9 stand in
+       the middle channel and 3 (``commit_descriptor[7]``, ``[8]`` and
+       ``[11]``) in the strip above row 0, at 72.5% (G-2), where a new
+       cell within the 10 um displacement limit must land in that one
+       row. The ECO room check, run on trial 22G's ECO-stage DEF with
+       parasitics estimated (its SPEF is older than the DEF), fails the
+       commit logic's density at 100.0% with 352 of 461 windows over 60%
+       (mean 79.9%), against 99.4%, 365 of 520 and 73.8% on run 16's final
+       layout. The grant loop fails in both (mean 94.1% against 91.9%,
+       F-3), so the strips take no room near the scheduler that it had.
+     - minor
+     - Keep the ingress commit logic out of the strips (a region for the
+       ingress group, or the strip blockage at 0% for cells outside the
+       read chains), and rerun the ECO 2 stage on the new base before the
+       change is adopted.
+     - ECO room check on the next run's final layout; ECO 2 stage on the
+       new base (added and moved cells, largest displacement)
+   * - G-5
+     - The comment in the power grid script says that a rail carries well
+       under a milliamp, so the longer feed adds well under a millivolt.
+       In trial 22G's grid 131 of the 264 ``VPWR`` rails in the east
+       column are joined only to the straps at x = 1,679.34 and
+       1,881.74 um, so their west ends (x = 1,495.46 um) hang 183.9 um
+       from the nearest via, against 32 um in run 16. With 78 mW of logic
+       (run 11's 102.3 mW less 24 mW of SRAM) spread by cell area, a rail
+       there carries up to 177 uA, and a 0.48 um met1 rail (0.26 ohm/um)
+       drops about 1.8 mV along that end alone. A static analysis in the
+       layout tool (typical cells, activity 0.1 on every net, 84 mW,
+       sources at the met5 crossings that ``flow/power_sources.py`` derives
+       from each power grid DEF) gives the east column's worst cell
+       4.04 mV on ``VPWR`` (at 1,498.9, 255.7 um) and 2.29 mV on ``VGND``,
+       against 0.97 and 0.58 mV on run 16's final layout. The median rose
+       from 0.23 to 0.78 mV. The block's worst figure stays at 0.22%, well
+       inside the project's 2%, so only the stated figure and the margin
+       are affected.
+     - minor
+     - The comment gives the measured rise (commit f6746df). The integration notes' drop
+       figures and feed point count (146 for each net, now 111 for
+       ``VPWR`` and 114 for ``VGND``) are taken again from a sign-off IR
+       run on the new grid.
+     - Sign-off IR analysis and the mesh tap check on the next run's
+       hand-off views, neither run here
+
+The following cases were worked and held. Power grid: trial 22G's grid
+is the same shape for shape as run 22's (same special nets, same feed
+points, which equal the regenerated ``signoff/power_sources.toml`` of
+commit a93911e). Every east-column rail keeps at least two via stacks.
+33 ``VPWR`` and 34 ``VGND`` rails keep all of theirs, one every 43.52 um,
+which ties the two sets of straps together, and no pad or via is left
+without its stack. The channels' met3 pairs end at 1,578.94 um and are
+still joined to the first east-column strap of each net (``VGND`` at
+1,502.24 um and ``VPWR`` at 1,578.14 um) in both channels between rows.
+The 14 vias removed beyond that point are exactly those of the trimmed
+pairs, and no rail via was taken. Every kept strap runs the full height
+(7.92 to 1,444.56 um), so each gets eight crossings of its net's 180 um
+met5 stripes. The power grid check finds every shape of both nets
+connected on the routed database, the IR analysis finds every cell pin
+joined, and the east column has its tap cells (8,263 against 8,215 in run
+16). Strips: each strip holds exactly one row (``ROW_172``, ``ROW_342`` and
+``ROW_512`` at 476.0, 938.4 and 1,400.8 um) with 103 taps, as the commit
+says (F-7). No read data pin is over its limit. The largest load on a
+``dout1`` net is 20.3 fF against 27.56 fF, the slowest capture register
+input sees 0.648 ns against 0.75 ns, and the half-cycle path from the
+SRAM's falling edge to the capture register has at least +1.069 ns
+(bank 0's high word, ``dout1[5]``), from the SRAM's typical-only Liberty
+and so an estimate. The slew misses left after the ECO stage (12) are on
+the read-ahead slots and repair buffers, not on the read data. Channels:
+133 nets cross the channel between rows 0 and 1 at x = 1,200 um and at its
+mouth (103 and 108 in run 16), on 88 met1 and 45 met3 tracks of about 125
+and 62 left by the strip row, its rails and the strap pair. The other
+channels carry fewer nets than in run 16 (93 to 98 and 65 to 71, against
+105 to 120 and 63 to 79). At the middle channel's crossing with the
+channel above row 0, horizontal nets rose from 50 to 75 and vertical ones
+fell from 131 to 89. The router's 31 markers are the 24 SRAM column
+markers of F-2 and 7 at the east macros' top-edge pins, as in run 16, none
+in a channel or strip. Overflow count: the route stage's count equals the
+router's summary in each of trial 22G's four routes (1, 1, 1 and 0
+tracks). A route with overflow writes its report, the two incremental
+routes with overflow did too, a route without overflow leaves no report
+and no markers, and the marker category that the script removes is the
+one the router makes ("Global route"). A summary line that the pattern
+misses, or a report without a summary, stops the stage, so it cannot read
+zero over a report that has overflow. A fresh global route of the gated
+database (``route/global.odb``) with the stage's adjustments gives 6 edges
+over by 8 tracks, 4 of them at the south pins, against 0 from the
+incremental route that the gate reads. The stage reads the incremental
+route on purpose (run record 19), and the detailed route closed those
+areas without markers.
+
+Not checked: the sign-off IR analysis and the mesh tap check on the new
+grid (no hand-off views of it exist), the analysis at the slow corner and
+current density, the ECO revisions rebuilt on the new base, and the cause
+of stream 0's slower buffer paths in G-3. The timing figures from the ECO
+database use the stage's slow SPEF, which was written a minute before the
+database's last edits.
+
 
 Verification findings
 ---------------------

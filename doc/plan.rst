@@ -486,10 +486,14 @@ ceiling (see the review's case on draining one stream).
 
 The SRAM gives read data after the falling edge of the clock, so the data
 is captured in a register and registered once more before it reaches the
-read-ahead buffer. The channels between the rows hold no cells, so both
-registers stand at the east column's west edge, level with their bank, and
-the read data runs the channel unbuffered. That load is above the SRAM
-pins' limit (see the review's finding F-1).
+read-ahead buffer. The read strip above each SRAM row buffers the read data
+from the pins, so each pin drives a short net (20.3 fF at most against the
+pin's 27.56 fF in trial 22G). Global placement puts the capture registers
+where their wiring is shortest, beside the strips in the middle channel or
+in the east column, and the half-cycle path to them keeps about 1 ns (an
+estimate on the SRAM's typical view). The channel registers stand at the
+east column's west edge, level with their bank. In the strips above their
+pins the capture registers overflowed the route stage (run record 22).
 
 Pipeline
 ~~~~~~~~
@@ -724,7 +728,9 @@ tunnel and back channel. The west channel holds the ingress beside the
 ``csi_*`` pins and carries the low words' write bus up the array. The channel
 between the columns carries the high words' write bus and the west macros'
 read addresses. The four horizontal channels (south of row 0, between the
-rows and north of row 2) carry buses only, and hold no rows.
+rows and north of row 2) carry buses, and hold no rows except a read strip
+along the top edge of each SRAM row: one row just clear of the halo, for
+the buffers of that row's read data.
 
 We measured the wires that cross each channel on a trial placement (run
 record 13): nets with a macro pin on the channel, plus nets between the
@@ -754,9 +760,20 @@ horizontal channel opens into it.
 Global routing keeps a fifth of met1 for the detailed router, which
 reaches the cells' pins there, and nothing of met2, met3 and met4. The
 crossings of the middle channel, which hold no cells, were the last gcells
-to overflow with a tenth kept back (run record 15). Where the rounds of
-repair after global route leave overflow, the whole repaired layout is
-routed again from nothing.
+to overflow with a tenth kept back (run record 15). The east column then
+uses about nine tenths of its horizontal tracks, and with the full power
+grid its last overflow sat on the strap columns (run record 22), so the
+grid there is thinner (see Power grid below). Detailed routing starts
+only when the last global route of the route stage's repair leaves no
+overflow by the router's own summary.
+
+Each read strip is the band from the SRAM row's halo up to 5.44 um above
+it, where one whole row fits on the row grid. Global placement caps it at
+40%, so that it takes the read data's buffers and little else, though the
+cap does not hold through legalization and repair (review findings F-9 and
+G-2). The strip above row 0 takes about 9 met1 tracks from its channel,
+and at its busiest cut 133 nets cross that channel on about 187 tracks
+(review finding F-12, trial 22G).
 
 Sizes
 ~~~~~
@@ -779,10 +796,14 @@ clean track access in this kit.
    * - south channel
      - 46.56 um, no rows (row 0's write buses)
    * - channels between rows
-     - 45.76 um, no rows (read buses of the row below, write buses of the
-       row above)
+     - 45.76 um, a read strip of one row above the lower SRAM row's halo
+       (read buses of the row below, write buses of the row above)
    * - north channel
-     - 51.18 um, no rows (row 2's read buses)
+     - 51.18 um, a read strip of one row above row 2's halo (row 2's read
+       buses)
+   * - read strips
+     - one row in the 5.44 um above each SRAM row's halo, capped at 40% in
+       global placement
    * - channel between the columns
      - 58.0 um, rows capped at 25% density in global placement
    * - west channel

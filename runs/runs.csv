@@ -49,3 +49,14 @@ trial-19F,3d7599f-padding+strips,global_route,42189,,1925.56x1438.88,,-1.945,-6.
 trial-19G,3d7599f,global_route,42189,,1925.56x1438.88,,0.021,0.000,0.503,8,,"read-ahead registers padded; +0.022 ns and 1 track after repair, 8 after the fresh route; gate stopped (19)"
 trial-19H,3d7599f+changes,global_route,42189,,1925.56x1438.88,,0.020,0.000,0.365,9,,"channel straps cut one pitch past the east macros, diodes routed incrementally; 4 tracks after repair and after the diodes, 9 after the fresh route; gate stopped (19)"
 eco2-stage,c0ef770+padding,eco,,,1925.56x1438.88,,-0.643,-22.590,0.085,,31,"ECO 2 on ECO 1's stage run B: 8 cells added, 5 start cells moved up to 9.66 um, no repair; stage run with new-cell padding; proved equal to the RTL with both patches; sign-off slack and hold as ECO 1, new slew and capacitance misses on the DROP_CRC copy (21)"
+trial-22A,36b85fd,global_route,42195,479006,1925.56x1438.88,-1.645,0.021,0.000,0.495,1,,"committed flow of record 19; 1 track by the router's summary at every route, on a met4 strap column crossed by a channel's met3 pair (22)"
+trial-22B,36b85fd+changes,global_route,42195,479006,1925.56x1438.88,-1.456,-1.384,-114.811,0.378,86,,"no repair inside global placement, repair after it; the buffers stacked in legalization (22)"
+trial-22C,36b85fd+changes,global_route,42195,479006,1925.56x1438.88,-1.337,-0.663,-4.185,0.026,10793,,"rows in the south and north channels at 40%; 4 threads (22)"
+trial-22D,36b85fd+changes,global_route,42195,479006,1925.56x1438.88,-1.660,-0.144,-0.284,0.366,2,,"channel met3 pairs end in the east column (22)"
+trial-22E,36b85fd+changes,global_route,42195,479006,1925.56x1438.88,-1.734,-0.035,-0.065,0.389,0,,"as 22D with every other strap pair in the east column; the gate read 1 stale track (22)"
+trial-22F,ce355d7,final,42195,479006,1925.56x1438.88,-1.587,-0.202,-0.409,0.430,0,31,"as 22E with alternate rail vias; the gate read 40 stale tracks; same as run 22 without strips, 200 limit misses after the ECO rounds (22)"
+trial-22G,825212b,final,42195,479006,1925.56x1438.88,-0.953,0.108,0.000,0.436,0,31,"read strips; 4 threads; ECO rounds to -1.612 ns, which commit c0c6713 stops (22)"
+trial-22H,c0c6713+changes,final,42195,479006,1925.56x1438.88,-0.953,0.138,0.000,0.403,0,31,"0.3 ns margin in the route stage's repair; -0.025 ns routed, -0.860 ns after the first ECO round; 4 threads (22)"
+trial-22I,c0c6713+changes,global_route,42195,479006,1925.56x1438.88,-0.953,0.027,0.000,0.368,8,,"capture registers above their read pins; 4 threads (22)"
+trial-22J,c0c6713+changes,global_route,42195,479006,1925.56x1438.88,-1.256,,,,6,,"as 22H with the capture registers fenced in the strips; stopped at the repair route; 4 threads (22)"
+run-22,c0c6713,final,42195,479006,1925.56x1438.88,-0.953,-0.386,-0.980,0.424,0,31,"first layout through the gate at its defaults; setup after the ECO stage's one round; sign-off (not recorded): setup and clocks met, open antenna 212 nets, 11 slew pins, 9 routing markers at SRAM top-edge pins (22)"
