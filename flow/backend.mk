@@ -18,7 +18,7 @@ BACKEND_SCRATCH := build/backend_scratch
 LEAST_SETUP_SLACK := -0.25
 MOST_OVERFLOW := 0
 
-.PHONY: cts route route-global eco final gds handoff handoff-eco check-handoff check-mesh-taps check-liberty check-same-outline backend signoff-layout signoff-block
+.PHONY: cts route route-global usage eco final gds handoff handoff-eco check-handoff check-mesh-taps check-liberty check-same-outline backend signoff-layout signoff-block
 
 # A back-end stage: $(call backend_stage,STAGE,SCRIPT,INPUT_DB)
 backend_stage = STAGE_DIR=$(BUILD)/$(1) STAGE_IN=$(3) $(call layout,$(2),$(BUILD)/$(1)/$(1).log)
@@ -76,6 +76,13 @@ $(BUILD)/final/$(DESIGN).gds: $(BUILD)/final/$(DESIGN).def flow/gds_merge.py $(S
 	  --work $(BUILD)/final/klayout --out $@ --png $(BUILD)/final/$(DESIGN).png --lyp $(PLATFORM_DIR)/sky130hd.lyp
 
 gds: $(BUILD)/final/$(DESIGN).gds
+
+# Wires per gcell of the route stage's last global route
+$(BUILD)/route/usage.png: $(BUILD)/route/$(DESIGN).def flow/route_guides.tcl flow/route_usage.py
+	STAGE_IN=$(BUILD)/route/global.odb GUIDES=$(BUILD)/route/guides.txt $(call layout,flow/route_guides.tcl,$(BUILD)/route/guides.log)
+	$(PYTHON) flow/route_usage.py $(BUILD)/route/guides.txt $@ $(BUILD)/route/usage.txt
+
+usage: $(BUILD)/route/usage.png
 
 # Hand-off views
 # REVISION names the build folder that holds the final database: the base by
