@@ -250,6 +250,26 @@ puts [format "cts: %d clock drivers upsized, %d still drive pins over %.2f ns" $
   [llength [slow_clock_drivers $clock_slew_aim]] $clock_slew_aim]
 detailed_placement
 
+# Useful skew at the ready registers
+# Each stream's head_ready and next_ready end the longest logic of the block,
+# about 40 cells from the head and next pointers, and the tree clocked them
+# 0.38 ns before those pointers in trial 22M, whose sign-off missed setup
+# there by 0.209 ns. The paths that the ready registers start had over 1 ns
+# to spare, so a delay buffer on each of their clock pins takes their clock
+# about 0.3 ns later.
+set skewed 0
+foreach cell [get_cells -quiet {*u_stream_buffer.head_ready* *u_stream_buffer.next_ready*}] {
+  set pin [get_pins -of_objects $cell -filter "is_clock"]
+  lassign [[sta::sta_to_db_inst $cell] getLocation] x y
+  insert_buffer -buffer_cell $useful_skew_cell -load_pins [list [get_full_name $pin]] \
+    -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+    -buffer_name ready_clock_delay -net_name ready_clock_delay
+  incr skewed
+}
+if {$skewed != 6} { error "cts: $skewed ready registers for the useful skew, not 6" }
+estimate_parasitics -placement
+detailed_placement
+
 # Timing repair
 # The hold margin covers the change of skew and wire from placement to
 # extracted routes at the fast corner. A setup margin here and at global

@@ -106,3 +106,5 @@ set clock_balance_cell sky130_fd_sc_hd__clkbuf_2
 set clock_balance_step 0.15
 # Slew aim at register clock pins, slow corner; about 130 ps at the typical
 set clock_slew_aim 0.2
+# Delay of the ready registers' clocks, about 0.3 ns at the slow corner
+set useful_skew_cell sky130_fd_sc_hd__clkdlybuf4s15_1
