@@ -164,7 +164,18 @@ while {$rounds < 3 && $gaining && $markers <= $previous_markers
   detailed_placement
   check_placement
   global_route -end_incremental
-  if {$antennas > 0} { repair_antennas sky130_fd_sc_hd__diode_2 -diode_only -ratio_margin 30 }
+  # Diodes add load, so slew and load are repaired again behind them: left
+  # alone they put 111 pins over the slew limit at sign-off (run 23). Put in
+  # ahead of the first repair, the diodes and buffers were legalized together
+  # and moved cells up to 193 um (run 24).
+  if {$antennas > 0} {
+    repair_antennas sky130_fd_sc_hd__diode_2 -diode_only -ratio_margin 30
+    global_route -start_incremental
+    repair_limits 10
+    detailed_placement
+    check_placement
+    global_route -end_incremental
+  }
   detailed_route -bottom_routing_layer met1 -top_routing_layer met4 \
     -output_drc $out_dir/drc.rpt -verbose 1
   global_connect
