@@ -4,60 +4,199 @@
 Lane 0 is made to ask for nothing while the tunnel is forced, so the base
 logic decides lane 1, the credits and the streams as if lane 0 had taken the
 tunnel. The registers and tunnel pins that see lane 0's winner then take the
-tunnel's grant from new cells. Anonymous nets are named with the driver that
-they had in the routed base of run 16, and the edit stops if one differs.
+tunnel's grant from new cells.
+
+The points are named by their nets in the synthesized netlist, whose names
+every layout of the same synthesis shares. Placement and routing repair
+rename, copy and sometimes invert those nets, so each point is looked up in
+the routed netlist by simulation: both netlists run from the same random
+register, macro and input values, and the routed net that carries the
+synthesized net's values is taken. The edit checks each net's driver and the
+driver's inputs, and stops if one differs from the netlist it was written
+from.
 """
 import argparse
+import os
+import random
+import sys
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from eco2_points import Netlist, python_function, read_liberty  # noqa: E402
 
 PREFIX = "eco1_"
+PATTERNS = 2048
+MASK = (1 << PATTERNS) - 1
 
-# Nets of the start netlist, with their driver (instance/pin), by function
+# Nets of the synthesized netlist, by function
 POINTS = {
-    "lane_room0": ("net540", None),
-    "config_ready": ("net2002", None),
-    "tunnel_header18": ("net2138", None),
-    "tunnel_header19": ("net3431", None),
-    "tunnel_header20": ("net3428", None),
-    "tunnel_header21": ("_05830_", None),
-    "booked_late0": ("_30369_", None),
+    "lane_room0": "g_lane[0].u_framer.segment_room",
+    "config_ready": "u_register_file.config_valid",
+    "tunnel_header18": "_04625_",
+    "tunnel_header19": "_19773_",
+    "tunnel_header20": "_05089_",
+    "tunnel_header21": "_05830_",
+    "booked_late0": "_30369_",
     "late_sum": ["_19336_", "_30409_", "_30435_", "_30443_", "_30448_", "_30478_"],
-    "late_sum6_low": ("_30498_", None),
-    "late_carry6": ("_30477_", None),
-    "late_sum7_n": ("_30516_", None),
+    "late_sum6_low": "_30498_",
+    "late_carry6": "_30477_",
+    "late_sum7_n": "_30516_",
     "early_sum": ["_19745_", "_30410_", "_19777_", "_19779_", "_19781_", "_19783_"],
-    "early_sum6_n": ("_30495_", None),
-    "early_sum7_n": ("_30527_", None),
-    "late_asks": ("_32646_", None),
-    "early_asks": ("_32648_", None),
-    "tunnel_won0": ("net21237", None),
-    "tunnel_won1": ("_02437_", None),
-    "frame_cycle50_n": ("_16239_", None),
-    "tunnel_idle": ("_01764_", None),
-    "read_id": ("_02789_", None),
+    "early_sum6_n": "_30495_",
+    "early_sum7_n": "_30527_",
+    "late_asks": "_32646_",
+    "early_asks": "_32648_",
+    "tunnel_won0": "_19154_",
+    "tunnel_won1": "_02437_",
+    "frame_cycle50_n": "_16239_",
+    "tunnel_idle": "_01764_",
+    "read_id": "_02789_",
 }
 
-# Grant nets that the tunnel reads: net, polarity (1 the grant, 0 its complement)
-# and the tunnel's reader pins, which lead to the tunnel's registers alone
-TUNNEL_GRANT_NETS = [
-    ("_19699_", 1, "_55393_/A _55394_/A2 _55396_/A _55397_/A1 _55400_/A2 _55409_/B remap14199/A2 remap24437/B"),
-    ("_19652_", 0, "_54972_/B _54973_/A1 remap15274/B"),
-    ("net21033", 0, "_55400_/B2 _62948_/C remap14199/B2 remap24441/A"),
-    ("net9092", 0, "_52836_/B _52838_/B _52844_/B _52849_/A_N remap14131/B"),
-]
+# Lane 0's tunnel grant and the tunnel's credit win, as synthesized. Every
+# routed net that carries one of them or its complement is a grant net, and
+# its reader pins whose logic reaches the tunnel's registers alone take the
+# forced term. Readers that also reach other registers stay, as in the
+# synthesized netlist's own split.
+GRANT_SIGNALS = ["_19699_", "_19154_"]
+TUNNEL_REGISTERS = "u_tunnel."
 
 SIBLING = "u_frame_scheduler.booked[0]"
+
+
+def fail(message):
+    sys.exit("eco1_edit: " + message)
+
+
+def signatures(netlist, seed):
+    """Values of every net, with register, macro and input values drawn by name"""
+    values = {}
+
+    def drawn(key):
+        return random.Random("%d:%s" % (seed, key)).getrandbits(PATTERNS)
+
+    for name, (master, pins) in netlist.instances.items():
+        if netlist.combinational(name):
+            continue
+        for pin, net in pins.items():
+            if netlist.direction(master, pin) != "output":
+                continue
+            values[net] = drawn(name + "/Q") ^ MASK if pin == "Q_N" else drawn(name + "/" + pin)
+    functions = {}
+    for name in netlist.order():
+        master, pins = netlist.instances[name]
+        if master not in functions:
+            functions[master] = [(pin, python_function(function))
+                                 for pin, (direction, function) in netlist.cells[master]["pins"].items()
+                                 if direction == "output" and function]
+        inputs = {}
+        for pin, net in pins.items():
+            if netlist.direction(master, pin) == "input":
+                if net not in values:
+                    values[net] = drawn("net " + net)
+                inputs[pin] = values[net]
+        for pin, function in functions[master]:
+            if pin in pins:
+                values[pins[pin]] = eval(function, {"MASK": MASK}, inputs) & MASK
+    return values
+
+
+class Start:
+    """The routed netlist, with each synthesized net found in it"""
+
+    def __init__(self, netlist, synthesis, seed):
+        self.netlist = netlist
+        self.synthesis = synthesis
+        self.values = signatures(netlist, seed)
+        self.synthesized = signatures(synthesis, seed)
+        self.nets = {}
+        for net, value in self.values.items():
+            if net in netlist.driver:
+                self.nets.setdefault(value, []).append(net)
+
+    def target(self, name):
+        if name not in self.synthesized or name not in self.synthesis.driver:
+            fail("the synthesized netlist has no net %s" % name)
+        value = self.synthesized[name]
+        if value in (0, MASK):
+            fail("%s is constant in the patterns, so its values say nothing" % name)
+        return value
+
+    def rank(self, net):
+        """The synthesized name first, then register outputs, other synthesized names and repair nets"""
+        driver = self.netlist.driver[net][0]
+        if not self.netlist.combinational(driver):
+            return 1
+        if net in self.synthesis.driver and self.synthesized.get(net) == self.values[net]:
+            return 2
+        return 3
+
+    def find(self, name):
+        value = self.target(name)
+        if self.values.get(name) == value and name in self.netlist.driver:
+            return name
+        found = self.nets.get(value, [])
+        if not found:
+            inverted = self.nets.get(value ^ MASK, [])
+            fail("no routed net carries %s%s" % (name, " (%s carry its complement)" % " ".join(inverted[:4]) if inverted else ""))
+        return sorted(found, key=lambda net: (self.rank(net), net))[0]
+
+    def check(self, net):
+        """The start_net arguments that pin a net to its driver and, for a gate, the gate's inputs"""
+        instance, pin = self.netlist.driver[net]
+        master, pins = self.netlist.instances[instance]
+        if not self.netlist.combinational(instance):
+            return "%s %s {}" % (tcl(net), tcl("%s/%s" % (instance, pin)))
+        inputs = sorted("%s=%s" % (other, pins[other]) for other in pins
+                        if other != pin and self.netlist.direction(master, other) == "input"
+                        and not other.startswith("V"))
+        return "%s %s %s" % (tcl(net), tcl("%s/%s" % (instance, pin)), tcl(" ".join(inputs)))
+
+    def grant_nets(self):
+        """Routed grant nets with their polarity and the reader pins that reach the tunnel's registers alone"""
+        netlist = self.netlist
+        found = []
+        for signal in GRANT_SIGNALS:
+            value = self.target(signal)
+            carriers = [(net, 1) for net in self.nets.get(value, [])] + [(net, 0) for net in self.nets.get(value ^ MASK, [])]
+            copies = {net for net, _ in carriers}
+            for net, polarity in sorted(carriers):
+                readers = []
+                for instance, pin in sorted(netlist.loads[net]):
+                    if pin in ("SCD", "SCE"):
+                        continue
+                    if not netlist.combinational(instance):
+                        if instance.startswith(TUNNEL_REGISTERS):
+                            readers.append("%s/%s" % (instance, pin))
+                        continue
+                    master, pins = netlist.instances[instance]
+                    outputs = [other for pin_name, other in pins.items() if netlist.direction(master, pin_name) == "output"]
+                    if outputs and all(other in copies for other in outputs):
+                        continue
+                    reached = netlist.fanout_registers(instance)
+                    if reached and all(not isinstance(end, str) and end[0].startswith(TUNNEL_REGISTERS) for end in reached):
+                        readers.append("%s/%s" % (instance, pin))
+                if readers:
+                    found.append((net, polarity, readers))
+        if not found:
+            fail("no grant net has readers that reach the tunnel's registers alone")
+        return found
 
 
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--netlist", required=True, help="the start's routed netlist")
+    parser.add_argument("--synthesis", required=True, help="the start's synthesized netlist")
+    parser.add_argument("--liberty", required=True, help="Liberty of the standard cells")
+    parser.add_argument("--start", required=True, help="name of the start in the edit's header, such as 'run 23'")
     parser.add_argument("--out", required=True)
+    parser.add_argument("--seed", type=int, default=1)
     args = parser.parse_args()
-    text = open(args.netlist).read()
-    drivers = find_drivers(text)
+    cells = read_liberty(args.liberty)
+    start = Start(Netlist(args.netlist, cells), Netlist(args.synthesis, cells), args.seed)
     lines = [
-        "# ECO 1 edit of the routed base, written by eco/eco1_edit.py from the routed",
-        "# netlist of run 16 (python3 eco/eco1_edit.py --netlist build/packetizer/final/packetizer.v",
+        "# ECO 1 edit of the routed base, written by eco/eco1_edit.py from the routed netlist",
+        "# of %s (python3 eco/eco1_edit.py --netlist build/packetizer/final/packetizer.v" % args.start,
+        "# --synthesis build/packetizer/synth/packetizer.v --liberty SLOW_LIB --start '%s'" % args.start,
         "# --out eco/eco1_edit.tcl). Do not edit by hand.",
         "",
     ]
@@ -65,14 +204,14 @@ def main():
     lines.append("")
 
     # Points
-    lines.append("# Points of the start")
+    lines.append("# Points of the start, with the synthesized net each carries")
     for key, value in POINTS.items():
-        if isinstance(value, list):
-            for index, net in enumerate(value):
-                lines.append("set point(%s%d) [start_net %s %s]" % (key, index, tcl(net), tcl(driver_of(drivers, net))))
-        else:
-            net, expected = value
-            lines.append("set point(%s) [start_net %s %s]" % (key, tcl(net), tcl(expected or driver_of(drivers, net))))
+        names = value if isinstance(value, list) else [value]
+        for index, name in enumerate(names):
+            label = "%s%d" % (key, index) if isinstance(value, list) else key
+            net = start.find(name)
+            note = "" if net == name else "  ;# %s" % name
+            lines.append("set point(%s) [start_net %s]%s" % (label, start.check(net), note))
     lines.append("")
 
     body = EDIT.replace("@SIBLING@", tcl(SIBLING))
@@ -80,14 +219,13 @@ def main():
 
     lines.append("")
     lines.append("# Tunnel's readers of its grant")
-    for index, (net, polarity, readers) in enumerate(TUNNEL_GRANT_NETS):
-        driver = driver_of(drivers, net)
+    for index, (net, polarity, readers) in enumerate(start.grant_nets()):
         master = "or2_1" if polarity else "and2b_1"
-        pins = "A %s B $forced" % "$grant_net" if polarity else "A_N $forced B $grant_net"
-        lines.append("set grant_net [start_net %s %s]" % (tcl(net), tcl(driver)))
+        pins = "A $grant_net B $forced" if polarity else "A_N $forced B $grant_net"
+        lines.append("set grant_net [start_net %s]" % start.check(net))
         lines.append("set tunnel_grant [new_cell %stunnel_grant%d %s [list %s] X]" % (PREFIX, index, master, pins))
-        for reader in readers.split():
-            inst, pin = reader.split("/")
+        for reader in readers:
+            inst, pin = reader.rsplit("/", 1)
             lines.append("tunnel_pin %s %s $grant_net $tunnel_grant" % (tcl(inst), pin))
     lines.append("")
     lines.append("place_new_cells")
@@ -97,36 +235,33 @@ def main():
     open(args.out, "w").write("\n".join(lines) + "\n")
 
 
-def find_drivers(text):
-    import re
-    drivers = {}
-    outputs = ("X", "Y", "Q", "Q_N", "COUT", "SUM", "HI", "LO")
-    for match in re.finditer(r"^\s*sky130_\w+\s+(\\\S+|\S+)\s*\((.*?)\);", text, re.S | re.M):
-        name = match.group(1).lstrip("\\")
-        for pin in re.finditer(r"\.(\w+)\(\s*(\\\S+\s|[^(){}\s]+)\s*\)", match.group(2)):
-            if pin.group(1) in outputs:
-                drivers[pin.group(2).strip().lstrip("\\")] = "%s/%s" % (name, pin.group(1))
-    return drivers
-
-
-def driver_of(drivers, net):
-    if net not in drivers:
-        raise SystemExit("eco1_edit: net %s has no driver in the netlist" % net)
-    return drivers[net]
-
-
 def tcl(word):
     return "{%s}" % word
 
 
 HELPERS = r"""
 # Helpers
-proc start_net {name driver} {
+# Names as the netlist writes them, without the database's escapes
+proc plain {name} { string map {\\ ""} $name }
+# A net is taken only with the driver and driver inputs it had in the
+# netlist the edit was written from. Repair can put an inverter pair in
+# front of a driver, which keeps the names and inverts the net.
+proc start_net {name driver inputs} {
   set net [$::block findNet $name]
   if {$net eq "NULL"} { error "eco1 edit: net $name is gone" }
   set output [$net getFirstOutput]
-  if {$output eq "NULL" || "[[$output getInst] getName]/[[$output getMTerm] getName]" ne $driver} {
+  if {$output eq "NULL" || [plain "[[$output getInst] getName]/[[$output getMTerm] getName]"] ne $driver} {
     error "eco1 edit: net $name is no longer driven by $driver"
+  }
+  # A register's output is checked by its driver alone.
+  if {![llength $inputs]} { return $net }
+  set found {}
+  foreach iterm [[$output getInst] getITerms] {
+    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+    lappend found [plain "[[$iterm getMTerm] getName]=[[$iterm getNet] getName]"]
+  }
+  if {[lsort $found] ne [lsort $inputs]} {
+    error "eco1 edit: the driver of $name reads [lsort $found], not $inputs"
   }
   return $net
 }

@@ -1,15 +1,31 @@
-# ECO 1 edit of the routed base, written by eco/eco1_edit.py from the routed
-# netlist of run 16 (python3 eco/eco1_edit.py --netlist build/packetizer/final/packetizer.v
+# ECO 1 edit of the routed base, written by eco/eco1_edit.py from the routed netlist
+# of run 23 (python3 eco/eco1_edit.py --netlist build/packetizer/final/packetizer.v
+# --synthesis build/packetizer/synth/packetizer.v --liberty SLOW_LIB --start 'run 23'
 # --out eco/eco1_edit.tcl). Do not edit by hand.
 
 
 # Helpers
-proc start_net {name driver} {
+# Names as the netlist writes them, without the database's escapes
+proc plain {name} { string map {\\ ""} $name }
+# A net is taken only with the driver and driver inputs it had in the
+# netlist the edit was written from. Repair can put an inverter pair in
+# front of a driver, which keeps the names and inverts the net.
+proc start_net {name driver inputs} {
   set net [$::block findNet $name]
   if {$net eq "NULL"} { error "eco1 edit: net $name is gone" }
   set output [$net getFirstOutput]
-  if {$output eq "NULL" || "[[$output getInst] getName]/[[$output getMTerm] getName]" ne $driver} {
+  if {$output eq "NULL" || [plain "[[$output getInst] getName]/[[$output getMTerm] getName]"] ne $driver} {
     error "eco1 edit: net $name is no longer driven by $driver"
+  }
+  # A register's output is checked by its driver alone.
+  if {![llength $inputs]} { return $net }
+  set found {}
+  foreach iterm [[$output getInst] getITerms] {
+    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+    lappend found [plain "[[$iterm getMTerm] getName]=[[$iterm getNet] getName]"]
+  }
+  if {[lsort $found] ne [lsort $inputs]} {
+    error "eco1 edit: the driver of $name reads [lsort $found], not $inputs"
   }
   return $net
 }
@@ -234,38 +250,38 @@ foreach inst [$block getInsts] {
 set db [ord::get_db]
 set eco_cells {}
 
-# Points of the start
-set point(lane_room0) [start_net {net540} {rebuffer540/X}]
-set point(config_ready) [start_net {net2002} {rebuffer2002/X}]
-set point(tunnel_header18) [start_net {net2138} {rebuffer2138/Y}]
-set point(tunnel_header19) [start_net {net3431} {rebuffer3431/Y}]
-set point(tunnel_header20) [start_net {net3428} {rebuffer3428/Y}]
-set point(tunnel_header21) [start_net {_05830_} {_39026_/Y}]
-set point(booked_late0) [start_net {_30369_} {_63390_/Y}]
-set point(late_sum0) [start_net {_19336_} {_52472_/Y}]
-set point(late_sum1) [start_net {_30409_} {_63427_/Y}]
-set point(late_sum2) [start_net {_30435_} {_63447_/SUM}]
-set point(late_sum3) [start_net {_30443_} {_63453_/SUM}]
-set point(late_sum4) [start_net {_30448_} {_63457_/SUM}]
-set point(late_sum5) [start_net {_30478_} {_63479_/SUM}]
-set point(late_sum6_low) [start_net {_30498_} {_63497_/SUM}]
-set point(late_carry6) [start_net {_30477_} {_63479_/COUT}]
-set point(late_sum7_n) [start_net {_30516_} {_63515_/Y}]
-set point(early_sum0) [start_net {_19745_} {_52870_/Y}]
-set point(early_sum1) [start_net {_30410_} {_63428_/Y}]
-set point(early_sum2) [start_net {_19777_} {_52891_/SUM}]
-set point(early_sum3) [start_net {_19779_} {_52892_/SUM}]
-set point(early_sum4) [start_net {_19781_} {_52893_/SUM}]
-set point(early_sum5) [start_net {_19783_} {_52894_/SUM}]
-set point(early_sum6_n) [start_net {_30495_} {_63495_/Y}]
-set point(early_sum7_n) [start_net {_30527_} {_63526_/X}]
-set point(late_asks) [start_net {_32646_} {_65621_/Y}]
-set point(early_asks) [start_net {_32648_} {_65623_/X}]
-set point(tunnel_won0) [start_net {net21237} {remap24348/Y}]
-set point(tunnel_won1) [start_net {_02437_} {_35660_/Y}]
-set point(frame_cycle50_n) [start_net {_16239_} {remap12745/Y}]
-set point(tunnel_idle) [start_net {_01764_} {_34987_/Y}]
-set point(read_id) [start_net {_02789_} {_36012_/X}]
+# Points of the start, with the synthesized net each carries
+set point(lane_room0) [start_net {g_lane[0].u_framer.segment_room} {g_lane[0].u_framer.segment_room$_DFF_PP0_/Q} {}]
+set point(config_ready) [start_net {u_register_file.config_valid} {u_register_file.config_valid$_DFF_PP0_/Q} {}]
+set point(tunnel_header18) [start_net {net11486} {rebuffer11486/Y} {A=net12338}]  ;# _04625_
+set point(tunnel_header19) [start_net {_19773_} {_52888_/Y} {A=_04626_}]
+set point(tunnel_header20) [start_net {_05089_} {_38289_/Y} {A=_04617_}]
+set point(tunnel_header21) [start_net {_05830_} {_39026_/Y} {A=_05811_}]
+set point(booked_late0) [start_net {_30369_} {_63390_/Y} {A=_30368_}]
+set point(late_sum0) [start_net {net2371} {rebuffer2371/Y} {A=_19335_}]  ;# _19336_
+set point(late_sum1) [start_net {_30409_} {_63427_/Y} {A1=net2371 A2=net16188 B1=_30408_}]
+set point(late_sum2) [start_net {_30435_} {_63447_/SUM} {A=net2305 B=_30408_ CIN=_19334_}]
+set point(late_sum3) [start_net {_30443_} {_63453_/SUM} {A=_19773_ B=_19329_ CIN=_30434_}]
+set point(late_sum4) [start_net {_30448_} {_63457_/SUM} {A=_05089_ B=_19331_ CIN=_30442_}]
+set point(late_sum5) [start_net {_30478_} {_63479_/SUM} {A=net4826 B=_30468_ CIN=_30447_}]
+set point(late_sum6_low) [start_net {_30498_} {_63497_/SUM} {A=net15722 B=u_frame_scheduler.booked[6] CIN=_30467_}]
+set point(late_carry6) [start_net {_30477_} {_63479_/COUT} {A=net4826 B=_30468_ CIN=_30447_}]
+set point(late_sum7_n) [start_net {_30516_} {_63515_/Y} {A=_30515_ B=_30504_}]
+set point(early_sum0) [start_net {_19745_} {_52870_/Y} {A=u_frame_scheduler.early_booking[0]}]
+set point(early_sum1) [start_net {_30410_} {_63428_/Y} {A1=_19774_ A2=_19745_ B1=_19775_}]
+set point(early_sum2) [start_net {_19777_} {_52891_/SUM} {A=net2305 B=u_frame_scheduler.early_booking[2] CIN=_19775_}]
+set point(early_sum3) [start_net {_19779_} {_52892_/SUM} {A=_19773_ B=net1302 CIN=_19776_}]
+set point(early_sum4) [start_net {_19781_} {_52893_/SUM} {A=_05089_ B=net1303 CIN=_19778_}]
+set point(early_sum5) [start_net {_19783_} {_52894_/SUM} {A=net4826 B=u_frame_scheduler.early_booking[5] CIN=_19780_}]
+set point(early_sum6_n) [start_net {_30495_} {_63495_/Y} {A1=net1305 A2=_19782_ B1=_30494_}]
+set point(early_sum7_n) [start_net {_30527_} {_63526_/X} {A=_30494_ B=net1306}]
+set point(late_asks) [start_net {_32646_} {_65621_/Y} {A1=net8594 A2=_32644_ B1=net8314}]
+set point(early_asks) [start_net {_32648_} {_65623_/X} {A=_05811_ B=_19404_ C=u_frame_scheduler.early_room[5]}]
+set point(tunnel_won0) [start_net {net17052} {rebuffer18867/Y} {A=net10867}]  ;# _19154_
+set point(tunnel_won1) [start_net {net12439} {rebuffer12439/Y} {A=net9979}]  ;# _02437_
+set point(frame_cycle50_n) [start_net {_16239_} {_49380_/Y} {A=_16237_ B=_16238_}]
+set point(tunnel_idle) [start_net {_01764_} {remap15835/Y} {A=net12338 B=net2311 C=net14379}]
+set point(read_id) [start_net {_02789_} {_36012_/X} {A=_02785_ B=net10633}]
 
 
 # Wait count
@@ -372,34 +388,40 @@ at_d [[start_inst_like {u_register_file.read_data[0]}] getName] eco1_id0 and2b_1
 at_d [[start_inst_like {u_register_file.read_data[1]}] getName] eco1_id1 or2_1 [list A @D B $point(read_id)]
 
 # Tunnel's readers of its grant
-set grant_net [start_net {_19699_} {_52828_/Y}]
-set tunnel_grant [new_cell eco1_tunnel_grant0 or2_1 [list A $grant_net B $forced] X]
-tunnel_pin {_55393_} A $grant_net $tunnel_grant
+set grant_net [start_net {_19652_} {remap24496/Y} {A=net20827}]
+set tunnel_grant [new_cell eco1_tunnel_grant0 and2b_1 [list A_N $forced B $grant_net] X]
+tunnel_pin {_54972_} B $grant_net $tunnel_grant
+set grant_net [start_net {net10027} {rebuffer10027/Y} {A=net12438}]
+set tunnel_grant [new_cell eco1_tunnel_grant1 or2_1 [list A $grant_net B $forced] X]
+tunnel_pin {_55393_} B $grant_net $tunnel_grant
 tunnel_pin {_55394_} A2 $grant_net $tunnel_grant
 tunnel_pin {_55396_} A $grant_net $tunnel_grant
 tunnel_pin {_55397_} A1 $grant_net $tunnel_grant
 tunnel_pin {_55400_} A2 $grant_net $tunnel_grant
+tunnel_pin {_55403_} A2 $grant_net $tunnel_grant
 tunnel_pin {_55409_} B $grant_net $tunnel_grant
-tunnel_pin {remap14199} A2 $grant_net $tunnel_grant
-tunnel_pin {remap24437} B $grant_net $tunnel_grant
-set grant_net [start_net {_19652_} {remap14132/Y}]
-set tunnel_grant [new_cell eco1_tunnel_grant1 and2b_1 [list A_N $forced B $grant_net] X]
-tunnel_pin {_54972_} B $grant_net $tunnel_grant
-tunnel_pin {_54973_} A1 $grant_net $tunnel_grant
-tunnel_pin {remap15274} B $grant_net $tunnel_grant
-set grant_net [start_net {net21033} {rebuffer23941/X}]
+tunnel_pin {remap24650} C $grant_net $tunnel_grant
+tunnel_pin {remap24658} B $grant_net $tunnel_grant
+tunnel_pin {remap24663} B $grant_net $tunnel_grant
+tunnel_pin {remap24689} B $grant_net $tunnel_grant
+set grant_net [start_net {net10028} {rebuffer10028/Y} {A=net10027}]
 set tunnel_grant [new_cell eco1_tunnel_grant2 and2b_1 [list A_N $forced B $grant_net] X]
-tunnel_pin {_55400_} B2 $grant_net $tunnel_grant
+tunnel_pin {_55403_} B2 $grant_net $tunnel_grant
 tunnel_pin {_62948_} C $grant_net $tunnel_grant
-tunnel_pin {remap14199} B2 $grant_net $tunnel_grant
-tunnel_pin {remap24441} A $grant_net $tunnel_grant
-set grant_net [start_net {net9092} {remap24349/Y}]
+set grant_net [start_net {net12438} {rebuffer12438/X} {A=_19652_}]
 set tunnel_grant [new_cell eco1_tunnel_grant3 and2b_1 [list A_N $forced B $grant_net] X]
+tunnel_pin {_54973_} A1 $grant_net $tunnel_grant
+tunnel_pin {_55400_} B2 $grant_net $tunnel_grant
+tunnel_pin {remap24612} B $grant_net $tunnel_grant
+tunnel_pin {remap24655} B $grant_net $tunnel_grant
+tunnel_pin {remap24697} B $grant_net $tunnel_grant
+set grant_net [start_net {_05678_} {remap24120/Y} {A=net20599}]
+set tunnel_grant [new_cell eco1_tunnel_grant4 and2b_1 [list A_N $forced B $grant_net] X]
 tunnel_pin {_52836_} B $grant_net $tunnel_grant
 tunnel_pin {_52838_} B $grant_net $tunnel_grant
 tunnel_pin {_52844_} B $grant_net $tunnel_grant
 tunnel_pin {_52849_} A_N $grant_net $tunnel_grant
-tunnel_pin {remap14131} B $grant_net $tunnel_grant
+tunnel_pin {remap24495} B $grant_net $tunnel_grant
 
 place_new_cells
 buffer_d_readers $forced eco1_forced
