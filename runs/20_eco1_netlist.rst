@@ -698,3 +698,116 @@ Run F's whole sign-off (``signoff run signoff/packetizer_eco1.toml -j 6
 The six failed checks are run 16's open items and the edit's timing and
 clock slew; the open list names them under ``packetizer*eco*``, added while
 the run went.
+
+On run 23's base
+----------------
+
+Run 23 laid out the same synthesized netlist again, with the new power grid
+and the read strips (run record 22). Its placement and repair gave the
+anonymous nets other names and drivers, so run D's edit stopped at its first
+point (``net540`` has no driver in run 23). Of the edit's 35 start nets, 12
+are gone or have another driver, and two more keep their name and driver but
+carry another signal. ``_19336_``, for one, now has an inverter pair in front
+of its driver ``_52472_`` and carries the complement of the synthesized
+``_19336_``.
+
+``eco/eco1_edit.py`` now names every point by its net in the synthesized
+netlist, which all layouts of this synthesis share. It simulates the
+synthesized and the routed netlist from the same random register, macro and
+input values (2,048 patterns) and takes the routed net with the same values.
+The synthesized name is preferred, then a register output, then another
+synthesized name. A repair net is taken only where nothing else carries the
+signal. The tunnel's grant nets are found the same way, as every net that
+carries lane 0's tunnel grant or the tunnel's credit win or a complement, and
+the reader pins moved are those whose logic reaches the tunnel's registers
+alone. On run 16's netlist the search gives run D's four grant nets and 20
+pins exactly. Each ``start_net`` now checks the driver's input nets as well
+as the driver. On run 23's DEF, run D's point for ``_19336_`` passes the
+driver check and stops at the new one:
+
+.. code-block:: text
+
+   eco1 edit: the driver of _19336_ reads A=net2371, not A=_19335_
+
+.. list-table::
+   :header-rows: 1
+
+   * - Point
+     - Run 16
+     - Run 23
+   * - ``lane_room0``, ``config_ready``
+     - ``net540``, ``net2002`` (repair buffers)
+     - the registers' own outputs
+   * - ``tunnel_header19``, ``tunnel_header20``
+     - ``net3431``, ``net3428`` (repair inverters)
+     - ``_19773_``, ``_05089_``
+   * - ``tunnel_header18``, ``late_sum0``
+     - ``net2138``, ``_19336_``
+     - ``net11486``, ``net2371`` (repair nets, nothing else carries them)
+   * - ``tunnel_won0``, ``tunnel_won1``
+     - ``net21237``, ``_02437_``
+     - ``net17052``, ``net12439`` (repair nets)
+   * - grant nets
+     - 4 nets, 20 pins
+     - 5 nets, 23 pins (``_19652_``, ``net10027``, ``net10028``,
+       ``net12438``, ``_05678_``)
+
+The edit has 90 cells, one more than run D, for the fifth grant net.
+Figures are from ``make eco1 THREADS=8`` at commit c4cd6c6 on run 23's
+database (8.5 min for the stage):
+
+.. code-block:: text
+
+   eco1 cells_added 119 cells_removed 0 cells_resized 0 cells_moved 127 repair_cells 27 diodes 2
+   eco1 largest_displacement_um 9.66 new_cell_largest_displacement_um 117.05
+   eco1 setup_ns start -0.471 eco -1.224 through_edit -1.224 (placed estimate -0.372)
+   eco1 hold_ns start 0.097 eco 0.097 through_edit 0.338 (placed estimate 0.314)
+   eco1 nets_rerouted 404 router_markers 31 edit_antenna_violations 1 after_repair 0 antenna_rounds 2 block_antenna_violations 133
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run F (run 16's base)
+     - Run 23's base
+   * - cells added (edit, repair, diodes)
+     - 137 (89, 42, 6)
+     - 119 (90, 27, 2)
+   * - start cells moved, largest move
+     - 137, 7.36 um
+     - 127, 9.66 um
+   * - new cells, farthest from first place
+     - 103.96 um
+     - 117.05 um
+   * - setup, start and after, stage's extraction
+     - -0.799 ns, -0.798 ns
+     - -0.471 ns, -1.224 ns
+   * - setup through the edit
+     - -0.678 ns
+     - -1.224 ns
+   * - hold, start and through the edit
+     - +0.087 ns, +0.288 ns
+     - +0.097 ns, +0.338 ns
+
+The routed netlist was proved equal to the patched RTL (``Verdict:
+EQUIVALENT (exit 0)``, three threads, about 4 min), and ``make check-eco1``
+passed:
+
+.. code-block:: text
+
+   ok: eco displacement: cells_added 119 cells_removed 0 cells_resized 0 cells_moved 127 largest_displacement_um 9.66 (limits 10.0 um, 200 moved, 150 added)
+   ok: eco frozen: 6 macros, 2 special nets with 15738 wires and vias unchanged
+   ok: eco scan and clock: 3 new flops, 8 chains of 1131 to 1134 flops (0.3%), 9051 scan flops
+
+The three ``tunnel_wait`` flops are on ``clknet_leaf_179_core_clk``, the leaf
+of ``booked[0]``, at chain 1 positions 121 to 123.
+
+Setup through the edit is 0.55 ns worse than run F's and is now the block's
+worst path. The worst end is ``booked[7]`` (-1.224 ns). Its start path runs
+through the late sum's adders to ``remap15236``, and the row search put
+``eco1_u_booked7`` about 126 um from the flop (54 um east, 114 um north).
+The stage's load repair then put two buffers on the old D net and three in
+series on ``_63515_`` (``load_slew29793`` to ``load_slew29804``), 2.2 ns in
+all. The forced term's paths to ``segment_ready[1]`` (-0.773 ns) and
+``booked[14]`` (-0.637 ns) come next. No setup repair of these paths was
+tried here.
