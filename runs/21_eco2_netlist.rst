@@ -641,3 +641,64 @@ about 90 um away, which gives the worst clock slew of this level.
 With the open list in place, ``signoff run signoff/packetizer_eco2.toml
 --only antenna`` on the same layout read ``OPEN antenna`` (SIGNOFF PARTIAL),
 so its ``packetizer*eco*`` rows cover this level.
+
+On run 23's base
+----------------
+
+``make eco2 THREADS=8`` at commit c4cd6c6, on ECO 1's database laid on run
+23 (run record 20, section "On run 23's base"). The edit was generated
+afresh from that database, and ``eco2_points.py`` was not changed:
+
+.. code-block:: text
+
+   eco2 points: ID low byte 0x02, INGRESS decode _02926_, ID decode _02789_
+   eco2 points: crc_failed net4600, readers moved 4: _35810_/A1, _37092_/D, _37094_/C, _37096_/C
+   eco2 points: 9 cells added, 1 removed (eco1_u_id0), written to build/packetizer_eco2/edit/eco2_edit.tcl
+
+   eco2 cells_added 10 cells_removed 1 cells_resized 0 cells_moved 2 repair_cells 1 diodes 0
+   eco2 largest_displacement_um 9.66 new_cell_largest_displacement_um 102.04
+   eco2 setup_ns start -1.224 eco -1.224 through_edit -0.546 (placed estimate 0.386)
+   eco2 hold_ns start 0.097 eco 0.097 through_edit 0.390 (placed estimate 0.364)
+   eco2 nets_rerouted 20 router_markers 31 edit_antenna_violations 0 after_repair 0 antenna_rounds 0 block_antenna_violations 133
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run 6 (ECO 1 run F)
+     - Run 23's base
+   * - cells added, removed
+     - 16, 1
+     - 10, 1
+   * - start cells moved, largest move
+     - 2, 9.66 um
+     - 2, 9.66 um
+   * - setup, start and after, stage's extraction
+     - -0.798 ns, -0.798 ns
+     - -1.224 ns, -1.224 ns
+   * - setup through the edit
+     - -0.434 ns
+     - -0.546 ns
+   * - hold, start and through the edit
+     - not recorded
+     - +0.097 ns, +0.390 ns
+
+The stage took 1.4 min. The routed netlist was proved equal to the RTL with
+both patches (``Verdict: EQUIVALENT (exit 0)``, three threads, about 4.5
+min). ``make check-eco2`` and ``make check-same-outline`` passed:
+
+.. code-block:: text
+
+   ok: eco displacement: cells_added 10 cells_removed 1 cells_resized 0 cells_moved 2 largest_displacement_um 9.66 (limits 10.0 um, 200 moved, 150 added)
+   ok: eco frozen: 6 macros, 2 special nets with 15738 wires and vias unchanged
+   ok: eco scan and clock: 2 new flops, 8 chains of 1131 to 1134 flops (0.3%), 9053 scan flops
+   same_outline: ok, same outline and pins
+
+``DROP_CRC`` is on ``_00545_`` at chain 0 position 70 and its core copy on
+``_00546_`` at position 583. The block's worst setup is ECO 1's
+``booked[7]`` path. The edit's own worst is the ingress take path from
+``crc[2]`` through ``eco2_u_store_n_7`` and the bypass to ``bank_write[0]``
+(-0.546 ns). The same path reaches the two skid gates at -0.344 and -0.072
+ns. This is the weakness named above (``crc_failed`` arrives late), and it
+now misses. The fallback that moves the CRC zero test into the packet end
+record was not tried.
