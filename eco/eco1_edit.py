@@ -24,7 +24,7 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 from eco2_points import Netlist, python_function, read_liberty  # noqa: E402
 
 PREFIX = "eco1_"
-PATTERNS = 2048
+PATTERNS = 16384
 MASK = (1 << PATTERNS) - 1
 
 # Nets of the synthesized netlist, by function
