@@ -714,7 +714,10 @@ of its driver ``_52472_`` and carries the complement of the synthesized
 ``eco/eco1_edit.py`` now names every point by its net in the synthesized
 netlist, which all layouts of this synthesis share. It simulates the
 synthesized and the routed netlist from the same random register, macro and
-input values (2,048 patterns) and takes the routed net with the same values.
+input values (16,384 patterns) and takes the routed net with the same values.
+At 2,048 patterns a second seed took ``_32398_`` for ``tunnel_won1``, which
+differs from the synthesized ``_02437_`` in two of the first seed's
+patterns. At 16,384, seeds 1 to 4 and 7 write the same edit.
 The synthesized name is preferred, then a register output, then another
 synthesized name. A repair net is taken only where nothing else carries the
 signal. The tunnel's grant nets are found the same way, as every net that
@@ -811,3 +814,39 @@ series on ``_63515_`` (``load_slew29793`` to ``load_slew29804``), 2.2 ns in
 all. The forced term's paths to ``segment_ready[1]`` (-0.773 ns) and
 ``booked[14]`` (-0.637 ns) come next. No setup repair of these paths was
 tried here.
+
+``signoff run signoff/packetizer_eco1.toml -j 4 --only
+slack,electrical,equiv,logic,goals,frozen`` on this layout (about 20 min,
+with the patched copy synthesized by ``make eco1-synth THREADS=8``) read:
+
+.. code-block:: text
+
+   SIGNOFF FAIL packetizer-eco1 (not signed off): 5 passed; failed: equiv, goals; open: slack, electrical
+   OPEN  slack  fail setup/func/ss_100C_1v60: -0.89349 ns, u_frame_scheduler.booked[0] to
+         u_frame_scheduler.booked[7]; 17 of 18656 endpoints miss, by 3.13 ns in all
+   OPEN  electrical  fail slew/func/ss_100C_1v60: 137 pins over; capacitance/func/ss_100C_1v60: 1 pin over (_63495_/Y)
+   ERROR equiv  error registers: 1 of 9051 registers' next states are undecided: u_ingress.stage[10]
+   PASS  size, structure, crossings, frozen, rtl (243 of 27,663 points on 20,000 random cycles)
+   ERROR goals  2 of 5 items passed (cells_added 117, cells_moved 127; no bench or die area figure in this selection)
+
+What is new against run 16's ECO 1 (run F) and run 22's base:
+
+- Setup misses at the edit's own paths, led by ``booked[7]`` (-0.893 ns),
+  ``segment_ready[1]`` (-0.513 ns), ``booked[14]`` (-0.323 ns), ``booked[6]``
+  (-0.269 ns) and stream 0's ``next[28]`` (-0.216 ns). The ``read_data``
+  ends that missed in run F now meet (+0.243 and +0.279 ns). The open row
+  names run F's figures, so it still covers a worse miss.
+- Of the 137 slew pins, 26 are on nets the ECO changed (the stage's
+  ``load_slew297xx`` buffers, point drivers such as ``_63495_``,
+  ``_63427_``, ``_65621_`` and ``rebuffer11486``, and a few new cells), and
+  the capacitance miss is ``_63495_``, the early sum's bit 6. The other 111
+  are on start nets, 97 of them antenna diodes. Run 23's base was not signed
+  off here, so how many of these it has was not measured.
+- equiv leaves ``u_ingress.stage[10]`` undecided, a register the edit does
+  not touch. It passed in runs D and F, and the proof of this layout against
+  the patched RTL passed. The cause was not looked into.
+
+Not run on this base: the bench, gate-level simulation, placement, routing,
+antenna, DRC, LVS, power and the other sign-off groups, the whole sign-off
+of ECO 2, a sign-off of run 23's base itself, and any setup repair of the
+edit's paths.
