@@ -74,11 +74,9 @@ netlist's ports, and the GDS's top cell, pin labels and pin shapes on both
 datatypes. It builds the assumed chip mesh over the LEF and requires a via
 on every feed point of the IR analysis (``checks/mesh_taps.tcl``). It then
 times every port of each Liberty view against flat timing in a wrapper
-(``checks/liberty_vs_flat.py``), with a tolerance of 30 ps. On the base
-views the first check reports six places where ``VPWR`` and ``VGND`` pins
-overlap (see Power below), so ``make handoff`` fails there, and the other
-two pass. The run record "Hand-off views"
-has the figures, the time of each view and the checks on bad inputs.
+(``checks/liberty_vs_flat.py``), with a tolerance of 30 ps. On run 24's
+views the first check passes (the other two: see the README's targets).
+The run record "Hand-off views" has the figures, the time of each view and the checks on bad inputs.
 
 Outline and pins
 ----------------
@@ -280,13 +278,15 @@ The chip's met5 mesh is assumed to run horizontally over the block, each
 stripe 3.1 um wide and each net every 180 um, with ``VPWR`` centred at y =
 45 um plus multiples of 180 um and ``VGND`` at y = 135 um plus multiples of
 180 um, in the block's coordinates. The mesh must drop a via stack onto
-every met4 strap it crosses. That gives 146 feed points for each net, which
-``flow/power_sources.py`` derives from the power grid's DEF into
-``signoff/power_sources.toml``, where the sign-off IR analysis feeds the
-block. A macro grid that only joins met5 to met4 over the block, built on
-the base LEF, puts exactly one via on each of them (``make
-check-mesh-taps``). A mesh with another pitch, width or offset needs the
-constants of that script changed and the analysis run again.
+every met4 strap it crosses. That gives 111 feed points on ``VPWR`` and 114
+on ``VGND`` (the east column keeps every other strap pair, see the
+specification's Power grid section), which ``flow/power_sources.py``
+derives from the power grid's DEF into ``signoff/power_sources.toml``, where
+the sign-off IR analysis feeds the block. A macro grid that only joins met5
+to met4 over the block, built on the base LEF, puts exactly one via on each
+of them (``make check-mesh-taps``). A mesh with another pitch, width or
+offset needs the constants of that script changed and the analysis run
+again.
 
 The static IR-drop limit of 3% per rail is shared between the levels,
 because their drops add. The block takes 2% (36 mV at 1.8 V) from the met5
@@ -299,28 +299,23 @@ crossings to its cells, and leaves 1% to the chip's mesh above it.
      - Value
      - Run
    * - block power, workload at 80 MHz, typical corner, 4 mW for each SRAM
-     - 102.3 mW
-     - sign-off power, run 11
-   * - static drop, fed over every strap (the default)
-     - 0.766% (13.8 mV)
-     - sign-off ir, run 11
-   * - static drop, fed at the 146 met5 crossings of each net
-     - 0.145% (2.6 mV)
-     - sign-off ir on run 11's layout, commit 8168d71
+     - 102.1 mW
+     - sign-off power, run 24
+   * - static drop, fed at the met5 crossings
+     - 0.214% (3.86 mV)
+     - sign-off ir, run 24
+   * - static drop at the worst east-column cell, static analysis in the
+       layout tool with 0.1 activity on every net
+     - 4.04 mV on ``VPWR`` (1.0 mV with the full grid of run 16)
+     - review finding G-5, trial 22G
 
-Note that the drop fell when the feed points became fewer. We have not
-explained this, and every layout so far joins ``VPWR`` to ``VGND`` on met4
-(below), so the figures must be confirmed on a layout without that short.
-The drop was not measured on the layout of the base views or on the ECO
-revision, and current density is not judged.
+Current density is not judged. The drop of the ECO revisions is read in
+their own sign-off runs (run records 20 and 21).
 
-In every layout so far the core's ``VGND`` strap at x = 71.3 um (70.5 to
-72.1 um) overlaps the ``VPWR`` bridge over the west column (71.66 to
-73.40 um) where the bridge runs 2 um past the macro edges into the
-channels. The hand-off check finds six such overlaps on the base views, at
-both ends of each row's bridge (y = 72.16, 491.3, 527.56, 946.7, 982.96 and
-1,402.1 um). Sign-off's routing check has reported the first of them. It is
-an open item of the power grid, and the LEF carries the overlap as it is.
+The core's ``VGND`` strap that overlapped the ``VPWR`` bridge over the west
+column in the layouts up to run 11 is gone: the strap offset is found from
+the macros' supply columns (specification, Power grid), and ``make
+check-handoff`` passes on run 24's views.
 
 Clocks
 ------
@@ -560,19 +555,18 @@ Each revision has its own views, which the chip must not mix: the ECO
 revision's netlist, parasitics and Liberty views differ in the cells that
 the ECOs added and moved.
 
-Both ECOs were laid into run 16's routed database as netlist edits
-(run records 20 and 21): ECO 1 adds 137 cells (89 of the edit, 42 repair buffers and 6 diodes), ECO 2 adds 16 cells and removes one of ECO 1's on top
+Both ECOs were laid into run 24's routed database as netlist edits
+(run records 20 and 21): ECO 1 adds 115 cells (90 of the edit, 21 repair
+buffers and 4 diodes), ECO 2 adds 10 cells and removes one of ECO 1's on top
 of it, and no start cell moves more than 10 um. The new flops sit on the
 clock leaves of their siblings (``u_frame_scheduler.booked[0]``'s leaf for
 the tunnel wait count, the ``DROP_CORRECTED`` gates' outputs for
 ``DROP_CRC`` and its core copy) and follow them in their scan chains, so
 chain 1 grows by three flops and chain 0 by two. ``make
 check-same-outline`` found the same outline and the same 360 pins in the
-two final DEFs. The ECO revision's views (``make handoff-eco``) passed the
-same checks as the base's: the views against the DEF, the assumed met5 mesh
-over the LEF (143 VPWR and 146 VGND feed points tapped), and the Liberty
-views within 0.03 ns of flat timing at 668 port slacks in each corner. Its
-sign-off figures are in the README.
+two final DEFs. Their sign-off figures are in the README. The ECO
+revision's views of release 1.0 were built on run 16's layout, and those of
+run 24's were not built again at this commit.
 
 The far end
 -----------

@@ -60,6 +60,12 @@ is delayed at its root by clock buffers until the two trees' mean arrivals
 agree within a buffer's delay. The paths between the two domains then get
 their 12.5 ns less only the skew within each tree.
 
+One skew is set on purpose. Each stream buffer's ``head_ready`` and
+``next_ready`` registers end the block's longest logic (about 40 cells from
+the head and next pointers), and a delay buffer of about 0.3 ns at the slow
+corner on each of their six clock pins lets them capture later. The paths
+that these registers start keep over 1 ns (run record 23).
+
 Each clock has an active-low reset port (``core_rst_n``, ``cfg_rst_n``,
 ``bc_rst_n``). A reset is asserted asynchronously and released through a
 reset synchronizer on the second rising edge of its own clock. A reset must

@@ -1,5 +1,5 @@
 Antennas, slew and the ready registers (runs 23 and 24)
-======================================================
+=======================================================
 
 Run 22 passed the route gate and sign-off met setup, clocks and DRC on it,
 leaving antennas (212 nets), slew (11 pins) and routing (9 markers at SRAM
@@ -102,22 +102,55 @@ misses at its own extraction.
      - 212
      - 134
      - 136
-     - see below
+     - 130
    * - sign-off: slew pins over 0.75 ns
      - 11
      - 111
      - 12
-     - see below
+     - 31
    * - sign-off: setup (ns)
      - +0.014
      - -0.062
      - -0.209
-     - see below
+     - +0.049
    * - sign-off: routing markers
      - 9
      - 7
      - not run
-     - see below
+     - 10
+   * - sign-off: DRC markers
+     - 0
+     - 0
+     - not run
+     - 1 (m4.2)
+   * - sign-off: static IR drop
+     - not read
+     - 0.230%
+     - not run
+     - 0.214%
+
+Run 24 is the release candidate: its sign-off met setup (+0.049 ns), hold
+(+0.092 ns) and clock slew (145.9 ps at the typical corner against 150),
+and left open the antenna, electrical, routing and drc items above. Its one
+m4.2 marker at (1,400.30, 932.87) um sits beside ``addr1[1]`` of the east
+SRAM of row 1, at the routing item's met4 marker.
+
+SRAM top-edge pins
+------------------
+
+Every layout since run 16 has its routing markers beside the same pins of
+the east SRAMs of rows 0 and 1 (``dout1[24]``, ``dout1[28]``, ``dout1[30]``
+and ``addr1[1]``). The pins are met4 stubs 1.06 um tall inside the top edge,
+and the macro's ``vssd1`` met3 ring ends 0.3 um below them, so a via down to
+met3 on a stub lands at the ring's spacing. Trial 23A, on run 22's clock
+tree database, kept met3 off a band from 1.2 um inside the top edge to 0.3 um
+above it: the router then reached the stubs on met4 and left 37 markers
+against 31, on met4 at the same pins, so the band was not kept. The west
+SRAMs' same pins route clean, and their x offset from the met4 tracks
+differs from the east SRAMs' by 0.5 um. Trial 23B, with the east column of
+SRAMs 0.5 um further west (a middle channel of 57.5 um) passed the route
+gate's overflow bound and stopped at its setup bound (-0.296 ns, a tunnel
+input path), so it was not taken to detailed routing.
 
 Not run: the checks of trial 22M's sign-off after ``corners`` (among them
 routing, drc, lvs and ir), since it was stopped to free the cores for run 24.

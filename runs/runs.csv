@@ -60,3 +60,10 @@ trial-22H,c0c6713+changes,final,42195,479006,1925.56x1438.88,-0.953,0.138,0.000,
 trial-22I,c0c6713+changes,global_route,42195,479006,1925.56x1438.88,-0.953,0.027,0.000,0.368,8,,"capture registers above their read pins; 4 threads (22)"
 trial-22J,c0c6713+changes,global_route,42195,479006,1925.56x1438.88,-1.256,,,,6,,"as 22H with the capture registers fenced in the strips; stopped at the repair route; 4 threads (22)"
 run-22,c0c6713,final,42195,479006,1925.56x1438.88,-0.953,-0.386,-0.980,0.424,0,31,"first layout through the gate at its defaults; setup after the ECO stage's one round; sign-off (not recorded): setup and clocks met, open antenna 212 nets, 11 slew pins, 9 routing markers at SRAM top-edge pins (22)"
+run-23,2a1478b,final,42189,479006,1925.56x1438.88,-0.953,-0.472,-1.044,0.427,0,31,"cell abstract without the diode's gate area; sign-off (not recorded): setup -0.062 ns at 1 endpoint, 134 antenna nets, 111 slew pins behind the diodes, 7 routing markers, DRC clean, IR 0.230% (23)"
+trial-22M,a081c49+changes,final,42189,479006,1925.56x1438.88,-0.953,-0.587,-1.333,0.429,0,31,"diodes ahead of the ECO round's repair; sign-off up to corners: setup -0.209 ns, 136 antenna nets, 12 slew pins (23)"
+trial-23A,a081c49+changes,route,42189,479006,1925.56x1438.88,-0.953,,,,0,37,"met3 kept off the SRAM top edges before detailed routing, on run 22's clock tree database: 37 router markers against 31 (23)"
+trial-23B,2a1478b+changes,global_route,42189,479006,1925.56x1438.88,-0.960,-0.296,-1.390,0.466,0,,"east SRAM column 0.5 um west (met4 track phase of the west column); no overflow, stopped at the gate's setup bound (23)"
+run-24,59dad19,final,42189,479006,1925.56x1438.88,-0.953,-0.221,-0.501,0.427,0,31,"useful skew at the ready registers, slew repair behind the ECO round's diodes; sign-off: setup +0.049 ns, hold +0.092 ns, 130 antenna nets, 31 slew pins, 10 routing markers, 1 m4.2, IR 0.214% (23)"
+eco1-run24,b701052,eco,,,1925.56x1438.88,,-0.748,,0.084,,31,"ECO 1 on run 24: 115 added (21 repair, 4 diodes), 114 moved, 9.66 um; proof exit 0; check-eco1 ok (20)"
+eco2-run24,b701052,eco,,,1925.56x1438.88,,-0.750,,0.084,,31,"ECO 2 on ECO 1's run 24 database: 10 added, 1 removed, 4 moved, 9.66 um; proof exit 0; check-eco2 and same outline ok (21)"
