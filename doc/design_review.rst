@@ -838,7 +838,9 @@ databases.
        -0.257 ns with 80 limit misses, or -0.386 ns with 16.
        Why stream 0's buffer paths got worse was not traced here.
      - Sign-off slack and electrical checks on the next run's routed
-       layout, with and without strips
+       layout, with and without strips. Run record 23: the stream
+       buffers' paths end at the ready registers, which now capture 0.3 ns
+       later (useful skew), and run 24's sign-off met setup (+0.049 ns)
    * - G-4
      - The strips put part of ECO 2's ingress commit logic where ECO room
        is hardest to find. In run 16 all 59 ``u_ingress.commit*``
@@ -883,7 +885,8 @@ databases.
        ``VPWR`` and 114 for ``VGND``) are taken again from a sign-off IR
        run on the new grid.
      - Sign-off IR analysis and the mesh tap check on the next run's
-       hand-off views, neither run here
+       hand-off views: on run 24, 0.214% (3.86 mV), and every one of the
+       111 and 114 feed points tapped (``make check-mesh-taps``)
 
 The following cases were worked and held. Power grid: trial 22G's grid
 is the same shape for shape as run 22's (same special nets, same feed

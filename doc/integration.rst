@@ -75,7 +75,8 @@ datatypes. It builds the assumed chip mesh over the LEF and requires a via
 on every feed point of the IR analysis (``checks/mesh_taps.tcl``). It then
 times every port of each Liberty view against flat timing in a wrapper
 (``checks/liberty_vs_flat.py``), with a tolerance of 30 ps. On run 24's
-views the first check passes (the other two: see the README's targets).
+views the first two pass (111 and 114 feed points tapped); the Liberty
+views' check is in the README's targets.
 The run record "Hand-off views" has the figures, the time of each view and the checks on bad inputs.
 
 Outline and pins
