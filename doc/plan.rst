@@ -811,11 +811,12 @@ clean track access in this kit.
      - one row in the 5.44 um above each SRAM row's halo, capped at 40% in
        global placement
    * - channel between the columns
-     - 58.0 um, rows capped at 25% density in global placement
+     - 58.42 um, rows capped at 25% density in global placement; the east
+       column of SRAMs then stands on the west column's met4 track phase
    * - west channel
      - 60.0 um, rows capped at 35% (ingress and ``csi_*`` pins)
    * - east column
-     - 441.36 um
+     - 440.94 um
    * - core
      - 1,925.56 x 1,438.88 um, aspect 1.338
    * - die
@@ -840,6 +841,24 @@ track grid that keeps the most core straps at least 3 um from every column,
 and leaves out any strap still closer (one on this floorplan, whose
 channel the column's own strap serves), so that no core strap can overlap
 a column of the other net.
+
+Each SRAM has 35 signal pins on met4 along its top edge, 0.38 um wide and
+1.06 um tall, and the core straps run down to about a micron above that
+edge. A strap over such a pin leaves it no met4 way out northward: the
+router then drops a via onto the pin, and its met3 lands at the spacing of
+the macro's met3 obstruction strip and ring below the edge. Every routing
+marker of run 24 (met3 8, met4 2) and its one m4.2 marker sat at one of the
+four east SRAM pins that a strap overlapped, and the detailed router, which
+stops short of its own antenna repair on a layout that does not close, left
+350 antenna nets behind. So the flow reads the top-edge pins from the macro
+views as it does the supply columns, and moves any core strap that comes
+within met4's spacing (0.3 um) of one sideways by the fewest met4 tracks
+(up to five) that clear it and keep it 3 um from the columns. On this
+floorplan three straps move. The east column of SRAMs stands
+0.42 um further east than a 58 um middle channel would put it, so that its
+pins lie on the met4 tracks as the west column's do: in run 24 the pins of
+the east column lay between two tracks, and those of the west column, on
+the same floorplan rows, routed clean (run record 24).
 
 The east column's grid is thinner, because its horizontal tracks are the
 block's scarcest routing resource and the supply needs little of them. A via

@@ -103,6 +103,71 @@ for {set x [expr {$core_x + $best_offset}]} {$x + $strap_width <= $core_x + $cor
 }
 puts [format "pdn: core strap offset %.2f um, %d straps, %d left out beside SRAM supply columns" $best_offset [llength $core_straps] $dropped]
 
+# SRAM top-edge pins
+# A core strap runs down to about a micron above each SRAM's top edge. Where
+# it lies over or beside one of the met4 signal pins there, the pin has no
+# met4 way out northward: the router then drops a via onto the pin, whose
+# met3 lands at the spacing of the macro's met3 obstruction and ring. Each
+# of run 24's ten routing markers sat at one of the four pins that a strap
+# overlapped, and no marker at a pin 0.38 um or more from a strap (run
+# record 24). Such a strap moves sideways by whole met4
+# tracks, the fewest that leave met4's spacing (0.3 um) between it and every
+# top-edge pin and keep it clear of the supply columns; a strap that no move
+# of up to five tracks clears is left out.
+set edge_pins {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $sram_master} continue
+  if {[$inst getOrient] ne "R0"} { error "pdn: [$inst getName] is not in R0, which the edge pin search assumes" }
+  lassign [$inst getLocation] inst_x inst_y
+  set top [[$inst getBBox] yMax]
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} continue
+    foreach mpin [[$iterm getMTerm] getMPins] {
+      foreach box [$mpin getGeometry] {
+        if {[[$box getTechLayer] getName] ne $strap_layer} continue
+        if {$inst_y + [$box yMax] < $top} continue
+        lappend edge_pins [list [um [expr {$inst_x + [$box xMin]}]] [um [expr {$inst_x + [$box xMax]}]]]
+      }
+    }
+  }
+}
+if {![llength $edge_pins]} { error "pdn: no SRAM signal pin found on $strap_layer at a top edge" }
+proc edge_pin_gap {strap_left} {
+  global edge_pins strap_width
+  set gap 1e9
+  foreach pin $edge_pins {
+    lassign $pin left right
+    set gap [expr {min($gap, max($left - ($strap_left + $strap_width), $strap_left - $right))}]
+  }
+  return $gap
+}
+set cleared {}
+set moved 0
+set pin_dropped 0
+foreach strap $core_straps {
+  lassign $strap left net
+  if {[edge_pin_gap $left] >= $min_edge_pin_clearance} {
+    lappend cleared $strap
+    continue
+  }
+  set found ""
+  foreach steps {1 -1 2 -2 3 -3 4 -4 5 -5} {
+    set candidate [expr {$left + $steps * $track}]
+    if {[edge_pin_gap $candidate] >= $min_edge_pin_clearance && [column_gap $candidate] >= $min_column_clearance} {
+      set found $candidate
+      break
+    }
+  }
+  if {$found eq ""} {
+    incr pin_dropped
+    continue
+  }
+  lappend cleared [list $found $net]
+  incr moved
+}
+set core_straps $cleared
+puts [format "pdn: %d core straps moved and %d left out beside SRAM top-edge pins (%d pins)" $moved $pin_dropped [llength $edge_pins]]
+
 # Core grid
 define_pdn_grid -name core -voltage_domains CORE -pins $strap_layer
 add_pdn_stripe -grid core -layer met1 -width $rail_width -followpins

@@ -49,7 +49,9 @@ set core_margin 6.9
 set top_edge_offset 0.8
 set row_pitch_steps 67
 set west_channel 60.0
-set middle_channel 58.0
+# The middle channel puts the east SRAMs' top-edge met4 pins on the met4
+# tracks as the west SRAMs' are (58 um put them between two tracks).
+set middle_channel 58.42
 set min_east_column 400.0
 set halo 4.0
 set tap_distance 14.0
@@ -87,6 +89,8 @@ set strap_pitch 50.6
 set east_strap_step 2
 set rail_tie_step 8
 set min_column_clearance 3.0
+# Least gap from a core strap to an SRAM's top-edge met4 signal pin (flow/pdn.tcl)
+set min_edge_pin_clearance 0.3
 set channel_strap_layer met3
 set channel_strap_width 1.2
 
