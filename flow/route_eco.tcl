@@ -147,17 +147,43 @@ report_checks -path_delay min -scene shift_fast -group_path_count 5 -digits 3 > 
 # round that leaves setup worse, or neither fewer antennas nor fewer limit
 # misses, is the last too: trial 22G's second and third rounds took setup
 # from -0.386 to -1.612 ns for 4 limit misses and 4 antenna nets.
+# Useful skew at the tunnel's segment_ready registers
+# They end the paths from the tunnel's response inputs, whose budget counts
+# from the clock of the tunnel's response store (4.63 ns at the slow corner),
+# and the tree clocked them at 4.15 ns: with the east SRAMs' top-edge pins
+# cleared, sign-off missed setup there by 0.095 ns (trial 24J). The paths
+# that they start had 1.02 ns and more to spare, and those that end at them
+# 0.57 ns of hold at the fast corner. The clock tree stage gives the ready
+# registers such a delay; put in there for these two as well, it changed the
+# global route behind it by 2 tracks of overflow at the middle channel's
+# mouth (trial 24K), so the first round puts it in on the routed layout, where
+# only the two clock pins' nets are routed again.
+proc tunnel_skew {} {
+  global useful_skew_cell
+  set skewed 0
+  foreach cell [get_cells -quiet u_tunnel.segment_ready*] {
+    set pin [get_pins -of_objects $cell -filter "is_clock"]
+    lassign [[sta::sta_to_db_inst $cell] getLocation] x y
+    insert_buffer -buffer_cell $useful_skew_cell -load_pins [list [get_full_name $pin]] \
+      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+      -buffer_name tunnel_clock_delay -net_name tunnel_clock_delay
+    incr skewed
+  }
+  if {$skewed != 2} { error "route_eco: $skewed segment_ready registers for the useful skew, not 2" }
+}
+
 set rounds 0
 set gaining 1
 set previous_markers $markers
 while {$rounds < 3 && $gaining && $markers <= $previous_markers
-       && ($setup_slack < 0.0 || $hold_slack < 0.0 || $over_limits > 0 || $markers > 0 || $antennas > 0)} {
+       && ($rounds == 0 || $setup_slack < 0.0 || $hold_slack < 0.0 || $over_limits > 0 || $markers > 0 || $antennas > 0)} {
   incr rounds
   set previous_markers $markers
   set previous_setup $setup_slack
   set previous_antennas $antennas
   set previous_limits $over_limits
   global_route -start_incremental
+  if {$rounds == 1} { tunnel_skew }
   if {$over_limits > 0} { repair_limits 10 }
   if {$setup_slack < 0.0} { repair_timing -setup -setup_margin 0.02 }
   if {$hold_slack < 0.0} { repair_timing -hold -hold_margin 0.02 }
@@ -193,6 +219,30 @@ while {$rounds < 3 && $gaining && $markers <= $previous_markers
       || ($antennas >= $previous_antennas && $over_limits >= $previous_limits)} {
     set gaining 0
   }
+}
+
+# Limits round
+# The rounds stop once setup gets worse, and the last can leave a few of its
+# own buffers over the slew limit: a buf_1 that drives 180 um (four pins in
+# trial 24L). One more round repairs slew and load alone, with no diodes and
+# no timing repair, so it touches only those nets.
+if {$over_limits > 0} {
+  global_route -start_incremental
+  repair_limits 10
+  detailed_placement
+  check_placement
+  global_route -end_incremental
+  detailed_route -bottom_routing_layer met1 -top_routing_layer met4 \
+    -output_drc $out_dir/drc.rpt -verbose 1
+  global_connect
+  extract
+  figures limits
+  set over_limits [limits]
+  set markers [markers $out_dir/drc_limits.rpt]
+  set antennas [check_antennas]
+  set out [open $out_dir/route.txt a]
+  puts $out "limits router_markers $markers antenna_violations $antennas limit_violations $over_limits"
+  close $out
 }
 
 check_antennas -report_file $out_dir/antenna.rpt
