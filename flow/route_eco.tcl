@@ -172,6 +172,44 @@ proc tunnel_skew {} {
   if {$skewed != 2} { error "route_eco: $skewed segment_ready registers for the useful skew, not 2" }
 }
 
+# Far SRAM clock branches
+# Each SRAM's clock buffer hangs on the register leaf nearest its clock pin
+# (clock tree stage), and in run 25 one leaf also drove an SRAM buffer
+# 447 um away, which put five of its register clock pins at 150.9 ps at the
+# typical corner against the limit of 150. A buffer that far from its leaf
+# driver moves to a copy of that driver, on the leaf's own parent net beside
+# the driver, so the leaf keeps only its nearby sinks and the SRAM keeps the
+# same number of stages.
+set sram_branch_reach 200.0
+proc sram_clock_branches {} {
+  global sram_branch_reach
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set split 0
+  foreach inst [$block getInsts] {
+    if {![string match sram_clock_buffer_* [$inst getName]]} continue
+    set input [$inst findITerm A]
+    set leaf [$input getNet]
+    set driver ""
+    foreach iterm [$leaf getITerms] {
+      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+    }
+    if {$driver eq ""} { error "route_eco: no driver on [$leaf getName]" }
+    lassign [$inst getLocation] x y
+    lassign [$driver getLocation] driver_x driver_y
+    if {abs($x - $driver_x) + abs($y - $driver_y) < $sram_branch_reach * $dbu} continue
+    set parent [[$driver findITerm A] getNet]
+    $input disconnect
+    $input connect $parent
+    insert_buffer -buffer_cell [[$driver getMaster] getName] -net [$parent getName] \
+      -load_pins [list [$inst getName]/A] \
+      -location [list [expr {double($driver_x) / $dbu}] [expr {double($driver_y) / $dbu}]] \
+      -buffer_name sram_clock_branch -net_name sram_clock_branch
+    incr split
+  }
+  puts "route_eco: $split SRAM clock buffers moved to copies of their far leaf drivers"
+}
+
 set rounds 0
 set gaining 1
 set previous_markers $markers
@@ -183,7 +221,10 @@ while {$rounds < 3 && $gaining && $markers <= $previous_markers
   set previous_antennas $antennas
   set previous_limits $over_limits
   global_route -start_incremental
-  if {$rounds == 1} { tunnel_skew }
+  if {$rounds == 1} {
+    tunnel_skew
+    sram_clock_branches
+  }
   if {$over_limits > 0} { repair_limits 10 }
   if {$setup_slack < 0.0} { repair_timing -setup -setup_margin 0.02 }
   if {$hold_slack < 0.0} { repair_timing -hold -hold_margin 0.02 }
