@@ -456,12 +456,13 @@ foreach inst $added {
     if {[$iterm getNet] ne "NULL"} { dict set own_nets [[$iterm getNet] getName] 1 }
   }
 }
-# Start cells are also locked for the slew and load repair, because its own
-# legalization slides cells that are only held (run record 21, run 3: three
-# register file cells ended 12.42 um from their start, 9.66 um from the row
-# search and the rest from repair_design). The setup repair keeps them
-# unlocked, since ECO 1's setup repair, with them locked, was taken back and
-# left the block at -1.223 ns against -0.798.
+# Start cells are also locked for the slew and load repair and the setup
+# sizing, because their own legalization slides cells that are only held
+# (run record 21, run 3: three register file cells ended 12.42 um from their
+# start, 9.66 um from the row search and the rest from repair_design; on run
+# 25's base the sizing took a scheduler cell from 9.2 to 11.96 um). The
+# buffering repair keeps them unlocked, since ECO 1's setup repair, with them
+# locked, was taken back and left the block at -1.223 ns against -0.798.
 foreach inst [$block getInsts] {
   if {[info exists start_place([$inst getName])]} { $inst setDoNotTouch 1 }
 }
@@ -474,10 +475,10 @@ foreach inst $added { dict set masters [$inst getName] [[$inst getMaster] getNam
 if {[catch { repair_design -slew_margin 10 -cap_margin 10 } message]} {
   set repair_note "limit repair stopped: $message"
 }
-free_start_cells
 if {$setup_placed < 0.0 && [catch {
   repair_timing -setup -sequence size -skip_last_gasp
 } message]} { set repair_note "setup sizing stopped: $message" }
+free_start_cells
 set room [expr {$most_added - $diode_reserve - [llength $added]}]
 if {[worst max [eco_nets]] < 0.0 && $room > 0 && [catch {
   repair_timing -setup -skip_cell_moves -skip_placing_again -skip_last_gasp -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
