@@ -104,8 +104,8 @@ for {set x [expr {$core_x + $best_offset}]} {$x + $strap_width <= $core_x + $cor
 puts [format "pdn: core strap offset %.2f um, %d straps, %d left out beside SRAM supply columns" $best_offset [llength $core_straps] $dropped]
 
 # SRAM top-edge pins
-# A core strap runs down to about a micron above each SRAM's top edge. Where
-# it lies over or beside one of the met4 signal pins there, the pin has no
+# A core strap runs down to each SRAM's top edge. Where it lies over or
+# beside one of the met4 signal pins there, the pin has no
 # met4 way out northward: the router then drops a via onto the pin, whose
 # met3 lands at the spacing of the macro's met3 obstruction and ring. Each
 # of run 24's ten routing markers sat at one of the four pins that a strap

@@ -49,8 +49,8 @@ set core_margin 6.9
 set top_edge_offset 0.8
 set row_pitch_steps 67
 set west_channel 60.0
-# The middle channel puts the east SRAMs' top-edge met4 pins on the met4
-# tracks as the west SRAMs' are (58 um put them between two tracks).
+# The middle channel puts the east SRAM column a whole number of met4
+# pitches east of the west column, so their pins sit alike on the tracks.
 set middle_channel 58.42
 set min_east_column 400.0
 set halo 4.0
