@@ -1,6 +1,6 @@
 # ECO 1 edit of the routed base, written by eco/eco1_edit.py from the routed netlist
-# of run 24 (python3 eco/eco1_edit.py --netlist build/packetizer/final/packetizer.v
-# --synthesis build/packetizer/synth/packetizer.v --liberty SLOW_LIB --start 'run 24'
+# of run 26 (python3 eco/eco1_edit.py --netlist build/packetizer/final/packetizer.v
+# --synthesis build/packetizer/synth/packetizer.v --liberty SLOW_LIB --start 'run 26'
 # --out eco/eco1_edit.tcl). Do not edit by hand.
 
 
@@ -253,35 +253,35 @@ set eco_cells {}
 # Points of the start, with the synthesized net each carries
 set point(lane_room0) [start_net {g_lane[0].u_framer.segment_room} {g_lane[0].u_framer.segment_room$_DFF_PP0_/Q} {}]
 set point(config_ready) [start_net {u_register_file.config_valid} {u_register_file.config_valid$_DFF_PP0_/Q} {}]
-set point(tunnel_header18) [start_net {net11486} {rebuffer11486/Y} {A=net12338}]  ;# _04625_
-set point(tunnel_header19) [start_net {_19773_} {_52888_/Y} {A=_04626_}]
+set point(tunnel_header18) [start_net {_04625_} {_37838_/Y} {A=u_tunnel.count[0]}]
+set point(tunnel_header19) [start_net {_19773_} {_52888_/Y} {A=net3823}]
 set point(tunnel_header20) [start_net {_05089_} {_38289_/Y} {A=_04617_}]
 set point(tunnel_header21) [start_net {_05830_} {_39026_/Y} {A=_05811_}]
 set point(booked_late0) [start_net {_30369_} {_63390_/Y} {A=_30368_}]
-set point(late_sum0) [start_net {net2371} {rebuffer2371/Y} {A=_19335_}]  ;# _19336_
-set point(late_sum1) [start_net {_30409_} {_63427_/Y} {A1=net2371 A2=net16190 B1=_30408_}]
-set point(late_sum2) [start_net {_30435_} {_63447_/SUM} {A=net2305 B=_30408_ CIN=_19334_}]
+set point(late_sum0) [start_net {_19336_} {_52472_/Y} {A=_19335_}]
+set point(late_sum1) [start_net {_30409_} {_63427_/Y} {A1=_19336_ A2=_19339_ B1=_30408_}]
+set point(late_sum2) [start_net {_30435_} {_63447_/SUM} {A=net2322 B=_30408_ CIN=_19334_}]
 set point(late_sum3) [start_net {_30443_} {_63453_/SUM} {A=_19773_ B=_19329_ CIN=_30434_}]
-set point(late_sum4) [start_net {_30448_} {_63457_/SUM} {A=_05089_ B=_19331_ CIN=_30442_}]
-set point(late_sum5) [start_net {_30478_} {_63479_/SUM} {A=net4826 B=_30468_ CIN=_30447_}]
-set point(late_sum6_low) [start_net {_30498_} {_63497_/SUM} {A=net15730 B=u_frame_scheduler.booked[6] CIN=_30467_}]
-set point(late_carry6) [start_net {_30477_} {_63479_/COUT} {A=net4826 B=_30468_ CIN=_30447_}]
+set point(late_sum4) [start_net {_30448_} {_63457_/SUM} {A=net3821 B=_19331_ CIN=_30442_}]
+set point(late_sum5) [start_net {_30478_} {_63479_/SUM} {A=net4862 B=net13011 CIN=_30447_}]
+set point(late_sum6_low) [start_net {_30498_} {_63497_/SUM} {A=u_frame_scheduler.lead[6] B=u_frame_scheduler.booked[6] CIN=_30467_}]
+set point(late_carry6) [start_net {_30477_} {_63479_/COUT} {A=net4862 B=net13011 CIN=_30447_}]
 set point(late_sum7_n) [start_net {_30516_} {_63515_/Y} {A=_30515_ B=_30504_}]
 set point(early_sum0) [start_net {_19745_} {_52870_/Y} {A=u_frame_scheduler.early_booking[0]}]
 set point(early_sum1) [start_net {_30410_} {_63428_/Y} {A1=_19774_ A2=_19745_ B1=_19775_}]
-set point(early_sum2) [start_net {_19777_} {_52891_/SUM} {A=net2305 B=u_frame_scheduler.early_booking[2] CIN=_19775_}]
-set point(early_sum3) [start_net {_19779_} {_52892_/SUM} {A=_19773_ B=net1302 CIN=_19776_}]
-set point(early_sum4) [start_net {_19781_} {_52893_/SUM} {A=_05089_ B=net1303 CIN=_19778_}]
-set point(early_sum5) [start_net {_19783_} {_52894_/SUM} {A=net4826 B=u_frame_scheduler.early_booking[5] CIN=_19780_}]
-set point(early_sum6_n) [start_net {_30495_} {_63495_/Y} {A1=net1305 A2=_19782_ B1=_30494_}]
-set point(early_sum7_n) [start_net {_30527_} {_63526_/X} {A=_30494_ B=net1306}]
-set point(late_asks) [start_net {_32646_} {_65621_/Y} {A1=net8594 A2=_32644_ B1=net8314}]
-set point(early_asks) [start_net {_32648_} {_65623_/X} {A=_05811_ B=_19404_ C=u_frame_scheduler.early_room[5]}]
-set point(tunnel_won0) [start_net {net14480} {remap16030/Y} {A1=_05675_ A2=_05531_ B1=_05594_ B2=_05677_}]  ;# _19154_
-set point(tunnel_won1) [start_net {_02437_} {_35660_/Y} {A=_02436_ B=_02234_ C=_02381_}]
+set point(early_sum2) [start_net {_19777_} {_52891_/SUM} {A=net2322 B=u_frame_scheduler.early_booking[2] CIN=_19775_}]
+set point(early_sum3) [start_net {_19779_} {_52892_/SUM} {A=_19773_ B=u_frame_scheduler.early_booking[3] CIN=_19776_}]
+set point(early_sum4) [start_net {_19781_} {_52893_/SUM} {A=net3821 B=u_frame_scheduler.early_booking[4] CIN=_19778_}]
+set point(early_sum5) [start_net {_19783_} {_52894_/SUM} {A=net4862 B=u_frame_scheduler.early_booking[5] CIN=_19780_}]
+set point(early_sum6_n) [start_net {_30495_} {_63495_/Y} {A1=net1318 A2=_19782_ B1=_30494_}]
+set point(early_sum7_n) [start_net {_30527_} {_63526_/X} {A=_30494_ B=u_frame_scheduler.early_booking[7]}]
+set point(late_asks) [start_net {_32646_} {_65621_/Y} {A1=net8578 A2=_32644_ B1=net8300}]
+set point(early_asks) [start_net {_32648_} {_65623_/X} {A=net4863 B=_19404_ C=u_frame_scheduler.early_room[5]}]
+set point(tunnel_won0) [start_net {net17351} {remap19782/Y} {A1=_05675_ A2=_05531_ B1=_05523_ B2=net17488}]  ;# _19154_
+set point(tunnel_won1) [start_net {_02437_} {_35660_/Y} {A=_02234_ B=_02381_ C=_02436_}]
 set point(frame_cycle50_n) [start_net {_16239_} {_49380_/Y} {A=_16237_ B=_16238_}]
-set point(tunnel_idle) [start_net {_01764_} {remap15835/Y} {A=net12338 B=net2311 C=net14379}]
-set point(read_id) [start_net {_02789_} {_36012_/X} {A=_02785_ B=net10633}]
+set point(tunnel_idle) [start_net {_01764_} {_34987_/Y} {A=net2330 B=_01763_}]
+set point(read_id) [start_net {_02789_} {_36012_/X} {A=_02785_ B=_02788_}]
 
 
 # Wait count
@@ -388,10 +388,16 @@ at_d [[start_inst_like {u_register_file.read_data[0]}] getName] eco1_id0 and2b_1
 at_d [[start_inst_like {u_register_file.read_data[1]}] getName] eco1_id1 or2_1 [list A @D B $point(read_id)]
 
 # Tunnel's readers of its grant
-set grant_net [start_net {_19652_} {_52783_/X} {A=_19535_ B=_05678_}]
+set grant_net [start_net {_19652_} {_52783_/X} {A=_19535_ B=net17749}]
 set tunnel_grant [new_cell eco1_tunnel_grant0 and2b_1 [list A_N $forced B $grant_net] X]
 tunnel_pin {_54972_} B $grant_net $tunnel_grant
-set grant_net [start_net {net10027} {rebuffer10027/Y} {A=net12438}]
+tunnel_pin {_54973_} A1 $grant_net $tunnel_grant
+tunnel_pin {_55400_} B2 $grant_net $tunnel_grant
+tunnel_pin {_55403_} B2 $grant_net $tunnel_grant
+tunnel_pin {_62948_} C $grant_net $tunnel_grant
+tunnel_pin {remap19821} B $grant_net $tunnel_grant
+tunnel_pin {remap19832} B $grant_net $tunnel_grant
+set grant_net [start_net {_19699_} {_52828_/Y} {A=_19652_}]
 set tunnel_grant [new_cell eco1_tunnel_grant1 or2_1 [list A $grant_net B $forced] X]
 tunnel_pin {_55393_} B $grant_net $tunnel_grant
 tunnel_pin {_55394_} A2 $grant_net $tunnel_grant
@@ -400,23 +406,12 @@ tunnel_pin {_55397_} A1 $grant_net $tunnel_grant
 tunnel_pin {_55400_} A2 $grant_net $tunnel_grant
 tunnel_pin {_55403_} A2 $grant_net $tunnel_grant
 tunnel_pin {_55409_} B $grant_net $tunnel_grant
-tunnel_pin {remap15235} B $grant_net $tunnel_grant
-tunnel_pin {remap16112} B $grant_net $tunnel_grant
-tunnel_pin {remap16335} C $grant_net $tunnel_grant
-set grant_net [start_net {net10028} {rebuffer10028/Y} {A=net10027}]
-set tunnel_grant [new_cell eco1_tunnel_grant2 and2b_1 [list A_N $forced B $grant_net] X]
-tunnel_pin {_55403_} B2 $grant_net $tunnel_grant
-tunnel_pin {_62948_} C $grant_net $tunnel_grant
-set grant_net [start_net {net12438} {rebuffer12438/X} {A=_19652_}]
+tunnel_pin {remap19828} B $grant_net $tunnel_grant
+set grant_net [start_net {net13501} {remap14724/Y} {A=_19652_}]
+set tunnel_grant [new_cell eco1_tunnel_grant2 or2_1 [list A $grant_net B $forced] X]
+tunnel_pin {remap19824} B $grant_net $tunnel_grant
+set grant_net [start_net {net17749} {rebuffer20207/X} {A=net17561}]
 set tunnel_grant [new_cell eco1_tunnel_grant3 and2b_1 [list A_N $forced B $grant_net] X]
-tunnel_pin {_52814_} B $grant_net $tunnel_grant
-tunnel_pin {_54973_} A1 $grant_net $tunnel_grant
-tunnel_pin {_55400_} B2 $grant_net $tunnel_grant
-tunnel_pin {remap15227} A $grant_net $tunnel_grant
-tunnel_pin {remap16082} B $grant_net $tunnel_grant
-tunnel_pin {remap16315} B $grant_net $tunnel_grant
-set grant_net [start_net {_05678_} {remap16031/Y} {A=net14480}]
-set tunnel_grant [new_cell eco1_tunnel_grant4 and2b_1 [list A_N $forced B $grant_net] X]
 tunnel_pin {_52783_} B $grant_net $tunnel_grant
 tunnel_pin {_52836_} B $grant_net $tunnel_grant
 tunnel_pin {_52838_} B $grant_net $tunnel_grant
