@@ -942,6 +942,111 @@ database use the stage's slow SPEF, which was written a minute before the
 database's last edits.
 
 
+Pin access change (run 25)
+--------------------------
+
+The change of commit 28d4dab, which widens the middle channel from 58.0 to
+58.42 um and moves any core strap that comes within 0.3 um of an SRAM
+top-edge met4 pin sideways by whole met4 tracks, was reviewed on the power
+grid DEF of its build and on run 24's, before run 25. Short scripts
+measured every core strap against every met4 signal pin of the six macros
+(pins from the SRAM view that the flow reads, tracks from the floorplan
+script) and replayed the strap rule with and without the wider channel.
+No layout tool run was made for the review.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 26 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - H-1
+     - The wider channel is said to put the east SRAMs' top-edge pins on
+       the met4 tracks as the west SRAMs' are. It makes the two columns
+       alike, since the east column now stands 741.52 um (806 met4 pitches)
+       east of the west one instead of 741.1 um. It puts neither column's
+       pins on the tracks. The pins stand on a 0.68 um step inside the
+       macro, so in either column their centres lie from 0.41 um west to
+       0.43 um east of the nearest track. 8 of the 35 are within 0.05 um of
+       a track, and 7 are 0.34 um or more off, where a minimum met4 wire on
+       the track does not overlap the pin. Run 24's marker pin
+       ``dout1[28]`` stood 0.09 um from a track and is now 0.41 um off.
+       The four marker pins of run 24 were the four that a strap
+       overlapped (by 0.04 to 0.84 um). The strap rule alone, replayed at a
+       58.0 um channel, moves four straps and clears those pins by 0.50 to
+       1.00 um. Trial 24J took both changes, so it does not show that the
+       shift is needed, and the shift costs the east column 525 sites
+       (657 um2).
+     - minor
+     - Say in the specification's Sizes and Power grid sections and in the
+       settings comment that the shift gives the east column the west
+       column's offsets from the met4 tracks, and that the strap rule
+       cleared the pins of run 24's markers. Or drop the shift after a
+       route at 58.0 um with the strap rule shows the same result.
+     - The specification's Sizes and Power grid sections and the settings
+       comment now say so. Open: no detailed route of the strap rule alone
+       at a 58.0 um channel (trials 24B and 24C stopped at the route gate)
+   * - H-2
+     - The integration notes' Power section, from which the chip taps the
+       block's power pins, does not match the grid. It says that each net
+       repeats every 50.6 um with ``VGND`` at x = 20.7 um plus multiples of
+       50.6 um and ``VPWR`` 25.3 um to its right, and puts the east
+       bridges at 792.71 and 1,471.35 um (``VGND``) and 796.11 and
+       1,467.95 um (``VPWR``). In this change's grid every strap centre
+       is at 9.54 um (``VPWR``) or 34.84 um (``VGND``) plus a multiple of
+       50.6 um, except the three moved straps at 1,298.92 and 1,402.88 um
+       (``VGND``) and 1,326.98 um (``VPWR``). The east bridges are at
+       810.65 and 1,489.29 um (``VGND``) and 814.05 and 1,485.89 um
+       (``VPWR``). The phase and the bridges were already wrong in run 24
+       (bridges at 810.23, 1,488.87, 813.63 and 1,485.47 um), and this
+       change adds three straps off the pitch.
+     - minor
+     - Give the strap and bridge positions as the hand-off LEF has them,
+       or the pattern with its three exceptions, and point to
+       ``signoff/power_sources.toml`` for every feed point.
+     - The integration notes' Power section gives the positions of run
+       25's grid. ``make check-mesh-taps`` and ``make check-handoff`` on
+       run 25's views (run record 24)
+   * - H-3
+     - The specification's Power grid section says that the core straps
+       run down to about a micron above each SRAM's top edge (as does the
+       power grid script's comment) and that the two nets are evenly
+       interleaved. In this change's grid 50 of the 53 strap pieces in each
+       channel start 0.02 um inside the top edge (469.98 um against the
+       edge at 470.0 um over row 0). Only the 3 within 0.6 um of a pin stop
+       0.6 um above it (47 and 6 in run 24). The moved straps leave gaps of
+       21.86 to 26.46 um between neighbours, where every gap was 23.70 um.
+       Neither harms spacing or supply (see the cases below), but both
+       statements are wrong.
+     - minor
+     - Correct both statements in the Power grid section and the comment.
+     - The Power grid section and the comment corrected
+
+The following cases were worked and held. The three moves that the rule
+makes at 58.42 um are exactly those in the power grid log, each on the
+met4 track grid, and every east SRAM top-edge pin now stands at least
+0.38 um from a strap (run 24 had four pins overlapped on each east SRAM).
+Bottom-edge pins still sit under straps (four on each east SRAM of banks 1
+and 2), but every such strap stops 0.6 um below the edge, and run 24 had
+seven there with no marker. The least gap from a core strap to a supply
+column fell from 3.84 to 3.42 um, above the 3 um clearance. Each moved
+strap keeps its met3 channel vias and rail via stacks, the feed points stay
+at 111 and 114, and the committed feed point file equals the one
+regenerated from the grid. By reasoning on G-5's load, the worst east-column
+drop changes by about 0.01 mV. The middle channel gains one met4 track and
+no met2 track, and the east column loses 0.105% of its rows (0.09 points
+of utilization on run 24's cells). Nothing holds the east column on the
+west column's track offsets if the SRAM width or the middle channel
+changes, since it rests on their sum being a multiple of 0.92 um.
+
+Not checked in the review: a route of the strap rule alone at a 58.0 um
+channel, current density, and timing. Sign-off, the mesh tap and hand-off
+checks and the ECO revisions on the new base were run afterwards (run
+record 24).
+
 Verification findings
 ---------------------
 

@@ -74,9 +74,9 @@ netlist's ports, and the GDS's top cell, pin labels and pin shapes on both
 datatypes. It builds the assumed chip mesh over the LEF and requires a via
 on every feed point of the IR analysis (``checks/mesh_taps.tcl``). It then
 times every port of each Liberty view against flat timing in a wrapper
-(``checks/liberty_vs_flat.py``), with a tolerance of 30 ps. On run 24's
-views the first two pass (111 and 114 feed points tapped); the Liberty
-views' check is in the README's targets.
+(``checks/liberty_vs_flat.py``), with a tolerance of 30 ps. On run 26's
+views all three pass (111 and 114 feed points tapped, 668 port slacks
+within 30 ps at each corner).
 The run record "Hand-off views" has the figures, the time of each view and the checks on bad inputs.
 
 Outline and pins
@@ -264,16 +264,22 @@ Power
 
 The block has one supply pair, ``VPWR`` and ``VGND`` at 1.8 V, on met1 rails
 and met4 straps. The straps are the block's power pins. They are 1.6 um wide
-and each net repeats every 50.6 um, ``VGND`` at x = 20.7 um plus multiples
-of 50.6 um and ``VPWR`` 25.3 um to the right of each. East of the SRAM array
-(x above about 1,488 um) and at the west edge the straps run the core's full
-height, from y = 7.92 to 1,444.56 um. Over the array they stop at each macro
-and run only in the channels between the rows. Over each SRAM supply column
-a strap 1.74 um wide bridges the macro, for ``VGND`` at x = 69.13, 747.77,
-792.71 and 1,471.35 um and for ``VPWR`` at x = 72.53, 744.37, 796.11 and
-1,467.95 um. These bridges are no pins in the layout database, and the
-hand-off step adds them to the LEF's supply pins, since the chip's mesh must
-tap them as well.
+and each net repeats every 50.6 um, with strap centres at x = 9.54 um
+(``VPWR``) and 34.84 um (``VGND``) plus multiples of 50.6 um. East of the
+SRAM array only every other pair stays, so there the pairs repeat every
+101.2 um (``VPWR`` at 1,578.14, 1,679.34, 1,780.54 and 1,881.74 um, ``VGND``
+25.3 um to the right of each). Three straps over the east column of SRAMs
+stand off that pattern, moved clear of the SRAMs' top-edge signal pins
+(specification, Power grid): ``VGND`` at 1,298.92 and 1,402.88 um and
+``VPWR`` at 1,326.98 um. East of the array and at the west edge the straps
+run the core's full height, from y = 7.92 to 1,444.56 um. Over the array
+they stop at each macro and run only in the channels between the rows. Over
+each SRAM supply column a strap 1.74 um wide bridges the macro, for ``VGND``
+at x = 69.13, 747.77, 810.65 and 1,489.29 um and for ``VPWR`` at x = 72.53,
+744.37, 814.05 and 1,485.89 um. These bridges are no pins in the layout
+database, and the hand-off step adds them to the LEF's supply pins, since
+the chip's mesh must tap them as well. The hand-off LEF holds every shape,
+and ``signoff/power_sources.toml`` every feed point.
 
 The chip's met5 mesh is assumed to run horizontally over the block, each
 stripe 3.1 um wide and each net every 180 um, with ``VPWR`` centred at y =
@@ -289,9 +295,10 @@ of them (``make check-mesh-taps``). A mesh with another pitch, width or
 offset needs the constants of that script changed and the analysis run
 again.
 
-The static IR-drop limit of 3% per rail is shared between the levels,
-because their drops add. The block takes 2% (36 mV at 1.8 V) from the met5
-crossings to its cells, and leaves 1% to the chip's mesh above it.
+The block is implemented as one level, so the specification's static
+IR-drop limit of 3% per rail is the block's own budget, from the met5
+crossings to its cells. The project holds the block to 2% (36 mV at 1.8 V),
+which leaves some of the budget to the chip's mesh above it.
 
 .. list-table::
    :header-rows: 1
@@ -300,11 +307,11 @@ crossings to its cells, and leaves 1% to the chip's mesh above it.
      - Value
      - Run
    * - block power, workload at 80 MHz, typical corner, 4 mW for each SRAM
-     - 102.1 mW
-     - sign-off power, run 24
+     - 103.1 mW
+     - sign-off power, run 26
    * - static drop, fed at the met5 crossings
-     - 0.214% (3.86 mV)
-     - sign-off ir, run 24
+     - 0.179% (3.22 mV)
+     - sign-off ir, run 26
    * - static drop at the worst east-column cell, static analysis in the
        layout tool with 0.1 activity on every net
      - 4.04 mV on ``VPWR`` (1.0 mV with the full grid of run 16)
@@ -316,7 +323,7 @@ their own sign-off runs (run records 20 and 21).
 The core's ``VGND`` strap that overlapped the ``VPWR`` bridge over the west
 column in the layouts up to run 11 is gone: the strap offset is found from
 the macros' supply columns (specification, Power grid), and ``make
-check-handoff`` passes on run 24's views.
+check-handoff`` passes on run 26's views.
 
 Clocks
 ------

@@ -843,7 +843,7 @@ channel the column's own strap serves), so that no core strap can overlap
 a column of the other net.
 
 Each SRAM has 35 signal pins on met4 along its top edge, 0.38 um wide and
-1.06 um tall, and the core straps run down to about a micron above that
+1.06 um tall, and the core straps in the channel above run down to that
 edge. A strap over such a pin leaves it no met4 way out northward: the
 router then drops a via onto the pin, and its met3 lands at the spacing of
 the macro's met3 obstruction strip and ring below the edge. Every routing
@@ -854,11 +854,18 @@ stops short of its own antenna repair on a layout that does not close, left
 views as it does the supply columns, and moves any core strap that comes
 within met4's spacing (0.3 um) of one sideways by the fewest met4 tracks
 (up to five) that clear it and keep it 3 um from the columns. On this
-floorplan three straps move. The east column of SRAMs stands
-0.42 um further east than a 58 um middle channel would put it, so that its
-pins lie on the met4 tracks as the west column's do: in run 24 the pins of
-the east column lay between two tracks, and those of the west column, on
-the same floorplan rows, routed clean (run record 24).
+floorplan three straps move, by one or two tracks, so the pairs are no
+longer evenly spaced there (21.86 to 26.46 um apart instead of 23.7 um).
+
+The middle channel is 58.42 um rather than 58 um, which puts the east
+column of SRAMs 741.52 um (806 met4 pitches) east of the west column, so
+that each east pin has the same offset from the met4 tracks as the matching
+west pin. The pins themselves stand on a 0.68 um step, between 0.41 um west
+and 0.43 um east of the nearest track in either column. In run 24 the west
+SRAMs' pins routed clean, but the strap rule alone would also have cleared
+every pin with a marker, by 0.50 to 1.00 um (review finding H-1). The rule
+alone on the 58 um channel did not pass the route gate in two trials, so
+whether the shift is needed was not shown (run record 24).
 
 The east column's grid is thinner, because its horizontal tracks are the
 block's scarcest routing resource and the supply needs little of them. A via

@@ -67,3 +67,19 @@ trial-23B,2a1478b+changes,global_route,42189,479006,1925.56x1438.88,-0.960,-0.29
 run-24,59dad19,final,42189,479006,1925.56x1438.88,-0.953,-0.221,-0.501,0.427,0,31,"useful skew at the ready registers, slew repair behind the ECO round's diodes; sign-off: setup +0.049 ns, hold +0.092 ns, 130 antenna nets, 31 slew pins, 10 routing markers, 1 m4.2, IR 0.214% (23)"
 eco1-run24,b701052,eco,,,1925.56x1438.88,,-0.748,,0.084,,31,"ECO 1 on run 24: 115 added (21 repair, 4 diodes), 114 moved, 9.66 um; proof exit 0; check-eco1 ok (20)"
 eco2-run24,b701052,eco,,,1925.56x1438.88,,-0.750,,0.084,,31,"ECO 2 on ECO 1's run 24 database: 10 added, 1 removed, 4 moved, 9.66 um; proof exit 0; check-eco2 and same outline ok (21)"
+trial-24A,6c68f54+changes,route,42189,479006,1925.56x1438.88,,-0.139,,,0,28,"east SRAM column 0.42 um east (58.42 um middle channel); markers left at the two east pins still under straps; 371 antenna nets after detailed routing (24)"
+trial-24B,6c68f54+changes,global_route,42189,479006,1925.56x1438.88,,0.121,0.000,0.366,1,,"straps kept one met4 track off the SRAM top-edge pins, 58 um middle channel; stopped at the route gate, 1 track at (1,594, 828) um (24)"
+trial-24C,6c68f54+changes,global_route,42189,479006,1925.56x1438.88,,,,,2,,"straps kept met4 spacing off the top-edge pins, 58 um middle channel; stopped at the route gate, 2 tracks at the south edge (24)"
+trial-24D,6c68f54+changes,eco,42189,479006,1925.56x1438.88,-0.953,-0.233,-0.810,0.390,0,31,"run 24's route; ECO round repair on placement estimates at 20% margin, bridges after the diodes: 146 antenna nets, 86 limit misses (24)"
+trial-24E,6c68f54+changes,eco,42189,479006,1925.56x1438.88,-0.953,-0.223,-0.493,0.433,0,31,"run 24's route; bridges after the ECO round's diodes: 81 antenna nets, 55 limit misses (24)"
+trial-24F,6c68f54+changes,final,42189,479006,1925.56x1438.88,-0.953,-0.224,-0.490,0.432,0,31,"as 24E with up to three rounds of bridges: 70 antenna nets; sign-off (antenna, slack, electrical): setup +0.050 ns, 70 antenna nets, 34 slew pins (24)"
+trial-24G,6c68f54+changes,eco,42189,479006,1925.56x1438.88,-0.953,-0.224,-0.490,0.432,0,31,"as 24F with placement estimates read before the extraction: figures as 24F (24)"
+trial-24H,6c68f54+changes,eco,42189,479006,1925.56x1438.88,-0.953,-0.207,-0.450,0.429,0,31,"bridges ahead of the diodes: 73 antenna nets, 81 limit misses (24)"
+trial-24I,6c68f54+changes,eco,42189,479006,1925.56x1438.88,-0.953,-0.339,-1.168,0.430,0,31,"as 24F with slew and load repair in the first bridge round: 75 antenna nets, 35 limit misses (24)"
+trial-24J,6c68f54+changes,final,42189,479006,1925.56x1438.88,-1.018,-0.272,-1.356,0.419,0,24,"both pin changes: no antenna net after detailed routing; sign-off (antenna, slack, electrical, routing): setup -0.095 ns at the tunnel's inputs, 4 slew pins, antenna and routing clean (24)"
+trial-24K,6c68f54+changes,global_route,42189,479006,1925.56x1438.88,-1.018,-0.057,-0.119,0.405,2,,"24J with the tunnel's clock delay at the clock tree stage; stopped at the route gate, 2 tracks at the middle channel's mouth (24)"
+trial-24L,6c68f54+changes,final,42189,479006,1925.56x1438.88,-1.018,-0.265,-0.831,0.414,0,24,"24J with the tunnel's clock delay in the routed ECO stage; sign-off: setup +0.140 ns, 4 slew pins (24)"
+trial-24M,04b876b,final,42189,479006,1925.56x1438.88,-1.018,-0.265,-0.831,0.414,0,24,"24L with a last round of slew and load repair; sign-off slack, electrical, antenna and drc pass (24)"
+run-25,04b876b,final,42189,479006,1925.56x1438.88,-1.018,-0.265,-0.831,0.414,0,24,"whole sign-off: 28 checks pass, clocks fail at 150.9 ps against 150 on one leaf that also drove a far SRAM clock buffer (24)"
+trial-24N,04b876b+changes,final,42189,479006,1925.56x1438.88,-1.018,-0.265,-0.830,0.414,0,24,"far SRAM clock buffers on copies of their leaf drivers; sign-off clocks, slack, electrical, antenna and routing pass (24)"
+run-26,4dc3bae,final,42189,479006,1925.56x1438.88,-1.018,-0.265,-0.830,0.414,0,24,"far SRAM clock buffers on copies of their leaf drivers; whole sign-off recorded: SIGNOFF PASS, setup +0.140 ns, hold +0.103 ns, IR 0.179%, no antenna, DRC or routing marker (24)"
