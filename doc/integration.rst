@@ -563,18 +563,20 @@ Each revision has its own views, which the chip must not mix: the ECO
 revision's netlist, parasitics and Liberty views differ in the cells that
 the ECOs added and moved.
 
-Both ECOs were laid into run 24's routed database as netlist edits
-(run records 20 and 21): ECO 1 adds 115 cells (90 of the edit, 21 repair
-buffers and 4 diodes), ECO 2 adds 10 cells and removes one of ECO 1's on top
-of it, and no start cell moves more than 10 um. The new flops sit on the
-clock leaves of their siblings (``u_frame_scheduler.booked[0]``'s leaf for
-the tunnel wait count, the ``DROP_CORRECTED`` gates' outputs for
-``DROP_CRC`` and its core copy) and follow them in their scan chains, so
-chain 1 grows by three flops and chain 0 by two. ``make
-check-same-outline`` found the same outline and the same 360 pins in the
-two final DEFs. Their sign-off figures are in the README. The ECO
-revision's views of release 1.0 were built on run 16's layout, and those of
-run 24's were not built again at this commit.
+Both ECOs were laid into run 26's routed database as netlist edits
+(run records 20 and 21): ECO 1 adds 115 cells (89 of the edit, 24 repair
+buffers and two antenna diodes that the router put in), ECO 2 adds 11 cells and
+removes one of ECO 1's on top of it, and no start cell moves more than
+10 um. The new flops sit on the clock leaves of their siblings
+(``u_frame_scheduler.booked[0]``'s leaf for the tunnel wait count, the
+``DROP_CORRECTED`` gates' outputs for ``DROP_CRC`` and its core copy) and
+follow them in their scan chains, so chain 1 grows by three flops and chain
+0 by two. ``make check-same-outline`` found the same outline and the same
+360 pins in the two final DEFs. ``make handoff-eco`` builds the ECO
+revision's views, and on run 26's ECO revision their check, the mesh taps
+(111 and 114) and the Liberty views against flat timing (668 port slacks
+within 30 ps at each corner) pass. Their sign-off figures are in the README:
+the ECO revisions are not signed off.
 
 The far end
 -----------

@@ -850,3 +850,76 @@ Not run on this base: the bench, gate-level simulation, placement, routing,
 antenna, DRC, LVS, power and the other sign-off groups, the whole sign-off
 of ECO 2, a sign-off of run 23's base itself, and any setup repair of the
 edit's paths.
+
+On run 26's base
+----------------
+
+The edit was written again by ``eco/eco1_edit.py`` from run 26's routed
+netlist (commit 213c3c6), and ``make eco1 THREADS=8`` laid it in at the flow
+of commit 4dc3bae. On run 25's base the stage's setup sizing, which ran with
+the start cells free, slid a scheduler cell from 9.2 to 11.96 um from its
+start, over the 10 um limit, and ``make check-eco1`` failed. The start cells
+now stay locked through the sizing (commit 9bd2dff), which kept every start
+cell within 9.2 um and gave -1.265 ns through the edit against -1.302 ns on
+that base. The stage's figures on run 26:
+
+.. code-block:: text
+
+   eco1 cells_added 113 cells_removed 0 cells_resized 0 cells_moved 168 repair_cells 24 diodes 0
+   eco1 largest_displacement_um 9.20 new_cell_largest_displacement_um 84.97
+   eco1 setup_ns start -0.265 eco -1.259 through_edit -1.259 (placed estimate -2.115)
+   eco1 hold_ns start 0.088 eco 0.088 through_edit 0.325 (placed estimate 0.310)
+   eco1 nets_rerouted 543 router_markers 24 edit_antenna_violations 0 after_repair 0 antenna_rounds 0 block_antenna_violations 0
+
+The project's proof of the routed netlist against the patched RTL passed,
+and ``make check-eco1`` passed (``cells_added 115``, the stage's 113 and two antenna
+diodes that the router put in during its detailed route, 168 moved, largest move 9.20 um,
+macros and grid unchanged, three new flops on ``booked[0]``'s leaf and in
+chain 1).
+
+The whole sign-off, recorded with ``--record``, reads SIGNOFF OPEN. The
+base passes every check, and what ECO 1 leaves open is its own:
+
+.. code-block:: text
+
+   OPEN  slack        41 of 42 items passed
+        fail setup/func/ss_100C_1v60: -0.88987 ns (at least 0), u_register_file.copy_lane_enable[0]$_DFF_PP1_/Q
+        to u_tunnel.segment_ready[1]$_DFF_PP0_/D; 67 of 18619 endpoints miss, by 10.7 ns in all
+   OPEN  equiv        5 of 6 items passed
+        error registers: 1 of 9051 registers' next states are undecided: u_ingress.stage[10]
+   SIGNOFF OPEN packetizer-eco1 (not signed off): 27 passed; open: equiv, slack, electrical
+
+A first run of it, beside ECO 2's, had the equivalence item before its
+pending row was written and read SIGNOFF FAIL; the check alone on an idle
+machine, and with ``patience = 4``, left the same register undecided.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Run 24's base
+     - Run 26's base
+   * - setup at ss (sign-off)
+     - -0.489 ns at 1 endpoint
+     - -0.890 ns at 67 endpoints
+   * - slew pins over 0.75 ns
+     - 42 (31 of the base)
+     - 29, all on ECO 1's new nets, worst ``tunnel_wait[0]$eco/D`` at
+       0.872 ns
+   * - antenna nets, routing and DRC markers
+     - 131, 9 and 0
+     - 0, 0 and 0
+   * - equivalence with the resynthesized RTL
+     - not run (netlist missing)
+     - every register but ``u_ingress.stage[10]``, undecided
+
+The worst path runs from ``copy_lane_enable[0]`` through the edit's forced
+grant term and the tunnel's credit adders to ``segment_ready[1]``, on the
+scheduler's grant loop, which has 0.024 ns of the 1.5 ns that the ECO
+provision asks for on this base. The new cells stand up to 85 um from their
+first places, since the rows around the scheduler are full. The equivalence
+check's undecided register is in the ingress, which ECO 1 does not touch.
+The sign-off's check stops at a fixed SAT conflict limit that ``patience``
+does not raise, and the same check proves every register of ECO 1 with ECO 2,
+so the item is open as a limit of the command, with the project's proof
+standing in.

@@ -702,3 +702,50 @@ min). ``make check-eco2`` and ``make check-same-outline`` passed:
 ns. This is the weakness named above (``crc_failed`` arrives late), and it
 now misses. The fallback that moves the CRC zero test into the packet end
 record was not tried.
+
+On run 26's base
+----------------
+
+``make eco2 THREADS=8`` at the flow of commit 4dc3bae, on ECO 1's database
+laid on run 26 (run record 20, section "On run 26's base"), with the edit
+found afresh in it:
+
+.. code-block:: text
+
+   eco2 points: ID low byte 0x02, INGRESS decode _02926_, ID decode _02789_
+   eco2 points: crc_failed net4641, readers moved 4: _35810_/A1, _37092_/D, _37094_/C, _37096_/C
+   eco2 points: 10 cells added, 1 removed (eco1_u_id0), written to build/packetizer_eco2/edit/eco2_edit.tcl
+
+   eco2 cells_added 11 cells_removed 1 cells_resized 0 cells_moved 7 repair_cells 1 diodes 0
+   eco2 largest_displacement_um 9.66 new_cell_largest_displacement_um 83.31
+   eco2 setup_ns start -1.259 eco -1.259 through_edit -0.568 (placed estimate 0.183)
+   eco2 hold_ns start 0.088 eco 0.088 through_edit 0.258 (placed estimate 0.246)
+
+The project's proof against the RTL with both patches passed, and ``make
+check-eco2`` and ``make check-same-outline`` passed (11 added, 1 removed,
+7 moved, largest move 9.66 um; two new flops in chain 0; the same outline
+and 360 pins as the base).
+
+The whole sign-off, recorded with ``--record``, reads SIGNOFF OPEN with 27
+checks passed (``SIGNOFF OPEN packetizer-eco2 (not signed off): 27 passed;
+open: slack, clocks, electrical``). Open:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Run 26's base
+   * - setup at ss
+     - -0.892 ns at 80 endpoints, ECO 1's path (run record 20)
+   * - slew pins over 0.75 ns
+     - 33, worst as in ECO 1 (the four more were not traced)
+   * - clock slew at tt
+     - 178.35 ps against 150 at 2 pins, ``copy_drop_crc/CLK`` the worst
+   * - antenna, routing, DRC and equivalence
+     - pass
+
+The two clock pins are ECO 2's ``DROP_CRC`` flop and its core copy. They
+hang on their siblings' gate outputs, as the requirements ask, but the
+rows around the register file are full and the flops stand away from the
+leaf's other sinks. The clock tree is frozen for the ECO, so neither the
+gate nor the leaf can be made stronger.

@@ -254,7 +254,14 @@ Trials, each from run 24's flow with the change named:
 
 Run 26 is the flow at commit 4dc3bae, whose last commit changes only
 comments. Its whole sign-off, recorded with ``--record``, reads SIGNOFF
-PASS with 29 checks passed. The project's checks on it: the floorplan check,
+PASS with 29 checks passed:
+
+.. code-block:: text
+
+   figures: ... cell_area_um2=5.7487e+05 wire_length_um=3.1482e+06 power_mw=103.14 period_ns=12.5
+            setup_slack_ns=0.13992 hold_slack_ns=0.10317 timed_endpoints=39667 exceptions=21
+   SIGNOFF PASS packetizer: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+ The project's checks on it: the floorplan check,
 the feed points, the IR share (0.179% against the project's 2%), the
 hand-off views and mesh taps, and the Liberty views against flat timing
 pass. The ECO room check fails (grant loop 0.024 ns against 1.5 ns, local

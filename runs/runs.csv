@@ -83,3 +83,5 @@ trial-24M,04b876b,final,42189,479006,1925.56x1438.88,-1.018,-0.265,-0.831,0.414,
 run-25,04b876b,final,42189,479006,1925.56x1438.88,-1.018,-0.265,-0.831,0.414,0,24,"whole sign-off: 28 checks pass, clocks fail at 150.9 ps against 150 on one leaf that also drove a far SRAM clock buffer (24)"
 trial-24N,04b876b+changes,final,42189,479006,1925.56x1438.88,-1.018,-0.265,-0.830,0.414,0,24,"far SRAM clock buffers on copies of their leaf drivers; sign-off clocks, slack, electrical, antenna and routing pass (24)"
 run-26,4dc3bae,final,42189,479006,1925.56x1438.88,-1.018,-0.265,-0.830,0.414,0,24,"far SRAM clock buffers on copies of their leaf drivers; whole sign-off recorded: SIGNOFF PASS, setup +0.140 ns, hold +0.103 ns, IR 0.179%, no antenna, DRC or routing marker (24)"
+eco1-run26,4dc3bae,eco,,,1925.56x1438.88,,-1.259,,0.088,,24,"ECO 1 on run 26: 113 added (24 repair), 168 moved, 9.20 um; proof passes; check-eco1 ok; sign-off recorded: SIGNOFF OPEN, setup -0.890 ns, 29 slew pins, equivalence item undecided (tool row) (20)"
+eco2-run26,4dc3bae,eco,,,1925.56x1438.88,,-1.259,,0.088,,24,"ECO 2 on ECO 1's run 26 database: 11 added, 1 removed, 7 moved, 9.66 um; proof passes; check-eco2 and same outline ok; sign-off recorded: SIGNOFF OPEN, setup -0.892 ns, 33 slew pins, clock slew 178.35 ps (21)"
