@@ -60,11 +60,22 @@ is delayed at its root by clock buffers until the two trees' mean arrivals
 agree within a buffer's delay. The paths between the two domains then get
 their 12.5 ns less only the skew within each tree.
 
-One skew is set on purpose. Each stream buffer's ``head_ready`` and
+Two skews are set on purpose. Each stream buffer's ``head_ready`` and
 ``next_ready`` registers end the block's longest logic (about 40 cells from
 the head and next pointers), and a delay buffer of about 0.3 ns at the slow
 corner on each of their six clock pins lets them capture later. The paths
-that these registers start keep over 1 ns (run record 23).
+that these registers start keep over 1 ns (run record 23). The tunnel's two
+``segment_ready`` registers get the same delay for the paths from the
+tunnel's response inputs, whose budget counts from a later register of the
+tunnel. The paths they start keep about 1 ns, and the delay is put in on
+the routed layout (run record 24).
+
+Each SRAM's clock pin hangs on a clock buffer beside the macro, fed from the
+register leaf nearest the pin. Where that leaf's driver stands more than
+200 um from the SRAM's buffer, the buffer is fed from a copy of the leaf
+driver on the same parent net instead, so the SRAM keeps the registers'
+number of stages and the leaf keeps only its nearby sinks (two SRAMs in run
+26).
 
 Each clock has an active-low reset port (``core_rst_n``, ``cfg_rst_n``,
 ``bc_rst_n``). A reset is asserted asynchronously and released through a

@@ -923,3 +923,9 @@ The sign-off's check stops at a fixed SAT conflict limit that ``patience``
 does not raise, and the same check proves every register of ECO 1 with ECO 2,
 so the item is open as a limit of the command, with the project's proof
 standing in.
+
+A trial on the same base repaired slew and load once more after the
+stage's detailed route, on the extracted wires, with start cells and other
+nets held (24 pins were over their limits once routed). The repair added
+32 cells (145 in all) and took setup through the edit from -1.259 to
+-3.607 ns by the stage's figures, so it was not taken.
