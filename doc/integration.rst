@@ -563,11 +563,11 @@ Each revision has its own views, which the chip must not mix: the ECO
 revision's netlist, parasitics and Liberty views differ in the cells that
 the ECOs added and moved.
 
-Both ECOs were laid into run 26's routed database as netlist edits
-(run records 20 and 21): ECO 1 adds 115 cells (89 of the edit, 24 repair
-buffers and two antenna diodes that the router put in), ECO 2 adds 11 cells and
-removes one of ECO 1's on top of it, and no start cell moves more than
-10 um. The new flops sit on the clock leaves of their siblings
+Both ECOs were laid into run 26's routed database as netlist edits (run
+records 20 and 21): ECO 1 adds 115 cells (89 of the edit, 24 repair buffers
+and two antenna diodes that the router put in), ECO 2 adds 11 cells and
+removes one of ECO 1's on top of it, and no start cell moves more than 10
+um. The new flops sit on the clock leaves of their siblings
 (``u_frame_scheduler.booked[0]``'s leaf for the tunnel wait count, the
 ``DROP_CORRECTED`` gates' outputs for ``DROP_CRC`` and its core copy) and
 follow them in their scan chains, so chain 1 grows by three flops and chain
