@@ -268,6 +268,18 @@ pass. The ECO room check fails (grant loop 0.024 ns against 1.5 ns, local
 density up to 100% against 60%), as on every layout since run 11. The scan shift simulation of the routed
 netlist (all eight chains) and the reset simulation pass.
 
+From a clean checkout of commit b9b1ef3, ``make signoff THREADS=8`` took
+63 minutes and rebuilt every level. The base's final DEF was the same file
+as run 26's (same SHA-256), and the three sign-off runs read as the recorded
+ones: SIGNOFF PASS for the base (setup +0.140 ns, hold +0.103 ns), SIGNOFF
+OPEN for ECO 1 (open: equiv, slack, electrical) and for ECO 1 with ECO 2
+(open: slack, clocks, electrical). The scan shift and reset simulations,
+the floorplan check, the feed points, the IR share, the hand-off views, the
+mesh taps, the Liberty views and ``make check-eco1`` and ``check-eco2``
+passed. The target failed on the ECO room check alone
+(``signoff: failed: check-eco-room``). The lock check had no locked copy to
+compare with outside the checkout, and read N/A there.
+
 Run 26's layout, as the GDS step draws it (``flow/gds_merge.py``):
 
 .. image:: 26_routed.png
