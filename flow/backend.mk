@@ -62,7 +62,7 @@ eco: $(BUILD)/eco/$(DESIGN).def
 
 # Fill, final database, DEF and netlist
 $(BUILD)/final/inputs.sha: FORCE | $(BUILD)/eco/$(DESIGN).def
-	@$(call stamp,flow/finish.tcl $(SETTINGS) $(BUILD)/eco/$(DESIGN).def,$(TOOL_VERSIONS))
+	@$(call stamp,flow/finish.tcl flow/eco_room.tcl $(SETTINGS) $(BUILD)/eco/$(DESIGN).def,$(TOOL_VERSIONS))
 
 $(BUILD)/final/$(DESIGN).def: $(BUILD)/final/inputs.sha
 	$(call backend_stage,final,flow/finish.tcl,$(BUILD)/eco/$(DESIGN).odb)

@@ -11,6 +11,8 @@ set block [ord::get_db_block]
 # Fill
 # Plain fill cells only: decap cells bring li1 that can clash with the
 # routed wires beside them.
+source flow/eco_room.tcl
+release_eco_reserve
 set fill_cells {sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_8}
 filler_placement $fill_cells
 global_connect

@@ -64,6 +64,8 @@ foreach blockage [$block getBlockages] {
 
 # Legal places, so that taps, halos and the scan stitch see cells in rows
 detailed_placement
+reserve_eco_room $eco_reserve_pitch $eco_reserve_sites
+detailed_placement
 check_placement
 
 # Macros

@@ -98,6 +98,10 @@ set channel_strap_width 1.2
 set signal_layers met1-met4
 set place_density 0.60
 set eco_room_padding 0
+# ECO reserve: one free stretch of a row in every square of this pitch (um)
+# that holds a register of the ECO logic, wide enough for a scan flop
+set eco_reserve_pitch 30.0
+set eco_reserve_sites 26
 set setup_margin 0.0
 set routing_adjustment 0.2
 set upper_routing_adjustment 0.0
