@@ -456,6 +456,30 @@ foreach inst $added {
     if {[$iterm getNet] ne "NULL"} { dict set own_nets [[$iterm getNet] getName] 1 }
   }
 }
+# Start drivers of the edit's nets take the strongest size of the same
+# width, which needs no room: an at-D gate of ECO 1 stood 32 um from an
+# o21ai_0 that then drove its wire at 0.86 ns of slew at sign-off against
+# 0.75 (run record 25).
+foreach name [dict keys $own_nets] {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} continue
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} continue
+  set inst [$driver getInst]
+  if {![info exists start_place([$inst getName])] || ![movable $inst]} continue
+  set master [$inst getMaster]
+  if {![regexp {^(sky130_fd_sc_hd__[a-z0-9]+)_(\d+)$} [$master getName] -> family strength]} continue
+  set best $master
+  foreach size {1 2 4 8 12 16} {
+    if {$size <= $strength} continue
+    set other [$db findMaster ${family}_$size]
+    if {$other ne "NULL" && [$other getWidth] == [$master getWidth]} { set best $other }
+  }
+  if {$best ne $master} {
+    $inst swapMaster $best
+    puts "$eco: [$inst getName] from [$master getName] to [$best getName] in its place"
+  }
+}
 # Start cells are also locked for the slew and load repair and the setup
 # sizing, because their own legalization slides cells that are only held
 # (run record 21, run 3: three register file cells ended 12.42 um from their
@@ -473,6 +497,20 @@ foreach net [$block getNets] {
 set masters {}
 foreach inst $added { dict set masters [$inst getName] [[$inst getMaster] getName] }
 if {[catch { repair_design -slew_margin 10 -cap_margin 10 } message]} {
+  set repair_note "limit repair stopped: $message"
+}
+# The new cells' own outputs get a wider slew margin, since they stand in
+# whatever gaps the rows have and their routed wires come out longer than
+# the estimates: with 10% alone, ECO 1's count gates read 1.03 ns at
+# sign-off against the limit of 0.75 ns (run record 25). Start cells' nets
+# keep the narrower margin, because buffers on them slowed the grant loop's
+# paths by up to 0.5 ns in a trial with 30% on every net of the edit.
+foreach net [$block getNets] {
+  if {![dict exists $own_nets [$net getName]]} continue
+  set driver [$net getFirstOutput]
+  if {$driver ne "NULL" && [info exists start_place([[$driver getInst] getName])]} { $net setDoNotTouch 1 }
+}
+if {[catch { repair_design -slew_margin 30 -cap_margin 10 } message]} {
   set repair_note "limit repair stopped: $message"
 }
 if {$setup_placed < 0.0 && [catch {
@@ -538,12 +576,16 @@ foreach name [concat $moved $resized] {
   }
 }
 set new_largest 0.0
+set places [open $out_dir/new_places.txt w]
 foreach inst $added {
   if {![info exists target([$inst getName])]} continue
   lassign $target([$inst getName]) x y
   lassign [$inst getLocation] now_x now_y
-  set new_largest [expr {max($new_largest, hypot($now_x - $x, $now_y - $y) / double($dbu))}]
+  set distance [expr {hypot($now_x - $x, $now_y - $y) / double($dbu)}]
+  set new_largest [expr {max($new_largest, $distance)}]
+  puts $places [format "%-40s %8.2f %8.2f  %8.2f %8.2f  %7.2f" [$inst getName] [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] [expr {$now_x / double($dbu)}] [expr {$now_y / double($dbu)}] $distance]
 }
+close $places
 
 # Routes of the changed nets
 # Their wires go, and the router draws them again from the guides of the
