@@ -4,7 +4,11 @@
 Lane 0 is made to ask for nothing while the tunnel is forced, so the base
 logic decides lane 1, the credits and the streams as if lane 0 had taken the
 tunnel. The registers and tunnel pins that see lane 0's winner then take the
-tunnel's grant from new cells.
+tunnel's grant from new cells. The mask sits after the round robin's own ask
+gate, the tunnel's grant gates take over the function of the gate that drove
+the grant net where it is an AND or an inverter, and the ID value changes
+inside the read mux, so that each path through the edit passes about one new
+gate more than in the base (run record 25).
 
 The points are named by their nets in the synthesized netlist, whose names
 every layout of the same synthesis shares. Placement and routing repair
@@ -18,6 +22,7 @@ from.
 import argparse
 import os
 import random
+import re
 import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
@@ -29,8 +34,6 @@ MASK = (1 << PATTERNS) - 1
 
 # Nets of the synthesized netlist, by function
 POINTS = {
-    "lane_room0": "g_lane[0].u_framer.segment_room",
-    "config_ready": "u_register_file.config_valid",
     "tunnel_header18": "_04625_",
     "tunnel_header19": "_19773_",
     "tunnel_header20": "_05089_",
@@ -50,6 +53,8 @@ POINTS = {
     "frame_cycle50_n": "_16239_",
     "tunnel_idle": "_01764_",
     "read_id": "_02789_",
+    "tunnel_ready0_n": "_01715_",
+    "lane0_asks_n": "_05449_",
 }
 
 # Lane 0's tunnel grant and the tunnel's credit win, as synthesized. Every
@@ -151,6 +156,85 @@ class Start:
                         and not other.startswith("V"))
         return "%s %s %s" % (tcl(net), tcl("%s/%s" % (instance, pin)), tcl(" ".join(inputs)))
 
+    def id_gates(self, read_id):
+        """The read mux gates of ID bits 0 and 1. Bit 0's ID term is the read
+        decode at B1 of an a21oi beside the CONTROL term (decode and
+        STREAM_ENABLE bit 0). Bit 1's CONTROL term is an a22oi on the same
+        decode, with no ID term, since the base ID has bit 1 clear."""
+        netlist = self.netlist
+
+        def reaches(instance, bit):
+            ends = netlist.fanout_registers(instance)
+            wanted = {(netlist.register("u_register_file.read_data[%d]" % bit), "D")}
+            return ends == wanted
+
+        zero = [instance for instance, pin in netlist.loads[read_id]
+                if pin == "B1" and re.sub(r"_\d+$", "", netlist.instances[instance][0]) == "sky130_fd_sc_hd__a21oi"
+                and reaches(instance, 0)]
+        if len(zero) != 1:
+            fail("bit 0's ID term: %d a21oi gates read %s into read_data[0] alone" % (len(zero), read_id))
+        zero = zero[0]
+        pins = netlist.instances[zero][1]
+        decode = [pins[name] for name in ("A1", "A2") if netlist.combinational(netlist.driver[pins[name]][0])]
+        if len(decode) != 1:
+            fail("%s: no single decode input beside a register" % zero)
+        one = [instance for instance, pin in netlist.loads[decode[0]]
+               if pin in ("A1", "B1") and re.sub(r"_\d+$", "", netlist.instances[instance][0]) == "sky130_fd_sc_hd__a22oi"
+               and reaches(instance, 1)]
+        if len(one) != 1:
+            fail("bit 1's CONTROL term: %d a22oi gates read %s into read_data[1] alone" % (len(one), decode[0]))
+        return zero, one[0]
+
+    def asks_readers(self, name):
+        """Readers of lane 0's ask and of its inverter and buffer copies, by polarity
+        (0 for the inverted ask), with the copies' cells, which the edit leaves
+        without loads"""
+        netlist = self.netlist
+        parity = {name: 0}
+        frontier = [name]
+        readers = []
+        chain = []
+        while frontier:
+            net = frontier.pop()
+            for instance, pin in sorted(netlist.loads[net]):
+                if pin in ("SCD", "SCE"):
+                    fail("lane 0's ask %s reaches a scan pin" % net)
+                master, pins = netlist.instances[instance]
+                family = re.sub(r"^sky130_fd_sc_hd__|_\d+$", "", master)
+                if family in ("inv", "clkinv", "buf", "clkbuf"):
+                    output = pins["Y" if "inv" in family else "X"]
+                    parity[output] = parity[net] ^ (1 if "inv" in family else 0)
+                    chain.append(instance)
+                    frontier.append(output)
+                    continue
+                readers.append((instance, pin, net, parity[net]))
+        if not readers:
+            fail("lane 0's ask %s has no readers" % name)
+        return readers, chain
+
+    def grant_gate(self, net, polarity):
+        """The gate that gives the tunnel's readers the grant or the forced term.
+        Where the grant net comes from a two-input AND or an inverter, the gate
+        takes that driver's inputs and its function, so the grant passes one
+        gate, not two."""
+        instance, _ = self.netlist.driver[net]
+        master, pins = self.netlist.instances[instance]
+        family = re.sub(r"^sky130_fd_sc_hd__|_\d+$", "", master)
+        inputs = lambda *names: [tcl_net(pins[name]) for name in names]
+        if family == "and2":
+            a, b = inputs("A", "B")
+            if polarity:
+                return "a21o_1", "A1 %s A2 %s B1 $forced" % (a, b), "X"
+            return "and3b_1", "A_N $forced B %s C %s" % (a, b), "X"
+        if family in ("inv", "clkinv"):
+            (a,) = inputs("A")
+            if polarity:
+                return "nand2b_1", "A_N $forced B %s" % a, "Y"
+            return "nor2_1", "A %s B $forced" % a, "Y"
+        if polarity:
+            return "or2_1", "A $grant_net B $forced", "X"
+        return "and2b_1", "A_N $forced B $grant_net", "X"
+
     def grant_nets(self):
         """Routed grant nets with their polarity and the reader pins that reach the tunnel's registers alone"""
         netlist = self.netlist
@@ -214,16 +298,38 @@ def main():
             lines.append("set point(%s) [start_net %s]%s" % (label, start.check(net), note))
     lines.append("")
 
-    body = EDIT.replace("@SIBLING@", tcl(SIBLING))
+    readers, chain = start.asks_readers(start.find(POINTS["lane0_asks_n"]))
+    moves = []
+    for instance, pin, net, polarity in readers:
+        moves.append("tunnel_pin %s %s [start_net_named %s] $%s" % (tcl(instance), pin, tcl(net), "asks_kept" if polarity else "asks_kept_n"))
+    for instance in reversed(chain):
+        moves.append("remove_unloaded %s" % tcl(instance))
+    # The round robin's ask gate keeps the flop's own request. Its pin may read
+    # the flop through a buffer that other readers share, which the edit
+    # moves to the masked request, so the pin is tied back to the flop.
+    asks_gate = start.netlist.driver[start.find(POINTS["lane0_asks_n"])][0]
+    request = [name for name in start.netlist.instances if name.startswith("u_frame_scheduler.request[0]$")]
+    if len(request) != 1:
+        fail("no single flop of u_frame_scheduler.request[0]")
+    request_value = start.values[start.netlist.pin(request[0], "Q")]
+    master, pins = start.netlist.instances[asks_gate]
+    request_pins = [pin for pin, net in sorted(pins.items())
+                    if start.netlist.direction(master, pin) == "input" and start.values.get(net) == request_value]
+    if len(request_pins) != 1:
+        fail("%s reads the request flop on %d pins" % (asks_gate, len(request_pins)))
+    id_zero, id_one = start.id_gates(start.find(POINTS["read_id"]))
+    body = EDIT.replace("@SIBLING@", tcl(SIBLING)).replace("@ASKS_READERS@", "\n".join(moves))
+    body = body.replace("@ID_ZERO@", tcl(id_zero)).replace("@ID_ONE@", tcl(id_one))
+    body = body.replace("@ASKS_GATE_PIN@", "%s %s" % (tcl(asks_gate), request_pins[0]))
     lines += body.splitlines()
 
     lines.append("")
     lines.append("# Tunnel's readers of its grant")
     for index, (net, polarity, readers) in enumerate(start.grant_nets()):
-        master = "or2_1" if polarity else "and2b_1"
-        pins = "A $grant_net B $forced" if polarity else "A_N $forced B $grant_net"
+        master, pins, output = start.grant_gate(net, polarity)
         lines.append("set grant_net [start_net %s]" % start.check(net))
-        lines.append("set tunnel_grant [new_cell %stunnel_grant%d %s [list %s] X]" % (PREFIX, index, master, pins))
+        lines.append("set tunnel_grant [new_cell %stunnel_grant%d %s [list %s] %s]" % (PREFIX, index, master, pins, output))
+        lines.append("beside_driver $grant_net")
         for reader in readers:
             inst, pin = reader.rsplit("/", 1)
             lines.append("tunnel_pin %s %s $grant_net $tunnel_grant" % (tcl(inst), pin))
@@ -237,6 +343,11 @@ def main():
 
 def tcl(word):
     return "{%s}" % word
+
+
+def tcl_net(name):
+    """A start net by name, as the edit script finds it"""
+    return "[start_net_named %s]" % tcl(name)
 
 
 HELPERS = r"""
@@ -263,6 +374,11 @@ proc start_net {name driver inputs} {
   if {[lsort $found] ne [lsort $inputs]} {
     error "eco1 edit: the driver of $name reads [lsort $found], not $inputs"
   }
+  return $net
+}
+proc start_net_named {name} {
+  set net [$::block findNet $name]
+  if {$net eq "NULL"} { error "eco1 edit: net $name is gone" }
   return $net
 }
 proc start_inst {name} {
@@ -341,16 +457,66 @@ proc at_d {register name master pins} {
   set new [new_cell $name $master [string map [list @D $old] $pins] X]
   move_pin $d $new
 }
+# A start cell goes once its output has no loads left, and its output net with it.
+proc remove_unloaded {name} {
+  set inst [start_inst $name]
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal]} continue
+    set net [$iterm getNet]
+    if {$net eq "NULL"} continue
+    if {[llength [$net getITerms]] > 1 || [llength [$net getBTerms]]} { error "eco1 edit: $name still has loads" }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+    return
+  }
+  odb::dbInst_destroy $inst
+}
+# A start gate gives way to a new one in its place, on the same output net:
+# MAP pairs the new cell's pins with the old one's, and EXTRA adds pins.
+proc replace_gate {name new_name master map extra} {
+  set old [start_inst $name]
+  set pins {}
+  foreach {pin old_pin} $map {
+    set net [[$old findITerm $old_pin] getNet]
+    if {$net eq "NULL"} { error "eco1 edit: $name/$old_pin is on no net" }
+    lappend pins $pin $net
+  }
+  set output [[$old findITerm Y] getNet]
+  lassign [$old getLocation] x y
+  odb::dbInst_destroy $old
+  set inst [new_cell $new_name $master [concat $pins $extra] ""]
+  [$inst findITerm Y] connect $output
+  lappend ::pinned_cells $inst
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+}
 proc tunnel_pin {inst pin old new} {
   set iterm [start_pin $inst $pin]
   if {[$iterm getNet] ne $old} { error "eco1 edit: $inst/$pin no longer reads [$old getName]" }
   move_pin $iterm $new
+}
+# A tap buffer stands beside the driver of a start net that the count logic
+# reads, so the start net, which is on the grant loop's paths, gains only a
+# short stub, and the buffer drives the long wire to the new cells.
+proc tap {net name} {
+  set buffer [new_cell $name buf_1 [list A $net] X]
+  beside_driver $net
+  return $buffer
+}
+# The last new cell is placed at the driver of NET and stays there.
+proc beside_driver {net} {
+  set driver [[$net getFirstOutput] getInst]
+  set inst [lindex $::eco_cells end]
+  lappend ::pinned_cells $inst
+  $inst setLocation {*}[$driver getLocation]
+  $inst setPlacementStatus PLACED
 }
 # First places: a new cell sits near the readers of its output, pulled a
 # little toward its inputs, so a gate at a D pin lands beside its flop.
 proc place_new_cells {} {
   for {set round 0} {$round < 4} {incr round} {
     foreach inst $::eco_cells {
+      if {[lsearch -exact $::pinned_cells $inst] >= 0} continue
       set sums {output {0 0 0} input {0 0 0}}
       foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
@@ -485,6 +651,7 @@ foreach inst [$block getInsts] {
 }
 set db [ord::get_db]
 set eco_cells {}
+set pinned_cells {}
 """
 
 EDIT = r"""
@@ -500,25 +667,47 @@ foreach bit {0 1 2} {
   lappend wait [odb::dbNet_create $block "u_frame_scheduler.tunnel_wait${bracket}\[$bit${bracket}\]"]
 }
 
-# Forced term, from registers
+# Forced term, from registers and the round robin's ask
 set request0 [register_q [[start_inst_like {u_frame_scheduler.request[0]}] getName]]
-set tunnel_ready0 [register_q [[start_inst_like {u_tunnel.segment_ready[0]}] getName]]
 set tunnel_ready1 [register_q [[start_inst_like {u_tunnel.segment_ready[1]}] getName]]
-set lane_enable0 [register_q [[start_inst_like {u_register_file.copy_lane_enable[0]}] getName]]
-set due_ready_n [new_cell eco1_due_ready_n nand2_1 [list A [lindex $wait 2] B $tunnel_ready0] Y]
-set asks_n [new_cell eco1_lane0_asks_n nand4_1 [list A $request0 B $point(lane_room0) C $lane_enable0 D $point(config_ready)] Y]
-set forced [new_cell eco1_forced nor2_1 [list A $asks_n B $due_ready_n] Y]
+# The tunnel's ready flag is read from the start's strong inverted copy, which
+# already runs to the round robin, rather than from its flop. Each gate below
+# takes the inverted wait bit and that copy itself, so the ready flag, which
+# comes from the far end of the tunnel, passes one new gate on its way to
+# either lane's round robin.
+set due_n [new_cell eco1_due_n inv_1 [list A [lindex $wait 2]] Y]
+# Lane 0's ask, as the start's round robin computes it from the request flop.
+# Its gate drove one inverter in the start, so the new readers take copies
+# through two inverters beside it: one for the round robin's masked ask, the
+# other for the forced term and lane 1's masks, which are spread wider.
+set asks [new_cell eco1_asks inv_1 [list A $point(lane0_asks_n)] Y]
+beside_driver $point(lane0_asks_n)
+set asks_copy [new_cell eco1_asks_copy inv_1 [list A $point(lane0_asks_n)] Y]
+beside_driver $point(lane0_asks_n)
+set due_ready [new_cell eco1_due_ready nor2_1 [list A $due_n B $point(tunnel_ready0_n)] Y]
+# The forced term's readers are the grant registers, up to 200 um away, so it
+# takes a copy of the due term of its own.
+set forced [new_cell eco1_forced and2_1 [list A $asks_copy B [new_cell eco1_due_ready_copy nor2_1 [list A $due_n B $point(tunnel_ready0_n)] Y]] X]
 
 # Lane 0 asks for nothing while forced
-set request0_kept [new_cell eco1_request0_kept and2_1 [list A $due_ready_n B $request0] X]
-substitute $request0 $request0_kept
+# The round robin's copy of the ask is masked after its gate, so that the
+# ready flag meets the round robin one gate later than in the start. The
+# other readers of the request flop, in the credit logic, take a masked flop.
+set request0_kept [new_cell eco1_request0_kept o21a_1 [list A1 $due_n A2 $point(tunnel_ready0_n) B1 $request0] X]
+substitute $request0 $request0_kept [list [[[$point(lane0_asks_n) getFirstOutput] getInst] getName]]
+move_pin [start_pin @ASKS_GATE_PIN@] $request0
+set asks_kept_n [new_cell eco1_asks_kept_n o21ai_1 [list A1 $due_n A2 $point(tunnel_ready0_n) B1 $asks] Y]
+set asks_kept [new_cell eco1_asks_kept inv_1 [list A $asks_kept_n] Y]
+@ASKS_READERS@
 
 # Lane 1 decides as after lane 0's tunnel grant: no tunnel, search from stream 0
-set tunnel_ready1_kept [new_cell eco1_tunnel_ready1 and2b_1 [list A_N $forced B $tunnel_ready1] X]
+# Each mask is one gate, x and not (ask and due), that takes the forced
+# term's parts.
+set tunnel_ready1_kept [new_cell eco1_tunnel_ready1 a21boi_1 [list A1 $asks_copy A2 $due_ready B1_N $tunnel_ready1] Y]
 substitute $tunnel_ready1 $tunnel_ready1_kept
 foreach bit {0 1 2 3} {
   set pointer [register_q [[start_inst_like "u_frame_scheduler.pointer\[$bit\]"] getName]]
-  set pointer_kept [new_cell eco1_pointer$bit and2b_1 [list A_N $forced B $pointer] X]
+  set pointer_kept [new_cell eco1_pointer$bit a21boi_1 [list A1 $asks_copy A2 $due_ready B1_N $pointer] Y]
   substitute $pointer $pointer_kept
 }
 
@@ -562,8 +751,11 @@ set asks [new_cell eco1_request_tunnel mux2_1 [list A0 $point(early_asks) A1 $po
 at_d [[start_inst_like {u_frame_scheduler.request[0]}] getName] eco1_request0 mux2_1 [list A0 @D A1 $asks S $forced]
 
 # Wait count: cleared by a tunnel grant, steps at frame cycle 50 while the tunnel waits
-set clear [new_cell eco1_clear or3_1 [list A $forced B $point(tunnel_won0) C $point(tunnel_won1)] X]
-set step [new_cell eco1_step nor3_1 [list A $point(frame_cycle50_n) B [lindex $wait 2] C $point(tunnel_idle)] Y]
+set won0 [tap $point(tunnel_won0) eco1_won0_tap]
+set won1 [tap $point(tunnel_won1) eco1_won1_tap]
+set idle [tap $point(tunnel_idle) eco1_idle_tap]
+set clear [new_cell eco1_clear or3_1 [list A $forced B $won0 C $won1] X]
+set step [new_cell eco1_step nor3_1 [list A $point(frame_cycle50_n) B [lindex $wait 2] C $idle] Y]
 set sum0 [new_cell eco1_wait0_sum xor2_1 [list A [lindex $wait 0] B $step] X]
 set next0 [new_cell eco1_wait0_next nor2b_1 [list A $clear B_N $sum0] Y]
 set carry1 [new_cell eco1_wait1_carry and2_1 [list A [lindex $wait 0] B $step] X]
@@ -578,9 +770,28 @@ set successor ""
 foreach iterm [$scan_from getITerms] {
   if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "SCD"} { set successor $iterm }
 }
+# A sibling at the end of its chain hands its place to the last new flop:
+# the successor is then the buffer toward the scan-out pin.
+proc toward_scan_out {inst} {
+  if {![regexp {__(buf|clkbuf)_} [[$inst getMaster] getName]]} { return 0 }
+  set net [[$inst findITerm X] getNet]
+  foreach bterm [$net getBTerms] {
+    if {[string match scan_out* [$bterm getName]]} { return 1 }
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [toward_scan_out [$iterm getInst]]} { return 1 }
+  }
+  return 0
+}
+if {$successor eq ""} {
+  foreach iterm [$scan_from getITerms] {
+    if {[$iterm isInputSignal] && [toward_scan_out [$iterm getInst]]} { set successor $iterm }
+  }
+}
 if {$successor eq ""} { error "eco1 edit: no scan successor of [$sibling getName]" }
-foreach bit {0 1 2} next [list $next0 $next1 $next2] {
-  set flop [new_cell "u_frame_scheduler.tunnel_wait${bracket}\[$bit${bracket}\]\$eco" sdfrtp_1 \
+# Bit 2, the due flag, drives the masks ahead of both round robins.
+foreach bit {0 1 2} next [list $next0 $next1 $next2] master {sdfrtp_1 sdfrtp_1 sdfrtp_2} {
+  set flop [new_cell "u_frame_scheduler.tunnel_wait${bracket}\[$bit${bracket}\]\$eco" $master \
     [list CLK $clock D $next SCD $scan_from SCE $scan_enable RESET_B $reset] ""]
   [$flop findITerm Q] connect [lindex $wait $bit]
   set scan_from [lindex $wait $bit]
@@ -588,8 +799,11 @@ foreach bit {0 1 2} next [list $next0 $next1 $next2] {
 move_pin $successor $scan_from
 
 # ID low byte 0x02
-at_d [[start_inst_like {u_register_file.read_data[0]}] getName] eco1_id0 and2b_1 [list A_N $point(read_id) B @D]
-at_d [[start_inst_like {u_register_file.read_data[1]}] getName] eco1_id1 or2_1 [list A @D B $point(read_id)]
+# The ID term moves from bit 0's read mux gate to bit 1's, each gate replaced
+# in its place. Gates at the read registers' D pins, as before, stood 30 to
+# 40 um off in full rows, on the read mux's longest paths (run record 25).
+replace_gate @ID_ZERO@ eco1_id0 nand2_1 {A A1 B A2} {}
+replace_gate @ID_ONE@ eco1_id1 a221oi_1 {A1 A1 A2 A2 B1 B1 B2 B2} [list C1 $point(read_id)]
 """
 
 if __name__ == "__main__":

@@ -1,6 +1,6 @@
 # ECO 1 edit of the routed base, written by eco/eco1_edit.py from the routed netlist
-# of run 26 (python3 eco/eco1_edit.py --netlist build/packetizer/final/packetizer.v
-# --synthesis build/packetizer/synth/packetizer.v --liberty SLOW_LIB --start 'run 26'
+# of run 27 (python3 eco/eco1_edit.py --netlist build/packetizer/final/packetizer.v
+# --synthesis build/packetizer/synth/packetizer.v --liberty SLOW_LIB --start 'run 27'
 # --out eco/eco1_edit.tcl). Do not edit by hand.
 
 
@@ -27,6 +27,11 @@ proc start_net {name driver inputs} {
   if {[lsort $found] ne [lsort $inputs]} {
     error "eco1 edit: the driver of $name reads [lsort $found], not $inputs"
   }
+  return $net
+}
+proc start_net_named {name} {
+  set net [$::block findNet $name]
+  if {$net eq "NULL"} { error "eco1 edit: net $name is gone" }
   return $net
 }
 proc start_inst {name} {
@@ -105,16 +110,66 @@ proc at_d {register name master pins} {
   set new [new_cell $name $master [string map [list @D $old] $pins] X]
   move_pin $d $new
 }
+# A start cell goes once its output has no loads left, and its output net with it.
+proc remove_unloaded {name} {
+  set inst [start_inst $name]
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal]} continue
+    set net [$iterm getNet]
+    if {$net eq "NULL"} continue
+    if {[llength [$net getITerms]] > 1 || [llength [$net getBTerms]]} { error "eco1 edit: $name still has loads" }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+    return
+  }
+  odb::dbInst_destroy $inst
+}
+# A start gate gives way to a new one in its place, on the same output net:
+# MAP pairs the new cell's pins with the old one's, and EXTRA adds pins.
+proc replace_gate {name new_name master map extra} {
+  set old [start_inst $name]
+  set pins {}
+  foreach {pin old_pin} $map {
+    set net [[$old findITerm $old_pin] getNet]
+    if {$net eq "NULL"} { error "eco1 edit: $name/$old_pin is on no net" }
+    lappend pins $pin $net
+  }
+  set output [[$old findITerm Y] getNet]
+  lassign [$old getLocation] x y
+  odb::dbInst_destroy $old
+  set inst [new_cell $new_name $master [concat $pins $extra] ""]
+  [$inst findITerm Y] connect $output
+  lappend ::pinned_cells $inst
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+}
 proc tunnel_pin {inst pin old new} {
   set iterm [start_pin $inst $pin]
   if {[$iterm getNet] ne $old} { error "eco1 edit: $inst/$pin no longer reads [$old getName]" }
   move_pin $iterm $new
+}
+# A tap buffer stands beside the driver of a start net that the count logic
+# reads, so the start net, which is on the grant loop's paths, gains only a
+# short stub, and the buffer drives the long wire to the new cells.
+proc tap {net name} {
+  set buffer [new_cell $name buf_1 [list A $net] X]
+  beside_driver $net
+  return $buffer
+}
+# The last new cell is placed at the driver of NET and stays there.
+proc beside_driver {net} {
+  set driver [[$net getFirstOutput] getInst]
+  set inst [lindex $::eco_cells end]
+  lappend ::pinned_cells $inst
+  $inst setLocation {*}[$driver getLocation]
+  $inst setPlacementStatus PLACED
 }
 # First places: a new cell sits near the readers of its output, pulled a
 # little toward its inputs, so a gate at a D pin lands beside its flop.
 proc place_new_cells {} {
   for {set round 0} {$round < 4} {incr round} {
     foreach inst $::eco_cells {
+      if {[lsearch -exact $::pinned_cells $inst] >= 0} continue
       set sums {output {0 0 0} input {0 0 0}}
       foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
@@ -249,39 +304,40 @@ foreach inst [$block getInsts] {
 }
 set db [ord::get_db]
 set eco_cells {}
+set pinned_cells {}
 
 # Points of the start, with the synthesized net each carries
-set point(lane_room0) [start_net {g_lane[0].u_framer.segment_room} {g_lane[0].u_framer.segment_room$_DFF_PP0_/Q} {}]
-set point(config_ready) [start_net {u_register_file.config_valid} {u_register_file.config_valid$_DFF_PP0_/Q} {}]
 set point(tunnel_header18) [start_net {_04625_} {_37838_/Y} {A=u_tunnel.count[0]}]
 set point(tunnel_header19) [start_net {_19773_} {_52888_/Y} {A=net3823}]
-set point(tunnel_header20) [start_net {_05089_} {_38289_/Y} {A=_04617_}]
+set point(tunnel_header20) [start_net {_05089_} {_38289_/Y} {A=net20570}]
 set point(tunnel_header21) [start_net {_05830_} {_39026_/Y} {A=_05811_}]
-set point(booked_late0) [start_net {_30369_} {_63390_/Y} {A=_30368_}]
+set point(booked_late0) [start_net {_30369_} {_63390_/Y} {A=net16293}]
 set point(late_sum0) [start_net {_19336_} {_52472_/Y} {A=_19335_}]
 set point(late_sum1) [start_net {_30409_} {_63427_/Y} {A1=_19336_ A2=_19339_ B1=_30408_}]
 set point(late_sum2) [start_net {_30435_} {_63447_/SUM} {A=net2322 B=_30408_ CIN=_19334_}]
 set point(late_sum3) [start_net {_30443_} {_63453_/SUM} {A=_19773_ B=_19329_ CIN=_30434_}]
 set point(late_sum4) [start_net {_30448_} {_63457_/SUM} {A=net3821 B=_19331_ CIN=_30442_}]
-set point(late_sum5) [start_net {_30478_} {_63479_/SUM} {A=net4862 B=net13011 CIN=_30447_}]
+set point(late_sum5) [start_net {_30478_} {_63479_/SUM} {A=net4862 B=_30468_ CIN=_30447_}]
 set point(late_sum6_low) [start_net {_30498_} {_63497_/SUM} {A=u_frame_scheduler.lead[6] B=u_frame_scheduler.booked[6] CIN=_30467_}]
-set point(late_carry6) [start_net {_30477_} {_63479_/COUT} {A=net4862 B=net13011 CIN=_30447_}]
+set point(late_carry6) [start_net {_30477_} {_63479_/COUT} {A=net4862 B=_30468_ CIN=_30447_}]
 set point(late_sum7_n) [start_net {_30516_} {_63515_/Y} {A=_30515_ B=_30504_}]
 set point(early_sum0) [start_net {_19745_} {_52870_/Y} {A=u_frame_scheduler.early_booking[0]}]
 set point(early_sum1) [start_net {_30410_} {_63428_/Y} {A1=_19774_ A2=_19745_ B1=_19775_}]
 set point(early_sum2) [start_net {_19777_} {_52891_/SUM} {A=net2322 B=u_frame_scheduler.early_booking[2] CIN=_19775_}]
-set point(early_sum3) [start_net {_19779_} {_52892_/SUM} {A=_19773_ B=u_frame_scheduler.early_booking[3] CIN=_19776_}]
+set point(early_sum3) [start_net {_19779_} {_52892_/SUM} {A=_19773_ B=net1315 CIN=_19776_}]
 set point(early_sum4) [start_net {_19781_} {_52893_/SUM} {A=net3821 B=u_frame_scheduler.early_booking[4] CIN=_19778_}]
 set point(early_sum5) [start_net {_19783_} {_52894_/SUM} {A=net4862 B=u_frame_scheduler.early_booking[5] CIN=_19780_}]
 set point(early_sum6_n) [start_net {_30495_} {_63495_/Y} {A1=net1318 A2=_19782_ B1=_30494_}]
 set point(early_sum7_n) [start_net {_30527_} {_63526_/X} {A=_30494_ B=u_frame_scheduler.early_booking[7]}]
 set point(late_asks) [start_net {_32646_} {_65621_/Y} {A1=net8578 A2=_32644_ B1=net8300}]
 set point(early_asks) [start_net {_32648_} {_65623_/X} {A=net4863 B=_19404_ C=u_frame_scheduler.early_room[5]}]
-set point(tunnel_won0) [start_net {net17351} {remap19782/Y} {A1=_05675_ A2=_05531_ B1=_05523_ B2=net17488}]  ;# _19154_
+set point(tunnel_won0) [start_net {net16728} {rebuffer18625/Y} {A=net9646}]  ;# _19154_
 set point(tunnel_won1) [start_net {_02437_} {_35660_/Y} {A=_02234_ B=_02381_ C=_02436_}]
 set point(frame_cycle50_n) [start_net {_16239_} {_49380_/Y} {A=_16237_ B=_16238_}]
 set point(tunnel_idle) [start_net {_01764_} {_34987_/Y} {A=net2330 B=_01763_}]
 set point(read_id) [start_net {_02789_} {_36012_/X} {A=_02785_ B=_02788_}]
+set point(tunnel_ready0_n) [start_net {_01715_} {_34938_/Y} {A=u_tunnel.segment_ready[0]}]
+set point(lane0_asks_n) [start_net {_05449_} {remap24175/Y} {A=net11175 B=net20862 C=u_frame_scheduler.request[0] D=u_register_file.copy_lane_enable[0]}]
 
 
 # Wait count
@@ -296,25 +352,55 @@ foreach bit {0 1 2} {
   lappend wait [odb::dbNet_create $block "u_frame_scheduler.tunnel_wait${bracket}\[$bit${bracket}\]"]
 }
 
-# Forced term, from registers
+# Forced term, from registers and the round robin's ask
 set request0 [register_q [[start_inst_like {u_frame_scheduler.request[0]}] getName]]
-set tunnel_ready0 [register_q [[start_inst_like {u_tunnel.segment_ready[0]}] getName]]
 set tunnel_ready1 [register_q [[start_inst_like {u_tunnel.segment_ready[1]}] getName]]
-set lane_enable0 [register_q [[start_inst_like {u_register_file.copy_lane_enable[0]}] getName]]
-set due_ready_n [new_cell eco1_due_ready_n nand2_1 [list A [lindex $wait 2] B $tunnel_ready0] Y]
-set asks_n [new_cell eco1_lane0_asks_n nand4_1 [list A $request0 B $point(lane_room0) C $lane_enable0 D $point(config_ready)] Y]
-set forced [new_cell eco1_forced nor2_1 [list A $asks_n B $due_ready_n] Y]
+# The tunnel's ready flag is read from the start's strong inverted copy, which
+# already runs to the round robin, rather than from its flop. Each gate below
+# takes the inverted wait bit and that copy itself, so the ready flag, which
+# comes from the far end of the tunnel, passes one new gate on its way to
+# either lane's round robin.
+set due_n [new_cell eco1_due_n inv_1 [list A [lindex $wait 2]] Y]
+# Lane 0's ask, as the start's round robin computes it from the request flop.
+# Its gate drove one inverter in the start, so the new readers take copies
+# through two inverters beside it: one for the round robin's masked ask, the
+# other for the forced term and lane 1's masks, which are spread wider.
+set asks [new_cell eco1_asks inv_1 [list A $point(lane0_asks_n)] Y]
+beside_driver $point(lane0_asks_n)
+set asks_copy [new_cell eco1_asks_copy inv_1 [list A $point(lane0_asks_n)] Y]
+beside_driver $point(lane0_asks_n)
+set due_ready [new_cell eco1_due_ready nor2_1 [list A $due_n B $point(tunnel_ready0_n)] Y]
+# The forced term's readers are the grant registers, up to 200 um away, so it
+# takes a copy of the due term of its own.
+set forced [new_cell eco1_forced and2_1 [list A $asks_copy B [new_cell eco1_due_ready_copy nor2_1 [list A $due_n B $point(tunnel_ready0_n)] Y]] X]
 
 # Lane 0 asks for nothing while forced
-set request0_kept [new_cell eco1_request0_kept and2_1 [list A $due_ready_n B $request0] X]
-substitute $request0 $request0_kept
+# The round robin's copy of the ask is masked after its gate, so that the
+# ready flag meets the round robin one gate later than in the start. The
+# other readers of the request flop, in the credit logic, take a masked flop.
+set request0_kept [new_cell eco1_request0_kept o21a_1 [list A1 $due_n A2 $point(tunnel_ready0_n) B1 $request0] X]
+substitute $request0 $request0_kept [list [[[$point(lane0_asks_n) getFirstOutput] getInst] getName]]
+move_pin [start_pin {remap24175} C] $request0
+set asks_kept_n [new_cell eco1_asks_kept_n o21ai_1 [list A1 $due_n A2 $point(tunnel_ready0_n) B1 $asks] Y]
+set asks_kept [new_cell eco1_asks_kept inv_1 [list A $asks_kept_n] Y]
+tunnel_pin {remap24185} A [start_net_named {net20572}] $asks_kept
+tunnel_pin {remap24187} A [start_net_named {net20572}] $asks_kept
+tunnel_pin {_38649_} B [start_net_named {net20573}] $asks_kept_n
+tunnel_pin {_38652_} B [start_net_named {net20573}] $asks_kept_n
+tunnel_pin {_38654_} B [start_net_named {net20573}] $asks_kept_n
+tunnel_pin {_38656_} B [start_net_named {net20573}] $asks_kept_n
+tunnel_pin {remap13404} A [start_net_named {net20573}] $asks_kept_n
+remove_unloaded {rebuffer23843}
+remove_unloaded {rebuffer23842}
 
 # Lane 1 decides as after lane 0's tunnel grant: no tunnel, search from stream 0
-set tunnel_ready1_kept [new_cell eco1_tunnel_ready1 and2b_1 [list A_N $forced B $tunnel_ready1] X]
+# Each mask is one gate, x and not (ask and due), that takes the forced
+# term's parts.
+set tunnel_ready1_kept [new_cell eco1_tunnel_ready1 a21boi_1 [list A1 $asks_copy A2 $due_ready B1_N $tunnel_ready1] Y]
 substitute $tunnel_ready1 $tunnel_ready1_kept
 foreach bit {0 1 2 3} {
   set pointer [register_q [[start_inst_like "u_frame_scheduler.pointer\[$bit\]"] getName]]
-  set pointer_kept [new_cell eco1_pointer$bit and2b_1 [list A_N $forced B $pointer] X]
+  set pointer_kept [new_cell eco1_pointer$bit a21boi_1 [list A1 $asks_copy A2 $due_ready B1_N $pointer] Y]
   substitute $pointer $pointer_kept
 }
 
@@ -358,8 +444,11 @@ set asks [new_cell eco1_request_tunnel mux2_1 [list A0 $point(early_asks) A1 $po
 at_d [[start_inst_like {u_frame_scheduler.request[0]}] getName] eco1_request0 mux2_1 [list A0 @D A1 $asks S $forced]
 
 # Wait count: cleared by a tunnel grant, steps at frame cycle 50 while the tunnel waits
-set clear [new_cell eco1_clear or3_1 [list A $forced B $point(tunnel_won0) C $point(tunnel_won1)] X]
-set step [new_cell eco1_step nor3_1 [list A $point(frame_cycle50_n) B [lindex $wait 2] C $point(tunnel_idle)] Y]
+set won0 [tap $point(tunnel_won0) eco1_won0_tap]
+set won1 [tap $point(tunnel_won1) eco1_won1_tap]
+set idle [tap $point(tunnel_idle) eco1_idle_tap]
+set clear [new_cell eco1_clear or3_1 [list A $forced B $won0 C $won1] X]
+set step [new_cell eco1_step nor3_1 [list A $point(frame_cycle50_n) B [lindex $wait 2] C $idle] Y]
 set sum0 [new_cell eco1_wait0_sum xor2_1 [list A [lindex $wait 0] B $step] X]
 set next0 [new_cell eco1_wait0_next nor2b_1 [list A $clear B_N $sum0] Y]
 set carry1 [new_cell eco1_wait1_carry and2_1 [list A [lindex $wait 0] B $step] X]
@@ -374,9 +463,28 @@ set successor ""
 foreach iterm [$scan_from getITerms] {
   if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "SCD"} { set successor $iterm }
 }
+# A sibling at the end of its chain hands its place to the last new flop:
+# the successor is then the buffer toward the scan-out pin.
+proc toward_scan_out {inst} {
+  if {![regexp {__(buf|clkbuf)_} [[$inst getMaster] getName]]} { return 0 }
+  set net [[$inst findITerm X] getNet]
+  foreach bterm [$net getBTerms] {
+    if {[string match scan_out* [$bterm getName]]} { return 1 }
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [toward_scan_out [$iterm getInst]]} { return 1 }
+  }
+  return 0
+}
+if {$successor eq ""} {
+  foreach iterm [$scan_from getITerms] {
+    if {[$iterm isInputSignal] && [toward_scan_out [$iterm getInst]]} { set successor $iterm }
+  }
+}
 if {$successor eq ""} { error "eco1 edit: no scan successor of [$sibling getName]" }
-foreach bit {0 1 2} next [list $next0 $next1 $next2] {
-  set flop [new_cell "u_frame_scheduler.tunnel_wait${bracket}\[$bit${bracket}\]\$eco" sdfrtp_1 \
+# Bit 2, the due flag, drives the masks ahead of both round robins.
+foreach bit {0 1 2} next [list $next0 $next1 $next2] master {sdfrtp_1 sdfrtp_1 sdfrtp_2} {
+  set flop [new_cell "u_frame_scheduler.tunnel_wait${bracket}\[$bit${bracket}\]\$eco" $master \
     [list CLK $clock D $next SCD $scan_from SCE $scan_enable RESET_B $reset] ""]
   [$flop findITerm Q] connect [lindex $wait $bit]
   set scan_from [lindex $wait $bit]
@@ -384,21 +492,28 @@ foreach bit {0 1 2} next [list $next0 $next1 $next2] {
 move_pin $successor $scan_from
 
 # ID low byte 0x02
-at_d [[start_inst_like {u_register_file.read_data[0]}] getName] eco1_id0 and2b_1 [list A_N $point(read_id) B @D]
-at_d [[start_inst_like {u_register_file.read_data[1]}] getName] eco1_id1 or2_1 [list A @D B $point(read_id)]
+# The ID term moves from bit 0's read mux gate to bit 1's, each gate replaced
+# in its place. Gates at the read registers' D pins, as before, stood 30 to
+# 40 um off in full rows, on the read mux's longest paths (run record 25).
+replace_gate {_36013_} eco1_id0 nand2_1 {A A1 B A2} {}
+replace_gate {_36153_} eco1_id1 a221oi_1 {A1 A1 A2 A2 B1 B1 B2 B2} [list C1 $point(read_id)]
 
 # Tunnel's readers of its grant
-set grant_net [start_net {_19652_} {_52783_/X} {A=_19535_ B=net17749}]
-set tunnel_grant [new_cell eco1_tunnel_grant0 and2b_1 [list A_N $forced B $grant_net] X]
+set grant_net [start_net {_19652_} {_52783_/X} {A=_19535_ B=net9485}]
+set tunnel_grant [new_cell eco1_tunnel_grant0 and3b_1 [list A_N $forced B [start_net_named {_19535_}] C [start_net_named {net9485}]] X]
+beside_driver $grant_net
 tunnel_pin {_54972_} B $grant_net $tunnel_grant
 tunnel_pin {_54973_} A1 $grant_net $tunnel_grant
 tunnel_pin {_55400_} B2 $grant_net $tunnel_grant
 tunnel_pin {_55403_} B2 $grant_net $tunnel_grant
 tunnel_pin {_62948_} C $grant_net $tunnel_grant
-tunnel_pin {remap19821} B $grant_net $tunnel_grant
-tunnel_pin {remap19832} B $grant_net $tunnel_grant
+tunnel_pin {remap24496} C $grant_net $tunnel_grant
+tunnel_pin {remap24541} B_N $grant_net $tunnel_grant
+tunnel_pin {remap27663} B $grant_net $tunnel_grant
+tunnel_pin {remap27672} C $grant_net $tunnel_grant
 set grant_net [start_net {_19699_} {_52828_/Y} {A=_19652_}]
-set tunnel_grant [new_cell eco1_tunnel_grant1 or2_1 [list A $grant_net B $forced] X]
+set tunnel_grant [new_cell eco1_tunnel_grant1 nand2b_1 [list A_N $forced B [start_net_named {_19652_}]] Y]
+beside_driver $grant_net
 tunnel_pin {_55393_} B $grant_net $tunnel_grant
 tunnel_pin {_55394_} A2 $grant_net $tunnel_grant
 tunnel_pin {_55396_} A $grant_net $tunnel_grant
@@ -406,17 +521,26 @@ tunnel_pin {_55397_} A1 $grant_net $tunnel_grant
 tunnel_pin {_55400_} A2 $grant_net $tunnel_grant
 tunnel_pin {_55403_} A2 $grant_net $tunnel_grant
 tunnel_pin {_55409_} B $grant_net $tunnel_grant
-tunnel_pin {remap19828} B $grant_net $tunnel_grant
-set grant_net [start_net {net13501} {remap14724/Y} {A=_19652_}]
-set tunnel_grant [new_cell eco1_tunnel_grant2 or2_1 [list A $grant_net B $forced] X]
-tunnel_pin {remap19824} B $grant_net $tunnel_grant
-set grant_net [start_net {net17749} {rebuffer20207/X} {A=net17561}]
-set tunnel_grant [new_cell eco1_tunnel_grant3 and2b_1 [list A_N $forced B $grant_net] X]
+tunnel_pin {remap16096} B $grant_net $tunnel_grant
+tunnel_pin {remap16098} B $grant_net $tunnel_grant
+tunnel_pin {remap24501} B_N $grant_net $tunnel_grant
+tunnel_pin {remap27673} B $grant_net $tunnel_grant
+set grant_net [start_net {net21012} {remap24498/Y} {A=_19699_}]
+set tunnel_grant [new_cell eco1_tunnel_grant2 nor2_1 [list A [start_net_named {_19699_}] B $forced] Y]
+beside_driver $grant_net
+tunnel_pin {remap24499} A $grant_net $tunnel_grant
+set grant_net [start_net {net23023} {remap27564/Y} {A=net9485}]
+set tunnel_grant [new_cell eco1_tunnel_grant3 nand2b_1 [list A_N $forced B [start_net_named {net9485}]] Y]
+beside_driver $grant_net
+tunnel_pin {remap27565} A $grant_net $tunnel_grant
+set grant_net [start_net {net9485} {rebuffer9485/X} {A=_05678_}]
+set tunnel_grant [new_cell eco1_tunnel_grant4 and2b_1 [list A_N $forced B $grant_net] X]
+beside_driver $grant_net
 tunnel_pin {_52783_} B $grant_net $tunnel_grant
 tunnel_pin {_52836_} B $grant_net $tunnel_grant
 tunnel_pin {_52838_} B $grant_net $tunnel_grant
 tunnel_pin {_52844_} B $grant_net $tunnel_grant
-tunnel_pin {_52849_} A_N $grant_net $tunnel_grant
+tunnel_pin {remap27644} C $grant_net $tunnel_grant
 
 place_new_cells
 buffer_d_readers $forced eco1_forced
