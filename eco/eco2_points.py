@@ -30,6 +30,7 @@ COUNTED_AS_STORED = ('u_ingress.crc_error', 'u_ingress.length_mismatch')
 PREFIX = 'eco2_'
 DROP_CRC_INSTANCE = DROP_CRC + '$_DFFE_PP_'
 COPY_DROP_CRC_INSTANCE = COPY_DROP_CRC + '$_DFF_PP0_'
+ECO1_ID_GATE = 'eco1_u_id0'
 
 
 def fail(message):
@@ -495,9 +496,32 @@ def main():
     read_zero = netlist.pin(netlist.register(READ_DATA.format(0)), 'D')
     if signatures.value(read_zero) & signatures.value(ingress_select):
         fail('INGRESS bit 0 does not read zero in the start netlist')
+    # ECO 1 moved the ID term out of bit 0's read mux and left there a nand2 of
+    # the CONTROL decode and STREAM_ENABLE bit 0. Its place takes an a221oi
+    # with the CONTROL term, DROP_CRC on an INGRESS read and the ID term, so
+    # no gate stands at read_data[0]'s D pin, where the rows are full and the
+    # read mux's longest paths end (run record 25).
+    mux_gate = ECO1_ID_GATE if ECO1_ID_GATE in netlist.instances else None
+    if mux_gate:
+        master, pins = netlist.instances[mux_gate]
+        if not master.startswith('sky130_fd_sc_hd__nand2_') or (id_low & 1):
+            fail(f'{mux_gate} is not the nand2 of a start with ID bit 0 clear')
+        output = pins['Y']
+        if netlist.fanout_registers(mux_gate) != {(netlist.register(READ_DATA.format(0)), 'D')}:
+            fail(f'{mux_gate} reaches more than read_data[0]')
+        net = edit.name('read_mux0')
+        edit.net(net)
+        edit.cell('sky130_fd_sc_hd__a221oi_1', net,
+                  [('A1', pins['A']), ('A2', pins['B']), ('B1', ingress_select), ('B2', DROP_CRC), ('C1', id_select), ('Y', net)],
+                  [mux_gate])
+        for load, pin in sorted(netlist.loads[output]):
+            edit.move(load, pin, output, net)
+        edit.remove(mux_gate, output)
     for bit in range(8):
         register = netlist.register(READ_DATA.format(bit))
         data = netlist.pin(register, 'D')
+        if bit == 0 and mux_gate:
+            continue
         current = data
         unused_gate = None
         set_bit = (ID_TARGET >> bit) & 1
