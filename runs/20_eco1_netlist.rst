@@ -929,3 +929,12 @@ stage's detailed route, on the extracted wires, with start cells and other
 nets held (24 pins were over their limits once routed). The repair added
 32 cells (145 in all) and took setup through the edit from -1.259 to
 -3.607 ns by the stage's figures, so it was not taken.
+
+On run 27's base
+----------------
+
+Run record 25 rebuilt the edit around the critical paths that these runs
+left, on run 27's base with its ECO reserve: lane 0's mask after the round
+robin's ask gate, one-gate masks for lane 1, grant gates that take over
+their drivers, and the ``ID`` value changed inside the read mux. There the
+edit adds 106 cells and meets setup, hold and slew at sign-off.

@@ -749,3 +749,12 @@ hang on their siblings' gate outputs, as the requirements ask, but the
 rows around the register file are full and the flops stand away from the
 leaf's other sinks. The clock tree is frozen for the ECO, so neither the
 gate nor the leaf can be made stronger.
+
+On run 27's base
+----------------
+
+With ECO 1's ``ID`` change inside the read mux, ECO 2 replaces ECO 1's gate
+in bit 0's read mux by one that also takes DROP_CRC on an INGRESS read
+(run record 25). Its own drop path, from the CRC registers in the west
+channel to the write pointer in the east column, then misses setup by
+0.632 ns, and its two flops stand 38 and 44 um from their clock gates.

@@ -85,3 +85,23 @@ trial-24N,04b876b+changes,final,42189,479006,1925.56x1438.88,-1.018,-0.265,-0.83
 run-26,4dc3bae,final,42189,479006,1925.56x1438.88,-1.018,-0.265,-0.830,0.414,0,24,"far SRAM clock buffers on copies of their leaf drivers; whole sign-off recorded: SIGNOFF PASS, setup +0.140 ns, hold +0.103 ns, IR 0.179%, no antenna, DRC or routing marker (24)"
 eco1-run26,4dc3bae,eco,,,1925.56x1438.88,,-1.259,,0.088,,24,"ECO 1 on run 26: 113 added (24 repair), 168 moved, 9.20 um; proof passes; check-eco1 ok; sign-off recorded: SIGNOFF OPEN, setup -0.890 ns, 29 slew pins, equivalence item undecided (tool row) (20)"
 eco2-run26,4dc3bae,eco,,,1925.56x1438.88,,-1.259,,0.088,,24,"ECO 2 on ECO 1's run 26 database: 11 added, 1 removed, 7 moved, 9.66 um; proof passes; check-eco2 and same outline ok; sign-off recorded: SIGNOFF OPEN, setup -0.892 ns, 33 slew pins, clock slew 178.35 ps (21)"
+trial-25A,fc627ce+changes,eco,,,1925.56x1438.88,,-1.015,,0.088,,24,"ECO 1 on run 26, lane 1's masks from the forced term's halves: 140 added (16 repair buffers taken back), a start cell moved 11.04 um (25)"
+trial-25B,fc627ce+changes,eco,,,1925.56x1438.88,,-1.037,,0.088,,24,"as 25A with tap buffers for the count's start nets: a new cell 184.5 um from its first place (25)"
+trial-25C,fc627ce+changes,eco,,,1925.56x1438.88,,-1.105,,0.088,,24,"as 25B with the ready flag's inverted copy and grant gates beside their drivers: a start cell moved 11.04 um (25)"
+trial-27A,fc627ce+changes,global_route,42189,479006,1925.56x1438.88,,,,,4,,"ECO reserve at the middle of each square's registers ahead of legalizing, tunnel registers included; gate stopped (25)"
+trial-27B,fc627ce+changes,global_route,42189,479006,1925.56x1438.88,,-0.598,-2.889,0.390,2,,"as 27A without the tunnel's response store; gate stopped on overflow and setup (25)"
+trial-27C,fc627ce+changes,global_route,42189,479006,1925.56x1438.88,,0.016,0.000,0.438,10,,"reserve for the ECO logic's registers only, ahead of legalizing; gate stopped (25)"
+run-27,898f52d,final,42189,479006,1925.56x1438.88,-1.020,-0.286,-0.706,0.381,0,24,"ECO reserve after legalizing, 82 stretches of 26 sites over the emptiest rows; whole sign-off recorded: SIGNOFF PASS, setup +0.163 ns, hold +0.073 ns, IR 0.196%, no antenna, DRC or routing marker (25)"
+trial-27E,fc627ce+changes,global_route,42189,479006,1925.56x1438.88,,,,,2,,"run 27 with the ID read-back registers as anchors too; gate stopped (25)"
+trial-27F,fc627ce+changes,global_route,42189,479006,1925.56x1438.88,,0.102,0.000,0.455,2,,"27E with a double stretch at the ingress control register; gate stopped (25)"
+trial-27G,fc627ce+changes,final,42189,479006,1925.56x1438.88,,-2.029,-138.326,0.290,0,24,"27F with half stretches at the read-back registers: the routed repair's third and limits rounds took setup from -0.249 to -2.029 ns; not taken (25)"
+trial-27H,fc627ce+changes,final,42189,479006,1925.56x1438.88,,-0.315,-0.857,0.389,0,24,"run 27 with a double stretch at the ingress control register; sign-off FAIL: port skew 0.520 ns, clock slew 151.5 ps, 4 npc.2; ECO 1 -0.379 and ECO 2 -1.084 ns in the flow; not taken (25)"
+trial-25D,fc627ce+changes,eco,,,1925.56x1438.88,,-1.227,,0.053,,24,"ECO 1 on run 27, the edit of 25C (25)"
+trial-25E,fc627ce+changes,eco,,,1925.56x1438.88,,-0.765,,0.053,,24,"masks take the wait bit and the ready flag's copy directly (25)"
+trial-25G,fc627ce+changes,eco,,,1925.56x1438.88,,-0.884,,0.053,,24,"masks' ready flag through an inverter beside its flop; sign-off setup -0.510 ns, 17 slew pins (25)"
+trial-25H,fc627ce+changes,eco,,,1925.56x1438.88,,-0.785,,0.053,,24,"grant gates take over their drivers, 30% slew margin on every net; sign-off setup -0.456 ns, 2 slew pins (25)"
+trial-25K,fc627ce+changes,eco,,,1925.56x1438.88,,-0.747,,0.054,,24,"lane 0's mask after the ask gate, a21boi masks; sign-off setup -0.442 ns at the ID gates, 2 slew pins (25)"
+trial-25M,fc627ce+changes,eco,,,1925.56x1438.88,,-0.313,,0.054,,24,"ID value inside the read mux; sign-off setup +0.017 ns, 6 slew pins (25)"
+trial-25O,fc627ce+changes,eco,,,1925.56x1438.88,,-0.304,,0.054,,24,"30% slew margin on new cells' nets, two ask inverters; sign-off setup +0.154 ns, 2 slew pins (25)"
+eco1-run27,96ef2d1,eco,,,1925.56x1438.88,,-0.307,,0.054,,24,"ECO 1 on run 27 (trial 25P): 106 added, 4 removed, 16 resized in place, 36 moved, 8.28 um; proof passes; check-eco1 ok; sign-off recorded: SIGNOFF PASS, setup +0.150 ns, hold +0.072 ns (25)"
+eco2-run27,032ffac,eco,,,1925.56x1438.88,,-0.652,,0.054,,24,"ECO 2 on ECO 1's run 27 database: 11 added, 1 removed, 1 resized, 2 moved, 9.66 um; proof passes; check-eco2 and same outline ok; sign-off recorded: SIGNOFF OPEN, setup -0.632 ns at 8 endpoints, clock slew 186.81 ps (25)"
