@@ -1047,6 +1047,133 @@ channel, current density, and timing. Sign-off, the mesh tap and hand-off
 checks and the ECO revisions on the new base were run afterwards (run
 record 24).
 
+ECO reserve (run 27)
+--------------------
+
+Rows I-1 to I-4 come from a review of the ECO reserve, which after
+legalization puts a hard placement blockage, one row high and 26 sites wide,
+in each 30 um square that holds a register of the ECO logic and takes it
+out before fill. Short scripts measured the stretches, row use and distances
+on run 27's placed and final DEFs against run 26's, and on the ECO stages
+built on run 27. The layout tool only read run 27's clock tree database and
+ran the ECO room check on both final DEFs. No layout stage was run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 26 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - I-1
+     - Both registers of the ingress control register lie in one square and
+       share one stretch of 11.96 um, while ECO 2's new ``sdfxtp_1``
+       (9.66 um) and ``sdfrtp_1`` (11.5 um) need 21.16 um. In run 27's
+       final layout it is the only free run of 9.66 um or more within 15 um
+       of either clock gate (5.7 um from ``g_register_gate[4]``, over 15 um
+       from ``g_copy_gate[4]``). ECO 1's ``ID`` read-back gate and a repair
+       buffer then take 4.6 um of it, and neither flop fits in the 7.36 um
+       left. ECO 2 puts ``drop_crc`` and ``copy_drop_crc`` 42.6 and 60.0 um
+       from their first places and 37.9 and 43.6 um from their gates, as
+       against 37 and 42 um on run 26, so the clock slew miss of
+       ``packetizer_eco2`` on the open list stays.
+     - serious
+     - Place this reserve by the clock gates, with at least 26 free sites
+       within 15 um of each gate, and give ``read_data[0]`` and
+       ``read_data[1]`` a stretch of their own for ECO 1's ``ID`` cells and
+       ECO 2's read-back.
+     - Open: the clock slew row of ``packetizer_eco2``. Trial 27H doubled
+       the stretch; ECO 1's read mux gates took part of it again and one
+       flop still stood 39.6 um out (run record 25).
+   * - I-2
+     - Squares are counted from the die origin, so the column of squares
+       from 1,470 to 1,500 um holds only 4.08 um (8 sites) of east rows. No
+       26-site window fits, and the square is skipped without a message.
+       Run 27's placed layout has 7 ingress registers there
+       (``commit_descriptor[0]`` to ``[2]``, ``committed_pointer[16]``,
+       ``write_pointer[4]``, ``[6]``, ``[7]``) and 88 squares with an ECO
+       register against 82 stretches. ``commit_descriptor[0]``, ``[1]``
+       and ``[2]`` are 62.5, 94.2 and 57.3 um from the nearest stretch.
+     - minor
+     - Count the squares from the west edge of each row region, or hand a
+       square with no window to its neighbour, and log each square left
+       without a stretch.
+     - The placement log names each square left without a stretch (commit
+       898f52d); run 27's log names four, at the east column's west edge.
+       The squares are still counted from the die origin.
+   * - I-3
+     - Only registers anchor a square, but new cells start beside the gates
+       they feed. In the east column 2,127 marked gates lie in 56 squares
+       with no stretch, and 32 of ECO 1's 97 edit cells and 6 of ECO 2's 9
+       started in such a square. ECO 1's wait count logic (``eco1_u_step``,
+       ``eco1_u_wait0_sum`` to ``eco1_u_wait2_next``, ``tunnel_wait[1]``)
+       went 35 to 49 um west, five of its nine cells into the stretches at
+       x = 1,801 and 1,804 um. The changed registers outside the marked
+       logic get none either. The nearest stretch is 30.0 and 39.5 um from
+       ``u_tunnel.segment_ready``, up to 61.4 um from
+       ``u_tunnel.segment_end`` and 49.5 and 48.5 um from ``read_data[0]``
+       and ``[1]``. A square gets one stretch for up to 16 registers, and
+       ECO 1 used up 6 stretches.
+     - minor
+     - Anchor on the marked gates of the east column and on the tunnel and
+       read-back registers that the ECOs change, or give a square one
+       stretch for each few anchors.
+     - Open. The read-back registers as anchors (trials 27E and 27F) failed
+       the route gate by 2 tracks (run record 25).
+   * - I-4
+     - The specification's ECO provisions still ask for at most 60% local
+       density within 30 um, and neither they nor the Floorplan section
+       mention the stretches. A stretch is 3.6% of a full square's rows.
+       The ECO room check on run 27's final layout gives means of 90.9%,
+       82.1% and 91.3% (grant loop, ingress commit, ingress control) and
+       worst windows of 99.8%, 98.9% and 99.7%, against 91.5%, 83.4% and
+       96.3% on run 26. The reserve's comments cite run record 25, which
+       does not exist.
+     - minor
+     - Give the reserve in the ECO provisions (pitch, width, release before
+       fill), say that the 60% provision stays open, and write the record.
+     - The specification's Floorplan and ECO provisions sections, run
+       record 25; the ``eco_room`` row on the open list
+
+The following cases were worked and held. The 82 stretches of the placed
+DEF are the 82 blockages with ``eco_reserve`` in the clock tree database,
+one to a square, 2,667.6 um2 in all. Each lies in one row, on the site grid,
+clear of taps, macros, halos and the other hard blockages, and holds no
+cell. The final DEF keeps only the 18 floorplan blockages, and fill covers
+each stretch end to end. None lies in a read strip or the west channel.
+Nine lie in the middle channel beside ``commit_descriptor`` registers,
+where rows are 16.0% used, and one in the soft mouth blockage above bank 0,
+which steers global placement only. The scheduler's changed registers
+are 1.4 to 20.4 um from a stretch. ECO 1 put 74 of its 97 edit cells in 37
+stretches, and ECO 2 3 of its 9 in 2.
+
+.. list-table:: Run 26 and run 27
+   :header-rows: 1
+
+   * - Figure
+     - Run 26
+     - Run 27
+   * - east column, cell area over 626,941 um2 of rows
+     - 81.76%
+     - 81.79% (82.17% with the 73 stretches of 2,374.8 um2)
+   * - 82 squares with a stretch, median cell area over rows
+     - 89.1%
+     - 88.5% (92.1% with the stretch), -11.0 to +5.0 points
+   * - ECO 1 and ECO 2, largest new-cell move (start cells moved)
+     - 85.0 um (168), 83.3 um (7)
+     - 60.6 um (34), 60.0 um (2)
+
+The ECO 1 edits of the two builds differ. Every stage that sources the
+reserve has it in its stamp and reads the database before it, which keeps
+the property (82 released). The ECO stages stamp the base's final database.
+
+Not checked: sign-off of run 27 and its ECOs, where the registers stood
+when the reserve was placed (later legalization and repair moved cells by
+up to 16.9 um), and floorplans with rows under a hard blockage.
+
+
 Verification findings
 ---------------------
 

@@ -784,6 +784,24 @@ grid there is thinner (see Power grid below). Detailed routing starts
 only when the last global route of the route stage's repair leaves no
 overflow by the router's own summary.
 
+The placement stage keeps an ECO reserve in the east column and the
+middle channel. After legalization, every 30 um square that holds a
+register of the ECO logic (the scheduler, the ingress commit and the
+ingress control register, as the ECO room check groups them) gets a hard
+placement blockage one row high and 26 sites wide (11.96 um, one scan
+flip-flop), over the stretch of its rows that holds the least cell width
+already, and legalization runs again. On run 27 that is 82 stretches of
+2,668 um2 in all, 73 of them in the east column, whose rows go from 81.76
+to 82.17% in use with them, and 1,328 um2 of cells moved out of them by a
+few microns. Legalization, the
+clock tree and repair keep out of the stretches, and the final stage takes
+the blockages out before the fill, so the delivered layout has fill there,
+which an ECO stage removes. A square whose rows hold no whole stretch, such
+as the squares at the east column's west edge, gets none, and the placement
+log names it. Stretches placed at the middle of the registers, ahead of
+legalization, pushed cells aside and overflowed global routing by 2 to 10
+tracks (run record 25).
+
 Each read strip is the band from the SRAM row's halo up to 5.44 um above
 it, where one whole row fits on the row grid. Global placement caps it at
 40%, so that it takes the read data's buffers and little else, though the
@@ -928,6 +946,13 @@ moves at most 200 cells, none by more than 10 um. The base keeps:
   commit path and the ingress control register's paths;
 - local density of at most 60% within 30 um of the scheduler, the ingress
   commit logic and the ingress control register.
+
+The layout meets the last item only in part. The east column runs at 82%
+of its rows, and padding the ECO logic to 60% overflowed global routing
+(run record 13), so the base keeps the ECO reserve of the Floorplan section
+instead: a free stretch of one flip-flop's width in every 30 um square of
+that logic. The ECO room check's densities stay over 60% (means of 90.9,
+82.1 and 91.3% on run 27), and its row on the open list stays.
 
 The ECO stage places new cells with a displacement-limited legalization. A
 new flip-flop is clocked from the leaf of the registers it sits beside and
@@ -1099,8 +1124,14 @@ the tunnel's ready flag). It enters the grant loop ahead of the round robin,
 beside the credit sign registers, and at the tunnel's own credit select,
 which settles before lane 1's. No gate is added after lane 0's winner. The
 base reserves 1.5 ns of setup slack in the grant loop (see
-`ECO provisions`_), but the ECO room check on run 11 measured 0.025 ns
-there, so the ECO run must show the loop's slack.
+`ECO provisions`_), but the ECO room check measured 0.025 ns there on
+run 11 and 0.024 ns on run 26, so the edit is laid out to add as little as
+it can: lane 0's mask acts after the round robin's own ask gate, lane 1's
+masks are one gate each, the tunnel's grant gates take over the gate that
+drove the grant, and the ``ID`` value changes inside the read mux rather
+than at the read registers. On run 27 the worst path through the edit has
+-0.147 ns in the flow, against -0.286 ns for the base's worst, and ECO 1
+meets setup at sign-off (run record 25).
 
 ECO 2: dropping packets that fail CRC-16
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1169,4 +1200,8 @@ signal, which steers the next packet's first bank address and the ingress's
 take decision. That lengthens the ingress commit path, where the base
 reserves 1.5 ns of setup slack and the ECO room check on run 11 measured
 0.489 ns. If the slack is not there, the zero test can move into the packet
-end record for one more flip-flop.
+end record for one more flip-flop. On run 27 it is not there: the CRC
+registers stand in the west channel and the commit in the east column, and
+the path from the CRC through the zero test and ECO 2's gate to the write
+pointer misses setup by 0.632 ns at sign-off (run record 25). That change
+is the next one for ECO 2.

@@ -45,8 +45,9 @@ compares with. The layout change itself is an edit script, which the ECO
 stage sources on the routed database of the revision before it. ECO 1 uses
 the committed ``eco1_edit.tcl``. For ECO 2 the stage writes the edit afresh
 with ``eco2_points.py`` from ECO 1's routed netlist and DEF, because some
-of the nets it acts on come from ECO 1's own edit (the ``ID`` low byte, for
-one, is read from ECO 1's gate) and change when ECO 1 is redone. The committed
+of the nets it acts on come from ECO 1's own edit (ECO 2's read-back of
+bit 0, for one, takes the place of ECO 1's gate in that bit's read mux) and
+change when ECO 1 is redone. The committed
 ``eco2_edit.tcl`` was generated from the base revision's routed netlist for
 the trial in the run record "ECO 2 as a netlist edit" and is kept as that
 record. By hand, from an unpacked copy of the repository::

@@ -9,63 +9,67 @@ chip's bridge, and the responses return inside the forward frames. It is
 built in sky130hd at 80 MHz, flat, with three streams (six SRAM macros), full
 scan and clock gating.
 
-![Routed base, run 26](runs/26_routed.png)
+![Routed base, run 27](runs/27_routed.png)
 
-The base revision is signed off: the whole sign-off of run 26 (flow at
-commit 4dc3bae), recorded with `--record`, reads SIGNOFF PASS with all 29
-checks passed. The block as delivered is **not signed off**, because the ECO
-revisions are not. Their sign-off runs on run 26's base read SIGNOFF OPEN.
-Both miss setup through ECO 1's edit (-0.890 and -0.892 ns) and the slew
-limit on ECO 1's new nets, and ECO 2 also misses the clock slew limit at its
-two new flops. The sign-off's equivalence check leaves one ingress register
-of ECO 1 undecided, which stays open as a limit of the command (see Tools
-below). The project's ECO room check fails on the base.
+The base revision is signed off: the whole sign-off of run 27 (flow at
+commit 898f52d), recorded with `--record`, reads SIGNOFF PASS with all 29
+checks passed. ECO 1 on it (`packetizer_eco1`) reads SIGNOFF PASS as well,
+with all 30 checks passed. The block as delivered is **not signed off**,
+because the ECO revision that is delivered, ECO 1 with ECO 2
+(`packetizer_eco2`), reads SIGNOFF OPEN: it misses setup by 0.632 ns on ECO
+2's own drop path and the clock slew limit at its two new flops. The
+project's ECO room check fails on the base.
 
-Release 1.1 is the main line with this README, and its figures come from
-the flow at commit 4dc3bae. Release 1.0 (commit 7afe792) carried run 16's
-layout. `signoff run --release` was not run, since its bars allow nothing
-open at any level.
+Release 1.2 is the main line with this README, and its figures come from
+the flow at commit 898f52d and the ECO edits of commits 96ef2d1 and
+032ffac. Release 1.1 (commit fc627ce) carried run 26's layout and release
+1.0 (commit 7afe792) run 16's. `signoff run --release` was not run, since
+its bars allow nothing open at any level.
 
-Run record 24 says how run 26 came about. Every routing marker of the
-earlier layouts sat at an east SRAM top-edge pin with a core strap over it,
-and while those markers stayed the router stopped short of its own antenna
-repair. With the straps moved off the pins the route stage leaves no antenna
-net, and the routed ECO stage then mends the last setup miss (a clock delay
-at the tunnel's `segment_ready` registers), the last slew pins and the one
-clock leaf over its slew limit.
+Run record 25 says how run 27 and its ECOs came about. The placement stage
+now keeps a free stretch of a flop's width in each 30 um square of the ECO
+logic, which the final stage gives back to fill, and the ECO 1 edit was
+rebuilt so that each path through it passes about one new gate more than in
+the base: lane 0's mask acts after the round robin's own ask gate, the
+tunnel's grant gates take over the gates that drove the grant, and the `ID`
+value changes inside the read mux.
 
 ## Targets and results
 
-Base figures are from the whole sign-off of run 26, ECO figures from the ECO
-stages and sign-off runs on that base (run records 20 and 21), all at the
-flow of commit 4dc3bae.
+Base figures are from the whole sign-off of run 27, ECO figures from the ECO
+stages and the recorded sign-off runs on that base (run record 25), all at
+the commits above.
 
-| Target (specification) | Base revision (run 26) | ECO revisions (ECO 1; ECO 1 and 2) | Source |
+| Target (specification) | Base revision (run 27) | ECO revisions (ECO 1; ECO 1 and 2) | Source |
 |---|---|---|---|
-| core_clk 80 MHz, setup at ss 1.60 V 100 C, 3% uncertainty, 5% OCV | met, +0.140 ns | missed: ECO 1 -0.890 ns at 67 endpoints, ECO 1 and 2 -0.892 ns at 80, through ECO 1's grant term | sign-off |
-| hold, 50 ps uncertainty, every corner | met, +0.103 ns | met, +0.103 ns at both levels | sign-off |
-| cfg_clk 40 MHz, bc_clk 46.875 MHz, shift 25 MHz | met; clock slew at most 123.3 ps at tt against 150 | ECO 1 met; ECO 1 and 2 missed: clock slew 178.35 ps at ECO 2's two new flops | sign-off |
+| core_clk 80 MHz, setup at ss 1.60 V 100 C, 3% uncertainty, 5% OCV | met, +0.163 ns | ECO 1 met, +0.150 ns; ECO 1 and 2 missed, -0.632 ns at 8 endpoints, from the CRC registers through ECO 2's drop term | sign-off |
+| hold, 50 ps uncertainty, every corner | met, +0.073 ns | met, +0.072 ns at both levels | sign-off |
+| cfg_clk 40 MHz, bc_clk 46.875 MHz, shift 25 MHz | met; clock slew at most 125.2 ps at tt against 150 | ECO 1 met; ECO 1 and 2 missed: clock slew 186.81 ps at ECO 2's two new flops | sign-off |
 | port budgets (west 5.0 ns, east 6.25 and 9.6 ns, south 13.75 and 6.8 ns) | sign-off `sdc`, `constrained` and `slack` port items pass | as the base (outline, pins and budgets frozen) | sign-off |
-| slew, load and fanout limits | met | missed: 29 and 33 pins over 0.75 ns of slew (worst 0.872 ns), on ECO 1's new nets | sign-off |
-| global route without overflow at the gate's defaults (project) | met: none at the route stage's last route (router's summary) | the ECO stages route incrementally from it | run record 24 |
+| slew, load and fanout limits | met | met at both levels | sign-off |
+| global route without overflow at the gate's defaults (project) | met: none at the route stage's last route (router's summary) | the ECO stages route incrementally from it | run record 25 |
 | outline a rectangle, aspect at most 1.4 | 1,939.36 x 1,452.68 um die (2,817,270 um2, the frozen outline), core aspect 1.338 | same outline and 360 pins as the base (`make check-same-outline`: ok) | floorplan check; `make check-same-outline` |
 | starting utilization 48% | 48.00% at RTL freeze; 47.41% for the timing-fixed RTL in the frozen outline | same cells plus the ECOs' | floorplan check |
 | signals on met1 to met4, no met5 | met | met | sign-off routing |
-| static IR drop within 3% per rail, 4 mW per SRAM | 0.179% (3.22 mV), fed at the assumed met5 crossings (the project keeps 2%) | 0.179% (3.22 mV) at both levels | sign-off |
-| about 33,000 cells | 42,189 synthesized (three streams, the count nearest 33,000) | the layouts add 113 and then 11 cells to run 26's (1 removed), by sign-off's count | sign-off size |
+| static IR drop within 3% per rail, 4 mW per SRAM | 0.196% (3.53 mV), fed at the assumed met5 crossings (the project keeps 2%) | 0.196% (3.53 mV) at both levels | sign-off |
+| about 33,000 cells | 42,189 synthesized (three streams, the count nearest 33,000) | the layouts add 106 and then 11 cells to run 27's (4 and then 1 removed), by the ECO checks' count | `make check-ecoN` |
 | SRAM macros (6 to 10 accepted) | 6 | 6 | design |
 | link payload 470 bytes per 51 cycles (5,898 Mb/s) | 5,898 Mb/s | 5,898 Mb/s (ECO 1 and ECO 1+2 benches) | bench `test=workload`; eco/README.rst |
 | ingress at the input ceiling (5,120 Mb/s) | 5,120 Mb/s | 5,120 Mb/s | bench `test=workload`; eco/README.rst |
 | grant to lane output at most 11 cycles | 11 cycles at most in all twelve runs | 11 cycles at most with ECO 1 | assertion in the top module, every bench run |
-| full scan, eight chains within 10% | 8 chains of 1,131 flops | 8 chains of 1,131 to 1,134 flops (0.3%) | floorplan check; `make check-ecoN` |
+| full scan, eight chains within 10% | 8 chains of 1,131 flops | 8 chains of 1,131 to 1,134 and 1,131 to 1,136 flops (0.3% and 0.4%) | floorplan check; `make check-ecoN` |
 | DRC and LVS clean | clean: no DRC, LVS or routing marker, no antenna net | clean at both levels (DRC, LVS, routing, antenna) | sign-off |
-| ECO: at most 150 cells added, 200 moved, 10 um | | ECO 1: 113 added (115 with two antenna diodes of the router, `make check-eco1`), 168 moved, 9.20 um; ECO 2: 11 added, 1 removed, 7 moved, 9.66 um; proofs pass | `make check-ecoN`, sign-off goals |
-| ECO room (project provision): 1.5 ns and 60% density near the ECO logic | missed: grant loop 0.024 ns, density up to 100%; ingress paths 2.138 and 5.027 ns pass | | `checks/eco_room.tcl` on run 26 |
+| ECO: at most 150 cells added, 200 moved, 10 um | | ECO 1: 106 added, 4 removed, 16 resized in place, 36 moved, 8.28 um; ECO 2: 11 added, 1 removed, 1 resized, 2 moved, 9.66 um; proofs pass | `make check-ecoN`, sign-off goals |
+| ECO room (project provision): 1.5 ns and 60% density near the ECO logic | missed: grant loop 0.044 ns, density up to 99.8% (means 90.9, 82.1 and 91.3%); ingress paths 2.430 and 6.189 ns pass | | `checks/eco_room.tcl` on run 27 |
 
-What stays open comes from the east column's density (about 82% of its
-rows): the scheduler, register file and ingress control have no room around
-them, so the ECO room is unmet and the ECO edits' cells stand far from their
-first places, on a grant loop with no slack to spare.
+What stays open: the ECO room, which the east column's density (about 82%
+of its rows) rules out, and which the base now meets with one free stretch
+per 30 um square instead; ECO 2's drop path, which carries the CRC's zero
+test from the west channel to the commit in the east column, and for which
+the specification's fallback (the zero test in the packet end record) is the
+next change; ECO 2's clock slew, whose two flops found room only 38 and
+44 um from their clock gates; and the equivalence item of ECO 1, a limit of
+the command.
 
 The RTL was frozen at commit 5954291. From then on an RTL change needs a
 reason from a report, a review finding or a failing test, named in its
@@ -99,7 +103,7 @@ Other targets:
 The route stage stops when global routing leaves overflow or setup below
 -0.25 ns. The ECO stages start from whatever routed database
 `build/packetizer/final/` holds and never rebuild it; the ECO revisions
-above started from run 26's, which `make gds` builds at commit 4dc3bae.
+above started from run 27's, which `make gds` builds at commit 898f52d.
 
 Each stage keeps its database under `build/packetizer/<stage>/` and reruns
 only when the content of its inputs changes. The ECOs keep theirs under
@@ -117,13 +121,13 @@ them, Python 3 with the `klayout` module, and the rumur package for
 the team's tools; `tools/README.rst` names them, their versions and the step
 each one runs.
 
-The sign-off command's equivalence check stops at a fixed SAT conflict
-limit, which `patience` does not raise, and leaves the next state of one
-ingress register of ECO 1 (`u_ingress.stage[10]`) undecided. ECO 1 does not
-touch the ingress, and the same check proves every register of ECO 1 with
-ECO 2. The item stays open in `signoff/pending` as a `tool:` row, and the
+On run 26's ECO 1 the sign-off command's equivalence check stopped at its
+fixed SAT conflict limit, which `patience` does not raise, and left the next
+state of one ingress register (`u_ingress.stage[10]`) undecided, also on a
+retry with signoff 1.6d. That stood open as a `tool:` row, with the
 project's own proof of ECO 1's routed netlist against the patched RTL
-(`make eco1`, which ends EQUIVALENT) stands in for it.
+(`make eco1`) in its place. On run 27's ECO 1 the same check proves every
+register, and the row is gone.
 
 The block is flat, so the flat timing across a hierarchy that the
 requirements ask for in a partitioned design does not apply.
