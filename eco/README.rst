@@ -30,7 +30,8 @@ page, section "Revisions".
      - ``register_file``: ``DROP_CRC`` and its core copy beside
        ``DROP_CORRECTED``, on the same gated clocks. ``ingress``: no commit,
        committed pointer or bypass for a failed packet while ``DROP_CRC`` is
-       set. The ``ID`` value.
+       set, with the CRC's zero test for that drop registered in the packet
+       end record. The ``ID`` value.
      - ``REVISION`` = 2, the drop in the testbench's ingress model, the
        ``DROP_CRC`` cases at the end of ``test=header_errors``, and the bit
        set across the resets of ``test=cfg_reset`` and ``test=core_reset``

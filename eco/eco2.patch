@@ -1,14 +1,15 @@
 --- a/rtl/ingress.sv
 +++ b/rtl/ingress.sv
-@@ -230,6 +230,7 @@
+@@ -230,6 +230,8 @@
    logic [12:0] end_bytes;
    logic        crc_failed;
    logic        commit_now;
 +  logic        store_now;
++  logic        end_crc_bad;
  
    // Input word
    assign incoming.data  = csi_data;
-@@ -468,7 +469,7 @@
+@@ -468,7 +470,7 @@
    // A packet of this stream committing now has not yet moved the stream's pointer, so its
    // successor starts from the running pointer. Both pointers and both full flags are ready
    // before the choice, which keeps the commit out of the long paths.
@@ -17,18 +18,28 @@
    assign from_committed = stage.first & ~bypass;
    assign address        = from_committed ? committed_selected[8:0] : write_pointer[8:0];
    assign pointer_next   = from_committed ? committed_selected + 10'd1 : write_pointer + 10'd1;
-@@ -566,6 +567,10 @@
+@@ -559,6 +561,7 @@
+     end_long      <= ~short_now;
+     end_corrected <= corrected_now;
+     end_mismatch  <= mismatch_now;
++    end_crc_bad   <= (crc_next != 16'h0000);
+     end_bytes     <= short_now ? 13'd4 : byte_total;
+   end
+ 
+@@ -566,6 +569,12 @@
    assign crc_failed = end_long & (crc != 16'h0000);
    assign commit_now = end_valid & end_keep;
  
 +  // Under DROP_CRC a failed packet is counted as if stored, but nothing is committed, so the
-+  // stream's next packet starts again at the dropped packet's first word.
-+  assign store_now  = commit_now & ~(crc_failed & core_config.drop_crc);
++  // stream's next packet starts again at the dropped packet's first word. The drop takes the
++  // CRC's zero test from the packet end record, made from the value that the CRC register loads
++  // with the last word, because the CRC stands at the west edge and the commit in the east.
++  assign store_now  = commit_now & ~(end_long & end_crc_bad & core_config.drop_crc);
 +
    always_ff @(posedge clk or negedge rst_n) begin
      if (!rst_n) begin
        commit            <= '0;
-@@ -578,8 +583,8 @@
+@@ -578,8 +587,8 @@
        length_mismatch   <= 1'b0;
      end else begin
        for (int s = 0; s < STREAMS; s++) begin
@@ -298,7 +309,7 @@
    endtask
  
    // ------------------------------------------------------------------
-@@ -5429,7 +5528,7 @@
+@@ -5432,7 +5531,7 @@
              value[11:9] = 3'(range(0, STREAMS));
              config_write(ADDRESS_VC_MAP, value);
            end

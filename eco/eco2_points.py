@@ -31,6 +31,8 @@ PREFIX = 'eco2_'
 DROP_CRC_INSTANCE = DROP_CRC + '$_DFFE_PP_'
 COPY_DROP_CRC_INSTANCE = COPY_DROP_CRC + '$_DFF_PP0_'
 ECO1_ID_GATE = 'eco1_u_id0'
+END_CRC_BAD = 'u_ingress.end_crc_bad'
+END_CRC_BAD_INSTANCE = END_CRC_BAD + '$_DFF_P_'
 
 
 def fail(message):
@@ -411,7 +413,6 @@ def main():
     parser.add_argument('--netlist', required=True, help='netlist written from the start database')
     parser.add_argument('--liberty', required=True, help='Liberty of the standard cells')
     parser.add_argument('--out', required=True, help='edit script to write')
-    parser.add_argument('--def', dest='def_file', help='DEF of the start database, to take each net from its copy nearest the readers')
     parser.add_argument('--seed', type=int, default=2)
     arguments = parser.parse_args()
     random.seed(arguments.seed)
@@ -432,10 +433,6 @@ def main():
     # Points by function
     word_ingress = signatures.find(mask_of(addresses, lambda a: (a >> 2) == INGRESS_WORD), 'the INGRESS read decode')
     word_id = signatures.find(mask_of(addresses, lambda a: (a >> 2) == 0), 'the ID read decode')
-    crc_any = 0
-    for bit in range(16):
-        crc_any |= value(CRC.format(bit))
-    crc_failed = signatures.find(value(END_LONG) & crc_any, 'crc_failed')
     commit_now = signatures.find(value(END_VALID) & value(END_KEEP), 'commit_now')
     write_bit = {bit: [net for net, polarity in signatures.find(signatures.value(f'axi_wdata[{bit}]'), f'axi_wdata[{bit}]')
                        if polarity and netlist.driver.get(net) and
@@ -558,7 +555,6 @@ def main():
             edit.remove(unused_gate, data)
 
     # Ingress: the commit, committed pointer and bypass see store_now
-    label('Ingress, store_now in place of commit_now except in the CRC and length counters')
     chosen = []
     keep = {(netlist.register(name), 'D') for name in COUNTED_AS_STORED}
     commit_nets = {net for net, _ in commit_now}
@@ -577,13 +573,51 @@ def main():
                 moves[(net, polarity)].append((load, pin))
     if not moves:
         fail('no reader of commit_now to move')
-    failed_nets = [net for net, polarity in crc_failed if polarity]
-    if not failed_nets:
-        fail('crc_failed: no net of true polarity')
-    places = read_places(arguments.def_file) if arguments.def_file else {}
+    # The drop's CRC test, registered in the packet end record: a new flop on
+    # end_long's clock leaf, after a flop of the end record on that leaf in its
+    # scan chain, loads the OR of the CRC register's next state (its flops' D
+    # pins) with the last word, and the drop reads end_long and that flop.
+    label('Packet end record: the CRC zero test as a register')
+    long_flop = netlist.register(END_LONG)
+    long_q = netlist.pin(long_flop, 'Q')
+    leaf = netlist.pin(long_flop, 'CLK')
+    siblings = [name for name, (master, pins) in sorted(netlist.instances.items())
+                if name.startswith('u_ingress.end_') and pins.get('CLK') == leaf
+                and len([1 for _, pin in netlist.loads[pins['Q']] if pin == 'SCD']) == 1]
+    if not siblings:
+        fail(f'no flop of the packet end record on {leaf} has a scan follower on its Q')
+    # A scalar register first, whose net name needs no escapes in the edit
+    sibling_flop = sorted(siblings, key=lambda name: ('[' in name, name))[0]
+    long_master, long_pins = netlist.instances[sibling_flop]
+    crc_flops = [netlist.register(CRC.format(bit)) for bit in range(16)]
+    crc_next = [netlist.pin(flop, 'D') for flop in crc_flops]
+    quarters = []
+    for quarter in range(4):
+        net = edit.name('crc_zero')
+        edit.net(net)
+        flops = crc_flops[4 * quarter:4 * quarter + 4]
+        edit.cell('sky130_fd_sc_hd__nor4_1', net,
+                  [(pin, crc_next[4 * quarter + index]) for index, pin in enumerate('ABCD')] + [('Y', net)], flops)
+        quarters.append(net)
+    crc_bad_next = edit.name('crc_bad_next')
+    edit.net(crc_bad_next)
+    edit.cell('sky130_fd_sc_hd__nand4_1', crc_bad_next,
+              [(pin, quarters[index]) for index, pin in enumerate('ABCD')] + [('Y', crc_bad_next)], crc_flops)
+    edit.net(END_CRC_BAD)
+    followers = [(load, pin) for load, pin in netlist.loads[long_pins['Q']] if pin == 'SCD']
+    flop_pins = [('D', crc_bad_next), ('Q', END_CRC_BAD), ('SCD', long_pins['Q'])]
+    for pin in ('CLK', 'SCE'):
+        flop_pins.append((pin, long_pins[pin]))
+    edit.cell(long_master, END_CRC_BAD_INSTANCE, flop_pins, [long_flop])
+    edit.move(followers[0][0], followers[0][1], long_pins['Q'], END_CRC_BAD)
+    failed_early = edit.name('crc_failed')
+    edit.net(failed_early)
+    edit.cell('sky130_fd_sc_hd__and2_1', failed_early,
+              [('A', long_q), ('B', END_CRC_BAD), ('X', failed_early)], [long_flop])
+
+    label('Ingress, store_now in place of commit_now except in the CRC and length counters')
     for (net, polarity), group in sorted(moves.items()):
-        # crc_failed from the copy nearest the readers, so the bypass path stays short
-        failed = nearest(netlist, places, failed_nets, [load for load, _ in group])
+        failed = failed_early
         store = edit.name('store' if polarity else 'store_n')
         edit.net(store)
         if polarity:
@@ -614,26 +648,6 @@ def earlier_input(netlist, signatures, net, wanted):
         if netlist.direction(master, pin) == 'input' and signatures.value(other) == wanted:
             return other
     return None
-
-
-def read_places(path):
-    places = {}
-    text = open(path).read()
-    section = text[text.index('\nCOMPONENTS'):text.index('\nEND COMPONENTS')]
-    for name, x, y in re.findall(r'-\s+(\S+)\s+\S+[^;]*?\+\s+(?:PLACED|FIXED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)', section):
-        places[name.replace('\\', '')] = (int(x), int(y))
-    return places
-
-
-def nearest(netlist, places, nets, readers):
-    """The net with a pin closest to the readers, or the first net without places"""
-    if not places:
-        return nets[0]
-    def distance(net):
-        pins = [name for name, _ in netlist.loads[net]] + [netlist.driver[net][0]]
-        return min(abs(places[pin][0] - places[reader][0]) + abs(places[pin][1] - places[reader][1])
-                   for pin in pins for reader in readers)
-    return min(nets, key=distance)
 
 
 def output_nets(netlist, instance):

@@ -124,7 +124,7 @@ $(dir $(ECO2_EDIT))inputs.sha: FORCE | $(if $(wildcard $(ECO2_START)/$(DESIGN).o
 	@$(call stamp,eco/eco2_points.py $(SLOW_LIB) $(ECO2_START)/$(DESIGN).v $(ECO2_START)/$(DESIGN).def,points)
 
 $(ECO2_EDIT): $(dir $(ECO2_EDIT))inputs.sha
-	$(PYTHON) eco/eco2_points.py --netlist $(ECO2_START)/$(DESIGN).v --def $(ECO2_START)/$(DESIGN).def \
+	$(PYTHON) eco/eco2_points.py --netlist $(ECO2_START)/$(DESIGN).v \
 	  --liberty $(SLOW_LIB) --out $@ > $(dir $@)points.log || { cat $(dir $@)points.log; exit 1; }
 	@cat $(dir $@)points.log
 

@@ -17,8 +17,8 @@ gds = "build/packetizer_eco2/final/packetizer.gds"
 [frozen]
 start = "build/packetizer_eco1/final/packetizer.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree"]
-except = ["u_register_file.drop_crc$_DFFE_PP_", "u_register_file.copy_drop_crc$_DFF_PP0_"]
-reason = "DROP_CRC and its core copy, new sinks on the gate outputs that clock drop_corrected and copy_drop_corrected (g_register_gate[4] and g_copy_gate[4]), each right after its sibling in scan chain 0"
+except = ["u_register_file.drop_crc$_DFFE_PP_", "u_register_file.copy_drop_crc$_DFF_PP0_", "u_ingress.end_crc_bad$_DFF_P_"]
+reason = "DROP_CRC and its core copy, new sinks on the gate outputs that clock drop_corrected and copy_drop_corrected (g_register_gate[4] and g_copy_gate[4]), each right after its sibling in scan chain 0; the packet end record's CRC test, a new sink on end_long's clock leaf and after it in its scan chain"
 
 # Limits of an ECO
 [[goal]]
