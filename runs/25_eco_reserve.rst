@@ -1,5 +1,5 @@
-ECO reserve and the ECO edits on it (trials 25A to 25P and 27A to 27H, run 27)
-===============================================================================
+ECO reserve and the ECO edits on it (trials 25A to 25Q and 27A to 27H, run 27)
+==============================================================================
 
 On run 26's base both ECO revisions missed setup by about 0.89 ns, through
 ECO 1's edit on the scheduler's grant loop, and left up to 33 slew pins on
@@ -227,9 +227,27 @@ in the east column, 1,450 um away. ECO 2's drop puts the CRC's zero test
 ahead of the commit: the test takes 1.6 ns, the wire east 2.3 ns, ECO 2's
 ``a21o`` 0.56 ns, and the write pointer's logic behind the commit about
 6 ns. The sign-off reads this path as the flow does (-0.632 against
--0.652 ns). The specification's fallback, the zero test in the packet end
-record for one more flip-flop (ECO revisions, ECO 2), takes the test off
-this path, and is the next change; it was not made here.
+-0.652 ns).
+
+ECO 2 therefore takes the specification's fallback (ECO revisions, ECO 2):
+the zero test moves into the packet end record for one more flip-flop
+(commit a4c26a6). The patch loads ``end_crc_bad`` with the zero test of the
+CRC register's next value as the last word is taken, and the drop reads it
+with ``end_long``. The edit builds the test from the CRC flops' D pins with
+four ``nor4`` and a ``nand4`` beside them in the west channel, puts the
+flop on ``end_mismatch``'s clock leaf in the middle channel's end record
+(whose rows are at 25%), right after it in scan chain 1, and an ``and2``
+with ``end_long`` beside it. The patched RTL's testbench and the project's
+proof pass, and the stage reads:
+
+.. code-block:: text
+
+   eco2 cells_added 26 cells_removed 1 cells_resized 2 cells_moved 3 repair_cells 10 diodes 0
+   eco2 largest_displacement_um 9.66 new_cell_largest_displacement_um 59.96
+   eco2 setup_ns start -0.307 eco -0.307 through_edit 1.606 (placed estimate -4.910)
+
+The ten repair buffers carry the test's one wire from the west channel to
+the end record (the placed estimate is before them).
 
 Run 27's one stretch in the ingress control register's square holds one
 flop (11.96 um against 9.66 and 11.5 um), and ECO 1's bit 1 read mux gate,
@@ -252,7 +270,8 @@ Sign-off of run 27 and its ECOs
 
 ``make handoff eco1 eco2 THREADS=8`` built the three levels at commit
 032ffac, and each level's whole sign-off ran with ``--record``. The base
-and ECO 1 read SIGNOFF PASS:
+and ECO 1 read SIGNOFF PASS, and ECO 1 with ECO 2 SIGNOFF OPEN on its drop
+path and its clock slew:
 
 .. code-block:: text
 
@@ -267,6 +286,23 @@ ECO 1's equivalence item, which run 26's ECO 1 left undecided at the
 command's SAT limit (a ``tool:`` row, run record 20), is proved on run 27's
 ECO 1, and the row is gone from the open list.
 
+After ECO 2's fallback (commit a4c26a6), ``make eco2 eco2-synth`` rebuilt
+ECO 2 on the same ECO 1, and its whole sign-off ran again with
+``--record``. Setup now passes, and the equivalence check leaves one
+register of the RS encoder undecided, which ECO 2's edit does not touch:
+
+.. code-block:: text
+
+   ERROR equiv    error registers: 1 of 9054 registers' next states are undecided: g_lane[1].u_framer.u_encoder.remainder[84]
+   OPEN  clocks   fail slew/func/tt_025C_1v80: 185.46 ps (at most 150), u_register_file.copy_drop_crc$_DFF_PP0_/CLK; 4 of 9056 pins over
+   SIGNOFF FAIL packetizer-eco2 (not signed off): 28 passed; failed: equiv; open: clocks
+
+The project's proof of the routed netlist against the patched RTL ends
+EQUIVALENT, so the item stands as a ``tool:`` row on the open list, and the
+sign-off ran once more with it there: SIGNOFF OPEN, 28 passed, open on
+the equivalence item and the clock slew. The four clock pins are
+the two new flops and their two siblings on the same gate outputs.
+
 .. list-table::
    :header-rows: 1
 
@@ -275,22 +311,22 @@ ECO 1, and the row is gone from the open list.
      - Run 27: base, ECO 1, ECO 1 and 2
    * - setup at ss (ns)
      - +0.140, -0.890, -0.892
-     - +0.163, +0.150, -0.632
+     - +0.163, +0.150, +0.150
    * - hold (ns)
      - +0.103 at each
-     - +0.073, +0.072, +0.072
+     - +0.073, +0.072, +0.074
    * - slew pins over 0.75 ns
      - 0, 29, 33
      - 0, 0, 0
    * - clock slew at tt (ps)
      - 123.3, 123.3, 178.35
-     - 125.2, 125.2, 186.8
+     - 125.2, 125.2, 185.5
    * - static IR drop
      - 0.179%
      - 0.196% (3.53 mV) at each
    * - cells added, removed, resized, moved (largest move)
      - ECO 1 113 (115 with diodes), 0, 0, 168 (9.20 um); ECO 2 11, 1, 0, 7 (9.66 um)
-     - ECO 1 106, 4, 16, 36 (8.28 um); ECO 2 11, 1, 1, 2 (9.66 um)
+     - ECO 1 106, 4, 16, 36 (8.28 um); ECO 2 26, 1, 2, 3 (9.66 um)
    * - largest move of a new cell from its first place
      - 85.0 and 83.3 um
      - 60.7 and 60.0 um
@@ -302,6 +338,12 @@ The project's checks on run 27 pass: floorplan, scan shift (8 chains),
 reset, power sources, IR share (0.196% against the project's 2%), hand-off
 views, mesh taps (111 and 114) and Liberty against flat timing (668 port
 slacks within 30 ps at each corner), ``make check-eco1``, ``make
-check-eco2``, ``make check-same-outline``, and the ECO revision's views.
-The ECO room check fails, as above. Not run on this layout: ``make
-signoff`` from a clean checkout.
+check-eco2`` (3 new flops, chains of 1,131 to 1,136), ``make
+check-same-outline``, and the ECO revision's views. The ECO room check
+fails, as above. ``make signoff THREADS=8`` from a clean checkout of commit
+d81f8df, before ECO 2's fallback, rebuilt run 27 to the same layout and
+read SIGNOFF PASS for the base and for ECO 1, and SIGNOFF OPEN for ECO 1
+with ECO 2 on its slack and clocks, as the runs above (the lock check not
+applicable beside the clone). The target failed on the ECO room check alone,
+in 48 minutes. ECO 2's fallback came after that run and was not rebuilt
+from a clean checkout.

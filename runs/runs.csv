@@ -104,4 +104,5 @@ trial-25K,fc627ce+changes,eco,,,1925.56x1438.88,,-0.747,,0.054,,24,"lane 0's mas
 trial-25M,fc627ce+changes,eco,,,1925.56x1438.88,,-0.313,,0.054,,24,"ID value inside the read mux; sign-off setup +0.017 ns, 6 slew pins (25)"
 trial-25O,fc627ce+changes,eco,,,1925.56x1438.88,,-0.304,,0.054,,24,"30% slew margin on new cells' nets, two ask inverters; sign-off setup +0.154 ns, 2 slew pins (25)"
 eco1-run27,96ef2d1,eco,,,1925.56x1438.88,,-0.307,,0.054,,24,"ECO 1 on run 27 (trial 25P): 106 added, 4 removed, 16 resized in place, 36 moved, 8.28 um; proof passes; check-eco1 ok; sign-off recorded: SIGNOFF PASS, setup +0.150 ns, hold +0.072 ns (25)"
-eco2-run27,032ffac,eco,,,1925.56x1438.88,,-0.652,,0.054,,24,"ECO 2 on ECO 1's run 27 database: 11 added, 1 removed, 1 resized, 2 moved, 9.66 um; proof passes; check-eco2 and same outline ok; sign-off recorded: SIGNOFF OPEN, setup -0.632 ns at 8 endpoints, clock slew 186.81 ps (25)"
+trial-25Q,032ffac,eco,,,1925.56x1438.88,,-0.652,,0.054,,24,"ECO 2 on ECO 1's run 27 database, the CRC test after the register: 11 added, 1 removed, 1 resized, 2 moved, 9.66 um; sign-off recorded: SIGNOFF OPEN, setup -0.632 ns at 8 endpoints, clock slew 186.81 ps (25)"
+eco2-run27,a4c26a6,eco,,,1925.56x1438.88,,-0.307,,0.056,,24,"ECO 2 with the CRC test in the packet end record: 26 added, 1 removed, 2 resized, 3 moved, 9.66 um; proof passes; check-eco2 and same outline ok; sign-off recorded: setup +0.150 ns, clock slew 185.46 ps, equivalence item undecided (tool row) (25)"

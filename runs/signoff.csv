@@ -31,16 +31,16 @@ packetizer-eco1,timed_endpoints,39698
 packetizer-eco1,wire_length_um,3.22949e+06
 packetizer-eco2,bench_ingress_mbps,5120
 packetizer-eco2,bench_link_payload_mbps,5898
-packetizer-eco2,cell_area_um2,576544
+packetizer-eco2,cell_area_um2,576654
 packetizer-eco2,core_area_um2,2.76541e+06
 packetizer-eco2,die_area_um2,2.81727e+06
 packetizer-eco2,excepted_endpoints,1465
 packetizer-eco2,exceptions,21
-packetizer-eco2,hold_slack_ns,0.072128
+packetizer-eco2,hold_slack_ns,0.073975
 packetizer-eco2,max_delays_ns,52.5
 packetizer-eco2,period_ns,12.5
-packetizer-eco2,power_mw,101.325
-packetizer-eco2,setup_slack_ns,-0.632264
-packetizer-eco2,synth_cells,42079
-packetizer-eco2,timed_endpoints,39707
-packetizer-eco2,wire_length_um,3.23119e+06
+packetizer-eco2,power_mw,101.347
+packetizer-eco2,setup_slack_ns,0.149891
+packetizer-eco2,synth_cells,41993
+packetizer-eco2,timed_endpoints,39711
+packetizer-eco2,wire_length_um,3.2343e+06
