@@ -566,20 +566,21 @@ the ECOs added and moved.
 Both ECOs were laid into run 27's routed database as netlist edits (run
 records 20, 21 and 25): ECO 1 adds 106 cells (98 of the edit and 8 repair
 buffers) and removes 4, and resizes 16 start cells in their places, ECO 2
-adds 11 cells and removes one of ECO 1's on top of it, and no start cell
+adds 26 cells and removes one of ECO 1's on top of it, and no start cell
 moves more than 10 um. The base layout keeps a free stretch of one
 flip-flop's width in each 30 um square of the ECO logic for them, filled in
 the delivered base (specification, Floorplan). The new flops sit on the
 clock leaves of their siblings (``u_frame_scheduler.booked[0]``'s leaf for
 the tunnel wait count, the ``DROP_CORRECTED`` gates' outputs for
-``DROP_CRC`` and its core copy) and follow them in their scan chains, so
-chain 0 grows by five flops (1,136 against 1,131 to 1,134 in the others).
+``DROP_CRC`` and its core copy, the packet end record's leaf for ECO 2's
+registered CRC test) and follow them in their scan chains, so chain 0 grows
+by five flops and chain 1 by one (1,131 to 1,136 flops in the eight chains).
 ``make check-same-outline`` found the same outline and the same 360 pins in
 the two final DEFs. ``make handoff-eco`` builds the ECO revision's views,
 and on run 27's ECO revision their check, the mesh taps (111 and 114) and
 the Liberty views against flat timing (668 port slacks within 30 ps at each
-corner) pass. Their sign-off figures are in the
-README: the ECO revisions are not signed off.
+corner) pass. Their sign-off figures are in the README: ECO 1 is signed
+off, and ECO 1 with ECO 2, the revision that is delivered, is not.
 
 The far end
 -----------

@@ -1190,18 +1190,28 @@ cleared. The estimate, before synthesis, is:
      - about 2
    * - drop term in the commit
      - 1 or 2
+   * - the CRC's zero test in the packet end record (run 27 on): one
+       flip-flop on the end record's clock leaf and in its chain, and the
+       test of the CRC's next value
+     - 1 flip-flop and about 6
    * - ``ID`` value 0x504B0003 in place of 0x504B0002
      - up to 2
    * - total
-     - about 10, against the specification's 150
+     - about 17, against the specification's 150
 
 The drop term puts the CRC register's zero test in front of the commit
 signal, which steers the next packet's first bank address and the ingress's
 take decision. That lengthens the ingress commit path, where the base
 reserves 1.5 ns of setup slack and the ECO room check on run 11 measured
 0.489 ns. If the slack is not there, the zero test can move into the packet
-end record for one more flip-flop. On run 27 it is not there: the CRC
+end record for one more flip-flop. On run 27 it was not there: the CRC
 registers stand in the west channel and the commit in the east column, and
 the path from the CRC through the zero test and ECO 2's gate to the write
-pointer misses setup by 0.632 ns at sign-off (run record 25). That change
-is the next one for ECO 2.
+pointer missed setup by 0.632 ns at sign-off (run record 25). So ECO 2
+takes the test from the packet end record: with the last word, a flip-flop
+there loads the zero test of the value that the CRC register loads, and the
+drop reads that flip-flop and ``end_long``. A packet's commit comes in the
+cycle after its last word, so the flip-flop holds exactly what the zero test
+of the CRC register gives then, and the drop is decided as above. The CRC
+flag of the descriptor and the ``CRC_ERRORS`` count keep the test after the
+register.

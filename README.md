@@ -16,13 +16,15 @@ commit 898f52d), recorded with `--record`, reads SIGNOFF PASS with all 29
 checks passed. ECO 1 on it (`packetizer_eco1`) reads SIGNOFF PASS as well,
 with all 30 checks passed. The block as delivered is **not signed off**,
 because the ECO revision that is delivered, ECO 1 with ECO 2
-(`packetizer_eco2`), reads SIGNOFF OPEN: it misses setup by 0.632 ns on ECO
-2's own drop path and the clock slew limit at its two new flops. The
-project's ECO room check fails on the base.
+(`packetizer_eco2`), reads SIGNOFF OPEN: it misses the clock slew limit at
+ECO 2's two new flops and their siblings, and the sign-off's equivalence
+check leaves one encoder register undecided at its SAT limit, which stays
+open as a limit of the command (see Tools). The project's ECO room check
+fails on the base.
 
 Release 1.2 is the main line with this README, and its figures come from
 the flow at commit 898f52d and the ECO edits of commits 96ef2d1 and
-032ffac. Release 1.1 (commit fc627ce) carried run 26's layout and release
+a4c26a6. Release 1.1 (commit fc627ce) carried run 26's layout and release
 1.0 (commit 7afe792) run 16's. `signoff run --release` was not run, since
 its bars allow nothing open at any level.
 
@@ -32,7 +34,8 @@ logic, which the final stage gives back to fill, and the ECO 1 edit was
 rebuilt so that each path through it passes about one new gate more than in
 the base: lane 0's mask acts after the round robin's own ask gate, the
 tunnel's grant gates take over the gates that drove the grant, and the `ID`
-value changes inside the read mux.
+value changes inside the read mux. ECO 2 takes the CRC's zero test for its
+drop from the packet end record, as the specification's fallback says.
 
 ## Targets and results
 
@@ -42,9 +45,9 @@ the commits above.
 
 | Target (specification) | Base revision (run 27) | ECO revisions (ECO 1; ECO 1 and 2) | Source |
 |---|---|---|---|
-| core_clk 80 MHz, setup at ss 1.60 V 100 C, 3% uncertainty, 5% OCV | met, +0.163 ns | ECO 1 met, +0.150 ns; ECO 1 and 2 missed, -0.632 ns at 8 endpoints, from the CRC registers through ECO 2's drop term | sign-off |
+| core_clk 80 MHz, setup at ss 1.60 V 100 C, 3% uncertainty, 5% OCV | met, +0.163 ns | met, +0.150 ns at both levels | sign-off |
 | hold, 50 ps uncertainty, every corner | met, +0.073 ns | met, +0.072 ns at both levels | sign-off |
-| cfg_clk 40 MHz, bc_clk 46.875 MHz, shift 25 MHz | met; clock slew at most 125.2 ps at tt against 150 | ECO 1 met; ECO 1 and 2 missed: clock slew 186.81 ps at ECO 2's two new flops | sign-off |
+| cfg_clk 40 MHz, bc_clk 46.875 MHz, shift 25 MHz | met; clock slew at most 125.2 ps at tt against 150 | ECO 1 met; ECO 1 and 2 missed: clock slew 185.46 ps at ECO 2's two new flops and their siblings (4 pins) | sign-off |
 | port budgets (west 5.0 ns, east 6.25 and 9.6 ns, south 13.75 and 6.8 ns) | sign-off `sdc`, `constrained` and `slack` port items pass | as the base (outline, pins and budgets frozen) | sign-off |
 | slew, load and fanout limits | met | met at both levels | sign-off |
 | global route without overflow at the gate's defaults (project) | met: none at the route stage's last route (router's summary) | the ECO stages route incrementally from it | run record 25 |
@@ -52,24 +55,23 @@ the commits above.
 | starting utilization 48% | 48.00% at RTL freeze; 47.41% for the timing-fixed RTL in the frozen outline | same cells plus the ECOs' | floorplan check |
 | signals on met1 to met4, no met5 | met | met | sign-off routing |
 | static IR drop within 3% per rail, 4 mW per SRAM | 0.196% (3.53 mV), fed at the assumed met5 crossings (the project keeps 2%) | 0.196% (3.53 mV) at both levels | sign-off |
-| about 33,000 cells | 42,189 synthesized (three streams, the count nearest 33,000) | the layouts add 106 and then 11 cells to run 27's (4 and then 1 removed), by the ECO checks' count | `make check-ecoN` |
+| about 33,000 cells | 42,189 synthesized (three streams, the count nearest 33,000) | the layouts add 106 and then 26 cells to run 27's (4 and then 1 removed), by the ECO checks' count | `make check-ecoN` |
 | SRAM macros (6 to 10 accepted) | 6 | 6 | design |
 | link payload 470 bytes per 51 cycles (5,898 Mb/s) | 5,898 Mb/s | 5,898 Mb/s (ECO 1 and ECO 1+2 benches) | bench `test=workload`; eco/README.rst |
 | ingress at the input ceiling (5,120 Mb/s) | 5,120 Mb/s | 5,120 Mb/s | bench `test=workload`; eco/README.rst |
 | grant to lane output at most 11 cycles | 11 cycles at most in all twelve runs | 11 cycles at most with ECO 1 | assertion in the top module, every bench run |
 | full scan, eight chains within 10% | 8 chains of 1,131 flops | 8 chains of 1,131 to 1,134 and 1,131 to 1,136 flops (0.3% and 0.4%) | floorplan check; `make check-ecoN` |
 | DRC and LVS clean | clean: no DRC, LVS or routing marker, no antenna net | clean at both levels (DRC, LVS, routing, antenna) | sign-off |
-| ECO: at most 150 cells added, 200 moved, 10 um | | ECO 1: 106 added, 4 removed, 16 resized in place, 36 moved, 8.28 um; ECO 2: 11 added, 1 removed, 1 resized, 2 moved, 9.66 um; proofs pass | `make check-ecoN`, sign-off goals |
+| ECO: at most 150 cells added, 200 moved, 10 um | | ECO 1: 106 added, 4 removed, 16 resized in place, 36 moved, 8.28 um; ECO 2: 26 added, 1 removed, 2 resized, 3 moved, 9.66 um; proofs pass | `make check-ecoN`, sign-off goals |
 | ECO room (project provision): 1.5 ns and 60% density near the ECO logic | missed: grant loop 0.044 ns, density up to 99.8% (means 90.9, 82.1 and 91.3%); ingress paths 2.430 and 6.189 ns pass | | `checks/eco_room.tcl` on run 27 |
 
-What stays open: the ECO room, which the east column's density (about 82%
-of its rows) rules out, and which the base now meets with one free stretch
-per 30 um square instead; ECO 2's drop path, which carries the CRC's zero
-test from the west channel to the commit in the east column, and for which
-the specification's fallback (the zero test in the packet end record) is the
-next change; ECO 2's clock slew, whose two flops found room only 38 and
-44 um from their clock gates; and the equivalence item of ECO 1, a limit of
-the command.
+Three items stay open. The ECO room is ruled out by the east column's
+density (about 82% of its rows), and the base keeps one free stretch per
+30 um square of the ECO logic in its place. ECO 2's two flops found room
+only 38 and 44 um from their clock gates, since the one stretch beside the
+ingress control register holds one flop and ECO 1's read mux gate took part
+of it (review finding I-1), so their clock pins miss the slew limit. ECO 2's
+equivalence item is a limit of the command.
 
 The RTL was frozen at commit 5954291. From then on an RTL change needs a
 reason from a report, a review finding or a failing test, named in its
@@ -127,7 +129,12 @@ state of one ingress register (`u_ingress.stage[10]`) undecided, also on a
 retry with signoff 1.6d. That stood open as a `tool:` row, with the
 project's own proof of ECO 1's routed netlist against the patched RTL
 (`make eco1`) in its place. On run 27's ECO 1 the same check proves every
-register, and the row is gone.
+register, and the row is gone. On run 27's ECO 1 with ECO 2 it leaves one
+register undecided in the same way, a parity register of the RS encoder
+(`g_lane[1].u_framer.u_encoder.remainder[84]`) that ECO 2 does not touch.
+That item stays open in `signoff/pending` as a `tool:` row, and the
+project's own proof of ECO 2's routed netlist against the patched RTL
+(`make eco2`, which ends EQUIVALENT) stands in for it.
 
 The block is flat, so the flat timing across a hierarchy that the
 requirements ask for in a partitioned design does not apply.
