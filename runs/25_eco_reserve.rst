@@ -297,6 +297,7 @@ register of the RS encoder undecided, which ECO 2's edit does not touch:
    OPEN  clocks   fail slew/func/tt_025C_1v80: 185.46 ps (at most 150), u_register_file.copy_drop_crc$_DFF_PP0_/CLK; 4 of 9056 pins over
    SIGNOFF FAIL packetizer-eco2 (not signed off): 28 passed; failed: equiv; open: clocks
 
+The check alone with ``patience = 4`` left the same register undecided.
 The project's proof of the routed netlist against the patched RTL ends
 EQUIVALENT, so the item stands as a ``tool:`` row on the open list, and the
 sign-off ran once more with it there: SIGNOFF OPEN, 28 passed, open on

@@ -130,8 +130,9 @@ retry with signoff 1.6d. That stood open as a `tool:` row, with the
 project's own proof of ECO 1's routed netlist against the patched RTL
 (`make eco1`) in its place. On run 27's ECO 1 the same check proves every
 register, and the row is gone. On run 27's ECO 1 with ECO 2 it leaves one
-register undecided in the same way, a parity register of the RS encoder
-(`g_lane[1].u_framer.u_encoder.remainder[84]`) that ECO 2 does not touch.
+register undecided in the same way, also with `patience = 4`, a parity
+register of the RS encoder (`g_lane[1].u_framer.u_encoder.remainder[84]`)
+that ECO 2 does not touch.
 That item stays open in `signoff/pending` as a `tool:` row, and the
 project's own proof of ECO 2's routed netlist against the patched RTL
 (`make eco2`, which ends EQUIVALENT) stands in for it.
