@@ -249,6 +249,16 @@ proof pass, and the stage reads:
 The ten repair buffers carry the test's one wire from the west channel to
 the end record (the placed estimate is before them).
 
+.. image:: 25_eco2_cells.png
+   :alt: ECO 2's new cells (red): the CRC test, the end record flop, and the register file
+
+The picture shows ECO 2's new cells, from left to right: the zero test
+beside the CRC flops in the west channel (0 to 80 um by 1,060 to
+1,160 um), the new flop and its ``and2`` in the end record in the middle
+channel (740 to 800 um by 350 to 420 um), and the register file's new flops
+and gates (1,520 to 1,620 um by 20 to 120 um). It was drawn by
+``runs/eco_cells.py`` from the ECO 2 stage's DEF.
+
 Run 27's one stretch in the ingress control register's square holds one
 flop (11.96 um against 9.66 and 11.5 um), and ECO 1's bit 1 read mux gate,
 one site wider than the gate it replaces, and a repair buffer took 4.6 um
