@@ -257,6 +257,45 @@ proc slides {cells x0 x1 gap left right} {
   return $found
 }
 
+# Rooms beside clock gates
+# The base keeps a stretch beside each clock gate that clocks only registers
+# of the ECO logic (flow/eco_room.tcl), and names them in the block property
+# eco_gate_room. Only a new register on that gate's output takes such a
+# stretch; every other new cell, and every slide, keeps out of it. A new
+# register on the gate starts at the middle of its stretch.
+set gate_rooms {}
+set room_property [odb::dbStringProperty_find $block eco_gate_room]
+if {$room_property ne "NULL"} { set gate_rooms [$room_property getValue] }
+puts "$eco: [llength $gate_rooms] rooms beside clock gates"
+proc room_gate {inst} {
+  if {![[$inst getMaster] isSequential]} { return "" }
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] eq "NULL" || [[$iterm getMTerm] getName] ni {CLK GATE_N}} continue
+    foreach other [[$iterm getNet] getITerms] {
+      if {[[$other getMTerm] getIoType] eq "OUTPUT"} { return [[$other getInst] getName] }
+    }
+  }
+  return ""
+}
+proc room_conflict {y low high gate} {
+  foreach room $::gate_rooms {
+    lassign $room owner x0 y0 x1 y1
+    if {$owner eq $gate || $y != $y0} continue
+    if {$high > $x0 && $low < $x1} { return 1 }
+  }
+  return 0
+}
+foreach inst $added {
+  set gate [room_gate $inst]
+  foreach room $gate_rooms {
+    lassign $room owner x0 y0 x1 y1
+    if {$owner ne $gate} continue
+    $inst setLocation [expr {($x0 + $x1 - [[$inst getMaster] getWidth]) / 2}] $y0
+    set target([$inst getName]) [$inst getLocation]
+    puts "$eco: [$inst getName] starts in the room beside $owner"
+  }
+}
+
 proc insert_cells {cells} {
   global rows row_bounds dbu reach move_cost most_moved start_place
   load_rows $cells
@@ -266,6 +305,7 @@ proc insert_cells {cells} {
     set inst [lindex $entry 1]
     set width [lindex $entry 0]
     lassign [$inst getLocation] target_x target_y
+    set gate [room_gate $inst]
     set best ""
     set best_cost inf
     set moved_now [dict size $::slid]
@@ -298,12 +338,16 @@ proc insert_cells {cells} {
           set x [expr {$x0 + (($x - $x0) / $site) * $site}]
           if {$x < $low - $left} { incr x $site }
           if {$x + $width > $high + $right} continue
+          if {[room_conflict $y $x [expr {$x + $width}] $gate]} continue
           set fresh 0
+          set kept 0
           foreach move $moves {
-            set other [lindex [lindex $row_cells [lindex $move 0]] 2]
+            lassign [lindex $row_cells [lindex $move 0]] other_low other_high other
+            if {[room_conflict $y [expr {$other_low + [lindex $move 1]}] [expr {$other_high + [lindex $move 1]}] ""]} { set kept 1 }
             lassign [$other getLocation] other_x
             if {$other_x == [lindex $start_place([$other getName]) 0]} { incr fresh }
           }
+          if {$kept} continue
           if {$moved_now + $fresh > $most_moved} continue
           set cost [expr {hypot($x - $target_x, $y - $target_y) / $dbu + $move_cost * $fresh}]
           if {$cost < $best_cost} {

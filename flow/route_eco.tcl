@@ -224,6 +224,9 @@ while {$rounds < 3 && $gaining && $markers <= $previous_markers
   if {$rounds == 1} {
     tunnel_skew
     sram_clock_branches
+    # A stretch beside each clock gate of the ECO logic (flow/eco_room.tcl),
+    # legalized with the round's repairs
+    reserve_gate_room $eco_reserve_sites
   }
   if {$over_limits > 0} { repair_limits 10 }
   if {$setup_slack < 0.0} { repair_timing -setup -setup_margin 0.02 }

@@ -102,6 +102,11 @@ set eco_room_padding 0
 # that holds a register of the ECO logic, wide enough for a scan flop
 set eco_reserve_pitch 30.0
 set eco_reserve_sites 26
+# and one beside each clock gate that clocks only registers of the ECO logic,
+# at most this many rows above or below the gate and within this reach (um)
+# of its middle, beyond the stretch's own width (flow/eco_room.tcl)
+set gate_room_rows 2
+set gate_room_reach 12.0
 set setup_margin 0.0
 set routing_adjustment 0.2
 set upper_routing_adjustment 0.0
