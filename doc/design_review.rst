@@ -1084,9 +1084,17 @@ ran the ECO room check on both final DEFs. No layout stage was run.
        within 15 um of each gate, and give ``read_data[0]`` and
        ``read_data[1]`` a stretch of their own for ECO 1's ``ID`` cells and
        ECO 2's read-back.
-     - Open: the clock slew row of ``packetizer_eco2``. Trial 27H doubled
-       the stretch; ECO 1's read mux gates took part of it again and one
-       flop still stood 39.6 um out (run record 25).
+     - Run 28 (run record 26, flow at commit b9081f1): each clock gate of
+       the ingress control register keeps a stretch of 26 sites, 15.3 and
+       13.5 um from it, which the ECO stages keep for a register on that
+       gate. ECO 2's two flops stand in them, their clock pins read 109.5
+       and 119.8 ps at tt, and ECO 2's clocks check passes in its recorded
+       sign-off; the clock slew row is gone from the open list. The
+       read-back registers got no stretch of their own: ECO 1's ``ID`` gate
+       for bit 1 now stands 53.8 um from its first place and ECO 1 meets
+       setup at sign-off (+0.150 ns). Earlier, trial 27H doubled the
+       stretch; ECO 1's read mux gates took part of it again and one flop
+       still stood 39.6 um out (run record 25).
    * - I-2
      - Squares are counted from the die origin, so the column of squares
        from 1,470 to 1,500 um holds only 4.08 um (8 sites) of east rows. No

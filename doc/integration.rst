@@ -74,7 +74,7 @@ netlist's ports, and the GDS's top cell, pin labels and pin shapes on both
 datatypes. It builds the assumed chip mesh over the LEF and requires a via
 on every feed point of the IR analysis (``checks/mesh_taps.tcl``). It then
 times every port of each Liberty view against flat timing in a wrapper
-(``checks/liberty_vs_flat.py``), with a tolerance of 30 ps. On run 27's
+(``checks/liberty_vs_flat.py``), with a tolerance of 30 ps. On run 28's
 views all three pass (111 and 114 feed points tapped, 668 port slacks
 within 30 ps at each corner).
 The run record "Hand-off views" has the figures, the time of each view and the checks on bad inputs.
@@ -308,22 +308,22 @@ which leaves some of the budget to the chip's mesh above it.
      - Run
    * - block power, workload at 80 MHz, typical corner, 4 mW for each SRAM
      - 101.3 mW
-     - sign-off power, run 27
+     - sign-off power, run 28
    * - static drop, fed at the met5 crossings
      - 0.196% (3.53 mV)
-     - sign-off ir, run 27
+     - sign-off ir, run 28
    * - static drop at the worst east-column cell, static analysis in the
        layout tool with 0.1 activity on every net
      - 4.04 mV on ``VPWR`` (1.0 mV with the full grid of run 16)
      - review finding G-5, trial 22G
 
 Current density is not judged. The drop of the ECO revisions is read in
-their own sign-off runs (run records 20, 21 and 25).
+their own sign-off runs (run records 20, 21, 25 and 26).
 
 The core's ``VGND`` strap that overlapped the ``VPWR`` bridge over the west
 column in the layouts up to run 11 is gone: the strap offset is found from
 the macros' supply columns (specification, Power grid), and ``make
-check-handoff`` passes on run 27's views.
+check-handoff`` passes on run 28's views.
 
 Clocks
 ------
@@ -563,13 +563,14 @@ Each revision has its own views, which the chip must not mix: the ECO
 revision's netlist, parasitics and Liberty views differ in the cells that
 the ECOs added and moved.
 
-Both ECOs were laid into run 27's routed database as netlist edits (run
-records 20, 21 and 25): ECO 1 adds 106 cells (98 of the edit and 8 repair
-buffers) and removes 4, and resizes 16 start cells in their places, ECO 2
-adds 26 cells and removes one of ECO 1's on top of it, and no start cell
-moves more than 10 um. The base layout keeps a free stretch of one
-flip-flop's width in each 30 um square of the ECO logic for them, filled in
-the delivered base (specification, Floorplan). The new flops sit on the
+Both ECOs were laid into run 28's routed database as netlist edits (run
+records 20, 21, 25 and 26): ECO 1 adds 106 cells (98 of the edit and 8
+repair buffers) and removes 4, and resizes 16 start cells in their places,
+ECO 2 adds 27 cells and removes one of ECO 1's on top of it, and no start
+cell moves more than 10 um. The base layout keeps a free stretch of one
+flip-flop's width in each 30 um square of the ECO logic for them, and one
+beside each clock gate of the ingress control register for ECO 2's two
+registers there, filled in the delivered base (specification, Floorplan). The new flops sit on the
 clock leaves of their siblings (``u_frame_scheduler.booked[0]``'s leaf for
 the tunnel wait count, the ``DROP_CORRECTED`` gates' outputs for
 ``DROP_CRC`` and its core copy, the packet end record's leaf for ECO 2's
@@ -577,7 +578,7 @@ registered CRC test) and follow them in their scan chains, so chain 0 grows
 by five flops and chain 1 by one (1,131 to 1,136 flops in the eight chains).
 ``make check-same-outline`` found the same outline and the same 360 pins in
 the two final DEFs. ``make handoff-eco`` builds the ECO revision's views,
-and on run 27's ECO revision their check, the mesh taps (111 and 114) and
+and on run 28's ECO revision their check, the mesh taps (111 and 114) and
 the Liberty views against flat timing (668 port slacks within 30 ps at each
 corner) pass. Their sign-off figures are in the README: ECO 1 is signed
 off, and ECO 1 with ECO 2, the revision that is delivered, is not.

@@ -790,7 +790,7 @@ register of the ECO logic (the scheduler, the ingress commit and the
 ingress control register, as the ECO room check groups them) gets a hard
 placement blockage one row high and 26 sites wide (11.96 um, one scan
 flip-flop), over the stretch of its rows that holds the least cell width
-already, and legalization runs again. On run 27 that is 82 stretches of
+already, and legalization runs again. On run 27 (and run 28) that is 82 stretches of
 2,668 um2 in all, 73 of them in the east column, whose rows go from 81.76
 to 82.17% in use with them, and 1,328 um2 of cells moved out of them by a
 few microns. Legalization, the
@@ -801,6 +801,26 @@ as the squares at the east column's west edge, gets none, and the placement
 log names it. Stretches placed at the middle of the registers, ahead of
 legalization, pushed cells aside and overflowed global routing by 2 to 10
 tracks (run record 25).
+
+A new register of an ECO hangs on the clock gate of its siblings. The two
+clock gates of the ingress control register are ``sdlclkp_1`` cells that
+clock one register each, so a new register on either of them must stand
+near the gate, or its clock pin breaks the clock slew limit of 150 ps at tt:
+on run 27 it read 185 ps at 44 um and 151 ps at 38 um, and 121 ps at 17 um
+in trial 26A (run records 25 and 26). Each clock gate
+whose every register belongs to the ECO logic therefore keeps a stretch of
+its own, two rows above or below the gate at most and within 12 um of it
+beyond the stretch's width: the square's stretch where one lies that near,
+or else a new 26-site blockage where the cell width already there and the
+distance from the gate add up to the least, with clock tree cells and
+registers held in place. The first round of the routed ECO stage adds them,
+so that placement, the clock tree and the routes stay as they were; added at
+placement or after the clock tree, they changed the tree or its repairs
+enough to fail the route gate (run record 26). The database names the
+stretches and their gates in a property, and the ECO stages keep every new
+cell but a register on that gate out of them. On run 28 the register gate
+takes its square's stretch, 15.3 um away, and the copy gate a new one 13.5
+um away.
 
 Each read strip is the band from the SRAM row's halo up to 5.44 um above
 it, where one whole row fits on the row grid. Global placement caps it at
@@ -951,12 +971,15 @@ The layout meets the last item only in part. The east column runs at 82%
 of its rows, and padding the ECO logic to 60% overflowed global routing
 (run record 13), so the base keeps the ECO reserve of the Floorplan section
 instead: a free stretch of one flip-flop's width in every 30 um square of
-that logic. The ECO room check's densities stay over 60% (means of 90.9,
-82.1 and 91.3% on run 27), and its row on the open list stays.
+that logic, and one beside each clock gate of the ingress control register.
+The ECO room check's densities stay over 60% (means of 90.9, 82.1 and 91.0%
+on run 28), and its row on the open list stays.
 
 The ECO stage places new cells with a displacement-limited legalization. A
 new flip-flop is clocked from the leaf of the registers it sits beside and
-joins a scan chain of its own clock domain. What each ECO does, and the RTL
+joins a scan chain of its own clock domain; where that leaf is a clock
+gate's output with a stretch kept beside it (Floorplan), the flip-flop
+takes the stretch, and no other new cell does. What each ECO does, and the RTL
 change it needs, is given in `ECO revisions`_ below.
 
 
@@ -1131,7 +1154,9 @@ masks are one gate each, the tunnel's grant gates take over the gate that
 drove the grant, and the ``ID`` value changes inside the read mux rather
 than at the read registers. On run 27 the worst path through the edit has
 -0.147 ns in the flow, against -0.286 ns for the base's worst, and ECO 1
-meets setup at sign-off (run record 25).
+meets setup at sign-off (run record 25); on run 28, where ECO 1 keeps out of
+the ingress control register's stretches, -0.131 ns, and +0.150 ns at
+sign-off (run record 26).
 
 ECO 2: dropping packets that fail CRC-16
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -45,7 +45,7 @@ the equivalence proof, and its synthesis is the netlist that the sign-off
 compares with. The layout change itself is an edit script, which the ECO
 stage sources on the routed database of the revision before it. ECO 1 uses
 the committed ``eco1_edit.tcl``. For ECO 2 the stage writes the edit afresh
-with ``eco2_points.py`` from ECO 1's routed netlist and DEF, because some
+with ``eco2_points.py`` from ECO 1's routed netlist, because some
 of the nets it acts on come from ECO 1's own edit (ECO 2's read-back of
 bit 0, for one, takes the place of ECO 1's gate in that bit's read mux) and
 change when ECO 1 is redone. The committed

@@ -106,3 +106,12 @@ trial-25O,fc627ce+changes,eco,,,1925.56x1438.88,,-0.304,,0.054,,24,"30% slew mar
 eco1-run27,96ef2d1,eco,,,1925.56x1438.88,,-0.307,,0.054,,24,"ECO 1 on run 27 (trial 25P): 106 added, 4 removed, 16 resized in place, 36 moved, 8.28 um; proof passes; check-eco1 ok; sign-off recorded: SIGNOFF PASS, setup +0.150 ns, hold +0.072 ns (25)"
 trial-25Q,032ffac,eco,,,1925.56x1438.88,,-0.652,,0.054,,24,"ECO 2 on ECO 1's run 27 database, the CRC test after the register: 11 added, 1 removed, 1 resized, 2 moved, 9.66 um; sign-off recorded: SIGNOFF OPEN, setup -0.632 ns at 8 endpoints, clock slew 186.81 ps (25)"
 eco2-run27,a4c26a6,eco,,,1925.56x1438.88,,-0.307,,0.056,,24,"ECO 2 with the CRC test in the packet end record: 26 added, 1 removed, 2 resized, 3 moved, 9.66 um; proof passes; check-eco2 and same outline ok; sign-off recorded: setup +0.150 ns, clock slew 185.46 ps, equivalence item undecided (tool row) (25)"
+trial-26A,5897564+changes,eco,,,1925.56x1438.88,,-0.308,,0.056,,24,"ECO 2 on run 27 with ECO 1 kept out of the ingress control register's stretch and drop_crc in it; partial sign-off (clocks): 121.4 ps at drop_crc, 176.0 ps at copy_drop_crc (26)"
+trial-26B,5897564+changes,eco,,,1925.56x1438.88,,-0.308,,0.056,,24,"as 26A with the stretch kept for copy_drop_crc; drop_crc 42.6 um from its first place as on run 27; not signed off (26)"
+trial-28A,5897564+changes,global_route,42189,479006,1925.56x1438.88,,-0.910,,,0,,"rooms beside the ingress control register's clock gates at placement; the clock tree came out different; gate stopped on setup (26)"
+trial-28B,5897564+changes,global_route,42189,479006,1925.56x1438.88,,-0.267,-0.809,0.384,0,,"rooms added after the clock tree, one over its gate; gate stopped on setup at tun_rsp_valid (26)"
+trial-28C,5897564+changes,global_route,42189,479006,1925.56x1438.88,,-0.296,-0.717,0.410,1,,"as 28B with clock tree cells held; gate stopped on setup and 1 track of overflow (26)"
+trial-28D,5897564+changes,final,42189,479006,1925.56x1438.88,,-0.301,-0.720,0.384,0,24,"rooms in the routed ECO stage's first round; the copy gate's room pushed the two ingress control registers 51 and 56 um west; not taken (26)"
+run-28,b9081f1,final,42189,479006,1925.56x1438.88,-1.020,-0.289,-0.709,0.387,0,24,"rooms beside the ingress control register's clock gates in the routed ECO stage's first round, registers held; whole sign-off recorded: SIGNOFF PASS, setup +0.164 ns, hold +0.073 ns, IR 0.196%, no antenna, DRC or routing marker (26)"
+eco1-run28,b9081f1,eco,,,1925.56x1438.88,,-0.319,,0.053,,24,"ECO 1 on run 28, kept out of the rooms: 106 added, 4 removed, 16 resized in place, 36 moved, 8.28 um; proof passes; check-eco1 ok; sign-off recorded: SIGNOFF PASS, setup +0.150 ns, hold +0.072 ns (26)"
+eco2-run28,b9081f1,eco,,,1925.56x1438.88,,-0.319,,0.055,,24,"ECO 2 on ECO 1's run 28 database, its two flops in the rooms: 27 added, 1 removed, 2 resized, 3 moved, 7.36 um; proof passes; check-eco2 and same outline ok; sign-off recorded: SIGNOFF OPEN on the equivalence tool row alone, setup +0.150 ns, new flops' clock slew 109.5 and 119.8 ps (26)"

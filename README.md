@@ -9,69 +9,69 @@ chip's bridge, and the responses return inside the forward frames. It is
 built in sky130hd at 80 MHz, flat, with three streams (six SRAM macros), full
 scan and clock gating.
 
-![Routed base, run 27](runs/27_routed.png)
+![Routed base, run 28](runs/28_routed.png)
 
-The base revision is signed off: the whole sign-off of run 27 (flow at
-commit 898f52d), recorded with `--record`, reads SIGNOFF PASS with all 29
+The base revision is signed off: the whole sign-off of run 28 (flow at
+commit b9081f1), recorded with `--record`, reads SIGNOFF PASS with all 29
 checks passed. ECO 1 on it (`packetizer_eco1`) reads SIGNOFF PASS as well,
 with all 30 checks passed. The block as delivered is **not signed off**,
 because the ECO revision that is delivered, ECO 1 with ECO 2
-(`packetizer_eco2`), reads SIGNOFF OPEN: it misses the clock slew limit at
-ECO 2's two new flops and their siblings, and the sign-off's equivalence
-check leaves one encoder register undecided at its SAT limit, which stays
-open as a limit of the command (see Tools). The project's ECO room check
-fails on the base.
+(`packetizer_eco2`), reads SIGNOFF OPEN: its 29 other checks pass, and the
+sign-off's equivalence check leaves one encoder register undecided at its
+SAT limit, which stays open as a limit of the command (see Tools). The
+project's ECO room check fails on the base.
 
-Release 1.2 is the main line with this README, and its figures come from
-the flow at commit 898f52d and the ECO edits of commits 96ef2d1 and
-a4c26a6. Release 1.1 (commit fc627ce) carried run 26's layout and release
-1.0 (commit 7afe792) run 16's. `signoff run --release` was not run, since
-its bars allow nothing open at any level.
+Release 1.3 is the main line with this README, and its figures come from
+the flow at commit b9081f1 and the ECO edits of commits 96ef2d1 and
+a4c26a6, signed off at commit 26ac3fb. Release 1.2 (commit 5897564) carried
+run 27's layout, release 1.1 (commit fc627ce) run 26's and release 1.0
+(commit 7afe792) run 16's. `signoff run --release` was not run, since its
+bars allow nothing open at any level.
 
-Run record 25 says how run 27 and its ECOs came about. The placement stage
-now keeps a free stretch of a flop's width in each 30 um square of the ECO
-logic, which the final stage gives back to fill, and the ECO 1 edit was
-rebuilt so that each path through it passes about one new gate more than in
-the base: lane 0's mask acts after the round robin's own ask gate, the
-tunnel's grant gates take over the gates that drove the grant, and the `ID`
-value changes inside the read mux. ECO 2 takes the CRC's zero test for its
-drop from the packet end record, as the specification's fallback says.
+Run record 26 says how run 28 came about: the first round of the routed
+ECO stage keeps a stretch of one scan flop beside each clock gate of the
+ingress control register, so that ECO 2's two new flops stand 13.5 and
+15.3 um from their gates rather than 38 and 44 um, and their clock pins
+meet the slew limit. Placement, the clock tree and the routes are run 27's
+up to that round. Run record 25 says how run 27 and the ECO edits came
+about: a free stretch of a flop's width in each 30 um square of the ECO
+logic, an ECO 1 edit that adds about one gate to each path it touches, and
+ECO 2's CRC test in the packet end record, as the specification's fallback
+says.
 
 ## Targets and results
 
-Base figures are from the whole sign-off of run 27, ECO figures from the ECO
-stages and the recorded sign-off runs on that base (run record 25), all at
+Base figures are from the whole sign-off of run 28, ECO figures from the ECO
+stages and the recorded sign-off runs on that base (run record 26), all at
 the commits above.
 
-| Target (specification) | Base revision (run 27) | ECO revisions (ECO 1; ECO 1 and 2) | Source |
+| Target (specification) | Base revision (run 28) | ECO revisions (ECO 1; ECO 1 and 2) | Source |
 |---|---|---|---|
-| core_clk 80 MHz, setup at ss 1.60 V 100 C, 3% uncertainty, 5% OCV | met, +0.163 ns | met, +0.150 ns at both levels | sign-off |
-| hold, 50 ps uncertainty, every corner | met, +0.073 ns | met, +0.072 ns at both levels | sign-off |
-| cfg_clk 40 MHz, bc_clk 46.875 MHz, shift 25 MHz | met; clock slew at most 125.2 ps at tt against 150 | ECO 1 met; ECO 1 and 2 missed: clock slew 185.46 ps at ECO 2's two new flops and their siblings (4 pins) | sign-off |
+| core_clk 80 MHz, setup at ss 1.60 V 100 C, 3% uncertainty, 5% OCV | met, +0.164 ns | met, +0.150 ns at both levels | sign-off |
+| hold, 50 ps uncertainty, every corner | met, +0.073 ns | met, +0.072 and +0.074 ns | sign-off |
+| cfg_clk 40 MHz, bc_clk 46.875 MHz, shift 25 MHz | met; clock slew at most 125.2 ps at tt against 150 | met at both levels, clock slew at most 125.2 ps (ECO 2's new flops 109.5 and 119.8 ps) | sign-off |
 | port budgets (west 5.0 ns, east 6.25 and 9.6 ns, south 13.75 and 6.8 ns) | sign-off `sdc`, `constrained` and `slack` port items pass | as the base (outline, pins and budgets frozen) | sign-off |
 | slew, load and fanout limits | met | met at both levels | sign-off |
-| global route without overflow at the gate's defaults (project) | met: none at the route stage's last route (router's summary) | the ECO stages route incrementally from it | run record 25 |
+| global route without overflow at the gate's defaults (project) | met: none at the route stage's last route (router's summary) | the ECO stages route incrementally from it | run records 25 and 26 |
 | outline a rectangle, aspect at most 1.4 | 1,939.36 x 1,452.68 um die (2,817,270 um2, the frozen outline), core aspect 1.338 | same outline and 360 pins as the base (`make check-same-outline`: ok) | floorplan check; `make check-same-outline` |
 | starting utilization 48% | 48.00% at RTL freeze; 47.41% for the timing-fixed RTL in the frozen outline | same cells plus the ECOs' | floorplan check |
 | signals on met1 to met4, no met5 | met | met | sign-off routing |
 | static IR drop within 3% per rail, 4 mW per SRAM | 0.196% (3.53 mV), fed at the assumed met5 crossings (the project keeps 2%) | 0.196% (3.53 mV) at both levels | sign-off |
-| about 33,000 cells | 42,189 synthesized (three streams, the count nearest 33,000) | the layouts add 106 and then 26 cells to run 27's (4 and then 1 removed), by the ECO checks' count | `make check-ecoN` |
+| about 33,000 cells | 42,189 synthesized (three streams, the count nearest 33,000) | the layouts add 106 and then 27 cells to run 28's (4 and then 1 removed), by the ECO checks' count | `make check-ecoN` |
 | SRAM macros (6 to 10 accepted) | 6 | 6 | design |
 | link payload 470 bytes per 51 cycles (5,898 Mb/s) | 5,898 Mb/s | 5,898 Mb/s (ECO 1 and ECO 1+2 benches) | bench `test=workload`; eco/README.rst |
 | ingress at the input ceiling (5,120 Mb/s) | 5,120 Mb/s | 5,120 Mb/s | bench `test=workload`; eco/README.rst |
 | grant to lane output at most 11 cycles | 11 cycles at most in all twelve runs | 11 cycles at most with ECO 1 | assertion in the top module, every bench run |
 | full scan, eight chains within 10% | 8 chains of 1,131 flops | 8 chains of 1,131 to 1,134 and 1,131 to 1,136 flops (0.3% and 0.4%) | floorplan check; `make check-ecoN` |
 | DRC and LVS clean | clean: no DRC, LVS or routing marker, no antenna net | clean at both levels (DRC, LVS, routing, antenna) | sign-off |
-| ECO: at most 150 cells added, 200 moved, 10 um | | ECO 1: 106 added, 4 removed, 16 resized in place, 36 moved, 8.28 um; ECO 2: 26 added, 1 removed, 2 resized, 3 moved, 9.66 um; proofs pass | `make check-ecoN`, sign-off goals |
-| ECO room (project provision): 1.5 ns and 60% density near the ECO logic | missed: grant loop 0.044 ns, density up to 99.8% (means 90.9, 82.1 and 91.3%); ingress paths 2.430 and 6.189 ns pass | | `checks/eco_room.tcl` on run 27 |
+| ECO: at most 150 cells added, 200 moved, 10 um | | ECO 1: 106 added, 4 removed, 16 resized in place, 36 moved, 8.28 um; ECO 2: 27 added, 1 removed, 2 resized, 3 moved, 7.36 um; proofs pass | `make check-ecoN`, sign-off goals |
+| ECO room (project provision): 1.5 ns and 60% density near the ECO logic | missed: grant loop 0.044 ns, density up to 99.8% (means 90.9, 82.1 and 91.0%); ingress paths 2.431 and 6.203 ns pass | | `checks/eco_room.tcl` on run 28 |
 
-Three items stay open. The ECO room is ruled out by the east column's
+Two items stay open. The ECO room is ruled out by the east column's
 density (about 82% of its rows), and the base keeps one free stretch per
-30 um square of the ECO logic in its place. ECO 2's two flops found room
-only 38 and 44 um from their clock gates, since the one stretch beside the
-ingress control register holds one flop and ECO 1's read mux gate took part
-of it (review finding I-1), so their clock pins miss the slew limit. ECO 2's
-equivalence item is a limit of the command.
+30 um square of the ECO logic, and one beside each clock gate of the
+ingress control register, in its place. ECO 2's equivalence item is a
+limit of the command.
 
 The RTL was frozen at commit 5954291. From then on an RTL change needs a
 reason from a report, a review finding or a failing test, named in its
@@ -105,7 +105,7 @@ Other targets:
 The route stage stops when global routing leaves overflow or setup below
 -0.25 ns. The ECO stages start from whatever routed database
 `build/packetizer/final/` holds and never rebuild it; the ECO revisions
-above started from run 27's, which `make gds` builds at commit 898f52d.
+above started from run 28's, which `make gds` builds at commit b9081f1.
 
 Each stage keeps its database under `build/packetizer/<stage>/` and reruns
 only when the content of its inputs changes. The ECOs keep theirs under
@@ -129,10 +129,10 @@ state of one ingress register (`u_ingress.stage[10]`) undecided, also on a
 retry with signoff 1.6d. That stood open as a `tool:` row, with the
 project's own proof of ECO 1's routed netlist against the patched RTL
 (`make eco1`) in its place. On run 27's ECO 1 the same check proves every
-register, and the row is gone. On run 27's ECO 1 with ECO 2 it leaves one
-register undecided in the same way, also with `patience = 4`, a parity
-register of the RS encoder (`g_lane[1].u_framer.u_encoder.remainder[84]`)
-that ECO 2 does not touch.
+register, and the row is gone. On ECO 1 with ECO 2 it leaves one register
+undecided in the same way, on run 27 (also with `patience = 4`, and again
+in a later retry) and on run 28: a parity register of the RS encoder
+(`g_lane[1].u_framer.u_encoder.remainder[84]`) that ECO 2 does not touch.
 That item stays open in `signoff/pending` as a `tool:` row, and the
 project's own proof of ECO 2's routed netlist against the patched RTL
 (`make eco2`, which ends EQUIVALENT) stands in for it.
