@@ -263,9 +263,9 @@ proc slides {cells x0 x1 gap left right} {
 # eco_gate_room. Only a new register on that gate's output takes such a
 # stretch; every other new cell, and every slide, keeps out of it. A new
 # register on the gate starts at the middle of its stretch.
-set gate_rooms {}
 set room_property [odb::dbStringProperty_find $block eco_gate_room]
-if {$room_property ne "NULL"} { set gate_rooms [$room_property getValue] }
+if {$room_property eq "NULL"} { error "$eco: the start database names no rooms beside clock gates (eco_gate_room)" }
+set gate_rooms [$room_property getValue]
 puts "$eco: [llength $gate_rooms] rooms beside clock gates"
 proc room_gate {inst} {
   if {![[$inst getMaster] isSequential]} { return "" }
@@ -415,12 +415,24 @@ proc free_start_cells {} {
     }
   }
 }
+# The legalizer does not know the rooms, so each is checked after it.
+proc check_rooms {} {
+  foreach room $::gate_rooms {
+    lassign $room owner x0 y0 x1 y1
+    foreach inst [$::block getInsts] {
+      set box [$inst getBBox]
+      if {[$box yMin] != $y0 || [$box xMax] <= $x0 || [$box xMin] >= $x1} continue
+      if {[room_gate $inst] ne $owner} { error "$::eco: [$inst getName] stands in the room beside $owner" }
+    }
+  }
+}
 proc legalize {cells} {
   insert_cells $cells
   lock_start_cells
   detailed_placement -max_displacement [expr {int($::max_displacement)}]
   free_start_cells
   check_placement
+  check_rooms
 }
 legalize $added
 
