@@ -1181,6 +1181,102 @@ Not checked: sign-off of run 27 and its ECOs, where the registers stood
 when the reserve was placed (later legalization and repair moved cells by
 up to 16.9 um), and floorplans with rows under a hard blockage.
 
+Rooms beside the clock gates (run 28)
+-------------------------------------
+
+Rows R-1 to R-7 come from a review of the rooms that the routed ECO stage
+keeps beside the ingress control register's two clock gates (commit
+b9081f1). Short scripts read run 28's route, ECO-stage and final DEFs and
+its ECO revisions' DEFs and placement lists, and the layout tool ran the
+room search, the legalizer and timing on copies of the databases. No stage
+of the project's build and no sign-off was run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 26 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R-1
+     - The ECO stage's legalizer does not know the rooms. On a copy of ECO
+       1's database, with fill taken out and start cells locked, a
+       ``nand2_1`` placed over a register went 8.2 um into the copy gate's
+       room. A cell left there by ECO 1 would push ECO 2's flop out.
+     - minor
+     - Check every room after each legalization and stop on a cell that is
+       not a register on its gate.
+     - Commit 5637a7b. Seen to fail with the rooms' keep-out turned off in
+       a scratch copy: ECO 1's ``eco1_u_id1`` went into the copy gate's
+       room and the stage stopped (run record 26).
+   * - R-2
+     - The search has few windows to choose from: 12 of 390 within reach of
+       the copy gate and 6 of 390 of the register gate hold no tap,
+       register or clock cell, and all are full, so distance alone decides.
+       The six cells moved out went 7.8 to 45.8 um. A gate with no window
+       stops the flow loudly, but only in the routed ECO stage.
+     - minor
+     - Log the open windows and the moved cells, run the search as an early
+       check at placement, and weigh cells by how far they must go.
+     - Open.
+   * - R-3
+     - A square's stretch within reach is taken before a nearer window is
+       looked at: the register gate took the stretch 15.3 um away while a
+       window 2.95 um away was open. The read-back cells that used that
+       stretch on run 27 now stand 47 to 54 um from their first places;
+       their paths keep 3.1 ns of setup or more.
+     - note
+     - Compare the stretch and the best new window by one cost, or give the
+       read-back registers a stretch of their own.
+     - Open.
+   * - R-4
+     - Run record 26 placed ``copy_drop_crc``'s room two rows below its
+       gate (it is one row above), gave 43 and 50 um for two ECO 2 cells
+       (54.3 and 47.1 um), paired the room distances with the old flop
+       distances in the wrong order in the README, and left out
+       ``_36152_``, which moved 44.0 um in the same stage.
+     - minor
+     - Correct the figures.
+     - Run record 26 and the README (commit after 5637a7b).
+   * - R-5
+     - On a start database without the rooms' property the ECO stage
+       logged 0 rooms and ran as before the change, so ECO 2's flops would
+       land 38 to 44 um out again unseen until sign-off.
+     - minor
+     - Stop the stage when the property is missing.
+     - Commit 5637a7b. Seen to fail on run 27's base (run record 26).
+   * - R-6
+     - A room of 26 sites holds ``sdfrtp_1`` and ``_2`` and every
+       ``sdfxtp``, but not ``sdfrtp_4`` or any ``sdfstp``. A room flop that
+       the ECO stage's repair upsized past that would leave the room.
+     - note
+     - Name the limit in the ECO provisions.
+     - Open. ECO 2's flops are ``sdfxtp_1`` and ``sdfrtp_1`` (21 and 25
+       sites) and were not resized.
+   * - R-7
+     - A room flop's first place is reset to the middle of its room, so the
+       ECO stage's list of new places measures it from the room and not
+       from where the edit put it.
+     - note
+     - Log the edit's place as well.
+     - Open.
+
+The following cases were worked and held. The room search on a copy of the
+route database gives the flow's two rooms, and only these two gates clock
+registers of the ECO logic alone. The final stage releases 83 stretches and
+fill covers both rooms. Gate names with escaped brackets survive the
+property, which carries from ECO 1 to ECO 2. No cell of ECO 1, and no start
+cell it slid, lies in a room, and each room holds only its own flop after
+ECO 2, whose repair buffers stand outside them. The paths through the six
+moved cells keep 3.06 ns of setup or more and 1.53 ns of hold at the slow
+corner.
+
+Not checked in the review: the clock slew figures and every sign-off
+figure, the trials and anything compared with run 27, hold at the fast
+corner and the shift mode through the moved cells.
+
 
 Verification findings
 ---------------------

@@ -98,7 +98,9 @@ any change ahead of the tree or its repair moves paths elsewhere by a few
 tenths of a nanosecond. Added in the routed ECO stage, the room moves 11.96
 um of cells (``_35988_``, ``_36010_``, ``_36012_``, ``_36094_``,
 ``_36158_`` and ``rebuffer4090``, 7.8 to 45.8 um), and the stage's repair
-rounds differ from run 27's by a few diodes and buffers. Compared with run
+rounds differ from run 27's by a few diodes and buffers; one of them
+resized ``_36152_`` (``a21oi_1`` to ``a21oi_2``), about 18 um from the copy
+gate, and it went 44.0 um north. Compared with run
 27's final DEF, 23 cells stand elsewhere and 3 differ in name.
 
 .. list-table::
@@ -125,9 +127,10 @@ rounds differ from run 27's by a few diodes and buffers. Compared with run
    * - ECO 2: cells added, moved, largest displacement
      - 26, 3, 9.66 um
      - 27, 3, 7.36 um
-   * - ECO 2's new flops from their clock gates
+   * - ECO 2's new flops from their clock gates (``drop_crc``,
+       ``copy_drop_crc``)
      - 37.9 and 43.6 um
-     - in the rooms, 13.5 and 15.3 um
+     - in the rooms, 14.6 and 13.8 um (middle to middle)
    * - ECO 2 clock slew at tt, worst of the four pins
      - 185.46 ps
      - 119.8 ps (``copy_drop_crc``; ``drop_crc`` 109.5 ps); the level's worst
@@ -139,16 +142,17 @@ rounds differ from run 27's by a few diodes and buffers. Compared with run
 ECO 1's ``ID`` read mux gate for bit 1 now lands 53.8 um from its first
 place rather than in the stretch, and ECO 1's flow slack through the edit
 is -0.131 ns (-0.147 ns on run 27); its sign-off setup stays +0.150 ns. ECO 2's ``eco2_u_next_1`` and
-``eco2_u_next_5``, which took the stretch on run 27, went 43 and 50 um
-west, and its flow slack through the edit is +1.628 ns.
+``eco2_u_next_5``, which took the stretch on run 27, now stand 54.3 and
+47.1 um from their first places, and its flow slack through the edit is
++1.628 ns.
 
 .. image:: 26_eco2_cells.png
    :alt: ECO 2's new cells (red) by the ingress control register on run 28
 
 The picture shows ECO 2's new cells in red by the ingress control register
-(1,530 to 1,600 um by 25 to 65 um): ``copy_drop_crc`` in the new room two
-rows below its gate, ``drop_crc`` in the square's stretch, and the read
-path's gates. It was drawn by ``runs/eco_cells.py`` from the ECO 2 stage's
+(1,530 to 1,600 um by 25 to 65 um): ``copy_drop_crc`` in the new room one
+row above its gate, ``drop_crc`` in the square's stretch two rows below its
+gate, and the read path's gates. It was drawn by ``runs/eco_cells.py`` from the ECO 2 stage's
 DEF.
 
 Sign-off of run 28 and its ECOs
@@ -216,3 +220,18 @@ ingress commit 2.431 and ingress control 6.203 ns pass, densities up to
 
 A ``make signoff THREADS=8`` from a clean clone of commit 0260a2c was
 started after the recorded runs; its result is in the next section.
+
+Review of the rooms
+-------------------
+
+A review of the change on run 28 (rows R-1 to R-7 of the design review)
+found that the ECO stage's legalizer, which does not know the rooms, could
+put a cell into one (shown on a copy of ECO 1's database, not on run 28),
+and that a base database without the rooms' property let the ECO stages run
+as before the change. The ECO stage now checks every room after each
+legalization and stops on a cell that is not a register on that gate, and
+stops on a start database without the property (commit 5637a7b). Each check
+was seen to fail: with the rooms' keep-out turned off in a scratch copy of
+the stage, ECO 1's ``eco1_u_id1`` went into the copy gate's room, and on
+run 27's base the stage stopped for want of the property. ECO 1 and ECO 2
+on run 28 come out of the stage byte for byte as in the recorded sign-off.

@@ -30,9 +30,9 @@ bars allow nothing open at any level.
 
 Run record 26 says how run 28 came about: the first round of the routed
 ECO stage keeps a stretch of one scan flop beside each clock gate of the
-ingress control register, so that ECO 2's two new flops stand 13.5 and
-15.3 um from their gates rather than 38 and 44 um, and their clock pins
-meet the slew limit. Placement, the clock tree and the routes are run 27's
+ingress control register, so that ECO 2's two new flops stand about 15 um
+from their gates rather than 38 and 44 um, and their clock pins meet the
+slew limit. Placement, the clock tree and the routes are run 27's
 up to that round. Run record 25 says how run 27 and the ECO edits came
 about: a free stretch of a flop's width in each 30 um square of the ECO
 logic, an ECO 1 edit that adds about one gate to each path it touches, and
