@@ -290,9 +290,12 @@ foreach inst $added {
   foreach room $gate_rooms {
     lassign $room owner x0 y0 x1 y1
     if {$owner ne $gate} continue
+    lassign [$inst getLocation] edit_x edit_y
     $inst setLocation [expr {($x0 + $x1 - [[$inst getMaster] getWidth]) / 2}] $y0
     set target([$inst getName]) [$inst getLocation]
-    puts "$eco: [$inst getName] starts in the room beside $owner"
+    lassign [$inst getLocation] room_x room_y
+    puts [format "%s: %s starts in the room beside %s, %.2f um from the edit's place" $eco [$inst getName] $owner \
+      [expr {hypot($room_x - $edit_x, $room_y - $edit_y) / double($dbu)}]]
   }
 }
 
