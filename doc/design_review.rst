@@ -1253,15 +1253,18 @@ of the project's build and no sign-off was run.
        the ECO stage's repair upsized past that would leave the room.
      - note
      - Name the limit in the ECO provisions.
-     - Open. ECO 2's flops are ``sdfxtp_1`` and ``sdfrtp_1`` (21 and 25
-       sites) and were not resized.
+     - The specification's Floorplan section names the limit; the check
+       of R-1 stops the ECO stage on a cell in a room but does not report
+       a room flop outside its room. ECO 2's flops are ``sdfxtp_1`` and
+       ``sdfrtp_1`` (21 and 25 sites) and were not resized.
    * - R-7
      - A room flop's first place is reset to the middle of its room, so the
        ECO stage's list of new places measures it from the room and not
        from where the edit put it.
      - note
      - Log the edit's place as well.
-     - Open.
+     - The ECO stage's log gives each room flop's distance from the edit's
+       place (23.91 and 27.90 um for ECO 2 on run 28).
 
 The following cases were worked and held. The room search on a copy of the
 route database gives the flow's two rooms, and only these two gates clock

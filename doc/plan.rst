@@ -820,7 +820,8 @@ enough to fail the route gate (run record 26). The database names the
 stretches and their gates in a property, and the ECO stages keep every new
 cell but a register on that gate out of them. On run 28 the register gate
 takes its square's stretch, 15.3 um away, and the copy gate a new one 13.5
-um away.
+um away. A room of 26 sites holds ``sdfxtp`` and ``sdfrtp_1`` or ``_2``,
+but not ``sdfrtp_4`` or any ``sdfstp``.
 
 Each read strip is the band from the SRAM row's halo up to 5.44 um above
 it, where one whole row fits on the row grid. Global placement caps it at
