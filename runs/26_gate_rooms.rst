@@ -11,7 +11,7 @@ an ``sdlclkp_1`` that clocks one register in the base. The ECO stage found
 room for the new flops only 38 and 44 um from those gates, and the wire to
 them about doubles the load on such a weak gate. Run 27 kept one stretch of
 26 sites in the square of the ingress control register, and ECO 1's ``ID``
-read mux gate took 4.6 um of it. Every layout run here is on 8 threads.
+read-back gate and a repair buffer took 4.6 um of it. Every layout run here is on 8 threads.
 
 Cause, measured on run 27
 -------------------------
@@ -20,10 +20,10 @@ The rows within 40 um of the two gates had about 8% free sites, in gaps of
 less than a flop's width between tap cells, flip-flops and clock buffers,
 and a list of every gap of 9 um or more (a short script on ECO 1's DEF)
 found none nearer than the east column's west edge, 30 um and more from the
-gates, besides the one stretch. Letting the ECO stage slide flip-flops and
-the repair buffers that are clock buffer cells as well as logic gave the
-same places (one ECO 2 stage run, not kept). Two ECO trials on run 27's base gave each
-gate the stretch in turn, with ECO 1 kept out of it:
+gates, besides the one stretch. Letting the ECO stage slide flip-flops
+and the repair buffers that are clock buffer cells as well as logic gave
+the same places (one ECO 2 stage run, not kept). Two ECO trials on run 27's
+base gave each gate the stretch in turn, with ECO 1 kept out of it:
 
 .. list-table::
    :header-rows: 1
