@@ -218,8 +218,18 @@ The ECO room check fails as on run 27: grant loop 0.044 ns against 1.5,
 ingress commit 2.431 and ingress control 6.203 ns pass, densities up to
 99.8, 98.9 and 99.7% (means 90.9, 82.1 and 91.0%) against 60%.
 
-A ``make signoff THREADS=8`` from a clean clone of commit 0260a2c was
-started after the recorded runs; its result is in the next section.
+``make signoff THREADS=8`` from a clean clone of commit 0260a2c rebuilt
+every level from the RTL in 53 minutes, and its three final DEFs equal the
+recorded ones byte for byte. It read SIGNOFF PASS for ``packetizer`` and
+``packetizer-eco1`` and SIGNOFF OPEN for ``packetizer-eco2`` on the
+equivalence tool row alone (the lock check is not applicable outside the
+project's folder), and of the project's checks only the ECO room check
+failed, with the figures above::
+
+    SIGNOFF PASS packetizer: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+    SIGNOFF PASS packetizer-eco1: 30 passed; not applicable: lock, rebuilt, levels, faults
+    SIGNOFF OPEN packetizer-eco2 (not signed off): 29 passed; open: equiv; not applicable: lock, rebuilt, levels, faults
+    signoff: failed: check-eco-room
 
 Review of the rooms
 -------------------

@@ -24,7 +24,9 @@ project's ECO room check fails on the base.
 Release 1.3 is the main line with this README, and its figures come from
 the flow at commit b9081f1 and the ECO edits of commits 96ef2d1 and
 a4c26a6, signed off at commit 26ac3fb; the later commits change no layout
-(run record 26). Release 1.2 (commit 5897564) carried
+(run record 26). `make signoff` from a clean checkout of commit 0260a2c
+rebuilt the same three layouts, gave the same verdicts and failed only on
+the project's ECO room check. Release 1.2 (commit 5897564) carried
 run 27's layout, release 1.1 (commit fc627ce) run 26's and release 1.0
 (commit 7afe792) run 16's. `signoff run --release` was not run, since its
 bars allow nothing open at any level.
