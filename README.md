@@ -73,7 +73,13 @@ the commits above.
 Two items stay open. The ECO room is ruled out by the east column's
 density (about 82% of its rows), and the base keeps one free stretch per
 30 um square of the ECO logic, and one beside each clock gate of the
-ingress control register, in its place. ECO 2's equivalence item is a
+ingress control register, in its place. Run record 27 splits the grant
+loop's timing half on run 28's databases: the worst path, from the frame
+cycle counter into a framer's fetch test, loses 0.22 ns to routed
+parasitics against the placement estimate, about 0.29 ns to the clock
+tree's OCV, and 0.26 ns more in the hand-off SPEF that the check reads
+against the sign-off's extraction; 1.5 ns there needs an RTL change to the
+frozen base. ECO 2's equivalence item is a
 limit of the command.
 
 The RTL was frozen at commit 5954291. From then on an RTL change needs a
@@ -134,7 +140,8 @@ project's own proof of ECO 1's routed netlist against the patched RTL
 (`make eco1`) in its place. On run 27's ECO 1 the same check proves every
 register, and the row is gone. On ECO 1 with ECO 2 it leaves one register
 undecided in the same way, on run 27 (also with `patience = 4`, and again
-in a later retry) and on run 28: a parity register of the RS encoder
+in a later retry) and on run 28 (also in a retry at commit 6b918c9, run
+record 27): a parity register of the RS encoder
 (`g_lane[1].u_framer.u_encoder.remainder[84]`) that ECO 2 does not touch.
 That item stays open in `signoff/pending` as a `tool:` row, and the
 project's own proof of ECO 2's routed netlist against the patched RTL
