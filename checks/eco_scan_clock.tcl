@@ -5,11 +5,16 @@
 # clocks start flops of the same clock source, each new flop sits in a scan
 # chain next to a flop of its own clock source and edge, every scan flop is in
 # exactly one chain, and the chains are within 10% of each other in length.
+# A new flop whose clock gate has a room kept beside it (the block property
+# eco_gate_room, which the ECO database keeps from its start) stands in that
+# room, whole, in the room's row.
 #
 # Seen to fail on bad input (run record "ECO machinery on a scratch change",
 # section "Checks on bad input"): a copy of the ECO
 # database with the new flop on the cfg_clk port net, one with the new flop
-# taken out of its chain, and a missing database.
+# taken out of its chain, and a missing database; and a copy of ECO 2's
+# database with drop_crc moved 20 um west, out of its room (run record
+# "Where the scheduler's setup slack goes", section "Checks on bad input").
 source flow/settings.tcl
 
 proc fail {message} {
@@ -196,8 +201,35 @@ foreach name [dict keys $added] {
   puts "eco scan and clock: $name clock [plain [$net getName]] ($source), chain $chain position $order"
 }
 
-set summary [format "%d new flops, %d chains of %d to %d flops (%.1f%%), %d scan flops" \
-  $new_flops [llength $chains] $shortest $longest $spread $scan_flops]
+# New flops on a gate with a room
+set room_property [odb::dbStringProperty_find $block eco_gate_room]
+if {$room_property eq "NULL"} { fail "$::env(FINAL) names no rooms beside clock gates (eco_gate_room)" }
+set room_flops 0
+set dbu [$block getDbUnitsPerMicron]
+foreach name [dict keys $added] {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL" || ![regexp {__s?e?df} [[$inst getMaster] getName]]} continue
+  set net [[$inst findITerm CLK] getNet]
+  if {$net eq "NULL"} continue
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} continue
+  set gate [[$driver getInst] getName]
+  foreach room [$room_property getValue] {
+    lassign $room owner x0 y0 x1 y1
+    if {$owner ne $gate} continue
+    incr room_flops
+    set box [$inst getBBox]
+    if {[$box xMin] < $x0 || [$box xMax] > $x1 || [$box yMin] != $y0} {
+      lappend faults [format "%s on %s stands at (%.2f, %.2f) um, outside the room at (%.2f, %.2f) to (%.2f, %.2f) um" $name [plain $gate] \
+        [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}] [expr {$x0 / double($dbu)}] [expr {$y0 / double($dbu)}] [expr {$x1 / double($dbu)}] [expr {$y1 / double($dbu)}]]
+    } else {
+      puts "eco scan and clock: $name stands in the room beside [plain $gate]"
+    }
+  }
+}
+
+set summary [format "%d new flops, %d on gates with a room, %d chains of %d to %d flops (%.1f%%), %d scan flops" \
+  $new_flops $room_flops [llength $chains] $shortest $longest $spread $scan_flops]
 if {[llength $faults]} {
   foreach fault [lrange $faults 0 9] { puts "eco scan and clock: $fault" }
   fail "[llength $faults] faults; $summary"

@@ -1254,9 +1254,12 @@ of the project's build and no sign-off was run.
      - note
      - Name the limit in the ECO provisions.
      - The specification's Floorplan section names the limit; the check
-       of R-1 stops the ECO stage on a cell in a room but does not report
-       a room flop outside its room. ECO 2's flops are ``sdfxtp_1`` and
-       ``sdfrtp_1`` (21 and 25 sites) and were not resized.
+       of R-1 stops the ECO stage on a cell in a room, and the ECO scan and
+       clock check (``make check-eco2``) fails on a new flop that stands
+       outside the room of its gate, seen on a copy of ECO 2's database
+       with ``drop_crc`` moved out (run record 27). ECO 2's flops are
+       ``sdfxtp_1`` and ``sdfrtp_1`` (21 and 25 sites), were not resized,
+       and stand in their rooms.
    * - R-7
      - A room flop's first place is reset to the middle of its room, so the
        ECO stage's list of new places measures it from the room and not

@@ -108,7 +108,7 @@ Other targets:
 | `make usage` | the router's wires per gcell on the route stage's last global route, by region and as a map |
 | `make model` | the Murphi protocol models and their fault variants (outside CI) |
 | `make eco1`, `make eco2` | a functional ECO on the routed database before it: the edit `eco/ecoN_edit.tcl` laid into that database and routed, GDS, a picture of the changed region, and the proof against the patched RTL (`eco/ecoN.patch` applied to a copy of the sources) |
-| `make check-eco1`, `make check-eco2` | the ECO's own checks: start cells moved at most 10 um and at most 200 of them, macros and power grid unchanged, new flops on start clock leaves and in scan chains |
+| `make check-eco1`, `make check-eco2` | the ECO's own checks: start cells moved at most 10 um and at most 200 of them, macros and power grid unchanged, new flops on start clock leaves, in scan chains and in the rooms kept beside their clock gates |
 | `make signoff-eco1`, `make signoff-eco2` | the sign-off run of an ECO (`signoff/packetizer_ecoN.toml`) and its checks |
 
 The route stage stops when global routing leaves overflow or setup below
