@@ -104,9 +104,19 @@ HANDOFF_VIEWS := $(HANDOFF)/$(DESIGN).gds $(HANDOFF)/$(DESIGN).lef $(HANDOFF)/$(
   $(foreach corner,$(VIEW_CORNERS),$(HANDOFF)/$(DESIGN)_$(corner).lib $(HANDOFF)/$(DESIGN)_$(corner).spef)
 
 $(HANDOFF)/inputs.sha: FORCE | $(REVISION_DEF) $(REVISION_GDS) $(SRAM_VIEWS)
-	@$(call stamp,flow/views.tcl $(SETTINGS) $(FUNC_SDC) $(SHIFT_SDC) $(SRAM_VIEWS) $(REVISION_DB) $(REVISION_DEF) $(REVISION_NETLIST) $(REVISION_GDS),$(TOOL_VERSIONS))
+	@$(call stamp,flow/views.tcl flow/extract.tcl $(SETTINGS) $(FUNC_SDC) $(SHIFT_SDC) $(SRAM_VIEWS) $(REVISION_DB) $(REVISION_DEF) $(REVISION_NETLIST) $(REVISION_GDS),$(TOOL_VERSIONS))
 
+# Each corner's SPEF comes from OpenROAD's extractor, as the sign-off's does
+# (flow/extract.tcl), and the timing view is written from it.
 $(HANDOFF_VIEWS) &: $(HANDOFF)/inputs.sha
+	@for corner in $(VIEW_CORNERS); do \
+	  start=$$(date +%s); \
+	  rm -f $(HANDOFF)/$(DESIGN)_$$corner.spef; \
+	  DEF=$(REVISION_DEF) CORNER=$$corner SPEF=$(HANDOFF)/$(DESIGN)_$$corner.spef \
+	    $(OPENROAD) -no_splash -threads $(THREADS) -exit -log $(HANDOFF)/extract_$$corner.log flow/extract.tcl > /dev/null 2>&1 \
+	    || { grep -v '^\[INFO' $(HANDOFF)/extract_$$corner.log | tail -30; exit 1; }; \
+	  echo "handoff: $$corner extraction in $$(( $$(date +%s) - start )) s, $$(grep -o '[0-9]* nets finished' $(HANDOFF)/extract_$$corner.log)"; \
+	done
 	@for view in abstract $(HANDOFF_MODES) $(VIEW_CORNERS); do \
 	  start=$$(date +%s); \
 	  VIEW=$$view STAGE_DIR=$(HANDOFF) STAGE_IN=$(REVISION_DB) \
@@ -114,9 +124,6 @@ $(HANDOFF_VIEWS) &: $(HANDOFF)/inputs.sha
 	  echo "handoff: $$view view in $$(( $$(date +%s) - start )) s"; \
 	done
 	@grep -h '^views: ' $(HANDOFF)/abstract.log
-	@for corner in $(VIEW_CORNERS); do \
-	  echo "handoff: $$corner extraction, $$(grep -c '$(EXTRACTION_FAULT)' $(HANDOFF)/$$corner.log) nets touch another net's metal"; \
-	done
 	cp $(REVISION_NETLIST) $(HANDOFF)/$(DESIGN).v
 	cp $(REVISION_GDS) $(HANDOFF)/$(DESIGN).gds
 

@@ -69,8 +69,6 @@ if {$view in {func shift}} {
 # their clock-to-output delays. The SDC loses its set_driving_cell lines,
 # which would count the clock port's driver into every arc.
 set corner $view
-set rules $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A
-set rc [dict get {ss_100C_1v60 max tt_025C_1v80 nom ff_n40C_1v95 min} $corner]
 read_liberty $kit/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__$corner.lib
 read_liberty $sram_lib
 read_db $::env(STAGE_IN)
@@ -86,26 +84,9 @@ close $model_sdc
 set ::clock_tree_built 1
 read_sdc $out_dir/model_$corner.sdc
 
-# Resistance of each layer and via as the technology LEF gives it, in place of
-# what the estimates of earlier stages wrote into the database
-proc lef_resistance {lef} {
-  set file [open $lef]
-  set found {}
-  set layer ""
-  while {[gets $file line] >= 0} {
-    if {[regexp {^\s*LAYER\s+(\S+)\s*$} $line -> name]} { set layer $name }
-    if {[regexp {^\s*END\s+(\S+)} $line -> name] && $name eq $layer} { set layer "" }
-    if {$layer ne "" && [regexp {^\s*RESISTANCE\s+(?:RPERSQ\s+)?([0-9.eE+-]+)} $line -> ohms]} {
-      dict set found $layer $ohms
-    }
-  }
-  close $file
-  return $found
-}
-dict for {name ohms} [lef_resistance $tech_lef] { [[ord::get_db_tech] findLayer $name] setResistance $ohms }
-# The extractor refuses a layout with shorts. A layout with open router faults
-# still gets its views, and the make rule counts the nets that warn.
-extract_parasitics -ext_model_file $rules.$rc.calibre -allow_connection_faults
-write_spef $out_dir/${design_top}_$corner.spef
-read_spef $out_dir/${design_top}_$corner.spef
+# Parasitics from flow/extract.tcl, which the make rule runs ahead of this
+# view in OpenROAD, as the sign-off extracts
+set spef $out_dir/${design_top}_$corner.spef
+if {![file exists $spef]} { error "views: $spef is missing" }
+read_spef $spef
 write_timing_model -library_name ${design_top}_$corner $out_dir/${design_top}_$corner.lib
