@@ -22,7 +22,3 @@ layout = $(PNR_TOOL) -exit -no_splash -threads $(THREADS) -log $(2) $(1) > /dev/
 
 # Equivalence of a layout netlist with the RTL: $(call prove,WORK_DIR,NETLIST,STAGES_DIR,RTL_FILES)
 prove = tools/prove.sh $(1) $(2) $(3) $(THREADS) $(4)
-
-# Message of the layout tool's extraction for a net that touches another
-# net's metal; the hand-off rule counts it.
-EXTRACTION_FAULT := RCX-0572
