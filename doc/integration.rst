@@ -45,7 +45,9 @@ Views
      - the final netlist, with scan
    * - ``packetizer_<corner>.spef``
      - parasitics extracted with the kit's maximum, nominal and minimum
-       rules for the slow, typical and fast corner
+       rules for the slow, typical and fast corner, by OpenROAD's
+       extractor as the sign-off extracts (on run 28 the three files equal
+       the sign-off's own)
    * - ``packetizer_func.sdc``, ``packetizer_shift.sdc``
      - the constraints of both modes as the timer read them, with every
        port budget resolved to its reference register
@@ -62,7 +64,8 @@ The delay arcs of the Liberty views carry no on-chip variation, while their
 setup and hold checks hold the block's own. The chip must therefore derate
 the block's delay arcs as it derates its own cells (cell delay 0.95 early
 and 1.05 late, and no check derate). Timed so in a wrapper, the views agree
-with flat timing of the netlist and SPEF at every port within 25 ps. Without
+with flat timing of the netlist and SPEF at every port within 25 ps (13 ps
+on run 28's views). Without
 the derate the clock-to-output arcs come out up to 0.33 ns early for setup
 and 0.30 ns late for hold at the slow corner (run record "Hand-off views").
 
@@ -521,9 +524,9 @@ The SRAM macros have a typical view only (``TT_1p8V_25C``), which the block
 uses at every corner with its cell delays derated by 10% both ways. Every
 figure through an SRAM is therefore an estimate. In the typical view the
 read data is valid 0.383 to 0.529 ns after the falling clock edge, and
-address setup is 0.103 ns. On the layout of the base views, timed with the
-flow's timer and the hand-off SPEF, the paths through the macros had this
-slack:
+address setup is 0.103 ns. On run 28's base layout, timed in the func mode
+with the hand-off SPEF (``runs/sram_paths.tcl``, run record 27), the paths
+through the macros have this slack:
 
 .. list-table::
    :header-rows: 1
@@ -532,18 +535,21 @@ slack:
      - ss_100C_1v60 (ns)
      - ff_n40C_1v95 (ns)
    * - read data to the capture registers, setup
-     - +3.07
-     - +4.57
+     - +0.95
+     - +3.89
    * - registers to SRAM inputs, setup
-     - +6.36
-     - +10.13
+     - +7.20
+     - +10.34
    * - registers to SRAM inputs, hold
-     - +0.53
-     - +0.17
+     - +0.51
+     - +0.16
 
 No slow or fast view of the macros is available, so these margins rest on
-the 10% derate alone. The hold margin into the macros at the fast corner is
-the smallest.
+the 10% derate alone. The read data at the slow corner and the hold into
+the macros at the fast corner have the least margin. The worst read data
+path runs from a ``dout1`` pin of stream 0's low SRAM to its capture
+register; the read data leaves the macro after the falling clock edge, so
+that path has half a cycle.
 
 Revisions
 ---------

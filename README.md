@@ -24,7 +24,10 @@ project's ECO room check fails on the base.
 Release 1.3 is the main line with this README, and its figures come from
 the flow at commit b9081f1 and the ECO edits of commits 96ef2d1 and
 a4c26a6, signed off at commit 26ac3fb; the later commits change no layout
-(run record 26). `make signoff` from a clean checkout of commit 0260a2c
+(run record 26). Since commit b02037b the hand-off SPEF comes from the
+sign-off's extractor and the Liberty views are written from it, which
+changes the views and the ECO room check's figures but no layout (run
+record 27). `make signoff` from a clean checkout of commit 0260a2c
 rebuilt the same three layouts, gave the same verdicts and failed only on
 the project's ECO room check. Release 1.2 (commit 5897564) carried
 run 27's layout, release 1.1 (commit fc627ce) run 26's and release 1.0
@@ -68,7 +71,7 @@ the commits above.
 | full scan, eight chains within 10% | 8 chains of 1,131 flops | 8 chains of 1,131 to 1,134 and 1,131 to 1,136 flops (0.3% and 0.4%) | floorplan check; `make check-ecoN` |
 | DRC and LVS clean | clean: no DRC, LVS or routing marker, no antenna net | clean at both levels (DRC, LVS, routing, antenna) | sign-off |
 | ECO: at most 150 cells added, 200 moved, 10 um | | ECO 1: 106 added, 4 removed, 16 resized in place, 36 moved, 8.28 um; ECO 2: 27 added, 1 removed, 2 resized, 3 moved, 7.36 um; proofs pass | `make check-ecoN`, sign-off goals |
-| ECO room (project provision): 1.5 ns and 60% density near the ECO logic | missed: grant loop 0.044 ns, density up to 99.8% (means 90.9, 82.1 and 91.0%); ingress paths 2.431 and 6.203 ns pass | | `checks/eco_room.tcl` on run 28 |
+| ECO room (project provision): 1.5 ns and 60% density near the ECO logic | missed: grant loop 0.306 ns, density up to 99.8% (means 90.9, 82.1 and 91.0%); ingress paths 2.492 and 6.192 ns pass | | `checks/eco_room.tcl` on run 28 with the hand-off SPEF of commit b02037b (run record 27) |
 
 Two items stay open. The ECO room is ruled out by the east column's
 density (about 82% of its rows), and the base keeps one free stretch per
@@ -76,10 +79,8 @@ density (about 82% of its rows), and the base keeps one free stretch per
 ingress control register, in its place. Run record 27 splits the grant
 loop's timing half on run 28's databases: the worst path, from the frame
 cycle counter into a framer's fetch test, loses 0.22 ns to routed
-parasitics against the placement estimate, about 0.29 ns to the clock
-tree's OCV, and 0.26 ns more in the hand-off SPEF that the check reads
-against the sign-off's extraction; 1.5 ns there needs an RTL change to the
-frozen base. ECO 2's equivalence item is a
+parasitics against the placement estimate and about 0.29 ns to the clock
+tree's OCV; 1.5 ns there needs an RTL change to the frozen base. ECO 2's equivalence item is a
 limit of the command.
 
 The RTL was frozen at commit 5954291. From then on an RTL change needs a
