@@ -1,5 +1,5 @@
 # Room for the ECOs: setup slack on their paths and cell density around them
-# Run from the repository root: DEF=... [SPEF=...] openroad -exit checks/eco_room.tcl
+# Run from the repository root: DEF=... [SPEF=file|placement] openroad -exit checks/eco_room.tcl
 source flow/settings.tcl
 set def_file [expr {[info exists ::env(DEF)] ? $::env(DEF) : "$build_dir/final/$design_top.def"}]
 # The SRAM views and the slow corner's SPEF come from the DEF's own build folder.
@@ -43,16 +43,25 @@ set block [ord::get_db_block]
 set dbu [$block getDefUnits]
 
 # Parasitics
-# A SPEF older than the DEF belongs to an earlier layout, so it is passed over
-# for estimates. The SPEF is read again after the SDC because set_load drops
-# its annotation.
-set use_spef [expr {[file exists $spef_file] && [file mtime $spef_file] >= [file mtime $def_file]}]
+# SPEF=placement estimates from placement. A SPEF that is given must exist.
+# Without SPEF the check takes the hand-off SPEF for the final DEF of its
+# build folder, and estimates for an earlier stage's DEF, since the hand-off
+# SPEF belongs to the final layout. The SPEF is read again after the SDC
+# because set_load drops its annotation.
+set final_def [file normalize $layout_dir/final/$design_top.def]
+if {[info exists ::env(SPEF)]} {
+  set use_spef [expr {$::env(SPEF) ne "placement"}]
+  set why "asked for"
+} else {
+  set use_spef [expr {[file normalize $def_file] eq $final_def}]
+  set why "the hand-off SPEF belongs to the final layout, not to this DEF"
+}
 if {$use_spef} {
+  if {![file exists $spef_file]} { give_up "$spef_file is missing" }
   set parasitics "SPEF $spef_file"
   read_spef $spef_file
 } else {
-  set why [expr {[file exists $spef_file] ? "older than the DEF" : "missing"}]
-  set parasitics "estimated from placement ($spef_file $why)"
+  set parasitics "estimated from placement ($why)"
   source $rc_file
   estimate_parasitics -placement
 }
