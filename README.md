@@ -27,9 +27,13 @@ a4c26a6, signed off at commit 26ac3fb; the later commits change no layout
 (run record 26). Since commit b02037b the hand-off SPEF comes from the
 sign-off's extractor and the Liberty views are written from it, which
 changes the views and the ECO room check's figures but no layout (run
-record 27). `make signoff` from a clean checkout of commit 0260a2c
-rebuilt the same three layouts, gave the same verdicts and failed only on
-the project's ECO room check. Release 1.2 (commit 5897564) carried
+record 27). `make signoff THREADS=8` from a clean checkout of commit
+a8f6463 (58 minutes) rebuilt the same three layouts byte for byte, read
+SIGNOFF PASS for the base and ECO 1 and SIGNOFF OPEN for ECO 1 with ECO 2
+on the equivalence tool row alone, with the same slacks as the recorded
+runs, and failed only on the project's ECO room check (grant loop 0.306
+ns); the hand-off SPEF files equal the project build's but for their date
+line. Release 1.2 (commit 5897564) carried
 run 27's layout, release 1.1 (commit fc627ce) run 26's and release 1.0
 (commit 7afe792) run 16's. `signoff run --release` was not run, since its
 bars allow nothing open at any level.
