@@ -221,11 +221,16 @@ check-eco-room: $(BUILD)/final/$(DESIGN).def $(BUILD)/handoff/$(DESIGN)_ss_100C_
 	mkdir -p $(BUILD)/checks
 	DEF=$< SPEF=$(word 2,$^) $(OPENROAD) -no_splash -exit -log $(BUILD)/checks/eco_room.log checks/eco_room.tcl
 
+# Pin, clock and scan tables of the integration notes against the base's views
+check-notes: $(HANDOFF_VIEWS) $(BUILD)/stitch/scan_chains.txt
+	$(PYTHON) checks/integration_notes.py --notes doc/integration.rst --handoff $(BUILD)/handoff \
+	  --chains $(BUILD)/stitch/scan_chains.txt
+
 # Block's share of the IR-drop budget, from the last whole sign-off report
 check-ir-share:
 	$(PYTHON) checks/ir_share.py build/signoff/$(DESIGN)/report.json
 
-OWN_CHECKS := check-power-sources check-floorplan check-scan-shift check-reset check-eco-room check-ir-share check-handoff check-mesh-taps check-liberty
+OWN_CHECKS := check-power-sources check-floorplan check-scan-shift check-reset check-eco-room check-ir-share check-handoff check-mesh-taps check-liberty check-notes
 
 # Every stage from the RTL to the GDS and the hand-off views, then the whole
 # sign-off run and the project's own checks. Every step runs even after one

@@ -470,7 +470,10 @@ layout, and the floorplan check was run on both placed layouts.
      - serious
      - The south table is written again from the floorplan's pins and
        compared with the hand-off LEF.
-     - Open
+     - ``make check-notes`` holds every pin table of the integration notes
+       to the hand-off LEF. On run 28's views it passes with the tables as
+       they stand, and it fails a south span moved by 0.46 um (run record
+       "Hand-off views").
    * - F-5
      - The ``cfg_clk`` tree now reaches its registers at about 3.3 ns at
        the slow corner, with ``core_clk`` (runs F and J), while the
@@ -486,7 +489,12 @@ layout, and the floorplan check was run on both placed layouts.
      - The tree delays in the integration notes are taken again from the
        next hand-off views, and each run record gives the hold slack at
        the fast corner on the paths between the two clocks.
-     - Sign-off hold at the fast corner, open until then
+     - Run 28's sign-off meets hold in every mode at every corner
+       (+0.073 ns), the paths between the two clocks included. The notes'
+       tree delays now come from run 28's views, and ``make check-notes``
+       holds them to the views (it failed the run 16 figures
+       that the notes still gave). No run record gives the hold slack on the
+       paths between the two clocks alone.
    * - F-6
      - The specification's Floorplan section says that global routing
        keeps a tenth of met2 to met4. The flow keeps none since run G0

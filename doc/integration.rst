@@ -11,10 +11,13 @@ revisions are delivered in the same outline and pins: the base revision
 Ports, registers and formats are in :doc:`interface` and :doc:`plan`. The
 block is not signed off yet, and the README lists what is open.
 
-Figures below name the run that produced them. The views of the base were
-built from the layout of run 3 in the run record "Back end on the
-three-stream layout" (flow 5628c90), which is not the final layout, so every
-figure from a layout will change when the base is laid out again.
+The figures below come from run 28, the base layout with the flow at commit
+b9081f1 that the sign-off passed (run record "Room beside the ECO logic's
+clock gates"), and from its
+hand-off views as built at commit b02037b, unless a row names another run.
+The pin, clock and scan tables are held to those views by ``make
+check-notes`` (``checks/integration_notes.py``), which ``make signoff``
+runs.
 
 Views
 -----
@@ -345,26 +348,26 @@ Clocks
      - east
      - 80 MHz
      - 25 MHz
-     - 1.82 to 3.50
-     - 1.02 to 1.88
-     - 0.68 to 1.23
+     - 2.67 to 4.02
+     - 1.50 to 2.23
+     - 0.98 to 1.46
    * - ``cfg_clk``
      - south
      - 40 MHz
      - 25 MHz
-     - 3.08 to 3.14
-     - 1.63 to 1.67
-     - 1.05 to 1.10
+     - 3.27 to 3.50
+     - 1.74 to 1.88
+     - 1.13 to 1.22
    * - ``bc_clk``
      - east
      - 46.875 MHz
      - 25 MHz
-     - 1.01 to 1.25
-     - 0.54 to 0.67
-     - 0.36 to 0.43
+     - 1.12 to 1.22
+     - 0.60 to 0.68
+     - 0.40 to 0.45
 
 The tree delays are the Liberty views' shortest and longest clock tree paths
-at zero input slew, from the base views of the layout signed off in run record 16. The chip's tree must reach each clock pin of
+for the rising edge at zero input slew, from run 28's base views. The chip's tree must reach each clock pin of
 the block early by about the block's own tree delay, as it does for any
 macro whose view gives clock tree paths, because the port budgets count from
 the block's registers (see Port budgets).
@@ -386,7 +389,8 @@ timed from the ``bc_clk`` pin, not from the block's tree, so the chip must
 route the clock and its data as a matched group.
 
 The slow-corner Liberty view gives ``core_clk`` a minimum period of
-12.647 ns, in line with the setup miss that is still open on this layout.
+12.337 ns, in line with the +0.164 ns of setup slack that the sign-off read
+on run 28.
 
 Resets
 ------
@@ -439,21 +443,23 @@ chains shift.
      - Flops
      - Clocks, in shift order
    * - 0
-     - 1,128
+     - 1,131
      - ``cfg_clk`` (111), lockup latch ``scan_lockup_0_0``, ``bc_clk``
-       (359), lockup latch ``scan_lockup_0_1``, ``core_clk`` (658)
+       (359), lockup latch ``scan_lockup_0_1``, ``core_clk`` (661)
    * - 1 to 7
-     - 1,128 or 1,129
+     - 1,131
      - ``core_clk``
 
 Chains run from ``scan_in[n]`` to ``scan_out[n]`` and every flop captures on
 the rising edge. The two lockup latches (``sky130_fd_sc_hd__dlxtn_1``) are
 clocked by the domain they leave. No chain ends on a synchronizer's first
-stage. The figures are those of the scan stitch of the base views' layout
-(9,028 flops), whose order is in the stitch stage's ``scan_chains.txt``. The
-ECO revision's new flops join existing chains, so its chain lengths and
-order differ. ``make check-scan-shift`` simulates a shift through every
-chain of a final netlist, but it was not run for these notes. Capture with
+stage. The figures are those of run 28's scan stitch (9,048 flops), whose
+order is in the stitch stage's ``scan_chains.txt``. The ECO revision's new
+flops join existing chains, so its chain lengths and order differ (see
+Revisions). ``make check-scan-shift`` simulates a shift through every chain
+of the final netlist. In ``make signoff`` from a clean checkout of commit
+a8f6463 it shifted every flop and both lockup latches of run 28's base
+through all eight chains without a mismatch. Capture with
 ``test_mode`` high is not a constrained mode of the block, and no test
 patterns exist yet.
 
@@ -507,8 +513,8 @@ reference pin of each delay. Every minimum delay is 0 ns.
 
 A budget that counts from the block's pin instead misses by about the
 tree delay. In the wrapper of the Liberty check, with the clocks ideal at
-the block's pins, the slow corner shows -0.59 ns of setup slack on
-``lane0_data`` and -3.67 ns of hold slack on ``csi_data``, which a chip
+the block's pins, run 28's slow-corner view shows -0.05 ns of setup slack
+on ``lane0_data`` and -2.96 ns of hold slack on ``csi_data``, which a chip
 tree balanced to the block's registers removes.
 
 Every input is driven by ``sky130_fd_sc_hd__buf_4`` in the constraints. The

@@ -275,6 +275,47 @@ only and derated by 10%, so these are estimates:
      - +0.53
      - +0.17
 
+Integration notes against the views
+-----------------------------------
+
+The integration notes still gave the clock tree delays of run 16's views, a
+``core_clk`` minimum period of 12.647 ns from a layout that missed setup,
+chains of 1,128 flops from an older scan stitch and wrapper slacks of an
+older layout. ``checks/integration_notes.py`` (``make check-notes``, part of
+``make signoff`` since this change) reads the notes' pin tables, clock table,
+minimum period and scan table and holds them to the base's hand-off LEF,
+Liberty views and the stitch stage's chain file. Its first run, on run 28's
+views and the notes as they stood, found 19 faults and no fault in the pin
+tables (so the south table of review finding F-4 matches the LEF):
+
+.. code-block:: text
+
+   integration_notes: core_clk tree delay at ss_100C_1v60: 1.82 to 3.50, view 2.67 to 4.02
+   integration_notes: core_clk minimum period 12.647 ns, view 12.337
+   integration_notes: chain 0: 1131 flops, listed 1,128
+   FAIL integration_notes: 19 faults
+
+With the notes taken from run 28's views it passes (358 signal pins, three
+clocks at three corners, eight chains). On copies made bad on purpose it
+failed each time: a south span moved by 0.46 um, ``csi_ready`` listed as an
+input with ``csi_keep``'s row left out, a LEF with ``lane0_data[3]`` moved
+to the north edge, and a chain file that does not exist:
+
+.. code-block:: text
+
+   integration_notes: ``axi_araddr``, ``axi_arready``, ``axi_arvalid``: from 1,504.43, LEF 1503.97
+   integration_notes: csi_ready is output in the LEF, listed in
+   integration_notes: csi_keep is in the LEF but in no pin table
+   integration_notes: lane0_data[3] on the north edge in met3, listed east in met3
+   integration_notes: lane0_data: bit 0 is not at the lower end
+   FAIL integration_notes: cannot be checked: [Errno 2] No such file or directory: '.../none.txt'
+
+The check reads the tables and the one sentence on the minimum period. The
+other figures of the notes (power, SRAM paths, wrapper slacks) are taken
+from the runs they name and are not checked by it. The wrapper slacks of
+the Port budgets section now come from run 28's slow-corner view (-0.05 ns
+setup on ``lane0_data``, -2.96 ns hold on ``csi_data``).
+
 Not done
 --------
 

@@ -110,6 +110,7 @@ Other targets:
 | `make gds` | every stage from synthesis to the final database and GDS |
 | `make handoff` | the hand-off views of the base (GDS, LEF, Liberty and SPEF per corner, netlist, SDC of both modes), their check against the DEF, the assumed chip mesh over the LEF and the Liberty views against flat timing; `REVISION=packetizer_eco2` or `make handoff-eco` for the ECO revision |
 | `make check-same-outline` | outline and pins of the ECO revision against the base |
+| `make check-notes` | the pin, clock and scan tables of the integration notes against the base's hand-off views |
 | `make signoff` | everything above from a clean checkout, the whole sign-off run of every level and the project's own checks |
 | `make usage` | the router's wires per gcell on the route stage's last global route, by region and as a map |
 | `make model` | the Murphi protocol models and their fault variants (outside CI) |
