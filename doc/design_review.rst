@@ -493,8 +493,10 @@ layout, and the floorplan check was run on both placed layouts.
        (+0.073 ns), the paths between the two clocks included. The notes'
        tree delays now come from run 28's views, and ``make check-notes``
        holds them to the views (it failed the run 16 figures
-       that the notes still gave). No run record gives the hold slack on the
-       paths between the two clocks alone.
+       that the notes still gave). The paths between the two clocks keep
+       +0.141 and +0.310 ns of hold at the fast corner on run 28
+       (``runs/28_cross_clock_paths.txt``), which the integration notes give
+       as the skew allowed between the two pins.
    * - F-6
      - The specification's Floorplan section says that global routing
        keeps a tenth of met2 to met4. The flow keeps none since run G0
