@@ -494,7 +494,8 @@ layout, and the floorplan check was run on both placed layouts.
        tree delays now come from run 28's views, and ``make check-notes``
        holds them to the views (it failed the run 16 figures
        that the notes still gave). The paths between the two clocks keep
-       +0.141 and +0.310 ns of hold at the fast corner on run 28
+       +0.141 and +0.310 ns of hold at the fast corner on run 28, and
+       +0.139 and +0.311 ns in the ECO revision
        (``runs/28_cross_clock_paths.txt``), which the integration notes give
        as the skew allowed between the two pins.
    * - F-6

@@ -383,7 +383,7 @@ margin for it beyond its clock uncertainty (50 ps for hold). The chip should
 therefore derive both clocks from one source and time the pair as
 synchronous at the block's pins.
 
-On run 28, timed in ``func`` with the hand-off SPEF
+Timed in ``func`` with each revision's hand-off SPEF
 (``runs/cross_clock_paths.tcl``), the paths between the two domains keep
 this slack, uncertainty and derates included:
 
@@ -391,18 +391,24 @@ this slack, uncertainty and derates included:
    :header-rows: 1
 
    * - Paths
-     - Setup, ss_100C_1v60 (ns)
-     - Hold, ff_n40C_1v95 (ns)
+     - Base setup, ss (ns)
+     - Base hold, ff (ns)
+     - ECO setup, ss (ns)
+     - ECO hold, ff (ns)
    * - ``cfg_clk`` to ``core_clk``
      - +5.940
      - +0.141
+     - +5.891
+     - +0.139
    * - ``core_clk`` to ``cfg_clk``
      - +0.296
      - +0.310
+     - +0.291
+     - +0.311
 
-By these figures ``cfg_clk`` may reach its pin at most 0.14 ns before
-``core_clk`` (hold of the first row) and at most 0.31 ns after it (hold of
-the second row). The typical corner was not timed.
+By these figures ``cfg_clk`` may reach its pin at most 0.139 ns before
+``core_clk`` (hold of the first row) and at most 0.310 ns after it (hold of
+the second row), in either revision. The typical corner was not timed.
 
 ``bc_clk`` comes from the back-channel CDR together with ``bc_rx_data`` and
 ``bc_rx_valid``, and is asynchronous to both other clocks. Its inputs are
