@@ -419,8 +419,10 @@ layout, and the floorplan check was run on both placed layouts.
        of a cell. They take 8 to 16 of the channel's 134 met1 tracks and
        leave about 1.8 times the busiest cut. The Read path section must
        then say where the capture registers stand.
-     - Open. The sign-off capacitance check will show it, and no record
-       gives the load on the SRAM pins.
+     - Run 28's sign-off, with the read strips of F-7 to F-13 (one row
+       along each SRAM row's read edge): no pin over its capacitance limit,
+       the worst a ``dout1`` pin (stream 0's low SRAM, ``dout1[17]``,
+       21.62 fF against 27.56 fF at the slow corner).
    * - F-2
      - 24 of run K's 31 router markers are 6 macros times 2 ``vccd1``
        columns times 2 edges. These columns end 4.76 um short of the macro's
@@ -436,7 +438,12 @@ layout, and the floorplan check was run on both placed layouts.
      - The views copy clears 0.4 um around each extension, and its GDS
        check looks at that width. The 7 markers need a diagnosis on the
        next detailed route.
-     - Open: a detailed route without markers, then sign-off DRC and LVS
+     - Run 28's sign-off: DRC (236 rules on the merged GDS) and LVS pass,
+       and its routing check counts no violation or short. The 7 pin
+       markers went with the strap rule of commit 28d4dab (run record 24).
+       The router still lists the 24 column-end markers in every route
+       stage, between the run-time view's extension and its obstruction;
+       the sign-off's DRC of the GDS finds nothing there.
    * - F-3
      - The specification's ECO provisions keep local density at most 60%
        within 30 um of the scheduler, the ingress commit logic and the
