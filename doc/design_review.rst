@@ -598,7 +598,9 @@ layout, and the floorplan check was run on both placed layouts.
        chains), and a run record must give each strip's final density.
        Not made. With the strips adopted in run 22 the cap still holds in
        global placement only, and G-2 gives the densities.
-     - None yet
+     - Not covered: the cap is not held. Run 28's strips, measured by
+       ``runs/review_figures.tcl``, are at 52.3, 63.1 and 39.1% after
+       placement and 70.2, 69.6 and 44.3% after the ECO stage (G-2).
    * - F-10
      - The route stage read no overflow after trial 19B's fresh global
        route, while the router's own summary of that route says that 5
@@ -811,9 +813,16 @@ databases.
        way in commit 2a1478b after trials 22I and 22J (run record 22): in
        the strips above their pins the capture registers overflowed the
        route stage by 8 and 6 tracks.
-     - A placement check that gives, for each bank, how many capture
-       registers stand in its strip, run on the placed and routed DEFs of
-       the next run and quoted in its record
+     - ``runs/review_figures.tcl`` on run 28 (``runs/28_review_figures.txt``)
+       finds all 192 capture registers from the ``dout1`` pins through
+       buffers and inverters. After placement 2, 24 and 12 of the 64 of
+       banks 0, 1 and 2 stand in their own strip, 62, 0 and 28 in the east
+       column and the rest in the middle channel. After routing and in
+       both ECO revisions bank 1 has 22 in its strip, the others are
+       unchanged. No ``dout1`` net drives more than 21.62 fF, and the
+       slowest capture register input sees 661.8 ps at the slow corner,
+       with setup met by 4.04 ns on that path. The figures are read from
+       the DEFs, with no check that holds them.
    * - G-2
      - The 40% cap again holds in global placement only (F-9). Cell width
        in the strip row inside the array (62.9 to 1,495.1 um) in trial 22G
@@ -832,8 +841,14 @@ databases.
        the end, or a region for the read chains and capture registers
        only), and give each strip's final density in the run record, as
        F-9 asked.
-     - The next run's record, with each strip's density after placement,
-       routing and the ECO stage
+     - Not held, measured on run 28 by ``runs/review_figures.tcl``
+       (``runs/28_review_figures.txt``). Cell width in the strips above rows
+       0, 1 and 2, without fill: 52.3, 63.1 and 39.1% after placement,
+       66.6, 66.5 and 43.2% after the clock trees, 69.9, 68.8 and 44.1%
+       after routing, 70.2, 69.6 and 44.3% after the ECO stage, and 70.3,
+       69.9 and 44.3% in the ECO revision. The strip above row 0 holds 103
+       taps, 255 buffers and inverters, 18 diodes, 7 registers and 27 other
+       cells at the end, and fill takes every strip to 100%.
    * - G-3
      - The timing gain that commit 825212b gives (+0.108 ns against
        -0.202 ns) is the estimate on global routes. After detailed routing
