@@ -892,8 +892,12 @@ databases.
        ingress group, or the strip blockage at 0% for cells outside the
        read chains), and rerun the ECO 2 stage on the new base before the
        change is adopted.
-     - ECO room check on the next run's final layout; ECO 2 stage on the
-       new base (added and moved cells, largest displacement)
+     - ECO room check on run 28's final layout (run record 27): the
+       ingress commit logic keeps 2.492 ns of setup, and its local density
+       reaches 98.9% (mean 82.1%), so the ``eco_room`` row on the open list
+       stays. ECO 2 on run 28 added 27 cells and moved 3 start cells, by
+       7.36 um at most (run record 26). Which commit registers stand in the
+       strips on run 28 was not counted.
    * - G-5
      - The comment in the power grid script says that a rail carries well
        under a milliamp, so the longer feed adds well under a millivolt.
@@ -918,8 +922,9 @@ databases.
        ``VPWR`` and 114 for ``VGND``) are taken again from a sign-off IR
        run on the new grid.
      - Sign-off IR analysis and the mesh tap check on the next run's
-       hand-off views: on run 24, 0.214% (3.86 mV), and every one of the
-       111 and 114 feed points tapped (``make check-mesh-taps``)
+       hand-off views: on run 24, 0.214% (3.86 mV), and on run 28, 0.196%
+       (3.53 mV), with every one of the 111 and 114 feed points tapped
+       (``make check-mesh-taps``)
 
 The following cases were worked and held. Power grid: trial 22G's grid
 is the same shape for shape as run 22's (same special nets, same feed
