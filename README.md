@@ -21,23 +21,25 @@ sign-off's equivalence check leaves one encoder register undecided at its
 SAT limit, which stays open as a limit of the command (see Tools). The
 project's ECO room check fails on the base.
 
-Release 1.4 is the main line with this README. Its layouts and sign-off
-figures come from the flow at commit b9081f1 and the ECO edits of commits
-96ef2d1 and a4c26a6, signed off at commit 26ac3fb (run record 26), and its
-hand-off views from commit b02037b, where the SPEF of each corner comes from
-the sign-off's extractor and the Liberty views are written from it; that
-changes the views and the ECO room check's figures but no layout (run
-record 27). `make signoff THREADS=8` from a clean checkout of commit
-a8f6463 (58 minutes) rebuilt the same three layouts byte for byte, read
-SIGNOFF PASS for the base and ECO 1 and SIGNOFF OPEN for ECO 1 with ECO 2
-on the equivalence tool row alone, with the same slacks as the recorded
-runs, and failed only on the project's ECO room check (grant loop 0.306
-ns); the hand-off SPEF files equal the project build's but for their date
-line. Release 1.3 (commit 6b918c9) carried run 28's layout with the
-router's extraction in its views, release 1.2 (commit 5897564) run 27's,
-release 1.1 (commit fc627ce) run 26's and release 1.0 (commit 7afe792) run
-16's. `signoff run --release` was not run, since its bars allow nothing
-open at any level.
+Release 1.5 is the main line with this README. Its layouts and sign-off
+figures are those of release 1.4: the flow at commit b9081f1 and the ECO
+edits of commits 96ef2d1 and a4c26a6, signed off at commit 26ac3fb (run
+record 26), with hand-off views from commit b02037b, where the SPEF of each
+corner comes from the sign-off's extractor and the Liberty views are
+written from it (run record 27). Release 1.5 takes the integration notes'
+clock tree delays, minimum period, scan chains and wrapper slacks from run
+28's views, adds the slack between `cfg_clk` and `core_clk` and the clock
+pin skew it allows, and holds the notes' pin, clock and scan tables to the
+views with `make check-notes`. `make signoff THREADS=8` from a clean
+checkout of commit 6712130 (59 minutes) rebuilt the three layouts byte for
+byte, read SIGNOFF PASS for the base and ECO 1 and SIGNOFF OPEN for ECO 1
+with ECO 2 on the equivalence tool row alone, with the same slacks as the
+recorded runs, and failed only on the project's ECO room check (grant loop
+0.306 ns). Release 1.4 (commit 539e2a1) had the same layouts and views,
+release 1.3 (commit 6b918c9) run 28's layout with the router's extraction
+in its views, release 1.2 (commit 5897564) run 27's, release 1.1 (commit
+fc627ce) run 26's and release 1.0 (commit 7afe792) run 16's. `signoff run
+--release` was not run, since its bars allow nothing open at any level.
 
 Run record 26 says how run 28 came about: the first round of the routed
 ECO stage keeps a stretch of one scan flop beside each clock gate of the
