@@ -1102,12 +1102,13 @@ empty tunnel queue at edge *P*, let the tunnel win nothing on credit, and
 let *D* be the fourth counted frame-end edge after *P*, so that the tunnel
 is due from the cycle that starts at *D*. A grant decided before *D* starts
 its segment header on the lane by cycle *D* + 11 at the latest, and a grant
-decided in cycle *D* or later starts its header in cycle *D* + 8 or later.
-The tunnel's header can therefore come on ``lane0_data`` as early as
-*D* + 8, and segments granted after it follow it. The check is that the
-tunnel's segment header starts on ``lane0_data`` no later than the first
-segment header that starts in cycle *D* + 12 or later, unless the tunnel's
-segment went to lane 1 first. The reference model's scheduler has the
+decided in cycle *D* or later starts its header in cycle *D* + 7 or later
+(*D* + 7 only with nothing queued on the lane, as in the Pipeline table,
+and *D* + 8 or later otherwise). The tunnel's header can therefore come on
+``lane0_data`` as early as *D* + 7, and segments granted after it follow
+it. The check is that the tunnel's segment header starts on
+``lane0_data`` no later than the first segment header that starts in cycle
+*D* + 12 or later, unless the tunnel's segment went to lane 1 first. The reference model's scheduler has the
 rule as an option (``Config.revision`` 1 or 2), and its unit tests work the
 cases above.
 

@@ -100,7 +100,7 @@
    localparam int TUNNEL = STREAMS;
    localparam int RING = 1 << 20;
    localparam int SEGMENT_LOG = 2048;
-@@ -551,7 +553,7 @@
+@@ -584,7 +586,7 @@
    localparam logic [31:0] CONTROL_ALL = 32'h0000_1300 | STREAM_BITS;
    localparam logic [31:0] WEIGHT_A_MASK = (STREAMS >= 4) ? 32'hFFFF_FFFF : (32'd1 << (8 * STREAMS)) - 1;
    localparam logic [31:0] WEIGHT_B_MASK = (STREAMS >= 5) ? 32'h0000_FFFF : 32'h0000_FF00;
@@ -109,7 +109,7 @@
                                                     32'h04040404 & WEIGHT_A_MASK, 32'h04040404 & WEIGHT_B_MASK,
                                                     32'h00000000};
    localparam logic [31:0] REGISTER_MASK [0:5] = '{32'h00000000, CONTROL_ALL, 32'h00000FFF,
-@@ -1560,6 +1562,13 @@
+@@ -1731,6 +1733,13 @@
      drr_advance();
    endfunction
  
@@ -123,7 +123,7 @@
    // ------------------------------------------------------------------
    // Far end of both lanes
    // ------------------------------------------------------------------
-@@ -1724,6 +1733,11 @@
+@@ -1895,6 +1904,11 @@
        hidden[source][h[15:8]] = segment_touched[lane];
        if (source == loss_stream && h[3] && !h[4]) scene_sequence = int'(h[15:8]);
      end
@@ -135,7 +135,7 @@
      ps_length[lane] = int'(h[21:16]) + 1;
      ps_count[lane] = 0;
      ps_state[lane] = 2;
-@@ -2465,6 +2479,7 @@
+@@ -2638,6 +2652,7 @@
        w.reserved = 1'b0;
        response_expect.push_back(w);
        responses_accepted++;
@@ -143,7 +143,7 @@
        void'(bridge_queue.pop_front());
        bridge_offering = 1'b0;
      end
-@@ -3918,6 +3933,202 @@
+@@ -4202,6 +4217,257 @@
    endtask
  
    // ------------------------------------------------------------------
@@ -193,7 +193,10 @@
 +  endfunction
 +
 +  // Lane 0 headers that start at D + 12 or later may not come before the
-+  // tunnel's forced header. A header before D + 8 was granted on credit.
++  // tunnel's forced header. A header before D + 8 is counted as granted on
++  // credit, although a forced grant at D with nothing booked on lane 0
++  // starts at D + 7; the ports cannot tell it from a grant on credit at
++  // D - 1, so such a try is retried.
 +  function automatic bit tunnel_header_check(input int index, input int unsigned due, input string what);
 +    int unsigned start;
 +    start = wait_log_start[index];
@@ -273,6 +276,57 @@
 +    else if (!forced) fail($sformatf("%s: no forced grant in %0d tries", what, tries));
 +  endtask
 +
++  // Lane 0 off across the due edge and on again from D + 1, so that it asks
++  // with nothing booked and the forced header starts before D + 12. The
++  // CONTROL write reaches the scheduler five or six edges after the call.
++  // Behind the eight responses the next lane 0 header starts at D + 12 or
++  // later.
++  task automatic tunnel_empty_lane_case(input string what);
++    logic [1:0] response;
++    int unsigned taken, due, target;
++    int first, next, waited;
++    prime_tunnel(what);
++    wait_log_clear();
++    wait_log_on = 1'b1;
++    target = counted_edge_from(cyc + 20) - 1;
++    inject_responses(8, target - 1);
++    while (wait_log_taken.size() < 8 && cyc < target + 100) next_core_edge();
++    if (wait_log_taken.size() < 8) begin
++      wait_log_on = 1'b0;
++      fail($sformatf("%s: the eight responses were not taken", what));
++      return;
++    end
++    taken = wait_log_taken[0];
++    due = due_edge(taken);
++    config_write(ADDRESS_CONTROL, core_copy[1] & ~32'h100);
++    while (cyc < due - 4) next_core_edge();
++    // address and data together, no delay drawn
++    axi_write(ADDRESS_CONTROL, register_value[1] | 32'h100, 4'hF, response, 0);
++    if (response != 2'b00) fail($sformatf("%s: write to %03h answered %02b", what, ADDRESS_CONTROL, response));
++    waited = 0;
++    while (tunnel_header_after(taken, 0) < 0 && waited < 2000) begin
++      cycles(10);
++      waited += 10;
++    end
++    cycles(20);
++    wait_log_on = 1'b0;
++    first = tunnel_header_after(taken, 0);
++    if (first < 0) begin
++      fail($sformatf("%s: the tunnel's responses did not arrive", what));
++      return;
++    end
++    next = -1;
++    foreach (wait_log_header[i])
++      if (next < 0 && wait_log_lane[i] == 0 && wait_log_start[i] > wait_log_start[first]) next = i;
++    $display("%s: response taken at edge %0d, due after %0d cycles, tunnel header on lane %0d at D %0d, %0d cycles after it was taken, next lane 0 header at D %0d",
++             what, taken, due - taken, wait_log_lane[first], int'(wait_log_start[first]) - int'(due),
++             wait_log_start[first] - taken, (next < 0) ? -1 : int'(wait_log_start[next]) - int'(due));
++    if (!tunnel_header_check(first, due, what) || wait_log_start[first] >= due + 12)
++      fail($sformatf("%s: the tunnel's header did not start from D + 8 to D + 11", what));
++    if (wait_log_header[first][21:16] != 6'd31)
++      fail($sformatf("%s: the forced segment %08h does not carry eight responses", what, wait_log_header[first]));
++  endtask
++
 +  task automatic test_tunnel_wait();
 +    int unsigned taken, waited;
 +    int first;
@@ -292,6 +346,7 @@
 +    // An earlier one needs lane 0 asking with little booked while the video
 +    // sources stay positive, which these tries look for but seldom find.
 +    tunnel_wait_case(1, 1, 1, 6, 1, "tunnel wait, header before D + 12");
++    tunnel_empty_lane_case("tunnel wait, lane 0 empty at D");
 +
 +    // stream 0 at weight 0 still draining its bank while the tunnel is forced
 +    config_write(ADDRESS_WEIGHT_A, 32'h00FF_FF00 & WEIGHT_A_MASK);
@@ -346,7 +401,7 @@
    // stream_control
    // ------------------------------------------------------------------
  
-@@ -4031,6 +4242,7 @@
+@@ -4315,6 +4581,7 @@
      drain(40000, "shares");
      config_write(ADDRESS_WEIGHT_A, 32'h0404_0404);
      check_counters("stream_control end");

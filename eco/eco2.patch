@@ -309,7 +309,7 @@
    endtask
  
    // ------------------------------------------------------------------
-@@ -5432,7 +5531,7 @@
+@@ -5487,7 +5586,7 @@
              value[11:9] = 3'(range(0, STREAMS));
              config_write(ADDRESS_VC_MAP, value);
            end
