@@ -1443,8 +1443,11 @@ since the ECO patches do not exist yet.
        on credit.
      - Every forced header in ``test=stream_control`` of both ECO revisions
        is held to the corrected check (headers seen at *D* + 17 to *D* + 24).
-       A header before *D* + 12 was not reached (see below), so the case of
-       the finding is open.
+       The case itself is reached since commit 412efb4 by ``tunnel wait,
+       lane 0 empty at D`` in ``test=stream_control`` of both ECO revisions:
+       lane 0 off across the due edge and on again at *D* + 1 or *D* + 2,
+       the forced header at *D* + 8, the next lane 0 header at *D* + 15, and
+       the corrected check passes.
    * - E-3
      - The ingress table took the first case that applies. A long packet
        of WC = 100 that ends 8 bytes early and fails CRC-16 then takes the
@@ -1483,6 +1486,25 @@ since the ECO patches do not exist yet.
        does not ask.
      - Model test ``test_lane1_searches_from_stream0``. Not checked at the
        ports (see below).
+   * - E-6
+     - The ECO 1 section of the specification said that a grant decided in
+       cycle *D* or later starts its header in *D* + 8 or later, and the
+       bench counts a tunnel header before *D* + 8 as granted on credit. With
+       nothing queued on lane 0 a grant reaches the lane output register
+       seven cycles after it is decided (the Pipeline table), so a forced
+       grant in cycle *D* starts its header at *D* + 7. In a scratch copy of
+       the bench whose ``LANE_ENABLE`` write landed at *D* it did (211 cycles
+       after the response was taken), and the check counted it as on credit.
+       A try so counted is tried again, and if every try were so counted the
+       case would fail with no forced grant.
+     - minor
+     - The specification now gives *D* + 7 for a lane with nothing queued
+       (commit 412efb4). The bench's rule stays, since from the ports a
+       forced header at *D* + 7 cannot be told from a grant on credit
+       decided at *D* - 1 with bytes queued; its comment says so.
+     - Not covered: no committed case lands a forced grant in cycle *D*.
+       The directed case of E-2 writes at *D* - 4, so its grant falls in
+       *D* + 1 or *D* + 2.
 
 The following cases were worked and held. ECO 1: a wait count of 3 in frame
 cycle 50 with a tunnel grant in that cycle returns to 0, and without it the
@@ -1585,12 +1607,14 @@ differ from the list above as follows:
   before 154 cycles. The cases therefore run with the streams at weight 255
   and the tunnel's credit first taken to zero or below by a segment of eight
   responses.
-- The forced header before *D* + 12 (E-2) was not reached. A lane asks once
-  a new header can just leave within 11 cycles of the grant, so behind
-  64-byte segments a forced header starts at *D* + 12 or later, and in six
-  tries it started at *D* + 17 to *D* + 22. With short packets alone on
-  stream 0 the tunnel is often the only source ready, the refill that
-  follows lifts its credit, and it wins on credit before it is due.
+- The forced header before *D* + 12 (E-2) was not reached by traffic. A
+  lane asks once a new header can just leave within 11 cycles of the grant,
+  so behind 64-byte segments a forced header starts at *D* + 12 or later,
+  and in six tries it started at *D* + 17 to *D* + 22. With short packets
+  alone on stream 0 the tunnel is often the only source ready, the refill
+  that follows lifts its credit, and it wins on credit before it is due.
+  Since commit 412efb4 a directed case reaches it by turning lane 0 off
+  across the due edge (E-2).
 - A due tunnel granted on credit on lane 1 (lane 0 off) is followed by a
   response that must wait its own four frames, which checks that lane 1's
   grant ends the wait. The review's case of that grant in frame cycle 50

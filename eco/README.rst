@@ -190,19 +190,23 @@ named above (99 and 108).
      - Tunnel header
      - Latency, eac0d8f
      - Latency, ef4c504
+     - Latency, 412efb4
    * - response into an idle queue, next cycle frame cycle 50
      - 154
      - lane 0, forced
      - 178 (*D* + 24)
+     - 179 (*D* + 25)
      - 179 (*D* + 25)
    * - the same, next cycle frame cycle 0
      - 204
      - lane 0, forced
      - 223 (*D* + 19)
      - 224 (*D* + 20)
+     - 224 (*D* + 20)
    * - nine responses, the first segment of eight
      - 162
      - lane 0, forced
+     - 183 (*D* + 21)
      - 183 (*D* + 21)
      - 183 (*D* + 21)
    * - nine responses, the ninth
@@ -210,26 +214,47 @@ named above (99 and 108).
      - lane 0, second forced segment
      - 375
      - 375
+     - 375
+   * - eight responses, lane 0 off across the due edge and on from
+       *D* + 1 or *D* + 2
+     - 154
+     - lane 0, forced
+     -
+     -
+     - 162 (*D* + 8)
    * - stream 0 at weight 0 while the tunnel is forced
      - 204
      - lane 0, forced
      - 221 (*D* + 17)
      - 222 (*D* + 18)
+     - 217 (*D* + 13)
    * - ``CONTROL.LANE_ENABLE`` bit 0 clear
      - 196 and 156
      - lane 1, on credit after a refill
      - 7,944
      - 3,404
+     - 3,832
    * - response after that lane 1 grant
      - 154
      - lane 0, forced
      - 172 (*D* + 18)
      - 174 (*D* + 20)
+     - 176 (*D* + 22)
 
 A forced header before *D* + 12 was looked for in six tries and not found.
 At eac0d8f the tries gave *D* + 17 to *D* + 22 with one on credit, and at
-ef4c504 *D* + 14 to *D* + 21 with none on credit. The review's list of bench cases
-in the design review says what else is not carried.
+ef4c504 and 412efb4 *D* + 14 to *D* + 21 with none on credit. Since
+412efb4 a directed case reaches it: ``CONTROL.LANE_ENABLE`` bit 0 is cleared
+before the due edge and set again by a write at *D* - 4, which the
+scheduler sees at *D* + 1 or *D* + 2, so lane 0 asks with nothing booked
+and the tunnel, whose credit the priming segment left below zero, is forced.
+Its header started at *D* + 8 and the next lane 0 header at *D* + 15, and
+the corrected check of the design review's finding E-2 passes it. The
+cases after it moved by the cycles it takes. The latencies of 412efb4 are
+those of the sign-off's bench run of ``packetizer-eco1``. A forced grant
+decided in cycle *D* itself, with nothing queued, starts its header at
+*D* + 7, which the check counts as on credit (finding E-6). The review's
+list of bench cases in the design review says what else is not carried.
 
 Each check was seen to fail on a faulty copy. The ECO 1 testbench on the
 base scheduler fails with ``the tunnel's responses did not arrive``. The
