@@ -30,8 +30,10 @@ written from it (run record 27). Release 1.5 takes the integration notes'
 clock tree delays, minimum period, scan chains and wrapper slacks from run
 28's views, adds the slack between `cfg_clk` and `core_clk` and the clock
 pin skew it allows, and holds the notes' pin, clock and scan tables to the
-views with `make check-notes`. `make signoff THREADS=8` from a clean
-checkout of commit 6712130 (59 minutes) rebuilt the three layouts byte for
+views with `make check-notes`. The ECO 1 bench gains a directed case that
+reaches the forced tunnel header before *D* + 12 (review finding E-2), with
+no RTL change. `make signoff THREADS=8` from a clean checkout of commit
+914366a (56 minutes) rebuilt the three layouts byte for
 byte, read SIGNOFF PASS for the base and ECO 1 and SIGNOFF OPEN for ECO 1
 with ECO 2 on the equivalence tool row alone, with the same slacks as the
 recorded runs, and failed only on the project's ECO room check (grant loop
