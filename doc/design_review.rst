@@ -1387,10 +1387,17 @@ were handled without changing the design.
        back-channel run's responses as well, which catches mutant 28.
        Mutant 23 was shown equivalent by evaluating the compare for all
        32,768 sums. Mutant 21 is argued from the RTL in the testbench's
-       notes. Mutant 27 still has no test, because the bench has no cycle
-       model of which lane asks in a cycle.
+       notes. Mutant 27 is caught by a case at the end of ``test=lanes``
+       that enables both lanes on three waiting single-segment packets and
+       checks that lane 0, after a 20-byte segment from an empty queue,
+       takes the waiting segment in the next cycle (testbench notes,
+       section Lane asking after a short segment). The control draw's
+       survivors 99 and 108 are argued equivalent and not observable there.
      - Sign-off mutant check, 27 of 30 (2 more proved equivalent) and 18 of
-       20 caught, at commit f51db8a
+       20 caught, at commit f51db8a; 28 of 30 (the same 2 proved
+       equivalent) and 18 of 20 with the case, in ``make signoff-front``
+       of the change that added it. The case failed on a scratch copy of
+       the RTL with mutant 27.
 
 ECO revisions
 -------------

@@ -182,6 +182,19 @@ in the second refill's overflow compare of stream 1 (23) and ``next_cycle[3]``
 stuck at 1 in the early room lookup (27). The control survivors are the two
 named above (99 and 108).
 
+The base testbench then gained the case of a lane asking after a short
+segment at the end of ``test=lanes`` (testbench notes, section Lane asking
+after a short segment), and both patches were regenerated on it without
+offsets; their RTL hunks are unchanged and synthesis of both patched copies
+gave the same netlists as before, byte for byte. The sign-off's front checks
+(``--only lock,design,bench,coverage,mutants``, four threads each, the two
+levels side by side) then caught 28 of 30 (2 proved equivalent) and 18 of 20
+at both levels, in 432 and 438 s for the mutants: mutant 27 is caught by
+``test=lanes``. The ECO 1 and ECO 2 benches printed the case's summary line
+``lane asking: 12 of 12 cases judged, 12 of them with the shorter segment on
+lane 1``, and the twelve runs took 10.9 and 12.3 s. The testbench notes give
+why survivors 99 and 108 cannot change an output.
+
 .. list-table::
    :header-rows: 1
 

@@ -123,9 +123,9 @@
    // ------------------------------------------------------------------
    // Far end of both lanes
    // ------------------------------------------------------------------
-@@ -1895,6 +1904,11 @@
-       hidden[source][h[15:8]] = segment_touched[lane];
-       if (source == loss_stream && h[3] && !h[4]) scene_sequence = int'(h[15:8]);
+@@ -1919,6 +1928,11 @@
+       seen.first_byte = ps_first_byte[lane];
+       ask_seen.push_back(seen);
      end
 +    if (wait_log_on) begin
 +      wait_log_lane.push_back(lane);
@@ -135,7 +135,7 @@
      ps_length[lane] = int'(h[21:16]) + 1;
      ps_count[lane] = 0;
      ps_state[lane] = 2;
-@@ -2638,6 +2652,7 @@
+@@ -2664,6 +2678,7 @@
        w.reserved = 1'b0;
        response_expect.push_back(w);
        responses_accepted++;
@@ -143,7 +143,7 @@
        void'(bridge_queue.pop_front());
        bridge_offering = 1'b0;
      end
-@@ -4202,6 +4217,257 @@
+@@ -4228,6 +4243,257 @@
    endtask
  
    // ------------------------------------------------------------------
@@ -401,7 +401,7 @@
    // stream_control
    // ------------------------------------------------------------------
  
-@@ -4315,6 +4581,7 @@
+@@ -4341,6 +4607,7 @@
      drain(40000, "shares");
      config_write(ADDRESS_WEIGHT_A, 32'h0404_0404);
      check_counters("stream_control end");

@@ -1792,6 +1792,22 @@ module packetizer_tb;
   int unsigned loss_declared_at = 0;
   int          scene_sequence = -1;
 
+  // frame byte (0 to 254) of the byte being parsed, and of the first byte
+  // of each lane's latest segment header
+  int          fe_byte_index = 0;
+  int          ps_first_byte [0:1];
+
+  // segment headers in the order they completed, while the lanes run's
+  // case of a lane asking after a short segment is armed
+  typedef struct {
+    int          lane;
+    logic [31:0] header;
+    int unsigned start;
+    int          first_byte;
+  } ask_seen_t;
+  bit          ask_case_armed = 1'b0;
+  ask_seen_t   ask_seen [$];
+
   // both lanes on one stream, in the lanes run
   int          idle_check_stream = -1;
   int unsigned one_stream_segments [0:1] = '{0, 0};
@@ -1895,6 +1911,14 @@ module packetizer_tb;
       hidden[source][h[15:8]] = segment_touched[lane];
       if (source == loss_stream && h[3] && !h[4]) scene_sequence = int'(h[15:8]);
     end
+    if (ask_case_armed) begin
+      ask_seen_t seen;
+      seen.lane = lane;
+      seen.header = h;
+      seen.start = ps_start[lane];
+      seen.first_byte = ps_first_byte[lane];
+      ask_seen.push_back(seen);
+    end
     ps_length[lane] = int'(h[21:16]) + 1;
     ps_count[lane] = 0;
     ps_state[lane] = 2;
@@ -1957,6 +1981,7 @@ module packetizer_tb;
 
   function automatic void parse_byte(input int lane, input logic [7:0] b, input int unsigned when);
     ps_when[lane] = when;
+    if (ps_state[lane] == 0 && b != 8'hFF) ps_first_byte[lane] = fe_byte_index;
     if (offset_pending[lane]) offset_bytes[lane]++;
     if (rx_lost[lane]) segment_touched[lane] = 1'b1;
     case (ps_state[lane])
@@ -2054,6 +2079,7 @@ module packetizer_tb;
         fail($sformatf("lane %0d frame %0d: after a lost codeword the offset %0d and idle bytes lead to payload byte %0d, inside a segment",
                        lane, fe_frame_number, rx_skip[lane], j - 4));
     end
+    fe_byte_index = j;
     parse_byte(lane, b, fe_frame_start + unsigned'(j / 5));
   endfunction
 
@@ -5017,6 +5043,93 @@ module packetizer_tb;
     check_counters("lanes end");
     lanes_grant_order();
     one_stream_after_quiet();
+    lane_asks_after_short_segment();
+  endtask
+
+  // payload bytes of frame word w (0 to 50), from the frame format
+  function automatic int frame_payload_bytes(input int w);
+    if (w == 0) return 1;
+    if (w <= 46) return 5;
+    if (w == 47) return 4;
+    return 0;
+  endfunction
+
+  // A lane asks again after a short segment from an empty queue. With both
+  // lanes off, three streams commit one single-segment packet each (20, 8
+  // and 20 data bytes), and then both lanes are enabled by one write. Lane 0
+  // and lane 1 take a segment each in the same cycle, decided in frame cycle
+  // c, and the third segment waits. By the Pipeline table a segment granted
+  // to an empty lane reaches the byte queue in time for frame word c + 4,
+  // where its header is the word's first payload byte, so c is read from
+  // the far end. A grant decided in c + 1 may start its header within 10
+  // cycles of that decision, by frame word c + 10, behind the first
+  // segment's header and data. Where the words c + 4 to c + 10 drain those
+  // bytes with a lane word and a byte to spare, lane 0 asks in c + 1 and is
+  // decided first, so the third segment must follow on lane 0. Whether
+  // lane 1 asks there too does not change that. The enable is written at a
+  // frame word aimed at c = 34, from the delay seen in the trial before, as
+  // the write's delay to the scheduler moves by a few cycles.
+  task automatic lane_asks_after_short_segment();
+    int offset, aim, judged, telling, c, room, data0, data1;
+    int unsigned write_word;
+    ask_seen_t first [0:1];
+    bit found [0:1];
+    config_write(ADDRESS_WEIGHT_A, 32'h0808_0808 & WEIGHT_A_MASK);
+    config_write(ADDRESS_WEIGHT_B, 32'h0000_0800);
+    offset = -1;
+    judged = 0;
+    telling = 0;
+    for (int trial = 0; trial < 12 + spin; trial++) begin
+      drain(30000, "before the lane asking case");
+      write_ok(ADDRESS_CONTROL, CONTROL_ALL & ~32'h300);
+      for (int s = 0; s < STREAMS + spin; s++)
+        void'(queue_long(2'(channel_of(s)), 6'h2C, 16'(((s % 3 == 1) ? 8 : 20) - 6)));
+      wait_source_idle();
+      cycles(60);
+      if (offset >= 0) begin
+        aim = ((34 - offset) % 51 + 51) % 51;
+        while (fe_word != aim) next_core_edge();
+      end
+      write_word = fe_word;
+      ask_seen.delete();
+      ask_case_armed = 1'b1;
+      write_ok(ADDRESS_CONTROL, CONTROL_ALL);
+      drain(30000, "lane asking case");
+      ask_case_armed = 1'b0;
+
+      // the first segment of each lane, both starting a frame word's payload together
+      found = '{0, 0};
+      foreach (ask_seen[i])
+        if (i < 2 && !found[ask_seen[i].lane]) begin
+          first[ask_seen[i].lane] = ask_seen[i];
+          found[ask_seen[i].lane] = 1'b1;
+        end
+      if (ask_seen.size() != 3 || !found[0] || !found[1] || first[0].start != first[1].start
+          || first[0].first_byte % 5 != 0 || first[1].first_byte % 5 != 0
+          || first[0].first_byte / 5 < 1 || first[0].first_byte / 5 > 46) begin
+        $display("lane asking case %0d: not judged, %0d segments, lane 0 first at frame byte %0d, lane 1 at %0d",
+                 trial, ask_seen.size(), found[0] ? first[0].first_byte : -1, found[1] ? first[1].first_byte : -1);
+        continue;
+      end
+      c = first[0].first_byte / 5 - 4;
+      offset = ((c - int'(write_word)) % 51 + 51) % 51;
+      room = 0;
+      for (int k = 4; k <= 10; k++) room += frame_payload_bytes((c + k + 51) % 51);
+      data0 = int'(first[0].header[21:16]) + 1;
+      data1 = int'(first[1].header[21:16]) + 1;
+      $display("lane asking case %0d: frame cycle %0d, lane 0 took %0d data bytes and lane 1 %0d, %0d bytes drain in words %0d to %0d, then segment %08h on lane %0d",
+               trial, c, data0, data1, room, c + 4, c + 10, ask_seen[2].header, ask_seen[2].lane);
+      if (data0 + 4 + 6 > room) continue;
+      judged++;
+      if (data1 < data0) telling++;
+      if (ask_seen[2].lane != 0)
+        fail($sformatf("lane asking: lane 0 took %0d data bytes from an empty queue in frame cycle %0d and asks in the next, but the waiting segment %08h went to lane 1",
+                       data0, c, ask_seen[2].header));
+    end
+    // A case tells a lane 0 that does not ask only where lane 1's segment is the shorter one,
+    // since lane 1 may then ask in c + 1 and take the waiting segment.
+    $display("lane asking: %0d of 12 cases judged, %0d of them with the shorter segment on lane 1", judged, telling);
+    if (telling == 0) fail("lane asking: no case with the shorter segment on lane 1 was judged");
   endtask
 
   // Both lanes on one stream after a quiet period: two long idle-free

@@ -21,8 +21,17 @@ sign-off's equivalence check leaves one encoder register undecided at its
 SAT limit, which stays open as a limit of the command (see Tools). The
 project's ECO room check fails on the base.
 
-Release 1.5 is the main line with this README. Its layouts and sign-off
-figures are those of release 1.4: the flow at commit b9081f1 and the ECO
+Release 1.6 is the main line with this README. It changes no layout and
+no RTL: the testbench gains a case at the end of `test=lanes` in which lane
+0, after a short segment from an empty queue, must take the waiting segment
+in the next cycle, as the specification's booking rule says. It catches the
+one mutant that could change an output and had no test (27, the scheduler's
+early-room table), so the sign-off's mutant check now catches 28 of 30 (2
+proved equivalent) and 18 of 20 at all three levels (run record 29). The
+ECO patches were regenerated on the new testbench, with the same RTL hunks.
+
+Release 1.5 had the same layouts and sign-off
+figures as release 1.4: the flow at commit b9081f1 and the ECO
 edits of commits 96ef2d1 and a4c26a6, signed off at commit 26ac3fb (run
 record 26), with hand-off views from commit b02037b, where the SPEF of each
 corner comes from the sign-off's extractor and the Liberty views are
@@ -151,8 +160,8 @@ project's own proof of ECO 1's routed netlist against the patched RTL
 (`make eco1`) in its place. On run 27's ECO 1 the same check proves every
 register, and the row is gone. On ECO 1 with ECO 2 it leaves one register
 undecided in the same way, on run 27 (also with `patience = 4`, and again
-in a later retry) and on run 28 (also in a retry at commit 6b918c9, run
-record 27): a parity register of the RS encoder
+in a later retry) and on run 28 (also in retries at commits 6b918c9,
+539e2a1 and 3ebcdd0 with signoff 1.6d, run records 27 and 29): a parity register of the RS encoder
 (`g_lane[1].u_framer.u_encoder.remainder[84]`) that ECO 2 does not touch.
 That item stays open in `signoff/pending` as a `tool:` row, and the
 project's own proof of ECO 2's routed netlist against the patched RTL
