@@ -106,6 +106,23 @@ copies with the mutant gave the same hash of every output in every cycle as
 the RTL in all twelve runs (a probe outside the repository). Neither is
 proved by a formal tool.
 
+Mutant 21 (the core copy of the weights never reset), argued not observable
+in the testbench notes, was compared the same way: a scratch copy with its
+reset taken out gave the same output hash as the RTL in all twelve runs
+with two Verilator seeds, once with unreset registers started at zero and
+once at random values (``+verilator+rand+reset+2``), 48 runs in all, and
+every run passed.
+
+Branches not covered
+--------------------
+
+The coverage check's three uncovered branches, the same at all three levels
+(422 of 425 for the base, 425 of 428 for each ECO revision, in the front
+checks above), were read in the RTL and found unreachable: the framer's
+queue shift past the queue's end (two branches) and a tunnel segment count
+with more than eight responses left after a grant. The testbench notes,
+section Branches not covered, give the reasons. No proof was run.
+
 The equivalence tool row
 ------------------------
 
