@@ -134,3 +134,43 @@ the same register undecided::
            error registers: 1 of 9054 registers' next states are undecided: g_lane[1].u_framer.u_encoder.remainder[84]
 
 The row stays open in ``signoff/pending``.
+
+From a clean checkout
+---------------------
+
+``make signoff THREADS=8`` from a clean clone of commit 0dd8167, which holds
+the new case and the regenerated patches, rebuilt every level from the RTL
+in 3,643 s (60.7 minutes). Its three final DEFs equal the project build's
+(run 28's layouts) byte for byte, and it read:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Verdict
+     - Setup, hold (ns)
+     - Mutants, all and control
+     - Twelve bench runs (s)
+   * - ``packetizer``
+     - SIGNOFF PASS, 29 passed
+     - +0.164, +0.073
+     - 28 of 30 (2 proved equivalent), 18 of 20
+     - 10.7
+   * - ``packetizer_eco1``
+     - SIGNOFF PASS, 30 passed
+     - +0.150, +0.072
+     - 28 of 30 (2 proved equivalent), 18 of 20
+     - 13.9
+   * - ``packetizer_eco2``
+     - SIGNOFF OPEN, 29 passed, equivalence open (the ``tool:`` row)
+     - +0.150, +0.074
+     - 28 of 30 (2 proved equivalent), 18 of 20
+     - 14.9
+
+The gate-level simulation item passed at every level with the new case in
+``test=lanes``. The project's own checks passed (scan shift 8 of 8, reset
+simulation, floorplan, hand-off views, integration notes, the ECO checks of
+both revisions), except the ECO room check, which read as in run record
+27 (grant loop 0.306 ns; densities up to 99.8, 98.9 and 99.7%), so the make
+target ended with ``signoff: failed: check-eco-room``. Commit 5991e70 after
+it changed documentation only.

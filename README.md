@@ -29,6 +29,11 @@ one mutant that could change an output and had no test (27, the scheduler's
 early-room table), so the sign-off's mutant check now catches 28 of 30 (2
 proved equivalent) and 18 of 20 at all three levels (run record 29). The
 ECO patches were regenerated on the new testbench, with the same RTL hunks.
+`make signoff THREADS=8` from a clean checkout of commit 0dd8167 (61
+minutes) rebuilt the three layouts byte for byte and read the same verdicts
+and slacks as below: SIGNOFF PASS for the base and ECO 1, SIGNOFF OPEN for
+ECO 1 with ECO 2 on the equivalence tool row alone, and only the project's
+ECO room check failed.
 
 Release 1.5 had the same layouts and sign-off
 figures as release 1.4: the flow at commit b9081f1 and the ECO
