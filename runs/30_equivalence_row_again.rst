@@ -1,0 +1,58 @@
+The equivalence tool row, tried again on a rebuilt checkout
+===========================================================
+
+No source, setting or layout was changed. This record holds one retry of
+the sign-off's equivalence check on ECO 1 with ECO 2, whose item stands in
+``signoff/pending`` as a ``tool:`` row.
+
+What was run
+------------
+
+On a new checkout of commit 989ddbc, with an empty build folder:
+
+1. ``make handoff eco1 eco2 THREADS=8`` rebuilt the base from the RTL to its
+   hand-off views and both ECO stages on it (rc 0; the project's proof of
+   ECO 2's routed netlist against the patched RTL ended EQUIVALENT).
+2. ``make eco1-synth eco2-synth THREADS=8`` synthesized the two patched
+   copies, since the sign-off compares the final netlist with them.
+3. ``signoff run signoff/packetizer_eco2.toml --only equiv`` with an
+   output folder of its own, signoff 1.6d, 118 s (120 s wall clock).
+
+SHA-256 of the three final DEFs that step 1 wrote:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - ``final/packetizer.def``
+   * - ``packetizer``
+     - ``ac1d7d03fca89c2b8a221ca19d08d2496af39393dcf1885a0fdc36821d8031c0``
+   * - ``packetizer_eco1``
+     - ``3fee51225b47c1596887da4b587a7208e6de2e8cb990980069080e1560160ce1``
+   * - ``packetizer_eco2``
+     - ``bf9445e00af4088b9a01e6c9d014f87f87119e364c7c4bab722f3660a0c08cbc``
+
+No earlier record gives these hashes, so this rebuild was not compared
+byte for byte with run 28's layouts here; run record 29 gives that
+comparison for the clean sign-off run of commit 0dd8167, and no file that
+the layout reads has changed since.
+
+Result
+------
+
+The check read as before::
+
+   OPEN  equiv        5 of 6 items passed, 118 s
+           error registers: 1 of 9054 registers' next states are undecided: g_lane[1].u_framer.u_encoder.remainder[84]
+
+Its folder's ``points.txt`` lists that register alone. The check runs its
+SAT sweep at a fixed conflict limit of 50,000, which ``patience`` does not
+raise. The final netlist's encoder comes from the base's synthesis, and the
+netlist that it is compared with is a new synthesis of the patched RTL, so
+the two XOR trees of that parity bit need not have the same structure. This
+is read from the check's command line and from how the two netlists are
+made; the structures of the two trees were not compared.
+
+The row stays open in ``signoff/pending``, with the project's proof of
+ECO 2 (``make eco2``, EQUIVALENT in step 1) standing in. No whole sign-off
+was run; the verdicts and figures of run record 29 stand.

@@ -166,7 +166,8 @@ project's own proof of ECO 1's routed netlist against the patched RTL
 register, and the row is gone. On ECO 1 with ECO 2 it leaves one register
 undecided in the same way, on run 27 (also with `patience = 4`, and again
 in a later retry) and on run 28 (also in retries at commits 6b918c9,
-539e2a1 and 3ebcdd0 with signoff 1.6d, run records 27 and 29): a parity register of the RS encoder
+539e2a1, 3ebcdd0 and 989ddbc with signoff 1.6d, run records 27, 29 and
+30): a parity register of the RS encoder
 (`g_lane[1].u_framer.u_encoder.remainder[84]`) that ECO 2 does not touch.
 That item stays open in `signoff/pending` as a `tool:` row, and the
 project's own proof of ECO 2's routed netlist against the patched RTL
