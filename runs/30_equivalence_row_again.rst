@@ -49,9 +49,40 @@ Its folder's ``points.txt`` lists that register alone. The check runs its
 SAT sweep at a fixed conflict limit of 50,000, which ``patience`` does not
 raise. The final netlist's encoder comes from the base's synthesis, and the
 netlist that it is compared with is a new synthesis of the patched RTL, so
-the two XOR trees of that parity bit need not have the same structure. This
-is read from the check's command line and from how the two netlists are
-made; the structures of the two trees were not compared.
+the two XOR trees of that parity bit need not have the same structure.
+
+A short script outside the repository counted the cells in the fan-in cone
+of that register's data pin in each netlist, up to flops, macros and ports
+(in the final netlists the cone holds the scan flop's test inputs too, with
+the ``scan_en`` buffers):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Netlist
+     - Cells in the cone
+     - ``xor2``, ``xnor2``, ``fa`` (all sizes)
+   * - base synthesis
+     - 129
+     - 18, 8, 0
+   * - ECO 1 synthesis
+     - 127
+     - 13, 9, 3
+   * - ECO 2 synthesis (the check's reference)
+     - 112
+     - 18, 12, 2
+   * - ECO 1 final netlist
+     - 206
+     - 18, 8, 0
+   * - ECO 2 final netlist (the check's candidate)
+     - 206
+     - 18, 8, 0
+
+The two final cones hold the same cells by type and count, as ECO 2's edit
+leaves the encoder alone, and the new synthesis of ECO 2 maps the tree into
+fewer cells with more XNOR gates than the base's. This shows that the
+structures differ; it does not show why the check proves ECO 1's cone and
+not this one, and nothing here judges the equivalence itself.
 
 The row stays open in ``signoff/pending``, with the project's proof of
 ECO 2 (``make eco2``, EQUIVALENT in step 1) standing in. No whole sign-off
