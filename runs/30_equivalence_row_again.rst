@@ -33,9 +33,10 @@ SHA-256 of the three final DEFs that step 1 wrote:
      - ``bf9445e00af4088b9a01e6c9d014f87f87119e364c7c4bab722f3660a0c08cbc``
 
 No earlier record gives these hashes, so this rebuild was not compared
-byte for byte with run 28's layouts here; run record 29 gives that
-comparison for the clean sign-off run of commit 0dd8167, and no file that
-the layout reads has changed since.
+byte for byte with run 28's layouts by hash; run record 29 compares the
+clean sign-off run of commit 0dd8167 with the project build, and no file
+that the layout reads has changed since. The clean run below wrote the same
+three hashes.
 
 Result
 ------
@@ -85,5 +86,47 @@ structures differ; it does not show why the check proves ECO 1's cone and
 not this one, and nothing here judges the equivalence itself.
 
 The row stays open in ``signoff/pending``, with the project's proof of
-ECO 2 (``make eco2``, EQUIVALENT in step 1) standing in. No whole sign-off
-was run; the verdicts and figures of run record 29 stand.
+ECO 2 (``make eco2``, EQUIVALENT in step 1) standing in.
+
+From a clean checkout
+---------------------
+
+``make signoff THREADS=8`` from a clean clone of commit 856e50a (this
+record with the new pending text; no file that a build reads differs from
+commit 0dd8167 but the pending list) ran 3,948 s (65.8 minutes) and wrote
+the three final DEFs with the hashes above. It read the verdicts and slacks
+of run record 29:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Verdict
+     - Setup, hold at the slow and fast corners (ns)
+     - Equivalence
+     - Twelve bench runs (s)
+   * - ``packetizer``
+     - SIGNOFF PASS, 29 passed
+     - +0.164, +0.073
+     - 6 of 6, 137 s
+     - 11.1
+   * - ``packetizer_eco1``
+     - SIGNOFF PASS, 30 passed
+     - +0.150, +0.072
+     - 6 of 6, 310 s
+     - 14.8
+   * - ``packetizer_eco2``
+     - SIGNOFF OPEN, 29 passed, equivalence open (the ``tool:`` row)
+     - +0.150, +0.074
+     - 5 of 6, 328 s, the same register undecided
+     - 14.1
+
+Mutants were 28 of 30 (93.3%) and 18 of 20 (90%) at every level, the
+gate-level simulation passed 24 of 24 items at every level, and the
+bench's throughput figures read 5,898 and 5,120 Mb/s. The project's own
+checks passed (scan shift 8 of 8, reset simulation, floorplan, integration
+notes, and both ECOs' displacement, frozen and scan-and-clock checks with
+the figures of run record 26) except the ECO room check, which read as in
+run record 27 (grant loop 0.306 ns over 212 registers; densities 99.8,
+98.9 and 99.7%), so the make target ended with ``signoff: failed:
+check-eco-room`` (exit 2).
