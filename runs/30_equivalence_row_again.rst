@@ -92,8 +92,8 @@ From a clean checkout
 ---------------------
 
 ``make signoff THREADS=8`` from a clean clone of commit 856e50a (this
-record with the new pending text; no file that a build reads differs from
-commit 0dd8167 but the pending list) ran 3,948 s (65.8 minutes) and wrote
+record with the new pending text; since commit 0dd8167 only the README,
+the testbench notes, the run records and the pending list changed) ran 3,948 s (65.8 minutes) and wrote
 the three final DEFs with the hashes above. It read the verdicts and slacks
 of run record 29:
 
