@@ -33,7 +33,9 @@ ECO patches were regenerated on the new testbench, with the same RTL hunks.
 minutes) rebuilt the three layouts byte for byte and read the same verdicts
 and slacks as below: SIGNOFF PASS for the base and ECO 1, SIGNOFF OPEN for
 ECO 1 with ECO 2 on the equivalence tool row alone, and only the project's
-ECO room check failed.
+ECO room check failed. A second such run from a clean checkout of commit
+856e50a (66 minutes), after a retry of that tool row, wrote the same three
+layouts and read the same verdicts and slacks (run record 30).
 
 Release 1.5 had the same layouts and sign-off
 figures as release 1.4: the flow at commit b9081f1 and the ECO
