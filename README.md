@@ -35,9 +35,9 @@ and slacks as below: SIGNOFF PASS for the base and ECO 1, SIGNOFF OPEN for
 ECO 1 with ECO 2 on the equivalence tool row alone, and only the project's
 ECO room check failed. A second such run from a clean checkout of commit
 856e50a (66 minutes), after a retry of that tool row, wrote the same three
-layouts and read the same verdicts and slacks (run record 30). Two more
-retries of the tool row, at commits 8b63e2a and ca34e95, left the same
-register undecided (run records 31 and 32).
+layouts and read the same verdicts and slacks (run record 30). Three more
+retries of the tool row, at commits 8b63e2a, ca34e95 and a71b49d, left
+the same register undecided (run records 31, 32 and 33).
 
 Release 1.5 had the same layouts and sign-off
 figures as release 1.4: the flow at commit b9081f1 and the ECO
@@ -170,8 +170,8 @@ project's own proof of ECO 1's routed netlist against the patched RTL
 register, and the row is gone. On ECO 1 with ECO 2 it leaves one register
 undecided in the same way, on run 27 (also with `patience = 4`, and again
 in a later retry) and on run 28 (also in retries at commits 6b918c9,
-539e2a1, 3ebcdd0, 989ddbc, 8b63e2a and ca34e95 with signoff 1.6d, run
-records 27, 29, 30, 31 and 32): a parity register of the RS encoder
+539e2a1, 3ebcdd0, 989ddbc, 8b63e2a, ca34e95 and a71b49d with signoff
+1.6d, run records 27, 29, 30, 31, 32 and 33): a parity register of the RS encoder
 (`g_lane[1].u_framer.u_encoder.remainder[84]`) that ECO 2 does not touch.
 That item stays open in `signoff/pending` as a `tool:` row, and the
 project's own proof of ECO 2's routed netlist against the patched RTL
