@@ -24,7 +24,7 @@ include tools/tools.mk
 
 export PDK_ROOT FLOW_HOME THREADS
 
-.PHONY: model signoff check-power-sources check-scan-shift check-reset check-eco-room check-ir-share all ci views synth floorplan pdn scan place stitch picture equiv early check-floorplan \
+.PHONY: model signoff check-power-sources check-scan-shift check-reset check-reset-crossings check-eco-room check-ir-share all ci views synth floorplan pdn scan place stitch picture equiv early check-floorplan \
         signoff-front counts clean FORCE
 .DELETE_ON_ERROR:
 
@@ -179,7 +179,7 @@ counts: | $(SRAM_VIEWS)
 	done
 
 # Every step runs even after one fails, so one run shows all that fails.
-CI_STEPS := signoff-front place $(CHECKED) equiv early check-floorplan
+CI_STEPS := signoff-front check-reset-crossings place $(CHECKED) equiv early check-floorplan
 
 ci:
 	@passed=0; failed=0; missed=""; \
@@ -216,6 +216,10 @@ check-scan-shift: $(BUILD)/final/$(DESIGN).gds
 check-reset:
 	$(PYTHON) checks/reset_sim --build $(BUILD)/checks/reset_sim
 
+# Resets that reach a register, SRAM or clock gate between its clock edges
+check-reset-crossings:
+	$(PYTHON) checks/reset_crossings.py --design design.json --build $(BUILD)/checks/reset_crossings
+
 # ECO room of the routed block, timed with the hand-off's slow-corner SPEF
 check-eco-room: $(BUILD)/final/$(DESIGN).def $(BUILD)/handoff/$(DESIGN)_ss_100C_1v60.spef
 	mkdir -p $(BUILD)/checks
@@ -230,7 +234,7 @@ check-notes: $(HANDOFF_VIEWS) $(BUILD)/stitch/scan_chains.txt
 check-ir-share:
 	$(PYTHON) checks/ir_share.py build/signoff/$(DESIGN)/report.json
 
-OWN_CHECKS := check-power-sources check-floorplan check-scan-shift check-reset check-eco-room check-ir-share check-handoff check-mesh-taps check-liberty check-notes
+OWN_CHECKS := check-power-sources check-floorplan check-scan-shift check-reset check-reset-crossings check-eco-room check-ir-share check-handoff check-mesh-taps check-liberty check-notes
 
 # Every stage from the RTL to the GDS and the hand-off views, then the whole
 # sign-off run and the project's own checks. Every step runs even after one
