@@ -31,8 +31,9 @@ module reset_sim_tb;
   end
 
   // ports
-  // The resets start unknown and fall after time zero, so that every reset
-  // synchronizer sees the edge before the first clock.
+  // The resets start unknown and fall after time zero. The synchronizers
+  // sample them, so the block's resets are unknown until the second edge of
+  // each clock, and the checks start well after that.
   logic        core_rst_n;
   logic        cfg_rst_n;
   logic        bc_rst_n;

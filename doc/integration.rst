@@ -427,7 +427,7 @@ Resets
 
    * - Port
      - Domain
-     - Released
+     - Asserted and released
    * - ``core_rst_n``
      - ``core_clk``, and the write side of the command FIFO in ``bc_clk``
      - on the second rising edge of ``core_clk``, and of ``bc_clk`` for the
@@ -439,18 +439,18 @@ Resets
      - ``bc_clk``, and the flush of the command FIFO's read side
      - on the second rising edge of ``bc_clk``
 
-Each reset is active low, asserted asynchronously and released through a
-reset synchronizer of its own clock, so the chip need not time the release.
-A reset must be held low for at least four cycles of its clock with the
-clock running. The resets may be applied and released in any order. After a
-core reset the core reloads its copy of the configuration once ``cfg_clk``
-is out of reset, and until then ``csi_ready`` stays low and no segment is
-granted. The FIFO's write side leaves reset only once ``bc_clk`` runs. A
-convenient order at power-up is all three clocks running, ``cfg_rst_n``
-released, then ``core_rst_n`` and ``bc_rst_n``. What a reset of one domain
-alone does is specified in :doc:`plan`, section "Resets of one domain
-alone". With ``test_mode`` high the synchronizers pass their reset ports
-straight through.
+Each reset is active low and is sampled by a reset synchronizer of its own
+clock, which asserts and releases it on the second rising edge, so the chip
+need not time either edge of the port. A reset must be held low for at least
+four cycles of its clock with the clock running. The resets may be applied
+and released in any order. After a core reset the core reloads its copy of
+the configuration once ``cfg_clk`` is out of reset, and until then
+``csi_ready`` stays low and no segment is granted. The FIFO's write side
+leaves reset only once ``bc_clk`` runs. A convenient order at power-up is
+all three clocks running, ``cfg_rst_n`` released, then ``core_rst_n`` and
+``bc_rst_n``. What a reset of one domain alone does is specified in
+:doc:`plan`, section "Resets of one domain alone". With ``test_mode`` high
+the synchronizers pass their reset ports straight through.
 
 Scan
 ----

@@ -78,9 +78,12 @@ number of stages and the leaf keeps only its nearby sinks (two SRAMs in run
 26).
 
 Each clock has an active-low reset port (``core_rst_n``, ``cfg_rst_n``,
-``bc_rst_n``). A reset is asserted asynchronously and released through a
-reset synchronizer on the second rising edge of its own clock. A reset must
-be held low for at least four cycles of its clock with the clock running.
+``bc_rst_n``). Each port is sampled by a reset synchronizer in its own
+clock, and the reset is asserted and released on the second rising edge of
+that clock after the port changes. A domain's flops are therefore cleared
+only on its clock edges, and logic of another domain that reads them never
+sees a value change between edges. A reset must be held low for at least
+four cycles of its clock with the clock running.
 
 There are two modes. In ``func`` every clock runs at its rate and
 ``scan_en`` and ``test_mode`` are low. In ``shift`` both are high and all
@@ -677,22 +680,29 @@ No port accepts a transfer while the logic behind it is in reset.
 
 The command FIFO needs care because its two sides sit in different
 domains. Its write pointer, the write side's copy of the read pointer and
-the two back-channel counters are reset only by ``core_rst_n``, taken through a reset synchronizer clocked by ``bc_clk``,
-when the read side is in reset too. That side therefore stays in reset until
+the two back-channel counters are reset only by ``core_rst_n``, taken through
+a reset synchronizer clocked by ``bc_clk``, so the write side enters reset
+within two ``bc_clk`` cycles of the read side and stays in reset until
 ``bc_clk`` runs. Commands flushed by a ``bc_rst_n`` count as read in the
 frame header. ``bc_rst_n`` reaches the read side only through a
 synchronizer in ``core_clk``. While it is seen, the read side sets its read
 pointer to the synchronized write pointer, which drops every command in the
 FIFO, and reads nothing. The window's fill count is reset with the
 receiver, so a frame cut short by a reset is never completed with new
-nibbles, and the data registers need no reset.
+nibbles, and the data registers need no reset. Because the receiver's reset
+also asserts on a ``bc_clk`` edge, a frame that completes on that edge is
+written whole, with its entry and the write pointer in agreement.
 A new command needs at least twelve ``bc_clk`` cycles after the receiver
 leaves reset, while the read side leaves its flush within four ``core_clk``
 cycles, so no command written after a ``bc_rst_n`` is lost.
 
-The ``cfg_clk`` registers and the update events use a synchronous reset.
-A ``cfg_rst_n`` pulse therefore changes them only on a ``cfg_clk`` edge, and
-the core never sees a register change between edges. The core sees the
+The ``cfg_clk`` registers and the update events use a synchronous reset,
+which their synchronizer asserts on a ``cfg_clk`` edge. A ``cfg_rst_n``
+pulse therefore changes them all on one ``cfg_clk`` edge, and the core never
+sees a register change between edges. A write taken before the reset
+asserts loads the core copy, which the restore below writes back, and the
+AXI ready outputs are low from the edge on which it asserts, so no write is
+taken in part. The core sees the
 configuration side's reset through a flag registered on ``cfg_clk`` edges,
 and ignores update events while it is set. When a ``cfg_rst_n`` reset alone
 ends, each configuration register takes back the value of its core copy, so

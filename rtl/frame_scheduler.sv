@@ -691,12 +691,12 @@ module frame_scheduler
 
 `ifndef SYNTHESIS
   // one winner a lane, and a lane 1 double grant only on a next segment
-  one_winner: assert property (@(posedge clk) disable iff (!rst_n) $onehot0(winner0) && $onehot0(winner1));
-  winner_eligible: assert property (@(posedge clk) disable iff (!rst_n)
+  one_winner: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) $onehot0(winner0) && $onehot0(winner1));
+  winner_eligible: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     ((winner0 & ~eligible0) == '0) && ((winner1 & ~eligible1) == '0));
   for (genvar source = 0; source < SOURCES; source++) begin : g_check
-    credit_sign: assert property (@(posedge clk) disable iff (!rst_n) credit_positive[source] == (signed'(credit[source]) > 0));
-    credit_range: assert property (@(posedge clk) disable iff (!rst_n)
+    credit_sign: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) credit_positive[source] == (signed'(credit[source]) > 0));
+    credit_range: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
       (signed'(credit[source]) >= -67) && (signed'(credit[source]) <= 4095));
   end
 `endif

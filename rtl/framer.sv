@@ -451,15 +451,15 @@ module framer
 
 `ifndef SYNTHESIS
   // queue bounds and no idle byte inside a segment
-  queue_overflow: assert property (@(posedge clk) disable iff (!rst_n) next_queue_level <= LEVEL_BITS'(QUEUE_BYTES));
-  segment_underrun: assert property (@(posedge clk) disable iff (!rst_n)
+  queue_overflow: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) next_queue_level <= LEVEL_BITS'(QUEUE_BYTES));
+  segment_underrun: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     (LEVEL_BITS'(drain) > queue_level) |-> (next_segment_left == 7'd0));
-  list_overflow: assert property (@(posedge clk) disable iff (!rst_n) !(segment_granted && (list_count == 3'(LIST_DEPTH))));
-  element_start: assert property (@(posedge clk) disable iff (!rst_n)
+  list_overflow: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(segment_granted && (list_count == 3'(LIST_DEPTH))));
+  element_start: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     element_has_header |-> (next_segment_left <= 7'(kept)));
 
   // registered fetch select against the head entry
-  head_registers: assert property (@(posedge clk) disable iff (!rst_n) (list_count != 3'd0) |->
+  head_registers: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) (list_count != 3'd0) |->
     (head_source == head_header[2:0]) && (head_final == (head_fetched == head_header[21:19]))
     && (head_slot == entry_slot[list_read] + ((head_header[2:0] == TUNNEL_SOURCE) ? {head_fetched, 1'b0}
                                                                                : {1'b0, head_fetched})));

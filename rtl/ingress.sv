@@ -602,10 +602,10 @@ module ingress
 
   // Invariants
   /* verilator lint_off SYNCASYNCNET */
-  bank_overrun : assert property (@(posedge clk) disable iff (!rst_n) !(take & write_word & bank_full))
+  bank_overrun : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(take & write_word & bank_full))
     else $error("ingress wrote into a full bank");
 
-  skid_overrun : assert property (@(posedge clk) disable iff (!rst_n) !(push & skid1_valid))
+  skid_overrun : assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(push & skid1_valid))
     else $error("ingress skid buffer overrun");
   /* verilator lint_on SYNCASYNCNET */
 

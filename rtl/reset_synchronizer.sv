@@ -1,4 +1,4 @@
-// Reset synchronizer: asserts at once, releases on the second clock edge
+// Reset synchronizer: asserts and releases on the second clock edge
 module reset_synchronizer (
   input  logic clk,
   input  logic async_rst_n,
@@ -9,14 +9,13 @@ module reset_synchronizer (
   logic stage1;
   logic stage2;
 
-  always_ff @(posedge clk or negedge async_rst_n) begin
-    if (!async_rst_n) begin
-      stage1 <= 1'b0;
-      stage2 <= 1'b0;
-    end else begin
-      stage1 <= 1'b1;
-      stage2 <= stage1;
-    end
+  // The reset port is sampled like any other asynchronous input, so the
+  // reset changes only on an edge of its own clock, also when it asserts.
+  // Logic of another reset domain that reads flops of this one then never
+  // sees them cleared between edges.
+  always_ff @(posedge clk) begin
+    stage1 <= async_rst_n;
+    stage2 <= stage1;
   end
 
   // In test mode the reset port drives the flops directly, so scan controls it.

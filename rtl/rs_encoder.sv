@@ -136,7 +136,7 @@ module rs_encoder (
   end
 
 `ifndef SYNTHESIS
-  frame_cycle_range: assert property (@(posedge clk) disable iff (!rst_n) word_valid |-> frame_cycle <= LAST_FRAME_CYCLE);
+  frame_cycle_range: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) word_valid |-> frame_cycle <= LAST_FRAME_CYCLE);
 `endif
 
 endmodule

@@ -432,16 +432,16 @@ module stream_buffer
 
 `ifndef SYNTHESIS
   // buffer bounds, and grants and reads only of what is there
-  read_ahead_bound: assert property (@(posedge clk) disable iff (!rst_n) (issue_pointer - release_pointer) <= 10'(SLOTS));
-  landed_behind_issue: assert property (@(posedge clk) disable iff (!rst_n) (issue_pointer - landed_pointer) <= 10'd5);
-  grant_ready: assert property (@(posedge clk) disable iff (!rst_n)
+  read_ahead_bound: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) (issue_pointer - release_pointer) <= 10'(SLOTS));
+  landed_behind_issue: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) (issue_pointer - landed_pointer) <= 10'd5);
+  grant_ready: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     (segment_grant[0] || segment_grant[1]) |-> head_ready);
-  double_grant_ready: assert property (@(posedge clk) disable iff (!rst_n) (segment_grant == 2'b11) |-> next_ready);
+  double_grant_ready: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) (segment_grant == 2'b11) |-> next_ready);
   for (genvar lane = 0; lane < 2; lane++) begin : g_check
-    read_landed: assert property (@(posedge clk) disable iff (!rst_n)
+    read_landed: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
       lane_read[lane] |-> {6'd0, 4'(lane_slot[lane] - release_pointer[3:0])} < (landed_pointer - release_pointer));
   end
-  descriptor_bound: assert property (@(posedge clk) disable iff (!rst_n) !(commit && ((entry_write - head.entry) >= 5'(ENTRIES))));
+  descriptor_bound: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(commit && ((entry_write - head.entry) >= 5'(ENTRIES))));
 `endif
 
 endmodule

@@ -215,12 +215,12 @@ module tunnel
 
 `ifndef SYNTHESIS
   // queue bounds and grants only of what is offered
-  queue_bound: assert property (@(posedge clk) disable iff (!rst_n) (write_pointer - release_pointer) <= 5'(ENTRIES));
-  single_grant: assert property (@(posedge clk) disable iff (!rst_n) segment_grant != 2'b11);
+  queue_bound: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) (write_pointer - release_pointer) <= 5'(ENTRIES));
+  single_grant: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) segment_grant != 2'b11);
   for (genvar lane = 0; lane < 2; lane++) begin : g_check
-    grant_offered: assert property (@(posedge clk) disable iff (!rst_n) segment_grant[lane] |-> segment_ready[lane]);
-    read_granted: assert property (@(posedge clk) disable iff (!rst_n) lane_read[lane] |-> (outstanding[lane] != 5'd0));
-    read_in_order: assert property (@(posedge clk) disable iff (!rst_n) lane_read[lane] |-> (lane_slot[lane] == release_pointer[3:0]));
+    grant_offered: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) segment_grant[lane] |-> segment_ready[lane]);
+    read_granted: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) lane_read[lane] |-> (outstanding[lane] != 5'd0));
+    read_in_order: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) lane_read[lane] |-> (lane_slot[lane] == release_pointer[3:0]));
   end
 `endif
 

@@ -84,19 +84,19 @@ reason = "command FIFO words, read only once the write pointer that covers them 
 scheme = "reset"
 modes = ["func"]
 from = ["core_rst_n"]
-to = ["u_core_reset.stage1", "u_core_reset.stage2", "u_bc_fifo_reset.stage1", "u_bc_fifo_reset.stage2", "u_bc_reset.stage1", "u_bc_reset.stage2"]
-reason = "the core reset is released through a reset synchronizer in core_clk, and in bc_clk for the FIFO write side and the receiver"
+to = ["u_core_reset.stage1", "u_bc_fifo_reset.stage1", "u_bc_reset.stage1"]
+reason = "the core reset is sampled by a reset synchronizer in core_clk, and in bc_clk for the FIFO write side and the receiver, which assert and release it on a clock edge"
 
 [[crossing]]
 scheme = "reset"
 modes = ["func"]
 from = ["cfg_rst_n"]
-to = ["u_cfg_reset.stage1", "u_cfg_reset.stage2"]
-reason = "the cfg reset is released through its reset synchronizer"
+to = ["u_cfg_reset.stage1"]
+reason = "the cfg reset is sampled by its reset synchronizer, which asserts and releases it on a cfg_clk edge"
 
 [[crossing]]
 scheme = "reset"
 modes = ["func"]
 from = ["bc_rst_n"]
-to = ["u_bc_reset.stage1", "u_bc_reset.stage2", "u_back_channel.u_bc_reset_sync.stage1"]
-reason = "the back-channel reset is released through its reset synchronizer, and reaches the core side of the command FIFO only through a two-stage synchronizer that starts the flush"
+to = ["u_bc_reset.stage1", "u_back_channel.u_bc_reset_sync.stage1"]
+reason = "the back-channel reset is sampled by its reset synchronizer, which asserts and releases it on a bc_clk edge, and reaches the core side of the command FIFO only through a two-stage synchronizer that starts the flush"

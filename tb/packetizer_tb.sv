@@ -21,8 +21,8 @@ module packetizer_tb;
   logic        cfg_rst_n = 1'b1;
   logic        bc_rst_n = 1'b1;
 
-  // The resets fall just after time 0, so that an asynchronous reset sees an edge even in a
-  // two-state simulation that starts from random register values.
+  // The resets fall just after time 0 and stay low for several cycles, so that every reset
+  // synchronizer has sampled them before the bench looks at an output.
   initial begin
     #0.001;
     core_rst_n = 1'b0;
@@ -3139,6 +3139,13 @@ module packetizer_tb;
     lane_disable_after = '{0, 0};
   endtask
 
+  // The core's reset synchronizer asserts on the second core_clk edge after
+  // the port falls, so the block runs on for those two edges. In test_mode
+  // the port acts at once.
+  task automatic core_reset_acts();
+    if (!test_mode) cycles(2);
+  endtask
+
   // No back-channel frame ends near a core reset: whether the receiver
   // counts a frame that ends while its counters are cleared is not defined.
   task automatic core_reset_pulse(input int hold = 8);
@@ -3146,6 +3153,7 @@ module packetizer_tb;
     while (bc_busy) next_core_edge();
     off_edge();
     core_rst_n = 1'b0;
+    core_reset_acts();
     model_core_reset();
     cycles(hold);
     #(core_period / 4.0);
@@ -3880,6 +3888,7 @@ module packetizer_tb;
     cfg_edge_wait();
     #(core_period / 4.0);
     core_rst_n = 1'b0;
+    core_reset_acts();
     model_core_reset();
     cycles(8);
     #(core_period / 4.0);
