@@ -198,14 +198,16 @@ The slave has 12-bit byte addresses and 32-bit data, with no ``PROT``
 signals. Only aligned 32-bit accesses are defined; address bits 1:0 are
 ignored. It takes one write and one read at a time. A write address and its
 data may arrive in either order or together, and the write happens on the
-edge where the second of them is taken. ``axi_bvalid`` follows on the next
-edge. A read returns ``axi_rvalid`` on the edge after its address is taken.
+edge where the second of them is taken. ``axi_bvalid`` rises on the edge
+after the write's edge, and a read raises ``axi_rvalid`` on the edge after
+its address is taken, so either response can be taken two edges after its
+handshake at the earliest.
 A read and a write that are taken on the same edge are independent, and if
 they name the same register the read returns the value from before the
 write.
 
 ``axi_wstrb`` selects the bytes written in configuration registers. A write
-with any strobe to a status counter clears it.
+to a status counter clears it whatever ``axi_wstrb`` holds, 0 included.
 
 An address that is not in the table below reads as zero with response
 SLVERR (2'b10), and a write to it changes nothing and is answered with
@@ -217,9 +219,12 @@ Registers
 
 The table is for ``STREAMS`` = 3, the implemented value. Bits and counters of
 streams that are not built read zero, and their counter addresses are
-unmapped. The reset value of ``VC_MAP`` sends virtual channel 3 to stream 3,
-which is not built, so its packets are dropped as stream off until software
-maps it.
+unmapped. The reset value of ``VC_MAP`` sends virtual channel 3 to stream 3.
+With three streams that stream is not built, so the channel's packets are
+dropped as stream off until software maps it. With ``STREAMS`` of 4 or 5,
+``CONTROL``, ``WEIGHT_A`` and ``WEIGHT_B`` reset to 0x0000130F, 0x04040404
+and 0x00000400 (the table's values are these masked to three streams), so
+stream 3 is on at reset and takes virtual channel 3, and stream 4 is off.
 
 .. list-table::
    :header-rows: 1
@@ -361,7 +366,11 @@ Where requests meet
    * - ``WEIGHT_A``, ``WEIGHT_B`` or ``CONTROL`` switches a stream off while its packet is
        being received
      - that packet is dropped and counted in ``DROP_STREAM_OFF``; committed
-       packets of the stream are still sent
+       packets of the stream are still sent. Receiving ends when the ingress
+       takes the packet's last word (a short packet's first word) out of its
+       input buffers, which back pressure can delay past that word's transfer
+       on ``csi_*``, so a packet whose last word was transferred before the
+       write can still be dropped.
    * - ``VC_MAP`` changes while a packet is being received
      - the packet stays in the stream chosen at its header
    * - ``DROP_CRC`` changes while a packet is being received (ECO 2

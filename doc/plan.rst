@@ -184,9 +184,15 @@ The virtual channel selects a stream through the ``VC_MAP`` register. A
 stream is on when its bit in ``CONTROL`` is set and its weight is not zero,
 and a stream number that is not built counts as off. Bytes 0 to 3 of a
 packet's first word are always taken as its header, whatever ``csi_keep``
-says. The ingress decides at the header word and, for some cases, later in
-the packet. At the header, and again at every later word, the first drop
-case of the table that applies is taken. The last two rows are flags of a
+says. A packet of fewer than four bytes (``csi_last`` on its first word, with
+one to three bytes in ``csi_keep``) therefore goes through the table like any
+other, and if it is stored, its four corrected header bytes are stored and
+sent with its flags. The ingress decides at the header word and, for some
+cases, later in the packet. At the header, and again at every later word of
+a long packet, the first drop case of the table that applies is taken. A
+short packet is decided at its header alone, where the WC limit does not
+apply to it, so its further words are discarded with the mismatch flag
+whatever the configuration does meanwhile. The last two rows are flags of a
 stored packet rather than outcomes, and a packet that has both gets both
 flags and both counts:
 
@@ -313,7 +319,7 @@ frame is 51 cycles, or 255 bytes, and is exactly one RS(255,239) codeword:
 Frame cycle 47 therefore carries the last four payload bytes and the first
 parity byte. Both lanes run their frames in step, and frames follow each
 other with no gap. After a core reset both lanes send zero until the first
-frame, which starts within 20 cycles of the release of the reset. The
+frame, which starts within 20 cycles of the rising edge of ``core_rst_n``. The
 scrambler setting takes effect at byte 0 of a frame, never inside one. A
 lane
 whose bit in ``CONTROL.LANE_ENABLE`` is clear still sends frames, but its
@@ -484,7 +490,13 @@ tunnel) with a signed credit each and one rotating pointer:
    the pointer moves to the source after the winner.
 
 A quantum is 16 times the weight register, in bytes, and 16 for a source
-whose weight is 0 (the tunnel included). Credits saturate at +4,095. After a
+whose weight is 0 (the tunnel included). Credits saturate at +4,095. The
+weights set the quanta of the round robin, not a guaranteed share of the
+link. A source that is not eligible at its turn is passed over, and the
+credit it keeps while its bytes wait stops at that ceiling. A stream's
+read-ahead buffer also holds at most two full segments (16 words), so with
+both lanes busy a stream weighted for a large part of the link can get less
+than its quantum's share. After a
 core reset every credit is zero and the pointer is at stream 0. A stream that is switched off (weight 0 or its enable clear) is
 still drained of its committed packets, with a quantum of 16, so that no
 packet is left in a bank. A video segment is the smaller of 64 and the bytes

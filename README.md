@@ -80,8 +80,8 @@ the commits above.
 
 | Target (specification) | Base revision (run 28) | ECO revisions (ECO 1; ECO 1 and 2) | Source |
 |---|---|---|---|
-| core_clk 80 MHz, setup at ss 1.60 V 100 C, 3% uncertainty, 5% OCV | met, +0.164 ns | met, +0.150 ns at both levels | sign-off |
-| hold, 50 ps uncertainty, every corner | met, +0.073 ns | met, +0.072 and +0.074 ns | sign-off |
+| core_clk 80 MHz, setup at ss 1.60 V 100 C, 3% uncertainty, 5% OCV | met, +0.164 ns (estimate) | met, +0.150 ns at both levels (estimate) | sign-off |
+| hold, 50 ps uncertainty, every corner | met, +0.073 ns (estimate) | met, +0.072 and +0.074 ns (estimate) | sign-off |
 | cfg_clk 40 MHz, bc_clk 46.875 MHz, shift 25 MHz | met; clock slew at most 125.2 ps at tt against 150 | met at both levels, clock slew at most 125.2 ps (ECO 2's new flops 109.5 and 119.8 ps) | sign-off |
 | port budgets (west 5.0 ns, east 6.25 and 9.6 ns, south 13.75 and 6.8 ns) | sign-off `sdc`, `constrained` and `slack` port items pass | as the base (outline, pins and budgets frozen) | sign-off |
 | slew, load and fanout limits | met | met at both levels | sign-off |
@@ -99,6 +99,10 @@ the commits above.
 | DRC and LVS clean | clean: no DRC, LVS or routing marker, no antenna net | clean at both levels (DRC, LVS, routing, antenna) | sign-off |
 | ECO: at most 150 cells added, 200 moved, 10 um | | ECO 1: 106 added, 4 removed, 16 resized in place, 36 moved, 8.28 um; ECO 2: 27 added, 1 removed, 2 resized, 3 moved, 7.36 um; proofs pass | `make check-ecoN`, sign-off goals |
 | ECO room (project provision): 1.5 ns and 60% density near the ECO logic | missed: grant loop 0.306 ns, density up to 99.8% (means 90.9, 82.1 and 91.0%); ingress paths 2.492 and 6.192 ns pass | | `checks/eco_room.tcl` on run 28 with the hand-off SPEF of commit b02037b (run record 27) |
+
+The setup and hold rows are estimates because they include the paths through
+the SRAM macros, which are timed on the macro's typical view with a 10%
+derate (integration notes, section SRAM timing).
 
 Two items stay open. The ECO room is ruled out by the east column's
 density (about 82% of its rows), and the base keeps one free stretch per
