@@ -71,10 +71,10 @@
    end
  
 @@ -699,6 +718,7 @@
-     credit_range: assert property (@(posedge clk) disable iff (!rst_n)
+     credit_range: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
        (signed'(credit[source]) >= -67) && (signed'(credit[source]) <= 4095));
    end
-+  tunnel_wait_range: assert property (@(posedge clk) disable iff (!rst_n) tunnel_wait <= 3'd4);
++  tunnel_wait_range: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) tunnel_wait <= 3'd4);
  `endif
  
  endmodule
@@ -143,7 +143,7 @@
        void'(bridge_queue.pop_front());
        bridge_offering = 1'b0;
      end
-@@ -4228,6 +4243,257 @@
+@@ -4237,6 +4252,257 @@
    endtask
  
    // ------------------------------------------------------------------
@@ -401,7 +401,7 @@
    // stream_control
    // ------------------------------------------------------------------
  
-@@ -4341,6 +4607,7 @@
+@@ -4350,6 +4616,7 @@
      drain(40000, "shares");
      config_write(ADDRESS_WEIGHT_A, 32'h0404_0404);
      check_counters("stream_control end");
