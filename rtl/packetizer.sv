@@ -388,7 +388,12 @@ module packetizer
   // GRANT_TO_LANE_LIMIT cycles after the cycle in which the grant register
   // holds the grant. A new largest value is printed as it is seen.
   localparam int GRANT_TO_LANE_LIMIT = 11;
-  localparam int GRANTS_KEPT = 8;
+
+  // A grant leaves the record when its header's first byte leaves the lane.
+  // A lane takes at most one grant a cycle and starts each header within the
+  // limit, so no more than GRANT_TO_LANE_LIMIT + 1 grants can wait at once
+  // on legal traffic, the cycle's own grant included.
+  localparam int GRANTS_KEPT = GRANT_TO_LANE_LIMIT + 1;
 
   int grant_to_lane_largest = 0;
 
@@ -406,6 +411,9 @@ module packetizer
     int          header_bytes;
     int          header_cycle;
     logic [31:0] header;
+    bit          header_granted;
+    int          header_grant_cycle;
+    logic [31:0] header_grant;
     int          data_left;
 
     always @(posedge core_clk or negedge core_reset_n) begin
@@ -467,16 +475,30 @@ module packetizer
             if (data_left > 0) begin
               data_left--;
             end else if (header_bytes > 0 || value != 8'hff) begin
-              if (header_bytes == 0) header_cycle = cycle;
+              // First header byte takes the oldest grant off the record. Entry
+              // 0 is read even with no grant waiting, where header_granted marks
+              // it stale, to avoid a branch that legal traffic never takes.
+              if (header_bytes == 0) begin
+                header_cycle = cycle;
+                header_granted = grants > 0;
+                header_grant_cycle = grant_cycle[0];
+                header_grant = grant_header[0];
+                for (int k = 1; k < grants; k++) begin
+                  grant_cycle[k-1] = grant_cycle[k];
+                  grant_header[k-1] = grant_header[k];
+                end
+                grants -= int'(header_granted);
+              end
+
               header[8*header_bytes +: 8] = value;
               header_bytes++;
               if (header_bytes == 4) begin
                 header_bytes = 0;
                 data_left = int'(header[21:16]) + 1;
-                if (grants == 0 || header != grant_header[0]) begin
+                if (!header_granted || header != header_grant) begin
                   $error("grant to lane %0d: segment header %08h leaves with no such grant waiting", l, header);
                 end else begin
-                  latency = header_cycle - grant_cycle[0];
+                  latency = header_cycle - header_grant_cycle;
                   grant_to_lane: assert (latency <= GRANT_TO_LANE_LIMIT)
                     else $error("grant to lane %0d: header %08h left %0d cycles after its grant, above %0d", l,
                                 header, latency, GRANT_TO_LANE_LIMIT);
@@ -484,11 +506,6 @@ module packetizer
                     grant_to_lane_largest = latency;
                     $display("grant to lane: %0d cycles on lane %0d, cycle %0d after reset, the largest so far", latency, l, cycle);
                   end
-                  for (int k = 1; k < grants; k++) begin
-                    grant_cycle[k-1] = grant_cycle[k];
-                    grant_header[k-1] = grant_header[k];
-                  end
-                  grants--;
                 end
               end
             end
@@ -498,7 +515,7 @@ module packetizer
         end
 
         // a grant whose header has not started in time
-        if (grants > 0 && header_bytes == 0 && cycle - grant_cycle[0] > GRANT_TO_LANE_LIMIT) begin
+        if (grants > 0 && cycle - grant_cycle[0] > GRANT_TO_LANE_LIMIT) begin
           $error("grant to lane %0d: header %08h not out %0d cycles after its grant", l, grant_header[0],
                  cycle - grant_cycle[0]);
           grants = 0;

@@ -1808,6 +1808,12 @@ module packetizer_tb;
   bit          ask_case_armed = 1'b0;
   ask_seen_t   ask_seen [$];
 
+  // one lane alone with short segments, in the lanes run
+  int          short_case_lane = -1;
+  int unsigned short_case_segments = 0;
+  int          short_run = 0;
+  int          short_run_longest = 0;
+
   // both lanes on one stream, in the lanes run
   int          idle_check_stream = -1;
   int unsigned one_stream_segments [0:1] = '{0, 0};
@@ -1923,6 +1929,11 @@ module packetizer_tb;
     ps_count[lane] = 0;
     ps_state[lane] = 2;
     lane_segments[lane]++;
+    if (lane == short_case_lane) begin
+      short_case_segments++;
+      short_run = (h[21:16] == 6'd3) ? short_run + 1 : 0;
+      if (short_run > short_run_longest) short_run_longest = short_run;
+    end
     slot = int'(log_count[lane] % SEGMENT_LOG);
     log_position[lane][slot] = ps_position[lane];
     log_header[lane][slot] = h;
@@ -5053,6 +5064,7 @@ module packetizer_tb;
     lanes_grant_order();
     one_stream_after_quiet();
     lane_asks_after_short_segment();
+    one_lane_short_segments();
   endtask
 
   // payload bytes of frame word w (0 to 50), from the frame format
@@ -5139,6 +5151,36 @@ module packetizer_tb;
     // since lane 1 may then ask in c + 1 and take the waiting segment.
     $display("lane asking: %0d of 12 cases judged, %0d of them with the shorter segment on lane 1", judged, telling);
     if (telling == 0) fail("lane asking: no case with the shorter segment on lane 1 was judged");
+  endtask
+
+  // One lane alone with the smallest segments back to back. Stream 0 takes
+  // a long packet of 66 bytes, which leaves a last segment of 2 data bytes,
+  // and then eight one-word short packets, over and over with no gap. The
+  // lane then books a segment in most cycles, and the grant to lane check
+  // in the top module must keep every one of them. Lane 0 alone runs
+  // first, then lane 1 alone.
+  task automatic one_lane_short_segments();
+    for (int lane = 0; lane < 2 + spin; lane++) begin
+      drain(30000, "before one lane with short segments");
+      write_ok(ADDRESS_CONTROL, CONTROL_ALL & ~((lane == 0) ? 32'h200 : 32'h100));
+      short_case_lane = lane;
+      short_case_segments = 0;
+      short_run = 0;
+      short_run_longest = 0;
+      for (int group = 0; group < 10 + spin; group++) begin
+        void'(queue_long(2'(channel_of(0)), 6'h2C, 16'd60));
+        for (int i = 0; i < 8 + spin; i++) void'(queue_short(2'(channel_of(0)), 6'(8 + i), rnd()));
+      end
+      drain(30000, "one lane with short segments");
+      short_case_lane = -1;
+      $display("one lane with short segments: lane %0d alone, %0d segments, at most %0d short ones in a row",
+               lane, short_case_segments, short_run_longest);
+      if (short_case_segments != 100 || short_run_longest < 8)
+        fail($sformatf("one lane with short segments: lane %0d carried %0d segments, at most %0d short ones in a row",
+                       lane, short_case_segments, short_run_longest));
+    end
+    write_ok(ADDRESS_CONTROL, CONTROL_ALL);
+    check_counters("one lane with short segments");
   endtask
 
   // Both lanes on one stream after a quiet period: two long idle-free
