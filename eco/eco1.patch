@@ -123,7 +123,7 @@
    // ------------------------------------------------------------------
    // Far end of both lanes
    // ------------------------------------------------------------------
-@@ -1919,6 +1928,11 @@
+@@ -1925,6 +1934,11 @@
        seen.first_byte = ps_first_byte[lane];
        ask_seen.push_back(seen);
      end
@@ -135,7 +135,7 @@
      ps_length[lane] = int'(h[21:16]) + 1;
      ps_count[lane] = 0;
      ps_state[lane] = 2;
-@@ -2664,6 +2678,7 @@
+@@ -2675,6 +2689,7 @@
        w.reserved = 1'b0;
        response_expect.push_back(w);
        responses_accepted++;
@@ -143,7 +143,7 @@
        void'(bridge_queue.pop_front());
        bridge_offering = 1'b0;
      end
-@@ -4237,6 +4252,257 @@
+@@ -4248,6 +4263,257 @@
    endtask
  
    // ------------------------------------------------------------------
@@ -401,7 +401,7 @@
    // stream_control
    // ------------------------------------------------------------------
  
-@@ -4350,6 +4616,7 @@
+@@ -4361,6 +4627,7 @@
      drain(40000, "shares");
      config_write(ADDRESS_WEIGHT_A, 32'h0404_0404);
      check_counters("stream_control end");

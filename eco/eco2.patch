@@ -168,7 +168,7 @@
      e.id = source_packet.id;
      e.start = source_packet.start;
      e.length = length;
-@@ -3820,6 +3829,7 @@
+@@ -3831,6 +3840,7 @@
      config_write(ADDRESS_VC_MAP, VC_MAP_SWAP);
      config_write(ADDRESS_WEIGHT_A, 32'h0306_0205);
      config_write(ADDRESS_CONTROL, CONTROL_LAST_OFF);
@@ -176,7 +176,7 @@
      traffic_on = 1'b1;
      cycles(1200);
      traffic_on = 1'b0;
-@@ -3828,6 +3838,7 @@
+@@ -3839,6 +3849,7 @@
      discarded = discarded_after_reset;
      core_reset_pulse(6);
      void'(queue_video(2'd1, 8, 200));
@@ -184,7 +184,7 @@
      traffic_on = 1'b1;
      cycles(2000);
      if (discarded_after_reset != discarded + 1) fail("the first packet after the core reset was not discarded");
-@@ -3845,12 +3856,13 @@
+@@ -3856,12 +3867,13 @@
    task automatic test_cfg_reset();
      logic [31:0] data;
      logic [1:0] response;
@@ -199,7 +199,7 @@
      traffic_on = 1'b1;
      command_traffic = 1'b1;
      cycles(1200);
-@@ -3859,6 +3871,15 @@
+@@ -3870,6 +3882,15 @@
      cfg_reset_pulse(6);
      cycles(800);
      check_registers("after cfg reset");
@@ -215,7 +215,7 @@
  
      // a second pulse, with a read and a write presented in the first cycle after it ends
      hold_request = 1'b1;
-@@ -4241,7 +4262,7 @@
+@@ -4252,7 +4273,7 @@
  
      // corrected headers dropped on request, counted twice
      config_write(ADDRESS_INGRESS, 32'h0000_0003);
@@ -224,7 +224,7 @@
      for (int i = 0; i < 12 + spin; i++) void'(queue_long(2'(i % 4), 6'h2C, 16'(30 + i), -1, 0, (i % 2) ? 24'd1 << (2 * i) : 24'd0, 0));
      void'(queue_long(2'd0, 6'h2C, 16'd90, -1, 1));
      void'(queue_short(2'd1, 6'h05, rnd(), 4, 24'd1 << 20));
-@@ -4249,6 +4270,84 @@
+@@ -4260,6 +4281,84 @@
      config_write(ADDRESS_INGRESS, 32'h0000_0000);
      drain(30000, "DROP_CORRECTED");
      check_counters("DROP_CORRECTED");
@@ -309,7 +309,7 @@
    endtask
  
    // ------------------------------------------------------------------
-@@ -5609,7 +5708,7 @@
+@@ -5651,7 +5750,7 @@
              value[11:9] = 3'(range(0, STREAMS));
              config_write(ADDRESS_VC_MAP, value);
            end
