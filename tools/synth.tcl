@@ -17,10 +17,13 @@ flow_source $rc_file
 # Registers
 # The equivalence check and the sign-off logic checks pair registers by name,
 # so every register keeps its name and polarity, and none is joined to
-# another or dropped for being constant.
+# another or dropped for being constant. The reset synchronizers assert on a
+# clock edge, so every register is unknown for two clocks after power-up;
+# -needed_arms makes the gates give the RTL's value where a choice's arms
+# agree (the framer's SRAM inputs, FLOW-064).
 set_register_policy keep
 set_keep_registers
-set_design_rules -same_polarity
+set_design_rules -same_polarity -needed_arms
 
 # Cells
 set_dont_use $dont_use_cells
