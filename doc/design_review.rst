@@ -1644,3 +1644,81 @@ differ from the list above as follows:
   new value and gave no checksum.
 - The wrap of ``CRC_ERRORS`` on a drop and a clear in the cycle of a drop
   are not carried. The counter and its clear are the base's.
+
+Faults found in release 1.6
+---------------------------
+
+Rows K-1 to K-4 are faults found in release 1.6 after its sign-off, in the
+base and both ECO revisions alike, since the ECO patches do not touch the
+lines involved. K-2 to K-4 are of the class of R2-5, where it held only for
+the ``cfg_clk`` registers' own edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 26 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - K-1
+     - With one lane enabled and a 66-byte RAW12 packet followed by eight
+       one-word short packets, repeated, lane 0 books nine short segments
+       within eleven cycles. The grant-to-lane check kept eight grants
+       until the fourth byte of each header, so it stopped the run with
+       "more than 8 grants wait for their headers", although every header
+       left within 11 cycles.
+     - serious (the check, not the design)
+     - A grant leaves the record when its header's first byte leaves, and
+       the record holds 12, one more than the 11-cycle limit, which no
+       legal traffic can fill.
+     - ``test=lanes``, case ``one_lane_short_segments`` (lane 0 only, then
+       lane 1 only), which failed with the old record
+   * - K-2
+     - ``cfg_rst_n`` falling a few hundred picoseconds before the
+       ``cfg_clk`` edge of an AXI write reached the registers' synchronous
+       reset inside that edge's setup window, so ``update_event`` could take
+       the write while ``DROP_CRC`` took its reset value. The core copy then
+       loaded 0, the restore wrote it back, and packets that fail CRC-16 were
+       forwarded.
+     - serious
+     - Every reset synchronizer asserts as well as releases on an edge of
+       its own clock, so the registers and events change together on one
+       edge, which the core samples in time.
+     - ``make check-reset-crossings``, which lists every register, SRAM
+       input and clock-gate enable fed from flops that a reset clears
+       between the sink's clock edges and failed with 852 findings on
+       release 1.6
+   * - K-3
+     - ``bc_rst_n`` falling just before the ``bc_clk`` edge on which a frame
+       completes cleared the receiver's fill count between edges. The
+       write pointer's bit and slot *i*'s clock gate could resolve
+       differently, so the pointer could pass an entry that kept the
+       command of eight writes before, and the read side could offer it.
+     - serious
+     - As K-2: the receiver's reset asserts on a ``bc_clk`` edge, so a frame
+       on that edge is written whole or not at all.
+     - ``make check-reset-crossings``
+   * - K-4
+     - ``core_rst_n`` cleared the core copy, ``config_valid`` and the
+       counters between edges while ``cfg_clk`` registers loaded from them:
+       the restore after a ``cfg_rst_n`` reset alone and the AXI read data.
+       Registers, SRAM inputs and clock gates of the core without a reset
+       of their own (queue entries, read addresses) also loaded from flops
+       the core reset cleared.
+     - minor
+     - As K-2.
+     - ``make check-reset-crossings``
+
+The four-state reset check then stopped on assertions whose
+``disable iff (!rst_n)`` does not disable them while the reset is unknown,
+which it now is until the second clock edge after power-up. They use
+``rst_n !== 1'b1``, and ``make check-reset`` passes.
+
+Not checked: the Murphi model of the command FIFO still lets the receiver
+write only while ``bc_rst_n`` is high, while the receiver now writes for up
+to two ``bc_clk`` edges after the port falls. Such a command is flushed, or
+offered whole if the read side sees it before its flush starts, which the
+specification allows for a read during the synchronizer's delay. The model
+was not changed or run for this.
