@@ -18,3 +18,13 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 if {![llength $read_ahead]} { error "padding: no read-ahead register in the design" }
 set_placement_padding -instances [get_cells $read_ahead] -left $read_ahead_padding -right $read_ahead_padding
+
+# The frame scheduler's registers stand in the densest part of the east
+# column, among the ECO logic, where the last tracks of global-route overflow
+# fell (run record 34). A site on each side thins the region out.
+set scheduler {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string first $scheduler_marker [$inst getName]] == 0} { lappend scheduler [$inst getName] }
+}
+if {![llength $scheduler]} { error "padding: no scheduler register in the design" }
+set_placement_padding -instances [get_cells $scheduler] -left $scheduler_padding -right $scheduler_padding

@@ -30,6 +30,8 @@ set tie_cell sky130_fd_sc_hd__conb_1
 set left_padded_cells sky130_fd_sc_hd__and2_0
 set read_ahead_marker u_stream_buffer.g_slot
 set read_ahead_padding 1
+set scheduler_marker u_frame_scheduler.
+set scheduler_padding 1
 set site unithd
 
 # Synthesis
