@@ -289,6 +289,161 @@ if {$over_limits > 0} {
   close $out
 }
 
+# Drivers over the slew limit behind the skew round
+# Each is sized up in place, or given one strong buffer beside it where it
+# has no larger size (a register or a delay cell).
+set slew_buffer_cell sky130_fd_sc_hd__buf_4
+proc slew_drivers {} {
+  global dont_use_cells slew_buffer_cell func_sdc shift_sdc
+  set block [ord::get_db_block]
+  # The stage's extraction reads less slew on these nets than the sign-off's,
+  # so the list is taken against the limit less 15%.
+  foreach mode {func shift} {
+    set_mode $mode
+    set_max_transition 0.6375 [current_design]
+  }
+  with_output_to_variable report { report_check_types -max_slew -violators -scenes func_slow -no_line_splits }
+  read_sdc -mode func $func_sdc
+  read_sdc -mode shift $shift_sdc
+  set drivers {}
+  foreach line [split $report "\n"] {
+    if {![regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> name]} continue
+    set pin [get_pins -quiet $name]
+    if {$pin eq "" || [get_property $pin is_port]} continue
+    # The SRAMs' address pins carry a limit that no cell meets; sign-off
+    # holds them to the constraints' limit instead.
+    set sink [$block findInst [get_full_name [get_cells -of_objects $pin]]]
+    if {$sink eq "NULL" || [[$sink getMaster] isBlock]} continue
+    if {[get_property $pin direction] ne "output"} {
+      set net [get_nets -quiet -of_objects $pin]
+      if {$net eq ""} continue
+      set pin [get_pins -quiet -of_objects $net -filter "direction == output"]
+      if {[llength $pin] != 1} continue
+    }
+    set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
+    if {$inst eq "NULL" || [lsearch -exact $drivers $inst] >= 0 || [[$inst getMaster] isBlock]} continue
+    lappend drivers $inst
+  }
+  set sized 0
+  foreach inst $drivers {
+    set master [[$inst getMaster] getName]
+    set done 0
+    if {[regexp {^(.*_)(\d+)$} $master -> family drive]} {
+      foreach stronger {2 4 8 12 16} {
+        if {$stronger <= $drive} continue
+        set candidate $family$stronger
+        if {[get_lib_cells -quiet */$candidate] eq ""} continue
+        set banned 0
+        foreach pattern $dont_use_cells { if {[string match $pattern $candidate]} { set banned 1 } }
+        if {$banned} continue
+        set done [replace_cell [$inst getName] $candidate]
+        break
+      }
+    }
+    if {!$done} {
+      set net ""
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} { set net [[$iterm getNet] getName] }
+      }
+      if {$net eq ""} continue
+      lassign [$inst getLocation] x y
+      insert_buffer -buffer_cell $slew_buffer_cell -net [get_nets $net] \
+        -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+        -buffer_name slew_driver -net_name slew_driver
+      set done 1
+    }
+    incr sized $done
+  }
+  return $sized
+}
+
+# Useful skew at registers that still miss setup
+# The rounds can leave a register short on a path that crosses the crowded
+# east column through the first round's slew buffers, while every path that
+# it starts has time to spare (run 29: the stream mux's fetch_word registers,
+# 1.34 ns short, with more than 6 ns after them). A register that misses by
+# more than 0.45 ns, about what this stage's estimate reads below the
+# sign-off's extraction, gets delay cells on its clock pin: as many as its
+# miss less that needs, with 0.15 ns in hand, and no more than the paths it
+# starts allow with 0.2 ns left, at 0.45 ns a cell. The hold repair then pads
+# the paths into it. Slew repair by buffers is left out here: behind the first round's it
+# put buffers on those paths again and took setup to -1.81 ns.
+proc late_register_skew {} {
+  global useful_skew_cell
+  set late {}
+  foreach path [find_timing_paths -path_delay max -scene func_slow -group_path_count 50 -endpoint_path_count 1 -slack_max -0.45] {
+    set cell [get_cells -quiet -of_objects [get_property $path endpoint]]
+    if {$cell eq "" || ![get_property $cell is_sequential]} continue
+    set after [find_timing_paths -path_delay max -scene func_slow -from $cell]
+    if {![llength $after]} continue
+    lappend late [list [get_full_name $cell] [expr {-[get_property $path slack]}] [get_property [lindex $after 0] slack]]
+  }
+  set skewed 0
+  foreach item $late {
+    lassign $item name miss after
+    set cells [expr {min(int(ceil(($miss - 0.3) / 0.45)), int(floor(($after - 0.2) / 0.45)))}]
+    if {$cells < 1} continue
+    set cell [get_cells $name]
+    set clock_pin [get_full_name [get_pins -of_objects $cell -filter "is_clock"]]
+    lassign [[sta::sta_to_db_inst $cell] getLocation] x y
+    set location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+    for {set i 0} {$i < $cells} {incr i} {
+      insert_buffer -buffer_cell $useful_skew_cell -load_pins [list $clock_pin] -location $location \
+        -buffer_name late_clock_delay -net_name late_clock_delay
+    }
+    puts "route_eco: $name misses by [format %.3f $miss] ns, $cells delay cells on its clock"
+    incr skewed
+  }
+  return $skewed
+}
+
+if {$setup_slack < 0.0} {
+  global_route -start_incremental
+  set skewed [late_register_skew]
+  repair_timing -hold -hold_margin 0.02
+  puts "route_eco: [slew_drivers] drivers over the slew limit sized up"
+  detailed_placement
+  check_placement
+  global_route -end_incremental
+  detailed_route -bottom_routing_layer met1 -top_routing_layer met4 \
+    -output_drc $out_dir/drc.rpt -verbose 1
+  global_connect
+  extract
+  figures skew
+  set over_limits [limits]
+  # Once more on the extracted wires, which gave some of the new cells' nets
+  # more slew than the estimates.
+  global_route -start_incremental
+  puts "route_eco: [slew_drivers] drivers over the slew limit sized up after routing"
+  detailed_placement
+  check_placement
+  global_route -end_incremental
+  detailed_route -bottom_routing_layer met1 -top_routing_layer met4 \
+    -output_drc $out_dir/drc.rpt -verbose 1
+  global_connect
+  extract
+  figures slew
+  # The sizing takes a little setup from paths that met, so cells are sized
+  # up once more for setup alone, with no buffer that could add slew, aiming
+  # at the sign-off's reading rather than this stage's.
+  global_route -start_incremental
+  repair_timing -setup -setup_margin -0.3 -sequence size -skip_size_down
+  detailed_placement
+  check_placement
+  global_route -end_incremental
+  detailed_route -bottom_routing_layer met1 -top_routing_layer met4 \
+    -output_drc $out_dir/drc.rpt -verbose 1
+  global_connect
+  extract
+  figures sizing
+  set over_limits [limits]
+  set markers [markers $out_dir/drc_skew.rpt]
+  set antennas [check_antennas]
+  set out [open $out_dir/route.txt a]
+  puts $out "skew registers $skewed router_markers $markers antenna_violations $antennas limit_violations $over_limits"
+  close $out
+}
+
 check_antennas -report_file $out_dir/antenna.rpt
 report_checks -path_delay max -scene func_slow -group_path_count 5 -fields {slew cap fanout} -digits 3 > $out_dir/setup.rpt
 report_checks -path_delay min -scene func_fast -group_path_count 5 -digits 3 > $out_dir/hold.rpt
