@@ -441,16 +441,19 @@ Resets
 
 Each reset is active low and is sampled by a reset synchronizer of its own
 clock, which asserts and releases it on the second rising edge, so the chip
-need not time either edge of the port. A reset must be held low for at least
-four cycles of its clock with the clock running. The resets may be applied
-and released in any order. After a core reset the core reloads its copy of
-the configuration once ``cfg_clk`` is out of reset, and until then
-``csi_ready`` stays low and no segment is granted. The FIFO's write side
-leaves reset only once ``bc_clk`` runs. A convenient order at power-up is
-all three clocks running, ``cfg_rst_n`` released, then ``core_rst_n`` and
-``bc_rst_n``. What a reset of one domain alone does is specified in
-:doc:`plan`, section "Resets of one domain alone". With ``test_mode`` high
-the synchronizers pass their reset ports straight through.
+need not time either edge of the port. Until then the registers of a domain
+keep their power-up values, so at power-up the outputs are defined only from
+the second rising edge of each clock after its reset port falls. A reset
+must be held low for at least four cycles of its clock with the clock
+running. The resets may be applied and released in any order. After a core
+reset the core reloads its copy of the configuration once ``cfg_clk`` is out
+of reset, and until then ``csi_ready`` stays low and no segment is granted.
+The FIFO's write side leaves reset only once ``bc_clk`` runs. A convenient
+order at power-up is all three clocks running, ``cfg_rst_n`` released, then
+``core_rst_n`` and ``bc_rst_n``. What a reset of one domain alone does is
+specified in :doc:`plan`, section "Resets of one domain alone". With
+``test_mode`` high the synchronizers pass their reset ports straight
+through.
 
 Scan
 ----

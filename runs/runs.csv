@@ -115,3 +115,9 @@ trial-28D,5897564+changes,final,42189,479006,1925.56x1438.88,,-0.301,-0.720,0.38
 run-28,b9081f1,final,42189,479006,1925.56x1438.88,-1.020,-0.289,-0.709,0.387,0,24,"rooms beside the ingress control register's clock gates in the routed ECO stage's first round, registers held; whole sign-off recorded: SIGNOFF PASS, setup +0.164 ns, hold +0.073 ns, IR 0.196%, no antenna, DRC or routing marker (26)"
 eco1-run28,b9081f1,eco,,,1925.56x1438.88,,-0.319,,0.053,,24,"ECO 1 on run 28, kept out of the rooms: 106 added, 4 removed, 16 resized in place, 36 moved, 8.28 um; proof passes; check-eco1 ok; sign-off recorded: SIGNOFF PASS, setup +0.150 ns, hold +0.072 ns (26)"
 eco2-run28,b9081f1,eco,,,1925.56x1438.88,,-0.319,,0.055,,24,"ECO 2 on ECO 1's run 28 database, its two flops in the rooms: 27 added, 1 removed, 2 resized, 3 moved, 7.36 um; proof passes; check-eco2 and same outline ok; sign-off recorded: SIGNOFF OPEN on the equivalence tool row alone, setup +0.150 ns, new flops' clock slew 109.5 and 119.8 ps (26)"
+trial-29A,32fdeaa+changes,route,42390,,1925.56x1438.88,-1.120,-1.262,,,16758,,"clock-edge reset synchronizers, synthesis as before (FLOW-064); placement 180 tracks of overflow; route stage's repair failed (34)"
+trial-29B,1cfdee7,route,41980,478481.4,1925.56x1438.88,-0.877,0.025,0.000,0.095,1,,"synthesis with -needed_arms; 1 track of overflow at the route gate (34)"
+trial-29C,1cfdee7+changes,route,41980,478481.4,1925.56x1438.88,-0.877,,,,5,,"29B and improve_placement after the placement's setup repair; dropped (34)"
+trial-29D,bf63d11,final,41980,478481.4,1925.56x1438.88,-0.827,-1.337,-6.261,0.267,0,24,"a site of padding beside the scheduler's registers; no overflow; routed ECO round 1 -0.441 to -1.337 ns; sign-off setup -0.840 ns, 4 pins over the slew limit (34)"
+trial-29P,bf63d11+changes,final,41980,478481.4,1925.56x1438.88,-0.827,-0.482,-10.002,0.263,0,24,"29D with useful skew at registers left short and slew drivers sized; sign-off electrical passes, setup -0.066 ns (34)"
+run-29,18983b7,final,41980,478481.4,1925.56x1438.88,-0.827,-0.314,-6.401,0.263,0,24,"29P and a sizing-only setup pass (trial 29Q); sign-off electrical passes, setup -0.010 ns at one endpoint, hold +0.043 ns (34)"

@@ -9,114 +9,88 @@ chip's bridge, and the responses return inside the forward frames. It is
 built in sky130hd at 80 MHz, flat, with three streams (six SRAM macros), full
 scan and clock gating.
 
-![Routed base, run 28](runs/28_routed.png)
+![Routed base, run 29](runs/29_routed.png)
 
-The base revision is signed off: the whole sign-off of run 28 (flow at
-commit b9081f1), recorded with `--record`, reads SIGNOFF PASS with all 29
-checks passed. ECO 1 on it (`packetizer_eco1`) reads SIGNOFF PASS as well,
-with all 30 checks passed. The block as delivered is **not signed off**,
-because the ECO revision that is delivered, ECO 1 with ECO 2
-(`packetizer_eco2`), reads SIGNOFF OPEN: its 29 other checks pass, and the
-sign-off's equivalence check leaves one encoder register undecided at its
-SAT limit, which stays open as a limit of the command (see Tools). The
-project's ECO room check fails on the base.
+Release 1.7 is the main line with this README, and **no level is signed off
+at it**. It mends three faults of release 1.6 (design review rows K-1 to
+K-4): every reset synchronizer now asserts as well as releases on an edge of
+its own clock, so no reset clears flops between the edges of the logic that
+loads from them, and the grant-to-lane check keeps a grant only until its
+header's first byte leaves. The first is checked by `make
+check-reset-crossings`, which failed with 852 findings on release 1.6 and
+passes on the base and on both patched ECO copies, and the second by a case
+of `test=lanes`. The benches of all three levels pass. The reset change
+alters the netlist, so the base was laid out again (run 29, run record 34),
+with synthesis building choices whose arms agree as the RTL gives them from
+power-up, a site of padding beside the frame scheduler's registers, and
+useful skew at the registers that the routed ECO rounds leave short.
+On run 29 the sign-off's slack group misses setup by 0.010 ns at one
+endpoint (`credit[12]` into `u_tunnel.outstanding[4]`), and its electrical
+group passes; the whole sign-off was not run on this commit's build (run
+record 34 lists what was run).
 
-Release 1.6 is the main line with this README. It changes no layout and
-no RTL: the testbench gains a case at the end of `test=lanes` in which lane
-0, after a short segment from an empty queue, must take the waiting segment
-in the next cycle, as the specification's booking rule says. It catches the
-one mutant that could change an output and had no test (27, the scheduler's
-early-room table), so the sign-off's mutant check now catches 28 of 30 (2
-proved equivalent) and 18 of 20 at all three levels (run record 29). The
-ECO patches were regenerated on the new testbench, with the same RTL hunks.
-`make signoff THREADS=8` from a clean checkout of commit 0dd8167 (61
-minutes) rebuilt the three layouts byte for byte and read the same verdicts
-and slacks as below: SIGNOFF PASS for the base and ECO 1, SIGNOFF OPEN for
-ECO 1 with ECO 2 on the equivalence tool row alone, and only the project's
-ECO room check failed. A second such run from a clean checkout of commit
-856e50a (66 minutes), after a retry of that tool row, wrote the same three
-layouts and read the same verdicts and slacks (run record 30). Three more
-retries of the tool row, at commits 8b63e2a, ca34e95 and a71b49d, left
-the same register undecided (run records 31, 32 and 33).
+ECO 1 and ECO 2 are not laid out at release 1.7. ECO 1's edit
+(`eco/eco1_edit.tcl`, written by `eco/eco1_edit.py`) names its points by
+the nets of run 27's synthesis, which it finds again in the routed netlist
+by simulation. Run 29's routed netlist carries two of them only as their
+complements (`late_sum7_n` and an early sum bit), does not carry
+`late_asks`, and has another form of the read decode that the edit
+changes, so the edit must be written anew for
+the new netlist, and ECO 2's points follow from ECO 1's routed netlist.
+`make eco1` stops on the new base at the edit's own check, since the nets
+it starts from are no longer driven by the cells it was written for. The committed `eco/eco1_edit.tcl` runs at commit
+a2b98a8, on run 28's routed base.
 
-Release 1.5 had the same layouts and sign-off
-figures as release 1.4: the flow at commit b9081f1 and the ECO
-edits of commits 96ef2d1 and a4c26a6, signed off at commit 26ac3fb (run
-record 26), with hand-off views from commit b02037b, where the SPEF of each
-corner comes from the sign-off's extractor and the Liberty views are
-written from it (run record 27). Release 1.5 takes the integration notes'
-clock tree delays, minimum period, scan chains and wrapper slacks from run
-28's views, adds the slack between `cfg_clk` and `core_clk` and the clock
-pin skew it allows, and holds the notes' pin, clock and scan tables to the
-views with `make check-notes`. The ECO 1 bench gains a directed case that
-reaches the forced tunnel header before *D* + 12 (review finding E-2), with
-no RTL change. `make signoff THREADS=8` from a clean checkout of commit
-914366a (56 minutes) rebuilt the three layouts byte for
-byte, read SIGNOFF PASS for the base and ECO 1 and SIGNOFF OPEN for ECO 1
-with ECO 2 on the equivalence tool row alone, with the same slacks as the
-recorded runs, and failed only on the project's ECO room check (grant loop
-0.306 ns). Release 1.4 (commit 539e2a1) had the same layouts and views,
-release 1.3 (commit 6b918c9) run 28's layout with the router's extraction
-in its views, release 1.2 (commit 5897564) run 27's, release 1.1 (commit
-fc627ce) run 26's and release 1.0 (commit 7afe792) run 16's. `signoff run
---release` was not run, since its bars allow nothing open at any level.
-
-Run record 26 says how run 28 came about: the first round of the routed
-ECO stage keeps a stretch of one scan flop beside each clock gate of the
-ingress control register, so that ECO 2's two new flops stand about 15 um
-from their gates rather than 38 and 44 um, and their clock pins meet the
-slew limit. Placement, the clock tree and the routes are run 27's
-up to that round. Run record 25 says how run 27 and the ECO edits came
-about: a free stretch of a flop's width in each 30 um square of the ECO
-logic, an ECO 1 edit that adds about one gate to each path it touches, and
-ECO 2's CRC test in the packet end record, as the specification's fallback
-says.
+Release 1.6 (commit a2b98a8) had run 28's layouts, signed off with SIGNOFF
+PASS for the base and ECO 1, and SIGNOFF OPEN for ECO 1 with ECO 2 on the
+sign-off's equivalence tool row alone (run records 26 to 33). Those layouts
+hold the reset faults above. Earlier releases: 1.5 (commit 914366a), 1.4
+(539e2a1), 1.3 (6b918c9), 1.2 (5897564), 1.1 (fc627ce) and 1.0 (7afe792);
+their run records say what each changed.
 
 ## Targets and results
 
-Base figures are from the whole sign-off of run 28, ECO figures from the ECO
-stages and the recorded sign-off runs on that base (run record 26), all at
-the commits above.
+The base column is run 29 at release 1.7: its sign-off groups `slack` and
+`electrical` (`signoff run --only slack,electrical` on the build of commit 18983b7), and the flow's own reports. The last column is
+release 1.6, from the whole sign-off runs of run 28 and its ECOs (run
+records 26 and 30), which no longer describe the delivered RTL.
 
-| Target (specification) | Base revision (run 28) | ECO revisions (ECO 1; ECO 1 and 2) | Source |
+| Target (specification) | Base, run 29 (release 1.7) | Release 1.6: run 28; ECO 1; ECO 1 and 2 | Source |
 |---|---|---|---|
-| core_clk 80 MHz, setup at ss 1.60 V 100 C, 3% uncertainty, 5% OCV | met, +0.164 ns (estimate) | met, +0.150 ns at both levels (estimate) | sign-off |
-| hold, 50 ps uncertainty, every corner | met, +0.073 ns (estimate) | met, +0.072 and +0.074 ns (estimate) | sign-off |
-| cfg_clk 40 MHz, bc_clk 46.875 MHz, shift 25 MHz | met; clock slew at most 125.2 ps at tt against 150 | met at both levels, clock slew at most 125.2 ps (ECO 2's new flops 109.5 and 119.8 ps) | sign-off |
-| port budgets (west 5.0 ns, east 6.25 and 9.6 ns, south 13.75 and 6.8 ns) | sign-off `sdc`, `constrained` and `slack` port items pass | as the base (outline, pins and budgets frozen) | sign-off |
-| slew, load and fanout limits | met | met at both levels | sign-off |
-| global route without overflow at the gate's defaults (project) | met: none at the route stage's last route (router's summary) | the ECO stages route incrementally from it | run records 25 and 26 |
-| outline a rectangle, aspect at most 1.4 | 1,939.36 x 1,452.68 um die (2,817,270 um2, the frozen outline), core aspect 1.338 | same outline and 360 pins as the base (`make check-same-outline`: ok) | floorplan check; `make check-same-outline` |
-| starting utilization 48% | 48.00% at RTL freeze; 47.41% for the timing-fixed RTL in the frozen outline | same cells plus the ECOs' | floorplan check |
-| signals on met1 to met4, no met5 | met | met | sign-off routing |
-| static IR drop within 3% per rail, 4 mW per SRAM | 0.196% (3.53 mV), fed at the assumed met5 crossings (the project keeps 2%) | 0.196% (3.53 mV) at both levels | sign-off |
-| about 33,000 cells | 42,189 synthesized (three streams, the count nearest 33,000) | the layouts add 106 and then 27 cells to run 28's (4 and then 1 removed), by the ECO checks' count | `make check-ecoN` |
+| core_clk 80 MHz, setup at ss 1.60 V 100 C, 3% uncertainty, 5% OCV | missed by 0.010 ns at 1 of 18,638 endpoints (estimate) | met, +0.164; +0.150; +0.150 ns (estimate) | sign-off `slack` |
+| hold, 50 ps uncertainty, every corner | met, +0.043 ns (estimate) | met, +0.073; +0.072; +0.074 ns (estimate) | sign-off `slack` |
+| slew, load and fanout limits | met | met | sign-off `electrical` |
+| cfg_clk 40 MHz, bc_clk 46.875 MHz, shift 25 MHz | in the `slack` group above; clock slew not measured | met; clock slew at most 125.2 ps at tt against 150 | sign-off |
+| global route without overflow at the gate's defaults (project) | met: none at any route of the route stage | met | route stage (run record 34) |
+| outline a rectangle, aspect at most 1.4 | 1,939.36 x 1,452.68 um die, the frozen outline, core aspect 1.338 | the same | floorplan check |
+| starting utilization 48% | 47.36% | 47.41% | floorplan check |
+| about 33,000 cells | 41,980 synthesized (three streams, the count nearest 33,000) | 42,189 | synthesis |
 | SRAM macros (6 to 10 accepted) | 6 | 6 | design |
-| link payload 470 bytes per 51 cycles (5,898 Mb/s) | 5,898 Mb/s | 5,898 Mb/s (ECO 1 and ECO 1+2 benches) | bench `test=workload`; eco/README.rst |
-| ingress at the input ceiling (5,120 Mb/s) | 5,120 Mb/s | 5,120 Mb/s | bench `test=workload`; eco/README.rst |
-| grant to lane output at most 11 cycles | 11 cycles at most in all twelve runs | 11 cycles at most with ECO 1 | assertion in the top module, every bench run |
-| full scan, eight chains within 10% | 8 chains of 1,131 flops | 8 chains of 1,131 to 1,134 and 1,131 to 1,136 flops (0.3% and 0.4%) | floorplan check; `make check-ecoN` |
-| DRC and LVS clean | clean: no DRC, LVS or routing marker, no antenna net | clean at both levels (DRC, LVS, routing, antenna) | sign-off |
-| ECO: at most 150 cells added, 200 moved, 10 um | | ECO 1: 106 added, 4 removed, 16 resized in place, 36 moved, 8.28 um; ECO 2: 27 added, 1 removed, 2 resized, 3 moved, 7.36 um; proofs pass | `make check-ecoN`, sign-off goals |
-| ECO room (project provision): 1.5 ns and 60% density near the ECO logic | missed: grant loop 0.306 ns, density up to 99.8% (means 90.9, 82.1 and 91.0%); ingress paths 2.492 and 6.192 ns pass | | `checks/eco_room.tcl` on run 28 with the hand-off SPEF of commit b02037b (run record 27) |
+| link payload 470 bytes per 51 cycles (5,898 Mb/s) | 5,898 Mb/s (all three levels' benches) | 5,898 Mb/s | bench `test=workload` |
+| ingress at the input ceiling (5,120 Mb/s) | 5,120 Mb/s (all three levels' benches) | 5,120 Mb/s | bench `test=workload` |
+| grant to lane output at most 11 cycles | 11 cycles at most in all twelve runs, with the record that holds on legal traffic | 11 cycles, with the record that stopped on one lane of short segments | assertion in the top module |
+| resets of one domain alone leave the others as specified | no register, SRAM input or clock-gate enable loads from flops that a reset clears between its clock edges | 852 such findings | `make check-reset-crossings` |
+| full scan, eight chains within 10% | 8 chains of 1,131 flops | 8 chains of 1,131 flops; ECO revisions within 0.4% | scan stitch |
+| signals on met1 to met4, DRC and LVS clean, IR drop within 3% | not run on run 29 | clean; IR 0.196% | sign-off |
+| ECO: at most 150 cells added, 200 moved, 10 um | ECO 1 and ECO 2 not laid out (their edit must be written anew) | ECO 1: 106 added, 36 moved, 8.28 um; ECO 2: 27 added, 3 moved, 7.36 um | `make check-ecoN` |
+| ECO room (project provision): 1.5 ns and 60% density near the ECO logic | not measured on run 29 | missed: grant loop 0.306 ns, density up to 99.8% | `checks/eco_room.tcl` (run record 27) |
 
 The setup and hold rows are estimates because they include the paths through
 the SRAM macros, which are timed on the macro's typical view with a 10%
 derate (integration notes, section SRAM timing).
 
-Two items stay open. The ECO room is ruled out by the east column's
-density (about 82% of its rows), and the base keeps one free stretch per
-30 um square of the ECO logic, and one beside each clock gate of the
-ingress control register, in its place. Run record 27 splits the grant
-loop's timing half on run 28's databases: the worst path, from the frame
-cycle counter into a framer's fetch test, loses 0.22 ns to routed
-parasitics against the placement estimate and about 0.29 ns to the clock
-tree's OCV; 1.5 ns there needs an RTL change to the frozen base. ECO 2's equivalence item is a
-limit of the command.
+Open at release 1.7: the base's sign-off (above), the layouts of ECO 1 and
+ECO 2, and from release 1.6 the ECO room (the east column's density, about
+82% of its rows, rules it out, and the base keeps one free stretch per 30 um
+square of the ECO logic, and one beside each clock gate of the ingress
+control register, in its place; run record 27) and ECO 2's equivalence item,
+a limit of the command. The last two stand as measured on run 28.
 
 The RTL was frozen at commit 5954291. From then on an RTL change needs a
 reason from a report, a review finding or a failing test, named in its
-commit; two such changes are in (run record 12).
+commit; three such changes are in: two of run record 12, and the reset
+synchronizers of run record 34 (the grant record of that release is an
+assertion that synthesis does not read).
 
 ## Using the repository
 
@@ -125,8 +99,8 @@ The test command, which CI runs, is:
     make ci
 
 It runs the sign-off command's front checks (lock, design, bench, coverage,
-mutants), synthesis and the layout through global placement and the scan
-stitch, the equivalence check of that netlist against the RTL, the early
+mutants), the reset crossing check, synthesis and the layout through global
+placement and the scan stitch, the equivalence check of that netlist against the RTL, the early
 sign-off on the placed layout, and the floorplan check.
 
 Other targets:
@@ -137,6 +111,7 @@ Other targets:
 | `make handoff` | the hand-off views of the base (GDS, LEF, Liberty and SPEF per corner, netlist, SDC of both modes), their check against the DEF, the assumed chip mesh over the LEF and the Liberty views against flat timing; `REVISION=packetizer_eco2` or `make handoff-eco` for the ECO revision |
 | `make check-same-outline` | outline and pins of the ECO revision against the base |
 | `make check-notes` | the pin, clock and scan tables of the integration notes against the base's hand-off views |
+| `make check-reset-crossings` | every register, SRAM input and clock-gate enable that loads from flops which a reset clears between the sink's clock edges, from the RTL (also run on the ECO copies' design files with `--design`) |
 | `make signoff` | everything above from a clean checkout, the whole sign-off run of every level and the project's own checks |
 | `make usage` | the router's wires per gcell on the route stage's last global route, by region and as a map |
 | `make model` | the Murphi protocol models and their fault variants (outside CI) |
@@ -147,7 +122,8 @@ Other targets:
 The route stage stops when global routing leaves overflow or setup below
 -0.25 ns. The ECO stages start from whatever routed database
 `build/packetizer/final/` holds and never rebuild it; the ECO revisions
-above started from run 28's, which `make gds` builds at commit b9081f1.
+of release 1.6 started from run 28's, which `make gds` builds at commit
+a2b98a8.
 
 Each stage keeps its database under `build/packetizer/<stage>/` and reruns
 only when the content of its inputs changes. The ECOs keep theirs under
@@ -159,8 +135,8 @@ cache folder.
 The project's sign-off is the installed `signoff` command, configured in
 `signoff/packetizer.toml` with the locked limits in
 `signoff/packetizer.limits.toml`. Besides it the project needs OpenROAD,
-KLayout, Verilator, Yosys, Magic and Netgen as the sign-off command uses
-them, Python 3 with the `klayout` module, and the rumur package for
+KLayout, Verilator, Magic and Netgen as the sign-off command uses them,
+Yosys for the sign-off command and the reset crossing check, Python 3 with the `klayout` module, and the rumur package for
 `make model`. Synthesis, place and route, simulation and equivalence run on
 the team's tools; `tools/README.rst` names them, their versions and the step
 each one runs.
@@ -194,7 +170,7 @@ requirements ask for in a partitioned design does not apply.
 | `tests/cases/` | directed test inputs generated by the model |
 | `constraints/` | SDC for the `func` and `shift` modes |
 | `flow/` | the layout flow, one script per stage |
-| `checks/` | the project's own checks: floorplan, scan shift, reset, ECO room, IR share, hand-off views, outline of the two revisions |
+| `checks/` | the project's own checks: floorplan, scan shift, reset, reset crossings, ECO room, IR share, hand-off views, outline of the two revisions |
 | `signoff/` | sign-off configuration, limits and open items |
 | `doc/` | specification, interface, design review, protocol models, integration notes |
 | `runs/` | run table and records |
