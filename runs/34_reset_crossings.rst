@@ -273,12 +273,23 @@ own check:
 
    Error: eco_apply.tcl, 117 eco1 edit: net _04625_ is no longer driven by _37838_/Y
 
+On run 29's own build, with its GDS, ``signoff run --only lvs,drc,clocks``
+read:
+
+.. code-block:: text
+
+   FAIL  clocks       17 of 19 items passed, 545 s
+         fail slew/func/tt_025C_1v80: 313.7 ps (at most 150), u_frame_scheduler.credit[12]$_DFFE_PP0P_/CLK; 20 of 9050 pins over
+   PASS  lvs          10 of 10 items passed, 1196 s
+   PASS  drc          3 of 3 items passed, 1605 s
+
 The picture ``runs/29_routed.png`` is the final stage's own picture of run
 29 (``flow/gds_merge.py``), and the base's DEF of commit 18983b7 has SHA-256
 ``d1e3084034b3...``, the same as trial 29Q's.
 
 Not checked: the whole sign-off of ECO 1 and ECO 2 (no layout), a whole
-sign-off on run 29's own build (DRC and LVS included), the project's own
+sign-off on run 29's own build (its groups other than those above), the
+project's own
 checks of the routed block, the integration notes' tables against run 29's
 views, the ECO room on run 29,
 the command FIFO's Murphi model with the receiver's later reset (design

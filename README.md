@@ -25,9 +25,12 @@ with synthesis building choices whose arms agree as the RTL gives them from
 power-up, a site of padding beside the frame scheduler's registers, and
 useful skew at the registers that the routed ECO rounds leave short.
 On run 29 the sign-off's slack group misses setup by 0.010 ns at one
-endpoint (`credit[12]` into `u_tunnel.outstanding[4]`), and its electrical
-group passes; the whole sign-off was not run on this commit's build (run
-record 34 lists what was run).
+endpoint (`credit[12]` into `u_tunnel.outstanding[4]`), its clocks group
+misses the clock slew limit at the 20 clock pins behind the new delay
+cells (313.7 ps against 150), and the gate-level runs from all ones fail
+because the bench's bridge model takes a word before the block's reset has
+acted; electrical, DRC and LVS pass. The whole sign-off was not run on this
+commit's build (run record 34 lists what was run).
 
 ECO 1 and ECO 2 are not laid out at release 1.7. ECO 1's edit
 (`eco/eco1_edit.tcl`, written by `eco/eco1_edit.py`) names its points by
@@ -50,8 +53,9 @@ their run records say what each changed.
 
 ## Targets and results
 
-The base column is run 29 at release 1.7: its sign-off groups `slack` and
-`electrical` (`signoff run --only slack,electrical` on the build of commit 18983b7), and the flow's own reports. The last column is
+The base column is run 29 at release 1.7: its sign-off groups `slack`,
+`electrical`, `clocks`, `drc` and `lvs` (`signoff run --only` on the build
+of commit 18983b7), and the flow's own reports. The last column is
 release 1.6, from the whole sign-off runs of run 28 and its ECOs (run
 records 26 and 30), which no longer describe the delivered RTL.
 
@@ -60,7 +64,7 @@ records 26 and 30), which no longer describe the delivered RTL.
 | core_clk 80 MHz, setup at ss 1.60 V 100 C, 3% uncertainty, 5% OCV | missed by 0.010 ns at 1 of 18,638 endpoints (estimate) | met, +0.164; +0.150; +0.150 ns (estimate) | sign-off `slack` |
 | hold, 50 ps uncertainty, every corner | met, +0.043 ns (estimate) | met, +0.073; +0.072; +0.074 ns (estimate) | sign-off `slack` |
 | slew, load and fanout limits | met | met | sign-off `electrical` |
-| cfg_clk 40 MHz, bc_clk 46.875 MHz, shift 25 MHz | in the `slack` group above; clock slew not measured | met; clock slew at most 125.2 ps at tt against 150 | sign-off |
+| cfg_clk 40 MHz, bc_clk 46.875 MHz, shift 25 MHz | periods in the `slack` group above; clock slew missed, 313.7 ps at tt at 20 pins behind delay cells | met; clock slew at most 125.2 ps at tt against 150 | sign-off |
 | global route without overflow at the gate's defaults (project) | met: none at any route of the route stage | met | route stage (run record 34) |
 | outline a rectangle, aspect at most 1.4 | 1,939.36 x 1,452.68 um die, the frozen outline, core aspect 1.338 | the same | floorplan check |
 | starting utilization 48% | 47.36% | 47.41% | floorplan check |
@@ -71,7 +75,7 @@ records 26 and 30), which no longer describe the delivered RTL.
 | grant to lane output at most 11 cycles | 11 cycles at most in all twelve runs, with the record that holds on legal traffic | 11 cycles, with the record that stopped on one lane of short segments | assertion in the top module |
 | resets of one domain alone leave the others as specified | no register, SRAM input or clock-gate enable loads from flops that a reset clears between its clock edges | 852 such findings | `make check-reset-crossings` |
 | full scan, eight chains within 10% | 8 chains of 1,131 flops | 8 chains of 1,131 flops; ECO revisions within 0.4% | scan stitch |
-| signals on met1 to met4, DRC and LVS clean, IR drop within 3% | not run on run 29 | clean; IR 0.196% | sign-off |
+| signals on met1 to met4, DRC and LVS clean, IR drop within 3% | DRC and LVS pass; IR not run on run 29 | clean; IR 0.196% | sign-off |
 | ECO: at most 150 cells added, 200 moved, 10 um | ECO 1 and ECO 2 not laid out (their edit must be written anew) | ECO 1: 106 added, 36 moved, 8.28 um; ECO 2: 27 added, 3 moved, 7.36 um | `make check-ecoN` |
 | ECO room (project provision): 1.5 ns and 60% density near the ECO logic | not measured on run 29 | missed: grant loop 0.306 ns, density up to 99.8% | `checks/eco_room.tcl` (run record 27) |
 
