@@ -1645,13 +1645,14 @@ differ from the list above as follows:
 - The wrap of ``CRC_ERRORS`` on a drop and a clear in the cycle of a drop
   are not carried. The counter and its clear are the base's.
 
-Faults found in release 1.6
----------------------------
+Faults found in releases 1.6 and 1.7
+------------------------------------
 
 Rows K-1 to K-4 are faults found in release 1.6 after its sign-off, in the
 base and both ECO revisions alike, since the ECO patches do not touch the
 lines involved. K-2 to K-4 are of the class of R2-5, where it held only for
-the ``cfg_clk`` registers' own edge.
+the ``cfg_clk`` registers' own edge. K-5 was found in release 1.7, whose
+change to the reset synchronizers caused it.
 
 .. list-table::
    :header-rows: 1
@@ -1710,6 +1711,24 @@ the ``cfg_clk`` registers' own edge.
      - minor
      - As K-2.
      - ``make check-reset-crossings``
+   * - K-5
+     - A core reset while ``bc_clk`` is stopped (the CDR has no clock before
+       lock) never reached the command FIFO's write side, whose reset
+       synchronizer samples ``core_rst_n`` on ``bc_clk`` edges. The read
+       side restarted at zero behind the old write pointer and offered
+       commands that the bridge had already taken, and the headers and
+       both back-channel counters kept the old or power-up counts.
+     - serious
+     - Each core reset toggles a request flop that keeps its value through
+       the reset. The write side and the receiver are cleared when the
+       toggle arrives in ``bc_clk``, and the read side reads and counts
+       nothing until the acknowledge has come back. The same cause, a
+       register set cleared by a reset while its clock may be stopped,
+       occurs nowhere else, since every other reset must be held with its
+       own clock running.
+     - ``test=bc_reset``, the cases of a core reset with ``bc_clk`` stopped,
+       with and without ``bc_rst_n``, and of ``bc_clk`` idle from power-up,
+       which failed before the mend (run record 35)
 
 The four-state reset check then stopped on assertions whose
 ``disable iff (!rst_n)`` does not disable them while the reset is unknown,

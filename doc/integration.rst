@@ -431,7 +431,8 @@ Resets
    * - ``core_rst_n``
      - ``core_clk``, and the write side of the command FIFO in ``bc_clk``
      - on the second rising edge of ``core_clk``, and of ``bc_clk`` for the
-       FIFO's write side
+       FIFO's write side, which a ``bc_clk`` stopped during the reset
+       clears on the fourth edge after its start
    * - ``cfg_rst_n``
      - ``cfg_clk``
      - on the second rising edge of ``cfg_clk``
@@ -443,12 +444,17 @@ Each reset is active low and is sampled by a reset synchronizer of its own
 clock, which asserts and releases it on the second rising edge, so the chip
 need not time either edge of the port. Until then the registers of a domain
 keep their power-up values, so at power-up the outputs are defined only from
-the second rising edge of each clock after its reset port falls. A reset
+the second rising edge of each clock after its reset port falls. The
+command FIFO is the exception. From the second rising edge of ``core_clk``
+after ``core_rst_n`` falls, ``tun_cmd_valid`` is low and the frame headers'
+command counts and both back-channel counters read zero, whether or not
+``bc_clk`` runs, until the FIFO's write side has been cleared. A reset
 must be held low for at least four cycles of its clock with the clock
 running. The resets may be applied and released in any order. After a core
 reset the core reloads its copy of the configuration once ``cfg_clk`` is out
 of reset, and until then ``csi_ready`` stays low and no segment is granted.
-The FIFO's write side leaves reset only once ``bc_clk`` runs. A convenient
+The FIFO's write side is cleared, and leaves reset, only once ``bc_clk``
+runs. A convenient
 order at power-up is all three clocks running, ``cfg_rst_n`` released, then
 ``core_rst_n`` and ``bc_rst_n``. What a reset of one domain alone does is
 specified in :doc:`plan`, section "Resets of one domain alone". With

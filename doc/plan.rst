@@ -692,11 +692,27 @@ No port accepts a transfer while the logic behind it is in reset.
 
 The command FIFO needs care because its two sides sit in different
 domains. Its write pointer, the write side's copy of the read pointer and
-the two back-channel counters are reset only by ``core_rst_n``, taken through
-a reset synchronizer clocked by ``bc_clk``, so the write side enters reset
-within two ``bc_clk`` cycles of the read side and stays in reset until
-``bc_clk`` runs. Commands flushed by a ``bc_rst_n`` count as read in the
-frame header. ``bc_rst_n`` reaches the read side only through a
+the two back-channel counters are reset only by ``core_rst_n``. With
+``bc_clk`` running, a reset synchronizer clocked by ``bc_clk`` takes the core
+reset to the write side and the receiver, which then enter reset within two
+``bc_clk`` cycles of the read side. Because ``bc_clk`` comes from the
+back-channel CDR, it may also be stopped during a core reset, and a
+synchronizer then never sees the reset. So each core reset also toggles a
+request flop in ``core_clk``, which keeps its value through the reset. The
+write side takes the toggle through a synchronizer, passes it on once two
+samples agree, clears the write side and the receiver on the edge where it
+arrives and returns it as an acknowledge. From the core reset until the
+acknowledge has come back through a synchronizer in ``core_clk``, the read
+side reads nothing and holds its read pointer at zero, and the frame header's
+written count and both back-channel counters read zero. With ``bc_clk``
+running this takes about six ``bc_clk`` cycles after the reset ends. With it
+stopped, the read side waits until the clock runs again, so entries and
+counts from before the reset are never offered or shown. The request changes only
+while the core is in reset and only after the acknowledge has changed, so
+only one toggle is on its way at a time. Passing it on only once two samples
+agree keeps that true for stale samples that a stopped clock or power-up
+left in the synchronizer. Commands flushed by a ``bc_rst_n`` count as read
+in the frame header. ``bc_rst_n`` reaches the read side only through a
 synchronizer in ``core_clk``. While it is seen, the read side sets its read
 pointer to the synchronized write pointer, which drops every command in the
 FIFO, and reads nothing. The window's fill count is reset with the

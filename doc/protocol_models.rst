@@ -82,6 +82,12 @@ through two flops. The receiver needs twelve ``bc_clk`` cycles after it
 leaves reset before it can write a command, and it writes at any bc edge
 after that, so the FIFO also fills and drops commands.
 
+The model leaves out a core reset while ``bc_clk`` is stopped, because its
+``bc_clk`` edges always come. It also has no model of the toggle and
+acknowledge that clear the write side after a core reset. The testbench
+covers those cases instead, in ``test=bc_reset`` (``bc_clk`` idle from
+power-up at its start, and a core reset with ``bc_clk`` stopped at its end).
+
 The checks are that no command is offered twice or invented (entries that
 were read, flushed or left behind by a core reset are forgotten, so reading
 one again is caught), that commands are offered in the order written, that a

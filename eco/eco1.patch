@@ -100,7 +100,7 @@
    localparam int TUNNEL = STREAMS;
    localparam int RING = 1 << 20;
    localparam int SEGMENT_LOG = 2048;
-@@ -584,7 +586,7 @@
+@@ -591,7 +593,7 @@
    localparam logic [31:0] CONTROL_ALL = 32'h0000_1300 | STREAM_BITS;
    localparam logic [31:0] WEIGHT_A_MASK = (STREAMS >= 4) ? 32'hFFFF_FFFF : (32'd1 << (8 * STREAMS)) - 1;
    localparam logic [31:0] WEIGHT_B_MASK = (STREAMS >= 5) ? 32'h0000_FFFF : 32'h0000_FF00;
@@ -109,7 +109,7 @@
                                                     32'h04040404 & WEIGHT_A_MASK, 32'h04040404 & WEIGHT_B_MASK,
                                                     32'h00000000};
    localparam logic [31:0] REGISTER_MASK [0:5] = '{32'h00000000, CONTROL_ALL, 32'h00000FFF,
-@@ -1731,6 +1733,13 @@
+@@ -1738,6 +1740,13 @@
      drr_advance();
    endfunction
  
@@ -123,7 +123,7 @@
    // ------------------------------------------------------------------
    // Far end of both lanes
    // ------------------------------------------------------------------
-@@ -1925,6 +1934,11 @@
+@@ -1939,6 +1948,11 @@
        seen.first_byte = ps_first_byte[lane];
        ask_seen.push_back(seen);
      end
@@ -135,7 +135,7 @@
      ps_length[lane] = int'(h[21:16]) + 1;
      ps_count[lane] = 0;
      ps_state[lane] = 2;
-@@ -2675,6 +2689,7 @@
+@@ -2710,6 +2724,7 @@
        w.reserved = 1'b0;
        response_expect.push_back(w);
        responses_accepted++;
@@ -143,7 +143,7 @@
        void'(bridge_queue.pop_front());
        bridge_offering = 1'b0;
      end
-@@ -4248,6 +4263,257 @@
+@@ -4453,6 +4468,257 @@
    endtask
  
    // ------------------------------------------------------------------
@@ -401,7 +401,7 @@
    // stream_control
    // ------------------------------------------------------------------
  
-@@ -4361,6 +4627,7 @@
+@@ -4566,6 +4832,7 @@
      drain(40000, "shares");
      config_write(ADDRESS_WEIGHT_A, 32'h0404_0404);
      check_counters("stream_control end");

@@ -136,7 +136,7 @@
    localparam int TUNNEL = STREAMS;
    localparam int RING = 1 << 20;
    localparam int SEGMENT_LOG = 2048;
-@@ -590,7 +590,8 @@
+@@ -597,7 +597,8 @@
                                                     32'h04040404 & WEIGHT_A_MASK, 32'h04040404 & WEIGHT_B_MASK,
                                                     32'h00000000};
    localparam logic [31:0] REGISTER_MASK [0:5] = '{32'h00000000, CONTROL_ALL, 32'h00000FFF,
@@ -146,7 +146,7 @@
  
    // channel v to stream v modulo STREAMS, so that every channel reaches a built stream
    localparam logic [31:0] VC_MAP_BUILT = {20'd0, 3'(3 % STREAMS), 3'(2 % STREAMS), 3'(1 % STREAMS), 3'd0};
-@@ -869,6 +870,7 @@
+@@ -876,6 +877,7 @@
    int unsigned em_need;
    int unsigned discarded_after_reset = 0;
    int unsigned accepted_packets = 0;
@@ -154,7 +154,7 @@
  
    function automatic void count_event(input int index);
      expected_count[index] = expected_count[index] + 1;
-@@ -923,6 +925,13 @@
+@@ -930,6 +932,13 @@
        crc_bad = 1'b0;
        length = 4;
      end
@@ -168,7 +168,7 @@
      e.id = source_packet.id;
      e.start = source_packet.start;
      e.length = length;
-@@ -3831,6 +3840,7 @@
+@@ -3877,6 +3886,7 @@
      config_write(ADDRESS_VC_MAP, VC_MAP_SWAP);
      config_write(ADDRESS_WEIGHT_A, 32'h0306_0205);
      config_write(ADDRESS_CONTROL, CONTROL_LAST_OFF);
@@ -176,7 +176,7 @@
      traffic_on = 1'b1;
      cycles(1200);
      traffic_on = 1'b0;
-@@ -3839,6 +3849,7 @@
+@@ -3885,6 +3895,7 @@
      discarded = discarded_after_reset;
      core_reset_pulse(6);
      void'(queue_video(2'd1, 8, 200));
@@ -184,7 +184,7 @@
      traffic_on = 1'b1;
      cycles(2000);
      if (discarded_after_reset != discarded + 1) fail("the first packet after the core reset was not discarded");
-@@ -3856,12 +3867,13 @@
+@@ -3902,12 +3913,13 @@
    task automatic test_cfg_reset();
      logic [31:0] data;
      logic [1:0] response;
@@ -199,7 +199,7 @@
      traffic_on = 1'b1;
      command_traffic = 1'b1;
      cycles(1200);
-@@ -3870,6 +3882,15 @@
+@@ -3916,6 +3928,15 @@
      cfg_reset_pulse(6);
      cycles(800);
      check_registers("after cfg reset");
@@ -215,7 +215,7 @@
  
      // a second pulse, with a read and a write presented in the first cycle after it ends
      hold_request = 1'b1;
-@@ -4252,7 +4273,7 @@
+@@ -4457,7 +4478,7 @@
  
      // corrected headers dropped on request, counted twice
      config_write(ADDRESS_INGRESS, 32'h0000_0003);
@@ -224,7 +224,7 @@
      for (int i = 0; i < 12 + spin; i++) void'(queue_long(2'(i % 4), 6'h2C, 16'(30 + i), -1, 0, (i % 2) ? 24'd1 << (2 * i) : 24'd0, 0));
      void'(queue_long(2'd0, 6'h2C, 16'd90, -1, 1));
      void'(queue_short(2'd1, 6'h05, rnd(), 4, 24'd1 << 20));
-@@ -4260,6 +4281,84 @@
+@@ -4465,6 +4486,84 @@
      config_write(ADDRESS_INGRESS, 32'h0000_0000);
      drain(30000, "DROP_CORRECTED");
      check_counters("DROP_CORRECTED");
@@ -309,7 +309,7 @@
    endtask
  
    // ------------------------------------------------------------------
-@@ -5651,7 +5750,7 @@
+@@ -5856,7 +5955,7 @@
              value[11:9] = 3'(range(0, STREAMS));
              config_write(ADDRESS_VC_MAP, value);
            end

@@ -4,7 +4,10 @@
 // frame: its command is written into an 8-entry FIFO with Gray pointers, or dropped whole
 // when the FIFO is full, and the window starts again empty. A back-channel reset reaches the
 // read side only through a synchronizer, and while it is seen the read side takes the write
-// pointer, which drops every queued command and counts it as read.
+// pointer, which drops every queued command and counts it as read. A core reset may come
+// while bc_clk is stopped, so the core side also toggles a request to the write side, which
+// clears itself and the receiver when the toggle arrives, and the read side reads nothing
+// and counts nothing until the toggle has come back.
 module back_channel (
   input  logic        bc_clk,
   input  logic        bc_rst_n,
@@ -13,6 +16,7 @@ module back_channel (
   input  logic        core_rst_n,
   input  logic        bc_rst_raw_n,
   input  logic        scan_en,
+  input  logic        test_mode,
 
   // nibble stream, bc_clk
   input  logic [3:0]  bc_rx_data,
@@ -83,6 +87,17 @@ module back_channel (
   logic        frame;
   logic        crc_failed;
 
+  // Write side clear, both clocks
+  logic        clear_request;
+  logic        clear_request_bc;
+  logic        clear_request_seen;
+  logic        clear_acknowledge;
+  logic        clear_arrived;
+  logic        clear_n;
+  logic        write_rst_n;
+  logic        clear_acknowledge_core;
+  logic        write_side_ready;
+
   // FIFO write side, bc_clk
   logic [3:0]               write_gray;
   logic [2:0]               write_address;
@@ -128,6 +143,11 @@ module back_channel (
       fresh     <= 1'b0;
       just_full <= 1'b0;
       framed    <= 1'b0;
+    end else if (clear_arrived) begin
+      fill      <= '0;
+      fresh     <= 1'b0;
+      just_full <= 1'b0;
+      framed    <= 1'b0;
     end else begin
       fresh <= bc_rx_valid;
       if (frame) begin
@@ -141,7 +161,45 @@ module back_channel (
     end
   end
 
-  // FIFO write side, reset only by the core reset
+  // Write side clear
+  // The request toggles during every core reset, and only there, so at most one toggle is
+  // on its way at a time. Its sampled copy is passed on only once two samples agree, so that
+  // a copy left in the stages by a clock that stopped can still make only one toggle. The
+  // flops that carry it have no core reset of their own, because they must keep the toggle
+  // through a reset with bc_clk stopped. With bc_clk running, the core reset clears them
+  // through the bc_clk reset synchronizer, which also gives a four-state simulation a known
+  // start.
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) clear_request <= ~clear_acknowledge_core;
+  end
+
+  synchronizer #(
+    .WIDTH (1)
+  ) u_clear_request_sync (
+    .clk      (bc_clk),
+    .rst_n    (bc_fifo_rst_n),
+    .async_in (clear_request),
+    .sync_out (clear_request_bc)
+  );
+
+  always_ff @(posedge bc_clk or negedge bc_fifo_rst_n) begin
+    if (!bc_fifo_rst_n) begin
+      clear_request_seen <= 1'b0;
+      clear_acknowledge  <= 1'b0;
+      clear_n            <= 1'b0;
+    end else begin
+      clear_request_seen <= clear_request_bc;
+      if (clear_request_bc == clear_request_seen) clear_acknowledge <= clear_request_seen;
+      clear_n <= ~clear_arrived;
+    end
+  end
+
+  assign clear_arrived = (clear_request_bc == clear_request_seen) & (clear_request_seen != clear_acknowledge);
+
+  // In test mode the core reset port drives the write side, so scan controls it.
+  assign write_rst_n = test_mode ? bc_fifo_rst_n : clear_n;
+
+  // FIFO write side, reset by the core reset only
   assign write_address = pointer_to_binary(write_gray)[2:0];
   assign full          = (write_gray == {~read_gray_bc[3:2], read_gray_bc[1:0]});
   assign write         = frame & ~full;
@@ -150,13 +208,13 @@ module back_channel (
     .WIDTH (4)
   ) u_read_pointer_sync (
     .clk      (bc_clk),
-    .rst_n    (bc_fifo_rst_n),
+    .rst_n    (write_rst_n),
     .async_in (read_gray),
     .sync_out (read_gray_bc)
   );
 
-  always_ff @(posedge bc_clk or negedge bc_fifo_rst_n) begin
-    if (!bc_fifo_rst_n) begin
+  always_ff @(posedge bc_clk or negedge write_rst_n) begin
+    if (!write_rst_n) begin
       write_gray     <= '0;
       crc_error_gray <= '0;
       drop_gray      <= '0;
@@ -185,6 +243,26 @@ module back_channel (
   end
 
   // FIFO read side
+  // The acknowledge's synchronizer has no reset, since the request is loaded from it during
+  // the reset. The read side waits one more cycle, so that the write pointer's synchronizer
+  // has caught up with the clear.
+  synchronizer #(
+    .WIDTH (1)
+  ) u_clear_acknowledge_sync (
+    .clk      (core_clk),
+    .rst_n    (1'b1),
+    .async_in (clear_acknowledge),
+    .sync_out (clear_acknowledge_core)
+  );
+
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      write_side_ready <= 1'b0;
+    end else begin
+      write_side_ready <= (clear_acknowledge_core == clear_request);
+    end
+  end
+
   synchronizer #(
     .WIDTH (1)
   ) u_bc_reset_sync (
@@ -204,14 +282,16 @@ module back_channel (
   );
 
   assign read_binary      = pointer_to_binary(read_gray);
-  assign command_valid    = bc_running & (read_gray != write_gray_core);
+  assign command_valid    = write_side_ready & bc_running & (read_gray != write_gray_core);
   assign command_data     = entry[read_binary[2:0]];
-  assign commands_written = pointer_to_binary(write_gray_core);
+  assign commands_written = write_side_ready ? pointer_to_binary(write_gray_core) : 4'd0;
   assign commands_read    = read_binary;
 
   // While a back-channel reset is seen, every queued command is dropped.
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
+      read_gray <= '0;
+    end else if (!write_side_ready) begin
       read_gray <= '0;
     end else if (!bc_running) begin
       read_gray <= write_gray_core;
@@ -239,7 +319,7 @@ module back_channel (
     .sync_out (drop_gray_core)
   );
 
-  assign crc_errors    = gray_to_binary(crc_error_gray_core);
-  assign command_drops = gray_to_binary(drop_gray_core);
+  assign crc_errors    = write_side_ready ? gray_to_binary(crc_error_gray_core) : 16'd0;
+  assign command_drops = write_side_ready ? gray_to_binary(drop_gray_core) : 16'd0;
 
 endmodule

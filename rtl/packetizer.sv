@@ -369,6 +369,7 @@ module packetizer
     .core_rst_n       (core_reset_n),
     .bc_rst_raw_n     (bc_rst_n),
     .scan_en          (scan_en),
+    .test_mode        (test_mode),
     .bc_rx_data       (bc_rx_data),
     .bc_rx_valid      (bc_rx_valid),
     .command_valid    (command_valid),

@@ -72,8 +72,8 @@ reason = "address bits 1:0 are ignored (aligned 32-bit accesses only), and bits 
 # Back-channel crossings
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_back_channel.write_gray", "u_back_channel.read_gray", "u_back_channel.crc_error_gray", "u_back_channel.drop_gray"]
-reason = "Gray-coded FIFO pointers and back-channel counters, each bit into a two-stage synchronizer"
+from = ["u_back_channel.write_gray", "u_back_channel.read_gray", "u_back_channel.crc_error_gray", "u_back_channel.drop_gray", "u_back_channel.clear_request", "u_back_channel.clear_acknowledge"]
+reason = "Gray-coded FIFO pointers and back-channel counters, and the toggle and its acknowledge that clear the FIFO's write side after a core reset, each bit into a two-stage synchronizer"
 
 [[crossing]]
 scheme = "qualified"

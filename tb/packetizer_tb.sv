@@ -547,6 +547,13 @@ module packetizer_tb;
   int unsigned core_release_edge = 0;
   bit          core_reload_seen = 1'b0;
 
+  // The block's outputs are undefined until its core reset has acted, on
+  // the second core_clk edge with core_rst_n low. The flag is set after
+  // the steps of that edge, so the first samples it admits are those of
+  // the falling edge that follows.
+  int unsigned core_low_edges = 0;
+  bit          core_reset_acted = 1'b0;
+
   // edges of the last AXI accesses
   int unsigned last_write_cfg_edge = 0;
   int unsigned last_write_core_edge = 0;
@@ -1750,6 +1757,13 @@ module packetizer_tb;
   int          fe_write_count = 0;
   bit          fe_header_good [0:1];
 
+  // frame headers whose command counts must read zero, while watched
+  bit          zero_counts_watch = 1'b0;
+  int          zero_counts_frames = 0;
+  int          zero_counts_misses = 0;
+  int unsigned zero_counts_first_cycle = 0;
+  logic [7:0]  zero_counts_first = '0;
+
   // lane parsers
   int          ps_state [0:1];
   int          ps_count [0:1];
@@ -2049,6 +2063,14 @@ module packetizer_tb;
     if (lane == 0) begin
       fe_read_count = int'(h[2][3:0]);
       fe_write_count = int'(h[2][7:4]);
+      if (zero_counts_watch) begin
+        if (h[2] != 8'd0 && zero_counts_misses == 0) begin
+          zero_counts_first_cycle = fe_frame_start;
+          zero_counts_first = h[2];
+        end
+        if (h[2] != 8'd0) zero_counts_misses++;
+        zero_counts_frames++;
+      end
     end
     if (ps_state[lane] != 0) begin
       offset_pending[lane] = 1'b1;
@@ -2633,6 +2655,12 @@ module packetizer_tb;
   bit          command_waiting = 1'b0;
   logic [31:0] command_waiting_data;
 
+  // offers on tun_cmd while no command has been sent, while watched
+  bit          stray_offer_watch = 1'b0;
+  int          stray_offers = 0;
+  int unsigned stray_offer_cycle = 0;
+  logic [31:0] stray_offer_data = '0;
+
   function automatic void command_arrived(input logic [31:0] data);
     commands_received++;
     while (command_expect.size() > 0 && command_expect[0].data != data) begin
@@ -2656,7 +2684,7 @@ module packetizer_tb;
     word_expect_t w;
     bit taken;
     // commands
-    taken = s_tun_cmd_valid && tun_cmd_ready;
+    taken = core_reset_acted && s_tun_cmd_valid && tun_cmd_ready;
     if (booted && !core_in_reset && command_waiting && (!s_tun_cmd_valid || s_tun_cmd_data != command_waiting_data))
       fail($sformatf("tun_cmd %08h was withdrawn or changed before it was taken", command_waiting_data));
     if (core_in_reset && booted && s_tun_cmd_valid) fail("tun_cmd_valid is high during core reset");
@@ -2664,12 +2692,19 @@ module packetizer_tb;
       command_arrived(s_tun_cmd_data);
       bridge_respond(s_tun_cmd_data);
     end
-    command_waiting = s_tun_cmd_valid && !taken && !core_in_reset;
+    if (stray_offer_watch && core_reset_acted && s_tun_cmd_valid) begin
+      if (stray_offers == 0) begin
+        stray_offer_cycle = cyc;
+        stray_offer_data = s_tun_cmd_data;
+      end
+      stray_offers++;
+    end
+    command_waiting = core_reset_acted && s_tun_cmd_valid && !taken && !core_in_reset;
     command_waiting_data = s_tun_cmd_data;
     tun_cmd_ready <= !bridge_hold && !chance(bridge_stall_percent);
 
     // responses
-    if (bridge_offering && s_tun_rsp_ready) begin
+    if (core_reset_acted && bridge_offering && s_tun_rsp_ready) begin
       w.data = bridge_offered;
       w.must = 1'b1;
       w.reserved = 1'b0;
@@ -2825,6 +2860,12 @@ module packetizer_tb;
   // core_clk rising edge, so both rising edges land in one time step
   // before any flop updates. Times are kept in picoseconds, the bench's
   // precision.
+  //
+  // With bc_clock_run low, bc_clk stops after its next falling edge and
+  // stays low. It starts again on its own grid, so a restarted clock keeps
+  // its phase to core_clk and its edges still fall in this process.
+  bit bc_clock_run = 1'b1;
+
   initial begin : clocks
     real requested;
     longint core_half, bc_half, now, next_core, next_bc, next_edge;
@@ -2847,7 +2888,7 @@ module packetizer_tb;
         next_core += core_half;
       end
       if (next_bc == now) begin
-        bc_clk = ~bc_clk;
+        if (bc_clk || bc_clock_run) bc_clk = ~bc_clk;
         next_bc += bc_half;
       end
     end
@@ -2871,6 +2912,8 @@ module packetizer_tb;
       core_edge_steps();
       if (cfg_clk) cfg_edge_steps();
       cyc++;
+      core_low_edges = core_rst_n ? 0 : core_low_edges + 1;
+      if (core_low_edges >= (test_mode ? 1 : 2)) core_reset_acted = 1'b1;
       -> core_stepped;
     end
     if (bc_rose) begin
@@ -3219,8 +3262,11 @@ module packetizer_tb;
     booted = 1'b1;
     off_edge();
     cfg_rst_n = 1'b1;
-    bc_rst_n = 1'b1;
-    bc_in_reset = 1'b0;
+    // a bc_rst_n applied before bc_clk runs is held until the clock has run
+    if (bc_clock_run) begin
+      bc_rst_n = 1'b1;
+      bc_in_reset = 1'b0;
+    end
     cfg_edge_wait();
     cfg_in_reset = 1'b0;
     cycles(4);
@@ -4026,6 +4072,7 @@ module packetizer_tb;
   task automatic test_bc_reset();
     logic [31:0] offered;
     bc_frame_t f;
+    bc_clock_late_start();
     traffic_on = 1'b1;
     bridge_stall_percent = 10;
     bc_gap_percent = 10;
@@ -4077,6 +4124,9 @@ module packetizer_tb;
 
     lone_command_resets();
     check_counters("bc_reset of a lone command");
+
+    core_reset_bc_clock_stopped(1'b0);
+    core_reset_bc_clock_stopped(1'b1);
   endtask
 
   // A command alone in the FIFO, offered with tun_cmd_ready low, and
@@ -4173,6 +4223,161 @@ module packetizer_tb;
     $display("bc_reset: %0d offered lone commands arrived once through a bc_rst_n within two bc_clk edges of the offer, %0d offers kept through a four-cycle reset, %0d resets before the offer",
              lone, kept, raced);
     if (lone == 0 || kept == 0 || raced == 0) fail("bc_reset: a lone command under bc_rst_n was not reached");
+  endtask
+
+  // bc_clk stops low
+  task automatic bc_clock_stop();
+    bc_clock_run = 1'b0;
+    while (bc_clk) next_core_edge();
+    cycles(2);
+  endtask
+
+  task automatic bc_clock_start();
+    bc_clock_run = 1'b1;
+    next_bc_edge();
+  endtask
+
+  function automatic void quiet_watch_start();
+    zero_counts_watch = 1'b1;
+    zero_counts_frames = 0;
+    zero_counts_misses = 0;
+    stray_offer_watch = 1'b1;
+    stray_offers = 0;
+  endfunction
+
+  // No command sent since the core reset: every frame header counts none
+  // and tun_cmd offers none.
+  function automatic void quiet_watch_judge(input string where);
+    if (zero_counts_frames == 0) fail($sformatf("%s: no frame header to judge", where));
+    if (zero_counts_misses > 0)
+      fail($sformatf("%s: %0d of %0d frame headers count commands, the first at cycle %0d with %0d written and %0d read, 0 expected",
+                     where, zero_counts_misses, zero_counts_frames, zero_counts_first_cycle, zero_counts_first[7:4],
+                     zero_counts_first[3:0]));
+    if (stray_offers > 0)
+      fail($sformatf("%s: tun_cmd offers %08h at cycle %0d, %0d cycles after the core reset release, with no command sent since",
+                     where, stray_offer_data, stray_offer_cycle, stray_offer_cycle - core_release_edge));
+    zero_counts_watch = 1'b0;
+    stray_offer_watch = 1'b0;
+  endfunction
+
+  task automatic back_channel_counters_zero(input string where);
+    logic [31:0] data;
+    read_register(12'('h100 + 4 * C_BC_CRC), data);
+    if (data != 32'd0) fail($sformatf("%s: BC_CRC_ERRORS reads %0d, 0 expected", where, data));
+    read_register(12'('h100 + 4 * C_BC_DROPS), data);
+    if (data != 32'd0) fail($sformatf("%s: BC_COMMAND_DROPS reads %0d, 0 expected", where, data));
+  endtask
+
+  // A few commands well after the receiver and the FIFO's write side have
+  // left reset. The credit is ignored because a wrong read count in the
+  // frame header would otherwise hold them back, and they fit the FIFO.
+  task automatic commands_arrive_once(input int count, input string where);
+    int waited;
+    int unsigned received;
+    received = commands_received;
+    bc_ignore_credit = 1'b1;
+    for (int i = 0; i < count; i++) queue_command(2'(range(0, 2)));
+    wait_bc_sent();
+    waited = 0;
+    while (commands_received < received + count && waited < 400) begin
+      cycles(10);
+      waited += 10;
+    end
+    cycles(100);
+    if (commands_received != received + count)
+      fail($sformatf("%s: %0d commands reached the bridge, %0d were sent", where, commands_received - received, count));
+    bc_ignore_credit = 1'b0;
+  endtask
+
+  // Power-up with bc_clk idle. bc_rst_n stays low from time 0, boot
+  // releases the other two resets, and video runs before bc_clk starts.
+  task automatic bc_clock_late_start();
+    string where;
+    where = "bc_clk idle from power-up";
+    quiet_watch_start();
+    traffic_on = 1'b1;
+    cycles(1500);
+    back_channel_counters_zero(where);
+
+    // bc_rst_n is held for six bc_clk cycles with the clock running
+    bc_clock_start();
+    repeat (5) next_bc_edge();
+    #(3.0);
+    bc_rst_n = 1'b1;
+    bc_in_reset = 1'b0;
+    repeat (20) next_bc_edge();
+    cycles(50);
+    quiet_watch_judge(where);
+    where = "bc_clk started after power-up";
+    back_channel_counters_zero(where);
+    commands_arrive_once(range(3, 6), where);
+    traffic_on = 1'b0;
+    drain(20000, where);
+    check_counters(where);
+  endtask
+
+  // A core reset while bc_clk is stopped, after a few commands and one bad
+  // frame have left the FIFO and its counters at values other than zero.
+  // With bc_reset set, bc_rst_n also falls before the stop and is released
+  // four bc_clk cycles after the restart.
+  task automatic core_reset_bc_clock_stopped(input bit bc_reset);
+    int good, hold, waited;
+    int unsigned received;
+    string where;
+    where = bc_reset ? "core and bc resets with bc_clk stopped" : "core reset with bc_clk stopped";
+    bridge_hold = 1'b0;
+    bridge_stall_percent = 0;
+    bc_gap_percent = 0;
+    core_reset_pulse(6);
+    cycles(100);
+
+    good = range(3, 7);
+    received = commands_received;
+    for (int i = 0; i < good; i++) queue_command(2'(range(0, 2)));
+    queue_command(2'b00, 1'b1);
+    queue_command(2'(range(0, 2)));
+    wait_bc_sent();
+    waited = 0;
+    while (commands_received < received + good + 1 && waited < 400) begin
+      cycles(10);
+      waited += 10;
+    end
+    if (commands_received != received + good + 1)
+      fail($sformatf("%s: %0d commands reached the bridge before the stop, %0d were sent", where,
+                     commands_received - received, good + 1));
+    read_check(12'('h100 + 4 * C_BC_CRC), 32'd1, "(BC_CRC_ERRORS) before the stop");
+
+    if (bc_reset) begin
+      next_bc_edge();
+      #(3.0);
+      bc_rst_n = 1'b0;
+      bc_in_reset = 1'b1;
+      bc_reset_edge = bc_edge;
+      repeat (6) next_bc_edge();
+    end
+    bc_clock_stop();
+    hold = range(4, 12);
+    core_reset_pulse(hold - 2);
+    quiet_watch_start();
+    cycles(300);
+    back_channel_counters_zero({where, ", before the restart"});
+
+    bc_clock_start();
+    if (bc_reset) begin
+      repeat (3) next_bc_edge();
+      #(3.0);
+      bc_rst_n = 1'b1;
+      bc_in_reset = 1'b0;
+    end
+    repeat (20) next_bc_edge();
+    cycles(50);
+    quiet_watch_judge(where);
+    $display("%s: %0d commands and a bad frame before the stop, core_rst_n low %0d cycles, %0d frame headers judged",
+             where, good + 1, hold, zero_counts_frames);
+    back_channel_counters_zero({where, ", after the restart"});
+    commands_arrive_once(range(3, 6), {where, ", after the restart"});
+    drain(20000, where);
+    check_counters(where);
   endtask
 
   // ------------------------------------------------------------------
@@ -5432,6 +5637,12 @@ module packetizer_tb;
     seed = 1;
     void'($value$plusargs("seed=%d", seed));
     rng_seed(seed);
+
+    // test=bc_reset powers up with bc_clk idle, set here before its first edge at 7.1 ns
+    if (test_name == "bc_reset") begin
+      bc_clock_run = 1'b0;
+      zero_counts_watch = 1'b1;
+    end
     for (int s = 0; s < STREAMS + spin; s++) begin
       committed_bytes[s] = 0;
       received_bytes[s] = 0;
