@@ -657,7 +657,9 @@ Status counters are 16 bits wide, count in ``core_clk`` and wrap. The
 ``cfg_clk`` side reads them directly, since the two clocks are synchronous,
 so an event in any ``core_clk`` cycle is counted. The two back-channel
 counters count in ``bc_clk`` in Gray code and are read through
-synchronizers.
+synchronizers, and their binary values are registered in ``core_clk`` ahead
+of the read mux, so a count reaches the read data one ``core_clk`` cycle
+later than a core counter.
 
 
 Resets of one domain alone

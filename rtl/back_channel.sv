@@ -319,7 +319,17 @@ module back_channel (
     .sync_out (drop_gray_core)
   );
 
-  assign crc_errors    = write_side_ready ? gray_to_binary(crc_error_gray_core) : 16'd0;
-  assign command_drops = write_side_ready ? gray_to_binary(drop_gray_core) : 16'd0;
+  // Synthesis shares the Gray-to-binary terms between the bits, which makes a
+  // chain of 15 XOR gates. That takes most of a core_clk cycle, so the counts
+  // are registered ahead of the register file's read mux.
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      crc_errors    <= '0;
+      command_drops <= '0;
+    end else begin
+      crc_errors    <= write_side_ready ? gray_to_binary(crc_error_gray_core) : 16'd0;
+      command_drops <= write_side_ready ? gray_to_binary(drop_gray_core) : 16'd0;
+    end
+  end
 
 endmodule
