@@ -32,29 +32,31 @@ PREFIX = "eco1_"
 PATTERNS = 16384
 MASK = (1 << PATTERNS) - 1
 
-# Nets of the synthesized netlist, by function
+# Nets of the synthesized netlist, by function. Synthesis keeps late_asks
+# only inside the request logic, as late_asks or not booked_late0, which the
+# request mux below reads only while booked_late0 is set.
 POINTS = {
-    "tunnel_header18": "_04625_",
-    "tunnel_header19": "_19773_",
-    "tunnel_header20": "_05089_",
-    "tunnel_header21": "_05830_",
-    "booked_late0": "_30369_",
-    "late_sum": ["_19336_", "_30409_", "_30435_", "_30443_", "_30448_", "_30478_"],
-    "late_sum6_low": "_30498_",
-    "late_carry6": "_30477_",
-    "late_sum7_n": "_30516_",
-    "early_sum": ["_19745_", "_30410_", "_19777_", "_19779_", "_19781_", "_19783_"],
-    "early_sum6_n": "_30495_",
-    "early_sum7_n": "_30527_",
-    "late_asks": "_32646_",
-    "early_asks": "_32648_",
-    "tunnel_won0": "_19154_",
-    "tunnel_won1": "_02437_",
-    "frame_cycle50_n": "_16239_",
-    "tunnel_idle": "_01764_",
-    "read_id": "_02789_",
-    "tunnel_ready0_n": "_01715_",
-    "lane0_asks_n": "_05449_",
+    "tunnel_header18": "_02366_",
+    "tunnel_header19": "_02368_",
+    "tunnel_header20": "_02374_",
+    "tunnel_header21": "_02382_",
+    "booked_late0": "_06380_",
+    "late_sum": ["_06364_", "_30344_", "_30308_", "_30310_", "_30312_", "_30314_"],
+    "late_sum6_low": "_06356_",
+    "late_carry6": "_30313_",
+    "late_sum7_n": "!_30409_",
+    "early_sum": ["_02180_", "!_30342_", "_05531_", "_05533_", "_05535_", "_05537_"],
+    "early_sum6_n": "!_30399_",
+    "early_sum7_n": "_30419_",
+    "late_asks": "_32617_",
+    "early_asks": "_07386_",
+    "tunnel_won0": "_10203_",
+    "tunnel_won1": "_19853_",
+    "frame_cycle50_n": "_22828_",
+    "tunnel_idle": "_01089_",
+    "read_id": "_02898_",
+    "tunnel_ready0_n": "_01023_",
+    "lane0_asks_n": "_04160_",
 }
 
 # Lane 0's tunnel grant and the tunnel's credit win, as synthesized. Every
@@ -62,7 +64,7 @@ POINTS = {
 # its reader pins whose logic reaches the tunnel's registers alone take the
 # forced term. Readers that also reach other registers stay, as in the
 # synthesized netlist's own split.
-GRANT_SIGNALS = ["_19699_", "_19154_"]
+GRANT_SIGNALS = ["_22801_", "_10203_"]
 TUNNEL_REGISTERS = "u_tunnel."
 
 SIBLING = "u_frame_scheduler.booked[0]"
@@ -144,6 +146,19 @@ class Start:
             inverted = self.nets.get(value ^ MASK, [])
             fail("no routed net carries %s%s" % (name, " (%s carry its complement)" % " ".join(inverted[:4]) if inverted else ""))
         return sorted(found, key=lambda net: (self.rank(net), net))[0]
+
+    def find_point(self, spec):
+        """A point's routed net and whether the edit must invert it. A point
+        written !NET is the complement of the synthesized NET, which is all that
+        synthesis kept of it. The routed net that carries the point itself is
+        taken where repair made one, and the complement otherwise."""
+        name = spec.lstrip("!")
+        value = self.target(name) ^ (MASK if spec.startswith("!") else 0)
+        for wanted, inverted in ((value, False), (value ^ MASK, True)):
+            found = self.nets.get(wanted, [])
+            if found:
+                return sorted(found, key=lambda net: (self.rank(net), net))[0], inverted
+        fail("no routed net carries %s or its complement" % spec)
 
     def check(self, net):
         """The start_net arguments that pin a net to its driver and, for a gate, the gate's inputs"""
@@ -293,9 +308,14 @@ def main():
         names = value if isinstance(value, list) else [value]
         for index, name in enumerate(names):
             label = "%s%d" % (key, index) if isinstance(value, list) else key
-            net = start.find(name)
+            net, inverted = start.find_point(name)
             note = "" if net == name else "  ;# %s" % name
-            lines.append("set point(%s) [start_net %s]%s" % (label, start.check(net), note))
+            if not inverted:
+                lines.append("set point(%s) [start_net %s]%s" % (label, start.check(net), note))
+                continue
+            lines.append("set complement [start_net %s]%s" % (start.check(net), note))
+            lines.append("set point(%s) [new_cell %s%s_inverse inv_1 [list A $complement] Y]" % (label, PREFIX, label))
+            lines.append("beside_driver $complement")
     lines.append("")
 
     readers, chain = start.asks_readers(start.find(POINTS["lane0_asks_n"]))
