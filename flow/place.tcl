@@ -57,6 +57,93 @@ foreach inst [$block getInsts] {
 }
 puts "place: $moved read channel registers moved to the east column"
 
+# Core reset branch to the west
+# The core reset's synchronizer stands by its pin in the south-east, and the
+# few registers in the channels between the SRAMs (the ingress among them)
+# lie up to 1.7 mm from it. Repair buffered the wire to them as a chain of
+# 45 buffers, which missed the recovery check by 1.1 ns at global route in
+# run 30. Those registers move from the reset's buffer tree to a buffer of
+# their own at their middle, fed from the tree's root, so the long wire to
+# it is one two-pin net that later repair can space evenly. Taking the whole
+# tree off instead and building it again left 1,110 slew misses at global
+# route and 1,536 tracks of overflow after repair (run 30).
+proc buffer_root {net} {
+  while 1 {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![regexp {__(buf|clkbuf)_\d+$} [[[$driver getInst] getMaster] getName]]} { return $net }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+}
+set reset_count {}
+foreach net [$block getNets] {
+  set count 0
+  foreach iterm [$net getITerms] {
+    if {[[$iterm getMTerm] getName] eq "RESET_B"} { incr count }
+  }
+  if {$count} { dict incr reset_count [[buffer_root $net] getName] $count }
+}
+set reset_root ""
+set reset_pins 0
+dict for {name count} $reset_count {
+  if {$count > $reset_pins} {
+    set reset_pins $count
+    set reset_root $name
+  }
+}
+if {$reset_pins < 1000} { error "place: the largest reset tree reaches only $reset_pins reset pins" }
+set root_net [$block findNet $reset_root]
+set far_pins {}
+set frontier [list $root_net]
+set sum_x 0
+set sum_y 0
+while {[llength $frontier]} {
+  set net [lindex $frontier 0]
+  set frontier [lrange $frontier 1 end]
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    if {[regexp {__(buf|clkbuf)_\d+$} [[$inst getMaster] getName]]} {
+      lappend frontier [[$inst findITerm X] getNet]
+      continue
+    }
+    if {[[$iterm getMTerm] getName] ne "RESET_B"} continue
+    lassign [$inst getLocation] x y
+    if {$x >= $array_east} continue
+    lappend far_pins $iterm
+    incr sum_x $x
+    incr sum_y $y
+  }
+}
+if {[llength $far_pins]} {
+  set branch [odb::dbInst_create $block [[ord::get_db] findMaster $reset_branch_cell] reset_west_branch]
+  [$branch findITerm A] connect $root_net
+  set branch_net [odb::dbNet_create $block reset_west]
+  [$branch findITerm X] connect $branch_net
+  foreach iterm $far_pins {
+    $iterm disconnect
+    $iterm connect $branch_net
+  }
+  $branch setLocation [expr {$sum_x / [llength $far_pins]}] [expr {$sum_y / [llength $far_pins]}]
+  $branch setPlacementStatus PLACED
+  global_connect
+}
+# Buffers of the tree that the branch left without loads
+set removed 1
+set unloaded 0
+while {$removed} {
+  set removed 0
+  foreach inst [$block getInsts] {
+    if {![regexp {__(buf|clkbuf)_\d+$} [[$inst getMaster] getName]]} continue
+    set output [[$inst findITerm X] getNet]
+    if {$output ne "NULL" && ([llength [$output getITerms]] > 1 || [llength [$output getBTerms]])} continue
+    odb::dbInst_destroy $inst
+    if {$output ne "NULL"} { odb::dbNet_destroy $output }
+    incr removed
+    incr unloaded
+  }
+}
+puts "place: [llength $far_pins] of the $reset_pins reset pins of $reset_root west of the east column on a branch buffer, $unloaded buffers left without loads taken out"
+
 # Density caps guide global placement only, so they go before legalizing.
 foreach blockage [$block getBlockages] {
   if {[$blockage getMaxDensity] > 0} { odb::dbBlockage_destroy $blockage }

@@ -55,35 +55,17 @@ set first_overflow [routed_overflow $out_dir/congestion.rpt -allow_congestion]
 estimate_parasitics -global_routing
 timing_figures $out_dir/timing.txt global_route
 
-# Slew and load repair, with scan_en and test_mode free
-# Both modes hold these two ports constant, so the timer leaves their nets out
-# of the slew and load checks, while sign-off still judges them. The case
-# analysis is lifted for the repair and the constraints are read again after.
-proc repair_limits {margin} {
-  global func_sdc shift_sdc
-  foreach mode {func shift} {
-    set_mode $mode
-    unset_case_analysis [get_ports {scan_en test_mode}]
-  }
-  repair_design -slew_margin $margin -cap_margin $margin
-  read_sdc -mode func $func_sdc
-  read_sdc -mode shift $shift_sdc
-}
-
 # Repair on global routes
-# Each round of repair moves cells, and only their nets are routed again.
-# Extracted routes came out slower than the global ones, so slew and load
-# keep a fifth of their limits in hand.
+# Hold alone is repaired here, and slew, load and setup after detailed
+# routing, on extracted wires, by the routed ECO stage. On run 30's layout,
+# which met every limit but slew and reached -0.48 ns at global route with
+# no overflow, the repairs here inserted 1,380 buffers for 200 slew misses
+# and rebuilt 547 cones of logic, and left 3,886 tracks of overflow, with a
+# tenth of each limit in hand as with a fifth.
 global_route -start_incremental
-repair_limits 20
-detailed_placement
-set repair_overflow [routed_overflow $out_dir/congestion_repair.rpt -end_incremental]
-estimate_parasitics -global_routing
-
-global_route -start_incremental
-repair_timing -setup -setup_margin 0.0
 repair_timing -hold -hold_margin 0.05
 detailed_placement
+set repair_overflow 0
 set timing_overflow [routed_overflow $out_dir/congestion_timing.rpt -end_incremental]
 estimate_parasitics -global_routing
 timing_figures $out_dir/timing.txt repaired

@@ -397,9 +397,63 @@ proc late_register_skew {} {
   return $skewed
 }
 
+# Delay cells too far from their register
+# The rows around some late registers are full, and the legalizer put their
+# delay cells 90 to 200 um away, whose wires then broke the clock slew limit
+# at the typical corner (313.7 ps against 150 on run 29). A chain with a cell
+# farther than the reach from its register is taken out again, and the
+# register keeps its clock from the leaf.
+set delay_reach 25.0
+proc drop_far_delays {} {
+  global delay_reach
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set dropped 0
+  set far_chains {}
+  foreach inst [$block getInsts] {
+    if {![string match late_clock_delay* [$inst getName]]} continue
+    set output [[$inst findITerm X] getNet]
+    if {$output eq "NULL"} continue
+    set sinks {}
+    foreach iterm [$output getITerms] {
+      if {[$iterm isInputSignal]} { lappend sinks $iterm }
+    }
+    # The chain is walked from the cell next to its register.
+    if {[llength $sinks] != 1 || [string match late_clock_delay* [[[lindex $sinks 0] getInst] getName]]} continue
+    set clock_pin [lindex $sinks 0]
+    lassign [[$clock_pin getInst] getLocation] register_x register_y
+    set chain {}
+    set far 0
+    set cell $inst
+    while {[string match late_clock_delay* [$cell getName]]} {
+      lappend chain $cell
+      lassign [$cell getLocation] x y
+      if {abs($x - $register_x) + abs($y - $register_y) > $delay_reach * $dbu} { set far 1 }
+      set input [[$cell findITerm A] getNet]
+      set cell [[$input getFirstOutput] getInst]
+    }
+    if {$far} { lappend far_chains [list $clock_pin $input $chain] }
+  }
+  foreach item $far_chains {
+    lassign $item clock_pin input chain
+    $clock_pin disconnect
+    $clock_pin connect $input
+    foreach cell $chain {
+      set net [[$cell findITerm X] getNet]
+      odb::dbInst_destroy $cell
+      if {$net ne "NULL" && ![llength [$net getITerms]]} { odb::dbNet_destroy $net }
+    }
+    puts "route_eco: delay cells of [[$clock_pin getInst] getName] taken out, [llength $chain] cells, one over $delay_reach um away"
+    incr dropped
+  }
+  return $dropped
+}
+
 if {$setup_slack < 0.0} {
   global_route -start_incremental
   set skewed [late_register_skew]
+  detailed_placement
+  set skewed [expr {$skewed - [drop_far_delays]}]
   repair_timing -hold -hold_margin 0.02
   puts "route_eco: [slew_drivers] drivers over the slew limit sized up"
   detailed_placement

@@ -99,6 +99,8 @@ set channel_strap_width 1.2
 # Global placement
 set signal_layers met1-met4
 set place_density 0.60
+# Buffer of the core reset's branch to the registers west of the east column
+set reset_branch_cell sky130_fd_sc_hd__buf_16
 set eco_room_padding 0
 # ECO reserve: one free stretch of a row in every square of this pitch (um)
 # that holds a register of the ECO logic, wide enough for a scan flop
