@@ -1,6 +1,6 @@
 # ECO 1 edit of the routed base, written by eco/eco1_edit.py from the routed netlist
-# of run 27 (python3 eco/eco1_edit.py --netlist build/packetizer/final/packetizer.v
-# --synthesis build/packetizer/synth/packetizer.v --liberty SLOW_LIB --start 'run 27'
+# of run 30 (python3 eco/eco1_edit.py --netlist build/packetizer/final/packetizer.v
+# --synthesis build/packetizer/synth/packetizer.v --liberty SLOW_LIB --start 'run 30'
 # --out eco/eco1_edit.tcl). Do not edit by hand.
 
 
@@ -307,37 +307,43 @@ set eco_cells {}
 set pinned_cells {}
 
 # Points of the start, with the synthesized net each carries
-set point(tunnel_header18) [start_net {_04625_} {_37838_/Y} {A=u_tunnel.count[0]}]
-set point(tunnel_header19) [start_net {_19773_} {_52888_/Y} {A=net3823}]
-set point(tunnel_header20) [start_net {_05089_} {_38289_/Y} {A=net20570}]
-set point(tunnel_header21) [start_net {_05830_} {_39026_/Y} {A=_05811_}]
-set point(booked_late0) [start_net {_30369_} {_63390_/Y} {A=net16293}]
-set point(late_sum0) [start_net {_19336_} {_52472_/Y} {A=_19335_}]
-set point(late_sum1) [start_net {_30409_} {_63427_/Y} {A1=_19336_ A2=_19339_ B1=_30408_}]
-set point(late_sum2) [start_net {_30435_} {_63447_/SUM} {A=net2322 B=_30408_ CIN=_19334_}]
-set point(late_sum3) [start_net {_30443_} {_63453_/SUM} {A=_19773_ B=_19329_ CIN=_30434_}]
-set point(late_sum4) [start_net {_30448_} {_63457_/SUM} {A=net3821 B=_19331_ CIN=_30442_}]
-set point(late_sum5) [start_net {_30478_} {_63479_/SUM} {A=net4862 B=_30468_ CIN=_30447_}]
-set point(late_sum6_low) [start_net {_30498_} {_63497_/SUM} {A=u_frame_scheduler.lead[6] B=u_frame_scheduler.booked[6] CIN=_30467_}]
-set point(late_carry6) [start_net {_30477_} {_63479_/COUT} {A=net4862 B=_30468_ CIN=_30447_}]
-set point(late_sum7_n) [start_net {_30516_} {_63515_/Y} {A=_30515_ B=_30504_}]
-set point(early_sum0) [start_net {_19745_} {_52870_/Y} {A=u_frame_scheduler.early_booking[0]}]
-set point(early_sum1) [start_net {_30410_} {_63428_/Y} {A1=_19774_ A2=_19745_ B1=_19775_}]
-set point(early_sum2) [start_net {_19777_} {_52891_/SUM} {A=net2322 B=u_frame_scheduler.early_booking[2] CIN=_19775_}]
-set point(early_sum3) [start_net {_19779_} {_52892_/SUM} {A=_19773_ B=net1315 CIN=_19776_}]
-set point(early_sum4) [start_net {_19781_} {_52893_/SUM} {A=net3821 B=u_frame_scheduler.early_booking[4] CIN=_19778_}]
-set point(early_sum5) [start_net {_19783_} {_52894_/SUM} {A=net4862 B=u_frame_scheduler.early_booking[5] CIN=_19780_}]
-set point(early_sum6_n) [start_net {_30495_} {_63495_/Y} {A1=net1318 A2=_19782_ B1=_30494_}]
-set point(early_sum7_n) [start_net {_30527_} {_63526_/X} {A=_30494_ B=u_frame_scheduler.early_booking[7]}]
-set point(late_asks) [start_net {_32646_} {_65621_/Y} {A1=net8578 A2=_32644_ B1=net8300}]
-set point(early_asks) [start_net {_32648_} {_65623_/X} {A=net4863 B=_19404_ C=u_frame_scheduler.early_room[5]}]
-set point(tunnel_won0) [start_net {net16728} {rebuffer18625/Y} {A=net9646}]  ;# _19154_
-set point(tunnel_won1) [start_net {_02437_} {_35660_/Y} {A=_02234_ B=_02381_ C=_02436_}]
-set point(frame_cycle50_n) [start_net {_16239_} {_49380_/Y} {A=_16237_ B=_16238_}]
-set point(tunnel_idle) [start_net {_01764_} {_34987_/Y} {A=net2330 B=_01763_}]
-set point(read_id) [start_net {_02789_} {_36012_/X} {A=_02785_ B=_02788_}]
-set point(tunnel_ready0_n) [start_net {_01715_} {_34938_/Y} {A=u_tunnel.segment_ready[0]}]
-set point(lane0_asks_n) [start_net {_05449_} {remap24175/Y} {A=net11175 B=net20862 C=u_frame_scheduler.request[0] D=u_register_file.copy_lane_enable[0]}]
+set point(tunnel_header18) [start_net {_02366_} {_35586_/Y} {A=u_tunnel.count[0]}]
+set point(tunnel_header19) [start_net {_02368_} {_35588_/Y} {A1=_02366_ A2=net12199 B1=_02367_}]
+set point(tunnel_header20) [start_net {_02374_} {_35594_/X} {A0=_01087_ A1=u_tunnel.count[2] S=_02367_}]
+set point(tunnel_header21) [start_net {_02382_} {_35602_/Y} {A=_02381_ B=net3161}]
+set point(booked_late0) [start_net {_06380_} {_39531_/Y} {A=_06092_}]
+set point(late_sum0) [start_net {_06364_} {_39520_/X} {A1=_02249_ A2=_03143_ B1=_06363_}]
+set point(late_sum1) [start_net {_30344_} {_63335_/Y} {A1=_06364_ A2=_06366_ B1=_30306_}]
+set point(late_sum2) [start_net {_30308_} {_63303_/SUM} {A=_02366_ B=_30306_ CIN=_06362_}]
+set point(late_sum3) [start_net {_30310_} {_63304_/SUM} {A=net12454 B=_06361_ CIN=_30307_}]
+set point(late_sum4) [start_net {_30312_} {_63305_/SUM} {A=_02375_ B=_06352_ CIN=_30309_}]
+set point(late_sum5) [start_net {_30314_} {_63306_/SUM} {A=net3982 B=_06354_ CIN=_30311_}]
+set point(late_sum6_low) [start_net {_06356_} {_39512_/SUM} {A=u_frame_scheduler.booked[6] B=u_frame_scheduler.lead[6] CIN=_06353_}]
+set point(late_carry6) [start_net {_30313_} {_63306_/COUT} {A=net3982 B=_06354_ CIN=_30311_}]
+set complement [start_net {_30409_} {_63395_/Y} {A=_06358_ B=_30316_}]  ;# !_30409_
+set point(late_sum7_n) [new_cell eco1_late_sum7_n_inverse inv_1 [list A $complement] Y]
+beside_driver $complement
+set point(early_sum0) [start_net {_02180_} {_35402_/Y} {A=u_frame_scheduler.early_booking[0]}]
+set complement [start_net {_30342_} {_63333_/X} {A=_05528_ B=_02180_}]  ;# !_30342_
+set point(early_sum1) [new_cell eco1_early_sum1_inverse inv_1 [list A $complement] Y]
+beside_driver $complement
+set point(early_sum2) [start_net {_05531_} {_38719_/SUM} {A=_02366_ B=u_frame_scheduler.early_booking[2] CIN=_05529_}]
+set point(early_sum3) [start_net {_05533_} {_38720_/SUM} {A=net12454 B=u_frame_scheduler.early_booking[3] CIN=_05530_}]
+set point(early_sum4) [start_net {_05535_} {_38721_/SUM} {A=_02375_ B=u_frame_scheduler.early_booking[4] CIN=_05532_}]
+set point(early_sum5) [start_net {_05537_} {_38722_/SUM} {A=net3982 B=u_frame_scheduler.early_booking[5] CIN=_05534_}]
+set complement [start_net {_30399_} {_63385_/X} {A0=net1187 A1=_30398_ S=_05536_}]  ;# !_30399_
+set point(early_sum6_n) [new_cell eco1_early_sum6_n_inverse inv_1 [list A $complement] Y]
+beside_driver $complement
+set point(early_sum7_n) [start_net {_30419_} {_63405_/X} {A=net1188 B=_30398_}]
+set point(late_asks) [start_net {_32617_} {_65567_/Y} {A1=net9688 A2=_32615_ B1=_32602_}]
+set point(early_asks) [start_net {_07386_} {_40531_/Y} {A1=_02382_ A2=_07378_ B1=_07379_ B2=_07385_}]
+set point(tunnel_won0) [start_net {_01489_} {_34711_/Y} {A=_01348_ B=_01488_}]  ;# _10203_
+set point(tunnel_won1) [start_net {_04002_} {remap18343/Y} {A=_03948_ B=_03925_ C=_03929_}]  ;# _19853_
+set point(frame_cycle50_n) [start_net {_22828_} {_55885_/X} {A=u_frame_scheduler.cycle[0] B=net1164 C=net3419}]
+set point(tunnel_idle) [start_net {_01089_} {_34311_/X} {A=net12199 B=_01087_ C=_19859_}]
+set point(read_id) [start_net {net3997} {rebuffer3997/Y} {A=_02897_}]  ;# _02898_
+set point(tunnel_ready0_n) [start_net {_01023_} {_34245_/Y} {A=u_tunnel.segment_ready[0]}]
+set point(lane0_asks_n) [start_net {_04160_} {remap22911/Y} {A=_01020_ B=net446 C=net2115 D=u_register_file.copy_lane_enable[0]}]
 
 
 # Wait count
@@ -380,18 +386,14 @@ set forced [new_cell eco1_forced and2_1 [list A $asks_copy B [new_cell eco1_due_
 # other readers of the request flop, in the credit logic, take a masked flop.
 set request0_kept [new_cell eco1_request0_kept o21a_1 [list A1 $due_n A2 $point(tunnel_ready0_n) B1 $request0] X]
 substitute $request0 $request0_kept [list [[[$point(lane0_asks_n) getFirstOutput] getInst] getName]]
-move_pin [start_pin {remap24175} C] $request0
+move_pin [start_pin {remap22911} A] $request0
 set asks_kept_n [new_cell eco1_asks_kept_n o21ai_1 [list A1 $due_n A2 $point(tunnel_ready0_n) B1 $asks] Y]
 set asks_kept [new_cell eco1_asks_kept inv_1 [list A $asks_kept_n] Y]
-tunnel_pin {remap24185} A [start_net_named {net20572}] $asks_kept
-tunnel_pin {remap24187} A [start_net_named {net20572}] $asks_kept
-tunnel_pin {_38649_} B [start_net_named {net20573}] $asks_kept_n
-tunnel_pin {_38652_} B [start_net_named {net20573}] $asks_kept_n
-tunnel_pin {_38654_} B [start_net_named {net20573}] $asks_kept_n
-tunnel_pin {_38656_} B [start_net_named {net20573}] $asks_kept_n
-tunnel_pin {remap13404} A [start_net_named {net20573}] $asks_kept_n
-remove_unloaded {rebuffer23843}
-remove_unloaded {rebuffer23842}
+tunnel_pin {_37377_} B [start_net_named {_04160_}] $asks_kept_n
+tunnel_pin {_37380_} B [start_net_named {_04160_}] $asks_kept_n
+tunnel_pin {_37383_} B [start_net_named {_04160_}] $asks_kept_n
+tunnel_pin {_37386_} B [start_net_named {_04160_}] $asks_kept_n
+tunnel_pin {_37389_} A [start_net_named {_04160_}] $asks_kept_n
 
 # Lane 1 decides as after lane 0's tunnel grant: no tunnel, search from stream 0
 # Each mask is one gate, x and not (ask and due), that takes the forced
@@ -495,52 +497,43 @@ move_pin $successor $scan_from
 # The ID term moves from bit 0's read mux gate to bit 1's, each gate replaced
 # in its place. Gates at the read registers' D pins, as before, stood 30 to
 # 40 um off in full rows, on the read mux's longest paths (run record 25).
-replace_gate {_36013_} eco1_id0 nand2_1 {A A1 B A2} {}
-replace_gate {_36153_} eco1_id1 a221oi_1 {A1 A1 A2 A2 B1 B1 B2 B2} [list C1 $point(read_id)]
+replace_gate {_36118_} eco1_id0 nand2_1 {A A1 B A2} {}
+replace_gate {_36139_} eco1_id1 a221oi_1 {A1 A1 A2 A2 B1 B1 B2 B2} [list C1 $point(read_id)]
 
 # Tunnel's readers of its grant
-set grant_net [start_net {_19652_} {_52783_/X} {A=_19535_ B=net9485}]
-set tunnel_grant [new_cell eco1_tunnel_grant0 and3b_1 [list A_N $forced B [start_net_named {_19535_}] C [start_net_named {net9485}]] X]
+set grant_net [start_net {_19854_} {_52935_/X} {A_N=net16468 B=net16100}]
+set tunnel_grant [new_cell eco1_tunnel_grant0 and2b_1 [list A_N $forced B $grant_net] X]
 beside_driver $grant_net
-tunnel_pin {_54972_} B $grant_net $tunnel_grant
-tunnel_pin {_54973_} A1 $grant_net $tunnel_grant
-tunnel_pin {_55400_} B2 $grant_net $tunnel_grant
-tunnel_pin {_55403_} B2 $grant_net $tunnel_grant
-tunnel_pin {_62948_} C $grant_net $tunnel_grant
-tunnel_pin {remap24496} C $grant_net $tunnel_grant
-tunnel_pin {remap24541} B_N $grant_net $tunnel_grant
-tunnel_pin {remap27663} B $grant_net $tunnel_grant
-tunnel_pin {remap27672} C $grant_net $tunnel_grant
-set grant_net [start_net {_19699_} {_52828_/Y} {A=_19652_}]
-set tunnel_grant [new_cell eco1_tunnel_grant1 nand2b_1 [list A_N $forced B [start_net_named {_19652_}]] Y]
+tunnel_pin {_55859_} B $grant_net $tunnel_grant
+tunnel_pin {_55860_} A $grant_net $tunnel_grant
+tunnel_pin {_56008_} B2 $grant_net $tunnel_grant
+tunnel_pin {_56017_} B2 $grant_net $tunnel_grant
+tunnel_pin {_62863_} C $grant_net $tunnel_grant
+tunnel_pin {remap23157} B1 $grant_net $tunnel_grant
+set grant_net [start_net {_22801_} {_55858_/Y} {A=_19854_}]
+set tunnel_grant [new_cell eco1_tunnel_grant1 nand2b_1 [list A_N $forced B [start_net_named {_19854_}]] Y]
 beside_driver $grant_net
-tunnel_pin {_55393_} B $grant_net $tunnel_grant
-tunnel_pin {_55394_} A2 $grant_net $tunnel_grant
-tunnel_pin {_55396_} A $grant_net $tunnel_grant
-tunnel_pin {_55397_} A1 $grant_net $tunnel_grant
-tunnel_pin {_55400_} A2 $grant_net $tunnel_grant
-tunnel_pin {_55403_} A2 $grant_net $tunnel_grant
-tunnel_pin {_55409_} B $grant_net $tunnel_grant
-tunnel_pin {remap16096} B $grant_net $tunnel_grant
-tunnel_pin {remap16098} B $grant_net $tunnel_grant
-tunnel_pin {remap24501} B_N $grant_net $tunnel_grant
-tunnel_pin {remap27673} B $grant_net $tunnel_grant
-set grant_net [start_net {net21012} {remap24498/Y} {A=_19699_}]
-set tunnel_grant [new_cell eco1_tunnel_grant2 nor2_1 [list A [start_net_named {_19699_}] B $forced] Y]
+tunnel_pin {_56008_} A2 $grant_net $tunnel_grant
+tunnel_pin {_56010_} A $grant_net $tunnel_grant
+tunnel_pin {_56011_} A2 $grant_net $tunnel_grant
+tunnel_pin {_56013_} A $grant_net $tunnel_grant
+tunnel_pin {_56014_} A1 $grant_net $tunnel_grant
+tunnel_pin {_56017_} A2 $grant_net $tunnel_grant
+tunnel_pin {_56018_} B $grant_net $tunnel_grant
+tunnel_pin {_62870_} A $grant_net $tunnel_grant
+tunnel_pin {_62882_} C $grant_net $tunnel_grant
+tunnel_pin {remap23158} A $grant_net $tunnel_grant
+set grant_net [start_net {_10209_} {_43306_/Y} {A=net16100}]
+set tunnel_grant [new_cell eco1_tunnel_grant2 nand2b_1 [list A_N $forced B [start_net_named {net16100}]] Y]
 beside_driver $grant_net
-tunnel_pin {remap24499} A $grant_net $tunnel_grant
-set grant_net [start_net {net23023} {remap27564/Y} {A=net9485}]
-set tunnel_grant [new_cell eco1_tunnel_grant3 nand2b_1 [list A_N $forced B [start_net_named {net9485}]] Y]
+tunnel_pin {_53113_} A $grant_net $tunnel_grant
+tunnel_pin {_53212_} A $grant_net $tunnel_grant
+set grant_net [start_net {net16100} {rebuffer17868/X} {A=_20026_}]
+set tunnel_grant [new_cell eco1_tunnel_grant3 and2b_1 [list A_N $forced B $grant_net] X]
 beside_driver $grant_net
-tunnel_pin {remap27565} A $grant_net $tunnel_grant
-set grant_net [start_net {net9485} {rebuffer9485/X} {A=_05678_}]
-set tunnel_grant [new_cell eco1_tunnel_grant4 and2b_1 [list A_N $forced B $grant_net] X]
-beside_driver $grant_net
-tunnel_pin {_52783_} B $grant_net $tunnel_grant
-tunnel_pin {_52836_} B $grant_net $tunnel_grant
-tunnel_pin {_52838_} B $grant_net $tunnel_grant
-tunnel_pin {_52844_} B $grant_net $tunnel_grant
-tunnel_pin {remap27644} C $grant_net $tunnel_grant
+tunnel_pin {_52935_} B $grant_net $tunnel_grant
+tunnel_pin {_53107_} B $grant_net $tunnel_grant
+tunnel_pin {_53109_} B $grant_net $tunnel_grant
 
 place_new_cells
 buffer_d_readers $forced eco1_forced

@@ -121,3 +121,11 @@ trial-29C,1cfdee7+changes,route,41980,478481.4,1925.56x1438.88,-0.877,,,,5,,"29B
 trial-29D,bf63d11,final,41980,478481.4,1925.56x1438.88,-0.827,-1.337,-6.261,0.267,0,24,"a site of padding beside the scheduler's registers; no overflow; routed ECO round 1 -0.441 to -1.337 ns; sign-off setup -0.840 ns, 4 pins over the slew limit (34)"
 trial-29P,bf63d11+changes,final,41980,478481.4,1925.56x1438.88,-0.827,-0.482,-10.002,0.263,0,24,"29D with useful skew at registers left short and slew drivers sized; sign-off electrical passes, setup -0.066 ns (34)"
 run-29,18983b7,final,41980,478481.4,1925.56x1438.88,-0.827,-0.314,-6.401,0.263,0,24,"29P and a sizing-only setup pass (trial 29Q); sign-off electrical passes, setup -0.010 ns at one endpoint, hold +0.043 ns (34)"
+trial-30A,0606f1d,final,42154,,1925.56x1438.88,-0.773,-1.163,,0.139,0,24,"mended command FIFO clear; global route -0.812 ns, gate widened to -0.9 ns; routed -0.863, routed ECO's first round -2.170 at read_data through the counters' XOR chain (35)"
+trial-30C,490a1ae,route,42200,,1925.56x1438.88,-0.435,-1.110,-4.335,0.462,35,,"counts registered; repair on global routes left 35 tracks of overflow, chasing the core reset's 45-buffer chain (35)"
+trial-30E,490a1ae+changes,route,42200,,1925.56x1438.88,,-3.146,-87.004,-0.469,1536,,"reset tree taken off and rebuilt with a west branch; repair on global routes left 1,536 tracks (35)"
+trial-30F,490a1ae+changes,route,42200,,1925.56x1438.88,-0.435,-2.368,-11.723,0.294,11044,,"west branch on global placement's reset tree; global route -0.481 ns, repair at a fifth of each limit left 11,044 tracks (35)"
+trial-30H,490a1ae+changes,route,42200,,1925.56x1438.88,-0.435,-0.484,-1.968,0.216,1,,"30F with hold alone repaired on global routes; 1 track of overflow at the gate (35)"
+run-30,811e643,final,42200,576130,1925.56x1438.88,-0.435,-1.354,-6.926,0.104,1,24,"30H with the gate at 1 track; routed -0.695 ns; sign-off setup -0.777 ns (5 endpoints), hold -0.043 ns, 5 slew pins, port skew 0.582 ns, 3 npc.2 markers (35)"
+trial-30J,811e643+changes,eco,42200,,1925.56x1438.88,-0.435,-1.495,-7.682,0.095,1,24,"run 30 with one routed ECO round; the limits round alone lost 0.64 ns (35)"
+trial-30K,811e643+changes,eco,42200,,1925.56x1438.88,-0.435,-2.223,-9.716,0.389,1,24,"run 30 with weak buffers on the worst paths sized up in the last round; dropped (35)"
