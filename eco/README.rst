@@ -44,7 +44,8 @@ and ``eco2.patch`` on the ECO 1 copy. The patched copy is the reference for
 the equivalence proof, and its synthesis is the netlist that the sign-off
 compares with. The layout change itself is an edit script, which the ECO
 stage sources on the routed database of the revision before it. ECO 1 uses
-the committed ``eco1_edit.tcl``. For ECO 2 the stage writes the edit afresh
+the committed ``eco1_edit.tcl``, which ``eco1_edit.py`` wrote from run 30's
+routed base; the edit for run 28's base is the one at commit a2b98a8. For ECO 2 the stage writes the edit afresh
 with ``eco2_points.py`` from ECO 1's routed netlist, because some
 of the nets it acts on come from ECO 1's own edit (ECO 2's read-back of
 bit 0, for one, takes the place of ECO 1's gate in that bit's read mux) and
