@@ -430,9 +430,11 @@ Resets
      - Asserted and released
    * - ``core_rst_n``
      - ``core_clk``, and the write side of the command FIFO in ``bc_clk``
-     - on the second rising edge of ``core_clk``, and of ``bc_clk`` for the
-       FIFO's write side, which a ``bc_clk`` stopped during the reset
-       clears on the fourth edge after its start
+     - on the second rising edge of ``core_clk``. The receiver and the
+       FIFO's write side take nibbles from the seventh rising edge of
+       ``bc_clk`` after ``core_rst_n`` rises, or from the fifth after
+       ``bc_clk`` starts if it had fewer than two rising edges while
+       ``core_rst_n`` was low, and a frame that begins earlier may be lost.
    * - ``cfg_rst_n``
      - ``cfg_clk``
      - on the second rising edge of ``cfg_clk``

@@ -12,32 +12,18 @@ scan and clock gating.
 ![Routed base, run 30](runs/30_routed.png)
 
 Release 1.8 is the main line with this README, and **no level is signed off
-at it**. It mends a fault of release 1.7 (design review row K-5): a core
-reset while `bc_clk` is stopped never reached the command FIFO's write side,
-so commands that the bridge had taken were offered again and the
-back-channel counts kept old values. Each core reset now toggles a request
-that the write side takes through a synchronizer and answers once it has
-cleared itself and the receiver, and until the answer is back the read side
-offers nothing and the counts read zero. Three cases of `test=bc_reset`
-failed before the mend and pass now, and the sign-off bench passes all
-twelve runs at every level. The back-channel counts are also registered in
-`core_clk` ahead of the read mux, since their Gray-to-binary chain left the
-AXI read data 0.71 ns short in the first layout. The base was laid out again
-(run 30, run record 35) and ECO 1 and ECO 2 were laid into it by their
-scripts.
-
-The whole sign-off of each level was run on the build of commit 811e643.
-The base and ECO 1 pass every group but these: setup misses by 0.777 ns at
-five endpoints of the base (16 in ECO 1), led by a stream buffer's
-`head_ready` path, hold by 0.043 ns at one scan path, the core_clk port skew
-limit by 0.082 ns at the two tunnel registers that carry useful skew, the
-slew limit at five pins, and DRC at three npc.2 markers. ECO 2 misses the same (setup -0.789 ns at 17
-endpoints, slew at 10 pins), and the sign-off's equivalence check leaves the
-next state of one RS encoder parity register undecided
+at it**. Its base is run 30 (run record 35), with ECO 1 and ECO 2 laid into
+that routed database by their scripts. The whole sign-off of each level was
+run on the build of commit 811e643. The base and ECO 1 pass every group but
+these: setup misses by 0.777 ns at five endpoints of the base (16 in ECO 1),
+led by a stream buffer's `head_ready` path, hold by 0.043 ns at one scan
+path, the core_clk port skew limit by 0.082 ns at the two tunnel registers
+that carry useful skew, the slew limit at five pins, and DRC at three npc.2
+markers. ECO 2 misses the same (setup -0.789 ns at 17 endpoints, slew at 10
+pins), and the sign-off's equivalence check leaves the next state of one RS
+encoder parity register undecided
 (`g_lane[0].u_framer.u_encoder.remainder[118]`), which stays open as its
-`tool:` row. Each miss stands in `signoff/pending` with its figure. The
-layout trials of run record 35 did not close them, and the release goes on
-from run 30 as the best routed database.
+`tool:` row. Each miss stands in `signoff/pending` with its figure.
 
 Release 1.7 (commit fa4d0d4) had run 29's base, not signed off, and no ECO
 layouts. Release 1.6 (commit a2b98a8) had run 28's layouts, signed off with
