@@ -23,7 +23,7 @@ BACKEND_SCRATCH := build/backend_scratch
 LEAST_SETUP_SLACK := -0.9
 MOST_OVERFLOW := 1
 
-.PHONY: cts route route-global usage eco final gds handoff handoff-eco check-handoff check-mesh-taps check-liberty check-same-outline backend signoff-layout signoff-block
+.PHONY: cts route route-global usage eco fix final gds handoff handoff-eco check-handoff check-mesh-taps check-liberty check-same-outline backend signoff-layout signoff-block
 
 # A back-end stage: $(call backend_stage,STAGE,SCRIPT,INPUT_DB)
 backend_stage = STAGE_DIR=$(BUILD)/$(1) STAGE_IN=$(3) $(call layout,$(2),$(BUILD)/$(1)/$(1).log)
@@ -65,12 +65,46 @@ $(BUILD)/eco/$(DESIGN).def: $(BUILD)/eco/inputs.sha
 
 eco: $(BUILD)/eco/$(DESIGN).def
 
+# Sign-off repair on the parasitics that the sign-off extracts: each round
+# extracts its start's DEF with OpenROAD's extractor at the slow and fast
+# corners (flow/extract.tcl) and repairs on that in the router
+# (flow/fix.tcl). A round's changes are routed again, which moves a few
+# figures, so a second round takes what the first left. The result is then
+# extracted once more and reported alone, as the stage's own check.
+FIX_CORNERS := ss_100C_1v60 ff_n40C_1v95
+FIX_ROUNDS := 1 2
+define fix_extract
+for corner in $(FIX_CORNERS); do \
+  DEF=$(1).def CORNER=$$corner SPEF=$(2)/start_$$corner.spef \
+    $(OPENROAD) -no_splash -threads $(THREADS) -exit -log $(2)/extract_$$corner.log flow/extract.tcl > /dev/null 2>&1 \
+    || { grep -v '^\[INFO' $(2)/extract_$$corner.log | tail -30; exit 1; }; \
+done
+endef
+$(BUILD)/fix/inputs.sha: FORCE | $(BUILD)/eco/$(DESIGN).def
+	@$(call stamp,flow/fix.tcl flow/extract.tcl flow/padding.tcl $(SETTINGS) $(FUNC_SDC) $(SHIFT_SDC) $(BUILD)/eco/$(DESIGN).def,$(TOOL_VERSIONS) threads=$(THREADS) rounds=$(FIX_ROUNDS))
+
+$(BUILD)/fix/$(DESIGN).def: $(BUILD)/fix/inputs.sha
+	@start=$(BUILD)/eco/$(DESIGN); \
+	for round in $(FIX_ROUNDS) check; do \
+	  dir=$(BUILD)/fix/$$round; rm -rf $$dir; mkdir -p $$dir; \
+	  $(call fix_extract,$$start,$$dir); \
+	  echo "fix: round $$round"; \
+	  if [ $$round = check ]; then report=1; else report=; fi; \
+	  FIX_ROUND=$$round FIX_REPORT_ONLY=$$report SPEF_SLOW=$$dir/start_ss_100C_1v60.spef SPEF_FAST=$$dir/start_ff_n40C_1v95.spef \
+	    STAGE_DIR=$$dir STAGE_IN=$$start.odb $(call layout,flow/fix.tcl,$$dir/fix.log); \
+	  cat $$dir/timing.txt $$dir/fix.txt; \
+	  [ $$round = check ] || start=$$dir/$(DESIGN); \
+	done; \
+	cp $$start.odb $(BUILD)/fix/$(DESIGN).odb && cp $$start.def $(BUILD)/fix/$(DESIGN).def
+
+fix: $(BUILD)/fix/$(DESIGN).def
+
 # Fill, final database, DEF and netlist
-$(BUILD)/final/inputs.sha: FORCE | $(BUILD)/eco/$(DESIGN).def
-	@$(call stamp,flow/finish.tcl flow/eco_room.tcl $(SETTINGS) $(BUILD)/eco/$(DESIGN).def,$(TOOL_VERSIONS))
+$(BUILD)/final/inputs.sha: FORCE | $(BUILD)/fix/$(DESIGN).def
+	@$(call stamp,flow/finish.tcl flow/eco_room.tcl $(SETTINGS) $(BUILD)/fix/$(DESIGN).def,$(TOOL_VERSIONS))
 
 $(BUILD)/final/$(DESIGN).def: $(BUILD)/final/inputs.sha
-	$(call backend_stage,final,flow/finish.tcl,$(BUILD)/eco/$(DESIGN).odb)
+	$(call backend_stage,final,flow/finish.tcl,$(BUILD)/fix/$(DESIGN).odb)
 
 final: $(BUILD)/final/$(DESIGN).def
 

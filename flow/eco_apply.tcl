@@ -213,12 +213,17 @@ proc load_rows {cells} {
     set box [$inst getBBox]
     if {[$box yMax] < $y_low || [$box yMin] > $y_high || [$box xMax] < $x_low || [$box xMin] > $x_high} continue
     if {![info exists rows_at([$box yMin])]} continue
-    # Padded cells keep their free sites beside them.
+    # Padded cells keep their free sites beside them. and2_0's site is on
+    # the side of its nitride poly cut, the right one where the cell is
+    # mirrored (flow/fix.tcl).
     set master [[$inst getMaster] getName]
+    set tie [expr {$master eq $::tie_cell}]
+    set cut_left [expr {$master in $::left_padded_cells && [$inst getOrient] ni {MY R180}}]
+    set cut_right [expr {$master in $::left_padded_cells && [$inst getOrient] in {MY R180}}]
     foreach key $rows_at([$box yMin]) {
       lassign $row_bounds($key) y x0 x1 orient site
-      set low [expr {[$box xMin] - ($master in [concat $::left_padded_cells $::tie_cell] ? $site : 0)}]
-      set high [expr {[$box xMax] + ($master eq $::tie_cell ? $site : 0)}]
+      set low [expr {[$box xMin] - ($tie || $cut_left ? $site : 0)}]
+      set high [expr {[$box xMax] + ($tie || $cut_right ? $site : 0)}]
       if {[$box xMax] > $x0 && [$box xMin] < $x1} { lappend rows($key) [list $low $high $inst] }
     }
   }
