@@ -6,11 +6,13 @@
 # last rounds aim at paths that the sign-off does not see short and leave
 # some that it does. This stage reads SPEF from OpenROAD's extractor with the
 # kit's rules at max and min, as the sign-off extracts, and changes only the
-# cells on what still misses there: drivers over the slew limit and cells on
-# late paths are sized up, hold is padded, and the tunnel registers' clock
-# delay cells take the delay that the port skew limit leaves room for.
-# Unchanged cells are locked while the changed ones are legalized, and only
-# the nets of changed cells are routed again.
+# cells on what still misses there: the tunnel registers' clock delay cells
+# take the delay that the port skew limit leaves room for, drivers over the
+# slew limit and cells on late paths are sized up, hold ends are padded,
+# runs of buffers on late paths are cut, registers that stay short get a
+# clock cell, and mirrored and2_0 cells that break npc.2 are turned. The
+# changed cells and those within 30 um of them are legalized, the rest are
+# locked, and the router routes again what they touch.
 source flow/settings.tcl
 set out_dir $::env(STAGE_DIR)
 foreach name {STAGE_IN SPEF_SLOW SPEF_FAST} {
