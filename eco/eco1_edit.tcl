@@ -1,6 +1,6 @@
 # ECO 1 edit of the routed base, written by eco/eco1_edit.py from the routed netlist
-# of run 30 (python3 eco/eco1_edit.py --netlist build/packetizer/final/packetizer.v
-# --synthesis build/packetizer/synth/packetizer.v --liberty SLOW_LIB --start 'run 30'
+# of run 31 (python3 eco/eco1_edit.py --netlist build/packetizer/final/packetizer.v
+# --synthesis build/packetizer/synth/packetizer.v --liberty SLOW_LIB --start 'run 31'
 # --out eco/eco1_edit.tcl). Do not edit by hand.
 
 
