@@ -67,7 +67,8 @@ eco: $(BUILD)/eco/$(DESIGN).def
 
 # Sign-off repair on the parasitics that the sign-off extracts: each round
 # extracts its start's DEF with OpenROAD's extractor at the slow and fast
-# corners (flow/extract.tcl) and repairs on that in the router
+# corners (flow/extract.tcl), lists the pins over the slew aim in OpenROAD's
+# timer (flow/slew_check.tcl), and repairs on that in the router
 # (flow/fix.tcl). A round's changes are routed again, which moves a few
 # figures, so a second round takes what the first left. The result is then
 # extracted once more and reported alone, as the stage's own check.
@@ -78,19 +79,23 @@ for corner in $(FIX_CORNERS); do \
   DEF=$(1).def CORNER=$$corner SPEF=$(2)/start_$$corner.spef \
     $(OPENROAD) -no_splash -threads $(THREADS) -exit -log $(2)/extract_$$corner.log flow/extract.tcl > /dev/null 2>&1 \
     || { grep -v '^\[INFO' $(2)/extract_$$corner.log | tail -30; exit 1; }; \
-done
+done; \
+DEF=$(1).def SPEF=$(2)/start_ss_100C_1v60.spef SLEW_AIM=$(3) PINS=$(2)/slew_pins.txt \
+  $(OPENROAD) -no_splash -threads $(THREADS) -exit -log $(2)/slew_check.log flow/slew_check.tcl > /dev/null 2>&1 \
+  || { grep -v '^\[INFO' $(2)/slew_check.log | tail -30; exit 1; }
 endef
 $(BUILD)/fix/inputs.sha: FORCE | $(BUILD)/eco/$(DESIGN).def
-	@$(call stamp,flow/fix.tcl flow/extract.tcl flow/padding.tcl $(SETTINGS) $(FUNC_SDC) $(SHIFT_SDC) $(BUILD)/eco/$(DESIGN).def,$(TOOL_VERSIONS) threads=$(THREADS) rounds=$(FIX_ROUNDS))
+	@$(call stamp,flow/fix.tcl flow/extract.tcl flow/slew_check.tcl flow/padding.tcl $(SETTINGS) $(FUNC_SDC) $(SHIFT_SDC) $(BUILD)/eco/$(DESIGN).def,$(TOOL_VERSIONS) threads=$(THREADS) rounds=$(FIX_ROUNDS))
 
 $(BUILD)/fix/$(DESIGN).def: $(BUILD)/fix/inputs.sha
 	@start=$(BUILD)/eco/$(DESIGN); \
 	for round in $(FIX_ROUNDS) check; do \
 	  dir=$(BUILD)/fix/$$round; rm -rf $$dir; mkdir -p $$dir; \
-	  $(call fix_extract,$$start,$$dir); \
+	  if [ $$round = check ]; then aim=0.75; else aim=0.70; fi; \
+	  $(call fix_extract,$$start,$$dir,$$aim); \
 	  echo "fix: round $$round"; \
 	  if [ $$round = check ]; then report=1; else report=; fi; \
-	  FIX_ROUND=$$round FIX_REPORT_ONLY=$$report SPEF_SLOW=$$dir/start_ss_100C_1v60.spef SPEF_FAST=$$dir/start_ff_n40C_1v95.spef \
+	  FIX_ROUND=$$round FIX_REPORT_ONLY=$$report SLEW_PINS=$$dir/slew_pins.txt SPEF_SLOW=$$dir/start_ss_100C_1v60.spef SPEF_FAST=$$dir/start_ff_n40C_1v95.spef \
 	    STAGE_DIR=$$dir STAGE_IN=$$start.odb $(call layout,flow/fix.tcl,$$dir/fix.log); \
 	  cat $$dir/timing.txt $$dir/fix.txt; \
 	  [ $$round = check ] || start=$$dir/$(DESIGN); \

@@ -15,7 +15,7 @@
 # locked, and the router routes again what they touch.
 source flow/settings.tcl
 set out_dir $::env(STAGE_DIR)
-foreach name {STAGE_IN SPEF_SLOW SPEF_FAST} {
+foreach name {STAGE_IN SPEF_SLOW SPEF_FAST SLEW_PINS} {
   if {![info exists ::env($name)]} { error "fix: $name is not set" }
 }
 
@@ -92,6 +92,18 @@ proc note {text} {
   puts "fix: $text"
 }
 
+# OpenROAD's list of pins over the aim (flow/slew_check.tcl), which this
+# timer misses on long wires
+proc routed_slew_pins {} {
+  set file [open $::env(SLEW_PINS)]
+  set pins {}
+  while {[gets $file line] >= 0} {
+    if {[llength $line] != 2} { error "fix: unparsed line in $::env(SLEW_PINS): $line" }
+    lappend pins [lindex $line 0]
+  }
+  close $file
+  return $pins
+}
 # Slew and load violators, with scan_en and test_mode free
 # Both modes hold these two ports constant, so the timer leaves their nets
 # out of the slew check, while the sign-off still judges them. The case
@@ -122,7 +134,7 @@ puts $out [slew_report 0.75]
 close $out
 if {$report_only} {
   set pins [llength [regexp -all -inline {\(VIOLATED\)} [slew_report 0.75]]]
-  note "extracted: slew over 0.75 ns at $pins pins"
+  note "extracted: slew over 0.75 ns at $pins pins in this timer, [llength [routed_slew_pins]] in OpenROAD's"
   exit
 }
 
@@ -227,12 +239,60 @@ proc stronger_size {master} {
   }
   return ""
 }
+# A net whose sinks lie farther than the reach from its driver gets a
+# repeater halfway to them, which drives those sinks: the pin of run 31's
+# first repair was at the end of a 1.3 mm wire from a buf_8, which no
+# driver size mends.
+set repeater_reach 400.0
+set repeater_cell sky130_fd_sc_hd__buf_8
+proc long_net_repeat {driver} {
+  global repeater_reach repeater_cell
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set output ""
+  foreach iterm [$driver getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} { set output $iterm }
+  }
+  if {$output eq ""} { return 0 }
+  lassign [$driver getLocation] x0 y0
+  set far {}
+  set sx 0
+  set sy 0
+  foreach iterm [[$output getNet] getITerms] {
+    if {![$iterm isInputSignal]} continue
+    lassign [[$iterm getInst] getLocation] x y
+    if {abs($x - $x0) + abs($y - $y0) <= $repeater_reach * $dbu} continue
+    lappend far "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    incr sx $x
+    incr sy $y
+  }
+  if {![llength $far]} { return 0 }
+  set x [expr {($x0 + $sx / [llength $far]) / 2.0 / $dbu}]
+  set y [expr {($y0 + $sy / [llength $far]) / 2.0 / $dbu}]
+  set repeater [insert_buffer -buffer_cell $repeater_cell -net [get_nets [[$output getNet] getName]] \
+    -load_pins $far -location [list $x $y] -buffer_name slew_repeater -net_name slew_repeater]
+  note "slew: [$driver getName] given a repeater [get_full_name $repeater] at ([format %.1f $x], [format %.1f $y]) for [llength $far] sinks over $repeater_reach um away"
+  return 1
+}
 proc slew_repair {} {
   global slew_buffer_cell
   set changed 0
   for {set step 0} {$step < 6} {incr step} {
     set drivers {}
-    foreach name [slew_pins] {
+    set names [slew_pins]
+    if {$step == 0} {
+      set repeated {}
+      foreach name [routed_slew_pins] {
+        set inst [slew_driver $name]
+        if {$inst eq "" || [lsearch -exact $repeated $inst] >= 0} continue
+        lappend repeated $inst
+        if {[long_net_repeat $inst]} {
+          incr changed
+        } else {
+          lappend names $name
+        }
+      }
+    }
+    foreach name $names {
       set inst [slew_driver $name]
       if {$inst ne "" && [lsearch -exact $drivers $inst] < 0} { lappend drivers $inst }
     }
@@ -591,6 +651,25 @@ foreach inst [$block getInsts] {
     lappend changed $inst
   }
 }
+# New cells go first, each to the nearest free sites with every other cell
+# locked, so that they push no cell aside: legalized with the cells around
+# them, a repeater put into a full stretch of rows pushed a neighbour 282 um
+# away, whose own wire then broke the slew limit (run record 36).
+set new_cells {}
+foreach inst $changed {
+  if {![dict exists $start_masters [$inst getName]]} { lappend new_cells $inst }
+}
+if {[llength $new_cells]} {
+  set held {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] ne "PLACED" || [lsearch -exact $new_cells $inst] >= 0} continue
+    $inst setPlacementStatus LOCKED
+    lappend held $inst
+  }
+  detailed_placement
+  foreach inst $held { $inst setPlacementStatus PLACED }
+}
+
 # A changed cell that has grown finds no room among locked neighbours in
 # the crowded rows, where many stretches of 20 um hold no free site, and was
 # put 358 um away (run record 36). The cells within the reach of a changed
