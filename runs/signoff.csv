@@ -1,19 +1,19 @@
 name,figure,value
 packetizer,bench_ingress_mbps,5120
 packetizer,bench_link_payload_mbps,5898
-packetizer,cell_area_um2,576130
+packetizer,cell_area_um2,576256
 packetizer,core_area_um2,2.76541e+06
 packetizer,die_area_um2,2.81727e+06
 packetizer,excepted_endpoints,1449
 packetizer,exceptions,21
-packetizer,hold_slack_ns,-0.042635
+packetizer,hold_slack_ns,0.046859
 packetizer,max_delays_ns,52.5
 packetizer,period_ns,12.5
-packetizer,power_mw,100.562
-packetizer,setup_slack_ns,-0.776568
+packetizer,power_mw,100.586
+packetizer,setup_slack_ns,0.072411
 packetizer,synth_cells,42194
 packetizer,timed_endpoints,39866
-packetizer,wire_length_um,3.29198e+06
+packetizer,wire_length_um,3.29382e+06
 packetizer-eco1,bench_ingress_mbps,5120
 packetizer-eco1,bench_link_payload_mbps,5898
 packetizer-eco1,cell_area_um2,577171
