@@ -65,10 +65,16 @@ Two skews are set on purpose. Each stream buffer's ``head_ready`` and
 the head and next pointers), and a delay buffer of about 0.3 ns at the slow
 corner on each of their six clock pins lets them capture later. The paths
 that these registers start keep over 1 ns (run record 23). The tunnel's two
-``segment_ready`` registers get the same delay for the paths from the
-tunnel's response inputs, whose budget counts from a later register of the
-tunnel. The paths they start keep about 1 ns, and the delay is put in on
-the routed layout (run record 24).
+``segment_ready`` registers get a delay for the paths from the tunnel's
+response inputs, whose budget counts from a later register of the tunnel;
+it is put in on the routed layout (run record 24). As port registers they
+must stay within 0.5 ns of the mean clock arrival, so the sign-off repair
+stage gives them the clock cell with the longest delay that keeps them
+within 0.45 ns and their clock slew within the tree's aim: a ``clkbuf_4``
+on run 31, 0.384 ns from the mean at the sign-off. The same stage adds one
+clock cell more at a register that its sizing leaves short of setup, where
+the paths that the register starts allow it: a ``clkbuf_2`` at two of the
+``head_ready`` registers on run 31 (run record 36).
 
 Each SRAM's clock pin hangs on a clock buffer beside the macro, fed from the
 register leaf nearest the pin. Where that leaf's driver stands more than
@@ -823,6 +829,17 @@ grid its last overflow sat on the strap columns (run record 22), so the
 grid there is thinner (see Power grid below). Detailed routing starts
 only when the last global route of the route stage's repair leaves no
 overflow by the router's own summary.
+
+After the routed ECO stage, a sign-off repair stage times the routed layout
+on SPEF from OpenROAD's extractor, as the sign-off extracts, on which the
+router's timer gives the sign-off's setup and hold figures, and takes its
+slew list from OpenROAD's timer, since the router's misses slew on long
+wires. It changes only what misses there: the tunnel registers' clock
+cells, drivers over 0.70 ns of slew (a repeater where the sinks lie over
+400 um away), hold ends under 0.03 ns, runs of single-load buffers on late
+paths, cell sizes on late paths, a clock cell at a register left short, and
+mirrored ``and2_0`` cells whose cut faces an ``o21ai`` or ``buf_1`` (npc.2).
+Two rounds and a check run on fresh extraction (run record 36).
 
 The placement stage keeps an ECO reserve in the east column and the
 middle channel. After legalization, every 30 um square that holds a

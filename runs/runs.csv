@@ -129,3 +129,13 @@ trial-30H,490a1ae+changes,route,42200,,1925.56x1438.88,-0.435,-0.484,-1.968,0.21
 run-30,811e643,final,42200,576130,1925.56x1438.88,-0.435,-1.354,-6.926,0.104,1,24,"30H with the gate at 1 track; routed -0.695 ns; sign-off setup -0.777 ns (5 endpoints), hold -0.043 ns, 5 slew pins, port skew 0.582 ns, 3 npc.2 markers (35)"
 trial-30J,811e643+changes,eco,42200,,1925.56x1438.88,-0.435,-1.495,-7.682,0.095,1,24,"run 30 with one routed ECO round; the limits round alone lost 0.64 ns (35)"
 trial-30K,811e643+changes,eco,42200,,1925.56x1438.88,-0.435,-2.223,-9.716,0.389,1,24,"run 30 with weak buffers on the worst paths sized up in the last round; dropped (35)"
+trial-31A,885ac92+changes,fix,42200,,1925.56x1438.88,-0.435,-0.777,-1.443,-0.043,1,,"run 30 through a first repair stage on the sign-off's extraction: the router's hold repair put in 119 buffers and left the end at -0.043 ns, its setup sizing took back every step (36)"
+trial-31B,885ac92+changes,fix,42200,,1925.56x1438.88,-0.435,-0.329,,0.071,1,,"own hold cell and timed sizing, changed cells alone legalized; a grown cell put 357.56 um away (36)"
+trial-31C,885ac92+changes,fix,42200,,1925.56x1438.88,-0.435,0.051,0.000,0.071,1,,"buffer runs cut, cells within 12 um free; figures before routing; six cells pushed over 12 rows, one 385 um (36)"
+trial-31E,885ac92+changes,final,42200,,1925.56x1438.88,-0.435,-0.008,-0.013,0.073,1,24,"first make run, clkbuf_1 on the tunnel registers, one round; sign-off groups: clock slew 168.06 ps at tt, slew 4 pins (36)"
+trial-31F,885ac92+changes,fix,42200,,1925.56x1438.88,-0.435,-0.015,-0.015,0.073,1,24,"two rounds at 0.05 ns; the stage's check (36)"
+trial-31-padding,885ac92+changes,route,42200,,1925.56x1438.88,,-1.112,,,,,"and2_0 padded on both sides in every stage; route gate stop at global route (36)"
+trial-31G,885ac92+changes,fix,42200,,1925.56x1438.88,-0.435,-0.415,-0.550,0.360,1,24,"three rounds at 0.10 ns; the second round moved 628 cells up to 67 um; start of the third round; stopped (36)"
+trial-31H,885ac92+changes,fix,42200,,1925.56x1438.88,-0.435,-0.115,-0.115,0.074,1,24,"one round at 0.15 ns; the stage's check, 3 slew pins (36)"
+trial-31I,38d6a0c,final,42200,576222,1925.56x1438.88,-0.435,0.078,0.000,0.074,1,24,"clock cells at registers left short, two rounds; whole sign-off: slew at load_slew24349/A 1.069 ns, which the router's timer read at 0.60 ns (36)"
+run-31,f884551,final,42200,576256,1925.56x1438.88,-0.435,0.072,0.000,0.047,1,24,"OpenROAD's slew list and repeaters; whole sign-off SIGNOFF PASS with the records of 78d1996; ECO 1 -0.520 ns at 8 endpoints (36)"

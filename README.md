@@ -9,22 +9,20 @@ chip's bridge, and the responses return inside the forward frames. It is
 built in sky130hd at 80 MHz, flat, with three streams (six SRAM macros), full
 scan and clock gating.
 
-![Routed base, run 30](runs/30_routed.png)
+![Routed base, run 31](runs/31_routed.png)
 
-Release 1.8 is the main line with this README, and **no level is signed off
-at it**. Its base is run 30 (run record 35), with ECO 1 and ECO 2 laid into
-that routed database by their scripts. The whole sign-off of each level was
-run on the build of commit 811e643. The base and ECO 1 pass every group but
-these: setup misses by 0.777 ns at five endpoints of the base (16 in ECO 1),
-led by a stream buffer's `head_ready` path, hold by 0.043 ns at one scan
-path, the core_clk port skew limit by 0.082 ns at the two tunnel registers
-that carry useful skew, the slew limit at five pins, and DRC at three npc.2
-markers. ECO 2 misses the same (setup -0.789 ns at 17 endpoints, slew at 10
-pins), and the sign-off's equivalence check leaves the next state of one RS
-encoder parity register undecided
-(`g_lane[0].u_framer.u_encoder.remainder[118]`), which stays open as its
-`tool:` row. Each miss stands in `signoff/pending` with its figure.
+Release 1.9 is the main line with this README. **The base is signed off**:
+the whole sign-off of run 31 (`signoff run signoff/packetizer.toml`, build
+of commit f884551 with the records of commit 78d1996) ended SIGNOFF PASS.
+Run 31 is run 30's routed database through the sign-off repair stage (run
+record 36). **ECO 1 and ECO 2 are not signed off.** Laid into run 31 by
+their scripts, both miss setup by about 0.52 ns at eight endpoints of the
+grant loop through ECO 1's edit into the tunnel's `segment_ready[1]`, and
+the slew limit at pins of nets that their edits drive or load (three in
+ECO 1, eight with ECO 2). At ECO 2 the sign-off's equivalence check leaves the next state of one RS encoder parity register undecided (`g_lane[0].u_framer.u_encoder.remainder[118]`), which stays open as its `tool:` row. Each miss stands in `signoff/pending` with its
+figure.
 
+Release 1.8 (commit 805f554) had run 30's layouts, with no level signed off.
 Release 1.7 (commit fa4d0d4) had run 29's base, not signed off, and no ECO
 layouts. Release 1.6 (commit a2b98a8) had run 28's layouts, signed off with
 SIGNOFF PASS for the base and ECO 1 and SIGNOFF OPEN for ECO 2 on the
@@ -34,41 +32,50 @@ sign-off's equivalence tool row alone. Earlier releases: 1.5 (commit
 
 ## Targets and results
 
-All figures are from the whole sign-off runs of run 30 and its ECOs (build
-of commit 811e643, run record 35) unless the source says otherwise.
+All figures are from the whole sign-off runs of run 31 and its ECOs (build
+of commit f884551, run record 36) unless the source says otherwise.
 
-| Target (specification) | Base, run 30 | ECO 1 | ECO 1 and ECO 2 | Source |
+| Target (specification) | Base, run 31 | ECO 1 | ECO 1 and ECO 2 | Source |
 |---|---|---|---|---|
-| core_clk 80 MHz, setup at ss 1.60 V 100 C, 3% uncertainty, 5% OCV | missed, -0.777 ns at 5 of 18,713 endpoints (estimate) | missed, -0.777 ns at 16 endpoints (estimate) | missed, -0.789 ns at 17 endpoints (estimate) | sign-off `slack` |
-| hold, 50 ps uncertainty, every corner | missed, -0.043 ns at 1 endpoint (estimate) | missed, -0.043 ns (estimate) | missed, -0.043 ns (estimate) | sign-off `slack` |
-| cfg_clk 40 MHz, bc_clk 46.875 MHz, shift 25 MHz | periods in the `slack` group above; clock slew met | the same | the same | sign-off `slack`, `clocks` |
-| port budgets: CSI-2 5.0 ns, lanes 6.25 ns, back channel 9.6 ns from the `bc_clk` pin, AXI 13.75 ns, tunnel 6.8 ns | budgets met in the `slack` group; port register skew missed for core_clk, 0.582 ns against 0.5 | skew 0.587 ns | skew 0.587 ns | sign-off `slack`, `clocks` |
-| slew, load and fanout limits | slew missed at 5 pins (worst 1.50 ns against 0.75) | the same 5 pins | slew missed at 10 pins (worst 1.50 ns) | sign-off `electrical` |
+| core_clk 80 MHz, setup at ss 1.60 V 100 C, 3% uncertainty, 5% OCV | met, +0.072 ns (estimate) | missed, -0.520 ns at 8 of 18,719 endpoints (estimate) | missed, -0.522 ns at 8 of 18,725 endpoints (estimate), ECO 1's | sign-off `slack` |
+| hold, 50 ps uncertainty, every corner | met, +0.047 ns (estimate) | met, +0.047 ns (estimate) | met, +0.047 ns (estimate) | sign-off `slack` |
+| cfg_clk 40 MHz, bc_clk 46.875 MHz, shift 25 MHz | periods met in the `slack` group; clock slew 120.4 ps at tt | the same | the same | sign-off `slack`, `clocks` |
+| port budgets: CSI-2 5.0 ns, lanes 6.25 ns, back channel 9.6 ns from the `bc_clk` pin, AXI 13.75 ns, tunnel 6.8 ns | budgets met; port register skew 0.384 ns (limit 0.5) | budgets met; skew 0.390 ns | budgets met; skew 0.390 ns | sign-off `slack`, `clocks` |
+| slew, load and fanout limits | met | slew missed at 3 pins of ECO 1's cells (worst 0.786 ns against 0.75) | slew missed at 8 pins: ECO 1's 3, and 0.783 ns on the net of `stream_enable[0]`, which ECO 2's read mux loads | sign-off `electrical` |
 | global route without overflow (project) | 1 track at the gate, cleared by the detailed router | - | - | route stage (run record 35) |
 | outline a rectangle, aspect at most 1.4 | 1,939.36 x 1,452.68 um die, the frozen outline, core aspect 1.338 | the same | the same | floorplan check, `frozen` |
 | starting utilization 48% | 47.36% (run 29's floorplan check; the floorplan did not change) | - | - | floorplan check |
-| about 33,000 cells | 42,194 synthesized (three streams, the count nearest 33,000) | 109 added, 65 moved, 7.36 um at most | 31 added, 5 moved, 9.66 um at most | synthesis, `make eco1`, `make eco2` |
+| about 33,000 cells | 42,194 synthesized (three streams, the count nearest 33,000) | 109 added, 64 moved, 7.36 um at most | 31 added, 3 moved, 9.66 um at most | synthesis, `make eco1`, `make eco2` |
 | SRAM macros (6 to 10 accepted) | 6 | 6 | 6 | design |
 | link payload 470 bytes per 51 cycles (5,898 Mb/s) | 5,898 Mb/s | 5,898 Mb/s | 5,898 Mb/s | bench `test=workload` |
 | ingress at the input ceiling (5,120 Mb/s) | 5,120 Mb/s | 5,120 Mb/s | 5,120 Mb/s | bench `test=workload` |
 | grant to lane output at most 11 cycles | 11 cycles at most in all twelve runs | the same | the same | assertion in the top module |
 | resets of one domain alone leave the others as specified | no register, SRAM input or clock-gate enable loads from flops that a reset clears between its clock edges; the core reset clears the command FIFO with `bc_clk` stopped | the same | the same | `make check-reset-crossings`, `test=bc_reset` |
-| full scan, eight chains within 10% | 8 chains of 1,132 to 1,133 flops | 3 flops added to chain 1 | 3 flops added | scan stitch, `make check-eco1` |
-| signals on met1 to met4, DRC and LVS clean, IR drop within 3% | LVS, routing, antenna and IR pass; DRC missed at 3 npc.2 markers | the same | the same; equivalence leaves one RS encoder register undecided (tool row) | sign-off |
-| ECO: at most 150 cells added, 200 moved, 10 um | - | 109 added, 65 moved, 7.36 um | 31 added, 5 moved, 9.66 um | `make eco1`, `make eco2` |
-| ECO room (project provision): 1.5 ns and 60% density near the ECO logic | not measured on run 30 | - | - | `checks/eco_room.tcl` (run record 27) |
+| full scan, eight chains within 10% | 8 chains of 1,136 to 1,137 flops | 3 flops added to chain 1 | 3 flops added | scan stitch, `make check-eco1` |
+| signals on met1 to met4, DRC and LVS clean, IR drop within 3% | DRC, LVS, routing, antenna pass; IR drop 0.19% | the same | the same; the sign-off's equivalence check leaves one RS encoder register undecided (tool row) | sign-off |
+| ECO: at most 150 cells added, 200 moved, 10 um | - | 109 added, 64 moved, 7.36 um | 31 added, 3 moved, 9.66 um | `make eco1`, `make eco2` |
+| ECO room (project provision): 1.5 ns and 60% density near the ECO logic | not measured on run 31 | - | - | `checks/eco_room.tcl` (run record 27) |
 
 The setup and hold rows are estimates because they include the paths through
 the SRAM macros, which are timed on the macro's typical view with a 10%
 derate (integration notes, section SRAM timing).
 
-The project's proof of ECO 1's routed netlist against its patched RTL
-(`make eco1`) ends EQUIVALENT. That of ECO 2 (`make eco2`) ended
-INCONCLUSIVE twice at its 1,200 s budget on run 30, so it fails and is not
-a pass.
+The ECO levels' setup miss follows from the base's repair: the tunnel's
+`segment_ready` registers, which sign-off holds within 0.5 ns of the mean
+clock arrival as port registers, now carry a `clkbuf_4` on their clocks in
+place of a `clkdlybuf4s15_1`, 0.2 ns less delay, and the grant loop through
+ECO 1's edit ends at `segment_ready[1]`. The ECO stages keep the clock
+tree, as the sign-off's frozen check requires, and their own repair times
+on the router's extraction, which read -0.834 ns there.
 
-Open at release 1.8: the misses above, the ECO room (run record 27), and
-ECO 2's equivalence row of `signoff/pending`. The RTL was frozen at commit
+The project's proof of ECO 1's routed netlist against its patched RTL
+(`make eco1`) ends EQUIVALENT on run 31. That of ECO 2 (`make eco2`) ended
+INCONCLUSIVE at its 1,200 s budget on run 31 as on run 30, so it fails and is
+not a pass. A trial with a 3,600 s budget on 6 threads, by hand with a copy
+of `tools/prove.sh`, ended INCONCLUSIVE as well (run record 36).
+
+Open at release 1.9: the ECO levels' misses above, the ECO room (run record
+27), and ECO 2's equivalence row of `signoff/pending`. The RTL was frozen at commit
 5954291. From then on an RTL change needs a reason from a report, a review
 finding or a failing test, named in its commit; five such changes are in:
 two of run record 12, the reset synchronizers of run record 34, and the
@@ -125,19 +132,17 @@ each one runs.
 
 On run 26's ECO 1 the sign-off command's equivalence check stopped at its
 fixed SAT conflict limit, which `patience` does not raise, and left the next
-state of one ingress register (`u_ingress.stage[10]`) undecided, also on a
-retry with signoff 1.6d. That stood open as a `tool:` row, with the
-project's own proof of ECO 1's routed netlist against the patched RTL
-(`make eco1`) in its place. On run 27's ECO 1 the same check proves every
-register, and the row is gone. On ECO 1 with ECO 2 it leaves one register
-undecided in the same way, on run 27 (also with `patience = 4`, and again
-in a later retry) and on run 28 (also in retries at commits 6b918c9,
-539e2a1, 3ebcdd0, 989ddbc, 8b63e2a, ca34e95 and a71b49d with signoff
-1.6d, run records 27, 29, 30, 31, 32 and 33): a parity register of the RS encoder
-(`g_lane[1].u_framer.u_encoder.remainder[84]`) that ECO 2 does not touch.
-That item stays open in `signoff/pending` as a `tool:` row, and the
-project's own proof of ECO 2's routed netlist against the patched RTL
-(`make eco2`, which ends EQUIVALENT) stands in for it.
+state of one ingress register undecided; on run 27's ECO 1 and since, it
+proves every register. On ECO 1 with ECO 2 it leaves one parity register of
+the RS encoder undecided in the same way, a register that ECO 2 does not
+touch: `g_lane[1].u_framer.u_encoder.remainder[84]` on runs 27 and 28 (also
+in retries at seven commits with signoff 1.6d, run records 27 and 29 to 33),
+and `g_lane[0].u_framer.u_encoder.remainder[118]` on runs 30 and 31 (tried
+again on run 31, run record 36). That item stays open in `signoff/pending`
+as a `tool:` row. On run 28 the project's own proof of ECO 2's routed
+netlist against the patched RTL (`make eco2`) ended EQUIVALENT and stood in
+for it; on runs 30 and 31 it ended INCONCLUSIVE at its 1,200 s
+budget, so nothing stands in for the row on the present layouts.
 
 The block is flat, so the flat timing across a hierarchy that the
 requirements ask for in a partitioned design does not apply.
