@@ -109,7 +109,10 @@ Other targets:
 | `make signoff-eco1`, `make signoff-eco2` | the sign-off run of an ECO (`signoff/packetizer_ecoN.toml`) and its checks |
 
 The route stage stops when global routing leaves more than one track of
-overflow or setup below -0.9 ns (`flow/backend.mk`). The ECO stages start from whatever routed database
+overflow or setup below -0.9 ns (`flow/backend.mk`). After the routed ECO
+stage, the sign-off repair stage (`make fix`, `flow/fix.tcl`) times the
+layout on the sign-off's extraction and mends what still misses there in
+two rounds, then reports its result on a fresh extraction (run record 36). The ECO stages start from whatever routed database
 `build/packetizer/final/` holds and never rebuild it; the ECO revisions
 of release 1.6 started from run 28's, which `make gds` builds at commit
 a2b98a8.
