@@ -44,7 +44,7 @@ of commit f884551, run record 36) unless the source says otherwise.
 | slew, load and fanout limits | met | slew missed at 3 pins of ECO 1's cells (worst 0.786 ns against 0.75) | slew missed at 8 pins: ECO 1's 3, and 0.783 ns on the net of `stream_enable[0]`, which ECO 2's read mux loads | sign-off `electrical` |
 | global route without overflow (project) | 1 track at the gate, cleared by the detailed router | - | - | route stage (run record 35) |
 | outline a rectangle, aspect at most 1.4 | 1,939.36 x 1,452.68 um die, the frozen outline, core aspect 1.338 | the same | the same | floorplan check, `frozen` |
-| starting utilization 48% | 47.36% (run 29's floorplan check; the floorplan did not change) | - | - | floorplan check |
+| starting utilization 48% | 47.82% of the placeable core | - | - | floorplan check of `make ci` on a clean clone of commit 103cc35 |
 | about 33,000 cells | 42,194 synthesized (three streams, the count nearest 33,000) | 109 added, 64 moved, 7.36 um at most | 31 added, 3 moved, 9.66 um at most | synthesis, `make eco1`, `make eco2` |
 | SRAM macros (6 to 10 accepted) | 6 | 6 | 6 | design |
 | link payload 470 bytes per 51 cycles (5,898 Mb/s) | 5,898 Mb/s | 5,898 Mb/s | 5,898 Mb/s | bench `test=workload` |
